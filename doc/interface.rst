@@ -58,9 +58,10 @@ The following table gives the effect of each reset alone.
 Reset asserted  Core domain (``clk``)                            Control domain (``ctl_clk``)
 =============== ================================================ ==============================================
 ``rst_n``       Sequencer, splitter, collector, tiles and all    Registers keep their values. ``STATUS.RUN``
-                stream state cleared; ``s_axis_tready`` and      reads 0. A microcode window access during the
-                ``m_axis_tvalid`` low from the assertion on      reset completes on AXI4-Lite with ``SLVERR``
-                (combinational gating)                           and has no effect
+                stream state cleared; ``s_axis_tready`` and      reads 0. No new transfer is accepted. A
+                ``m_axis_tvalid`` low from the assertion on      microcode window access accepted before the
+                (combinational gating)                           assertion completes with ``SLVERR``, sets
+                                                                 ``ERR.CORE_RESET`` and has no effect
 ``ctl_rst_n``   A running program continues to its end; no new   All registers return to their reset values;
                 start is seen; microcode contents are kept       ``s_axil_awready``, ``wready`` and ``arready``
                                                                  low from the assertion on; an outstanding
@@ -115,7 +116,7 @@ m_axis_tdata        128   Results of one strip
 m_axis_tvalid       1     Beat valid
 m_axis_tready       1     Beat accepted when valid and ready are high
 m_axis_tlast        1     Last beat of one output row of this strip
-m_axis_tuser        1     First beat of this strip in a frame
+m_axis_tuser        1     First beat of this strip since START
 m_axis_tdest        3     Strip index
 =================== ===== ============================================
 
@@ -219,7 +220,7 @@ Offset       Name           Access Description
                                    (reset 0xFF)
 0x048        THRESH0        RW     Copied to every tile's ``r14`` at START
 0x04C        THRESH1        RW     Copied to every tile's ``r15`` at START
-0x400-0x7FC  UCODE          RW     Microcode store, 256 words of 64 bits; word
+0x400-0xBFC  UCODE          RW     Microcode store, 256 words of 64 bits; word
                                    ``n`` bits 31:0 at 0x400+8n and bits 63:32 at
                                    0x404+8n. A write of the high half writes the
                                    whole word (the low half is held)
@@ -228,11 +229,15 @@ Offset       Name           Access Description
 A write to UCODE while ``STATUS.RUN`` is 1 is not performed, returns
 ``SLVERR`` and sets ``ERR.UCODE_BUSY``. A read of UCODE while running returns
 ``SLVERR`` and data 0. A write to a geometry register while running takes
-effect at the next START. START while running is ignored.
+effect at the next START, and results that leave after HALT keep the
+geometry of their own START. START while running is ignored.
 
 At START the geometry is checked: ``W + 2A`` at most ``STRIP_LIMIT`` and at
-most 512, ``STRIPS`` from 1 to 8, and ``STRIPS x W + 2A`` equal to
-``ROW_WIDTH``. A failing check sets ``ERR.GEOM`` and the program does not
+most 512, ``STRIPS`` from 1 to 8, ``STRIPS x W + 2A`` equal to
+``ROW_WIDTH``, and ``STRIPS`` at most the number of set bits of
+``STRIP_TILES`` and of ``RESULT_TILES``. With three or more strips ``W`` must
+also be at least ``2A + 8``, because strips of one parity share a write lane
+(section 5). A failing check sets ``ERR.GEOM`` and the program does not
 start.
 
 5. Strip splitting
@@ -250,6 +255,14 @@ the word in bits ``8j+7:8j``), for ``k`` from 0 to
 ``ceil((W + 2A)/8) - 1``. Input row ``y`` goes to line-store address
 ``RAW_BASE + (y mod RAW_ROWS) x STRIDE + k``. The last word of a row is
 flagged, so that the tile can report the row as written.
+
+Even strips are written through one write lane and odd strips through the
+other. Each lane has a 32-word write buffer, takes up to two words a cycle
+from the input beat and sends one word a cycle to a tile whose ``lsw_ready``
+is high. The input stream is held while a lane's buffer cannot take two more
+words. The splitter takes beats only while ``STATUS.RUN`` is 1, so a frame
+sent before START waits for it. Bytes of a word that lie past the end of the
+row carry the unused pixels of the row's last beat, or zero beyond that beat.
 
 6. Tile ports (``vpa_tile``)
 ============================
@@ -320,7 +333,8 @@ is the FIFO depth.
 
 Words from the top enter a 16-entry write FIFO in the tile and are written
 into the line store in cycles in which the executing micro-op leaves the port
-free (``ls_op`` 0, a NOP, or no micro-op). ``lsw_ready`` is registered and is
+free (``ls_op`` 0 or 2, any kind but EXEC, a loop micro-op waiting in ``S1``,
+or no micro-op). ``lsw_ready`` is registered and is
 high while the FIFO holds 8 words or fewer, so that the 5 words that can be in
 flight between the ready register and the FIFO always fit. A word written
 with ``lsw_last`` pulses ``sts_row_done``.
@@ -351,7 +365,8 @@ CFG       0x2   Write configuration word ``cfg_index`` (bits 52:48) with
                 bits 31:0
 SETR      0x3   Write register ``r[bits 51:48]`` with bits 31:0
 LBRUN     0x4   Run loop-buffer entries 0 to ``bits 18:16`` (last entry), for
-                ``bits 15:0`` iterations (0 means 65,536)
+                ``bits 15:0`` iterations (0 means 65,536); bit 19 set makes
+                the WAITLB that follows count an output row (section 8)
 CLRERR    0x5   Clear the tile's error flags
 (other)   6-F   Treated as NOP by the tile; 0x8 to 0xF are sequencer
                 controls (section 8)
@@ -360,7 +375,14 @@ CLRERR    0x5   Clear the tile's error flags
 A broadcast micro-op acts only in tiles whose ``uop_sel`` is high. A tile in
 loop mode ignores broadcast micro-ops, except that the top never sends a
 loop-buffer load to a running tile. When the run ends, the tile returns to
-broadcast mode and ``sts_busy`` falls.
+broadcast mode and ``sts_busy`` falls. An LBRUN held in the loop buffer acts
+as a NOP.
+
+A micro-op presented on the ``uop`` ports in cycle ``p`` is in ``S1`` in cycle
+``p + 2``. For an LBRUN presented in cycle ``p``, ``sts_busy`` is high from
+cycle ``p + 3`` and falls in the cycle after the last loop micro-op leaves
+``S1``. A ``uop_hold`` presented in cycle ``p`` stops loop issue in cycle
+``p + 1``.
 
 7.1 EXEC fields
 ---------------
@@ -413,8 +435,8 @@ access is
 
 ``B + ((c + ls_row) mod N) x S + ls_word + (ls_wadd ? wc : 0)``
 
-taken modulo 256. A read issued by the micro-op in issue stage ``S1`` at
-cycle ``t`` lands in its window lane at the end of cycle ``t + 1``, so the
+taken modulo 256. A row count of 0 acts as 1. A read issued by the micro-op
+in issue stage ``S1`` at cycle ``t`` lands in its window lane at the end of cycle ``t + 1``, so the
 micro-op issued at ``t + 2`` is the first to see it.
 
 7.3 Windows
@@ -425,8 +447,9 @@ Each window lane holds two 64-bit words, ``prev`` (columns 0 to 7) and
 the lane's queue. An advance of one word sets ``prev <= cur`` and ``cur`` to
 the queue head, and pops it; an advance of two words does that twice. When
 an advance and a landing read meet at one edge, the advance acts first. An
-advance on an empty queue fills ``cur`` with zeros. Advances act on all six
-lanes at the end of the cycle in which the micro-op is in ``S1``.
+advance on an empty queue fills ``cur`` with zeros. A read that lands in a
+full queue is lost. Advances act on all six lanes at the end of the cycle in
+which the micro-op is in ``S1``. A ``win_adv`` of 3 acts as 2.
 
 Window A's tap ``w[r][c]`` (``r``, ``c`` from 0 to 2) is pixel
 ``win_off + c`` of lane ``r``; window B's tap ``v[r][c]`` is pixel
@@ -454,6 +477,11 @@ Register reads see writes made by micro-ops issued at least 6 cycles
 earlier. ``r14`` and ``r15`` are loaded from ``THRESH0`` and ``THRESH1`` at
 START.
 
+A micro-op reads ``LINK`` when its context selects code 35 for ``a_sel`` or
+any ``b_sel``, or for ``mul_a_sel`` or ``mul_b_sel`` with the multiplier on
+(mode 1 or 2). A ``b_sel[2]`` or ``b_sel[3]`` replaced through word 3 does
+not count. The ALU op and ``cv`` do not matter.
+
 7.5 Packed operands
 -------------------
 
@@ -480,11 +508,11 @@ Word   Bits       Field
 1      20:14      ALU 2
 1      27:21      ALU 3
 1      29:28      Lane mode: 0 one 32-bit lane, 1 two 16-bit lanes, 2 four 8-bit
-                  lanes
+                  lanes (3 acts as 0)
 2      5:0        ``mul_a_sel``
 2      11:6       ``mul_b_sel``
 2      13:12      Multiplier mode: 0 off, 1 16x16 signed (32-bit product), 2 four
-                  8x8 lanes
+                  8x8 lanes (3 acts as 0)
 2      14         Lanes signed (mode 2)
 2      18:15      Lane product shift right (mode 2), then saturate to 8 bits
                   (signed or unsigned as bit 14)
@@ -513,6 +541,8 @@ Index  Register
 0-3    Address generator 0 to 3: base (7:0), stride (15:8), rows (18:16);
        the current row returns to 0
 4      ``WCNT_START`` (5:0); the word counter is set to it
+5      ``LINK_MASK`` (7:0, reset 0). While bit ``d`` is set, an empty read
+       of receive link ``d`` sets no error flag
 ====== ==================================================================
 
 7.8 Pipeline
@@ -524,7 +554,9 @@ line-store access and pops its receive FIFO. ALU ``k`` works in stage
 ``S4``. The post stage ``S6`` shifts and saturates, then writes the register
 file, pushes a result, sends on a link or shifts the pack register at the
 end of ``S6``. A micro-op's actions all refer to its own operands; there is
-no interlock between micro-ops except the link waits below.
+no interlock between micro-ops except the link waits below. When a SETR and
+an ``S6`` write-back write the same register in one cycle, the write-back
+wins.
 
 ALU operations (bits 3:0 of each ALU's field), applied in each lane; ``B'``
 is ``B << shift``:
@@ -558,15 +590,26 @@ In loop mode a micro-op that reads ``LINK`` from an empty FIFO waits in
 while its transmit queue could overflow. Later stages go on. In broadcast
 mode nothing waits, so that all tiles stay in lockstep: an empty read returns
 0 and a word refused by a full transmit queue is lost; each sets the tile's
-link error flag, except for a read of a receive link that the top ties off.
+link error flag. A micro-op with ``rx_pop`` counts as a ``LINK`` read.
+
+Each transmit direction holds 8 words, the transmit register included. A
+micro-op with ``tx_en`` waits while the words held for its direction and the
+``tx_en`` micro-ops to that direction issued in the previous 6 cycles number
+8 or more, so that a stream of one word a cycle never waits.
+
+A tile cannot see that a receive link is tied off. A program that reads
+``LINK`` in broadcast mode therefore writes ``LINK_MASK`` (section 7.7) in the
+edge tiles, selected with MASK, with a bit set for each tied-off direction.
 
 7.10 Lanes, multiplier and sorter
 ---------------------------------
 
-Lanes are two's-complement and wrap. In two-lane mode a window tap or
-``IMM`` operand sits in the low lane with the high lane zero; the shift and
-the operation act in each lane. ``HADD`` and ``GT`` produce one 32-bit value
-and a per-lane flag respectively.
+Lanes are two's-complement and wrap. In two- and four-lane modes a window
+tap or ``IMM`` operand is zero-extended (``IMM`` from its 16 bits), so in
+two-lane mode it sits in the low lane with the high lane zero; the shift and
+the operation act in each lane. ``ABSDIFF`` takes the difference before it
+wraps, so that 100 and -100 in 8-bit lanes give 200 (0xC8). ``HADD`` and
+``GT`` produce one 32-bit value and a per-lane flag respectively.
 
 The multiplier takes ``mul_a_sel`` and ``mul_b_sel`` in ``S1``. In mode 1 it
 multiplies the signed low 16 bits of each operand into a 32-bit product. In
@@ -582,12 +625,13 @@ reference paper's optimized median filter, Fig. 7). In suppression mode
 each tap of window A holds a 6-bit magnitude in bits 7:2 and a direction in
 bits 1:0 (0 compares ``w10`` and ``w12``, 1 compares ``w02`` and ``w20``, 2
 compares ``w01`` and ``w21``, 3 compares ``w00`` and ``w22``). The result is
-the centre's magnitude when it is greater than the first neighbour's and not
-less than the second's, else 0. The result is ready for ALU 3 of the same
-micro-op and for the post stage.
+the centre's magnitude (0 to 63) when it is greater than the first
+neighbour's magnitude and not less than the second's, else 0. The result
+is ready for ALU 3 of the same micro-op and for the post stage.
 
 The post stage takes the selected value, shifts it right with rounding
-(``(x + 2^(s-1)) >> s`` for a shift ``s`` above 0) and saturates it.
+(``(x + 2^(s-1)) >> s`` for a shift ``s`` above 0, without overflow) and
+saturates it. A signed 8-bit result is sign-extended to 32 bits.
 
 8. Sequencer
 ============
@@ -600,12 +644,13 @@ controls; each takes one cycle, in which the tiles receive a NOP.
 Kind   Name     Action
 ====== ======== ===================================================================
 0x8    LOOP     Start a zero-overhead loop: body from the next word to
-                ``bits 23:16`` inclusive, ``bits 15:0`` iterations; two levels
+                ``bits 23:16`` inclusive, ``bits 15:0`` iterations (0 means
+                65,536); two levels
 0x9    MASK     Tile mask = bits 7:0 (after START: all ones)
 0xA    LOAD     The next ``bits 2:0`` + 1 words go to the loop buffers of the
                 masked tiles, entries 0 upwards
 0xB    WAITLB   Wait until no masked tile is running its loop buffer
-0xC    AHEAD    Row look-ahead for ``seq_wait`` = bits 3:0
+0xC    AHEAD    Row look-ahead for ``seq_wait`` = bits 3:0 (after START: 0)
 0xF    HALT     Stop; ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` set
 ====== ======== ===================================================================
 
@@ -619,3 +664,7 @@ count of ``sts_row_done`` pulses over the fed tiles since START). A word with
 can still read it. Both waits and the
 collector's hold send NOPs to the tiles and keep all broadcast tiles in
 lockstep.
+
+A WAITLB completes no earlier than cycle ``p + 4`` for the last LBRUN
+presented on the ``uop`` ports in cycle ``p``, the first cycle in which the
+top sees that LBRUN's ``sts_busy`` (section 7).

@@ -1,0 +1,182 @@
+.. ==========================================================================
+.. design_review.rst : Gondar-VPA design review findings
+.. ==========================================================================
+
+=============================
+Gondar-VPA design review
+=============================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements before design
+work began. Every finding below was shown with a worked case, and the plan
+was changed to carry its fix. Findings R1 to R9 are those of the plan's
+design review. Findings C1 to C6 came from a second reading of the corrected
+plan.
+
+Runs named ``+test=NAME`` are runs of the top-level testbench. Runs named
+``make TARGET`` are the project's own scripts, and ``signoff`` checks are
+those of the sign-off command at the level named.
+
+The findings, their severity, the fix and the covering run are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 3x3 kernel on every tile at 512-pixel strips. A raster row reaches
+       one tile as a burst of 64 words, while lockstep window reads hold the
+       single-port line store in 3 cycles of 8. The array falls to between
+       4.0 and 5.8 px/cycle.
+     - critical
+     - The line-store port is scheduled. Micro-ops mark free slots, two write
+       lanes (even and odd strips) with write buffers fill them, and
+       ``s_axis_tready`` is throttled so that no buffer overflows. A tile in
+       loop mode returns a registered ``lsw_ready``.
+     - ``+test=filter`` at 512-pixel strips and at narrow rows, stream at
+       full rate and with random gaps, ``filter_px_per_cycle`` at least 8.0.
+       An assertion checks that broadcast tiles retire the same micro-op in
+       every cycle.
+   * - R2
+     - Harris on a pair. Six products a pixel on two multipliers give
+       1.3 px/cycle a pair, and three 16-bit product planes exceed the
+       line-store port. The array reaches about 2.6 px/cycle against 4.
+     - critical
+     - Four-lane 8x8 multiplier mode. Every stored stage value is 8 bits or
+       less, the Ixx plane is kept in tile A and the Iyy and Ixy planes in
+       tile B, with one link word a pixel. The response is formed from T, D
+       and Sxy in one four-lane multiply.
+     - Reference model at these formats. ``+test=workload`` printing
+       ``harris_px_per_cycle``, against 4.0.
+   * - R3
+     - ``LINK_DEPTH`` 2 with a registered stop threshold. A threshold of 1
+       halves the link rate, so Canny drops to 2 px/cycle. A threshold of 2
+       loses the word in flight when the receiver stalls.
+     - critical
+     - ``stop`` is the receiver's registered full flag, computed from the
+       next-state count. A word is written only while ``stop`` is low, and
+       the sender holds a refused word.
+     - ``+test=links`` with random stalls, no word lost or repeated.
+       ``make test-link-depth`` at ``LINK_DEPTH`` 2 and 8, one word a cycle
+       into a consuming receiver. ``+test=canny`` at depth 2.
+   * - R4
+     - Sobel on every tile with 16-bit results and ``m_axis_tready`` low
+       for 20 cycles. Lockstep tiles keep producing into a 2-beat skid
+       buffer and about 56 results are dropped. Loop-mode tiles cannot be
+       stopped at all.
+     - critical
+     - A 32-entry result FIFO in each tile. Its registered ``res_afull``
+       raises a registered hold that stops broadcast and loop-buffer issue
+       alike, and 16 entries cover the round trip.
+     - ``+test=backpressure`` with ``tready`` low for 1,000 cycles and then
+       low on 30% of cycles, 8- and 16-bit results and pair modes, every
+       beat checked.
+   * - R5
+     - The neighbor hop split 35% + 5% + 45% of the period leaves 77 ps for
+       skew, uncertainty and OCV. Two linked tiles at a legal 100 ps of skew
+       miss setup by about 23 ps, and the reverse direction has no hold
+       budget at FF.
+     - major
+     - Transmit register beside its pin, 20% + 5% + 40% of the period,
+       linked tiles within 50 ps of each other, and a minimum delay of the
+       neighbor skew at FF plus 8 ps inside the receiving tile.
+     - ``make flat-timing`` at SS and FF with each copy's parasitics,
+       reporting worst setup and hold on all 32 directed links, ``stop``
+       included.
+   * - R6
+     - ``rst_n`` asserted 200 ps after an edge while ``s_axis_tvalid`` is
+       high. A synchronously reset ``tready`` stays high to the next edge,
+       so a beat completes and is then lost. On AXI4-Lite the window is a
+       whole ``ctl_clk`` period.
+     - major
+     - Every handshake output is gated by the asynchronously asserted reset
+       of each domain behind its port.
+     - ``+test=resets`` with each reset asserted at random points of a cycle
+       while valid is high, and an access on the first edge after release.
+   * - R7
+     - A ``ctl_clk`` strobe is sampled by two ``clk`` edges and acts twice.
+       A one-cycle ``clk`` event raised in the second ``clk`` cycle of a
+       ``ctl_clk`` period is never sampled, so its interrupt never rises.
+       Static timing passes in both cases.
+     - major
+     - ``ctl_phase`` marks the ``clk`` cycle that starts on a ``ctl_clk``
+       edge. Strobes act only in that cycle, and events bound for
+       ``ctl_clk`` are held for two ``clk`` cycles.
+     - ``+test=phase``, each strobe and event forced on both phases, each
+       with exactly one effect.
+   * - R8
+     - A tile clock buffer at 0.5% drop inside the tile, under a top node at
+       1.7%, passes both levels but sees 2.2%. That is 2.75% at 1.25 times
+       virus power, against 2.5%.
+     - major
+     - IR limit split 0.5% tile and 1.9% top at virus power. Clock-tree
+       cells are budgeted 0.3% in the tile and 1.7% at the top, and the two
+       levels' drops are summed at every clock-tree cell.
+     - ``signoff`` ir at each level on the virus workload. ``make ir-sum``
+       at every clock-tree cell against 2.0%.
+   * - R9
+     - Canny on a pair at a 488-pixel strip. The tile holding four pixel
+       rows and two median rows needs about 6 bytes a strip pixel, that is
+       2,928 of 2,048 bytes, and the splitter accepts the geometry.
+     - major
+     - Each graph's strip limit is stated in the specification and loaded
+       into ``STRIP_LIMIT``. START with a wider strip sets ``ERR.GEOM``.
+     - ``+test=canny`` at the largest legal strip. ``+test=geometry`` one
+       pixel beyond it, error flag raised and no start.
+   * - C1
+     - If each tile were seen at the top only as an abstract and a timing
+       model, the top's IR analysis would find no tile current, and the
+       drop over the tiles would look small.
+     - major
+     - The tile's own virus power, line store included, is entered at the
+       top as the macro power of every ``vpa_tile`` instance.
+     - ``signoff`` ir at the top, which takes a hardened block's power from
+       that block's own run.
+   * - C2
+     - Canny and Harris pairs cannot reach 4 px/cycle. A strip recomputes
+       its apron for each stacked stage, so a pair delivers at most
+       W/(W + 4) of a pixel a cycle.
+     - major
+     - None. The shortfall is open and is listed with its figures in the
+       specification, section 9.
+     - ``+test=canny`` and ``+test=workload`` report the figures.
+   * - C3
+     - The top writes a line-store word to a tile running its loop buffer,
+       and the tile's port is busy in that cycle.
+     - major
+     - A 16-entry write FIFO in each tile, drained in free slots.
+       ``lsw_ready`` means room for every word that can be in flight.
+     - ``+test=loopbuf`` and the tile's write FIFO assertions.
+   * - C4
+     - A reset of ``clk`` alone, with a microcode write accepted on
+       AXI4-Lite and waiting for the core, leaves the AXI4-Lite master
+       waiting for a response that never comes.
+     - major
+     - AXI4-Lite handshakes are gated by a ``ctl_clk``-synchronized copy of
+       ``rst_n``. Every accepted access gets its response.
+     - ``+test=resets``.
+   * - C5
+     - The I/O budgets ignore clock insertion delay. With up to 595 ps of
+       insertion in the array and none assumed at the SoC's registers, the
+       425 ps port budgets cannot be met.
+     - major
+     - Port budgets are counted from the array's mean register clock
+       arrival, and the SoC must clock its registers at that arrival (see
+       the integration notes, section 2).
+     - ``signoff`` timing port checks.
+   * - C6
+     - A broadcast tile that reads an empty link or sends into a full one
+       would have to wait, but it cannot stop the sequencer for the others.
+     - major
+     - Link waits act only in loop mode. In broadcast mode an empty read
+       returns 0 and a refused word is dropped, and each sets the tile's
+       link error flag.
+     - ``+test=links``.

@@ -1,0 +1,83 @@
+// ============================================================================
+// vpa_link_fifo.sv  Link FIFO of 32-bit words
+// ============================================================================
+
+module vpa_link_fifo #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [31:0] push_data,
+  input  logic        pop,
+  output logic [31:0] head,
+  output logic        not_empty,
+  output logic        full,
+  output logic [3:0]  count
+);
+
+  logic [DEPTH-1:0][31:0] entries;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [3:0]             count_next;
+  logic                   write;
+  logic                   read;
+
+  assign write     = push & !full;
+  assign read      = pop & not_empty;
+  assign not_empty = (count != 4'd0);
+  assign head      = entries[read_pointer];
+
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
+
+  // The entries have no reset. A word is read only after it was pushed, and
+  // the router returns 0 for an empty head.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [31:0] value;
+
+    assign entry_write = write & (write_pointer == i);
+
+    vpa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entries[i] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and count
+  // ---------------------------------------------------------------------------
+
+  assign count_next = count + {3'd0, write} - {3'd0, read};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      full          <= 1'b0;
+    end else begin
+      if (write) begin
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (read) begin
+        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      count <= count_next;
+      full  <= (count_next == 4'(DEPTH));
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// ============================================================================
+// vpa_link_tx.sv  Link transmit queue and register
+// ============================================================================
+
+module vpa_link_tx #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [31:0] push_data,
+  output logic        dropped,
+  output logic [3:0]  occupancy,
+  output logic        tx_valid,
+  output logic [31:0] tx_data,
+  input  logic        tx_stop
+);
+
+  logic        accept;
+  logic        register_free;
+  logic        load_from_queue;
+  logic        load_from_push;
+  logic        queue_push;
+  logic        queue_not_empty;
+  logic [31:0] queue_head;
+  logic [3:0]  queue_count;
+  logic        data_clk;
+
+  // A word refused by tx_stop stays in the register. The queue fills only
+  // while the register is occupied.
+  assign occupancy       = queue_count + {3'd0, tx_valid};
+  assign accept          = push & (occupancy != 4'(DEPTH));
+  assign dropped         = push & !accept;
+  assign register_free   = !tx_valid | !tx_stop;
+  assign load_from_queue = register_free & queue_not_empty;
+  assign load_from_push  = register_free & !queue_not_empty & accept;
+  assign queue_push      = accept & !load_from_push;
+
+  // ---------------------------------------------------------------------------
+  // Queue behind the register
+  // ---------------------------------------------------------------------------
+
+  vpa_link_fifo #(
+    .DEPTH (DEPTH - 1)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (queue_push),
+    .push_data (push_data),
+    .pop       (load_from_queue),
+    .head      (queue_head),
+    .not_empty (queue_not_empty),
+    .full      (),
+    .count     (queue_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Transmit register
+  // ---------------------------------------------------------------------------
+
+  // The register keeps its reset because it drives the link pins, unlike
+  // the queue entries.
+  vpa_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (load_from_queue | load_from_push | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+    end else if (load_from_queue) begin
+      tx_data <= queue_head;
+    end else begin
+      tx_data <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+    end else if (register_free) begin
+      tx_valid <= load_from_queue | load_from_push;
+    end
+  end
+
+endmodule

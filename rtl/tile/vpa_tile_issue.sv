@@ -1,0 +1,231 @@
+// ============================================================================
+// vpa_tile_issue.sv  Micro-op input, loop control and S1 issue
+// ============================================================================
+
+module vpa_tile_issue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        uop_valid,
+  input  logic [63:0] uop_data,
+  input  logic        uop_load,
+  input  logic [2:0]  uop_addr,
+  input  logic        uop_sel,
+  input  logic        uop_hold,
+
+  input  logic        reads_link,
+  input  logic        rx_empty,
+  input  logic        tx_full_risk,
+
+  output logic [63:0] s1_uop,
+  output logic [2:0]  next_win_off,
+  output logic        exec_issue,
+  output logic        cfg_write,
+  output logic        reg_write,
+  output logic        state_write,
+  output logic        clear_error,
+  output logic        link_underrun,
+  output logic        sts_busy
+);
+
+  localparam logic [3:0] KIND_EXEC   = 4'h1;
+  localparam logic [3:0] KIND_CFG    = 4'h2;
+  localparam logic [3:0] KIND_SETR   = 4'h3;
+  localparam logic [3:0] KIND_LBRUN  = 4'h4;
+  localparam logic [3:0] KIND_CLRERR = 4'h5;
+
+  // ---------------------------------------------------------------------------
+  // Tile input register (U0)
+  // ---------------------------------------------------------------------------
+
+  logic        u0_valid;
+  logic [63:0] u0_data;
+  logic        u0_load;
+  logic [2:0]  u0_addr;
+  logic        u0_sel;
+  logic        u0_hold;
+  logic        u0_clk;
+
+  vpa_clock_gate u_u0_gate (
+    .clk       (clk),
+    .enable    (uop_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (u0_clk)
+  );
+
+  always_ff @(posedge u0_clk) begin
+    if (!rst_n) begin
+      u0_data <= '0;
+      u0_addr <= '0;
+    end else begin
+      u0_data <= uop_data;
+      u0_addr <= uop_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u0_valid <= 1'b0;
+      u0_load  <= 1'b0;
+      u0_sel   <= 1'b0;
+      u0_hold  <= 1'b0;
+    end else begin
+      u0_valid <= uop_valid;
+      u0_load  <= uop_load;
+      u0_sel   <= uop_sel;
+      u0_hold  <= uop_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Loop buffer
+  // ---------------------------------------------------------------------------
+
+  logic        loop_fetching;
+  logic [2:0]  fetch_pc;
+  logic [2:0]  loop_last;
+  logic [15:0] loop_remaining;
+  logic [2:0]  fetch_index;
+  logic [63:0] loop_word;
+
+  vpa_tile_loop_buffer u_loop_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .write       (u0_valid & u0_sel & u0_load),
+    .write_index (u0_addr),
+    .write_data  (u0_data),
+    .read_index  (fetch_index),
+    .read_data   (loop_word)
+  );
+
+  // ---------------------------------------------------------------------------
+  // S1 decode and waits
+  // ---------------------------------------------------------------------------
+
+  logic       s1_valid;
+  logic       s1_from_loop;
+  logic [3:0] s1_kind;
+  logic       s1_exec;
+  logic       link_read;
+  logic       s1_wait;
+  logic       s1_go;
+  logic       s1_advance;
+
+  assign s1_kind   = s1_uop[63:60];
+  assign s1_exec   = s1_valid & (s1_kind == KIND_EXEC);
+  assign link_read = reads_link | s1_uop[34];
+
+  // Only loop-buffer micro-ops wait, because broadcast tiles must stay in
+  // lockstep.
+  assign s1_wait = s1_valid & s1_from_loop &
+                   (u0_hold | (s1_exec & ((link_read & rx_empty) | (s1_uop[30] & tx_full_risk))));
+
+  assign s1_go         = s1_valid & !s1_wait;
+  assign s1_advance    = !s1_valid | !s1_wait;
+  assign exec_issue    = s1_go & (s1_kind == KIND_EXEC);
+  assign cfg_write     = s1_go & (s1_kind == KIND_CFG);
+  assign reg_write     = s1_go & (s1_kind == KIND_SETR) & !s1_uop[52];
+  assign state_write   = s1_go & (s1_kind == KIND_SETR) & s1_uop[52];
+  assign clear_error   = s1_go & (s1_kind == KIND_CLRERR);
+  assign link_underrun = exec_issue & !s1_from_loop & link_read & rx_empty;
+
+  // ---------------------------------------------------------------------------
+  // Loop sequencing
+  // ---------------------------------------------------------------------------
+
+  logic        loop_start;
+  logic        fetch;
+  logic [2:0]  last_entry;
+  logic [15:0] remaining_now;
+  logic        pass_end;
+  logic        broadcast_accept;
+  logic        s1_load;
+  logic [63:0] s1_next;
+  logic        s1_clk;
+
+  // LBRUN from the loop buffer itself is ignored
+  assign loop_start    = s1_go & !s1_from_loop & (s1_kind == KIND_LBRUN);
+  assign fetch         = loop_start | (loop_fetching & s1_advance);
+  assign fetch_index   = loop_start ? 3'd0 : fetch_pc;
+  assign last_entry    = loop_start ? s1_uop[18:16] : loop_last;
+  assign remaining_now = loop_start ? s1_uop[15:0] - 16'd1 : loop_remaining;
+  assign pass_end      = (fetch_index == last_entry);
+
+  assign broadcast_accept = u0_valid & u0_sel & !u0_load & !loop_fetching;
+  assign s1_load          = fetch | (s1_advance & broadcast_accept);
+  assign s1_next          = fetch ? loop_word : u0_data;
+  assign next_win_off     = s1_load ? s1_next[37:35] : s1_uop[37:35];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_fetching  <= 1'b0;
+      fetch_pc       <= '0;
+      loop_last      <= '0;
+      loop_remaining <= '0;
+    end else begin
+      if (loop_start) begin
+        loop_last <= s1_uop[18:16];
+      end
+      if (fetch) begin
+        fetch_pc <= pass_end ? 3'd0 : fetch_index + 3'd1;
+        if (pass_end) begin
+          loop_fetching  <= (remaining_now != 16'd0);
+          loop_remaining <= remaining_now - 16'd1;
+        end else begin
+          loop_fetching  <= 1'b1;
+          loop_remaining <= remaining_now;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // S1 register
+  // ---------------------------------------------------------------------------
+
+  vpa_clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (s1_load | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    if (!rst_n) begin
+      s1_uop <= '0;
+    end else begin
+      s1_uop <= s1_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid     <= 1'b0;
+      s1_from_loop <= 1'b0;
+    end else if (s1_advance | fetch) begin
+      s1_valid     <= s1_load;
+      s1_from_loop <= fetch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Busy status
+  // ---------------------------------------------------------------------------
+
+  logic loop_fetching_next;
+  logic s1_loop_next;
+
+  assign loop_fetching_next = fetch ? (!pass_end | (remaining_now != 16'd0)) : loop_fetching;
+  assign s1_loop_next       = (s1_advance | fetch) ? fetch : (s1_valid & s1_from_loop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_busy <= 1'b0;
+    end else begin
+      sts_busy <= loop_fetching_next | s1_loop_next;
+    end
+  end
+
+endmodule

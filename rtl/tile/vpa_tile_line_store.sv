@@ -1,0 +1,123 @@
+// ============================================================================
+// vpa_tile_line_store.sv  Line-store SRAM, write FIFO and pack register
+// ============================================================================
+
+module vpa_tile_line_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        lsw_valid,
+  input  logic [7:0]  lsw_addr,
+  input  logic [63:0] lsw_data,
+  input  logic        lsw_last,
+  output logic        lsw_ready,
+
+  input  logic [63:0] s1_uop,
+  input  logic        exec_issue,
+  input  logic        state_write,
+
+  input  logic        pack_shift,
+  input  logic [7:0]  pack_byte,
+
+  output logic        land_valid,
+  output logic [2:0]  land_lane,
+  output logic [63:0] read_data,
+  output logic        sts_row_done
+);
+
+  logic [1:0]  ls_op;
+  logic        port_read;
+  logic        port_write;
+  logic        port_used;
+  logic [7:0]  pe_address;
+  logic        fifo_not_empty;
+  logic [7:0]  fifo_address;
+  logic [63:0] fifo_data;
+  logic        fifo_last;
+  logic        drain;
+  logic [63:0] pack;
+
+  assign ls_op      = s1_uop[56:55];
+  assign port_read  = exec_issue & (ls_op == 2'd1);
+  assign port_write = exec_issue & (ls_op == 2'd3);
+  assign port_used  = port_read | port_write;
+  assign drain      = fifo_not_empty & !port_used;
+
+  // ---------------------------------------------------------------------------
+  // Address generators
+  // ---------------------------------------------------------------------------
+
+  vpa_tile_address u_address (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .s1_uop      (s1_uop),
+    .exec_issue  (exec_issue),
+    .state_write (state_write),
+    .address     (pe_address)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Write FIFO
+  // ---------------------------------------------------------------------------
+
+  vpa_tile_write_fifo u_write_fifo (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (lsw_valid),
+    .push_address (lsw_addr),
+    .push_data    (lsw_data),
+    .push_last    (lsw_last),
+    .pop          (drain),
+    .not_empty    (fifo_not_empty),
+    .head_address (fifo_address),
+    .head_data    (fifo_data),
+    .head_last    (fifo_last),
+    .ready        (lsw_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // SRAM
+  // ---------------------------------------------------------------------------
+
+  vpa_sram_256x64 u_sram (
+    .clk        (clk),
+    .enable     (port_used | drain),
+    .write      (port_write | drain),
+    .address    (port_used ? pe_address : fifo_address),
+    .write_data (port_used ? pack : fifo_data),
+    .read_data  (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid   <= 1'b0;
+      land_lane    <= '0;
+      sts_row_done <= 1'b0;
+    end else begin
+      land_valid   <= port_read;
+      land_lane    <= s1_uop[54:52];
+      sts_row_done <= drain & fifo_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pack register
+  // ---------------------------------------------------------------------------
+
+  // The pack register has no reset, like the SRAM words it fills
+  logic pack_clk;
+
+  vpa_clock_gate u_pack_gate (
+    .clk       (clk),
+    .enable    (pack_shift),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack <= {pack_byte, pack[63:8]};
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+// ============================================================================
+// vpa_tile_write_fifo.sv  Line-store write FIFO, 16 entries
+// ============================================================================
+
+module vpa_tile_write_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [7:0]  push_address,
+  input  logic [63:0] push_data,
+  input  logic        push_last,
+  input  logic        pop,
+  output logic        not_empty,
+  output logic [7:0]  head_address,
+  output logic [63:0] head_data,
+  output logic        head_last,
+  output logic        ready
+);
+
+  logic [15:0][72:0] entries;
+  logic [3:0]        write_pointer;
+  logic [3:0]        read_pointer;
+  logic [4:0]        count;
+  logic [4:0]        count_next;
+  logic              write;
+  logic              read;
+
+  // A word arriving at a full FIFO is dropped. lsw_ready leaves eight
+  // entries for the five words in flight, so this does not occur in use.
+  assign write     = push & (count != 5'd16);
+  assign read      = pop & not_empty;
+  assign not_empty = (count != 5'd0);
+  assign {head_last, head_address, head_data} = entries[read_pointer];
+
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
+
+  // The entries have no reset. The head is used only while the count is
+  // not zero.
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [72:0] value;
+
+    assign entry_write = write & (write_pointer == i);
+
+    vpa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {push_last, push_address, push_data};
+    end
+
+    assign entries[i] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers, count and ready
+  // ---------------------------------------------------------------------------
+
+  assign count_next = count + {4'd0, write} - {4'd0, read};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      ready         <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + {3'd0, write};
+      read_pointer  <= read_pointer + {3'd0, read};
+      count         <= count_next;
+      ready         <= (count_next <= 5'd8);
+    end
+  end
+
+endmodule

@@ -1,0 +1,615 @@
+// ============================================================================
+// vpa_array.sv  Gondar-VPA top level
+// ============================================================================
+
+module vpa_array (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ctl_clk,
+  input  logic         ctl_rst_n,
+
+  // Pixel input
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
+
+  // Result output
+  output logic [127:0] m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tuser,
+  output logic [2:0]   m_axis_tdest,
+
+  // Control
+  input  logic [11:0]  s_axil_awaddr,
+  input  logic         s_axil_awvalid,
+  output logic         s_axil_awready,
+  input  logic [31:0]  s_axil_wdata,
+  input  logic [3:0]   s_axil_wstrb,
+  input  logic         s_axil_wvalid,
+  output logic         s_axil_wready,
+  output logic [1:0]   s_axil_bresp,
+  output logic         s_axil_bvalid,
+  input  logic         s_axil_bready,
+  input  logic [11:0]  s_axil_araddr,
+  input  logic         s_axil_arvalid,
+  output logic         s_axil_arready,
+  output logic [31:0]  s_axil_rdata,
+  output logic [1:0]   s_axil_rresp,
+  output logic         s_axil_rvalid,
+  input  logic         s_axil_rready,
+  output logic         irq,
+
+  // Test
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out
+);
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic       core_rst_n;
+  logic       control_rst_n;
+  logic       core_ready_control;
+  logic [7:0] tile_rst_n;
+
+  vpa_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  vpa_reset_sync u_control_reset (
+    .clk       (ctl_clk),
+    .rst_in_n  (ctl_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
+  // Core reset seen by the control domain; its output falls with rst_n
+  vpa_reset_sync u_core_reset_control (
+    .clk       (ctl_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_ready_control)
+  );
+
+  // One reset register per tile
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tile_rst_n <= '0;
+    end else begin
+      tile_rst_n <= '1;
+    end
+  end
+
+  // ==========================================================================
+  // Control domain
+  // ==========================================================================
+
+  logic        request_valid;
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_write_data;
+  logic [3:0]  request_strobe;
+  logic        request_done;
+  logic [1:0]  request_response;
+  logic [31:0] request_read_data;
+
+  logic        start_strobe;
+  logic        abort_strobe;
+  logic        ucode_request;
+  logic        ucode_write;
+  logic [7:0]  ucode_address;
+  logic [63:0] ucode_write_data;
+  logic [7:0]  start_pc;
+  logic [12:0] row_width;
+  logic [9:0]  strip_width;
+  logic [2:0]  apron;
+  logic [3:0]  strips;
+  logic [18:0] raw_layout;
+  logic        res_format;
+  logic [12:0] rows;
+  logic [9:0]  out_width;
+  logic [7:0]  strip_tiles;
+  logic [7:0]  result_tiles;
+  logic [31:0] thresh0;
+  logic [31:0] thresh1;
+
+  logic        running;
+  logic        run_status;
+  logic [7:0]  tile_busy;
+  logic        link_error;
+  logic [2:0]  core_events;
+  logic [2:0]  core_events_held;
+  logic        ucode_refused;
+  logic [63:0] ucode_read_data;
+
+  vpa_control_slave u_control_slave (
+    .clk                (ctl_clk),
+    .rst_n              (control_rst_n),
+    .accept_enable      (ctl_rst_n & core_ready_control),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready),
+    .request_valid      (request_valid),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_write_data (request_write_data),
+    .request_strobe     (request_strobe),
+    .request_done       (request_done),
+    .request_response   (request_response),
+    .request_read_data  (request_read_data)
+  );
+
+  vpa_control_regs u_control_regs (
+    .clk                (ctl_clk),
+    .rst_n              (control_rst_n),
+    .core_ready         (core_ready_control),
+    .request_valid      (request_valid),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_write_data (request_write_data),
+    .request_strobe     (request_strobe),
+    .request_done       (request_done),
+    .request_response   (request_response),
+    .request_read_data  (request_read_data),
+    .core_running       (run_status),
+    .tile_busy          (tile_busy),
+    .halt_event         (core_events_held[0]),
+    .frame_event        (core_events_held[1]),
+    .link_error         (link_error),
+    .ucode_done         (core_events_held[2]),
+    .ucode_refused      (ucode_refused),
+    .ucode_read_data    (ucode_read_data),
+    .start_strobe       (start_strobe),
+    .abort_strobe       (abort_strobe),
+    .ucode_request      (ucode_request),
+    .ucode_write        (ucode_write),
+    .ucode_address      (ucode_address),
+    .ucode_write_data   (ucode_write_data),
+    .start_pc           (start_pc),
+    .row_width          (row_width),
+    .strip_width        (strip_width),
+    .apron              (apron),
+    .strips             (strips),
+    .raw_layout         (raw_layout),
+    .res_format         (res_format),
+    .rows               (rows),
+    .out_width          (out_width),
+    .strip_tiles        (strip_tiles),
+    .result_tiles       (result_tiles),
+    .thresh0            (thresh0),
+    .thresh1            (thresh1),
+    .irq                (irq)
+  );
+
+  // Chain 4 holds the control registers once the flow stitches them
+  assign scan_out[4] = 1'b0;
+
+  // ==========================================================================
+  // Control to core crossing
+  // ==========================================================================
+
+  logic ctl_phase;
+
+  vpa_phase u_phase (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .ctl_clk   (ctl_clk),
+    .ctl_rst_n (control_rst_n),
+    .ctl_phase (ctl_phase)
+  );
+
+  vpa_event_hold #(
+    .WIDTH (3)
+  ) u_event_hold (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .event_in  (core_events),
+    .event_out (core_events_held)
+  );
+
+  // ==========================================================================
+  // Frame geometry
+  // ==========================================================================
+
+  logic        frame_load;
+  logic [8:0]  frame_beats;
+  logic [3:0]  frame_strips;
+  logic [11:0] frame_double_width;
+  logic [12:0] frame_odd_start;
+  logic [6:0]  frame_words;
+  logic [7:0]  frame_raw_base;
+  logic [7:0]  frame_raw_stride;
+  logic [2:0]  frame_raw_rows;
+  logic        frame_res_format;
+  logic [12:0] frame_rows;
+  logic [9:0]  frame_out_width;
+  logic [23:0] frame_strip_tile;
+  logic [7:0]  frame_fed_tiles;
+  logic [23:0] frame_result_strip;
+  logic [7:0]  frame_result_tiles;
+
+  vpa_core_config u_core_config (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .load               (frame_load),
+    .row_width          (row_width),
+    .strip_width        (strip_width),
+    .apron              (apron),
+    .strips             (strips),
+    .raw_layout         (raw_layout),
+    .res_format         (res_format),
+    .rows               (rows),
+    .out_width          (out_width),
+    .strip_tiles        (strip_tiles),
+    .result_tiles       (result_tiles),
+    .frame_beats        (frame_beats),
+    .frame_strips       (frame_strips),
+    .frame_double_width (frame_double_width),
+    .frame_odd_start    (frame_odd_start),
+    .frame_words        (frame_words),
+    .frame_raw_base     (frame_raw_base),
+    .frame_raw_stride   (frame_raw_stride),
+    .frame_raw_rows     (frame_raw_rows),
+    .frame_res_format   (frame_res_format),
+    .frame_rows         (frame_rows),
+    .frame_out_width    (frame_out_width),
+    .frame_strip_tile   (frame_strip_tile),
+    .frame_fed_tiles    (frame_fed_tiles),
+    .frame_result_strip (frame_result_strip),
+    .frame_result_tiles (frame_result_tiles)
+  );
+
+  // ==========================================================================
+  // Pixel input and strip splitter
+  // ==========================================================================
+
+  logic         input_ready;
+  logic         beat_valid;
+  logic [129:0] beat_packed;
+  logic         beat_taken;
+  logic         frame_start;
+  logic         frame_error;
+  logic [12:0]  out_row;
+  logic [12:0]  rows_written;
+  logic [1:0]   lane_valid;
+  logic [75:0]  lane_word [2];
+
+  vpa_skid_buffer #(
+    .WIDTH (130)
+  ) u_stream_in (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (s_axis_tvalid),
+    .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
+    .in_ready  (input_ready),
+    .out_valid (beat_valid),
+    .out_data  (beat_packed),
+    .out_ready (beat_taken)
+  );
+
+  // Nothing is accepted from the moment rst_n falls
+  assign s_axis_tready = input_ready & rst_n;
+
+  logic [7:0] tile_lsw_ready;
+  logic [7:0] tile_row_done;
+
+  vpa_strip_splitter #(
+    .BUFFER_DEPTH (32)
+  ) u_strip_splitter (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .frame_start        (frame_start),
+    .running            (running),
+    .out_row            (out_row),
+    .frame_beats        (frame_beats),
+    .frame_strips       (frame_strips),
+    .frame_double_width (frame_double_width),
+    .frame_odd_start    (frame_odd_start),
+    .frame_words        (frame_words),
+    .frame_raw_base     (frame_raw_base),
+    .frame_raw_stride   (frame_raw_stride),
+    .frame_raw_rows     (frame_raw_rows),
+    .frame_strip_tile   (frame_strip_tile),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_packed[127:0]),
+    .beat_last          (beat_packed[128]),
+    .beat_user          (beat_packed[129]),
+    .beat_taken         (beat_taken),
+    .tile_ready         (tile_lsw_ready),
+    .lane_valid         (lane_valid),
+    .lane_word          (lane_word),
+    .frame_error        (frame_error)
+  );
+
+  vpa_row_tracker u_row_tracker (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .frame_start  (frame_start),
+    .fed_tiles    (frame_fed_tiles),
+    .row_done     (tile_row_done),
+    .rows_written (rows_written)
+  );
+
+  // ==========================================================================
+  // Sequencer and distribution
+  // ==========================================================================
+
+  logic        hold;
+  logic        halt_event;
+  logic        ucode_done;
+  logic        issue_valid;
+  logic [63:0] issue_data;
+  logic        issue_load;
+  logic [2:0]  issue_address;
+  logic [7:0]  issue_select;
+
+  vpa_sequencer u_sequencer (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .ctl_phase        (ctl_phase),
+    .start_strobe     (start_strobe),
+    .abort_strobe     (abort_strobe),
+    .start_pc         (start_pc),
+    .thresh0          (thresh0),
+    .thresh1          (thresh1),
+    .ucode_request    (ucode_request),
+    .ucode_write      (ucode_write),
+    .ucode_address    (ucode_address),
+    .ucode_write_data (ucode_write_data),
+    .ucode_done       (ucode_done),
+    .ucode_refused    (ucode_refused),
+    .ucode_read_data  (ucode_read_data),
+    .rows_written     (rows_written),
+    .frame_rows       (frame_rows),
+    .hold             (hold),
+    .tile_busy        (tile_busy),
+    .running          (running),
+    .frame_load       (frame_load),
+    .frame_start      (frame_start),
+    .halt_event       (halt_event),
+    .out_row          (out_row),
+    .issue_valid      (issue_valid),
+    .issue_data       (issue_data),
+    .issue_load       (issue_load),
+    .issue_address    (issue_address),
+    .issue_select     (issue_select)
+  );
+
+  assign core_events = {ucode_done, frame_error, halt_event};
+
+  // RUN stays high until the held HALT event has reached the control
+  // domain, so that STATUS never shows RUN and DONE both low after a HALT
+  assign run_status = running | halt_event | core_events_held[0];
+
+  logic        uop_valid;
+  logic [63:0] uop_data;
+  logic        uop_load;
+  logic [2:0]  uop_addr;
+  logic [7:0]  uop_sel;
+  logic [7:0]  lsw_valid;
+  logic [7:0]  lsw_addr [8];
+  logic [63:0] lsw_data [8];
+  logic [7:0]  lsw_last;
+
+  vpa_distribution u_distribution (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .issue_valid   (issue_valid),
+    .issue_data    (issue_data),
+    .issue_load    (issue_load),
+    .issue_address (issue_address),
+    .issue_select  (issue_select),
+    .lane_valid    (lane_valid),
+    .lane_word     (lane_word),
+    .uop_valid     (uop_valid),
+    .uop_data      (uop_data),
+    .uop_load      (uop_load),
+    .uop_addr      (uop_addr),
+    .uop_sel       (uop_sel),
+    .lsw_valid     (lsw_valid),
+    .lsw_addr      (lsw_addr),
+    .lsw_data      (lsw_data),
+    .lsw_last      (lsw_last)
+  );
+
+  // ==========================================================================
+  // Collector and result output
+  // ==========================================================================
+
+  logic [7:0]  tile_res_valid;
+  logic [15:0] tile_res_data [8];
+  logic [7:0]  tile_res_ready;
+  logic [7:0]  tile_res_afull;
+  logic [7:0]  tile_sts_busy;
+  logic [7:0]  tile_sts_err;
+  logic        result_valid;
+
+  vpa_collector u_collector (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .frame_start        (frame_start),
+    .frame_res_format   (frame_res_format),
+    .frame_out_width    (frame_out_width),
+    .frame_result_strip (frame_result_strip),
+    .frame_result_tiles (frame_result_tiles),
+    .res_valid          (tile_res_valid),
+    .res_data           (tile_res_data),
+    .res_ready          (tile_res_ready),
+    .res_afull          (tile_res_afull),
+    .hold               (hold),
+    .out_valid          (result_valid),
+    .out_data           (m_axis_tdata),
+    .out_last           (m_axis_tlast),
+    .out_user           (m_axis_tuser),
+    .out_dest           (m_axis_tdest),
+    .out_ready          (m_axis_tready)
+  );
+
+  assign m_axis_tvalid = result_valid & rst_n;
+
+  // Tile status towards the sequencer and the control registers
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tile_busy  <= '0;
+      link_error <= 1'b0;
+    end else begin
+      tile_busy  <= tile_sts_busy;
+      link_error <= |tile_sts_err;
+    end
+  end
+
+  // ==========================================================================
+  // Tile array
+  // ==========================================================================
+
+  // Grid neighbour of a tile, or -1 off the array. Directions run
+  // n, ne, e, se, s, sw, w, nw; row 0 is the south row.
+  function automatic int neighbour(input int tile, input int direction);
+    int column_step [8];
+    int row_step [8];
+    int column;
+    int row;
+    column_step = '{0, 1, 1, 1, 0, -1, -1, -1};
+    row_step    = '{1, 1, 0, -1, -1, -1, 0, 1};
+    column      = (tile % 4) + column_step[direction];
+    row         = (tile / 4) + row_step[direction];
+    if ((column < 0) || (column > 3) || (row < 0) || (row > 1)) begin
+      neighbour = -1;
+    end else begin
+      neighbour = 4 * row + column;
+    end
+  endfunction
+
+  logic        tx_valid [8][8];
+  logic [31:0] tx_data  [8][8];
+  logic        tx_stop  [8][8];
+  logic        rx_valid [8][8];
+  logic [31:0] rx_data  [8][8];
+  logic        rx_stop  [8][8];
+  logic [3:0]  chain    [9];
+
+  assign chain[0]      = scan_in[3:0];
+  assign scan_out[3:0] = chain[8];
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile
+    for (genvar direction = 0; direction < 8; direction++) begin : g_link
+      localparam int PEER     = neighbour(tile, direction);
+      localparam int OPPOSITE = (direction + 4) % 8;
+
+      // Receive link d of a tile is the neighbour's transmit link facing back
+      if (PEER >= 0) begin : g_joined
+        assign rx_valid[tile][direction] = tx_valid[PEER][OPPOSITE];
+        assign rx_data[tile][direction]  = tx_data[PEER][OPPOSITE];
+        assign tx_stop[tile][direction]  = rx_stop[PEER][OPPOSITE];
+      end else begin : g_edge
+        // Off the array: nothing arrives and nothing is refused
+        assign rx_valid[tile][direction] = 1'b0;
+        assign rx_data[tile][direction]  = '0;
+        assign tx_stop[tile][direction]  = 1'b0;
+      end
+    end
+
+    vpa_tile u_tile (
+      .clk                 (clk),
+      .rst_n               (tile_rst_n[tile]),
+      .scan_en             (scan_en),
+      .test_mode           (test_mode),
+      .scan_in             (chain[tile]),
+      .scan_out            (chain[tile + 1]),
+      .uop_valid           (uop_valid),
+      .uop_data            (uop_data),
+      .uop_load            (uop_load),
+      .uop_addr            (uop_addr),
+      .uop_sel             (uop_sel[tile]),
+      .uop_hold            (hold),
+      .lsw_valid           (lsw_valid[tile]),
+      .lsw_addr            (lsw_addr[tile]),
+      .lsw_data            (lsw_data[tile]),
+      .lsw_last            (lsw_last[tile]),
+      .lsw_ready           (tile_lsw_ready[tile]),
+      .res_valid           (tile_res_valid[tile]),
+      .res_data            (tile_res_data[tile]),
+      .res_ready           (tile_res_ready[tile]),
+      .res_afull           (tile_res_afull[tile]),
+      .sts_busy            (tile_sts_busy[tile]),
+      .sts_err             (tile_sts_err[tile]),
+      .sts_row_done        (tile_row_done[tile]),
+      .link_n_tx_valid     (tx_valid[tile][0]),
+      .link_n_tx_data      (tx_data[tile][0]),
+      .link_n_tx_stop      (tx_stop[tile][0]),
+      .link_n_rx_valid     (rx_valid[tile][0]),
+      .link_n_rx_data      (rx_data[tile][0]),
+      .link_n_rx_stop      (rx_stop[tile][0]),
+      .link_ne_tx_valid    (tx_valid[tile][1]),
+      .link_ne_tx_data     (tx_data[tile][1]),
+      .link_ne_tx_stop     (tx_stop[tile][1]),
+      .link_ne_rx_valid    (rx_valid[tile][1]),
+      .link_ne_rx_data     (rx_data[tile][1]),
+      .link_ne_rx_stop     (rx_stop[tile][1]),
+      .link_e_tx_valid     (tx_valid[tile][2]),
+      .link_e_tx_data      (tx_data[tile][2]),
+      .link_e_tx_stop      (tx_stop[tile][2]),
+      .link_e_rx_valid     (rx_valid[tile][2]),
+      .link_e_rx_data      (rx_data[tile][2]),
+      .link_e_rx_stop      (rx_stop[tile][2]),
+      .link_se_tx_valid    (tx_valid[tile][3]),
+      .link_se_tx_data     (tx_data[tile][3]),
+      .link_se_tx_stop     (tx_stop[tile][3]),
+      .link_se_rx_valid    (rx_valid[tile][3]),
+      .link_se_rx_data     (rx_data[tile][3]),
+      .link_se_rx_stop     (rx_stop[tile][3]),
+      .link_s_tx_valid     (tx_valid[tile][4]),
+      .link_s_tx_data      (tx_data[tile][4]),
+      .link_s_tx_stop      (tx_stop[tile][4]),
+      .link_s_rx_valid     (rx_valid[tile][4]),
+      .link_s_rx_data      (rx_data[tile][4]),
+      .link_s_rx_stop      (rx_stop[tile][4]),
+      .link_sw_tx_valid    (tx_valid[tile][5]),
+      .link_sw_tx_data     (tx_data[tile][5]),
+      .link_sw_tx_stop     (tx_stop[tile][5]),
+      .link_sw_rx_valid    (rx_valid[tile][5]),
+      .link_sw_rx_data     (rx_data[tile][5]),
+      .link_sw_rx_stop     (rx_stop[tile][5]),
+      .link_w_tx_valid     (tx_valid[tile][6]),
+      .link_w_tx_data      (tx_data[tile][6]),
+      .link_w_tx_stop      (tx_stop[tile][6]),
+      .link_w_rx_valid     (rx_valid[tile][6]),
+      .link_w_rx_data      (rx_data[tile][6]),
+      .link_w_rx_stop      (rx_stop[tile][6]),
+      .link_nw_tx_valid    (tx_valid[tile][7]),
+      .link_nw_tx_data     (tx_data[tile][7]),
+      .link_nw_tx_stop     (tx_stop[tile][7]),
+      .link_nw_rx_valid    (rx_valid[tile][7]),
+      .link_nw_rx_data     (rx_data[tile][7]),
+      .link_nw_rx_stop     (rx_stop[tile][7])
+    );
+  end
+
+endmodule

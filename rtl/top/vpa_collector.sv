@@ -1,0 +1,117 @@
+// ============================================================================
+// vpa_collector.sv  Result gathering, output arbitration and hold
+// ============================================================================
+
+module vpa_collector (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         frame_start,
+
+  // Frame geometry
+  input  logic         frame_res_format,
+  input  logic [9:0]   frame_out_width,
+  input  logic [23:0]  frame_result_strip,
+  input  logic [7:0]   frame_result_tiles,
+
+  // Tiles
+  input  logic [7:0]   res_valid,
+  input  logic [15:0]  res_data [8],
+  output logic [7:0]   res_ready,
+  input  logic [7:0]   res_afull,
+  output logic         hold,
+
+  // Result stream
+  output logic         out_valid,
+  output logic [127:0] out_data,
+  output logic         out_last,
+  output logic         out_user,
+  output logic [2:0]   out_dest,
+  input  logic         out_ready
+);
+
+  logic [7:0]   beat_valid;
+  logic [127:0] beat_data [8];
+  logic [7:0]   beat_last;
+  logic [7:0]   beat_first;
+  logic [7:0]   beat_taken;
+
+  logic [2:0]   pointer;
+  logic [2:0]   choice;
+  logic         chosen;
+  logic         skid_ready;
+  logic [132:0] skid_in;
+  logic [132:0] skid_out;
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_packer
+    vpa_result_packer u_packer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .frame_start (frame_start),
+      .used        (frame_result_tiles[tile]),
+      .res_format  (frame_res_format),
+      .out_width   (frame_out_width),
+      .res_valid   (res_valid[tile]),
+      .res_data    (res_data[tile]),
+      .res_ready   (res_ready[tile]),
+      .beat_valid  (beat_valid[tile]),
+      .beat_data   (beat_data[tile]),
+      .beat_last   (beat_last[tile]),
+      .beat_first  (beat_first[tile]),
+      .beat_taken  (beat_taken[tile])
+    );
+  end
+
+  // Round-robin choice starting after the last tile served
+  always_comb begin
+    chosen = 1'b0;
+    choice = pointer;
+    for (int step = 0; step < 8; step++) begin
+      if (!chosen && beat_valid[3'(pointer + 3'(step))]) begin
+        chosen = 1'b1;
+        choice = 3'(pointer + 3'(step));
+      end
+    end
+  end
+
+  always_comb begin
+    beat_taken = '0;
+    if (chosen && skid_ready) begin
+      beat_taken[choice] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      hold    <= 1'b0;
+    end else begin
+      if (chosen && skid_ready) begin
+        pointer <= choice + 3'd1;
+      end
+      hold <= |(res_afull & frame_result_tiles);
+    end
+  end
+
+  assign skid_in = {frame_result_strip[3*choice +: 3], beat_first[choice], beat_last[choice], beat_data[choice]};
+
+  vpa_skid_buffer #(
+    .WIDTH (133)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (chosen),
+    .in_data   (skid_in),
+    .in_ready  (skid_ready),
+    .out_valid (out_valid),
+    .out_data  (skid_out),
+    .out_ready (out_ready)
+  );
+
+  assign out_dest = skid_out[132:130];
+  assign out_user = skid_out[129];
+  assign out_last = skid_out[128];
+  assign out_data = skid_out[127:0];
+
+endmodule

@@ -1,0 +1,112 @@
+// ============================================================================
+// vpa_distribution.sv  Micro-op and line-store write registers to tiles
+// ============================================================================
+
+module vpa_distribution (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Sequencer
+  input  logic        issue_valid,
+  input  logic [63:0] issue_data,
+  input  logic        issue_load,
+  input  logic [2:0]  issue_address,
+  input  logic [7:0]  issue_select,
+
+  // Write lanes
+  input  logic [1:0]  lane_valid,
+  input  logic [75:0] lane_word [2],
+
+  // Tiles
+  output logic        uop_valid,
+  output logic [63:0] uop_data,
+  output logic        uop_load,
+  output logic [2:0]  uop_addr,
+  output logic [7:0]  uop_sel,
+  output logic [7:0]  lsw_valid,
+  output logic [7:0]  lsw_addr [8],
+  output logic [63:0] lsw_data [8],
+  output logic [7:0]  lsw_last
+);
+
+  logic uop_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uop_valid <= 1'b0;
+      uop_sel   <= '0;
+    end else begin
+      uop_valid <= issue_valid;
+      uop_sel   <= issue_select;
+    end
+  end
+
+  // Micro-op fields change only with a valid micro-op
+  vpa_clock_gate u_uop_gate (
+    .clk       (clk),
+    .enable    (issue_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (uop_clk)
+  );
+
+  always_ff @(posedge uop_clk) begin
+    if (!rst_n) begin
+      uop_data <= '0;
+      uop_load <= 1'b0;
+      uop_addr <= '0;
+    end else begin
+      uop_data <= issue_data;
+      uop_load <= issue_load;
+      uop_addr <= issue_address;
+    end
+  end
+
+  // Each tile takes its word from the lane that serves its strip
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile
+    logic [1:0]  match;
+    logic        write_clk;
+    logic        last;
+    logic [7:0]  address;
+    logic [63:0] data;
+
+    assign match[0] = lane_valid[0] & (lane_word[0][75:73] == 3'(tile));
+    assign match[1] = lane_valid[1] & (lane_word[1][75:73] == 3'(tile));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lsw_valid[tile] <= 1'b0;
+      end else begin
+        lsw_valid[tile] <= |match;
+      end
+    end
+
+    vpa_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    ((|match) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (!rst_n) begin
+        last    <= 1'b0;
+        address <= '0;
+        data    <= '0;
+      end else if (match[0]) begin
+        last    <= lane_word[0][72];
+        address <= lane_word[0][71:64];
+        data    <= lane_word[0][63:0];
+      end else begin
+        last    <= lane_word[1][72];
+        address <= lane_word[1][71:64];
+        data    <= lane_word[1][63:0];
+      end
+    end
+
+    assign lsw_last[tile] = last;
+    assign lsw_addr[tile] = address;
+    assign lsw_data[tile] = data;
+  end
+
+endmodule

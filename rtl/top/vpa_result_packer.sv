@@ -1,0 +1,133 @@
+// ============================================================================
+// vpa_result_packer.sv  Packs one tile's results into output beats
+// ============================================================================
+
+module vpa_result_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         frame_start,
+  input  logic         used,
+  input  logic         res_format,
+  input  logic [9:0]   out_width,
+
+  // Tile result FIFO
+  input  logic         res_valid,
+  input  logic [15:0]  res_data,
+  output logic         res_ready,
+
+  // Completed beat
+  output logic         beat_valid,
+  output logic [127:0] beat_data,
+  output logic         beat_last,
+  output logic         beat_first,
+  input  logic         beat_taken
+);
+
+  logic [127:0] gather;
+  logic [127:0] gather_written;
+  logic [3:0]   fill;
+  logic [9:0]   column;
+  logic         first_pending;
+
+  logic         take;
+  logic [3:0]   last_lane;
+  logic         row_end;
+  logic         beat_end;
+  logic [3:0]   fill_next;
+  logic [9:0]   column_next;
+  logic         beat_valid_next;
+  logic         completes_next;
+  logic         gather_clk;
+  logic         beat_clk;
+
+  assign take      = res_ready & res_valid;
+  assign last_lane = res_format ? 4'd7 : 4'd15;
+  assign row_end   = column == (out_width - 10'd1);
+  assign beat_end  = (fill == last_lane) | row_end;
+
+  always_comb begin
+    gather_written = gather;
+    if (res_format) begin
+      gather_written[16*fill[2:0] +: 16] = res_data;
+    end else begin
+      gather_written[8*fill +: 8] = res_data[7:0];
+    end
+  end
+
+  // Counters after this edge
+  always_comb begin
+    fill_next       = fill;
+    column_next     = column;
+    beat_valid_next = beat_valid & !beat_taken;
+    if (take) begin
+      fill_next   = beat_end ? 4'd0 : fill + 4'd1;
+      column_next = row_end ? 10'd0 : column + 10'd1;
+      if (beat_end) begin
+        beat_valid_next = 1'b1;
+      end
+    end
+  end
+
+  // A result that would complete a beat is only taken when the beat
+  // register will be free for it
+  assign completes_next = (fill_next == last_lane) | (column_next == (out_width - 10'd1));
+
+  // START only marks the next beat as the first of the strip, so results of
+  // an earlier program that are still draining are kept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill          <= '0;
+      column        <= '0;
+      first_pending <= 1'b1;
+      beat_valid    <= 1'b0;
+      res_ready     <= 1'b0;
+    end else begin
+      fill       <= fill_next;
+      column     <= column_next;
+      beat_valid <= beat_valid_next;
+      res_ready  <= used & (!completes_next | !beat_valid_next);
+      if (frame_start) begin
+        first_pending <= 1'b1;
+      end else if (take && beat_end) begin
+        first_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Wide registers are clocked only when a result arrives
+  vpa_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (take | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  vpa_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    ((take & beat_end) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    if (!rst_n || beat_end) begin
+      gather <= '0;
+    end else begin
+      gather <= gather_written;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      beat_data  <= '0;
+      beat_last  <= 1'b0;
+      beat_first <= 1'b0;
+    end else begin
+      beat_data  <= gather_written;
+      beat_last  <= row_end;
+      beat_first <= first_pending;
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+// ============================================================================
+// vpa_row_tracker.sv  Rows written into every fed tile
+// ============================================================================
+
+module vpa_row_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_start,
+  input  logic [7:0]  fed_tiles,
+  input  logic [7:0]  row_done,
+  output logic [12:0] rows_written
+);
+
+  logic [12:0] tile_rows [8];
+  logic [12:0] level_one [4];
+  logic [12:0] level_two [2];
+
+  function automatic logic [12:0] lower(input logic [12:0] left, input logic [12:0] right);
+    lower = (left < right) ? left : right;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        tile_rows[tile] <= '0;
+      end
+    end else begin
+      for (int tile = 0; tile < 8; tile++) begin
+        if (row_done[tile]) begin
+          tile_rows[tile] <= tile_rows[tile] + 13'd1;
+        end
+      end
+    end
+  end
+
+  // Tiles that are not fed count as full
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      level_one[pair] = lower(fed_tiles[2*pair]     ? tile_rows[2*pair]     : '1,
+                              fed_tiles[2*pair + 1] ? tile_rows[2*pair + 1] : '1);
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      level_two[pair] = lower(level_one[2*pair], level_one[2*pair + 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      rows_written <= '0;
+    end else begin
+      rows_written <= lower(level_two[0], level_two[1]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,403 @@
+// ============================================================================
+// vpa_sequencer.sv  Microcode store, loops and micro-op issue
+// ============================================================================
+
+module vpa_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ctl_phase,
+
+  // Control strobes and registers
+  input  logic        start_strobe,
+  input  logic        abort_strobe,
+  input  logic [7:0]  start_pc,
+  input  logic [31:0] thresh0,
+  input  logic [31:0] thresh1,
+
+  // Microcode window
+  input  logic        ucode_request,
+  input  logic        ucode_write,
+  input  logic [7:0]  ucode_address,
+  input  logic [63:0] ucode_write_data,
+  output logic        ucode_done,
+  output logic        ucode_refused,
+  output logic [63:0] ucode_read_data,
+
+  // Row and hold state
+  input  logic [12:0] rows_written,
+  input  logic [12:0] frame_rows,
+  input  logic        hold,
+  input  logic [7:0]  tile_busy,
+
+  output logic        running,
+  output logic        frame_load,
+  output logic        frame_start,
+  output logic        halt_event,
+  output logic [12:0] out_row,
+
+  // Micro-op towards the distribution registers
+  output logic        issue_valid,
+  output logic [63:0] issue_data,
+  output logic        issue_load,
+  output logic [2:0]  issue_address,
+  output logic [7:0]  issue_select
+);
+
+  // ==========================================================================
+  // Kinds
+  // ==========================================================================
+
+  localparam logic [3:0] KIND_EXEC   = 4'h1;
+  localparam logic [3:0] KIND_SETR   = 4'h3;
+  localparam logic [3:0] KIND_LBRUN  = 4'h4;
+  localparam logic [3:0] KIND_LOOP   = 4'h8;
+  localparam logic [3:0] KIND_MASK   = 4'h9;
+  localparam logic [3:0] KIND_LOAD   = 4'hA;
+  localparam logic [3:0] KIND_WAITLB = 4'hB;
+  localparam logic [3:0] KIND_AHEAD  = 4'hC;
+  localparam logic [3:0] KIND_HALT   = 4'hF;
+
+  // Cycles after an LBRUN before sts_busy of its tiles can be trusted
+  localparam logic [3:0] LBRUN_SETTLE = 4'd4;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  logic        start_now;
+  logic        abort_now;
+  logic        ucode_access;
+  logic        ucode_refuse;
+  logic        stall;
+  logic        advance;
+
+  logic [7:0]  fetch_pc;
+  logic [7:0]  read_pc;
+  logic        read_valid;
+  logic [63:0] read_word;
+
+  logic [63:0] word;
+  logic        word_valid;
+  logic        word_is_data;
+  logic [2:0]  word_data_index;
+
+  logic [3:0]  load_left;
+  logic [2:0]  load_index;
+
+  logic [1:0]  loop_depth;
+  logic [7:0]  loop_start [2];
+  logic [7:0]  loop_end [2];
+  logic [16:0] loop_count [2];
+
+  logic [7:0]  tile_mask;
+  logic [3:0]  ahead;
+  logic [3:0]  lbrun_settle;
+  logic        lbrun_row_pending;
+  logic [1:0]  setr_step;
+  logic        ucode_access_seen;
+  logic        ucode_refuse_seen;
+
+  assign start_now    = start_strobe & ctl_phase & !running;
+  assign abort_now    = abort_strobe & ctl_phase & running;
+  assign ucode_access = ucode_request & ctl_phase & !running;
+  assign ucode_refuse = ucode_request & ctl_phase & running;
+  assign frame_load   = start_now;
+
+  // ==========================================================================
+  // Microcode store
+  // ==========================================================================
+
+  vpa_sram_256x64 u_ucode (
+    .clk        (clk),
+    .enable     (advance | ucode_access),
+    .write      (ucode_access & ucode_write),
+    .address    (running ? fetch_pc : ucode_address),
+    .write_data (ucode_write_data),
+    .read_data  (read_word)
+  );
+
+  // Window accesses answer one cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ucode_access_seen <= 1'b0;
+      ucode_refuse_seen <= 1'b0;
+      ucode_done        <= 1'b0;
+      ucode_refused     <= 1'b0;
+      ucode_read_data   <= '0;
+    end else begin
+      ucode_access_seen <= ucode_access;
+      ucode_refuse_seen <= ucode_refuse;
+      ucode_done        <= ucode_access_seen | ucode_refuse_seen;
+      if (ucode_access_seen) begin
+        ucode_read_data <= read_word;
+        ucode_refused   <= 1'b0;
+      end else if (ucode_refuse_seen) begin
+        ucode_read_data <= '0;
+        ucode_refused   <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decode stage waits
+  // ==========================================================================
+
+  logic [3:0]  word_kind;
+  logic        word_control;
+  logic [13:0] row_target;
+  logic [12:0] row_needed;
+  logic        rows_ready;
+  logic        exec_waits;
+  logic        waitlb_waits;
+
+  assign word_kind    = word[63:60];
+  assign word_control = word_valid & !word_is_data;
+
+  assign row_target = 14'(out_row) + 14'(ahead);
+  assign row_needed = (row_target < 14'(frame_rows)) ? row_target[12:0] : frame_rows;
+  assign rows_ready = rows_written >= row_needed;
+
+  assign exec_waits   = word_control & (word_kind == KIND_EXEC) & word[17] & !rows_ready;
+  assign waitlb_waits = word_control & (word_kind == KIND_WAITLB)
+                        & ((lbrun_settle != 4'd0) | ((tile_busy & tile_mask) != 8'd0));
+
+  assign stall   = hold | exec_waits | waitlb_waits;
+  assign advance = running & !stall;
+
+  // ==========================================================================
+  // Read stage: load tagging and loop set-up
+  // ==========================================================================
+
+  logic [3:0]  read_kind;
+  logic        read_is_data;
+  logic        read_pushes_loop;
+
+  assign read_kind        = read_word[63:60];
+  assign read_is_data     = load_left != 4'd0;
+  assign read_pushes_loop = advance & read_valid & !read_is_data & (read_kind == KIND_LOOP)
+                            & (loop_depth != 2'd2);
+
+  // Loop state seen by the fetch compare includes a LOOP word read in this
+  // cycle, so that a body ending at the very next word has no bubble.
+  logic [1:0]  seen_depth;
+  logic [7:0]  seen_start [2];
+  logic [7:0]  seen_end [2];
+  logic [16:0] seen_count [2];
+  logic [1:0]  next_depth;
+  logic [16:0] next_count [2];
+  logic [7:0]  next_pc;
+
+  always_comb begin
+    seen_depth = loop_depth;
+    for (int level = 0; level < 2; level++) begin
+      seen_start[level] = loop_start[level];
+      seen_end[level]   = loop_end[level];
+      seen_count[level] = loop_count[level];
+    end
+    if (read_pushes_loop) begin
+      seen_depth = loop_depth + 2'd1;
+      for (int level = 0; level < 2; level++) begin
+        if (loop_depth == 2'(level)) begin
+          seen_start[level] = read_pc + 8'd1;
+          seen_end[level]   = read_word[23:16];
+          seen_count[level] = (read_word[15:0] == 16'd0) ? 17'h10000 : 17'(read_word[15:0]);
+        end
+      end
+    end
+
+    // Loop end compare on the address being read
+    next_pc       = fetch_pc + 8'd1;
+    next_depth    = seen_depth;
+    next_count[0] = seen_count[0];
+    next_count[1] = seen_count[1];
+    if ((seen_depth == 2'd2) && (fetch_pc == seen_end[1])) begin
+      if (seen_count[1] > 17'd1) begin
+        next_pc       = seen_start[1];
+        next_count[1] = seen_count[1] - 17'd1;
+      end else if (fetch_pc == seen_end[0]) begin
+        if (seen_count[0] > 17'd1) begin
+          next_pc       = seen_start[0];
+          next_count[0] = seen_count[0] - 17'd1;
+          next_depth    = 2'd1;
+        end else begin
+          next_depth = 2'd0;
+        end
+      end else begin
+        next_depth = 2'd1;
+      end
+    end else if ((seen_depth == 2'd1) && (fetch_pc == seen_end[0])) begin
+      if (seen_count[0] > 17'd1) begin
+        next_pc       = seen_start[0];
+        next_count[0] = seen_count[0] - 17'd1;
+      end else begin
+        next_depth = 2'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fetch, read and decode registers
+  // ==========================================================================
+
+  logic halt_now;
+
+  assign halt_now = advance & word_control & (word_kind == KIND_HALT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running         <= 1'b0;
+      fetch_pc        <= '0;
+      read_pc         <= '0;
+      read_valid      <= 1'b0;
+      word            <= '0;
+      word_valid      <= 1'b0;
+      word_is_data    <= 1'b0;
+      word_data_index <= '0;
+      load_left       <= '0;
+      load_index      <= '0;
+      loop_depth      <= '0;
+      for (int level = 0; level < 2; level++) begin
+        loop_start[level] <= '0;
+        loop_end[level]   <= '0;
+        loop_count[level] <= '0;
+      end
+    end else if (start_now) begin
+      running    <= 1'b1;
+      fetch_pc   <= start_pc;
+      read_valid <= 1'b0;
+      word_valid <= 1'b0;
+      load_left  <= '0;
+      loop_depth <= '0;
+    end else if (abort_now || halt_now) begin
+      running    <= 1'b0;
+      read_valid <= 1'b0;
+      word_valid <= 1'b0;
+      load_left  <= '0;
+      loop_depth <= '0;
+    end else if (advance) begin
+      fetch_pc   <= next_pc;
+      read_pc    <= fetch_pc;
+      read_valid <= 1'b1;
+
+      word            <= read_word;
+      word_valid      <= read_valid;
+      word_is_data    <= read_is_data;
+      word_data_index <= load_index;
+
+      if (read_valid) begin
+        if (read_is_data) begin
+          load_left  <= load_left - 4'd1;
+          load_index <= load_index + 3'd1;
+        end else if (read_kind == KIND_LOAD) begin
+          load_left  <= 4'(read_word[2:0]) + 4'd1;
+          load_index <= '0;
+        end
+      end
+
+      loop_depth <= next_depth;
+      for (int level = 0; level < 2; level++) begin
+        loop_start[level] <= seen_start[level];
+        loop_end[level]   <= seen_end[level];
+        loop_count[level] <= next_count[level];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decode stage actions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_mask         <= '1;
+      ahead             <= '0;
+      out_row           <= '0;
+      lbrun_settle      <= '0;
+      lbrun_row_pending <= 1'b0;
+      setr_step         <= '0;
+      frame_start       <= 1'b0;
+      halt_event        <= 1'b0;
+    end else begin
+      frame_start <= start_now;
+      halt_event  <= halt_now;
+
+      if (lbrun_settle != 4'd0) begin
+        lbrun_settle <= lbrun_settle - 4'd1;
+      end
+      if (setr_step != 2'd0) begin
+        setr_step <= setr_step - 2'd1;
+      end
+
+      if (start_now) begin
+        tile_mask         <= '1;
+        ahead             <= '0;
+        out_row           <= '0;
+        lbrun_settle      <= '0;
+        lbrun_row_pending <= 1'b0;
+        setr_step         <= 2'd2;
+      end else if (advance && word_control) begin
+        case (word_kind)
+          KIND_EXEC: begin
+            if (word[25]) begin
+              out_row <= out_row + 13'd1;
+            end
+          end
+          KIND_LBRUN: begin
+            lbrun_settle <= LBRUN_SETTLE;
+            if (word[19]) begin
+              lbrun_row_pending <= 1'b1;
+            end
+          end
+          KIND_MASK: begin
+            tile_mask <= word[7:0];
+          end
+          KIND_WAITLB: begin
+            if (lbrun_row_pending) begin
+              out_row           <= out_row + 13'd1;
+              lbrun_row_pending <= 1'b0;
+            end
+          end
+          KIND_AHEAD: begin
+            ahead <= word[3:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  // The two threshold writes fill the cycles in which the first program word
+  // is still being read, so the program itself starts without delay.
+  always_comb begin
+    issue_valid   = 1'b0;
+    issue_data    = '0;
+    issue_load    = 1'b0;
+    issue_address = '0;
+    issue_select  = tile_mask;
+    if (setr_step == 2'd2) begin
+      issue_valid  = 1'b1;
+      issue_data   = {KIND_SETR, 8'h00, 4'hE, 16'h0000, thresh0};
+      issue_select = '1;
+    end else if (setr_step == 2'd1) begin
+      issue_valid  = 1'b1;
+      issue_data   = {KIND_SETR, 8'h00, 4'hF, 16'h0000, thresh1};
+      issue_select = '1;
+    end else if (advance && word_valid) begin
+      if (word_is_data) begin
+        issue_valid   = 1'b1;
+        issue_data    = word;
+        issue_load    = 1'b1;
+        issue_address = word_data_index;
+      end else if (!word_kind[3]) begin
+        issue_valid = 1'b1;
+        issue_data  = word;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// ============================================================================
+// vpa_strip_splitter.sv  Cuts input rows into strip line-store writes
+// ============================================================================
+
+module vpa_strip_splitter #(
+  parameter int BUFFER_DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        frame_start,
+  input  logic        running,
+  input  logic [12:0] out_row,
+
+  // Frame geometry
+  input  logic [8:0]  frame_beats,
+  input  logic [3:0]  frame_strips,
+  input  logic [11:0] frame_double_width,
+  input  logic [12:0] frame_odd_start,
+  input  logic [6:0]  frame_words,
+  input  logic [7:0]  frame_raw_base,
+  input  logic [7:0]  frame_raw_stride,
+  input  logic [2:0]  frame_raw_rows,
+  input  logic [23:0] frame_strip_tile,
+
+  // Input beats
+  input  logic        beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic        beat_last,
+  input  logic        beat_user,
+  output logic        beat_taken,
+
+  // Write lanes, tile-facing side
+  input  logic [7:0]  tile_ready,
+  output logic [1:0]  lane_valid,
+  output logic [75:0] lane_word [2],
+  output logic        frame_error
+);
+
+  logic [12:0] row_count;
+  logic [2:0]  row_slot;
+  logic [7:0]  row_base;
+  logic [8:0]  beat_index;
+  logic [63:0] octet_previous;
+  logic [12:0] row_limit;
+
+  logic [12:0] current_row;
+  logic [2:0]  current_slot;
+  logic [7:0]  current_base;
+  logic        accepting;
+  logic        row_open;
+  logic        lane_go;
+  logic        row_closed;
+
+  logic [1:0]  push_first;
+  logic [1:0]  push_second;
+  logic [75:0] word_first [2];
+  logic [75:0] word_second [2];
+  logic [1:0]  lane_done;
+  logic [1:0]  buffer_room;
+  logic [1:0]  head_valid;
+  logic [75:0] head_data [2];
+  logic [1:0]  pop;
+
+  // The cycle of START clears the counters, so no beat is taken in it
+  assign accepting = running & !frame_start;
+
+  // Row position of the beat
+  assign current_row  = beat_user ? '0 : row_count;
+  assign current_slot = beat_user ? '0 : row_slot;
+  assign current_base = beat_user ? frame_raw_base : row_base;
+
+  // A row is written only after the rows it would overwrite have been used
+  assign row_open   = current_row < row_limit;
+  assign lane_go    = beat_valid & accepting & row_open;
+  assign beat_taken = beat_valid & accepting & (&lane_done);
+  assign row_closed = beat_taken & beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_limit <= '0;
+    end else begin
+      row_limit <= out_row + 13'(frame_raw_rows);
+    end
+  end
+
+  // Row and beat counters
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      row_count      <= '0;
+      row_slot       <= '0;
+      row_base       <= frame_raw_base;
+      beat_index     <= '0;
+      octet_previous <= '0;
+      frame_error    <= 1'b0;
+    end else begin
+      frame_error <= row_closed & (beat_index != (frame_beats - 9'd1));
+      if (row_closed) begin
+        row_count      <= current_row + 13'd1;
+        beat_index     <= '0;
+        octet_previous <= '0;
+        if (current_slot >= (frame_raw_rows - 3'd1)) begin
+          row_slot <= '0;
+          row_base <= frame_raw_base;
+        end else begin
+          row_slot <= current_slot + 3'd1;
+          row_base <= current_base + frame_raw_stride;
+        end
+      end else if (beat_taken) begin
+        row_count      <= current_row;
+        row_slot       <= current_slot;
+        row_base       <= current_base;
+        beat_index     <= beat_index + 9'd1;
+        octet_previous <= beat_data[127:64];
+      end
+    end
+  end
+
+  // Even and odd strip lanes
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    vpa_write_lane #(
+      .PARITY (lane)
+    ) u_lane (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .restart            (frame_start | row_closed),
+      .frame_strips       (frame_strips),
+      .frame_double_width (frame_double_width),
+      .frame_odd_start    (frame_odd_start),
+      .frame_words        (frame_words),
+      .frame_strip_tile   (frame_strip_tile),
+      .beat_valid         (lane_go),
+      .beat_last          (beat_last),
+      .beat_index         (beat_index),
+      .octet_previous     (octet_previous),
+      .octet_low          (beat_data[63:0]),
+      .octet_high         (beat_data[127:64]),
+      .row_base           (current_base),
+      .buffer_room        (buffer_room[lane]),
+      .push_first         (push_first[lane]),
+      .push_second        (push_second[lane]),
+      .word_first         (word_first[lane]),
+      .word_second        (word_second[lane]),
+      .lane_done          (lane_done[lane])
+    );
+
+    vpa_write_buffer #(
+      .WIDTH (76),
+      .DEPTH (BUFFER_DEPTH)
+    ) u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .flush       (frame_start),
+      .push_first  (push_first[lane]),
+      .data_first  (word_first[lane]),
+      .push_second (push_second[lane]),
+      .data_second (word_second[lane]),
+      .pop         (pop[lane]),
+      .head_valid  (head_valid[lane]),
+      .head_data   (head_data[lane]),
+      .room        (buffer_room[lane])
+    );
+
+    // A word leaves only while its tile has room for everything in flight
+    assign pop[lane] = head_valid[lane] & tile_ready[head_data[lane][75:73]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_valid[lane] <= 1'b0;
+        lane_word[lane]  <= '0;
+      end else begin
+        lane_valid[lane] <= pop[lane];
+        lane_word[lane]  <= head_data[lane];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,88 @@
+// ============================================================================
+// vpa_write_buffer.sv  Two-in one-out line-store write FIFO
+// ============================================================================
+
+module vpa_write_buffer #(
+  parameter int WIDTH = 76,
+  parameter int DEPTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             flush,
+  input  logic             push_first,
+  input  logic [WIDTH-1:0] data_first,
+  input  logic             push_second,
+  input  logic [WIDTH-1:0] data_second,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             room
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [PW-1:0]    write_pointer;
+  logic [PW-1:0]    read_pointer;
+  logic [PW:0]      count;
+  logic [PW:0]      count_next;
+  logic [1:0]       pushed;
+  logic [WIDTH-1:0] bank_data [2];
+
+  assign pushed     = 2'(push_first) + 2'(push_second);
+  assign count_next = count + (PW+1)'(pushed) - (PW+1)'(pop & head_valid);
+  assign head_valid = (count != '0);
+  assign head_data  = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      room          <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + PW'(pushed);
+      read_pointer  <= read_pointer + PW'(pop & head_valid);
+      count         <= count_next;
+
+      // Room for two more words after this edge
+      room          <= count_next <= (PW+1)'(DEPTH - 2);
+    end
+  end
+
+  // The first word lands in the bank of the write pointer and the second in
+  // the other bank, so each bank needs one shared input mux
+  assign bank_data[0] = write_pointer[0] ? data_second : data_first;
+  assign bank_data[1] = write_pointer[0] ? data_first : data_second;
+
+  // One clock gate per entry; the gate is open in reset so that the
+  // synchronous reset reaches the entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic write_first;
+    logic write_second;
+    logic entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign write_first  = push_first & (write_pointer == PW'(index));
+    assign write_second = push_second & (PW'(write_pointer + PW'(1)) == PW'(index));
+
+    vpa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_first | write_second | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= bank_data[index % 2];
+      end
+    end
+
+    assign entry[index] = value;
+  end
+
+endmodule

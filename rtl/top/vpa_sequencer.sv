@@ -107,11 +107,17 @@ module vpa_sequencer (
   // Microcode store
   // ==========================================================================
 
+  // The macro's output is undefined after a cycle without enable, so a
+  // stalled sequencer reads the held word again instead of idling the macro.
+  logic [7:0] ucode_address_now;
+
+  assign ucode_address_now = !running ? ucode_address : (advance ? fetch_pc : read_pc);
+
   vpa_sram_256x64 u_ucode (
     .clk        (clk),
-    .enable     (advance | ucode_access),
+    .enable     (running | ucode_access),
     .write      (ucode_access & ucode_write),
-    .address    (running ? fetch_pc : ucode_address),
+    .address    (ucode_address_now),
     .write_data (ucode_write_data),
     .read_data  (read_word)
   );

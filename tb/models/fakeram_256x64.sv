@@ -13,13 +13,16 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
-  // Read-first port; the output holds while the macro is not enabled
+  // Read-first port; like the macro, the output is undefined after a cycle
+  // without enable
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

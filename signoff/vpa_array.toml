@@ -1,0 +1,34 @@
+# ============================================================================
+# vpa_array.toml  Sign-off configuration of the array top level
+# ============================================================================
+
+include = "signoff/vpa_array.limits.toml"
+design  = "designs/vpa_array.json"
+
+[files]
+synth = "build/flow/vpa_array/1_synth.v"
+odb   = "build/flow/vpa_array/6_final.odb"
+gds   = "build/flow/vpa_array/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vpa_array.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vpa_array.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "vpa_tile"
+lef  = "build/flow/vpa_tile/vpa_tile.lef"
+gds  = "build/flow/vpa_tile/6_final.gds"
+lib  = { slow = "build/flow/vpa_tile/vpa_tile_slow.lib", fast = "build/flow/vpa_tile/vpa_tile_fast.lib", typical = "build/flow/vpa_tile/vpa_tile_typical.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after floorplan"

@@ -645,7 +645,8 @@ Kind   Name     Action
 ====== ======== ===================================================================
 0x8    LOOP     Start a zero-overhead loop: body from the next word to
                 ``bits 23:16`` inclusive, ``bits 15:0`` iterations (0 means
-                65,536); two levels
+                65,536); two levels. Bits 31:24 start, bit 32 explicit start,
+                bit 33 re-arm (below)
 0x9    MASK     Tile mask = bits 7:0 (after START: all ones)
 0xA    LOAD     The next ``bits 2:0`` + 1 words go to the loop buffers of the
                 masked tiles, entries 0 upwards
@@ -653,6 +654,17 @@ Kind   Name     Action
 0xC    AHEAD    Row look-ahead for ``seq_wait`` = bits 3:0 (after START: 0)
 0xF    HALT     Stop; ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` set
 ====== ======== ===================================================================
+
+With bit 32 set, every iteration after the first starts at ``bits 31:24``
+instead of the next word. With bit 33 set, the loop is re-armed when its count
+runs out at its end word. Its count is reloaded from ``bits 15:0``, execution
+falls through past the end, and the loop keeps its level until the loop around
+it ends its last iteration, or until HALT, ABORT or START. An outer LOOP whose
+explicit start is the first body word of a re-armed inner LOOP placed right
+after it therefore spends no cycle on LOOP words after its first iteration.
+Both loops may end at the same word, and the outer body can hold no other
+loop. A program must not enter a loop body from outside except through its
+LOOP word or through such an explicit start.
 
 The sequencer counts output rows (``out_row``): one for each issued EXEC with
 ``row_end``, and one for each completed WAITLB that follows an LBRUN with

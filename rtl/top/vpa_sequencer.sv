@@ -88,6 +88,8 @@ module vpa_sequencer (
   logic [7:0]  loop_start [2];
   logic [7:0]  loop_end [2];
   logic [16:0] loop_count [2];
+  logic [16:0] loop_reload [2];
+  logic        loop_rearm [2];
 
   logic [7:0]  tile_mask;
   logic [3:0]  ahead;
@@ -189,55 +191,99 @@ module vpa_sequencer (
   logic [7:0]  seen_start [2];
   logic [7:0]  seen_end [2];
   logic [16:0] seen_count [2];
-  logic [1:0]  next_depth;
-  logic [16:0] next_count [2];
-  logic [7:0]  next_pc;
+  logic [16:0] seen_reload [2];
+  logic        seen_rearm [2];
+  logic        seen_at_end [2];
+  logic        seen_more [2];
+  logic [16:0] seen_less [2];
+  logic [16:0] read_count;
 
+  assign read_count = (read_word[15:0] == 16'd0) ? 17'h10000 : 17'(read_word[15:0]);
+
+  // The end and count compares are made before the LOOP word bypass, so the
+  // late microcode output passes only the bypass mux on its way to the loop
+  // decisions.
   always_comb begin
     seen_depth = loop_depth;
     for (int level = 0; level < 2; level++) begin
-      seen_start[level] = loop_start[level];
-      seen_end[level]   = loop_end[level];
-      seen_count[level] = loop_count[level];
+      seen_start[level]  = loop_start[level];
+      seen_end[level]    = loop_end[level];
+      seen_count[level]  = loop_count[level];
+      seen_reload[level] = loop_reload[level];
+      seen_rearm[level]  = loop_rearm[level];
+      seen_at_end[level] = fetch_pc == loop_end[level];
+      seen_more[level]   = loop_count[level] > 17'd1;
+      seen_less[level]   = loop_count[level] - 17'd1;
     end
     if (read_pushes_loop) begin
       seen_depth = loop_depth + 2'd1;
       for (int level = 0; level < 2; level++) begin
         if (loop_depth == 2'(level)) begin
-          seen_start[level] = read_pc + 8'd1;
-          seen_end[level]   = read_word[23:16];
-          seen_count[level] = (read_word[15:0] == 16'd0) ? 17'h10000 : 17'(read_word[15:0]);
+          seen_start[level]  = read_word[32] ? read_word[31:24] : read_pc + 8'd1;
+          seen_end[level]    = read_word[23:16];
+          seen_count[level]  = read_count;
+          seen_reload[level] = read_count;
+          seen_rearm[level]  = read_word[33];
+          seen_at_end[level] = fetch_pc == read_word[23:16];
+          seen_more[level]   = read_word[15:0] != 16'd1;
+          seen_less[level]   = read_count - 17'd1;
         end
       end
     end
+  end
 
-    // Loop end compare on the address being read
-    next_pc       = fetch_pc + 8'd1;
-    next_depth    = seen_depth;
-    next_count[0] = seen_count[0];
+  // Loop end compare on the address being read. A re-armed inner loop stays
+  // on the stack after its last iteration, so the outer end is also compared
+  // while it sits there.
+  logic        inner_end;
+  logic        inner_repeat;
+  logic        inner_done;
+  logic        outer_seen;
+  logic        outer_end;
+  logic        outer_repeat;
+  logic        outer_done;
+  logic [1:0]  next_depth;
+  logic [16:0] next_count [2];
+  logic [7:0]  next_pc;
+
+  assign inner_end    = (seen_depth == 2'd2) & seen_at_end[1];
+  assign inner_repeat = inner_end & seen_more[1];
+  assign inner_done   = inner_end & !inner_repeat;
+
+  assign outer_seen   = (seen_depth == 2'd1)
+                        | ((seen_depth == 2'd2) & !inner_repeat & (inner_done | seen_rearm[1]));
+  assign outer_end    = outer_seen & seen_at_end[0];
+  assign outer_repeat = outer_end & seen_more[0];
+  assign outer_done   = outer_end & !outer_repeat;
+
+  always_comb begin
+    next_pc = fetch_pc + 8'd1;
+    if (inner_repeat) begin
+      next_pc = seen_start[1];
+    end else if (outer_repeat) begin
+      next_pc = seen_start[0];
+    end
+
     next_count[1] = seen_count[1];
-    if ((seen_depth == 2'd2) && (fetch_pc == seen_end[1])) begin
-      if (seen_count[1] > 17'd1) begin
-        next_pc       = seen_start[1];
-        next_count[1] = seen_count[1] - 17'd1;
-      end else if (fetch_pc == seen_end[0]) begin
-        if (seen_count[0] > 17'd1) begin
-          next_pc       = seen_start[0];
-          next_count[0] = seen_count[0] - 17'd1;
-          next_depth    = 2'd1;
-        end else begin
-          next_depth = 2'd0;
-        end
-      end else begin
-        next_depth = 2'd1;
-      end
-    end else if ((seen_depth == 2'd1) && (fetch_pc == seen_end[0])) begin
-      if (seen_count[0] > 17'd1) begin
-        next_pc       = seen_start[0];
-        next_count[0] = seen_count[0] - 17'd1;
-      end else begin
-        next_depth = 2'd0;
-      end
+    if (inner_repeat) begin
+      next_count[1] = seen_less[1];
+    end else if (inner_done) begin
+      next_count[1] = seen_reload[1];
+    end
+
+    next_count[0] = seen_count[0];
+    if (outer_repeat) begin
+      next_count[0] = seen_less[0];
+    end else if (outer_done) begin
+      next_count[0] = seen_reload[0];
+    end
+
+    // Ending the outer loop also drops a re-armed inner one
+    next_depth = seen_depth;
+    if (outer_done) begin
+      next_depth = seen_rearm[0] ? 2'd1 : 2'd0;
+    end else if (inner_done && !seen_rearm[1]) begin
+      next_depth = 2'd1;
     end
   end
 
@@ -263,9 +309,11 @@ module vpa_sequencer (
       load_index      <= '0;
       loop_depth      <= '0;
       for (int level = 0; level < 2; level++) begin
-        loop_start[level] <= '0;
-        loop_end[level]   <= '0;
-        loop_count[level] <= '0;
+        loop_start[level]  <= '0;
+        loop_end[level]    <= '0;
+        loop_count[level]  <= '0;
+        loop_reload[level] <= '0;
+        loop_rearm[level]  <= 1'b0;
       end
     end else if (start_now) begin
       running    <= 1'b1;
@@ -302,9 +350,11 @@ module vpa_sequencer (
 
       loop_depth <= next_depth;
       for (int level = 0; level < 2; level++) begin
-        loop_start[level] <= seen_start[level];
-        loop_end[level]   <= seen_end[level];
-        loop_count[level] <= next_count[level];
+        loop_start[level]  <= seen_start[level];
+        loop_end[level]    <= seen_end[level];
+        loop_count[level]  <= next_count[level];
+        loop_reload[level] <= seen_reload[level];
+        loop_rearm[level]  <= seen_rearm[level];
       end
     end
   end

@@ -25,6 +25,7 @@ module vpa_array_smoke_tb;
   localparam int SECOND_PC       = 8'h40;
   localparam int SECOND_LEN      = 10;
   localparam int THIRD_PC        = 8'h60;
+  localparam int LOOP_PC         = 8'h80;
 
   localparam logic [31:0] THRESH0  = 32'hCAFE_0001;
   localparam logic [31:0] THRESH1  = 32'hBEEF_0002;
@@ -234,6 +235,16 @@ module vpa_array_smoke_tb;
     op_loop = {4'h8, 36'd0, last, count};
   endfunction
 
+  function automatic logic [63:0] op_loop_full(input logic [7:0] last, input logic [15:0] count,
+                                                input logic [7:0] start, input bit explicit_start,
+                                                input bit rearm);
+    op_loop_full = {4'h8, 26'd0, rearm, explicit_start, start, last, count};
+  endfunction
+
+  function automatic logic [63:0] op_mark(input int mark);
+    op_mark = op_setr(4'd1, 32'h5EC0_0000 + 32'(mark));
+  endfunction
+
   logic [63:0] program_word [PROGRAM_LEN];
   logic [63:0] second_word [SECOND_LEN];
   logic [63:0] third_word [3];
@@ -351,6 +362,19 @@ module vpa_array_smoke_tb;
     end
   end
 
+  // Loop programs record one entry a cycle from the threshold SETR on,
+  // with 0 for a cycle without a micro-op
+  bit          stream_armed;
+  logic [63:0] stream [$];
+
+  always @(negedge clk) begin
+    if (rst_n && stream_armed) begin
+      if ((stream.size() != 0) || (dut.uop_valid && (dut.uop_data == {4'h3, 8'd0, 4'hE, 16'd0, THRESH0}))) begin
+        stream.push_back(dut.uop_valid ? dut.uop_data : 64'd0);
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n && dut.uop_valid && (uop_seen < 2)) begin
       uop_first[uop_seen] = dut.uop_data;
@@ -438,6 +462,209 @@ module vpa_array_smoke_tb;
     check(beat_total == ROWS * STRIPS * result_beats,
           $sformatf("%s: result beats %0d, expected %0d", what, beat_total, ROWS * STRIPS * result_beats));
     check(beat_errors == 0, $sformatf("%s: result beat mismatches %0d", what, beat_errors));
+  endtask
+
+  // ==========================================================================
+  // Loop programs
+  // ==========================================================================
+
+  logic [63:0] case_program [$];
+  logic [63:0] case_expected [$];
+
+  task automatic expect_marks(input int first, input int last);
+    for (int mark = first; mark <= last; mark++) begin
+      case_expected.push_back(op_mark(mark));
+    end
+  endtask
+
+  task automatic expect_idle(input int cycles);
+    repeat (cycles) case_expected.push_back(64'd0);
+  endtask
+
+  // Runs case_program from LOOP_PC and compares the stream with
+  // case_expected, cycle by cycle or, with stalls, in order only
+  task automatic run_loop_case(input string what, input bit order_only);
+    logic [63:0] seen [$];
+    logic [63:0] wanted [$];
+    int          errors;
+    for (int index = 0; index < case_program.size(); index++) begin
+      write_ok(12'h400 + 12'(8 * (LOOP_PC + index)), case_program[index][31:0]);
+      write_ok(12'h404 + 12'(8 * (LOOP_PC + index)), case_program[index][63:32]);
+    end
+    write_ok(12'h00C, 32'h3);
+    write_ok(12'h014, LOOP_PC);
+    stream.delete();
+    stream_armed = 1;
+    write_ok(12'h000, 1);
+    wait_irq();
+    check(irq == 1'b1, $sformatf("%s: irq after HALT", what));
+    repeat (20) @(posedge clk);
+    stream_armed = 0;
+    write_ok(12'h00C, 32'h3);
+
+    wanted.push_back({4'h3, 8'd0, 4'hE, 16'd0, THRESH0});
+    wanted.push_back({4'h3, 8'd0, 4'hF, 16'd0, THRESH1});
+    foreach (case_expected[index]) begin
+      if (!order_only || (case_expected[index] != 64'd0)) begin
+        wanted.push_back(case_expected[index]);
+      end
+    end
+    foreach (stream[index]) begin
+      if (!order_only || (stream[index] != 64'd0)) begin
+        seen.push_back(stream[index]);
+      end
+    end
+
+    errors = 0;
+    for (int index = 0; index < seen.size(); index++) begin
+      logic [63:0] expected;
+      expected = (index < wanted.size()) ? wanted[index] : 64'd0;
+      if (seen[index] != expected) begin
+        errors++;
+        if (errors < 4) begin
+          $display("%s: cycle %0d micro-op 0x%016x, expected 0x%016x", what, index, seen[index], expected);
+        end
+      end
+    end
+    check(seen.size() >= wanted.size(),
+          $sformatf("%s: %0d stream entries, expected at least %0d", what, seen.size(), wanted.size()));
+    check(errors == 0, $sformatf("%s: %0d stream mismatches", what, errors));
+    case_program.delete();
+    case_expected.delete();
+  endtask
+
+  // Row loop: the outer LOOP starts its body at the group body, so the
+  // inner LOOP word is read only in the first row
+  task automatic row_case(input int rows, input int groups);
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 5), 16'(rows), 8'(LOOP_PC + 2), 1, 0));
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 3), 16'(groups), 8'd0, 0, 1));
+    for (int mark = 1; mark <= 5; mark++) begin
+      case_program.push_back(op_mark(mark));
+    end
+    case_program.push_back({4'hF, 60'd0});
+    expect_idle(2);
+    repeat (rows) begin
+      repeat (groups) expect_marks(1, 2);
+      expect_marks(3, 4);
+    end
+    expect_marks(5, 5);
+    run_loop_case($sformatf("re-armed loop, %0d rows of %0d groups", rows, groups), 0);
+  endtask
+
+  // Both loops end at the same word
+  task automatic shared_end_case(input int rows, input int groups);
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 3), 16'(rows), 8'(LOOP_PC + 2), 1, 0));
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 3), 16'(groups), 8'd0, 0, 1));
+    for (int mark = 1; mark <= 3; mark++) begin
+      case_program.push_back(op_mark(mark));
+    end
+    case_program.push_back({4'hF, 60'd0});
+    expect_idle(2);
+    repeat (rows * groups) expect_marks(1, 2);
+    expect_marks(3, 3);
+    run_loop_case($sformatf("re-armed loop with shared end, %0d rows of %0d groups", rows, groups), 0);
+  endtask
+
+  // One-word bodies, ending at the word after the inner LOOP
+  task automatic short_body_case(input int rows, input int groups, input bit shared_end);
+    int last;
+    last = shared_end ? LOOP_PC + 2 : LOOP_PC + 3;
+    case_program.push_back(op_loop_full(8'(last), 16'(rows), 8'(LOOP_PC + 2), 1, 0));
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 2), 16'(groups), 8'd0, 0, 1));
+    case_program.push_back(op_mark(1));
+    if (!shared_end) begin
+      case_program.push_back(op_mark(2));
+    end
+    case_program.push_back(op_mark(3));
+    case_program.push_back({4'hF, 60'd0});
+    expect_idle(2);
+    repeat (rows) begin
+      repeat (groups) expect_marks(1, 1);
+      if (!shared_end) begin
+        expect_marks(2, 2);
+      end
+    end
+    expect_marks(3, 3);
+    run_loop_case($sformatf("re-armed one-word loop, shared end %0d, %0d rows of %0d groups",
+                            shared_end, rows, groups), 0);
+  endtask
+
+  // Nested form without the new fields: the inner LOOP costs a cycle a row
+  task automatic plain_nest_case(input int rows, input int groups, input bit shared_end);
+    int last;
+    last = shared_end ? LOOP_PC + 3 : LOOP_PC + 4;
+    case_program.push_back(op_loop(8'(last), 16'(rows)));
+    case_program.push_back(op_loop(8'(LOOP_PC + 3), 16'(groups)));
+    for (int mark = 1; mark <= 2; mark++) begin
+      case_program.push_back(op_mark(mark));
+    end
+    if (!shared_end) begin
+      case_program.push_back(op_mark(3));
+    end
+    case_program.push_back(op_mark(4));
+    case_program.push_back({4'hF, 60'd0});
+    expect_idle(1);
+    repeat (rows) begin
+      expect_idle(1);
+      repeat (groups) expect_marks(1, 2);
+      if (!shared_end) begin
+        expect_marks(3, 3);
+      end
+    end
+    expect_marks(4, 4);
+    run_loop_case($sformatf("plain nested loop, shared end %0d, %0d rows of %0d groups",
+                            shared_end, rows, groups), 0);
+  endtask
+
+  // Re-armed inner loop whose LOOP word is read again in every row
+  task automatic reread_case(input int rows, input int groups);
+    case_program.push_back(op_loop(8'(LOOP_PC + 4), 16'(rows)));
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 3), 16'(groups), 8'd0, 0, 1));
+    for (int mark = 1; mark <= 4; mark++) begin
+      case_program.push_back(op_mark(mark));
+    end
+    case_program.push_back({4'hF, 60'd0});
+    expect_idle(1);
+    repeat (rows) begin
+      expect_idle(1);
+      repeat (groups) expect_marks(1, 2);
+      expect_marks(3, 3);
+    end
+    expect_marks(4, 4);
+    run_loop_case($sformatf("re-armed loop read every row, %0d rows of %0d groups", rows, groups), 0);
+  endtask
+
+  // WAITLB stalls while the address being read is the inner end and,
+  // later, the outer end
+  task automatic stall_case(input int rows, input int groups);
+    logic [63:0] lbrun;
+    lbrun = {4'h4, 40'd0, 1'b0, 3'd0, 16'd3};
+    case_program.push_back({4'hA, 60'd0});
+    case_program.push_back(64'd0);
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 12), 16'(rows), 8'(LOOP_PC + 4), 1, 0));
+    case_program.push_back(op_loop_full(8'(LOOP_PC + 8), 16'(groups), 8'd0, 0, 1));
+    case_program.push_back(op_mark(1));
+    case_program.push_back(lbrun);
+    case_program.push_back({4'hB, 60'd0});
+    case_program.push_back(op_mark(2));
+    case_program.push_back(op_mark(3));
+    case_program.push_back(lbrun);
+    case_program.push_back({4'hB, 60'd0});
+    case_program.push_back(op_mark(4));
+    case_program.push_back(op_mark(5));
+    case_program.push_back(op_mark(6));
+    case_program.push_back({4'hF, 60'd0});
+    repeat (rows) begin
+      repeat (groups) begin
+        expect_marks(1, 1);
+        case_expected.push_back(lbrun);
+        expect_marks(2, 3);
+      end
+      case_expected.push_back(lbrun);
+      expect_marks(4, 5);
+    end
+    expect_marks(6, 6);
+    run_loop_case($sformatf("re-armed loop with WAITLB stalls, %0d rows of %0d groups", rows, groups), 1);
   endtask
 
   initial begin
@@ -573,6 +800,21 @@ module vpa_array_smoke_tb;
     write_ok(12'h000, 2);
     read_expect(12'h004, 32'h0, "ABORT stops the program without DONE");
     read_expect(12'h008, 32'h0, "no error after ABORT");
+
+    // Loop programs
+    row_case(3, 4);
+    row_case(1, 4);
+    row_case(3, 1);
+    shared_end_case(3, 2);
+    shared_end_case(1, 2);
+    short_body_case(3, 3, 0);
+    short_body_case(1, 3, 0);
+    short_body_case(3, 2, 1);
+    plain_nest_case(3, 4, 0);
+    plain_nest_case(3, 2, 1);
+    reread_case(3, 2);
+    stall_case(3, 2);
+    read_expect(12'h008, 32'h0, "no error after the loop programs");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -27,7 +27,8 @@ tb/vpa_tb_program.sv.
 2.1 Definitions
 ---------------
 
-Both filters have an apron of 1 and 8-bit results.
+The three filters have an apron of 1. The Gaussian and the median give 8-bit
+results and the Sobel magnitude 16-bit results.
 
 ==================== ==========================================================
 Graph                Result
@@ -35,6 +36,9 @@ Graph                Result
 3x3 Gaussian         ``(S + 8) >> 4`` with ``S = sum k[r][c] x w[r][c]`` and
                      ``k = [1 2 1; 2 4 2; 1 2 1]``
 3x3 median           Fifth smallest of the nine taps
+Sobel magnitude      ``|gx| + |gy|`` with
+                     ``gx = (w02 + 2 w12 + w22) - (w00 + 2 w10 + w20)`` and
+                     ``gy = (w20 + 2 w21 + w22) - (w00 + 2 w01 + w02)``
 ==================== ==========================================================
 
 2.2 Context
@@ -43,21 +47,24 @@ Graph                Result
 The Gaussian runs in two 16-bit lanes. ALU 0 adds the corner pairs to twice
 the edge pairs, ALU 1 adds four times the centre in the low lane and ALU 2
 adds the lanes. The post stage supplies the rounding, since its shift of 4
-computes ``(x + 8) >> 4``. The median uses the sorter alone. The context
-words are listed in the following table.
+computes ``(x + 8) >> 4``. The Sobel magnitude forms ``gx`` in the low lane
+and ``gy`` in the high lane, takes both absolute values and adds the lanes.
+The median uses the sorter alone. The context words are listed in the
+following table, with packed operands given as (low lane, high lane).
 
-=========== ========================================= ==============================
-Field       Gaussian                                  Median
-=========== ========================================= ==============================
-PK0         ``w00 + w02``, ``w20 + w22``              unused
-PK1         ``w01 + w21``, ``w10 + w12``              unused
-ALU 0       ``PK0 + (PK1 << 1)``                      unused
-ALU 1       ``+ (w11 << 2)``                          unused
-ALU 2       HADD (sum of the lanes)                   unused
-ALU 3       PASSA                                     unused
-Sorter      off                                       median of window A
-Post        ALU 3, shift 4, unsigned 8-bit            sorter, unsigned 8-bit
-=========== ========================================= ==============================
+====== ============================== ============================== ======================
+Field  Gaussian                       Sobel magnitude                Median
+====== ============================== ============================== ======================
+PK0    ``w00 + w02``, ``w20 + w22``   ``w02 - w00``, ``w20 - w00``   unused
+PK1    ``w01 + w21``, ``w10 + w12``   ``w12 - w10``, ``w21 - w01``   unused
+PK2    unused                         ``w22 - w20``, ``w22 - w02``   unused
+ALU 0  ``PK0 + (PK1 << 1)``           ``PK0 + (PK1 << 1)``           unused
+ALU 1  ``+ (w11 << 2)``               ``+ PK2``                      unused
+ALU 2  HADD (sum of the lanes)        ABS                            unused
+ALU 3  PASSA                          HADD                           unused
+Sorter off                            off                            median of window A
+Post   ALU 3, shift 4, unsigned 8-bit ALU 3, unsigned 16-bit         sorter, unsigned 8-bit
+====== ============================== ============================== ======================
 
 2.3 Row schedule
 ----------------
@@ -160,13 +167,13 @@ busy. Its result (16 bits) is defined as follows, with all sums in the low
 Term         Definition
 ============ ==================================================================
 ``P``        Four-lane product of ``PK0 = (w12 - w10, w21 - w01)`` and
-             ``PK1 = (w22 - w20, w22 - w02)``, byte by byte, signed, shifted
-             right by 2 and saturated to signed 8 bits
+             ``PK1 = (w22 - w20, w22 - w02)`` (low lane first), byte by
+             byte, signed, shifted right by 2 and saturated to signed 8 bits
 ``S``        ``w00 + w02 + 2(w01 + w21) + 4 w11``
 Result       ``((S + P) mod 2^16) XOR median``
 ============ ==================================================================
 
-Each slot of a group uses its own context (slot modulo 4), all four holding
+Slot ``j`` of a group uses context ``j mod 4``, and all four contexts hold
 the same configuration, so every context's clock gate opens. Slots 3 to 5 of
 a regular group read the same row words into window B, which no operand
 uses, so the line store is busy in 6 slots of 8 and the two free slots take
@@ -221,7 +228,8 @@ left out.
 6.2 Mapping
 -----------
 
-The Canny pair is not mapped yet, and the bench has no Canny run. The
+The Canny pair is not mapped yet. The bench accepts ``+test=canny`` but the
+run fails at once, so no ``canny_px_per_cycle`` figure is printed. The
 budget below shows why one micro-op a pixel in each tile of a pair is not
 enough on this micro-op set.
 
@@ -246,3 +254,21 @@ printed. Its first node needs the Sobel gradients saturated to signed 8 bits
 as multiplier operands, which the crossbar can supply only from the register
 file, so the node takes at least two micro-ops a pixel in tile A, and the
 3x3 sums of the three products take further micro-ops in both tiles.
+
+8. Measured rates
+=================
+
+The rates below were measured by the testbench on the RTL with Verilator at
+a ``clk`` period of 0.943 ns, over whole output rows in steady state. The
+geometry of each run is given with it.
+
+============ ================================ =================
+Run          Geometry                         Measured
+============ ================================ =================
+filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
+median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
+workload     8 strips of 64, 40 rows, 16-bit  8.00 px/cycle
+links        chain 1, 1,024 words             1.00 words/cycle
+Canny pair   not mapped                       not measured
+Harris pair  not mapped                       not measured
+============ ================================ =================

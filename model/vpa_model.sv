@@ -1,0 +1,264 @@
+// ============================================================================
+// vpa_model.sv  Bit-exact reference model of the graphs
+// ============================================================================
+
+package vpa_model;
+
+  typedef int plane_t[];
+
+  // ==========================================================================
+  // Frame access
+  // ==========================================================================
+
+  function automatic int at(const ref plane_t image, input int width, input int row, input int col);
+    return image[row * width + col];
+  endfunction
+
+  function automatic int clamp(input int value, input int low, input int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int abs_value(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // ==========================================================================
+  // 3x3 kernels on one window
+  // ==========================================================================
+
+  function automatic int gauss_window(input int w[9]);
+    int sum;
+    sum = w[0] + 2 * w[1] + w[2]
+        + 2 * w[3] + 4 * w[4] + 2 * w[5]
+        + w[6] + 2 * w[7] + w[8];
+    return (sum + 8) >> 4;
+  endfunction
+
+  function automatic int median_window(input int w[9]);
+    int sorted[9];
+    int swap;
+    sorted = w;
+    for (int i = 1; i < 9; i++) begin
+      for (int j = i; j > 0 && sorted[j - 1] > sorted[j]; j--) begin
+        swap = sorted[j];
+        sorted[j] = sorted[j - 1];
+        sorted[j - 1] = swap;
+      end
+    end
+    return sorted[4];
+  endfunction
+
+  // Gradient magnitude |gx| + |gy|, 16-bit
+  function automatic int sobel_window(input int w[9]);
+    int gx;
+    int gy;
+    gx = (w[2] + 2 * w[5] + w[8]) - (w[0] + 2 * w[3] + w[6]);
+    gy = (w[6] + 2 * w[7] + w[8]) - (w[0] + 2 * w[1] + w[2]);
+    return abs_value(gx) + abs_value(gy);
+  endfunction
+
+  // Centre (1,1) of the window taken at (row, col) as its top left tap
+  function automatic void window_at(const ref plane_t image, input int width, input int row,
+                                    input int col, output int w[9]);
+    for (int r = 0; r < 3; r++)
+      for (int c = 0; c < 3; c++)
+        w[r * 3 + c] = at(image, width, row + r, col + c);
+  endfunction
+
+  // ==========================================================================
+  // Single-stage filters (apron 1)
+  // ==========================================================================
+
+  localparam int KERNEL_GAUSS  = 0;
+  localparam int KERNEL_MEDIAN = 1;
+  localparam int KERNEL_SOBEL  = 2;
+
+  // Output pixel (row, col) is centred on input pixel (row + 1, col + 1)
+  function automatic void filter_frame(input int kernel, const ref plane_t image, input int width,
+                                       input int rows, output plane_t result);
+    int w[9];
+    int out_width;
+    int out_rows;
+    out_width = width - 2;
+    out_rows = rows - 2;
+    result = new[out_width * out_rows];
+    for (int row = 0; row < out_rows; row++) begin
+      for (int col = 0; col < out_width; col++) begin
+        window_at(image, width, row, col, w);
+        case (kernel)
+          KERNEL_GAUSS: result[row * out_width + col] = gauss_window(w);
+          KERNEL_MEDIAN: result[row * out_width + col] = median_window(w);
+          default: result[row * out_width + col] = sobel_window(w);
+        endcase
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Canny pair (apron 3)
+  // ==========================================================================
+
+  // Direction code of a gradient: 0 compares west and east, 2 north and south
+  function automatic int canny_direction(input int gx, input int gy);
+    int ax;
+    int ay;
+    ax = abs_value(gx);
+    ay = abs_value(gy);
+    if (2 * ax > 5 * ay)
+      return 0;
+    if (2 * ay > 5 * ax)
+      return 2;
+    if ((gx < 0) == (gy < 0))
+      return 3;
+    return 1;
+  endfunction
+
+  function automatic int canny_magnitude(input int gx, input int gy);
+    return clamp((abs_value(gx) + abs_value(gy)) >> 4, 0, 63);
+  endfunction
+
+  // Suppression as the sorter does it, on bytes holding magnitude << 2 | direction
+  function automatic int suppress_window(input int w[9]);
+    int centre;
+    int first;
+    int second;
+    centre = w[4] >> 2;
+    case (w[4] & 3)
+      0: begin
+        first = w[3] >> 2;
+        second = w[5] >> 2;
+      end
+      1: begin
+        first = w[2] >> 2;
+        second = w[6] >> 2;
+      end
+      2: begin
+        first = w[1] >> 2;
+        second = w[7] >> 2;
+      end
+      default: begin
+        first = w[0] >> 2;
+        second = w[8] >> 2;
+      end
+    endcase
+    return (centre > first && centre >= second) ? centre : 0;
+  endfunction
+
+  function automatic int double_threshold(input int magnitude, input int low, input int high);
+    if (magnitude >= high)
+      return 255;
+    if (magnitude >= low)
+      return 128;
+    return 0;
+  endfunction
+
+  function automatic void canny_frame(const ref plane_t image, input int width, input int rows,
+                                      input int low, input int high, output plane_t result);
+    plane_t median;
+    plane_t packed_plane;
+    int w[9];
+    int gx;
+    int gy;
+    int median_width;
+    int packed_width;
+    int out_width;
+
+    // Median plane, apron 1
+    median_width = width - 2;
+    median = new[median_width * (rows - 2)];
+    for (int row = 0; row < rows - 2; row++) begin
+      for (int col = 0; col < median_width; col++) begin
+        window_at(image, width, row, col, w);
+        median[row * median_width + col] = median_window(w);
+      end
+    end
+
+    // Magnitude and direction plane, apron 2
+    packed_width = width - 4;
+    packed_plane = new[packed_width * (rows - 4)];
+    for (int row = 0; row < rows - 4; row++) begin
+      for (int col = 0; col < packed_width; col++) begin
+        window_at(median, median_width, row, col, w);
+        gx = (w[2] + 2 * w[5] + w[8]) - (w[0] + 2 * w[3] + w[6]);
+        gy = (w[6] + 2 * w[7] + w[8]) - (w[0] + 2 * w[1] + w[2]);
+        packed_plane[row * packed_width + col] = (canny_magnitude(gx, gy) << 2) | canny_direction(gx, gy);
+      end
+    end
+
+    // Suppression and double threshold, apron 3
+    out_width = width - 6;
+    result = new[out_width * (rows - 6)];
+    for (int row = 0; row < rows - 6; row++) begin
+      for (int col = 0; col < out_width; col++) begin
+        window_at(packed_plane, packed_width, row, col, w);
+        result[row * out_width + col] = double_threshold(suppress_window(w), low, high);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Power workload: gradient product node (apron 1)
+  // ==========================================================================
+
+  function automatic int signed_byte(input int value);
+    value = value & 8'hFF;
+    return (value >= 128) ? value - 256 : value;
+  endfunction
+
+  // Four-lane multiply of two 32-bit words, signed bytes, shift, saturate
+  function automatic int four_lane_product(input int a, input int b, input int shift);
+    int result;
+    int product;
+    result = 0;
+    for (int i = 0; i < 4; i++) begin
+      product = (signed_byte(a >> (8 * i)) * signed_byte(b >> (8 * i))) >>> shift;
+      result |= (clamp(product, -128, 127) & 8'hFF) << (8 * i);
+    end
+    return result;
+  endfunction
+
+  // Two 16-bit lanes of a packed operand
+  function automatic int packed_lanes(input int low, input int high);
+    return ((high & 16'hFFFF) << 16) | (low & 16'hFFFF);
+  endfunction
+
+  // Low 16-bit lane of the ALU chain, which is the pushed result
+  function automatic int workload_window(input int w[9]);
+    int product;
+    int sum;
+    product = four_lane_product(packed_lanes(w[5] - w[3], w[7] - w[1]),
+                                packed_lanes(w[8] - w[6], w[8] - w[2]), 2);
+    sum = (w[0] + w[2]) + ((w[1] + w[7]) << 1) + (w[4] << 2) + product;
+    return (sum & 16'hFFFF) ^ median_window(w);
+  endfunction
+
+  function automatic void workload_frame(const ref plane_t image, input int width, input int rows,
+                                         output plane_t result);
+    int w[9];
+    int out_width;
+    out_width = width - 2;
+    result = new[out_width * (rows - 2)];
+    for (int row = 0; row < rows - 2; row++) begin
+      for (int col = 0; col < out_width; col++) begin
+        window_at(image, width, row, col, w);
+        result[row * out_width + col] = workload_window(w);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Expected throughput
+  // ==========================================================================
+
+  // Broadcast filter schedule: eight cycles a group plus loop words a row
+  function automatic real expected_rate(input int strips, input int width, input int loop_cycles);
+    int groups;
+    groups = (width + 7) / 8;
+    return real'(strips * width) / real'(8 * groups + loop_cycles);
+  endfunction
+
+endpackage

@@ -1,0 +1,1734 @@
+// ============================================================================
+// vpa_array_tb.sv  Self-checking testbench of vpa_array
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vpa_array_tb;
+
+  import vpa_model::*;
+  import vpa_tb_program::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_CTRL         = 12'h000;
+  localparam logic [11:0] REG_STATUS       = 12'h004;
+  localparam logic [11:0] REG_ERR          = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] REG_START_PC     = 12'h014;
+  localparam logic [11:0] REG_ROW_WIDTH    = 12'h020;
+  localparam logic [11:0] REG_STRIP_WIDTH  = 12'h024;
+  localparam logic [11:0] REG_APRON        = 12'h028;
+  localparam logic [11:0] REG_STRIPS       = 12'h02C;
+  localparam logic [11:0] REG_STRIP_LIMIT  = 12'h030;
+  localparam logic [11:0] REG_RAW_LAYOUT   = 12'h034;
+  localparam logic [11:0] REG_RES_FORMAT   = 12'h038;
+  localparam logic [11:0] REG_ROWS         = 12'h03C;
+  localparam logic [11:0] REG_OUT_WIDTH    = 12'h040;
+  localparam logic [11:0] REG_STRIP_TILES  = 12'h044;
+  localparam logic [11:0] REG_THRESH0      = 12'h048;
+  localparam logic [11:0] REG_THRESH1      = 12'h04C;
+  localparam logic [11:0] REG_RESULT_TILES = 12'h050;
+  localparam logic [11:0] REG_UCODE        = 12'h400;
+
+  localparam int KERNEL_WORKLOAD = 3;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam int ERR_GEOM       = 0;
+  localparam int ERR_UCODE_BUSY = 1;
+  localparam int ERR_FRAME      = 2;
+  localparam int ERR_LINK       = 3;
+  localparam int ERR_CORE_RESET = 4;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         ctl_clk;
+  logic         ctl_rst_n;
+
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic         s_axis_tuser;
+
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         m_axis_tlast;
+  logic         m_axis_tuser;
+  logic [2:0]   m_axis_tdest;
+
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         irq;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [4:0]   scan_in;
+  logic [4:0]   scan_out;
+
+  vpa_array dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ctl_clk        (ctl_clk),
+    .ctl_rst_n      (ctl_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tdest   (m_axis_tdest),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns;
+  real    high_ns;
+  real    low_ns;
+  longint cycle;
+  longint watchdog_limit;
+  int     errors;
+  string  test_name;
+
+  // ctl_clk toggles at each clk rise, so the rising edges align
+  initial begin
+    clk = 1'b0;
+    ctl_clk = 1'b0;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      ctl_clk = !ctl_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    watchdog_limit = 200000;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_limit) begin
+      $display("BENCH FAIL watchdog: %s hung at cycle %0d", test_name, cycle);
+      $finish;
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  bit axil_abort;
+
+  task automatic axil_idle();
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_awaddr <= '0;
+    s_axil_wdata <= '0;
+    s_axil_wstrb <= '0;
+    s_axil_araddr <= '0;
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+  endtask
+
+  // One process drives the port and serves requests in order, so that the
+  // handshake code exists once however many tasks call it
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axil_request_t;
+
+  axil_request_t axil_queue[$];
+  logic [1:0]    axil_resp_of[int];
+  logic [31:0]   axil_data_of[int];
+  int            axil_issued;
+  int            axil_served;
+
+  // A transfer gives up when axil_abort is set, because a control reset
+  // drops its response
+  task automatic axil_transfer(input axil_request_t request, output logic [31:0] data,
+                               output logic [1:0] resp);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = !request.write;
+    data_done = 0;
+    waited = 0;
+    data = 'x;
+    resp = 2'bxx;
+    @(posedge ctl_clk);
+    if (request.write) begin
+      s_axil_awaddr <= request.address;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= request.data;
+      s_axil_wstrb <= request.strobe;
+      s_axil_wvalid <= 1'b1;
+    end else begin
+      s_axil_araddr <= request.address;
+      s_axil_arvalid <= 1'b1;
+    end
+    while (!(address_done && data_done)) begin
+      @(posedge ctl_clk);
+      if (request.write) begin
+        if (!address_done && s_axil_awready === 1'b1) begin
+          address_done = 1;
+          s_axil_awvalid <= 1'b0;
+        end
+        if (!data_done && s_axil_wready === 1'b1) begin
+          data_done = 1;
+          s_axil_wvalid <= 1'b0;
+        end
+      end else if (s_axil_arready === 1'b1) begin
+        address_done = 1;
+        data_done = 1;
+        s_axil_arvalid <= 1'b0;
+      end
+      waited++;
+      if (axil_abort || waited > 4000) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+        if (!axil_abort)
+          fail($sformatf("access to 0x%03h not accepted", request.address));
+        return;
+      end
+    end
+    waited = 0;
+    while (1) begin
+      @(posedge ctl_clk);
+      if (request.write && s_axil_bvalid === 1'b1) begin
+        resp = s_axil_bresp;
+        return;
+      end
+      if (!request.write && s_axil_rvalid === 1'b1) begin
+        resp = s_axil_rresp;
+        data = s_axil_rdata;
+        return;
+      end
+      waited++;
+      if (axil_abort || waited > 4000) begin
+        if (!axil_abort)
+          fail($sformatf("no response for 0x%03h", request.address));
+        return;
+      end
+    end
+  endtask
+
+  initial begin
+    axil_request_t request;
+    logic [31:0] data;
+    logic [1:0] resp;
+    axil_issued = 0;
+    axil_served = 0;
+    forever begin
+      wait (axil_queue.size() > 0);
+      request = axil_queue.pop_front();
+      axil_transfer(request, data, resp);
+      axil_served++;
+      axil_data_of[axil_served] = data;
+      axil_resp_of[axil_served] = resp;
+    end
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data,
+                            output logic [1:0] resp, input logic [3:0] strobe = 4'hF);
+    axil_request_t request;
+    int ticket;
+    request.write = 1;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    axil_queue.push_back(request);
+    axil_issued++;
+    ticket = axil_issued;
+    wait (axil_served >= ticket);
+    resp = axil_resp_of[ticket];
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data,
+                           output logic [1:0] resp);
+    axil_request_t request;
+    int ticket;
+    request.write = 0;
+    request.address = address;
+    request.data = 0;
+    request.strobe = 0;
+    axil_queue.push_back(request);
+    axil_issued++;
+    ticket = axil_issued;
+    wait (axil_served >= ticket);
+    resp = axil_resp_of[ticket];
+    data = axil_data_of[ticket];
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axil_write(address, data, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h: response %b", data, address, resp));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axil_read(address, data, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("read of 0x%03h: response %b", address, resp));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] field = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & field) !== (expected & field))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data & field,
+                     expected & field));
+  endtask
+
+  task automatic load_program(vpa_program code);
+    foreach (code.words[i]) begin
+      write_reg(REG_UCODE + 12'(8 * (code.base + i)), code.words[i][31:0]);
+      write_reg(REG_UCODE + 12'(8 * (code.base + i) + 4), code.words[i][63:32]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Pixel stream
+  // ==========================================================================
+
+  plane_t frame;
+  int     frame_width;
+  int     frame_rows;
+  int     input_gap_percent;
+  bit     stream_busy;
+
+  function automatic void random_frame(int width, int rows);
+    frame_width = width;
+    frame_rows = rows;
+    frame = new[width * rows];
+    foreach (frame[i])
+      frame[i] = $urandom_range(255);
+  endfunction
+
+  task automatic send_beat(logic [127:0] data, bit last, bit user);
+    while (input_gap_percent > 0 && $urandom_range(99) < input_gap_percent) begin
+      s_axis_tvalid <= 1'b0;
+      @(posedge clk);
+    end
+    s_axis_tdata <= data;
+    s_axis_tlast <= last;
+    s_axis_tuser <= user;
+    s_axis_tvalid <= 1'b1;
+    do
+      @(posedge clk);
+    while (s_axis_tready !== 1'b1);
+    s_axis_tvalid <= 1'b0;
+  endtask
+
+  task automatic send_frame();
+    logic [127:0] data;
+    int beats;
+    stream_busy = 1;
+    beats = (frame_width + 15) / 16;
+    for (int row = 0; row < frame_rows; row++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        data = '0;
+        for (int lane = 0; lane < 16; lane++)
+          if (16 * beat + lane < frame_width)
+            data[8 * lane +: 8] = 8'(frame[row * frame_width + 16 * beat + lane]);
+        send_beat(data, beat == beats - 1, row == 0 && beat == 0);
+      end
+    end
+    stream_busy = 0;
+  endtask
+
+  // Row short_row ends with tlast after short_beats beats
+  task automatic send_short_frame(int short_row, int short_beats);
+    logic [127:0] data;
+    int beats;
+    int count;
+    beats = (frame_width + 15) / 16;
+    for (int row = 0; row < frame_rows; row++) begin
+      count = (row == short_row) ? short_beats : beats;
+      for (int beat = 0; beat < count; beat++) begin
+        data = '0;
+        for (int lane = 0; lane < 16; lane++)
+          if (16 * beat + lane < frame_width)
+            data[8 * lane +: 8] = 8'(frame[row * frame_width + 16 * beat + lane]);
+        send_beat(data, beat == count - 1, row == 0 && beat == 0);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Result stream
+  // ==========================================================================
+
+  int     expected[8][$];
+  int     strip_count;
+  int     out_width;
+  int     result_bits;
+  int     column[8];
+  int     rows_seen[8];
+  bit     first_beat[8];
+  longint row_done_cycle[8][$];
+  longint last_beat_cycle;
+  longint beats_seen;
+  bit     monitor_on;
+
+  // Result backpressure
+  longint ready_low_until;
+  int     ready_low_percent;
+  int     ready_hold_cycles;
+
+  // Hold before the last results of a frame
+  bit     tail_hold;
+  int     tail_threshold;
+  bit     frame_loaded;
+
+  always @(posedge clk) begin
+    if (cycle < ready_low_until)
+      m_axis_tready <= 1'b0;
+    else if (tail_hold && frame_loaded && results_left() <= tail_threshold)
+      m_axis_tready <= 1'b0;
+    else if (ready_low_percent > 0)
+      m_axis_tready <= ($urandom_range(99) >= ready_low_percent);
+    else
+      m_axis_tready <= 1'b1;
+  end
+
+  function automatic void expect_clear(int strips, int width, int bits);
+    strip_count = strips;
+    out_width = width;
+    result_bits = bits;
+    beats_seen = 0;
+    for (int s = 0; s < 8; s++) begin
+      expected[s].delete();
+      row_done_cycle[s].delete();
+      column[s] = 0;
+      rows_seen[s] = 0;
+      first_beat[s] = 1;
+    end
+  endfunction
+
+  function automatic int results_left();
+    int left;
+    left = 0;
+    for (int s = 0; s < 8; s++)
+      left += expected[s].size();
+    return left;
+  endfunction
+
+  function automatic void check_beat();
+    int strip;
+    int lanes;
+    int count;
+    int value;
+    bit last;
+    strip = int'(m_axis_tdest);
+    beats_seen++;
+    last_beat_cycle = cycle;
+    if (strip >= strip_count || expected[strip].size() == 0) begin
+      fail($sformatf("unexpected beat for strip %0d", strip));
+      return;
+    end
+    lanes = 128 / result_bits;
+    count = out_width - column[strip];
+    if (count > lanes)
+      count = lanes;
+    for (int lane = 0; lane < lanes; lane++) begin
+      value = (result_bits == 8) ? int'(m_axis_tdata[8 * lane +: 8]) : int'(m_axis_tdata[16 * lane +: 16]);
+      if (lane < count) begin
+        if (expected[strip].size() == 0) begin
+          fail($sformatf("strip %0d: more results than expected", strip));
+        end else if (value != expected[strip][0]) begin
+          fail($sformatf("strip %0d row %0d column %0d: result %0d, expected %0d", strip,
+                         rows_seen[strip], column[strip] + lane, value, expected[strip][0]));
+          void'(expected[strip].pop_front());
+        end else begin
+          void'(expected[strip].pop_front());
+        end
+      end else if (value != 0) begin
+        fail($sformatf("strip %0d: unused lane %0d holds %0d", strip, lane, value));
+      end
+    end
+    column[strip] += count;
+    last = (column[strip] == out_width);
+    if (m_axis_tlast !== last)
+      fail($sformatf("strip %0d row %0d: tlast %b, expected %b", strip, rows_seen[strip], m_axis_tlast, last));
+    if (m_axis_tuser !== first_beat[strip])
+      fail($sformatf("strip %0d: tuser %b, expected %b", strip, m_axis_tuser, first_beat[strip]));
+    first_beat[strip] = 0;
+    if (last) begin
+      column[strip] = 0;
+      rows_seen[strip]++;
+      row_done_cycle[strip].push_back(cycle);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitor_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+      check_beat();
+  end
+
+  task automatic wait_results(longint limit);
+    longint start;
+    start = cycle;
+    while (results_left() > 0 && cycle - start < limit)
+      @(posedge clk);
+    if (results_left() > 0)
+      fail($sformatf("%0d results missing after %0d cycles", results_left(), limit));
+  endtask
+
+  // Steady-state rate over whole rows
+  function automatic real measured_rate(int first_row, int last_row, int pixels_per_row);
+    longint start;
+    longint stop;
+    start = 0;
+    stop = 0;
+    for (int s = 0; s < strip_count; s++) begin
+      if (row_done_cycle[s].size() <= last_row)
+        return 0.0;
+      if (row_done_cycle[s][first_row] > start)
+        start = row_done_cycle[s][first_row];
+      if (row_done_cycle[s][last_row] > stop)
+        stop = row_done_cycle[s][last_row];
+    end
+    return real'(pixels_per_row * (last_row - first_row)) / real'(stop - start);
+  endfunction
+
+  // Broadcast tiles make their results together; seen from outside, every
+  // strip must finish a row within one row time of the others
+  function automatic void check_lockstep(int row_cycles);
+    longint earliest;
+    longint latest;
+    for (int row = 0; row < row_done_cycle[0].size(); row++) begin
+      earliest = row_done_cycle[0][row];
+      latest = earliest;
+      for (int s = 1; s < strip_count; s++) begin
+        if (row_done_cycle[s].size() <= row)
+          continue;
+        if (row_done_cycle[s][row] < earliest)
+          earliest = row_done_cycle[s][row];
+        if (row_done_cycle[s][row] > latest)
+          latest = row_done_cycle[s][row];
+      end
+      if (latest - earliest > row_cycles)
+        fail($sformatf("row %0d: strips finish %0d cycles apart", row, latest - earliest));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Runs on the array
+  // ==========================================================================
+
+  typedef struct {
+    int kernel;
+    int strips;
+    int width;
+    int rows;
+    int raw_rows;
+    int bits;
+    int strip_tiles;
+    int result_tiles;
+    int strip_limit;
+  } geometry_t;
+
+  function automatic geometry_t geometry(int kernel, int strips, int width, int rows);
+    geometry_t g;
+    g.kernel = kernel;
+    g.strips = strips;
+    g.width = width;
+    g.rows = rows;
+    g.bits = 8;
+    g.strip_tiles = 8'hFF;
+    g.result_tiles = 8'hFF;
+    g.strip_limit = 512;
+    g.raw_rows = 256 / ((width + 2 + 7) / 8);
+    if (g.raw_rows > 7)
+      g.raw_rows = 7;
+    return g;
+  endfunction
+
+  // Tiles that carry strips
+  function automatic int used_tiles(int strips, int tiles);
+    int used;
+    int count;
+    used = 0;
+    count = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (tiles[t] && count < strips) begin
+        used |= 1 << t;
+        count++;
+      end
+    end
+    return used;
+  endfunction
+
+  function automatic int stride_of(geometry_t g);
+    return (g.width + 2 + 7) / 8;
+  endfunction
+
+  task automatic write_geometry(geometry_t g, int apron);
+    write_reg(REG_ROW_WIDTH, g.strips * g.width + 2 * apron);
+    write_reg(REG_STRIP_WIDTH, g.width);
+    write_reg(REG_APRON, apron);
+    write_reg(REG_STRIPS, g.strips);
+    write_reg(REG_STRIP_LIMIT, g.strip_limit);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'(g.raw_rows), 8'(stride_of(g)), 8'h0});
+    write_reg(REG_RES_FORMAT, (g.bits == 16) ? 1 : 0);
+    write_reg(REG_ROWS, g.rows);
+    write_reg(REG_OUT_WIDTH, g.width);
+    write_reg(REG_STRIP_TILES, g.strip_tiles);
+    write_reg(REG_RESULT_TILES, g.result_tiles);
+    write_reg(REG_START_PC, 0);
+  endtask
+
+  task automatic start_program();
+    write_reg(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_done(int limit);
+    logic [31:0] status;
+    logic [31:0] error_flags;
+    int polls;
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (!(status[0] === 1'b0 && status[1] === 1'b1) && polls < limit);
+    if (status[15:8] !== 8'h00)
+      fail($sformatf("loop buffers still running after HALT: STATUS 0x%08h", status));
+    if (status[0] !== 1'b0 || status[1] !== 1'b1) begin
+      read_reg(REG_ERR, error_flags);
+      fail($sformatf("program did not finish: STATUS 0x%08h ERR 0x%08h", status, error_flags));
+    end
+  endtask
+
+  // Expected results by strip
+  function automatic void expect_filter(geometry_t g);
+    plane_t result;
+    int result_width;
+    if (g.kernel == KERNEL_WORKLOAD)
+      workload_frame(frame, frame_width, frame_rows, result);
+    else
+      filter_frame(g.kernel, frame, frame_width, frame_rows, result);
+    result_width = frame_width - 2;
+    expect_clear(g.strips, g.width, g.bits);
+    for (int s = 0; s < g.strips; s++)
+      for (int row = 0; row < frame_rows - 2; row++)
+        for (int col = 0; col < g.width; col++)
+          expected[s].push_back(result[row * result_width + s * g.width + col]);
+  endfunction
+
+  // Load, start, stream and check one frame
+  task automatic run_filter(geometry_t g, output real rate);
+    vpa_program code;
+    code = new();
+    if (g.kernel == KERNEL_WORKLOAD)
+      workload_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+    else
+      filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                     used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_filter(g);
+    frame_loaded = 1;
+    monitor_on = 1;
+    start_program();
+    if (ready_hold_cycles > 0)
+      ready_low_until = cycle + ready_hold_cycles;
+    stream_busy = 1;
+    fork
+      send_frame();
+    join_none
+    wait_results(8 * g.width * g.rows + ready_hold_cycles + 5000);
+    wait (stream_busy == 0);
+    wait_done(100);
+    frame_loaded = 0;
+    rate = measured_rate(2, g.rows - 3, g.strips * g.width);
+  endtask
+
+  // ==========================================================================
+  // Run: filter and median
+  // ==========================================================================
+
+  task automatic test_filter(int kernel);
+    geometry_t g;
+    real rate;
+    g = geometry(kernel, 8, 64, 24);
+    run_filter(g, rate);
+    check_lockstep(8 * ((g.width + 7) / 8));
+    if (kernel == KERNEL_GAUSS)
+      $display("FIGURE filter_px_per_cycle %0.2f", rate);
+    else
+      $display("median rate %0.2f px/cycle", rate);
+    check_rate(rate, expected_rate(g.strips, g.width, 0));
+  endtask
+
+  // The row loop has no overhead, so any stall shows against the schedule
+  function automatic void check_rate(real rate, real expected);
+    if (rate < expected - 0.005)
+      fail($sformatf("steady-state rate %0.3f px/cycle, schedule gives %0.3f", rate, expected));
+  endfunction
+
+  // Narrow rows, random input gaps
+  task automatic test_narrow();
+    geometry_t g;
+    real rate;
+    input_gap_percent = 40;
+    g = geometry(KERNEL_GAUSS, 8, 16, 12);
+    run_filter(g, rate);
+    g = geometry(KERNEL_MEDIAN, 5, 24, 9);
+    g.strip_tiles = 8'b1011_0101;
+    g.result_tiles = 8'b1011_0101;
+    run_filter(g, rate);
+    input_gap_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: power workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    geometry_t g;
+    real rate;
+    g = geometry(KERNEL_WORKLOAD, 8, 64, 40);
+    g.bits = 16;
+    run_filter(g, rate);
+    $display("FIGURE workload_px_per_cycle %0.2f", rate);
+    check_rate(rate, expected_rate(g.strips, g.width, 0));
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    geometry_t g;
+    real rate;
+    input_gap_percent = 25;
+    ready_hold_cycles = 1000;
+    ready_low_percent = 30;
+    g = geometry(KERNEL_GAUSS, 8, 32, 10);
+    run_filter(g, rate);
+    g = geometry(KERNEL_MEDIAN, 8, 32, 10);
+    g.bits = 16;
+    run_filter(g, rate);
+    ready_hold_cycles = 20;
+    g = geometry(KERNEL_SOBEL, 8, 40, 8);
+    g.bits = 16;
+    run_filter(g, rate);
+
+    // Geometry rewritten after HALT
+    ready_hold_cycles = 0;
+    ready_low_percent = 0;
+    tail_hold = 1;
+    tail_threshold = 64;
+    g = geometry(KERNEL_SOBEL, 8, 32, 10);
+    g.bits = 16;
+    fork
+      run_filter(g, rate);
+      begin
+        wait (frame_loaded && results_left() <= tail_threshold);
+        wait_done(400);
+        write_reg(REG_OUT_WIDTH, 5);
+        write_reg(REG_STRIPS, 1);
+        write_reg(REG_RESULT_TILES, 8'h01);
+        write_reg(REG_RES_FORMAT, 0);
+        wait_cycles(20);
+        tail_hold = 0;
+      end
+    join
+    input_gap_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: AXI4-Lite
+  // ==========================================================================
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] field;
+    logic [31:0] reset_value;
+  } register_t;
+
+  function automatic void register_list(output register_t list[$]);
+    register_t r;
+    list.delete();
+    r.reset_value = 0;
+    r.address = REG_IRQ_ENABLE;   r.field = 32'h3;    list.push_back(r);
+    r.address = REG_START_PC;     r.field = 32'hFF;   list.push_back(r);
+    r.address = REG_ROW_WIDTH;    r.field = 32'h1FFF; list.push_back(r);
+    r.address = REG_STRIP_WIDTH;  r.field = 32'h3FF;  list.push_back(r);
+    r.address = REG_APRON;        r.field = 32'h7;    list.push_back(r);
+    r.address = REG_STRIPS;       r.field = 32'hF;    list.push_back(r);
+    r.address = REG_STRIP_LIMIT;  r.field = 32'h3FF;  list.push_back(r);
+    r.address = REG_RAW_LAYOUT;   r.field = 32'h7FFFF; list.push_back(r);
+    r.address = REG_RES_FORMAT;   r.field = 32'h1;    list.push_back(r);
+    r.address = REG_ROWS;         r.field = 32'h1FFF; list.push_back(r);
+    r.address = REG_OUT_WIDTH;    r.field = 32'h3FF;  list.push_back(r);
+    r.address = REG_THRESH0;      r.field = 32'hFFFF_FFFF; list.push_back(r);
+    r.address = REG_THRESH1;      r.field = 32'hFFFF_FFFF; list.push_back(r);
+    r.reset_value = 32'hFF;
+    r.address = REG_STRIP_TILES;  r.field = 32'hFF;   list.push_back(r);
+    r.address = REG_RESULT_TILES; r.field = 32'hFF;   list.push_back(r);
+  endfunction
+
+  // IRQ_STATUS.DONE may be set again by a program that ends after a reset
+  task automatic check_reset_values(bit done_allowed = 0);
+    register_t list[$];
+    register_list(list);
+    foreach (list[i])
+      expect_reg(list[i].address, list[i].reset_value);
+    expect_reg(REG_CTRL, 0);
+    expect_reg(REG_ERR, 0);
+    expect_reg(REG_IRQ_STATUS, 0, done_allowed ? 32'h2 : 32'h3);
+  endtask
+
+  task automatic test_axil();
+    register_t list[$];
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [1:0] resp;
+    vpa_program code;
+
+    // Reset values and patterns
+    check_reset_values();
+    register_list(list);
+    foreach (list[i]) begin
+      pattern = $urandom();
+      write_reg(list[i].address, pattern);
+      expect_reg(list[i].address, pattern & list[i].field);
+      write_reg(list[i].address, ~pattern);
+      expect_reg(list[i].address, ~pattern & list[i].field);
+    end
+    expect_reg(REG_STATUS, 0, 32'hFF03);
+
+    // Unmapped addresses
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] address;
+      case (k)
+        0: address = 12'h018;
+        1: address = 12'h054;
+        2: address = 12'h100;
+        3: address = 12'h3FC;
+        4: address = 12'hC00;
+        default: address = 12'hFFC;
+      endcase
+      axil_write(address, 32'h1234_5678, resp);
+      if (resp !== RESP_DECERR)
+        fail($sformatf("write to unmapped 0x%03h: response %b", address, resp));
+      axil_read(address, data, resp);
+      if (resp !== RESP_DECERR)
+        fail($sformatf("read of unmapped 0x%03h: response %b", address, resp));
+    end
+
+    // Partial strobes
+    write_reg(REG_START_PC, 32'h5A);
+    for (int k = 0; k < 5; k++) begin
+      logic [3:0] strobe;
+      strobe = (k == 0) ? 4'h0 : (k == 1) ? 4'h1 : (k == 2) ? 4'h7 : (k == 3) ? 4'hE : 4'h8;
+      axil_write(REG_START_PC, 32'hA5, resp, strobe);
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("wstrb %h: response %b", strobe, resp));
+      axil_write(REG_UCODE + 12'h10, 32'hDEAD_BEEF, resp, strobe);
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("UCODE wstrb %h: response %b", strobe, resp));
+    end
+    expect_reg(REG_START_PC, 32'h5A);
+
+    // Microcode readback
+    for (int n = 0; n < 256; n += 17) begin
+      write_reg(REG_UCODE + 12'(8 * n), 32'h1000_0000 + n);
+      write_reg(REG_UCODE + 12'(8 * n + 4), 32'h2000_0000 + n);
+    end
+    for (int n = 0; n < 256; n += 17) begin
+      expect_reg(REG_UCODE + 12'(8 * n), 32'h1000_0000 + n);
+      expect_reg(REG_UCODE + 12'(8 * n + 4), 32'h2000_0000 + n);
+    end
+
+    // Held low half
+    write_reg(REG_UCODE + 12'h10, 32'hAAAA_0001);
+    expect_reg(REG_UCODE + 12'h10, 32'h1000_0000 + 2, 32'h0);
+    write_reg(REG_UCODE + 12'h14, 32'hBBBB_0002);
+    expect_reg(REG_UCODE + 12'h10, 32'hAAAA_0001);
+    expect_reg(REG_UCODE + 12'h14, 32'hBBBB_0002);
+
+    // Write and read together
+    @(posedge ctl_clk);
+    s_axil_awaddr <= REG_OUT_WIDTH;
+    s_axil_wdata <= 32'h123;
+    s_axil_wstrb <= 4'hF;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid <= 1'b1;
+    s_axil_araddr <= REG_OUT_WIDTH;
+    s_axil_arvalid <= 1'b1;
+    begin
+      bit write_done;
+      bit read_done;
+      bit response_done;
+      int guard;
+      write_done = 0;
+      read_done = 0;
+      response_done = 0;
+      guard = 0;
+      while (!(read_done && response_done) && guard < 200) begin
+        guard++;
+        @(posedge ctl_clk);
+        if (s_axil_awready === 1'b1)
+          s_axil_awvalid <= 1'b0;
+        if (s_axil_wready === 1'b1)
+          s_axil_wvalid <= 1'b0;
+        if (s_axil_arready === 1'b1)
+          s_axil_arvalid <= 1'b0;
+        if (s_axil_bvalid === 1'b1) begin
+          response_done = 1;
+          if (s_axil_bresp !== RESP_OKAY)
+            fail("same-cycle write: response not OKAY");
+        end
+        if (s_axil_rvalid === 1'b1) begin
+          read_done = 1;
+          if (s_axil_rdata !== 32'h123)
+            fail($sformatf("same-cycle read returned 0x%08h, expected the new value 0x123", s_axil_rdata));
+        end
+      end
+      if (!(read_done && response_done))
+        fail("same-cycle write and read did not both complete");
+    end
+
+    // DONE interrupt
+    code = new();
+    idle_program(code, 40);
+    load_program(code);
+    write_geometry(geometry(KERNEL_GAUSS, 8, 16, 4), 1);
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    if (irq !== 1'b0)
+      fail("irq high before the program ran");
+    start_program();
+    wait_done(100);
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1);
+    @(posedge ctl_clk);
+    if (irq !== 1'b1)
+      fail("irq low with DONE enabled");
+    write_reg(REG_IRQ_STATUS, 32'h1);
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h1);
+    @(posedge ctl_clk);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS.DONE cleared");
+
+    // Thresholds reach r14 and r15
+    code = new();
+    threshold_sum_program(code);
+    load_program(code);
+    write_reg(REG_THRESH0, 32'h0000_1234);
+    write_reg(REG_THRESH1, 32'h0000_0101);
+    write_reg(REG_RES_FORMAT, 1);
+    write_reg(REG_OUT_WIDTH, 1);
+    expect_clear(8, 1, 16);
+    for (int s = 0; s < 8; s++)
+      expected[s].push_back(16'h1335);
+    monitor_on = 1;
+    start_program();
+    wait_results(2000);
+    wait_done(100);
+    write_reg(REG_IRQ_STATUS, 32'h1);
+
+    // Microcode access while running
+    code = new();
+    idle_program(code, 3000);
+    load_program(code);
+    start_program();
+    expect_reg(REG_STATUS, 32'h1, 32'h3);
+    axil_write(REG_UCODE + 12'h0, 32'hFFFF_FFFF, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("microcode write while running: response %b", resp));
+    axil_write(REG_UCODE + 12'h4, 32'hFFFF_FFFF, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("microcode write while running: response %b", resp));
+    axil_read(REG_UCODE + 12'h0, data, resp);
+    if (resp !== RESP_SLVERR || data !== 0)
+      fail($sformatf("microcode read while running: response %b data 0x%08h", resp, data));
+    expect_reg(REG_ERR, 32'h1 << ERR_UCODE_BUSY, 32'h1F);
+    write_reg(REG_IRQ_ENABLE, 32'h2);
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2);
+    @(posedge ctl_clk);
+    if (irq !== 1'b1)
+      fail("irq low with ERROR enabled");
+
+    // START while running
+    start_program();
+    wait_done(2000);
+    expect_reg(REG_UCODE + 12'h0, code.words[0][31:0]);
+    expect_reg(REG_UCODE + 12'h4, code.words[0][63:32]);
+    write_reg(REG_ERR, 32'h1 << ERR_UCODE_BUSY);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3);
+    @(posedge ctl_clk);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS cleared");
+
+    // Link error and CLRERR
+    code = new();
+    link_error_program(code);
+    load_program(code);
+    write_reg(REG_IRQ_ENABLE, 32'h2);
+    start_program();
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h1 << ERR_LINK, 32'h1F);
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2);
+    if (irq !== 1'b1)
+      fail("irq low after a link error");
+    code = new();
+    clear_error_program(code);
+    load_program(code);
+    start_program();
+    wait_done(100);
+    write_reg(REG_ERR, 32'h1F);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // Nonzero START_PC
+    code = new(200);
+    idle_program(code, 5);
+    load_program(code);
+    write_reg(REG_START_PC, 200);
+    start_program();
+    wait_done(100);
+    write_reg(REG_START_PC, 0);
+    write_reg(REG_IRQ_ENABLE, 0);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  bit check_core_ready;
+  bit check_ctl_ready;
+  int core_edges_after;
+  int ctl_edges_after;
+
+  // No handshake may complete while the logic behind it is in reset: from
+  // the assertion to the second edge after the release
+  always @(posedge clk) begin
+    if (check_core_ready) begin
+      if (rst_n === 1'b0)
+        core_edges_after <= 0;
+      else
+        core_edges_after <= core_edges_after + 1;
+      if (rst_n === 1'b0 || core_edges_after < 2) begin
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready high while the core is in reset");
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid high while the core is in reset");
+      end
+    end
+  end
+
+  always @(posedge ctl_clk) begin
+    if (check_ctl_ready) begin
+      if (ctl_rst_n === 1'b0)
+        ctl_edges_after <= 0;
+      else
+        ctl_edges_after <= ctl_edges_after + 1;
+      if (ctl_rst_n === 1'b0 || ctl_edges_after < 2) begin
+        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+          fail("AXI4-Lite ready high while the control logic is in reset");
+      end
+    end
+  end
+
+  // Random point within a cycle
+  task automatic random_phase();
+    @(posedge clk);
+    #(period_ns * real'($urandom_range(5, 95)) / 100.0);
+  endtask
+
+  task automatic test_resets();
+    geometry_t g;
+    vpa_program code;
+    real rate;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    g = geometry(KERNEL_GAUSS, 8, 32, 12);
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+
+    // Core reset alone, mid-frame
+    load_program(code);
+    write_reg(REG_UCODE + 12'h7F0, 32'h1111_7F0);
+    write_reg(REG_UCODE + 12'h7F4, 32'h2222_7F4);
+    write_geometry(g, 1);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_filter(g);
+    monitor_on = 0;
+    start_program();
+    stream_busy = 1;
+    fork
+      send_frame();
+    join_none
+    wait_cycles($urandom_range(150, 400));
+    random_phase();
+    check_core_ready = 1;
+    rst_n = 1'b0;
+    #0.001;
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready not low at the core reset assertion");
+    if (m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid not low at the core reset assertion");
+    disable fork;
+
+    // The first beat of the frame is held valid through the reset; the
+    // splitter may take it only after the release and the next START
+    stream_busy = 1;
+    fork
+      send_frame();
+    join_none
+
+    // Microcode access during the core reset: either refused until the
+    // reset ends or answered with SLVERR and no effect
+    fork
+      begin
+        axil_write(REG_UCODE + 12'h7F4, 32'h0BAD_0BAD, resp);
+        if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+          fail($sformatf("microcode write around core reset: response %b", resp));
+      end
+      begin
+        wait_cycles(300);
+        random_phase();
+        rst_n = 1'b1;
+      end
+    join
+    wait (core_edges_after >= 4);
+    check_core_ready = 0;
+
+    // Registers kept, RUN clear
+    expect_reg(REG_ROW_WIDTH, g.strips * g.width + 2);
+    expect_reg(REG_RAW_LAYOUT, {13'h0, 3'(g.raw_rows), 8'(stride_of(g)), 8'h0});
+    expect_reg(REG_STATUS, 0, 32'h1);
+    read_reg(REG_UCODE + 12'h7F4, data);
+    if (resp === RESP_OKAY && data !== 32'h0BAD_0BAD)
+      fail("microcode write answered OKAY around core reset but not performed");
+    if (resp === RESP_SLVERR && data !== 32'h2222_7F4)
+      fail("microcode write answered SLVERR around core reset but performed");
+    if (resp === RESP_SLVERR)
+      expect_reg(REG_ERR, 32'h1 << ERR_CORE_RESET, 32'h1 << ERR_CORE_RESET);
+    write_reg(REG_ERR, 32'h1F);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+
+    // Same frame after the core reset
+    load_program(code);
+    expect_filter(g);
+    monitor_on = 1;
+    start_program();
+    wait_results(10000);
+    wait (stream_busy == 0);
+    wait_done(100);
+
+    // Control reset alone, mid-frame
+    expect_filter(g);
+    start_program();
+    fork
+      send_frame();
+      begin
+        wait_cycles($urandom_range(100, 300));
+        fork
+          begin
+            axil_read(REG_ROW_WIDTH, data, resp);
+          end
+          begin
+            wait_cycles(2);
+            random_phase();
+            check_ctl_ready = 1;
+            axil_abort = 1;
+            ctl_rst_n = 1'b0;
+            #0.001;
+            if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+              fail("AXI4-Lite ready not low at the control reset assertion");
+          end
+        join
+        axil_idle();
+        s_axil_awvalid <= 1'b1;
+        s_axil_wvalid <= 1'b1;
+        s_axil_awaddr <= REG_THRESH0;
+        s_axil_wdata <= 32'h77;
+        s_axil_wstrb <= 4'hF;
+        wait_cycles(40);
+        random_phase();
+        ctl_rst_n = 1'b1;
+        axil_abort = 0;
+
+        // Write held across the release
+        begin
+          int guard;
+          bit address_done;
+          bit data_done;
+          address_done = 0;
+          data_done = 0;
+          guard = 0;
+          while (!(address_done && data_done) && guard < 20) begin
+            guard++;
+            @(posedge ctl_clk);
+            if (s_axil_awready === 1'b1) begin
+              address_done = 1;
+              s_axil_awvalid <= 1'b0;
+            end
+            if (s_axil_wready === 1'b1) begin
+              data_done = 1;
+              s_axil_wvalid <= 1'b0;
+            end
+          end
+          if (!(address_done && data_done))
+            fail("write held across the control reset release not accepted");
+          guard = 0;
+          do begin
+            @(posedge ctl_clk);
+            guard++;
+          end while (s_axil_bvalid !== 1'b1 && guard < 20);
+          if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== RESP_OKAY)
+            fail("write after the control reset release: no OKAY response");
+        end
+        check_ctl_ready = 0;
+      end
+    join
+    wait_results(10000);
+
+    // Registers at reset values
+    expect_reg(REG_THRESH0, 32'h77);
+    write_reg(REG_THRESH0, 0);
+    check_reset_values(1);
+    expect_reg(REG_UCODE + 12'h0, code.words[0][31:0]);
+    expect_reg(REG_UCODE + 12'h4, code.words[0][63:32]);
+
+    // New frame after the control reset
+    write_geometry(g, 1);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_filter(g);
+    start_program();
+    send_frame();
+    wait_results(10000);
+    wait_done(100);
+  endtask
+
+  // ==========================================================================
+  // Run: clock phases
+  // ==========================================================================
+
+  task automatic test_phase();
+    vpa_program code;
+    logic [31:0] data;
+
+    // DONE on either clk phase
+    write_geometry(geometry(KERNEL_GAUSS, 8, 16, 4), 1);
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    for (int length = 20; length < 24; length++) begin
+      code = new();
+      idle_program(code, length);
+      load_program(code);
+      start_program();
+      wait_done(100);
+      expect_reg(REG_IRQ_STATUS, 32'h1, 32'h3);
+      if (irq !== 1'b1)
+        fail($sformatf("idle loop of %0d: irq low after DONE", length));
+      write_reg(REG_IRQ_STATUS, 32'h1);
+      wait_cycles(8);
+      expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3);
+      if (irq !== 1'b0)
+        fail($sformatf("idle loop of %0d: DONE seen twice", length));
+    end
+
+    // START acts once
+    code = new();
+    single_result_program(code, 16'h5A);
+    load_program(code);
+    monitor_on = 1;
+    for (int delay = 0; delay < 2; delay++) begin
+      expect_clear(8, 1, 8);
+      for (int s = 0; s < 8; s++)
+        expected[s].push_back(8'h5A);
+      write_reg(REG_OUT_WIDTH, 1);
+      wait_cycles(delay);
+      start_program();
+      wait_results(2000);
+      wait_done(100);
+      wait_cycles(100);
+      if (beats_seen != 8)
+        fail($sformatf("START gave %0d result beats, expected 8", beats_seen));
+    end
+
+    // ABORT and restart
+    for (int delay = 0; delay < 2; delay++) begin
+      code = new();
+      idle_program(code, 60000);
+      load_program(code);
+      write_reg(REG_IRQ_STATUS, 32'h3);
+      start_program();
+      wait_cycles(20 + delay);
+      write_reg(REG_CTRL, 32'h2);
+      wait_cycles(8);
+      read_reg(REG_STATUS, data);
+      if (data[0] !== 1'b0)
+        fail("RUN still set after ABORT");
+      if (data[1] !== 1'b0)
+        fail("DONE set after ABORT");
+      code = new();
+      idle_program(code, 4);
+      load_program(code);
+      start_program();
+      wait_done(100);
+    end
+
+    // W1C clears once
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_STRIP_LIMIT, 8);
+    start_program();
+    expect_reg(REG_ERR, 32'h1 << ERR_GEOM, 32'h1F);
+    write_reg(REG_ERR, 32'h0);
+    expect_reg(REG_ERR, 32'h1 << ERR_GEOM, 32'h1F);
+    write_reg(REG_ERR, 32'h1 << ERR_GEOM);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3);
+  endtask
+
+  // ==========================================================================
+  // Run: geometry limits
+  // ==========================================================================
+
+  task automatic expect_geometry_error(geometry_t g, int apron, int row_width, string what);
+    logic [31:0] data;
+    write_geometry(g, apron);
+    write_reg(REG_ROW_WIDTH, row_width);
+    write_reg(REG_ERR, 32'h1F);
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    start_program();
+    wait_cycles(20);
+    read_reg(REG_ERR, data);
+    if (data[ERR_GEOM] !== 1'b1)
+      fail($sformatf("%s: ERR.GEOM not set", what));
+    read_reg(REG_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: program running (STATUS 0x%08h)", what, data));
+    read_reg(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: program ran (IRQ_STATUS 0x%08h)", what, data));
+    write_reg(REG_ERR, 32'h1F);
+  endtask
+
+  task automatic test_geometry();
+    geometry_t g;
+    vpa_program code;
+    real rate;
+
+    code = new();
+    idle_program(code, 4);
+    load_program(code);
+
+    // Illegal geometries
+    g = geometry(KERNEL_GAUSS, 1, 100, 4);
+    g.strip_limit = 101;
+    expect_geometry_error(g, 1, 102, "W + 2A above STRIP_LIMIT");
+    g.strip_limit = 102;
+    g.width = 100;
+    write_geometry(g, 1);
+    start_program();
+    wait_done(100);
+    g = geometry(KERNEL_GAUSS, 1, 511, 4);
+    g.strip_limit = 1023;
+    expect_geometry_error(g, 1, 513, "W + 2A above 512");
+    g = geometry(KERNEL_GAUSS, 8, 64, 4);
+    g.strips = 0;
+    expect_geometry_error(g, 1, 2, "zero strips");
+    g.strips = 9;
+    expect_geometry_error(g, 1, 9 * 64 + 2, "nine strips");
+    g = geometry(KERNEL_GAUSS, 8, 64, 4);
+    expect_geometry_error(g, 1, 8 * 64 + 3, "ROW_WIDTH one above");
+    expect_geometry_error(g, 1, 8 * 64 + 1, "ROW_WIDTH one below");
+    expect_geometry_error(g, 2, 8 * 64 + 2, "apron not matching ROW_WIDTH");
+
+    // Largest legal strip
+    g = geometry(KERNEL_GAUSS, 1, 510, 6);
+    run_filter(g, rate);
+    g = geometry(KERNEL_MEDIAN, 2, 254, 5);
+    run_filter(g, rate);
+
+    // A row closed early by tlast; results are not judged, and the program
+    // is stopped with ABORT if it waits for the missing words
+    g = geometry(KERNEL_GAUSS, 8, 16, 6);
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    write_reg(REG_ERR, 32'h1F);
+    random_frame(g.strips * g.width + 2, g.rows);
+    monitor_on = 0;
+    start_program();
+    send_short_frame(2, 3);
+    wait_cycles(200);
+    expect_reg(REG_ERR, 32'h1 << ERR_FRAME, 32'h1 << ERR_FRAME);
+    write_reg(REG_CTRL, 32'h2);
+    wait_cycles(200);
+    expect_reg(REG_STATUS, 0, 32'h1);
+    write_reg(REG_ERR, 32'h1F);
+  endtask
+
+  // ==========================================================================
+  // Run: links
+  // ==========================================================================
+
+  task automatic run_chain(int source, input int hops[$], input int directions[$],
+                           int words, int gap, output real rate);
+    vpa_program code;
+    geometry_t g;
+    logic [31:0] status;
+    code = new();
+    link_chain_program(code, source, hops, directions, words, gap);
+    load_program(code);
+    g = geometry(KERNEL_GAUSS, 1, 64, 4);
+    g.bits = 16;
+    g.result_tiles = 1 << hops[hops.size() - 1];
+    write_geometry(g, 0);
+    expect_clear(1, 64, 16);
+    for (int k = 0; k < words; k++)
+      expected[0].push_back(k % 8 + 1);
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    do
+      read_reg(REG_STATUS, status);
+    while (status[0] === 1'b1 && status[15:8] === 8'h00);
+    if (status[15:8] === 8'h00)
+      fail($sformatf("no loop buffer seen running: STATUS 0x%08h", status));
+    wait_results(20 * words + 5000);
+    wait_done(200);
+    expect_reg(REG_ERR, 32'h0, 32'h1 << ERR_LINK);
+    rate = measured_rate(1, words / 64 - 1, 64);
+  endtask
+
+  task automatic test_links();
+    int hops[$];
+    int directions[$];
+    real rate;
+    int only;
+    int gap;
+
+    // Single chain (+chain, +gap)
+    only = 0;
+    gap = 0;
+    void'($value$plusargs("chain=%d", only));
+    void'($value$plusargs("gap=%d", gap));
+    if (only == 1) begin
+      hops = '{6, 1, 0, 4, 5, 2, 7};
+      directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
+      run_chain(3, hops, directions, 512, gap, rate);
+      return;
+    end
+    if (only == 2) begin
+      hops = '{2, 5, 4, 0, 1, 6, 3};
+      directions = '{DIR_SW, DIR_NW, DIR_W, DIR_S, DIR_E, DIR_NE, DIR_SE};
+      run_chain(7, hops, directions, 512, gap, rate);
+      return;
+    end
+
+    // Chain 1, receiver never idle
+    hops = '{6, 1, 0, 4, 5, 2, 7};
+    directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
+    run_chain(3, hops, directions, 1024, 0, rate);
+    $display("link chain rate %0.2f words/cycle", rate);
+    if (rate < 0.97)
+      fail($sformatf("link chain carries %0.2f words a cycle with a consuming receiver", rate));
+
+    // Chain 2 with stalls
+    hops = '{2, 5, 4, 0, 1, 6, 3};
+    directions = '{DIR_SW, DIR_NW, DIR_W, DIR_S, DIR_E, DIR_NE, DIR_SE};
+    run_chain(7, hops, directions, 512, 2, rate);
+    ready_low_percent = 50;
+    run_chain(7, hops, directions, 512, 0, rate);
+    ready_low_until = cycle + 600;
+    ready_low_percent = 30;
+    hops = '{6, 1, 0, 4, 5, 2, 7};
+    directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
+    run_chain(3, hops, directions, 512, 1, rate);
+    ready_low_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: loop buffers
+  // ==========================================================================
+
+  task automatic test_loopbuf();
+    geometry_t g;
+    vpa_program code;
+    plane_t gauss;
+    plane_t median;
+    int result_width;
+    int tiles;
+
+    g = geometry(KERNEL_GAUSS, 8, 32, 10);
+    tiles = 8'h0F;
+    code = new();
+    loopbuf_program(code, tiles, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    random_frame(g.strips * g.width + 2, g.rows);
+    filter_frame(KERNEL_GAUSS, frame, frame_width, frame_rows, gauss);
+    filter_frame(KERNEL_MEDIAN, frame, frame_width, frame_rows, median);
+    result_width = frame_width - 2;
+    expect_clear(g.strips, g.width, 8);
+    for (int s = 0; s < g.strips; s++)
+      for (int row = 0; row < frame_rows - 2; row++)
+        for (int col = 0; col < g.width; col++)
+          expected[s].push_back(tiles[s] ? gauss[row * result_width + s * g.width + col]
+                                          : median[row * result_width + s * g.width + col]);
+    monitor_on = 1;
+    start_program();
+    send_frame();
+    wait_results(60000);
+    wait_done(100);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  bit setup_done;
+
+  initial begin
+    int seed;
+    setup_done = 0;
+    errors = 0;
+    test_name = "none";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // Idle inputs, resets asserted
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
+    m_axis_tready = 1'b1;
+    ready_low_until = 0;
+    ready_low_percent = 0;
+    ready_hold_cycles = 0;
+    input_gap_percent = 0;
+    tail_hold = 0;
+    tail_threshold = 0;
+    frame_loaded = 0;
+    monitor_on = 0;
+    axil_abort = 0;
+    check_core_ready = 0;
+    check_ctl_ready = 0;
+    core_edges_after = 0;
+    ctl_edges_after = 0;
+    expect_clear(0, 1, 8);
+    axil_idle();
+    repeat (8) @(posedge ctl_clk);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    repeat (4) @(posedge ctl_clk);
+
+    setup_done = 1;
+  end
+
+  task automatic finish_run();
+    wait_cycles(50);
+    if (results_left() != 0)
+      fail($sformatf("%0d results never arrived", results_left()));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // One process a run keeps each inlined body small for the compiler
+  initial begin
+    wait (setup_done);
+    if (test_name == "filter") begin
+      test_filter(KERNEL_GAUSS);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "median") begin
+      test_filter(KERNEL_MEDIAN);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "narrow") begin
+      test_narrow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "axil") begin
+      test_axil();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "phase") begin
+      test_phase();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "geometry") begin
+      test_geometry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "links") begin
+      test_links();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "loopbuf") begin
+      test_loopbuf();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    case (test_name)
+      "filter", "median", "narrow", "axil", "backpressure", "resets", "phase", "geometry",
+      "links", "loopbuf", "workload": ;
+      "canny": begin
+        fail("the Canny pair has no program yet, so canny_px_per_cycle is not measured");
+        finish_run();
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule

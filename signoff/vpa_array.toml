@@ -32,3 +32,49 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after floorplan"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 0.755]
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.755]
+output_ns = [0.0, 0.755]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 0.755]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -26,3 +26,78 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after floorplan"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Links: transmit register to pin 20%, pin to receive FIFO 40%; a neighbour
+# may be clocked 50 ps early, which the minimum input delay carries
+[[timing.port]]
+name       = "link_*_rx_valid"
+input_pct  = [-0.5, 60.0]
+
+[[timing.port]]
+name       = "link_*_rx_data*"
+input_pct  = [-0.5, 60.0]
+
+[[timing.port]]
+name       = "link_*_tx_stop"
+input_pct  = [-0.5, 60.0]
+
+[[timing.port]]
+name       = "link_*_tx_valid"
+output_pct = [0.0, 80.0]
+
+[[timing.port]]
+name       = "link_*_tx_data*"
+output_pct = [0.0, 80.0]
+
+[[timing.port]]
+name       = "link_*_rx_stop"
+output_pct = [0.0, 80.0]
+
+# Top interface: registered on both sides of the channel
+[[timing.port]]
+name       = "uop_*"
+input_pct  = [0.0, 75.0]
+
+[[timing.port]]
+name       = "lsw_*"
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name       = "res_*"
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name       = "sts_*"
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name       = "rst_n"
+input_pct  = [0.0, 75.0]
+
+# Test
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [-1.0, 60.0]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 80.0]
+
+[[timing.port]]
+name       = "scan_en"
+input_pct  = [0.0, 40.0]
+
+[[timing.port]]
+name       = "test_mode"
+input_pct  = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,43 @@
+# ============================================================================
+# tests.mk  Own tests and the landing checks
+# ============================================================================
+
+TEST_BUILD := $(PROJECT_ROOT)/build/tests
+VERILATOR  := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique
+TILE_SIM   := rtl/common/vpa_clock_gate.sv rtl/common/vpa_sram_256x64.sv $(sort $(wildcard rtl/tile/*.sv)) \
+              tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
+
+.PHONY: ci test-link-depth test-units early-tile early-array
+
+ci:
+	tests/ci.sh
+
+# Link protocol between two tiles at the smallest and largest FIFO depth
+test-link-depth:
+	@for depth in 2 8; do \
+	  mkdir -p $(TEST_BUILD)/link_depth_$$depth; \
+	  $(VERILATOR) --top-module vpa_tile_shell_tb -GLINK_DEPTH=$$depth -Mdir $(TEST_BUILD)/link_depth_$$depth \
+	    $(TILE_SIM) tests/unit/vpa_tile_shell_tb.sv > $(TEST_BUILD)/link_depth_$$depth/build.log 2>&1 || exit 1; \
+	  $(TEST_BUILD)/link_depth_$$depth/Vvpa_tile_shell_tb +verilator+rand+reset+2 > $(TEST_BUILD)/link_depth_$$depth/run.log 2>&1 \
+	    || { tail -n 20 $(TEST_BUILD)/link_depth_$$depth/run.log; exit 1; }; \
+	  echo "LINK_DEPTH $$depth: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(TEST_BUILD)/link_depth_$$depth/run.log)"; \
+	  grep -qE '^[0-9]+ passed, 0 failed' $(TEST_BUILD)/link_depth_$$depth/run.log || exit 1; \
+	done
+
+# Unit benches of the PE, the tile shell and the top
+test-units:
+	@mkdir -p $(TEST_BUILD)/pe $(TEST_BUILD)/smoke
+	$(VERILATOR) --top-module vpa_tile_pe_tb -Mdir $(TEST_BUILD)/pe $(TILE_SIM) tests/unit/vpa_tile_pe_tb.sv > $(TEST_BUILD)/pe/build.log 2>&1
+	$(TEST_BUILD)/pe/Vvpa_tile_pe_tb > $(TEST_BUILD)/pe/run.log 2>&1
+	grep -E '^[0-9]+ passed, 0 failed' $(TEST_BUILD)/pe/run.log
+	$(VERILATOR) --top-module vpa_array_smoke_tb -Mdir $(TEST_BUILD)/smoke $(TILE_SIM) rtl/common/vpa_reset_sync.sv \
+	  $(sort $(wildcard rtl/top/*.sv)) tests/unit/vpa_array_smoke_tb.sv > $(TEST_BUILD)/smoke/build.log 2>&1
+	$(TEST_BUILD)/smoke/Vvpa_array_smoke_tb > $(TEST_BUILD)/smoke/run.log 2>&1
+	grep -E '^[0-9]+ passed, 0 failed' $(TEST_BUILD)/smoke/run.log
+
+# Constraints and taps before routing, on what CI builds
+early-tile:
+	signoff run signoff/vpa_tile.toml -j 4 --early build/flow-ci/vpa_tile/3_1_global.odb
+
+early-array: $(ARRAY)/1_synth.v
+	signoff run signoff/vpa_array.toml -j 4 --early $(ARRAY)/1_synth.v

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vpa_tile #(
-  parameter int LINK_DEPTH = 4
+  parameter int LINK_DEPTH = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

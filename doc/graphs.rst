@@ -153,48 +153,116 @@ Together the chains use every transmit and every receive direction. With a
 receiver that takes a word every cycle, the measured rate must be at least
 0.97 words a cycle.
 
-5. Power workload
-=================
+5. Harris multiply node (power workload)
+========================================
 
-5.1 Gradient product node
--------------------------
+5.1 Definition
+--------------
 
-The power workload runs one micro-op a pixel on every tile with all units
-busy. Its result (16 bits) is defined as follows, with all sums in the low
-16-bit lane of the ALU chain.
+The power workload runs the Harris multiply node of the architecture plan,
+section 4, in every tile on random pixels. The node has an apron of 1 and
+16-bit results. It is defined in ``harris_window`` of the model as follows.
 
 ============ ==================================================================
-Term         Definition
+Step         Definition
 ============ ==================================================================
-``P``        Four-lane product of ``PK0 = (w12 - w10, w21 - w01)`` and
-             ``PK1 = (w22 - w20, w22 - w02)`` (low lane first), byte by
-             byte, signed, shifted right by 2 and saturated to signed 8 bits
-``S``        ``w00 + w02 + 2(w01 + w21) + 4 w11``
-Result       ``((S + P) mod 2^16) XOR median``
+Gradients    ``gx`` and ``gy`` as for the Sobel magnitude (section 2.1)
+Scaling      ``Ix = gx >> 3`` and ``Iy = gy >> 3`` (arithmetic), saturated
+             to signed 8 bits
+Products     ``Ixx = sat8((Ix x Ix) >> 6)``, ``Iyy = sat8((Iy x Iy) >> 6)``
+             and ``Ixy = sat8((Ix x Iy) >> 6)``, arithmetic shift, signed
+             8-bit saturation
+Result       ``Ixx + Iyy`` in bits 7:0 and ``Ixy`` (two's complement) in
+             bits 15:8
 ============ ==================================================================
 
-Slot ``j`` of a group uses context ``j mod 4``, and all four contexts hold
-the same configuration, so every context's clock gate opens. Slots 3 to 5 of
-a regular group read the same row words into window B, which no operand
-uses, so the line store is busy in 6 slots of 8 and the two free slots take
-the splitter's writes. Results are 16-bit, so the result port carries one
-beat a cycle at the full rate of 8.0 px/cycle. The run prints
-``FIGURE workload_px_per_cycle`` over at least 2,000 steady-state cycles.
+Because ``|gx|`` is at most 1,020, the shift alone keeps ``Ix`` within
+-128 to 127 and the saturation of the gradients never acts. The product
+saturation does act, for example at ``Ix = -128``. ``Ixx + Iyy`` is at most
+254, so it never carries into bits 15:8.
 
-The links stay idle in this workload. In broadcast mode a receive FIFO read
-before its first word arrives raises a link error, and a steady stream of
-link words would need the receivers to start popping exactly one hop
-latency after the senders start.
+5.2 Contexts
+------------
 
-5.2 Simplifications
--------------------
+The multiplier takes both operands from the crossbar in ``S1``, so the
+gradients reach it only through the register file. A pixel therefore takes
+four micro-ops, one in each context. F forms the gradient word, X and Y
+spread it into the two multiplier operands, and M multiplies them. The
+contexts are listed in the following table, with bytes given from bit 0
+upwards.
 
-The node is not the Harris multiply node of the architecture plan, section
-4. The four-lane multiplier takes its operands from the crossbar in ``S1``,
-so Sobel gradients computed by the ALU chain reach it only through the
-register file, six cycles later and one word a micro-op. The node therefore
-multiplies the bytes of packed central differences, which is enough to load
-the multiplier, but it does not form ``Ixx``, ``Iyy`` and ``Ixy``.
+======= ====== ================================================== ==============================
+Context Lanes  ALU 0 to ALU 3                                     Result
+======= ====== ================================================== ==============================
+0 (F)   two    Sobel pair as in section 2.2, ``SHR 3``, AND       ``r0 = [Ix, 0, Iy, 0]``
+               ``r12`` (``0x00FF00FF``)
+1 (X)   one    ``r0 >> 7``, ``>> 1``, OR ``r0``, pass             ``r1 = [Ix, Iy, Iy, 0]``
+2 (Y)   one    ``r0 << 7``, ``<< 1``, OR ``r0``, pass             ``r2 = [Ix, Ix, Iy, Iy]``
+3 (M)   two    ``PK0 + PK1``, AND zero, ADD product, HADD         pushed result
+======= ====== ================================================== ==============================
+
+In M the four-lane multiply of ``r1`` by ``r2`` gives ``[Ixx, Ixy, Iyy, 0]``
+(signed, shift 6), ALU 2 takes it from the multiplier and ALU 3 adds the two
+16-bit halves, which places the result of section 5.1 in bits 15:0. Every
+context keeps the multiplier in four-lane mode and the sorter on the median
+of window A, so that all clock gates open. In F, X and Y the product and the
+median are computed but not used, and ALU 0 of M adds two packed operands
+only to keep it switching.
+
+5.3 Schedule
+------------
+
+Pixel ``q`` of the stream has F at cycle ``4q``, X at ``4q + 6``, Y at
+``4q + 7`` and M at ``4q + 13``. Because a context reads fixed registers,
+``r0`` to ``r2`` are rewritten every four cycles, and every read falls
+between the write it needs (issued 6 or more cycles earlier) and the next
+write to the same register. A stall of three or more cycles inside the
+stream would break this, so the stream holds no LOOP word and no wait in
+steady state. A word of eight pixels takes four groups of eight cycles. The
+slot use of a group is given in the following table.
+
+====== ===================== ===========================================================
+Slot   Micro-op              Line store
+====== ===================== ===========================================================
+0      F, offset ``2k``      group 0: read row +0, word ``wc + 2``, lane 0 (last word:
+                             read row +1, word 0, ``seq_wait``)
+1      M of pixel ``q - 3``  group 0: read row +1, word ``wc + 2`` (last word: row +2,
+                             word 0)
+2      X of pixel ``q - 1``  group 0: read row +2, word ``wc + 2`` (last word: row +3,
+                             word 0)
+3      Y of pixel ``q - 1``  last word, group 0: read row +1, word 1
+4      F, offset ``2k + 1``  last word, group 0: read row +2, word 1
+5      M of pixel ``q - 2``  last word, group 0: read row +3, word 1
+6      X of pixel ``q``
+7      Y of pixel ``q``      groups 1 and 3: free; group 3: advance (2 and ``row_end``
+                             in the last word, else 1 and ``wcnt_inc``)
+====== ===================== ===========================================================
+
+Here ``k`` is the group within the word and ``q`` the pixel of slot 0.
+Every slot without a window read or a free slot reads row +0, word 0 into
+window B, which no operand uses, so the line-store SRAM is accessed in every
+cycle except the two free slots a word. Those take the splitter's writes,
+``ceil((W + 2)/8)`` words a row against ``W/4`` free slots a row.
+
+The row loop has an explicit start. Its body begins with slot 2 of group 1
+of a row and ends with slot 1 of group 1 of the next row, and the ten
+micro-ops before it run once through the LOOP word's first iteration.
+Pushes are off in those ten micro-ops, so the first push is pixel 0 at cycle
+13, and the last body iteration ends with the push of the frame's last
+pixel. The prologue fills the window as in section 2.3.
+
+5.4 Rate
+--------
+
+A tile makes one result every four cycles, so eight tiles deliver 2.0
+px/cycle. The binding resource is the post stage, which gives one result
+a micro-op. F, X, Y and M each need their own, because the operands of a
+four-lane multiply must be register words holding three gradient bytes in
+matching lanes, and one chain from the window can place only one gradient
+byte in each 16-bit lane. The run uses 8 strips of 24 pixels and 30 rows
+(96 cycles a row, 2,688 cycles of row loop) and prints
+``FIGURE harris_px_per_cycle``. This figure is measured on the Harris
+multiply node in every tile, not on the full Harris pair graph (section 7).
 
 6. Canny pair
 =============
@@ -228,46 +296,67 @@ left out.
 6.2 Mapping
 -----------
 
-The Canny pair is not mapped yet. The bench accepts ``+test=canny`` but the
-run fails at once, so no ``canny_px_per_cycle`` figure is printed. The
-budget below shows why one micro-op a pixel in each tile of a pair is not
-enough on this micro-op set.
+The Canny pair is not mapped. The bench accepts ``+test=canny`` but the run
+fails at once with a message, so no ``canny_px_per_cycle`` figure is
+printed. The binding resources are the four contexts of a tile and the
+single post-stage result of a micro-op, as the following budget shows.
 
-A micro-op has one post-stage result, and that single value is what it
-packs, sends and pushes. The median for the stored ``M`` plane and the
-Sobel pair for the link therefore need separate micro-ops in tile A. The
-direction needs ``2|gx|`` compared with ``5|gy|`` and the reverse, but the
-ALU chain is linear and has no lane swap, so each comparison, the sign test
-and the packing with ``m6`` take their own micro-ops in tile B, followed by
-the suppression. The estimate is 2 micro-ops a pixel in tile A and 4 to 5 in
-tile B, so the binding resource is micro-op issue in tile B (one post result
-a cycle), not the line-store port. That gives 0.20 to 0.25 px/cycle a pair,
-or 0.8 to 1.0 px/cycle for the array, against the 4.0 required. The figure
-is an estimate from the micro-op count and has not been measured.
+A micro-op has one post-stage result, and that value is what it packs,
+sends, writes back and pushes. Its register operands are fixed by its
+context. The direction needs ``2|gx|`` compared with ``5|gy|`` and the
+reverse, but the lanes of the ALU chain share their shifts and have no lane
+swap, so tile A must send both ``(|gx|, |gy|)`` and ``(|gy|, |gx|)`` and a
+sign word, each from its own context next to the median context. Tile B
+then needs a context to hold one of the words in a register, one for the two
+comparisons, one for ``m6 << 2`` and one to combine them into the packed
+value. The suppression and the double threshold take three more, two
+suppression micro-ops that each compare the sorter result with one
+threshold (the sorter result reaches only ALU 3, which makes one
+comparison) and one that combines the two flags. That is seven contexts in
+tile B against four, so tile B would reload contexts with CFG words inside
+the row loop. With those words and the three stored planes (input, median,
+packed) and their row rings, such a program was judged too large for the
+256 microcode words. It has not been written.
+
+The estimate is 4 micro-ops a pixel in tile A and about 8 in tile B, with
+dependent register micro-ops 6 cycles apart, so micro-op issue in tile B
+binds at about 0.12 px/cycle a pair, or 0.5 px/cycle for the array, against
+the 4.0 required. The figure is an estimate from the micro-op count and has
+not been measured.
 
 7. Harris pair
 ==============
 
-The Harris pair of the architecture plan, section 4, is not mapped yet and
-the bench has no Harris run, so no ``harris_px_per_cycle`` figure is
-printed. Its first node needs the Sobel gradients saturated to signed 8 bits
-as multiplier operands, which the crossbar can supply only from the register
-file, so the node takes at least two micro-ops a pixel in tile A, and the
-3x3 sums of the three products take further micro-ops in both tiles.
+The Harris pair of the architecture plan, section 4, is not mapped. Its
+first node is the Harris multiply node of section 5, which takes 4
+micro-ops a pixel in tile A. With the multiplier as its post source, M can
+pack ``Ixx`` into the pack register and send ``[Ixx, Ixy, Iyy, 0]`` on the
+link with the same post result. Tile A
+then needs a micro-op for the 3x3 sum ``Sxx`` of its stored ``Ixx`` plane and
+one to place ``Sxx`` into the link word, about 6 micro-ops a pixel. Tile B
+packs the ``Iyy`` and ``Ixy`` planes from the link word (one micro-op each,
+because the pack register takes the low byte of the result), forms the two
+3x3 sums, builds the multiplier operands for ``R`` through the register file
+as X and Y do in section 5, multiplies, packs the 4-bit ``R`` plane and runs
+the suppression, about 10 micro-ops a pixel. Micro-op issue in tile B binds,
+which gives about 0.1 px/cycle a pair, or 0.4 px/cycle for the array,
+against the 4.0 required. This is an estimate from the micro-op count and
+has not been measured.
 
 8. Measured rates
 =================
 
 The rates below were measured by the testbench on the RTL with Verilator at
 a ``clk`` period of 0.943 ns, over whole output rows in steady state. The
-geometry of each run is given with it.
+geometry of each run is given with it. The workload rate is the
+``harris_px_per_cycle`` figure of the Harris multiply node (section 5).
 
 ============ ================================ =================
 Run          Geometry                         Measured
 ============ ================================ =================
 filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
-workload     8 strips of 64, 40 rows, 16-bit  8.00 px/cycle
+workload     8 strips of 24, 30 rows, 16-bit  2.00 px/cycle
 links        chain 1, 1,024 words             1.00 words/cycle
 Canny pair   not mapped                       not measured
 Harris pair  not mapped                       not measured

@@ -201,43 +201,35 @@ package vpa_model;
   endfunction
 
   // ==========================================================================
-  // Power workload: gradient product node (apron 1)
+  // Harris multiply node (apron 1)
   // ==========================================================================
 
-  function automatic int signed_byte(input int value);
-    value = value & 8'hFF;
-    return (value >= 128) ? value - 256 : value;
+  // Lane product of the four-lane multiplier: signed, shift 6, signed 8-bit
+  function automatic int harris_product(input int a, input int b);
+    return clamp((a * b) >>> 6, -128, 127);
   endfunction
 
-  // Four-lane multiply of two 32-bit words, signed bytes, shift, saturate
-  function automatic int four_lane_product(input int a, input int b, input int shift);
-    int result;
-    int product;
-    result = 0;
-    for (int i = 0; i < 4; i++) begin
-      product = (signed_byte(a >> (8 * i)) * signed_byte(b >> (8 * i))) >>> shift;
-      result |= (clamp(product, -128, 127) & 8'hFF) << (8 * i);
-    end
-    return result;
+  // Trace Ixx + Iyy in bits 7:0 and Ixy in bits 15:8
+  function automatic int harris_window(input int w[9]);
+    int gx;
+    int gy;
+    int ix;
+    int iy;
+    int xx;
+    int yy;
+    int xy;
+    gx = (w[2] + 2 * w[5] + w[8]) - (w[0] + 2 * w[3] + w[6]);
+    gy = (w[6] + 2 * w[7] + w[8]) - (w[0] + 2 * w[1] + w[2]);
+    ix = clamp(gx >>> 3, -128, 127);
+    iy = clamp(gy >>> 3, -128, 127);
+    xx = harris_product(ix, ix);
+    yy = harris_product(iy, iy);
+    xy = harris_product(ix, iy);
+    return (((xy & 8'hFF) << 8) + xx + yy) & 16'hFFFF;
   endfunction
 
-  // Two 16-bit lanes of a packed operand
-  function automatic int packed_lanes(input int low, input int high);
-    return ((high & 16'hFFFF) << 16) | (low & 16'hFFFF);
-  endfunction
-
-  // Low 16-bit lane of the ALU chain, which is the pushed result
-  function automatic int workload_window(input int w[9]);
-    int product;
-    int sum;
-    product = four_lane_product(packed_lanes(w[5] - w[3], w[7] - w[1]),
-                                packed_lanes(w[8] - w[6], w[8] - w[2]), 2);
-    sum = (w[0] + w[2]) + ((w[1] + w[7]) << 1) + (w[4] << 2) + product;
-    return (sum & 16'hFFFF) ^ median_window(w);
-  endfunction
-
-  function automatic void workload_frame(const ref plane_t image, input int width, input int rows,
-                                         output plane_t result);
+  function automatic void harris_frame(const ref plane_t image, input int width, input int rows,
+                                       output plane_t result);
     int w[9];
     int out_width;
     out_width = width - 2;
@@ -245,7 +237,7 @@ package vpa_model;
     for (int row = 0; row < rows - 2; row++) begin
       for (int col = 0; col < out_width; col++) begin
         window_at(image, width, row, col, w);
-        result[row * out_width + col] = workload_window(w);
+        result[row * out_width + col] = harris_window(w);
       end
     end
   endfunction
@@ -259,6 +251,13 @@ package vpa_model;
     int groups;
     groups = (width + 7) / 8;
     return real'(strips * width) / real'(8 * groups + loop_cycles);
+  endfunction
+
+  // Harris node: four micro-ops a pixel, so 32 cycles a word of eight pixels
+  function automatic real harris_expected_rate(input int strips, input int width);
+    int groups;
+    groups = (width + 7) / 8;
+    return real'(strips * width) / real'(32 * groups);
   endfunction
 
 endpackage

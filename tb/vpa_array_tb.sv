@@ -682,7 +682,7 @@ module vpa_array_tb;
     plane_t result;
     int result_width;
     if (g.kernel == KERNEL_WORKLOAD)
-      workload_frame(frame, frame_width, frame_rows, result);
+      harris_frame(frame, frame_width, frame_rows, result);
     else
       filter_frame(g.kernel, frame, frame_width, frame_rows, result);
     result_width = frame_width - 2;
@@ -698,7 +698,7 @@ module vpa_array_tb;
     vpa_program code;
     code = new();
     if (g.kernel == KERNEL_WORKLOAD)
-      workload_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+      harris_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
     else
       filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
                      used_tiles(g.strips, g.strip_tiles));
@@ -766,11 +766,11 @@ module vpa_array_tb;
   task automatic test_workload();
     geometry_t g;
     real rate;
-    g = geometry(KERNEL_WORKLOAD, 8, 64, 40);
+    g = geometry(KERNEL_WORKLOAD, 8, 24, 30);
     g.bits = 16;
     run_filter(g, rate);
-    $display("FIGURE workload_px_per_cycle %0.2f", rate);
-    check_rate(rate, expected_rate(g.strips, g.width, 0));
+    $display("FIGURE harris_px_per_cycle %0.2f", rate);
+    check_rate(rate, harris_expected_rate(g.strips, g.width));
   endtask
 
   // ==========================================================================
@@ -1721,7 +1721,7 @@ module vpa_array_tb;
       "filter", "median", "narrow", "axil", "backpressure", "resets", "phase", "geometry",
       "links", "loopbuf", "workload": ;
       "canny": begin
-        fail("the Canny pair has no program yet, so canny_px_per_cycle is not measured");
+        fail("the Canny pair is not mapped (graph datasheet, section 6.2), so canny_px_per_cycle is not measured");
         finish_run();
       end
       default: begin

@@ -354,6 +354,12 @@ package vpa_tb_program;
       return index;
     endfunction
 
+    // Iterations after the first start at address
+    function void loop_start(int index, int address);
+      words[index][32] = 1'b1;
+      words[index][31:24] = 8'(address);
+    endfunction
+
     function void loop_end(int index);
       words[index][23:16] = 8'(here() - 1);
     endfunction
@@ -595,75 +601,175 @@ package vpa_tb_program;
   endfunction
 
   // ==========================================================================
-  // Power workload: gradient product node
+  // Harris multiply node
   // ==========================================================================
   //
-  // Every unit busy on every pixel: the four-lane multiplier squares the
-  // central differences, the sorter takes the median, the ALUs form the
-  // Gaussian sum and add both. Each slot of a group uses its own context,
-  // so all four context gates open, and window B lanes take dummy reads so
-  // that the line store is used in six slots of eight.
+  // Four micro-ops a pixel, one in every slot: F forms the gradient word
+  // [Ix, 0, Iy, 0] in r0, X and Y spread it into [Ix, Iy, Iy, 0] in r1 and
+  // [Ix, Ix, Iy, Iy] in r2, and M multiplies r1 by r2 in four lanes. Pixel q
+  // has F at cycle 4q, X at 4q + 6, Y at 4q + 7 and M at 4q + 13.
+  //
+  // Contexts read fixed registers, so each of r0 to r2 is rewritten every
+  // four cycles and every read must fall between the write it needs and the
+  // next one. A stall of three or more cycles inside the stream breaks that,
+  // which is why the stream carries no LOOP word and no wait in steady state.
 
-  function automatic context_t workload_context();
+  localparam int HARRIS_GRADIENT = 0;
+  localparam int HARRIS_SPREAD_X = 1;
+  localparam int HARRIS_SPREAD_Y = 2;
+  localparam int HARRIS_MASK     = 12;
+  localparam int HARRIS_SHIFT    = 6;
+
+  // Sobel pair in two lanes, shifted by 3 and cut to bytes
+  function automatic context_t harris_gradient_context();
     context_t c;
-    c = context_blank();
-    set_packed(c, 0, 0, TAP_A + 5, TAP_A + 3, 1);
-    set_packed(c, 0, 1, TAP_A + 7, TAP_A + 1, 1);
-    set_packed(c, 1, 0, TAP_A + 8, TAP_A + 6, 1);
-    set_packed(c, 1, 1, TAP_A + 8, TAP_A + 2, 1);
-    set_packed(c, 2, 0, TAP_A + 0, TAP_A + 2, 0);
-    set_packed(c, 2, 1, TAP_A + 6, TAP_A + 8, 0);
-    set_packed(c, 3, 0, TAP_A + 1, TAP_A + 7, 0);
-    set_packed(c, 3, 1, TAP_A + 3, TAP_A + 5, 0);
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_PK2;
-    c.b_sel[0] = OP_PK3;
-    c.alu_op[0] = ALU_ADD;
-    c.alu_shift[0] = 1;
-    c.b_sel[1] = OP_W11;
-    c.alu_op[1] = ALU_ADD;
-    c.alu_shift[1] = 2;
-    c.alu_op[2] = ALU_ADD;
-    c.alu2_from_mul = 1;
-    c.alu_op[3] = ALU_XOR;
-    c.alu3_from_sorter = 1;
+    c = sobel_context();
+    c.alu_op[2] = ALU_SHR;
+    c.alu_shift[2] = 3;
+    c.b_sel[3] = OP_R0 + HARRIS_MASK;
+    c.alu_op[3] = ALU_AND;
     c.mul_a = OP_PK0;
     c.mul_b = OP_PK1;
     c.mul_mode = MUL_FOUR;
     c.mul_signed = 1;
     c.mul_shift = 2;
     c.sorter = SORT_MEDIAN_A;
+    c.post_sat = SAT_NONE;
+    return c;
+  endfunction
+
+  // r0 ORed with itself shifted by a byte, right for X and left for Y
+  function automatic context_t harris_spread_context(bit left);
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_R0 + HARRIS_GRADIENT;
+    c.alu_op[0] = left ? ALU_SHL : ALU_SHR;
+    c.alu_shift[0] = 7;
+    c.alu_op[1] = left ? ALU_SHL : ALU_SHR;
+    c.alu_shift[1] = 1;
+    c.b_sel[2] = OP_R0 + HARRIS_GRADIENT;
+    c.alu_op[2] = ALU_OR;
+    c.alu_op[3] = ALU_PASSA;
+    c.mul_a = OP_R0 + HARRIS_SPREAD_X;
+    c.mul_b = OP_R0 + HARRIS_SPREAD_Y;
+    c.mul_mode = MUL_FOUR;
+    c.mul_signed = 1;
+    c.mul_shift = HARRIS_SHIFT;
+    c.sorter = SORT_MEDIAN_A;
+    c.post_source = POST_ALU3;
+    return c;
+  endfunction
+
+  // Ixx, Ixy, Iyy in lanes 0 to 2; HADD adds the 16-bit halves, which puts
+  // the trace in bits 7:0 and Ixy in bits 15:8. ALU 0 only adds taps to keep
+  // it switching, and ALU 1 clears its result.
+  function automatic context_t harris_product_context();
+    context_t c;
+    c = sobel_context();
+    c.alu_op[0] = ALU_ADD;
+    c.alu_shift[0] = 0;
+    c.b_sel[1] = OP_ZERO;
+    c.alu_op[1] = ALU_AND;
+    c.alu_op[2] = ALU_ADD;
+    c.alu2_from_mul = 1;
+    c.b_sel[3] = OP_ZERO;
+    c.alu_op[3] = ALU_HADD;
+    c.mul_a = OP_R0 + HARRIS_SPREAD_X;
+    c.mul_b = OP_R0 + HARRIS_SPREAD_Y;
+    c.mul_mode = MUL_FOUR;
+    c.mul_signed = 1;
+    c.mul_shift = HARRIS_SHIFT;
+    c.sorter = SORT_MEDIAN_A;
     c.post_source = POST_ALU3;
     c.post_sat = SAT_NONE;
     return c;
   endfunction
 
-  function automatic exec_t workload_slot(int group, int groups, int slot, int width);
+  // Slot of group `group` (0 to 3) of word `word`. A word of eight pixels
+  // takes four groups: F at slots 0 and 4, M at 1 and 5, X at 2 and 6, Y at
+  // 3 and 7.
+  function automatic exec_t harris_slot(int word, int words, int group, int slot, bit push_on);
     exec_t e;
-    e = filter_slot(slot % 4, group, groups, slot, width);
-    if (group != groups - 1 && slot >= 3 && slot < 6) begin
-      e.ls_op = LS_READ;
+    bit last_word;
+    e = exec_blank();
+    last_word = (word == words - 1);
+    e.cv = 1;
+    case (slot % 4)
+      0: begin
+        e.ctx = 0;
+        e.offset = 2 * group + slot / 4;
+        e.wb_en = 1;
+        e.wb_reg = HARRIS_GRADIENT;
+      end
+      1: begin
+        e.ctx = 3;
+        e.push = push_on;
+      end
+      2: begin
+        e.ctx = 1;
+        e.wb_en = 1;
+        e.wb_reg = HARRIS_SPREAD_X;
+      end
+      default: begin
+        e.ctx = 2;
+        e.wb_en = 1;
+        e.wb_reg = HARRIS_SPREAD_Y;
+      end
+    endcase
+
+    // Line store: window reads, two free slots a word for the splitter, and
+    // reads into window B, which nothing uses, in every other slot
+    e.ls_op = LS_READ;
+    if (!last_word && group == 0 && slot < 3) begin
       e.lane = slot;
-      e.row = slot - 3;
+      e.row = slot;
       e.word = 2;
       e.wadd = 1;
+    end else if (last_word && group == 0 && slot < 6) begin
+      e.lane = slot % 3;
+      e.row = slot % 3 + 1;
+      e.word = slot / 3;
+      e.seq_wait = (slot == 0);
+    end else if (slot == 7 && group % 2 == 1) begin
+      e.ls_op = LS_FREE;
+    end else begin
+      e.lane = 3 + slot % 3;
+    end
+
+    // Window and counters
+    if (group == 3 && slot == 7) begin
+      e.advance = last_word ? 2 : 1;
+      e.wcnt_inc = !last_word;
+      e.row_end = last_word;
     end
     return e;
   endfunction
 
-  function automatic void workload_program(vpa_program p, int width, int out_rows, int stride,
-                                           int raw_rows);
-    int groups;
+  // The row loop body starts ten micro-ops into a row and ends ten micro-ops
+  // into the next, so that the first pushes (pixel 0 at cycle 13) and the
+  // last (cycle 4q + 13 of the frame's last pixel) fall inside it. The head
+  // before the body runs once, through the loop's explicit start.
+  function automatic void harris_program(vpa_program p, int width, int out_rows, int stride,
+                                         int raw_rows);
+    int words;
     int outer;
-    groups = (width + 7) / 8;
-    for (int ctx = 0; ctx < 4; ctx++)
-      p.context_load(ctx, workload_context());
+    int position;
+    words = (width + 7) / 8;
+    p.context_load(0, harris_gradient_context());
+    p.context_load(1, harris_spread_context(0));
+    p.context_load(2, harris_spread_context(1));
+    p.context_load(3, harris_product_context());
+    p.setr(HARRIS_MASK, 32'h00FF_00FF);
     line_store_setup(p, stride, raw_rows);
     filter_prologue(p);
     outer = p.loop(out_rows);
-    for (int group = 0; group < groups; group++)
-      for (int slot = 0; slot < 8; slot++)
-        p.exec(workload_slot(group, groups, slot, width));
+    for (int k = 0; k < 10; k++)
+      p.exec(harris_slot(0, words, k / 8, k % 8, 0));
+    p.loop_start(outer, p.here());
+    for (int k = 10; k < 32 * words + 10; k++) begin
+      position = k % (32 * words);
+      p.exec(harris_slot(position / 32, words, (position % 32) / 8, position % 8, 1));
+    end
     p.loop_end(outer);
     p.halt();
   endfunction

@@ -46,12 +46,20 @@ module vpa_result_packer (
   assign row_end   = column == (out_width - 10'd1);
   assign beat_end  = (fill == last_lane) | row_end;
 
+  // The lane is decoded with constant selects. A variable part-select write
+  // becomes a select at a negative offset in the Yosys netlist, which
+  // Verilator reads as offset zero.
   always_comb begin
     gather_written = gather;
-    if (res_format) begin
-      gather_written[16*fill[2:0] +: 16] = res_data;
-    end else begin
-      gather_written[8*fill +: 8] = res_data[7:0];
+    for (int lane = 0; lane < 8; lane++) begin
+      if (res_format && (fill[2:0] == 3'(lane))) begin
+        gather_written[16*lane +: 16] = res_data;
+      end
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!res_format && (fill == 4'(lane))) begin
+        gather_written[8*lane +: 8] = res_data[7:0];
+      end
     end
   end
 

@@ -47,8 +47,8 @@ module vpa_result_packer (
   assign beat_end  = (fill == last_lane) | row_end;
 
   // The lane is decoded with constant selects. A variable part-select write
-  // becomes a select at a negative offset in the Yosys netlist, which
-  // Verilator reads as offset zero.
+  // becomes a select at a negative offset in the Yosys netlist, and the
+  // netlist simulator then takes that offset as zero.
   always_comb begin
     gather_written = gather;
     for (int lane = 0; lane < 8; lane++) begin

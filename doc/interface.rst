@@ -277,7 +277,8 @@ Port                  Dir   Width Description
 ===================== ===== ===== ===============================================
 clk                   in    1
 rst_n                 in    1     Synchronous reset, active low, registered by
-                                  the top
+                                  the top and once more in the tile, so the
+                                  tile leaves reset one cycle after the top
 scan_en               in    1
 test_mode             in    1
 scan_in               in    4
@@ -331,11 +332,12 @@ is the FIFO depth.
 6.2 Line-store writes
 ---------------------
 
-Words from the top enter a 16-entry write FIFO in the tile and are written
+Words from the top pass the tile input register and enter a 16-entry write
+FIFO in the tile one cycle after the ports. They are written
 into the line store in cycles in which the executing micro-op leaves the port
 free (``ls_op`` 0 or 2, any kind but EXEC, a loop micro-op waiting in ``S1``,
 or no micro-op). ``lsw_ready`` is registered and is
-high while the FIFO holds 8 words or fewer, so that the 5 words that can be in
+high while the FIFO holds 8 words or fewer, so that the 6 words that can be in
 flight between the ready register and the FIFO always fit. A word written
 with ``lsw_last`` pulses ``sts_row_done``.
 
@@ -343,10 +345,11 @@ with ``lsw_last`` pulses ``sts_row_done``.
 -----------
 
 A micro-op with ``res_push`` places its post-stage result into a 32-entry
-result FIFO. ``res_afull`` is registered and high while 16 or more results
-are held; the top then raises ``uop_hold`` and stops the sequencer. The 16
-free entries cover the results of micro-ops already in the pipeline and
-those issued during the hold's round trip. A push to a full FIFO is lost and
+result FIFO, whose count includes its two output registers. ``res_afull`` is
+registered and high while 16 or more results are held; the top then raises
+``uop_hold`` and stops the sequencer. The 16 free entries cover the results
+of micro-ops already in the pipeline and those issued during the hold's round
+trip. A push to a full FIFO is lost and
 sets the tile's error flag.
 
 7. Micro-ops

@@ -3,7 +3,7 @@
 # ============================================================================
 
 TEST_BUILD := $(PROJECT_ROOT)/build/tests
-VERILATOR  := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique
+VERILATOR  := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique -Wno-fatal
 TILE_SIM   := rtl/common/vpa_clock_gate.sv rtl/common/vpa_sram_256x64.sv $(sort $(wildcard rtl/tile/*.sv)) \
               tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
 

@@ -141,10 +141,41 @@ module vpa_tile #(
   assign link_nw_tx_data   = tx_data[7];
 
   // ---------------------------------------------------------------------------
+  // Reset registers
+  // ---------------------------------------------------------------------------
+
+  // rst_n arrives late from the top and reaches every flop, so it is
+  // registered once at the pin for each major unit. The tile leaves reset
+  // one cycle after rst_n rises.
+  logic reset_issue_n;
+  logic reset_line_store_n;
+  logic reset_pe_n;
+  logic reset_router_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_issue_n      <= 1'b0;
+      reset_line_store_n <= 1'b0;
+      reset_pe_n         <= 1'b0;
+      reset_router_n     <= 1'b0;
+    end else begin
+      reset_issue_n      <= 1'b1;
+      reset_line_store_n <= 1'b1;
+      reset_pe_n         <= 1'b1;
+      reset_router_n     <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
 
   logic [63:0] s1_uop;
+  logic [63:0] pe_uop;
+  logic [11:0] next_access;
+  logic        next_load;
+  logic        s1_exec;
+  logic        s1_state;
   logic [2:0]  next_win_off;
   logic        exec_issue;
   logic        cfg_write;
@@ -158,7 +189,7 @@ module vpa_tile #(
 
   vpa_tile_issue u_issue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_issue_n),
     .scan_en       (scan_en),
     .uop_valid     (uop_valid),
     .uop_data      (uop_data),
@@ -170,7 +201,12 @@ module vpa_tile #(
     .rx_empty      (rx_empty),
     .tx_full_risk  (tx_full_risk),
     .s1_uop        (s1_uop),
+    .pe_uop        (pe_uop),
+    .next_access   (next_access),
+    .next_load     (next_load),
     .next_win_off  (next_win_off),
+    .s1_exec       (s1_exec),
+    .s1_state      (s1_state),
     .exec_issue    (exec_issue),
     .cfg_write     (cfg_write),
     .reg_write     (reg_write),
@@ -198,7 +234,7 @@ module vpa_tile #(
 
   vpa_tile_line_store u_line_store (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_line_store_n),
     .scan_en      (scan_en),
     .lsw_valid    (lsw_valid),
     .lsw_addr     (lsw_addr),
@@ -208,6 +244,10 @@ module vpa_tile #(
     .s1_uop       (s1_uop),
     .exec_issue   (exec_issue),
     .state_write  (state_write),
+    .s1_exec      (s1_exec),
+    .s1_state     (s1_state),
+    .next_access  (next_access),
+    .next_load    (next_load),
     .pack_shift   (post_valid & post_pack_en),
     .pack_byte    (post_value[7:0]),
     .land_valid   (land_valid),
@@ -218,13 +258,15 @@ module vpa_tile #(
 
   vpa_tile_window u_window (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_line_store_n),
     .scan_en      (scan_en),
-    .advance      (exec_issue ? s1_uop[39:38] : 2'd0),
+    .advance      (s1_exec ? s1_uop[39:38] : 2'd0),
+    .go           (exec_issue),
     .land_valid   (land_valid),
     .land_lane    (land_lane),
     .land_data    (read_data),
     .next_win_off (next_win_off),
+    .next_load    (next_load),
     .window_a     (window_a),
     .window_b     (window_b)
   );
@@ -237,16 +279,16 @@ module vpa_tile #(
 
   vpa_tile_pe u_pe (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_pe_n),
     .scan_en       (scan_en),
     .cfg_write     (cfg_write),
-    .cfg_index     (s1_uop[52:48]),
-    .cfg_data      (s1_uop[31:0]),
+    .cfg_index     (pe_uop[52:48]),
+    .cfg_data      (pe_uop[31:0]),
     .reg_write     (reg_write),
-    .reg_index     (s1_uop[51:48]),
-    .reg_data      (s1_uop[31:0]),
+    .reg_index     (pe_uop[51:48]),
+    .reg_data      (pe_uop[31:0]),
     .issue         (exec_issue),
-    .issue_uop     (s1_uop),
+    .issue_uop     (pe_uop),
     .window_a      (window_a),
     .window_b      (window_b),
     .link_head     (link_head),
@@ -269,7 +311,7 @@ module vpa_tile #(
     .LINK_DEPTH (LINK_DEPTH)
   ) u_router (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_router_n),
     .scan_en      (scan_en),
     .rx_valid     (rx_valid),
     .rx_data      (rx_data),
@@ -297,7 +339,7 @@ module vpa_tile #(
 
   vpa_tile_result_fifo u_result_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_router_n),
     .scan_en   (scan_en),
     .push      (post_valid & post_res_push),
     .push_data (post_value[15:0]),
@@ -310,7 +352,7 @@ module vpa_tile #(
 
   vpa_tile_status u_status (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_issue_n),
     .state_write    (state_write),
     .state_index    (s1_uop[51:48]),
     .state_data     (s1_uop[7:0]),

@@ -1,118 +1,129 @@
 // ============================================================================
-// vpa_tile_alu.sv  Lane ALU with fused shift of operand B
+// vpa_tile_alu.sv  Lane ALU on a pre-shifted operand B
 // ============================================================================
 
 module vpa_tile_alu (
-  input  logic [31:0] operand_a,
-  input  logic [31:0] operand_b,
-  input  logic [3:0]  op,
-  input  logic [2:0]  shift,
-  input  logic [1:0]  lane_mode,
-  output logic [31:0] result
+  input  logic [31:0]     operand_a,
+  input  logic [31:0]     operand_b,
+  input  logic [15:0]     op,
+  input  logic            subtract,
+  input  logic [2:0][7:0] shift_select,
+  input  logic [2:0]      lanes,
+  output logic [31:0]     result
 );
 
-  localparam logic [3:0] OP_PASSA   = 4'd0;
-  localparam logic [3:0] OP_ADD     = 4'd1;
-  localparam logic [3:0] OP_SUB     = 4'd2;
-  localparam logic [3:0] OP_RSUB    = 4'd3;
-  localparam logic [3:0] OP_AND     = 4'd4;
-  localparam logic [3:0] OP_OR      = 4'd5;
-  localparam logic [3:0] OP_XOR     = 4'd6;
-  localparam logic [3:0] OP_MIN     = 4'd7;
-  localparam logic [3:0] OP_MAX     = 4'd8;
-  localparam logic [3:0] OP_ABSDIFF = 4'd9;
-  localparam logic [3:0] OP_SHR     = 4'd10;
-  localparam logic [3:0] OP_SHL     = 4'd11;
-  localparam logic [3:0] OP_ABS     = 4'd12;
-  localparam logic [3:0] OP_GT      = 4'd13;
-  localparam logic [3:0] OP_PASSB   = 4'd14;
-  localparam logic [3:0] OP_HADD    = 4'd15;
+  // One-hot op positions
+  localparam int OP_PASSA   = 0;
+  localparam int OP_ADD     = 1;
+  localparam int OP_SUB     = 2;
+  localparam int OP_RSUB    = 3;
+  localparam int OP_AND     = 4;
+  localparam int OP_OR      = 5;
+  localparam int OP_XOR     = 6;
+  localparam int OP_MIN     = 7;
+  localparam int OP_MAX     = 8;
+  localparam int OP_ABSDIFF = 9;
+  localparam int OP_SHR     = 10;
+  localparam int OP_SHL     = 11;
+  localparam int OP_ABS     = 12;
+  localparam int OP_GT      = 13;
+  localparam int OP_PASSB   = 14;
+  localparam int OP_HADD    = 15;
 
-  logic        shift_a_ops;
-  logic [31:0] shift_input;
-  logic [31:0] shifted;
-  logic [3:0]  lane_low_byte;
-  logic [31:0] lane_sum;
-  logic [31:0] forward_a;
-  logic        forward_subtract;
-  logic [1:0]  forward_mode;
-  logic [31:0] forward;
-  logic [31:0] reverse_a;
-  logic [31:0] reverse;
-  logic [3:0]  a_less_byte;
-  logic [3:0]  b_less_byte;
-  logic [3:0]  a_negative_byte;
-  logic [3:0]  a_less;
-  logic [3:0]  b_less;
-  logic [3:0]  a_negative;
-  logic [31:0] minimum;
-  logic [31:0] maximum;
-  logic [31:0] absolute_difference;
-  logic [31:0] absolute;
-  logic [31:0] greater;
+  logic [2:0]       boundary;
+  logic [3:0]       lane_low_byte;
+  logic [31:0]      shifted_a;
+  logic [31:0]      forward;
+  logic [31:0]      reverse;
+  logic [5:0][31:0] hadd_term;
+  logic [31:0]      sum_1;
+  logic [31:0]      carry_1;
+  logic [31:0]      sum_2;
+  logic [31:0]      carry_2;
+  logic [31:0]      sum_3;
+  logic [31:0]      carry_3;
+  logic [31:0]      sum_4;
+  logic [31:0]      carry_4;
+  logic [31:0]      lane_total;
+  logic [3:0]       a_less_byte;
+  logic [3:0]       b_less_byte;
+  logic [3:0]       a_less;
+  logic [3:0]       b_less;
+  logic [3:0]       a_negative;
+  logic [31:0]      logic_result;
+  logic [31:0]      early_result;
+
+  // Lane one-hot: bit 0 one 32-bit lane, bit 1 two 16-bit lanes, bit 2 four bytes
+  assign boundary      = {lanes[2], lanes[2] || lanes[1], lanes[2]};
+  assign lane_low_byte = {lanes[2], lanes[2] || lanes[1], lanes[2], 1'b1};
 
   // ----------------------------------------------------------------------------
-  // Shifter
+  // Shift of A
   // ----------------------------------------------------------------------------
-
-  // SHR and SHL shift A, every other op shifts B, so one shifter serves both
-  assign shift_a_ops = (op == OP_SHR) || (op == OP_SHL);
-  assign shift_input = shift_a_ops ? operand_a : operand_b;
 
   vpa_tile_lane_shifter u_shifter (
-    .value     (shift_input),
-    .amount    (shift),
-    .lane_mode (lane_mode),
-    .right     (op == OP_SHR),
-    .result    (shifted)
+    .value  (operand_a),
+    .select (shift_select),
+    .right  (op[OP_SHR]),
+    .result (shifted_a)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Lane adders
+  // ----------------------------------------------------------------------------
+
+  // A + B' or A - B'
+  vpa_tile_lane_adder u_forward (
+    .operand_a (operand_a),
+    .operand_b (operand_b),
+    .subtract  (subtract),
+    .boundary  (boundary),
+    .sum       (forward)
+  );
+
+  // B' - A, which is 0 - A for ABS because B' arrives cleared
+  vpa_tile_lane_adder u_reverse (
+    .operand_a (operand_b),
+    .operand_b (operand_a),
+    .subtract  (1'b1),
+    .boundary  (boundary),
+    .sum       (reverse)
   );
 
   // ----------------------------------------------------------------------------
   // Horizontal lane sum
   // ----------------------------------------------------------------------------
 
+  // Up to four lanes of A, B' and a constant reduce in a carry-save tree to
+  // one carry-propagate add. Each lane enters with its sign bit inverted and
+  // zero-extended, and the constant subtracts the inverted sign weights, which
+  // equals sign extension without the fanout of the sign bits.
   always_comb begin
-    case (lane_mode)
-      2'd1: begin
-        lane_sum = {{16{operand_a[15]}}, operand_a[15:0]} + {{16{operand_a[31]}}, operand_a[31:16]};
-      end
-      2'd2: begin
-        lane_sum = {{24{operand_a[7]}}, operand_a[7:0]} + {{24{operand_a[15]}}, operand_a[15:8]}
-                 + {{24{operand_a[23]}}, operand_a[23:16]} + {{24{operand_a[31]}}, operand_a[31:24]};
-      end
-      default: begin
-        lane_sum = operand_a;
-      end
-    endcase
+    hadd_term[0] = ({32{lanes[0]}} & operand_a)
+                 | ({32{lanes[1]}} & {16'h0000, !operand_a[15], operand_a[14:0]})
+                 | ({32{lanes[2]}} & {24'h000000, !operand_a[7], operand_a[6:0]});
+    hadd_term[1] = ({32{lanes[1]}} & {16'h0000, !operand_a[31], operand_a[30:16]})
+                 | ({32{lanes[2]}} & {24'h000000, !operand_a[15], operand_a[14:8]});
+    hadd_term[2] = ({32{lanes[1]}} & 32'hFFFF0000)
+                 | ({32{lanes[2]}} & 32'hFFFFFE00);
+    hadd_term[3] = {32{lanes[2]}} & {24'h000000, !operand_a[23], operand_a[22:16]};
+    hadd_term[4] = {32{lanes[2]}} & {24'h000000, !operand_a[31], operand_a[30:24]};
+    hadd_term[5] = operand_b;
   end
 
-  // ----------------------------------------------------------------------------
-  // Adders
-  // ----------------------------------------------------------------------------
+  assign sum_1   = hadd_term[0] ^ hadd_term[1] ^ hadd_term[2];
+  assign carry_1 = ((hadd_term[0] & hadd_term[1]) | (hadd_term[0] & hadd_term[2]) | (hadd_term[1] & hadd_term[2])) << 1;
 
-  // Forward adder: A + B' or A - B', and the lane sum plus B' for HADD
-  assign forward_a        = (op == OP_HADD) ? lane_sum : operand_a;
-  assign forward_subtract = (op == OP_SUB) || (op == OP_MIN) || (op == OP_MAX) || (op == OP_ABSDIFF);
-  assign forward_mode     = (op == OP_HADD) ? 2'd0 : lane_mode;
+  assign sum_2   = hadd_term[3] ^ hadd_term[4] ^ hadd_term[5];
+  assign carry_2 = ((hadd_term[3] & hadd_term[4]) | (hadd_term[3] & hadd_term[5]) | (hadd_term[4] & hadd_term[5])) << 1;
 
-  vpa_tile_lane_adder u_forward (
-    .operand_a (forward_a),
-    .operand_b (shifted),
-    .subtract  (forward_subtract),
-    .lane_mode (forward_mode),
-    .sum       (forward)
-  );
+  assign sum_3   = sum_1 ^ carry_1 ^ sum_2;
+  assign carry_3 = ((sum_1 & carry_1) | (sum_1 & sum_2) | (carry_1 & sum_2)) << 1;
 
-  // Reverse adder: B' - A, or 0 - A for ABS
-  assign reverse_a = (op == OP_ABS) ? 32'h00000000 : shifted;
+  assign sum_4   = sum_3 ^ carry_3 ^ carry_2;
+  assign carry_4 = ((sum_3 & carry_3) | (sum_3 & carry_2) | (carry_3 & carry_2)) << 1;
 
-  vpa_tile_lane_adder u_reverse (
-    .operand_a (reverse_a),
-    .operand_b (operand_a),
-    .subtract  (1'b1),
-    .lane_mode (lane_mode),
-    .sum       (reverse)
-  );
+  assign lane_total = sum_4 + carry_4;
 
   // ----------------------------------------------------------------------------
   // Signed lane compares
@@ -124,67 +135,61 @@ module vpa_tile_alu (
     logic b_top;
 
     assign a_top = operand_a[8*j+7];
-    assign b_top = shifted[8*j+7];
+    assign b_top = operand_b[8*j+7];
 
-    assign a_less_byte[j]     = (a_top && !b_top) || (!(a_top ^ b_top) && forward[8*j+7]);
-    assign b_less_byte[j]     = (b_top && !a_top) || (!(a_top ^ b_top) && reverse[8*j+7]);
-    assign a_negative_byte[j] = a_top;
+    assign a_less_byte[j] = (a_top && !b_top) || (!(a_top ^ b_top) && forward[8*j+7]);
+    assign b_less_byte[j] = (b_top && !a_top) || (!(a_top ^ b_top) && reverse[8*j+7]);
   end
 
-  always_comb begin
-    case (lane_mode)
-      2'd1: begin
-        a_less        = {{2{a_less_byte[3]}}, {2{a_less_byte[1]}}};
-        b_less        = {{2{b_less_byte[3]}}, {2{b_less_byte[1]}}};
-        a_negative    = {{2{a_negative_byte[3]}}, {2{a_negative_byte[1]}}};
-        lane_low_byte = 4'b0101;
-      end
-      2'd2: begin
-        a_less        = a_less_byte;
-        b_less        = b_less_byte;
-        a_negative    = a_negative_byte;
-        lane_low_byte = 4'b1111;
-      end
-      default: begin
-        a_less        = {4{a_less_byte[3]}};
-        b_less        = {4{b_less_byte[3]}};
-        a_negative    = {4{a_negative_byte[3]}};
-        lane_low_byte = 4'b0001;
-      end
-    endcase
-  end
+  assign a_less[0] = (lanes[2] && a_less_byte[0]) || (lanes[1] && a_less_byte[1]) || (lanes[0] && a_less_byte[3]);
+  assign a_less[1] = (lanes[2] && a_less_byte[1]) || (lanes[1] && a_less_byte[1]) || (lanes[0] && a_less_byte[3]);
+  assign a_less[2] = (lanes[2] && a_less_byte[2]) || (lanes[1] && a_less_byte[3]) || (lanes[0] && a_less_byte[3]);
+  assign a_less[3] = a_less_byte[3];
 
-  for (genvar j = 0; j < 4; j++) begin : g_select
-    assign minimum[8*j +: 8]             = a_less[j] ? operand_a[8*j +: 8] : shifted[8*j +: 8];
-    assign maximum[8*j +: 8]             = a_less[j] ? shifted[8*j +: 8] : operand_a[8*j +: 8];
-    assign absolute_difference[8*j +: 8] = a_less[j] ? reverse[8*j +: 8] : forward[8*j +: 8];
-    assign absolute[8*j +: 8]            = a_negative[j] ? reverse[8*j +: 8] : operand_a[8*j +: 8];
-    assign greater[8*j +: 8]             = {7'd0, lane_low_byte[j] && b_less[j]};
-  end
+  assign b_less[0] = (lanes[2] && b_less_byte[0]) || (lanes[1] && b_less_byte[1]) || (lanes[0] && b_less_byte[3]);
+  assign b_less[1] = b_less_byte[1];
+  assign b_less[2] = (lanes[2] && b_less_byte[2]) || (!lanes[2] && b_less_byte[3]);
+  assign b_less[3] = b_less_byte[3];
+
+  assign a_negative[0] = (lanes[2] && operand_a[7]) || (lanes[1] && operand_a[15]) || (lanes[0] && operand_a[31]);
+  assign a_negative[1] = (lanes[0] && operand_a[31]) || (!lanes[0] && operand_a[15]);
+  assign a_negative[2] = (lanes[2] && operand_a[23]) || (!lanes[2] && operand_a[31]);
+  assign a_negative[3] = operand_a[31];
 
   // ----------------------------------------------------------------------------
   // Result
   // ----------------------------------------------------------------------------
 
-  always_comb begin
-    case (op)
-      OP_PASSA:   result = operand_a;
-      OP_ADD:     result = forward;
-      OP_SUB:     result = forward;
-      OP_RSUB:    result = reverse;
-      OP_AND:     result = operand_a & shifted;
-      OP_OR:      result = operand_a | shifted;
-      OP_XOR:     result = operand_a ^ shifted;
-      OP_MIN:     result = minimum;
-      OP_MAX:     result = maximum;
-      OP_ABSDIFF: result = absolute_difference;
-      OP_SHR:     result = shifted;
-      OP_SHL:     result = shifted;
-      OP_ABS:     result = absolute;
-      OP_GT:      result = greater;
-      OP_PASSB:   result = shifted;
-      default:    result = forward;
-    endcase
+  // Everything that does not wait for an adder is merged first
+  assign logic_result = ({32{op[OP_AND]}} & (operand_a & operand_b))
+                      | ({32{op[OP_OR]}} & (operand_a | operand_b))
+                      | ({32{op[OP_XOR]}} & (operand_a ^ operand_b))
+                      | ({32{op[OP_SHR] || op[OP_SHL]}} & shifted_a)
+                      | ({32{op[OP_PASSA]}} & operand_a)
+                      | ({32{op[OP_PASSB]}} & operand_b);
+
+  for (genvar j = 0; j < 4; j++) begin : g_result
+    logic take_a;
+    logic take_b;
+    logic take_forward;
+    logic take_reverse;
+    logic greater;
+
+    assign take_a       = (op[OP_MIN] && a_less[j]) || (op[OP_MAX] && !a_less[j]) || (op[OP_ABS] && !a_negative[j]);
+    assign take_b       = (op[OP_MIN] && !a_less[j]) || (op[OP_MAX] && a_less[j]);
+    assign take_forward = op[OP_ADD] || op[OP_SUB] || (op[OP_ABSDIFF] && !a_less[j]);
+    assign take_reverse = op[OP_RSUB] || (op[OP_ABSDIFF] && a_less[j]) || (op[OP_ABS] && a_negative[j]);
+    assign greater      = op[OP_GT] && lane_low_byte[j] && b_less[j];
+
+    assign early_result[8*j +: 8] = logic_result[8*j +: 8]
+                                  | ({8{take_a}} & operand_a[8*j +: 8])
+                                  | ({8{take_b}} & operand_b[8*j +: 8])
+                                  | {7'd0, greater};
+
+    assign result[8*j +: 8] = early_result[8*j +: 8]
+                            | ({8{take_forward}} & forward[8*j +: 8])
+                            | ({8{take_reverse}} & reverse[8*j +: 8])
+                            | ({8{op[OP_HADD]}} & lane_total[8*j +: 8]);
   end
 
 endmodule

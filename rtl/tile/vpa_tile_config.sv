@@ -3,17 +3,16 @@
 // ============================================================================
 
 module vpa_tile_config (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             cfg_write,
-  input  logic [4:0]       cfg_index,
-  input  logic [31:0]      cfg_data,
-  input  logic [1:0]       context_select,
-  output logic [7:0][31:0] context_words
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              cfg_write,
+  input  logic [4:0]        cfg_index,
+  input  logic [31:0]       cfg_data,
+  input  logic [1:0]        context_select,
+  output logic [31:0][31:0] words,
+  output logic [3:0][31:0]  context_words
 );
-
-  logic [31:0][31:0] words;
 
   // ----------------------------------------------------------------------------
   // Word storage
@@ -49,7 +48,7 @@ module vpa_tile_config (
   // Context read
   // ----------------------------------------------------------------------------
 
-  for (genvar w = 0; w < 8; w++) begin : g_context
+  for (genvar w = 0; w < 4; w++) begin : g_context
     assign context_words[w] = words[{context_select, 3'(w)}];
   end
 

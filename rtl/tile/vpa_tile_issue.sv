@@ -19,7 +19,12 @@ module vpa_tile_issue (
   input  logic        tx_full_risk,
 
   output logic [63:0] s1_uop,
+  output logic [63:0] pe_uop,
+  output logic [11:0] next_access,
+  output logic        next_load,
   output logic [2:0]  next_win_off,
+  output logic        s1_exec,
+  output logic        s1_state,
   output logic        exec_issue,
   output logic        cfg_write,
   output logic        reg_write,
@@ -88,6 +93,7 @@ module vpa_tile_issue (
   logic [15:0] loop_remaining;
   logic [2:0]  fetch_index;
   logic [63:0] loop_word;
+  logic [7:0][11:0] access_fields;
 
   vpa_tile_loop_buffer u_loop_buffer (
     .clk         (clk),
@@ -97,7 +103,8 @@ module vpa_tile_issue (
     .write_index (u0_addr),
     .write_data  (u0_data),
     .read_index  (fetch_index),
-    .read_data   (loop_word)
+    .read_data   (loop_word),
+    .access_fields (access_fields)
   );
 
   // ---------------------------------------------------------------------------
@@ -107,14 +114,12 @@ module vpa_tile_issue (
   logic       s1_valid;
   logic       s1_from_loop;
   logic [3:0] s1_kind;
-  logic       s1_exec;
   logic       link_read;
   logic       s1_wait;
   logic       s1_go;
   logic       s1_advance;
 
   assign s1_kind   = s1_uop[63:60];
-  assign s1_exec   = s1_valid & (s1_kind == KIND_EXEC);
   assign link_read = reads_link | s1_uop[34];
 
   // Only loop-buffer micro-ops wait, because broadcast tiles must stay in
@@ -124,10 +129,10 @@ module vpa_tile_issue (
 
   assign s1_go         = s1_valid & !s1_wait;
   assign s1_advance    = !s1_valid | !s1_wait;
-  assign exec_issue    = s1_go & (s1_kind == KIND_EXEC);
+  assign exec_issue    = s1_exec & !s1_wait;
   assign cfg_write     = s1_go & (s1_kind == KIND_CFG);
   assign reg_write     = s1_go & (s1_kind == KIND_SETR) & !s1_uop[52];
-  assign state_write   = s1_go & (s1_kind == KIND_SETR) & s1_uop[52];
+  assign state_write   = s1_state & !s1_wait;
   assign clear_error   = s1_go & (s1_kind == KIND_CLRERR);
   assign link_underrun = exec_issue & !s1_from_loop & link_read & rx_empty;
 
@@ -136,6 +141,7 @@ module vpa_tile_issue (
   // ---------------------------------------------------------------------------
 
   logic        loop_start;
+  logic        fetch_select;
   logic        fetch;
   logic [2:0]  last_entry;
   logic [15:0] remaining_now;
@@ -145,8 +151,10 @@ module vpa_tile_issue (
   logic [63:0] s1_next;
   logic        s1_clk;
 
-  // LBRUN from the loop buffer itself is ignored
-  assign loop_start    = s1_go & !s1_from_loop & (s1_kind == KIND_LBRUN);
+  // LBRUN from the loop buffer itself is ignored. A broadcast micro-op never
+  // waits, so the start does not depend on the wait logic.
+  assign loop_start    = s1_valid & !s1_from_loop & (s1_kind == KIND_LBRUN);
+  assign fetch_select  = loop_start | loop_fetching;
   assign fetch         = loop_start | (loop_fetching & s1_advance);
   assign fetch_index   = loop_start ? 3'd0 : fetch_pc;
   assign last_entry    = loop_start ? s1_uop[18:16] : loop_last;
@@ -155,8 +163,40 @@ module vpa_tile_issue (
 
   assign broadcast_accept = u0_valid & u0_sel & !u0_load & !loop_fetching;
   assign s1_load          = fetch | (s1_advance & broadcast_accept);
-  assign s1_next          = fetch ? loop_word : u0_data;
-  assign next_win_off     = s1_load ? s1_next[37:35] : s1_uop[37:35];
+  // The select leaves out the wait, which only decides whether S1 loads
+  assign s1_next          = fetch_select ? loop_word : u0_data;
+  assign next_load        = s1_load;
+  assign next_win_off     = s1_next[37:35];
+
+  // ---------------------------------------------------------------------------
+  // Access fields of the next loop micro-op
+  // ---------------------------------------------------------------------------
+
+  // The address precompute cannot wait for the loop-buffer read behind the
+  // fetch index. The fields at both possible next indices are registered
+  // here, and the fetch of this cycle picks one of them in the next.
+  logic [2:0]  fetch_pc_stepped;
+  logic [11:0] access_stepped;
+  logic [11:0] access_kept;
+  logic        fetched;
+  logic [11:0] loop_access;
+
+  assign fetch_pc_stepped = pass_end ? 3'd0 : fetch_index + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_stepped <= '0;
+      access_kept    <= '0;
+      fetched        <= 1'b0;
+    end else begin
+      access_stepped <= access_fields[fetch_pc_stepped];
+      access_kept    <= access_fields[fetch_pc];
+      fetched        <= fetch;
+    end
+  end
+
+  assign loop_access = loop_start ? access_fields[0] : (fetched ? access_stepped : access_kept);
+  assign next_access = fetch_select ? loop_access : u0_data[51:40];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +209,7 @@ module vpa_tile_issue (
         loop_last <= s1_uop[18:16];
       end
       if (fetch) begin
-        fetch_pc <= pass_end ? 3'd0 : fetch_index + 3'd1;
+        fetch_pc <= fetch_pc_stepped;
         if (pass_end) begin
           loop_fetching  <= (remaining_now != 16'd0);
           loop_remaining <= remaining_now - 16'd1;
@@ -200,13 +240,42 @@ module vpa_tile_issue (
     end
   end
 
+  // Copy for the PE, loaded only by the kinds it acts on, so that it is
+  // kept apart from s1_uop and halves that register's load.
+  logic [3:0] next_kind;
+  logic       pe_load;
+  logic       pe_clk;
+
+  assign next_kind = s1_next[63:60];
+  assign pe_load   = s1_load &
+                     ((next_kind == KIND_EXEC) | (next_kind == KIND_CFG) | (next_kind == KIND_SETR));
+
+  vpa_clock_gate u_pe_gate (
+    .clk       (clk),
+    .enable    (pe_load | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pe_clk)
+  );
+
+  always_ff @(posedge pe_clk) begin
+    if (!rst_n) begin
+      pe_uop <= '0;
+    end else begin
+      pe_uop <= s1_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid     <= 1'b0;
       s1_from_loop <= 1'b0;
+      s1_exec      <= 1'b0;
+      s1_state     <= 1'b0;
     end else if (s1_advance | fetch) begin
       s1_valid     <= s1_load;
       s1_from_loop <= fetch;
+      s1_exec      <= s1_load & (next_kind == KIND_EXEC);
+      s1_state     <= s1_load & (next_kind == KIND_SETR) & s1_next[52];
     end
   end
 

@@ -6,26 +6,16 @@ module vpa_tile_lane_adder (
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic        subtract,
-  input  logic [1:0]  lane_mode,
+  input  logic [2:0]  boundary,
   output logic [31:0] sum
 );
 
-  logic [2:0]  boundary;
   logic [2:0]  spacer_a;
   logic [2:0]  spacer_b;
   logic [31:0] addend;
-  logic [34:0] wide_a;
-  logic [34:0] wide_b;
-  logic [34:0] wide_sum;
-
-  // Lane boundaries after bytes 0, 1 and 2
-  always_comb begin
-    case (lane_mode)
-      2'd1:    boundary = 3'b010;
-      2'd2:    boundary = 3'b111;
-      default: boundary = 3'b000;
-    endcase
-  end
+  logic [35:0] wide_a;
+  logic [35:0] wide_b;
+  logic [35:0] wide_sum;
 
   // One spacer bit sits between bytes. Within a lane it passes the carry
   // (1 + 0), at a lane boundary it kills the carry (0 + 0) for an add or
@@ -35,13 +25,15 @@ module vpa_tile_lane_adder (
     assign spacer_b[j] = boundary[j] && subtract;
   end
 
-  assign addend = subtract ? ~operand_b : operand_b;
+  assign addend = operand_b ^ {32{subtract}};
 
-  assign wide_a = {operand_a[31:24], spacer_a[2], operand_a[23:16], spacer_a[1], operand_a[15:8], spacer_a[0], operand_a[7:0]};
-  assign wide_b = {addend[31:24], spacer_b[2], addend[23:16], spacer_b[1], addend[15:8], spacer_b[0], addend[7:0]};
+  // The carry-in rides on an extra low bit (1 + subtract), which keeps this a
+  // two-operand add for the prefix-adder mapping
+  assign wide_a = {operand_a[31:24], spacer_a[2], operand_a[23:16], spacer_a[1], operand_a[15:8], spacer_a[0], operand_a[7:0], 1'b1};
+  assign wide_b = {addend[31:24], spacer_b[2], addend[23:16], spacer_b[1], addend[15:8], spacer_b[0], addend[7:0], subtract};
 
-  assign wide_sum = wide_a + wide_b + {34'd0, subtract};
+  assign wide_sum = wide_a + wide_b;
 
-  assign sum = {wide_sum[34:27], wide_sum[25:18], wide_sum[16:9], wide_sum[7:0]};
+  assign sum = {wide_sum[35:28], wide_sum[26:19], wide_sum[17:10], wide_sum[8:1]};
 
 endmodule

@@ -16,6 +16,10 @@ module vpa_tile_line_store (
   input  logic [63:0] s1_uop,
   input  logic        exec_issue,
   input  logic        state_write,
+  input  logic        s1_exec,
+  input  logic        s1_state,
+  input  logic [11:0] next_access,
+  input  logic        next_load,
 
   input  logic        pack_shift,
   input  logic [7:0]  pack_byte,
@@ -45,6 +49,43 @@ module vpa_tile_line_store (
   assign drain      = fifo_not_empty & !port_used;
 
   // ---------------------------------------------------------------------------
+  // Tile input register for line-store writes
+  // ---------------------------------------------------------------------------
+
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [63:0] write_data;
+  logic        write_last;
+  logic        write_clk;
+
+  vpa_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (lsw_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_data    <= '0;
+      write_last    <= 1'b0;
+    end else begin
+      write_address <= lsw_addr;
+      write_data    <= lsw_data;
+      write_last    <= lsw_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= lsw_valid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Address generators
   // ---------------------------------------------------------------------------
 
@@ -54,6 +95,10 @@ module vpa_tile_line_store (
     .s1_uop      (s1_uop),
     .exec_issue  (exec_issue),
     .state_write (state_write),
+    .s1_exec     (s1_exec),
+    .s1_state    (s1_state),
+    .next_access (next_access),
+    .next_load   (next_load),
     .address     (pe_address)
   );
 
@@ -65,10 +110,10 @@ module vpa_tile_line_store (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .push         (lsw_valid),
-    .push_address (lsw_addr),
-    .push_data    (lsw_data),
-    .push_last    (lsw_last),
+    .push         (write_valid),
+    .push_address (write_address),
+    .push_data    (write_data),
+    .push_last    (write_last),
     .pop          (drain),
     .not_empty    (fifo_not_empty),
     .head_address (fifo_address),

@@ -3,14 +3,15 @@
 // ============================================================================
 
 module vpa_tile_loop_buffer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        write,
-  input  logic [2:0]  write_index,
-  input  logic [63:0] write_data,
-  input  logic [2:0]  read_index,
-  output logic [63:0] read_data
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             write,
+  input  logic [2:0]       write_index,
+  input  logic [63:0]      write_data,
+  input  logic [2:0]       read_index,
+  output logic [63:0]      read_data,
+  output logic [7:0][11:0] access_fields
 );
 
   logic [7:0][63:0] entries;
@@ -39,7 +40,8 @@ module vpa_tile_loop_buffer (
       value <= write_data;
     end
 
-    assign entries[i] = value;
+    assign entries[i]       = value;
+    assign access_fields[i] = value[51:40];
   end
 
   // ---------------------------------------------------------------------------

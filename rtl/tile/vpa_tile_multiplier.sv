@@ -24,14 +24,15 @@ module vpa_tile_multiplier (
   logic        s2_clk;
   logic        s3_clk;
 
-  logic [31:0] a_s2;
-  logic [31:0] b_s2;
-  logic [1:0]  mode_s2;
-  logic        signed_s2;
-  logic [3:0]  shift_s2;
-
   logic [3:0][8:0]  factor_x;
   logic [3:0][8:0]  factor_y;
+
+  logic [3:0][8:0]  factor_x_s2;
+  logic [3:0][8:0]  factor_y_s2;
+  logic [1:0]       mode_s2;
+  logic             signed_s2;
+  logic [3:0]       shift_s2;
+
   logic [3:0][17:0] partial;
 
   logic [3:0][17:0] partial_s3;
@@ -39,9 +40,14 @@ module vpa_tile_multiplier (
   logic             signed_s3;
   logic [3:0]       shift_s3;
 
-  logic [31:0] wide_product;
-  logic [31:0] lane_product;
-  logic [31:0] product_next;
+  logic [3:0][31:0] wide_term;
+  logic [31:0]      wide_sum_1;
+  logic [31:0]      wide_carry_1;
+  logic [31:0]      wide_sum_2;
+  logic [31:0]      wide_carry_2;
+  logic [31:0]      wide_product;
+  logic [31:0]      lane_product;
+  logic [31:0]      product_next;
 
   // ----------------------------------------------------------------------------
   // Stage clock gates
@@ -69,22 +75,44 @@ module vpa_tile_multiplier (
   );
 
   // ----------------------------------------------------------------------------
-  // Operand register (end of S1)
+  // Factor register (end of S1)
   // ----------------------------------------------------------------------------
+
+  // Four 9x9 signed multipliers serve both modes. For the 16x16 product they
+  // form the byte cross terms, with the low bytes extended as unsigned and the
+  // high bytes as signed. The factors are chosen in S1 so that S2 holds only
+  // the multipliers.
+  always_comb begin
+    if (mode == MODE_WIDE) begin
+      factor_x[0] = {1'b0, operand_a[7:0]};
+      factor_y[0] = {1'b0, operand_b[7:0]};
+      factor_x[1] = {operand_a[15], operand_a[15:8]};
+      factor_y[1] = {operand_b[15], operand_b[15:8]};
+      factor_x[2] = {operand_a[15], operand_a[15:8]};
+      factor_y[2] = {1'b0, operand_b[7:0]};
+      factor_x[3] = {1'b0, operand_a[7:0]};
+      factor_y[3] = {operand_b[15], operand_b[15:8]};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        factor_x[i] = {lanes_signed && operand_a[8*i+7], operand_a[8*i +: 8]};
+        factor_y[i] = {lanes_signed && operand_b[8*i+7], operand_b[8*i +: 8]};
+      end
+    end
+  end
 
   always_ff @(posedge s1_clk) begin
     if (!rst_n) begin
-      a_s2      <= '0;
-      b_s2      <= '0;
-      mode_s2   <= '0;
-      signed_s2 <= 1'b0;
-      shift_s2  <= '0;
+      factor_x_s2 <= '0;
+      factor_y_s2 <= '0;
+      mode_s2     <= '0;
+      signed_s2   <= 1'b0;
+      shift_s2    <= '0;
     end else begin
-      a_s2      <= operand_a;
-      b_s2      <= operand_b;
-      mode_s2   <= mode;
-      signed_s2 <= lanes_signed;
-      shift_s2  <= lane_shift;
+      factor_x_s2 <= factor_x;
+      factor_y_s2 <= factor_y;
+      mode_s2     <= mode;
+      signed_s2   <= lanes_signed;
+      shift_s2    <= lane_shift;
     end
   end
 
@@ -92,29 +120,8 @@ module vpa_tile_multiplier (
   // S2 partial products
   // ----------------------------------------------------------------------------
 
-  // Four 9x9 signed multipliers serve both modes. For the 16x16 product they
-  // form the byte cross terms, with the low bytes extended as unsigned and the
-  // high bytes as signed.
-  always_comb begin
-    if (mode_s2 == MODE_WIDE) begin
-      factor_x[0] = {1'b0, a_s2[7:0]};
-      factor_y[0] = {1'b0, b_s2[7:0]};
-      factor_x[1] = {a_s2[15], a_s2[15:8]};
-      factor_y[1] = {b_s2[15], b_s2[15:8]};
-      factor_x[2] = {a_s2[15], a_s2[15:8]};
-      factor_y[2] = {1'b0, b_s2[7:0]};
-      factor_x[3] = {1'b0, a_s2[7:0]};
-      factor_y[3] = {b_s2[15], b_s2[15:8]};
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        factor_x[i] = {signed_s2 && a_s2[8*i+7], a_s2[8*i +: 8]};
-        factor_y[i] = {signed_s2 && b_s2[8*i+7], b_s2[8*i +: 8]};
-      end
-    end
-  end
-
   for (genvar i = 0; i < 4; i++) begin : g_partial
-    assign partial[i] = 18'(signed'(factor_x[i]) * signed'(factor_y[i]));
+    assign partial[i] = 18'(signed'(factor_x_s2[i]) * signed'(factor_y_s2[i]));
   end
 
   always_ff @(posedge s2_clk) begin
@@ -135,10 +142,19 @@ module vpa_tile_multiplier (
   // S3 sum and lane saturation
   // ----------------------------------------------------------------------------
 
-  assign wide_product = {{14{partial_s3[0][17]}}, partial_s3[0]}
-                      + {{6{partial_s3[2][17]}}, partial_s3[2], 8'h00}
-                      + {{6{partial_s3[3][17]}}, partial_s3[3], 8'h00}
-                      + {partial_s3[1][15:0], 16'h0000};
+  // Cross terms reduce in two carry-save levels ahead of one carry-propagate add
+  assign wide_term[0] = {{14{partial_s3[0][17]}}, partial_s3[0]};
+  assign wide_term[1] = {{6{partial_s3[2][17]}}, partial_s3[2], 8'h00};
+  assign wide_term[2] = {{6{partial_s3[3][17]}}, partial_s3[3], 8'h00};
+  assign wide_term[3] = {partial_s3[1][15:0], 16'h0000};
+
+  assign wide_sum_1   = wide_term[0] ^ wide_term[1] ^ wide_term[2];
+  assign wide_carry_1 = ((wide_term[0] & wide_term[1]) | (wide_term[0] & wide_term[2]) | (wide_term[1] & wide_term[2])) << 1;
+
+  assign wide_sum_2   = wide_sum_1 ^ wide_carry_1 ^ wide_term[3];
+  assign wide_carry_2 = ((wide_sum_1 & wide_carry_1) | (wide_sum_1 & wide_term[3]) | (wide_carry_1 & wide_term[3])) << 1;
+
+  assign wide_product = wide_sum_2 + wide_carry_2;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     logic signed [17:0] lane_shifted;

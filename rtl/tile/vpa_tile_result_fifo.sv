@@ -1,5 +1,5 @@
 // ============================================================================
-// vpa_tile_result_fifo.sv  Result FIFO with registered head
+// vpa_tile_result_fifo.sv  Result FIFO with a two-entry output stage
 // ============================================================================
 
 module vpa_tile_result_fifo (
@@ -15,40 +15,41 @@ module vpa_tile_result_fifo (
   output logic        res_afull
 );
 
-  logic [31:0][15:0] entries;
-  logic [4:0]        write_pointer;
-  logic [4:0]        read_pointer;
-  logic [5:0]        stored;
-  logic [5:0]        held;
-  logic [5:0]        held_next;
-  logic              pop;
-  logic              accept;
-  logic              head_load;
-  logic              load_from_store;
-  logic              load_from_push;
-  logic              store_write;
-  logic              store_read;
-  logic              head_clk;
+  // Two output registers and a 30-entry body make the 32 entries. res_ready
+  // arrives late in the cycle, so it steers only the output stage and
+  // res_afull. The body refills the output stage from registered state.
+  localparam int BODY_DEPTH = 30;
 
-  // The head register counts as one of the 32 entries
-  assign held            = stored + {5'd0, res_valid};
-  assign pop             = res_valid & res_ready;
-  assign accept          = push & ((held != 6'd32) | pop);
-  assign dropped         = push & !accept;
-  assign head_load       = !res_valid | pop;
-  assign load_from_store = head_load & (stored != 6'd0);
-  assign load_from_push  = head_load & (stored == 6'd0) & accept;
-  assign store_write     = accept & !load_from_push;
-  assign store_read      = load_from_store;
-  assign held_next       = held + {5'd0, accept} - {5'd0, pop};
+  logic [BODY_DEPTH-1:0][15:0] entries;
+  logic [4:0]                  write_pointer;
+  logic [4:0]                  read_pointer;
+  logic [4:0]                  stored;
+  logic [5:0]                  held;
+  logic                        second_valid;
+  logic [15:0]                 second_data;
+  logic                        accept;
+  logic                        body_to_output;
+  logic                        push_to_output;
+  logic                        enter;
+  logic [15:0]                 enter_data;
+  logic                        store_write;
+  logic                        store_read;
+
+  assign accept         = push & (total != 6'd32);
+  assign dropped        = push & !accept;
+  assign body_to_output = (stored != 5'd0) & !second_valid;
+  assign push_to_output = accept & (stored == 5'd0) & !second_valid;
+  assign enter          = body_to_output | push_to_output;
+  assign enter_data     = body_to_output ? entries[read_pointer] : push_data;
+  assign store_write    = accept & !push_to_output;
+  assign store_read     = body_to_output;
 
   // ---------------------------------------------------------------------------
-  // Storage
+  // Body
   // ---------------------------------------------------------------------------
 
-  // The entries have no reset. The head register keeps one because it
-  // drives res_data.
-  for (genvar i = 0; i < 32; i++) begin : g_entry
+  // The entries have no reset. An entry is read only after it was written.
+  for (genvar i = 0; i < BODY_DEPTH; i++) begin : g_entry
     logic        entry_write;
     logic        entry_clk;
     logic [15:0] value;
@@ -74,37 +75,82 @@ module vpa_tile_result_fifo (
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
-      res_valid     <= 1'b0;
-      res_afull     <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {4'd0, store_write};
-      read_pointer  <= read_pointer + {4'd0, store_read};
-      stored        <= stored + {5'd0, store_write} - {5'd0, store_read};
-      if (head_load) begin
-        res_valid <= load_from_store | load_from_push;
+      if (store_write) begin
+        write_pointer <= (write_pointer == 5'(BODY_DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
       end
-      res_afull <= (held_next >= 6'd16);
+      if (store_read) begin
+        read_pointer <= (read_pointer == 5'(BODY_DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+      end
+      stored <= stored + {4'd0, store_write} - {4'd0, store_read};
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Head register
+  // Output stage
   // ---------------------------------------------------------------------------
 
-  vpa_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (load_from_store | load_from_push | !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  // res_valid and res_data are the first output register. The second is
+  // valid only while the first is. Both outcomes of a pop are formed from
+  // registers, and res_ready only picks one; with res_valid low the two
+  // outcomes are equal, so res_ready needs no qualifier here.
+  logic        valid_popped;
+  logic        valid_kept;
+  logic        second_kept;
+  logic [15:0] data_popped;
+  logic [15:0] data_kept;
 
-  always_ff @(posedge head_clk) begin
+  assign valid_popped = second_valid | enter;
+  assign valid_kept   = res_valid | enter;
+  assign second_kept  = second_valid | (enter & res_valid);
+  assign data_popped  = second_valid ? second_data : enter_data;
+  assign data_kept    = res_valid ? res_data : enter_data;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_data <= '0;
-    end else if (load_from_store) begin
-      res_data <= entries[read_pointer];
+      res_valid    <= 1'b0;
+      res_data     <= '0;
+      second_valid <= 1'b0;
     end else begin
-      res_data <= push_data;
+      res_valid    <= res_ready ? valid_popped : valid_kept;
+      res_data     <= res_ready ? data_popped : data_kept;
+      second_valid <= res_ready ? 1'b0 : second_kept;
+    end
+  end
+
+  // A pop leaves the second register unused, so it loads regardless
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_data <= '0;
+    end else if (enter & res_valid) begin
+      second_data <= enter_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Total count and almost full
+  // ---------------------------------------------------------------------------
+
+  // The count takes a pop one cycle late, from popped, so that res_ready
+  // reaches only res_afull. The total held is held minus popped.
+  logic       popped;
+  logic [5:0] total;
+  logic [5:0] total_kept;
+  logic [5:0] total_popped;
+
+  assign total        = held - {5'd0, popped};
+  assign total_kept   = total + {5'd0, accept};
+  assign total_popped = total_kept - {5'd0, res_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held      <= '0;
+      popped    <= 1'b0;
+      res_afull <= 1'b0;
+    end else begin
+      held      <= total_kept;
+      popped    <= res_valid & res_ready;
+      res_afull <= res_ready ? (total_popped >= 6'd16) : (total_kept >= 6'd16);
     end
   end
 

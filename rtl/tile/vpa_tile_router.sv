@@ -319,28 +319,34 @@ module vpa_tile_router #(
   // ---------------------------------------------------------------------------
 
   // Stage k holds the micro-op issued k cycles ago. The word of stage 6 is
-  // posted in this cycle and is not yet counted in the occupancy.
+  // posted in this cycle and is not yet counted in the occupancy. The
+  // per-direction counts are kept as registers, so that only the final
+  // select by tx_dir lies on the wait path into S1.
   logic [TX_FLIGHT:1]      flight_valid;
   logic [TX_FLIGHT:1][2:0] flight_dir;
-  logic [3:0]              flight_count;
+  logic [7:0][2:0]         flight_count;
+  logic [7:0]              full_risk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
       flight_dir   <= '0;
+      flight_count <= '0;
     end else begin
       flight_valid <= {flight_valid[TX_FLIGHT-1:1], exec_issue & tx_en};
       flight_dir   <= {flight_dir[TX_FLIGHT-1:1], tx_dir};
+      for (int d = 0; d < 8; d++) begin
+        flight_count[d] <= flight_count[d]
+                           + {2'd0, exec_issue & tx_en & (tx_dir == 3'(d))}
+                           - {2'd0, flight_valid[TX_FLIGHT] & (flight_dir[TX_FLIGHT] == 3'(d))};
+      end
     end
   end
 
-  always_comb begin
-    flight_count = '0;
-    for (int k = 1; k <= TX_FLIGHT; k++) begin
-      flight_count = flight_count + {3'd0, flight_valid[k] & (flight_dir[k] == tx_dir)};
-    end
+  for (genvar d = 0; d < 8; d++) begin : g_risk
+    assign full_risk[d] = ({1'b0, flight_count[d]} + occupancy[d]) >= 4'(TX_DEPTH);
   end
 
-  assign tx_full_risk = (flight_count + occupancy[tx_dir]) >= 4'(TX_DEPTH);
+  assign tx_full_risk = full_risk[tx_dir];
 
 endmodule

@@ -13,6 +13,7 @@ module vpa_tile_sorter (
   input  logic [71:0] window_a,
   input  logic [71:0] window_b,
   input  logic [1:0]  mode,
+  output logic [31:0] result_next,
   output logic [31:0] result
 );
 
@@ -54,7 +55,6 @@ module vpa_tile_sorter (
   logic [1:0] mode_s4;
 
   logic [7:0]  median;
-  logic [31:0] result_next;
 
   // ----------------------------------------------------------------------------
   // Stage clock gates

@@ -7,10 +7,12 @@ module vpa_tile_window (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  advance,
+  input  logic        go,
   input  logic        land_valid,
   input  logic [2:0]  land_lane,
   input  logic [63:0] land_data,
   input  logic [2:0]  next_win_off,
+  input  logic        next_load,
   output logic [71:0] window_a,
   output logic [71:0] window_b
 );
@@ -36,6 +38,7 @@ module vpa_tile_window (
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .advance   (advance),
+      .go        (go),
       .land      (land),
       .land_data (land_data),
       .prev_next (lane_prev),
@@ -56,12 +59,13 @@ module vpa_tile_window (
   // ---------------------------------------------------------------------------
 
   // Taps are formed from the lanes' next state and the next S1 micro-op's
-  // offset, so that the PE sees them straight from flops.
+  // offset, so that the PE sees them straight from flops. They load only
+  // with S1. A waiting micro-op changes no lane, so its taps hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_a <= '0;
       window_b <= '0;
-    end else begin
+    end else if (next_load) begin
       window_a <= {taps_next[2], taps_next[1], taps_next[0]};
       window_b <= {taps_next[5], taps_next[4], taps_next[3]};
     end

@@ -7,87 +7,109 @@ module vpa_tile_window_lane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  advance,
+  input  logic        go,
   input  logic        land,
   input  logic [63:0] land_data,
   output logic [63:0] prev_next,
   output logic [63:0] cur_next
 );
 
-  logic [63:0] prev;
-  logic [63:0] cur;
-  logic [63:0] queue_head;
-  logic [63:0] queue_tail;
-  logic [1:0]  queue_count;
+  logic [63:0]      prev;
+  logic [63:0]      cur;
+  logic [1:0][63:0] queue;
+  logic             read_pointer;
+  logic [1:0]       queue_count;
+  logic [63:0]      queue_head;
+  logic [63:0]      queue_tail;
 
-  logic [63:0] head_after;
-  logic [1:0]  count_after;
-  logic [63:0] head_next;
-  logic [63:0] tail_next;
-  logic [1:0]  count_next;
-  logic        lane_clk;
+  assign queue_head = queue[read_pointer];
+  assign queue_tail = queue[!read_pointer];
 
   // ---------------------------------------------------------------------------
-  // Advance first, then append the landing word
+  // Words after the advance
   // ---------------------------------------------------------------------------
+
+  // advance is the S1 micro-op's advance as if it issues, and go says that
+  // it does. prev and cur are formed from advance alone and load only on
+  // go, so the wait in S1 reaches only their clock enable.
+  always_comb begin
+    prev_next = prev;
+    cur_next  = cur;
+    if (advance == 2'd1) begin
+      prev_next = cur;
+      cur_next  = (queue_count != 2'd0) ? queue_head : 64'd0;
+    end else if (advance[1]) begin
+      prev_next = (queue_count != 2'd0) ? queue_head : 64'd0;
+      cur_next  = (queue_count == 2'd2) ? queue_tail : 64'd0;
+    end
+  end
+
+  logic prev_clk;
+
+  vpa_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (go & (advance != 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (prev_clk)
+  );
+
+  // The pixel words have no reset. Taps read prev and cur before the first
+  // landing, but only the reset queue count steers the lane.
+  always_ff @(posedge prev_clk) begin
+    prev <= prev_next;
+    cur  <= cur_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue: advance first, then append the landing word
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] popped;
+  logic [1:0] count_after;
+  logic       pointer_after;
+  logic       append;
+  logic       write_slot;
 
   always_comb begin
-    prev_next   = prev;
-    cur_next    = cur;
-    head_after  = queue_head;
-    count_after = queue_count;
-
-    if (advance == 2'd1) begin
-      prev_next   = cur;
-      cur_next    = (queue_count != 2'd0) ? queue_head : 64'd0;
-      head_after  = queue_tail;
-      count_after = (queue_count != 2'd0) ? queue_count - 2'd1 : 2'd0;
-    end else if (advance[1]) begin
-      prev_next   = (queue_count != 2'd0) ? queue_head : 64'd0;
-      cur_next    = (queue_count == 2'd2) ? queue_tail : 64'd0;
-      count_after = 2'd0;
+    popped = 2'd0;
+    if (go & (advance == 2'd1)) begin
+      popped = (queue_count != 2'd0) ? 2'd1 : 2'd0;
+    end else if (go & advance[1]) begin
+      popped = queue_count;
     end
   end
 
   // A word landing in a full queue is lost
-  always_comb begin
-    head_next  = head_after;
-    tail_next  = queue_tail;
-    count_next = count_after;
+  assign count_after   = queue_count - popped;
+  assign pointer_after = read_pointer ^ popped[0];
+  assign append        = land & (count_after != 2'd2);
+  assign write_slot    = pointer_after ^ count_after[0];
 
-    if (land & (count_after == 2'd0)) begin
-      head_next  = land_data;
-      count_next = 2'd1;
-    end else if (land & (count_after == 2'd1)) begin
-      tail_next  = land_data;
-      count_next = 2'd2;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] value;
+
+    vpa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (append & (write_slot == slot)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= land_data;
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Lane registers
-  // ---------------------------------------------------------------------------
-
-  // The pixel words have no reset. Taps read prev and cur before the first
-  // landing, but only the reset queue count steers the lane.
-  vpa_clock_gate u_gate (
-    .clk       (clk),
-    .enable    ((advance != 2'd0) | land),
-    .scan_en   (scan_en),
-    .gated_clk (lane_clk)
-  );
-
-  always_ff @(posedge lane_clk) begin
-    prev       <= prev_next;
-    cur        <= cur_next;
-    queue_head <= head_next;
-    queue_tail <= tail_next;
+    assign queue[slot] = value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      read_pointer <= 1'b0;
+      queue_count  <= '0;
     end else begin
-      queue_count <= count_next;
+      read_pointer <= pointer_after;
+      queue_count  <= count_after + {1'b0, append};
     end
   end
 

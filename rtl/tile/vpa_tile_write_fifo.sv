@@ -27,7 +27,7 @@ module vpa_tile_write_fifo (
   logic              read;
 
   // A word arriving at a full FIFO is dropped. lsw_ready leaves eight
-  // entries for the five words in flight, so this does not occur in use.
+  // entries for the six words in flight, so this does not occur in use.
   assign write     = push & (count != 5'd16);
   assign read      = pop & not_empty;
   assign not_empty = (count != 5'd0);

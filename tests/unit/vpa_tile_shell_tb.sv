@@ -224,7 +224,14 @@ module vpa_tile_shell_tb #(
   int          b_stalls = 0;
   int          hold_issues = 0;
 
+  // Taps of every issue while recording, to compare loop and broadcast runs
+  logic [143:0] tap_record [$];
+  bit           recording = 1'b0;
+
   always @(posedge clk) begin
+    if (rst_n && u_a.exec_issue && recording) begin
+      tap_record.push_back({u_a.window_a, u_a.window_b});
+    end
     if (rst_n && u_a.exec_issue) begin
       a_issues++;
       tap_a_log[int'(u_a.s1_uop[15:0])] = u_a.window_a;
@@ -413,16 +420,18 @@ module vpa_tile_shell_tb #(
     check(row_done_count == 1, "one sts_row_done pulse");
     check(a_lsw_ready, "lsw_ready back high");
 
-    // Ready threshold: 9 words drop it, 8 keep it
+    // Ready threshold: 9 words drop it, 8 keep it. A word enters the FIFO
+    // one cycle after the port.
     send(2'b01, read_op(7, 0, 0, 32, 0));
     send(2'b01, read_op(7, 0, 0, 32, 0));
-    for (int k = 0; k < 9; k++) begin
-      a_lsw_valid = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      a_lsw_valid = (k < 9);
       a_lsw_addr  = 8'(100 + k);
       a_lsw_data  = sram_word(100 + k);
       send(2'b01, read_op(7, 0, 0, 32, 0));
       a_lsw_valid = 1'b0;
-      check(a_lsw_ready == (k < 8), "lsw_ready threshold at 8");
+      check(a_lsw_ready == (k < 9), "lsw_ready threshold at 8");
+      check(int'(u_a.u_line_store.u_write_fifo.count) == k, "lsw word enters the FIFO a cycle later");
     end
     idle(12);
 
@@ -592,6 +601,81 @@ module vpa_tile_shell_tb #(
     a_uop_hold = 1'b0;
     while (a_busy) tick();
     check(a_issues == 100 && hold_issues == 0, "held loop completes all 100 issues");
+
+    // Loop reads with generator writes in the loop and random holds
+    begin
+      int checks_before;
+      checks_before = address_checks;
+      send(2'b01, state_op(1, 3 | (9 << 8) | (5 << 16)));
+      load(2'b01, 0, read_op(0, 1, 2, 3, 1) | WCINC);
+      load(2'b01, 1, state_op(1, 40 | (7 << 8) | (3 << 16)));
+      load(2'b01, 2, read_op(1, 1, 5, 7, 1) | ROWEND);
+      load(2'b01, 3, read_op(2, 1, 1, 60, 1) | WCINC);
+      load(2'b01, 4, state_op(4, 9));
+      load(2'b01, 5, read_op(3, 1, 6, 2, 1) | ROWEND);
+      load(2'b01, 6, read_op(4, 1, 4, 1, 1) | WCINC);
+      load(2'b01, 7, read_op(5, 1, 3, 0, 1) | field(55, 2, 3) | ROWEND);
+      send(2'b01, lbrun_op(7, 40));
+      while (!a_busy) tick();
+      while (a_busy) begin
+        a_uop_hold = ($urandom_range(0, 3) == 0);
+        tick();
+      end
+      a_uop_hold = 1'b0;
+      idle(4);
+      check(address_checks - checks_before == 240 && address_errors == 0, "loop addresses with holds and generator writes");
+      $display("loop address checks %0d, errors %0d", address_checks - checks_before, address_errors);
+    end
+
+    // Window taps of a loop with random holds match the same micro-ops sent
+    // in broadcast mode
+    begin
+      logic [63:0]  body [8];
+      logic [143:0] broadcast_taps [$];
+      int           mismatches;
+      // Every advance comes at least two micro-ops after the reads it
+      // consumes, so holds cannot change what it sees
+      body[0] = read_op(0, 0, 0, 0, 1) | WCINC;
+      body[1] = read_op(3, 0, 1, 0, 1) | field(0, 16, 1);
+      body[2] = advance_op(0, 3, 2);
+      body[3] = advance_op(1, 3, 3);
+      body[4] = read_op(1, 0, 2, 1, 1) | field(0, 16, 4);
+      body[5] = advance_op(0, 5, 5);
+      body[6] = advance_op(1, 7, 6);
+      body[7] = advance_op(2, 1, 7) | ROWEND;
+      for (int run = 0; run < 2; run++) begin
+        send(2'b01, state_op(0, 2 | (12 << 8) | (4 << 16)));
+        send(2'b01, state_op(4, 0));
+        send(2'b01, advance_op(2, 0, 0));
+        send(2'b01, advance_op(2, 0, 0));
+        idle(4);
+        tap_record.delete();
+        recording = 1'b1;
+        if (run == 0) begin
+          for (int k = 0; k < 80; k++) send(2'b01, body[k % 8]);
+          idle(4);
+          broadcast_taps = tap_record;
+        end else begin
+          for (int k = 0; k < 8; k++) load(2'b01, k, body[k]);
+          send(2'b01, lbrun_op(7, 10));
+          while (!a_busy) tick();
+          while (a_busy) begin
+            a_uop_hold = ($urandom_range(0, 2) == 0);
+            tick();
+          end
+          a_uop_hold = 1'b0;
+          idle(4);
+        end
+        recording = 1'b0;
+      end
+      mismatches = 0;
+      for (int k = 0; k < 80; k++) begin
+        if (k >= tap_record.size() || k >= broadcast_taps.size() || tap_record[k] != broadcast_taps[k]) mismatches++;
+      end
+      check(tap_record.size() == 80 && broadcast_taps.size() == 80 && mismatches == 0,
+            "loop taps under holds match broadcast taps");
+      $display("window taps: loop %0d, broadcast %0d, mismatches %0d", tap_record.size(), broadcast_taps.size(), mismatches);
+    end
 
     // ---------------------------------------------------------------------------
     // Link at full rate between A and B

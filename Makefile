@@ -1,0 +1,208 @@
+# ============================================================================
+# Makefile  Gondar-VPA build targets
+# ============================================================================
+
+SHELL        := /bin/bash
+PROJECT_ROOT := $(abspath .)
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD        ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES    := 4
+
+# Global placement is timing driven. Without it (PLACE_TIMING_DRIVEN=0, as
+# in CI) it takes a fifth of the time, but repair then starts twice as far
+# from closure and did not finish its first pass on either level.
+PLACE_TIMING_DRIVEN ?= 1
+
+# ORFS runs synthesis only. The platform sets DONT_USE_CELLS itself, so the
+# flop without a scan twin is barred on the command line.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+             "DONT_USE_CELLS=$(DONT_USE)"
+OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# A stage reruns only when the checksum of its inputs, or a setting given
+# as the second argument, changes. The sum file keeps its old time stamp
+# while the content is the same.
+define input_sum
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+COMMON_TCL := $(addprefix flow/tcl/,stage_setup.tcl read_views.tcl stage_reports.tcl)
+
+# ============================================================================
+# Tile (vpa_tile)
+# ============================================================================
+
+TILE       := $(BUILD)/vpa_tile
+TILE_ORFS  := $(BUILD)/orfs/results/asap7/vpa_tile/base
+TILE_RTL   := $(sort $(wildcard rtl/tile/*.sv)) rtl/common/vpa_clock_gate.sv rtl/common/vpa_sram_256x64.sv
+TILE_ENV   := PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_tile BUILD_DIR=$(TILE) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-abstract
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-global: $(TILE)/3_1_global.odb
+tile-place: $(TILE)/3_place.odb
+tile-abstract: $(TILE)/vpa_tile.lef
+
+$(TILE)/synth.sum: FORCE
+	$(call input_sum,$(TILE_RTL) flow/vpa_tile.mk constraints/vpa_tile.sdc)
+
+$(TILE)/1_synth.v: $(TILE)/synth.sum
+	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_tile.mk clean_synth
+	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_tile.mk $(TILE_ORFS)/1_2_yosys.v
+	cp $(TILE_ORFS)/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/vpa_tile/base/synth_stat.txt $(TILE)/synth_stat.txt
+
+$(TILE)/floorplan.sum: $(TILE)/1_synth.v FORCE
+	$(call input_sum,$(TILE)/1_synth.v flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) \
+	  flow/tcl/tile_floorplan.tcl flow/tcl/scan_swap.tcl flow/tcl/tile_pdn.tcl)
+
+$(TILE)/2_floorplan.odb: $(TILE)/floorplan.sum
+	$(TILE_ENV) $(OPENROAD) flow/tcl/tile_floorplan.tcl 2>&1 | tee $(TILE)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/global.sum: $(TILE)/2_floorplan.odb FORCE
+	$(call input_sum,$(TILE)/2_floorplan.odb flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) \
+	  flow/tcl/place_global.tcl flow/tcl/scan_stitch.tcl,PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
+
+$(TILE)/3_1_global.odb: $(TILE)/global.sum
+	$(TILE_ENV) $(OPENROAD) flow/tcl/place_global.tcl 2>&1 | tee $(TILE)/3_1_global.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/place.sum: $(TILE)/3_1_global.odb FORCE
+	$(call input_sum,$(TILE)/3_1_global.odb flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/place_detail.tcl)
+
+$(TILE)/3_place.odb: $(TILE)/place.sum
+	$(TILE_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(TILE)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/abstract.sum: $(TILE)/3_place.odb FORCE
+	$(call input_sum,$(TILE)/3_place.odb flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/abstract.tcl)
+
+$(TILE)/vpa_tile.lef $(TILE)/vpa_tile_slow.lib &: $(TILE)/abstract.sum
+	$(TILE_ENV) VIEW_CORNER=slow $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_slow.log 2>&1
+
+$(TILE)/vpa_tile_typical.lib: $(TILE)/abstract.sum
+	$(TILE_ENV) VIEW_CORNER=typical $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_typical.log 2>&1
+
+$(TILE)/vpa_tile_fast.lib: $(TILE)/abstract.sum
+	$(TILE_ENV) VIEW_CORNER=fast $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_fast.log 2>&1
+
+tile-abstract: $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
+
+# Cell counts at other link FIFO depths. The RTL default decides; these
+# runs only inform that choice.
+LINK_DEPTHS := 2 4 8
+
+.PHONY: tile-link-depths
+tile-link-depths:
+	@for depth in $(LINK_DEPTHS); do \
+	  $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_tile.mk LINK_DEPTH=$$depth FLOW_VARIANT=link$$depth \
+	    $(BUILD)/orfs/results/asap7/vpa_tile/link$$depth/1_2_yosys.v > $(BUILD)/synth_link$$depth.log 2>&1 || exit 1; \
+	done
+	@for depth in $(LINK_DEPTHS); do \
+	  printf "LINK_DEPTH %s: " $$depth; \
+	  grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(BUILD)/orfs/reports/asap7/vpa_tile/link$$depth/synth_stat.txt; \
+	done
+
+# ============================================================================
+# Array top level (vpa_array)
+# ============================================================================
+
+ARRAY      := $(BUILD)/vpa_array
+ARRAY_ORFS := $(BUILD)/orfs/results/asap7/vpa_array/base
+ARRAY_RTL  := $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv rtl/tile/*.sv))
+ARRAY_ENV  := PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_array BUILD_DIR=$(ARRAY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+TILE_VIEWS := $(TILE)/vpa_tile.lef $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
+
+.PHONY: array-synth array-floorplan array-global array-place
+
+array-synth: $(ARRAY)/1_synth.v
+array-floorplan: $(ARRAY)/2_floorplan.odb
+array-global: $(ARRAY)/3_1_global.odb
+array-place: $(ARRAY)/3_place.odb
+
+$(ARRAY)/synth.sum: FORCE
+	$(call input_sum,$(ARRAY_RTL) flow/vpa_array.mk constraints/vpa_array.sdc)
+
+$(ARRAY)/1_synth.v: $(ARRAY)/synth.sum
+	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_array.mk clean_synth
+	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_array.mk $(ARRAY_ORFS)/1_2_yosys.v
+	@# OpenSTA cannot read a parameter on an instance. The tiles are hardened
+	@# with the RTL default, so the parameter is dropped from their instances.
+	perl -0pe 's/vpa_tile\s*#\(\s*\.LINK_DEPTH\([^)]*\)\s*\)/vpa_tile/g' $(ARRAY_ORFS)/1_2_yosys.v > $@
+	cp $(BUILD)/orfs/reports/asap7/vpa_array/base/synth_stat.txt $(ARRAY)/synth_stat.txt
+
+$(ARRAY)/floorplan.sum: $(ARRAY)/1_synth.v $(TILE_VIEWS) FORCE
+	$(call input_sum,$(ARRAY)/1_synth.v $(TILE_VIEWS) flow/vpa_array.tcl constraints/vpa_array.sdc $(COMMON_TCL) \
+	  flow/tcl/array_floorplan.tcl flow/tcl/scan_swap.tcl flow/tcl/array_pdn.tcl flow/tcl/bump_sources.tcl)
+
+$(ARRAY)/2_floorplan.odb: $(ARRAY)/floorplan.sum
+	$(ARRAY_ENV) $(OPENROAD) flow/tcl/array_floorplan.tcl 2>&1 | tee $(ARRAY)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/global.sum: $(ARRAY)/2_floorplan.odb $(TILE_VIEWS) FORCE
+	$(call input_sum,$(ARRAY)/2_floorplan.odb $(TILE_VIEWS) flow/vpa_array.tcl constraints/vpa_array.sdc $(COMMON_TCL) \
+	  flow/tcl/place_global.tcl flow/tcl/scan_stitch.tcl,PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
+
+$(ARRAY)/3_1_global.odb: $(ARRAY)/global.sum
+	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_global.tcl 2>&1 | tee $(ARRAY)/3_1_global.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/place.sum: $(ARRAY)/3_1_global.odb $(TILE_VIEWS) FORCE
+	$(call input_sum,$(ARRAY)/3_1_global.odb $(TILE_VIEWS) flow/vpa_array.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/place_detail.tcl)
+
+$(ARRAY)/3_place.odb: $(ARRAY)/place.sum
+	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(ARRAY)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: ci-flow check-floorplan check-floorplan-bad
+
+# CI places the tile in a build of its own, without timing-driven global
+# placement. The checks read that build unless CHECK_BUILD names another,
+# such as $(BUILD).
+CI_BUILD    := $(PROJECT_ROOT)/build/flow-ci
+CI_MAKE     := $(MAKE) --no-print-directory BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
+CHECK_BUILD ?= $(CI_BUILD)
+CHECK_MAKE  := $(if $(filter $(CI_BUILD),$(CHECK_BUILD)),$(CI_MAKE),$(MAKE) --no-print-directory BUILD=$(CHECK_BUILD))
+
+# The tile through global placement, held to its constraints and floorplan
+ci-flow:
+	$(CI_MAKE) tile-global
+	tclsh flow/tcl/ci_reports.tcl $(CI_BUILD)/vpa_tile global
+	$(MAKE) --no-print-directory check-floorplan LEVELS=vpa_tile CHECK_BUILD=$(CI_BUILD)
+
+# Floorplan and scan targets on each level's global placement. The top is
+# checked once it has been placed.
+LEVELS ?= vpa_tile $(if $(wildcard $(CHECK_BUILD)/vpa_array/3_1_global.odb),vpa_array)
+
+check-floorplan:
+	$(CHECK_MAKE) tile-global
+	@for level in $(LEVELS); do \
+	  PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$$level BUILD_DIR=$(CHECK_BUILD)/$$level STAGE_DB=3_1_global.odb \
+	    $(OPENROAD) flow/checks/check_floorplan.tcl || exit 1; \
+	done
+	@$(if $(filter vpa_array,$(LEVELS)),,echo "check-floorplan: vpa_array not placed in $(CHECK_BUILD), not checked")
+
+# The check must fail on a tile with a turned SRAM, a misplaced link pin
+# and a broken chain, and name all three.
+check-floorplan-bad:
+	$(CHECK_MAKE) tile-global
+	@PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_tile BUILD_DIR=$(CHECK_BUILD)/vpa_tile STAGE_DB=3_1_global.odb \
+	  CHECK_CASE=$(PROJECT_ROOT)/tests/cases/floorplan_bad_tile.tcl \
+	  $(OPENROAD) flow/checks/check_floorplan.tcl > $(CHECK_BUILD)/vpa_tile/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep '^FAIL' $(CHECK_BUILD)/vpa_tile/check_floorplan_bad.log; \
+	test $$status -ne 0 \
+	  && grep -q '^FAIL  SRAM .* mirrored' $(CHECK_BUILD)/vpa_tile/check_floorplan_bad.log \
+	  && grep -q '^FAIL  link pins on the edge' $(CHECK_BUILD)/vpa_tile/check_floorplan_bad.log \
+	  && grep -q '^FAIL  chain 2 runs' $(CHECK_BUILD)/vpa_tile/check_floorplan_bad.log \
+	  && echo "check-floorplan-bad: the check failed as it must"
+
+include tests/tests.mk

@@ -1,0 +1,182 @@
+# ============================================================================
+# array_floorplan.tcl  Top outline, tile grid, pins, taps and grid
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
+
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+source $project_root/flow/tcl/scan_swap.tcl
+
+set tie_pins [concat [get_lib_pins */TIELOx1_ASAP7_75t_L/L] [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]]
+foreach tie_pin $tie_pins {
+  repair_tie_fanout -separation 0.5 $tie_pin
+}
+
+# Port buffers, placed with the rest
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+buffer_ports -inputs -outputs
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set tiles {}
+foreach cell [get_cells -hierarchical -filter "ref_name == vpa_tile"] {
+  set name [get_full_name $cell]
+  if {![regexp {(?:u_tile_|g_tile\[)(\d)\]?} $name -> index]} {
+    error "array_floorplan: tile $name has no index in its name"
+  }
+  dict set tiles $index [sta::sta_to_db_inst $cell]
+}
+if {[dict size $tiles] != 8} {
+  error "array_floorplan: expected 8 tiles, found [dict size $tiles]"
+}
+
+set tile_master [[ord::get_db] findMaster vpa_tile]
+set tile_width  [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master getName] eq "fakeram_256x64"} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# A channel runs round the grid too, for tie cells and repeaters at the edge
+set grid_width  [expr {4 * $tile_width + 3 * $channel}]
+set grid_height [expr {2 * $tile_height + $channel}]
+set core_height [expr {$grid_height + 2 * $channel}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+set column_width [expr {($cell_area + $sram_area) / ($column_utilization * $core_height)}]
+set column_width [expr {max($column_min_width, ceil($column_width / $outline_grid) * $outline_grid)}]
+set die_width    [expr {2 * $core_margin + $column_width + $grid_width + 2 * $channel}]
+set die_width    [expr {ceil($die_width / $outline_grid) * $outline_grid}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: die %.2f x %.2f um, column %.2f um, tile %.2f um, top cells %.1f um2" \
+  $die_width $die_height $column_width $tile_width $cell_area]
+
+# ============================================================================
+# Tiles
+# ============================================================================
+
+# Tile t at column t % 4 and row t / 4, every copy in R0
+set grid_x [expr {$core_margin + $column_width + $channel}]
+set grid_y [expr {$core_margin + $channel}]
+dict for {index inst} $tiles {
+  set x [expr {$grid_x + ($index % 4) * ($tile_width + $channel)}]
+  set y [expr {$grid_y + ($index / 4) * ($tile_height + $channel)}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Microcode store
+# ============================================================================
+
+# In the north-west corner of the control column, mirrored so that its pins
+# face the column's logic. The distribution leaves the column along the
+# middle channel, below it.
+set sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $sram] != 1} {
+  error "array_floorplan: expected one fakeram_256x64, found [llength $sram]"
+}
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_y [expr {$core_margin + floor(($core_height - $sram_height) / 0.27) * 0.27}]
+place_macro -macro_name [get_full_name $sram] -location [list $core_margin $sram_y] -orientation MY
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_list {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach port [get_ports -quiet $pattern] {
+      lappend bits [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $bits]
+  }
+  return $names
+}
+
+# Every port is on the west edge, clocks at its south end, where the SoC's
+# clock spine ends.
+set west_ports [port_list {clk ctl_clk rst_n ctl_rst_n
+                           s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdata*
+                           m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tdest* m_axis_tdata*
+                           s_axil_* irq
+                           scan_en test_mode scan_in* scan_out*}]
+set west_start [expr {$core_margin + 1.0}]
+set west_room  [expr {$sram_y - $macro_halo - $west_start}]
+set west_pitch [expr {min($west_pin_pitch_max, floor($west_room / [llength $west_ports] / 0.048) * 0.048)}]
+
+set offset [expr {0.012 + round(($west_start - 0.012) / 0.048) * 0.048}]
+foreach port $west_ports {
+  place_pin -pin_name $port -layer M4 -location [list 0.0 $offset] -pin_size {0.192 0.024} -force_to_die_boundary
+  set offset [expr {$offset + $west_pitch}]
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "array_floorplan: pins without a place: $unplaced"
+}
+
+# ============================================================================
+# Taps and power grid
+# ============================================================================
+
+# Rows stop a halo short of every tile and of the SRAM
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $project_root/flow/tcl/array_pdn.tcl
+source $project_root/flow/tcl/bump_sources.tcl
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+source $project_root/flow/tcl/stage_reports.tcl
+stage_reports floorplan
+
+set core_area [expr {($die_width - 2 * $core_margin) * $core_height}]
+record_metric floorplan die_width_um $die_width
+record_metric floorplan die_height_um $die_height
+record_metric floorplan column_width_um $column_width
+record_metric floorplan top_cell_area_um2 [format %.1f $cell_area]
+record_metric floorplan scan_flops $swapped
+
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,49 @@
+# ============================================================================
+# vpa_array.tcl  Array top-level floorplan and placement settings
+# ============================================================================
+
+set design     vpa_array
+set sdc_file   $project_root/constraints/vpa_array.sdc
+set tile_dir   [file dirname $build_dir]/vpa_tile
+set block_lefs [list $tile_dir/vpa_tile.lef]
+set block_libs [list \
+  slow    [list $tile_dir/vpa_tile_slow.lib] \
+  typical [list $tile_dir/vpa_tile_typical.lib] \
+  fast    [list $tile_dir/vpa_tile_fast.lib]]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Tiles sit on the same 2.16 um grid as their own pins, so that every link
+# stays on a track across its channel.
+set outline_grid 2.16
+set core_margin  1.08
+set channel      10.8
+set macro_halo   2.0
+
+# Control column: the top's own cells and the microcode store
+set column_utilization 0.50
+set column_min_width   43.2
+set west_pin_pitch_max 0.576
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.55
+set place_timing_driven 1
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set max_routing_layer   M7
+set max_fanout          24
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan chains: 0 to 3 continue from the tiles, 4 holds the ctl_clk flops
+set scan_chains {
+  0 clk
+  1 clk
+  2 clk
+  3 clk
+  4 ctl_clk
+}

@@ -1,0 +1,13 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+tile-link-depth-2,vpa_tile,synth,,,,,,8679.6,64258,bbb62cd-wip
+tile-link-depth-4,vpa_tile,synth,,,,,,8954.9,65930,bbb62cd-wip
+tile-link-depth-8,vpa_tile,synth,,,,,,9484.1,69090,bbb62cd-wip
+tile-first-placement,vpa_tile,floorplan,-20566.9,-196416979.5,-58.5,,,8990.5,65932,bbb62cd-wip
+tile-first-placement,vpa_tile,place,-207.2,-1451001.4,-55.9,,,9453.9,68718,bbb62cd-wip
+tile-first-placement-rerun,vpa_tile,floorplan,-32897.5,-314402016.9,-47.8,,,8905.9,65560,bbb62cd-wip
+tile-first-placement-rerun,vpa_tile,place,-216.4,-591219.0,-103.1,,,9314.5,69041,bbb62cd-wip
+array-first-placement,vpa_array,synth,,,,,,7123.0,49487,bbb62cd-wip
+array-first-placement,vpa_array,floorplan,-31774.0,-289781485.9,-16.1,,,7211.3,50960,bbb62cd-wip
+array-first-placement,vpa_array,place,-1032.4,-5006570.1,-9.9,,,7741.6,53261,bbb62cd-wip
+tile-ci-flow,vpa_tile,floorplan,-32604.6,-308490359.5,-49.5,,,8767.5,60943,9a458c7-wip
+tile-ci-flow,vpa_tile,global,-47352.1,-386451954.6,-92.0,,,8767.5,60943,9a458c7-wip

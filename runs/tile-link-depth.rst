@@ -1,0 +1,43 @@
+.. ==========================================================================
+.. tile-link-depth.rst : tile cell count against LINK_DEPTH
+.. ==========================================================================
+
+=======================================
+Tile cell count against ``LINK_DEPTH``
+=======================================
+
+1. Run
+======
+
+The tile was synthesized three times with the flow's own settings
+(``make tile-link-depths``), once for each ``LINK_DEPTH`` of 2, 4 and 8,
+set on the tile's top by ``chparam``. The RTL was the working tree of the
+first synthesis, not yet committed. The planned size of the tile is 26,000
+cells (Gondar-VPA architecture plan, section 9).
+
+2. Results
+==========
+
+The following table gives the cell count and flops from the synthesis
+report of each run, before scan insertion.
+
+=========== ======== ====== ============= =====================
+LINK_DEPTH  Cells    Flops  Area (um2)    Against 26,000 cells
+=========== ======== ====== ============= =====================
+2           64,258   9,403  8,679.6       2.47 times
+4           65,930   9,923  8,954.9       2.54 times
+8           69,090   10,955 9,484.1       2.66 times
+=========== ======== ====== ============= =====================
+
+Each FIFO entry costs about 260 flops over the eight links, so the depth
+moves the tile by only 7% across its whole range. A depth of 2 comes
+nearest to 26,000 cells, but no depth brings the tile near the plan. The
+flops outside the link FIFOs (about 8,900 at depth 2) set the size.
+
+3. Notes
+========
+
+The choice of depth stays with the RTL default. At every depth the
+synthesized netlist stays under the tile limits' ceiling, which allows 1.5
+times 52,000 cells. The planned size, and with it the planned outline of
+about 90 um, is missed: the tile comes out at 136 um.

@@ -87,10 +87,15 @@ set_output_delay {*}$outside -min 0.0                          $link_outputs
 set_input_delay  {*}$outside -min -50.0 $link_inputs
 
 # Micro-ops, line-store writes and results: registered at the pin, 25% inside
-set top_inputs [get_ports {rst_n uop_* lsw_valid lsw_addr[*] lsw_data[*] lsw_last res_ready}]
+set top_inputs [get_ports {rst_n uop_* lsw_valid lsw_addr[*] lsw_data[*] lsw_last}]
 set top_outputs [get_ports {lsw_ready res_valid res_data[*] res_afull sts_*}]
 set_input_delay  {*}$outside -max [expr {0.75 * $clk_period}] $top_inputs
 set_input_delay  {*}$outside -min 0.0                          $top_inputs
+
+# The result pop is the one top input that acts in the cycle it arrives, so
+# it gets 40% inside the tile and the top's collector 60% to deliver it
+set_input_delay  {*}$outside -max [expr {0.60 * $clk_period}] [get_ports res_ready]
+set_input_delay  {*}$outside -min 0.0                          [get_ports res_ready]
 set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $top_outputs
 set_output_delay {*}$outside -min 0.0                          $top_outputs
 

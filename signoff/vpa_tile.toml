@@ -68,8 +68,11 @@ input_pct  = [0.0, 75.0]
 output_pct = [0.0, 75.0]
 
 [[timing.port]]
+name       = "res_ready"
+input_pct  = [0.0, 60.0]
+
+[[timing.port]]
 name       = "res_*"
-input_pct  = [0.0, 75.0]
 output_pct = [0.0, 75.0]
 
 [[timing.port]]

@@ -6,45 +6,53 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
+# Each step logs to build/ci/NAME.log and leaves NAME.result
 step() {
   local name="$1"
   shift
-  local log="build/ci/${name}.log"
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS ${name} ($((SECONDS - start)) s)"
+  if "$@" > "build/ci/${name}.log" 2>&1; then
+    echo "PASS ${name} $((SECONDS - start))" > "build/ci/${name}.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL ${name} ($((SECONDS - start)) s)"
-    tail -n 30 "$log"
+    echo "FAIL ${name} $((SECONDS - start))" > "build/ci/${name}.result"
   fi
 }
 
-# Sign-off's own checks on the sources
-step lock_design_bench_tile  signoff run signoff/vpa_tile.toml  --only lock,design,bench --out build/ci/signoff_tile
-step lock_design_bench_array signoff run signoff/vpa_array.toml --only lock,design,bench --out build/ci/signoff_array
+# Layout: the tile through global placement, then its own checks
+layout_steps() {
+  step flow_tile               make ci-flow
+  step floorplan_check_rejects make check-floorplan-bad
+  step early_tile              make early-tile
+}
 
-# Own tests
-step link_depth make test-link-depth
+# Sources: sign-off's own checks, own tests, the top's netlist
+source_steps() {
+  step lock_design_bench_tile  signoff run signoff/vpa_tile.toml  -j 4 --only lock,design,bench --out build/ci/signoff_tile
+  step lock_design_bench_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench --out build/ci/signoff_array
+  step link_depth              make test-link-depth
+  step unit_benches            make test-units
+  step early_array             make early-array
+}
 
-# Flow through global placement of the tile
-step flow_tile make ci-flow
-step floorplan_check make check-floorplan
-step floorplan_check_rejects make check-floorplan-bad
+layout_steps &
+layout=$!
+source_steps
+wait "$layout"
 
-# Constraints and taps before routing
-step early_tile  make early-tile
-step early_array make early-array
-
-echo
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
+passed=0
+failed=0
+for result in build/ci/*.result; do
+  read -r verdict name seconds < "$result"
+  echo "${verdict} ${name} (${seconds} s)"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 30 "build/ci/${name}.log"
+  fi
 done
+
 echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

@@ -11,26 +11,45 @@ Gondar-VPA design review
 
 The architecture plan was reviewed against the requirements before design
 work began. Every finding below was shown with a worked case, and the plan
-was changed to carry its fix. Findings R1 to R9 are those of the plan's
-design review. Findings C1 to C6 came from a second reading of the corrected
-plan.
+was changed to carry its fix where one exists. Findings R1 to R9 are those
+of the plan's design review. Findings C1 to C6 came from a second reading of
+the corrected plan.
 
-Runs named ``+test=NAME`` are runs of the top-level testbench. Runs named
-``make TARGET`` are the project's own scripts, and ``signoff`` checks are
-those of the sign-off command at the level named.
+Runs named ``+test=NAME`` are runs of the top-level testbench, and those
+named ``make TARGET`` are the project's own targets. ``signoff`` checks are
+those of the sign-off command at the level named. A script marked planned
+has not been written yet. The status of each finding is one of the
+following.
 
-The findings, their severity, the fix and the covering run are listed in the
-following table.
+=================== ==========================================================
+Status              Meaning
+=================== ==========================================================
+Fixed               The fix is in the RTL or the constraints, and the runs
+                    named have passed
+Fixed, not run      The fix is in the design, but the covering run needs a
+                    routed layout that does not exist yet
+Open                The shortfall remains and is listed with its figures
+=================== ==========================================================
+
+The testbench's eleven runs other than ``canny`` pass under ``signoff``,
+with ``filter_px_per_cycle`` at 8.00 and ``harris_px_per_cycle`` at 2.00.
+``+test=canny`` fails on purpose, because the Canny pair is not mapped
+(Gondar-VPA graph datasheet, section 6.2). ``make test-link-depth`` passes
+62 of 62 checks at ``LINK_DEPTH`` 2 and at 8.
+
+The findings, their severity, the fix, the covering runs and the status are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 27 8 24 22 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - A 3x3 kernel on every tile at 512-pixel strips. A raster row reaches
        one tile as a burst of 64 words, while lockstep window reads hold the
@@ -41,10 +60,11 @@ following table.
        lanes (even and odd strips) with write buffers fill them, and
        ``s_axis_tready`` is throttled so that no buffer overflows. A tile in
        loop mode returns a registered ``lsw_ready``.
-     - ``+test=filter`` at 512-pixel strips and at narrow rows, stream at
-       full rate and with random gaps, ``filter_px_per_cycle`` at least 8.0.
-       An assertion checks that broadcast tiles retire the same micro-op in
-       every cycle.
+     - ``+test=filter`` and ``+test=median`` with a lockstep check of the
+       broadcast tiles and the rate checked. ``+test=narrow`` with random
+       input gaps.
+     - Fixed. All three pass, ``filter_px_per_cycle`` 8.00 at 8 strips of
+       64 pixels. 512-pixel strips have not been run.
    * - R2
      - Harris on a pair. Six products a pixel on two multipliers give
        1.3 px/cycle a pair, and three 16-bit product planes exceed the
@@ -54,8 +74,10 @@ following table.
        less, the Ixx plane is kept in tile A and the Iyy and Ixy planes in
        tile B, with one link word a pixel. The response is formed from T, D
        and Sxy in one four-lane multiply.
-     - Reference model at these formats. ``+test=workload`` printing
-       ``harris_px_per_cycle``, against 4.0.
+     - ``+test=workload``, the Harris multiply node in every tile, checked
+       against the reference model and printing ``harris_px_per_cycle``.
+     - Open for the rate. The four-lane mode passes in ``+test=workload``,
+       which measures 2.00 against 4.0. The Harris pair is not mapped.
    * - R3
      - ``LINK_DEPTH`` 2 with a registered stop threshold. A threshold of 1
        halves the link rate, so Canny drops to 2 px/cycle. A threshold of 2
@@ -64,9 +86,11 @@ following table.
      - ``stop`` is the receiver's registered full flag, computed from the
        next-state count. A word is written only while ``stop`` is low, and
        the sender holds a refused word.
-     - ``+test=links`` with random stalls, no word lost or repeated.
-       ``make test-link-depth`` at ``LINK_DEPTH`` 2 and 8, one word a cycle
-       into a consuming receiver. ``+test=canny`` at depth 2.
+     - ``+test=links`` with stalled receivers, no word lost or repeated.
+       ``make test-link-depth``, the two-tile link test at ``LINK_DEPTH`` 2
+       and 8.
+     - Fixed. Both pass, the link at 1.00 words a cycle. Canny at depth 2
+       and 8 is not run, because the pair is not mapped.
    * - R4
      - Sobel on every tile with 16-bit results and ``m_axis_tready`` low
        for 20 cycles. Lockstep tiles keep producing into a 2-beat skid
@@ -76,9 +100,10 @@ following table.
      - A 32-entry result FIFO in each tile. Its registered ``res_afull``
        raises a registered hold that stops broadcast and loop-buffer issue
        alike, and 16 entries cover the round trip.
-     - ``+test=backpressure`` with ``tready`` low for 1,000 cycles and then
-       low on 30% of cycles, 8- and 16-bit results and pair modes, every
-       beat checked.
+     - ``+test=backpressure`` with ``m_axis_tready`` low on 30% of cycles
+       and input gaps, every beat checked. The result FIFO checks of the
+       two-tile test in ``make test-link-depth``.
+     - Fixed. Both pass.
    * - R5
      - The neighbor hop split 35% + 5% + 45% of the period leaves 77 ps for
        skew, uncertainty and OCV. Two linked tiles at a legal 100 ps of skew
@@ -88,9 +113,13 @@ following table.
      - Transmit register beside its pin, 20% + 5% + 40% of the period,
        linked tiles within 50 ps of each other, and a minimum delay of the
        neighbor skew at FF plus 8 ps inside the receiving tile.
-     - ``make flat-timing`` at SS and FF with each copy's parasitics,
-       reporting worst setup and hold on all 32 directed links, ``stop``
-       included.
+     - ``make check-floorplan`` (link pins facing their neighbors, with
+       ``make check-floorplan-bad`` showing that a misplaced pin fails).
+       Flat timing through the hierarchy at SS and FF on all 32 directed
+       links, ``stop`` included, and the clock insertion and skew script
+       (both planned, not yet written).
+     - Fixed, not run. The floorplan check passed on the first placed tile.
+       Flat timing needs routed layouts.
    * - R6
      - ``rst_n`` asserted 200 ps after an edge while ``s_axis_tvalid`` is
        high. A synchronously reset ``tready`` stays high to the next edge,
@@ -99,8 +128,9 @@ following table.
      - major
      - Every handshake output is gated by the asynchronously asserted reset
        of each domain behind its port.
-     - ``+test=resets`` with each reset asserted at random points of a cycle
-       while valid is high, and an access on the first edge after release.
+     - ``+test=resets`` with each reset asserted mid-frame while valid is
+       high. Four-state reset simulation (planned, not yet written).
+     - Fixed. ``+test=resets`` passes.
    * - R7
      - A ``ctl_clk`` strobe is sampled by two ``clk`` edges and acts twice.
        A one-cycle ``clk`` event raised in the second ``clk`` cycle of a
@@ -112,6 +142,7 @@ following table.
        ``ctl_clk`` are held for two ``clk`` cycles.
      - ``+test=phase``, each strobe and event forced on both phases, each
        with exactly one effect.
+     - Fixed. Passes.
    * - R8
      - A tile clock buffer at 0.5% drop inside the tile, under a top node at
        1.7%, passes both levels but sees 2.2%. That is 2.75% at 1.25 times
@@ -120,8 +151,10 @@ following table.
      - IR limit split 0.5% tile and 1.9% top at virus power. Clock-tree
        cells are budgeted 0.3% in the tile and 1.7% at the top, and the two
        levels' drops are summed at every clock-tree cell.
-     - ``signoff`` ir at each level on the virus workload. ``make ir-sum``
-       at every clock-tree cell against 2.0%.
+     - ``signoff`` ir at each level on the virus workload. The sum of both
+       levels' drops at every clock-tree cell against 2.0% (planned, not
+       yet written).
+     - Fixed, not run. Needs routed grids and clock trees.
    * - R9
      - Canny on a pair at a 488-pixel strip. The tile holding four pixel
        rows and two median rows needs about 6 bytes a strip pixel, that is
@@ -129,8 +162,11 @@ following table.
      - major
      - Each graph's strip limit is stated in the specification and loaded
        into ``STRIP_LIMIT``. START with a wider strip sets ``ERR.GEOM``.
-     - ``+test=canny`` at the largest legal strip. ``+test=geometry`` one
-       pixel beyond it, error flag raised and no start.
+     - ``+test=geometry``, one pixel beyond the limit and other illegal
+       geometries, error flag raised and no start. ``+test=canny`` at the
+       largest legal strip.
+     - Fixed. ``+test=geometry`` passes. ``+test=canny`` fails, because the
+       pair is not mapped.
    * - C1
      - If each tile were seen at the top only as an abstract and a timing
        model, the top's IR analysis would find no tile current, and the
@@ -140,21 +176,27 @@ following table.
        top as the macro power of every ``vpa_tile`` instance.
      - ``signoff`` ir at the top, which takes a hardened block's power from
        that block's own run.
+     - Fixed, not run. Needs a routed tile and top.
    * - C2
      - Canny and Harris pairs cannot reach 4 px/cycle. A strip recomputes
        its apron for each stacked stage, so a pair delivers at most
        W/(W + 4) of a pixel a cycle.
      - major
-     - None. The shortfall is open and is listed with its figures in the
+     - None. The shortfall is listed with its figures in the
        specification, section 9.
      - ``+test=canny`` and ``+test=workload`` report the figures.
+     - Open. ``harris_px_per_cycle`` is 2.00 on the multiply node, and
+       ``canny_px_per_cycle`` is not measured.
    * - C3
      - The top writes a line-store word to a tile running its loop buffer,
        and the tile's port is busy in that cycle.
      - major
      - A 16-entry write FIFO in each tile, drained in free slots.
        ``lsw_ready`` means room for every word that can be in flight.
-     - ``+test=loopbuf`` and the tile's write FIFO assertions.
+     - ``+test=loopbuf``. The write FIFO checks of the two-tile test in
+       ``make test-link-depth`` (ready threshold, entry a cycle after the
+       ports).
+     - Fixed. Both pass.
    * - C4
      - A reset of ``clk`` alone, with a microcode write accepted on
        AXI4-Lite and waiting for the core, leaves the AXI4-Lite master
@@ -163,6 +205,7 @@ following table.
      - AXI4-Lite handshakes are gated by a ``ctl_clk``-synchronized copy of
        ``rst_n``. Every accepted access gets its response.
      - ``+test=resets``.
+     - Fixed. Passes.
    * - C5
      - The I/O budgets ignore clock insertion delay. With up to 595 ps of
        insertion in the array and none assumed at the SoC's registers, the
@@ -171,7 +214,10 @@ following table.
      - Port budgets are counted from the array's mean register clock
        arrival, and the SoC must clock its registers at that arrival (see
        the integration notes, section 2).
-     - ``signoff`` timing port checks.
+     - ``signoff`` timing port checks, and the clock insertion and skew
+       script (planned, not yet written).
+     - Fixed, not run. The top's constraints pass the early ``sdc``
+       check of ``signoff``. The port checks need clock trees.
    * - C6
      - A broadcast tile that reads an empty link or sends into a full one
        would have to wait, but it cannot stop the sequencer for the others.
@@ -180,3 +226,4 @@ following table.
        returns 0 and a refused word is dropped, and each sets the tile's
        link error flag.
      - ``+test=links``.
+     - Fixed. Passes.

@@ -21,6 +21,6 @@ Gondar-VPA graph datasheet      Graph definitions, programs and expected
                                 rates
 Gondar-VPA integration notes    Clocks, resets, power hookup, hand-off views
                                 and programming sequence for the SoC
-Gondar-VPA design review        Findings of the design review and the runs
-                                that cover them
+Gondar-VPA design review        Findings of the design review, the runs
+                                that cover them and their status
 =============================== =============================================

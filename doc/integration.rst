@@ -61,15 +61,23 @@ array's insertion delay is at most 595 ps, so a SoC that clocks its
 registers at the ``clk`` port of the array instead loses up to that much
 from each port budget.
 
+Inside the array, the top's paths to the tiles have budgets set in the
+tile's constraints (Gondar-VPA specification, section 8.3). The collector
+must deliver each tile's ``res_ready`` at the tile pin within 60% of the
+period (566 ps), because the tile acts on it in the cycle it arrives and
+keeps the other 40% for itself.
+
 3. Resets
 =========
 
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk``
 domain. Both are active low and can be asserted asynchronously. Each is
 released through a two-stage synchronizer inside the array, so the SoC can
-release them at any time. The core logic leaves reset on the second ``clk``
-edge after ``rst_n`` rises, and the control logic on the second ``ctl_clk``
-edge after ``ctl_rst_n`` rises.
+release them at any time. The top's core logic leaves reset on the second
+``clk`` edge after ``rst_n`` rises, and the control logic on the second
+``ctl_clk`` edge after ``ctl_rst_n`` rises. The top registers the core reset
+once more for the tiles, and each tile registers it again at its pin, so the
+tiles leave reset one cycle after the top's registered reset.
 
 At power-on both resets must be held until both clocks run. They can then be
 released in either order. AXI4-Lite accesses are accepted once both domains

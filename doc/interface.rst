@@ -257,7 +257,7 @@ the word in bits ``8j+7:8j``), for ``k`` from 0 to
 flagged, so that the tile can report the row as written.
 
 Even strips are written through one write lane and odd strips through the
-other. Each lane has a 32-word write buffer, takes up to two words a cycle
+other. Each lane has a 24-word write buffer, takes up to two words a cycle
 from the input beat and sends one word a cycle to a tile whose ``lsw_ready``
 is high. The input stream is held while a lane's buffer cannot take two more
 words. The splitter takes beats only while ``STATUS.RUN`` is 1, so a frame

@@ -40,8 +40,7 @@ Control clock ``ctl_clk``      530 MHz (1,886 ps), same source as ``clk``
 Scan shift                     100 MHz
 Corner                         SS, 0.63 V, 100 C with 5% OCV, hold also FF
 Uncertainty                    28 ps setup, 8 ps hold
-Cells as placed                about 233,000 (8 x 26,000 + 25,000,
-                               section 10)
+Cells of a tile as placed      61,615 (section 10)
 SRAMs                          9 (one line store a tile, one microcode store)
 3x3 kernel on every tile       8 px/cycle
 Canny or Harris on four pairs  4 px/cycle (not reached, section 9)
@@ -222,7 +221,8 @@ asynchronously, and each is released through ``vpa_reset_sync`` in its own
 domain. Those synchronizers hold the only asynchronous flops of the design.
 Every other flop uses a synchronous reset, because the ASAP7 scan flops
 have no asynchronous reset. The top registers ``rst_n`` once more before
-sending it to the tiles, so that the tiles see a synchronous reset.
+sending it to the tiles, so that the tiles see a synchronous reset, and
+each tile registers it again at its pin (section 8.3).
 
 No port accepts a transfer while the logic behind it is in reset. A
 synchronously reset ``tready`` or ``awready`` would still complete one
@@ -244,20 +244,23 @@ other domain, is given in the Gondar-VPA interface specification, section
 
 The tile is square, at 54% utilization of the standard cells and the SRAM
 over the core. Utilization is low because the crossbar and the link FIFOs
-are wiring-bound. The first synthesis sets the side, and the estimate below
-uses an average cell area of 0.13 um2 until then. The derivation is given in
-the following table.
+are wiring-bound. The side is set from the synthesized netlist after port
+buffering (run ``tile-ci-flow``), as derived in the following table.
 
-============================== =========== ===========================
-Item                           Value       Derivation
-============================== =========== ===========================
-Standard cells                 26,000      planned size (section 10)
-Standard-cell area             3,380 um2   26,000 x 0.13 um2
-Line store (fakeram_256x64)    702 um2     16.72 um x 42.0 um
-Core area                      7,560 um2   (3,380 + 702) / 0.54
-Side                           about 87 um square root, rounded up to
-                                           90 um with the pin rows
-============================== =========== ===========================
+============================== ============ ================================
+Item                           Value        Derivation
+============================== ============ ================================
+Standard cells                 60,943       netlist with port buffers
+Standard-cell area             8,767.5 um2  from the netlist
+Line store (fakeram_256x64)    702.2 um2    16.72 um x 42.0 um
+Core side                      131.76 um    square root of
+                                            (8,767.5 + 702.2) / 0.54 =
+                                            132.4 um, on the 2.16 um grid
+Utilization                    54.5%        9,469.7 / 131.76 squared
+Die side                       133.92 um    core and 1.08 um on each side
+============================== ============ ================================
+
+After placement and repair the tile holds 61,615 cells of 8,903 um2.
 
 The SRAM stands against the west edge with its pins facing the core. The
 link FIFOs sit near their pins and the datapath in the middle. Each link is
@@ -279,21 +282,27 @@ vertical, so east-west signals run in the channels only. The distribution
 and result buses therefore run along the middle channel and up and down the
 vertical channels.
 
-The outline follows from the tile side, as shown in the following table.
+The outline follows from the tile side and from the top's own cells. The
+first placement (run ``array-first-placement``) used the tile's earlier
+outline of 136.08 um and the top's first synthesis. Its derivation is given
+in the following table. The outline is derived again with the 133.92 um tile
+once the top's own logic has been reduced (section 10.1).
 
-============================== =========== =================================
-Item                           Value       Derivation
-============================== =========== =================================
-Tile grid width                396 um      4 x 90 um + 3 x 12 um
-Tile grid height               192 um      2 x 90 um + 12 um
-Control column logic           about       25,000 cells x 0.13 um2
-                               3,250 um2
-Microcode store                702 um2     one fakeram_256x64
-Control column width           about 34 um (3,250 + 702) / 0.6 / 192 um
-Core                           about       34 + 12 + 396 um by 192 um
-                               442 x 192
-Aspect                         about 2.3:1
-============================== =========== =================================
+============================== ============ ================================
+Item                           Value        Derivation
+============================== ============ ================================
+Channel                        10.8 um      five steps of the 2.16 um grid
+Tile grid                      576.72 um    4 x 136.08 + 3 x 10.8 um
+                               x 283.0 um   2 x 136.08 + 10.8 um
+Core height                    304.56 um    grid and a channel above and
+                                            below
+Top cells and microcode store  7,913.5 um2  7,211.3 of cells, 702.2 of SRAM
+Control column width           54.0 um      7,913.5 / (0.50 x 304.56) =
+                                            52.0 um, on the grid
+Die                            654.48 um    1.08 + 54.0 + 10.8 + 576.72 +
+                               x 306.72 um  10.8 + 1.08 um
+Aspect                         2.13:1
+============================== ============ ================================
 
 7. Power
 ========
@@ -304,8 +313,8 @@ Aspect                         about 2.3:1
 The tile's grid is made of M1 and M2 rails with M5 and M6 straps, and its M6
 straps are its supply pins. The top adds M7 straps over the tiles and the
 channels, M8 and M9 meshes, and bumps at 50 um pitch over the whole array,
-VDD and VSS alternating. Over the planned core of about 442 x 192 um that is
-about 36 bump sites, 18 of each rail. Each bump enters sign-off as points on
+VDD and VSS alternating. Over the first placed die of 654.48 x 306.72 um
+that is 13 x 6 = 78 bump sites, 39 of each rail. Each bump enters sign-off as points on
 the M9 straps under its pad.
 
 Each line store draws 4 mW and the microcode store 2 mW when active, on top
@@ -401,6 +410,36 @@ plus 8 ps, which is met inside the receiving tile. The tile constraints take
 the skew at its 50 ps limit, so the minimum is 58 ps, with the sender's
 clock-to-output and the channel counted as zero.
 
+8.3 Tile ports
+--------------
+
+The tile's port budgets split the 943 ps period between the top and the
+tile, counted from the tile's mean register clock arrival. The budgets are
+given in the following table.
+
+=============================== ============ ============ ======================
+Ports                           Outside      Inside       Reason
+=============================== ============ ============ ======================
+``rst_n``, ``uop_*``, ``lsw_*`` 75%, 707 ps  25%, 236 ps  registered at the pin
+``res_ready``                   60%, 566 ps  40%, 377 ps  acts in the cycle it
+                                                          arrives
+Outputs to the top              75%, 707 ps  25%, 236 ps  driven from a register
+Link inputs and ``tx_stop``     60%, 566 ps  40%, 377 ps  hop, section 8.2
+Link outputs and ``rx_stop``    80%, 754 ps  20%, 189 ps  hop, section 8.2
+=============================== ============ ============ ======================
+
+``res_ready`` is the only input from the top that acts in the cycle it
+arrives, because it pops the head of the result FIFO and so decides the
+next ``res_valid``, ``res_data`` and ``res_afull``. It gets 40% inside the
+tile, and the top's collector must deliver it at the tile pin within 60% of
+the period.
+
+The register of ``rst_n`` at the tile pin adds one cycle of reset latency,
+so a tile leaves reset one cycle after the top's registered reset. The
+register of the line-store write inputs adds one cycle of write latency, so
+a word enters the write FIFO one cycle after the ports, and one more word
+can be in flight behind ``lsw_ready`` (section 10.4).
+
 9. Throughput
 =============
 
@@ -485,9 +524,9 @@ Bytes a strip pixel         4         4         4         A 7         A 7, B 9
 Strip limit ``W + 2A``      512       512       512       288         226
 Write-buffer need (words)   24        24        24        8           4
 Link words a pixel          0         0         0         1           1
-Cycles a row                8G        8G        8G        4 to 5 W    at least 4 W
-px/cycle a tile or pair     1.0       1.0       1.0       about 0.2   at most 0.25
-px/cycle of the array       8.0       8.0       8.0       about 0.9   at most 1.0
+Cycles a row                8G        8G        8G        about 8 W   at least 4 W
+px/cycle a tile or pair     1.0       1.0       1.0       about 0.12  at most 0.25
+px/cycle of the array       8.0       8.0       8.0       about 0.5   at most 1.0
 Binding resource            issue     issue,    ALUs,     issue in B  post values,
                                       sorter    m_axis                window lanes
 =========================== ========= ========= ========= =========== ===========
@@ -602,9 +641,10 @@ Total                                           17
 Seventeen operations against eight a pair-cycle give 2.13 cycles a pixel,
 so no Canny program can exceed 0.47 px/cycle a pair. The ALU chain cannot
 be used in full, however, because it is linear and has no lane swap. The
-graph datasheet, section 6.2, estimates 2 micro-ops a pixel in tile A and 4
-to 5 in tile B, which makes micro-op issue in tile B binding at about
-0.2 px/cycle a pair and 0.9 px/cycle for the array.
+graph datasheet, section 6.2, estimates 4 micro-ops a pixel in tile A and
+about 8 in tile B, which needs seven contexts against four. Micro-op issue
+in tile B then binds at about 0.12 px/cycle a pair and 0.5 px/cycle for the
+array.
 
 For Harris the ALU count is 18 (4 for the gradients with their saturation,
 6 for the three window sums, 3 for ``T`` and ``D`` scaled to 8 bits, 2 for
@@ -617,7 +657,9 @@ values a pixel on tile B give 4 cycles a pixel, so 0.25 px/cycle a pair and
 1.0 px/cycle for the array. Moving the Ixy plane to tile A balances the
 tiles at 3.5 cycles a pixel, but raises tile A to 10 stored rows and lowers
 the strip limit to 200 pixels. Harris therefore reaches at most
-0.25 px/cycle a pair and 1.0 px/cycle for the array. In the plan's split, tile B also needs
+0.25 px/cycle a pair and 1.0 px/cycle for the array, and the graph
+datasheet, section 7, estimates about 0.4 px/cycle from its micro-op count.
+In the plan's split, tile B also needs
 windows on three planes (Iyy, Ixy and ``R``) and a tile has two, so its
 lanes must be reloaded for every group, which costs a further 6 reads a
 group. No fixed slot table is given for Harris tile B until that split is
@@ -625,10 +667,12 @@ changed.
 
 The goals of 4.0 px/cycle for ``canny_px_per_cycle`` and
 ``harris_px_per_cycle`` are therefore open, and so is 8.0 px/cycle for
-``filter_px_per_cycle`` at strips wider than 192 pixels. Every figure in
-this section is derived and none has been run. The testbench has no Canny or
-Harris run yet, and the power workload is a single-tile node (graph
-datasheet, section 5).
+``filter_px_per_cycle`` at strips wider than 192 pixels. Every pair figure
+in this section is derived, because neither pair is mapped. The power
+workload runs the Harris multiply node, the first node of the Harris pair,
+in every tile, and measures ``harris_px_per_cycle`` at 2.00 (graph
+datasheet, section 5.4). ``filter_px_per_cycle`` measures 8.00 at 8 strips
+of 64 pixels.
 
 10. Sizes
 =========
@@ -636,35 +680,48 @@ datasheet, section 5).
 10.1 Cell counts
 ----------------
 
-The planned cell counts are given in the following table. The write
-buffers, the tile's write FIFO and the result FIFO were not in the first
-estimates and are added here, because findings R1, R4 and C3 of the design
-review require them.
+The plan gave the tile 26,000 cells and the top 14,000 cells plus its write
+buffers (Gondar-VPA architecture plan, section 9). Both estimates were
+low. The built sizes are given in the following table.
 
-========================= ========== ======================================
-Item                      Cells      Content
-========================= ========== ======================================
-Tile, first estimate      26,000     processing element, router, line store
-Tile write FIFO           included   16 x 73 bits (data, address, last),
-                                     1,168 flops
-Tile result FIFO          included   32 x 16 bits, 512 flops
-Top, first estimate       14,000     stream, splitter, sequencer,
-                                     distribution, collector, control
-Top write buffers         about      2 lanes x 32 x 76 bits (data, address,
-                          11,000     last, tile), 4,864 flops with their
-                                     multiplexers
-Top, planned              25,000     first estimate and write buffers
-Array                     233,000    8 x 26,000 + 25,000
-========================= ========== ======================================
+============================== ============ ==================================
+Item                           Cells        Note
+============================== ============ ==================================
+Tile, plan                     26,000
+Tile, first synthesis          64,258       run ``tile-link-depth``, at
+                                            ``LINK_DEPTH`` 2 (65,930 at 4,
+                                            69,090 at 8)
+Tile, synthesis after the      about 60,300 ``LINK_DEPTH`` 2
+timing restructuring
+Tile, placed                   61,615       8,903 um2 of cells, 133.92 um
+                                            die (section 6.1)
+Top's own logic, plan          25,000       14,000 and about 11,000 for the
+                                            write buffers
+Top's own logic, first         49,487       run ``array-first-placement``,
+synthesis                                   being reduced
+============================== ============ ==================================
 
-The tile keeps its planned 26,000 cells because ``LINK_DEPTH`` absorbs its
-two FIFOs. Each step of ``LINK_DEPTH`` adds 8 x 32 = 256 flops. After the
-first synthesis, ``LINK_DEPTH`` is set within 2 to 8 to the value whose tile
-comes nearest 26,000 cells. Throughput holds at every depth in that range
-for graphs without backpressure, because ``stop`` is the registered full
-flag computed from the next-state count. If the tile exceeds 26,000 cells
-even at depth 2, the planned size becomes the size at depth 2, with the
-FIFOs as the reason. No logic is added to reach a size.
+The tile's size is set by the micro-op set, not by its FIFOs. The four
+contexts of eight 32-bit words, the operand crossbar behind every ALU and
+multiplier input, the six window lanes (two words and a two-word
+queue each) and the eight transmit queues of 8 words dominate. Together they
+hold most of the about 8,900 flops that lie outside the link FIFOs in the
+first synthesis at ``LINK_DEPTH`` 2. No cell count per unit has been reported. The planned
+size of the tile is therefore its placed size of 61,615 cells.
+
+The top's first synthesis exceeds the 42,000 cells that sign-off's size
+check allows (1.5 times its 28,000-cell ceiling). The excess lies in the
+write buffers (2 x 32 x 76 bits in that synthesis), in the eight result
+packers of the collector, one a tile, each gathering a 128-bit beat, and in
+the two write lanes. These units are being reduced, and the top's planned
+size will be that of the reduced synthesis.
+
+Each step of ``LINK_DEPTH`` adds 8 x 32 = 256 flops, so the depth moves the
+tile by only about 7% over the range 2 to 8. It is set to the value whose tile
+comes nearest the planned size, which is 2. Throughput holds at every depth
+in that range for graphs without backpressure, because ``stop`` is the
+registered full flag computed from the next-state count. No logic is added
+to reach a size.
 
 10.2 Result FIFO
 ----------------
@@ -696,8 +753,8 @@ sequencer stops.
 
 The stream delivers a stored strip row of ``N`` words to one lane at 2 words
 a cycle, and then moves on to the next strip and the other lane. A lane
-holds ``D`` words in its buffer and about 14 more in its tile's write FIFO
-(9 before ``lsw_ready`` falls and 5 in flight). It takes the first
+holds ``D`` words in its buffer and 14 more in its tile's write FIFO (8
+while ``lsw_ready`` is high and 6 in flight, section 10.4). It takes the first
 ``D + 14`` words of its segment at the stream rate and the rest at its
 tile's free-slot rate ``r``. Both lanes stay busy if the other lane's stored
 words last that long, that is if
@@ -706,8 +763,8 @@ words last that long, that is if
 
 For a 3x3 kernel at 512-pixel strips, ``N = 64`` and ``r = 5/8``, which
 gives ``D >= 24``. The pair graphs need less (section 9.3). The buffers are
-built 32 words deep, which leaves 8 words of margin for gaps in the input
-stream.
+built 24 words deep, the least this rule allows, so that gaps in the input
+stream are covered by the tile's write FIFO only.
 
 With both lanes busy, each lane sends 4 x 64 = 256 words a row at 5/8 of a
 word a cycle, which takes about 410 cycles, inside the 509-cycle row of the
@@ -717,10 +774,11 @@ filter.
 --------------------
 
 ``lsw_ready`` is registered and high while the write FIFO holds 8 words or
-fewer. Up to 5 words can be in flight between that register and the FIFO,
-so the FIFO can reach 13 words, and 16 entries leave 3 spare. A tile in loop
-mode can keep its port busy for a whole group, and the FIFO holds the top's
-words until the next free slot.
+fewer. Up to 6 words can be in flight between that register and the FIFO,
+one of them in the tile's input register (section 8.3), so the FIFO can
+reach 8 + 6 = 14 words, and 16 entries leave 2 spare. A tile in loop mode can keep
+its port busy for a whole group, and the FIFO holds the top's words until
+the next free slot.
 
 11. Test
 ========

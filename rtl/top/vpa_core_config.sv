@@ -22,8 +22,6 @@ module vpa_core_config (
   // Held geometry
   output logic [8:0]  frame_beats,
   output logic [3:0]  frame_strips,
-  output logic [11:0] frame_double_width,
-  output logic [12:0] frame_odd_start,
   output logic [6:0]  frame_words,
   output logic [7:0]  frame_raw_base,
   output logic [7:0]  frame_raw_stride,
@@ -34,7 +32,9 @@ module vpa_core_config (
   output logic [23:0] frame_strip_tile,
   output logic [7:0]  frame_fed_tiles,
   output logic [23:0] frame_result_strip,
-  output logic [7:0]  frame_result_tiles
+  output logic [7:0]  frame_result_tiles,
+  output logic [10:0] frame_first_end [8],
+  output logic [2:0]  frame_offset [8]
 );
 
   // Tile of the n-th set bit of a mask
@@ -90,14 +90,36 @@ module vpa_core_config (
     end
   end
 
+  // Strip s starts at input column s*W. Its first word ends in octet
+  // ceil(s*W/8), and the start offset within an octet is s*W mod 8.
+  logic [12:0] strip_start [8];
+
+  always_comb begin
+    for (int strip = 0; strip < 8; strip++) begin
+      strip_start[strip] = 13'(strip_width) * 13'(strip);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int strip = 0; strip < 8; strip++) begin
+        frame_first_end[strip] <= '0;
+        frame_offset[strip]    <= '0;
+      end
+    end else if (load) begin
+      for (int strip = 0; strip < 8; strip++) begin
+        frame_first_end[strip] <= 11'((14'(strip_start[strip]) + 14'd7) >> 3);
+        frame_offset[strip]    <= strip_start[strip][2:0];
+      end
+    end
+  end
+
   // Geometry is taken at START and kept until the next START, so that the
   // results of a finished program still drain with its own geometry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_beats        <= '0;
       frame_strips       <= '0;
-      frame_double_width <= '0;
-      frame_odd_start    <= '0;
       frame_words        <= '0;
       frame_raw_base     <= '0;
       frame_raw_stride   <= '0;
@@ -112,8 +134,6 @@ module vpa_core_config (
     end else if (load) begin
       frame_beats        <= 9'((14'(row_width) + 14'd15) >> 4);
       frame_strips       <= strips;
-      frame_double_width <= {1'b0, strip_width, 1'b0};
-      frame_odd_start    <= 13'(strip_width);
       frame_words        <= 7'((stored_width + 11'd7) >> 3);
       frame_raw_base     <= raw_layout[7:0];
       frame_raw_stride   <= raw_layout[15:8];

@@ -14,6 +14,7 @@ module vpa_row_tracker (
   logic [12:0] tile_rows [8];
   logic [12:0] level_one [4];
   logic [12:0] level_two [2];
+  logic [12:0] pair_lower [2];
 
   function automatic logic [12:0] lower(input logic [12:0] left, input logic [12:0] right);
     lower = (left < right) ? left : right;
@@ -44,11 +45,16 @@ module vpa_row_tracker (
     end
   end
 
+  // The minimum takes two cycles. A late count only delays a waiting EXEC.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      rows_written <= '0;
+      pair_lower[0] <= '0;
+      pair_lower[1] <= '0;
+      rows_written  <= '0;
     end else begin
-      rows_written <= lower(level_two[0], level_two[1]);
+      pair_lower[0] <= level_two[0];
+      pair_lower[1] <= level_two[1];
+      rows_written  <= lower(pair_lower[0], pair_lower[1]);
     end
   end
 

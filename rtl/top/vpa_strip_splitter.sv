@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vpa_strip_splitter #(
-  parameter int BUFFER_DEPTH = 32
+  parameter int BUFFER_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,9 +15,9 @@ module vpa_strip_splitter #(
   // Frame geometry
   input  logic [8:0]  frame_beats,
   input  logic [3:0]  frame_strips,
-  input  logic [11:0] frame_double_width,
-  input  logic [12:0] frame_odd_start,
   input  logic [6:0]  frame_words,
+  input  logic [10:0] frame_first_end [8],
+  input  logic [2:0]  frame_offset [8],
   input  logic [7:0]  frame_raw_base,
   input  logic [7:0]  frame_raw_stride,
   input  logic [2:0]  frame_raw_rows,
@@ -54,12 +54,12 @@ module vpa_strip_splitter #(
 
   logic [1:0]  push_first;
   logic [1:0]  push_second;
-  logic [75:0] word_first [2];
-  logic [75:0] word_second [2];
+  logic [64:0] word_first [2];
+  logic [64:0] word_second [2];
   logic [1:0]  lane_done;
   logic [1:0]  buffer_room;
   logic [1:0]  head_valid;
-  logic [75:0] head_data [2];
+  logic [64:0] head_data [2];
   logic [1:0]  pop;
 
   // The cycle of START clears the counters, so no beat is taken in it
@@ -125,17 +125,16 @@ module vpa_strip_splitter #(
       .rst_n              (rst_n),
       .restart            (frame_start | row_closed),
       .frame_strips       (frame_strips),
-      .frame_double_width (frame_double_width),
-      .frame_odd_start    (frame_odd_start),
       .frame_words        (frame_words),
-      .frame_strip_tile   (frame_strip_tile),
+      .frame_first_end    (frame_first_end),
+      .frame_offset       (frame_offset),
       .beat_valid         (lane_go),
       .beat_last          (beat_last),
       .beat_index         (beat_index),
       .octet_previous     (octet_previous),
       .octet_low          (beat_data[63:0]),
       .octet_high         (beat_data[127:64]),
-      .row_base           (current_base),
+      .row_zero           (current_slot == 3'd0),
       .buffer_room        (buffer_room[lane]),
       .push_first         (push_first[lane]),
       .push_second        (push_second[lane]),
@@ -145,7 +144,7 @@ module vpa_strip_splitter #(
     );
 
     vpa_write_buffer #(
-      .WIDTH (76),
+      .WIDTH (65),
       .DEPTH (BUFFER_DEPTH)
     ) u_buffer (
       .clk         (clk),
@@ -162,8 +161,53 @@ module vpa_strip_splitter #(
       .room        (buffer_room[lane])
     );
 
+    // The tile, row end and address of the head word follow from its place
+    // in the lane's sequence of strip rows, so the buffer holds only the data
+    // and a flag for words of row slot 0
+    logic [3:0]  read_strip;
+    logic [6:0]  read_word;
+    logic [7:0]  read_base;
+    logic [2:0]  head_tile;
+    logic        head_last;
+    logic        head_row_start;
+    logic [7:0]  head_base;
+
+    assign head_tile      = frame_strip_tile[3*read_strip[2:0] +: 3];
+    assign head_last      = read_word == (frame_words - 7'd1);
+    assign head_row_start = (read_strip == 4'(lane)) & (read_word == 7'd0);
+
+    always_comb begin
+      if (head_data[lane][64]) begin
+        head_base = frame_raw_base;
+      end else if (head_row_start) begin
+        head_base = read_base + frame_raw_stride;
+      end else begin
+        head_base = read_base;
+      end
+    end
+
     // A word leaves only while its tile has room for everything in flight
-    assign pop[lane] = head_valid[lane] & tile_ready[head_data[lane][75:73]];
+    assign pop[lane] = head_valid[lane] & tile_ready[head_tile];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_start) begin
+        read_strip <= 4'(lane);
+        read_word  <= '0;
+        read_base  <= frame_raw_base;
+      end else if (pop[lane]) begin
+        read_base <= head_base;
+        if (head_last) begin
+          read_word <= '0;
+          if ((read_strip + 4'd2) < frame_strips) begin
+            read_strip <= read_strip + 4'd2;
+          end else begin
+            read_strip <= 4'(lane);
+          end
+        end else begin
+          read_word <= read_word + 7'd1;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -171,7 +215,7 @@ module vpa_strip_splitter #(
         lane_word[lane]  <= '0;
       end else begin
         lane_valid[lane] <= pop[lane];
-        lane_word[lane]  <= head_data[lane];
+        lane_word[lane]  <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
       end
     end
   end

@@ -3,8 +3,8 @@
 // ============================================================================
 
 module vpa_write_buffer #(
-  parameter int WIDTH = 76,
-  parameter int DEPTH = 32
+  parameter int WIDTH = 65,
+  parameter int DEPTH = 24
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,6 +30,16 @@ module vpa_write_buffer #(
   logic [1:0]       pushed;
   logic [WIDTH-1:0] bank_data [2];
 
+  // Pointer steps wrap at DEPTH, which need not be a power of two
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] pointer, input logic [1:0] amount);
+    logic [PW:0] sum;
+    sum = (PW+1)'(pointer) + (PW+1)'(amount);
+    if (sum >= (PW+1)'(DEPTH)) begin
+      sum = sum - (PW+1)'(DEPTH);
+    end
+    step = sum[PW-1:0];
+  endfunction
+
   assign pushed     = 2'(push_first) + 2'(push_second);
   assign count_next = count + (PW+1)'(pushed) - (PW+1)'(pop & head_valid);
   assign head_valid = (count != '0);
@@ -42,8 +52,8 @@ module vpa_write_buffer #(
       count         <= '0;
       room          <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + PW'(pushed);
-      read_pointer  <= read_pointer + PW'(pop & head_valid);
+      write_pointer <= step(write_pointer, pushed);
+      read_pointer  <= step(read_pointer, 2'(pop & head_valid));
       count         <= count_next;
 
       // Room for two more words after this edge
@@ -52,7 +62,8 @@ module vpa_write_buffer #(
   end
 
   // The first word lands in the bank of the write pointer and the second in
-  // the other bank, so each bank needs one shared input mux
+  // the other bank, so each bank needs one shared input mux. DEPTH is even,
+  // so the wrap keeps the bank of every entry.
   assign bank_data[0] = write_pointer[0] ? data_second : data_first;
   assign bank_data[1] = write_pointer[0] ? data_first : data_second;
 
@@ -65,7 +76,7 @@ module vpa_write_buffer #(
     logic [WIDTH-1:0] value;
 
     assign write_first  = push_first & (write_pointer == PW'(index));
-    assign write_second = push_second & (PW'(write_pointer + PW'(1)) == PW'(index));
+    assign write_second = push_second & (write_pointer == PW'((index + DEPTH - 1) % DEPTH));
 
     vpa_clock_gate u_gate (
       .clk       (clk),

@@ -11,10 +11,9 @@ module vpa_write_lane #(
 
   // Frame geometry
   input  logic [3:0]  frame_strips,
-  input  logic [11:0] frame_double_width,
-  input  logic [12:0] frame_odd_start,
   input  logic [6:0]  frame_words,
-  input  logic [23:0] frame_strip_tile,
+  input  logic [10:0] frame_first_end [8],
+  input  logic [2:0]  frame_offset [8],
 
   // Current beat
   input  logic        beat_valid,
@@ -23,50 +22,49 @@ module vpa_write_lane #(
   input  logic [63:0] octet_previous,
   input  logic [63:0] octet_low,
   input  logic [63:0] octet_high,
-  input  logic [7:0]  row_base,
+  input  logic        row_zero,
 
   // Write buffer
   input  logic        buffer_room,
   output logic        push_first,
   output logic        push_second,
-  output logic [75:0] word_first,
-  output logic [75:0] word_second,
+  output logic [64:0] word_first,
+  output logic [64:0] word_second,
   output logic        lane_done
 );
 
   logic [3:0]  strip;
-  logic [12:0] strip_start;
-  logic [12:0] next_start;
-  logic [6:0]  word_index;
-  logic        active;
-
   logic [10:0] end_octet;
+  logic [2:0]  offset;
   logic [10:0] next_end_octet;
+  logic [2:0]  next_offset;
+  logic [6:0]  words_left;
+  logic        active;
+  logic        next_active;
+
   logic [10:0] octet_limit;
+  logic [10:0] octet_even;
   logic        fits_first;
   logic        fits_second;
   logic        more_words;
-  logic [6:0]  index_after;
   logic        strip_finished;
-  logic        next_active;
-  logic [2:0]  tile;
+  logic [3:0]  strip_after;
+  logic [10:0] end_after;
+  logic [2:0]  offset_after;
 
   // Octet n holds input columns 8n to 8n+7. Word k of a strip ends in octet
-  // start/8 + k, or one octet later when the strip start is unaligned, and is
-  // taken in the beat that holds that octet.
-  assign end_octet      = 11'(strip_start[12:3]) + 11'(word_index) + 11'(strip_start[2:0] != 3'd0);
-  assign next_end_octet = 11'(next_start[12:3]) + 11'(next_start[2:0] != 3'd0);
-  assign octet_limit    = {1'b0, beat_index, 1'b1};
+  // ceil(start/8) + k and is taken in the beat that holds that octet. The
+  // end octet is kept as a count, so no adder sits before the compares.
+  assign octet_limit = {1'b0, beat_index, 1'b1};
+  assign octet_even  = {1'b0, beat_index, 1'b0};
 
   // Words of this strip that the beat completes
   assign fits_first     = beat_last | (end_octet <= octet_limit);
-  assign fits_second    = beat_last | ((end_octet + 11'd1) <= octet_limit);
-  assign more_words     = (word_index + 7'd1) < frame_words;
+  assign fits_second    = beat_last | (end_octet < octet_limit);
+  assign more_words     = words_left != 7'd1;
   assign push_first     = beat_valid & buffer_room & active & fits_first;
   assign push_second    = push_first & more_words & fits_second;
-  assign index_after    = word_index + 7'(push_first) + 7'(push_second);
-  assign strip_finished = push_first & (index_after == frame_words);
-  assign next_active    = (strip + 4'd2) < frame_strips;
+  assign strip_finished = push_first & (push_second ? (words_left == 7'd2) : !more_words);
 
   // The beat is released once no word of this lane can be taken from it
   always_comb begin
@@ -83,83 +81,87 @@ module vpa_write_lane #(
     end
   end
 
+  // ==========================================================================
   // Word assembly
+  // ==========================================================================
+
+  // Octet select of each word, by the end octet against the beat
+  logic [3:0] place_first;
+  logic [3:0] place_second;
+
+  assign place_first[0]  = end_octet == octet_even;
+  assign place_first[1]  = end_octet == octet_limit;
+  assign place_first[2]  = end_octet == (octet_even + 11'd2);
+  assign place_first[3]  = 1'b0;
+  assign place_second[0] = (end_octet + 11'd1) == octet_even;
+  assign place_second[1] = place_first[0];
+  assign place_second[2] = place_first[1];
+  assign place_second[3] = 1'b0;
+
   function automatic logic [63:0] pick_word(
-    input logic [10:0] end_at,
-    input logic [8:0]  beat,
-    input logic [2:0]  offset,
+    input logic [3:0]  place,
+    input logic [2:0]  shift,
     input logic [63:0] previous,
     input logic [63:0] low,
     input logic [63:0] high
   );
-    logic [10:0]  relative;
     logic [63:0]  upper;
     logic [63:0]  lower;
     logic [127:0] pair;
-    relative = end_at - {1'b0, beat, 1'b0};
-    case (relative)
-      11'd0:   upper = low;
-      11'd1:   upper = high;
-      default: upper = '0;
-    endcase
-    case (relative)
-      11'd0:   lower = previous;
-      11'd1:   lower = low;
-      11'd2:   lower = high;
-      default: lower = '0;
-    endcase
-    pair = {upper, lower};
-    if (offset == 3'd0) begin
+    upper = ({64{place[0]}} & low) | ({64{place[1]}} & high);
+    lower = ({64{place[0]}} & previous) | ({64{place[1]}} & low) | ({64{place[2]}} & high);
+    pair  = {upper, lower};
+    if (shift == 3'd0) begin
       pick_word = upper;
     end else begin
-      pick_word = 64'(pair >> {offset, 3'b000});
+      pick_word = 64'(pair >> {shift, 3'b000});
     end
   endfunction
 
-  assign tile = frame_strip_tile[3*strip[2:0] +: 3];
+  assign word_first  = {row_zero, pick_word(place_first, offset, octet_previous, octet_low, octet_high)};
+  assign word_second = {row_zero, pick_word(place_second, offset, octet_previous, octet_low, octet_high)};
 
-  assign word_first = {
-    tile,
-    (word_index == (frame_words - 7'd1)),
-    8'(row_base + 8'(word_index)),
-    pick_word(end_octet, beat_index, strip_start[2:0], octet_previous, octet_low, octet_high)
-  };
-
-  assign word_second = {
-    tile,
-    ((word_index + 7'd1) == (frame_words - 7'd1)),
-    8'(row_base + 8'(word_index) + 8'd1),
-    pick_word(end_octet + 11'd1, beat_index, strip_start[2:0], octet_previous, octet_low, octet_high)
-  };
-
+  // ==========================================================================
   // Strip and word counters
+  // ==========================================================================
+
+  // Values of the strip after the next one
+  assign strip_after  = strip + 4'd4;
+  assign end_after    = frame_first_end[strip_after[2:0]];
+  assign offset_after = frame_offset[strip_after[2:0]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip       <= '0;
-      strip_start <= '0;
-      next_start  <= '0;
-      word_index  <= '0;
-      active      <= 1'b0;
+      strip          <= '0;
+      end_octet      <= '0;
+      offset         <= '0;
+      next_end_octet <= '0;
+      next_offset    <= '0;
+      words_left     <= '0;
+      active         <= 1'b0;
+      next_active    <= 1'b0;
     end else if (restart) begin
-      strip       <= 4'(PARITY);
-      word_index  <= '0;
-      active      <= 4'(PARITY) < frame_strips;
-      if (PARITY == 0) begin
-        strip_start <= '0;
-        next_start  <= 13'(frame_double_width);
-      end else begin
-        strip_start <= frame_odd_start;
-        next_start  <= frame_odd_start + 13'(frame_double_width);
-      end
+      strip          <= 4'(PARITY);
+      end_octet      <= frame_first_end[PARITY];
+      offset         <= frame_offset[PARITY];
+      next_end_octet <= frame_first_end[PARITY + 2];
+      next_offset    <= frame_offset[PARITY + 2];
+      words_left     <= frame_words;
+      active         <= 4'(PARITY) < frame_strips;
+      next_active    <= 4'(PARITY + 2) < frame_strips;
     end else if (push_first) begin
       if (strip_finished) begin
-        strip       <= strip + 4'd2;
-        strip_start <= next_start;
-        next_start  <= next_start + 13'(frame_double_width);
-        word_index  <= '0;
-        active      <= next_active;
+        strip          <= strip + 4'd2;
+        end_octet      <= next_end_octet;
+        offset         <= next_offset;
+        next_end_octet <= end_after;
+        next_offset    <= offset_after;
+        words_left     <= frame_words;
+        active         <= next_active;
+        next_active    <= strip_after < frame_strips;
       end else begin
-        word_index <= index_after;
+        end_octet  <= end_octet + 11'(push_first) + 11'(push_second);
+        words_left <= words_left - 7'(push_first) - 7'(push_second);
       end
     end
   end

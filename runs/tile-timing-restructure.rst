@@ -61,3 +61,20 @@ period and still acts in the cycle it arrives:
 Its budget is now 60% outside and 40% inside the tile (constraints and
 integration notes), and the tile is being placed again with it. Hold was
 not repaired in this run, because clocks are still ideal.
+
+4. Rerun with the result pop budget
+===================================
+
+The tile was placed again at commit 415aacb, with ``res_ready`` at 60%
+outside. Placement ended at WNS -32.4 ps and TNS -1,446 ps (61,583 cells,
+8,899 um2, SLVT 11.5%), within the -47 ps asked of a placed design. The
+worst endpoints are now a chain end and one transmit register:
+
+::
+
+  scan_out[3] (output)                              160.60  193.00  -32.40 (VIOLATED)
+  u_router.u_tx_sw.tx_data[25]$_SDFF_PN0_/D          891.07  911.18  -20.11 (VIOLATED)
+  scan_out[0] (output)                              160.60  180.50  -19.90 (VIOLATED)
+
+The tile's views (LEF and one Liberty file a corner) were written from this
+placement. Its outline and pins are those of the first run of this record.

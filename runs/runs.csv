@@ -13,3 +13,4 @@ tile-ci-flow,vpa_tile,floorplan,-32604.6,-308490359.5,-49.5,,,8767.5,60943,9a458
 tile-ci-flow,vpa_tile,global,-47352.1,-386451954.6,-92.0,,,8767.5,60943,9a458c7-wip
 tile-timing-restructure,vpa_tile,place,-95.4,-1969.2,-95.5,,,8903.0,61615,73881b3
 tile-res-ready-budget,vpa_tile,place,-32.4,-1445.6,-95.2,,,8899.0,61583,415aacb
+array-placement,vpa_array,place,-43.8,-656.9,-9.4,,,6137.0,43109,7c2d716

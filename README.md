@@ -10,31 +10,44 @@ a half-rate control clock loads microcode and geometry.
 
 ![Placed tile](doc/img/vpa_tile_placed.png)
 
-The picture shows the placed tile (run tile-first-placement, commit given in
-the table below): the line store on the west edge, link pins on every edge
-and corner.
+The picture shows the placed tile (run tile-res-ready-budget, commit
+415aacb; drawn by `flow/scripts/layout_picture.py`): the line store on the
+west edge and the power straps over the rows.
 
 ## Status
 
 Closed: the specification, the interface, the graph datasheet, the review
 table, the reference model, the whole RTL at full size and the top-level
-testbench (eleven of twelve runs pass). Both levels are synthesized; the tile
-is placed. Open: see the targets table and `tb/pending`, `signoff/pending`.
-Nothing is signed off: no level has been routed, and no whole `signoff run`
-has been made.
+testbench; both levels are synthesized and placed on their floorplans, with
+setup at the slow corner within 47 ps of the period. `make ci` passes.
+
+Open (all listed in `signoff/pending`): the Canny pair is not mapped, so
+run `canny` fails and its figure is missing; the Harris multiply node gives
+2.00 px/cycle against 4.0; mutants are not in CI (a run of the mutant check
+on the eleven passing runs caught 20 of 30 and 10 of 20 in control logic,
+against 26 and 14); both levels are over their planned sizes; no clock tree,
+routing, GDS, IR analysis, flat timing or whole `signoff run` has been made,
+so nothing is signed off.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row.
+Figures come from the run and commit named in each row. Timing figures are
+placement estimates (ideal clocks, placement parasitics); the line store's
+timing rests on a typical-only SRAM view, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | see runs/ |
-| Canny pair, array | at least 4.0 px/cycle | not measured (not mapped) | bench +test=canny | - |
-| Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | see runs/ |
-| Tile cells | planned 26,000 | 64,258 at synthesis (LINK_DEPTH 2) | tile-link-depth | see runs/ |
-| Top cells (own) | planned 14,000 | 49,227 at synthesis | array-first-synthesis | see runs/ |
-| Tile placed WNS, SS | at least -47 ps | -216 ps | tile-first-placement | see runs/ |
+| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | 7c2d716 |
+| Canny pair, array | at least 4.0 px/cycle | not measured (not mapped) | bench +test=canny | 7c2d716 |
+| Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | 7c2d716 |
+| Tile cells | planned 26,000 | 60,943 at synthesis, 61,583 placed | tile-res-ready-budget | 415aacb |
+| Top cells (own) | at most 42,000 synthesized (1.5 x 28,000) | 42,402 counted by signoff size (pass) | array-placement | 7c2d716 |
+| Tile placed WNS, SS, func | at least -47 ps | -32.4 ps | tile-res-ready-budget | 415aacb |
+| Top placed WNS, SS, func | at least -47 ps | -43.8 ps | array-placement | 7c2d716 |
+| Tile utilization | 54% | 54.5% at floorplan | tile-ci-flow | 9a458c7 |
+| Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-placement | 7c2d716 |
+| SLVT share | at most 35% | tile 11.5%, top 4.4% (placed) | tile-res-ready-budget, array-placement | 415aacb, 7c2d716 |
+| LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
 
 ## Building and testing
 

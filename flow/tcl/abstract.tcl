@@ -9,14 +9,13 @@ set view_corners [list $view_corner]
 set read_physical_views 0
 source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 set ::sdc_for_view 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
-
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef -corner $view_corner $build_dir/6_final.spef
 
 write_timing_model -library_name ${design}_$view_corner $build_dir/${design}_$view_corner.lib
 

@@ -1,0 +1,60 @@
+# ============================================================================
+# final.tcl  Extraction, final reports and hand-off files
+# ============================================================================
+
+set read_physical_views 0
+source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
+source $project_root/flow/${level}_layout.tcl
+source $project_root/flow/tcl/supplies.tcl
+set_thread_count $flow_threads
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Hand-off files
+# ============================================================================
+
+# Written ahead of extraction, which drops the router's patches
+
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc     $build_dir/6_final.sdc
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance. The values are those of the
+# kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $view_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+source $project_root/flow/tcl/stage_reports.tcl
+stage_reports final
+report_clock_skew -setup -corner slow > $report_dir/final.skew.rpt
+report_clock_skew -hold  -corner fast >> $report_dir/final.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.drv.rpt
+
+# The router writes its report at the end, empty when clean
+set drc_count unknown
+if {[file exists $report_dir/detail_route.drc.rpt]} {
+  set channel [open $report_dir/detail_route.drc.rpt]
+  set drc_count [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+record_metric final detail_route_drc $drc_count

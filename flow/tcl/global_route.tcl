@@ -1,0 +1,68 @@
+# ============================================================================
+# global_route.tcl  Global routing, repair at both corners and antennas
+# ============================================================================
+
+set read_physical_views 0
+source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
+source $project_root/flow/${level}_layout.tcl
+source $project_root/flow/tcl/supplies.tcl
+set_thread_count $flow_threads
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route.congestion.rpt -verbose
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_design.rpt
+
+# Setup is repaired after the tree only. On global-route parasitics one
+# pass over 2,000 failing endpoints had not ended after 20 minutes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_timing.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+connect_supplies
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+source $project_root/flow/tcl/stage_reports.tcl
+stage_reports global_route
+
+# Global routing stops with an error while any overflow is left
+record_metric global_route overflow 0
+
+write_db $build_dir/5_1_grt.odb

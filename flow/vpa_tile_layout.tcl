@@ -1,0 +1,32 @@
+# ============================================================================
+# vpa_tile_layout.tcl  Tile clock tree and routing settings
+# ============================================================================
+
+# Eight threads from the tree on, pinned so that runs repeat exactly
+set flow_threads 8
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# SLVT buffers on M5 keep the tile's insertion well inside its share of the
+# 595 ps from the top's clk port.
+set cts_args {
+  -sink_clustering_enable
+  -root_buf BUFx16f_ASAP7_75t_SL
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+}
+
+# Hold inside a block reads a few ps worse in flat timing than alone
+set setup_margin 0
+set hold_margin  10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Capacity held back from global routing by layer. With 0.25 on every
+# layer the tile's detailed routing left 24,686 violations after its first
+# pass, most of them end-of-line and shorts on a crowded M2, while M5 and
+# M6 carried a tenth of the wire.
+set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15}

@@ -2,7 +2,7 @@
 # vpa_array.toml  Sign-off configuration of the array top level
 # ============================================================================
 
-include = "signoff/vpa_array.limits.toml"
+include = ["signoff/vpa_array.limits.toml", "signoff/vpa_array.power.toml"]
 design  = "designs/vpa_array.json"
 
 [files]

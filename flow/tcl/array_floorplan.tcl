@@ -82,14 +82,18 @@ puts [format "floorplan: die %.2f x %.2f um, column %.2f um, tile %.2f um, top c
 # Tiles
 # ============================================================================
 
-# Tile t at column t % 4 and row t / 4, every copy in R0
+# Tile t at column t % 4 and row t / 4, every copy in R0. The tile's pins
+# sit on the 48 nm M4 and M5 tracks counted from its own origin, so each
+# origin is rounded down onto that pitch; the core margin alone leaves it
+# half a track off, and the router then finds no access to any tile pin.
 set grid_x [expr {$core_margin + $column_width + $channel}]
 set grid_y [expr {$core_margin + $channel}]
+set track_pitch [expr {round(0.048 * $dbu)}]
 dict for {index inst} $tiles {
-  set x [expr {$grid_x + ($index % 4) * ($tile_width + $channel)}]
-  set y [expr {$grid_y + ($index / 4) * ($tile_height + $channel)}]
+  set x [expr {round(($grid_x + ($index % 4) * ($tile_width + $channel)) * $dbu)}]
+  set y [expr {round(($grid_y + ($index / 4) * ($tile_height + $channel)) * $dbu)}]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {$x - $x % $track_pitch}] [expr {$y - $y % $track_pitch}]
   $inst setPlacementStatus FIRM
 }
 

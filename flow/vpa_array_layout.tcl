@@ -1,0 +1,52 @@
+# ============================================================================
+# vpa_array_layout.tcl  Top-level clock tree and routing settings
+# ============================================================================
+
+set flow_threads 6
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk and spine to the tiles are built by script. The tree builder
+# only adds the top's own register trees below the taps that script names,
+# with these arguments and the script's -clk_nets.
+set clock_trunk_script   $project_root/flow/tcl/array_clock_trunk.tcl
+set trunk_buffer         BUFx12f_ASAP7_75t_SL
+set trunk_spacing        110.0
+set tap_buffer           BUFx4_ASAP7_75t_R
+
+# Mean register arrival inside the tile from its clk pin, from the tile's
+# clock-tree stage; the routed tile may read about 40 ps lower
+set tile_clock_insertion 249.0
+
+# Each tap group's mean register arrival less the arrival at its last chain
+# buffer, measured after the tree and to be measured again after any change
+# upstream
+set tap_tree_insertion {
+  column  255.0
+  array_0  80.0
+  array_1 198.0
+  array_2 196.0
+  array_3 103.0
+  ctl_clk 137.0
+}
+set cts_args {
+  -sink_clustering_enable
+  -balance_levels
+  -root_buf BUFx16f_ASAP7_75t_SL
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+}
+
+set setup_margin 0
+set hold_margin  10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Capacity held back from global routing by layer. With 0.25 on every
+# layer the tile's detailed routing left 24,686 violations after its first
+# pass, most of them end-of-line and shorts on a crowded M2, while M5 and
+# M6 carried a tenth of the wire.
+set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

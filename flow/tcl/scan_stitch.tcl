@@ -106,6 +106,7 @@ dict for {clock indices} $chains_by_clock {
     # is removed. A tile's scan output is moved to a new net that heads the
     # top's own run, so that the chain passes the tiles first.
     set driver [net_driver $tail_net]
+    set tile_found 0
     while {$driver ne "NULL"} {
       set driver_inst [$driver getInst]
       set driver_master [[$driver_inst getMaster] getName]
@@ -113,6 +114,7 @@ dict for {clock indices} $chains_by_clock {
         set head_net [odb::dbNet_create $block "scan_chain_${index}_tiles"]
         $driver disconnect
         $driver connect $head_net
+        set tile_found 1
         break
       }
       if {![regexp {^(TIE|BUF)} $driver_master]} {
@@ -124,10 +126,20 @@ dict for {clock indices} $chains_by_clock {
         set upstream [net_driver [$source getNet]]
       }
       odb::dbInst_destroy $driver_inst
-      set driver "NULL"
-      if {$upstream ne "NULL" && [[[$upstream getInst] getMaster] isBlock]} {
-        set driver $upstream
+      set driver $upstream
+    }
+
+    # Placement may leave several buffers behind a tile's scan output, and
+    # a walk that stopped early would start the chain at the port and skip
+    # every tile.
+    set tile_pins 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_out\[$index\]"] ne "NULL"} {
+        incr tile_pins
       }
+    }
+    if {!$tile_found && $tile_pins} {
+      error "scan_stitch: scan_out\[$index\] is not reached from any tile's scan output"
     }
 
     set previous $head_net

@@ -20,6 +20,7 @@ ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) \
              "DONT_USE_CELLS=$(DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_FLOW = openroad -no_init -no_splash -threads 8 -exit
 
 # A stage reruns only when the checksum of its inputs, or a setting given
 # as the second argument, changes. The sum file keeps its old time stamp
@@ -82,19 +83,55 @@ $(TILE)/place.sum: $(TILE)/3_1_global.odb FORCE
 $(TILE)/3_place.odb: $(TILE)/place.sum
 	$(TILE_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(TILE)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE)/abstract.sum: $(TILE)/3_place.odb FORCE
-	$(call input_sum,$(TILE)/3_place.odb flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/abstract.tcl)
+$(TILE)/abstract.sum: $(TILE)/6_final.odb FORCE
+	$(call input_sum,$(TILE)/6_final.odb $(TILE)/6_final.spef flow/vpa_tile.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/abstract.tcl)
 
 $(TILE)/vpa_tile.lef $(TILE)/vpa_tile_slow.lib &: $(TILE)/abstract.sum
-	$(TILE_ENV) VIEW_CORNER=slow $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_slow.log 2>&1
+	$(TILE_ENV) VIEW_CORNER=slow $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/7_view_slow.log 2>&1
 
 $(TILE)/vpa_tile_typical.lib: $(TILE)/abstract.sum
-	$(TILE_ENV) VIEW_CORNER=typical $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_typical.log 2>&1
+	$(TILE_ENV) VIEW_CORNER=typical $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/7_view_typical.log 2>&1
 
 $(TILE)/vpa_tile_fast.lib: $(TILE)/abstract.sum
-	$(TILE_ENV) VIEW_CORNER=fast $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/4_abstract_fast.log 2>&1
+	$(TILE_ENV) VIEW_CORNER=fast $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/7_view_fast.log 2>&1
 
 tile-abstract: $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
+
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds
+tile-cts: $(TILE)/4_cts.odb
+tile-global-route: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+
+TILE_LAYOUT_TCL := flow/vpa_tile.tcl flow/vpa_tile_layout.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/supplies.tcl
+
+$(TILE)/cts.sum: $(TILE)/3_place.odb FORCE
+	$(call input_sum,$(TILE)/3_place.odb $(TILE_LAYOUT_TCL) flow/tcl/clock_tree.tcl)
+
+$(TILE)/4_cts.odb: $(TILE)/cts.sum
+	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(TILE)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/grt.sum: $(TILE)/4_cts.odb FORCE
+	$(call input_sum,$(TILE)/4_cts.odb $(TILE_LAYOUT_TCL) flow/tcl/global_route.tcl)
+
+$(TILE)/5_1_grt.odb: $(TILE)/grt.sum
+	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(TILE)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/route.sum: $(TILE)/5_1_grt.odb FORCE
+	$(call input_sum,$(TILE)/5_1_grt.odb $(TILE_LAYOUT_TCL) flow/tcl/detail_route.tcl)
+
+$(TILE)/5_route.odb: $(TILE)/route.sum
+	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/detail_route.tcl 2>&1 | tee $(TILE)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/final.sum: $(TILE)/5_route.odb FORCE
+	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/tcl/final.tcl)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/final.sum
+	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(TILE)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/scripts/stream_gds.sh
+	flow/scripts/stream_gds.sh $(TILE) vpa_tile > $(TILE)/6_gds.log 2>&1 || { tail -n 20 $(TILE)/6_gds.log; exit 1; }
 
 # Cell counts at other link FIFO depths. The RTL default decides; these
 # runs only inform that choice.
@@ -159,6 +196,44 @@ $(ARRAY)/place.sum: $(ARRAY)/3_1_global.odb $(TILE_VIEWS) FORCE
 $(ARRAY)/3_place.odb: $(ARRAY)/place.sum
 	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(ARRAY)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
+.PHONY: array-cts array-global-route array-route array-final array-gds
+array-cts: $(ARRAY)/4_cts.odb
+array-global-route: $(ARRAY)/5_1_grt.odb
+array-route: $(ARRAY)/5_route.odb
+array-final: $(ARRAY)/6_final.odb
+array-gds: $(ARRAY)/6_final.gds
+
+ARRAY_LAYOUT_TCL := flow/vpa_array.tcl flow/vpa_array_layout.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/supplies.tcl $(TILE_VIEWS)
+
+$(ARRAY)/cts.sum: $(ARRAY)/3_place.odb FORCE
+	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/array_clock_trunk.tcl)
+
+$(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
+	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/grt.sum: $(ARRAY)/4_cts.odb FORCE
+	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl)
+
+$(ARRAY)/5_1_grt.odb: $(ARRAY)/grt.sum
+	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(ARRAY)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/route.sum: $(ARRAY)/5_1_grt.odb FORCE
+	$(call input_sum,$(ARRAY)/5_1_grt.odb $(ARRAY_LAYOUT_TCL) flow/tcl/detail_route.tcl)
+
+$(ARRAY)/5_route.odb: $(ARRAY)/route.sum
+	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/detail_route.tcl 2>&1 | tee $(ARRAY)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/final.sum: $(ARRAY)/5_route.odb FORCE
+	$(call input_sum,$(ARRAY)/5_route.odb $(ARRAY_LAYOUT_TCL) flow/tcl/final.tcl)
+
+$(ARRAY)/6_final.odb $(ARRAY)/6_final.def $(ARRAY)/6_final.v $(ARRAY)/6_final.spef &: $(ARRAY)/final.sum
+	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(ARRAY)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# The tiles' own layout is merged in from the tile's stream
+$(ARRAY)/6_final.gds: $(ARRAY)/6_final.def $(TILE)/6_final.gds flow/scripts/stream_gds.sh
+	flow/scripts/stream_gds.sh $(ARRAY) vpa_array $(TILE)/6_final.gds -- $(TILE)/vpa_tile.lef > $(ARRAY)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(ARRAY)/6_gds.log; exit 1; }
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -206,3 +281,75 @@ check-floorplan-bad:
 	  && echo "check-floorplan-bad: the check failed as it must"
 
 include tests/tests.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Hours long, so outside CI. Run with -k to see every miss in one pass; the
+# whole runs of signoff write to build/signoff/<level>.
+.PHONY: signoff signoff-tile signoff-array own-checks layout-figures flat-timing ir-maps check-clock-tree check-clock-tree-bad check-scan check-scan-bad
+
+signoff: signoff-tile signoff-array own-checks
+
+signoff-tile: tile-gds tile-abstract
+	signoff run signoff/vpa_tile.toml -j 8 2>&1 | tee $(BUILD)/signoff_vpa_tile.log; test $${PIPESTATUS[0]} -eq 0
+
+signoff-array: array-gds
+	signoff run signoff/vpa_array.toml -j 8 2>&1 | tee $(BUILD)/signoff_vpa_array.log; test $${PIPESTATUS[0]} -eq 0
+
+own-checks: layout-figures flat-timing ir-maps check-clock-tree check-scan test-reset
+
+layout-figures: tile-final array-final
+	DB=$(TILE)/6_final.odb $(OPENROAD) flow/checks/layout_figures.tcl
+	DB=$(ARRAY)/6_final.odb $(OPENROAD) flow/checks/layout_figures.tcl
+
+# Flat timing at each corner and mode, with each copy's parasitics
+FLAT_RUNS := slow-func fast-func slow-shift fast-shift
+
+flat-timing: tile-final array-final
+	@mkdir -p $(BUILD)/flat_timing
+	@status=0; for run in $(FLAT_RUNS); do \
+	  CORNER=$${run%-*} MODE=$${run#*-} TOP_NETLIST=$(ARRAY)/6_final.v TILE_NETLIST=$(TILE)/6_final.v \
+	    sta -no_init -no_splash -threads 4 -exit flow/checks/flat_timing.tcl > $(BUILD)/flat_timing/$$run.log 2>&1 \
+	    || status=1; \
+	  echo "flat timing $$run: $$(tail -n 1 $(BUILD)/flat_timing/$$run.log)"; \
+	done; exit $$status
+
+# IR maps at the virus load from the workload run's activity; the top's run
+# also sums both levels at every clock-tree cell
+IR_BUILD := $(PROJECT_ROOT)/build/ir
+
+ir-maps: tile-final array-final
+	$(PYTHON_EXE) flow/checks/ir_activity.py $(IR_BUILD)/activity
+	PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_tile BUILD_DIR=$(TILE) STAGE_DB=6_final.odb \
+	  $(OPENROAD) flow/checks/ir_map.tcl
+	QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_array BUILD_DIR=$(ARRAY) STAGE_DB=6_final.odb \
+	  openroad -gui -no_init -no_splash -threads 4 -exit flow/checks/ir_map.tcl
+
+# Insertion from the clk port, skew across the tiles and between linked
+# tiles, flat through both netlists with each copy's parasitics
+CLOCK_CHECK_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TOP_NETLIST=$(ARRAY)/6_final.v TILE_NETLIST=$(TILE)/6_final.v \
+                   TOP_SPEF=$(ARRAY)/6_final.spef TILE_SPEF=$(TILE)/6_final.spef
+
+check-clock-tree: tile-final array-final
+	$(CLOCK_CHECK_ENV) sta -no_init -no_splash -threads 4 -exit flow/checks/clock_tree_check.tcl
+
+# One tile clocked late must fail exactly its five links
+check-clock-tree-bad: tile-final array-final
+	@mkdir -p $(BUILD)/clock_check
+	@$(CLOCK_CHECK_ENV) CHECK_CASE=$(PROJECT_ROOT)/tests/cases/clock_late_tile.tcl \
+	  sta -no_init -no_splash -threads 4 -exit flow/checks/clock_tree_check.tcl > $(BUILD)/clock_check/bad.log 2>&1; \
+	status=$$?; grep '^FAIL' $(BUILD)/clock_check/bad.log; \
+	test $$status -ne 0 && test $$(grep -c '^FAIL  link.*u_tile_5' $(BUILD)/clock_check/bad.log) -eq 5 \
+	  && echo "check-clock-tree-bad: the check failed as it must"
+
+# A pattern shifted through every chain of each final netlist; the top's
+# chains run through all eight tiles
+check-scan: tile-final array-final
+	$(PYTHON_EXE) flow/checks/scan_shift.py vpa_tile $(TILE)/6_final.v
+	$(PYTHON_EXE) flow/checks/scan_shift.py vpa_array $(ARRAY)/6_final.v --tile $(TILE)/6_final.v
+
+# A cut chain must be found and named (the script passes only then)
+check-scan-bad: tile-final
+	$(PYTHON_EXE) flow/checks/scan_shift.py vpa_tile $(TILE)/6_final.v --case tests/cases/scan_tile_cut_chain2.toml

@@ -14,3 +14,8 @@ tile-ci-flow,vpa_tile,global,-47352.1,-386451954.6,-92.0,,,8767.5,60943,9a458c7-
 tile-timing-restructure,vpa_tile,place,-95.4,-1969.2,-95.5,,,8903.0,61615,73881b3
 tile-res-ready-budget,vpa_tile,place,-32.4,-1445.6,-95.2,,,8899.0,61583,415aacb
 array-placement,vpa_array,place,-43.8,-656.9,-9.4,,,6137.0,43109,7c2d716
+tile-first-route,vpa_tile,cts,-134.7,-30671.4,-86.9,,,10120.0,72912,2ce04ea
+tile-first-route,vpa_tile,global_route,-143.1,-71987.8,-51.7,0,,10140.7,73202,2ce04ea-wip
+tile-first-route,vpa_tile,detail_route_pass1,,,,,24686,,,2ce04ea-wip
+tile-route-layers,vpa_tile,global_route,-145.8,-57991.4,-51.8,0,,10142.0,73218,2ce04ea
+array-clock-tree,vpa_array,cts,-456.0,-696350.6,-6.3,,,7069.2,52513,ce160d7

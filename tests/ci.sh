@@ -27,19 +27,25 @@ layout_steps() {
   step early_tile              make early-tile
 }
 
-# Sources: sign-off's own checks, own tests, the top's netlist
-source_steps() {
-  step lock_design_bench_tile  signoff run signoff/vpa_tile.toml  -j 4 --only lock,design,bench --out build/ci/signoff_tile
-  step lock_design_bench_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench --out build/ci/signoff_array
-  step link_depth              make test-link-depth
-  step unit_benches            make test-units
-  step early_array             make early-array
+# Sources: sign-off's own checks at each level, own tests, the top's netlist
+tile_source_steps() {
+  step signoff_sources_tile  signoff run signoff/vpa_tile.toml  -j 4 --only lock,design,bench,coverage --out build/ci/signoff_tile
+  step link_depth            make test-link-depth
+}
+
+array_source_steps() {
+  step signoff_sources_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff_array
+  step unit_benches          make test-units
+  step reset_four_state      make test-reset
+  step early_array           make early-array
 }
 
 layout_steps &
 layout=$!
-source_steps
-wait "$layout"
+tile_source_steps &
+tile_sources=$!
+array_source_steps
+wait "$layout" "$tile_sources"
 
 passed=0
 failed=0
@@ -55,4 +61,4 @@ for result in build/ci/*.result; do
 done
 
 echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]

@@ -7,7 +7,7 @@ VERILATOR  := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial u
 TILE_SIM   := rtl/common/vpa_clock_gate.sv rtl/common/vpa_sram_256x64.sv $(sort $(wildcard rtl/tile/*.sv)) \
               tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
 
-.PHONY: ci test-link-depth test-units early-tile early-array
+.PHONY: ci test-link-depth test-units test-reset early-tile early-array
 
 ci:
 	tests/ci.sh
@@ -34,6 +34,11 @@ test-units:
 	  $(sort $(wildcard rtl/top/*.sv)) tests/unit/vpa_array_smoke_tb.sv > $(TEST_BUILD)/smoke/build.log 2>&1
 	$(TEST_BUILD)/smoke/Vvpa_array_smoke_tb > $(TEST_BUILD)/smoke/run.log 2>&1
 	grep -E '^[0-9]+ passed, 0 failed' $(TEST_BUILD)/smoke/run.log
+
+# Four-state reset of the top in Icarus, and its case that must fail
+test-reset:
+	tests/reset/run.sh
+	tests/reset/run.sh --case tests/cases/reset_skip_control.args
 
 # Constraints and taps before routing, on what CI builds
 early-tile:

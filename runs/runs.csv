@@ -19,3 +19,4 @@ tile-first-route,vpa_tile,global_route,-143.1,-71987.8,-51.7,0,,10140.7,73202,2c
 tile-first-route,vpa_tile,detail_route_pass1,,,,,24686,,,2ce04ea-wip
 tile-route-layers,vpa_tile,global_route,-145.8,-57991.4,-51.8,0,,10142.0,73218,2ce04ea
 array-clock-tree,vpa_array,cts,-456.0,-696350.6,-6.3,,,7069.2,52513,ce160d7
+tile-route-layers,vpa_tile,detail_route_pass1,,,,,19262,,,2ce04ea

@@ -78,15 +78,36 @@ Metal spacing        638     1,480   256     55
 ==================== ======= ======= ======= =======
 
 M2 and M3 carried 280 mm of the 398 mm of wire, and M5 and M6 only 33 mm.
-The second pass ran at about an hour a pass, so the run was stopped. Global
-routing now holds back 0.60 of M2, 0.45 of M3 and 0.15 above, to move wire
-off M2 before detailed routing.
+The second pass ran at about an hour a pass, so the run was stopped.
+
+Global routing was run again (run tile-route-layers) with 0.60 of M2, 0.45
+of M3 and 0.15 above held back. It ended without overflow, with WNS -145.8
+ps and hold -51.8 ps after its repair, and M2 at 64.5% and M6 at 7.6% of
+their reduced capacity. Detailed routing moved wire off M2 (73 mm against
+103 mm) onto M4 and M5, but its first pass still left 19,262 violations
+after 43 minutes, again mostly on M2:
+
+==================== ======= ======= ======= =======
+Type                 M2      M3      M4      M5
+==================== ======= ======= ======= =======
+End-of-line keep-out 6,519   494     495     42
+Recheck              3,484   2,192   506     77
+Short                948     267     373     95
+Metal spacing        358     1,010   429     105
+End-of-line          844     135     109     11
+==================== ======= ======= ======= =======
+
+The end-of-line keep-outs on M2 sit at the cells' pins, so the cause is the
+cell density rather than the wire: the tile came out of its tree and repair
+at 62.3% utilization with 73,218 cells (61,583 placed), against 54% at the
+floorplan. The next pass needs a smaller or less dense tile (the RTL is
+also 21,000 cells over its ceiling of 52,000) before the router can close.
 
 4. Not done
 ===========
 
-No routed tile, GDS, extraction or hand-off views came out of this run, so
-no sign-off figure exists for it. The clock gates' early arrival and the
+No routed tile, GDS, extraction or hand-off views came out of these runs,
+so no sign-off figure exists for them. The clock gates' early arrival and the
 gated-branch skew are not fixed; both need a tree built around the gates
 (or the enables registered one stage earlier in the RTL), and they are the
 first work of the next pass.

@@ -30,8 +30,10 @@ sum, utilization and SLVT share) run and fail on their bad inputs.
 
 Open (all listed in `signoff/pending`, nothing is signed off):
 
-- Neither level is routed. The tile's first detailed routing left 24,686
-  violations on a crowded M2 and was stopped (runs/tile-first-route.rst);
+- Neither level is routed. The tile's detailed routing left 24,686
+  violations after its first pass, and 19,262 with M2 and M3 held back, most
+  of them at cell pins on M2 of a tile at 62% utilization
+  (runs/tile-first-route.rst);
   the top's global routing with its clock tree had not removed its overflow
   in the channels when this pass ended (runs/array-clock-tree.rst). So no
   GDS exists, no whole `signoff run` has been made, and the flat timing,
@@ -77,7 +79,7 @@ so all of them are estimates.
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.926%, VSS 2.190% (estimate) | ir_map on both | 239127a |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: chains 0 to 3 skip the tiles (stitch fixed, not re-placed) | scan_shift on tile-first-route, array-placement | aa6b398 |
 | Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
-| Routing | no overflow, no DRC | tile: no overflow at global route, detailed route not finished; top: overflow in the channels | tile-route-layers, array-clock-tree | 2ce04ea, ce160d7 |
+| Routing | no overflow, no DRC | tile: no overflow at global route, 19,262 violations after the first detailed pass; top: overflow in the channels | tile-route-layers, array-clock-tree | 2ce04ea, ce160d7 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
 
 ## Building and testing

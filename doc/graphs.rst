@@ -110,6 +110,13 @@ row is unrolled into the loop body, which makes the row loop free. Wider
 strips use an inner loop over the regular groups, whose LOOP word costs one
 NOP cycle a row.
 
+All four address generators are set up like generator 0, and the prologue
+reads through all of them. The median run takes each read of a group from
+generator ``(slot + group) mod 4``. The narrow run reads into lanes 3 to 5
+and runs the Gaussian on window B taps and the median on window B, and it
+sends its second frame without ``tuser``, which START alone makes the start
+of a frame.
+
 2.4 Expected rate
 -----------------
 
@@ -152,6 +159,29 @@ Chain Path (direction of each hop)                     Receiver
 Together the chains use every transmit and every receive direction. With a
 receiver that takes a word every cycle, the measured rate must be at least
 0.97 words a cycle.
+
+The link run then sends bursts between all neighbours in broadcast mode.
+For one direction at a time, every tile sends a burst towards that
+direction, waits eight cycles and pops its receive FIFO facing the opposite
+direction, pushing each word as a 16-bit result. A word holds its sender in
+bits 15:8 (``r1``, set in each tile under MASK) and its place in the stream
+in bits 7:0. A tile whose receive link is tied off has that direction set
+in ``LINK_MASK``, reads zeros and raises no error. After the burst, six
+pops and six sends alternate, so that new words reach a transmit queue that
+still holds older ones, and the rest is drained eight cycles later. The
+bursts are listed in the following table.
+
+======= ================== ====================
+Program Directions         Burst words
+======= ================== ====================
+1       n, ne, e, se       10, 6, 9, 7
+2       s, sw, w, nw       7, 10, 6, 8
+======= ================== ====================
+
+Ten words is what a link holds at ``LINK_DEPTH`` 2, two in the receive FIFO
+and eight in the transmit path, so the longest bursts fill both. The first
+word of each program is popped exactly eight cycles after it is sent, the
+shortest distance for an empty path (interface specification, section 7.8).
 
 5. Harris multiply node (power workload)
 ========================================
@@ -298,31 +328,63 @@ left out.
 
 The Canny pair is not mapped. The bench accepts ``+test=canny`` but the run
 fails at once with a message, so no ``canny_px_per_cycle`` figure is
-printed. The binding resources are the four contexts of a tile and the
-single post-stage result of a micro-op, as the following budget shows.
+printed. A mapping within the existing micro-op set was worked out as far as
+the budget below, and no program was written. The binding resources are the
+four contexts of a tile, the single post-stage result of a micro-op and the
+fixed register selects of a context.
 
-A micro-op has one post-stage result, and that value is what it packs,
-sends, writes back and pushes. Its register operands are fixed by its
-context. The direction needs ``2|gx|`` compared with ``5|gy|`` and the
-reverse, but the lanes of the ALU chain share their shifts and have no lane
-swap, so tile A must send both ``(|gx|, |gy|)`` and ``(|gy|, |gx|)`` and a
-sign word, each from its own context next to the median context. Tile B
-then needs a context to hold one of the words in a register, one for the two
-comparisons, one for ``m6 << 2`` and one to combine them into the packed
-value. The suppression and the double threshold take three more, two
-suppression micro-ops that each compare the sorter result with one
-threshold (the sorter result reaches only ALU 3, which makes one
-comparison) and one that combines the two flags. That is seven contexts in
-tile B against four, so tile B would reload contexts with CFG words inside
-the row loop. With those words and the three stored planes (input, median,
-packed) and their row rings, such a program was judged too large for the
-256 microcode words. It has not been written.
+The micro-ops found for one pixel are listed in the following table. Tile A
+holds the input and median planes and tile B the packed plane. ``x`` is the
+word ``(|gx|, |gy|)`` in two 16-bit lanes, ``a = |gx|``, ``b = |gy|`` and
+``s = a + b``.
 
-The estimate is 4 micro-ops a pixel in tile A and about 8 in tile B, with
-dependent register micro-ops 6 cycles apart, so micro-op issue in tile B
-binds at about 0.12 px/cycle a pair, or 0.5 px/cycle for the array, against
-the 4.0 required. The figure is an estimate from the micro-op count and has
-not been measured.
+====== ==== ================================================= ================================
+Kind   Tile Units                                             Result
+====== ==== ================================================= ================================
+MED    A    sorter, median of window A                        median byte, packed
+SX     A    Sobel pair on window B taps, ALU 2 ABS            ``x``
+SG     A    ALU 0 ``PK0 + (PK1 << 1)``, ALU 1 GT against      1 when ``gx`` and ``gy`` have
+            ``PK3 = -PK2``, ALU 2 HADD, ALU 3 AND 1           opposite signs
+NF0    any  ALU 0 HADD of ``x`` plus ``x << 2``, ALU 1 HADD,  ``5b >= 2a`` (from
+            ALU 2 adds the product ``-7a``, ALU 3 GT          ``5s - 7a``)
+NF2    any  ALU 0 HADD, ALU 1 SHL 1, ALU 2 ``7a`` minus it,   ``5a >= 2b`` (from
+            ALU 3 GT                                          ``7a - 2s``)
+DIR    B    one or two micro-ops on the flags                 direction code
+PACK   B    ALU 0 HADD, ALU 1 MIN 1023, ALU 2 AND ``0xFFF0``, ``m6 << 2 | dir``, packed
+            ALU 3 adds ``dir << 2``, post shift 2
+FIN    B    sorter suppression, ``PK0`` = centre in both      thresholded result, pushed
+            lanes, ALU 0 GT against ``(4 THRESH0 - 1,
+            4 THRESH1 - 1)``, ALU 1 SHL 7, ALU 2 HADD,
+            ALU 3 MIN with the sorter result ``<< 7``
+====== ==== ================================================= ================================
+
+FIN gives the threshold of the model only for ``1 <= THRESH0 <= THRESH1``
+and ``THRESH1 >= 2``. No single micro-op was found for DIR, so nine kinds of
+micro-op share the eight contexts of a pair, and tile B needs ``x``, the
+flag of NF0 and the sign bit from tile A through one link FIFO, in the order
+in which they were sent. A value handed from one micro-op to the next passes
+through a register that the context fixes, so it is rewritten once a pixel
+and every read falls between the write it needs, 6 cycles earlier, and the
+next one, as in the Harris stream (section 5.3). A kind without a context of
+its own is loaded with CFG words inside the row loop, one issue cycle a word
+and about four words a switch.
+
+Two further costs come from broadcast. The push bit belongs to the
+micro-op, so tile A would push with tile B, and tile A's result FIFO is
+never read, so a push to it when full sets the link error flag. The pushes
+of tile B therefore need MASK words, a cycle each, or must run from tile
+B's loop buffer. Each stage needs its input rows complete, so an output row
+is made six row iterations after the median row it comes from. The first
+six iterations push nothing valid, and the row loop must be split into one
+without pushes and one with them, which doubles the row code within the 256
+microcode words.
+
+With the contexts that fit and rewrites for the rest, a pair issues about 9
+to 12 cycles a pixel, that is 0.3 to 0.45 px/cycle for the array against
+the 4.0 required. This is an estimate from the micro-op count and has not
+been measured. The direction would take a single micro-op with an operand
+``B`` whose 16-bit lanes are swapped, because ``(2a - 5b, 2b - 5a)`` is
+then ``2x - 5 swap(x)``.
 
 7. Harris pair
 ==============
@@ -357,7 +419,57 @@ Run          Geometry                         Measured
 filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 workload     8 strips of 24, 30 rows, 16-bit  2.00 px/cycle
-links        chain 1, 1,024 words             1.00 words/cycle
+links        chain 1, 512 words               1.00 words/cycle
 Canny pair   not mapped                       not measured
 Harris pair  not mapped                       not measured
 ============ ================================ =================
+
+9. Check programs
+=================
+
+Some runs also load programs that check the micro-op set against the
+datapath functions of the model (``alu_result``, ``multiplier_result`` and
+``post_result``, with the median and suppression of the sorter). They run
+in every tile at once, and every result is pushed as a 16-bit value and
+compared. The programs are listed in the following table.
+
+================= ============ ========================================================
+Program           Run          Content
+================= ============ ========================================================
+datapath          loopbuf      Four random contexts and 88 random EXECs, 66 broadcast
+                               and 22 from the loop buffers in blocks of 8, 5 and 3
+                               loaded entries that rerun entries of earlier loads
+packed operands   loopbuf      19 settings of the packed operands, each in context
+                               ``i mod 4`` with the sorter on, so that each lane takes
+                               every tap code as ``p`` and as ``q``, three EXECs each
+register readback loopbuf      SETR of all registers, then EXEC and CFG words whose low
+                               bits look like a register write, then each register
+                               pushed as its two halves
+ALU sweep         loopbuf      Word 1 rewritten before each pair of EXECs, so that
+                               every ALU shifts A both ways by every amount in every
+                               lane mode, and runs every operation but PASSA and HADD
+                               on a shifted B; operand A differs from tile to tile
+loop control      axil         One-word bodies, an inner loop run once, two loops
+                               ending on one word, an explicit start and a re-armed
+                               inner loop
+LINK selects      axil         LINK selected by an idle multiplier and by B operands
+                               that word 3 replaces raises no error; with the
+                               multiplier on it does
+stall probe       backpressure A loop that writes ``r1`` twice, one cycle apart, and
+                               reads it six cycles after the first write, 160 times,
+                               while ``m_axis_tready`` drops for 60 cycles in every 150
+================= ============ ========================================================
+
+A write-back goes only to a register that none of the next five executed
+micro-ops reads, so each read sees one value however issue stalls. The
+stall probe is the exception: its read sees the first write only if issue
+never stalls, and no tile collects the 16 results that would raise the
+hold. In the datapath check, operands A and B0 of context ``c`` are the
+packed operands ``c`` and ``(c + 2) mod 4``. Window lanes 0 to 3 hold
+stored rows 0 to 3. Lane 4 holds word 0 of row 1 and zeros, because it
+advanced by two words with one word queued, and the packed-operand sweep
+sets lane 4 up the same way. Lane 5 holds two words written from the pack
+register, the second one seven cycles after its last byte, the shortest
+distance of the interface specification, section 7.8. Generator 0 is
+rewritten just before the lane 4 read with its base four rows lower, so
+that the read of ring row 5 finds stored row 1 only with the new setting.

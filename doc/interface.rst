@@ -77,6 +77,29 @@ alone never leaves the AXI4-Lite master with a half-accepted transfer: the
 slave stops accepting on the first ``ctl_clk`` edge after the synchronized
 copy is low, and every accepted write or read gets its response.
 
+2.2 Outputs after reset
+-----------------------
+
+Once both resets have been released with all inputs at known values, every
+control output of both levels is 0 or 1 in every cycle. Data registers have
+no reset, so a payload output may be unknown while its valid is low. The
+outputs of each group are listed in the following table. ``scan_out``
+carries register contents and has a defined value only in scan shift.
+
+============ ====================================== ===========================================
+Level        Control outputs, always 0 or 1         Payload outputs, known while valid is high
+============ ====================================== ===========================================
+vpa_array    ``s_axis_tready``, ``m_axis_tvalid``,  ``m_axis_tdata``, ``tlast``, ``tuser`` and
+             ``s_axil_awready``, ``wready``,        ``tdest`` (``m_axis_tvalid``);
+             ``bvalid``, ``arready``, ``rvalid``,   ``s_axil_bresp`` (``bvalid``);
+             ``irq``                                ``s_axil_rdata`` and ``rresp`` (``rvalid``)
+vpa_tile     ``lsw_ready``, ``res_valid``,          ``res_data`` (``res_valid``);
+             ``res_afull``, ``sts_busy``,           ``link_<d>_tx_data`` (``link_<d>_tx_valid``)
+             ``sts_err``, ``sts_row_done``,
+             ``link_<d>_tx_valid``,
+             ``link_<d>_rx_stop``
+============ ====================================== ===========================================
+
 3. Top-level ports (``vpa_array``)
 ==================================
 
@@ -554,9 +577,12 @@ Index  Register
 An EXEC micro-op in issue stage ``S1`` reads its operands, issues its
 line-store access and pops its receive FIFO. ALU ``k`` works in stage
 ``S2 + k``; the multiplier in ``S2`` and ``S3``; the sorter in ``S2`` to
-``S4``. The post stage ``S6`` shifts and saturates, then writes the register
-file, pushes a result, sends on a link or shifts the pack register at the
-end of ``S6``. A micro-op's actions all refer to its own operands; there is
+``S4``. The post stage ``S6`` shifts and saturates and writes the register
+file at the end of ``S6``. The result push, the link send and the pack
+shift act one cycle later. A line-store write issued 7 or more cycles after
+a micro-op with ``pack_en`` writes that micro-op's byte, and a word it sends
+can be read by the neighbour's micro-op issued 8 or more cycles after it,
+when no older word waits for that link. A micro-op's actions all refer to its own operands; there is
 no interlock between micro-ops except the link waits below. When a SETR and
 an ``S6`` write-back write the same register in one cycle, the write-back
 wins.
@@ -652,7 +678,8 @@ Kind   Name     Action
                 bit 33 re-arm (below)
 0x9    MASK     Tile mask = bits 7:0 (after START: all ones)
 0xA    LOAD     The next ``bits 2:0`` + 1 words go to the loop buffers of the
-                masked tiles, entries 0 upwards
+                masked tiles, entries 0 upwards; higher entries keep their
+                words
 0xB    WAITLB   Wait until no masked tile is running its loop buffer
 0xC    AHEAD    Row look-ahead for ``seq_wait`` = bits 3:0 (after START: 0)
 0xF    HALT     Stop; ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` set

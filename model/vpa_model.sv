@@ -243,6 +243,129 @@ package vpa_model;
   endfunction
 
   // ==========================================================================
+  // Micro-op datapath
+  // ==========================================================================
+
+  // Lane width by lane mode (1 two 16-bit lanes, 2 four bytes, else one word)
+  function automatic int lane_width(input int lanes);
+    return (lanes == 1) ? 16 : (lanes == 2) ? 8 : 32;
+  endfunction
+
+  function automatic longint lane_signed(input longint value, input int width);
+    longint mask;
+    mask = (longint'(1) << width) - 1;
+    value = value & mask;
+    if (value >= (longint'(1) << (width - 1)))
+      return value - (longint'(1) << width);
+    return value;
+  endfunction
+
+  // One ALU: op on A and B' = B shifted left in each lane (zero for ABS)
+  function automatic int unsigned alu_result(input int op, input int shift, input int lanes,
+                                             input int unsigned a, input int unsigned b);
+    int width;
+    longint mask;
+    longint av;
+    longint bv;
+    longint sa;
+    longint sb;
+    longint value;
+    longint total;
+    int unsigned b_shifted;
+    int unsigned result;
+    width = lane_width(lanes);
+    mask = (longint'(1) << width) - 1;
+    b_shifted = 0;
+    for (int lane = 0; lane < 32 / width; lane++) begin
+      bv = (longint'(b) >> (width * lane)) & mask;
+      if (op != 12)
+        b_shifted |= 32'(((bv << shift) & mask) << (width * lane));
+    end
+
+    // Sum of the lanes of A plus B' as one word
+    if (op == 15) begin
+      total = longint'(b_shifted);
+      for (int lane = 0; lane < 32 / width; lane++)
+        total += lane_signed(longint'(a) >> (width * lane), width);
+      return 32'(total);
+    end
+
+    result = 0;
+    for (int lane = 0; lane < 32 / width; lane++) begin
+      av = (longint'(a) >> (width * lane)) & mask;
+      bv = (longint'(b_shifted) >> (width * lane)) & mask;
+      sa = lane_signed(av, width);
+      sb = lane_signed(bv, width);
+      case (op)
+        0: value = av;
+        1: value = av + bv;
+        2: value = av - bv;
+        3: value = bv - av;
+        4: value = av & bv;
+        5: value = av | bv;
+        6: value = av ^ bv;
+        7: value = (sa < sb) ? av : bv;
+        8: value = (sa < sb) ? bv : av;
+        9: value = (sa < sb) ? bv - av : av - bv;
+        10: value = sa >>> shift;
+        11: value = av << shift;
+        12: value = (sa < 0) ? -av : av;
+        13: value = (sa > sb) ? 1 : 0;
+        default: value = bv;
+      endcase
+      result |= 32'((value & mask) << (width * lane));
+    end
+    return result;
+  endfunction
+
+  // Multiplier, mode 1 signed 16x16 and mode 2 four byte lanes shifted and
+  // saturated to 8 bits
+  function automatic int unsigned multiplier_result(input int mode, input bit lanes_signed,
+                                                    input int shift, input int unsigned a,
+                                                    input int unsigned b);
+    longint x;
+    longint y;
+    longint product;
+    int unsigned result;
+    if (mode == 1)
+      return 32'(lane_signed(longint'(a), 16) * lane_signed(longint'(b), 16));
+    if (mode != 2)
+      return 0;
+    result = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      x = (longint'(a) >> (8 * lane)) & 255;
+      y = (longint'(b) >> (8 * lane)) & 255;
+      if (lanes_signed) begin
+        x = lane_signed(x, 8);
+        y = lane_signed(y, 8);
+      end
+      product = (x * y) >>> shift;
+      if (lanes_signed)
+        product = clamp(int'(product), -128, 127);
+      else if (product > 255)
+        product = 255;
+      result |= 32'((product & 255) << (8 * lane));
+    end
+    return result;
+  endfunction
+
+  // Post stage, a rounding right shift and then saturation (1 U8, 2 S8, 3 U16)
+  function automatic int unsigned post_result(input int unsigned value, input int shift,
+                                              input int saturate);
+    longint rounded;
+    rounded = longint'(signed'(value)) >>> shift;
+    if (shift > 0)
+      rounded += (longint'(value) >> (shift - 1)) & 1;
+    case (saturate)
+      1: rounded = (rounded < 0) ? 0 : (rounded > 255) ? 255 : rounded;
+      2: rounded = (rounded < -128) ? -128 : (rounded > 127) ? 127 : rounded;
+      3: rounded = (rounded < 0) ? 0 : (rounded > 65535) ? 65535 : rounded;
+      default: ;
+    endcase
+    return 32'(rounded);
+  endfunction
+
+  // ==========================================================================
   // Expected throughput
   // ==========================================================================
 

@@ -358,6 +358,9 @@ module vpa_array_tb;
   endtask
 
   task automatic load_program(vpa_program code);
+    if (!code.fits())
+      fail($sformatf("program of %0d words from %0d does not fit the microcode store",
+                     code.words.size(), code.base));
     foreach (code.words[i]) begin
       write_reg(REG_UCODE + 12'(8 * (code.base + i)), code.words[i][31:0]);
       write_reg(REG_UCODE + 12'(8 * (code.base + i) + 4), code.words[i][63:32]);
@@ -373,6 +376,7 @@ module vpa_array_tb;
   int     frame_rows;
   int     input_gap_percent;
   bit     stream_busy;
+  bit     frame_user;
 
   function automatic void random_frame(int width, int rows);
     frame_width = width;
@@ -408,7 +412,7 @@ module vpa_array_tb;
         for (int lane = 0; lane < 16; lane++)
           if (16 * beat + lane < frame_width)
             data[8 * lane +: 8] = 8'(frame[row * frame_width + 16 * beat + lane]);
-        send_beat(data, beat == beats - 1, row == 0 && beat == 0);
+        send_beat(data, beat == beats - 1, frame_user && row == 0 && beat == 0);
       end
     end
     stream_busy = 0;
@@ -604,6 +608,8 @@ module vpa_array_tb;
     int strip_tiles;
     int result_tiles;
     int strip_limit;
+    int window;
+    bit spread;
   } geometry_t;
 
   function automatic geometry_t geometry(int kernel, int strips, int width, int rows);
@@ -616,6 +622,8 @@ module vpa_array_tb;
     g.strip_tiles = 8'hFF;
     g.result_tiles = 8'hFF;
     g.strip_limit = 512;
+    g.window = 0;
+    g.spread = 0;
     g.raw_rows = 256 / ((width + 2 + 7) / 8);
     if (g.raw_rows > 7)
       g.raw_rows = 7;
@@ -701,7 +709,7 @@ module vpa_array_tb;
       harris_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
     else
       filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
-                     used_tiles(g.strips, g.strip_tiles));
+                     used_tiles(g.strips, g.strip_tiles), g.window, g.spread);
     load_program(code);
     write_geometry(g, 1);
     random_frame(g.strips * g.width + 2, g.rows);
@@ -730,6 +738,7 @@ module vpa_array_tb;
     geometry_t g;
     real rate;
     g = geometry(kernel, 8, 64, 24);
+    g.spread = (kernel == KERNEL_MEDIAN);
     run_filter(g, rate);
     check_lockstep(8 * ((g.width + 7) / 8));
     if (kernel == KERNEL_GAUSS)
@@ -751,11 +760,17 @@ module vpa_array_tb;
     real rate;
     input_gap_percent = 40;
     g = geometry(KERNEL_GAUSS, 8, 16, 12);
+    g.window = 1;
     run_filter(g, rate);
+
+    // START alone starts the frame, so the first beat needs no tuser
     g = geometry(KERNEL_MEDIAN, 5, 24, 9);
+    g.window = 1;
     g.strip_tiles = 8'b1011_0101;
     g.result_tiles = 8'b1011_0101;
+    frame_user = 0;
     run_filter(g, rate);
+    frame_user = 1;
     input_gap_percent = 0;
   endtask
 
@@ -777,9 +792,36 @@ module vpa_array_tb;
   // Run: backpressure
   // ==========================================================================
 
+  // A program that relies on exact register timing, run while tready drops
+  // for 60 cycles at a time. No tile then holds 16 results, so no hold may
+  // stall the issue.
+  bit probing;
+
+  always @(posedge clk) begin
+    if (probing && cycle % 150 == 0)
+      ready_low_until <= cycle + 60;
+  end
+
+  task automatic test_stall_probe();
+    vpa_program code;
+    code = new();
+    probe_program(code);
+    load_program(code);
+    expect_clear(8, PROBE_PASSES, 16);
+    for (int t = 0; t < 8; t++)
+      repeat (PROBE_PASSES)
+        expected[t].push_back(PROBE_FIRST);
+    probing = 1;
+    run_pushes(PROBE_PASSES);
+    probing = 0;
+    wait_cycles(70);
+  endtask
+
   task automatic test_backpressure();
     geometry_t g;
     real rate;
+
+    test_stall_probe();
     input_gap_percent = 25;
     ready_hold_cycles = 1000;
     ready_low_percent = 30;
@@ -1063,6 +1105,43 @@ module vpa_array_tb;
     expect_reg(REG_ERR, 32'h0, 32'h1F);
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3);
     write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // LINK selected where no unit consumes it is not a read and raises no
+    // error. With the multiplier on, the same selects read the empty FIFOs.
+    for (int reads = 0; reads < 2; reads++) begin
+      code = new();
+      link_free_program(code, reads);
+      load_program(code);
+      start_program();
+      wait_done(100);
+      expect_reg(REG_ERR, reads << ERR_LINK, 32'h1F);
+      code = new();
+      clear_error_program(code);
+      load_program(code);
+      start_program();
+      wait_done(100);
+      write_reg(REG_ERR, 32'h1F);
+      write_reg(REG_IRQ_STATUS, 32'h3);
+    end
+
+    // Loop control, every body word pushing its own marker
+    begin
+      int markers[$];
+      code = new();
+      loop_program(code, markers);
+      load_program(code);
+      write_reg(REG_RES_FORMAT, 1);
+      write_reg(REG_OUT_WIDTH, markers.size());
+      expect_clear(8, markers.size(), 16);
+      for (int s = 0; s < 8; s++)
+        foreach (markers[i])
+          expected[s].push_back(markers[i]);
+      monitor_on = 1;
+      start_program();
+      wait_results(2000);
+      wait_done(100);
+      write_reg(REG_IRQ_STATUS, 32'h3);
+    end
 
     // Nonzero START_PC
     code = new(200);
@@ -1511,7 +1590,7 @@ module vpa_array_tb;
     // Chain 1, receiver never idle
     hops = '{6, 1, 0, 4, 5, 2, 7};
     directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
-    run_chain(3, hops, directions, 1024, 0, rate);
+    run_chain(3, hops, directions, 512, 0, rate);
     $display("link chain rate %0.2f words/cycle", rate);
     if (rate < 0.97)
       fail($sformatf("link chain carries %0.2f words a cycle with a consuming receiver", rate));
@@ -1528,11 +1607,49 @@ module vpa_array_tb;
     directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
     run_chain(3, hops, directions, 512, 1, rate);
     ready_low_percent = 0;
+
+    run_mesh('{DIR_N, DIR_NE, DIR_E, DIR_SE}, '{10, 6, 9, 7});
+    run_mesh('{DIR_S, DIR_SW, DIR_W, DIR_NW}, '{7, 10, 6, 8});
+  endtask
+
+  // Every tile bursts towards each direction and pops the opposite FIFO
+  task automatic run_mesh(input int directions[$], input int bursts[$]);
+    vpa_program code;
+    geometry_t g;
+    int total;
+    int peer;
+    code = new();
+    mesh_program(code, directions, bursts);
+    load_program(code);
+    total = 0;
+    foreach (bursts[i])
+      total += bursts[i] + MESH_ALTERNATE + (i == 0);
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    write_geometry(g, 0);
+    write_reg(REG_ROW_WIDTH, 8 * 16);
+    write_reg(REG_OUT_WIDTH, total);
+    expect_clear(8, total, 16);
+    for (int t = 0; t < 8; t++)
+      foreach (directions[i]) begin
+        peer = neighbour_tile(t, (directions[i] + 4) % 8);
+        for (int k = 0; k < bursts[i] + MESH_ALTERNATE + (i == 0); k++)
+          expected[t].push_back((peer < 0) ? 0 : (peer << 8) + k);
+      end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    wait_results(20000);
+    wait_done(200);
+    expect_reg(REG_ERR, 32'h0, 32'h1 << ERR_LINK);
   endtask
 
   // ==========================================================================
   // Run: loop buffers
   // ==========================================================================
+
+  // Lanes 0 to 5 of the window, prev in columns 0 to 7 and cur in 8 to 15
+  typedef int window_t[6][16];
 
   task automatic test_loopbuf();
     geometry_t g;
@@ -1563,6 +1680,255 @@ module vpa_array_tb;
     send_frame();
     wait_results(60000);
     wait_done(100);
+
+    test_datapath(0);
+    test_packed();
+    test_readback();
+    for (int sweep = 0; sweep < 2; sweep++)
+      test_sweep(sweep);
+  endtask
+
+  // Every tap code in every packed-operand lane, on the stored rows
+  task automatic test_packed();
+    geometry_t g;
+    vpa_program code;
+    window_t w;
+    exec_t e;
+    int row_of_lane[6];
+    int results;
+
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    code = new();
+    packed_program(code, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    results = 3 * PACKED_CONFIGS;
+    write_reg(REG_OUT_WIDTH, results);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_clear(8, results, 16);
+    row_of_lane = '{0, 1, 2, 3, 1, 2};
+    for (int t = 0; t < 8; t++) begin
+      int unsigned registers[16];
+      foreach (registers[r])
+        registers[r] = 0;
+      for (int lane = 0; lane < 6; lane++)
+        for (int column = 0; column < 16; column++)
+          w[lane][column] = (lane == 4 && column >= 8)
+                          ? 0 : frame[row_of_lane[lane] * frame_width + t * g.width + column];
+      for (int i = 0; i < PACKED_CONFIGS; i++)
+        for (int sample = 0; sample < 3; sample++) begin
+          e = exec_blank();
+          e.offset = packed_offset(i, sample);
+          expected[t].push_back(datapath_value(packed_config(i, sample == 2), e, registers, w)
+                                & 32'hFFFF);
+        end
+    end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    send_frame();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  // ==========================================================================
+  // Datapath check
+  // ==========================================================================
+
+  function automatic int window_tap(input window_t w, int code, int offset);
+    if (code < 9)
+      return w[code / 3][offset + code % 3];
+    if (code < 18)
+      return w[3 + (code - 9) / 3][offset + (code - 9) % 3];
+    return 0;
+  endfunction
+
+  function automatic int unsigned operand_value(context_t c, exec_t e, int code,
+                                                input int unsigned registers[16],
+                                                input window_t w,
+                                                input int unsigned packed_operands[4]);
+    if (code < 16)
+      return registers[code];
+    if (code < 34)
+      return window_tap(w, code - 16, e.offset);
+    if (code == OP_IMM)
+      return (c.lanes == LANES_TWO || c.lanes == LANES_FOUR) ? (e.imm & 32'hFFFF)
+                                                             : 32'(signed'(16'(e.imm)));
+    if (code >= OP_PK0 && code <= OP_PK3)
+      return packed_operands[code - OP_PK0];
+    return 0;
+  endfunction
+
+  // Post-stage result of one EXEC, with LINK reading an empty FIFO as 0
+  function automatic int unsigned datapath_value(context_t c, exec_t e,
+                                                 input int unsigned registers[16],
+                                                 input window_t w);
+    int unsigned packed_operands[4];
+    int unsigned operands[7];
+    int unsigned product;
+    int unsigned sorter;
+    int unsigned chain[4];
+    int unsigned source;
+    int taps[9];
+    int lanes[2];
+    int codes[7];
+
+    for (int n = 0; n < 4; n++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lanes[lane] = window_tap(w, c.pk_p[n][lane], e.offset);
+        if (c.pk_sub[n][lane])
+          lanes[lane] -= window_tap(w, c.pk_q[n][lane], e.offset);
+        else
+          lanes[lane] += window_tap(w, c.pk_q[n][lane], e.offset);
+      end
+      packed_operands[n] = {16'(lanes[1]), 16'(lanes[0])};
+    end
+    codes = '{c.a_sel, c.b_sel[0], c.b_sel[1], c.b_sel[2], c.b_sel[3], c.mul_a, c.mul_b};
+    foreach (codes[k])
+      operands[k] = operand_value(c, e, codes[k], registers, w, packed_operands);
+
+    product = multiplier_result(c.mul_mode, c.mul_signed, c.mul_shift, operands[5], operands[6]);
+    for (int k = 0; k < 9; k++)
+      taps[k] = window_tap(w, (c.sorter == SORT_MEDIAN_B) ? 9 + k : k, e.offset);
+    case (c.sorter)
+      SORT_MEDIAN_A, SORT_MEDIAN_B: sorter = median_window(taps);
+      SORT_SUPPRESS: sorter = suppress_window(taps);
+      default: sorter = 0;
+    endcase
+
+    chain[0] = alu_result(c.alu_op[0], c.alu_shift[0], c.lanes, operands[0], operands[1]);
+    chain[1] = alu_result(c.alu_op[1], c.alu_shift[1], c.lanes, chain[0], operands[2]);
+    chain[2] = alu_result(c.alu_op[2], c.alu_shift[2], c.lanes, chain[1],
+                          c.alu2_from_mul ? product : operands[3]);
+    chain[3] = alu_result(c.alu_op[3], c.alu_shift[3], c.lanes, chain[2],
+                          c.alu3_from_sorter ? sorter : operands[4]);
+    case (c.post_source)
+      POST_ALU3: source = chain[3];
+      POST_MUL: source = product;
+      POST_SORTER: source = sorter;
+      default: source = chain[1];
+    endcase
+    return post_result(source, c.post_shift, c.post_sat);
+  endfunction
+
+  // Random contexts and micro-ops in every tile, broadcast and from the loop
+  // buffers, each result pushed and compared with the model
+  task automatic test_datapath(int round);
+    geometry_t g;
+    vpa_program code;
+    datapath_t d;
+    window_t w;
+    int unsigned registers[16];
+    int row_of_lane[5];
+    int pixel;
+    int results;
+
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    d = random_datapath(round);
+    code = new();
+    datapath_program(code, d, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    results = d.ops.size();
+    write_reg(REG_OUT_WIDTH, results);
+    random_frame(g.strips * g.width + 2, g.rows);
+
+    // Lane 4 had one word when it advanced by two, so its cur is zero
+    expect_clear(8, results, 16);
+    row_of_lane = '{0, 1, 2, 3, 1};
+    for (int t = 0; t < 8; t++) begin
+      for (int lane = 0; lane < 6; lane++)
+        for (int column = 0; column < 16; column++) begin
+          if (lane == 4 && column >= 8)
+            pixel = 0;
+          else if (lane < 5)
+            pixel = frame[row_of_lane[lane] * frame_width + t * g.width + column];
+          else
+            pixel = d.stored[column / 8][8 * (column % 8) +: 8];
+          w[lane][column] = pixel;
+        end
+      registers = d.registers;
+      for (int j = 0; j < results; j++) begin
+        int unsigned value;
+        value = datapath_value(d.contexts[d.ops[j].ctx], d.ops[j], registers, w);
+        expected[t].push_back(value & 32'hFFFF);
+        if (d.ops[j].wb_en)
+          registers[d.ops[j].wb_reg] = value;
+      end
+    end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    send_frame();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  // Start a loaded program without a frame and check the pushes of every tile
+  task automatic run_pushes(int count);
+    geometry_t g;
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    write_geometry(g, 1);
+    write_reg(REG_OUT_WIDTH, count);
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  task automatic test_readback();
+    vpa_program code;
+    int unsigned registers[16];
+    foreach (registers[r])
+      registers[r] = $urandom();
+    code = new();
+    readback_program(code, registers);
+    load_program(code);
+    expect_clear(8, 32, 16);
+    for (int t = 0; t < 8; t++)
+      for (int r = 0; r < 16; r++) begin
+        expected[t].push_back(registers[r] & 32'hFFFF);
+        expected[t].push_back(registers[r] >> 16);
+      end
+    run_pushes(32);
+  endtask
+
+  task automatic test_sweep(int sweep);
+    vpa_program code;
+    int unsigned registers[16];
+    int unsigned tile_registers[16];
+    context_t c;
+    exec_t e;
+    int unsigned value;
+    window_t w;
+    foreach (registers[r])
+      registers[r] = $urandom();
+    code = new();
+    sweep_program(code, sweep, registers);
+    load_program(code);
+    expect_clear(8, 2 * SWEEP_CONFIGS, 16);
+    e = exec_blank();
+    foreach (w[lane, column])
+      w[lane][column] = 0;
+    for (int t = 0; t < 8; t++) begin
+      tile_registers = registers;
+      tile_registers[1] = sweep_operand(registers[1], t);
+      tile_registers[6] = sweep_operand(registers[6], t);
+      for (int i = 0; i < SWEEP_CONFIGS; i++)
+        for (int shifted = 0; shifted < 2; shifted++) begin
+          c = sweep_config(sweep_base(shifted), sweep, i);
+          value = datapath_value(c, e, tile_registers, w);
+          expected[t].push_back(value & 32'hFFFF);
+        end
+    end
+    run_pushes(2 * SWEEP_CONFIGS);
   endtask
 
   // ==========================================================================
@@ -1596,6 +1962,8 @@ module vpa_array_tb;
     ready_low_percent = 0;
     ready_hold_cycles = 0;
     input_gap_percent = 0;
+    frame_user = 1;
+    probing = 0;
     tail_hold = 0;
     tail_threshold = 0;
     frame_loaded = 0;

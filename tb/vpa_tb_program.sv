@@ -309,6 +309,10 @@ package vpa_tb_program;
       words.push_back(w);
     endfunction
 
+    function bit fits();
+      return base + words.size() <= 256;
+    endfunction
+
     function void exec(exec_t e);
       put(encode_exec(e));
     endfunction
@@ -389,20 +393,22 @@ package vpa_tb_program;
   // Contexts
   // ==========================================================================
 
-  // Rounding comes from the post shift
-  function automatic context_t gauss_context();
+  // Rounding comes from the post shift. Window 1 is window B.
+  function automatic context_t gauss_context(int window = 0);
     context_t c;
+    int tap;
+    tap = (window == 1) ? TAP_B : TAP_A;
     c = context_blank();
-    set_packed(c, 0, 0, TAP_A + 0, TAP_A + 2, 0);
-    set_packed(c, 0, 1, TAP_A + 6, TAP_A + 8, 0);
-    set_packed(c, 1, 0, TAP_A + 1, TAP_A + 7, 0);
-    set_packed(c, 1, 1, TAP_A + 3, TAP_A + 5, 0);
+    set_packed(c, 0, 0, tap + 0, tap + 2, 0);
+    set_packed(c, 0, 1, tap + 6, tap + 8, 0);
+    set_packed(c, 1, 0, tap + 1, tap + 7, 0);
+    set_packed(c, 1, 1, tap + 3, tap + 5, 0);
     c.lanes = LANES_TWO;
     c.a_sel = OP_PK0;
     c.b_sel[0] = OP_PK1;
     c.alu_op[0] = ALU_ADD;
     c.alu_shift[0] = 1;
-    c.b_sel[1] = OP_W11;
+    c.b_sel[1] = (window == 1) ? OP_V11 : OP_W11;
     c.alu_op[1] = ALU_ADD;
     c.alu_shift[1] = 2;
     c.alu_op[2] = ALU_HADD;
@@ -413,10 +419,10 @@ package vpa_tb_program;
     return c;
   endfunction
 
-  function automatic context_t median_context();
+  function automatic context_t median_context(int window = 0);
     context_t c;
     c = context_blank();
-    c.sorter = SORT_MEDIAN_A;
+    c.sorter = (window == 1) ? SORT_MEDIAN_B : SORT_MEDIAN_A;
     c.post_source = POST_SORTER;
     c.post_sat = SAT_U8;
     return c;
@@ -446,10 +452,10 @@ package vpa_tb_program;
     return c;
   endfunction
 
-  function automatic context_t kernel_context(int kernel);
+  function automatic context_t kernel_context(int kernel, int window = 0);
     case (kernel)
-      0: return gauss_context();
-      1: return median_context();
+      0: return gauss_context(window);
+      1: return median_context(window);
       default: return sobel_context();
     endcase
   endfunction
@@ -481,7 +487,10 @@ package vpa_tb_program;
   // a row loads words 0 and 1 of the next row's three rows instead and
   // advances two words, so a row has no extra cycles.
 
-  function automatic exec_t filter_slot(int ctx, int group, int groups, int slot, int width);
+  // Window 1 reads into lanes 3 to 5. With spread set, the reads rotate over
+  // the four address generators, which are then set up alike.
+  function automatic exec_t filter_slot(int ctx, int group, int groups, int slot, int width,
+                                        int window = 0, bit spread = 0);
     exec_t e;
     bit last_group;
     e = exec_blank();
@@ -494,18 +503,20 @@ package vpa_tb_program;
     // Line-store reads
     if (!last_group && slot < 3) begin
       e.ls_op = LS_READ;
-      e.lane = slot;
+      e.lane = 3 * window + slot;
       e.row = slot;
       e.word = 2;
       e.wadd = 1;
     end
     if (last_group && slot < 6) begin
       e.ls_op = LS_READ;
-      e.lane = slot % 3;
+      e.lane = 3 * window + slot % 3;
       e.row = slot % 3 + 1;
       e.word = slot / 3;
       e.seq_wait = (slot == 0);
     end
+    if (spread)
+      e.ag = (slot + group) % 4;
 
     // Window and counters
     if (slot == 7) begin
@@ -517,13 +528,14 @@ package vpa_tb_program;
   endfunction
 
   // Loads words 0 and 1 of rows 0 to 2 before the first row
-  function automatic void filter_prologue(vpa_program p);
+  function automatic void filter_prologue(vpa_program p, int window = 0);
     exec_t e;
     for (int slot = 0; slot < 8; slot++) begin
       e = exec_blank();
       if (slot < 6) begin
         e.ls_op = LS_READ;
-        e.lane = slot % 3;
+        e.lane = 3 * window + slot % 3;
+        e.ag = slot % 4;
         e.row = slot % 3;
         e.word = slot / 3;
         e.seq_wait = (slot == 0);
@@ -535,7 +547,8 @@ package vpa_tb_program;
   endfunction
 
   function automatic void line_store_setup(vpa_program p, int stride, int raw_rows);
-    p.set_generator(0, 0, stride, raw_rows);
+    for (int g = 0; g < 4; g++)
+      p.set_generator(g, 0, stride, raw_rows);
     p.set_state(STATE_WCNT, 0);
     p.ahead(4);
     p.nop(8);
@@ -543,7 +556,8 @@ package vpa_tb_program;
 
   // Whole row unrolled when it fits the store, else an inner loop over the
   // regular groups that costs one cycle a row
-  function automatic void filter_rows(vpa_program p, int ctx, int width, int out_rows);
+  function automatic void filter_rows(vpa_program p, int ctx, int width, int out_rows,
+                                      int window = 0, bit spread = 0);
     int groups;
     int outer;
     int inner;
@@ -552,25 +566,26 @@ package vpa_tb_program;
     if (groups <= 24) begin
       for (int group = 0; group < groups; group++)
         for (int slot = 0; slot < 8; slot++)
-          p.exec(filter_slot(ctx, group, groups, slot, width));
+          p.exec(filter_slot(ctx, group, groups, slot, width, window, spread));
     end else begin
       inner = p.loop(groups - 1);
       for (int slot = 0; slot < 8; slot++)
-        p.exec(filter_slot(ctx, 0, groups, slot, width));
+        p.exec(filter_slot(ctx, 0, groups, slot, width, window, spread));
       p.loop_end(inner);
       for (int slot = 0; slot < 8; slot++)
-        p.exec(filter_slot(ctx, groups - 1, groups, slot, width));
+        p.exec(filter_slot(ctx, groups - 1, groups, slot, width, window, spread));
     end
     p.loop_end(outer);
   endfunction
 
   function automatic void filter_program(vpa_program p, int kernel, int width, int out_rows,
-                                         int stride, int raw_rows, int tiles = 8'hFF);
+                                         int stride, int raw_rows, int tiles = 8'hFF,
+                                         int window = 0, bit spread = 0);
     p.mask(tiles);
-    p.context_load(0, kernel_context(kernel));
+    p.context_load(0, kernel_context(kernel, window));
     line_store_setup(p, stride, raw_rows);
-    filter_prologue(p);
-    filter_rows(p, 0, width, out_rows);
+    filter_prologue(p, window);
+    filter_rows(p, 0, width, out_rows, window, spread);
     p.halt();
   endfunction
 
@@ -904,6 +919,732 @@ package vpa_tb_program;
     p.lbrun(7, words / 8);
     p.mask(8'hFF);
     p.waitlb();
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Datapath check
+  // ==========================================================================
+  //
+  // Random contexts and micro-ops on a fixed window. A register that a
+  // micro-op reads is never written by any of the five micro-ops before it,
+  // so each read sees one defined value however issue stalls.
+
+  localparam int DATAPATH_BROADCAST = 66;
+  localparam int DATAPATH_BLOCKS    = 3;
+  localparam int DATAPATH_BASE      = 200;
+
+  // Loop-buffer blocks: entries loaded, last entry run. Later blocks rerun
+  // entries left from earlier loads.
+  localparam int BLOCK_LOAD[DATAPATH_BLOCKS] = '{8, 5, 3};
+  localparam int BLOCK_LAST[DATAPATH_BLOCKS] = '{7, 7, 5};
+
+  typedef struct {
+    context_t    contexts[4];
+    int unsigned registers[16];
+    exec_t       ops[$];
+    logic [63:0] stored[2];
+  } datapath_t;
+
+  // Contexts 0 and 1 run in the loop buffers too, where a LINK read of an
+  // empty FIFO would wait, so only 2 and 3 may select LINK. Three selects in
+  // four come from the codes that carry data.
+  function automatic int random_select(bit link_allowed);
+    int code;
+    do
+      code = $urandom_range(3) == 0 ? $urandom_range(63) : $urandom_range(39);
+    while (code == OP_LINK && !link_allowed);
+    return code;
+  endfunction
+
+  function automatic context_t random_context(bit link_allowed);
+    context_t c;
+    c = context_blank();
+    c.a_sel = random_select(link_allowed);
+    for (int k = 0; k < 4; k++) begin
+      c.b_sel[k] = random_select(link_allowed);
+      c.alu_op[k] = $urandom_range(15);
+      c.alu_shift[k] = $urandom_range(7);
+      for (int lane = 0; lane < 2; lane++)
+        set_packed(c, k, lane, $urandom_range(19), $urandom_range(19), $urandom_range(1));
+    end
+    c.lanes = $urandom_range(3);
+    c.mul_a = random_select(link_allowed);
+    c.mul_b = random_select(link_allowed);
+    c.mul_mode = $urandom_range(3);
+    c.mul_signed = $urandom_range(1);
+    c.mul_shift = $urandom_range(15);
+    c.sorter = $urandom_range(3);
+    c.post_source = $urandom_range(3);
+    c.post_shift = $urandom_range(15);
+    c.post_sat = $urandom_range(3);
+    c.alu2_from_mul = $urandom_range(1);
+    c.alu3_from_sorter = $urandom_range(1);
+    return c;
+  endfunction
+
+  function automatic bit context_reads(context_t c, int register_index);
+    if (c.a_sel == register_index || c.mul_a == register_index || c.mul_b == register_index)
+      return 1;
+    for (int k = 0; k < 4; k++)
+      if (c.b_sel[k] == register_index)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic exec_t random_op(int ctx);
+    exec_t e;
+    e = exec_blank();
+    e.ctx = ctx;
+    e.cv = 1;
+    e.push = 1;
+    e.offset = $urandom_range(7);
+    e.imm = $urandom_range(16'hFFFF);
+    e.ag = $urandom_range(3);
+    e.row = $urandom_range(7);
+    e.word = $urandom_range(63);
+    return e;
+  endfunction
+
+  // Write-backs only to registers that the next five executed micro-ops
+  // leave alone, and none from loop entries that run twice
+  function automatic void assign_writes(ref exec_t ops[$], input context_t contexts[4],
+                                        input bit fixed[$]);
+    int allowed[$];
+    bit free;
+    foreach (ops[j]) begin
+      if (fixed[j])
+        continue;
+      allowed.delete();
+      for (int r = 0; r < 16; r++) begin
+        free = 1;
+        for (int k = j + 1; k <= j + 5 && k < ops.size(); k++)
+          if (context_reads(contexts[ops[k].ctx], r))
+            free = 0;
+        if (free)
+          allowed.push_back(r);
+      end
+      if (allowed.size() > 0 && $urandom_range(1)) begin
+        ops[j].wb_en = 1;
+        ops[j].wb_reg = allowed[$urandom_range(allowed.size() - 1)];
+      end
+    end
+  endfunction
+
+  // Operand A and the first operand B of context c take packed operands
+  // (round + c) and (round + c + 2) modulo 4
+  function automatic datapath_t random_datapath(int round);
+    datapath_t d;
+    int source[8];
+    int order[$];
+    bit fixed[$];
+    int uses[$];
+    for (int c = 0; c < 4; c++) begin
+      d.contexts[c] = random_context(c >= 2);
+      d.contexts[c].a_sel = OP_PK0 + (round + c) % 4;
+      d.contexts[c].b_sel[0] = OP_PK0 + (round + c + 2) % 4;
+    end
+    foreach (d.registers[r])
+      d.registers[r] = $urandom();
+    for (int w = 0; w < 2; w++)
+      d.stored[w] = {$urandom(), $urandom()};
+
+    // Executed order: broadcast micro-ops, then the loop-buffer blocks, whose
+    // entries are kept as indices into the new micro-ops
+    for (int j = 0; j < DATAPATH_BROADCAST; j++) begin
+      d.ops.push_back(random_op($urandom_range(3)));
+      order.push_back(d.ops.size() - 1);
+    end
+    for (int b = 0; b < DATAPATH_BLOCKS; b++) begin
+      for (int k = 0; k < BLOCK_LOAD[b]; k++) begin
+        d.ops.push_back(random_op($urandom_range(1)));
+        source[k] = d.ops.size() - 1;
+      end
+      for (int k = 0; k <= BLOCK_LAST[b]; k++)
+        order.push_back(source[k]);
+    end
+
+    // A micro-op run twice keeps no write-back
+    foreach (d.ops[i])
+      uses.push_back(0);
+    foreach (order[j])
+      uses[order[j]]++;
+    begin
+      exec_t executed[$];
+      foreach (order[j]) begin
+        executed.push_back(d.ops[order[j]]);
+        fixed.push_back(uses[order[j]] > 1);
+      end
+      assign_writes(executed, d.contexts, fixed);
+      d.ops = executed;
+    end
+    return d;
+  endfunction
+
+  // Lanes 0 to 2 hold stored rows 0 to 2 and lane 3 row 3, lane 4 word 0 of
+  // row 1 and zeros (an advance on an empty queue), lane 5 two words written
+  // from the pack register seven cycles after the last byte. Generator 0 is
+  // written just before the lane 4 read, with its base moved down by four
+  // rows, so that ring row 5 is stored row 1.
+  function automatic void datapath_program(vpa_program p, input datapath_t d, int stride,
+                                           int raw_rows);
+    exec_t e;
+    int next;
+    p.mask(8'hFF);
+    p.context_load(0, immediate_context());
+    line_store_setup(p, stride, raw_rows);
+    p.set_generator(1, DATAPATH_BASE, 2, 1);
+    p.set_state(5, 8'hFF);
+
+    // Pack register to the line store
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        e.cv = 1;
+        e.pack = 1;
+        e.imm = d.stored[w][8 * k +: 8];
+        p.exec(e);
+      end
+      p.nop(6);
+      e = exec_blank();
+      e.ls_op = LS_WRITE;
+      e.ag = 1;
+      e.word = w;
+      p.exec(e);
+    end
+
+    // Window
+    for (int k = 0; k < 11; k++) begin
+      e = exec_blank();
+      e.ls_op = LS_READ;
+      e.lane = (k < 10) ? k / 2 : 5;
+      e.word = k % 2;
+      e.seq_wait = (k == 0);
+      case (k / 2)
+        2: begin
+          e.ag = 3;
+          e.row = 2;
+        end
+        3: begin
+          e.ag = 2;
+          e.row = 3;
+        end
+        4: begin
+          e.lane = 5;
+          e.ag = 1;
+        end
+        default: e.row = k / 2;
+      endcase
+      if (k == 10) begin
+        e.ag = 0;
+        e.lane = 4;
+        e.row = 5;
+        e.word = 0;
+        p.set_generator(0, (256 - 4 * stride) % 256, stride, raw_rows);
+      end
+      p.exec(e);
+    end
+    p.nop(2);
+    e = exec_blank();
+    e.advance = 2;
+    p.exec(e);
+
+    // Contexts, registers, then the micro-ops
+    for (int c = 0; c < 4; c++)
+      p.context_load(c, d.contexts[c]);
+    for (int r = 0; r < 16; r++)
+      p.setr(r, d.registers[r]);
+    p.nop(6);
+    for (int j = 0; j < DATAPATH_BROADCAST; j++)
+      p.exec(d.ops[j]);
+    next = DATAPATH_BROADCAST;
+    for (int b = 0; b < DATAPATH_BLOCKS; b++) begin
+      p.load(BLOCK_LOAD[b]);
+      for (int k = 0; k < BLOCK_LOAD[b]; k++)
+        p.exec(d.ops[next + k]);
+      p.lbrun(BLOCK_LAST[b], 1);
+      p.waitlb();
+      next += BLOCK_LAST[b] + 1;
+    end
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Packed-operand sweep
+  // ==========================================================================
+  //
+  // The four packed operands of one context are rewritten before each group
+  // of three micro-ops, so that every lane of every packed operand takes
+  // every tap code as p and as q. Setting i uses context i mod 4, whose
+  // sorter runs the median of window A, the median of window B or the
+  // suppression, added in by ALU 3. The third micro-op of a setting uses
+  // post shift i mod 16 and saturation i mod 4.
+
+  localparam int PACKED_CONFIGS = 19;
+
+  function automatic context_t packed_config(int index, bit varied_post);
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_PK0;
+    for (int k = 0; k < 3; k++) begin
+      c.b_sel[k] = OP_PK1 + k;
+      c.alu_op[k] = ALU_XOR;
+      c.alu_shift[k] = k + 1;
+    end
+    c.alu_op[3] = ALU_ADD;
+    c.alu_shift[3] = 4;
+    c.alu3_from_sorter = 1;
+    c.sorter = 1 + (index % 4) % 3;
+    for (int n = 0; n < 4; n++)
+      for (int lane = 0; lane < 2; lane++)
+        set_packed(c, n, lane, (index + 2 * n + 5 * lane) % 19, (index + 7 + 3 * n + lane) % 19,
+                   (index + n + lane) % 2);
+    if (varied_post) begin
+      c.post_shift = index % 16;
+      c.post_sat = index % 4;
+    end
+    return c;
+  endfunction
+
+  function automatic int packed_offset(int index, int sample);
+    return (index + 3 * sample + (sample == 2)) % 8;
+  endfunction
+
+  // Lanes 0 to 3 hold stored rows 0 to 3, lane 5 row 2, and lane 4 word 0
+  // of row 1 with zeros in cur
+  function automatic void packed_program(vpa_program p, int stride, int raw_rows);
+    exec_t e;
+    int ctx;
+    p.mask(8'hFF);
+    line_store_setup(p, stride, raw_rows);
+    for (int k = 0; k < 12; k++) begin
+      if (k == 9)
+        continue;
+      e = exec_blank();
+      e.ls_op = LS_READ;
+      e.lane = k / 2;
+      e.word = k % 2;
+      e.row = (k / 2 < 4) ? k / 2 : k / 2 - 3;
+      e.seq_wait = (k == 0);
+      p.exec(e);
+    end
+    p.nop(2);
+    e = exec_blank();
+    e.advance = 2;
+    p.exec(e);
+    for (int c = 0; c < 4; c++)
+      p.context_load(c, packed_config(c, 0));
+    p.nop(6);
+    for (int i = 0; i < PACKED_CONFIGS; i++) begin
+      ctx = i % 4;
+      for (int w = 3; w < 8; w++)
+        if (w != 3 || i >= 4)
+          p.cfg(8 * ctx + w, context_word(packed_config(i, 0), w));
+      for (int sample = 0; sample < 3; sample++) begin
+        if (sample == 2)
+          p.cfg(8 * ctx + 3, context_word(packed_config(i, 1), 3));
+        e = exec_blank();
+        e.ctx = ctx;
+        e.cv = 1;
+        e.push = 1;
+        e.offset = packed_offset(i, sample);
+        p.exec(e);
+      end
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Register readback
+  // ==========================================================================
+  //
+  // Registers set by SETR must keep their values through EXEC and CFG words
+  // whose low bits look like register writes. Each register is then pushed
+  // as its low and its high half.
+
+  function automatic void readback_program(vpa_program p, input int unsigned registers[16]);
+    context_t low;
+    context_t high;
+    context_t blank;
+    exec_t e;
+    low = context_blank();
+    high = context_blank();
+    high.alu_op[0] = ALU_SHR;
+    high.alu_shift[0] = 7;
+    high.alu_op[1] = ALU_SHR;
+    high.alu_shift[1] = 7;
+    high.alu_op[2] = ALU_SHR;
+    high.alu_shift[2] = 2;
+    blank = context_blank();
+    p.mask(8'hFF);
+    p.context_load(0, low);
+    p.context_load(1, high);
+    p.context_load(2, blank);
+    for (int r = 0; r < 16; r++)
+      p.setr(r, registers[r]);
+    for (int k = 0; k < 16; k++) begin
+      e = random_op(2);
+      e.push = 0;
+      e.cv = $urandom_range(1);
+      p.exec(e);
+      p.cfg(k, context_word((k < 8) ? low : high, k % 8));
+    end
+    p.nop(6);
+    for (int r = 0; r < 16; r++) begin
+      low.a_sel = r;
+      high.a_sel = r;
+      p.cfg(0, context_word(low, 0));
+      p.cfg(8, context_word(high, 0));
+      e = exec_blank();
+      e.cv = 1;
+      e.push = 1;
+      p.exec(e);
+      e.ctx = 1;
+      p.exec(e);
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // ALU sweep
+  // ==========================================================================
+  //
+  // Word 1 of contexts 0 and 1 is rewritten before each pair of micro-ops,
+  // so that every ALU meets both shifts of A at every amount in every lane
+  // mode (sweep 0), and the B shift with the arithmetic, logic and compare
+  // operations (sweep 1). Context 0 takes A from r1 and pushes bits 15:0,
+  // context 1 takes A from r6 and pushes the result shifted by 14.
+
+  localparam int SWEEP_CONFIGS = 48;
+
+  function automatic int unsigned sweep_operand(int unsigned value, int t);
+    return value ^ (32'h9E37_79B9 * (t + 1));
+  endfunction
+
+  function automatic context_t sweep_config(context_t c, int sweep, int index);
+    int lanes;
+    int amount;
+    int variant;
+    lanes = index % 3;
+    amount = (index / 3) % 8;
+    variant = index / 24;
+    c.lanes = lanes;
+    for (int k = 0; k < 4; k++) begin
+      c.alu_shift[k] = (amount + 3 * k) % 8;
+      if (sweep == 0)
+        c.alu_op[k] = ((variant + k) % 2 == 0) ? ALU_SHR : ALU_SHL;
+      else
+        c.alu_op[k] = 1 + (2 * variant + 5 * k + index) % 14;
+    end
+    return c;
+  endfunction
+
+  function automatic context_t sweep_base(bit shifted);
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    for (int k = 0; k < 4; k++)
+      c.b_sel[k] = OP_R0 + 2 + k;
+    c.a_sel = OP_R0 + (shifted ? 6 : 1);
+    c.post_shift = shifted ? 14 : 0;
+    return c;
+  endfunction
+
+  function automatic void sweep_program(vpa_program p, int sweep,
+                                        input int unsigned registers[16]);
+    context_t c;
+    context_t shifted;
+    exec_t e;
+    c = sweep_base(0);
+    shifted = sweep_base(1);
+    p.mask(8'hFF);
+    p.context_load(0, c);
+    p.context_load(1, shifted);
+    for (int r = 2; r < 6; r++)
+      p.setr(r, registers[r]);
+
+    // Operands A differ from tile to tile
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, sweep_operand(registers[1], t));
+      p.setr(6, sweep_operand(registers[6], t));
+    end
+    p.mask(8'hFF);
+    p.nop(6);
+    for (int i = 0; i < SWEEP_CONFIGS; i++) begin
+      p.cfg(1, context_word(sweep_config(c, sweep, i), 1));
+      p.cfg(9, context_word(sweep_config(shifted, sweep, i), 1));
+      e = exec_blank();
+      e.cv = 1;
+      e.push = 1;
+      p.exec(e);
+      e.ctx = 1;
+      p.exec(e);
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Stall probe
+  // ==========================================================================
+  //
+  // Each pass writes r1 twice, one cycle apart, and reads it six cycles
+  // after the first write, so the read must see the first value. Any issue
+  // stall between the second write and the read shows as the second value.
+  // The bench holds m_axis_tready low for short spells, in which no tile
+  // collects 16 results, so no hold may reach the sequencer.
+
+  localparam int PROBE_PASSES = 160;
+  localparam int PROBE_FIRST  = 16'h1234;
+  localparam int PROBE_SECOND = 16'h0BAD;
+
+  function automatic void probe_program(vpa_program p);
+    exec_t e;
+    context_t c;
+    int index;
+    p.mask(8'hFF);
+    p.context_load(0, immediate_context());
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    p.context_load(1, c);
+    p.nop(8);
+    index = p.loop(PROBE_PASSES);
+    for (int k = 0; k < 2; k++) begin
+      e = exec_blank();
+      e.cv = 1;
+      e.wb_en = 1;
+      e.wb_reg = 1;
+      e.imm = (k == 0) ? PROBE_FIRST : PROBE_SECOND;
+      p.exec(e);
+    end
+    p.nop(4);
+    e = exec_blank();
+    e.ctx = 1;
+    e.cv = 1;
+    e.push = 1;
+    p.exec(e);
+    p.loop_end(index);
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Link mesh
+  // ==========================================================================
+  //
+  // Every tile sends a burst towards one direction in broadcast mode, then
+  // pops the FIFO facing the opposite direction. A word carries the sender
+  // (r1 = tile << 8) and its place in the stream, so each tile sees its
+  // neighbour's words in order, or zeros from a tied-off link, which
+  // LINK_MASK keeps free of errors. A burst of up to ten words fills the
+  // receive FIFO at LINK_DEPTH 2 and the transmit queue behind it. Pops and
+  // sends then alternate, so that words are sent while the queue still holds
+  // older ones, and the rest is drained. A word is popped at least eight
+  // cycles after it was sent, so bursts are six words or more.
+
+  localparam int MESH_ALTERNATE = 6;
+
+  function automatic exec_t mesh_send(int direction, int index);
+    exec_t e;
+    e = exec_blank();
+    e.ctx = 1;
+    e.cv = 1;
+    e.imm = index;
+    e.tx_en = 1;
+    e.tx_dir = direction;
+    return e;
+  endfunction
+
+  function automatic exec_t mesh_pop(int direction);
+    exec_t e;
+    e = exec_blank();
+    e.cv = 1;
+    e.rx_pop = 1;
+    e.rx_dir = (direction + 4) % 8;
+    e.push = 1;
+    return e;
+  endfunction
+
+  function automatic void mesh_program(vpa_program p, input int directions[$],
+                                       input int bursts[$]);
+    context_t c;
+    p.mask(8'hFF);
+    p.context_load(0, link_context());
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    c.b_sel[0] = OP_IMM;
+    c.alu_op[0] = ALU_ADD;
+    p.context_load(1, c);
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, t << 8);
+      p.set_state(5, tied_links(t));
+    end
+    p.mask(8'hFF);
+    p.nop(6);
+    foreach (directions[i]) begin
+      // The first word of the first direction is popped after exactly eight
+      // cycles, the shortest distance for an empty path
+      if (i == 0) begin
+        p.exec(mesh_send(directions[i], 0));
+        p.nop(7);
+        p.exec(mesh_pop(directions[i]));
+      end
+      for (int k = (i == 0); k < bursts[i] + (i == 0); k++)
+        p.exec(mesh_send(directions[i], k));
+      p.nop(8);
+      for (int k = 0; k < MESH_ALTERNATE; k++) begin
+        p.exec(mesh_pop(directions[i]));
+        p.exec(mesh_send(directions[i], bursts[i] + (i == 0) + k));
+      end
+      p.nop(8);
+      for (int k = 0; k < bursts[i]; k++)
+        p.exec(mesh_pop(directions[i]));
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // Neighbour of tile t in direction d, or -1 off the array
+  function automatic int neighbour_tile(int t, int d);
+    int column;
+    int row;
+    int dx[8];
+    int dy[8];
+    dx = '{0, 1, 1, 1, 0, -1, -1, -1};
+    dy = '{1, 1, 0, -1, -1, -1, 0, 1};
+    column = t % 4 + dx[d];
+    row = t / 4 + dy[d];
+    if (column < 0 || column > 3 || row < 0 || row > 1)
+      return -1;
+    return 4 * row + column;
+  endfunction
+
+  function automatic int tied_links(int t);
+    int mask;
+    mask = 0;
+    for (int d = 0; d < 8; d++)
+      if (neighbour_tile(t, d) < 0)
+        mask |= 1 << d;
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Loop control
+  // ==========================================================================
+  //
+  // Every body word pushes its own immediate, so the result stream shows the
+  // path the sequencer took. Covered: a one-word inner body run once, inner
+  // and outer loops ending on one word, an explicit start, and a re-armed
+  // inner loop under an outer loop that starts inside it.
+
+  function automatic void loop_marker(vpa_program p, int marker);
+    exec_t e;
+    e = exec_blank();
+    e.ctx = 0;
+    e.cv = 1;
+    e.push = 1;
+    e.imm = marker;
+    p.exec(e);
+  endfunction
+
+  function automatic void loop_program(vpa_program p, output int markers[$]);
+    int outer;
+    int inner;
+    int start;
+    p.context_load(0, immediate_context());
+    p.nop(8);
+    markers.delete();
+
+    // One-word inner body run once
+    outer = p.loop(3);
+    loop_marker(p, 1);
+    inner = p.loop(1);
+    loop_marker(p, 2);
+    p.loop_end(inner);
+    loop_marker(p, 3);
+    p.loop_end(outer);
+    repeat (3)
+      markers = {markers, 1, 2, 3};
+
+    // Both loops end on a one-word body
+    outer = p.loop(2);
+    inner = p.loop(3);
+    loop_marker(p, 4);
+    p.loop_end(inner);
+    p.loop_end(outer);
+    repeat (6)
+      markers.push_back(4);
+
+    // Both loops end on a two-word body
+    outer = p.loop(2);
+    loop_marker(p, 5);
+    inner = p.loop(2);
+    loop_marker(p, 6);
+    loop_marker(p, 7);
+    p.loop_end(inner);
+    p.loop_end(outer);
+    repeat (2)
+      markers = {markers, 5, 6, 7, 6, 7};
+
+    // Explicit start
+    outer = p.loop(3);
+    loop_marker(p, 8);
+    p.loop_start(outer, p.here());
+    loop_marker(p, 9);
+    p.loop_end(outer);
+    markers = {markers, 8, 9, 9, 9};
+
+    // Re-armed inner loop, outer loop restarting inside it
+    outer = p.loop(2);
+    inner = p.loop(2);
+    p.words[inner][33] = 1'b1;
+    p.loop_start(outer, p.here());
+    loop_marker(p, 10);
+    loop_marker(p, 11);
+    p.loop_end(inner);
+    loop_marker(p, 12);
+    p.loop_end(outer);
+    repeat (2)
+      markers = {markers, 10, 11, 10, 11, 12};
+
+    // Single loop with a one-word body
+    outer = p.loop(4);
+    loop_marker(p, 13);
+    p.loop_end(outer);
+    repeat (4)
+      markers.push_back(13);
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // LINK reads that do not count
+  // ==========================================================================
+
+  // The multiplier selects LINK while off, and ALU 2 and 3 have B replaced
+  // by the product and the sorter; none of these reads LINK
+  function automatic void link_free_program(vpa_program p, bit reads);
+    context_t c;
+    exec_t e;
+    c = context_blank();
+    c.mul_a = OP_LINK;
+    c.mul_b = OP_LINK;
+    c.mul_mode = reads ? MUL_FOUR : MUL_OFF;
+    c.b_sel[2] = OP_LINK;
+    c.alu2_from_mul = 1;
+    c.b_sel[3] = OP_LINK;
+    c.alu3_from_sorter = 1;
+    p.mask(8'hFF);
+    p.context_load(0, c);
+    p.nop(8);
+    e = exec_blank();
+    e.cv = 1;
+    p.exec(e);
+    p.nop(8);
     p.halt();
   endfunction
 

@@ -46,8 +46,10 @@ Open (all listed in `signoff/pending`, nothing is signed off):
 - IR estimates miss both levels' limits (tile 0.86%, top 5.6% at the
   microcode store).
 - The Canny pair is not mapped, so run `canny` fails, its figure is missing,
-  and the coverage and mutant checks (which need every run passing) give no
-  figure. The Harris multiply node gives 2.00 px/cycle against 4.0.
+  and the coverage and mutant checks, which need every run passing, stay
+  open and out of the count. Over the eleven passing runs the mutant check
+  caught 26 of 30 and 16 of 20 at the top and 19 of 30 at the tile (bar 26).
+  The Harris multiply node gives 2.00 px/cycle against 4.0.
 - Both levels are over their planned sizes (tile 72,912 cells after the tree
   against a ceiling of 52,000).
 

@@ -438,22 +438,30 @@ Program           Run          Content
 ================= ============ ========================================================
 datapath          loopbuf      Four random contexts and 88 random EXECs, 66 broadcast
                                and 22 from the loop buffers in blocks of 8, 5 and 3
-                               loaded entries that rerun entries of earlier loads
+                               loaded entries that rerun entries of earlier loads,
+                               with a load of eight words for no tile before the
+                               second block
 packed operands   loopbuf      19 settings of the packed operands, each in context
                                ``i mod 4`` with the sorter on, so that each lane takes
-                               every tap code as ``p`` and as ``q``, three EXECs each
+                               every tap code as ``p`` and as ``q``, three EXECs each,
+                               the third at window offset 6 or 7
+operand selects   loopbuf      Word 0 of a context rewritten before each EXEC, so that
+                               operand A and the four operands B of every context take
+                               every code from 0 to 39, in two programs
 register readback loopbuf      SETR of all registers, then EXEC and CFG words whose low
                                bits look like a register write, then each register
-                               pushed as its two halves
+                               pushed as its two halves. Then GT and MAX in each ALU
+                               alone, in each lane mode, on operands that differ by
+                               tile and are equal in tile 0
 ALU sweep         loopbuf      Word 1 rewritten before each pair of EXECs, so that
                                every ALU shifts A both ways by every amount in every
                                lane mode, and runs every operation but PASSA and HADD
-                               on a shifted B; operand A differs from tile to tile
+                               on a shifted B, with operand A differing by tile
 loop control      axil         One-word bodies, an inner loop run once, two loops
                                ending on one word, an explicit start and a re-armed
                                inner loop
 LINK selects      axil         LINK selected by an idle multiplier and by B operands
-                               that word 3 replaces raises no error; with the
+                               that word 3 replaces raises no error, and with the
                                multiplier on it does
 stall probe       backpressure A loop that writes ``r1`` twice, one cycle apart, and
                                reads it six cycles after the first write, 160 times,
@@ -461,15 +469,19 @@ stall probe       backpressure A loop that writes ``r1`` twice, one cycle apart,
 ================= ============ ========================================================
 
 A write-back goes only to a register that none of the next five executed
-micro-ops reads, so each read sees one value however issue stalls. The
-stall probe is the exception: its read sees the first write only if issue
-never stalls, and no tile collects the 16 results that would raise the
-hold. In the datapath check, operands A and B0 of context ``c`` are the
-packed operands ``c`` and ``(c + 2) mod 4``. Window lanes 0 to 3 hold
-stored rows 0 to 3. Lane 4 holds word 0 of row 1 and zeros, because it
-advanced by two words with one word queued, and the packed-operand sweep
-sets lane 4 up the same way. Lane 5 holds two words written from the pack
+micro-ops reads, so each read sees one value however issue stalls. The stall
+probe is the exception. Its read sees the first write only if issue never
+stalls, and no tile collects the 16 results that would raise the hold. In
+the datapath check, operands A and B0 of context ``c`` are the packed
+operands ``c`` and ``(c + 2) mod 4``. Window lanes 0 to 3 hold stored rows 0
+to 3. Lane 4 holds word 0 of row 1 and zeros, because it advanced by two
+words with one word queued. Lane 5 holds two words written from the pack
 register, the second one seven cycles after its last byte, the shortest
 distance of the interface specification, section 7.8. Generator 0 is
-rewritten just before the lane 4 read with its base four rows lower, so
-that the read of ring row 5 finds stored row 1 only with the new setting.
+rewritten just before the lane 4 read with its base four rows lower, so that
+the read of ring row 5 finds stored row 1 only with the new setting. The
+packed-operand and select sweeps hold words 1 and 2 of stored rows 0 to 3 in
+lanes 0 to 3 and of row 2 in lane 5. Lane 4 holds word 1 of row 1 and zeros,
+because its queue is empty at the final advance by one word. The queue slot
+it would read then still holds a word of an earlier program, so an advance
+that took it instead of zeros shows at offsets 6 and 7.

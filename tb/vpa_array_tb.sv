@@ -1683,9 +1683,65 @@ module vpa_array_tb;
 
     test_datapath(0);
     test_packed();
+    for (int first = 0; first < 4; first += 2)
+      test_selects(first);
     test_readback();
     for (int sweep = 0; sweep < 2; sweep++)
       test_sweep(sweep);
+  endtask
+
+  // Window of the sweeps for tile t: words 1 and 2 of the rows, lane 4
+  // word 1 and zeros. Bytes past the frame's right edge are zero.
+  function automatic void sweep_window_of(int t, int width, output window_t w);
+    int row_of_lane[6];
+    int x;
+    row_of_lane = '{0, 1, 2, 3, 1, 2};
+    for (int lane = 0; lane < 6; lane++)
+      for (int column = 0; column < 16; column++) begin
+        x = t * width + 8 + column;
+        w[lane][column] = ((lane == 4 && column >= 8) || x >= frame_width)
+                        ? 0 : frame[row_of_lane[lane] * frame_width + x];
+      end
+  endfunction
+
+  // Every select code in operands A and B of two contexts
+  task automatic test_selects(int first);
+    geometry_t g;
+    vpa_program code;
+    window_t w;
+    exec_t e;
+    int unsigned registers[16];
+    int results;
+
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    foreach (registers[r])
+      registers[r] = $urandom();
+    code = new();
+    select_program(code, first, stride_of(g), g.raw_rows, registers);
+    load_program(code);
+    write_geometry(g, 1);
+    results = 2 * SELECT_CODES;
+    write_reg(REG_OUT_WIDTH, results);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_clear(8, results, 16);
+    for (int t = 0; t < 8; t++) begin
+      sweep_window_of(t, g.width, w);
+      for (int c = first; c < first + 2; c++)
+        for (int i = 0; i < SELECT_CODES; i++) begin
+          e = exec_blank();
+          e.offset = i % 8;
+          e.imm = select_immediate(c, i);
+          expected[t].push_back(datapath_value(select_config(c, i), e, registers, w) & 32'hFFFF);
+        end
+    end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    send_frame();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
   endtask
 
   // Every tap code in every packed-operand lane, on the stored rows
@@ -1694,7 +1750,6 @@ module vpa_array_tb;
     vpa_program code;
     window_t w;
     exec_t e;
-    int row_of_lane[6];
     int results;
 
     g = geometry(KERNEL_GAUSS, 8, 16, 4);
@@ -1707,15 +1762,11 @@ module vpa_array_tb;
     write_reg(REG_OUT_WIDTH, results);
     random_frame(g.strips * g.width + 2, g.rows);
     expect_clear(8, results, 16);
-    row_of_lane = '{0, 1, 2, 3, 1, 2};
     for (int t = 0; t < 8; t++) begin
       int unsigned registers[16];
       foreach (registers[r])
         registers[r] = 0;
-      for (int lane = 0; lane < 6; lane++)
-        for (int column = 0; column < 16; column++)
-          w[lane][column] = (lane == 4 && column >= 8)
-                          ? 0 : frame[row_of_lane[lane] * frame_width + t * g.width + column];
+      sweep_window_of(t, g.width, w);
       for (int i = 0; i < PACKED_CONFIGS; i++)
         for (int sample = 0; sample < 3; sample++) begin
           e = exec_blank();
@@ -1891,13 +1942,25 @@ module vpa_array_tb;
     code = new();
     readback_program(code, registers);
     load_program(code);
-    expect_clear(8, 32, 16);
-    for (int t = 0; t < 8; t++)
+    expect_clear(8, 32 + COMPARE_CONFIGS, 16);
+    for (int t = 0; t < 8; t++) begin
+      int unsigned tile_registers[16];
+      window_t w;
+      exec_t e;
       for (int r = 0; r < 16; r++) begin
         expected[t].push_back(registers[r] & 32'hFFFF);
         expected[t].push_back(registers[r] >> 16);
       end
-    run_pushes(32);
+      tile_registers = registers;
+      tile_registers[1] = compare_operand(registers[1], t, 1);
+      tile_registers[2] = compare_operand(registers[1], t, 2);
+      foreach (w[lane, column])
+        w[lane][column] = 0;
+      e = exec_blank();
+      for (int i = 0; i < COMPARE_CONFIGS; i++)
+        expected[t].push_back(datapath_value(compare_config(i), e, tile_registers, w) & 32'hFFFF);
+    end
+    run_pushes(32 + COMPARE_CONFIGS);
   endtask
 
   task automatic test_sweep(int sweep);

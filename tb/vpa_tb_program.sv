@@ -1159,6 +1159,14 @@ package vpa_tb_program;
       p.exec(d.ops[j]);
     next = DATAPATH_BROADCAST;
     for (int b = 0; b < DATAPATH_BLOCKS; b++) begin
+      // A load for no tile must leave every loop buffer alone
+      if (b == 1) begin
+        p.mask(8'h00);
+        p.load(8);
+        for (int k = 0; k < 8; k++)
+          p.exec(random_op(0));
+        p.mask(8'hFF);
+      end
       p.load(BLOCK_LOAD[b]);
       for (int k = 0; k < BLOCK_LOAD[b]; k++)
         p.exec(d.ops[next + k]);
@@ -1206,25 +1214,26 @@ package vpa_tb_program;
     return c;
   endfunction
 
+  // The third micro-op reads columns 8 and 9, which hold zeros in lane 4
   function automatic int packed_offset(int index, int sample);
-    return (index + 3 * sample + (sample == 2)) % 8;
+    return (sample == 2) ? 6 + index % 2 : (index + 3 * sample) % 8;
   endfunction
 
-  // Lanes 0 to 3 hold stored rows 0 to 3, lane 5 row 2, and lane 4 word 0
-  // of row 1 with zeros in cur
-  function automatic void packed_program(vpa_program p, int stride, int raw_rows);
+  // Lanes 0 to 3 hold words 1 and 2 of stored rows 0 to 3 and lane 5 those
+  // of row 2. Lane 4 holds word 1 of row 1 and zeros, because its queue is
+  // empty at the final advance by one word.
+  function automatic void sweep_window(vpa_program p, int stride, int raw_rows);
     exec_t e;
-    int ctx;
+    int row_of_lane[6];
+    row_of_lane = '{0, 1, 2, 3, 1, 2};
     p.mask(8'hFF);
     line_store_setup(p, stride, raw_rows);
     for (int k = 0; k < 12; k++) begin
-      if (k == 9)
-        continue;
       e = exec_blank();
       e.ls_op = LS_READ;
       e.lane = k / 2;
       e.word = k % 2;
-      e.row = (k / 2 < 4) ? k / 2 : k / 2 - 3;
+      e.row = row_of_lane[k / 2];
       e.seq_wait = (k == 0);
       p.exec(e);
     end
@@ -1232,6 +1241,26 @@ package vpa_tb_program;
     e = exec_blank();
     e.advance = 2;
     p.exec(e);
+    for (int lane = 0; lane < 6; lane++) begin
+      if (lane == 4)
+        continue;
+      e = exec_blank();
+      e.ls_op = LS_READ;
+      e.lane = lane;
+      e.word = 2;
+      e.row = row_of_lane[lane];
+      p.exec(e);
+    end
+    p.nop(2);
+    e = exec_blank();
+    e.advance = 1;
+    p.exec(e);
+  endfunction
+
+  function automatic void packed_program(vpa_program p, int stride, int raw_rows);
+    exec_t e;
+    int ctx;
+    sweep_window(p, stride, raw_rows);
     for (int c = 0; c < 4; c++)
       p.context_load(c, packed_config(c, 0));
     p.nop(6);
@@ -1256,12 +1285,88 @@ package vpa_tb_program;
   endfunction
 
   // ==========================================================================
+  // Operand select sweep
+  // ==========================================================================
+  //
+  // Word 0 of a context is rewritten before each micro-op, so that operand A
+  // and the four operands B of every context take every code from 0 to 39.
+  // The chain adds or XORs each operand at its own shift, so that every
+  // operand reaches the low half of the result. LINK reads give zero, with
+  // LINK_MASK set.
+
+  localparam int SELECT_CODES = 40;
+
+  function automatic context_t select_config(int ctx, int index);
+    context_t c;
+    c = packed_config(ctx, 0);
+    c.sorter = SORT_OFF;
+    c.alu3_from_sorter = 0;
+    c.a_sel = index % SELECT_CODES;
+    for (int k = 0; k < 4; k++) begin
+      c.b_sel[k] = (index + 8 * (k + 1)) % SELECT_CODES;
+      c.alu_op[k] = (k % 2 == 0) ? ALU_ADD : ALU_XOR;
+      c.alu_shift[k] = k + 1;
+    end
+    return c;
+  endfunction
+
+  function automatic int select_immediate(int ctx, int index);
+    return (16'h5A3C + 16'h1F1 * (SELECT_CODES * ctx + index)) & 16'hFFFF;
+  endfunction
+
+  function automatic void select_program(vpa_program p, int first, int stride, int raw_rows,
+                                         input int unsigned registers[16]);
+    exec_t e;
+    sweep_window(p, stride, raw_rows);
+    p.set_state(5, 8'hFF);
+    for (int c = first; c < first + 2; c++)
+      p.context_load(c, select_config(c, 0));
+    for (int r = 0; r < 16; r++)
+      p.setr(r, registers[r]);
+    p.nop(6);
+    for (int c = first; c < first + 2; c++)
+      for (int i = 0; i < SELECT_CODES; i++) begin
+        p.cfg(8 * c, context_word(select_config(c, i), 0));
+        e = exec_blank();
+        e.ctx = c;
+        e.cv = 1;
+        e.push = 1;
+        e.offset = i % 8;
+        e.imm = select_immediate(c, i);
+        p.exec(e);
+      end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
   // Register readback
   // ==========================================================================
   //
   // Registers set by SETR must keep their values through EXEC and CFG words
   // whose low bits look like register writes. Each register is then pushed
   // as its low and its high half.
+
+  // Compare check: ALU k alone runs GT or MAX on r1 and r2 in lane mode
+  // l, the other ALUs pass A on. Operands differ from tile to tile.
+  localparam int COMPARE_CONFIGS = 24;
+
+  function automatic context_t compare_config(int index);
+    context_t c;
+    int k;
+    c = context_blank();
+    k = index % 4;
+    c.a_sel = (k == 0) ? OP_R0 + 1 : OP_R0 + 2;
+    c.b_sel[k] = OP_R0 + ((k == 0) ? 2 : 1);
+    c.lanes = (index / 4) % 3;
+    c.alu_op[k] = (index < 12) ? ALU_GT : ALU_MAX;
+    return c;
+  endfunction
+
+  // Tile 0 compares equal operands
+  function automatic int unsigned compare_operand(int unsigned value, int t, int r);
+    return value ^ (32'h6A09_E667 * ((t == 0) ? 1 : 2 * t + r));
+  endfunction
 
   function automatic void readback_program(vpa_program p, input int unsigned registers[16]);
     context_t low;
@@ -1301,6 +1406,24 @@ package vpa_tb_program;
       e.push = 1;
       p.exec(e);
       e.ctx = 1;
+      p.exec(e);
+    end
+
+    // Compare check in context 2
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, compare_operand(registers[1], t, 1));
+      p.setr(2, compare_operand(registers[1], t, 2));
+    end
+    p.mask(8'hFF);
+    p.nop(6);
+    for (int i = 0; i < COMPARE_CONFIGS; i++) begin
+      p.cfg(16, context_word(compare_config(i), 0));
+      p.cfg(17, context_word(compare_config(i), 1));
+      e = exec_blank();
+      e.ctx = 2;
+      e.cv = 1;
+      e.push = 1;
       p.exec(e);
     end
     p.nop(8);

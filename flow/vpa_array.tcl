@@ -32,10 +32,20 @@ set west_pin_pitch_max 0.576
 # ============================================================================
 
 set place_density       0.55
-set place_timing_driven 1
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set max_routing_layer   M7
+
+# Legalization reach in um. A buffer that serves two fenced write lanes can
+# land inside a fence, and the nearest free row is then up to a channel's
+# length away.
+set legalize_displacement {150 150}
+
+# Timing-driven global placement stopped in its own buffering (RSZ-2008 on
+# an input port's net) once the write lanes were fenced. Setup is repaired
+# after the tree instead.
+set place_timing_driven 0
+
 set max_fanout          24
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

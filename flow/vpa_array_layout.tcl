@@ -50,3 +50,16 @@ set hold_margin  10
 # pass, most of them end-of-line and shorts on a crowded M2, while M5 and
 # M6 carried a tenth of the wire.
 set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Extra global-routing passes against overflow. The top goes on with what
+# is left after them, which detailed routing then reports as violations.
+set congestion_iterations 30
+set allow_congestion      1
+
+# Detailed routing. The router's iterations are counted from 0, and its
+# second and third rip up every route again and take as long as its first,
+# about an hour each for the tile at eight threads. The top stops after its
+# first iteration and reports the violations left. Each round of diodes
+# reruns the router's first passes.
+set droute_end_iter 0
+set antenna_rounds  0

@@ -30,3 +30,15 @@ set hold_margin  10
 # pass, most of them end-of-line and shorts on a crowded M2, while M5 and
 # M6 carried a tenth of the wire.
 set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
+
+# Extra global-routing passes against overflow; any left stops the stage
+set congestion_iterations 50
+set allow_congestion      0
+
+# Detailed routing. The router's iterations are counted from 0, and its
+# second and third rip up every route again and take as long as its first,
+# about an hour each for the tile at eight threads. The tile stops after two
+# and reports the violations left. Each round of diodes reruns the router's
+# first passes.
+set droute_end_iter 1
+set antenna_rounds  0

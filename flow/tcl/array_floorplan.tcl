@@ -98,6 +98,129 @@ dict for {index inst} $tiles {
 }
 
 # ============================================================================
+# Write-lane registers beside their tiles
+# ============================================================================
+
+# Each tile's line-store write register (73 bits and its clock gate) is fed
+# by the two lane words, which every tile shares, and drives only its own
+# tile's west pins. Left free, global placement kept all eight in the
+# control column, so 8 x 73 separate nets crossed the array in the three
+# 10.8 um channels and global routing could not remove the overflow there
+# (runs/array-clock-tree.rst, section 4). Fenced into the vertical channel
+# west of its tile, the register leaves two shared lane words to cross
+# instead. The fence stops a halo short of the tiles, like the rows.
+# The logic that only these registers feed or are fed by (the lane select,
+# the inverters after QN) joins them, since the legalizer cannot take it out
+# of a fence to the nearest free row.
+proc private_fanin {members levels} {
+  foreach inst $members {
+    dict set group [$inst getName] 1
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set added {}
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set candidate [$driver getInst]
+        set master [$candidate getMaster]
+        if {[dict exists $group [$candidate getName]] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        set private 1
+        foreach output [$candidate getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $group [[$load getInst] getName]]} {
+              set private 0
+            }
+          }
+          if {[llength [[$output getNet] getBTerms]] > 0} {
+            set private 0
+          }
+        }
+        if {$private} {
+          dict set group [$candidate getName] 1
+          lappend added $candidate
+        }
+      }
+
+      # The inverters after the QN outputs, toward the tile's pins
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set candidate [$load getInst]
+          set master [$candidate getMaster]
+          if {![$load isInputSignal] || [dict exists $group [$candidate getName]]
+              || [$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          set private 1
+          foreach input [$candidate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            set source [[$input getNet] getFirstOutput]
+            if {$source eq "NULL" || ![dict exists $group [[$source getInst] getName]]} {
+              set private 0
+            }
+          }
+          if {$private} {
+            dict set group [$candidate getName] 1
+            lappend added $candidate
+          }
+        }
+      }
+    }
+    if {[llength $added] == 0} {
+      break
+    }
+    lappend members {*}$added
+  }
+  return $members
+}
+
+foreach index [lsort -integer [dict keys $tiles]] {
+  set tile_box [[dict get $tiles $index] getBBox]
+  set x_max [expr {[$tile_box xMin] - round($macro_halo * $dbu)}]
+  set x_min [expr {[$tile_box xMin] - round(($channel - $macro_halo) * $dbu)}]
+  set members {}
+  foreach inst [$block getInsts] {
+    # The database keeps the netlist's escapes before each bracket
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_distribution.g_tile\\\[$index\\\].*" $name]
+        || [string match "u_distribution.lsw_valid\\\[$index\\\]*" $name]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] < 74} {
+    error "array_floorplan: write register of tile $index has [llength $members] cells, expected at least 74"
+  }
+  set registers [llength $members]
+  set members [private_fanin $members 6]
+  set region [odb::dbRegion_create $block "write_lane_$index"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x_min [$tile_box yMin] $x_max [$tile_box yMax]
+  set group [odb::dbGroup_create $region "write_lane_$index"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: write lane %d fenced west of its tile, %d registers and %d cells of their own logic" \
+    $index $registers [expr {[llength $members] - $registers}]]
+}
+
+# ============================================================================
 # Microcode store
 # ============================================================================
 

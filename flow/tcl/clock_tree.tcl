@@ -103,7 +103,7 @@ foreach entry $sram_clock_pins {
 
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+legalize
 
 # ============================================================================
 # Timing repair
@@ -118,7 +118,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 connect_supplies

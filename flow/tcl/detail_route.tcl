@@ -20,13 +20,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list \
   -output_drc $report_dir/detail_route.drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $droute_end_iter \
   -or_seed 42 \
   -verbose 1]
 detailed_route {*}$route_args
 
 # Each round of diodes needs the router again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

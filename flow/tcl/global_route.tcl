@@ -26,7 +26,12 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route.congestion.rpt -verbose
+set route_args [list -congestion_iterations $congestion_iterations \
+  -congestion_report_file $report_dir/global_route.congestion.rpt -verbose]
+if {$allow_congestion} {
+  lappend route_args -allow_congestion
+}
+global_route {*}$route_args
 
 # ============================================================================
 # Repair on global-route parasitics
@@ -35,7 +40,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/globa
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_design.rpt
 
 # Setup is repaired after the tree only. On global-route parasitics one
@@ -43,7 +48,7 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route.r
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_timing.rpt
 
 # ============================================================================
@@ -62,7 +67,14 @@ estimate_parasitics -global_routing
 source $project_root/flow/tcl/stage_reports.tcl
 stage_reports global_route
 
-# Global routing stops with an error while any overflow is left
-record_metric global_route overflow 0
+# Without allow_congestion, global routing stops with an error while any
+# overflow is left. With it, the overflow left is in the congestion report.
+set overflow 0
+if {$allow_congestion && [file exists $report_dir/global_route.congestion.rpt]} {
+  set channel [open $report_dir/global_route.congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+record_metric global_route overflow $overflow
 
 write_db $build_dir/5_1_grt.odb

@@ -8,6 +8,16 @@ source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
 read_db $build_dir/3_1_global.odb
 read_sdc $sdc_file
 
+# Fences guide global placement only. Repair buffers join no group, and the
+# legalizer would have to carry each one that lands in a fence out of it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,7 +32,7 @@ set_max_fanout $max_fanout [current_design]
 
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 
 # ============================================================================
 # Setup repair
@@ -33,7 +43,7 @@ detailed_placement
 # failing by up to a nanosecond, a full pass did not end within 20 minutes.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -skip_last_gasp
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -31,8 +31,8 @@ set_max_fanout $max_fanout [current_design]
 
 # CI places without timing to stay within its time, which changes nothing
 # that its checks read.
-if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
-  set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
+if {[info exists ::env(PLACE_TIMING_DRIVEN)] && !$::env(PLACE_TIMING_DRIVEN)} {
+  set place_timing_driven 0
 }
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement -density $place_density -routability_driven {*}$timing_option
@@ -41,7 +41,7 @@ source $project_root/flow/tcl/scan_stitch.tcl
 global_connect
 
 # Legal at once, so that halos, rows and rails can be checked here
-detailed_placement
+legalize
 
 # ============================================================================
 # Reports

@@ -20,3 +20,12 @@ proc record_metric {stage name value} {
   puts $channel "$name $value"
   close $channel
 }
+
+# Legalization, with the level's reach where it sets one
+proc legalize {} {
+  if {[info exists ::legalize_displacement]} {
+    detailed_placement -max_displacement $::legalize_displacement
+  } else {
+    detailed_placement
+  }
+}

@@ -326,65 +326,129 @@ left out.
 6.2 Mapping
 -----------
 
-The Canny pair is not mapped. The bench accepts ``+test=canny`` but the run
-fails at once with a message, so no ``canny_px_per_cycle`` figure is
-printed. A mapping within the existing micro-op set was worked out as far as
-the budget below, and no program was written. The binding resources are the
-four contexts of a tile, the single post-stage result of a micro-op and the
-fixed register selects of a context.
+Tile ``t`` of the south row (tile A) and tile ``t + 4`` above it (tile B)
+form a pair, joined by the n link from A to B. ``STRIP_TILES`` is 0x0F and
+``RESULT_TILES`` 0xF0, so the splitter writes each strip into an A tile and
+the B tile returns its results. Both tiles of every pair run the same
+broadcast micro-ops in lockstep, but each holds its own contexts, address
+generators and registers, loaded under MASK before the frame. A micro-op
+therefore does one thing in A and another in B.
 
-The micro-ops found for one pixel are listed in the following table. Tile A
-holds the input and median planes and tile B the packed plane. ``x`` is the
-word ``(|gx|, |gy|)`` in two 16-bit lanes, ``a = |gx|``, ``b = |gy|`` and
-``s = a + b``.
+An input row ``i`` is handled in three passes, which stack the graph's
+stages with a lag of two rows each:
 
-====== ==== ================================================= ================================
-Kind   Tile Units                                             Result
-====== ==== ================================================= ================================
-MED    A    sorter, median of window A                        median byte, packed
-SX     A    Sobel pair on window B taps, ALU 2 ABS            ``x``
-SG     A    ALU 0 ``PK0 + (PK1 << 1)``, ALU 1 GT against      1 when ``gx`` and ``gy`` have
-            ``PK3 = -PK2``, ALU 2 HADD, ALU 3 AND 1           opposite signs
-NF0    any  ALU 0 HADD of ``x`` plus ``x << 2``, ALU 1 HADD,  ``5b >= 2a`` (from
-            ALU 2 adds the product ``-7a``, ALU 3 GT          ``5s - 7a``)
-NF2    any  ALU 0 HADD, ALU 1 SHL 1, ALU 2 ``7a`` minus it,   ``5a >= 2b`` (from
-            ALU 3 GT                                          ``7a - 2s``)
-DIR    B    one or two micro-ops on the flags                 direction code
-PACK   B    ALU 0 HADD, ALU 1 MIN 1023, ALU 2 AND ``0xFFF0``, ``m6 << 2 | dir``, packed
-            ALU 3 adds ``dir << 2``, post shift 2
-FIN    B    sorter suppression, ``PK0`` = centre in both      thresholded result, pushed
-            lanes, ALU 0 GT against ``(4 THRESH0 - 1,
-            4 THRESH1 - 1)``, ALU 1 SHL 7, ALU 2 HADD,
-            ALU 3 MIN with the sorter result ``<< 7``
-====== ==== ================================================= ================================
+1. Median. A forms plane row ``i`` of ``M`` from input rows ``i`` to
+   ``i + 2`` in window B and packs it into its own line store.
+2. Gradient. A reads ``M`` rows ``i - 2`` to ``i`` in window A and sends
+   three words a pixel to B, which forms packed row ``i - 2`` and writes it
+   into its line store.
+3. Suppression. B alone, under ``MASK 0xF0``, reads packed rows ``i - 4``
+   to ``i - 2`` in window A and pushes output row ``i - 4``. The mask keeps
+   the push bit away from A, whose result FIFO is never read.
 
-FIN gives the threshold of the model only for ``1 <= THRESH0 <= THRESH1``
-and ``THRESH1 >= 2``. No single micro-op was found for DIR, so nine kinds of
-micro-op share the eight contexts of a pair, and tile B needs ``x``, the
-flag of NF0 and the sign bit from tile A through one link FIFO, in the order
-in which they were sent. A value handed from one micro-op to the next passes
-through a register that the context fixes, so it is rewritten once a pixel
-and every read falls between the write it needs, 6 cycles earlier, and the
-next one, as in the Harris stream (section 5.3). A kind without a context of
-its own is loaded with CFG words inside the row loop, one issue cycle a word
-and about four words a switch.
+The micro-ops of one pixel are listed in the following table, with the
+context that each tile runs. ``u = (gx, gy)`` in two 16-bit lanes,
+``a = |gx|``, ``b = |gy|``, and a sign test is 1 when ``gx`` and ``gy``
+have the same sign in the sense of section 6.1.
 
-Two further costs come from broadcast. The push bit belongs to the
-micro-op, so tile A would push with tile B, and tile A's result FIFO is
-never read, so a push to it when full sets the link error flag. The pushes
-of tile B therefore need MASK words, a cycle each, or must run from tile
-B's loop buffer. Each stage needs its input rows complete, so an output row
-is made six row iterations after the median row it comes from. The first
-six iterations push nothing valid, and the row loop must be split into one
-without pushes and one with them, which doubles the row code within the 256
-microcode words.
+===== ==== ======= ========================================================= ======================================
+Pass  Tile Context Units                                                     Result
+===== ==== ======= ========================================================= ======================================
+1     A    3       sorter, median of window B                                median byte, packed
+2     A    2       swapped Sobel pair, ABS, SHL 1                            ``r1 = (2b, 2a)``
+2     A    0       Sobel pair, post source ALU 1                             ``r0 = u``, sent
+2     A    1       ``5u``, ABS, ``r1`` minus it, XOR ``0xFFFF0000``           ``(2b - 5a, 5b - 2a - 1)``, sent
+2     A    3       swapped Sobel pair XOR ``r0``, GT ``-1``                  sign test in both lanes, sent
+2     B    2       ABS, HADD, MIN 1023, AND ``0xFFF0``, post shift 2         ``r2 = 4 min(63, (a + b) >> 4)``
+2     B    0       GT ``(0, -2)``, HADD with ``r2``                          ``r0 = r2 + [2b > 5a] + [5b >= 2a]``
+2     B    1       ``r0`` AND sign test, SHL 1, ADD ``r0``                   packed byte ``m6 << 2 | dir``, packed
+3     B    3       sorter suppression, ``PK0`` = centre in both lanes, GT    thresholded result, pushed
+                   ``(4 THRESH0 - 1, 4 THRESH1 - 1)``, SHL 7, HADD, MIN with
+                   the sorter result ``<< 7``
+===== ==== ======= ========================================================= ======================================
 
-With the contexts that fit and rewrites for the rest, a pair issues about 9
-to 12 cycles a pixel, that is 0.3 to 0.45 px/cycle for the array against
-the 4.0 required. This is an estimate from the micro-op count and has not
-been measured. The direction would take a single micro-op with an operand
-``B`` whose 16-bit lanes are swapped, because ``(2a - 5b, 2b - 5a)`` is
-then ``2x - 5 swap(x)``.
+The two ratio tests add up to the direction code 0 or 2, and to 1 in the
+diagonal case. A diagonal with agreeing signs is the only code 1 that the
+last micro-op turns into 3, since its AND keeps the low bit only when the
+sign test is 1. The last step of suppression gives the threshold of the
+model only for ``1 <= THRESH0 <= THRESH1`` and ``THRESH1 >= 2``, which the
+bench keeps to. Context 3 holds the median during pass 1 in both tiles.
+Its words 0, 2 and 3 are written back by CFG for the sign test in A at the
+start of pass 2 and for suppression in B at the start of pass 3, nine
+issue cycles a row.
+
+In pass 2 pixel ``j`` of group ``g`` starts at cycle ``t = 70g + 7j``. The
+slot use of a pixel is given in the following table. A value handed from
+one micro-op to the next through a register is read 6 cycles or more
+after its write and before the next pixel's write becomes visible, and
+B pops each link word exactly 8 cycles after A issued it, so the words
+leave the FIFO in the order in which they were sent.
+
+====== ================================ ===================================
+Cycle  Tile A                           Tile B
+====== ================================ ===================================
+t      swapped gradient, writes ``r1``
+t + 3  gradient, writes ``r0``, sends
+t + 9  ratio tests, sends
+t + 11                                  magnitude, pops, writes ``r2``
+t + 15 sign test, sends
+t + 17                                  code, pops, writes ``r0``
+t + 23                                  packed byte, pops, packs
+====== ================================ ===================================
+
+Every slot of the same cycle modulo 7 uses the same context number, so A
+and B can share a slot, and the tile whose micro-op it is not runs its own
+context without a register, link or pack effect that matters. Both tiles
+set ``LINK_MASK`` to 0x10, because A's pops read its tied-off south link
+and B's contexts that select ``LINK`` also run in slots where its FIFO can
+be empty. The three reads of the next plane word fall in free slots of
+each group, the window advances after the last sign test of the group
+(cycle ``70g + 64``), and the packed word of group ``g`` is written at
+cycle ``70g + 79``, seven cycles after its last byte. Planes stored one
+group late sit one word up in their rows, so a write that is issued after
+the word counter has stepped still lands on its own word.
+
+The line stores hold the rows listed in the following table. Every row
+has a stride of 4 words and the generators count rows modulo the ring
+size, so the row offsets of a pass stay fixed.
+
+====== =========================== ================== =====================
+Tile   Ring                        Words              Generator
+====== =========================== ================== =====================
+A      input rows, ``RAW_ROWS`` 4  0 to 15            0
+A      median rows, 3              16 to 27           1
+A      spare row, pass 2 writes    32 to 35           2
+B      packed rows, 3              0 to 11            0 (reads), 2 (writes)
+B      spare row, pass 1 writes    32 to 35           1
+====== =========================== ================== =====================
+
+The output row of pass 3 lags the input by four rows, so the first four
+rows push nothing. The outer row loop has an explicit start at the first
+word of pass 1, and the inner LOOP placed right after it runs passes 1 and
+2 five times before pass 3 is first reached. Later outer iterations enter
+at the explicit start and run the three passes once each, so the program
+issues ``ROWS - 2`` rows of passes 1 and 2 and ``ROWS - 6`` of pass 3
+without a copy of the row code. The constants, contexts and generators are
+loaded by a setup program of 90 words, started once before the frame, and
+the frame program takes 239 of the 256 microcode words.
+
+That program is unrolled over the groups of a row, because the inner loop
+level is taken by the first five rows. It therefore fits only strips of
+``W <= 14`` (two groups in pass 2), and with four strips the geometry rule
+of the interface specification, section 4, asks for ``W >= 14``. The bench
+runs exactly that geometry.
+
+A row takes 235 issue cycles: 42 for the median, 165 for the gradient and
+28 for suppression. Four pairs of 14 results in 235 cycles give 0.24
+px/cycle, and run ``test=canny`` measured 0.24 px/cycle (section 8)
+against the 4.0 required. The binding resource is micro-op issue in pass
+2. Each pixel holds 7 issue cycles there, four micro-ops in A and three in
+B, and the period cannot be shorter. B needs two register hand-offs of
+6 cycles each between its pops, and because the pops keep the link order,
+A must send the second and third words at least 6 cycles apart. Both are
+formed from ``r0``, which holds one pixel's gradient for only as many
+cycles as the period, so the period is at least 7. The four contexts of
+A are all taken by pass 2, so the median needs a pass of its own.
 
 7. Harris pair
 ==============
@@ -420,7 +484,7 @@ filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 workload     8 strips of 24, 30 rows, 16-bit  2.00 px/cycle
 links        chain 1, 512 words               1.00 words/cycle
-Canny pair   not mapped                       not measured
+canny        4 strips of 14, 12 rows, 8-bit   0.24 px/cycle
 Harris pair  not mapped                       not measured
 ============ ================================ =================
 
@@ -448,6 +512,9 @@ packed operands   loopbuf      19 settings of the packed operands, each in conte
 operand selects   loopbuf      Word 0 of a context rewritten before each EXEC, so that
                                operand A and the four operands B of every context take
                                every code from 0 to 39, in two programs
+multiplier        loopbuf      Word 2 rewritten before each EXEC, so that both
+selects                        multiplier operands of every context take every window
+                               tap, with the 16x16 product entering ALU 2 unshifted
 register readback loopbuf      SETR of all registers, then EXEC and CFG words whose low
                                bits look like a register write, then each register
                                pushed as its two halves. Then GT and MAX in each ALU
@@ -466,7 +533,22 @@ LINK selects      axil         LINK selected by an idle multiplier and by B oper
 stall probe       backpressure A loop that writes ``r1`` twice, one cycle apart, and
                                reads it six cycles after the first write, 160 times,
                                while ``m_axis_tready`` drops for 60 cycles in every 150
+loop checks       links        Eight loop-buffer entries loaded and run, then three
+                               loaded and all eight run again. A broadcast sent while
+                               the last micro-op of tile 0's loop waits for a link word.
+                               Eight words in every direction from the loop buffers,
+                               one a direction every eight cycles, to neighbours that
+                               pop only after WAITLB
 ================= ============ ========================================================
+
+In the loop checks every tile pushes ``(tile << 8)`` plus an immediate, so
+an entry written by a load meant for another entry shows in the second run.
+Tile 0 is in loop mode until its last micro-op has popped the word from
+tile 1, so it must not execute the broadcast that arrives meanwhile. A path
+holds ten words at ``LINK_DEPTH`` 2, so eight words a direction never make
+a sender wait (interface specification, section 7.9). A sender that waited
+would never reach the end of its loop, because the pops come after WAITLB,
+and the run would fail on the missing results.
 
 A write-back goes only to a register that none of the next five executed
 micro-ops reads, so each read sees one value however issue stalls. The stall

@@ -694,7 +694,10 @@ explicit start is the first body word of a re-armed inner LOOP placed right
 after it therefore spends no cycle on LOOP words after its first iteration.
 Both loops may end at the same word, and the outer body can hold no other
 loop. A program must not enter a loop body from outside except through its
-LOOP word or through such an explicit start.
+LOOP word or through such an explicit start. Without bit 33, an inner loop
+that has run out leaves its level. An outer explicit start at its first
+body word then runs that body once in every later outer iteration, and its
+end word has no effect while the inner loop is not armed.
 
 The sequencer counts output rows (``out_row``): one for each issued EXEC with
 ``row_end``, and one for each completed WAITLB that follows an LBRUN with

@@ -361,8 +361,10 @@ module vpa_array_tb;
     if (!code.fits())
       fail($sformatf("program of %0d words from %0d does not fit the microcode store",
                      code.words.size(), code.base));
+    // The slave holds the last low half, so a repeated one is not written again
     foreach (code.words[i]) begin
-      write_reg(REG_UCODE + 12'(8 * (code.base + i)), code.words[i][31:0]);
+      if (i == 0 || code.words[i][31:0] != code.words[i - 1][31:0])
+        write_reg(REG_UCODE + 12'(8 * (code.base + i)), code.words[i][31:0]);
       write_reg(REG_UCODE + 12'(8 * (code.base + i) + 4), code.words[i][63:32]);
     end
   endtask
@@ -786,6 +788,75 @@ module vpa_array_tb;
     run_filter(g, rate);
     $display("FIGURE harris_px_per_cycle %0.2f", rate);
     check_rate(rate, harris_expected_rate(g.strips, g.width));
+  endtask
+
+  // ==========================================================================
+  // Run: Canny pair
+  // ==========================================================================
+
+  // Tiles 0 to 3 take the strips and tiles 4 to 7 return the results. The
+  // mapping needs 1 <= THRESH0 <= THRESH1 and THRESH1 >= 2.
+  task automatic test_canny();
+    geometry_t g;
+    vpa_program code;
+    plane_t result;
+    logic [31:0] error_flags;
+    int low;
+    int high;
+    int out_rows;
+    int result_width;
+    real rate;
+    g = geometry(KERNEL_GAUSS, 4, 14, 12);
+    g.strip_tiles = CANNY_TILES_A;
+    g.result_tiles = CANNY_TILES_B;
+    g.strip_limit = g.width + 6;
+    out_rows = g.rows - 6;
+    low = $urandom_range(12, 4);
+    high = $urandom_range(30, low + 1);
+
+    // Contexts, constants and generators in a program of their own
+    code = new();
+    canny_setup_program(code);
+    load_program(code);
+    write_geometry(g, 3);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'd4, 8'(CANNY_STRIDE), 8'(CANNY_INPUT)});
+    write_reg(REG_THRESH0, low);
+    write_reg(REG_THRESH1, high);
+    start_program();
+    wait_done(100);
+
+    // Frame
+    code = new();
+    canny_program(code, g.width, out_rows);
+    load_program(code);
+    random_frame(g.strips * g.width + 6, g.rows);
+    canny_frame(frame, frame_width, frame_rows, low, high, result);
+    result_width = frame_width - 6;
+    expect_clear(g.strips, g.width, 8);
+    for (int s = 0; s < g.strips; s++)
+      for (int row = 0; row < out_rows; row++)
+        for (int col = 0; col < g.width; col++)
+          expected[s].push_back(result[row * result_width + s * g.width + col]);
+    frame_loaded = 1;
+    monitor_on = 1;
+    start_program();
+    stream_busy = 1;
+    fork
+      send_frame();
+    join_none
+    wait_results(400 * g.rows + 5000);
+    wait (stream_busy == 0);
+    wait_done(100);
+    frame_loaded = 0;
+    read_reg(REG_ERR, error_flags);
+    if (error_flags !== 32'h0)
+      fail($sformatf("ERR 0x%08h after the Canny frame", error_flags));
+    rate = measured_rate(2, out_rows - 2, g.strips * g.width);
+    $display("FIGURE canny_px_per_cycle %0.2f", rate);
+
+    // One column past the limit
+    g.width++;
+    expect_geometry_error(g, 3, g.strips * g.width + 6, "Canny strip one column over its limit");
   endtask
 
   // ==========================================================================
@@ -1610,6 +1681,36 @@ module vpa_array_tb;
 
     run_mesh('{DIR_N, DIR_NE, DIR_E, DIR_SE}, '{10, 6, 9, 7});
     run_mesh('{DIR_S, DIR_SW, DIR_W, DIR_NW}, '{7, 10, 6, 8});
+    run_loop_checks();
+  endtask
+
+  // Loop-buffer entries, a broadcast to a waiting loop, and full paths in
+  // loop mode
+  task automatic run_loop_checks();
+    vpa_program code;
+    geometry_t g;
+    int results[$];
+    code = new();
+    loop_check_program(code);
+    load_program(code);
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    write_geometry(g, 0);
+    write_reg(REG_ROW_WIDTH, 8 * 16);
+    write_reg(REG_OUT_WIDTH, LOOP_CHECK_RESULTS);
+    expect_clear(8, LOOP_CHECK_RESULTS, 16);
+    for (int t = 0; t < 8; t++) begin
+      results.delete();
+      loop_check_expected(t, results);
+      foreach (results[k])
+        expected[t].push_back(results[k]);
+    end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    wait_results(20000);
+    wait_done(200);
+    expect_reg(REG_ERR, 32'h0, 32'h1 << ERR_LINK);
   endtask
 
   // Every tile bursts towards each direction and pops the opposite FIFO
@@ -1685,6 +1786,7 @@ module vpa_array_tb;
     test_packed();
     for (int first = 0; first < 4; first += 2)
       test_selects(first);
+    test_multiplier_selects();
     test_readback();
     for (int sweep = 0; sweep < 2; sweep++)
       test_sweep(sweep);
@@ -1733,6 +1835,45 @@ module vpa_array_tb;
           e.offset = i % 8;
           e.imm = select_immediate(c, i);
           expected[t].push_back(datapath_value(select_config(c, i), e, registers, w) & 32'hFFFF);
+        end
+    end
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    send_frame();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  // Window taps as both multiplier operands of every context
+  task automatic test_multiplier_selects();
+    geometry_t g;
+    vpa_program code;
+    window_t w;
+    exec_t e;
+    int unsigned registers[16];
+    int results;
+
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    foreach (registers[r])
+      registers[r] = 0;
+    code = new();
+    multiplier_select_program(code, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    results = 4 * MULTIPLIER_TAPS;
+    write_reg(REG_OUT_WIDTH, results);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_clear(8, results, 16);
+    for (int t = 0; t < 8; t++) begin
+      sweep_window_of(t, g.width, w);
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < MULTIPLIER_TAPS; i++) begin
+          e = exec_blank();
+          e.offset = i % 8;
+          expected[t].push_back(datapath_value(multiplier_config(c, i), e, registers, w) & 32'hFFFF);
         end
     end
     monitor_on = 1;
@@ -2148,13 +2289,17 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "canny") begin
+      test_canny();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "median", "narrow", "axil", "backpressure", "resets", "phase", "geometry",
-      "links", "loopbuf", "workload": ;
-      "canny": begin
-        fail("the Canny pair is not mapped (graph datasheet, section 6.2), so canny_px_per_cycle is not measured");
-        finish_run();
-      end
+      "links", "loopbuf", "workload", "canny": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();

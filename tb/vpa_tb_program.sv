@@ -790,6 +790,493 @@ package vpa_tb_program;
   endfunction
 
   // ==========================================================================
+  // Canny pair
+  // ==========================================================================
+  //
+  // Tile A of a pair holds the input and median planes, tile B the packed
+  // plane. A row runs three passes: the median in A, the gradient in both
+  // tiles with three link words a pixel from A to B, and suppression in B
+  // alone, whose pushes are masked away from A. Both tiles run every
+  // broadcast micro-op, each with its own contexts.
+
+  localparam int CANNY_TILES_A = 8'h0F;
+  localparam int CANNY_TILES_B = 8'hF0;
+  localparam int CANNY_STRIDE  = 4;
+  localparam int CANNY_INPUT   = 0;
+  localparam int CANNY_PLANE   = 16;
+  localparam int CANNY_SPARE   = 32;
+
+  // Registers: r0 to r2 carry pixel values, r6 to r13 constants
+  localparam int CANNY_LOW12    = 6;
+  localparam int CANNY_ONES     = 7;
+  localparam int CANNY_FLIP     = 8;
+  localparam int CANNY_MINUS    = 9;
+  localparam int CANNY_CAP      = 10;
+  localparam int CANNY_BOUND    = 11;
+  localparam int CANNY_PAIR     = 12;
+  localparam int CANNY_THRESH   = 13;
+
+  // Gradient pass: one pixel every 7 cycles, a group of eight every 70.
+  // Offsets from the pixel's first micro-op.
+  localparam int CANNY_PIXEL    = 7;
+  localparam int CANNY_GROUP    = 70;
+  localparam int CANNY_SWAP_AT  = 0;
+  localparam int CANNY_GRAD_AT  = 3;
+  localparam int CANNY_TEST_AT  = 9;
+  localparam int CANNY_SIGN_AT  = 15;
+  localparam int CANNY_MAG_AT   = 11;
+  localparam int CANNY_CODE_AT  = 17;
+  localparam int CANNY_PACK_AT  = 23;
+  localparam int CANNY_WRITE_AT = 79;
+
+  function automatic context_t canny_sobel(bit swapped);
+    context_t c;
+    c = sobel_context();
+    if (swapped) begin
+      set_packed(c, 0, 0, TAP_A + 6, TAP_A + 0, 1);
+      set_packed(c, 0, 1, TAP_A + 2, TAP_A + 0, 1);
+      set_packed(c, 1, 0, TAP_A + 7, TAP_A + 1, 1);
+      set_packed(c, 1, 1, TAP_A + 5, TAP_A + 3, 1);
+      set_packed(c, 2, 0, TAP_A + 8, TAP_A + 2, 1);
+      set_packed(c, 2, 1, TAP_A + 8, TAP_A + 6, 1);
+    end
+    c.alu_op[2] = ALU_PASSA;
+    c.alu_op[3] = ALU_PASSA;
+    c.post_sat = SAT_NONE;
+    return c;
+  endfunction
+
+  // A, context 0: (gx, gy) from ALU 1
+  function automatic context_t canny_gradient();
+    context_t c;
+    c = canny_sobel(0);
+    c.post_source = POST_ALU1;
+    return c;
+  endfunction
+
+  // A, context 2: twice (|gy|, |gx|)
+  function automatic context_t canny_swapped();
+    context_t c;
+    c = canny_sobel(1);
+    c.alu_op[2] = ALU_ABS;
+    c.alu_op[3] = ALU_SHL;
+    c.alu_shift[3] = 1;
+    return c;
+  endfunction
+
+  // A, context 1: (2|gy| - 5|gx|, 2|gx| - 5|gy|) with the high lane inverted,
+  // so that B tests 2b > 5a and 5b >= 2a with one compare
+  function automatic context_t canny_ratio();
+    context_t c;
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    c.a_sel = OP_R0;
+    c.b_sel[0] = OP_R0;
+    c.alu_op[0] = ALU_ADD;
+    c.alu_shift[0] = 2;
+    c.alu_op[1] = ALU_ABS;
+    c.b_sel[2] = OP_R0 + 1;
+    c.alu_op[2] = ALU_RSUB;
+    c.b_sel[3] = OP_R0 + CANNY_FLIP;
+    c.alu_op[3] = ALU_XOR;
+    return c;
+  endfunction
+
+  // A, context 3 outside the median pass: (gy, gx) XOR (gx, gy), then 1 in
+  // both lanes when the signs agree
+  function automatic context_t canny_sign();
+    context_t c;
+    c = canny_sobel(1);
+    c.b_sel[2] = OP_R0;
+    c.alu_op[2] = ALU_XOR;
+    c.b_sel[3] = OP_R0 + CANNY_MINUS;
+    c.alu_op[3] = ALU_GT;
+    return c;
+  endfunction
+
+  // Context 3 in the median pass, words 0, 2 and 3 only
+  function automatic context_t canny_median();
+    context_t c;
+    c = context_blank();
+    c.sorter = SORT_MEDIAN_B;
+    c.post_source = POST_SORTER;
+    c.post_sat = SAT_U8;
+    return c;
+  endfunction
+
+  // B, context 2: 4 x min(63, (|gx| + |gy|) >> 4) from the first link word
+  function automatic context_t canny_magnitude();
+    context_t c;
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    c.a_sel = OP_LINK;
+    c.alu_op[0] = ALU_ABS;
+    c.alu_op[1] = ALU_HADD;
+    c.b_sel[2] = OP_R0 + CANNY_CAP;
+    c.alu_op[2] = ALU_MIN;
+    c.b_sel[3] = OP_R0 + CANNY_LOW12;
+    c.alu_op[3] = ALU_AND;
+    c.post_shift = 2;
+    return c;
+  endfunction
+
+  // B, context 0: the magnitude plus the number of passed ratio tests, which
+  // is the direction except for the diagonals
+  function automatic context_t canny_code();
+    context_t c;
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    c.a_sel = OP_LINK;
+    c.b_sel[0] = OP_R0 + CANNY_BOUND;
+    c.alu_op[0] = ALU_GT;
+    c.b_sel[1] = OP_R0 + 2;
+    c.alu_op[1] = ALU_HADD;
+    c.post_source = POST_ALU1;
+    return c;
+  endfunction
+
+  // B, context 1: a diagonal (odd code) with agreeing signs becomes 3
+  function automatic context_t canny_pack();
+    context_t c;
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    c.a_sel = OP_R0;
+    c.b_sel[0] = OP_LINK;
+    c.alu_op[0] = ALU_AND;
+    c.alu_op[1] = ALU_SHL;
+    c.alu_shift[1] = 1;
+    c.b_sel[2] = OP_R0;
+    c.alu_op[2] = ALU_ADD;
+    c.post_sat = SAT_U8;
+    return c;
+  endfunction
+
+  // B, context 3: suppression, then 255, 128 or 0 from the centre byte
+  // against (4 THRESH0 - 1, 4 THRESH1 - 1)
+  function automatic context_t canny_final();
+    context_t c;
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    set_packed(c, 0, 0, TAP_A + 4, TAP_ZERO, 0);
+    set_packed(c, 0, 1, TAP_A + 4, TAP_ZERO, 0);
+    c.a_sel = OP_PK0;
+    c.b_sel[0] = OP_R0 + CANNY_THRESH;
+    c.alu_op[0] = ALU_GT;
+    c.alu_op[1] = ALU_SHL;
+    c.alu_shift[1] = 7;
+    c.alu_op[2] = ALU_HADD;
+    c.alu_op[3] = ALU_MIN;
+    c.alu_shift[3] = 7;
+    c.alu3_from_sorter = 1;
+    c.sorter = SORT_SUPPRESS;
+    c.post_sat = SAT_U8;
+    return c;
+  endfunction
+
+  // First count words of a context; the rest are unused by it
+  function automatic void canny_load(vpa_program p, int ctx, context_t c, int count);
+    for (int k = 0; k < count; k++)
+      p.cfg(8 * ctx + k, context_word(c, k));
+  endfunction
+
+  function automatic void canny_words(vpa_program p, int ctx, context_t c);
+    p.cfg(8 * ctx + 0, context_word(c, 0));
+    p.cfg(8 * ctx + 2, context_word(c, 2));
+    p.cfg(8 * ctx + 3, context_word(c, 3));
+  endfunction
+
+  // Runs once before the frame: constants, both tiles' contexts, address
+  // generators and the threshold pair built from r14 and r15
+  function automatic void canny_setup_program(vpa_program p);
+    context_t c;
+    exec_t e;
+    p.mask(8'hFF);
+    p.setr(CANNY_LOW12, 32'h0000_FFF0);
+    p.setr(CANNY_ONES, 32'h0001_0001);
+    p.setr(CANNY_FLIP, 32'hFFFF_0000);
+    p.setr(CANNY_MINUS, 32'hFFFF_FFFF);
+    p.setr(CANNY_CAP, 32'd1023);
+    p.setr(CANNY_BOUND, 32'hFFFE_0000);
+
+    // Thresholds to (4 THRESH0 - 1, 4 THRESH1 - 1)
+    c = context_blank();
+    c.a_sel = OP_R0 + 15;
+    c.alu_op[0] = ALU_SHL;
+    c.alu_shift[0] = 7;
+    c.alu_op[1] = ALU_SHL;
+    c.alu_shift[1] = 7;
+    c.alu_op[2] = ALU_SHL;
+    c.alu_shift[2] = 2;
+    c.b_sel[3] = OP_R0 + 14;
+    c.alu_op[3] = ALU_ADD;
+    canny_load(p, 0, c, 4);
+    c = context_blank();
+    c.lanes = LANES_TWO;
+    c.a_sel = OP_R0 + CANNY_PAIR;
+    c.alu_op[0] = ALU_SHL;
+    c.alu_shift[0] = 2;
+    c.b_sel[1] = OP_R0 + CANNY_ONES;
+    c.alu_op[1] = ALU_SUB;
+    canny_load(p, 1, c, 4);
+    e = exec_blank();
+    e.cv = 1;
+    e.wb_en = 1;
+    e.wb_reg = CANNY_PAIR;
+    p.exec(e);
+    p.nop(5);
+    e.ctx = 1;
+    e.wb_reg = CANNY_THRESH;
+    p.exec(e);
+    p.nop(6);
+
+    // Tile A
+    p.mask(CANNY_TILES_A);
+    canny_load(p, 0, canny_gradient(), 7);
+    canny_load(p, 1, canny_ratio(), 4);
+    canny_load(p, 2, canny_swapped(), 7);
+    canny_load(p, 3, canny_sign(), 7);
+    p.set_generator(0, CANNY_INPUT, CANNY_STRIDE, 4);
+    p.set_generator(1, CANNY_PLANE, CANNY_STRIDE, 3);
+    p.set_generator(2, CANNY_SPARE, CANNY_STRIDE, 1);
+
+    // Tile B
+    p.mask(CANNY_TILES_B);
+    canny_load(p, 0, canny_code(), 4);
+    canny_load(p, 1, canny_pack(), 4);
+    canny_load(p, 2, canny_magnitude(), 4);
+    canny_load(p, 3, canny_final(), 5);
+    p.set_generator(0, 0, CANNY_STRIDE, 3);
+    p.set_generator(1, CANNY_SPARE, CANNY_STRIDE, 1);
+    p.set_generator(2, 0, CANNY_STRIDE, 3);
+
+    // Empty reads of the tied-off south links in A, and of early pops in B
+    p.mask(8'hFF);
+    p.set_state(5, 8'h10);
+    p.set_state(STATE_WCNT, 0);
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // Words 0 and 1 of three rows into lanes first to first + 2, then advance
+  // by two. Plane words sit one word up, so that a write one group late
+  // lands on its own word.
+  function automatic void canny_prime(vpa_program p, int first, int ag, int rows[3], int shift,
+                                      bit wait_rows);
+    exec_t e;
+    for (int k = 0; k < 6; k++) begin
+      e = exec_blank();
+      e.ctx = 3;
+      e.ls_op = LS_READ;
+      e.lane = first + k % 3;
+      e.ag = ag;
+      e.row = rows[k % 3];
+      e.word = shift + k / 3;
+      e.seq_wait = wait_rows && (k == 0);
+      p.exec(e);
+    end
+    p.nop();
+    e = exec_blank();
+    e.ctx = 3;
+    e.advance = 2;
+    p.exec(e);
+  endfunction
+
+  // Pass 1: the median of input rows i to i + 2 into plane row i in A. The
+  // write of word g - 1 rides in slot 6 of group g, seven cycles after the
+  // last byte and before the first byte of group g is packed.
+  function automatic void canny_median_pass(vpa_program p, int groups);
+    exec_t e;
+    int rows[3];
+    rows = '{0, 1, 2};
+    canny_words(p, 3, canny_median());
+    canny_prime(p, 3, 0, rows, 0, 1);
+    for (int g = 0; g <= groups; g++) begin
+      for (int j = 0; j < 8; j++) begin
+        e = exec_blank();
+        e.ctx = 3;
+        if (g < groups) begin
+          e.cv = 1;
+          e.offset = j;
+          e.pack = 1;
+        end
+        if (g < groups && j < 3) begin
+          e.ls_op = LS_READ;
+          e.lane = 3 + j;
+          e.row = j;
+          e.word = 2;
+          e.wadd = 1;
+        end
+        if (j == 6) begin
+          e.ls_op = LS_WRITE;
+          e.ag = 1;
+          e.wadd = 1;
+        end
+        if (g < groups && j == 7) begin
+          e.advance = 1;
+          e.wcnt_inc = 1;
+        end
+        if (g < groups || j <= 6)
+          p.exec(e);
+      end
+    end
+  endfunction
+
+  // Places one micro-op of the gradient timeline; fields that A and B need
+  // in the same slot are merged. B's micro-ops leave the window offset to A.
+  function automatic void canny_place(ref exec_t slot[$], input int t, input int ctx,
+                                      input int offset);
+    slot[t].ctx = ctx;
+    slot[t].cv = 1;
+    if (offset >= 0)
+      slot[t].offset = offset;
+  endfunction
+
+  // Pass 2. For pixel j of group g at t = 70g + 7j, A computes the swapped
+  // gradient (t), the gradient (t + 3, sent), the ratio tests (t + 9,
+  // sent) and the sign test (t + 15, sent). B pops the three words eight
+  // cycles after each: the magnitude (t + 11), the code (t + 17) and the
+  // packed byte (t + 23). Every register read falls between the write it
+  // needs, six cycles earlier, and the next write of that register.
+  function automatic void canny_gradient_pass(vpa_program p, int groups);
+    exec_t slot[$];
+    exec_t e;
+    int rows[3];
+    int length;
+    int t;
+    rows = '{1, 2, 0};
+    p.mask(CANNY_TILES_A);
+    canny_words(p, 3, canny_sign());
+    p.mask(8'hFF);
+    p.set_state(STATE_WCNT, 0);
+    canny_prime(p, 0, 1, rows, 1, 0);
+
+    length = CANNY_GROUP * (groups - 1) + CANNY_WRITE_AT + 1;
+    for (int k = 0; k < length; k++) begin
+      e = exec_blank();
+      e.ctx = 3;
+      e.rx_dir = DIR_S;
+      slot.push_back(e);
+    end
+    for (int g = 0; g < groups; g++) begin
+      for (int j = 0; j < 8; j++) begin
+        t = CANNY_GROUP * g + CANNY_PIXEL * j;
+        canny_place(slot, t + CANNY_SWAP_AT, 2, j);
+        slot[t + CANNY_SWAP_AT].wb_en = 1;
+        slot[t + CANNY_SWAP_AT].wb_reg = 1;
+        canny_place(slot, t + CANNY_GRAD_AT, 0, j);
+        slot[t + CANNY_GRAD_AT].wb_en = 1;
+        slot[t + CANNY_GRAD_AT].wb_reg = 0;
+        slot[t + CANNY_GRAD_AT].tx_en = 1;
+        slot[t + CANNY_GRAD_AT].tx_dir = DIR_N;
+        canny_place(slot, t + CANNY_TEST_AT, 1, j);
+        slot[t + CANNY_TEST_AT].tx_en = 1;
+        slot[t + CANNY_TEST_AT].tx_dir = DIR_N;
+        canny_place(slot, t + CANNY_SIGN_AT, 3, j);
+        slot[t + CANNY_SIGN_AT].tx_en = 1;
+        slot[t + CANNY_SIGN_AT].tx_dir = DIR_N;
+        canny_place(slot, t + CANNY_MAG_AT, 2, -1);
+        slot[t + CANNY_MAG_AT].rx_pop = 1;
+        slot[t + CANNY_MAG_AT].rx_dir = DIR_S;
+        slot[t + CANNY_MAG_AT].wb_en = 1;
+        slot[t + CANNY_MAG_AT].wb_reg = 2;
+        canny_place(slot, t + CANNY_CODE_AT, 0, -1);
+        slot[t + CANNY_CODE_AT].rx_pop = 1;
+        slot[t + CANNY_CODE_AT].rx_dir = DIR_S;
+        slot[t + CANNY_CODE_AT].wb_en = 1;
+        slot[t + CANNY_CODE_AT].wb_reg = 0;
+        canny_place(slot, t + CANNY_PACK_AT, 1, -1);
+        slot[t + CANNY_PACK_AT].rx_pop = 1;
+        slot[t + CANNY_PACK_AT].rx_dir = DIR_S;
+        slot[t + CANNY_PACK_AT].pack = 1;
+      end
+
+      // Plane rows i - 2, i - 1 and i, next word; advance after the last
+      // sign test of the group
+      t = CANNY_GROUP * g;
+      for (int k = 0; k < 3; k++) begin
+        e = slot[t + 5 + 7 * (k / 2) + k % 2];
+        e.ls_op = LS_READ;
+        e.lane = k;
+        e.ag = 1;
+        e.row = rows[k];
+        e.word = 3;
+        e.wadd = 1;
+        slot[t + 5 + 7 * (k / 2) + k % 2] = e;
+      end
+      slot[t + 7 * CANNY_PIXEL + CANNY_SIGN_AT].advance = 1;
+      slot[t + 7 * CANNY_PIXEL + CANNY_SIGN_AT].wcnt_inc = 1;
+
+      // Packed word g into B through generator 2; A writes its pack
+      // register to a spare row
+      slot[t + CANNY_WRITE_AT].ls_op = LS_WRITE;
+      slot[t + CANNY_WRITE_AT].ag = 2;
+      slot[t + CANNY_WRITE_AT].wadd = 1;
+    end
+    foreach (slot[k])
+      p.exec(slot[k]);
+
+    // Output row counted last, after the write
+    e = exec_blank();
+    e.ctx = 3;
+    e.row_end = 1;
+    p.exec(e);
+  endfunction
+
+  // Pass 3 in B: suppression of packed rows i - 4 to i - 2, pushed
+  function automatic void canny_suppress_pass(vpa_program p, int groups, int width);
+    exec_t e;
+    int rows[3];
+    rows = '{0, 1, 2};
+    p.mask(CANNY_TILES_B);
+    canny_words(p, 3, canny_final());
+    p.set_state(STATE_WCNT, 0);
+    canny_prime(p, 0, 0, rows, 1, 0);
+    for (int g = 0; g < groups; g++) begin
+      for (int j = 0; j < 8; j++) begin
+        e = exec_blank();
+        e.ctx = 3;
+        e.cv = 1;
+        e.offset = j;
+        e.push = 1;
+        if (g < groups - 1 && j < 3) begin
+          e.ls_op = LS_READ;
+          e.lane = j;
+          e.row = j;
+          e.word = 3;
+          e.wadd = 1;
+        end
+        if (g < groups - 1 && j == 7) begin
+          e.advance = 1;
+          e.wcnt_inc = 1;
+        end
+        if (8 * g + j < width)
+          p.exec(e);
+      end
+    end
+    p.mask(8'hFF);
+  endfunction
+
+  // Rows: five passes 1 and 2 through the inner loop for the first four
+  // packed rows, then one row of all three passes per output row. Later
+  // outer iterations start at the first median word, past the inner LOOP.
+  function automatic void canny_program(vpa_program p, int width, int out_rows);
+    int outer;
+    int inner;
+    int start;
+    p.ahead(3);
+    outer = p.loop(out_rows);
+    inner = p.loop(5);
+    start = p.here();
+    p.loop_start(outer, start);
+    canny_median_pass(p, (width + 4 + 7) / 8);
+    canny_gradient_pass(p, (width + 2 + 7) / 8);
+    p.loop_end(inner);
+    canny_suppress_pass(p, (width + 7) / 8, width);
+    p.loop_end(outer);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
   // Small control programs
   // ==========================================================================
 
@@ -1339,6 +1826,45 @@ package vpa_tb_program;
     p.halt();
   endfunction
 
+  // Word 2 of a context is rewritten before each micro-op, so that the two
+  // multiplier operands of every context take every window tap. The 16x16
+  // product of two taps fits the low half, and ALU 2 takes it unshifted.
+
+  localparam int MULTIPLIER_TAPS = 18;
+
+  function automatic context_t multiplier_config(int ctx, int index);
+    context_t c;
+    c = packed_config(ctx, 0);
+    c.sorter = SORT_OFF;
+    c.alu3_from_sorter = 0;
+    c.mul_mode = MUL_WIDE;
+    c.mul_a = OP_W00 + index % MULTIPLIER_TAPS;
+    c.mul_b = OP_W00 + (index + MULTIPLIER_TAPS / 2) % MULTIPLIER_TAPS;
+    c.alu2_from_mul = 1;
+    c.alu_shift[2] = 0;
+    return c;
+  endfunction
+
+  function automatic void multiplier_select_program(vpa_program p, int stride, int raw_rows);
+    exec_t e;
+    sweep_window(p, stride, raw_rows);
+    for (int c = 0; c < 4; c++)
+      p.context_load(c, multiplier_config(c, 0));
+    p.nop(6);
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < MULTIPLIER_TAPS; i++) begin
+        p.cfg(8 * c + 2, context_word(multiplier_config(c, i), 2));
+        e = exec_blank();
+        e.ctx = c;
+        e.cv = 1;
+        e.push = 1;
+        e.offset = i % 8;
+        p.exec(e);
+      end
+    p.nop(8);
+    p.halt();
+  endfunction
+
   // ==========================================================================
   // Register readback
   // ==========================================================================
@@ -1570,6 +2096,16 @@ package vpa_tb_program;
 
   localparam int MESH_ALTERNATE = 6;
 
+  // r1 (the tile, shifted) plus IMM
+  function automatic context_t mesh_context();
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    c.b_sel[0] = OP_IMM;
+    c.alu_op[0] = ALU_ADD;
+    return c;
+  endfunction
+
   function automatic exec_t mesh_send(int direction, int index);
     exec_t e;
     e = exec_blank();
@@ -1593,14 +2129,9 @@ package vpa_tb_program;
 
   function automatic void mesh_program(vpa_program p, input int directions[$],
                                        input int bursts[$]);
-    context_t c;
     p.mask(8'hFF);
     p.context_load(0, link_context());
-    c = context_blank();
-    c.a_sel = OP_R0 + 1;
-    c.b_sel[0] = OP_IMM;
-    c.alu_op[0] = ALU_ADD;
-    p.context_load(1, c);
+    p.context_load(1, mesh_context());
     for (int t = 0; t < 8; t++) begin
       p.mask(1 << t);
       p.setr(1, t << 8);
@@ -1653,6 +2184,98 @@ package vpa_tb_program;
       if (neighbour_tile(t, d) < 0)
         mask |= 1 << d;
     return mask;
+  endfunction
+
+  // ==========================================================================
+  // Loop-mode checks
+  // ==========================================================================
+  //
+  // Three parts, with every tile pushing (tile << 8) plus an immediate.
+  // Loop-buffer entries: eight loaded and run, then three loaded and all
+  // eight run again, so a write that strays into another entry shows.
+  // A broadcast that reaches tile 0 while the last micro-op of its loop
+  // waits for a link word must be ignored. Last, every tile sends eight
+  // words in each direction from its loop buffer, one word a direction every
+  // eight cycles, to neighbours that pop nothing until WAITLB. Each path
+  // then holds eight words, which must not make a sender wait.
+
+  localparam int LOOP_CHECK_RESULTS = 8 + 8 + 2 + 64;
+
+  function automatic void loop_check_program(vpa_program p);
+    exec_t e;
+    p.mask(8'hFF);
+    p.context_load(0, link_context());
+    p.context_load(1, mesh_context());
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, t << 8);
+      p.set_state(5, tied_links(t));
+    end
+    p.mask(8'hFF);
+    p.nop(6);
+
+    // Entries
+    for (int pass = 0; pass < 2; pass++) begin
+      p.load(pass == 0 ? 8 : 3);
+      for (int k = 0; k < (pass == 0 ? 8 : 3); k++) begin
+        e = exec_blank();
+        e.ctx = 1;
+        e.cv = 1;
+        e.push = 1;
+        e.imm = 16 * (pass + 1) + k;
+        p.exec(e);
+      end
+      p.lbrun(7, 1);
+      p.waitlb();
+    end
+
+    // Broadcast while the last loop micro-op waits
+    p.mask(8'h01);
+    p.load(1);
+    p.exec(mesh_pop(DIR_W));
+    p.lbrun(0, 1);
+    p.mask(8'hFF);
+    e = exec_blank();
+    e.ctx = 1;
+    e.cv = 1;
+    e.push = 1;
+    e.imm = 8'h30;
+    p.exec(e);
+    p.mask(8'h02);
+    p.exec(mesh_send(DIR_W, 8'h31));
+    p.mask(8'hFF);
+    p.waitlb();
+    e.imm = 8'h32;
+    p.exec(e);
+
+    // Eight words in every direction, then the pops
+    p.load(8);
+    for (int d = 0; d < 8; d++)
+      p.exec(mesh_send(d, 8'h40 + d));
+    p.lbrun(7, 8);
+    p.waitlb();
+    p.nop(2);
+    for (int d = 0; d < 8; d++)
+      for (int k = 0; k < 8; k++)
+        p.exec(mesh_pop(d));
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // Expected results of tile t
+  function automatic void loop_check_expected(int t, ref int results[$]);
+    int peer;
+    for (int k = 0; k < 8; k++)
+      results.push_back((t << 8) + 16 + k);
+    for (int k = 0; k < 8; k++)
+      results.push_back((t << 8) + ((k < 3) ? 32 + k : 16 + k));
+    results.push_back((t == 0) ? (1 << 8) + 8'h31 : (t << 8) + 8'h30);
+    results.push_back((t << 8) + 8'h32);
+    for (int d = 0; d < 8; d++) begin
+      peer = neighbour_tile(t, (d + 4) % 8);
+      for (int k = 0; k < 8; k++)
+        results.push_back((peer < 0) ? 0 : (peer << 8) + 8'h40 + d);
+    end
   endfunction
 
   // ==========================================================================

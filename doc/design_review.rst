@@ -31,11 +31,18 @@ Fixed, not run      The fix is in the design, but the covering run needs a
 Open                The shortfall remains and is listed with its figures
 =================== ==========================================================
 
-The testbench's eleven runs other than ``canny`` pass under ``signoff``,
-with ``filter_px_per_cycle`` at 8.00 and ``harris_px_per_cycle`` at 2.00.
-``+test=canny`` fails on purpose, because the Canny pair is not mapped
-(Gondar-VPA graph datasheet, section 6.2). ``make test-link-depth`` passes
-62 of 62 checks at ``LINK_DEPTH`` 2 and at 8.
+All twelve runs of the testbench pass under ``signoff`` (38.2 s of
+simulation), with ``filter_px_per_cycle`` at 8.00, ``canny_px_per_cycle`` at
+0.24 and ``harris_px_per_cycle`` at 2.00. ``+test=canny`` runs the Canny pair
+as mapped in the Gondar-VPA graph datasheet, section 6.2, and checks every
+output pixel bit-exact against the reference model. ``make test-link-depth``
+passes 62 of 62 checks at ``LINK_DEPTH`` 2 and at 8.
+
+The mutant check of ``signoff`` over the whole testbench catches 29 of 30
+mutants in ``vpa_tile`` and 27 of 30 in ``vpa_array`` (26 required), and 20
+of 20 and 16 of 20 in their control logic (14 required). The survivor in
+``vpa_tile`` inverts the clock of one result-FIFO entry's clock gate, which
+zero-delay RTL simulation cannot tell apart from the original.
 
 The findings, their severity, the fix, the covering runs and the status are
 listed in the following table.
@@ -89,8 +96,10 @@ listed in the following table.
      - ``+test=links`` with stalled receivers, no word lost or repeated.
        ``make test-link-depth``, the two-tile link test at ``LINK_DEPTH`` 2
        and 8.
-     - Fixed. Both pass, the link at 1.00 words a cycle. Canny at depth 2
-       and 8 is not run, because the pair is not mapped.
+     - Fixed. Both pass, the link at 1.00 words a cycle. ``+test=canny``
+       passes at ``LINK_DEPTH`` 2, where micro-op issue binds at
+       0.24 px/cycle rather than the link. Canny at ``LINK_DEPTH`` 8 is not
+       run.
    * - R4
      - Sobel on every tile with 16-bit results and ``m_axis_tready`` low
        for 20 cycles. Lockstep tiles keep producing into a 2-beat skid
@@ -165,8 +174,10 @@ listed in the following table.
      - ``+test=geometry``, one pixel beyond the limit and other illegal
        geometries, error flag raised and no start. ``+test=canny`` at the
        largest legal strip.
-     - Fixed. ``+test=geometry`` passes. ``+test=canny`` fails, because the
-       pair is not mapped.
+     - Fixed. ``+test=geometry`` passes. ``+test=canny`` passes at strips
+       of 14 pixels, the widest its program fits, and one column more raises
+       ``ERR.GEOM``. The limit of 288 stored pixels in the specification,
+       section 9.3, is not run.
    * - C1
      - If each tile were seen at the top only as an abstract and a timing
        model, the top's IR analysis would find no tile current, and the
@@ -185,8 +196,8 @@ listed in the following table.
      - None. The shortfall is listed with its figures in the
        specification, section 9.
      - ``+test=canny`` and ``+test=workload`` report the figures.
-     - Open. ``harris_px_per_cycle`` is 2.00 on the multiply node, and
-       ``canny_px_per_cycle`` is not measured.
+     - Open. ``canny_px_per_cycle`` is 0.24, and ``harris_px_per_cycle`` is
+       2.00 on the multiply node.
    * - C3
      - The top writes a line-store word to a tile running its loop buffer,
        and the tile's port is busy in that cycle.

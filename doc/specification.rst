@@ -502,8 +502,12 @@ and Harris pairs run on the four columns, with the south tile (A) fed by the
 splitter and the north tile (B) returning results. The Canny formulas are
 those of the Gondar-VPA graph datasheet, section 6, and the Harris formulas
 are the starting point of the Gondar-VPA architecture plan, section 4.
-Neither pair is mapped to a program yet. Their ALU, post-value and slot
-counts are lower bounds from the micro-op set, and their rates are the
+The pairs' ALU, post-value and slot counts are lower bounds from the
+micro-op set. The Canny pair is mapped in the graph datasheet, section 6.2,
+and its cycles, rates and binding resource below are those of that program
+at strips of 14 pixels, as measured by run ``canny``. Its slots, rows,
+strip limit and link words are the planned ones, which the mapping replaces
+(sections 9.4 and 9.5). The Harris pair is not mapped, and its rates are the
 estimates of section 9.5. The budgets are given in the following table.
 
 =========================== ========= ========= ========= =========== ===========
@@ -524,11 +528,11 @@ Bytes a strip pixel         4         4         4         A 7         A 7, B 9
 Strip limit ``W + 2A``      512       512       512       288         226
 Write-buffer need (words)   24        24        24        8           4
 Link words a pixel          0         0         0         1           1
-Cycles a row                8G        8G        8G        about 8 W   at least 4 W
-px/cycle a tile or pair     1.0       1.0       1.0       about 0.12  at most 0.25
-px/cycle of the array       8.0       8.0       8.0       about 0.5   at most 1.0
-Binding resource            issue     issue,    ALUs,     issue in B  post values,
-                                      sorter    m_axis                window lanes
+Cycles a row                8G        8G        8G        235         at least 4 W
+px/cycle a tile or pair     1.0       1.0       1.0       0.06        at most 0.25
+px/cycle of the array       8.0       8.0       8.0       0.24        at most 1.0
+Binding resource            issue     issue,    ALUs,     issue in    post values,
+                                      sorter    m_axis    pass 2      window lanes
 =========================== ========= ========= ========= =========== ===========
 
 The write-buffer need is the rule of section 10.3 applied to the fed tile,
@@ -600,6 +604,17 @@ Harris      A            raw lanes 0 to 2, Ixx lanes       25 of 32
 Harris      B            none fixed, see section 9.5
 =========== ============ ================================= ===============
 
+The Canny rows give the planned use, in which one pass a row forms the
+median and the gradient together. The mapping of the graph datasheet,
+section 6.2, replaces them with three passes a row. Tile A stores the median
+plane in the first, tile B stores the packed magnitude-and-direction plane
+in the second, and tile B reads that plane for suppression in the third.
+The mapping uses the existing micro-op set, in which a micro-op has one post
+result and a tile has four contexts. The gradient alone then takes all four
+contexts of tile A and three link words a pixel, so the median and the
+suppression run in passes of their own, with context 3 rewritten between
+them.
+
 9.5 Pair graphs
 ---------------
 
@@ -641,9 +656,11 @@ Total                                           17
 Seventeen operations against eight a pair-cycle give 2.13 cycles a pixel,
 so no Canny program can exceed 0.47 px/cycle a pair. The ALU chain cannot
 be used in full, however, because it is linear and has no lane swap. The
-graph datasheet, section 6.2, estimates 4 micro-ops a pixel in tile A and
-about 8 in tile B, which needs seven contexts against four. Micro-op issue
-in tile B then binds at about 0.12 px/cycle a pair and 0.5 px/cycle for the
+mapping of the graph datasheet, section 6.2, takes 7 issue cycles a pixel in
+its gradient pass (four micro-ops in tile A and three in tile B) and adds a
+median pass and a suppression pass to every row. Its program fits strips of
+exactly 14 pixels, where a row takes 235 cycles. Micro-op issue in the
+gradient pass binds at 0.06 px/cycle a pair and 0.24 px/cycle for the
 array.
 
 For Harris the ALU count is 18 (4 for the gradients with their saturation,
@@ -667,8 +684,10 @@ changed.
 
 The goals of 4.0 px/cycle for ``canny_px_per_cycle`` and
 ``harris_px_per_cycle`` are therefore open, and so is 8.0 px/cycle for
-``filter_px_per_cycle`` at strips wider than 192 pixels. Every pair figure
-in this section is derived, because neither pair is mapped. The power
+``filter_px_per_cycle`` at strips wider than 192 pixels. Run ``canny``
+measures ``canny_px_per_cycle`` at 0.24 and checks every output pixel
+bit-exact against the reference model. The Harris pair is not mapped, so its
+figures in this section are derived. The power
 workload runs the Harris multiply node, the first node of the Harris pair,
 in every tile, and measures ``harris_px_per_cycle`` at 2.00 (graph
 datasheet, section 5.4). ``filter_px_per_cycle`` measures 8.00 at 8 strips

@@ -29,12 +29,12 @@ layout_steps() {
 
 # Sources: sign-off's own checks at each level, own tests, the top's netlist
 tile_source_steps() {
-  step signoff_sources_tile  signoff run signoff/vpa_tile.toml  -j 4 --only lock,design,bench,coverage --out build/ci/signoff_tile
+  step signoff_sources_tile  signoff run signoff/vpa_tile.toml  -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile
   step link_depth            make test-link-depth
 }
 
 array_source_steps() {
-  step signoff_sources_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff_array
+  step signoff_sources_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_array
   step unit_benches          make test-units
   step reset_four_state      make test-reset
   step early_array           make early-array

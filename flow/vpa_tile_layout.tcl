@@ -2,8 +2,8 @@
 # vpa_tile_layout.tcl  Tile clock tree and routing settings
 # ============================================================================
 
-# Eight threads from the tree on, pinned so that runs repeat exactly
-set flow_threads 8
+# Threads from the tree on, pinned so that runs repeat exactly
+set flow_threads 12
 
 # ============================================================================
 # Clock tree
@@ -37,8 +37,8 @@ set allow_congestion      0
 
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,
-# about an hour each for the tile at eight threads. The tile stops after two
-# and reports the violations left. Each round of diodes reruns the router's
-# first passes.
-set droute_end_iter 1
+# about an hour each for the tile at eight threads. This pass stops after
+# the first iteration and reports the violations left. Each round of diodes
+# reruns the router's first passes.
+set droute_end_iter 0
 set antenna_rounds  0

@@ -21,7 +21,16 @@ set_propagated_clock [all_clocks]
 
 write_db      $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v -remove_cells [find_physical_only_masters]
+# The netlist leaves out cells without a signal pin (taps, fill, decap)
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $build_dir/6_final.v -remove_cells $physical_only
 write_sdc     $build_dir/6_final.sdc
 
 # ============================================================================

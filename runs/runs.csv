@@ -20,3 +20,7 @@ tile-first-route,vpa_tile,detail_route_pass1,,,,,24686,,,2ce04ea-wip
 tile-route-layers,vpa_tile,global_route,-145.8,-57991.4,-51.8,0,,10142.0,73218,2ce04ea
 array-clock-tree,vpa_array,cts,-456.0,-696350.6,-6.3,,,7069.2,52513,ce160d7
 tile-route-layers,vpa_tile,detail_route_pass1,,,,,19262,,,2ce04ea
+array-write-lanes,vpa_array,place,-351.9,-403525.5,-8.6,,,7012.9,47498,ec44901
+array-write-lanes,vpa_array,cts,-437.3,-618625.2,4.4,,,7842.0,55520,ec44901
+array-write-lanes,vpa_array,global_route_pass,,,,17437,,,,ec44901
+tile-route-iter0,vpa_tile,detail_route,,,,,19262,,,c248469

@@ -103,11 +103,33 @@ at 62.3% utilization with 73,218 cells (61,583 placed), against 54% at the
 floorplan. The next pass needs a smaller or less dense tile (the RTL is
 also 21,000 cells over its ceiling of 52,000) before the router can close.
 
-4. Not done
+4. First complete route
+=======================
+
+Later runs from the same global-route database (commits ec44901 to
+c248469) took detailed routing through to a database. The router's second
+iteration rips up every route again and takes as long as its first: in
+one run it stood at 10,206 violations at 70% after 53 minutes and was
+stopped to keep the schedule, and in another at 5,501 at 80% when the
+machine's memory ran out beside a CI run, which killed it. The iterations
+are now capped (``droute_end_iter``) in the layout settings. A further run
+lost its route when fill failed on the RVT rows (DPL-0050, fill of the L
+flavour only), so the stage now keeps the routed database ahead of fill and
+offers fill of every flavour.
+
+The run that completed (tile-route-iter0, commit c248469, twelve threads)
+stopped after the first iteration with the same 19,262 violations as
+above, in 29 minutes, with no antenna violation from ``check_antennas``
+and 80,417 fill and decap cells. Its database went through
+``final.tcl``, the three timing views and the GDS; the figures of those
+stages are in the README and in ``signoff/pending``.
+
+5. Not done
 ===========
 
-No routed tile, GDS, extraction or hand-off views came out of these runs,
-so no sign-off figure exists for them. The clock gates' early arrival and the
-gated-branch skew are not fixed; both need a tree built around the gates
-(or the enables registered one stage earlier in the RTL), and they are the
-first work of the next pass.
+The tile's route is not clean, so its GDS fails DRC and the figures from
+its extraction are estimates on a route with shorts. The clock gates'
+early arrival and the gated-branch skew are not fixed; both need a tree
+built around the gates (or the enables registered one stage earlier in the
+RTL), and they are, with the cell density, the first work of the next
+pass.

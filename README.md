@@ -8,11 +8,12 @@ writes each strip into a tile's 256x64 line store, issues 64-bit micro-ops
 from a 256x64 microcode store and streams results out. An AXI4-Lite slave on
 a half-rate control clock loads microcode and geometry.
 
-![Placed tile](doc/img/vpa_tile_placed.png)
+![Routed tile](doc/img/vpa_tile_routed.png)
 
-The picture shows the placed tile (run tile-res-ready-budget, commit
-415aacb; drawn by `flow/scripts/layout_picture.py`): the line store on the
-west edge and the power straps over the rows.
+The picture shows the routed tile (run tile-route-iter0, commit c248469;
+drawn by `flow/scripts/layout_picture.py` from its final DEF): the line
+store in the south-west corner and the routing over the rows, densest in
+the middle. The route is not clean (19,262 violations).
 
 ## Status
 
@@ -21,74 +22,77 @@ report, a review or a failing test.
 
 Closed: the specification, the interface, the graph datasheet, the review
 table, the reference model, the whole RTL at full size and the top-level
-testbench; both levels are synthesized and placed on their floorplans, with
-setup at the slow corner within 47 ps of the period; the flow stages from
-the clock tree to GDS and hand-off views exist at both levels, and the own
-checks (flat timing, clock insertion and skew, IR maps with the clock-tree
-sum, utilization and SLVT share) run and fail on their bad inputs.
-`make ci` passes.
+testbench, whose twelve runs all pass (the Canny pair is mapped in the
+bench at 0.24 px/cycle); coverage and the mutant check pass at both levels
+and run in CI; both levels are synthesized and placed on their floorplans;
+the tile is taken through its clock tree, global and detailed routing,
+fill, extraction, its hand-off views and GDS. `make ci` passes.
 
 Open (all listed in `signoff/pending`, nothing is signed off):
 
-- Neither level is routed. The tile's detailed routing left 24,686
-  violations after its first pass, and 19,262 with M2 and M3 held back, most
-  of them at cell pins on M2 of a tile at 62% utilization
-  (runs/tile-first-route.rst);
-  the top's global routing with its clock tree had not removed its overflow
-  in the channels when this pass ended (runs/array-clock-tree.rst). So no
-  GDS exists, no whole `signoff run` has been made, and the flat timing,
-  scan-shift and IR figures are estimates on earlier stages.
-- After the tile's clock tree, setup misses by 134.7 ps: the clock gates
-  arrive about 100 ps ahead of their flops, and gated branches up to 137 ps
-  apart.
+- The tile is routed but not clean: detailed routing stops after its first
+  iteration with 19,262 violations, most of them end-of-line keep-outs at
+  cell pins on M2 of a tile at 61% utilization (runs/tile-first-route.rst).
+  Its GDS therefore fails DRC, and its timing figures come from a route
+  with shorts.
+- The top is placed again with its write lanes fenced beside the tiles and
+  has its clock tree, but its global route (with 17,437 overflow left after
+  30 extra passes, most of it at the tiles' link pins on M6) and the repair
+  after it did not end in this pass, so the top has no routed database, no
+  GDS and no whole `signoff run` (runs/array-write-lanes.rst).
+- No whole `signoff run` has been made at either level. The tile's layout,
+  deck and timing checks were run on its final database (figures below and
+  in `signoff/pending`).
+- Tile timing after routing: WNS -128.3 ps at SS in flow mode, hold
+  -56.4 ps at FF. The clock gates arrive about 100 ps ahead of their flops
+  and gated branches up to 137 ps apart.
 - The top's clock reaches the tile pins at 370 ps, so registers arrive up to
   663 ps after the port against 595 ps (estimate).
 - IR estimates miss both levels' limits (tile 0.86%, top 5.6% at the
   microcode store).
-- The Canny pair is not mapped, so run `canny` fails, its figure is missing,
-  and the coverage and mutant checks, which need every run passing, stay
-  open and out of the count. Over the eleven passing runs the mutant check
-  caught 26 of 30 and 16 of 20 at the top and 19 of 30 at the tile (bar 26).
-  The Harris multiply node gives 2.00 px/cycle against 4.0.
-- Both levels are over their planned sizes (tile 72,912 cells after the tree
-  against a ceiling of 52,000).
+- The Canny pair reaches 0.24 px/cycle and the Harris multiply node 2.00
+  px/cycle against 4.0 each.
+- Both levels are over their planned sizes (tile 73,218 cells after
+  routing against a ceiling of 52,000).
 
 ## Targets and results
 
-Figures come from the run and commit named in each row. No figure comes
-from extracted parasitics: timing and IR figures are placement or
-global-route estimates, and the SRAM's timing rests on a typical-only view,
-so all of them are estimates.
+Figures come from the run and commit named in each row. The tile's routed
+figures come from extracted parasitics on a route with 19,262 violations,
+and the SRAM's timing rests on a typical-only view, so all timing and IR
+figures are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | 7c2d716 |
-| Canny pair, array | at least 4.0 px/cycle | not measured (not mapped) | bench +test=canny | 7c2d716 |
-| Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | 7c2d716 |
-| Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 61,583 placed, 72,912 after the tree | tile-res-ready-budget, tile-first-route | 415aacb, 2ce04ea |
+| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | fa53c96 |
+| Canny pair, array | at least 4.0 px/cycle | 0.24 | bench +test=canny | fa53c96 |
+| Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | fa53c96 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff --only mutants | fa53c96 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff --only mutants | fa53c96 |
+| Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 61,583 placed, 73,218 routed | tile-res-ready-budget, tile-route-iter0 | 415aacb, c248469 |
 | Top cells (own) | at most 42,000 synthesized (1.5 x 28,000) | 42,402 counted by signoff size (pass) | array-placement | 7c2d716 |
 | Tile placed WNS, SS, func | at least -47 ps | -32.4 ps | tile-res-ready-budget | 415aacb |
-| Tile WNS after the clock tree, SS, flow mode | 0 at sign-off | -134.7 ps (-145.8 at global route) | tile-first-route, tile-route-layers | 2ce04ea |
-| Tile hold after the clock tree, FF | 0 at sign-off | -86.9 ps (-51.8 at global route), at the scan_in ports | tile-first-route, tile-route-layers | 2ce04ea |
+| Tile WNS after routing, SS, flow mode | 0 at sign-off | -128.3 ps (extracted, dirty route) | tile-route-iter0 | c248469 |
+| Tile hold after routing, FF | 0 at sign-off | -56.4 ps (extracted, dirty route) | tile-route-iter0 | c248469 |
 | Top placed WNS, SS, func | at least -47 ps | -43.8 ps | array-placement | 7c2d716 |
-| Tile utilization | 54% | 54.5% at floorplan | tile-ci-flow | 9a458c7 |
-| Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-placement | 7c2d716 |
-| SLVT share | at most 35% | tile 14.0% after the tree, top 6.7% after the tree | tile-first-route, array-clock-tree | 2ce04ea, ce160d7 |
+| Tile utilization | 54% at floorplan | 54.5% at floorplan, 60.9% routed | tile-ci-flow, tile-route-iter0 | 9a458c7, c248469 |
+| Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-write-lanes | ec44901 |
+| SLVT share | at most 35% | tile 14.0% routed, top 6.7% after the tree | tile-route-iter0, array-clock-tree | c248469, ce160d7 |
 | Clock insertion from the clk port | at most 595 ps | 663.2 ps (estimate) | array-clock-tree | ce160d7 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 0.8 ps, 0.5 ps (estimate) | array-clock-tree | ce160d7 |
 | Static IR, tile (virus load) | at most 0.5% | VDD 0.745%, VSS 0.860% (estimate, after the tree) | ir_map on tile-first-route | 239127a |
 | Static IR, top (virus load) | at most 1.9% | VDD 5.59%, VSS 2.71% at the microcode store (estimate, placed) | ir_map on array-placement | 239127a |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.926%, VSS 2.190% (estimate) | ir_map on both | 239127a |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: chains 0 to 3 skip the tiles (stitch fixed, not re-placed) | scan_shift on tile-first-route, array-placement | aa6b398 |
+| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: stitch fixed and placed again, not shifted | scan_shift on tile-first-route | aa6b398 |
 | Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
-| Routing | no overflow, no DRC | tile: no overflow at global route, 19,262 violations after the first detailed pass; top: overflow in the channels | tile-route-layers, array-clock-tree | 2ce04ea, ce160d7 |
+| Routing | no overflow, no DRC | tile: no overflow, 19,262 violations after the first detailed iteration; top: 17,437 overflow after 30 extra global passes | tile-route-iter0, array-write-lanes | c248469, ec44901 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
 
 ## Building and testing
 
 The test command is `make ci` (also run by `.ci/run`). It runs:
 
-- `signoff run ... --only lock,design,bench,coverage` at both levels,
+- `signoff run ... --only lock,design,bench,coverage,mutants` at both levels,
 - `make test-link-depth`, the link test between two tiles at `LINK_DEPTH` 2 and 8,
 - `make test-units` and `make test-reset` (the four-state reset simulation
   in Icarus and its case that must fail),
@@ -98,6 +102,9 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 - `make check-floorplan` and `make check-floorplan-bad` (the floorplan and
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
+
+On commit 913efe9 `make ci` passed in 34 minutes on a fresh clone, with
+flow runs beside it; the mutant checks are its longest steps.
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

@@ -40,12 +40,16 @@ Open (all listed in `signoff/pending`, nothing is signed off):
   30 extra passes, most of it at the tiles' link pins on M6) and the repair
   after it did not end in this pass, so the top has no routed database, no
   GDS and no whole `signoff run` (runs/array-write-lanes.rst).
-- No whole `signoff run` has been made at either level. The tile's layout,
-  deck and timing checks were run on its final database (figures below and
-  in `signoff/pending`).
-- Tile timing after routing: WNS -128.3 ps at SS in flow mode, hold
-  -56.4 ps at FF. The clock gates arrive about 100 ps ahead of their flops
-  and gated branches up to 137 ps apart.
+- No whole `signoff run` has been made at either level. On the tile's
+  final database, signoff's placement, macros, grid, antenna, electrical,
+  parasitics and corners checks pass, and structure, lvs and slack are
+  open (figures below and in `signoff/pending`); its function checks pass
+  in CI.
+- Tile timing after routing, from signoff on the final database: setup
+  -119.7 ps at SS in `func` (875 of 19,966 endpoints), hold -62.8 ps at FF
+  at the `scan_in` ports. The clock gates arrive about 100 ps ahead of
+  their flops and gated branches up to 137 ps apart. Its LVS traces 873
+  shorts from the unfinished route.
 - The top's clock reaches the tile pins at 370 ps, so registers arrive up to
   663 ps after the port against 595 ps (estimate).
 - IR estimates miss both levels' limits (tile 0.86%, top 5.6% at the
@@ -72,8 +76,8 @@ figures are estimates.
 | Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 61,583 placed, 73,218 routed | tile-res-ready-budget, tile-route-iter0 | 415aacb, c248469 |
 | Top cells (own) | at most 42,000 synthesized (1.5 x 28,000) | 42,402 counted by signoff size (pass) | array-placement | 7c2d716 |
 | Tile placed WNS, SS, func | at least -47 ps | -32.4 ps | tile-res-ready-budget | 415aacb |
-| Tile WNS after routing, SS, flow mode | 0 at sign-off | -128.3 ps (extracted, dirty route) | tile-route-iter0 | c248469 |
-| Tile hold after routing, FF | 0 at sign-off | -56.4 ps (extracted, dirty route) | tile-route-iter0 | c248469 |
+| Tile WNS after routing, SS | 0 at sign-off | -119.7 ps in func by signoff (-128.3 ps in the flow's flow mode), dirty route | tile-route-iter0 | c248469 |
+| Tile hold after routing, FF | 0 at sign-off | -62.8 ps by signoff at the scan_in ports (-56.4 ps in the flow), dirty route | tile-route-iter0 | c248469 |
 | Top placed WNS, SS, func | at least -47 ps | -43.8 ps | array-placement | 7c2d716 |
 | Tile utilization | 54% at floorplan | 54.5% at floorplan, 60.9% routed | tile-ci-flow, tile-route-iter0 | 9a458c7, c248469 |
 | Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-write-lanes | ec44901 |
@@ -83,7 +87,7 @@ figures are estimates.
 | Static IR, tile (virus load) | at most 0.5% | VDD 0.745%, VSS 0.860% (estimate, after the tree) | ir_map on tile-first-route | 239127a |
 | Static IR, top (virus load) | at most 1.9% | VDD 5.59%, VSS 2.71% at the microcode store (estimate, placed) | ir_map on array-placement | 239127a |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.926%, VSS 2.190% (estimate) | ir_map on both | 239127a |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: stitch fixed and placed again, not shifted | scan_shift on tile-first-route | aa6b398 |
+| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift in the final netlist; top: stitch fixed and placed again, not shifted | scan_shift on tile-route-iter0 | c248469 |
 | Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
 | Routing | no overflow, no DRC | tile: no overflow, 19,262 violations after the first detailed iteration; top: 17,437 overflow after 30 extra global passes | tile-route-iter0, array-write-lanes | c248469, ec44901 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |

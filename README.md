@@ -42,9 +42,9 @@ Open (all listed in `signoff/pending`, nothing is signed off):
   GDS and no whole `signoff run` (runs/array-write-lanes.rst).
 - No whole `signoff run` has been made at either level. On the tile's
   final database, signoff's placement, macros, grid, antenna, electrical,
-  parasitics and corners checks pass, and structure, lvs and slack are
-  open (figures below and in `signoff/pending`); its function checks pass
-  in CI.
+  parasitics, corners, clocks, sdc, constrained and exceptions checks pass,
+  and structure, routing, drc, lvs and slack are open (figures below and in
+  `signoff/pending`); its function checks pass in CI.
 - Tile timing after routing, from signoff on the final database: setup
   -119.7 ps at SS in `func` (875 of 19,966 endpoints), hold -62.8 ps at FF
   at the `scan_in` ports. The clock gates arrive about 100 ps ahead of

@@ -52,8 +52,8 @@ Open (all listed in `signoff/pending`, nothing is signed off):
   shorts from the unfinished route.
 - The top's clock reaches the tile pins at 370 ps, so registers arrive up to
   663 ps after the port against 595 ps (estimate).
-- IR estimates miss both levels' limits (tile 0.86%, top 5.6% at the
-  microcode store).
+- IR estimates miss both levels' limits (tile 0.87% routed, top 5.6% at
+  the microcode store, placed).
 - The Canny pair reaches 0.24 px/cycle and the Harris multiply node 2.00
   px/cycle against 4.0 each.
 - Both levels are over their planned sizes (tile 73,218 cells after
@@ -84,7 +84,7 @@ figures are estimates.
 | SLVT share | at most 35% | tile 14.0% routed, top 6.7% after the tree | tile-route-iter0, array-clock-tree | c248469, ce160d7 |
 | Clock insertion from the clk port | at most 595 ps | 663.2 ps (estimate) | array-clock-tree | ce160d7 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 0.8 ps, 0.5 ps (estimate) | array-clock-tree | ce160d7 |
-| Static IR, tile (virus load) | at most 0.5% | VDD 0.745%, VSS 0.860% (estimate, after the tree) | ir_map on tile-first-route | 239127a |
+| Static IR, tile (virus load) | at most 0.5% | VDD 0.756%, VSS 0.873% (estimate, routed) | ir_map on tile-route-iter0 | c248469 |
 | Static IR, top (virus load) | at most 1.9% | VDD 5.59%, VSS 2.71% at the microcode store (estimate, placed) | ir_map on array-placement | 239127a |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.926%, VSS 2.190% (estimate) | ir_map on both | 239127a |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift in the final netlist; top: stitch fixed and placed again, not shifted | scan_shift on tile-route-iter0 | c248469 |

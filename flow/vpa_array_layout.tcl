@@ -58,8 +58,8 @@ set allow_congestion      1
 
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,
-# about an hour each for the tile at eight threads. The top stops after its
-# first iteration and reports the violations left. Each round of diodes
+# about an hour each for the tile at eight threads. This pass stops after
+# the first iteration and reports the violations left. Each round of diodes
 # reruns the router's first passes.
 set droute_end_iter 0
 set antenna_rounds  0

@@ -35,6 +35,9 @@ set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
 set congestion_iterations 50
 set allow_congestion      0
 
+set use_cugr           0
+set repair_after_route 1
+
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,
 # about an hour each for the tile at eight threads. This pass stops after

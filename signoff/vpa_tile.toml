@@ -21,6 +21,11 @@ sdc  = ["constraints/vpa_tile.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile's reset arrives synchronized from the top, so test_mode has no use inside; the port stays for the top's common scan interface"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -31,25 +31,30 @@ set route_args [list -congestion_iterations $congestion_iterations \
 if {$allow_congestion} {
   lappend route_args -allow_congestion
 }
+if {$use_cugr} {
+  lappend route_args -use_cugr
+}
 global_route {*}$route_args
 
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
 
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_design.rpt
+if {$repair_after_route} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_design.rpt
 
-# Setup is repaired after the tree only. On global-route parasitics one
-# pass over 2,000 failing endpoints had not ended after 20 minutes.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_timing.rpt
+  # Setup is repaired after the tree only. On global-route parasitics one
+  # pass over 2,000 failing endpoints had not ended after 20 minutes.
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_timing.rpt
+}
 
 # ============================================================================
 # Antennas

@@ -2,7 +2,7 @@
 # vpa_array_layout.tcl  Top-level clock tree and routing settings
 # ============================================================================
 
-set flow_threads 6
+set flow_threads 12
 
 # ============================================================================
 # Clock tree

@@ -24,3 +24,6 @@ array-write-lanes,vpa_array,place,-351.9,-403525.5,-8.6,,,7012.9,47498,ec44901
 array-write-lanes,vpa_array,cts,-437.3,-618625.2,4.4,,,7842.0,55520,ec44901
 array-write-lanes,vpa_array,global_route_pass,,,,17437,,,,ec44901
 tile-route-iter0,vpa_tile,detail_route,,,,,19262,,,c248469
+array-first-route,vpa_array,global_route,-3997.2,-1835324.7,-1.5,8367,,7842.0,55520,43267bd
+array-first-route,vpa_array,detail_route,,,,,12115,,,43267bd
+array-first-route,vpa_array,final,-3215.7,-1828635.9,-50.9,,12115,7842.0,55520,43267bd

@@ -5,6 +5,9 @@
 include = ["signoff/vpa_array.limits.toml", "signoff/vpa_array.power.toml"]
 design  = "designs/vpa_array.json"
 
+# The top reads eight tiles flat: about 222,000 cells
+patience = 4
+
 [files]
 synth = "build/flow/vpa_array/1_synth.v"
 odb   = "build/flow/vpa_array/6_final.odb"

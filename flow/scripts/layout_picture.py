@@ -3,7 +3,10 @@
 # ============================================================================
 #
 # Usage: $PYTHON_EXE flow/scripts/layout_picture.py DEF PNG WIDTH [LEF ...]
+# HIDE_LAYERS (comma-separated LEF layer names) leaves layers out, for
+# example the top's bump mesh, which covers everything else.
 
+import os
 import sys
 
 import klayout.db as db
@@ -26,9 +29,15 @@ view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
 view.add_missing_layers()
-view.zoom_fit()
+
+hidden = {name for name in os.environ.get("HIDE_LAYERS", "").split(",") if name}
+for layer in view.each_layer():
+    if layer.source_layer and any(layer.name == name or layer.source.startswith(name + " ")
+                                  or layer.source.startswith(name + ".") for name in hidden):
+        layer.visible = False
 
 # Keep the aspect of the die
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(png_path, width, height)

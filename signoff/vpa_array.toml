@@ -8,6 +8,10 @@ design  = "designs/vpa_array.json"
 # The top reads eight tiles flat: about 222,000 cells
 patience = 4
 
+# ctl_clk comes from the same source as clk at half its rate, rising edges
+# aligned, so transfers between them are timed and carry no synchronizer
+related_clocks = [["clk", "ctl_clk"]]
+
 [files]
 synth = "build/flow/vpa_array/1_synth.v"
 odb   = "build/flow/vpa_array/6_final.odb"
@@ -29,6 +33,23 @@ name = "vpa_tile"
 lef  = "build/flow/vpa_tile/vpa_tile.lef"
 gds  = "build/flow/vpa_tile/6_final.gds"
 lib  = { slow = "build/flow/vpa_tile/vpa_tile_slow.lib", fast = "build/flow/vpa_tile/vpa_tile_fast.lib", typical = "build/flow/vpa_tile/vpa_tile_typical.lib" }
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_control.stage1", "u_core_reset_control.stage2"]
+reason = "rst_n is asserted asynchronously and released through two-stage synchronizers on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_control_reset.stage1", "u_control_reset.stage2"]
+reason = "ctl_rst_n is asserted asynchronously and released through a two-stage synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["ctl_rst_n"]
+reason = "the raw ctl_rst_n also gates the AXI4-Lite accept enable, so that no transfer is taken once it falls; every register it reaches is held in reset by the synchronized copy until two ctl_clk edges after it rises"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -17,7 +17,8 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        dict lappend straps $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
     }
   }
@@ -31,11 +32,25 @@ for {set column 0} {25.0 + 50.0 * $column + $pad <= $die_width} {incr column} {
     set x [expr {25.0 + 50.0 * $column}]
     set y [expr {25.0 + 50.0 * $row}]
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    foreach strap [lsort -unique -real [dict get $straps $net]] {
-      if {abs($strap - $x) <= $pad} {
-        foreach offset {-6.0 0.0 6.0} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+    foreach strap [lsort -unique [dict get $straps $net]] {
+      lassign $strap strap_x strap_bottom strap_top
+      if {abs($strap_x - $x) > $pad || $y + $pad < $strap_bottom || $y - $pad > $strap_top} {
+        continue
+      }
+
+      # The straps end at their last M8 crossing, which can fall inside a
+      # pad at the die's edge: points stay on the strap
+      set placed 0
+      foreach offset {-6.0 0.0 6.0} {
+        set point_y [expr {$y + $offset}]
+        if {$point_y >= $strap_bottom + 0.1 && $point_y <= $strap_top - 0.1} {
+          dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          incr placed
         }
+      }
+      if {!$placed} {
+        set point_y [expr {min(max($y, $strap_bottom + 0.1), $strap_top - 0.1)}]
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
     }
   }

@@ -94,3 +94,18 @@ once, instead of along it. That changes the tile's pins and so needs the
 tile built again. After that, one round of electrical and setup repair on
 the routed parasitics, as an ECO stage, is expected to remove the detour
 paths.
+
+6. Sign-off
+===========
+
+The whole ``signoff run`` of the routed top was stopped twice by the
+machine's OOM killer: once beside other runs, and once on its own while its
+DRC windows ran, with signoff's own process at 47 GB. Every check up to the
+DRC windows had reported by then, and the rest (routing, power, ir, rtl,
+coverage, gatesim, mutants, levels, goals) were run as ``--only`` runs at
+commit e127b23. DRC and LVS of the top were started the same way and had not
+ended when this pass closed. Passing: lock, size, placement, structure,
+design, grid, equiv, parasitics, corners, crossings, macros, exceptions,
+constrained, sdc, bench, coverage, power, gatesim, rtl, mutants. Open:
+routing, electrical, slack, clocks, ir, levels, record (figures in
+``signoff/pending``).

@@ -34,7 +34,9 @@ bench at 0.24 px/cycle); coverage and the mutant check pass at both levels
 and run in CI; both levels are taken from synthesis through scan, clock
 tree, global and detailed routing, fill and extraction to a final database
 and GDS, with the tile's hand-off views; a whole `signoff run` (both
-modes) has been made at each level; the own checks (flat timing, clock
+modes) has been made at the tile; at the top the whole run was stopped
+twice by the OOM killer (signoff's own process at 47 GB), and its checks
+were finished as `--only` runs, drc and lvs excepted; the own checks (flat timing, clock
 tree, IR maps, scan shift, four-state reset, utilization and Vt share) run
 on the final databases. `make ci` passes.
 
@@ -108,7 +110,7 @@ estimates. "Whole run" means `signoff run` with every check in both modes.
 | Static IR, tile | at most 0.5% | signoff: VDD 0.50048%, VSS passes; own map at the virus load: VDD 0.756%, VSS 0.873% (estimates) | whole run; ir_map on tile-route-iter0 | 43267bd, c248469 |
 | Static IR, top | at most 1.9% | signoff: VDD 3.80% at the microcode store, VSS 2.52% at tile 3 (estimate, routed) | signoff --only ir on array-first-route | e127b23 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 3.799% (60 of 15,378 cells over), VSS 2.204% (9 over) (estimate, final databases) | ir_map on tile-route-iter0 and array-first-route | a88182a |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift in the final netlist; top: stitch fixed and placed again, not shifted | scan_shift on tile-route-iter0 | c248469 |
+| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: 5 chains (four clk chains through the tiles and one ctl_clk chain), 86,683 of 86,683 flops shift in the final netlists | scan_shift on tile-route-iter0 and array-first-route | c248469, a88182a |
 | Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
 | Routing | no overflow, no DRC | tile: no overflow, 19,262 violations after the first detailed iteration; top: CUGR wire overflow 8,367, 12,115 violations after the first detailed iteration | tile-route-iter0, array-first-route | c248469, a88182a |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
@@ -128,8 +130,10 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 913efe9 `make ci` passed in 34 minutes on a fresh clone, with
-flow runs beside it; the mutant checks are its longest steps.
+On commit e127b23 `make ci` passed in 33 min 42 s on a fresh clone (9
+passed, 0 failed), with sign-off runs beside it; later commits change only
+documents, records and `signoff/pending`. The mutant checks are its
+longest steps.
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

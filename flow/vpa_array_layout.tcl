@@ -3,6 +3,11 @@
 # ============================================================================
 
 set flow_threads 12
+# A run beside another may pin a smaller count (FLOW_THREADS); a run
+# repeats exactly only at the same count.
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set flow_threads $::env(FLOW_THREADS)
+}
 
 # ============================================================================
 # Clock tree
@@ -62,10 +67,13 @@ set allow_congestion      1
 # 17,437 overflow. CUGR routed the same placement in under a minute.
 set use_cugr 1
 
-# Repair ran after the tree. On the top's overflowed global routes the
-# first pass of electrical repair over 58,176 nets had not ended after
-# 50 minutes, nor hold repair over 640 endpoints after 30.
-set repair_after_route 0
+# Repair after global routing, with CUGR routing the repaired netlist
+# again. On FastRoute's overflowed routes the first pass of electrical
+# repair over 58,176 nets had not ended after 50 minutes, nor hold repair
+# over 640 endpoints after 30; without any repair there, the first routed
+# top kept 963 slew misses and -3.2 ns of setup on detoured nets
+# (runs/array-first-route.rst).
+set repair_after_route 1
 
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,

@@ -24,7 +24,7 @@ set macro_halo   2.0
 # Pins
 set link_pin_pitch     0.192
 set west_pin_pitch_max 0.192
-set corner_pin_offset  21.6
+set corner_pin_offset  2.16
 
 # ============================================================================
 # Placement

@@ -3,7 +3,12 @@
 # ============================================================================
 
 # Threads from the tree on, pinned so that runs repeat exactly
-set flow_threads 12
+set flow_threads 10
+# A run beside another may pin a smaller count (FLOW_THREADS); a run
+# repeats exactly only at the same count.
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set flow_threads $::env(FLOW_THREADS)
+}
 
 # ============================================================================
 # Clock tree

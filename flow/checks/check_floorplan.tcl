@@ -218,7 +218,10 @@ proc pin_place {name} {
 
 if {$level eq "vpa_tile"} {
   set middle [expr {([$die xMax] + [$die xMin]) / 2}]
-  set edges {n north ne north e east se south s south sw south w west nw north}
+  # Diagonal groups sit at the corner of the east or west edge that faces
+  # their neighbour, so that a diagonal link crosses the middle channel on
+  # vertical tracks.
+  set edges {n north ne east e east se east s south sw west w west nw west}
   set wrong {}
   foreach {direction edge} $edges {
     foreach bterm [$block getBTerms] {
@@ -228,8 +231,8 @@ if {$level eq "vpa_tile"} {
       }
       lassign [pin_place $name] side offset
       set corner_ok 1
-      if {$direction in {ne se}} { set corner_ok [expr {$offset > $middle}] }
-      if {$direction in {nw sw}} { set corner_ok [expr {$offset < $middle}] }
+      if {$direction in {ne nw}} { set corner_ok [expr {$offset > $middle}] }
+      if {$direction in {se sw}} { set corner_ok [expr {$offset < $middle}] }
       if {$side ne $edge || !$corner_ok} {
         lappend wrong $name
       }

@@ -61,22 +61,6 @@ puts [format "floorplan: die %.2f um square, cells %.1f um2, SRAM %.1f um2, util
   $die_side $cell_area $macro_area [expr {100 * $utilization}]]
 
 # ============================================================================
-# Line store
-# ============================================================================
-
-# Against the west edge in the lower half, mirrored so that its pins, all on
-# its left edge, face the core.
-set sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
-if {[llength $sram] != 1} {
-  error "tile_floorplan: expected one fakeram_256x64, found [llength $sram]"
-}
-place_macro -macro_name [get_full_name $sram] -location [list $core_margin $core_margin] -orientation MY
-set sram_inst [$block findInst [get_full_name $sram]]
-set sram_box  [$sram_inst getBBox]
-set sram_top  [expr {double([$sram_box yMax]) / $dbu}]
-set sram_east [expr {double([$sram_box xMax]) / $dbu}]
-
-# ============================================================================
 # Pins
 # ============================================================================
 
@@ -120,20 +104,43 @@ proc link_group {direction side} {
 set middle [expr {$die_side / 2.0}]
 set group_length [expr {[llength [link_group n tx]] * $link_pin_pitch}]
 
+# ============================================================================
+# Line store
+# ============================================================================
+
+# Against the west edge in the lower half, mirrored so that its pins, all on
+# its left edge, face the core. It stands clear of the south-west corner,
+# whose west edge carries the south-west link pins (below), with the
+# halo and a row of cells between them.
+set sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $sram] != 1} {
+  error "tile_floorplan: expected one fakeram_256x64, found [llength $sram]"
+}
+set sram_y [expr {ceil(($corner_pin_offset + 2 * $group_length + $macro_halo) / $outline_grid) * $outline_grid}]
+place_macro -macro_name [get_full_name $sram] -location [list $core_margin $sram_y] -orientation MY
+set sram_inst [$block findInst [get_full_name $sram]]
+set sram_box  [$sram_inst getBBox]
+set sram_top  [expr {double([$sram_box yMax]) / $dbu}]
+set sram_east [expr {double([$sram_box xMax]) / $dbu}]
+
+
 # North and south links, at the middle of their edges. Each transmit group
 # faces the matching receive group of the neighbour at the same offset.
 place_pin_row [concat [link_group n tx] [link_group n rx]] north [expr {$middle - $group_length}] $link_pin_pitch
 place_pin_row [concat [link_group s rx] [link_group s tx]] south [expr {$middle - $group_length}] $link_pin_pitch
 
-# Diagonal links, near the corners of the north and south edges. The north
-# groups are the south groups shifted by a fixed distance, so that the
-# wires across a channel crossing run in parallel.
-set west_corner $corner_pin_offset
-set east_corner [expr {$die_side - $corner_pin_offset - 2 * $group_length}]
-place_pin_row [concat [link_group nw tx] [link_group nw rx]] north $west_corner $link_pin_pitch
-place_pin_row [concat [link_group ne tx] [link_group ne rx]] north $east_corner $link_pin_pitch
-place_pin_row [concat [link_group sw rx] [link_group sw tx]] south $west_corner $link_pin_pitch
-place_pin_row [concat [link_group se rx] [link_group se tx]] south $east_corner $link_pin_pitch
+# Diagonal links, at the corners of the east and west edges. A diagonal
+# link then runs up a vertical channel and crosses the middle channel
+# once, on vertical tracks, instead of running along it beside the top's
+# micro-op and lane buses (runs/array-first-route.rst, section 5). The
+# upper groups are the lower groups shifted by a fixed distance, so that
+# the wires across a channel crossing run in parallel.
+set low_corner  $corner_pin_offset
+set high_corner [expr {$die_side - $corner_pin_offset - 2 * $group_length}]
+place_pin_row [concat [link_group nw tx] [link_group nw rx]] west $high_corner $link_pin_pitch
+place_pin_row [concat [link_group ne tx] [link_group ne rx]] east $high_corner $link_pin_pitch
+place_pin_row [concat [link_group sw rx] [link_group sw tx]] west $low_corner  $link_pin_pitch
+place_pin_row [concat [link_group se rx] [link_group se tx]] east $low_corner  $link_pin_pitch
 
 # Clock at the middle of the west edge, east and west links just above it,
 # clear of the SRAM.
@@ -149,7 +156,7 @@ set west_ports [port_list {lsw_valid lsw_addr* lsw_data* lsw_last lsw_ready
                            sts_*
                            scan_en scan_in* scan_out* test_mode rst_n}]
 set west_start [expr {$west_end + 4 * $link_pin_pitch}]
-set west_room  [expr {$core_top - $west_start}]
+set west_room  [expr {$high_corner - 4 * $link_pin_pitch - $west_start}]
 set west_pitch [expr {min($west_pin_pitch_max, floor($west_room / [llength $west_ports] / 0.048) * 0.048)}]
 if {$west_pitch < 0.096} {
   error "tile_floorplan: [llength $west_ports] west pins do not fit in $west_room um"

@@ -119,13 +119,13 @@ $(TILE)/5_1_grt.odb: $(TILE)/grt.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(TILE)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE)/route.sum: $(TILE)/5_1_grt.odb FORCE
-	$(call input_sum,$(TILE)/5_1_grt.odb $(TILE_LAYOUT_TCL) flow/tcl/detail_route.tcl)
+	$(call input_sum,$(TILE)/5_1_grt.odb $(TILE_LAYOUT_TCL) flow/tcl/detail_route.tcl flow/tcl/fill_rows.tcl)
 
 $(TILE)/5_route.odb: $(TILE)/route.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/detail_route.tcl 2>&1 | tee $(TILE)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE)/final.sum: $(TILE)/5_route.odb FORCE
-	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/tcl/final.tcl)
+	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/tcl/final.tcl flow/tcl/extract.tcl)
 
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/final.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(TILE)/6_final.log; test $${PIPESTATUS[0]} -eq 0
@@ -196,10 +196,11 @@ $(ARRAY)/place.sum: $(ARRAY)/3_1_global.odb $(TILE_VIEWS) FORCE
 $(ARRAY)/3_place.odb: $(ARRAY)/place.sum
 	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(ARRAY)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: array-cts array-global-route array-route array-final array-gds
+.PHONY: array-cts array-global-route array-route array-eco array-final array-gds
 array-cts: $(ARRAY)/4_cts.odb
 array-global-route: $(ARRAY)/5_1_grt.odb
 array-route: $(ARRAY)/5_route.odb
+array-eco: $(ARRAY)/5_eco.odb
 array-final: $(ARRAY)/6_final.odb
 array-gds: $(ARRAY)/6_final.gds
 
@@ -218,16 +219,23 @@ $(ARRAY)/5_1_grt.odb: $(ARRAY)/grt.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(ARRAY)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ARRAY)/route.sum: $(ARRAY)/5_1_grt.odb FORCE
-	$(call input_sum,$(ARRAY)/5_1_grt.odb $(ARRAY_LAYOUT_TCL) flow/tcl/detail_route.tcl)
+	$(call input_sum,$(ARRAY)/5_1_grt.odb $(ARRAY_LAYOUT_TCL) flow/tcl/detail_route.tcl flow/tcl/fill_rows.tcl)
 
 $(ARRAY)/5_route.odb: $(ARRAY)/route.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/detail_route.tcl 2>&1 | tee $(ARRAY)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(ARRAY)/final.sum: $(ARRAY)/5_route.odb FORCE
-	$(call input_sum,$(ARRAY)/5_route.odb $(ARRAY_LAYOUT_TCL) flow/tcl/final.tcl)
+# One round of repair on the routed parasitics, routed again incrementally
+$(ARRAY)/eco.sum: $(ARRAY)/5_route.odb FORCE
+	$(call input_sum,$(ARRAY)/5_route.odb $(ARRAY_LAYOUT_TCL) flow/tcl/eco_repair.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
+
+$(ARRAY)/5_eco.odb: $(ARRAY)/eco.sum
+	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/eco_repair.tcl 2>&1 | tee $(ARRAY)/5_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ARRAY)/final.sum: $(ARRAY)/5_eco.odb FORCE
+	$(call input_sum,$(ARRAY)/5_eco.odb $(ARRAY_LAYOUT_TCL) flow/tcl/final.tcl flow/tcl/extract.tcl)
 
 $(ARRAY)/6_final.odb $(ARRAY)/6_final.def $(ARRAY)/6_final.v $(ARRAY)/6_final.spef &: $(ARRAY)/final.sum
-	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(ARRAY)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(ARRAY_ENV) ROUTE_DB=5_eco.odb $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(ARRAY)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # The tiles' own layout is merged in from the tile's stream
 $(ARRAY)/6_final.gds: $(ARRAY)/6_final.def $(TILE)/6_final.gds flow/scripts/stream_gds.sh

@@ -67,13 +67,13 @@ set allow_congestion      1
 # 17,437 overflow. CUGR routed the same placement in under a minute.
 set use_cugr 1
 
-# Repair after global routing, with CUGR routing the repaired netlist
-# again. On FastRoute's overflowed routes the first pass of electrical
-# repair over 58,176 nets had not ended after 50 minutes, nor hold repair
-# over 640 endpoints after 30; without any repair there, the first routed
-# top kept 963 slew misses and -3.2 ns of setup on detoured nets
-# (runs/array-first-route.rst).
-set repair_after_route 1
+# No repair on global-route parasitics. On FastRoute's overflowed routes
+# the first pass of electrical repair over 58,176 nets had not ended after
+# 50 minutes, nor hold repair over 640 endpoints after 30; on CUGR's routes
+# repair_design stops at once (RSZ-0074: a route that reaches 11 of a
+# net's 12 pins), since CUGR's guides are not a tree the resizer can read.
+# Repair on the routed parasitics is an ECO stage after detailed routing.
+set repair_after_route 0
 
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,

@@ -27,3 +27,7 @@ tile-route-iter0,vpa_tile,detail_route,,,,,19262,,,c248469
 array-first-route,vpa_array,global_route,-3997.2,-1835324.7,-1.5,8367,,7842.0,55520,43267bd
 array-first-route,vpa_array,detail_route,,,,,12115,,,43267bd
 array-first-route,vpa_array,final,-3215.7,-1828635.9,-50.9,,12115,7842.0,55520,43267bd
+tile-corner-pins,vpa_tile,place,-21.4,-1689.5,-105.8,,,8945.1,62036,cdd4b7c
+tile-corner-pins,vpa_tile,cts,-151.6,-24277.5,-50.7,,,10244.7,74185,cdd4b7c
+tile-corner-pins,vpa_tile,global_route,-136.2,-29575.8,-58.4,0,,10273.5,74581,cdd4b7c
+tile-corner-pins,vpa_tile,final,-121.4,-15543.5,-55.7,,19191,10273.5,74581,cdd4b7c

@@ -43,16 +43,8 @@ if {![design_is_routed]} {
 # The routed database is kept ahead of fill, which can fail on its own
 write_db $build_dir/5_route_unfilled.odb
 
-# Decap where there is room, since the line store and the multipliers draw
-# their current in bursts. Each gap takes fill of its neighbours' threshold
-# implant, so every flavour is offered.
-set fill_cells {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
+source $project_root/flow/tcl/fill_rows.tcl
+fill_rows
 check_placement -verbose
 connect_supplies
 

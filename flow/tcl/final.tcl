@@ -8,7 +8,12 @@ source $project_root/flow/${level}_layout.tcl
 source $project_root/flow/tcl/supplies.tcl
 set_thread_count $flow_threads
 
-read_db $build_dir/5_route.odb
+# The routed database, or the ECO stage's where a level has one (ROUTE_DB)
+set route_db 5_route.odb
+if {[info exists ::env(ROUTE_DB)] && $::env(ROUTE_DB) ne ""} {
+  set route_db $::env(ROUTE_DB)
+}
+read_db $build_dir/$route_db
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -37,17 +42,8 @@ write_sdc     $build_dir/6_final.sdc
 # Extraction
 # ============================================================================
 
-# The platform gives M8 and M9 no resistance. The values are those of the
-# kit's extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner $view_corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+source $project_root/flow/tcl/extract.tcl
+extract_routed $build_dir/6_final.spef
 
 # ============================================================================
 # Reports

@@ -40,22 +40,7 @@ global_route {*}$route_args
 # Repair on global-route parasitics
 # ============================================================================
 
-if {$repair_after_route && $use_cugr} {
-  # CUGR routes the whole top in about a minute, and the incremental mode
-  # belongs to FastRoute, so the repaired netlist is routed again from the
-  # start. Electrical repair buffers the nets that the router took round a
-  # crowded channel; setup repair is bounded in passes, since the tree
-  # stage has repaired setup on placement parasitics already.
-  estimate_parasitics -global_routing
-  repair_design
-  legalize
-  global_route {*}$route_args
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-  legalize
-  global_route {*}$route_args
-} elseif {$repair_after_route} {
+if {$repair_after_route} {
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental

@@ -1,0 +1,130 @@
+# ============================================================================
+# eco_repair.tcl  One round of repair on the routed parasitics
+# ============================================================================
+
+# The top is routed without repair after global routing (see
+# vpa_array_layout.tcl), so nets that the router took round a crowded
+# channel reach detailed routing unbuffered. This stage extracts the routed
+# database, repairs slew, capacitance, setup and hold on those parasitics,
+# moves only new and resized cells, drops the wires of every net whose pins
+# changed or moved, routes them again incrementally and fills the rows
+# again. It writes 5_eco.odb, which the final stage reads.
+
+set read_physical_views 0
+source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
+source $project_root/flow/${level}_layout.tcl
+source $project_root/flow/tcl/supplies.tcl
+set_thread_count $flow_threads
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+source $project_root/flow/tcl/extract.tcl
+extract_routed $build_dir/5_eco_before.spef
+source $project_root/flow/tcl/stage_reports.tcl
+stage_reports eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Each net's pins and their places, to find the nets that the repair
+# touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend items [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+remove_fillers
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# Only new and resized cells move: the rest are locked while the rows are
+# legalized, and placed again after
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved are routed again
+set pins_after [net_pins]
+set dirty 0
+dict for {name items} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr dirty
+}
+puts "eco_repair: $dirty nets to route again, [llength $locked] cells held"
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+
+set route_args [list \
+  -output_drc $report_dir/eco_route.drc.rpt \
+  -droute_end_iter $droute_end_iter \
+  -or_seed 42 \
+  -verbose 1]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco_repair: nets left unrouted"
+}
+
+# ============================================================================
+# Fill, as in the detailed-route stage
+# ============================================================================
+
+source $project_root/flow/tcl/fill_rows.tcl
+fill_rows
+check_placement -verbose
+connect_supplies
+
+record_metric eco nets_rerouted $dirty
+write_db $build_dir/5_eco.odb

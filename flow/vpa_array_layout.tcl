@@ -75,6 +75,13 @@ set use_cugr 1
 # Repair on the routed parasitics is an ECO stage after detailed routing.
 set repair_after_route 0
 
+# The ECO stage (flow/tcl/eco_repair.tcl) is off. On the routed top of run
+# array-corner-pins its repair ran (setup -2,679 to -1,841 ps estimated,
+# 2,173 hold buffers), but FastRoute's incremental route of the 7,551
+# touched nets had not ended after 30 minutes, and a whole CUGR route in
+# its place left a net without guides for the detailed router (GRT-0076).
+set eco_repair 0
+
 # Detailed routing. The router's iterations are counted from 0, and its
 # second and third rip up every route again and take as long as its first,
 # about an hour each for the tile at eight threads. This pass stops after

@@ -31,3 +31,7 @@ tile-corner-pins,vpa_tile,place,-21.4,-1689.5,-105.8,,,8945.1,62036,cdd4b7c
 tile-corner-pins,vpa_tile,cts,-151.6,-24277.5,-50.7,,,10244.7,74185,cdd4b7c
 tile-corner-pins,vpa_tile,global_route,-136.2,-29575.8,-58.4,0,,10273.5,74581,cdd4b7c
 tile-corner-pins,vpa_tile,final,-121.4,-15543.5,-55.7,,19191,10273.5,74581,cdd4b7c
+array-corner-pins,vpa_array,place,-349.7,-336533.7,-8.5,,,6962.1,47351,cdd4b7c
+array-corner-pins,vpa_array,cts,-406.1,-521963.0,4.7,,,7794.9,55447,cdd4b7c
+array-corner-pins,vpa_array,global_route,-2646.4,-1117790.5,-18.5,2812,,7794.9,55447,e523a4b
+array-corner-pins,vpa_array,final,-2679.3,-984047.1,-60.3,,12323,7794.9,55447,e523a4b

@@ -59,7 +59,7 @@ run tile-route-iter0; as there, most are end-of-line keep-outs on M2 at
 ``signoff run signoff/vpa_tile.toml -j 6 --record`` (both modes, every
 check) took 32 minutes: 22 checks passed; routing, drc, lvs and slack are
 open (pending rows); ir failed only on its stale pending row, which was
-then removed.
+then removed. A ``--only ir`` run after it passed both items.
 
 - ir: VDD 0.49841% (3.14 mV) and VSS 0.45762% at the line store, against
   0.5%; the SRAM's power rests on its typical-only view, so both are

@@ -17,6 +17,14 @@ source $project_root/flow/tcl/supplies.tcl
 set_thread_count $flow_threads
 
 read_db $build_dir/5_route.odb
+
+# A level that runs no ECO round (eco_repair 0 in its layout settings)
+# passes the routed database on unchanged
+if {!$eco_repair} {
+  puts "eco_repair: off for $level, routed database passed on unchanged"
+  write_db $build_dir/5_eco.odb
+  exit
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -82,10 +82,17 @@ by the OOM killer 14 minutes in: signoff's own process (python3) held 45.5
 GB of the machine's 47 GB while the DRC windows ran, as in both whole runs
 of array-first-route. lock, size, structure, design, grid, equiv,
 placement and crossings had passed by then. Every other check was then
-run with ``--only`` at ``-j 4`` (everything but drc and lvs); drc and lvs
-stay open with a row whose reason starts with 'tool:', and the router's
-own violation count stands in for them. Results are in the README's
-targets table and in ``signoff/pending``.
+run with ``--only`` at ``-j 4`` (everything but drc and lvs) in 28
+minutes: 20 checks passed (lock, size, placement, structure, grid, design,
+equiv, parasitics, corners, macros, crossings, bench, power, exceptions,
+constrained, sdc, coverage, gatesim, rtl, mutants); routing, ir, slack,
+clocks, electrical, levels, goals and record are open with pending rows.
+drc and lvs stay open with rows whose reason starts with 'tool:', and the
+router's own counts stand in for them (12,323 violations, 2,480 shorts).
+The figures are in the README's targets table and in ``signoff/pending``:
+setup -2,679.3 ps at SS in ``func``, hold -60.3 ps at FF, 909 slew misses
+at SS (worst u_tile_5/test_mode 12.76 ns), port skew 82.9 ps at
+scan_out[3]'s register, IR VDD 3.81% and VSS 2.55%, power 162.2 mW.
 
 5. Own checks on both final databases
 =====================================

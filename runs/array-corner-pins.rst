@@ -94,6 +94,11 @@ setup -2,679.3 ps at SS in ``func``, hold -60.3 ps at FF, 909 slew misses
 at SS (worst u_tile_5/test_mode 12.76 ns), port skew 82.9 ps at
 scan_out[3]'s register, IR VDD 3.81% and VSS 2.55%, power 162.2 mW.
 
+A later ``--only drc`` run at ``-j 1``, alone on the machine, kept
+signoff's process near 3 GB but ran about one window a minute; it was
+stopped after 46 windows and 45 minutes, without a verdict, for lack of
+session time.
+
 5. Own checks on both final databases
 =====================================
 

@@ -46,7 +46,9 @@ Open (all listed in `signoff/pending`, nothing is signed off):
 - DRC and LVS of the top are not judged by `signoff`: its own process was
   stopped by the machine's OOM killer (45.5 GB of 47 GB) while the top's
   DRC windows ran, in this pass's whole run as in both of the first route.
-  The rows start with 'tool:'; the router's own count stands in (12,323
+  Alone at `-j 1` its process stayed near 3 GB, but the DRC ran about one
+  window a minute and was stopped after 46 windows, for lack of time. The
+  rows start with 'tool:'; the router's own count stands in (12,323
   violations, 2,480 of them shorts), so both would fail. Every other check
   of the top was run with `--only` (runs/array-corner-pins.rst).
 - Neither route is clean. Detailed routing stops after its first

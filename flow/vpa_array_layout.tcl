@@ -81,11 +81,11 @@ set repair_after_route 0
 # touched nets had not ended after 30 minutes, and a whole CUGR route in
 # its place left a net without guides for the detailed router (GRT-0076).
 set eco_repair 0
+set eco_congestion_iterations 3
 
-# Detailed routing. The router's iterations are counted from 0, and its
-# second and third rip up every route again and take as long as its first,
-# about an hour each for the tile at eight threads. This pass stops after
-# the first iteration and reports the violations left. Each round of diodes
-# reruns the router's first passes.
-set droute_end_iter 0
+# Detailed routing. The router's iterations are counted from 0; it stops
+# early once no violation is left. The tile's route (run tile-clean-route)
+# needed seven of them, the second and third as long as the first. Each
+# round of diodes reruns the router's first passes.
+set droute_end_iter 20
 set antenna_rounds  0

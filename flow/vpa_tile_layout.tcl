@@ -43,10 +43,11 @@ set allow_congestion      0
 set use_cugr           0
 set repair_after_route 1
 
-# Detailed routing. The router's iterations are counted from 0, and its
-# second and third rip up every route again and take as long as its first,
-# about an hour each for the tile at eight threads. This pass stops after
-# the first iteration and reports the violations left. Each round of diodes
-# reruns the router's first passes.
-set droute_end_iter 0
+# Detailed routing. The router's iterations are counted from 0; it stops
+# early once no violation is left. On the tile of run tile-clean-route its
+# second and third iterations ripped up and rerouted everything again (18
+# and 14 minutes at ten threads), and the violations went 19,191, 2,523,
+# 1,719, 18, 1, 1 and 0 after the seventh, in 54 minutes in all. Each
+# round of diodes reruns the router's first passes.
+set droute_end_iter 20
 set antenna_rounds  0

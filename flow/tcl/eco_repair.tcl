@@ -113,7 +113,12 @@ dict for {name items} $pins_after {
   incr dirty
 }
 puts "eco_repair: $dirty nets to route again, [llength $locked] cells held"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+# FastRoute's incremental route starts from the guides in the database and
+# by default spends 50 passes on the overflow it finds, which on the top's
+# crowded channels did not end in 30 minutes; the passes are bounded here
+# and the overflow left is the detailed router's to solve
+global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
+  -allow_congestion -congestion_report_file $report_dir/eco.congestion.rpt
 
 set route_args [list \
   -output_drc $report_dir/eco_route.drc.rpt \

@@ -10,12 +10,11 @@ a half-rate control clock loads microcode and geometry.
 
 ![Routed tile](doc/img/vpa_tile_routed.png)
 
-The picture shows the routed tile (run tile-corner-pins, commit cdd4b7c;
+The picture shows the routed tile (run tile-clean-route, commit 2dc0b32;
 drawn by `flow/scripts/layout_picture.py` from its final DEF): the line
 store against the west edge in the lower half, clear of the south-west
 corner, whose west edge carries the south-west link pins, and the routing
-over the rows, densest in the middle. The route is not clean (19,191
-violations).
+over the rows, densest in the middle. The route has no violation.
 
 ![Routed top](doc/img/vpa_array_routed.png)
 

@@ -36,3 +36,4 @@ array-corner-pins,vpa_array,cts,-406.1,-521963.0,4.7,,,7794.9,55447,cdd4b7c
 array-corner-pins,vpa_array,global_route,-2646.4,-1117790.5,-18.5,2812,,7794.9,55447,e523a4b
 array-corner-pins,vpa_array,final,-2679.3,-984047.1,-60.3,,12323,7794.9,55447,e523a4b
 tile-clean-route,vpa_tile,final,-119.8,-15368.1,-55.2,0,0,10273.5,74581,2dc0b32
+array-route-iter20,vpa_array,final,-2724.7,-983513.0,-63.8,,605,7794.9,55447,2dc0b32

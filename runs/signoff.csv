@@ -1,4 +1,20 @@
 name,figure,value
+vpa_array,bench_canny_px_per_cycle,0.24
+vpa_array,bench_filter_px_per_cycle,8
+vpa_array,bench_harris_px_per_cycle,2
+vpa_array,cell_area_um2,7794.95
+vpa_array,core_area_um2,190664
+vpa_array,die_area_um2,192689
+vpa_array,excepted_endpoints,16300
+vpa_array,exceptions,6
+vpa_array,hold_slack_ns,-0.063809
+vpa_array,max_delays_ns,21.886
+vpa_array,period_ns,0.943
+vpa_array,power_mw,162.189
+vpa_array,setup_slack_ns,-2.72471
+vpa_array,synth_cells,42402
+vpa_array,timed_endpoints,37218
+vpa_array,wire_length_um,854213
 vpa_tile,bench_canny_px_per_cycle,0.24
 vpa_tile,bench_filter_px_per_cycle,8
 vpa_tile,bench_harris_px_per_cycle,2

@@ -18,10 +18,10 @@ over the rows, densest in the middle. The route has no violation.
 
 ![Routed top](doc/img/vpa_array_routed.png)
 
-The routed top (run array-corner-pins, commit e523a4b; same script, with
+The routed top (run array-route-iter20, commit 2dc0b32; same script, with
 M7 to M9 hidden): the control column and microcode store on the west, the
 eight tiles as their abstracts with their M6 straps, and the routing in the
-channels. The route is not clean (12,323 violations).
+channels. The route is not clean (605 violations).
 
 ## Status
 
@@ -34,48 +34,42 @@ testbench, whose twelve runs all pass (the Canny pair is mapped in the
 bench at 0.24 px/cycle); coverage and the mutant check pass at both levels
 and run in CI; both levels are taken from synthesis through scan, clock
 tree, global and detailed routing, fill and extraction to a final database
-and GDS, with the tile's hand-off views; a whole `signoff run` (both
-modes, recorded) has been made at the tile, where the static IR check now
-passes; the own checks (flat timing, clock tree, IR maps, scan shift,
-four-state reset, utilization and Vt share) run on the final databases.
-`make ci` passes.
+and GDS, with the tile's hand-off views; the tile routes to no violation,
+and its whole `signoff run` (both modes, recorded) passes every check but
+slack, routing, drc, lvs and the static IR check included
+(runs/tile-clean-route.rst); a whole `signoff run` of the top (both modes,
+recorded) has run to its end (runs/array-route-iter20.rst); the own
+checks (flat timing, clock tree, IR maps, scan shift, four-state reset,
+utilization and Vt share) run on the final databases. `make ci` passes.
 
 Open (all listed in `signoff/pending`, nothing is signed off):
 
-- DRC and LVS of the top are not judged by `signoff`: its own process was
-  stopped by the machine's OOM killer (45.5 GB of 47 GB) while the top's
-  DRC windows ran, in this pass's whole run as in both of the first route.
-  Alone at `-j 1` its process stayed near 3 GB, but the DRC ran about one
-  window a minute and was stopped after 46 windows, for lack of time. The
-  rows start with 'tool:'; the router's own count stands in (12,323
-  violations, 2,480 of them shorts), so both would fail. Every other check
-  of the top was run with `--only` (runs/array-corner-pins.rst).
-- Neither route is clean. Detailed routing stops after its first
-  iteration: the tile with 19,191 violations, most of them end-of-line
-  keep-outs at cell pins on M2 at 62% utilization, the top with 12,323.
-  So routing, DRC and LVS fail at both levels, and the timing figures come
-  from routes with shorts.
-- The tile's diagonal link pins now sit at the corners of its east and
-  west edges (runs/tile-corner-pins.rst), which cut the top's global-route
-  overflow by two thirds (8,367 to 2,812) and its first detailed
-  iteration from 43 to 12 minutes. The middle channel's crossings with
-  the vertical channels are still the bottleneck, and nets that the router
-  took round them carry the top's setup miss (-2,679.3 ps at SS in
-  `func`) and its 909 slew misses.
-- No repair runs on the routed parasitics. The ECO stage
+- The top's route is not clean: detailed routing ended its 20 iterations
+  with 605 violations, 573 of them shorts, most between top nets and a
+  tile's obstruction beside its pins where the channels cross. So the
+  top's routing (10 of 14 items), drc (4 rules at the vertical channels'
+  edges) and lvs (16 shorts) fail. The whole top run's verdict was FAIL
+  on one stale pending row (record), since removed; everything else that
+  failed is on the pending list.
+- The top's setup miss (-2,724.7 ps at SS in `func`) is in nets detoured
+  round the middle channel's crossings with the vertical channels, CUGR's
+  bottleneck. No repair runs on the routed parasitics: the ECO stage
   (`flow/tcl/eco_repair.tcl`) repairs, but its incremental route did not
   end in 30 minutes, so it is off at the top (runs/array-corner-pins.rst,
-  section 3).
-- Tile timing from its whole run: setup -128.7 ps at SS in `func` (674 of
-  19,966 endpoints, link inputs to the receive FIFOs' clock-gate enables),
-  hold -50.9 ps at FF at `scan_in[2]`. The clock gates arrive about 100 ps
-  ahead of their flops.
+  section 3). The same detours leave 917 slew misses, the worst on the
+  tiles' test_mode nets.
+- Tile timing from its whole run: setup -126.4 ps at SS in `func` (641 of
+  19,966 endpoints, link inputs to the receive FIFOs' clock-gate enables,
+  through hold buffers placed for the FIFOs' later-clocked flops), hold
+  -48.9 ps at FF at `scan_in[2]`, output setup -36.0 ps at `scan_out[1]`.
+  The clock gates arrive about 110 ps ahead of their flops.
 - Clock insertion from the `clk` port, flat on the final databases: the
-  tiles' registers at 660.9 to 691.8 ps on average and the latest top
-  register at 786.1 ps, against 595 ps. Skew across tiles (31.0 ps) and
-  between linked tiles (at most 30.6 ps) passes.
-- Static IR misses the top's limit: VDD and VSS at the microcode store
-  against 1.9% (signoff, estimate, figures in the table); the tile passes
+  tiles' registers at 659.0 to 693.8 ps on average and the latest top
+  register at 777.6 ps, against 595 ps. Skew across tiles (34.8 ps) and
+  between linked tiles (at most 34.4 ps) passes. The top's port skew at
+  `scan_out[3]`'s register is 78.2 ps against 47.15 ps.
+- Static IR misses the top's limit: VDD 3.80% at the microcode store and
+  VSS 2.55% at tile 3 against 1.9% (signoff, estimate); the tile passes
   (VDD 0.49841% against 0.5%).
 - The Canny pair reaches 0.24 px/cycle and the Harris multiply node 2.00
   px/cycle against 4.0 each.
@@ -83,18 +77,23 @@ Open (all listed in `signoff/pending`, nothing is signed off):
   routing against a ceiling of 52,000).
 
 The IR maps at the virus load (own `ir_map`, estimates): the routed tile
-(`doc/img/vpa_tile_ir.png`, run tile-corner-pins, commit cdd4b7c) and the
-routed top (`doc/img/vpa_array_ir.png`, run array-corner-pins, commit
-e523a4b), where the drop peaks at the microcode store in the north-west
+(`doc/img/vpa_tile_ir.png`, run tile-clean-route, commit 2dc0b32) and the
+routed top (`doc/img/vpa_array_ir.png`, run array-route-iter20, commit
+2dc0b32), where the drop peaks at the microcode store in the north-west
 corner of the control column.
 
 ## Targets and results
 
 Figures come from the run and commit named in each row. The routed
-figures come from extracted parasitics on routes with violations (tile
-19,191, top 12,323), the SRAMs rest on a typical-only view and the tiles'
+figures come from extracted parasitics (the tile's route is clean, the
+top's has 605 violations), the SRAMs rest on a typical-only view and the tiles'
 power at the top on their Liberty views, so all timing and IR figures are
 estimates. "Whole run" means `signoff run` with every check in both modes.
+The top of run array-route-iter20 keeps the placement, tree and global
+route of run array-corner-pins (commits cdd4b7c and e523a4b, made with the
+timing views of the earlier tile route); its detailed route, final stage
+and GDS ran at 2dc0b32 with the clean tile. A clean build from the
+Makefile places the top again with the new tile views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -103,27 +102,27 @@ estimates. "Whole run" means `signoff run` with every check in both modes.
 | Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | fa53c96 |
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff --only mutants | fa53c96 |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff --only mutants | fa53c96 |
-| Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 62,036 placed, 74,581 routed | tile-res-ready-budget, tile-corner-pins | 415aacb, cdd4b7c |
+| Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 62,036 placed, 74,581 routed | tile-res-ready-budget, tile-clean-route | 415aacb, 2dc0b32 |
 | Top cells (own) | at most 42,000 synthesized (1.5 x 28,000) | 42,402 counted by signoff size (pass) | array-placement | 7c2d716 |
 | Tile placed WNS, SS, func | at least -47 ps | -32.4 ps | tile-res-ready-budget | 415aacb |
-| Tile WNS after routing, SS | 0 at sign-off | -128.7 ps in func by signoff's whole run (-121.4 ps in the flow's flow mode), dirty route | tile-corner-pins, whole run | cdd4b7c |
-| Tile hold after routing, FF | 0 at sign-off | -50.9 ps by signoff's whole run at scan_in[2] (-55.7 ps in the flow), dirty route | tile-corner-pins, whole run | cdd4b7c |
-| Top WNS after routing, SS | 0 at sign-off | -2,679.3 ps in func by signoff (--only), detoured nets, no repair after routing | array-corner-pins | e523a4b |
-| Top hold after routing, FF | 0 at sign-off | -60.3 ps by signoff (--only; write-lane registers to the tiles' lsw_data pins); flat -70.2 ps | array-corner-pins | e523a4b |
-| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.2 ps (hold at FF), every link passes | flat_timing on both final databases | e523a4b |
+| Tile WNS after routing, SS | 0 at sign-off | -126.4 ps in func by signoff's whole run (-119.8 ps in the flow's flow mode), clean route | tile-clean-route, whole run | 2dc0b32 |
+| Tile hold after routing, FF | 0 at sign-off | -48.9 ps by signoff's whole run at scan_in[2] (-55.2 ps in the flow), clean route | tile-clean-route, whole run | 2dc0b32 |
+| Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func by signoff's whole run, detoured nets, no repair after routing | array-route-iter20, whole run | 2dc0b32 |
+| Top hold after routing, FF | 0 at sign-off | -63.8 ps by signoff's whole run (write-lane registers to the tiles' lsw_data pins); flat -73.7 ps | array-route-iter20, whole run | 2dc0b32 |
+| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps (hold at FF, link 4 to 0), every link passes | flat_timing on both final databases (array-route-iter20, tile-clean-route) | 2dc0b32 |
 | Top placed WNS, SS, func | at least -47 ps | -43.8 ps | array-placement | 7c2d716 |
-| Tile utilization | 54% at floorplan | 54.5% at floorplan, 61.7% routed (63.2% with the SRAM) | tile-ci-flow, tile-corner-pins | 9a458c7, cdd4b7c |
-| Top utilization | none set | 16.8% of the free core without the tiles and SRAM, 79.7% with them | layout_figures on array-corner-pins | e523a4b |
+| Tile utilization | 54% at floorplan | 54.5% at floorplan, 61.7% routed (63.2% with the SRAM) | tile-ci-flow, tile-clean-route | 9a458c7, 2dc0b32 |
+| Top utilization | none set | 16.8% of the free core without the tiles and SRAM, 79.7% with them | layout_figures on array-route-iter20 | 2dc0b32 |
 | Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-write-lanes | ec44901 |
-| SLVT share | at most 35% | tile 14.1%, top 12.1% (final databases) | tile-corner-pins, array-corner-pins | cdd4b7c, e523a4b |
-| Clock insertion from the clk port | at most 595 ps | tiles' registers 660.9 to 691.8 ps on average, latest top register 786.1 ps; ctl_clk 583.6 ps (flat, final) | clock_tree_check on array-corner-pins | e523a4b |
-| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 31.0 ps, at most 30.6 ps (flat, final) | clock_tree_check on array-corner-pins | e523a4b |
-| Static IR, tile | at most 0.5% | signoff: VDD 0.49841%, VSS 0.45762% (pass); own map at the virus load: VDD 0.709%, VSS 0.652% (estimates) | whole run and --only ir; ir_map on tile-corner-pins | cdd4b7c |
-| Static IR, top | at most 1.9% | signoff: VDD 3.81% at the microcode store, VSS 2.55% at tile 3 (estimate, routed) | signoff --only on array-corner-pins | e523a4b |
-| IR at clock-tree cells, both levels | at most 2.0% | VDD 3.937% (455 of 15,327 cells over), VSS 2.218% (20 over) (estimate, final databases) | ir_map on tile-corner-pins and array-corner-pins | e523a4b |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: 5 chains (four clk chains through the tiles and one ctl_clk chain), 86,683 of 86,683 flops shift in the final netlists | scan_shift on tile-corner-pins and array-corner-pins | cdd4b7c, e523a4b |
+| SLVT share | at most 35% | tile 14.1%, top 12.1% (final databases) | tile-clean-route, array-route-iter20 | 2dc0b32 |
+| Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps on average, latest top register 777.6 ps; ctl_clk 582.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
+| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
+| Static IR, tile | at most 0.5% | signoff: VDD 0.49841%, VSS 0.45762% (pass); own map at the virus load: VDD 0.709%, VSS 0.652% (estimates) | whole run; ir_map on tile-clean-route | 2dc0b32 |
+| Static IR, top | at most 1.9% | signoff: VDD 3.80% at the microcode store, VSS 2.55% at tile 3 (estimate, routed) | array-route-iter20, whole run | 2dc0b32 |
+| IR at clock-tree cells, both levels | at most 2.0% | VDD 3.937% (455 of 15,327 cells over), VSS 2.218% (20 over) (estimate, final databases) | ir_map on tile-clean-route and array-route-iter20 | 2dc0b32 |
+| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: 5 chains (four clk chains through the tiles and one ctl_clk chain), 86,683 of 86,683 flops shift in the final netlists | scan_shift on tile-clean-route and array-route-iter20 | 2dc0b32 |
 | Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
-| Routing | no overflow, no DRC | tile: no overflow, 19,191 violations after the first detailed iteration; top: CUGR wire overflow 2,812, 12,323 violations after the first detailed iteration | tile-corner-pins, array-corner-pins | cdd4b7c, e523a4b |
+| Routing | no overflow, no DRC | tile: no overflow, no violation after seven detailed iterations (signoff routing, drc and lvs pass); top: CUGR wire overflow 2,812, 605 violations after 20 detailed iterations (573 shorts) | tile-clean-route, array-route-iter20 | 2dc0b32 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
 
 ## Building and testing

@@ -34,8 +34,8 @@ Iteration Violations     Elapsed
 2         1,833          7 min 26 s
 3         1,319          4 min 42 s
 4 to 8    1,185 to 1,063 1 to 2 min each
-9 to 13   999 to 782     3 to 7 min each
-14 to 18  731 to 702     1 to 10 min each
+9 to 13   999 to 833     3 to 7 min each
+14 to 18  782 to 702     1 to 10 min each
 19        622            8 min 27 s
 20        605            7 min 18 s
 ========= ============== ================
@@ -56,8 +56,9 @@ array-corner-pins read -2,679.3 ps and -60.3 ps.
 ===========
 
 ``signoff run signoff/vpa_array.toml -j 8 --record`` (both modes, every
-check) ran to its end in 55 minutes; signoff's own process stayed under
-10 GB, and 26 GB or more of the machine stayed free. Earlier whole runs
+check) ran to its end in 55 minutes; signoff's own process peaked at
+12 GB, and with the own checks and CI running beside it at least 11 GB of
+the machine stayed free. Earlier whole runs
 of the top were stopped by the OOM killer in lvs, which traced the tiles'
 layout too; a ``--only lvs`` trial in this pass grew to 38.8 GB in four
 minutes before it was stopped. With the tile's own whole run passing drc

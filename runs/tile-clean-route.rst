@@ -53,7 +53,7 @@ check), with the pending rows of routing, drc and lvs removed after a
 
 - Verdict SIGNOFF OPEN: 26 checks passed, slack is open (pending row),
   and frozen, antenna, rebuilt, levels, goals, faults and record had
-  nothing to judge. 47 minutes at three threads, beside the top's detailed
+  nothing to judge. About an hour at three threads, beside the top's detailed
   route.
 - routing: every item passes (0 router violations, 0 shorts, 0 of
   74,163 signal nets open; 402,197 um of wire, 768,988 vias).

@@ -68,6 +68,9 @@ the tiles to their pins only.
 - Verdict SIGNOFF FAIL, on one stale row: ``record`` found nothing under
   the pending row vpa_array:record, which the run itself made untrue by
   writing the top's figures to runs/signoff.csv; the row was removed.
+  A second whole run with ``-j 10 --record`` on the same files then read
+  SIGNOFF OPEN (20 passed, the same checks open, every miss on the
+  pending list) in 50 minutes, with the same figures.
 - 20 checks passed: lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, placement, macros, grid, power,
   corners, parasitics, sdc, constrained, exceptions.

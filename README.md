@@ -48,9 +48,9 @@ Open (all listed in `signoff/pending`, nothing is signed off):
   with 605 violations, 573 of them shorts, most between top nets and a
   tile's obstruction beside its pins where the channels cross. So the
   top's routing (10 of 14 items), drc (4 rules at the vertical channels'
-  edges) and lvs (16 shorts) fail. The whole top run's verdict was FAIL
-  on one stale pending row (record), since removed; everything else that
-  failed is on the pending list.
+  edges) and lvs (16 shorts) fail. The top's second whole run reads
+  SIGNOFF OPEN: 20 checks pass and every miss is on the pending list (the
+  first read FAIL on one stale pending row, since removed).
 - The top's setup miss (-2,724.7 ps at SS in `func`) is in nets detoured
   round the middle channel's crossings with the vertical channels, CUGR's
   bottleneck. No repair runs on the routed parasitics: the ECO stage

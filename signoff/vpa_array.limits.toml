@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 28000                  # ceiling: twice the planned 14,000 cells of the top's own logic
+cells = 50000                  # ceiling: twice the corrected planned 25,000 cells (14,000 and the write buffers)
 
 [limits]
 ir_drop_pct = 1.9              # top share of 3% at 1.25x virus power: (0.5 + 1.9) x 1.25 = 3.0

@@ -43,17 +43,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ============================================================================
 
 if {$sdc_mode eq "func"} {
-  # Functional mode: scan shift off and reset synchronizers in use
+  # Functional mode: scan shift off
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-  # Shift mode: chains shifting, clock gates open, resets straight from the pin
+  # Shift mode: chains shifting, clock gates open
   set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
-} else {
-  # Flow view: the reset bypass has no hold check in any mode, and timed at
-  # the functional clock it would only add a false reset tree to repair
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ============================================================================
@@ -100,8 +94,8 @@ set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $top_outputs
 set_output_delay {*}$outside -min 0.0                          $top_outputs
 
 # Scan: enables fan out to every flop, chain ends behave as links
-set_input_delay  {*}$outside -max [expr {0.40 * $clk_period}] [get_ports {scan_en test_mode}]
-set_input_delay  {*}$outside -min 0.0                          [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -max [expr {0.40 * $clk_period}] [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0                          [get_ports scan_en]
 set_input_delay  {*}$outside -max [expr {0.60 * $clk_period}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.80 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0                          [get_ports {scan_out[*]}]

@@ -303,7 +303,6 @@ rst_n                 in    1     Synchronous reset, active low, registered by
                                   the top and once more in the tile, so the
                                   tile leaves reset one cycle after the top
 scan_en               in    1
-test_mode             in    1
 scan_in               in    4
 scan_out              out   4
 uop_valid             in    1     A micro-op or a loop-buffer word is present

@@ -21,13 +21,8 @@ sdc  = ["constraints/vpa_tile.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the tile's reset arrives synchronized from the top, so test_mode has no use inside; the port stays for the top's common scan interface"
-
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after floorplan"
@@ -99,10 +94,6 @@ output_pct = [0.0, 80.0]
 
 [[timing.port]]
 name       = "scan_en"
-input_pct  = [0.0, 40.0]
-
-[[timing.port]]
-name       = "test_mode"
 input_pct  = [0.0, 40.0]
 
 [[timing.port]]

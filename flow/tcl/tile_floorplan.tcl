@@ -154,7 +154,7 @@ set west_ports [port_list {lsw_valid lsw_addr* lsw_data* lsw_last lsw_ready
                            uop_valid uop_load uop_addr* uop_sel uop_hold uop_data*
                            res_ready res_valid res_afull res_data*
                            sts_*
-                           scan_en scan_in* scan_out* test_mode rst_n}]
+                           scan_en scan_in* scan_out* rst_n}]
 set west_start [expr {$west_end + 4 * $link_pin_pitch}]
 set west_room  [expr {$high_corner - 4 * $link_pin_pitch - $west_start}]
 set west_pitch [expr {min($west_pin_pitch_max, floor($west_room / [llength $west_ports] / 0.048) * 0.048)}]

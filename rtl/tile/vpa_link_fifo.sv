@@ -33,18 +33,21 @@ module vpa_link_fifo #(
   // Storage
   // ---------------------------------------------------------------------------
 
-  // The entries have no reset. A word is read only after it was pushed, and
-  // the router returns 0 for an empty head.
+  // Each gate opens from registered state only, because push arrives late
+  // from a link pin. The entry under the write pointer is free while the
+  // FIFO is not full, so it takes push_data on every edge, and the word
+  // counts only once the write pointer moves past it. The entries have no
+  // reset, and the router returns 0 for an empty head.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_write;
+    logic        entry_open;
     logic        entry_clk;
     logic [31:0] value;
 
-    assign entry_write = write & (write_pointer == i);
+    assign entry_open = !full & (write_pointer == 3'(i));
 
     vpa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (entry_write),
+      .enable    (entry_open),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

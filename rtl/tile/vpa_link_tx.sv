@@ -61,10 +61,16 @@ module vpa_link_tx #(
   // ---------------------------------------------------------------------------
 
   // The register keeps its reset because it drives the link pins, unlike
-  // the queue entries.
+  // the queue entries. tx_stop arrives late from the link pin and must not
+  // reach the gate. The gate opens whenever a word waits in the queue or is
+  // pushed, and a refused word is held through the data input.
+  logic data_open;
+
+  assign data_open = queue_not_empty | push | !rst_n;
+
   vpa_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (load_from_queue | load_from_push | !rst_n),
+    .enable    (data_open),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
@@ -72,7 +78,9 @@ module vpa_link_tx #(
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       tx_data <= '0;
-    end else if (load_from_queue) begin
+    end else if (!register_free) begin
+      tx_data <= tx_data;
+    end else if (queue_not_empty) begin
       tx_data <= queue_head;
     end else begin
       tx_data <= push_data;

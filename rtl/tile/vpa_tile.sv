@@ -8,7 +8,6 @@ module vpa_tile #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out,
 
@@ -91,8 +90,7 @@ module vpa_tile #(
   output logic        link_nw_rx_stop
 );
 
-  // Scan chains are stitched in the flow. test_mode has no use inside the
-  // tile, because its reset arrives already synchronized.
+  // Scan chains are stitched in the flow
   assign scan_out = 4'd0;
 
   // ---------------------------------------------------------------------------

@@ -50,34 +50,23 @@ module vpa_tile_issue (
   logic [2:0]  u0_addr;
   logic        u0_sel;
   logic        u0_hold;
-  logic        u0_clk;
 
-  vpa_clock_gate u_u0_gate (
-    .clk       (clk),
-    .enable    (uop_valid | !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (u0_clk)
-  );
-
-  always_ff @(posedge u0_clk) begin
-    if (!rst_n) begin
-      u0_data <= '0;
-      u0_addr <= '0;
-    end else begin
-      u0_data <= uop_data;
-      u0_addr <= uop_addr;
-    end
-  end
-
+  // The register has no clock gate, because uop_valid arrives late from
+  // the pin and must not reach a gate's enable. Every field loads on every
+  // edge. u0_data and u0_addr are read only with u0_valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       u0_valid <= 1'b0;
+      u0_data  <= '0;
       u0_load  <= 1'b0;
+      u0_addr  <= '0;
       u0_sel   <= 1'b0;
       u0_hold  <= 1'b0;
     end else begin
       u0_valid <= uop_valid;
+      u0_data  <= uop_data;
       u0_load  <= uop_load;
+      u0_addr  <= uop_addr;
       u0_sel   <= uop_sel;
       u0_hold  <= uop_hold;
     end

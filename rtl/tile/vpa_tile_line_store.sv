@@ -56,32 +56,21 @@ module vpa_tile_line_store (
   logic [7:0]  write_address;
   logic [63:0] write_data;
   logic        write_last;
-  logic        write_clk;
 
-  vpa_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (lsw_valid | !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  // The register has no clock gate, because lsw_valid arrives late from
+  // the pin and must not reach a gate's enable. The fields load on every
+  // edge and are read only with write_valid.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_valid   <= 1'b0;
       write_address <= '0;
       write_data    <= '0;
       write_last    <= 1'b0;
     end else begin
+      write_valid   <= lsw_valid;
       write_address <= lsw_addr;
       write_data    <= lsw_data;
       write_last    <= lsw_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= lsw_valid;
     end
   end
 

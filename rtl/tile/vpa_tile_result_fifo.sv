@@ -27,6 +27,10 @@ module vpa_tile_result_fifo (
   logic [5:0]                  held;
   logic                        second_valid;
   logic [15:0]                 second_data;
+  logic                        popped;
+  logic [5:0]                  total;
+  logic [5:0]                  total_kept;
+  logic [5:0]                  total_popped;
   logic                        accept;
   logic                        body_to_output;
   logic                        push_to_output;
@@ -133,11 +137,6 @@ module vpa_tile_result_fifo (
 
   // The count takes a pop one cycle late, from popped, so that res_ready
   // reaches only res_afull. The total held is held minus popped.
-  logic       popped;
-  logic [5:0] total;
-  logic [5:0] total_kept;
-  logic [5:0] total_popped;
-
   assign total        = held - {5'd0, popped};
   assign total_kept   = total + {5'd0, accept};
   assign total_popped = total_kept - {5'd0, res_valid};

@@ -120,7 +120,7 @@ module vpa_tile_shell_tb #(
   vpa_tile #(
     .LINK_DEPTH (LINK_DEPTH)
   ) u_a (
-    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .scan_in (4'd0), .scan_out (a_scan_out),
     .uop_valid (a_uop_valid), .uop_data (a_uop_data), .uop_load (a_uop_load),
     .uop_addr (a_uop_addr), .uop_sel (a_uop_sel), .uop_hold (a_uop_hold),
@@ -150,7 +150,7 @@ module vpa_tile_shell_tb #(
   vpa_tile #(
     .LINK_DEPTH (LINK_DEPTH)
   ) u_b (
-    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .scan_in (4'd0), .scan_out (b_scan_out),
     .uop_valid (b_uop_valid), .uop_data (b_uop_data), .uop_load (b_uop_load),
     .uop_addr (b_uop_addr), .uop_sel (b_uop_sel), .uop_hold (b_uop_hold),

@@ -11,15 +11,33 @@ Gondar-VPA graph datasheet
 
 Every graph reads 8-bit unsigned pixels and cuts the frame into strips as
 described in the interface specification, section 5. A graph with apron
-``A`` turns an input frame of ``STRIPS x W + 2A`` columns and ``ROWS`` rows
-into an output frame of ``STRIPS x W`` columns and ``ROWS - 2A`` rows. Output
-pixel ``(y, x)`` is centred on input pixel ``(y + A, x + A)``. Frame edges are
-not padded.
+``A`` turns an input frame of ``ROW_WIDTH`` columns and ``ROWS`` rows into
+an output frame of ``ROW_WIDTH - 2A`` columns and ``ROWS - 2A`` rows.
+Output pixel ``(y, x)`` is centred on input pixel ``(y + A, x + A)``. Frame
+edges are not padded. The single-stage filters run with ``APRON`` equal to
+their apron. The pair graphs have an apron of 3 but run with ``APRON`` 1,
+because their strips exchange boundary columns (section 8).
 
-A 3x3 window is written ``w[r][c]`` with ``r`` and ``c`` from 0 to 2, ``w[1][1]``
-being the centre. The bit-exact reference is the package ``vpa_model``
-(model/vpa_model.sv), and the programs are built by the assembler in
-tb/vpa_tb_program.sv.
+A 3x3 window is written ``w[r][c]`` with ``r`` and ``c`` from 0 to 2,
+``w[1][1]`` being the centre. A window holds elements of 8 bits or of 4
+bits, as set for each window in the tile's window register (specification,
+section 2.3). A stored plane value never exceeds 8 bits.
+
+The bit-exact reference is the package ``vpa_model`` (model/vpa_model.sv).
+Its frame functions are listed in the following table.
+
+===================== =====================================================
+Function              Graph
+===================== =====================================================
+``filter_frame``      3x3 Gaussian, 3x3 median and Sobel magnitude
+``harris_frame``      Harris multiply node (section 5)
+``canny_pair_frame``  Canny pair (section 6)
+``harris_pair_frame`` Harris pair (section 7)
+``canny_frame``       Canny graph of the first PE, kept for the run that
+                      the first PE's program makes
+===================== =====================================================
+
+The programs are built by the assembler in tb/vpa_tb_program.sv.
 
 2. Single-stage filters
 =======================
@@ -65,6 +83,11 @@ ALU 3  PASSA                          HADD                           unused
 Sorter off                            off                            median of window A
 Post   ALU 3, shift 4, unsigned 8-bit ALU 3, unsigned 16-bit         sorter, unsigned 8-bit
 ====== ============================== ============================== ======================
+
+On the revised PE the same contexts are written with each of the four ALUs
+in the listed lane mode, the packed operands in mode 0 and the push taking
+the post result, so the three filters compute and schedule exactly as on the
+first PE.
 
 2.3 Row schedule
 ----------------
@@ -136,6 +159,7 @@ runs ``LBRUN`` with ``G - 1`` iterations, waits with WAITLB and broadcasts the
 last group, whose ``row_end`` counts the output row. The WAITLB and the
 LBRUN add a few cycles a row, so this program is not used for rate figures.
 
+
 4. Link chains
 ==============
 
@@ -143,10 +167,12 @@ The link run sends words through a chain of seven hops in loop mode. The
 source loops over eight micro-ops that send the immediates 1 to 8, so a lost
 or repeated word breaks the pattern. Each forwarder loops over one micro-op
 that pops the receive FIFO facing the previous tile and sends the word on.
-The receiver pops, pushes the word as a 16-bit result and may idle for
-further loop entries. Gap entries use a context that does not select
-``LINK``, because the tile treats any EXEC whose context selects ``LINK`` as
-a read. The chains used are listed in the following table.
+Directions are context fields, so each forwarder holds one context for its
+own pair of directions. The receiver pops, pushes the word as a 16-bit
+result and may idle for further loop entries. Gap entries use a context
+that selects no ``LINK`` operand, because the tile treats any EXEC whose
+context selects one as a read. The chains used are listed in the following
+table.
 
 ===== ================================================ ======================================
 Chain Path (direction of each hop)                     Receiver
@@ -156,9 +182,14 @@ Chain Path (direction of each hop)                     Receiver
                                                        random result backpressure
 ===== ================================================ ======================================
 
-Together the chains use every transmit and every receive direction. With a
-receiver that takes a word every cycle, the measured rate must be at least
-0.97 words a cycle.
+Together the chains use every transmit and every receive direction. A loop
+micro-op that sends waits while its direction holds as many words as its
+transmit depth, counting the words still in the pipeline (specification,
+section 2.3). A stream therefore sustains 6 words in 7 cycles on n and s
+and 1 word in 7 cycles on the other six directions, and a chain runs at the
+rate of its slowest hop. With a receiver that takes a word every cycle,
+the measured rate of either chain must be at least 0.14 words a cycle. No
+word may be lost or repeated.
 
 The link run then sends bursts between all neighbours in broadcast mode.
 For one direction at a time, every tile sends a burst towards that
@@ -166,22 +197,23 @@ direction, waits eight cycles and pops its receive FIFO facing the opposite
 direction, pushing each word as a 16-bit result. A word holds its sender in
 bits 15:8 (``r1``, set in each tile under MASK) and its place in the stream
 in bits 7:0. A tile whose receive link is tied off has that direction set
-in ``LINK_MASK``, reads zeros and raises no error. After the burst, six
-pops and six sends alternate, so that new words reach a transmit queue that
-still holds older ones, and the rest is drained eight cycles later. The
-bursts are listed in the following table.
+in ``LINK_MASK``, reads zeros and raises no error. After the burst, pops
+and sends alternate, so that new words reach a transmit path that still
+holds older ones, and the rest is drained eight cycles later. The bursts
+are listed in the following table.
 
 ======= ================== ====================
 Program Directions         Burst words
 ======= ================== ====================
-1       n, ne, e, se       10, 6, 9, 7
-2       s, sw, w, nw       7, 10, 6, 8
+1       n, ne, e, se       8, 2, 3, 3
+2       s, sw, w, nw       7, 3, 2, 3
 ======= ================== ====================
 
-Ten words is what a link holds at ``LINK_DEPTH`` 2, two in the receive FIFO
-and eight in the transmit path, so the longest bursts fill both. The first
-word of each program is popped exactly eight cycles after it is sent, the
-shortest distance for an empty path (interface specification, section 7.8).
+At ``LINK_DEPTH`` 2 a path holds the two words of the receive FIFO and its
+transmit depth, 8 words on n and s and 3 on the other directions, so the
+longest bursts fill both. The first word of each program is popped exactly
+eight cycles after it is sent, the shortest distance for an empty path
+(specification, section 2.3).
 
 5. Harris multiply node (power workload)
 ========================================
@@ -189,9 +221,12 @@ shortest distance for an empty path (interface specification, section 7.8).
 5.1 Definition
 --------------
 
-The power workload runs the Harris multiply node of the architecture plan,
-section 4, in every tile on random pixels. The node has an apron of 1 and
-16-bit results. It is defined in ``harris_window`` of the model as follows.
+The Harris multiply node is the first node of the Harris graph of the
+reference paper on the OpenVX parallel processor (its Harris Corners
+section, Fig. 14), which forms the gradient products. The power workload
+runs it in every tile on random pixels. The node has an apron of 1 and
+16-bit results. It is defined in ``harris_window`` of the model as
+follows.
 
 ============ ==================================================================
 Step         Definition
@@ -211,88 +246,42 @@ Because ``|gx|`` is at most 1,020, the shift alone keeps ``Ix`` within
 saturation does act, for example at ``Ix = -128``. ``Ixx + Iyy`` is at most
 254, so it never carries into bits 15:8.
 
-5.2 Contexts
-------------
+5.2 Context
+-----------
 
-The multiplier takes both operands from the crossbar in ``S1``, so the
-gradients reach it only through the register file. A pixel therefore takes
-four micro-ops, one in each context. F forms the gradient word, X and Y
-spread it into the two multiplier operands, and M multiplies them. The
-contexts are listed in the following table, with bytes given from bit 0
-upwards.
+On the revised PE the node takes one micro-op a pixel in one context. The
+fields are listed in the following table, with bytes counted from bit 0.
 
-======= ====== ================================================== ==============================
-Context Lanes  ALU 0 to ALU 3                                     Result
-======= ====== ================================================== ==============================
-0 (F)   two    Sobel pair as in section 2.2, ``SHR 3``, AND       ``r0 = [Ix, 0, Iy, 0]``
-               ``r12`` (``0x00FF00FF``)
-1 (X)   one    ``r0 >> 7``, ``>> 1``, OR ``r0``, pass             ``r1 = [Ix, Iy, Iy, 0]``
-2 (Y)   one    ``r0 << 7``, ``<< 1``, OR ``r0``, pass             ``r2 = [Ix, Ix, Iy, Iy]``
-3 (M)   two    ``PK0 + PK1``, AND zero, ADD product, HADD         pushed result
-======= ====== ================================================== ==============================
+================ ==============================================================
+Field            Setting
+================ ==============================================================
+PK0              Mode 1 (gradient pair) of window A, right shift 3, so
+                 ``(Ix, Iy)`` in its two lanes
+Multiplier       Four lanes, signed, every lane shift 6 and 8-bit saturation,
+                 both operands from PK0 (``mul_a_sel`` and ``mul_b_sel``).
+                 Lane 0 ``Ix x Ix``, lane 1 ``Ix x Iy``, lane 2 ``Iy x Iy``,
+                 lane 3 off, so the product is ``[Ixx, Ixy, Iyy, 0]``
+ALU 0 to ALU 2   PASSA
+ALU 3            Two 16-bit lanes, HADD with A from the product and B zero
+Sorter           Median of window A, unused, so that its clock gates open
+Post and push    Post source ALU 3, no shift or saturation, push the post
+                 result
+================ ==============================================================
 
-In M the four-lane multiply of ``r1`` by ``r2`` gives ``[Ixx, Ixy, Iyy, 0]``
-(signed, shift 6), ALU 2 takes it from the multiplier and ALU 3 adds the two
-16-bit halves, which places the result of section 5.1 in bits 15:0. Every
-context keeps the multiplier in four-lane mode and the sorter on the median
-of window A, so that all clock gates open. In F, X and Y the product and the
-median are computed but not used, and ALU 0 of M adds two packed operands
-only to keep it switching.
+As 16-bit lanes the product holds ``256 Ixy + Ixx`` and ``Iyy``, so the
+lane sum is the result of section 5.1 in bits 15:0.
 
-5.3 Schedule
-------------
+5.3 Schedule and rate
+---------------------
 
-Pixel ``q`` of the stream has F at cycle ``4q``, X at ``4q + 6``, Y at
-``4q + 7`` and M at ``4q + 13``. Because a context reads fixed registers,
-``r0`` to ``r2`` are rewritten every four cycles, and every read falls
-between the write it needs (issued 6 or more cycles earlier) and the next
-write to the same register. A stall of three or more cycles inside the
-stream would break this, so the stream holds no LOOP word and no wait in
-steady state. A word of eight pixels takes four groups of eight cycles. The
-slot use of a group is given in the following table.
-
-====== ===================== ===========================================================
-Slot   Micro-op              Line store
-====== ===================== ===========================================================
-0      F, offset ``2k``      group 0: read row +0, word ``wc + 2``, lane 0 (last word:
-                             read row +1, word 0, ``seq_wait``)
-1      M of pixel ``q - 3``  group 0: read row +1, word ``wc + 2`` (last word: row +2,
-                             word 0)
-2      X of pixel ``q - 1``  group 0: read row +2, word ``wc + 2`` (last word: row +3,
-                             word 0)
-3      Y of pixel ``q - 1``  last word, group 0: read row +1, word 1
-4      F, offset ``2k + 1``  last word, group 0: read row +2, word 1
-5      M of pixel ``q - 2``  last word, group 0: read row +3, word 1
-6      X of pixel ``q``
-7      Y of pixel ``q``      groups 1 and 3: free; group 3: advance (2 and ``row_end``
-                             in the last word, else 1 and ``wcnt_inc``)
-====== ===================== ===========================================================
-
-Here ``k`` is the group within the word and ``q`` the pixel of slot 0.
-Every slot without a window read or a free slot reads row +0, word 0 into
-window B, which no operand uses, so the line-store SRAM is accessed in every
-cycle except the two free slots a word. Those take the splitter's writes,
-``ceil((W + 2)/8)`` words a row against ``W/4`` free slots a row.
-
-The row loop has an explicit start. Its body begins with slot 2 of group 1
-of a row and ends with slot 1 of group 1 of the next row, and the ten
-micro-ops before it run once through the LOOP word's first iteration.
-Pushes are off in those ten micro-ops, so the first push is pixel 0 at cycle
-13, and the last body iteration ends with the push of the frame's last
-pixel. The prologue fills the window as in section 2.3.
-
-5.4 Rate
---------
-
-A tile makes one result every four cycles, so eight tiles deliver 2.0
-px/cycle. The binding resource is the post stage, which gives one result
-a micro-op. F, X, Y and M each need their own, because the operands of a
-four-lane multiply must be register words holding three gradient bytes in
-matching lanes, and one chain from the window can place only one gradient
-byte in each 16-bit lane. The run uses 8 strips of 24 pixels and 30 rows
-(96 cycles a row, 2,688 cycles of row loop) and prints
-``FIGURE harris_px_per_cycle``. This figure is measured on the Harris
-multiply node in every tile, not on the full Harris pair graph (section 7).
+The row schedule is that of section 2.3. Every slot without a window read
+reads row +0, word 0 into window B, which no operand uses, so that the
+line-store SRAM is accessed in every cycle except the free slots, which
+take the splitter's writes. A tile makes one result a cycle, so eight tiles
+deliver 8.0 px/cycle at strips of up to 192 pixels (``expected_rate`` of
+the model). The run prints its own figure, ``FIGURE workload_px_per_cycle``,
+because ``harris_px_per_cycle`` is the figure of the Harris pair (section
+7).
 
 6. Canny pair
 =============
@@ -300,182 +289,575 @@ multiply node in every tile, not on the full Harris pair graph (section 7).
 6.1 Definition
 --------------
 
-The Canny graph has an apron of 3 and 8-bit results. It is defined in
-``canny_frame`` of the model as follows.
+The Canny graph follows the reference paper's Canny Edge Detector section
+(Fig. 10 and Fig. 11): median filter, Sobel gradient, direction in four
+sectors, non-maximum suppression and a double threshold. It has an apron of
+3 and 8-bit results, and is defined in ``canny_pair_frame`` of the model as
+follows. ``a = |gx|`` and ``b = |gy|``.
 
 ============== ================================================================
 Step           Definition
 ============== ================================================================
-Median         ``M`` is the 3x3 median of the input
+Median         ``M`` is the 3x3 median of the input (8 bits)
 Sobel          ``gx = (m02 + 2 m12 + m22) - (m00 + 2 m10 + m20)``,
                ``gy = (m20 + 2 m21 + m22) - (m00 + 2 m01 + m02)`` on ``M``
-Magnitude      ``m6 = min(63, (|gx| + |gy|) >> 4)``
-Direction      0 if ``2|gx| > 5|gy|``, else 2 if ``2|gy| > 5|gx|``, else 3 if
-               ``gx`` and ``gy`` have the same sign, else 1
-Packed value   ``m6 << 2 | dir``
-Suppression    Sorter mode 3 on the packed plane: the centre's ``m6`` if it
-               is greater than the first neighbour's and not less than the
-               second's, else 0
-Threshold      255 at or above ``THRESH1``, 128 at or above ``THRESH0``, else
-               0
+Sector flags   ``h = [a > 2b]``, ``v = [b > 2a]``, and ``d = 1`` when ``gx``
+               and ``gy`` have opposite signs, zero counting as positive
+Magnitude      ``m = (a + b) >> 6``, 0 to 31
+Coded value    ``P = 8m + 4h + 2v + d`` (8 bits)
+Suppression    On a 3x3 window of ``P``: the centre's ``m`` is kept when it is
+               greater than the first neighbour's ``m`` and not less than the
+               second's. The neighbours are ``w10`` and ``w12`` when ``h`` is
+               set, else ``w01`` and ``w21`` when ``v`` is set, else ``w02``
+               and ``w20`` when ``d`` is set, else ``w00`` and ``w22``
+Threshold      A kept ``m`` gives 255 at or above ``THRESH1``, 128 at or
+               above ``THRESH0``, else 0. A suppressed centre gives 0
 ============== ================================================================
 
-Hysteresis (the edge tracking of the reference paper's Canny section) is
-left out.
+The two flags use the ratio 2 where the paper uses 2.5, because ALU 0
+tests ``a > 2b`` and ``b > 2a`` as one two-lane compare of ``(a, b)``
+against ``(b, a)`` shifted left by one. The magnitude has 5 bits and needs no
+clamp, since ``a + b`` is at most 2,040. Both choices let one micro-op form
+``P`` (section 6.2). Hysteresis, the paper's last step, is left out.
 
 6.2 Mapping
 -----------
 
 Tile ``t`` of the south row (tile A) and tile ``t + 4`` above it (tile B)
-form a pair, joined by the n link from A to B. ``STRIP_TILES`` is 0x0F and
-``RESULT_TILES`` 0xF0, so the splitter writes each strip into an A tile and
-the B tile returns its results. Both tiles of every pair run the same
-broadcast micro-ops in lockstep, but each holds its own contexts, address
-generators and registers, loaded under MASK before the frame. A micro-op
-therefore does one thing in A and another in B.
+form a pair. ``STRIP_TILES`` is 0x0F and ``RESULT_TILES`` 0xF0. Both tiles
+run the same broadcast micro-ops, each with its own contexts, loaded under
+MASK before the frame. Tile A forms the median of its raw window and sends
+it north in every cycle. Tile B stores the median plane ``M``, forms ``P``
+from the window of ``M``, stores the ``P`` plane and suppresses on the
+window of ``P``. Tile A keeps no plane of its own, because its line store
+must leave three free slots in eight for the write lane that it shares with
+another A tile (section 6.4).
 
-An input row ``i`` is handled in three passes, which stack the graph's
-stages with a lag of two rows each:
+Each tile has two behaviours: one for its own columns and one for the
+micro-ops that pack a neighbour's boundary value (section 8). A micro-op's
+context index is 0 when neither tile packs a boundary value, 1 when A does,
+2 when B does and 3 when both do. The context fields are listed in the
+following table. Bytes are counted from bit 0, ``X.k`` names byte ``k`` of
+``X``, and fields not listed are off or PASSA.
 
-1. Median. A forms plane row ``i`` of ``M`` from input rows ``i`` to
-   ``i + 2`` in window B and packs it into its own line store.
-2. Gradient. A reads ``M`` rows ``i - 2`` to ``i`` in window A and sends
-   three words a pixel to B, which forms packed row ``i - 2`` and writes it
-   into its line store.
-3. Suppression. B alone, under ``MASK 0xF0``, reads packed rows ``i - 4``
-   to ``i - 2`` in window A and pushes output row ``i - 4``. The mask keeps
-   the push bit away from A, whose result FIFO is never read.
+================ ========================= ======================== =================================
+Field            A, own columns            A, boundary              B, own columns (B boundary)
+================ ========================= ======================== =================================
+Windows          A raw, 8-bit              as own columns           A ``P`` plane, B ``M`` plane, both
+                                                                    8-bit
+LINK0, LINK1     e, unused                 e, unused                s, e
+PK0              unused                    unused                   mode 2 of window B, ``(a, b)``
+PK1              unused                    unused                   mode 3 of window B, ``(b, a)``
+PK2              unused                    unused                   mode 5 of window B, ``(d, 0)``
+PK3              unused                    unused                   mode 4 of window B, right shift 6,
+                                                                    ``(m, 0)``
+ALU 0            unused                    unused                   two lanes, GT, A ``PK0``, B ``PK1``
+                                                                    shift 1, giving ``(h, v)``
+ALU 1            unused                    PASSB ``LINK0``          PASSB ``LINK0``
+ALU 2            unused                    unused                   PASSA (PASSB ``LINK1``)
+ALU 3            unused                    unused                   four lanes, HADD, A from the
+                                                                    product, B ``PK3`` shift 3
+Multiplier       off                       off                      four lanes, signed, shift 0, A
+                                                                    lanes ``ALU0.0``, ``ALU0.2``,
+                                                                    ``PK2.0``, B lanes ``r13.0`` to
+                                                                    ``r13.2``, lane 3 off
+Sorter           median of window A        median of window A       mode 4, window A
+Send 0 (n)       sorter                    ALU 1                    unused
+Send 1 (w)       sorter                    sorter                   ALU 3
+Pack 0           unused                    unused                   ALU 1, 8-bit field at bit 0
+Pack 1           unused                    unused                   ALU 3, 8-bit field at bit 0 (ALU 2)
+Push             unused                    unused                   sorter
+================ ========================= ======================== =================================
 
-The micro-ops of one pixel are listed in the following table, with the
-context that each tile runs. ``u = (gx, gy)`` in two 16-bit lanes,
-``a = |gx|``, ``b = |gy|``, and a sign test is 1 when ``gx`` and ``gy``
-have the same sign in the sense of section 6.1.
+``r13`` holds 0x00010204, so the product is ``[4h, 2v, d, 0]`` and the lane
+sum plus ``8m`` is ``P``. A send, pack, push or pop acts only when the
+micro-op enables it, so a context that names a destination does nothing in
+micro-ops that leave it off.
 
-===== ==== ======= ========================================================= ======================================
-Pass  Tile Context Units                                                     Result
-===== ==== ======= ========================================================= ======================================
-1     A    3       sorter, median of window B                                median byte, packed
-2     A    2       swapped Sobel pair, ABS, SHL 1                            ``r1 = (2b, 2a)``
-2     A    0       Sobel pair, post source ALU 1                             ``r0 = u``, sent
-2     A    1       ``5u``, ABS, ``r1`` minus it, XOR ``0xFFFF0000``           ``(2b - 5a, 5b - 2a - 1)``, sent
-2     A    3       swapped Sobel pair XOR ``r0``, GT ``-1``                  sign test in both lanes, sent
-2     B    2       ABS, HADD, MIN 1023, AND ``0xFFF0``, post shift 2         ``r2 = 4 min(63, (a + b) >> 4)``
-2     B    0       GT ``(0, -2)``, HADD with ``r2``                          ``r0 = r2 + [2b > 5a] + [5b >= 2a]``
-2     B    1       ``r0`` AND sign test, SHL 1, ADD ``r0``                   packed byte ``m6 << 2 | dir``, packed
-3     B    3       sorter suppression, ``PK0`` = centre in both lanes, GT    thresholded result, pushed
-                   ``(4 THRESH0 - 1, 4 THRESH1 - 1)``, SHL 7, HADD, MIN with
-                   the sorter result ``<< 7``
-===== ==== ======= ========================================================= ======================================
+6.3 Schedule
+------------
 
-The two ratio tests add up to the direction code 0 or 2, and to 1 in the
-diagonal case. A diagonal with agreeing signs is the only code 1 that the
-last micro-op turns into 3, since its AND keeps the low bit only when the
-sign test is 1. The last step of suppression gives the threshold of the
-model only for ``1 <= THRESH0 <= THRESH1`` and ``THRESH1 >= 2``, which the
-bench keeps to. Context 3 holds the median during pass 1 in both tiles.
-Its words 0, 2 and 3 are written back by CFG for the sign test in A at the
-start of pass 2 and for suppression in B at the start of pass 3, nine
-issue cycles a row.
+Each stage handles one column position a cycle, a fixed number of cycles
+after the stage that feeds it. A stage at offset ``O`` handles position ``p`` of
+a row in cycle ``8Gn + p + O`` of row period ``n``, where ``G`` is the
+number of words in a stored strip row (section 8). Every offset is a whole
+number of groups, so the broadcast window offset ``win_pos`` is the
+position modulo 8 in every stage. The stages are listed in the following
+table.
 
-In pass 2 pixel ``j`` of group ``g`` starts at cycle ``t = 70g + 7j``. The
-slot use of a pixel is given in the following table. A value handed from
-one micro-op to the next through a register is read 6 cycles or more
-after its write and before the next pixel's write becomes visible, and
-B pops each link word exactly 8 cycles after A issued it, so the words
-leave the FIFO in the order in which they were sent.
+=========== ====== ======== ======================================================
+Stage       Tile   Offset   Work
+=========== ====== ======== ======================================================
+Median      A      0        median of the raw window, send north. Positions 0
+                            and 1 also send west, positions ``W`` and ``W + 1``
+                            forward the east neighbour's medians north
+``M`` pack  B      8        pack ``LINK0`` byte 0 into the ``M`` plane
+``P``       B      40       form ``P`` on the window of ``M`` and pack it.
+                            Positions 0 and 1 send ``P`` west, positions ``W``
+                            and ``W + 1`` pack the east neighbour's ``P`` from
+                            ``LINK1`` instead
+Suppression B      72       suppress on the window of ``P``, push the result
+=========== ====== ======== ======================================================
 
-====== ================================ ===================================
-Cycle  Tile A                           Tile B
-====== ================================ ===================================
-t      swapped gradient, writes ``r1``
-t + 3  gradient, writes ``r0``, sends
-t + 9  ratio tests, sends
-t + 11                                  magnitude, pops, writes ``r2``
-t + 15 sign test, sends
-t + 17                                  code, pops, writes ``r0``
-t + 23                                  packed byte, pops, packs
-====== ================================ ===================================
+The offset 8 is the shortest distance at which a micro-op can read the
+word that the other tile's micro-op sends. At that distance a receive FIFO
+holds one word after every edge, so even at ``LINK_DEPTH`` 2 it never stops
+the link. The lag of 32 between a pack stage and the stage that reads its
+plane is the shortest whole number of groups that lets each written word
+land in the newest-row lane before the advance that brings it into the
+window, with the write placed anywhere in its eight-cycle window
+(specification, section 2.6). Tile B pops ``LINK0``
+and tile A sends north in every cycle, including positions that carry no
+value, so the pair link never waits.
 
-Every slot of the same cycle modulo 7 uses the same context number, so A
-and B can share a slot, and the tile whose micro-op it is not runs its own
-context without a register, link or pack effect that matters. Both tiles
-set ``LINK_MASK`` to 0x10, because A's pops read its tied-off south link
-and B's contexts that select ``LINK`` also run in slots where its FIFO can
-be empty. The three reads of the next plane word fall in free slots of
-each group, the window advances after the last sign test of the group
-(cycle ``70g + 64``), and the packed word of group ``g`` is written at
-cycle ``70g + 79``, seven cycles after its last byte. Planes stored one
-group late sit one word up in their rows, so a write that is issued after
-the word counter has stepped still lands on its own word.
+6.4 Slots and storage
+---------------------
 
-The line stores hold the rows listed in the following table. Every row
-has a stride of 4 words and the generators count rows modulo the ring
-size, so the row offsets of a pass stay fixed.
+Both tiles read one word into each read lane in every group, the word that
+enters the window at the end of that group. The same rule covers the row turn, because
+a window holds a continuous stream of words: the last group of a row holds
+word ``G - 1`` and word 0 of the next row, and no position of that group
+reads word 0. The slots of a group are listed in the following table.
 
-====== =========================== ================== =====================
-Tile   Ring                        Words              Generator
-====== =========================== ================== =====================
-A      input rows, ``RAW_ROWS`` 4  0 to 15            0
-A      median rows, 3              16 to 27           1
-A      spare row, pass 2 writes    32 to 35           2
-B      packed rows, 3              0 to 11            0 (reads), 2 (writes)
-B      spare row, pass 1 writes    32 to 35           1
-====== =========================== ================== =====================
+===== ============================== ================================================
+Slot  Tile A                         Tile B
+===== ============================== ================================================
+0     read lane 0, raw row +0        read lane 3, ``M`` row +0
+1     read lane 1, raw row +1        read lane 4, ``M`` row +1
+2     read lane 2, raw row +2        write pack word 0, through to lane 5
+3     free                           read lane 0, ``P`` row +0
+4     free                           read lane 1, ``P`` row +1
+5     free                           write pack word 1, through to lane 2
+6     free                           free
+7     free, advance window A         free, advance both windows
+===== ============================== ================================================
 
-The output row of pass 3 lags the input by four rows, so the first four
-rows push nothing. The outer row loop has an explicit start at the first
-word of pass 1, and the inner LOOP placed right after it runs passes 1 and
-2 five times before pass 3 is first reached. Later outer iterations enter
-at the explicit start and run the three passes once each, so the program
-issues ``ROWS - 2`` rows of passes 1 and 2 and ``ROWS - 6`` of pass 3
-without a copy of the row code. The constants, contexts and generators are
-loaded by a setup program of 90 words, started once before the frame, and
-the frame program takes 239 of the 256 microcode words.
+Word ``k`` of the ``M`` plane is written in slot 2, 11 cycles after the
+micro-op of its last element, and word ``k`` of the ``P`` plane in slot 5,
+14 cycles after its last element. Each write lies inside its word's write
+window, lands before the advance that needs it, and comes late enough that
+no lane queue ever holds more than two words. Tile A has 5 free slots in every group for the splitter's writes, and tile
+B receives none.
 
-That program is unrolled over the groups of a row, because the inner loop
-level is taken by the first five rows. It therefore fits only strips of
-``W <= 14`` (two groups in pass 2), and with four strips the geometry rule
-of the interface specification, section 4, asks for ``W >= 14``. The bench
-runs exactly that geometry.
+The planes are kept in rings of rows, each row ``G`` words long, as listed
+in the following table.
 
-A row takes 235 issue cycles: 42 for the median, 165 for the gradient and
-28 for suppression. Four pairs of 14 results in 235 cycles give 0.24
-px/cycle, and run ``test=canny`` measured 0.24 px/cycle (section 8)
-against the 4.0 required. The binding resource is micro-op issue in pass
-2. Each pixel holds 7 issue cycles there, four micro-ops in A and three in
-B, and the period cannot be shorter. B needs two register hand-offs of
-6 cycles each between its pops, and because the pops keep the link order,
-A must send the second and third words at least 6 cycles apart. Both are
-formed from ``r0``, which holds one pixel's gradient for only as many
-cycles as the period, so the period is at least 7. The four contexts of
-A are all taken by pass 2, so the median needs a pass of its own.
+====== ============================ ====== =================
+Tile   Ring                         Rows   Words
+====== ============================ ====== =================
+A      raw rows (``RAW_ROWS``)      4      ``4G``
+B      ``M`` plane                  3      ``3G``
+B      ``P`` plane                  3      ``3G``
+====== ============================ ====== =================
+
+Three rows suffice for a plane, the two older rows read back and the newest
+written through, because a producer overwrites word ``k`` of the oldest row
+one row period (``8G`` cycles) after its reader last read it. Tile B holds
+``6G`` words, so ``G`` is at most 42 and the stored strip ``W + 2`` at most
+336 pixels. That is 6 bytes a strip pixel in B and 4 in A. ``STRIP_LIMIT``
+is set to 336.
+
+6.5 Budget per half
+-------------------
+
+The use of each resource by one pixel in steady state is listed in the
+following tables, against what one micro-op offers. Lane operations count
+each lane of each ALU that does work.
+
+================================ =========================== ==============
+Canny tile A                     Use a pixel                 Capacity
+================================ =========================== ==============
+ALU lane operations              0                           4 ALUs
+Crossbar operands                0                           7
+Packed-operand lanes             0                           8
+Multiplier lanes                 0                           4
+Sorter windows                   1 (median)                  1
+Pack destinations                0                           2
+Link words n                     1 (every cycle)             1 send
+Link words w                     2 a row                     1 send
+Link reads                       2 a row (e)                 2
+Line-store slots                 3 of 8                      8
+================================ =========================== ==============
+
+================================ =========================== ==============
+Canny tile B                     Use a pixel                 Capacity
+================================ =========================== ==============
+ALU lane operations              ALU 0 two 16-bit, ALU 1     4 ALUs
+                                 one 32-bit, ALU 3 four
+                                 8-bit (ALU 2 one 32-bit
+                                 at 2 positions a row)
+Crossbar operands                7 (PK0, PK1, ``LINK0``,     7
+                                 ``LINK1``, PK3, PK2,
+                                 ``r13``)
+Packed-operand lanes             6 (Sobel kernels of the     8
+                                 ``M`` window)
+Multiplier lanes                 3                           4
+Sorter windows                   1 (suppression)             1
+Pack destinations                2 (``M`` and ``P``)         2
+Result pushes                    1                           1
+Link words w                     2 a row                     1 send
+Link reads                       1 (s), and 2 a row (e)      2
+Line-store slots                 6 of 8                      8
+================================ =========================== ==============
+
+The sorter binds in both tiles, and in tile B the crossbar's seven operands
+and both pack destinations are used in full as well. One pixel a micro-op
+is therefore the most either half can do, and both do it.
 
 7. Harris pair
 ==============
 
-The Harris pair of the architecture plan, section 4, is not mapped. Its
-first node is the Harris multiply node of section 5, which takes 4
-micro-ops a pixel in tile A. With the multiplier as its post source, M can
-pack ``Ixx`` into the pack register and send ``[Ixx, Ixy, Iyy, 0]`` on the
-link with the same post result. Tile A
-then needs a micro-op for the 3x3 sum ``Sxx`` of its stored ``Ixx`` plane and
-one to place ``Sxx`` into the link word, about 6 micro-ops a pixel. Tile B
-packs the ``Iyy`` and ``Ixy`` planes from the link word (one micro-op each,
-because the pack register takes the low byte of the result), forms the two
-3x3 sums, builds the multiplier operands for ``R`` through the register file
-as X and Y do in section 5, multiplies, packs the 4-bit ``R`` plane and runs
-the suppression, about 10 micro-ops a pixel. Micro-op issue in tile B binds,
-which gives about 0.1 px/cycle a pair, or 0.4 px/cycle for the array,
-against the 4.0 required. This is an estimate from the micro-op count and
-has not been measured.
+7.1 Definition
+--------------
 
-8. Measured rates
+The Harris graph follows the reference paper's Harris Corners section
+(Fig. 14 and Fig. 16): gradients, their products, 3x3 window sums of the
+products, the corner response, a threshold and non-maximum suppression. It
+has an apron of 3 and 8-bit results, and is defined in
+``harris_pair_frame`` of the model as follows. Shifts are arithmetic.
+
+============== ================================================================
+Step           Definition
+============== ================================================================
+Gradients      ``gx`` and ``gy`` of the input as for the Sobel magnitude,
+               ``Ix = gx >> 3`` and ``Iy = gy >> 3`` saturated to signed 8 bits
+Products       ``Ixx = min(15, (Ix x Ix) >> 8)``,
+               ``Iyy = min(15, (Iy x Iy) >> 8)`` (4 bits unsigned) and
+               ``Ixy = (Ix x Iy) >> 9`` saturated to -8 to 7 (4 bits signed)
+Window sums    ``Sxx``, ``Syy`` and ``Sxy``, the sums of the nine products of
+               a 3x3 window of each product plane
+Response       ``T = Sxx + Syy``, ``D = Syy - Sxx``, ``t = T >> 2``,
+               ``d = D >> 2``, ``e = Sxy``. Lanes ``p0 = sat8((t x t) >> 4)``,
+               ``p1 = sat8(-((t x t) >> 6))``, ``p2 = sat8(-((d x d) >> 4))``,
+               ``p3 = sat8(-((e x e) >> 4))`` and ``R = p0 + p1 + p2 + p3``
+4-bit plane    ``R4 = (R + 1) >> 1`` saturated to 0 to 15
+Suppression    On a 3x3 window of ``R4``: the centre is kept when no tap is
+               greater than it
+Threshold      A kept ``R4`` gives 255 at or above ``THRESH1``, 128 at or
+               above ``THRESH0``, else 0. A suppressed centre gives 0
+============== ================================================================
+
+``sat8`` saturates to signed 8 bits. ``|gx|`` is at most 1,020, so ``Ix``
+never saturates. One unit of ``Ixy`` is half a unit of ``Ixx``, so with
+``Sxy`` counted in units of ``Sxx`` the lanes give, floors and saturation
+apart, ``R = ((1/4 - k) T^2 - D^2/4 - Sxy^2) / 64`` with ``k = 1/16``. The
+sum ``T`` is at most 270, so ``t`` is at most 67 and ``p0`` saturates only
+for ``T`` of 180 or more, where ``R4`` is already at 15 unless ``D`` or
+``Sxy`` is large. Every product is kept at 4 bits so that each tile's line
+store holds its planes and tile A leaves three free slots in eight for its
+write lane (section 7.4).
+
+7.2 Mapping
+-----------
+
+The pair is formed and fed as in section 6.2. Tile A forms the gradients
+and the three products in one four-lane multiply, keeps the ``Ixx`` plane
+and sends ``Sxx`` and the products ``Iyy`` and ``Ixy`` north in one word
+each cycle, as ``[Sxx, Iyy, Ixy, Ixx]``. Tile B keeps ``Iyy`` and ``Ixy`` as
+the two nibbles of one 8-bit plane (``Iyy`` low), forms ``R`` in one
+four-lane multiply, keeps the 4-bit ``R4`` plane and suppresses on it.
+Context indices are assigned as in section 6.2. The context fields are
+listed in the following table, in the notation of section 6.2.
+
+================ ============================== ========================= ==============================
+Field            A, own columns                 A, boundary               B, own columns (B boundary)
+================ ============================== ========================= ==============================
+Windows          A raw 8-bit, B ``Ixx`` plane   as own columns            A ``R4`` plane 4-bit, B
+                 4-bit                                                    ``Iyy``/``Ixy`` plane 8-bit
+                                                                          split
+LINK0, LINK1     e, unused                      e, unused                 s, e
+PK0              mode 1 of window A, right      as own columns            mode 7 of window B, left
+                 shift 3, ``(Ix, Iy)``                                    shift 6, ``(64T, 64D)``
+PK1              mode 6 of window B,            as own columns            mode 6 of window B,
+                 ``(Sxx, 0)``                                             ``(Syy, Sxy)``
+ALU 0            PASSB ``PK1``                  PASSB ``PK1``             PASSB ``PK1``
+ALU 1            PASSA                          OR ``LINK0``              PASSB ``LINK0``
+ALU 2            PASSA                          PASSA                     PASSA (PASSB ``LINK1``)
+ALU 3            OR, B from the product         OR, B from the product    four lanes, HADD, A from the
+                                                                          product, B zero (one lane,
+                                                                          PASSA of ALU 2)
+Multiplier       four lanes, signed, both       off (every lane off)      four lanes, signed, both
+                 operands ``PK0``. Lane 0 off,                            operands ``PK0``. Lanes
+                 lane 1 ``Iy x Iy`` shift 8                               ``t x t`` shift 4, ``t x t``
+                 unsigned 4-bit, lane 2                                   shift 6 negated, ``d x d``
+                 ``Ix x Iy`` shift 9 signed                               shift 4 negated, ``e x e``
+                 4-bit, lane 3 ``Ix x Ix``                                shift 4 negated, all signed
+                 shift 8 unsigned 4-bit                                   8-bit, with ``t = PK0.1``,
+                                                                          ``d = PK0.3``, ``e = ALU0.2``
+Post             unused                         unused                    ALU 3, shift 1, unsigned 4-bit
+Send 0 (n)       ALU 3                          ALU 3                     unused
+Send 1 (w)       product                        product                   ALU 3
+Pack 0           product, 4-bit field at bit 24 ALU 1, 4-bit field at     ALU 1, two 4-bit fields at
+                                                bit 24                    bits 8 and 16
+Pack 1           unused                         unused                    post, 4-bit field at bit 0
+Sorter           off                            off                       mode 5, window A
+Push             unused                         unused                    sorter
+================ ============================== ========================= ==============================
+
+Mode 7 adds and subtracts ``LINK0`` byte 0, which is ``Sxx``, to the window
+sum of the low nibbles, which is ``Syy``. Bytes 1 and 3 of ``PK0`` are then
+``t`` and ``d``, and byte 2 of ``ALU 0`` is ``Sxy``. In A's boundary
+context the east neighbour's product word, ``[0, Iyy, Ixy, Ixx]``, is ORed
+into the north word, so B packs the neighbour's ``Iyy`` and ``Ixy`` from
+``LINK0`` as it packs its own. B's west word is its 32-bit lane sum, so the
+receiving B applies its own post stage to it and packs the same ``R4``.
+
+7.3 Schedule
+------------
+
+The stages are listed in the following table, in the form of section 6.3.
+
+============= ====== ======== ======================================================
+Stage         Tile   Offset   Work
+============= ====== ======== ======================================================
+Products      A      0        gradients and products, pack ``Ixx``, send north.
+                              Positions 0 and 1 also send the product west,
+                              positions ``W`` and ``W + 1`` pack the east
+                              neighbour's ``Ixx`` and forward its ``Iyy`` and
+                              ``Ixy`` north
+Sum ``Sxx``   A      40       window sum of the ``Ixx`` plane, into the north word
+``Iyy`` pack  B      8        pack the two nibbles from ``LINK0``
+Response      B      48       form ``R`` on the window of the ``Iyy``/``Ixy``
+                              plane and ``Sxx`` from ``LINK0``, pack ``R4``.
+                              Positions 0 and 1 send ``R`` west, positions ``W``
+                              and ``W + 1`` pack the east neighbour's ``R4``
+Suppression   B      88       local maximum on the window of ``R4``, push
+============= ====== ======== ======================================================
+
+A 4-bit plane word holds 16 positions, so its reader needs the whole next
+word before the first of them. The lag of 40 is the shortest that lands
+word ``k`` before that advance, with the word written exactly 7 cycles
+after the micro-op of its last element. Tile B's 8-bit plane gets the same lag of 40, so
+that its response stage meets ``Sxx``, which reaches B 8 cycles after A's
+sum stage. With that lag each word of B's 8-bit plane is written in slot 2,
+11 cycles after the micro-op of its last element, which is late enough that
+no lane queue holds more than two words. ``G`` must be even for the
+Harris pair, so that a row of a 4-bit plane fills whole words.
+
+7.4 Slots and storage
+---------------------
+
+The 4-bit planes are read, written and advanced once every two groups, in
+the first group of each pair of groups. The slots are listed in the
+following table.
+
+====== ================================ ===========================================
+Slot   Tile A                           Tile B
+====== ================================ ===========================================
+0      read lane 0, raw row +0          read lane 3, ``Iyy``/``Ixy`` row +0
+1      read lane 1, raw row +1          read lane 4, ``Iyy``/``Ixy`` row +1
+2      read lane 2, raw row +2          write pack word 0, through to lane 5
+3      first group: read lane 3,        first group: read lane 0, ``R4`` row +0
+       ``Ixx`` row +0
+4      first group: read lane 4,        first group: read lane 1, ``R4`` row +1
+       ``Ixx`` row +1
+5      free                             free
+6      first group: write pack word 0,  first group: write pack word 1, through to
+       through to lane 5                lane 2
+7      advance window A, and window B   advance window B, and window A in the first
+       in the first group               group
+====== ================================ ===========================================
+
+Tile A has 5 free slots in a second group and 2 in a first group, 7 in 16
+cycles, for the splitter's writes. The planes are kept as listed in the
+following table, where a 4-bit row of ``8G`` positions takes ``G/2``
+words.
+
+====== ============================ ====== =================
+Tile   Ring                         Rows   Words
+====== ============================ ====== =================
+A      raw rows (``RAW_ROWS``)      4      ``4G``
+A      ``Ixx`` plane                3      ``1.5G``
+B      ``Iyy``/``Ixy`` plane        3      ``3G``
+B      ``R4`` plane                 3      ``1.5G``
+====== ============================ ====== =================
+
+Tile A holds ``5.5G`` words, so ``G`` is at most 46 and the stored strip
+``W + 2`` at most 368 pixels, 5.5 bytes a strip pixel. Tile B holds
+``4.5G`` words, 4.5 bytes a strip pixel. ``STRIP_LIMIT`` is set to 368.
+
+7.5 Budget per half
+-------------------
+
+The use of each resource by one pixel in steady state is listed in the
+following tables, in the form of section 6.5.
+
+================================ =========================== ==============
+Harris tile A                    Use a pixel                 Capacity
+================================ =========================== ==============
+ALU lane operations              ALU 0 one 32-bit, ALU 3     4 ALUs
+                                 one 32-bit (ALU 1 one
+                                 32-bit at 2 positions a
+                                 row)
+Crossbar operands                4 (PK1, ``LINK0``, and PK0  7
+                                 on both multiplier ports)
+Packed-operand lanes             3 (Sobel pair of the raw    8
+                                 window, window sum of the
+                                 ``Ixx`` window)
+Multiplier lanes                 3                           4
+Sorter windows                   0                           1
+Pack destinations                1 (``Ixx``)                 2
+Link words n                     1 (every cycle)             1 send
+Link words w                     2 a row                     1 send
+Link reads                       2 a row (e)                 2
+Line-store slots                 4.5 of 8                    8
+================================ =========================== ==============
+
+================================ =========================== ==============
+Harris tile B                    Use a pixel                 Capacity
+================================ =========================== ==============
+ALU lane operations              ALU 0 one 32-bit, ALU 1     4 ALUs
+                                 one 32-bit, ALU 3 four
+                                 8-bit (ALU 2 one 32-bit at
+                                 2 positions a row)
+Crossbar operands                5 (PK1, ``LINK0``,          7
+                                 ``LINK1``, and PK0 on both
+                                 multiplier ports)
+Packed-operand lanes             4 (two window sums and      8
+                                 ``Syy`` plus and minus
+                                 ``Sxx``)
+Multiplier lanes                 4                           4
+Sorter windows                   1 (local maximum)           1
+Pack destinations                2 (``Iyy``/``Ixy``, ``R4``) 2
+Post results                     1                           1
+Result pushes                    1                           1
+Link words w                     2 a row                     1 send
+Link reads                       1 (s), and 2 a row (e)      2
+Line-store slots                 4.5 of 8                    8
+================================ =========================== ==============
+
+In tile A the multiplier binds, because a second pixel would need three
+more lanes. In tile B the multiplier, the sorter and both pack destinations
+are used in full.
+
+8. Strip exchange and rates of the pair graphs
+==============================================
+
+8.1 Strips and ownership
+------------------------
+
+Both pair graphs run on four strips with ``APRON`` 1, so
+``ROW_WIDTH = 4W + 2`` and strip ``s`` stores input columns ``sW`` to
+``sW + W + 1``. The strips overlap by one column on each side, as the
+reference paper's image blocks do (its Canny Edge Detector section). In
+the strip's own column numbering, stage ``j`` (1 to 3) computes the ``W``
+positions centred on columns ``j`` to ``W + j - 1``. Its plane row holds
+those ``W`` values followed by the first two values of the same stage in
+strip ``s + 1``, ``W + 2`` values in all, which is exactly what stage
+``j + 1`` reads for its own ``W`` positions. Every stage therefore computes
+only its own ``W`` columns, and only the first stage reads an overlap.
+
+The results of strip ``s`` are output columns ``sW`` to ``sW + W - 1``. The
+last strip has no east neighbour. Its two boundary values of every plane row
+are zeros (its east link is tied off and set in ``LINK_MASK``), so the last
+4 of its ``W`` results in every row lie beyond the frame and carry no
+defined value. The output frame has ``4W - 4 = ROW_WIDTH - 6`` columns and
+``ROWS - 6`` rows, as section 1 gives for an apron of 3, and the testbench
+checks the first ``W - 4`` results of each row of the last strip.
+
+8.2 Scan order and link words
+-----------------------------
+
+All strips scan west to east in lockstep, so results leave in column order
+and the collector needs no reordering. A strip needs from its east
+neighbour only the neighbour's first two positions of each stage. The
+neighbour produces them at the start of the row period, and the strip packs
+them at positions ``W`` and ``W + 1``, at its end. A word sent in cycle
+``c`` can be read in cycle ``c + 8``, so every strip with ``W`` of 8 or
+more finds its boundary values waiting, and no strip scans the other way.
+The link words of a row are listed in the following table.
+
+====== ======================================== ============ ============
+Graph  Link                                     Words a row  Purpose
+====== ======================================== ============ ============
+Canny  A to B (n)                               ``8G``       medians
+Canny  A to the west A (w)                      2            ``M`` boundary
+Canny  B to the west B (w)                      2            ``P`` boundary
+Harris A to B (n)                               ``8G``       products and
+                                                             ``Sxx``
+Harris A to the west A (w)                      2            ``Ixx``,
+                                                             ``Iyy`` and
+                                                             ``Ixy``
+                                                             boundary
+Harris B to the west B (w)                      2            ``R4``
+                                                             boundary
+====== ======================================== ============ ============
+
+The boundary values of ``M`` and of ``Iyy`` and ``Ixy`` travel on A's west
+link and reach B inside A's north word, so B reads its east link for one
+plane only. At most two words of a row wait on a west link, and the
+receive FIFO holds both even at ``LINK_DEPTH`` 2. No extra plane row is
+kept, since every plane ring is three rows (sections 6.4 and 7.4).
+
+8.3 Issue cycles and rates
+--------------------------
+
+Every stage handles ``W + 2`` positions a row, one a micro-op, and a row
+takes whole groups of eight cycles. A row therefore takes ``8G`` cycles, with
+``G = ceil((W + 2)/8)`` for Canny and ``G = 2 ceil((W + 2)/16)`` for Harris,
+whose 4-bit rows must fill whole words. The row loop is an inner loop over
+the regular groups, re-armed, with the outer loop's explicit start at its
+first body word (interface specification, section 8), so it spends no cycle
+on LOOP words. The rate over whole rows is ``(4W - 4) / 8G`` output pixels a
+cycle (``pair_expected_rate`` of the model, with blocks of 8 positions for
+Canny and 16 for Harris), and the rate counting every pushed result is
+``4W / 8G``.
+
+The widest strip is set by the line store (sections 6.4 and 7.4). The
+narrowest is ``W = 10``, from the interface's rule ``W >= 2A + 8`` with
+``APRON`` 1, which also meets the exchange's need of 8 positions. The rates
+at both ends are listed in the following table.
+
+====== ====== ============= ===== ============ ============== =====================
+Graph  ``W``  ``ROW_WIDTH`` ``G`` Cycles a row Output pixels  px/cycle (all pushed)
+                                               a row
+====== ====== ============= ===== ============ ============== =====================
+Canny  334    1,338         42    336          1,332          3.964 (3.976)
+Canny  10     42            2     16           36             2.250 (2.500)
+Harris 366    1,466         46    368          1,460          3.967 (3.978)
+Harris 10     42            2     16           36             2.250 (2.500)
+====== ====== ============= ===== ============ ============== =====================
+
+Neither graph reaches 4.0 px/cycle at any width. Micro-op issue binds, one
+position a micro-op in every stage, which the sorter fixes in the Canny pair
+(one median in A and one suppression in B a micro-op) and the multiplier in
+the Harris pair (three lanes of four in A, four of four in B). Each row
+loses two issue cycles to the boundary positions, more when ``W + 2`` does
+not fill its last group, and four of its ``4W`` results to the frame's
+edge. The best widths are those that fill the last group, ``W`` of 6 modulo
+8 for Canny and of 14 modulo 16 for Harris. Both figures stand as listed
+misses of the 4.0 goal.
+
+8.4 Geometry
+------------
+
+The registers of the pair runs are listed in the following table.
+
+================ ============================ ============================
+Register         Canny                        Harris
+================ ============================ ============================
+``ROW_WIDTH``    ``4W + 2``                   ``4W + 2``
+``STRIP_WIDTH``  ``W``, 10 to 334             ``W``, 10 to 366
+``APRON``        1                            1
+``STRIPS``       4                            4
+``STRIP_LIMIT``  336                          368
+``RAW_LAYOUT``   4 rows, stride ``G``         4 rows, stride ``G``
+``OUT_WIDTH``    ``W``                        ``W``
+``STRIP_TILES``  0x0F                         0x0F
+``RESULT_TILES`` 0xF0                         0xF0
+``THRESH0/1``    thresholds on ``m``          thresholds on ``R4``
+================ ============================ ============================
+
+The control slave flags a strip beyond ``STRIP_LIMIT`` at START with
+``ERR.GEOM``.
+
+9. Measured rates
 =================
 
-The rates below were measured by the testbench on the RTL with Verilator at
-a ``clk`` period of 0.943 ns, over whole output rows in steady state. The
-geometry of each run is given with it. The workload rate is the
-``harris_px_per_cycle`` figure of the Harris multiply node (section 5).
+The rates below were measured by the testbench on the first PE's RTL with
+Verilator at a ``clk`` period of 0.943 ns, over whole output rows in steady
+state. The geometry of each run is given with it. The revised PE is not yet
+built, so the rates of sections 5.3 and 8.3 are derived, not measured.
 
 ============ ================================ =================
 Run          Geometry                         Measured
@@ -485,17 +867,26 @@ median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
 workload     8 strips of 24, 30 rows, 16-bit  2.00 px/cycle
 links        chain 1, 512 words               1.00 words/cycle
 canny        4 strips of 14, 12 rows, 8-bit   0.24 px/cycle
-Harris pair  not mapped                       not measured
+Harris pair  not mapped on the first PE       not measured
 ============ ================================ =================
 
-9. Check programs
-=================
+The workload and canny rows are those of the first PE's programs, four
+micro-ops a pixel for the Harris multiply node and seven issue cycles a
+pixel for the first Canny graph (``canny_frame``).
+
+10. Check programs
+==================
 
 Some runs also load programs that check the micro-op set against the
 datapath functions of the model (``alu_result``, ``multiplier_result`` and
 ``post_result``, with the median and suppression of the sorter). They run
 in every tile at once, and every result is pushed as a 16-bit value and
-compared. The programs are listed in the following table.
+compared. The programs are listed in the following table. They were written for
+the first PE's encoding and keep their purpose on the revised PE, with every
+field moved to its place in the specification, section 2.3, and the product
+entering ALU 3 where it entered ALU 2. On the revised PE the loop checks send
+at most three words a direction on e, w and the diagonals, the most that
+those paths hold at ``LINK_DEPTH`` 2, because their pops come after WAITLB.
 
 ================= ============ ========================================================
 Program           Run          Content

@@ -28,7 +28,8 @@ loads microcode, strip geometry and thresholds.
 The ports, registers and micro-ops are specified in the Gondar-VPA interface
 specification. This document gives the structure, clocking, floorplan,
 power, budgets and sizes from which the design is built, following the
-Gondar-VPA requirements and the Gondar-VPA architecture plan.
+Gondar-VPA requirements and the reference paper on the OpenVX parallel
+processor.
 
 The main targets are listed in the following table.
 
@@ -92,25 +93,33 @@ Wrappers         SRAM, clock-gate and reset-synchronizer wrappers, one
 --------------
 
 Each tile is one processing element that executes one 64-bit micro-op a
-cycle, either from the broadcast or from its own 8-entry loop buffer. Its
-units are listed in the following table.
+cycle, either from the broadcast or from its own 8-entry loop buffer. One
+micro-op drives every unit at once. Its units are listed in the following
+table.
 
 ================ ==========================================================
 Unit             Content
 ================ ==========================================================
 Loop buffer      8 micro-ops of 64 bits, run for a loop count
 Register file    16 x 32 bits in flip-flops
-Operand crossbar Selects operands from the register file, window taps,
-                 link FIFO heads, packed operands and the immediate
+Operand crossbar Selects seven operands from the register file, window
+                 taps, two link FIFO heads, four packed operands and the
+                 immediate. The packed operands are tap sums or kernels of
+                 a window (Sobel pair and window sums)
 ALU chain        Four 32-bit ALUs, one a stage, each with fused add and
-                 shift, in one 32-bit, two 16-bit or four 8-bit lanes
-Multiplier       16x16 in two stages, or four independent 8x8 products
-Compare-and-sort Row-sorted 3x3 median and non-maximum suppression, one
-                 window a cycle
-Router           Eight transmit registers and eight receive FIFOs of
-                 ``LINK_DEPTH`` x 32 bits
-Line store       256x64 SRAM, a 16-entry write FIFO for top writes and six
-                 window lanes
+                 shift and its own lane mode: one 32-bit, two 16-bit or
+                 four 8-bit lanes
+Multiplier       16x16 in two stages, or four independent 8x8 lanes with
+                 byte selects, fed by the crossbar or by ALU 0, its product
+                 taken by ALU 3 of the same micro-op
+Compare-and-sort Row-sorted 3x3 median, directional suppression, 3x3 local
+                 maximum and double threshold, one window a cycle
+Router           Eight transmit paths, 6 words on n and s and 1 on the other
+                 six directions, and eight receive FIFOs of ``LINK_DEPTH``
+                 x 32 bits
+Line store       256x64 SRAM, a 6-entry write FIFO, six window lanes in two
+                 windows of 8-bit or 4-bit elements, and two pack
+                 destinations that write through into window lanes
 Result port      32-entry result FIFO, one result of up to 16 bits a cycle
 ================ ==========================================================
 
@@ -118,6 +127,330 @@ The fused ALU and the row-sorted median follow the reference paper on the
 OpenVX parallel processor (its Gaussian filter mapping, Fig. 9, and its
 optimized median filter, Fig. 7). The diagonal links and the overlapping
 strips also come from that paper.
+
+2.3 Processing element
+----------------------
+
+The processing element is revised so that each tile of a pair does its half
+of the Canny or the Harris graph in one micro-op a pixel. The context holds
+whole nodes: every operand select, operation, unit mode, link direction and
+destination source. The micro-op holds what changes from cycle to cycle: the
+context index, the line-store access, the window position and advances, the
+link pops and the enables of each destination. Each destination (register
+write, result push, two link sends, two pack destinations) takes its own
+source. The tables of this section replace the micro-op and context formats
+of the Gondar-VPA interface specification, sections 7.1 and 7.4 to 7.10, for
+the revised PE. Kinds, CFG, SETR, LBRUN, the loop buffer, the address
+generators and the result port are unchanged, except that the CFG index
+field takes bits 53:48.
+
+The pipeline is listed in the following table. A micro-op is in ``S1`` in
+cycle ``t``, two cycles after it is presented on the ``uop`` ports.
+
+====== ============ =========================================================
+Stage  Cycle        Work
+====== ============ =========================================================
+S1     ``t``        Crossbar, packed operands, link heads and pops,
+                    line-store access, window advances at the end
+S2     ``t + 1``    ALU 0, sorter row sort, multiplier operands selected from
+                    the crossbar operands and ALU 0's result
+S3     ``t + 2``    ALU 1, multiplier partial products, sorter
+S4     ``t + 3``    ALU 2, multiplier lane sum, shift, negation and
+                    saturation, product and sorter result at the end
+S5     ``t + 4``    ALU 3, with A from ALU 2 or the product and B from its
+                    operand, the product or the sorter
+S6     ``t + 5``    Post stage, register write at the end, each destination's
+                    source registered at the end
+S7     ``t + 6``    Result push, link sends into the transmit registers and
+                    pack shifts, at the end
+====== ============ =========================================================
+
+The fields of an EXEC micro-op are listed in the following table.
+
+========= ============ ===============================================================
+Bits      Field        Meaning
+========= ============ ===============================================================
+63:60     kind         0x1
+59:58     ctx          Context 0 to 3
+57        cv           Compute valid: the context runs and its results are written
+56:55     ls_op        0 free slot, 1 read into lane ``ls_lane``, 2 write pack word 1,
+                       3 write pack word 0. A write also appends the word to lane
+                       ``ls_lane`` when it is 0 to 5 (write-through)
+54:52     ls_lane      Window lane 0 to 5 (lanes 0 to 2 form window A, 3 to 5
+                       window B), 6 and 7 naming no lane
+51:50     ls_ag        Address generator 0 to 3
+49:47     ls_row       Row offset added to the generator's current row
+46:41     ls_word      Word offset
+40        ls_wadd      Add the word counter to the word offset
+39:38     win_adv_a    Advance of window A after this cycle: 0 none, 1 one word,
+                       2 two words (3 acts as 2)
+37:36     win_adv_b    Advance of window B
+35:32     win_pos      Element position 0 to 15 (8-bit windows use bits 34:32)
+31        rx_pop0      Pop the receive FIFO of ``LINK0`` after reading it
+30        rx_pop1      Pop the receive FIFO of ``LINK1``
+29        send0        Send 0 acts
+28        send1        Send 1 acts
+27        wcnt_inc     Word counter plus one after this cycle
+26        row_end      Every generator's current row plus one and word counter
+                       back to ``WCNT_START``
+25        res_push     Result push acts
+24        wb_en        Register write acts
+23:20     wb_reg       Register written
+19        pack0        Pack destination 0 shifts in one element
+18        pack1        Pack destination 1 shifts in one element
+17        seq_wait     Sequencer only: wait for a row before issuing
+16        reserved     0
+15:0      imm          Immediate, sign-extended to 32 bits in a one-lane ALU and
+                       zero-extended from 16 bits otherwise
+========= ============ ===============================================================
+
+There are four contexts of eleven 32-bit words, context ``k`` at
+configuration indices ``11k`` to ``11k + 10``. Their fields are listed in the
+following table. A source code (3 bits) names 0 the post result, 1 ALU 1,
+2 ALU 2, 3 ALU 3, 4 the product and 5 the sorter result, and 6 and 7 give
+zero. A direction is coded 0 n, 1 ne, 2 e, 3 se, 4 s, 5 sw, 6 w, 7 nw.
+
+====== ========== ======================================================================
+Word   Bits       Field
+====== ========== ======================================================================
+0      29:0       ``a_sel``, ``b_sel[0]`` to ``b_sel[3]``, 6 bits each from bit 0
+1      27:0       ALU 0 to ALU 3, 7 bits each from bit 0: op (bits 3:0), shift (6:4)
+1      28, 29, 30 ALU 3 A from the product, ALU 3 B from the product, ALU 3 B from
+                  the sorter
+2      7:0        Lane mode of ALU 0 to ALU 3, 2 bits each: 0 one 32-bit lane, 1 two
+                  16-bit lanes, 2 four 8-bit lanes (3 acts as 0)
+2      13:8       ``mul_a_sel``
+2      19:14      ``mul_b_sel``
+2      21:20      Multiplier mode: 0 off, 1 16x16 signed, 2 four lanes (3 acts as 0)
+2      22         Lanes signed (mode 2)
+2      23, 24     16x16 operand A, operand B from ALU 0 instead of the crossbar
+2      27:25      Sorter mode (section 2.5)
+2      30:28      ``LINK0`` direction
+3      11:0       Operand A byte select of lanes 0 to 3, 3 bits each: 0 to 3 a byte
+                  of ALU 0's result, 4 to 7 a byte of the ``mul_a_sel`` operand
+3      23:12      Operand B byte selects, 4 to 7 naming the ``mul_b_sel`` operand
+3      27:24      Lane enables (a lane that is off gives 0)
+3      31:28      Lane negations
+4      15:0       Lane shift right of lanes 0 to 3, 4 bits each
+4      18:16      Post source: 0 ALU 1, 1 ALU 2, 2 ALU 3, 3 product, 4 sorter
+4      22:19      Post shift right, arithmetic, rounding half up
+4      25:23      Post saturation: 0 none, 1 unsigned 8-bit, 2 signed 8-bit,
+                  3 unsigned 16-bit, 4 unsigned 4-bit
+4      28:26      ``LINK1`` direction
+4      31:29      Send 0 direction
+5      2:0        Result push source
+5      5:3        Register write source
+5      8:6        Send 0 source
+5      11:9       Send 1 source
+5      14:12      Send 1 direction, which must differ from send 0's
+5      17:15      Pack 0 source
+5      20:18      Pack 1 source
+5      28:21      Lane saturation of lanes 0 to 3, 2 bits each: 0 8-bit, 1 unsigned
+                  4-bit, 2 signed 4-bit (3 acts as 0)
+6      7:0        Pack 0 field: nibble offset X (2:0), nibble offset Y (5:3), element
+                  (7:6): 0 an 8-bit field at X, 1 a 4-bit field at X, 2 two 4-bit
+                  fields, X in the low and Y in the high nibble (3 acts as 0)
+6      23:16      Pack 1 field, as pack 0
+7-10              ``PK0`` to ``PK3`` (section 2.4)
+====== ========== ======================================================================
+
+2.4 Operands
+------------
+
+The crossbar codes are those of the first PE, with one added: 0 to 15
+``r0`` to ``r15``, 16 to 24 window A taps, 25 to 33 window B taps, 34
+``IMM``, 35 ``LINK0``, 36 to 39 ``PK0`` to ``PK3``, 40 zero, 41 ``LINK1``,
+42 to 63 zero. A tap is its window element zero-extended. A tap or ``IMM``
+operand is extended by the lane mode of the ALU that takes it, and the
+multiplier's operands by the one-lane rule.
+
+Each window is set by the window register, tile state register 6 (written
+by SETR with bit 52), whose fields are listed in the following table.
+Writing it also clears the element counters of both pack destinations.
+
+====== ==========================================================================
+Bits   Field
+====== ==========================================================================
+0      Window A holds 4-bit elements (else 8-bit)
+1      Window A split: an 8-bit element's low nibble unsigned and high nibble
+       signed, for the window sums of modes 6 and 7
+4      Window B holds 4-bit elements
+5      Window B split
+====== ==========================================================================
+
+In an 8-bit window, tap ``(r, c)`` is byte ``(win_pos mod 8) + c`` of the
+lane's 16 bytes ``{cur, prev}``, as in the first PE. In a 4-bit window it is
+nibble ``win_pos + c`` of its 32 nibbles, nibble 0 being bits 3:0 of
+``prev``. The sorter and the tap codes see elements zero-extended to 8
+bits.
+
+A packed operand word with bits 31:29 zero is a pair of tap lanes, encoded
+as in the first PE (low lane in bits 10:0, high lane in bits 26:16, each tap
+``p`` ± tap ``q``). Any other value of bits 31:29 names a window kernel of
+the window given by bit 28 (0 A, 1 B), shifted in each 16-bit lane by the
+amount in bits 26:24, left when bit 27 is 0 and right (arithmetic) when it
+is 1. The kernels are listed in the following table, where ``gx`` and
+``gy`` are the Sobel pair of the window's elements (whole and unsigned),
+``d`` is 1 when ``gx`` and ``gy`` have opposite signs (zero counting as
+positive), ``Slo`` is the sum of the nine elements (of their low nibbles in
+a split window), ``Shi`` the sum of the nine signed high nibbles in a split
+window (else 0), and ``L`` is bits 7:0 of ``LINK0``.
+
+====== =============================== ==========================================
+Mode   Low lane, high lane             Use
+====== =============================== ==========================================
+1      ``gx``, ``gy``                  Harris gradients
+2      ``|gx|``, ``|gy|``              Canny sector test
+3      ``|gy|``, ``|gx|``              Canny sector test
+4      ``|gx| + |gy|``, 0              Canny magnitude
+5      ``d``, 0                        Canny diagonal
+6      ``Slo``, ``Shi``                Harris window sums
+7      ``Slo + L``, ``Slo - L``        Harris ``T`` and ``D``
+====== =============================== ==========================================
+
+Lanes are 16-bit two's complement and wrap. A packed operand in mode 7
+counts as a read of ``LINK0``.
+
+2.5 Multiplier, sorter and post stage
+-------------------------------------
+
+The multiplier takes its factors at the end of S2 and delivers its product
+at the end of S4, to ALU 3 of the same micro-op and to the destinations. Its
+modes are listed in the following table.
+
+====== ========================================================================
+Mode   Product
+====== ========================================================================
+1      Signed product of the low 16 bits of each operand, 32 bits. Each operand
+       is the crossbar operand or ALU 0's result (context word 2, bits 23, 24)
+2      Four lanes. Lane ``i`` multiplies the bytes named by its two byte
+       selects, signed or unsigned (bit 22), shifts the 16-bit product right
+       (arithmetic) by its lane shift, negates it when its negation is set and
+       saturates it to its lane width: 8 bits (signed or unsigned as bit 22),
+       unsigned 4 bits (0 to 15) or signed 4 bits (-8 to 7). A 4-bit result is
+       extended to the byte (zero or sign). A lane that is off gives 0
+====== ========================================================================
+
+With the byte selects 4 to 7 in order, one shift in every lane, no
+negation and 8-bit saturation, mode 2 is the first PE's four-lane mode.
+
+The sorter takes its window in S1 and delivers its result at the end of S4.
+Its modes are listed in the following table. The double threshold gives a
+kept value 255 at or above bits 7:0 of ``r15`` (``THRESH1``), 128 at or above
+bits 7:0 of ``r14`` (``THRESH0``), else 0, and a suppressed centre 0.
+
+====== ========================================================================
+Mode   Result
+====== ========================================================================
+0      Off
+1      Median of window A (the reference paper's optimized median filter)
+2      Median of window B
+3      Suppression of window A on a 6-bit magnitude (bits 7:2) and 2-bit
+       direction (bits 1:0), as in the first PE
+4      Suppression of window A on a 5-bit magnitude (bits 7:3) and three flags
+       ``h`` (bit 2), ``v`` (bit 1) and ``d`` (bit 0), then the double
+       threshold. The centre is kept when its magnitude is greater than the
+       first neighbour's and not less than the second's: ``w10`` and ``w12``
+       when ``h`` is set, else ``w01`` and ``w21`` when ``v`` is set, else
+       ``w02`` and ``w20`` when ``d`` is set, else ``w00`` and ``w22``
+5      Local maximum of window A: the centre is kept when no tap is greater,
+       then the double threshold
+====== ========================================================================
+
+The post stage shifts its source right with rounding and saturates it, as
+in the first PE, with unsigned 4-bit saturation added.
+
+2.6 Destinations, windows and links
+-----------------------------------
+
+The destinations are listed in the following table. Each takes the source
+named in its context field, registered at the end of S6.
+
+================ ============ ========================================== ===============
+Destination      Enable       Value                                      Acts
+================ ============ ========================================== ===============
+Register write   ``wb_en``    32 bits of its source into ``wb_reg``      end of S6
+Result push      ``res_push`` Low 16 bits of its source                  end of S7
+Send 0, send 1   ``send0``,   32 bits of its source on its direction     end of S7
+                 ``send1``
+Pack 0, pack 1   ``pack0``,   One element from its field of its source   end of S7
+                 ``pack1``
+================ ============ ========================================== ===============
+
+Each pack destination has a 64-bit assembly register, an element counter
+and a pack word register. An element enters at the top of the assembly
+register (bits 63:56 for 8-bit, 63:60 for 4-bit elements) and the register
+shifts right, so after a word of elements (8 or 16) the first is at bit 0.
+At the edge at which the counter completes a word, the word is copied into
+the pack word register and the counter restarts. A write with ``ls_op`` 3
+(pack 0) or 2 (pack 1) stores the pack word. Issued 7 to 14 cycles after
+the micro-op of a word's last element (7 to 22 for 4-bit elements), it
+stores that word. The write-through word lands in its lane at the end of the
+write's cycle, where a read lands one cycle later. When an advance and a
+landing word meet at one edge, the advance acts first. A plane row must fill
+whole words, so every stage packs an element in each position of its row.
+
+The link operands and transmit paths are listed in the following table.
+
+=================== ===========================================================
+Item                Rule
+=================== ===========================================================
+``LINK0``           Head of the receive FIFO of the context's ``LINK0``
+                    direction (0 when empty), read in S1, popped by ``rx_pop0``
+``LINK1``           As ``LINK0``, with its own direction and ``rx_pop1``
+Reads               A micro-op reads ``LINK0`` when a used operand selects code
+                    35 or a packed operand is in mode 7, and ``LINK1`` when a
+                    used operand selects code 41. A pop counts as a read
+Transmit depth      6 words on n and s, 1 word (the transmit register) on e, w
+                    and the diagonals
+Loop-mode wait      A loop micro-op that sends to direction ``d`` waits in S1
+                    while the words held for ``d`` and the sends to ``d``
+                    issued in the previous 6 cycles reach the depth of ``d``.
+                    An empty read waits as before
+Broadcast mode      Nothing waits. An empty read returns 0 and a word refused by
+                    a full transmit path is lost, each setting the link error
+                    flag unless ``LINK_MASK`` covers the direction. Two sends
+                    to one direction lose send 1's word and set the flag
+=================== ===========================================================
+
+2.7 Latencies and unchanged behaviour
+-------------------------------------
+
+The latency of each path is listed in the following table, for a micro-op in
+S1 in cycle ``t``.
+
+=================================== ===========================================
+Path                                Latency
+=================================== ===========================================
+ALU 0 result to the multiplier      same micro-op (S2 to S3)
+Product and sorter result to ALU 3  same micro-op (S4 to S5)
+Register write                      end of ``t + 5``, read by micro-ops issued
+                                    at ``t + 6`` or later
+Line-store read                     lands in its lane at the end of ``t + 1``
+Pack word write-through             lands in its lane at the end of ``t``
+Pack element                        in the assembly register at the end of
+                                    ``t + 6``, its word writable from ``t + 7``
+Link send                           in the neighbour's FIFO at the end of
+                                    ``t + 7``, read by its micro-ops issued at
+                                    ``t + 8`` or later
+Result push                         in the result FIFO at the end of ``t + 6``
+=================================== ===========================================
+
+The only forwarding is inside a micro-op: ALU 0 to the multiplier, and the
+product and the sorter result to ALU 3. No value passes from one micro-op to
+another sooner than the register file gives it, because the pair graphs
+hand every value on inside one micro-op, through a stored plane or over a
+link. A send leaves in S7, as in the first PE, so that a word is read
+exactly 8 cycles (one group) after it is sent, which keeps the stages of the
+two tiles on the same window positions (graph datasheet, section 6.3).
+
+The 3x3 Gaussian, median and Sobel programs use the tap-pair packed
+operands, one lane mode in all four ALUs, sorter modes 1 and 2, the post
+stage and the same line-store, window and loop fields as in the first PE.
+Their contexts translate field by field, so their results are bit-identical
+and a 3x3 filter still runs at 8.0 px/cycle (graph datasheet, section 2).
+The first PE's four-lane multiply is mode 2 with the settings above, and its
+product now reaches ALU 3 instead of ALU 2.
 
 3. Data flow
 ============
@@ -133,16 +466,22 @@ it replaces is no longer read, and the tile reports every complete row with
 The sequencer waits, on micro-ops marked ``seq_wait``, until enough rows
 have been written, and then issues the program for one output row. In
 every cycle the tile's micro-op either reads a line-store word into a window
-lane, writes its pack register back to the line store, or leaves the port
-free. Writes from the top enter the tile's write FIFO and drain into the
-free slots. The window lanes present 3x3 taps to the operand crossbar, the
-units compute, and the post stage writes the register file, pushes a result,
-sends a link word or shifts the pack register.
+lane, writes a pack word (and appends it to a window lane), or leaves the
+port free. In broadcast mode the top writes its words in exactly those free
+slots: a write lane presents a word on one tile's ``lsw`` port in the same
+cycle as a micro-op that leaves the port free, and the tile writes the word
+when that micro-op is in S1. A tile in loop mode takes the top's words
+through its write FIFO and ``lsw_ready``. The window lanes present 3x3 taps
+to the operand crossbar, the units compute, and the destinations write the
+register file, push results, send link words and pack plane elements.
 
 Graphs that need more work than one tile can give are split over the two
 tiles of one column (a pair), joined by the ``n`` and ``s`` links. The south
-tile receives the strip, and the north tile returns the results. A pair
-graph runs on four strips.
+tile (A) receives the strip, and the north tile (B) returns the results. A
+pair graph runs on four strips with ``APRON`` 1. Each of its stages computes
+only the strip's own columns, and neighbouring strips exchange the boundary
+values of every later stage over the ``e`` and ``w`` links (graph datasheet,
+section 8).
 
 Results are pushed into the tile's result FIFO and collected into beats of
 one strip. When a FIFO holds 16 or more results, the collector raises the
@@ -410,6 +749,15 @@ plus 8 ps, which is met inside the receiving tile. The tile constraints take
 the skew at its 50 ps limit, so the minimum is 58 ps, with the sender's
 clock-to-output and the channel counted as zero.
 
+A clock gate's enable must come from a register or from a pointer, never
+from a tile input port in the same cycle, because the gates are clocked
+ahead of the flops they drive. In a receive FIFO the gate of the entry under
+the write pointer is therefore open whenever the FIFO is not full, and that
+entry takes the link data at every such edge. The word counts only when the
+write pointer moves past it. The transmit register keeps a refused word
+through its data input, so ``tx_stop`` reaches no gate, and the tile input
+registers for micro-ops and line-store writes have no clock gate.
+
 8.3 Tile ports
 --------------
 
@@ -446,97 +794,90 @@ can be in flight behind ``lsw_ready`` (section 10.4).
 9.1 Capacity of a tile
 ----------------------
 
-The resources that one tile offers in every cycle are listed in the
-following table. A pair offers twice as much.
+The resources that one micro-op offers are listed in the following table. A
+pair offers twice as much.
 
-===================== ========== =============================================
-Resource              Per cycle  Note
-===================== ========== =============================================
-Micro-op issue        1
-ALU operations        4          one chain, one lane mode per context
-Pre-adds              8          four packed operands of two lanes, on window
-                                 taps only
-Multiplier            1 or 4     one 16x16 or four 8x8 products
-Sorter                1          one median or one suppression window
-Post-stage value      1          shared by write-back, result, link send and
-                                 pack register
-Line-store port       1          one 64-bit read, pack write or top write
-Link words            1 and 1    one send and one receive
-Result push           1
-===================== ========== =============================================
+======================= =========== ============================================
+Resource                A micro-op  Note
+======================= =========== ============================================
+Micro-op issue          1
+ALU lane operations     4 ALUs      each one 32-bit, two 16-bit or four 8-bit
+                                    lanes, in a linear chain
+Crossbar operands       7           A, B0 to B3 and the two multiplier operands
+Packed-operand lanes    8           four operands of two lanes, tap sums or
+                                    window kernels
+Multiplier              1 or 4      one 16x16 or four 8x8 lanes
+Sorter                  1           one window
+Post result             1
+Register write          1
+Result push             1
+Link sends              2           to two different directions
+Link reads              2           ``LINK0`` and ``LINK1``
+Pack elements           2           one in each pack destination
+Line-store port         1           one read, pack-word write or top write
+======================= =========== ============================================
 
-The post-stage value is easily overlooked. Only its low byte can enter the
-pack register, and the same value is sent, pushed and written back, so a
-tile stores at most one 8-bit plane value a micro-op, and a stored value and
-a different result cannot leave the same micro-op.
+Each destination takes its own source, so one micro-op can, for example,
+push a suppression result from the sorter, send a median north, forward a
+boundary value west and pack two different planes.
 
 9.2 Counting rules
 ------------------
 
 Cycles are counted per output row of a strip, on the busiest tile of the
-strip. A graph of ``k`` stacked 3x3 stages has an apron ``A = k``, and stage
-``j`` is computed over ``W + 2(k - j)`` columns, because each strip
-recomputes its apron instead of taking it from the neighbor strip. A row
-costs at least as many cycles as the micro-ops issued for it, and at least
-as many as the line-store accesses it needs (window reads, pack writes and
-top writes). The px/cycle of a strip is ``W`` divided by the cycles of a
-row.
+strip, in steady state over whole rows. A row costs at least as many cycles
+as the micro-ops issued for it, and at least as many as the line-store
+accesses it needs (window reads, pack-word writes and top writes). The
+px/cycle of the array is the frame's output pixels of a row divided by the
+cycles of a row.
 
 A single-stage 3x3 row of ``G = ceil(W/8)`` groups costs exactly ``8G``
 cycles when it is unrolled in the microcode. The reads of the next row's
 first two words are placed in the last group of the row (section 9.4), so
 the row needs no extra cycles for its window.
 
-A plane that is read through a 3x3 window is kept as a ring of 3 rows, the
-third being written while the two older ones are read. The raw pixel plane
-needs a fourth row, because the splitter writes a whole row ahead of the
-tile. A stored row of ``S`` pixels takes ``ceil(S/8)`` words, and the rings
-of a tile must fit in 256 words, which sets each graph's strip limit
-(``STRIP_LIMIT``).
+A graph of stacked 3x3 stages runs all its stages in the same micro-ops,
+each stage a fixed number of groups behind the one that feeds it, so a row
+costs the issue cycles of one stage. In the pair graphs each stage computes
+only its strip's own columns and takes two boundary values a row from the
+east strip (graph datasheet, section 8).
+
+A plane that is read through a 3x3 window is kept as a ring of 3 rows: two
+older rows read back and the newest written through into its window lane.
+The raw pixel plane needs a fourth row, because the splitter writes a whole
+row ahead of the tile. The rings of a tile must fit in 256 words, which sets
+each graph's strip limit (``STRIP_LIMIT``).
 
 9.3 Budget per graph
 --------------------
 
-The three single-tile graphs run on every tile in broadcast mode. The Canny
-and Harris pairs run on the four columns, with the south tile (A) fed by the
-splitter and the north tile (B) returning results. The Canny formulas are
-those of the Gondar-VPA graph datasheet, section 6, and the Harris formulas
-are the starting point of the Gondar-VPA architecture plan, section 4.
-The pairs' ALU, post-value and slot counts are lower bounds from the
-micro-op set. The Canny pair is mapped in the graph datasheet, section 6.2,
-and its cycles, rates and binding resource below are those of that program
-at strips of 14 pixels, as measured by run ``canny``. Its slots, rows,
-strip limit and link words are the planned ones, which the mapping replaces
-(sections 9.4 and 9.5). The Harris pair is not mapped, and its rates are the
-estimates of section 9.5. The budgets are given in the following table.
+The three single-tile graphs run on every tile in broadcast mode. Their
+formulas are those of the Gondar-VPA graph datasheet, section 2, and their
+budgets are given in the following table.
 
-=========================== ========= ========= ========= =========== ===========
-Item                        Gaussian  Median    Sobel     Canny pair  Harris pair
-=========================== ========= ========= ========= =========== ===========
-Apron ``A``                 1         1         1         3           3
-ALU ops a pixel (capacity)  3 (4)     0 (4)     4 (4)     17 (8)      18 (8)
-Pre-adds a pixel            4 (8)     0 (8)     6 (8)     6 (16)      14 (16)
-Multiplies a pixel          0 (1)     0 (1)     0 (1)     0 (2)       2 x 4-lane
-                                                                      (2)
-Sorter windows a pixel      0 (1)     1 (1)     0 (1)     2 (2)       1 (2)
-Post values a pixel         1 (1)     1 (1)     1 (1)     4 (2)       7 (2)
-Slots a group: reads        3         3         3         A 6, B 3    A 6, B 9
-Slots a group: PE writes    0         0         0         A 1, B 1    A 1, B 3
-Slots a group: top writes   1         1         1         A 1         A 1
-Rows stored (at least)      4         4         4         A 7, B 3    A 7, B 9
-Bytes a strip pixel         4         4         4         A 7         A 7, B 9
-Strip limit ``W + 2A``      512       512       512       288         226
-Write-buffer need (words)   24        24        24        8           4
-Link words a pixel          0         0         0         1           1
-Cycles a row                8G        8G        8G        235         at least 4 W
-px/cycle a tile or pair     1.0       1.0       1.0       0.06        at most 0.25
-px/cycle of the array       8.0       8.0       8.0       0.24        at most 1.0
-Binding resource            issue     issue,    ALUs,     issue in    post values,
-                                      sorter    m_axis    pass 2      window lanes
-=========================== ========= ========= ========= =========== ===========
+=========================== ========= ========= =========
+Item                        Gaussian  Median    Sobel
+=========================== ========= ========= =========
+Apron ``A``                 1         1         1
+ALU ops a pixel (capacity)  3 (4)     0 (4)     4 (4)
+Packed-operand lanes        4 (8)     0 (8)     6 (8)
+Multiplies a pixel          0         0         0
+Sorter windows a pixel      0 (1)     1 (1)     0 (1)
+Post results a pixel        1 (1)     1 (1)     1 (1)
+Slots a group: reads        3         3         3
+Slots a group: top writes   1         1         1
+Rows stored (at least)      4         4         4
+Bytes a strip pixel         4         4         4
+Strip limit ``W + 2A``      512       512       512
+Write-buffer need (words)   38        38        38
+Cycles a row                8G        8G        8G
+px/cycle a tile             1.0       1.0       1.0
+px/cycle of the array       8.0       8.0       8.0
+Binding resource            issue     issue,    ALUs,
+                                      sorter    m_axis
+=========================== ========= ========= =========
 
-The write-buffer need is the rule of section 10.3 applied to the fed tile,
-and 24 words for the single-tile graphs set the depth.
+The write-buffer need is the rule of section 10.3 at 512-pixel strips.
 
 Sobel with 16-bit results fills ``m_axis`` exactly, since eight tiles
 produce eight 16-bit results a cycle and a beat holds eight. Any cycle with
@@ -561,10 +902,9 @@ given in the following table.
 The largest strip for 8 strips with ``A = 1`` is ``W = 509``, because
 ``ROW_WIDTH`` is at most 4,080. The goal of 8.0 px/cycle is therefore met
 only up to 24 groups, and a wide strip misses it by ``1/(8G + 1)`` plus its
-partial group, through the sequencer's LOOP cycle. The line-store port is
-not binding. At ``W = 509`` it has ``5 x 63 + 2 = 317`` free slots a row for
-64 top writes. The rows stored are 4 at 512-pixel strips, and narrower
-strips keep up to 7 so that the splitter can run further ahead.
+partial group, through the sequencer's LOOP cycle. The rows stored are 4 at
+512-pixel strips, and narrower strips keep up to 7 so that the splitter can
+run further ahead.
 
 9.4 Line-store slot tables
 --------------------------
@@ -587,111 +927,59 @@ Slot  Regular group                    Last group of a row
 7     free, advance 1 word             free, advance 2 words, row end
 ===== ================================ ==================================
 
-The pair graphs run longer groups (at least 17 cycles for 8 Canny pixels and
-32 for 8 Harris pixels), and their accesses take the first slots of each
-group, as given in the following table. Every other slot of the group is
-free. Tile B receives no top writes.
+Top writes use only the free slots, and lockstep tiles have the same free
+slots, so the tiles that share a write lane must find all their words inside
+the free slots that they have in common. The count per write lane at the
+widest legal strip is given in the following table. The slot tables of the
+pair graphs are those of the graph datasheet, sections 6.4 and 7.4, and in
+both only the A tiles take top writes.
 
-=========== ============ ================================= ===============
-Graph       Tile         Slots 0 to 6                      Free a group
-=========== ============ ================================= ===============
-Canny       A            raw lanes 0 to 2, median lanes    10 of 17
-                         3 to 5, median pack write
-Canny       B            magnitude lanes 0 to 2, pack      13 of 17
-                         write, slots 4 to 6 free
-Harris      A            raw lanes 0 to 2, Ixx lanes       25 of 32
-                         3 to 5, Ixx pack write
-Harris      B            none fixed, see section 9.5
-=========== ============ ================================= ===============
+=============== ====== ============ ========================= ============ ============== ==============
+Graph           W      Tiles a lane Slots used a tile,        Free slots   Lane words, a  Spare, a row
+                                    a row                     a row        row
+=============== ====== ============ ========================= ============ ============== ==============
+3x3 filters     509    4            195 of 513                318          256            62 (0.97 in 8)
+Canny pair, A   334    2            126 of 336                210          84             126 (3 in 8)
+Harris pair, A  366    2            207 of 368                161          92             69 (1.5 in 8)
+=============== ====== ============ ========================= ============ ============== ==============
 
-The Canny rows give the planned use, in which one pass a row forms the
-median and the gradient together. The mapping of the graph datasheet,
-section 6.2, replaces them with three passes a row. Tile A stores the median
-plane in the first, tile B stores the packed magnitude-and-direction plane
-in the second, and tile B reads that plane for suppression in the third.
-The mapping uses the existing micro-op set, in which a micro-op has one post
-result and a tile has four contexts. The gradient alone then takes all four
-contexts of tile A and three link words a pixel, so the median and the
-suppression run in passes of their own, with context 3 rewritten between
-them.
+Both pair graphs keep at least one free slot in eight beyond their words on
+each lane. The 3x3 filters fall just short of it at their widest strip (62
+spare slots in a row of 513 cycles against 64), which costs them no rate,
+since the lane needs 256 of its 318 free slots.
 
 9.5 Pair graphs
 ---------------
 
-Neither pair graph reaches 4 px/cycle. Three limits apply, and the last is
-binding.
+The Canny and Harris pairs run on the four columns, with the south tile (A)
+fed by the splitter and the north tile (B) returning results. Their
+definitions, mappings, budgets per half and slot tables are those of the
+graph datasheet, sections 6 and 7. The resources that bind each half are
+listed in the following table.
 
-The apron bound applies to any program. The first stage of a 3-stage graph
-runs over ``W + 4`` columns on one tile, so a pair delivers at most
-``W / (W + 4)`` of a pixel a cycle. At the largest legal Canny strip
-(``W = 282``) that is 0.986, or 3.94 px/cycle for the array, and at the
-largest Harris strip (``W = 220``) it is 0.982, or 3.93 px/cycle.
+==================== ============================== ==============================
+Half                 Binding resource               Also used in full
+==================== ============================== ==============================
+Canny, tile A        sorter (median)                none
+Canny, tile B        sorter (suppression)           crossbar operands, pack
+                                                    destinations
+Harris, tile A       multiplier (3 of 4 lanes, a    none
+                     second pixel needs 6)
+Harris, tile B       multiplier (4 lanes)           sorter, pack destinations
+==================== ============================== ==============================
 
-The post-stage bound follows from section 9.1. Canny stores the median
-plane in tile A, sends the gradient to tile B, stores the
-magnitude-and-direction plane in tile B and pushes a result that differs
-from it. A pixel therefore needs four post values against two a pair-cycle,
-which gives at most 0.5 of a pixel a cycle.
-
-The ALU bound is the tightest. The operations counted for Canny are listed
-in the following table, per pixel of the magnitude-and-direction plane and
-of the output.
-
-=============================================== ===========
-Step                                            ALU ops
-=============================================== ===========
-``gx`` and ``gy`` in two lanes                  2
-Absolute values in two lanes                    1
-``|gx| + |gy|``                                 1
-Shift by 4 and clamp to 63                      2
-Direction tests ``2|gx| > 5|gy|`` and
-``2|gy| > 5|gx|``, with no lane swap            4
-Sign agreement of ``gx`` and ``gy``             2
-Direction code from three flags                 2
-Magnitude and direction into one byte           1
-Double threshold to 0, 128 or 255               2
-Total                                           17
-=============================================== ===========
-
-Seventeen operations against eight a pair-cycle give 2.13 cycles a pixel,
-so no Canny program can exceed 0.47 px/cycle a pair. The ALU chain cannot
-be used in full, however, because it is linear and has no lane swap. The
-mapping of the graph datasheet, section 6.2, takes 7 issue cycles a pixel in
-its gradient pass (four micro-ops in tile A and three in tile B) and adds a
-median pass and a suppression pass to every row. Its program fits strips of
-exactly 14 pixels, where a row takes 235 cycles. Micro-op issue in the
-gradient pass binds at 0.06 px/cycle a pair and 0.24 px/cycle for the
-array.
-
-For Harris the ALU count is 18 (4 for the gradients with their saturation,
-6 for the three window sums, 3 for ``T`` and ``D`` scaled to 8 bits, 2 for
-the response, 2 for the 4-bit ``R`` plane and 1 for the threshold). The post
-values bind harder. The multiplier takes its operands from the crossbar, so
-the gradients pass through a register. Tile A then stores Ixx while sending
-Iyy and Ixy in the same word, and sends Sxx in another. Tile B stores Iyy,
-Ixy and ``R`` in three micro-ops and pushes the result in a fourth. Four post
-values a pixel on tile B give 4 cycles a pixel, so 0.25 px/cycle a pair and
-1.0 px/cycle for the array. Moving the Ixy plane to tile A balances the
-tiles at 3.5 cycles a pixel, but raises tile A to 10 stored rows and lowers
-the strip limit to 200 pixels. Harris therefore reaches at most
-0.25 px/cycle a pair and 1.0 px/cycle for the array, and the graph
-datasheet, section 7, estimates about 0.4 px/cycle from its micro-op count.
-In the plan's split, tile B also needs
-windows on three planes (Iyy, Ixy and ``R``) and a tile has two, so its
-lanes must be reloaded for every group, which costs a further 6 reads a
-group. No fixed slot table is given for Harris tile B until that split is
-changed.
-
-The goals of 4.0 px/cycle for ``canny_px_per_cycle`` and
-``harris_px_per_cycle`` are therefore open, and so is 8.0 px/cycle for
-``filter_px_per_cycle`` at strips wider than 192 pixels. Run ``canny``
-measures ``canny_px_per_cycle`` at 0.24 and checks every output pixel
-bit-exact against the reference model. The Harris pair is not mapped, so its
-figures in this section are derived. The power
-workload runs the Harris multiply node, the first node of the Harris pair,
-in every tile, and measures ``harris_px_per_cycle`` at 2.00 (graph
-datasheet, section 5.4). ``filter_px_per_cycle`` measures 8.00 at 8 strips
-of 64 pixels.
+Each half therefore does one pixel a micro-op, and a row costs ``8G``
+cycles for ``4W - 4`` output pixels. The rates at the widest and narrowest
+strips are derived in the graph datasheet, section 8.3. Neither graph
+reaches 4.0 px/cycle at any strip width, for two reasons that the
+datasheet counts: every stage spends two issue cycles a row on the east
+strip's boundary values, and the last strip's four easternmost results of
+each row lie beyond the frame. The goals of 4.0 px/cycle for
+``canny_px_per_cycle`` and ``harris_px_per_cycle`` therefore stand as listed
+misses, and so does 8.0 px/cycle for ``filter_px_per_cycle`` at strips wider
+than 192 pixels. Run ``canny`` measured 0.24 px/cycle on the first PE
+(graph datasheet, section 9). The revised PE is not yet built, so no rate in
+this section is measured.
 
 10. Sizes
 =========
@@ -699,41 +987,84 @@ of 64 pixels.
 10.1 Cell counts
 ----------------
 
-The plan gave the tile 26,000 cells and the top 14,000 cells plus its write
-buffers (Gondar-VPA architecture plan, section 9). Both estimates were
-low. The built sizes are given in the following table.
+The tile is planned at 26,000 cells, and its sign-off target is 52,000
+cells, twice that, so a synthesized tile above 78,000 cells fails the size
+check. The top's own logic is planned at 25,000 cells (14,000 and about
+11,000 for the two write buffers), with a target of 50,000 cells. The sizes
+built so far are those of the first PE, given in the following table.
 
 ============================== ============ ==================================
 Item                           Cells        Note
 ============================== ============ ==================================
-Tile, plan                     26,000
 Tile, first synthesis          64,258       run ``tile-link-depth``, at
                                             ``LINK_DEPTH`` 2 (65,930 at 4,
-                                            69,090 at 8)
+                                            69,090 at 8), 9,403 flops
 Tile, synthesis after the      about 60,300 ``LINK_DEPTH`` 2
 timing restructuring
 Tile, placed                   61,615       8,903 um2 of cells, 133.92 um
                                             die (section 6.1)
-Top's own logic, plan          25,000       14,000 and about 11,000 for the
-                                            write buffers
-Top's own logic, first         49,487       run ``array-first-placement``,
-synthesis                                   being reduced
+Top's own logic, first         49,487       run ``array-first-placement``
+synthesis
+Top's own logic, placed        43,109       run ``array-placement``, two
+                                            24-word write buffers
 ============================== ============ ==================================
 
-The tile's size is set by the micro-op set, not by its FIFOs. The four
-contexts of eight 32-bit words, the operand crossbar behind every ALU and
-multiplier input, the six window lanes (two words and a two-word
-queue each) and the eight transmit queues of 8 words dominate. Together they
-hold most of the about 8,900 flops that lie outside the link FIFOs in the
-first synthesis at ``LINK_DEPTH`` 2. No cell count per unit has been reported. The planned
-size of the tile is therefore its placed size of 61,615 cells.
+No unit of the revised PE has been synthesized. Its flops are counted from
+its structure, and its cells are estimated for each unit as 3.2 cells a
+storage flop, the slope of a FIFO entry in run ``tile-link-depth``, plus a
+count of the unit's logic cells from its structure. The same count made for
+the first PE gives 62,400 cells against its synthesized 64,258, so every
+logic count is scaled by 1.06. The revised tile at ``LINK_DEPTH`` 2 is given
+in the following table, and the stores are derived in section 10.5.
 
-The top's first synthesis exceeds the 42,000 cells that sign-off's size
-check allows (1.5 times its 28,000-cell ceiling). The excess lies in the
-write buffers (2 x 32 x 76 bits in that synthesis), in the eight result
-packers of the collector, one a tile, each gathering a 128-bit beat, and in
-the two write lanes. These units are being reduced, and the top's planned
-size will be that of the reduced synthesis.
+======================================= ======= =============
+Unit                                    Flops   Cells
+======================================= ======= =============
+Link receive FIFOs, ``LINK_DEPTH`` 2    560     2,800
+Transmit paths                          640     2,600
+Write FIFO and input register           519     2,100
+Contexts                                1,408   5,200
+Register file                           512     2,200
+Loop buffer                             512     2,200
+Window lanes and taps                   1,704   11,100
+Pack destinations                       264     1,400
+Operand crossbar                        0       9,800
+Packed operands                         0       6,500
+ALU chain                               0       4,700
+Multiplier                              274     3,800
+Sorter                                  250     1,900
+Post stage                              0       500
+Pipeline registers and destinations     682     3,800
+Result FIFO                             532     2,300
+Issue and loop control                  270     1,400
+Address generators                      110     800
+Status and reset                        56      300
+Total                                   8,293   65,500
+======================================= ======= =============
+
+The tile will land at about 65,500 cells at ``LINK_DEPTH`` 2, about 67,200 at
+4 and 70,300 at 8, above its 52,000-cell target and under the 78,000 cells
+of the size check. The revision removes 1,510 flops of transmit queues and
+734 of write FIFO, about 9,600 cells with their read multiplexers, and
+spends about 10,800 cells on the window kernels of the packed operands,
+the 4-bit window taps, the second link operand, the multiplier's byte
+selects and lane controls, the destination selects, the pack destinations
+and the three added context words. The window lanes with their taps, the
+operand crossbar, the packed operands and the contexts dominate, with about
+32,600 cells together, half the tile. The crossbar, the packed operands,
+the ALU chain, the multiplier and the sorter alone come to about 26,700
+cells, so the planned 26,000 cells cannot be met with the units that the
+Gondar-VPA requirements name and the function that the pair graphs need.
+
+The top's units are unchanged by the revision except its two write
+buffers, which grow from 24 to 38 words of 65 bits (section 10.3), from
+3,120 to 4,940 flops. At the 3.5 cells a flop of the planned buffers
+(11,000 cells for 3,120 flops) that adds about 6,400 cells. The top's plan
+becomes about 31,400 cells, and its placed size of 43,109 grows to about
+49,500, just under its 50,000-cell target. Across the
+array the revision still saves flops, because eight tile FIFOs lose 10
+entries of 73 bits each (5,840 flops) while the two write buffers gain 28
+entries of 65 bits (1,820 flops).
 
 Each step of ``LINK_DEPTH`` adds 8 x 32 = 256 flops, so the depth moves the
 tile by only about 7% over the range 2 to 8. It is set to the value whose tile
@@ -771,19 +1102,20 @@ sequencer stops.
 ------------------
 
 The stream delivers a stored strip row of ``N`` words to one lane at 2 words
-a cycle, and then moves on to the next strip and the other lane. A lane
-holds ``D`` words in its buffer and 14 more in its tile's write FIFO (8
-while ``lsw_ready`` is high and 6 in flight, section 10.4). It takes the first
-``D + 14`` words of its segment at the stream rate and the rest at its
-tile's free-slot rate ``r``. Both lanes stay busy if the other lane's stored
-words last that long, that is if
+a cycle, and then moves on to the next strip and the other lane. In
+broadcast mode a lane writes only into the free slots that its tiles have
+in common, at a rate ``r`` of words a cycle, and no word waits in a tile.
+A lane therefore takes the first ``D`` words of its segment at the stream
+rate and the rest at ``r``, where ``D`` is the depth of its buffer. Both
+lanes stay busy if the other lane's stored words last that long, that is if
 
-``D + 14 >= N / (2 - r/2)``
+``D >= N / (2 - r/2)``
 
 For a 3x3 kernel at 512-pixel strips, ``N = 64`` and ``r = 5/8``, which
-gives ``D >= 24``. The pair graphs need less (section 9.3). The buffers are
-built 24 words deep, the least this rule allows, so that gaps in the input
-stream are covered by the tile's write FIFO only.
+gives ``D >= 38``. The Canny pair at its widest strip needs 25 words
+(``N = 42``, ``r = 5/8``) and the Harris pair 26 (``N = 46``,
+``r = 7/16``). The buffers are built 38 words deep, the least that this rule
+allows.
 
 With both lanes busy, each lane sends 4 x 64 = 256 words a row at 5/8 of a
 word a cycle, which takes about 410 cycles, inside the 509-cycle row of the
@@ -792,12 +1124,59 @@ filter.
 10.4 Tile write FIFO
 --------------------
 
-``lsw_ready`` is registered and high while the write FIFO holds 8 words or
-fewer. Up to 6 words can be in flight between that register and the FIFO,
-one of them in the tile's input register (section 8.3), so the FIFO can
-reach 8 + 6 = 14 words, and 16 entries leave 2 spare. A tile in loop mode can keep
-its port busy for a whole group, and the FIFO holds the top's words until
-the next free slot.
+In broadcast mode every top write reaches the tile with the micro-op whose
+free slot it takes. It passes the input register and the write FIFO and is
+written when that micro-op is in S1, so the FIFO never holds more than one
+word. In loop mode the top cannot see the tile's free slots. ``lsw_ready``
+is registered and high only while the FIFO is empty after the edge, and up
+to 6 words can be in flight between that register and the FIFO, one of them
+in the tile's input register (section 8.3). The FIFO is built with 6
+entries. With a 3x3 loop that frees 5 slots in 8, the tile then takes about
+6 words in every 16 cycles, three times the one word a group that a row
+needs.
+
+10.5 Stores of the revised tile
+-------------------------------
+
+The stores of the revised tile and the reason for each size are listed in
+the following table.
+
+====================== ============================ ===========================================
+Store                  Size                         Reason
+====================== ============================ ===========================================
+Transmit paths n, s    6 words each, register       A pair link carries a word every cycle, read
+                       included                     8 cycles after it is sent. When issue stops,
+                                                    8 words are sent that the receiver has not
+                                                    popped, and at ``LINK_DEPTH`` 2 the receive
+                                                    FIFO holds 2 of them
+Transmit paths e, w    1 word, the transmit         At most two boundary words of a row wait on
+and diagonals          register                     an e or w link, and the receive FIFO holds
+                                                    both. The diagonals carry no pair traffic.
+                                                    A loop-mode stream on these directions
+                                                    sustains 1 word in 7 cycles
+Write FIFO             6 entries of 73 bits         Section 10.4
+Contexts               4 of 11 words                Two behaviours a tile in each pair graph
+                                                    give four combinations, one index each
+                                                    (graph datasheet, sections 6.2 and 7.2).
+                                                    Eleven words hold the fields of section 2.3
+Window lanes           6 lanes of two words and a   A filter's last group reads two words into
+                       two-word queue               each lane before its double advance, and the
+                                                    pair graphs write each plane word through
+                                                    at most two words ahead of its use
+Window taps            2 windows of 9 elements of   One register of taps for each window, as
+                       8 bits                       in the first PE
+Pack destinations      2 of 64-bit assembly and     Two planes in tile B of both pair graphs.
+                       64-bit pack word             The pack word lets a write fall anywhere in
+                                                    the 8 cycles after its word completes, so
+                                                    that two planes completing in the same slot
+                                                    are written in different slots
+Loop buffer            8 micro-ops                  Gondar-VPA requirements
+Register file          16 x 32 bits                 Gondar-VPA requirements
+Receive FIFOs          8 of ``LINK_DEPTH`` x 32     Gondar-VPA requirements, 2 to 8 entries.
+                       bits                         At 2, 4 and 8 entries they hold 512, 1,024
+                                                    and 2,048 data flops
+Result FIFO            32 x 16 bits                 Section 10.2
+====================== ============================ ===========================================
 
 11. Test
 ========
@@ -819,3 +1198,6 @@ through chain ``k`` of ``u_tile_0`` to ``u_tile_7`` in turn and then through
 the top's own ``clk`` registers, and chain 4 holds the ``ctl_clk``
 registers. In test mode the reset synchronizers are bypassed, so that the
 reset ports reach the flops directly during capture.
+
+The tile has no ``test_mode`` port, because its reset arrives already
+synchronized from the top, so its modes are set by ``scan_en`` alone.

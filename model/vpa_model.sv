@@ -201,6 +201,191 @@ package vpa_model;
   endfunction
 
   // ==========================================================================
+  // Canny pair, revised PE (apron 3)
+  // ==========================================================================
+
+  // Sobel pair of the window taken at (row, col), in the order gx, gy
+  function automatic void sobel_pair(input int w[9], output int gx, output int gy);
+    gx = (w[2] + 2 * w[5] + w[8]) - (w[0] + 2 * w[3] + w[6]);
+    gy = (w[6] + 2 * w[7] + w[8]) - (w[0] + 2 * w[1] + w[2]);
+  endfunction
+
+  // Coded byte: magnitude in bits 7:3, then h, v and opposite signs
+  function automatic int canny_pair_code(input int gx, input int gy);
+    int ax;
+    int ay;
+    int code;
+    ax = abs_value(gx);
+    ay = abs_value(gy);
+    code = ((ax + ay) >> 6) << 3;
+    if (ax > 2 * ay)
+      code += 4;
+    if (ay > 2 * ax)
+      code += 2;
+    if ((gx < 0) != (gy < 0))
+      code += 1;
+    return code;
+  endfunction
+
+  function automatic int pair_threshold(input int value, input int low, input int high);
+    if (value >= high)
+      return 255;
+    if (value >= low)
+      return 128;
+    return 0;
+  endfunction
+
+  // Sorter mode 4: suppression on the coded byte, then the double threshold
+  function automatic int suppress_coded_window(input int w[9], input int low, input int high);
+    int centre;
+    int first;
+    int second;
+    centre = w[4] >> 3;
+    if ((w[4] & 4) != 0) begin
+      first = w[3];
+      second = w[5];
+    end else if ((w[4] & 2) != 0) begin
+      first = w[1];
+      second = w[7];
+    end else if ((w[4] & 1) != 0) begin
+      first = w[2];
+      second = w[6];
+    end else begin
+      first = w[0];
+      second = w[8];
+    end
+    if (centre > (first >> 3) && centre >= (second >> 3))
+      return pair_threshold(centre, low, high);
+    return 0;
+  endfunction
+
+  function automatic void canny_pair_frame(const ref plane_t image, input int width, input int rows,
+                                           input int low, input int high, output plane_t result);
+    plane_t median;
+    plane_t coded;
+    int w[9];
+    int gx;
+    int gy;
+
+    // Median plane
+    median = new[(width - 2) * (rows - 2)];
+    for (int row = 0; row < rows - 2; row++) begin
+      for (int col = 0; col < width - 2; col++) begin
+        window_at(image, width, row, col, w);
+        median[row * (width - 2) + col] = median_window(w);
+      end
+    end
+
+    // Coded gradient plane
+    coded = new[(width - 4) * (rows - 4)];
+    for (int row = 0; row < rows - 4; row++) begin
+      for (int col = 0; col < width - 4; col++) begin
+        window_at(median, width - 2, row, col, w);
+        sobel_pair(w, gx, gy);
+        coded[row * (width - 4) + col] = canny_pair_code(gx, gy);
+      end
+    end
+
+    // Suppression and threshold
+    result = new[(width - 6) * (rows - 6)];
+    for (int row = 0; row < rows - 6; row++) begin
+      for (int col = 0; col < width - 6; col++) begin
+        window_at(coded, width - 4, row, col, w);
+        result[row * (width - 6) + col] = suppress_coded_window(w, low, high);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Harris pair, revised PE (apron 3)
+  // ==========================================================================
+
+  // One lane of the four-lane multiplier: shift, optional negation, signed 8-bit
+  function automatic int lane_product(input int a, input int b, input int shift, input bit negate);
+    int value;
+    value = (a * b) >>> shift;
+    if (negate)
+      value = -value;
+    return clamp(value, -128, 127);
+  endfunction
+
+  // Sorter mode 5: the centre survives when no tap exceeds it
+  function automatic int local_max_window(input int w[9], input int low, input int high);
+    for (int i = 0; i < 9; i++)
+      if (w[i] > w[4])
+        return 0;
+    return pair_threshold(w[4], low, high);
+  endfunction
+
+  function automatic void harris_pair_frame(const ref plane_t image, input int width, input int rows,
+                                            input int low, input int high, output plane_t result);
+    plane_t xx;
+    plane_t yy;
+    plane_t xy;
+    plane_t response;
+    int w[9];
+    int gx;
+    int gy;
+    int ix;
+    int iy;
+    int sxx;
+    int syy;
+    int sxy;
+    int t;
+    int d;
+    int r;
+    int plane_width;
+
+    // Product planes at 4 bits: Ixx and Iyy unsigned, Ixy signed
+    plane_width = width - 2;
+    xx = new[plane_width * (rows - 2)];
+    yy = new[plane_width * (rows - 2)];
+    xy = new[plane_width * (rows - 2)];
+    for (int row = 0; row < rows - 2; row++) begin
+      for (int col = 0; col < plane_width; col++) begin
+        window_at(image, width, row, col, w);
+        sobel_pair(w, gx, gy);
+        ix = clamp(gx >>> 3, -128, 127);
+        iy = clamp(gy >>> 3, -128, 127);
+        xx[row * plane_width + col] = clamp((ix * ix) >>> 8, 0, 15);
+        yy[row * plane_width + col] = clamp((iy * iy) >>> 8, 0, 15);
+        xy[row * plane_width + col] = clamp((ix * iy) >>> 9, -8, 7);
+      end
+    end
+
+    // Box sums, response and 4-bit plane
+    response = new[(width - 4) * (rows - 4)];
+    for (int row = 0; row < rows - 4; row++) begin
+      for (int col = 0; col < width - 4; col++) begin
+        sxx = 0;
+        syy = 0;
+        sxy = 0;
+        for (int r3 = 0; r3 < 3; r3++) begin
+          for (int c3 = 0; c3 < 3; c3++) begin
+            sxx += at(xx, plane_width, row + r3, col + c3);
+            syy += at(yy, plane_width, row + r3, col + c3);
+            sxy += at(xy, plane_width, row + r3, col + c3);
+          end
+        end
+        t = (syy + sxx) >>> 2;
+        d = (syy - sxx) >>> 2;
+        r = lane_product(t, t, 4, 1'b0) + lane_product(t, t, 6, 1'b1)
+          + lane_product(d, d, 4, 1'b1) + lane_product(sxy, sxy, 4, 1'b1);
+        response[row * (width - 4) + col] = int'(post_result(32'(r), 1, 4));
+      end
+    end
+
+    // Local maximum and threshold
+    result = new[(width - 6) * (rows - 6)];
+    for (int row = 0; row < rows - 6; row++) begin
+      for (int col = 0; col < width - 6; col++) begin
+        window_at(response, width - 4, row, col, w);
+        result[row * (width - 6) + col] = local_max_window(w, low, high);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Harris multiply node (apron 1)
   // ==========================================================================
 
@@ -349,7 +534,7 @@ package vpa_model;
     return result;
   endfunction
 
-  // Post stage, a rounding right shift and then saturation (1 U8, 2 S8, 3 U16)
+  // Post stage, a rounding right shift and then saturation (1 U8, 2 S8, 3 U16, 4 U4)
   function automatic int unsigned post_result(input int unsigned value, input int shift,
                                               input int saturate);
     longint rounded;
@@ -360,6 +545,7 @@ package vpa_model;
       1: rounded = (rounded < 0) ? 0 : (rounded > 255) ? 255 : rounded;
       2: rounded = (rounded < -128) ? -128 : (rounded > 127) ? 127 : rounded;
       3: rounded = (rounded < 0) ? 0 : (rounded > 65535) ? 65535 : rounded;
+      4: rounded = (rounded < 0) ? 0 : (rounded > 15) ? 15 : rounded;
       default: ;
     endcase
     return 32'(rounded);
@@ -374,6 +560,14 @@ package vpa_model;
     int groups;
     groups = (width + 7) / 8;
     return real'(strips * width) / real'(8 * groups + loop_cycles);
+  endfunction
+
+  // Pair graphs on the revised PE: the frame's pixels a row over the cycles
+  // of a row, whole blocks of 8 (Canny) or 16 (Harris) positions
+  function automatic real pair_expected_rate(input int strips, input int width, input int block);
+    int blocks;
+    blocks = (width + 2 + block - 1) / block;
+    return real'(strips * width - 4) / real'(block * blocks);
   endfunction
 
   // Harris node: four micro-ops a pixel, so 32 cycles a word of eight pixels

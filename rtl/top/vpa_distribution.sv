@@ -19,10 +19,10 @@ module vpa_distribution (
   input  logic [75:0] lane_word [2],
 
   // Tiles
-  output logic        uop_valid,
-  output logic [63:0] uop_data,
-  output logic        uop_load,
-  output logic [2:0]  uop_addr,
+  output logic [7:0]  uop_valid,
+  output logic [63:0] uop_data [8],
+  output logic [7:0]  uop_load,
+  output logic [2:0]  uop_addr [8],
   output logic [7:0]  uop_sel,
   output logic [7:0]  lsw_valid,
   output logic [7:0]  lsw_addr [8],
@@ -30,36 +30,52 @@ module vpa_distribution (
   output logic [7:0]  lsw_last
 );
 
-  logic uop_clk;
+  // One micro-op register beside each tile, so that the broadcast crosses
+  // the array once, between the sequencer and these registers, and every
+  // tile sees the same depth.
+  for (genvar tile = 0; tile < 8; tile++) begin : g_uop
+    logic        uop_clk;
+    logic        valid;
+    logic        select;
+    logic [63:0] data;
+    logic        load;
+    logic [2:0]  address;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      uop_valid <= 1'b0;
-      uop_sel   <= '0;
-    end else begin
-      uop_valid <= issue_valid;
-      uop_sel   <= issue_select;
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid  <= 1'b0;
+        select <= 1'b0;
+      end else begin
+        valid  <= issue_valid;
+        select <= issue_select[tile];
+      end
     end
-  end
 
-  // Micro-op fields change only with a valid micro-op
-  vpa_clock_gate u_uop_gate (
-    .clk       (clk),
-    .enable    (issue_valid | !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (uop_clk)
-  );
+    // Micro-op fields change only with a valid micro-op
+    (* keep *) vpa_clock_gate u_uop_gate (
+      .clk       (clk),
+      .enable    (issue_valid | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (uop_clk)
+    );
 
-  always_ff @(posedge uop_clk) begin
-    if (!rst_n) begin
-      uop_data <= '0;
-      uop_load <= 1'b0;
-      uop_addr <= '0;
-    end else begin
-      uop_data <= issue_data;
-      uop_load <= issue_load;
-      uop_addr <= issue_address;
+    (* keep *) always_ff @(posedge uop_clk) begin
+      if (!rst_n) begin
+        data    <= '0;
+        load    <= 1'b0;
+        address <= '0;
+      end else begin
+        data    <= issue_data;
+        load    <= issue_load;
+        address <= issue_address;
+      end
     end
+
+    assign uop_valid[tile] = valid;
+    assign uop_sel[tile]   = select;
+    assign uop_data[tile]  = data;
+    assign uop_load[tile]  = load;
+    assign uop_addr[tile]  = address;
   end
 
   // Each tile takes its word from the lane that serves its strip

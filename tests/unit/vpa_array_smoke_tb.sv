@@ -369,15 +369,15 @@ module vpa_array_smoke_tb;
 
   always @(negedge clk) begin
     if (rst_n && stream_armed) begin
-      if ((stream.size() != 0) || (dut.uop_valid && (dut.uop_data == {4'h3, 8'd0, 4'hE, 16'd0, THRESH0}))) begin
-        stream.push_back(dut.uop_valid ? dut.uop_data : 64'd0);
+      if ((stream.size() != 0) || (dut.uop_valid[0] && (dut.uop_data[0] == {4'h3, 8'd0, 4'hE, 16'd0, THRESH0}))) begin
+        stream.push_back(dut.uop_valid[0] ? dut.uop_data[0] : 64'd0);
       end
     end
   end
 
   always @(negedge clk) begin
-    if (rst_n && dut.uop_valid && (uop_seen < 2)) begin
-      uop_first[uop_seen] = dut.uop_data;
+    if (rst_n && dut.uop_valid[0] && (uop_seen < 2)) begin
+      uop_first[uop_seen] = dut.uop_data[0];
       uop_seen++;
     end
   end

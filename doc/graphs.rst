@@ -129,9 +129,11 @@ previous wait. ``RAW_ROWS`` is set as large as the line store allows (up to
 7), so that the splitter can run several rows ahead.
 
 The row loop is the outer of the sequencer's two loops. Up to 24 groups the
-row is unrolled into the loop body, which makes the row loop free. Wider
-strips use an inner loop over the regular groups, whose LOOP word costs one
-NOP cycle a row.
+row is unrolled into the loop body. Wider strips run the regular groups in
+a re-armed inner loop placed right after the row's LOOP word, and the row
+loop's explicit start is the inner loop's first body word (interface
+specification, section 8). Neither form spends a cycle on LOOP words after
+the first row, so a row costs ``8G`` cycles at every width.
 
 All four address generators are set up like generator 0, and the prologue
 reads through all of them. The median run takes each read of a group from
@@ -144,10 +146,11 @@ of a frame.
 -----------------
 
 With no stall a tile delivers one result a cycle, so eight tiles deliver
-8.0 px/cycle. The line store is busy in 3 slots of 8 in a regular group and
-6 of 8 in the last, which leaves ``5(G - 1) + 2`` slots a row for the
-``ceil((W + 2)/8)`` words the splitter writes. The result port carries half
-a beat a cycle with 8-bit results.
+8.0 px/cycle when ``W`` is a multiple of 8 and ``8W/8G`` px/cycle otherwise
+(specification, section 9.3). The line store is busy in 3 slots of 8 in a
+regular group and 6 of 8 in the last, which leaves ``5(G - 1) + 2`` slots a
+row for the ``ceil((W + 2)/8)`` words the splitter writes. The result port
+carries half a beat a cycle with 8-bit results.
 
 3. Loop-buffer program
 ======================
@@ -184,11 +187,12 @@ Chain Path (direction of each hop)                     Receiver
 
 Together the chains use every transmit and every receive direction. A loop
 micro-op that sends waits while its direction holds as many words as its
-transmit depth, counting the words still in the pipeline (specification,
-section 2.3). A stream therefore sustains 6 words in 7 cycles on n and s
-and 1 word in 7 cycles on the other six directions, and a chain runs at the
+transmit depth, counting the words still in the pipeline and a word that
+leaves the transmit register at the end of the cycle (specification,
+section 2.6). A stream therefore sustains 6 words in 8 cycles on n and s
+and 1 word in 8 cycles on the other six directions, and a chain runs at the
 rate of its slowest hop. With a receiver that takes a word every cycle,
-the measured rate of either chain must be at least 0.14 words a cycle. No
+the measured rate of either chain must be at least 0.12 words a cycle. No
 word may be lost or repeated.
 
 The link run then sends bursts between all neighbours in broadcast mode.
@@ -278,10 +282,10 @@ The row schedule is that of section 2.3. Every slot without a window read
 reads row +0, word 0 into window B, which no operand uses, so that the
 line-store SRAM is accessed in every cycle except the free slots, which
 take the splitter's writes. A tile makes one result a cycle, so eight tiles
-deliver 8.0 px/cycle at strips of up to 192 pixels (``expected_rate`` of
-the model). The run prints its own figure, ``FIGURE workload_px_per_cycle``,
-because ``harris_px_per_cycle`` is the figure of the Harris pair (section
-7).
+deliver 8.0 px/cycle at every strip width that is a multiple of 8
+(``expected_rate`` of the model, with no loop cycles). The run prints its
+own figure, ``FIGURE workload_px_per_cycle``, because
+``harris_px_per_cycle`` is the figure of the Harris pair (section 7).
 
 6. Canny pair
 =============
@@ -325,13 +329,14 @@ clamp, since ``a + b`` is at most 2,040. Both choices let one micro-op form
 
 Tile ``t`` of the south row (tile A) and tile ``t + 4`` above it (tile B)
 form a pair. ``STRIP_TILES`` is 0x0F and ``RESULT_TILES`` 0xF0. Both tiles
-run the same broadcast micro-ops, each with its own contexts, loaded under
-MASK before the frame. Tile A forms the median of its raw window and sends
-it north in every cycle. Tile B stores the median plane ``M``, forms ``P``
-from the window of ``M``, stores the ``P`` plane and suppresses on the
-window of ``P``. Tile A keeps no plane of its own, because its line store
-must leave three free slots in eight for the write lane that it shares with
-another A tile (section 6.4).
+run the same broadcast micro-ops in table mode, each with its own contexts
+and slot tables, loaded under MASK before the frame (specification, section
+2.8). Tile A forms the median of its raw window and sends it north in every
+cycle. Tile B stores the median plane ``M``, forms ``P`` from the window of
+``M``, stores the ``P`` plane and suppresses on the window of ``P``. Tile A
+keeps no plane of its own, because its line store must leave three free
+slots in eight for the write lane that it shares with another A tile
+(section 6.4).
 
 Each tile has two behaviours: one for its own columns and one for the
 micro-ops that pack a neighbour's boundary value (section 8). A micro-op's
@@ -371,8 +376,8 @@ Push             unused                    unused                   sorter
 
 ``r13`` holds 0x00010204, so the product is ``[4h, 2v, d, 0]`` and the lane
 sum plus ``8m`` is ``P``. A send, pack, push or pop acts only when the
-micro-op enables it, so a context that names a destination does nothing in
-micro-ops that leave it off.
+tile's enable entry for the micro-op enables it, so a context that names a
+destination does nothing in micro-ops that leave it off in that tile.
 
 6.3 Schedule
 ------------
@@ -414,30 +419,63 @@ value, so the pair link never waits.
 ---------------------
 
 Both tiles read one word into each read lane in every group, the word that
-enters the window at the end of that group. The same rule covers the row turn, because
-a window holds a continuous stream of words: the last group of a row holds
-word ``G - 1`` and word 0 of the next row, and no position of that group
-reads word 0. The slots of a group are listed in the following table.
+enters the window at the end of that group. A window holds a continuous
+stream of words: the last group of a row holds word ``G - 1`` and word 0 of
+the next row, and no position of that group reads word 0. Each access of
+group ``q`` therefore reaches word ``q + e`` of its plane row, for a lag
+``e`` that is fixed for the access, and moves to the next row where that
+passes the row's end. Its entry adds the word counter with wrap
+(``ls_wadd`` 2), holds ``e mod G`` as its word offset and adds
+``floor(e/G)`` to its row offset, so one entry serves the access in every
+group. The micro-op in slot ``s`` of every group carries ``ls_code`` ``s``.
+The line-store entries of both tiles are listed in the following table.
 
-===== ============================== ================================================
-Slot  Tile A                         Tile B
-===== ============================== ================================================
-0     read lane 0, raw row +0        read lane 3, ``M`` row +0
-1     read lane 1, raw row +1        read lane 4, ``M`` row +1
-2     read lane 2, raw row +2        write pack word 0, through to lane 5
-3     free                           read lane 0, ``P`` row +0
-4     free                           read lane 1, ``P`` row +1
-5     free                           write pack word 1, through to lane 2
-6     free                           free
-7     free, advance window A         free, advance both windows
-===== ============================== ================================================
+===== =================================== ===============================================
+Code  Tile A                              Tile B
+===== =================================== ===============================================
+0     read lane 0, raw row +0, ``e = 2``  read lane 3, ``M`` row +0, ``e = -3``
+1     read lane 1, raw row +1, ``e = 2``  read lane 4, ``M`` row +1, ``e = -3``
+2     read lane 2, raw row +2, ``e = 2``  write pack word 0, through to lane 5,
+                                          ``e = -3``
+3     free                                read lane 0, ``P`` row +0, ``e = -7``
+4     free                                read lane 1, ``P`` row +1, ``e = -7``
+5     free                                write pack word 1, through to lane 2,
+                                          ``e = -7``
+6     free                                free
+7     free, advance window A              free, advance both windows
+===== =================================== ===============================================
 
 Word ``k`` of the ``M`` plane is written in slot 2, 11 cycles after the
 micro-op of its last element, and word ``k`` of the ``P`` plane in slot 5,
 14 cycles after its last element. Each write lies inside its word's write
 window, lands before the advance that needs it, and comes late enough that
-no lane queue ever holds more than two words. Tile A has 5 free slots in every group for the splitter's writes, and tile
-B receives none.
+no lane queue ever holds more than two words. Tile A has 5 free slots in
+every group for the splitter's writes, which the program marks with
+``lsw_slot``, and tile B receives none.
+
+The enables of both tiles are listed in the following table by the cycle
+``c`` of the row period, ``8q + s`` for slot ``s`` of group ``q``, taken
+modulo ``8G``.
+
+================ ================================ ==================================
+Enable           Tile A                           Tile B
+================ ================================ ==================================
+``rx_pop0``      ``c = W`` and ``W + 1`` (e)      every cycle (s)
+``rx_pop1``      never                            ``c = W + 40`` and ``W + 41`` (e)
+``send0`` (n)    every cycle                      never
+``send1`` (w)    ``c = 0`` and 1                  ``c = 40`` and 41
+``pack0``        never                            every cycle
+``pack1``        never                            every cycle
+``res_push``     never                            the ``W`` cycles from ``c = 72``
+================ ================================ ==================================
+
+Each distinct pair of enable sets that occurs at the strip's width takes an
+``en_code`` of its own, at most 7 at any width and 6 at ``W = 334``. The
+context index of section 6.2 changes in the cycles in which a tile pops its
+east link. Every e and w link therefore carries exactly 2 words a row, and
+tile A pushes nothing. The prologue and the epilogue leave off the pops and
+destinations of stages that have no data yet or no longer, so that no tile
+reads an empty link.
 
 The planes are kept in rings of rows, each row ``G`` words long, as listed
 in the following table.
@@ -556,8 +594,8 @@ and sends ``Sxx`` and the products ``Iyy`` and ``Ixy`` north in one word
 each cycle, as ``[Sxx, Iyy, Ixy, Ixx]``. Tile B keeps ``Iyy`` and ``Ixy`` as
 the two nibbles of one 8-bit plane (``Iyy`` low), forms ``R`` in one
 four-lane multiply, keeps the 4-bit ``R4`` plane and suppresses on it.
-Context indices are assigned as in section 6.2. The context fields are
-listed in the following table, in the notation of section 6.2.
+Context indices and table mode are used as in section 6.2. The context
+fields are listed in the following table, in the notation of section 6.2.
 
 ================ ============================== ========================= ==============================
 Field            A, own columns                 A, boundary               B, own columns (B boundary)
@@ -638,30 +676,60 @@ Harris pair, so that a row of a 4-bit plane fills whole words.
 ---------------------
 
 The 4-bit planes are read, written and advanced once every two groups, in
-the first group of each pair of groups. The slots are listed in the
-following table.
+the first group of each pair, which is an even group ``q`` of the row
+period. Both 4-bit windows are read by stages whose offsets, 40 and 88, are
+8 more than a multiple of 16, so the micro-op in cycle ``c`` carries
+``win_pos`` ``(c + 8) mod 16``. The 8-bit windows use its low three bits.
+The 8-bit accesses take their entries as in section 6.4. A 4-bit access of
+a first group ``q`` reaches word ``q/2 + e`` of its plane row of ``G/2``
+words, so its entry adds half the word counter with wrap (``ls_wadd`` 3).
+The line-store entries are listed in the following table.
 
-====== ================================ ===========================================
-Slot   Tile A                           Tile B
-====== ================================ ===========================================
-0      read lane 0, raw row +0          read lane 3, ``Iyy``/``Ixy`` row +0
-1      read lane 1, raw row +1          read lane 4, ``Iyy``/``Ixy`` row +1
-2      read lane 2, raw row +2          write pack word 0, through to lane 5
-3      first group: read lane 3,        first group: read lane 0, ``R4`` row +0
-       ``Ixx`` row +0
-4      first group: read lane 4,        first group: read lane 1, ``R4`` row +1
-       ``Ixx`` row +1
-5      free                             free
-6      first group: write pack word 0,  first group: write pack word 1, through to
-       through to lane 5                lane 2
-7      advance window A, and window B   advance window B, and window A in the first
-       in the first group               group
-====== ================================ ===========================================
+===== ===================== ============================== ====================================
+Code  Used in               Tile A                         Tile B
+===== ===================== ============================== ====================================
+0     slot 0                read lane 0, raw row +0,       read lane 3, ``Iyy``/``Ixy`` row +0,
+                            ``e = 2``                      ``e = -4``
+1     slot 1                read lane 1, raw row +1,       read lane 4, ``Iyy``/``Ixy`` row +1,
+                            ``e = 2``                      ``e = -4``
+2     slot 2                read lane 2, raw row +2,       write pack word 0, through to lane
+                            ``e = 2``                      5, ``e = -3``
+3     slot 3, first group   read lane 3, ``Ixx`` row +0,   read lane 0, ``R4`` row +0,
+                            ``e = -1``                     ``e = -4``
+4     slot 4, first group   read lane 4, ``Ixx`` row +1,   read lane 1, ``R4`` row +1,
+                            ``e = -1``                     ``e = -4``
+5     slots 3 to 6 of a     free                           free
+      second group, slot 5
+      of a first group
+6     slot 6, first group   write pack word 0, through to  write pack word 1, through to lane
+                            lane 5, ``e = -1``             2, ``e = -4``
+7     slot 7, second group  advance window A               advance window B
+8     slot 7, first group   advance both windows           advance both windows
+===== ===================== ============================== ====================================
 
 Tile A has 5 free slots in a second group and 2 in a first group, 7 in 16
-cycles, for the splitter's writes. The planes are kept as listed in the
-following table, where a 4-bit row of ``8G`` positions takes ``G/2``
-words.
+cycles, for the splitter's writes, which the program marks with
+``lsw_slot``. The enables of both tiles are listed in the following table,
+in the form of section 6.4.
+
+================ ================================ ==================================
+Enable           Tile A                           Tile B
+================ ================================ ==================================
+``rx_pop0``      ``c = W`` and ``W + 1`` (e)      every cycle (s)
+``rx_pop1``      never                            ``c = W + 48`` and ``W + 49`` (e)
+``send0`` (n)    every cycle                      never
+``send1`` (w)    ``c = 0`` and 1                  ``c = 48`` and 49
+``pack0``        every cycle                      every cycle
+``pack1``        never                            every cycle
+``res_push``     never                            the ``W`` cycles from ``c = 88``
+================ ================================ ==================================
+
+The Harris pair needs at most 8 ``en_code`` values at any width and 6 at
+``W = 366``, and as in the Canny pair every e and w link carries exactly 2
+words a row and tile A pushes nothing.
+
+The planes are kept as listed in the following table, where a 4-bit row of
+``8G`` positions takes ``G/2`` words.
 
 ====== ============================ ====== =================
 Tile   Ring                         Rows   Words

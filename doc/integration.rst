@@ -172,7 +172,10 @@ hardened tile and is not a parameter of the array.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. Scan chains 0 to
 3 are on ``clk`` and chain 4 on ``ctl_clk``, and the SoC's test controller
-must shift them with both clocks at 10 ns.
+must shift them with both clocks at 10 ns. ``scan_out`` is valid only while
+``scan_en`` is 1. In functional mode it carries the last chain register's
+functional value and must not be sampled, so the constraints give it no
+setup requirement in that mode.
 
 6. Programming sequence
 =======================

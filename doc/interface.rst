@@ -280,12 +280,17 @@ the word in bits ``8j+7:8j``), for ``k`` from 0 to
 flagged, so that the tile can report the row as written.
 
 Even strips are written through one write lane and odd strips through the
-other. Each lane has a 24-word write buffer, takes up to two words a cycle
-from the input beat and sends one word a cycle to a tile whose ``lsw_ready``
-is high. The input stream is held while a lane's buffer cannot take two more
-words. The splitter takes beats only while ``STATUS.RUN`` is 1, so a frame
-sent before START waits for it. Bytes of a word that lie past the end of the
-row carry the unused pixels of the row's last beat, or zero beyond that beat.
+other. Each lane has a 38-word write buffer, takes up to two words a cycle
+from the input beat and sends at most one word a cycle to the tile of its
+current strip. To a tile in broadcast mode it sends a word only in the same
+cycle as a micro-op that leaves the tile's line-store port free, which is
+an EXEC with ``lsw_slot`` (bit 16) set or a micro-op of any other kind.
+To a tile whose ``sts_busy`` is high it sends only while that tile's
+``lsw_ready`` is high. The input stream is held while a lane's buffer cannot
+take two more words. The splitter takes beats only while ``STATUS.RUN`` is
+1, so a frame sent before START waits for it. Bytes of a word that lie past
+the end of the row carry the unused pixels of the row's last beat, or zero
+beyond that beat.
 
 6. Tile ports (``vpa_tile``)
 ============================
@@ -316,7 +321,7 @@ lsw_valid             in    1     Line-store write from the top
 lsw_addr              in    8
 lsw_data              in    64
 lsw_last              in    1     Last word of a stored row
-lsw_ready             out   1     Room for the words that can be in flight
+lsw_ready             out   1     Write FIFO empty after the last edge
 res_valid             out   1     Result FIFO not empty
 res_data              out   16    Result FIFO head
 res_ready             in    1     Pop the head when ``res_valid`` is high
@@ -346,7 +351,9 @@ An unused receive link is tied inactive (valid 0, data 0) and an unused
 
 A word is written into the receiver's FIFO at a rising edge when
 ``tx_valid`` is high and ``tx_stop`` is low. Otherwise the sender keeps the
-word in its transmit register. ``rx_stop`` is high when the FIFO is full
+word in its transmit register. ``tx_data`` holds its last value while
+``tx_valid`` is 0, to avoid toggling the long link wires when no word is
+offered. ``rx_stop`` is high when the FIFO is full
 after the edge, computed from the next-state count, so that a FIFO that gains
 and loses one word in every cycle never raises it. ``LINK_DEPTH`` (2 to 8)
 is the FIFO depth.
@@ -354,14 +361,22 @@ is the FIFO depth.
 6.2 Line-store writes
 ---------------------
 
-Words from the top pass the tile input register and enter a 16-entry write
-FIFO in the tile one cycle after the ports. They are written
-into the line store in cycles in which the executing micro-op leaves the port
-free (``ls_op`` 0 or 2, any kind but EXEC, a loop micro-op waiting in ``S1``,
-or no micro-op). ``lsw_ready`` is registered and is
-high while the FIFO holds 8 words or fewer, so that the 6 words that can be in
-flight between the ready register and the FIFO always fit. A word written
-with ``lsw_last`` pulses ``sts_row_done``.
+Words from the top pass the tile input register and enter a 6-entry write
+FIFO in the tile one cycle after the ports. The head of the FIFO is written
+into the line store in a cycle in which the micro-op in ``S1`` leaves the
+port free, which is the case for an EXEC whose line-store operation is 0,
+any kind but EXEC, a loop micro-op waiting in ``S1``, or no micro-op. The
+line-store operation is ``ls_op`` of the EXEC in direct mode and ``ls_op`` of
+the tile's line-store entry in table mode (Gondar-VPA specification, section
+2.8). Operations 1, 2 and 3 (read, write of pack word 1, write of pack word
+0) use the port, so a top word waits in the FIFO through them.
+
+``lsw_ready`` is registered and is high only while the FIFO is empty after
+the edge. Up to 6 words can be in flight between that register and the
+FIFO, so they always fit. In broadcast mode a word sent with a micro-op that
+leaves the port free is written when that micro-op is in ``S1``, two cycles
+after the ports, and the FIFO holds at most that word. A word written with
+``lsw_last`` pulses ``sts_row_done``.
 
 6.3 Results
 -----------
@@ -379,7 +394,10 @@ sets the tile's error flag.
 
 A micro-op is 64 bits. Its kind is in bits 63:60. The tile executes one
 micro-op a cycle, either from the distribution (broadcast mode) or from its
-loop buffer (loop mode).
+loop buffer (loop mode). Sections 7.1 and 7.4 to 7.10 give the formats of
+the first PE. For the revised PE they are replaced by the Gondar-VPA
+specification, sections 2.3 to 2.8, where ``ls_op`` 2 writes pack word 1 and
+bit 16 of an EXEC is ``lsw_slot``.
 
 ========= ===== ==============================================================
 Kind      Code  Action in the tile

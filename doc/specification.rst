@@ -101,6 +101,9 @@ table.
 Unit             Content
 ================ ==========================================================
 Loop buffer      8 micro-ops of 64 bits, run for a loop count
+Slot tables      16 line-store entries and 16 enable entries, which give
+                 each tile of a pair its own line-store access, window
+                 advances, link pops and destination enables
 Register file    16 x 32 bits in flip-flops
 Operand crossbar Selects seven operands from the register file, window
                  taps, two link FIFO heads, four packed operands and the
@@ -138,11 +141,15 @@ destination source. The micro-op holds what changes from cycle to cycle: the
 context index, the line-store access, the window position and advances, the
 link pops and the enables of each destination. Each destination (register
 write, result push, two link sends, two pack destinations) takes its own
-source. The tables of this section replace the micro-op and context formats
-of the Gondar-VPA interface specification, sections 7.1 and 7.4 to 7.10, for
-the revised PE. Kinds, CFG, SETR, LBRUN, the loop buffer, the address
-generators and the result port are unchanged, except that the CFG index
-field takes bits 53:48.
+source. The two tiles of a pair receive the same broadcast micro-op but need
+different line-store accesses, advances, pops and enables in the same cycle,
+so in table mode each tile takes these from its own slot tables, indexed by
+two codes of the micro-op (section 2.8). The tables of this section replace
+the micro-op and context formats of the Gondar-VPA interface specification,
+sections 7.1 and 7.4 to 7.10, for the revised PE. Kinds, CFG, SETR, LBRUN,
+the loop buffer, the address generators and the result port are unchanged,
+except that the CFG index field takes bits 53:48, SETR gains tile state
+register 7 and an address can wrap at its row (section 2.8).
 
 The pipeline is listed in the following table. A micro-op is in ``S1`` in
 cycle ``t``, two cycles after it is presented on the ``uop`` ports.
@@ -199,10 +206,17 @@ Bits      Field        Meaning
 19        pack0        Pack destination 0 shifts in one element
 18        pack1        Pack destination 1 shifts in one element
 17        seq_wait     Sequencer only: wait for a row before issuing
-16        reserved     0
+16        lsw_slot     Top write slot: a write lane may send a word with this
+                       micro-op. The tile ignores it
 15:0      imm          Immediate, sign-extended to 32 bits in a one-lane ALU and
                        zero-extended from 16 bits otherwise
 ========= ============ ===============================================================
+
+In table mode (section 2.8) bits 56:53 hold ``ls_code`` and bits 52:49
+``en_code``, and the fields that the slot tables replace (bits 48:36, 31:28,
+25 and 19:18) are ignored. A program sets ``lsw_slot`` only in micro-ops
+that leave the line-store port free in every tile fed by the splitter,
+because the top cannot see the tiles' slot tables.
 
 There are four contexts of eleven 32-bit words, context ``k`` at
 configuration indices ``11k`` to ``11k + 10``. Their fields are listed in the
@@ -377,6 +391,9 @@ Pack 0, pack 1   ``pack0``,   One element from its field of its source   end of 
                  ``pack1``
 ================ ============ ========================================== ===============
 
+In table mode the enables of every destination except the register write
+come from the tile's enable entry, as do the link pops (section 2.8).
+
 Each pack destination has a 64-bit assembly register, an element counter
 and a pack word register. An element enters at the top of the assembly
 register (bits 63:56 for 8-bit, 63:60 for 4-bit elements) and the register
@@ -406,12 +423,24 @@ Transmit depth      6 words on n and s, 1 word (the transmit register) on e, w
 Loop-mode wait      A loop micro-op that sends to direction ``d`` waits in S1
                     while the words held for ``d`` and the sends to ``d``
                     issued in the previous 6 cycles reach the depth of ``d``.
-                    An empty read waits as before
+                    The words held are counted at the start of the cycle,
+                    including a word that leaves at its end. An empty read
+                    waits as before
 Broadcast mode      Nothing waits. An empty read returns 0 and a word refused by
                     a full transmit path is lost, each setting the link error
                     flag unless ``LINK_MASK`` covers the direction. Two sends
                     to one direction lose send 1's word and set the flag
 =================== ===========================================================
+
+A word issued in cycle ``t`` enters the transmit register at the end of
+``t + 6`` and leaves at the end of ``t + 7`` at the earliest, and it counts
+against its direction through ``t + 7``. A loop-mode stream therefore passes
+at most 1 word in 8 cycles on e, w and the diagonals and 6 words in 8 cycles
+on n and s, and no word is lost however long the receiver stays full. The
+leaving word is counted, rather than subtracted when ``tx_stop`` is low,
+because that would bring an input port into the issue logic in the same
+cycle, and no graph of the graph datasheet streams over a link in loop
+mode.
 
 2.7 Latencies and unchanged behaviour
 -------------------------------------
@@ -447,10 +476,81 @@ two tiles on the same window positions (graph datasheet, section 6.3).
 The 3x3 Gaussian, median and Sobel programs use the tap-pair packed
 operands, one lane mode in all four ALUs, sorter modes 1 and 2, the post
 stage and the same line-store, window and loop fields as in the first PE.
-Their contexts translate field by field, so their results are bit-identical
-and a 3x3 filter still runs at 8.0 px/cycle (graph datasheet, section 2).
-The first PE's four-lane multiply is mode 2 with the settings above, and its
+They run in direct mode and set ``lsw_slot`` in every free slot. Their
+contexts translate field by field, so their results are bit-identical and a
+3x3 filter still runs at 8.0 px/cycle (graph datasheet, section 2). The
+first PE's four-lane multiply is mode 2 with the settings above, and its
 product now reaches ALU 3 instead of ALU 2.
+
+2.8 Slot tables
+---------------
+
+Each tile holds two slot tables, a line-store table and an enable table,
+written by CFG like the contexts. Tile state register 7, written by SETR
+with bit 52, selects table mode with its bit 0 and resets to 0 (direct
+mode). In direct mode the tile takes every field from the EXEC. In table
+mode it takes its line-store access and both window advances from entry
+``ls_code`` of its line-store table, and its link pops and destination
+enables from entry ``en_code`` of its enable table. The entries are read in
+the cycle before S1, from the micro-op chosen for S1, and travel with it, so
+table mode adds no logic to the line-store address path in S1. Micro-ops
+from the loop buffer index the tables in the same way. The sizes of the
+tables are listed in the following table.
+
+=========== ======= ====== ================= =====================================
+Table       Entries Bits   CFG indices       Fields of an entry
+=========== ======= ====== ================= =====================================
+Line-store  16      22     44 to 59, one     ``ls_op``, ``ls_lane``, ``ls_ag``,
+                           entry a word      ``ls_row``, ``ls_word``, ``ls_wadd``,
+                                             ``win_adv_a``, ``win_adv_b``
+Enable      16      7      60 to 63, four    ``rx_pop0``, ``rx_pop1``, ``send0``,
+                           entries a word    ``send1``, ``res_push``, ``pack0``,
+                                             ``pack1``
+=========== ======= ====== ================= =====================================
+
+The layout of a line-store entry is given in the following table. Each
+field acts as the EXEC field of the same name, except ``ls_wadd``.
+
+====== ============= =============================================================
+Bits   Field         Meaning
+====== ============= =============================================================
+1:0    ``ls_op``     0 free slot, 1 read, 2 write pack word 1, 3 write pack word 0
+4:2    ``ls_lane``   Window lane 0 to 5, 6 and 7 naming no lane
+6:5    ``ls_ag``     Address generator 0 to 3
+9:7    ``ls_row``    Row offset
+15:10  ``ls_word``   Word offset
+17:16  ``ls_wadd``   0 no count, 1 the word counter added, 2 the word counter added
+                     with wrap, 3 half the word counter (rounded down) added with
+                     wrap
+19:18  ``win_adv_a`` Advance of window A
+21:20  ``win_adv_b`` Advance of window B
+31:22  reserved      0
+====== ============= =============================================================
+
+Enable entry ``k`` is byte ``k mod 4`` of CFG word ``60 + k/4`` (rounded
+down). Its bits 0 to 6 are ``rx_pop0``, ``rx_pop1``, ``send0``, ``send1``,
+``res_push``, ``pack0`` and ``pack1``, and bit 7 is reserved.
+
+With wrap, the sum ``u`` of ``ls_word`` and the count is compared with the
+stride ``S`` of the generator. When ``u`` is ``S`` or more, the access goes
+to word ``u - S`` of the next row, as if ``ls_row`` were one larger. The sum
+must stay below ``2S``. A plane is then one continuous stream of words, and
+one entry serves an access in every group of a row, the row turn included.
+Half the word counter serves the 4-bit planes, whose rows hold one word for
+every two groups.
+
+A CFG writes a table entry at the end of its S1 cycle, in which the next
+micro-op reads its entries, so the micro-op right after a CFG still sees
+the old entry.
+
+The pair graphs use at most 9 line-store entries and 8 enable entries at any
+strip width (graph datasheet, sections 6.4 and 7.4), because the line-store
+pattern repeats every group or every two groups while the enables change at
+a few cycles of a row. One table holding both would need up to 26 entries,
+so the split halves the flops. The enables are kept in a table rather than
+masked per context, because a mask would need a context index for every
+combination of the two tiles' behaviours. The prologue and the epilogue of
+a frame may load entries of their own.
 
 3. Data flow
 ============
@@ -469,11 +569,12 @@ every cycle the tile's micro-op either reads a line-store word into a window
 lane, writes a pack word (and appends it to a window lane), or leaves the
 port free. In broadcast mode the top writes its words in exactly those free
 slots: a write lane presents a word on one tile's ``lsw`` port in the same
-cycle as a micro-op that leaves the port free, and the tile writes the word
-when that micro-op is in S1. A tile in loop mode takes the top's words
-through its write FIFO and ``lsw_ready``. The window lanes present 3x3 taps
-to the operand crossbar, the units compute, and the destinations write the
-register file, push results, send link words and pack plane elements.
+cycle as a micro-op that the program marks with ``lsw_slot`` or that is not
+an EXEC, and the tile writes the word when that micro-op is in S1. A tile in
+loop mode takes the top's words through its write FIFO and ``lsw_ready``.
+The window lanes present 3x3 taps to the operand crossbar, the units
+compute, and the destinations write the register file, push results, send
+link words and pack plane elements.
 
 Graphs that need more work than one tile can give are split over the two
 tiles of one column (a pair), joined by the ``n`` and ``s`` links. The south
@@ -651,10 +752,12 @@ Aspect                         2.13:1
 
 The tile's grid is made of M1 and M2 rails with M5 and M6 straps, and its M6
 straps are its supply pins. The top adds M7 straps over the tiles and the
-channels, M8 and M9 meshes, and bumps at 50 um pitch over the whole array,
-VDD and VSS alternating. Over the first placed die of 654.48 x 306.72 um
-that is 13 x 6 = 78 bump sites, 39 of each rail. Each bump enters sign-off as points on
-the M9 straps under its pad.
+channels, M8 and M9 meshes, a grid of its own over the microcode store, and
+bumps at 50 um pitch over the whole array, VDD and VSS alternating. Over the
+die of 635.04 x 324.00 um that is 13 x 6 = 78 bump sites, 39 of each rail.
+The top row of bumps is at y = 275 um, because a 16 um pad at 325 um would
+leave the die. Each bump enters sign-off as points on the M9 straps under
+its pad.
 
 Each line store draws 4 mW and the microcode store 2 mW when active, on top
 of their Liberty power. The top's IR analysis takes each tile's own
@@ -687,7 +790,120 @@ eight tiles from the bumps. A clock-tree cell inside a tile sees the sum of
 its own drop and the top's drop at that point, so the clock budgets are
 split separately and the two levels' voltage maps are summed at every
 clock-tree cell. The top's share covers the trunk, the spine and the tiles'
-clock pins.
+clock pins. A tile's clock buffers are spread over its whole area, so the
+top's drop at every tile's supply pins is held to 1.7%, and the top's own
+cells to 1.9%.
+
+7.3 Top grid
+------------
+
+The top grid is sized for the currents in the following table, at the virus
+power and 0.63 V. They are estimates, because the line stores and the
+microcode store have only a typical-corner view.
+
+========================== ========== ========== ===============================
+Load                       Power      Current    Source
+========================== ========== ========== ===============================
+Tile, each of eight        18.36 mW   29.1 mA    the tile's sign-off power run
+Microcode store            5.0 mW     7.9 mA     3.0 mW Liberty and 2 mW active
+Top's own cells            10.3 mW    16.4 mA    the top's sign-off power run
+Total                      162 mW     257 mA     6.6 mA a bump of each rail
+========================== ========== ========== ===============================
+
+The tile's power is that of its sign-off run on the routed tile (run
+tile-clean-route), and the top's cells' that of the sign-off run on the
+routed top (run array-route-iter20).
+
+In the grid analysis a macro's current enters at the middle of each of its
+supply pin shapes. A tile's 29 mA therefore rises from the middle of its 25
+M6 straps of each rail into the M7 straps beside its centre line, and the
+microcode store's 7.9 mA enters at the middle of its 56 M4 bars of each
+rail. The store is in the north-west corner, about 70 um from the nearest
+VDD bumps at (25, 225) and (75, 275) um, so its drop is set mainly by the
+M8 and M9 mesh between them. Straps of width w every p um of each rail give
+the mesh a sheet resistance of 0.401 p / w ohm a square on each layer. The
+M7 segment between two M8 crossings carries a tile's centre-line current,
+and its drop falls with the square of the M8 pitch.
+
+M8 and M9 carry power only, so both meshes are close to the densest that
+their rules allow. Straps of 2.0 um (the widest M8) need 1.0 um spacing,
+and a VDD and VSS pair every 6.25 um gives 1.25 ohm a square, against 6.3
+with the first grid's 1.6 um straps every 25 um. The pitch divides the bump
+pitch, and the offset puts three straps of its own rail under every 16 um
+pad. M7 stays at the tile's 5.4 um pitch and its widest strap of 0.544 um,
+because it also carries the top's north-south signals.
+
+The microcode store has M5 straps of 0.408 um (the deck allows M5 up to
+0.48 um) at a 2.4 um pair pitch, which cross every bar, with a VDD and a VSS
+strap about 0.3 um either side of the centre line. A bar carries 0.14 mA,
+so the bar itself adds 0.2 mV. M6 straps of 0.544 um every 2.7 um join the
+M5 straps to the core's M7, and each bar meets its strap through 7 cuts.
+The cut pitches are 0.078 um from M6 to M7 and 0.114 um from M8 to M9,
+wider than pdngen's own, whose via arrays break the deck's rules.
+
+The grid was chosen from static analyses of the top's floorplan database
+with 21.6 um bus margins (die 635.04 x 324.00 um), with the current of the
+tiles and the microcode store only, 152 mW at 1.0 times the virus power.
+The top's cells were not placed at that stage and draw about 6% of the
+current. The worst VDD drops of the options are given in the following
+table (estimates).
+
+========================================== ========== ========== ==========
+M8 and M9 straps, microcode store          Sheet      Microcode  Worst tile
+                                           ohm/sq     store
+========================================== ========== ========== ==========
+1.6 um every 25 um, M4 to M5 vias only     6.3        3.90%      2.79%
+1.6 um every 12.5 um, M4 to M5 vias only   3.1        2.91%      1.93%
+1.6 um every 6.25 um, M4 to M5 vias only   1.57       1.50%      0.89%
+1.6 um every 6.25 um, own M5 and M6        1.57       1.19%      0.92%
+2.0 um every 6.25 um, own M5 and M6        1.25       1.06%      0.79%
+========================================== ========== ========== ==========
+
+With the last grid the VSS bounce is 0.57% at the microcode store and 0.79%
+at the worst tile. The own map of the top's clock-tree database on the same
+floorplan, with this grid and its placed cells, reads VDD 1.68% at the
+microcode store and VSS 0.91%, at 168.7 mW (1.0 times the virus power, with
+19.9 mW from STA for the top's cells and the store's Liberty power). There
+the top's drop at the tiles' M7 is at most 0.37%, and the clock-tree cells
+of both levels reach VDD 1.18% and VSS 0.61% against 2.0%. All these
+figures are estimates. The grid has not yet been routed over or through the
+deck's rule check.
+
+7.4 IR maps
+-----------
+
+The own IR maps (``make ir-maps``) are hand-off pictures and the source of
+the clock-tree sum, while sign-off alone judges each level's limit. Each map
+runs at exactly the virus power (scale 1.0) at the slow corner, against the
+budgets of section 7.2, and its verdict lines, ``power.tsv`` and picture
+state that power. Their sources of power are given in the following table.
+
+============ =============================================== =====================================
+Map          Cells                                           Macros
+============ =============================================== =====================================
+vpa_tile     STA from the register toggles of the workload   line store: Liberty and 4 mW
+             run (RTL trace, mean of the eight tiles),
+             propagated through the logic, duty 0.5, wires
+             estimated from placement
+vpa_array    the same, for the top's own cells               each tile: ``power_mw`` of the tile's
+                                                             sign-off report, which must come from
+                                                             the same tile database; microcode
+                                                             store: Liberty and 2 mW
+============ =============================================== =====================================
+
+The top's map stops with an error when the tile's report cannot be read or
+gives no power (``make ir-maps-bad``). The clock-tree sum adds the tile's
+own map, at that map's power, to the top's map at every copy.
+
+On the routed tile (run tile-clean-route) the own map reads VDD 0.709%
+(4.47 mV at the line store) and sign-off 0.498% (3.14 mV at the same SRAM).
+Both run at 1.0 times the virus power and feed the tile along its M6
+straps, and an analysis of the same database with sign-off's instance power
+and the own map's feed points also read 3.14 mV, so the difference is the
+power. The own map's 33.3 mW comes from register toggles propagated through
+the logic by STA, which puts 14.7 mW on the combinational cells, while
+sign-off's 18.36 mW comes from a gate-level simulation of the final
+netlist, with 4.0 mW there.
 
 8. Timing budgets
 =================
@@ -832,9 +1048,10 @@ px/cycle of the array is the frame's output pixels of a row divided by the
 cycles of a row.
 
 A single-stage 3x3 row of ``G = ceil(W/8)`` groups costs exactly ``8G``
-cycles when it is unrolled in the microcode. The reads of the next row's
-first two words are placed in the last group of the row (section 9.4), so
-the row needs no extra cycles for its window.
+cycles, whether it is unrolled in the microcode or runs its regular groups
+in a re-armed inner loop (section 9.3). The reads of the next row's first
+two words are placed in the last group of the row (section 9.4), so the row
+needs no extra cycles for its window.
 
 A graph of stacked 3x3 stages runs all its stages in the same micro-ops,
 each stage a fixed number of groups behind the one that feeds it, so a row
@@ -884,25 +1101,29 @@ produce eight 16-bit results a cycle and a beat holds eight. Any cycle with
 ``m_axis_tready`` low is then lost throughput, taken up by the result FIFOs
 and the hold.
 
-A row of ``W`` results takes ``G = ceil(W/8)`` groups of 8 cycles. The
-figures in the table hold for ``W`` a multiple of 8 up to 192 (24 groups),
-where the whole row is unrolled in the microcode and costs exactly ``8G``
-cycles. Wider rows use an inner loop whose LOOP word costs one NOP cycle a
-row, and a partial last group costs a full group. The wide-strip rates are
-given in the following table.
+A row of ``W`` results takes ``G = ceil(W/8)`` groups of 8 cycles. Rows of
+up to 24 groups are unrolled in the microcode. Wider rows run their regular
+groups in a re-armed inner loop placed right after the row's LOOP word, with
+the row loop's explicit start at the inner loop's first body word
+(interface specification, section 8), as the pair graphs do. After the
+first row no cycle is spent on LOOP words, so every row costs exactly ``8G``
+cycles. The wide-strip rates are given in the following table.
 
-======== ===== ============= ============== ===============
-``W``    G     Cycles a row  px/cycle tile  px/cycle array
-======== ===== ============= ============== ===============
-192      24    192           1.000          8.00
-504      63    505           0.998          7.98
-509      64    513           0.992          7.94
-======== ===== ============= ============== ===============
+======== ===== ============= ============== =============== ===================
+``W``    G     Cycles a row  px/cycle tile  px/cycle array  Binding resource
+======== ===== ============= ============== =============== ===================
+192      24    192           1.000          8.00            issue
+504      63    504           1.000          8.00            issue
+509      64    512           0.994          7.95            issue, last group
+                                                            3 positions idle
+======== ===== ============= ============== =============== ===================
 
 The largest strip for 8 strips with ``A = 1`` is ``W = 509``, because
-``ROW_WIDTH`` is at most 4,080. The goal of 8.0 px/cycle is therefore met
-only up to 24 groups, and a wide strip misses it by ``1/(8G + 1)`` plus its
-partial group, through the sequencer's LOOP cycle. The rows stored are 4 at
+``ROW_WIDTH`` is at most 4,080. The goal of 8.0 px/cycle is met at every
+``W`` that is a multiple of 8 up to 504. Any other width loses the unused
+positions of its last group and delivers ``8W/8G`` px/cycle, which stands as
+a listed miss (7.95 px/cycle at ``W = 509``). The top's writes keep up at
+the widest strips, as derived in section 10.3. The rows stored are 4 at
 512-pixel strips, and narrower strips keep up to 7 so that the splitter can
 run further ahead.
 
@@ -929,24 +1150,28 @@ Slot  Regular group                    Last group of a row
 
 Top writes use only the free slots, and lockstep tiles have the same free
 slots, so the tiles that share a write lane must find all their words inside
-the free slots that they have in common. The count per write lane at the
-widest legal strip is given in the following table. The slot tables of the
-pair graphs are those of the graph datasheet, sections 6.4 and 7.4, and in
-both only the A tiles take top writes.
+the free slots that they have in common. The pair graphs run in table mode
+with the slot tables of the graph datasheet, sections 6.4 and 7.4. Only the
+A tiles take top writes, and the A tiles of a lane load the same tables, so
+they have the same free slots, which the program marks with ``lsw_slot``.
+The count per write lane at the widest strips is given in the following
+table.
 
 =============== ====== ============ ========================= ============ ============== ==============
 Graph           W      Tiles a lane Slots used a tile,        Free slots   Lane words, a  Spare, a row
                                     a row                     a row        row
 =============== ====== ============ ========================= ============ ============== ==============
-3x3 filters     509    4            195 of 513                318          256            62 (0.97 in 8)
+3x3 filters     504    4            192 of 504                312          256            56 (0.89 in 8)
+3x3 filters     509    4            195 of 512                317          256            61 (0.95 in 8)
 Canny pair, A   334    2            126 of 336                210          84             126 (3 in 8)
 Harris pair, A  366    2            207 of 368                161          92             69 (1.5 in 8)
 =============== ====== ============ ========================= ============ ============== ==============
 
 Both pair graphs keep at least one free slot in eight beyond their words on
-each lane. The 3x3 filters fall just short of it at their widest strip (62
-spare slots in a row of 513 cycles against 64), which costs them no rate,
-since the lane needs 256 of its 318 free slots.
+each lane. The 3x3 filters fall short of it at their widest strips (56 spare
+slots in a row of 504 cycles and 61 in a row of 512), which costs them no
+rate, because a lane needs 256 of its 312 or 317 free slots and its writes
+of a row end before the row's ``seq_wait`` (section 10.3).
 
 9.5 Pair graphs
 ---------------
@@ -976,10 +1201,10 @@ datasheet counts: every stage spends two issue cycles a row on the east
 strip's boundary values, and the last strip's four easternmost results of
 each row lie beyond the frame. The goals of 4.0 px/cycle for
 ``canny_px_per_cycle`` and ``harris_px_per_cycle`` therefore stand as listed
-misses, and so does 8.0 px/cycle for ``filter_px_per_cycle`` at strips wider
-than 192 pixels. Run ``canny`` measured 0.24 px/cycle on the first PE
-(graph datasheet, section 9). The revised PE is not yet built, so no rate in
-this section is measured.
+misses, and so does 8.0 px/cycle for ``filter_px_per_cycle`` at strip widths
+that are not a multiple of 8 (section 9.3). Run ``canny`` measured 0.24
+px/cycle on the first PE (graph datasheet, section 9). The revised PE is not
+yet built, so no rate in this section is measured.
 
 10. Sizes
 =========
@@ -1024,6 +1249,7 @@ Link receive FIFOs, ``LINK_DEPTH`` 2    560     2,800
 Transmit paths                          640     2,600
 Write FIFO and input register           519     2,100
 Contexts                                1,408   5,200
+Slot tables and table-mode bit          465     1,900
 Register file                           512     2,200
 Loop buffer                             512     2,200
 Window lanes and taps                   1,704   11,100
@@ -1037,14 +1263,17 @@ Post stage                              0       500
 Pipeline registers and destinations     682     3,800
 Result FIFO                             532     2,300
 Issue and loop control                  270     1,400
-Address generators                      110     800
+Address generators and row wrap         110     900
 Status and reset                        56      300
-Total                                   8,293   65,500
+Total                                   8,758   67,500
 ======================================= ======= =============
 
-The tile will land at about 65,500 cells at ``LINK_DEPTH`` 2, about 67,200 at
-4 and 70,300 at 8, above its 52,000-cell target and under the 78,000 cells
-of the size check. The revision removes 1,510 flops of transmit queues and
+The tile will land at about 67,500 cells at ``LINK_DEPTH`` 2, about 69,200 at
+4 and 72,300 at 8, above its 52,000-cell target and under the 78,000 cells
+of the size check. The slot tables of section 2.8 and the wrap of the
+address generators account for about 2,000 of these cells, of which the
+465 table flops take about 1,500 and the two 16-entry read multiplexers
+most of the rest. The revision removes 1,510 flops of transmit queues and
 734 of write FIFO, about 9,600 cells with their read multiplexers, and
 spends about 10,800 cells on the window kernels of the packed operands,
 the 4-bit window taps, the second link operand, the multiplier's byte
@@ -1118,22 +1347,26 @@ gives ``D >= 38``. The Canny pair at its widest strip needs 25 words
 allows.
 
 With both lanes busy, each lane sends 4 x 64 = 256 words a row at 5/8 of a
-word a cycle, which takes about 410 cycles, inside the 509-cycle row of the
-filter.
+word a cycle, which takes about 410 cycles. Counted cycle by cycle at every
+phase of the row, with only two free slots in the last group and the stream
+held while a buffer is full, the writes of a row end no later than 458
+cycles after its first beat at ``W = 504`` and 462 cycles at ``W = 509``.
+Both end before the ``seq_wait`` of the row's last group, at cycle 496 of
+the 504-cycle row and cycle 504 of the 512-cycle row.
 
 10.4 Tile write FIFO
 --------------------
 
 In broadcast mode every top write reaches the tile with the micro-op whose
-free slot it takes. It passes the input register and the write FIFO and is
-written when that micro-op is in S1, so the FIFO never holds more than one
-word. In loop mode the top cannot see the tile's free slots. ``lsw_ready``
-is registered and high only while the FIFO is empty after the edge, and up
-to 6 words can be in flight between that register and the FIFO, one of them
-in the tile's input register (section 8.3). The FIFO is built with 6
-entries. With a 3x3 loop that frees 5 slots in 8, the tile then takes about
-6 words in every 16 cycles, three times the one word a group that a row
-needs.
+free slot it takes, one marked with ``lsw_slot`` or of another kind. It
+passes the input register and the write FIFO and is written when that
+micro-op is in S1, so the FIFO never holds more than one word. In loop mode
+the top cannot see the tile's free slots. ``lsw_ready`` is registered and
+high only while the FIFO is empty after the edge, and up to 6 words can be
+in flight between that register and the FIFO, one of them in the tile's
+input register (section 8.3). The FIFO is built with 6 entries. With a 3x3
+loop that frees 5 slots in 8, the tile then takes about 6 words in every 16
+cycles, three times the one word a group that a row needs.
 
 10.5 Stores of the revised tile
 -------------------------------
@@ -1153,12 +1386,15 @@ Transmit paths e, w    1 word, the transmit         At most two boundary words o
 and diagonals          register                     an e or w link, and the receive FIFO holds
                                                     both. The diagonals carry no pair traffic.
                                                     A loop-mode stream on these directions
-                                                    sustains 1 word in 7 cycles
+                                                    passes 1 word in 8 cycles (section 2.6)
 Write FIFO             6 entries of 73 bits         Section 10.4
 Contexts               4 of 11 words                Two behaviours a tile in each pair graph
                                                     give four combinations, one index each
                                                     (graph datasheet, sections 6.2 and 7.2).
                                                     Eleven words hold the fields of section 2.3
+Slot tables            16 line-store entries of     The pair graphs use at most 9 line-store
+                       22 bits, 16 enable entries   and 8 enable entries at any strip width
+                       of 7 bits                    (section 2.8)
 Window lanes           6 lanes of two words and a   A filter's last group reads two words into
                        two-word queue               each lane before its double advance, and the
                                                     pair graphs write each plane word through

@@ -1788,6 +1788,7 @@ module vpa_array_tb;
       test_selects(first);
     test_multiplier_selects();
     test_readback();
+    test_writeback();
     for (int sweep = 0; sweep < 2; sweep++)
       test_sweep(sweep);
   endtask
@@ -2102,6 +2103,25 @@ module vpa_array_tb;
         expected[t].push_back(datapath_value(compare_config(i), e, tile_registers, w) & 32'hFFFF);
     end
     run_pushes(32 + COMPARE_CONFIGS);
+  endtask
+
+  task automatic test_writeback();
+    vpa_program code;
+    int immediates[16];
+    int unsigned value;
+    foreach (immediates[r])
+      immediates[r] = $urandom_range(16'hFFFF);
+    code = new();
+    writeback_program(code, immediates);
+    load_program(code);
+    expect_clear(8, 32, 16);
+    for (int t = 0; t < 8; t++)
+      for (int r = 0; r < 16; r++) begin
+        value = writeback_value(immediates[r]);
+        expected[t].push_back(value & 32'hFFFF);
+        expected[t].push_back(value >> 16);
+      end
+    run_pushes(32);
   endtask
 
   task automatic test_sweep(int sweep);

@@ -1957,6 +1957,78 @@ package vpa_tb_program;
   endfunction
 
   // ==========================================================================
+  // Write-back readback
+  // ==========================================================================
+  //
+  // Each register is set by SETR to the inverse of the value that an EXEC
+  // then writes back into it, and is pushed as its low and its high half.
+  // The written value is IMM x 0x10001 (IMM shifted left by 16, plus IMM),
+  // so that both halves change.
+
+  function automatic int unsigned writeback_value(int immediate);
+    return 32'(signed'(16'(immediate))) * 32'h00010001;
+  endfunction
+
+  function automatic context_t writeback_config();
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_IMM;
+    c.b_sel[3] = OP_IMM;
+    c.alu_op = '{ALU_SHL, ALU_SHL, ALU_SHL, ALU_ADD};
+    c.alu_shift = '{7, 7, 2, 0};
+    return c;
+  endfunction
+
+  // Operand A, or its high half through three arithmetic shifts
+  function automatic context_t half_config(int register_index, bit high);
+    context_t c;
+    c = context_blank();
+    c.a_sel = register_index;
+    if (high)
+      for (int k = 0; k < 3; k++) begin
+        c.alu_op[k] = ALU_SHR;
+        c.alu_shift[k] = (k < 2) ? 7 : 2;
+      end
+    return c;
+  endfunction
+
+  function automatic void writeback_program(vpa_program p, input int immediates[16]);
+    exec_t e;
+    p.mask(8'hFF);
+    p.context_load(0, half_config(0, 0));
+    p.context_load(1, half_config(0, 1));
+    p.context_load(2, writeback_config());
+    for (int r = 0; r < 16; r++)
+      p.setr(r, ~writeback_value(immediates[r]));
+
+    // Write-backs on consecutive cycles
+    for (int r = 0; r < 16; r++) begin
+      e = exec_blank();
+      e.ctx = 2;
+      e.cv = 1;
+      e.imm = immediates[r];
+      e.wb_en = 1;
+      e.wb_reg = r;
+      p.exec(e);
+    end
+    p.nop(6);
+
+    // Readback, low half then high half
+    for (int r = 0; r < 16; r++) begin
+      p.cfg(0, context_word(half_config(r, 0), 0));
+      p.cfg(8, context_word(half_config(r, 1), 0));
+      e = exec_blank();
+      e.cv = 1;
+      e.push = 1;
+      p.exec(e);
+      e.ctx = 1;
+      p.exec(e);
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
   // ALU sweep
   // ==========================================================================
   //

@@ -758,6 +758,30 @@ module vpa_tile_pe_tb;
     run_op(exec_uop(0, 16'h0), value);
     check("write-back wins over SETR", dut.registers[6], 32'd123);
 
+    // Write-back to every register, read back as operand A. Context 3 gives
+    // IMM x 0x10001 (shift left by 16, add IMM), so both halves change.
+    begin
+      logic [15:0] immediate [16];
+      logic [31:0] written [16];
+      configure(3, select_word(SEL_IMM, 0, 0, 0, SEL_IMM), alu_word(OP_SHL, 7, OP_SHL, 7, OP_SHL, 2, OP_ADD, 0, 0),
+                32'h0, post_word(0, 0, 0, 0, 0));
+      for (int r = 0; r < 16; r++) begin
+        immediate[r] = 16'((r + 1) * 16'h9E37);
+        written[r]   = 32'({{16{immediate[r][15]}}, immediate[r]} * 32'h00010001);
+        set_reg(r, ~written[r]);
+      end
+      for (int r = 0; r < 16; r++) begin
+        issue_op(exec_uop(3, immediate[r]) | UOP_WB_EN | (64'(r) << 19));
+      end
+      idle(6);
+      for (int r = 0; r < 16; r++) begin
+        set_cfg(0, select_word(r, 0, 0, 0, 0));
+        run_op(exec_uop(0, 16'h0), value);
+        check($sformatf("write-back read from r%0d", r), value, written[r]);
+      end
+      set_cfg(0, select_word(5, 0, 0, 0, 0));
+    end
+
     // CFG write after issue leaves the issued micro-op alone
     configure(2, select_word(SEL_IMM, SEL_IMM, 0, 0, 0), alu_word(OP_ADD, 0, 0, 0, 0, 0, 0, 0, 0), 32'h0, 32'h0);
     issue_op(exec_uop(2, 16'd21));

@@ -25,9 +25,14 @@ module vpa_tile_shell_tb #(
   localparam logic [63:0] PACKEN = 64'h1 << 18;
   localparam logic [63:0] LINKRD = 64'h1 << 58;
 
-  localparam int DIR_N = 0;
-  localparam int DIR_E = 2;
-  localparam int DIR_W = 6;
+  localparam int DIR_N  = 0;
+  localparam int DIR_NE = 1;
+  localparam int DIR_E  = 2;
+  localparam int DIR_SE = 3;
+  localparam int DIR_S  = 4;
+  localparam int DIR_SW = 5;
+  localparam int DIR_W  = 6;
+  localparam int DIR_NW = 7;
 
   // Context 0 passes IMM to the post stage, context 1 passes LINK
   localparam int SEL_IMM  = 34;
@@ -117,6 +122,12 @@ module vpa_tile_shell_tb #(
   logic        ab_valid, ab_stop, ba_valid, ba_stop;
   logic [31:0] ab_data, ba_data;
 
+  logic [7:0]       a_tx_valid;
+  logic [7:0][31:0] a_tx_data;
+
+  assign a_tx_valid[DIR_E] = ab_valid;
+  assign a_tx_data[DIR_E]  = ab_data;
+
   vpa_tile #(
     .LINK_DEPTH (LINK_DEPTH)
   ) u_a (
@@ -129,21 +140,21 @@ module vpa_tile_shell_tb #(
     .res_valid (a_res_valid), .res_data (a_res_data), .res_ready (a_res_ready),
     .res_afull (a_res_afull),
     .sts_busy (a_busy), .sts_err (a_err), .sts_row_done (a_row_done),
-    .link_n_tx_valid (), .link_n_tx_data (), .link_n_tx_stop (1'b0),
+    .link_n_tx_valid (a_tx_valid[DIR_N]), .link_n_tx_data (a_tx_data[DIR_N]), .link_n_tx_stop (1'b0),
     .link_n_rx_valid (1'b0), .link_n_rx_data (32'd0), .link_n_rx_stop (),
-    .link_ne_tx_valid (), .link_ne_tx_data (), .link_ne_tx_stop (1'b0),
+    .link_ne_tx_valid (a_tx_valid[DIR_NE]), .link_ne_tx_data (a_tx_data[DIR_NE]), .link_ne_tx_stop (1'b0),
     .link_ne_rx_valid (1'b0), .link_ne_rx_data (32'd0), .link_ne_rx_stop (),
     .link_e_tx_valid (ab_valid), .link_e_tx_data (ab_data), .link_e_tx_stop (ab_stop),
     .link_e_rx_valid (ba_valid), .link_e_rx_data (ba_data), .link_e_rx_stop (ba_stop),
-    .link_se_tx_valid (), .link_se_tx_data (), .link_se_tx_stop (1'b0),
+    .link_se_tx_valid (a_tx_valid[DIR_SE]), .link_se_tx_data (a_tx_data[DIR_SE]), .link_se_tx_stop (1'b0),
     .link_se_rx_valid (1'b0), .link_se_rx_data (32'd0), .link_se_rx_stop (),
-    .link_s_tx_valid (), .link_s_tx_data (), .link_s_tx_stop (1'b0),
+    .link_s_tx_valid (a_tx_valid[DIR_S]), .link_s_tx_data (a_tx_data[DIR_S]), .link_s_tx_stop (1'b0),
     .link_s_rx_valid (1'b0), .link_s_rx_data (32'd0), .link_s_rx_stop (),
-    .link_sw_tx_valid (), .link_sw_tx_data (), .link_sw_tx_stop (1'b0),
+    .link_sw_tx_valid (a_tx_valid[DIR_SW]), .link_sw_tx_data (a_tx_data[DIR_SW]), .link_sw_tx_stop (1'b0),
     .link_sw_rx_valid (1'b0), .link_sw_rx_data (32'd0), .link_sw_rx_stop (),
-    .link_w_tx_valid (), .link_w_tx_data (), .link_w_tx_stop (1'b0),
+    .link_w_tx_valid (a_tx_valid[DIR_W]), .link_w_tx_data (a_tx_data[DIR_W]), .link_w_tx_stop (1'b0),
     .link_w_rx_valid (1'b0), .link_w_rx_data (32'd0), .link_w_rx_stop (),
-    .link_nw_tx_valid (), .link_nw_tx_data (), .link_nw_tx_stop (1'b0),
+    .link_nw_tx_valid (a_tx_valid[DIR_NW]), .link_nw_tx_data (a_tx_data[DIR_NW]), .link_nw_tx_stop (1'b0),
     .link_nw_rx_valid (1'b0), .link_nw_rx_data (32'd0), .link_nw_rx_stop ()
   );
 
@@ -325,6 +336,32 @@ module vpa_tile_shell_tb #(
     if (rst_n && ab_valid && ab_stop) begin
       refusals++;
     end
+  end
+
+  // Idle link data, on tile A's eight transmit links and B's west link
+  logic [8:0]       watched_valid;
+  logic [8:0][31:0] watched_data;
+  logic [8:0][31:0] watched_before;
+  int               cycles_since_reset = 0;
+  int               idle_samples = 0;
+  int               idle_toggles = 0;
+
+  assign watched_valid = {ba_valid, a_tx_valid};
+  assign watched_data  = {ba_data, a_tx_data};
+
+  always @(posedge clk) begin
+    if (cycles_since_reset > 2) begin
+      for (int k = 0; k < 9; k++) begin
+        if (!watched_valid[k]) begin
+          idle_samples++;
+          if (watched_data[k] !== watched_before[k]) begin
+            idle_toggles++;
+          end
+        end
+      end
+    end
+    cycles_since_reset <= rst_n ? cycles_since_reset + 1 : 0;
+    watched_before     <= watched_data;
   end
 
   // Result occupancy of tile A against res_afull
@@ -763,6 +800,13 @@ module vpa_tile_shell_tb #(
     send(2'b10, EXEC | CV | LINKRD | field(31, 3, DIR_N));
     idle(2);
     check(!a_err && !b_err, "masked receive link reads without error");
+
+    // ---------------------------------------------------------------------------
+    // Idle link data
+    // ---------------------------------------------------------------------------
+
+    check(idle_samples > 0 && idle_toggles == 0, "tx_data held while tx_valid is low");
+    $display("idle link samples %0d, data changes %0d", idle_samples, idle_toggles);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -107,7 +107,7 @@ tile-gds: $(TILE)/6_final.gds
 TILE_LAYOUT_TCL := flow/vpa_tile.tcl flow/vpa_tile_layout.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/supplies.tcl
 
 $(TILE)/cts.sum: $(TILE)/3_place.odb FORCE
-	$(call input_sum,$(TILE)/3_place.odb $(TILE_LAYOUT_TCL) flow/tcl/clock_tree.tcl)
+	$(call input_sum,$(TILE)/3_place.odb $(TILE_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl)
 
 $(TILE)/4_cts.odb: $(TILE)/cts.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(TILE)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -207,7 +207,7 @@ array-gds: $(ARRAY)/6_final.gds
 ARRAY_LAYOUT_TCL := flow/vpa_array.tcl flow/vpa_array_layout.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/supplies.tcl $(TILE_VIEWS)
 
 $(ARRAY)/cts.sum: $(ARRAY)/3_place.odb FORCE
-	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/array_clock_trunk.tcl)
+	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl flow/tcl/array_clock_trunk.tcl)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -296,7 +296,7 @@ include tests/tests.mk
 
 # Hours long, so outside CI. Run with -k to see every miss in one pass; the
 # whole runs of signoff write to build/signoff/<level>.
-.PHONY: signoff signoff-tile signoff-array own-checks layout-figures flat-timing ir-maps check-clock-tree check-clock-tree-bad check-scan check-scan-bad
+.PHONY: signoff signoff-tile signoff-array own-checks layout-figures flat-timing ir-maps ir-maps-bad check-clock-tree check-clock-tree-bad check-scan check-scan-bad
 
 signoff: signoff-tile signoff-array own-checks
 
@@ -334,6 +334,17 @@ ir-maps: tile-final array-final
 	  $(OPENROAD) flow/checks/ir_map.tcl
 	QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_array BUILD_DIR=$(ARRAY) STAGE_DB=6_final.odb \
 	  openroad -gui -no_init -no_splash -threads 4 -exit flow/checks/ir_map.tcl
+
+# The top's map must stop when a tile draws nothing. It stops before it
+# reads the top's final database, which must exist.
+ir-maps-bad:
+	@mkdir -p $(IR_BUILD)/bad
+	@QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=vpa_array BUILD_DIR=$(ARRAY) STAGE_DB=6_final.odb \
+	  IR_DIR=$(IR_BUILD)/bad TILE_REPORT=$(PROJECT_ROOT)/tests/cases/ir_tile_zero_power.json \
+	  openroad -gui -no_init -no_splash -threads 4 -exit flow/checks/ir_map.tcl > $(IR_BUILD)/bad/tile_zero_power.log 2>&1; \
+	status=$$?; grep 'ir_map' $(IR_BUILD)/bad/tile_zero_power.log | tail -n 1; \
+	test $$status -ne 0 && grep -q 'the tile draws nothing' $(IR_BUILD)/bad/tile_zero_power.log \
+	  && echo "ir-maps-bad: the map failed as it must"
 
 # Insertion from the clk port, skew across the tiles and between linked
 # tiles, flat through both netlists with each copy's parasitics

@@ -52,6 +52,12 @@ if {$sdc_mode eq "func"} {
   # Functional mode: scan shift off and reset synchronizers in use
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+
+  # A chain's last flop drives scan_out, which is sampled only in shift
+  # mode (Gondar-VPA integration notes, section 5). Here the port carries
+  # a functional register's value that nothing reads, so it has no setup
+  # requirement; its hold check stays.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 } elseif {$sdc_mode eq "shift"} {
   # Shift mode: chains shifting, clock gates open, resets straight from the pin
   set_case_analysis 1 [get_ports scan_en]

@@ -45,6 +45,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 if {$sdc_mode eq "func"} {
   # Functional mode: scan shift off
   set_case_analysis 0 [get_ports scan_en]
+
+  # A chain's last flop drives scan_out, whose only loads are the next
+  # chain element's scan inputs, turned off here by scan_en, and the top's
+  # scan_out, sampled only in shift mode (Gondar-VPA integration notes,
+  # section 5). So the port has no setup requirement in this mode; its
+  # hold check stays.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 } elseif {$sdc_mode eq "shift"} {
   # Shift mode: chains shifting, clock gates open
   set_case_analysis 1 [get_ports scan_en]

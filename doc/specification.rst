@@ -652,6 +652,45 @@ stop), and the padding costs a buffer chain on each of them. At 50 ps the
 padding is at most 58 ps. At the full 100 ps it would be 108 ps on every
 input, which at SS takes a large part of the 377 ps pin-to-FIFO budget.
 
+4.3 Insertion budget
+--------------------
+
+The 595 ps from the ``clk`` port to any register is shared between the
+top's trunk and the tile's own tree. Every figure below is at SS with the
+5% late derate, so the derate is inside the figures, and 20 ps of the
+limit is held back as margin. The segments measured on the last builds
+are given in the following table.
+
+=========================================== =========== ======================
+Segment                                     Delay       Source
+=========================================== =========== ======================
+Trunk, port to tile clock pins, BUFx12f     367 ps      clock-tree stage, run
+every 110 um, estimated as M5                           array-clock-tree
+Trunk, same buffers, estimated as M7        312 ps      trunk probe, run
+                                                        array-margins
+Trunk, M7 at twice the width, BUFx12f       288 ps      trunk probe, run
+every 110 um                                            array-margins
+Tile tree, clock pin to mean register,      249 to      clock-tree stage,
+estimated                                   277 ps      runs tile-clean-route
+                                                        and tile-restitch
+Tile tree, routed and extracted             292 to      flat check, run
+                                            327 ps      array-route-iter20
+=========================================== =========== ======================
+
+The trunk's path from the corner to the farthest tile's clock pin is about
+800 um (east along the south margin, north to the middle channel, east to
+the centre of the columns, then half and quarter spine and the drop to the
+pin), so the M5 estimate is 46 ps per 100 um and the wide M7 one 36 ps.
+The routed tile tree reads about 45 ps above its own estimate.
+
+The split is therefore 270 ps for the trunk to the tiles' clock pins and
+285 ps for the tile tree, routed, which with the 20 ps margin is 575 ps.
+Neither part meets its share yet. The trunk needs wide wires on M6 and M7
+(about 290 ps on the estimate, before routing), and the tile tree must
+lose about 25 ps, which the smaller tile of section 10 and the removal of
+the scan hold buffers (section 11) only partly give. The figures of the
+current build are listed with the design's open items.
+
 5. Resets
 =========
 
@@ -1437,3 +1476,21 @@ reset ports reach the flops directly during capture.
 
 The tile has no ``test_mode`` port, because its reset arrives already
 synchronized from the top, so its modes are set by ``scan_en`` alone.
+
+Chains are first stitched by place, along a serpentine of 5.4 um bands.
+In the tile they are stitched again once the clock tree is built, in order
+of clock arrival. The flops of each tree leaf stay together, and leaves are
+taken latest first in 3 ps buckets, so that no shift hop lands on a flop
+clocked more than one bucket later than its source. The first and last flop
+of each chain face ports and are taken from the flops nearest the mean
+arrival, because registers on port paths must be clocked near that mean.
+Stitched by place alone, the routed tile had needed 5,089 hold-buffer
+chains on scan inputs, out of 9,283 hold buffers (run tile-clean-route).
+The top's chains keep their placed order, since an order by arrival would
+join the control column and the write-lane fences across the array.
+
+Hold is repaired in each mode against its own constraints: setup and hold
+in ``func``, then hold at the shift clock. In the second pass ``scan_en``
+is left free, because OpenSTA passes no edge through a clock gate whose
+test enable is held at 1, and every path is then timed at 10 ns, so no
+setup check stops a hold buffer on a shift path.

@@ -22,6 +22,21 @@ set core_margin  1.08
 set channel      10.8
 set macro_halo   2.0
 
+# Bus margins north and south of the grid. The micro-op broadcast, the two
+# lane words and each row's per-tile nets (results, status, scan, reset)
+# run east in the margin beside their row: about 230 shared and 4 x 32
+# per-tile nets, 360 in all at the column's end. M2, M4 and M6 give about
+# 41 usable horizontal tracks a micron after the route adjustments, so
+# 360 nets at half usage need about 18 um. The middle channel keeps only
+# the links and the clock spine.
+set bus_margin   21.6
+
+# Capacity held back on M2, M4 and M6 in the middle channel beside each
+# tile, so that the east-west buses take the margins and the channel is
+# left to the north-south links, which cross it on vertical tracks, and to
+# the clock spine.
+set middle_channel_adjustment 0.9
+
 # Control column: the top's own cells and the microcode store
 set column_utilization 0.50
 set column_min_width   43.2

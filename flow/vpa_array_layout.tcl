@@ -20,6 +20,12 @@ set clock_trunk_script   $project_root/flow/tcl/array_clock_trunk.tcl
 set trunk_buffer         BUFx12f_ASAP7_75t_SL
 set trunk_spacing        110.0
 set tap_buffer           BUFx4_ASAP7_75t_R
+set clock_wire           {-layer M5}
+
+# The top's chains keep their placed order: stitched again by clock
+# arrival, hops between the column and the write-lane fences would cross
+# the array
+set scan_restitch 0
 
 # Mean register arrival inside the tile from its clk pin, from the tile's
 # clock-tree stage; the routed tile may read about 40 ps lower
@@ -38,7 +44,6 @@ set tap_tree_insertion {
 }
 set cts_args {
   -sink_clustering_enable
-  -balance_levels
   -root_buf BUFx16f_ASAP7_75t_SL
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 }
@@ -58,14 +63,14 @@ set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Extra global-routing passes against overflow. The top goes on with what
 # is left after them, which detailed routing then reports as violations.
-set congestion_iterations 10
+set congestion_iterations 30
 set allow_congestion      1
 
 # The tiles block M2 to M6, so the nets to a tile's west pins must leave
 # the straight line and find a channel. FastRoute's maze passes widen each
 # net's search box a little a pass: 30 passes took 1 h 49 min and left
 # 17,437 overflow. CUGR routed the same placement in under a minute.
-set use_cugr 1
+set use_cugr 0
 
 # No repair on global-route parasitics. On FastRoute's overflowed routes
 # the first pass of electrical repair over 58,176 nets had not ended after

@@ -22,6 +22,13 @@ set cts_args {
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 }
 
+# Chains are stitched again by clock arrival once the tree is built
+# (flow/tcl/scan_restitch.tcl)
+set scan_restitch 1
+
+# Clock wires are estimated as M5, where most of the tree runs
+set clock_wire {-layer M5}
+
 # Hold inside a block reads a few ps worse in flat timing than alone
 set setup_margin 0
 set hold_margin  10

@@ -44,6 +44,57 @@ foreach file [list $activity_file $project_root/signoff/$level.limits.toml] {
 }
 
 # ============================================================================
+# Tile power
+# ============================================================================
+
+# The top gives every tile copy the power of the tile's own sign-off run
+# (its workload on the final netlist, line store included), which is also
+# what sign-off's top run counts for each copy. The report must belong to
+# the tile database beside this build, or the figure is another layout's.
+set tile_power  0.0
+set tile_report [setting TILE_REPORT $project_root/build/signoff/vpa_tile/report.json]
+if {$level eq "vpa_array"} {
+  package require json
+  if {![file readable $tile_report]} {
+    give_up "cannot read the tile's power: no $tile_report (run signoff on the tile first)"
+  }
+  set channel [open $tile_report]
+  set text [read $channel]
+  close $channel
+  if {[catch {json::json2dict $text} report]} {
+    give_up "cannot read the tile's power: $tile_report is not a sign-off report"
+  }
+  if {![dict exists $report name] || [dict get $report name] ne "vpa_tile"} {
+    give_up "cannot read the tile's power: $tile_report is not a report of vpa_tile"
+  }
+  if {![dict exists $report checks power status] || [dict get $report checks power status] ne "pass"} {
+    give_up "cannot read the tile's power: the power check did not pass in $tile_report"
+  }
+  if {![dict exists $report figures power_mw] || ![string is double -strict [dict get $report figures power_mw]]} {
+    give_up "cannot read the tile's power: no power_mw in $tile_report"
+  }
+  set tile_power [dict get $report figures power_mw]
+  if {$tile_power <= 0.0} {
+    give_up "the tile draws nothing: power_mw is $tile_power in $tile_report"
+  }
+
+  set tile_db [file dirname $build_dir]/vpa_tile/6_final.odb
+  set reported_db ""
+  if {[dict exists $report inputs]} {
+    dict for {name digest} [dict get $report inputs] {
+      if {[string match */vpa_tile/6_final.odb $name]} {
+        set reported_db $digest
+      }
+    }
+  }
+  if {$reported_db eq "" || ![file readable $tile_db]
+      || [lindex [exec sha256sum $tile_db] 0] ne $reported_db} {
+    give_up "cannot read the tile's power: $tile_report was not made from $tile_db"
+  }
+  puts [format "ir_map: tile power %.3f mW a copy, from %s" $tile_power $tile_report]
+}
+
+# ============================================================================
 # Views and limits
 # ============================================================================
 
@@ -108,10 +159,12 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
-# The platform gives M8 and M9 no resistance. They get sign-off's value,
-# a little above the extraction rules' 8.4e-3 and 8.9e-3.
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# The platform gives M8 and M9 no resistance. The grid analysis reads the
+# layers' sheet resistance, so they get sign-off's 0.401 ohm a square, the
+# value of M7.
+foreach layer {M8 M9} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 0.401
+}
 estimate_parasitics -placement
 
 set keys(-corner) slow
@@ -237,21 +290,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every tile copy draws the tile's own virus power, line store included
-set tile_power 0.0
+# Every tile copy draws the tile's sign-off power, read above
 set tile_count 0
 if {$level eq "vpa_array"} {
-  if {![file readable $tile_ir_dir/power.tsv]} {
-    give_up "no tile power in $tile_ir_dir (run the tile's map first)"
-  }
-  set channel [open $tile_ir_dir/power.tsv]
-  while {[gets $channel line] >= 0} {
-    regexp {^total_mw\t([0-9.eE+-]+)} $line -> tile_power
-  }
-  close $channel
-  if {$tile_power == 0.0} {
-    give_up "no total in $tile_ir_dir/power.tsv"
-  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vpa_tile"} {
       set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tile_power / 1000.0}]
@@ -293,6 +334,8 @@ if {$level eq "vpa_array"} {
   puts "ir_map: $pieces pieces added to the tile's supply pins"
 }
 
+# The map runs at the virus power itself (scale 1.0). The limits file's
+# budgets are the limits at 1.25 times that power, divided by 1.25.
 set total_mw [expr {1000.0 * ($cell_power + $extra_power) + $tile_count * $tile_power}]
 set channel [open $ir_dir/power.tsv w]
 puts $channel "# virus-load power of $level from $stage_db, slow corner, mW"
@@ -300,10 +343,22 @@ puts $channel [format "cells_mw\t%.3f" [expr {1000.0 * $cell_power}]]
 puts $channel [format "sram_extra_mw\t%.3f" [expr {1000.0 * $extra_power}]]
 puts $channel [format "tiles_mw\t%.3f" [expr {$tile_count * $tile_power}]]
 puts $channel [format "total_mw\t%.3f" $total_mw]
+puts $channel "scale\t1.0"
+puts $channel "cell_activity\t$activity_file"
+if {$tile_count} {
+  puts $channel "tile_power_from\t$tile_report"
+}
 puts $channel [format "flop_toggles_mean\t%.4f" $flop_mean]
 close $channel
-puts [format "ir_map: power %.2f mW (cells %.2f, SRAM activity %.2f, tiles %d x %.2f)" \
-  $total_mw [expr {1000.0 * $cell_power}] [expr {1000.0 * $extra_power}] $tile_count $tile_power]
+
+set power_text [format "%.2f mW at 1.0 times the virus load" $total_mw]
+puts [format "ir_map: power %s, slow corner" $power_text]
+puts [format "ir_map:   cells and SRAM Liberty %.2f mW, by STA from the register toggles of %s" \
+  [expr {1000.0 * $cell_power}] $activity_file]
+puts [format "ir_map:   SRAM activity %.2f mW, from %s" [expr {1000.0 * $extra_power}] $limits_file]
+if {$tile_count} {
+  puts [format "ir_map:   tiles %d x %.2f mW, from %s" $tile_count $tile_power $tile_report]
+}
 report_power -corner slow > $ir_dir/power.rpt
 
 # ============================================================================
@@ -460,9 +515,12 @@ foreach net {VDD VSS} {
     }
   }
   set worst_pct($net) [percent $worst]
-  verdict [expr {$worst_pct($net) <= $level_limit_pct}] \
-    [format "%s worst %s %.2f mV, %.3f%% of %s V, limit %.2f%% (%s)" $level \
-    [dict get {VDD drop VSS bounce} $net] [expr {1000.0 * $worst}] $worst_pct($net) $supply $level_limit_pct $worst_name]
+
+  # The level's own limit is judged by signoff's ir check; this map only
+  # reports against it, and its drops feed the clock-tree sum below
+  puts [format "NOTE  %s worst %s %.2f mV, %.3f%% of %s V, level limit %.2f%% judged by signoff (%s), power %s" $level \
+    [dict get {VDD drop VSS bounce} $net] [expr {1000.0 * $worst}] $worst_pct($net) $supply $level_limit_pct \
+    $worst_name $power_text]
 }
 
 # ============================================================================
@@ -600,6 +658,21 @@ if {$level eq "vpa_array"} {
   if {[llength $tile_cells] == 0} {
     give_up "the tile has no clock-tree cells in $tile_ir_dir/clock_cells.csv"
   }
+
+  # The tile's drops come from the tile's own map, at that map's power
+  set tile_map_mw ""
+  if {[file readable $tile_ir_dir/power.tsv]} {
+    set channel [open $tile_ir_dir/power.tsv]
+    while {[gets $channel line] >= 0} {
+      regexp {^total_mw\t([0-9.eE+-]+)} $line -> tile_map_mw
+    }
+    close $channel
+  }
+  if {$tile_map_mw eq ""} {
+    give_up "no power of the tile's own map in $tile_ir_dir/power.tsv"
+  }
+  puts [format "ir_map: clock-tree sum, tile part from the tile's own map at %.2f mW (%s), top part at %s" \
+    $tile_map_mw $tile_ir_dir $power_text]
   foreach net {VDD VSS} {
     set top_map($net) [read_heat_map $ir_dir/$net.M7.csv]
   }
@@ -696,12 +769,13 @@ if {$heat_maps} {
 }
 set python [setting PYTHON_EXE python3]
 if {[catch {exec $python $project_root/flow/checks/ir_picture.py $ir_dir/$level.ir.png $supply $level_limit_pct \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}] $ir_dir/outlines.csv {*}$maps} message]} {
+    $total_mw [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}] $ir_dir/outlines.csv \
+    {*}$maps} message]} {
   give_up "picture not written: $message"
 }
 puts "ir_map: picture $ir_dir/$level.ir.png"
 
 puts "ir_map: $level, $failures failed"
 if {$failures} {
-  error "ir_map: $level misses $failures of its IR limits"
+  error "ir_map: $level misses the clock-tree limit on $failures rails"
 }

@@ -2,7 +2,7 @@
 # ir_picture.py  PNG heat map of a level's IR drop
 # ============================================================================
 #
-# Usage: python3 flow/checks/ir_picture.py PNG SUPPLY_V LIMIT_PCT DIE_X DIE_Y OUTLINES VDD_FILE VSS_FILE
+# Usage: python3 flow/checks/ir_picture.py PNG SUPPLY_V LIMIT_PCT POWER_MW DIE_X DIE_Y OUTLINES VDD_FILE VSS_FILE
 
 import struct
 import sys
@@ -13,10 +13,11 @@ import numpy as np
 png_path = sys.argv[1]
 supply = float(sys.argv[2])
 limit_pct = float(sys.argv[3])
-die_x = float(sys.argv[4])
-die_y = float(sys.argv[5])
-outline_path = sys.argv[6]
-map_paths = sys.argv[7:9]
+power_mw = float(sys.argv[4])
+die_x = float(sys.argv[5])
+die_y = float(sys.argv[6])
+outline_path = sys.argv[7]
+map_paths = sys.argv[8:10]
 
 # Raster step in um: a heat map's own bin, or for cell voltages about 130
 # steps along the longer side, so that each step holds a few rows of cells
@@ -101,6 +102,15 @@ glyphs = {
     "l": "01100 00100 00100 00100 00100 00100 01110",
     "i": "00100 00000 01100 00100 00100 00100 01110",
     "t": "01000 01000 11100 01000 01000 01001 00110",
+    "W": "10001 10001 10001 10101 10101 10101 01010",
+    "a": "00000 00000 01110 00001 01111 10001 01111",
+    "d": "00001 00001 01101 10011 10001 10001 01111",
+    "o": "00000 00000 01110 10001 10001 10001 01110",
+    "r": "00000 00000 10110 11001 10000 10000 10000",
+    "s": "00000 00000 01110 10000 01110 00001 11110",
+    "u": "00000 00000 10001 10001 10001 10011 01101",
+    "v": "00000 00000 10001 10001 10001 01010 00100",
+    "x": "00000 00000 10001 01010 00100 01010 10001",
     " ": "00000 00000 00000 00000 00000 00000 00000",
 }
 
@@ -123,6 +133,7 @@ side_by_side = die_x < 1.5 * die_y
 zoom = max(1, int((300 if side_by_side else 600) / columns))
 outlines = [list(map(float, line.split(","))) for line in open(outline_path).read().splitlines() if line]
 margin = 24
+caption_height = 22
 bar_width = 16
 label_width = 150
 panel_width = columns * zoom
@@ -136,6 +147,7 @@ else:
     height = 3 * margin + 2 * panel_height
     bar_left = 2 * margin + panel_width
 width = bar_left + bar_width + label_width
+height += caption_height
 image = np.zeros((height, width, 3), dtype=np.uint8)
 image[:] = 25
 
@@ -152,7 +164,7 @@ for (left_edge, top_edge), grid, net in zip(corners, grids, ("VDD", "VSS")):
 
 # Colour bar from 0 to the worst drop of either net
 bar_top = margin
-bar_height = height - 2 * margin
+bar_height = height - caption_height - 2 * margin
 ramp = np.linspace(scale_mv, 0.0, bar_height)[:, None].repeat(bar_width, axis=1)
 image[bar_top:bar_top + bar_height, bar_left:bar_left + bar_width] = colour(ramp)
 draw_text(image, "%.2f mV" % scale_mv, bar_left + bar_width + 6, bar_top)
@@ -165,6 +177,9 @@ if limit_mv < scale_mv:
     tick = bar_top + int((1.0 - limit_mv / scale_mv) * (bar_height - 1))
     image[tick:tick + 2, bar_left - 4:bar_left + bar_width + 4] = 255
     draw_text(image, "limit %.2f%%" % limit_pct, bar_left + bar_width + 6, min(tick - 6, bar_top + bar_height - 34))
+
+# Power and scale of the map
+draw_text(image, "%.1f mW at 1.0x virus load" % power_mw, margin, height - caption_height)
 
 # ============================================================================
 # PNG

@@ -59,10 +59,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A channel runs round the grid too, for tie cells and repeaters at the edge
+# A channel runs west and east of the grid, and a bus margin north and south
 set grid_width  [expr {4 * $tile_width + 3 * $channel}]
 set grid_height [expr {2 * $tile_height + $channel}]
-set core_height [expr {$grid_height + 2 * $channel}]
+set core_height [expr {$grid_height + 2 * $bus_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 set column_width [expr {($cell_area + $sram_area) / ($column_utilization * $core_height)}]
@@ -87,7 +87,7 @@ puts [format "floorplan: die %.2f x %.2f um, column %.2f um, tile %.2f um, top c
 # origin is rounded down onto that pitch; the core margin alone leaves it
 # half a track off, and the router then finds no access to any tile pin.
 set grid_x [expr {$core_margin + $column_width + $channel}]
-set grid_y [expr {$core_margin + $channel}]
+set grid_y [expr {$core_margin + $bus_margin}]
 set track_pitch [expr {round(0.048 * $dbu)}]
 dict for {index inst} $tiles {
   set x [expr {round(($grid_x + ($index % 4) * ($tile_width + $channel)) * $dbu)}]
@@ -200,6 +200,7 @@ foreach index [lsort -integer [dict keys $tiles]] {
     # The database keeps the netlist's escapes before each bracket
     set name [string map {\\ {}} [$inst getName]]
     if {[string match "u_distribution.g_tile\\\[$index\\\].*" $name]
+        || [string match "u_distribution.g_uop\\\[$index\\\].*" $name]
         || [string match "u_distribution.lsw_valid\\\[$index\\\]*" $name]} {
       lappend members $inst
     }
@@ -219,6 +220,33 @@ foreach index [lsort -integer [dict keys $tiles]] {
   puts [format "floorplan: write lane %d fenced west of its tile, %d registers and %d cells of their own logic" \
     $index $registers [expr {[llength $members] - $registers}]]
 }
+
+# ============================================================================
+# Control column
+# ============================================================================
+
+# The rest of the top's logic is fenced into the control column for global
+# placement. Left free, the placer spread about 3,000 cells into the bus
+# margins and channels (run array-margins), which lengthened the very nets
+# that the margins carry. Tie cells stay free, to sit beside the edge
+# tiles' unused link inputs that they hold.
+set column_region [odb::dbRegion_create $block control_column]
+$column_region setRegionType EXCLUSIVE
+odb::dbBox_create $column_region \
+  [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round(($core_margin + $column_width) * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
+set column_group [odb::dbGroup_create $column_region control_column]
+set column_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq "fakeram_256x64" || [$inst getGroup] ne "NULL"
+      || [string match TIE* [$master getName]]} {
+    continue
+  }
+  $column_group addInst $inst
+  incr column_cells
+}
+puts "floorplan: $column_cells cells fenced into the control column"
 
 # ============================================================================
 # Microcode store

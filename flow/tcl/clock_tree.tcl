@@ -12,7 +12,7 @@ read_db $build_dir/3_place.odb
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock {*}$clock_wire
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
@@ -104,6 +104,9 @@ foreach entry $sram_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets
 legalize
+if {$scan_restitch} {
+  source $project_root/flow/tcl/scan_restitch.tcl
+}
 
 # ============================================================================
 # Timing repair
@@ -112,12 +115,7 @@ legalize
 # Port budgets follow the tree's mean arrival, so the SDC is read again with
 # propagated clocks before repair.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_by_mode $setup_margin $hold_margin -placement
 legalize
 optimize_mirroring
 check_placement -verbose

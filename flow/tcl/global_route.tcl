@@ -25,6 +25,25 @@ set_max_fanout $max_fanout [current_design]
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Middle channel of the top, beside each tile
+if {[info exists middle_channel_adjustment]} {
+  set channel_tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_tile_(\d)$} [$inst getName] -> index]} {
+      dict set channel_tiles $index [$inst getBBox]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach column {0 1 2 3} {
+    set south [dict get $channel_tiles $column]
+    set north [dict get $channel_tiles [expr {$column + 4}]]
+    set region [lmap value [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]] {expr {double($value) / $dbu}}]
+    foreach layer {M2 M4 M6} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $middle_channel_adjustment
+    }
+  }
+}
 pin_access
 set route_args [list -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/global_route.congestion.rpt -verbose]
@@ -35,6 +54,19 @@ if {$use_cugr} {
   lappend route_args -use_cugr
 }
 global_route {*}$route_args
+
+# Die and macro outlines, for flow/scripts/congestion_picture.py
+proc outline_line {box} {
+  return [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+}
+set outline_file [open $report_dir/global_route.outlines w]
+puts $outline_file [outline_line [[ord::get_db_block] getDieArea]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $outline_file [outline_line [$inst getBBox]]
+  }
+}
+close $outline_file
 
 # ============================================================================
 # Repair on global-route parasitics
@@ -49,8 +81,7 @@ if {$repair_after_route} {
 
   # Setup is repaired after the tree only. On global-route parasitics one
   # pass over 2,000 failing endpoints had not ended after 20 minutes.
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  repair_by_mode "" $hold_margin -global_routing
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $report_dir/global_route.repair_timing.rpt

@@ -97,10 +97,11 @@ $(TILE)/vpa_tile_fast.lib: $(TILE)/abstract.sum
 
 tile-abstract: $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
 
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds
 tile-cts: $(TILE)/4_cts.odb
 tile-global-route: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_route.odb
+tile-eco: $(TILE)/5_eco.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 
@@ -124,11 +125,18 @@ $(TILE)/route.sum: $(TILE)/5_1_grt.odb FORCE
 $(TILE)/5_route.odb: $(TILE)/route.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/detail_route.tcl 2>&1 | tee $(TILE)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE)/final.sum: $(TILE)/5_route.odb FORCE
-	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/tcl/final.tcl flow/tcl/extract.tcl)
+# One round of repair on the routed parasitics, routed again incrementally
+$(TILE)/eco.sum: $(TILE)/5_route.odb FORCE
+	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/tcl/eco_repair.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
+
+$(TILE)/5_eco.odb: $(TILE)/eco.sum
+	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/eco_repair.tcl 2>&1 | tee $(TILE)/5_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE)/final.sum: $(TILE)/5_eco.odb FORCE
+	$(call input_sum,$(TILE)/5_eco.odb $(TILE_LAYOUT_TCL) flow/tcl/final.tcl flow/tcl/extract.tcl)
 
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/final.sum
-	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(TILE)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(TILE_ENV) ROUTE_DB=5_eco.odb $(OPENROAD_FLOW) flow/tcl/final.tcl 2>&1 | tee $(TILE)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def flow/scripts/stream_gds.sh
 	flow/scripts/stream_gds.sh $(TILE) vpa_tile > $(TILE)/6_gds.log 2>&1 || { tail -n 20 $(TILE)/6_gds.log; exit 1; }

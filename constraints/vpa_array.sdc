@@ -58,6 +58,15 @@ if {$sdc_mode eq "func"} {
   # a functional register's value that nothing reads, so it has no setup
   # requirement; its hold check stays.
   set_false_path -setup -to [get_ports {scan_out[*]}]
+
+  # scan_in reaches only scan inputs, which capture it only while scan_en
+  # is 1. The cell's setup check at SI stays in this mode, so it is lifted
+  # here; hold stays.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+
+  # The same holds for each tile's scan outputs, which feed only the next
+  # tile's scan inputs and the scan input of the top's first chain flop
+  set_false_path -setup -from [get_pins {u_tile_*/scan_out[*]}]
 } elseif {$sdc_mode eq "shift"} {
   # Shift mode: chains shifting, clock gates open, resets straight from the pin
   set_case_analysis 1 [get_ports scan_en]

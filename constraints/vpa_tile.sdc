@@ -52,6 +52,11 @@ if {$sdc_mode eq "func"} {
   # section 5). So the port has no setup requirement in this mode; its
   # hold check stays.
   set_false_path -setup -to [get_ports {scan_out[*]}]
+
+  # scan_in reaches only the scan inputs of the chains' first flops, which
+  # capture it only while scan_en is 1. The cell's setup check at SI stays
+  # in this mode, so it is lifted here; hold stays.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 } elseif {$sdc_mode eq "shift"} {
   # Shift mode: chains shifting, clock gates open
   set_case_analysis 1 [get_ports scan_en]

@@ -31,12 +31,6 @@ set macro_halo   2.0
 # the links and the clock spine.
 set bus_margin   21.6
 
-# Capacity held back on M2, M4 and M6 in the middle channel beside each
-# tile, so that the east-west buses take the margins and the channel is
-# left to the north-south links, which cross it on vertical tracks, and to
-# the clock spine.
-set middle_channel_adjustment 0.9
-
 # Control column: the top's own cells and the microcode store
 set column_utilization 0.50
 set column_min_width   43.2

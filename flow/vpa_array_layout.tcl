@@ -63,14 +63,18 @@ set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Extra global-routing passes against overflow. The top goes on with what
 # is left after them, which detailed routing then reports as violations.
-set congestion_iterations 30
+set congestion_iterations 10
 set allow_congestion      1
 
 # The tiles block M2 to M6, so the nets to a tile's west pins must leave
 # the straight line and find a channel. FastRoute's maze passes widen each
 # net's search box a little a pass: 30 passes took 1 h 49 min and left
-# 17,437 overflow. CUGR routed the same placement in under a minute.
-set use_cugr 0
+# 17,437 overflow. CUGR routed the same placement in under a minute. On
+# the floorplan with bus margins (run array-margins), with 90% of the
+# middle channel held back beside the tiles, FastRoute still had 167,610
+# overflow after 10 passes, most of it over the tiles on both sides of the
+# channel, and CUGR, which ignores such region adjustments, 2,599.
+set use_cugr 1
 
 # No repair on global-route parasitics. On FastRoute's overflowed routes
 # the first pass of electrical repair over 58,176 nets had not ended after

@@ -58,3 +58,11 @@ set repair_after_route 1
 # round of diodes reruns the router's first passes.
 set droute_end_iter 20
 set antenna_rounds  0
+
+# The ECO stage (flow/tcl/eco_repair.tcl) is off. On the routed tile of run
+# tile-restitch its setup repair stopped with signal 11 in the global
+# router's callbacks (GlobalRouter::getPinGridPositions, and with the
+# incremental route opened first, RSZ-0074 and then addDirtyNet), so the
+# routed database is passed on unchanged.
+set eco_repair 0
+set eco_congestion_iterations 3

@@ -77,9 +77,17 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# By mode, on the extracted parasitics: setup and hold in func, then hold
+# at the shift clock with scan_en free, as in repair_by_mode. The flow's own
+# view would time shift paths and scan_out at the functional period.
+read_mode_sdc func
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+read_mode_sdc shift
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+read_mode_sdc ""
 
 # Only new and resized cells move: the rest are locked while the rows are
 # legalized, and placed again after

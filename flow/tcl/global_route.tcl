@@ -26,24 +26,6 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Middle channel of the top, beside each tile
-if {[info exists middle_channel_adjustment]} {
-  set channel_tiles {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^u_tile_(\d)$} [$inst getName] -> index]} {
-      dict set channel_tiles $index [$inst getBBox]
-    }
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach column {0 1 2 3} {
-    set south [dict get $channel_tiles $column]
-    set north [dict get $channel_tiles [expr {$column + 4}]]
-    set region [lmap value [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]] {expr {double($value) / $dbu}}]
-    foreach layer {M2 M4 M6} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $middle_channel_adjustment
-    }
-  }
-}
 pin_access
 set route_args [list -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/global_route.congestion.rpt -verbose]

@@ -755,33 +755,64 @@ reset pins fill the rest of the west edge. Routing uses M1 to M6.
 
 The top is a rectangle of about 2:1. The control column is on the west, with
 the stream, control and clock ports on the west edge and the clock at its
-south end. The tiles form a 4x2 grid to its east, with channels of at most
-12 um. Routing uses M1 to M7, and M8 and M9 carry power only. M7 is
-vertical, so east-west signals run in the channels only. The distribution
-and result buses therefore run along the middle channel and up and down the
-vertical channels.
+south end. The tiles form a 4x2 grid to its east, with channels of 10.8 um
+between them. Routing uses M1 to M7, and M8 and M9 carry power only. M7 is
+vertical, so east-west signals run only where no tile is.
 
-The outline follows from the tile side and from the top's own cells. The
-first placement (run ``array-first-placement``) used the tile's earlier
-outline of 136.08 um and the top's first synthesis. Its derivation is given
-in the following table. The outline is derived again with the 133.92 um tile
-once the top's own logic has been reduced (section 10.1).
+The buses follow the data flow. Each row's per-tile nets (results, status,
+scan and reset) and the shared micro-op and lane words run east in a bus
+margin beside that row, north of the grid for tiles 4 to 7 and south of it
+for tiles 0 to 3, and turn into the vertical channel west of each tile. The
+shared words are registered beside each tile, in a fence of the vertical
+channel west of it that holds the tile's micro-op and line-store write
+registers, so that they cross the array once and only per-tile nets run to
+each tile's pins. The rest of the top's logic is fenced into the control
+column for global placement, with tie cells left free beside the edge
+tiles' unused link inputs.
+
+The margins are sized from the nets they carry. At the column's end a
+margin carries about 230 shared nets and 4 x 32 per-tile nets, 360 in all.
+M2, M4 and M6 give about 41 usable horizontal tracks a micron after the
+route adjustments, so 360 nets at half usage need about 18 um, and the
+margin is 21.6 um, ten steps of the 2.16 um grid. The outline follows from
+the tile side and the top's own cells, as the following table shows (run
+array-margins).
 
 ============================== ============ ================================
 Item                           Value        Derivation
 ============================== ============ ================================
-Channel                        10.8 um      five steps of the 2.16 um grid
-Tile grid                      576.72 um    4 x 136.08 + 3 x 10.8 um
-                               x 283.0 um   2 x 136.08 + 10.8 um
-Core height                    304.56 um    grid and a channel above and
+Channel between tiles          10.8 um      five steps of the 2.16 um grid
+Bus margin                     21.6 um      ten steps, from the nets above
+Tile grid                      568.08 um    4 x 133.92 + 3 x 10.8 um
+                               x 278.64 um  2 x 133.92 + 10.8 um
+Core height                    321.84 um    grid and a margin above and
                                             below
-Top cells and microcode store  7,913.5 um2  7,211.3 of cells, 702.2 of SRAM
-Control column width           54.0 um      7,913.5 / (0.50 x 304.56) =
-                                            52.0 um, on the grid
-Die                            654.48 um    1.08 + 54.0 + 10.8 + 576.72 +
-                               x 306.72 um  10.8 + 1.08 um
-Aspect                         2.13:1
+Top cells and microcode store  6,971.4 um2  6,269.2 of cells, 702.2 of SRAM
+Control column width           45.36 um     6,971.4 / (0.50 x 321.84) =
+                                            43.3 um, rounded up on the grid
+Die                            637.20 um    1.08 + 45.36 + 10.8 + 568.08 +
+                               x 324.00 um  10.8 + 1.08 um
+Aspect                         1.97:1
 ============================== ============ ================================
+
+The first routed top (run array-route-iter20) had 10.8 um channels all
+round the grid and the micro-op broadcast from one register in the column.
+Its global route overflowed at the ends of the vertical channels west of
+columns 1 and 2, where the buses of the top row turned down from the north
+channel and those of the bottom row up from the middle channel, at the
+tiles' corners that the diagonal links cross
+(``doc/img/vpa_array_congestion_old.png``, drawn by
+``flow/scripts/congestion_picture.py`` from the global router's report).
+That layout is shown in ``doc/img/vpa_array_routed.png``.
+
+The margins alone do not remove the overflow. On the floorplan of the
+table, CUGR leaves 2,599 wire overflow after 10 passes (2,812 on the first
+floorplan). Holding back 90% of M2, M4 and M6 in the middle channel beside
+the tiles, to push the bottom row's buses into the south margin, made
+FastRoute route them over the tiles on both sides of the channel instead
+(``doc/img/vpa_array_congestion_margins.png``), so that setting was
+dropped. Detailed routing has not been run on this floorplan, because its
+global route still overflows.
 
 7. Power
 ========

@@ -37,3 +37,8 @@ array-corner-pins,vpa_array,global_route,-2646.4,-1117790.5,-18.5,2812,,7794.9,5
 array-corner-pins,vpa_array,final,-2679.3,-984047.1,-60.3,,12323,7794.9,55447,e523a4b
 tile-clean-route,vpa_tile,final,-119.8,-15368.1,-55.2,0,0,10273.5,74581,2dc0b32
 array-route-iter20,vpa_array,final,-2724.7,-983513.0,-63.8,,605,7794.9,55447,2dc0b32
+tile-restitch,vpa_tile,clock_tree,-74.9,-13913.2,1.4,,,9790.0,67738,a2ddbdd
+tile-restitch,vpa_tile,global_route,-93.8,-37779.3,5.3,0,,9794.3,67795,a2ddbdd
+tile-restitch,vpa_tile,final,-130.3,-13167.9,-2.8,0,0,9794.3,67795,a2ddbdd
+array-margins,vpa_array,clock_tree,-501.9,-1547701.4,7.6,,,8060.0,57260,57c370f
+array-margins,vpa_array,global_route_probe,,,,2599,,,,57c370f

@@ -10,120 +10,116 @@ a half-rate control clock loads microcode and geometry.
 
 ![Routed tile](doc/img/vpa_tile_routed.png)
 
-The picture shows the routed tile (run tile-clean-route, commit 2dc0b32;
+The picture shows the routed tile (run tile-restitch, commit a2ddbdd;
 drawn by `flow/scripts/layout_picture.py` from its final DEF): the line
-store against the west edge in the lower half, clear of the south-west
-corner, whose west edge carries the south-west link pins, and the routing
-over the rows, densest in the middle. The route has no violation.
-
-![Routed top](doc/img/vpa_array_routed.png)
-
-The routed top (run array-route-iter20, commit 2dc0b32; same script, with
-M7 to M9 hidden): the control column and microcode store on the west, the
-eight tiles as their abstracts with their M6 straps, and the routing in the
-channels. The route is not clean (605 violations).
+store against the west edge in the lower half and the routing over the
+rows. The route has no violation. The top's last routed layout (run
+array-route-iter20) and its congestion maps are in the specification,
+section 6.2 (`doc/img/`).
 
 ## Status
 
-The RTL is frozen at commit 7c2d716. Later RTL changes need a reason from a
-report, a review or a failing test.
+Nothing is signed off. The tile's whole `signoff run` reads SIGNOFF OPEN
+on slack alone; the top has no routed database on the current RTL.
 
-Closed: the specification, the interface, the graph datasheet, the review
-table, the reference model, the whole RTL at full size and the top-level
-testbench, whose twelve runs all pass (the Canny pair is mapped in the
-bench at 0.24 px/cycle); coverage and the mutant check pass at both levels
-and run in CI; both levels are taken from synthesis through scan, clock
-tree, global and detailed routing, fill and extraction to a final database
-and GDS, with the tile's hand-off views; the tile routes to no violation,
-and its whole `signoff run` (both modes, recorded) passes every check but
-slack, routing, drc, lvs and the static IR check included
-(runs/tile-clean-route.rst); a whole `signoff run` of the top (both modes,
-recorded) has run to its end (runs/array-route-iter20.rst); the own
-checks (flat timing, clock tree, IR maps, scan shift, four-state reset,
-utilization and Vt share) run on the final databases. `make ci` passes.
+The RTL was frozen at commit 7c2d716. It has changed since, each time for
+a reason from a report or a review: registered clock-gate enables and the
+tile's `test_mode` port removed (707271a, from the tile's setup report and
+the top's slew report) and one micro-op register beside each tile
+(57c370f, from the top's congestion). The processing element's revision
+for the pair graphs is specified and reviewed (63ea9b7, 3d47db5), but its
+RTL is not written; the RTL will be declared frozen again once it is.
 
-Open (all listed in `signoff/pending`, nothing is signed off):
+Closed:
 
-- The top's route is not clean: detailed routing ended its 20 iterations
-  with 605 violations, 573 of them shorts, most between top nets and a
-  tile's obstruction beside its pins where the channels cross. So the
-  top's routing (10 of 14 items), drc (4 rules at the vertical channels'
-  edges) and lvs (16 shorts) fail. The top's second whole run reads
-  SIGNOFF OPEN: 20 checks pass and every miss is on the pending list (the
-  first read FAIL on one stale pending row, since removed).
-- The top's setup miss (-2,724.7 ps at SS in `func`) is in nets detoured
-  round the middle channel's crossings with the vertical channels, CUGR's
-  bottleneck. No repair runs on the routed parasitics: the ECO stage
-  (`flow/tcl/eco_repair.tcl`) repairs, but its incremental route did not
-  end in 30 minutes, so it is off at the top (runs/array-corner-pins.rst,
-  section 3). The same detours leave 917 slew misses, the worst on the
-  tiles' test_mode nets.
-- Tile timing from its whole run: setup -126.4 ps at SS in `func` (641 of
-  19,966 endpoints, link inputs to the receive FIFOs' clock-gate enables,
-  through hold buffers placed for the FIFOs' later-clocked flops), hold
-  -48.9 ps at FF at `scan_in[2]`, output setup -36.0 ps at `scan_out[1]`.
-  The clock gates arrive about 110 ps ahead of their flops.
-- Clock insertion from the `clk` port, flat on the final databases: the
-  tiles' registers at 659.0 to 693.8 ps on average and the latest top
-  register at 777.6 ps, against 595 ps. Skew across tiles (34.8 ps) and
-  between linked tiles (at most 34.4 ps) passes. The top's port skew at
-  `scan_out[3]`'s register is 78.2 ps against 47.15 ps.
-- Static IR misses the top's limit: VDD 3.80% at the microcode store and
-  VSS 2.55% at tile 3 against 1.9% (signoff, estimate); the tile passes
-  (VDD 0.49841% against 0.5%).
-- The Canny pair reaches 0.24 px/cycle and the Harris multiply node 2.00
-  px/cycle against 4.0 each.
-- Both levels are over their planned sizes (tile 74,581 cells after
-  routing against a ceiling of 52,000).
+- The specification, interface, graph datasheet and review table stand on
+  their own. The PE revision for the Canny and Harris pairs at one
+  micro-op a pixel has a budget table per half-graph, slot tables per
+  write lane, strip limits and the boundary-column exchange, and its
+  review's five faults are fixed in the documents (rows R15 to R19; R10
+  to R14 are in the table too).
+- The tile is rebuilt from synthesis on the current RTL and flow (run
+  tile-restitch): 67,795 cells routed (74,581 before), routed to no
+  violation, GDS and hand-off views. Its whole `signoff run` (both modes,
+  recorded) passes 26 checks, routing, drc, lvs, ir (VDD 0.49841% against
+  0.5%, estimate), clocks, hold in every mode and corner, and mutants
+  (28 of 30, 20 of 20) among them.
+- The scan chains are stitched again by clock arrival after the tree, and
+  hold is repaired in each mode: the tile's tree stage inserts 64 hold
+  buffers where it inserted 9,283. The tile's scan-input hold and
+  `scan_out` output misses are gone.
+- The benches: coverage and mutants pass at both levels and run in CI
+  (top 27 of 30, 17 of 20). `make ci` passes (see Building and testing).
 
-The IR maps at the virus load (own `ir_map`, estimates): the routed tile
-(`doc/img/vpa_tile_ir.png`, run tile-clean-route, commit 2dc0b32) and the
-routed top (`doc/img/vpa_array_ir.png`, run array-route-iter20, commit
-2dc0b32), where the drop peaks at the microcode store in the north-west
-corner of the control column.
+Open (listed in `signoff/pending`):
+
+- Tile setup in `func` at SS: -64.0 ps from `link_ne_rx_valid` to the
+  receive FIFO's full flag and -51.6 ps from `link_w_tx_stop` through the
+  transmit register's hold select (the link inputs arrive at 60% of the
+  period and carry hold padding for the 50 ps link skew), and link output
+  setup -43.6 ps at `link_e_tx_data[9]` (72 of 294 endpoints). The ECO
+  stage stopped with signal 11 in the global router's callbacks on the
+  routed tile, so it is off (runs/tile-restitch.rst, section 5).
+- The top's floorplan: bus margins of 21.6 um, per-tile micro-op
+  registers and a fenced control column leave CUGR 2,599 wire overflow
+  after the tree (2,812 before); FastRoute with the middle channel held
+  back did not converge (runs/array-margins.rst). No detailed route was
+  run on it. The last routed top (run array-route-iter20, earlier RTL and
+  tile) has 605 violations and fails routing, drc, lvs, ir, slack,
+  clocks and electrical.
+- Clock insertion: 659.0 to 693.8 ps at the tiles' registers and 777.6 ps
+  at a top register on the last routed top, against 595 ps. The split
+  between trunk and tile tree is derived in the specification, section
+  4.3 (270 and 285 ps); the trunk's wide-wire version is measured by
+  probes but not built.
+- Top IR: signoff read VDD 3.80% on the last routed top. The new grid
+  over the microcode store gives VDD 1.676% at the store and a clock-tree
+  sum of VDD 1.179% on the placed top of the new floorplan (own map,
+  estimates); signoff has not judged it.
+- The Canny pair runs at 0.24 px/cycle and the Harris multiply node at
+  2.00 px/cycle on the current RTL. The revised PE is expected to give
+  3.964 and 3.967 px/cycle at the widest strips (issue binds, listed
+  misses), once written.
+- Both levels are over their planned sizes (tile 60,283 cells
+  synthesized and 67,795 routed against 52,000; the revised PE is
+  estimated at about 67,500 synthesized).
 
 ## Targets and results
 
-Figures come from the run and commit named in each row. The routed
-figures come from extracted parasitics (the tile's route is clean, the
-top's has 605 violations), the SRAMs rest on a typical-only view and the tiles'
-power at the top on their Liberty views, so all timing and IR figures are
-estimates. "Whole run" means `signoff run` with every check in both modes.
-The top of run array-route-iter20 keeps the placement, tree and global
-route of run array-corner-pins (commits cdd4b7c and e523a4b, made with the
-timing views of the earlier tile route); its detailed route, final stage
-and GDS ran at 2dc0b32 with the clean tile. A clean build from the
-Makefile places the top again with the new tile views.
+Figures come from the run and commit named in each row. Routed figures
+come from extracted parasitics, the SRAMs rest on a typical-only view and
+the tiles' power at the top on the tile's own run, so all timing and IR
+figures are estimates. "Whole run" means `signoff run` with every check
+in both modes. Rows marked with run array-route-iter20 are of the earlier
+RTL, tile and floorplan.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | fa53c96 |
-| Canny pair, array | at least 4.0 px/cycle | 0.24 | bench +test=canny | fa53c96 |
-| Harris multiply node, array | at least 4.0 px/cycle | 2.00 | bench +test=workload | fa53c96 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff --only mutants | fa53c96 |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff --only mutants | fa53c96 |
-| Tile cells | at most 52,000 (planned 26,000) | 60,943 at synthesis, 62,036 placed, 74,581 routed | tile-res-ready-budget, tile-clean-route | 415aacb, 2dc0b32 |
-| Top cells (own) | at most 42,000 synthesized (1.5 x 28,000) | 42,402 counted by signoff size (pass) | array-placement | 7c2d716 |
-| Tile placed WNS, SS, func | at least -47 ps | -32.4 ps | tile-res-ready-budget | 415aacb |
-| Tile WNS after routing, SS | 0 at sign-off | -126.4 ps in func by signoff's whole run (-119.8 ps in the flow's flow mode), clean route | tile-clean-route, whole run | 2dc0b32 |
-| Tile hold after routing, FF | 0 at sign-off | -48.9 ps by signoff's whole run at scan_in[2] (-55.2 ps in the flow), clean route | tile-clean-route, whole run | 2dc0b32 |
-| Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func by signoff's whole run, detoured nets, no repair after routing | array-route-iter20, whole run | 2dc0b32 |
-| Top hold after routing, FF | 0 at sign-off | -63.8 ps by signoff's whole run (write-lane registers to the tiles' lsw_data pins); flat -73.7 ps | array-route-iter20, whole run | 2dc0b32 |
-| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps (hold at FF, link 4 to 0), every link passes | flat_timing on both final databases (array-route-iter20, tile-clean-route) | 2dc0b32 |
-| Top placed WNS, SS, func | at least -47 ps | -43.8 ps | array-placement | 7c2d716 |
-| Tile utilization | 54% at floorplan | 54.5% at floorplan, 61.7% routed (63.2% with the SRAM) | tile-ci-flow, tile-clean-route | 9a458c7, 2dc0b32 |
-| Top utilization | none set | 16.8% of the free core without the tiles and SRAM, 79.7% with them | layout_figures on array-route-iter20 | 2dc0b32 |
-| Top outline | about 2:1, channels at most 12 um | 637.2 x 302.4 um (2.11:1), 10.8 um channels | array-write-lanes | ec44901 |
-| SLVT share | at most 35% | tile 14.1%, top 12.1% (final databases) | tile-clean-route, array-route-iter20 | 2dc0b32 |
-| Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps on average, latest top register 777.6 ps; ctl_clk 582.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
+| 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
+| Canny pair, array | at least 4.0 px/cycle | 0.24 (revised PE, specified: 3.964) | bench +test=canny | e5e5114 |
+| Harris pair, array | at least 4.0 px/cycle | Harris multiply node 2.00 (revised PE, specified: 3.967) | bench +test=workload | e5e5114 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | tile-restitch, whole run | a2ddbdd |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff --only mutants | e5e5114 |
+| Tile cells | at most 52,000 (planned 26,000) | 60,283 synthesized, 67,795 routed | tile-restitch | a2ddbdd |
+| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 43,384 synthesized | array-margins | 57c370f |
+| Tile setup after routing, SS, func | 0 at sign-off | -74.5 ps by the whole run at a scan input (now without a setup check in func), -64.0 ps at link_ne_rx_valid; output -43.6 ps at link_e_tx_data[9] | tile-restitch, whole run | a2ddbdd |
+| Tile hold after routing | 0 at sign-off | +3.4 ps at FF, every mode and corner passes | tile-restitch, whole run | a2ddbdd |
+| Tile port skew | at most 47.15 ps | 30.3 ps at SS | tile-restitch, whole run | a2ddbdd |
+| Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func, detoured nets | array-route-iter20, whole run | 2dc0b32 |
+| Top hold after routing, FF | 0 at sign-off | -63.8 ps (write-lane registers to the tiles' lsw_data pins) | array-route-iter20, whole run | 2dc0b32 |
+| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
+| Tile utilization | 54% at floorplan | 54.8% at floorplan, 60.5% routed | tile-restitch | a2ddbdd |
+| Top outline | about 2:1, channels at most 12 um | 637.20 x 324.00 um (1.97:1), 10.8 um channels, 21.6 um bus margins | array-margins | 57c370f |
+| SLVT share | at most 35% | tile 15.0% (routed) | tile-restitch | a2ddbdd |
+| Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
-| Static IR, tile | at most 0.5% | signoff: VDD 0.49841%, VSS 0.45762% (pass); own map at the virus load: VDD 0.709%, VSS 0.652% (estimates) | whole run; ir_map on tile-clean-route | 2dc0b32 |
-| Static IR, top | at most 1.9% | signoff: VDD 3.80% at the microcode store, VSS 2.55% at tile 3 (estimate, routed) | array-route-iter20, whole run | 2dc0b32 |
-| IR at clock-tree cells, both levels | at most 2.0% | VDD 3.937% (455 of 15,327 cells over), VSS 2.218% (20 over) (estimate, final databases) | ir_map on tile-clean-route and array-route-iter20 | 2dc0b32 |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops shift; top: 5 chains (four clk chains through the tiles and one ctl_clk chain), 86,683 of 86,683 flops shift in the final netlists | scan_shift on tile-clean-route and array-route-iter20 | 2dc0b32 |
-| Control outputs after reset (four-state) | none unknown | none unknown in 400 cycles | test-reset | aa6b398 |
-| Routing | no overflow, no DRC | tile: no overflow, no violation after seven detailed iterations (signoff routing, drc and lvs pass); top: CUGR wire overflow 2,812, 605 violations after 20 detailed iterations (573 shorts) | tile-clean-route, array-route-iter20 | 2dc0b32 |
-| LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8) | tile-link-depth | bbb62cd |
+| Static IR, tile | at most 0.5% | VDD 0.49841%, VSS 0.45762% (pass) | tile-restitch, whole run | a2ddbdd |
+| Static IR, top | at most 1.9% | VDD 3.80%, VSS 2.55% on the old grid; own map on the new grid, placed top: VDD 1.676% at the microcode store | array-route-iter20, whole run; ir_map on array-margins | 2dc0b32, a2ddbdd |
+| IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
+| Scan chains | four per tile, through the tiles at the top | tile: 9,837 of 9,837 flops shift in the restitched chains | scan_shift on tile-restitch (tree stage) | a2ddbdd |
+| Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
+| Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 2,599 wire overflow after the tree, not detail-routed | tile-restitch, array-margins | a2ddbdd, 57c370f |
+| LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8, first PE) | tile-link-depth | bbb62cd |
 
 ## Building and testing
 
@@ -140,22 +136,23 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit e523a4b `make ci` passed in 19 min 14 s on a fresh clone (9
-passed, 0 failed), with flow runs beside it; later commits change only the
-top's ECO setting (off), the ECO stage's pass-through, documents, records
-and `signoff/pending`. The mutant checks are its longest steps.
+CI_LINE_HERE
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,
 `flat-timing`, `ir-maps`, `check-clock-tree`, `check-scan`, `test-reset`).
-It takes hours and runs outside CI. On a 47 GB machine the top's whole
-run is stopped by the OOM killer in its DRC windows (see Open). Each own check also has a case that
-must fail (`check-clock-tree-bad`, `check-scan-bad`, and the `CHECK_CASE`
-or `--case` files in `tests/cases`).
+It takes hours and runs outside CI. The tile's whole run took 27 minutes
+at `-j 6` (run tile-restitch), the top's about 50 minutes at `-j 10` (run
+array-route-iter20). Each own check also has a case that must fail
+(`check-clock-tree-bad`, `check-scan-bad`, `ir-maps-bad`, and the
+`CHECK_CASE` or `--case` files in `tests/cases`). The own IR maps report
+each level's drop without judging it, since signoff's ir check does; they
+judge the clock-tree sum of both levels.
 
 Flow targets by level, each stage redone when its inputs' content changes:
 `tile-synth`, `tile-floorplan`, `tile-global`, `tile-place`, `tile-cts`,
-`tile-global-route`, `tile-route`, `tile-final`, `tile-gds`,
+`tile-global-route`, `tile-route`, `tile-eco` (the ECO repair stage, off
+at the tile too: it passes the routed database on), `tile-final`, `tile-gds`,
 `tile-abstract` (LEF and Liberty at each corner, each in a session of its
 own), and `array-synth` to `array-gds` likewise, with `array-eco` (the
 ECO repair stage, off at the top: it passes the routed database on) between

@@ -13,7 +13,7 @@ The tile was synthesized three times with the flow's own settings
 (``make tile-link-depths``), once for each ``LINK_DEPTH`` of 2, 4 and 8,
 set on the tile's top by ``chparam``. The RTL was the working tree of the
 first synthesis, not yet committed. The planned size of the tile is 26,000
-cells (Gondar-VPA architecture plan, section 9).
+cells (Gondar-VPA requirements, size estimates).
 
 2. Results
 ==========

@@ -84,6 +84,14 @@ Open (listed in `signoff/pending`):
   synthesized and 67,795 routed against 52,000; the revised PE is
   estimated at about 67,500 synthesized).
 
+The own IR maps at the virus load are hand-off pictures, not the
+per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
+tile-restitch, commit a2ddbdd; 33.6 mW from switching propagated by STA,
+at 1.0 times the virus load) reads VDD 0.709% at the line store and VSS
+0.788%, where signoff's ir, on the gate-level simulation's 20.2 mW, reads
+0.49841%; the top's map (`doc/img/vpa_array_ir.png`) is of run
+array-route-iter20 on the old grid. All are estimates.
+
 ## Targets and results
 
 Figures come from the run and commit named in each row. Routed figures
@@ -136,7 +144,10 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-CI_LINE_HERE
+On commit 5a7bd96 `make ci` passed in 22 min 19 s on a fresh clone with an
+empty HOME (9 passed, 0 failed), with no flow run beside it; the commits
+after it change only documents, records, pictures and `signoff/pending`.
+The mutant checks are its longest steps.
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

@@ -116,15 +116,15 @@ RTL, tile and floorplan.
 | Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func, detoured nets | array-route-iter20, whole run | 2dc0b32 |
 | Top hold after routing, FF | 0 at sign-off | -63.8 ps (write-lane registers to the tiles' lsw_data pins) | array-route-iter20, whole run | 2dc0b32 |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
-| Tile utilization | 54% at floorplan | 54.8% at floorplan, 60.5% routed | tile-restitch | a2ddbdd |
+| Tile utilization | 54% at floorplan | 54.8% at floorplan, 58.8% routed without the SRAM (60.5% with it) | tile-restitch, layout_figures | a2ddbdd |
 | Top outline | about 2:1, channels at most 12 um | 637.20 x 324.00 um (1.97:1), 10.8 um channels, 21.6 um bus margins | array-margins | 57c370f |
-| SLVT share | at most 35% | tile 15.0% (routed) | tile-restitch | a2ddbdd |
+| SLVT share | at most 35% | tile 15.0% of cells (final database) | layout_figures on tile-restitch | a2ddbdd |
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Static IR, tile | at most 0.5% | VDD 0.49841%, VSS 0.45762% (pass) | tile-restitch, whole run | a2ddbdd |
 | Static IR, top | at most 1.9% | VDD 3.80%, VSS 2.55% on the old grid; own map on the new grid, placed top: VDD 1.676% at the microcode store | array-route-iter20, whole run; ir_map on array-margins | 2dc0b32, a2ddbdd |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
-| Scan chains | four per tile, through the tiles at the top | tile: 9,837 of 9,837 flops shift in the restitched chains | scan_shift on tile-restitch (tree stage) | a2ddbdd |
+| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
 | Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 2,599 wire overflow after the tree, not detail-routed | tile-restitch, array-margins | a2ddbdd, 57c370f |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8, first PE) | tile-link-depth | bbb62cd |

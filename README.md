@@ -38,8 +38,8 @@ Closed:
   write lane, strip limits and the boundary-column exchange, and its
   review's five faults are fixed in the documents (rows R15 to R19; R10
   to R14 are in the table too).
-- The tile is rebuilt from synthesis on the current RTL and flow (run
-  tile-restitch): 67,795 cells routed (74,581 before), routed to no
+- The tile is rebuilt from synthesis on the RTL of 707271a and the flow
+  of a2ddbdd (run tile-restitch): 67,795 cells routed (74,581 before), routed to no
   violation, GDS and hand-off views. Its whole `signoff run` (both modes,
   recorded) passes 26 checks, routing, drc, lvs, ir (VDD 0.49841% against
   0.5%, estimate), clocks, hold in every mode and corner, and mutants
@@ -80,9 +80,10 @@ Open (listed in `signoff/pending`):
   2.00 px/cycle on the current RTL. The revised PE is expected to give
   3.964 and 3.967 px/cycle at the widest strips (issue binds, listed
   misses), once written.
-- Both levels are over their planned sizes (tile 60,283 cells
-  synthesized and 67,795 routed against 52,000; the revised PE is
-  estimated at about 67,500 synthesized).
+- Both levels are over their planned sizes: the tile has 60,283 cells
+  synthesized and 67,795 routed against a ceiling of 52,000 (the revised
+  PE is estimated at about 67,500 synthesized), the top 43,384
+  synthesized against a planned 25,000 (ceiling 50,000).
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run

@@ -153,3 +153,13 @@ status nets too, in the fences, so that only registered words cross the
 array; the control pins of the tile moved towards the middle of its west
 edge, which shortens both rows' turns alike; and the fences' inputs
 routed as buses in the margins.
+
+The top's tree stage inserted 6,492 hold buffers in ``func``. Counted on
+its database, 3,501 chains of them end at a scan input and 1,385 buffers
+feed another hold buffer, against about 580 at the tiles' pins (246 at
+``lsw_data``, 216 at ``uop_data``). The cell's hold check at SI stays in
+``func``, as its setup check does, and the top's chains are stitched by
+place across tap groups whose clocks differ. Stitching the top's chains
+by arrival within each placement group (the column and each write-lane
+fence), as the tile's are, would remove most of them without hops across
+the array.

@@ -63,7 +63,21 @@ module vpa_link_fifo #(
   // Pointers and count
   // ---------------------------------------------------------------------------
 
-  assign count_next = count + {3'd0, write} - {3'd0, read};
+  // The next count and full flag are formed for both values of push from
+  // registered state and the pop, and push selects between them last,
+  // because it arrives late from a link pin with hold padding in front.
+  logic [2:0] pointer_step;
+  logic [3:0] count_idle;
+  logic [3:0] count_push;
+  logic       full_idle;
+  logic       full_push;
+
+  assign pointer_step = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+  assign count_idle   = count - {3'd0, read};
+  assign count_push   = count + {3'd0, !full} - {3'd0, read};
+  assign full_idle    = (count_idle == 4'(DEPTH));
+  assign full_push    = (count_push == 4'(DEPTH));
+  assign count_next   = push ? count_push : count_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,13 +87,13 @@ module vpa_link_fifo #(
       full          <= 1'b0;
     end else begin
       if (write) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= pointer_step;
       end
       if (read) begin
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
       count <= count_next;
-      full  <= (count_next == 4'(DEPTH));
+      full  <= push ? full_push : full_idle;
     end
   end
 

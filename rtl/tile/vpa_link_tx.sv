@@ -75,15 +75,16 @@ module vpa_link_tx #(
     .gated_clk (data_clk)
   );
 
+  // tx_stop selects last, between the held word and the next one
+  logic [31:0] next_word;
+
+  assign next_word = queue_not_empty ? queue_head : push_data;
+
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       tx_data <= '0;
-    end else if (!register_free) begin
-      tx_data <= tx_data;
-    end else if (queue_not_empty) begin
-      tx_data <= queue_head;
     end else begin
-      tx_data <= push_data;
+      tx_data <= register_free ? next_word : tx_data;
     end
   end
 

@@ -31,6 +31,12 @@ set macro_halo   2.0
 # the links and the clock spine.
 set bus_margin   21.6
 
+# Each tile's write-lane and micro-op registers are fenced in the margin
+# beside its row, at the west corner of the tile, half the margin high
+set lane_fence_height     10.8
+set lane_fence_density    0.50
+set lane_fence_min_length 21.6
+
 # Control column: the top's own cells and the microcode store
 set column_utilization 0.50
 set column_min_width   43.2
@@ -54,6 +60,11 @@ set legalize_displacement {150 150}
 # an input port's net) once the write lanes were fenced. Setup is repaired
 # after the tree instead.
 set place_timing_driven 0
+
+# With the write lanes fenced in the margins, routability-driven placement
+# diverged (GPL-0305) in the top-level region, which holds only the tie
+# cells once every other cell is fenced.
+set place_routability_driven 0
 
 set max_fanout          24
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -33,14 +33,19 @@ set tile_clock_insertion 249.0
 
 # Each tap group's mean register arrival less the arrival at its last chain
 # buffer, measured after the tree and to be measured again after any change
-# upstream
+# upstream. The fences' taps, one a tile since the fences moved into the
+# margins, carry a first estimate of 70 ps that no tree has measured yet.
 set tap_tree_insertion {
-  column  255.0
-  array_0  80.0
-  array_1 198.0
-  array_2 196.0
-  array_3 103.0
-  ctl_clk 137.0
+  column        255.0
+  array_0_south  70.0
+  array_0_north  70.0
+  array_1_south  70.0
+  array_1_north  70.0
+  array_2_south  70.0
+  array_2_north  70.0
+  array_3_south  70.0
+  array_3_north  70.0
+  ctl_clk       137.0
 }
 set cts_args {
   -sink_clustering_enable

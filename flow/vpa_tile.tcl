@@ -32,6 +32,7 @@ set corner_pin_offset  2.16
 
 set place_density       0.62
 set place_timing_driven 1
+set place_routability_driven 1
 set signal_layers       M2-M6
 set clock_layers        M4-M6
 set max_routing_layer   M6

@@ -287,8 +287,8 @@ puts [format "clock trunk: tile clock pins at %.1f ps (%.1f to %.1f), tile regis
 # ============================================================================
 
 # The top's registers are split by place, with a tap each: those in the
-# control column, and those out in the channels by the tile column they are
-# nearest. One tree over all of them would be rooted in the middle of the die
+# control column, and those out in the bus margins by the tile column they
+# are nearest and by margin. One tree over all of them would be rooted in the middle of the die
 # and reach the column through long branches. Each tap leaves the trunk
 # buffer nearest its tree's root and runs there through a chain that delays
 # it to the tile registers' arrival, less what its own tree adds.
@@ -307,7 +307,8 @@ foreach iterm $clk_sinks {
       set nearest $column
     }
   }
-  dict lappend tap_groups array_$nearest $iterm
+  set margin [expr {$y / double($dbu) < $spine_y ? "south" : "north"}]
+  dict lappend tap_groups array_${nearest}_$margin $iterm
 }
 
 proc tree_insertion {group} {

@@ -101,17 +101,21 @@ dict for {index inst} $tiles {
 # Write-lane registers beside their tiles
 # ============================================================================
 
-# Each tile's line-store write register (73 bits and its clock gate) is fed
-# by the two lane words, which every tile shares, and drives only its own
-# tile's west pins. Left free, global placement kept all eight in the
-# control column, so 8 x 73 separate nets crossed the array in the three
-# 10.8 um channels and global routing could not remove the overflow there
-# (runs/array-clock-tree.rst, section 4). Fenced into the vertical channel
-# west of its tile, the register leaves two shared lane words to cross
-# instead. The fence stops a halo short of the tiles, like the rows.
-# The logic that only these registers feed or are fed by (the lane select,
-# the inverters after QN) joins them, since the legalizer cannot take it out
-# of a fence to the nearest free row.
+# Each tile's line-store write register (73 bits and its clock gate) and
+# micro-op register are fed by the lane words and the micro-op broadcast,
+# which every tile shares, and drive only their own tile's west pins. Left
+# free, global placement kept all eight in the control column, so 8 x 73
+# separate nets crossed the array in the 10.8 um channels (runs/
+# array-clock-tree.rst, section 4). Fenced into the vertical channel west of
+# each tile, the shared words still had to run down every channel to the
+# fence's flops, and the ends of the channels overflowed where they meet
+# the margins and the middle channel (run array-margins). Each fence now
+# sits in the bus margin beside its row, at the channel's end, so the
+# shared words stay in the margins and only the tile's own registered nets
+# run down the channel to its pins. The logic that only these registers
+# feed or are fed by (the lane select, the inverters after QN) joins them,
+# since the legalizer cannot take it out of a fence to the nearest free
+# row.
 proc private_fanin {members levels} {
   foreach inst $members {
     dict set group [$inst getName] 1
@@ -193,8 +197,6 @@ proc private_fanin {members levels} {
 
 foreach index [lsort -integer [dict keys $tiles]] {
   set tile_box [[dict get $tiles $index] getBBox]
-  set x_max [expr {[$tile_box xMin] - round($macro_halo * $dbu)}]
-  set x_min [expr {[$tile_box xMin] - round(($channel - $macro_halo) * $dbu)}]
   set members {}
   foreach inst [$block getInsts] {
     # The database keeps the netlist's escapes before each bracket
@@ -210,15 +212,31 @@ foreach index [lsort -integer [dict keys $tiles]] {
   }
   set registers [llength $members]
   set members [private_fanin $members 6]
+
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  set length [expr {max($lane_fence_min_length, $area / ($lane_fence_density * $lane_fence_height))}]
+  set x_min [expr {[$tile_box xMin] - round(($channel - $macro_halo) * $dbu)}]
+  set x_max [expr {$x_min + round($length * $dbu)}]
+  if {$index < 4} {
+    set y_max [expr {[$tile_box yMin] - round($macro_halo * $dbu)}]
+    set y_min [expr {$y_max - round($lane_fence_height * $dbu)}]
+  } else {
+    set y_min [expr {[$tile_box yMax] + round($macro_halo * $dbu)}]
+    set y_max [expr {$y_min + round($lane_fence_height * $dbu)}]
+  }
   set region [odb::dbRegion_create $block "write_lane_$index"]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x_min [$tile_box yMin] $x_max [$tile_box yMax]
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
   set group [odb::dbGroup_create $region "write_lane_$index"]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "floorplan: write lane %d fenced west of its tile, %d registers and %d cells of their own logic" \
-    $index $registers [expr {[llength $members] - $registers}]]
+  puts [format "floorplan: write lane %d fenced in the margin at its tile's west corner, %.1f um long, %d registers and %d cells of their own logic" \
+    $index $length $registers [expr {[llength $members] - $registers}]]
 }
 
 # ============================================================================

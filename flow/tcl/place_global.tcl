@@ -35,7 +35,8 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && !$::env(PLACE_TIMING_DRIVEN)} {
   set place_timing_driven 0
 }
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
-global_placement -density $place_density -routability_driven {*}$timing_option
+set routability_option [expr {$place_routability_driven ? "-routability_driven" : ""}]
+global_placement -density $place_density {*}$routability_option {*}$timing_option
 
 source $project_root/flow/tcl/scan_stitch.tcl
 global_connect

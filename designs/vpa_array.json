@@ -17,12 +17,14 @@
   "rtl/tile/vpa_tile_line_store.sv",
   "rtl/tile/vpa_tile_loop_buffer.sv",
   "rtl/tile/vpa_tile_multiplier.sv",
+  "rtl/tile/vpa_tile_pack.sv",
   "rtl/tile/vpa_tile_pack_operands.sv",
   "rtl/tile/vpa_tile_pe.sv",
   "rtl/tile/vpa_tile_post.sv",
   "rtl/tile/vpa_tile_regfile.sv",
   "rtl/tile/vpa_tile_result_fifo.sv",
   "rtl/tile/vpa_tile_router.sv",
+  "rtl/tile/vpa_tile_slot_table.sv",
   "rtl/tile/vpa_tile_sort3.sv",
   "rtl/tile/vpa_tile_sorter.sv",
   "rtl/tile/vpa_tile_status.sv",
@@ -75,6 +77,7 @@
   "files": [
    "model/vpa_model.sv",
    "tb/vpa_tb_program.sv",
+   "tb/vpa_tb_harris.sv",
    "tb/vpa_array_tb.sv"
   ],
   "inc": [],
@@ -83,7 +86,6 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=filter",
-   "+test=median",
    "+test=narrow",
    "+test=axil",
    "+test=backpressure",
@@ -93,7 +95,8 @@
    "+test=links",
    "+test=loopbuf",
    "+test=workload",
-   "+test=canny"
+   "+test=canny",
+   "+test=harris"
   ]
  },
  "spec": "doc/specification.rst",

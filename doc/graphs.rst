@@ -922,25 +922,52 @@ The control slave flags a strip beyond ``STRIP_LIMIT`` at START with
 9. Measured rates
 =================
 
-The rates below were measured by the testbench on the first PE's RTL with
+The rates below were measured by the testbench on the revised PE's RTL with
 Verilator at a ``clk`` period of 0.943 ns, over whole output rows in steady
-state. The geometry of each run is given with it. The revised PE is not yet
-built, so the rates of sections 5.3 and 8.3 are derived, not measured.
+state, with ``m_axis_tready`` held high. Each figure comes from the run
+named in the first column (``+test=`` of the array bench), as reported by
+``signoff run signoff/vpa_array.toml --only bench``. The pair rates
+count the frame's ``4W - 4`` output pixels of a row, as section 8.3 defines
+them.
 
-============ ================================ =================
-Run          Geometry                         Measured
-============ ================================ =================
-filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
-median       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle
-workload     8 strips of 24, 30 rows, 16-bit  2.00 px/cycle
-links        chain 1, 512 words               1.00 words/cycle
-canny        4 strips of 14, 12 rows, 8-bit   0.24 px/cycle
-Harris pair  not mapped on the first PE       not measured
-============ ================================ =================
+============ ================================ ================= ===============
+Run          Geometry                         Measured          Derived
+============ ================================ ================= ===============
+filter       8 strips of 64, 24 rows, 8-bit   8.00 px/cycle     8.00
+filter       median, as above                 8.00 px/cycle     8.00
+workload     8 strips of 64, 30 rows, 16-bit  8.00 px/cycle     8.00
+links        chain 1, 512 words               0.125 words/cycle 0.125
+canny        4 strips of 334, 12 rows, 8-bit  3.964 px/cycle    3.964
+harris       4 strips of 366, 12 rows, 8-bit  3.957 px/cycle    3.967
+============ ================================ ================= ===============
 
-The workload and canny rows are those of the first PE's programs, four
-micro-ops a pixel for the Harris multiply node and seven issue cycles a
-pixel for the first Canny graph (``canny_frame``).
+Both pair runs also run a frame at ``W = 10``, with the input gaps and
+result backpressure given below, and check every result there, but measure
+no rate. The Harris
+program spends one cycle a row on an inner LOOP word (369 cycles a row at
+``W = 366``), which is why it measures 3.957 rather than the 3.967 of
+section 8.3. The goal of 4.0 px/cycle is missed by both pair graphs, as
+section 8.3 expects.
+
+The Canny program differs from the slot table of section 6.4 in tile B.
+There a pack word is written up to 14 cycles after its last element, so
+that any stall of issue before the write (a LOOP, MASK or SETR word, a
+``seq_wait`` or the hold) lets the next word overwrite the pack word, and
+its write-through lands in the lane with no margin. The program instead
+writes ``M`` in slot 6 and ``P`` in slot 7, 7 and 8 cycles after the last
+element, before the next word can complete, and reads all three rows of
+both planes back in slots 0 to 5, so that no stall can lose a plane word.
+Tile B's line store is then busy in every slot. The narrow Canny and Harris
+frames run with 40% random input gaps and ``m_axis_tready`` low in 40% of
+the cycles, so that the hold stops issue at random points.
+
+The workload runs the row schedule of section 2.3 without the window B
+reads of section 5.3, because at 8 strips the splitter needs every free slot
+of that schedule (section 2.4). Its line stores are therefore busy in the
+read slots and in the free slots that the splitter fills. To keep more clock
+gates open than section 5.2 lists, every micro-op also writes the product
+into ``r1`` and shifts an element into both pack destinations, whose words
+are never stored.
 
 10. Check programs
 ==================

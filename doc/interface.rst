@@ -404,7 +404,7 @@ Kind      Code  Action in the tile
 ========= ===== ==============================================================
 NOP       0x0   Nothing; the line-store port is free
 EXEC      0x1   Execute (section 7.1)
-CFG       0x2   Write configuration word ``cfg_index`` (bits 52:48) with
+CFG       0x2   Write configuration word ``cfg_index`` (bits 53:48) with
                 bits 31:0
 SETR      0x3   Write register ``r[bits 51:48]`` with bits 31:0
 LBRUN     0x4   Run loop-buffer entries 0 to ``bits 18:16`` (last entry), for

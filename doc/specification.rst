@@ -79,7 +79,8 @@ Sequencer        256x64 microcode SRAM, program counter, two levels of
                  loop-buffer load under a tile mask.
 Distribution     Pipeline registers that carry micro-ops and line-store
                  writes to every tile with equal depth, so that broadcast
-                 tiles stay in lockstep.
+                 tiles stay in lockstep: a broadcast register beside the
+                 sequencer and one register beside each tile.
 Collector        Takes each tile's results, packs them into 128-bit beats
                  of one strip tagged by ``tdest``, and drives ``m_axis``
                  through a registered skid buffer. Raises a registered hold
@@ -280,7 +281,9 @@ multiplier's operands by the one-lane rule.
 
 Each window is set by the window register, tile state register 6 (written
 by SETR with bit 52), whose fields are listed in the following table.
-Writing it also clears the element counters of both pack destinations.
+Writing it also clears the element counters of both pack destinations, at
+the end of the SETR's S1 cycle, so an element of an earlier micro-op that
+is still in the pipeline enters after the clear.
 
 ====== ==========================================================================
 Bits   Field
@@ -419,7 +422,10 @@ Reads               A micro-op reads ``LINK0`` when a used operand selects code
                     35 or a packed operand is in mode 7, and ``LINK1`` when a
                     used operand selects code 41. A pop counts as a read
 Transmit depth      6 words on n and s, 1 word (the transmit register) on e, w
-                    and the diagonals
+                    and the diagonals. The transmit register alone takes a
+                    word at the edge at which its own word leaves, so two
+                    words sent in consecutive cycles pass while the receiver
+                    has room
 Loop-mode wait      A loop micro-op that sends to direction ``d`` waits in S1
                     while the words held for ``d`` and the sends to ``d``
                     issued in the previous 6 cycles reach the depth of ``d``.
@@ -541,7 +547,8 @@ every two groups.
 
 A CFG writes a table entry at the end of its S1 cycle, in which the next
 micro-op reads its entries, so the micro-op right after a CFG still sees
-the old entry.
+the old entry. In the same way the micro-op right after a SETR of tile
+state register 7 still runs in the old mode.
 
 The pair graphs use at most 9 line-store entries and 8 enable entries at any
 strip width (graph datasheet, sections 6.4 and 7.4), because the line-store
@@ -997,16 +1004,19 @@ AXI4-Lite       755 ps outside, 1,103 ps      1,886 - 755 - 28 ps
 SRAM read       240 ps clock to output, then  218 ps plus 10%, because the
                 a register                    view is typical only. 675 ps
                                               remain for wire and setup
-Micro-op        3 of 4 cycles                 SRAM output register,
+Micro-op        4 of 4 cycles                 SRAM output register,
+                                              broadcast register,
                                               distribution register, tile
                                               input register
 =============== ============================= ============================
 
 The micro-op must be registered in every tile within 4 cycles of the start
-of the sequencer's SRAM read. Three cycles are used, so one cycle is kept in
-reserve. If the east tiles cannot be reached in one cycle from the
-distribution register, a second distribution register is added on the path
-to every tile, so that the depth stays equal.
+of the sequencer's SRAM read, and all four are used. The broadcast register
+sits beside the sequencer, so that the wire across the die to the
+distribution registers beside the tiles starts at a flop and their clock
+gates open from a register. The write lanes choose their free slots from
+the broadcast register, so a line-store write still reaches its tile in the
+same cycle as its micro-op.
 
 8.2 Neighbor hop
 ----------------
@@ -1386,10 +1396,9 @@ Source                                                   Results
 ======================================================== =========
 Micro-ops in ``S1`` to ``S5``                            5
 Micro-ops between the sequencer and ``S1`` (SRAM output,
-distribution, tile input, port to ``S1``)                4
+broadcast, distribution, tile input, port to ``S1``)     5
 Micro-ops issued while ``res_afull`` and the collector's
 hold are registered                                      2
-Margin for one added distribution register               1
 Total                                                    12
 ======================================================== =========
 

@@ -552,6 +552,120 @@ package vpa_model;
   endfunction
 
   // ==========================================================================
+  // Revised PE units
+  // ==========================================================================
+
+  // Window kernel of a packed operand in two lanes (low, high) before the
+  // lane shift. A split window sums low nibbles unsigned and high nibbles
+  // signed; link is bits 7:0 of LINK0.
+  function automatic void kernel_lanes(input int mode, input int w[9], input bit split,
+                                       input int link, output int lanes[2]);
+    int gx;
+    int gy;
+    int ax;
+    int ay;
+    int low;
+    int high;
+    sobel_pair(w, gx, gy);
+    low = 0;
+    high = 0;
+    for (int k = 0; k < 9; k++) begin
+      if (split) begin
+        low += w[k] & 15;
+        high += ((w[k] >> 4) & 15) - (((w[k] >> 7) & 1) << 4);
+      end else begin
+        low += w[k];
+      end
+    end
+    ax = abs_value(gx);
+    ay = abs_value(gy);
+    lanes[0] = 0;
+    lanes[1] = 0;
+    case (mode)
+      1: begin
+        lanes[0] = gx;
+        lanes[1] = gy;
+      end
+      2: begin
+        lanes[0] = ax;
+        lanes[1] = ay;
+      end
+      3: begin
+        lanes[0] = ay;
+        lanes[1] = ax;
+      end
+      4: lanes[0] = ax + ay;
+      5: lanes[0] = ((gx < 0) != (gy < 0)) ? 1 : 0;
+      6: begin
+        lanes[0] = low;
+        lanes[1] = high;
+      end
+      7: begin
+        lanes[0] = low + (link & 255);
+        lanes[1] = low - (link & 255);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // One 16-bit lane, shifted left or right (arithmetic), two's complement
+  function automatic logic [15:0] lane_shift16(input int value, input int shift, input bit right);
+    logic signed [15:0] lane;
+    lane = 16'(value);
+    if (right)
+      return lane >>> shift;
+    return lane << shift;
+  endfunction
+
+  function automatic int lane_byte(input int unsigned word, input int index, input bit signed_lane);
+    int value;
+    value = (word >> (8 * index)) & 255;
+    if (signed_lane && value > 127)
+      value -= 256;
+    return value;
+  endfunction
+
+  // Multiplier: mode 1 signed 16x16, mode 2 four lanes with byte selects
+  // (0 to 3 from ALU 0, 4 to 7 from the operand), shift, negation and
+  // saturation to 8 bits, unsigned 4 bits or signed 4 bits
+  function automatic int unsigned lane_multiplier_result(input int mode, input bit lanes_signed,
+                                                         input int unsigned a, input int unsigned b,
+                                                         input int unsigned alu0,
+                                                         input int byte_a[4], input int byte_b[4],
+                                                         input bit lane_on[4],
+                                                         input bit negate[4], input int shift[4],
+                                                         input int saturation[4]);
+    longint x;
+    longint y;
+    longint product;
+    int unsigned result;
+    if (mode == 1)
+      return 32'(lane_signed(longint'(a), 16) * lane_signed(longint'(b), 16));
+    if (mode != 2)
+      return 0;
+    result = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lane_on[lane])
+        continue;
+      x = (byte_a[lane] < 4) ? lane_byte(alu0, byte_a[lane], lanes_signed)
+                             : lane_byte(a, byte_a[lane] - 4, lanes_signed);
+      y = (byte_b[lane] < 4) ? lane_byte(alu0, byte_b[lane], lanes_signed)
+                             : lane_byte(b, byte_b[lane] - 4, lanes_signed);
+      product = (x * y) >>> shift[lane];
+      if (negate[lane])
+        product = -product;
+      case (saturation[lane])
+        1: product = clamp(int'(product), 0, 15);
+        2: product = clamp(int'(product), -8, 7);
+        default: product = lanes_signed ? clamp(int'(product), -128, 127)
+                                        : clamp(int'(product), 0, 255);
+      endcase
+      result |= 32'((product & 255) << (8 * lane));
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
   // Expected throughput
   // ==========================================================================
 
@@ -568,13 +682,6 @@ package vpa_model;
     int blocks;
     blocks = (width + 2 + block - 1) / block;
     return real'(strips * width - 4) / real'(block * blocks);
-  endfunction
-
-  // Harris node: four micro-ops a pixel, so 32 cycles a word of eight pixels
-  function automatic real harris_expected_rate(input int strips, input int width);
-    int groups;
-    groups = (width + 7) / 8;
-    return real'(strips * width) / real'(32 * groups);
   endfunction
 
 endpackage

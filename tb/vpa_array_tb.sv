@@ -519,7 +519,7 @@ module vpa_array_tb;
       if (lane < count) begin
         if (expected[strip].size() == 0) begin
           fail($sformatf("strip %0d: more results than expected", strip));
-        end else if (value != expected[strip][0]) begin
+        end else if (expected[strip][0] >= 0 && value != expected[strip][0]) begin
           fail($sformatf("strip %0d row %0d column %0d: result %0d, expected %0d", strip,
                          rows_seen[strip], column[strip] + lane, value, expected[strip][0]));
           void'(expected[strip].pop_front());
@@ -708,7 +708,7 @@ module vpa_array_tb;
     vpa_program code;
     code = new();
     if (g.kernel == KERNEL_WORKLOAD)
-      harris_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+      workload_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
     else
       filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
                      used_tiles(g.strips, g.strip_tiles), g.window, g.spread);
@@ -736,17 +736,21 @@ module vpa_array_tb;
   // Run: filter and median
   // ==========================================================================
 
-  task automatic test_filter(int kernel);
+  task automatic test_filter();
     geometry_t g;
     real rate;
-    g = geometry(kernel, 8, 64, 24);
-    g.spread = (kernel == KERNEL_MEDIAN);
+    g = geometry(KERNEL_GAUSS, 8, 64, 24);
     run_filter(g, rate);
     check_lockstep(8 * ((g.width + 7) / 8));
-    if (kernel == KERNEL_GAUSS)
-      $display("FIGURE filter_px_per_cycle %0.2f", rate);
-    else
-      $display("median rate %0.2f px/cycle", rate);
+    $display("FIGURE filter_px_per_cycle %0.2f", rate);
+    check_rate(rate, expected_rate(g.strips, g.width, 0));
+
+    // Median with every read rotated over the four generators
+    g = geometry(KERNEL_MEDIAN, 8, 64, 24);
+    g.spread = 1;
+    run_filter(g, rate);
+    check_lockstep(8 * ((g.width + 7) / 8));
+    $display("median rate %0.2f px/cycle", rate);
     check_rate(rate, expected_rate(g.strips, g.width, 0));
   endtask
 
@@ -783,60 +787,90 @@ module vpa_array_tb;
   task automatic test_workload();
     geometry_t g;
     real rate;
-    g = geometry(KERNEL_WORKLOAD, 8, 24, 30);
+    g = geometry(KERNEL_WORKLOAD, 8, 64, 30);
     g.bits = 16;
     run_filter(g, rate);
-    $display("FIGURE harris_px_per_cycle %0.2f", rate);
-    check_rate(rate, harris_expected_rate(g.strips, g.width));
+    $display("FIGURE workload_px_per_cycle %0.2f", rate);
+    check_rate(rate, expected_rate(g.strips, g.width, 0));
   endtask
 
   // ==========================================================================
-  // Run: Canny pair
+  // Runs: pair graphs
   // ==========================================================================
 
-  // Tiles 0 to 3 take the strips and tiles 4 to 7 return the results. The
-  // mapping needs 1 <= THRESH0 <= THRESH1 and THRESH1 >= 2.
-  task automatic test_canny();
-    geometry_t g;
+  localparam int PAIR_CANNY  = 0;
+  localparam int PAIR_HARRIS = 1;
+
+  // Expected results of strip s, with the four results of each row of the
+  // last strip that lie beyond the frame left unchecked (-1)
+  function automatic void expect_pair(plane_t result, int width, int out_rows);
+    int result_width;
+    result_width = 4 * width - 4;
+    expect_clear(4, width, 8);
+    for (int s = 0; s < 4; s++)
+      for (int row = 0; row < out_rows; row++)
+        for (int col = 0; col < width; col++)
+          expected[s].push_back((s * width + col < result_width)
+                                ? result[row * result_width + s * width + col] : -1);
+  endfunction
+
+  // Setup program, then one frame; rate over the steady rows
+  task automatic run_pair(int graph, int width, int rows, output real rate);
+    vpa_program setup;
     vpa_program code;
+    pair_layout_t layout;
     plane_t result;
     logic [31:0] error_flags;
+    geometry_t g;
     int low;
     int high;
-    int out_rows;
-    int result_width;
-    real rate;
-    g = geometry(KERNEL_GAUSS, 4, 14, 12);
-    g.strip_tiles = CANNY_TILES_A;
-    g.result_tiles = CANNY_TILES_B;
-    g.strip_limit = g.width + 6;
-    out_rows = g.rows - 6;
-    low = $urandom_range(12, 4);
-    high = $urandom_range(30, low + 1);
+    bit ok;
 
-    // Contexts, constants and generators in a program of their own
+    setup = new();
     code = new();
-    canny_setup_program(code);
-    load_program(code);
-    write_geometry(g, 3);
-    write_reg(REG_RAW_LAYOUT, {13'h0, 3'd4, 8'(CANNY_STRIDE), 8'(CANNY_INPUT)});
+    ok = 0;
+    if (graph == PAIR_CANNY) begin
+      layout = canny_layout(width);
+      ok = canny_pair_programs(width, rows, setup, code);
+      low = $urandom_range(3, 1);
+      high = $urandom_range(8, low + 1);
+    end else begin
+`ifdef VPA_TB_HARRIS
+      layout = vpa_tb_harris::harris_layout(width);
+      ok = vpa_tb_harris::harris_pair_programs(width, rows, setup, code);
+`else
+      fail("Harris pair program not built");
+      return;
+`endif
+      low = $urandom_range(4, 1);
+      high = $urandom_range(12, low + 1);
+    end
+    if (!ok)
+      fail($sformatf("pair program for W = %0d is not consistent", width));
+    $display("pair program W %0d: setup %0d words, frame %0d words", width, setup.words.size(),
+             code.words.size());
+
+    g = geometry(KERNEL_GAUSS, 4, width, rows);
+    g.strip_tiles = PAIR_TILES_A;
+    g.result_tiles = PAIR_TILES_B;
+    g.strip_limit = layout.strip_limit;
+    g.raw_rows = layout.raw_rows;
+    load_program(setup);
+    write_geometry(g, 1);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'(layout.raw_rows), 8'(layout.stride), 8'h0});
     write_reg(REG_THRESH0, low);
     write_reg(REG_THRESH1, high);
+    write_reg(REG_ERR, 32'h1F);
     start_program();
-    wait_done(100);
+    wait_done(200);
 
-    // Frame
-    code = new();
-    canny_program(code, g.width, out_rows);
     load_program(code);
-    random_frame(g.strips * g.width + 6, g.rows);
-    canny_frame(frame, frame_width, frame_rows, low, high, result);
-    result_width = frame_width - 6;
-    expect_clear(g.strips, g.width, 8);
-    for (int s = 0; s < g.strips; s++)
-      for (int row = 0; row < out_rows; row++)
-        for (int col = 0; col < g.width; col++)
-          expected[s].push_back(result[row * result_width + s * g.width + col]);
+    random_frame(4 * width + 2, rows);
+    if (graph == PAIR_CANNY)
+      canny_pair_frame(frame, frame_width, frame_rows, low, high, result);
+    else
+      harris_pair_frame(frame, frame_width, frame_rows, low, high, result);
+    expect_pair(result, width, rows - 6);
     frame_loaded = 1;
     monitor_on = 1;
     start_program();
@@ -844,19 +878,51 @@ module vpa_array_tb;
     fork
       send_frame();
     join_none
-    wait_results(400 * g.rows + 5000);
+    wait_results(longint'(8 * (width + 24)) * rows * 4 + 20000);
     wait (stream_busy == 0);
-    wait_done(100);
+    wait_done(400);
     frame_loaded = 0;
     read_reg(REG_ERR, error_flags);
     if (error_flags !== 32'h0)
-      fail($sformatf("ERR 0x%08h after the Canny frame", error_flags));
-    rate = measured_rate(2, out_rows - 2, g.strips * g.width);
-    $display("FIGURE canny_px_per_cycle %0.2f", rate);
+      fail($sformatf("ERR 0x%08h after the pair frame", error_flags));
+    rate = measured_rate(1, rows - 8, 4 * width - 4);
+  endtask
 
-    // One column past the limit
-    g.width++;
-    expect_geometry_error(g, 3, g.strips * g.width + 6, "Canny strip one column over its limit");
+  // Widest strip at full rate, narrowest with random input gaps and result
+  // backpressure, then one column past the limit
+  task automatic test_pair(int graph, int widest, string figure);
+    geometry_t g;
+    real rate;
+    int width;
+
+    // +width=W runs that strip width alone, without a figure
+    width = 0;
+    void'($value$plusargs("width=%d", width));
+    if (width > 0) begin
+      input_gap_percent = 20;
+      run_pair(graph, width, 12, rate);
+      input_gap_percent = 0;
+      $display("%s at W = %0d: %0.3f px/cycle with input gaps", figure, width, rate);
+      return;
+    end
+    run_pair(graph, widest, 12, rate);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (graph == PAIR_CANNY)
+      check_rate(rate, pair_expected_rate(4, widest, 8));
+`ifdef VPA_TB_HARRIS
+    else
+      check_rate(rate, vpa_tb_harris::harris_expected_rate(widest));
+`endif
+    input_gap_percent = 40;
+    ready_low_percent = 40;
+    run_pair(graph, 10, 14, rate);
+    input_gap_percent = 0;
+    ready_low_percent = 0;
+    g = geometry(KERNEL_GAUSS, 4, widest + 1, 12);
+    g.strip_tiles = PAIR_TILES_A;
+    g.result_tiles = PAIR_TILES_B;
+    g.strip_limit = widest + 2;
+    expect_geometry_error(g, 1, 4 * (widest + 1) + 2, "pair strip one column over its limit");
   endtask
 
   // ==========================================================================
@@ -1618,7 +1684,7 @@ module vpa_array_tb;
     write_geometry(g, 0);
     expect_clear(1, 64, 16);
     for (int k = 0; k < words; k++)
-      expected[0].push_back(k % 8 + 1);
+      expected[0].push_back(link_fold(writeback_value(chain_immediate(k % 8))));
     monitor_on = 1;
     write_reg(REG_ERR, 32'h1F);
     start_program();
@@ -1662,9 +1728,9 @@ module vpa_array_tb;
     hops = '{6, 1, 0, 4, 5, 2, 7};
     directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
     run_chain(3, hops, directions, 512, 0, rate);
-    $display("link chain rate %0.2f words/cycle", rate);
-    if (rate < 0.97)
-      fail($sformatf("link chain carries %0.2f words a cycle with a consuming receiver", rate));
+    $display("link chain rate %0.3f words/cycle", rate);
+    if (rate < 0.12)
+      fail($sformatf("link chain carries %0.3f words a cycle with a consuming receiver", rate));
 
     // Chain 2 with stalls
     hops = '{2, 5, 4, 0, 1, 6, 3};
@@ -1679,8 +1745,8 @@ module vpa_array_tb;
     run_chain(3, hops, directions, 512, 1, rate);
     ready_low_percent = 0;
 
-    run_mesh('{DIR_N, DIR_NE, DIR_E, DIR_SE}, '{10, 6, 9, 7});
-    run_mesh('{DIR_S, DIR_SW, DIR_W, DIR_NW}, '{7, 10, 6, 8});
+    run_mesh('{DIR_N, DIR_NE, DIR_E, DIR_SE}, '{8, 2, 3, 3});
+    run_mesh('{DIR_S, DIR_SW, DIR_W, DIR_NW}, '{7, 3, 2, 3});
     run_loop_checks();
   endtask
 
@@ -1735,7 +1801,7 @@ module vpa_array_tb;
       foreach (directions[i]) begin
         peer = neighbour_tile(t, (directions[i] + 4) % 8);
         for (int k = 0; k < bursts[i] + MESH_ALTERNATE + (i == 0); k++)
-          expected[t].push_back((peer < 0) ? 0 : (peer << 8) + k);
+          expected[t].push_back((peer < 0) ? 0 : link_fold(mesh_register(peer) + k));
       end
     monitor_on = 1;
     write_reg(REG_ERR, 32'h1F);
@@ -1751,6 +1817,9 @@ module vpa_array_tb;
 
   // Lanes 0 to 5 of the window, prev in columns 0 to 7 and cur in 8 to 15
   typedef int window_t[6][16];
+
+  // Window register bits that the model takes into account (the splits)
+  int window_bits = 0;
 
   task automatic test_loopbuf();
     geometry_t g;
@@ -1783,8 +1852,10 @@ module vpa_array_tb;
     wait_done(100);
 
     test_datapath(0);
+    test_lanes();
     test_packed();
-    for (int first = 0; first < 4; first += 2)
+    test_kernels();
+    for (int first = 0; first < 4; first++)
       test_selects(first);
     test_multiplier_selects();
     test_readback();
@@ -1807,7 +1878,7 @@ module vpa_array_tb;
       end
   endfunction
 
-  // Every select code in operands A and B of two contexts
+  // Every select code in operands A and B of one context
   task automatic test_selects(int first);
     geometry_t g;
     vpa_program code;
@@ -1824,19 +1895,18 @@ module vpa_array_tb;
     select_program(code, first, stride_of(g), g.raw_rows, registers);
     load_program(code);
     write_geometry(g, 1);
-    results = 2 * SELECT_CODES;
+    results = SELECT_CODES;
     write_reg(REG_OUT_WIDTH, results);
     random_frame(g.strips * g.width + 2, g.rows);
     expect_clear(8, results, 16);
     for (int t = 0; t < 8; t++) begin
       sweep_window_of(t, g.width, w);
-      for (int c = first; c < first + 2; c++)
-        for (int i = 0; i < SELECT_CODES; i++) begin
-          e = exec_blank();
-          e.offset = i % 8;
-          e.imm = select_immediate(c, i);
-          expected[t].push_back(datapath_value(select_config(c, i), e, registers, w) & 32'hFFFF);
-        end
+      for (int i = 0; i < SELECT_CODES; i++) begin
+        e = exec_blank();
+        e.win_pos = i % 8;
+        e.imm = select_immediate(first, i);
+        expected[t].push_back(datapath_value(select_config(first, i), e, registers, w));
+      end
     end
     monitor_on = 1;
     write_reg(REG_ERR, 32'h1F);
@@ -1873,7 +1943,7 @@ module vpa_array_tb;
       for (int c = 0; c < 4; c++)
         for (int i = 0; i < MULTIPLIER_TAPS; i++) begin
           e = exec_blank();
-          e.offset = i % 8;
+          e.win_pos = i % 8;
           expected[t].push_back(datapath_value(multiplier_config(c, i), e, registers, w) & 32'hFFFF);
         end
     end
@@ -1886,6 +1956,62 @@ module vpa_array_tb;
     expect_reg(REG_ERR, 32'h0, 32'h1F);
   endtask
 
+  // Every window kernel on both windows, split and whole
+  task automatic test_kernels();
+    geometry_t g;
+    vpa_program code;
+    window_t w;
+    exec_t e;
+    int unsigned registers[16];
+    int results;
+
+    g = geometry(KERNEL_GAUSS, 8, 16, 4);
+    g.bits = 16;
+    code = new();
+    kernel_program(code, stride_of(g), g.raw_rows);
+    load_program(code);
+    write_geometry(g, 1);
+    results = 2 * KERNEL_CONFIGS;
+    write_reg(REG_OUT_WIDTH, results);
+    random_frame(g.strips * g.width + 2, g.rows);
+    expect_clear(8, results, 16);
+    foreach (registers[r])
+      registers[r] = 0;
+    for (int t = 0; t < 8; t++) begin
+      sweep_window_of(t, g.width, w);
+      for (int i = 0; i < KERNEL_CONFIGS; i++) begin
+        window_bits = (i >= KERNEL_SPLIT) ? (WINDOW_A_SPLIT | WINDOW_B_SPLIT) : 0;
+        for (int high = 0; high < 2; high++) begin
+          e = exec_blank();
+          e.win_pos = kernel_offset(i, high);
+          expected[t].push_back(datapath_value(kernel_config(i, high), e, registers, w));
+        end
+      end
+    end
+    window_bits = 0;
+    monitor_on = 1;
+    write_reg(REG_ERR, 32'h1F);
+    start_program();
+    send_frame();
+    wait_results(20000);
+    wait_done(100);
+    expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  // Pack words of both destinations written through into every lane
+  task automatic test_lanes();
+    vpa_program code;
+    code = new();
+    lane_check_program(code);
+    load_program(code);
+    expect_clear(8, LANE_CHECK_RESULTS, 16);
+    for (int t = 0; t < 8; t++)
+      for (int lane = 0; lane < 6; lane++)
+        for (int k = 0; k < 8; k++)
+          expected[t].push_back((16 * t + 3 + lane_check_immediate(lane, k)) & 8'hFF);
+    run_pushes(LANE_CHECK_RESULTS);
+  endtask
+
   // Every tap code in every packed-operand lane, on the stored rows
   task automatic test_packed();
     geometry_t g;
@@ -1893,14 +2019,16 @@ module vpa_array_tb;
     window_t w;
     exec_t e;
     int results;
+    int second_half[8];
+    int later[8][$];
 
     g = geometry(KERNEL_GAUSS, 8, 16, 4);
     g.bits = 16;
     code = new();
-    packed_program(code, stride_of(g), g.raw_rows);
+    packed_program(code, stride_of(g), g.raw_rows, 0, PACKED_CONFIGS / 2);
     load_program(code);
     write_geometry(g, 1);
-    results = 3 * PACKED_CONFIGS;
+    results = 3 * (PACKED_CONFIGS / 2 + 1);
     write_reg(REG_OUT_WIDTH, results);
     random_frame(g.strips * g.width + 2, g.rows);
     expect_clear(8, results, 16);
@@ -1911,16 +2039,33 @@ module vpa_array_tb;
       sweep_window_of(t, g.width, w);
       for (int i = 0; i < PACKED_CONFIGS; i++)
         for (int sample = 0; sample < 3; sample++) begin
+          if (i == PACKED_CONFIGS / 2 + 1 && sample == 0)
+            second_half[t] = expected[t].size();
           e = exec_blank();
-          e.offset = packed_offset(i, sample);
+          e.win_pos = packed_offset(i, sample);
           expected[t].push_back(datapath_value(packed_config(i, sample == 2), e, registers, w)
                                 & 32'hFFFF);
         end
     end
+    for (int t = 0; t < 8; t++)
+      while (expected[t].size() > second_half[t])
+        later[t].push_front(expected[t].pop_back());
     monitor_on = 1;
     write_reg(REG_ERR, 32'h1F);
     start_program();
     send_frame();
+    wait_results(20000);
+    wait_done(100);
+
+    // The remaining settings in a second program on the same window
+    code = new();
+    packed_program(code, stride_of(g), g.raw_rows, PACKED_CONFIGS / 2 + 1, PACKED_CONFIGS - 1);
+    load_program(code);
+    expect_clear(8, later[0].size(), 16);
+    for (int t = 0; t < 8; t++)
+      expected[t] = later[t];
+    write_reg(REG_OUT_WIDTH, later[0].size());
+    start_program();
     wait_results(20000);
     wait_done(100);
     expect_reg(REG_ERR, 32'h0, 32'h1F);
@@ -1938,72 +2083,134 @@ module vpa_array_tb;
     return 0;
   endfunction
 
-  function automatic int unsigned operand_value(context_t c, exec_t e, int code,
+  function automatic void window_taps(input window_t w, int window, int offset, output int taps[9]);
+    for (int k = 0; k < 9; k++)
+      taps[k] = window_tap(w, 9 * window + k, offset);
+  endfunction
+
+  // Empty links read as zero, with LINK_MASK set
+  function automatic int unsigned operand_value(exec_t e, int code, int lanes,
                                                 input int unsigned registers[16],
                                                 input window_t w,
                                                 input int unsigned packed_operands[4]);
     if (code < 16)
       return registers[code];
     if (code < 34)
-      return window_tap(w, code - 16, e.offset);
+      return window_tap(w, code - 16, e.win_pos % 8);
     if (code == OP_IMM)
-      return (c.lanes == LANES_TWO || c.lanes == LANES_FOUR) ? (e.imm & 32'hFFFF)
-                                                             : 32'(signed'(16'(e.imm)));
+      return (lanes == LANES_TWO || lanes == LANES_FOUR) ? (e.imm & 32'hFFFF)
+                                                         : 32'(signed'(16'(e.imm)));
     if (code >= OP_PK0 && code <= OP_PK3)
       return packed_operands[code - OP_PK0];
     return 0;
   endfunction
 
-  // Post-stage result of one EXEC, with LINK reading an empty FIFO as 0
-  function automatic int unsigned datapath_value(context_t c, exec_t e,
-                                                 input int unsigned registers[16],
-                                                 input window_t w);
+  function automatic int unsigned packed_value(packed_t k, exec_t e, input window_t w);
+    int lanes[2];
+    int taps[9];
+    int result;
+    if (k.kernel == KERNEL_PAIR) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lanes[lane] = window_tap(w, k.p[lane], e.win_pos % 8);
+        if (k.subtract[lane])
+          lanes[lane] -= window_tap(w, k.q[lane], e.win_pos % 8);
+        else
+          lanes[lane] += window_tap(w, k.q[lane], e.win_pos % 8);
+      end
+      return {16'(lanes[1]), 16'(lanes[0])};
+    end
+    window_taps(w, k.window, e.win_pos % 8, taps);
+    kernel_lanes(k.kernel, taps, (window_bits & (k.window ? WINDOW_B_SPLIT : WINDOW_A_SPLIT)) != 0,
+                 0, lanes);
+    result = 0;
+    for (int lane = 0; lane < 2; lane++)
+      result |= int'(lane_shift16(lanes[lane], k.shift, k.right)) << (16 * lane);
+    return result;
+  endfunction
+
+  // Values of one EXEC at every destination source: post, ALU 1 to 3,
+  // product and sorter, then zero
+  function automatic void datapath_sources(context_t c, exec_t e, input int unsigned registers[16],
+                                           input window_t w, output int unsigned sources[8]);
     int unsigned packed_operands[4];
     int unsigned operands[7];
     int unsigned product;
     int unsigned sorter;
     int unsigned chain[4];
-    int unsigned source;
+    int unsigned post;
+    int unsigned alu3_a;
+    int unsigned alu3_b;
+    int unsigned factor_a;
+    int unsigned factor_b;
     int taps[9];
-    int lanes[2];
     int codes[7];
+    int lanes[7];
 
-    for (int n = 0; n < 4; n++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        lanes[lane] = window_tap(w, c.pk_p[n][lane], e.offset);
-        if (c.pk_sub[n][lane])
-          lanes[lane] -= window_tap(w, c.pk_q[n][lane], e.offset);
-        else
-          lanes[lane] += window_tap(w, c.pk_q[n][lane], e.offset);
-      end
-      packed_operands[n] = {16'(lanes[1]), 16'(lanes[0])};
-    end
-    codes = '{c.a_sel, c.b_sel[0], c.b_sel[1], c.b_sel[2], c.b_sel[3], c.mul_a, c.mul_b};
+    for (int n = 0; n < 4; n++)
+      packed_operands[n] = packed_value(c.pk[n], e, w);
+    codes = '{c.a_sel, c.b_sel[0], c.b_sel[1], c.b_sel[2], c.b_sel[3], c.mul_a_sel, c.mul_b_sel};
+    lanes = '{c.alu_lanes[0], c.alu_lanes[0], c.alu_lanes[1], c.alu_lanes[2], c.alu_lanes[3],
+              LANES_ONE, LANES_ONE};
     foreach (codes[k])
-      operands[k] = operand_value(c, e, codes[k], registers, w, packed_operands);
+      operands[k] = operand_value(e, codes[k], lanes[k], registers, w, packed_operands);
 
-    product = multiplier_result(c.mul_mode, c.mul_signed, c.mul_shift, operands[5], operands[6]);
-    for (int k = 0; k < 9; k++)
-      taps[k] = window_tap(w, (c.sorter == SORT_MEDIAN_B) ? 9 + k : k, e.offset);
+    chain[0] = alu_result(c.alu_op[0], c.alu_shift[0], c.alu_lanes[0], operands[0], operands[1]);
+    chain[1] = alu_result(c.alu_op[1], c.alu_shift[1], c.alu_lanes[1], chain[0], operands[2]);
+    chain[2] = alu_result(c.alu_op[2], c.alu_shift[2], c.alu_lanes[2], chain[1], operands[3]);
+
+    // Multiplier and sorter
+    factor_a = (c.mul_mode == MUL_WIDE && c.mul_a_alu0) ? chain[0] : operands[5];
+    factor_b = (c.mul_mode == MUL_WIDE && c.mul_b_alu0) ? chain[0] : operands[6];
+    product = lane_multiplier_result(c.mul_mode, c.mul_signed, factor_a, factor_b, chain[0],
+                                     c.byte_a, c.byte_b, c.lane_on, c.lane_negate, c.lane_shift,
+                                     c.lane_sat);
+    window_taps(w, (c.sorter == SORT_MEDIAN_B) ? 1 : 0, e.win_pos % 8, taps);
     case (c.sorter)
       SORT_MEDIAN_A, SORT_MEDIAN_B: sorter = median_window(taps);
       SORT_SUPPRESS: sorter = suppress_window(taps);
+      SORT_CODED: sorter = suppress_coded_window(taps, registers[14] & 255, registers[15] & 255);
+      SORT_LOCAL_MAX: sorter = local_max_window(taps, registers[14] & 255, registers[15] & 255);
       default: sorter = 0;
     endcase
 
-    chain[0] = alu_result(c.alu_op[0], c.alu_shift[0], c.lanes, operands[0], operands[1]);
-    chain[1] = alu_result(c.alu_op[1], c.alu_shift[1], c.lanes, chain[0], operands[2]);
-    chain[2] = alu_result(c.alu_op[2], c.alu_shift[2], c.lanes, chain[1],
-                          c.alu2_from_mul ? product : operands[3]);
-    chain[3] = alu_result(c.alu_op[3], c.alu_shift[3], c.lanes, chain[2],
-                          c.alu3_from_sorter ? sorter : operands[4]);
+    alu3_a = c.alu3_a_product ? product : chain[2];
+    alu3_b = c.alu3_b_product ? product : c.alu3_b_sorter ? sorter : operands[4];
+    chain[3] = alu_result(c.alu_op[3], c.alu_shift[3], c.alu_lanes[3], alu3_a, alu3_b);
     case (c.post_source)
-      POST_ALU3: source = chain[3];
-      POST_MUL: source = product;
-      POST_SORTER: source = sorter;
-      default: source = chain[1];
+      POST_ALU1: post = chain[1];
+      POST_ALU2: post = chain[2];
+      POST_ALU3: post = chain[3];
+      POST_PRODUCT: post = product;
+      POST_SORTER: post = sorter;
+      default: post = 0;
     endcase
-    return post_result(source, c.post_shift, c.post_sat);
+    // Element by element: this Verilator drops function results that stand
+    // after the first element of an assignment pattern
+    sources[0] = post_result(post, c.post_shift, c.post_sat);
+    sources[1] = chain[1];
+    sources[2] = chain[2];
+    sources[3] = chain[3];
+    sources[4] = product;
+    sources[5] = sorter;
+    sources[6] = 0;
+    sources[7] = 0;
+  endfunction
+
+  // Pushed value (low 16 bits of its source)
+  function automatic int unsigned datapath_value(context_t c, exec_t e,
+                                                 input int unsigned registers[16],
+                                                 input window_t w);
+    int unsigned sources[8];
+    datapath_sources(c, e, registers, w, sources);
+    return sources[c.push_source] & 32'hFFFF;
+  endfunction
+
+  function automatic int unsigned datapath_written(context_t c, exec_t e,
+                                                   input int unsigned registers[16],
+                                                   input window_t w);
+    int unsigned sources[8];
+    datapath_sources(c, e, registers, w, sources);
+    return sources[c.wb_source];
   endfunction
 
   // Random contexts and micro-ops in every tile, broadcast and from the loop
@@ -2011,6 +2218,7 @@ module vpa_array_tb;
   task automatic test_datapath(int round);
     geometry_t g;
     vpa_program code;
+    vpa_program operations;
     datapath_t d;
     window_t w;
     int unsigned registers[16];
@@ -2022,7 +2230,8 @@ module vpa_array_tb;
     g.bits = 16;
     d = random_datapath(round);
     code = new();
-    datapath_program(code, d, stride_of(g), g.raw_rows);
+    operations = new();
+    datapath_program(code, operations, d, stride_of(g), g.raw_rows);
     load_program(code);
     write_geometry(g, 1);
     results = d.ops.size();
@@ -2045,17 +2254,19 @@ module vpa_array_tb;
         end
       registers = d.registers;
       for (int j = 0; j < results; j++) begin
-        int unsigned value;
-        value = datapath_value(d.contexts[d.ops[j].ctx], d.ops[j], registers, w);
-        expected[t].push_back(value & 32'hFFFF);
+        expected[t].push_back(datapath_value(d.contexts[d.ops[j].ctx], d.ops[j], registers, w));
         if (d.ops[j].wb_en)
-          registers[d.ops[j].wb_reg] = value;
+          registers[d.ops[j].wb_reg] = datapath_written(d.contexts[d.ops[j].ctx], d.ops[j],
+                                                        registers, w);
       end
     end
     monitor_on = 1;
     write_reg(REG_ERR, 32'h1F);
     start_program();
     send_frame();
+    wait_done(100);
+    load_program(operations);
+    start_program();
     wait_results(20000);
     wait_done(100);
     expect_reg(REG_ERR, 32'h0, 32'h1F);
@@ -2079,30 +2290,37 @@ module vpa_array_tb;
   task automatic test_readback();
     vpa_program code;
     int unsigned registers[16];
+    window_t w;
+    exec_t e;
     foreach (registers[r])
       registers[r] = $urandom();
     code = new();
     readback_program(code, registers);
     load_program(code);
-    expect_clear(8, 32 + COMPARE_CONFIGS, 16);
-    for (int t = 0; t < 8; t++) begin
-      int unsigned tile_registers[16];
-      window_t w;
-      exec_t e;
+    expect_clear(8, 32, 16);
+    for (int t = 0; t < 8; t++)
       for (int r = 0; r < 16; r++) begin
         expected[t].push_back(registers[r] & 32'hFFFF);
         expected[t].push_back(registers[r] >> 16);
       end
+    run_pushes(32);
+
+    code = new();
+    compare_program(code, registers);
+    load_program(code);
+    expect_clear(8, COMPARE_CONFIGS, 16);
+    foreach (w[lane, column])
+      w[lane][column] = 0;
+    e = exec_blank();
+    for (int t = 0; t < 8; t++) begin
+      int unsigned tile_registers[16];
       tile_registers = registers;
       tile_registers[1] = compare_operand(registers[1], t, 1);
       tile_registers[2] = compare_operand(registers[1], t, 2);
-      foreach (w[lane, column])
-        w[lane][column] = 0;
-      e = exec_blank();
       for (int i = 0; i < COMPARE_CONFIGS; i++)
-        expected[t].push_back(datapath_value(compare_config(i), e, tile_registers, w) & 32'hFFFF);
+        expected[t].push_back(datapath_value(compare_config(i), e, tile_registers, w));
     end
-    run_pushes(32 + COMPARE_CONFIGS);
+    run_pushes(COMPARE_CONFIGS);
   endtask
 
   task automatic test_writeback();
@@ -2130,29 +2348,31 @@ module vpa_array_tb;
     int unsigned tile_registers[16];
     context_t c;
     exec_t e;
-    int unsigned value;
     window_t w;
+    int half;
     foreach (registers[r])
       registers[r] = $urandom();
-    code = new();
-    sweep_program(code, sweep, registers);
-    load_program(code);
-    expect_clear(8, 2 * SWEEP_CONFIGS, 16);
     e = exec_blank();
     foreach (w[lane, column])
       w[lane][column] = 0;
-    for (int t = 0; t < 8; t++) begin
-      tile_registers = registers;
-      tile_registers[1] = sweep_operand(registers[1], t);
-      tile_registers[6] = sweep_operand(registers[6], t);
-      for (int i = 0; i < SWEEP_CONFIGS; i++)
-        for (int shifted = 0; shifted < 2; shifted++) begin
-          c = sweep_config(sweep_base(shifted), sweep, i);
-          value = datapath_value(c, e, tile_registers, w);
-          expected[t].push_back(value & 32'hFFFF);
-        end
+    half = SWEEP_CONFIGS / 2;
+    for (int part = 0; part < 2; part++) begin
+      code = new();
+      sweep_program(code, sweep, registers, part * half, part * half + half - 1);
+      load_program(code);
+      expect_clear(8, 2 * half, 16);
+      for (int t = 0; t < 8; t++) begin
+        tile_registers = registers;
+        tile_registers[1] = sweep_operand(registers[1], t);
+        tile_registers[6] = sweep_operand(registers[6], t);
+        for (int i = part * half; i < part * half + half; i++)
+          for (int shifted = 0; shifted < 2; shifted++) begin
+            c = sweep_config(sweep_base(shifted), sweep, i);
+            expected[t].push_back(datapath_value(c, e, tile_registers, w));
+          end
+      end
+      run_pushes(2 * half);
     end
-    run_pushes(2 * SWEEP_CONFIGS);
   endtask
 
   // ==========================================================================
@@ -2222,15 +2442,7 @@ module vpa_array_tb;
   initial begin
     wait (setup_done);
     if (test_name == "filter") begin
-      test_filter(KERNEL_GAUSS);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test_name == "median") begin
-      test_filter(KERNEL_MEDIAN);
+      test_filter();
       finish_run();
     end
   end
@@ -2310,7 +2522,15 @@ module vpa_array_tb;
   initial begin
     wait (setup_done);
     if (test_name == "canny") begin
-      test_canny();
+      test_pair(PAIR_CANNY, 334, "canny_px_per_cycle");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "harris") begin
+      test_pair(PAIR_HARRIS, 366, "harris_px_per_cycle");
       finish_run();
     end
   end
@@ -2318,8 +2538,8 @@ module vpa_array_tb;
   initial begin
     wait (setup_done);
     case (test_name)
-      "filter", "median", "narrow", "axil", "backpressure", "resets", "phase", "geometry",
-      "links", "loopbuf", "workload", "canny": ;
+      "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
+      "loopbuf", "workload", "canny", "harris": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();

@@ -22,31 +22,42 @@ package vpa_tb_program;
   localparam int KIND_AHEAD  = 4'hC;
   localparam int KIND_HALT   = 4'hF;
 
-  // Operands
-  localparam int OP_R0   = 0;
-  localparam int OP_W00  = 16;
-  localparam int OP_W01  = 17;
-  localparam int OP_W02  = 18;
-  localparam int OP_W10  = 19;
-  localparam int OP_W11  = 20;
-  localparam int OP_W12  = 21;
-  localparam int OP_W20  = 22;
-  localparam int OP_W21  = 23;
-  localparam int OP_W22  = 24;
-  localparam int OP_V00  = 25;
-  localparam int OP_V11  = 29;
-  localparam int OP_IMM  = 34;
-  localparam int OP_LINK = 35;
-  localparam int OP_PK0  = 36;
-  localparam int OP_PK1  = 37;
-  localparam int OP_PK2  = 38;
-  localparam int OP_PK3  = 39;
-  localparam int OP_ZERO = 40;
+  // Crossbar operands
+  localparam int OP_R0    = 0;
+  localparam int OP_W00   = 16;
+  localparam int OP_W01   = 17;
+  localparam int OP_W02   = 18;
+  localparam int OP_W10   = 19;
+  localparam int OP_W11   = 20;
+  localparam int OP_W12   = 21;
+  localparam int OP_W20   = 22;
+  localparam int OP_W21   = 23;
+  localparam int OP_W22   = 24;
+  localparam int OP_V00   = 25;
+  localparam int OP_V11   = 29;
+  localparam int OP_IMM   = 34;
+  localparam int OP_LINK0 = 35;
+  localparam int OP_PK0   = 36;
+  localparam int OP_PK1   = 37;
+  localparam int OP_PK2   = 38;
+  localparam int OP_PK3   = 39;
+  localparam int OP_ZERO  = 40;
+  localparam int OP_LINK1 = 41;
 
-  // Packed operand taps
+  // Taps of a tap-pair packed operand
   localparam int TAP_A    = 0;
   localparam int TAP_B    = 9;
   localparam int TAP_ZERO = 18;
+
+  // Window kernels of a packed operand (0 is a tap pair)
+  localparam int KERNEL_PAIR      = 0;
+  localparam int KERNEL_GRADIENT  = 1;
+  localparam int KERNEL_ABS       = 2;
+  localparam int KERNEL_ABS_SWAP  = 3;
+  localparam int KERNEL_MAGNITUDE = 4;
+  localparam int KERNEL_DIAGONAL  = 5;
+  localparam int KERNEL_SUMS      = 6;
+  localparam int KERNEL_TRACE     = 7;
 
   // ALU operations
   localparam int ALU_PASSA   = 0;
@@ -66,35 +77,73 @@ package vpa_tb_program;
   localparam int ALU_PASSB   = 14;
   localparam int ALU_HADD    = 15;
 
-  // Lane modes, multiplier, sorter, post stage
+  // Lane modes
   localparam int LANES_ONE  = 0;
   localparam int LANES_TWO  = 1;
   localparam int LANES_FOUR = 2;
 
+  // Multiplier modes, byte selects and lane saturation
   localparam int MUL_OFF  = 0;
   localparam int MUL_WIDE = 1;
   localparam int MUL_FOUR = 2;
 
-  localparam int SORT_OFF      = 0;
-  localparam int SORT_MEDIAN_A = 1;
-  localparam int SORT_MEDIAN_B = 2;
-  localparam int SORT_SUPPRESS = 3;
+  localparam int BYTE_ALU0    = 0;
+  localparam int BYTE_OPERAND = 4;
 
-  localparam int POST_ALU3   = 0;
-  localparam int POST_MUL    = 1;
-  localparam int POST_SORTER = 2;
-  localparam int POST_ALU1   = 3;
+  localparam int LANE_SAT_8  = 0;
+  localparam int LANE_SAT_U4 = 1;
+  localparam int LANE_SAT_S4 = 2;
+
+  // Sorter modes
+  localparam int SORT_OFF       = 0;
+  localparam int SORT_MEDIAN_A  = 1;
+  localparam int SORT_MEDIAN_B  = 2;
+  localparam int SORT_SUPPRESS  = 3;
+  localparam int SORT_CODED     = 4;
+  localparam int SORT_LOCAL_MAX = 5;
+
+  // Post source and saturation
+  localparam int POST_ALU1    = 0;
+  localparam int POST_ALU2    = 1;
+  localparam int POST_ALU3    = 2;
+  localparam int POST_PRODUCT = 3;
+  localparam int POST_SORTER  = 4;
 
   localparam int SAT_NONE = 0;
   localparam int SAT_U8   = 1;
   localparam int SAT_S8   = 2;
   localparam int SAT_U16  = 3;
+  localparam int SAT_U4   = 4;
 
-  // Line-store operations and link directions
-  localparam int LS_FREE  = 0;
-  localparam int LS_READ  = 1;
-  localparam int LS_WRITE = 3;
+  // Destination sources
+  localparam int SRC_POST    = 0;
+  localparam int SRC_ALU1    = 1;
+  localparam int SRC_ALU2    = 2;
+  localparam int SRC_ALU3    = 3;
+  localparam int SRC_PRODUCT = 4;
+  localparam int SRC_SORTER  = 5;
+  localparam int SRC_ZERO    = 6;
 
+  // Pack elements
+  localparam int PACK_BYTE   = 0;
+  localparam int PACK_NIBBLE = 1;
+  localparam int PACK_TWO    = 2;
+
+  // Line-store operations
+  localparam int LS_FREE   = 0;
+  localparam int LS_READ   = 1;
+  localparam int LS_WRITE1 = 2;
+  localparam int LS_WRITE0 = 3;
+
+  localparam int LANE_NONE = 7;
+
+  // Word counter in a line-store entry
+  localparam int WADD_NONE = 0;
+  localparam int WADD_ON   = 1;
+  localparam int WADD_WRAP = 2;
+  localparam int WADD_HALF = 3;
+
+  // Link directions
   localparam int DIR_N  = 0;
   localparam int DIR_NE = 1;
   localparam int DIR_E  = 2;
@@ -105,113 +154,92 @@ package vpa_tb_program;
   localparam int DIR_NW = 7;
 
   // Tile state registers
-  localparam int STATE_AG0  = 0;
-  localparam int STATE_WCNT = 4;
+  localparam int STATE_AG0    = 0;
+  localparam int STATE_WCNT   = 4;
+  localparam int STATE_MASK   = 5;
+  localparam int STATE_WINDOW = 6;
+  localparam int STATE_TABLES = 7;
+
+  // Window register bits
+  localparam int WINDOW_A_NIBBLES = 1 << 0;
+  localparam int WINDOW_A_SPLIT   = 1 << 1;
+  localparam int WINDOW_B_NIBBLES = 1 << 4;
+  localparam int WINDOW_B_SPLIT   = 1 << 5;
+
+  // Configuration indices
+  localparam int CFG_CONTEXT_WORDS = 11;
+  localparam int CFG_LS_TABLE      = 44;
+  localparam int CFG_EN_TABLE      = 60;
+  localparam int TABLE_ENTRIES     = 16;
 
   // ==========================================================================
-  // Micro-op fields
+  // EXEC micro-op
   // ==========================================================================
 
+  // With from_table set, the word carries ls_code and en_code in place of the
+  // fields that a tile in table mode takes from its slot tables
   typedef struct {
+    bit from_table;
     int ctx;
     bit cv;
     int ls_op;
-    int lane;
-    int ag;
-    int row;
-    int word;
-    bit wadd;
-    int advance;
-    int offset;
-    bit rx_pop;
-    int rx_dir;
-    bit tx_en;
-    int tx_dir;
+    int ls_lane;
+    int ls_ag;
+    int ls_row;
+    int ls_word;
+    bit ls_wadd;
+    int win_adv_a;
+    int win_adv_b;
+    int win_pos;
+    bit rx_pop0;
+    bit rx_pop1;
+    bit send0;
+    bit send1;
     bit wcnt_inc;
     bit row_end;
-    bit push;
+    bit res_push;
     bit wb_en;
     int wb_reg;
-    bit pack;
+    bit pack0;
+    bit pack1;
     bit seq_wait;
+    bit lsw_slot;
+    int ls_code;
+    int en_code;
     int imm;
   } exec_t;
 
-  typedef struct {
-    int a_sel;
-    int b_sel[4];
-    int alu_op[4];
-    int alu_shift[4];
-    int lanes;
-    int mul_a;
-    int mul_b;
-    int mul_mode;
-    bit mul_signed;
-    int mul_shift;
-    int sorter;
-    int post_source;
-    int post_shift;
-    int post_sat;
-    bit alu2_from_mul;
-    bit alu3_from_sorter;
-    int pk_p[4][2];
-    int pk_q[4][2];
-    bit pk_sub[4][2];
-  } context_t;
-
   function automatic exec_t exec_blank();
     exec_t e;
+    e.from_table = 0;
     e.ctx = 0;
     e.cv = 0;
     e.ls_op = LS_FREE;
-    e.lane = 0;
-    e.ag = 0;
-    e.row = 0;
-    e.word = 0;
-    e.wadd = 0;
-    e.advance = 0;
-    e.offset = 0;
-    e.rx_pop = 0;
-    e.rx_dir = 0;
-    e.tx_en = 0;
-    e.tx_dir = 0;
+    e.ls_lane = LANE_NONE;
+    e.ls_ag = 0;
+    e.ls_row = 0;
+    e.ls_word = 0;
+    e.ls_wadd = 0;
+    e.win_adv_a = 0;
+    e.win_adv_b = 0;
+    e.win_pos = 0;
+    e.rx_pop0 = 0;
+    e.rx_pop1 = 0;
+    e.send0 = 0;
+    e.send1 = 0;
     e.wcnt_inc = 0;
     e.row_end = 0;
-    e.push = 0;
+    e.res_push = 0;
     e.wb_en = 0;
     e.wb_reg = 0;
-    e.pack = 0;
+    e.pack0 = 0;
+    e.pack1 = 0;
     e.seq_wait = 0;
+    e.lsw_slot = 0;
+    e.ls_code = 0;
+    e.en_code = 0;
     e.imm = 0;
     return e;
-  endfunction
-
-  function automatic context_t context_blank();
-    context_t c;
-    c.a_sel = OP_ZERO;
-    for (int k = 0; k < 4; k++) begin
-      c.b_sel[k] = OP_ZERO;
-      c.alu_op[k] = ALU_PASSA;
-      c.alu_shift[k] = 0;
-      for (int lane = 0; lane < 2; lane++) begin
-        c.pk_p[k][lane] = TAP_ZERO;
-        c.pk_q[k][lane] = TAP_ZERO;
-        c.pk_sub[k][lane] = 0;
-      end
-    end
-    c.lanes = LANES_ONE;
-    c.mul_a = OP_ZERO;
-    c.mul_b = OP_ZERO;
-    c.mul_mode = MUL_OFF;
-    c.mul_signed = 0;
-    c.mul_shift = 0;
-    c.sorter = SORT_OFF;
-    c.post_source = POST_ALU3;
-    c.post_shift = 0;
-    c.post_sat = SAT_NONE;
-    c.alu2_from_mul = 0;
-    c.alu3_from_sorter = 0;
-    return c;
   endfunction
 
   function automatic logic [63:0] encode_exec(exec_t e);
@@ -220,27 +248,220 @@ package vpa_tb_program;
     w[63:60] = 4'(KIND_EXEC);
     w[59:58] = 2'(e.ctx);
     w[57] = e.cv;
-    w[56:55] = 2'(e.ls_op);
-    w[54:52] = 3'(e.lane);
-    w[51:50] = 2'(e.ag);
-    w[49:47] = 3'(e.row);
-    w[46:41] = 6'(e.word);
-    w[40] = e.wadd;
-    w[39:38] = 2'(e.advance);
-    w[37:35] = 3'(e.offset);
-    w[34] = e.rx_pop;
-    w[33:31] = 3'(e.rx_dir);
-    w[30] = e.tx_en;
-    w[29:27] = 3'(e.tx_dir);
-    w[26] = e.wcnt_inc;
-    w[25] = e.row_end;
-    w[24] = e.push;
-    w[23] = e.wb_en;
-    w[22:19] = 4'(e.wb_reg);
-    w[18] = e.pack;
+    if (e.from_table) begin
+      w[56:53] = 4'(e.ls_code);
+      w[52:49] = 4'(e.en_code);
+    end else begin
+      w[56:55] = 2'(e.ls_op);
+      w[54:52] = 3'(e.ls_lane);
+      w[51:50] = 2'(e.ls_ag);
+      w[49:47] = 3'(e.ls_row);
+      w[46:41] = 6'(e.ls_word);
+      w[40] = e.ls_wadd;
+      w[39:38] = 2'(e.win_adv_a);
+      w[37:36] = 2'(e.win_adv_b);
+      w[31] = e.rx_pop0;
+      w[30] = e.rx_pop1;
+      w[29] = e.send0;
+      w[28] = e.send1;
+      w[25] = e.res_push;
+      w[19] = e.pack0;
+      w[18] = e.pack1;
+    end
+    w[35:32] = 4'(e.win_pos);
+    w[27] = e.wcnt_inc;
+    w[26] = e.row_end;
+    w[24] = e.wb_en;
+    w[23:20] = 4'(e.wb_reg);
     w[17] = e.seq_wait;
+    w[16] = e.lsw_slot;
     w[15:0] = 16'(e.imm);
     return w;
+  endfunction
+
+  // ==========================================================================
+  // Context
+  // ==========================================================================
+
+  // A packed operand is a tap pair (kernel 0: lane l is tap p[l] plus or
+  // minus tap q[l]) or a window kernel, shifted in each lane
+  typedef struct {
+    int kernel;
+    int window;
+    int shift;
+    bit right;
+    int p[2];
+    int q[2];
+    bit subtract[2];
+  } packed_t;
+
+  // Pack field: nibble offsets x and y, element PACK_BYTE, PACK_NIBBLE or PACK_TWO
+  typedef struct {
+    int x;
+    int y;
+    int element;
+  } field_t;
+
+  typedef struct {
+    int      a_sel;
+    int      b_sel[4];
+    int      alu_op[4];
+    int      alu_shift[4];
+    int      alu_lanes[4];
+    bit      alu3_a_product;
+    bit      alu3_b_product;
+    bit      alu3_b_sorter;
+    int      mul_a_sel;
+    int      mul_b_sel;
+    int      mul_mode;
+    bit      mul_signed;
+    bit      mul_a_alu0;
+    bit      mul_b_alu0;
+    int      byte_a[4];
+    int      byte_b[4];
+    bit      lane_on[4];
+    bit      lane_negate[4];
+    int      lane_shift[4];
+    int      lane_sat[4];
+    int      sorter;
+    int      post_source;
+    int      post_shift;
+    int      post_sat;
+    int      link0_dir;
+    int      link1_dir;
+    int      send0_dir;
+    int      send1_dir;
+    int      push_source;
+    int      wb_source;
+    int      send0_source;
+    int      send1_source;
+    int      pack0_source;
+    int      pack1_source;
+    field_t  pack_field[2];
+    packed_t pk[4];
+  } context_t;
+
+  function automatic packed_t packed_blank();
+    packed_t k;
+    k.kernel = KERNEL_PAIR;
+    k.window = 0;
+    k.shift = 0;
+    k.right = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      k.p[lane] = TAP_ZERO;
+      k.q[lane] = TAP_ZERO;
+      k.subtract[lane] = 0;
+    end
+    return k;
+  endfunction
+
+  function automatic packed_t window_kernel(int kernel, int window, int shift = 0, bit right = 0);
+    packed_t k;
+    k = packed_blank();
+    k.kernel = kernel;
+    k.window = window;
+    k.shift = shift;
+    k.right = right;
+    return k;
+  endfunction
+
+  // Every lane of the multiplier takes byte i of both operands, as the
+  // first PE's four-lane mode did
+  function automatic context_t context_blank();
+    context_t c;
+    c.a_sel = OP_ZERO;
+    for (int k = 0; k < 4; k++) begin
+      c.b_sel[k] = OP_ZERO;
+      c.alu_op[k] = ALU_PASSA;
+      c.alu_shift[k] = 0;
+      c.alu_lanes[k] = LANES_ONE;
+      c.byte_a[k] = BYTE_OPERAND + k;
+      c.byte_b[k] = BYTE_OPERAND + k;
+      c.lane_on[k] = 1;
+      c.lane_negate[k] = 0;
+      c.lane_shift[k] = 0;
+      c.lane_sat[k] = LANE_SAT_8;
+      c.pk[k] = packed_blank();
+    end
+    c.alu3_a_product = 0;
+    c.alu3_b_product = 0;
+    c.alu3_b_sorter = 0;
+    c.mul_a_sel = OP_ZERO;
+    c.mul_b_sel = OP_ZERO;
+    c.mul_mode = MUL_OFF;
+    c.mul_signed = 0;
+    c.mul_a_alu0 = 0;
+    c.mul_b_alu0 = 0;
+    c.sorter = SORT_OFF;
+    c.post_source = POST_ALU3;
+    c.post_shift = 0;
+    c.post_sat = SAT_NONE;
+    c.link0_dir = DIR_N;
+    c.link1_dir = DIR_N;
+    c.send0_dir = DIR_N;
+    c.send1_dir = DIR_S;
+    c.push_source = SRC_POST;
+    c.wb_source = SRC_POST;
+    c.send0_source = SRC_POST;
+    c.send1_source = SRC_POST;
+    c.pack0_source = SRC_POST;
+    c.pack1_source = SRC_POST;
+    for (int n = 0; n < 2; n++) begin
+      c.pack_field[n].x = 0;
+      c.pack_field[n].y = 0;
+      c.pack_field[n].element = PACK_BYTE;
+    end
+    return c;
+  endfunction
+
+  function automatic void set_lanes(ref context_t c, input int lanes);
+    for (int k = 0; k < 4; k++)
+      c.alu_lanes[k] = lanes;
+  endfunction
+
+  // One lane shift for all four lanes, as the first PE had
+  function automatic void set_lane_shift(ref context_t c, input int shift);
+    for (int k = 0; k < 4; k++)
+      c.lane_shift[k] = shift;
+  endfunction
+
+  function automatic void set_packed(ref context_t c, input int index, input int lane, input int p,
+                                     input int q, input bit subtract);
+    c.pk[index].kernel = KERNEL_PAIR;
+    c.pk[index].p[lane] = p;
+    c.pk[index].q[lane] = q;
+    c.pk[index].subtract[lane] = subtract;
+  endfunction
+
+  // Multiplier lane: byte selects, shift, negation and saturation
+  function automatic void set_mul_lane(ref context_t c, input int lane, input int byte_a,
+                                       input int byte_b, input int shift, input bit negate = 0,
+                                       input int saturation = LANE_SAT_8);
+    c.lane_on[lane] = 1;
+    c.byte_a[lane] = byte_a;
+    c.byte_b[lane] = byte_b;
+    c.lane_shift[lane] = shift;
+    c.lane_negate[lane] = negate;
+    c.lane_sat[lane] = saturation;
+  endfunction
+
+  function automatic logic [31:0] packed_word(packed_t k);
+    logic [31:0] w;
+    w = '0;
+    if (k.kernel == KERNEL_PAIR) begin
+      for (int lane = 0; lane < 2; lane++)
+        w[16 * lane +: 11] = {k.subtract[lane], 5'(k.q[lane]), 5'(k.p[lane])};
+    end else begin
+      w[31:29] = 3'(k.kernel);
+      w[28] = 1'(k.window);
+      w[27] = k.right;
+      w[26:24] = 3'(k.shift);
+    end
+    return w;
+  endfunction
+
+  function automatic logic [7:0] field_byte(field_t f);
+    return {2'(f.element), 3'(f.y), 3'(f.x)};
   endfunction
 
   function automatic logic [31:0] context_word(context_t c, int index);
@@ -249,44 +470,157 @@ package vpa_tb_program;
     case (index)
       0: begin
         w[5:0] = 6'(c.a_sel);
-        w[11:6] = 6'(c.b_sel[0]);
-        w[17:12] = 6'(c.b_sel[1]);
-        w[23:18] = 6'(c.b_sel[2]);
-        w[29:24] = 6'(c.b_sel[3]);
+        for (int k = 0; k < 4; k++)
+          w[6 * (k + 1) +: 6] = 6'(c.b_sel[k]);
       end
       1: begin
         for (int k = 0; k < 4; k++)
           w[7 * k +: 7] = {3'(c.alu_shift[k]), 4'(c.alu_op[k])};
-        w[29:28] = 2'(c.lanes);
+        w[28] = c.alu3_a_product;
+        w[29] = c.alu3_b_product;
+        w[30] = c.alu3_b_sorter;
       end
       2: begin
-        w[5:0] = 6'(c.mul_a);
-        w[11:6] = 6'(c.mul_b);
-        w[13:12] = 2'(c.mul_mode);
-        w[14] = c.mul_signed;
-        w[18:15] = 4'(c.mul_shift);
-        w[20:19] = 2'(c.sorter);
+        for (int k = 0; k < 4; k++)
+          w[2 * k +: 2] = 2'(c.alu_lanes[k]);
+        w[13:8] = 6'(c.mul_a_sel);
+        w[19:14] = 6'(c.mul_b_sel);
+        w[21:20] = 2'(c.mul_mode);
+        w[22] = c.mul_signed;
+        w[23] = c.mul_a_alu0;
+        w[24] = c.mul_b_alu0;
+        w[27:25] = 3'(c.sorter);
+        w[30:28] = 3'(c.link0_dir);
       end
       3: begin
-        w[1:0] = 2'(c.post_source);
-        w[5:2] = 4'(c.post_shift);
-        w[7:6] = 2'(c.post_sat);
-        w[8] = c.alu2_from_mul;
-        w[9] = c.alu3_from_sorter;
+        for (int k = 0; k < 4; k++) begin
+          w[3 * k +: 3] = 3'(c.byte_a[k]);
+          w[12 + 3 * k +: 3] = 3'(c.byte_b[k]);
+          w[24 + k] = c.lane_on[k];
+          w[28 + k] = c.lane_negate[k];
+        end
       end
-      default: begin
-        for (int lane = 0; lane < 2; lane++)
-          w[16 * lane +: 11] = {c.pk_sub[index - 4][lane], 5'(c.pk_q[index - 4][lane]), 5'(c.pk_p[index - 4][lane])};
+      4: begin
+        for (int k = 0; k < 4; k++)
+          w[4 * k +: 4] = 4'(c.lane_shift[k]);
+        w[18:16] = 3'(c.post_source);
+        w[22:19] = 4'(c.post_shift);
+        w[25:23] = 3'(c.post_sat);
+        w[28:26] = 3'(c.link1_dir);
+        w[31:29] = 3'(c.send0_dir);
       end
+      5: begin
+        w[2:0] = 3'(c.push_source);
+        w[5:3] = 3'(c.wb_source);
+        w[8:6] = 3'(c.send0_source);
+        w[11:9] = 3'(c.send1_source);
+        w[14:12] = 3'(c.send1_dir);
+        w[17:15] = 3'(c.pack0_source);
+        w[20:18] = 3'(c.pack1_source);
+        for (int k = 0; k < 4; k++)
+          w[21 + 2 * k +: 2] = 2'(c.lane_sat[k]);
+      end
+      6: begin
+        w[7:0] = field_byte(c.pack_field[0]);
+        w[23:16] = field_byte(c.pack_field[1]);
+      end
+      default: w = packed_word(c.pk[index - 7]);
     endcase
     return w;
   endfunction
 
-  function automatic void set_packed(ref context_t c, input int index, input int lane, input int p,
-                                     input int q, input bit subtract);
-    c.pk_p[index][lane] = p;
-    c.pk_q[index][lane] = q;
-    c.pk_sub[index][lane] = subtract;
+  // ==========================================================================
+  // Slot tables
+  // ==========================================================================
+
+  typedef struct {
+    int ls_op;
+    int ls_lane;
+    int ls_ag;
+    int ls_row;
+    int ls_word;
+    int ls_wadd;
+    int win_adv_a;
+    int win_adv_b;
+  } ls_entry_t;
+
+  typedef struct {
+    bit rx_pop0;
+    bit rx_pop1;
+    bit send0;
+    bit send1;
+    bit res_push;
+    bit pack0;
+    bit pack1;
+  } en_entry_t;
+
+  typedef struct {
+    ls_entry_t ls[TABLE_ENTRIES];
+    en_entry_t en[TABLE_ENTRIES];
+  } tables_t;
+
+  function automatic ls_entry_t ls_blank();
+    ls_entry_t s;
+    s.ls_op = LS_FREE;
+    s.ls_lane = LANE_NONE;
+    s.ls_ag = 0;
+    s.ls_row = 0;
+    s.ls_word = 0;
+    s.ls_wadd = WADD_NONE;
+    s.win_adv_a = 0;
+    s.win_adv_b = 0;
+    return s;
+  endfunction
+
+  function automatic en_entry_t en_blank();
+    en_entry_t s;
+    s.rx_pop0 = 0;
+    s.rx_pop1 = 0;
+    s.send0 = 0;
+    s.send1 = 0;
+    s.res_push = 0;
+    s.pack0 = 0;
+    s.pack1 = 0;
+    return s;
+  endfunction
+
+  function automatic tables_t tables_blank();
+    tables_t t;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      t.ls[k] = ls_blank();
+      t.en[k] = en_blank();
+    end
+    return t;
+  endfunction
+
+  function automatic logic [31:0] ls_entry_word(ls_entry_t s);
+    logic [31:0] w;
+    w = '0;
+    w[1:0] = 2'(s.ls_op);
+    w[4:2] = 3'(s.ls_lane);
+    w[6:5] = 2'(s.ls_ag);
+    w[9:7] = 3'(s.ls_row);
+    w[15:10] = 6'(s.ls_word);
+    w[17:16] = 2'(s.ls_wadd);
+    w[19:18] = 2'(s.win_adv_a);
+    w[21:20] = 2'(s.win_adv_b);
+    return w;
+  endfunction
+
+  function automatic logic [7:0] en_entry_byte(en_entry_t s);
+    return {1'b0, s.pack1, s.pack0, s.res_push, s.send1, s.send0, s.rx_pop1, s.rx_pop0};
+  endfunction
+
+  // Enable entries 4k to 4k + 3 share CFG word 60 + k
+  function automatic logic [31:0] en_table_word(tables_t t, int index);
+    logic [31:0] w;
+    for (int k = 0; k < 4; k++)
+      w[8 * k +: 8] = en_entry_byte(t.en[4 * index + k]);
+    return w;
+  endfunction
+
+  function automatic bit en_equal(en_entry_t x, en_entry_t y);
+    return en_entry_byte(x) == en_entry_byte(y);
   endfunction
 
   // ==========================================================================
@@ -322,12 +656,28 @@ package vpa_tb_program;
     endfunction
 
     function void cfg(int index, logic [31:0] value);
-      put({4'(KIND_CFG), 7'h0, 5'(index), 16'h0, value});
+      put({4'(KIND_CFG), 6'h0, 6'(index), 16'h0, value});
+    endfunction
+
+    function void context_word_load(int ctx, context_t c, int index);
+      cfg(CFG_CONTEXT_WORDS * ctx + index, context_word(c, index));
     endfunction
 
     function void context_load(int ctx, context_t c);
-      for (int k = 0; k < 8; k++)
-        cfg(8 * ctx + k, context_word(c, k));
+      for (int k = 0; k < CFG_CONTEXT_WORDS; k++)
+        context_word_load(ctx, c, k);
+    endfunction
+
+    function void ls_entry_load(int index, ls_entry_t s);
+      cfg(CFG_LS_TABLE + index, ls_entry_word(s));
+    endfunction
+
+    // Line-store entries 0 to ls_count - 1 and every enable word
+    function void tables_load(tables_t t, int ls_count = TABLE_ENTRIES);
+      for (int k = 0; k < ls_count; k++)
+        ls_entry_load(k, t.ls[k]);
+      for (int k = 0; k < TABLE_ENTRIES / 4; k++)
+        cfg(CFG_EN_TABLE + k, en_table_word(t, k));
     endfunction
 
     function void setr(int index, logic [31:0] value);
@@ -340,6 +690,14 @@ package vpa_tb_program;
 
     function void set_generator(int index, int row_base, int stride, int rows);
       set_state(STATE_AG0 + index, {13'h0, 3'(rows), 8'(stride), 8'(row_base)});
+    endfunction
+
+    function void set_window(int bits);
+      set_state(STATE_WINDOW, bits);
+    endfunction
+
+    function void table_mode(bit on);
+      set_state(STATE_TABLES, on);
     endfunction
 
     function void lbrun(int last, int iterations, bit counts_row = 0);
@@ -362,6 +720,10 @@ package vpa_tb_program;
     function void loop_start(int index, int address);
       words[index][32] = 1'b1;
       words[index][31:24] = 8'(address);
+    endfunction
+
+    function void loop_rearm(int index);
+      words[index][33] = 1'b1;
     endfunction
 
     function void loop_end(int index);
@@ -403,7 +765,7 @@ package vpa_tb_program;
     set_packed(c, 0, 1, tap + 6, tap + 8, 0);
     set_packed(c, 1, 0, tap + 1, tap + 7, 0);
     set_packed(c, 1, 1, tap + 3, tap + 5, 0);
-    c.lanes = LANES_TWO;
+    set_lanes(c, LANES_TWO);
     c.a_sel = OP_PK0;
     c.b_sel[0] = OP_PK1;
     c.alu_op[0] = ALU_ADD;
@@ -438,7 +800,7 @@ package vpa_tb_program;
     set_packed(c, 1, 1, TAP_A + 7, TAP_A + 1, 1);
     set_packed(c, 2, 0, TAP_A + 8, TAP_A + 6, 1);
     set_packed(c, 2, 1, TAP_A + 8, TAP_A + 2, 1);
-    c.lanes = LANES_TWO;
+    set_lanes(c, LANES_TWO);
     c.a_sel = OP_PK0;
     c.b_sel[0] = OP_PK1;
     c.alu_op[0] = ALU_ADD;
@@ -460,21 +822,46 @@ package vpa_tb_program;
     endcase
   endfunction
 
-  // Passes the LINK operand through the chain
-  function automatic context_t link_context();
+  // LINK0 from one direction through the chain, sent on to another
+  function automatic context_t link_context(int from = DIR_N, int to = DIR_N);
     context_t c;
     c = context_blank();
-    c.a_sel = OP_LINK;
-    c.post_source = POST_ALU3;
+    c.a_sel = OP_LINK0;
+    c.link0_dir = from;
+    c.send0_dir = to;
+    c.send1_dir = (to + 4) % 8;
     return c;
   endfunction
 
+  // Receivers push both halves of a link word added, bits 15:0 of
+  // LINK0 + (LINK0 >> 16), so that every data bit of the word shows
+  function automatic context_t fold_context(int from = DIR_N);
+    context_t c;
+    c = context_blank();
+    c.a_sel = OP_LINK0;
+    c.alu_op[0] = ALU_SHR;
+    c.alu_shift[0] = 7;
+    c.alu_op[1] = ALU_SHR;
+    c.alu_shift[1] = 7;
+    c.alu_op[2] = ALU_SHR;
+    c.alu_shift[2] = 2;
+    c.b_sel[3] = OP_LINK0;
+    c.alu_op[3] = ALU_ADD;
+    c.link0_dir = from;
+    return c;
+  endfunction
+
+  function automatic int link_fold(int unsigned word);
+    return (word + (signed'(word) >>> 16)) & 16'hFFFF;
+  endfunction
+
   // IMM through the chain
-  function automatic context_t immediate_context();
+  function automatic context_t immediate_context(int to = DIR_N);
     context_t c;
     c = context_blank();
     c.a_sel = OP_IMM;
-    c.post_source = POST_ALU3;
+    c.send0_dir = to;
+    c.send1_dir = (to + 4) % 8;
     return c;
   endfunction
 
@@ -485,7 +872,8 @@ package vpa_tb_program;
   // One output pixel a cycle. Each group of eight cycles reads word g + 2 of
   // the three rows into lanes 0 to 2 and advances one word. The last group of
   // a row loads words 0 and 1 of the next row's three rows instead and
-  // advances two words, so a row has no extra cycles.
+  // advances two words, so a row has no extra cycles. The first PE advanced
+  // all six lanes, so both windows advance here.
 
   // Window 1 reads into lanes 3 to 5. With spread set, the reads rotate over
   // the four address generators, which are then set up alike.
@@ -497,30 +885,32 @@ package vpa_tb_program;
     last_group = (group == groups - 1);
     e.ctx = ctx;
     e.cv = 1;
-    e.offset = slot;
-    e.push = (8 * group + slot < width);
+    e.win_pos = slot;
+    e.res_push = (8 * group + slot < width);
 
-    // Line-store reads
+    // Line-store reads, free slots for the splitter
     if (!last_group && slot < 3) begin
       e.ls_op = LS_READ;
-      e.lane = 3 * window + slot;
-      e.row = slot;
-      e.word = 2;
-      e.wadd = 1;
+      e.ls_lane = 3 * window + slot;
+      e.ls_row = slot;
+      e.ls_word = 2;
+      e.ls_wadd = 1;
     end
     if (last_group && slot < 6) begin
       e.ls_op = LS_READ;
-      e.lane = 3 * window + slot % 3;
-      e.row = slot % 3 + 1;
-      e.word = slot / 3;
+      e.ls_lane = 3 * window + slot % 3;
+      e.ls_row = slot % 3 + 1;
+      e.ls_word = slot / 3;
       e.seq_wait = (slot == 0);
     end
+    e.lsw_slot = (e.ls_op == LS_FREE);
     if (spread)
-      e.ag = (slot + group) % 4;
+      e.ls_ag = (slot + group) % 4;
 
     // Window and counters
     if (slot == 7) begin
-      e.advance = last_group ? 2 : 1;
+      e.win_adv_a = last_group ? 2 : 1;
+      e.win_adv_b = e.win_adv_a;
       e.wcnt_inc = !last_group;
       e.row_end = last_group;
     end
@@ -534,14 +924,17 @@ package vpa_tb_program;
       e = exec_blank();
       if (slot < 6) begin
         e.ls_op = LS_READ;
-        e.lane = 3 * window + slot % 3;
-        e.ag = slot % 4;
-        e.row = slot % 3;
-        e.word = slot / 3;
+        e.ls_lane = 3 * window + slot % 3;
+        e.ls_ag = slot % 4;
+        e.ls_row = slot % 3;
+        e.ls_word = slot / 3;
         e.seq_wait = (slot == 0);
       end
-      if (slot == 7)
-        e.advance = 2;
+      e.lsw_slot = (e.ls_op == LS_FREE);
+      if (slot == 7) begin
+        e.win_adv_a = 2;
+        e.win_adv_b = 2;
+      end
       p.exec(e);
     end
   endfunction
@@ -554,8 +947,9 @@ package vpa_tb_program;
     p.nop(8);
   endfunction
 
-  // Whole row unrolled when it fits the store, else an inner loop over the
-  // regular groups that costs one cycle a row
+  // Whole row unrolled up to 24 groups. Wider rows run their regular groups
+  // in a re-armed inner loop, and later rows start at its first body word, so
+  // no row after the first spends a cycle on LOOP words.
   function automatic void filter_rows(vpa_program p, int ctx, int width, int out_rows,
                                       int window = 0, bit spread = 0);
     int groups;
@@ -569,6 +963,8 @@ package vpa_tb_program;
           p.exec(filter_slot(ctx, group, groups, slot, width, window, spread));
     end else begin
       inner = p.loop(groups - 1);
+      p.loop_rearm(inner);
+      p.loop_start(outer, p.here());
       for (int slot = 0; slot < 8; slot++)
         p.exec(filter_slot(ctx, 0, groups, slot, width, window, spread));
       p.loop_end(inner);
@@ -616,664 +1012,572 @@ package vpa_tb_program;
   endfunction
 
   // ==========================================================================
-  // Harris multiply node
+  // Harris multiply node (power workload)
   // ==========================================================================
   //
-  // Four micro-ops a pixel, one in every slot: F forms the gradient word
-  // [Ix, 0, Iy, 0] in r0, X and Y spread it into [Ix, Iy, Iy, 0] in r1 and
-  // [Ix, Ix, Iy, Iy] in r2, and M multiplies r1 by r2 in four lanes. Pixel q
-  // has F at cycle 4q, X at 4q + 6, Y at 4q + 7 and M at 4q + 13.
-  //
-  // Contexts read fixed registers, so each of r0 to r2 is rewritten every
-  // four cycles and every read must fall between the write it needs and the
-  // next one. A stall of three or more cycles inside the stream breaks that,
-  // which is why the stream carries no LOOP word and no wait in steady state.
+  // One micro-op a pixel in one context, on the filter schedule. Every free
+  // slot carries lsw_slot, because the four tiles of a write lane need all of
+  // them for the splitter's words at full rate. The register write and both
+  // pack destinations act in every micro-op only to keep their clocks running;
+  // no pack word is ever stored.
 
-  localparam int HARRIS_GRADIENT = 0;
-  localparam int HARRIS_SPREAD_X = 1;
-  localparam int HARRIS_SPREAD_Y = 2;
-  localparam int HARRIS_MASK     = 12;
-  localparam int HARRIS_SHIFT    = 6;
-
-  // Sobel pair in two lanes, shifted by 3 and cut to bytes
-  function automatic context_t harris_gradient_context();
-    context_t c;
-    c = sobel_context();
-    c.alu_op[2] = ALU_SHR;
-    c.alu_shift[2] = 3;
-    c.b_sel[3] = OP_R0 + HARRIS_MASK;
-    c.alu_op[3] = ALU_AND;
-    c.mul_a = OP_PK0;
-    c.mul_b = OP_PK1;
-    c.mul_mode = MUL_FOUR;
-    c.mul_signed = 1;
-    c.mul_shift = 2;
-    c.sorter = SORT_MEDIAN_A;
-    c.post_sat = SAT_NONE;
-    return c;
-  endfunction
-
-  // r0 ORed with itself shifted by a byte, right for X and left for Y
-  function automatic context_t harris_spread_context(bit left);
+  function automatic context_t workload_context();
     context_t c;
     c = context_blank();
-    c.a_sel = OP_R0 + HARRIS_GRADIENT;
-    c.alu_op[0] = left ? ALU_SHL : ALU_SHR;
-    c.alu_shift[0] = 7;
-    c.alu_op[1] = left ? ALU_SHL : ALU_SHR;
-    c.alu_shift[1] = 1;
-    c.b_sel[2] = OP_R0 + HARRIS_GRADIENT;
-    c.alu_op[2] = ALU_OR;
-    c.alu_op[3] = ALU_PASSA;
-    c.mul_a = OP_R0 + HARRIS_SPREAD_X;
-    c.mul_b = OP_R0 + HARRIS_SPREAD_Y;
+    c.pk[0] = window_kernel(KERNEL_GRADIENT, 0, 3, 1);
     c.mul_mode = MUL_FOUR;
     c.mul_signed = 1;
-    c.mul_shift = HARRIS_SHIFT;
-    c.sorter = SORT_MEDIAN_A;
-    c.post_source = POST_ALU3;
-    return c;
-  endfunction
-
-  // Ixx, Ixy, Iyy in lanes 0 to 2; HADD adds the 16-bit halves, which puts
-  // the trace in bits 7:0 and Ixy in bits 15:8. ALU 0 only adds taps to keep
-  // it switching, and ALU 1 clears its result.
-  function automatic context_t harris_product_context();
-    context_t c;
-    c = sobel_context();
-    c.alu_op[0] = ALU_ADD;
-    c.alu_shift[0] = 0;
-    c.b_sel[1] = OP_ZERO;
-    c.alu_op[1] = ALU_AND;
-    c.alu_op[2] = ALU_ADD;
-    c.alu2_from_mul = 1;
-    c.b_sel[3] = OP_ZERO;
+    c.mul_a_sel = OP_PK0;
+    c.mul_b_sel = OP_PK0;
+    set_mul_lane(c, 0, BYTE_OPERAND + 0, BYTE_OPERAND + 0, 6);
+    set_mul_lane(c, 1, BYTE_OPERAND + 0, BYTE_OPERAND + 2, 6);
+    set_mul_lane(c, 2, BYTE_OPERAND + 2, BYTE_OPERAND + 2, 6);
+    c.lane_on[3] = 0;
+    c.alu_lanes[3] = LANES_TWO;
     c.alu_op[3] = ALU_HADD;
-    c.mul_a = OP_R0 + HARRIS_SPREAD_X;
-    c.mul_b = OP_R0 + HARRIS_SPREAD_Y;
-    c.mul_mode = MUL_FOUR;
-    c.mul_signed = 1;
-    c.mul_shift = HARRIS_SHIFT;
+    c.alu3_a_product = 1;
     c.sorter = SORT_MEDIAN_A;
     c.post_source = POST_ALU3;
-    c.post_sat = SAT_NONE;
+    c.wb_source = SRC_PRODUCT;
+    c.pack0_source = SRC_SORTER;
+    c.pack1_source = SRC_PRODUCT;
+    c.pack_field[1].element = PACK_TWO;
+    c.pack_field[1].y = 2;
     return c;
   endfunction
 
-  // Slot of group `group` (0 to 3) of word `word`. A word of eight pixels
-  // takes four groups: F at slots 0 and 4, M at 1 and 5, X at 2 and 6, Y at
-  // 3 and 7.
-  function automatic exec_t harris_slot(int word, int words, int group, int slot, bit push_on);
+  localparam int WORKLOAD_SINK = 1;
+
+  function automatic exec_t workload_slot(int group, int groups, int slot, int width);
     exec_t e;
-    bit last_word;
-    e = exec_blank();
-    last_word = (word == words - 1);
-    e.cv = 1;
-    case (slot % 4)
-      0: begin
-        e.ctx = 0;
-        e.offset = 2 * group + slot / 4;
-        e.wb_en = 1;
-        e.wb_reg = HARRIS_GRADIENT;
-      end
-      1: begin
-        e.ctx = 3;
-        e.push = push_on;
-      end
-      2: begin
-        e.ctx = 1;
-        e.wb_en = 1;
-        e.wb_reg = HARRIS_SPREAD_X;
-      end
-      default: begin
-        e.ctx = 2;
-        e.wb_en = 1;
-        e.wb_reg = HARRIS_SPREAD_Y;
-      end
-    endcase
-
-    // Line store: window reads, two free slots a word for the splitter, and
-    // reads into window B, which nothing uses, in every other slot
-    e.ls_op = LS_READ;
-    if (!last_word && group == 0 && slot < 3) begin
-      e.lane = slot;
-      e.row = slot;
-      e.word = 2;
-      e.wadd = 1;
-    end else if (last_word && group == 0 && slot < 6) begin
-      e.lane = slot % 3;
-      e.row = slot % 3 + 1;
-      e.word = slot / 3;
-      e.seq_wait = (slot == 0);
-    end else if (slot == 7 && group % 2 == 1) begin
-      e.ls_op = LS_FREE;
-    end else begin
-      e.lane = 3 + slot % 3;
-    end
-
-    // Window and counters
-    if (group == 3 && slot == 7) begin
-      e.advance = last_word ? 2 : 1;
-      e.wcnt_inc = !last_word;
-      e.row_end = last_word;
-    end
+    e = filter_slot(0, group, groups, slot, width);
+    e.wb_en = 1;
+    e.wb_reg = WORKLOAD_SINK;
+    e.pack0 = 1;
+    e.pack1 = 1;
     return e;
   endfunction
 
-  // The row loop body starts ten micro-ops into a row and ends ten micro-ops
-  // into the next, so that the first pushes (pixel 0 at cycle 13) and the
-  // last (cycle 4q + 13 of the frame's last pixel) fall inside it. The head
-  // before the body runs once, through the loop's explicit start.
-  function automatic void harris_program(vpa_program p, int width, int out_rows, int stride,
-                                         int raw_rows);
-    int words;
+  function automatic void workload_program(vpa_program p, int width, int out_rows, int stride,
+                                           int raw_rows);
+    int groups;
     int outer;
-    int position;
-    words = (width + 7) / 8;
-    p.context_load(0, harris_gradient_context());
-    p.context_load(1, harris_spread_context(0));
-    p.context_load(2, harris_spread_context(1));
-    p.context_load(3, harris_product_context());
-    p.setr(HARRIS_MASK, 32'h00FF_00FF);
+    int inner;
+    groups = (width + 7) / 8;
+    p.mask(8'hFF);
+    p.context_load(0, workload_context());
     line_store_setup(p, stride, raw_rows);
     filter_prologue(p);
     outer = p.loop(out_rows);
-    for (int k = 0; k < 10; k++)
-      p.exec(harris_slot(0, words, k / 8, k % 8, 0));
-    p.loop_start(outer, p.here());
-    for (int k = 10; k < 32 * words + 10; k++) begin
-      position = k % (32 * words);
-      p.exec(harris_slot(position / 32, words, (position % 32) / 8, position % 8, 1));
+    if (groups <= 24) begin
+      for (int group = 0; group < groups; group++)
+        for (int slot = 0; slot < 8; slot++)
+          p.exec(workload_slot(group, groups, slot, width));
+    end else begin
+      inner = p.loop(groups - 1);
+      p.loop_rearm(inner);
+      p.loop_start(outer, p.here());
+      for (int slot = 0; slot < 8; slot++)
+        p.exec(workload_slot(0, groups, slot, width));
+      p.loop_end(inner);
+      for (int slot = 0; slot < 8; slot++)
+        p.exec(workload_slot(groups - 1, groups, slot, width));
     end
     p.loop_end(outer);
     p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Pair graphs
+  // ==========================================================================
+
+  localparam int PAIR_TILES_A = 8'h0F;
+  localparam int PAIR_TILES_B = 8'hF0;
+
+  // Geometry that a pair program needs from the bench
+  typedef struct {
+    int width;
+    int stride;
+    int raw_rows;
+    int strip_limit;
+  } pair_layout_t;
+
+  // Word offset and row offset of an access that reaches word q + lag of
+  // its plane row, with the word counter added with wrap
+  function automatic ls_entry_t plane_access(int op, int lane, int ag, int row, int lag,
+                                             int stride, int rows);
+    ls_entry_t s;
+    int word;
+    int carry;
+    s = ls_blank();
+    word = lag % stride;
+    if (word < 0)
+      word += stride;
+    carry = (lag - word) / stride;
+    s.ls_op = op;
+    s.ls_lane = lane;
+    s.ls_ag = ag;
+    s.ls_row = ((row + carry) % rows + rows) % rows;
+    s.ls_word = word;
+    s.ls_wadd = WADD_WRAP;
+    return s;
+  endfunction
+
+  // Words 0 and 1 of raw rows 0 to 2 into window A of tile A, through
+  // generator 0, in direct mode
+  function automatic void pair_prefill(vpa_program p);
+    exec_t e;
+    for (int slot = 0; slot < 8; slot++) begin
+      e = exec_blank();
+      if (slot < 6) begin
+        e.ls_op = LS_READ;
+        e.ls_lane = slot % 3;
+        e.ls_row = slot % 3;
+        e.ls_word = slot / 3;
+        e.seq_wait = (slot == 0);
+      end
+      e.lsw_slot = (e.ls_op == LS_FREE);
+      if (slot == 7)
+        e.win_adv_a = 2;
+      p.exec(e);
+    end
+  endfunction
+
+  // Tile B reads its south link from the ninth micro-op of a frame on
+  function automatic void pair_south_unmask(vpa_program p);
+    p.mask(8'h70);
+    p.set_state(STATE_MASK, 8'hEB);
+    p.mask(8'h80);
+    p.set_state(STATE_MASK, 8'hEF);
+    p.mask(8'hFF);
+  endfunction
+
+  // Link masks for directions a pair tile never reads, plus the tied-off
+  // east links of the last pair
+  function automatic void pair_link_masks(vpa_program p, bit south_masked);
+    p.mask(8'h07);
+    p.set_state(STATE_MASK, 8'hFB);
+    p.mask(8'h08);
+    p.set_state(STATE_MASK, 8'hFF);
+    p.mask(8'h70);
+    p.set_state(STATE_MASK, south_masked ? 8'hFF : 8'hEB);
+    p.mask(8'h80);
+    p.set_state(STATE_MASK, south_masked ? 8'hFF : 8'hEF);
+    p.mask(8'hFF);
   endfunction
 
   // ==========================================================================
   // Canny pair
   // ==========================================================================
   //
-  // Tile A of a pair holds the input and median planes, tile B the packed
-  // plane. A row runs three passes: the median in A, the gradient in both
-  // tiles with three link words a pixel from A to B, and suppression in B
-  // alone, whose pushes are masked away from A. Both tiles run every
-  // broadcast micro-op, each with its own contexts.
+  // Absolute cycle T of the frame schedule: T = 0 is the first micro-op in
+  // which tile A computes a median. A stage at offset O handles position p of
+  // row period n at T = 8Gn + p + O. The program runs a head up to T = start,
+  // then row iterations of 8G micro-ops from T = start, the first prologue
+  // iterations without pushes, and a drain that pops the last link words.
+  // An iteration starts at the first push of its result row, so that each
+  // iteration holds exactly one row of pushes.
 
-  localparam int CANNY_TILES_A = 8'h0F;
-  localparam int CANNY_TILES_B = 8'hF0;
-  localparam int CANNY_STRIDE  = 4;
-  localparam int CANNY_INPUT   = 0;
-  localparam int CANNY_PLANE   = 16;
-  localparam int CANNY_SPARE   = 32;
+  localparam int CANNY_PACK_AT     = 8;
+  localparam int CANNY_CODE_AT     = 40;
+  localparam int CANNY_SUPPRESS_AT = 72;
+  localparam int CANNY_ONES        = 13;
 
-  // Registers: r0 to r2 carry pixel values, r6 to r13 constants
-  localparam int CANNY_LOW12    = 6;
-  localparam int CANNY_ONES     = 7;
-  localparam int CANNY_FLIP     = 8;
-  localparam int CANNY_MINUS    = 9;
-  localparam int CANNY_CAP      = 10;
-  localparam int CANNY_BOUND    = 11;
-  localparam int CANNY_PAIR     = 12;
-  localparam int CANNY_THRESH   = 13;
+  typedef struct {
+    int width;
+    int groups;
+    int period;
+    int raw_rows;
+    int start;
+    int prologue;
+    int rows;
+    longint finish;
+  } canny_plan_t;
 
-  // Gradient pass: one pixel every 7 cycles, a group of eight every 70.
-  // Offsets from the pixel's first micro-op.
-  localparam int CANNY_PIXEL    = 7;
-  localparam int CANNY_GROUP    = 70;
-  localparam int CANNY_SWAP_AT  = 0;
-  localparam int CANNY_GRAD_AT  = 3;
-  localparam int CANNY_TEST_AT  = 9;
-  localparam int CANNY_SIGN_AT  = 15;
-  localparam int CANNY_MAG_AT   = 11;
-  localparam int CANNY_CODE_AT  = 17;
-  localparam int CANNY_PACK_AT  = 23;
-  localparam int CANNY_WRITE_AT = 79;
+  // Enable sets and context index of one micro-op
+  typedef struct {
+    en_entry_t a;
+    en_entry_t b;
+    int        ctx;
+  } pair_step_t;
 
-  function automatic context_t canny_sobel(bit swapped);
-    context_t c;
-    c = sobel_context();
-    if (swapped) begin
-      set_packed(c, 0, 0, TAP_A + 6, TAP_A + 0, 1);
-      set_packed(c, 0, 1, TAP_A + 2, TAP_A + 0, 1);
-      set_packed(c, 1, 0, TAP_A + 7, TAP_A + 1, 1);
-      set_packed(c, 1, 1, TAP_A + 5, TAP_A + 3, 1);
-      set_packed(c, 2, 0, TAP_A + 8, TAP_A + 2, 1);
-      set_packed(c, 2, 1, TAP_A + 8, TAP_A + 6, 1);
-    end
-    c.alu_op[2] = ALU_PASSA;
-    c.alu_op[3] = ALU_PASSA;
-    c.post_sat = SAT_NONE;
-    return c;
+  function automatic canny_plan_t canny_plan(int width, int rows);
+    canny_plan_t plan;
+    int extra;
+    plan.width = width;
+    plan.groups = (width + 2 + 7) / 8;
+    plan.period = 8 * plan.groups;
+    plan.raw_rows = 256 / plan.groups;
+    if (plan.raw_rows > 7)
+      plan.raw_rows = 7;
+    // The head covers tile B's first 8 cycles and every east pop whose word
+    // would have been sent before T = 0
+    extra = 64 / plan.period;
+    while (extra > 0 && CANNY_SUPPRESS_AT - extra * plan.period
+                        <= width + CANNY_CODE_AT % plan.period - plan.period)
+      extra--;
+    plan.start = CANNY_SUPPRESS_AT - extra * plan.period;
+    plan.prologue = 4 + extra;
+    plan.rows = rows;
+    plan.finish = longint'(plan.period) * (rows - 2) + CANNY_SUPPRESS_AT;
+    return plan;
   endfunction
 
-  // A, context 0: (gx, gy) from ALU 1
-  function automatic context_t canny_gradient();
-    context_t c;
-    c = canny_sobel(0);
-    c.post_source = POST_ALU1;
-    return c;
+  function automatic pair_layout_t canny_layout(int width);
+    pair_layout_t layout;
+    canny_plan_t plan;
+    plan = canny_plan(width, 8);
+    layout.width = width;
+    layout.stride = plan.groups;
+    layout.raw_rows = plan.raw_rows;
+    layout.strip_limit = 336;
+    return layout;
   endfunction
 
-  // A, context 2: twice (|gy|, |gx|)
-  function automatic context_t canny_swapped();
-    context_t c;
-    c = canny_sobel(1);
-    c.alu_op[2] = ALU_ABS;
-    c.alu_op[3] = ALU_SHL;
-    c.alu_shift[3] = 1;
-    return c;
-  endfunction
-
-  // A, context 1: (2|gy| - 5|gx|, 2|gx| - 5|gy|) with the high lane inverted,
-  // so that B tests 2b > 5a and 5b >= 2a with one compare
-  function automatic context_t canny_ratio();
-    context_t c;
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_R0;
-    c.b_sel[0] = OP_R0;
-    c.alu_op[0] = ALU_ADD;
-    c.alu_shift[0] = 2;
-    c.alu_op[1] = ALU_ABS;
-    c.b_sel[2] = OP_R0 + 1;
-    c.alu_op[2] = ALU_RSUB;
-    c.b_sel[3] = OP_R0 + CANNY_FLIP;
-    c.alu_op[3] = ALU_XOR;
-    return c;
-  endfunction
-
-  // A, context 3 outside the median pass: (gy, gx) XOR (gx, gy), then 1 in
-  // both lanes when the signs agree
-  function automatic context_t canny_sign();
-    context_t c;
-    c = canny_sobel(1);
-    c.b_sel[2] = OP_R0;
-    c.alu_op[2] = ALU_XOR;
-    c.b_sel[3] = OP_R0 + CANNY_MINUS;
-    c.alu_op[3] = ALU_GT;
-    return c;
-  endfunction
-
-  // Context 3 in the median pass, words 0, 2 and 3 only
-  function automatic context_t canny_median();
-    context_t c;
-    c = context_blank();
-    c.sorter = SORT_MEDIAN_B;
-    c.post_source = POST_SORTER;
-    c.post_sat = SAT_U8;
-    return c;
-  endfunction
-
-  // B, context 2: 4 x min(63, (|gx| + |gy|) >> 4) from the first link word
-  function automatic context_t canny_magnitude();
-    context_t c;
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_LINK;
-    c.alu_op[0] = ALU_ABS;
-    c.alu_op[1] = ALU_HADD;
-    c.b_sel[2] = OP_R0 + CANNY_CAP;
-    c.alu_op[2] = ALU_MIN;
-    c.b_sel[3] = OP_R0 + CANNY_LOW12;
-    c.alu_op[3] = ALU_AND;
-    c.post_shift = 2;
-    return c;
-  endfunction
-
-  // B, context 0: the magnitude plus the number of passed ratio tests, which
-  // is the direction except for the diagonals
-  function automatic context_t canny_code();
-    context_t c;
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_LINK;
-    c.b_sel[0] = OP_R0 + CANNY_BOUND;
-    c.alu_op[0] = ALU_GT;
-    c.b_sel[1] = OP_R0 + 2;
-    c.alu_op[1] = ALU_HADD;
-    c.post_source = POST_ALU1;
-    return c;
-  endfunction
-
-  // B, context 1: a diagonal (odd code) with agreeing signs becomes 3
-  function automatic context_t canny_pack();
-    context_t c;
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_R0;
-    c.b_sel[0] = OP_LINK;
-    c.alu_op[0] = ALU_AND;
-    c.alu_op[1] = ALU_SHL;
-    c.alu_shift[1] = 1;
-    c.b_sel[2] = OP_R0;
-    c.alu_op[2] = ALU_ADD;
-    c.post_sat = SAT_U8;
-    return c;
-  endfunction
-
-  // B, context 3: suppression, then 255, 128 or 0 from the centre byte
-  // against (4 THRESH0 - 1, 4 THRESH1 - 1)
-  function automatic context_t canny_final();
-    context_t c;
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    set_packed(c, 0, 0, TAP_A + 4, TAP_ZERO, 0);
-    set_packed(c, 0, 1, TAP_A + 4, TAP_ZERO, 0);
-    c.a_sel = OP_PK0;
-    c.b_sel[0] = OP_R0 + CANNY_THRESH;
-    c.alu_op[0] = ALU_GT;
-    c.alu_op[1] = ALU_SHL;
-    c.alu_shift[1] = 7;
-    c.alu_op[2] = ALU_HADD;
-    c.alu_op[3] = ALU_MIN;
-    c.alu_shift[3] = 7;
-    c.alu3_from_sorter = 1;
-    c.sorter = SORT_SUPPRESS;
-    c.post_sat = SAT_U8;
-    return c;
-  endfunction
-
-  // First count words of a context; the rest are unused by it
-  function automatic void canny_load(vpa_program p, int ctx, context_t c, int count);
+  function automatic bit in_cycle(longint t, int period, int first, int count);
+    longint c;
+    c = t % period;
     for (int k = 0; k < count; k++)
-      p.cfg(8 * ctx + k, context_word(c, k));
+      if (c == (first + k) % period)
+        return 1;
+    return 0;
   endfunction
 
-  function automatic void canny_words(vpa_program p, int ctx, context_t c);
-    p.cfg(8 * ctx + 0, context_word(c, 0));
-    p.cfg(8 * ctx + 2, context_word(c, 2));
-    p.cfg(8 * ctx + 3, context_word(c, 3));
+  // Every link word sent at T is popped at T + W (e and w) or T + 8 (s)
+  function automatic pair_step_t canny_step(canny_plan_t plan, longint t);
+    pair_step_t step;
+    longint row;
+    step.a = en_blank();
+    step.b = en_blank();
+    step.a.send0 = 1;
+    step.a.send1 = in_cycle(t, plan.period, 0, 2);
+    step.a.rx_pop0 = in_cycle(t, plan.period, plan.width, 2);
+    step.b.rx_pop0 = (t >= CANNY_PACK_AT);
+    step.b.pack0 = 1;
+    step.b.pack1 = 1;
+    step.b.send1 = in_cycle(t, plan.period, CANNY_CODE_AT, 2);
+    step.b.rx_pop1 = (t >= plan.width) && in_cycle(t - plan.width, plan.period, CANNY_CODE_AT, 2)
+                     && (t - plan.width >= CANNY_CODE_AT % plan.period);
+    row = (t - CANNY_SUPPRESS_AT) / plan.period - 4;
+    step.b.res_push = (t >= CANNY_SUPPRESS_AT + 4 * plan.period)
+                      && ((t - CANNY_SUPPRESS_AT) % plan.period < plan.width)
+                      && (row <= plan.rows - 7);
+    step.ctx = step.a.rx_pop0 + 2 * step.b.rx_pop1;
+    return step;
   endfunction
 
-  // Runs once before the frame: constants, both tiles' contexts, address
-  // generators and the threshold pair built from r14 and r15
-  function automatic void canny_setup_program(vpa_program p);
-    context_t c;
+  // Enable entries of both tiles, one code for each distinct pair of sets
+  typedef struct {
+    tables_t   a;
+    tables_t   b;
+    int        used;
+  } pair_codes_t;
+
+  function automatic int pair_code(ref pair_codes_t codes, input pair_step_t step);
+    for (int k = 0; k < codes.used; k++)
+      if (en_equal(codes.a.en[k], step.a) && en_equal(codes.b.en[k], step.b))
+        return k;
+    if (codes.used == TABLE_ENTRIES) begin
+      $display("BENCH FAIL pair program: more than %0d enable entries", TABLE_ENTRIES);
+      return 0;
+    end
+    codes.a.en[codes.used] = step.a;
+    codes.b.en[codes.used] = step.b;
+    codes.used++;
+    return codes.used - 1;
+  endfunction
+
+  // One table-mode micro-op of the pair schedule
+  function automatic exec_t pair_exec(ref pair_codes_t codes, input pair_step_t step, input longint t,
+                                      input int groups);
     exec_t e;
-    p.mask(8'hFF);
-    p.setr(CANNY_LOW12, 32'h0000_FFF0);
-    p.setr(CANNY_ONES, 32'h0001_0001);
-    p.setr(CANNY_FLIP, 32'hFFFF_0000);
-    p.setr(CANNY_MINUS, 32'hFFFF_FFFF);
-    p.setr(CANNY_CAP, 32'd1023);
-    p.setr(CANNY_BOUND, 32'hFFFE_0000);
-
-    // Thresholds to (4 THRESH0 - 1, 4 THRESH1 - 1)
-    c = context_blank();
-    c.a_sel = OP_R0 + 15;
-    c.alu_op[0] = ALU_SHL;
-    c.alu_shift[0] = 7;
-    c.alu_op[1] = ALU_SHL;
-    c.alu_shift[1] = 7;
-    c.alu_op[2] = ALU_SHL;
-    c.alu_shift[2] = 2;
-    c.b_sel[3] = OP_R0 + 14;
-    c.alu_op[3] = ALU_ADD;
-    canny_load(p, 0, c, 4);
-    c = context_blank();
-    c.lanes = LANES_TWO;
-    c.a_sel = OP_R0 + CANNY_PAIR;
-    c.alu_op[0] = ALU_SHL;
-    c.alu_shift[0] = 2;
-    c.b_sel[1] = OP_R0 + CANNY_ONES;
-    c.alu_op[1] = ALU_SUB;
-    canny_load(p, 1, c, 4);
+    int slot;
+    int group;
+    slot = int'(t % 8);
+    group = int'((t / 8) % groups);
     e = exec_blank();
+    e.from_table = 1;
     e.cv = 1;
-    e.wb_en = 1;
-    e.wb_reg = CANNY_PAIR;
-    p.exec(e);
-    p.nop(5);
-    e.ctx = 1;
-    e.wb_reg = CANNY_THRESH;
-    p.exec(e);
-    p.nop(6);
-
-    // Tile A
-    p.mask(CANNY_TILES_A);
-    canny_load(p, 0, canny_gradient(), 7);
-    canny_load(p, 1, canny_ratio(), 4);
-    canny_load(p, 2, canny_swapped(), 7);
-    canny_load(p, 3, canny_sign(), 7);
-    p.set_generator(0, CANNY_INPUT, CANNY_STRIDE, 4);
-    p.set_generator(1, CANNY_PLANE, CANNY_STRIDE, 3);
-    p.set_generator(2, CANNY_SPARE, CANNY_STRIDE, 1);
-
-    // Tile B
-    p.mask(CANNY_TILES_B);
-    canny_load(p, 0, canny_code(), 4);
-    canny_load(p, 1, canny_pack(), 4);
-    canny_load(p, 2, canny_magnitude(), 4);
-    canny_load(p, 3, canny_final(), 5);
-    p.set_generator(0, 0, CANNY_STRIDE, 3);
-    p.set_generator(1, CANNY_SPARE, CANNY_STRIDE, 1);
-    p.set_generator(2, 0, CANNY_STRIDE, 3);
-
-    // Empty reads of the tied-off south links in A, and of early pops in B
-    p.mask(8'hFF);
-    p.set_state(5, 8'h10);
-    p.set_state(STATE_WCNT, 0);
-    p.nop(8);
-    p.halt();
+    e.ctx = step.ctx;
+    e.ls_code = slot;
+    e.en_code = pair_code(codes, step);
+    e.win_pos = slot;
+    e.wcnt_inc = (slot == 7) && (group != groups - 1);
+    e.row_end = (slot == 7) && (group == groups - 1);
+    e.seq_wait = (slot == 6) && (group == groups - 1);
+    e.lsw_slot = (slot >= 3);
+    return e;
   endfunction
 
-  // Words 0 and 1 of three rows into lanes first to first + 2, then advance
-  // by two. Plane words sit one word up, so that a write one group late
-  // lands on its own word.
-  function automatic void canny_prime(vpa_program p, int first, int ag, int rows[3], int shift,
-                                      bit wait_rows);
-    exec_t e;
-    for (int k = 0; k < 6; k++) begin
-      e = exec_blank();
-      e.ctx = 3;
-      e.ls_op = LS_READ;
-      e.lane = first + k % 3;
-      e.ag = ag;
-      e.row = rows[k % 3];
-      e.word = shift + k / 3;
-      e.seq_wait = wait_rows && (k == 0);
-      p.exec(e);
+  function automatic context_t canny_a_context(bit boundary);
+    context_t c;
+    c = context_blank();
+    c.sorter = SORT_MEDIAN_A;
+    c.link0_dir = DIR_E;
+    c.send0_dir = DIR_N;
+    c.send1_dir = DIR_W;
+    c.send0_source = SRC_SORTER;
+    c.send1_source = SRC_SORTER;
+    if (boundary) begin
+      c.b_sel[1] = OP_LINK0;
+      c.alu_op[1] = ALU_PASSB;
+      c.send0_source = SRC_ALU1;
     end
-    p.nop();
-    e = exec_blank();
-    e.ctx = 3;
-    e.advance = 2;
-    p.exec(e);
+    return c;
   endfunction
 
-  // Pass 1: the median of input rows i to i + 2 into plane row i in A. The
-  // write of word g - 1 rides in slot 6 of group g, seven cycles after the
-  // last byte and before the first byte of group g is packed.
-  function automatic void canny_median_pass(vpa_program p, int groups);
+  // P = 8m + 4h + 2v + d: ALU 0 gives (h, v), the multiplier scales h, v and
+  // d by r13 = 0x00010204, and ALU 3 adds the lanes to 8m
+  function automatic context_t canny_b_context(bit boundary);
+    context_t c;
+    c = context_blank();
+    c.pk[0] = window_kernel(KERNEL_ABS, 1);
+    c.pk[1] = window_kernel(KERNEL_ABS_SWAP, 1);
+    c.pk[2] = window_kernel(KERNEL_DIAGONAL, 1);
+    c.pk[3] = window_kernel(KERNEL_MAGNITUDE, 1, 6, 1);
+    c.a_sel = OP_PK0;
+    c.b_sel[0] = OP_PK1;
+    c.alu_lanes[0] = LANES_TWO;
+    c.alu_op[0] = ALU_GT;
+    c.alu_shift[0] = 1;
+    c.b_sel[1] = OP_LINK0;
+    c.alu_op[1] = ALU_PASSB;
+    c.b_sel[3] = OP_PK3;
+    c.alu_lanes[3] = LANES_FOUR;
+    c.alu_op[3] = ALU_HADD;
+    c.alu_shift[3] = 3;
+    c.alu3_a_product = 1;
+    c.mul_mode = MUL_FOUR;
+    c.mul_signed = 1;
+    c.mul_a_sel = OP_PK2;
+    c.mul_b_sel = OP_R0 + CANNY_ONES;
+    set_mul_lane(c, 0, BYTE_ALU0 + 0, BYTE_OPERAND + 0, 0);
+    set_mul_lane(c, 1, BYTE_ALU0 + 2, BYTE_OPERAND + 1, 0);
+    set_mul_lane(c, 2, BYTE_OPERAND + 0, BYTE_OPERAND + 2, 0);
+    c.lane_on[3] = 0;
+    c.sorter = SORT_CODED;
+    c.link0_dir = DIR_S;
+    c.link1_dir = DIR_E;
+    c.send0_dir = DIR_N;
+    c.send1_dir = DIR_W;
+    c.send1_source = SRC_ALU3;
+    c.push_source = SRC_SORTER;
+    c.pack0_source = SRC_ALU1;
+    c.pack1_source = SRC_ALU3;
+    if (boundary) begin
+      c.b_sel[2] = OP_LINK1;
+      c.alu_op[2] = ALU_PASSB;
+      c.pack1_source = SRC_ALU2;
+    end
+    return c;
+  endfunction
+
+  // Tile B writes each pack word in the micro-op 7 or 8 after its last
+  // element, before the next word can complete, so that no stall of issue
+  // (a LOOP word, a row wait or the hold) can lose it. The word is then read
+  // back with the two older rows rather than written through, because a
+  // write-through would reach the lane a group early. Slots 3 to 7 of tile A
+  // take the splitter.
+  function automatic void canny_tables(canny_plan_t plan, ref pair_codes_t codes);
+    int g;
+    g = plan.groups;
+    for (int s = 0; s < 3; s++)
+      codes.a.ls[s] = plane_access(LS_READ, s, 0, s, 2, g, plan.raw_rows);
+    codes.a.ls[7].win_adv_a = 1;
+    for (int s = 0; s < 3; s++) begin
+      codes.b.ls[s] = plane_access(LS_READ, 3 + s, 0, s - 2, -3, g, 3);
+      codes.b.ls[3 + s] = plane_access(LS_READ, s, 1, s - 4, -7, g, 3);
+    end
+    codes.b.ls[6] = plane_access(LS_WRITE0, LANE_NONE, 0, 0, -2, g, 3);
+    codes.b.ls[7] = plane_access(LS_WRITE1, LANE_NONE, 1, -2, -6, g, 3);
+    codes.b.ls[7].win_adv_a = 1;
+    codes.b.ls[7].win_adv_b = 1;
+  endfunction
+
+  // Iterations first to first + count - 1 must give the same words
+  function automatic bit pair_body(ref pair_codes_t codes, input canny_plan_t plan,
+                                   input int first, input int count, output exec_t body[$]);
+    longint t0;
     exec_t e;
-    int rows[3];
-    rows = '{0, 1, 2};
-    canny_words(p, 3, canny_median());
-    canny_prime(p, 3, 0, rows, 0, 1);
-    for (int g = 0; g <= groups; g++) begin
-      for (int j = 0; j < 8; j++) begin
-        e = exec_blank();
-        e.ctx = 3;
-        if (g < groups) begin
-          e.cv = 1;
-          e.offset = j;
-          e.pack = 1;
-        end
-        if (g < groups && j < 3) begin
-          e.ls_op = LS_READ;
-          e.lane = 3 + j;
-          e.row = j;
-          e.word = 2;
-          e.wadd = 1;
-        end
-        if (j == 6) begin
-          e.ls_op = LS_WRITE;
-          e.ag = 1;
-          e.wadd = 1;
-        end
-        if (g < groups && j == 7) begin
-          e.advance = 1;
-          e.wcnt_inc = 1;
-        end
-        if (g < groups || j <= 6)
-          p.exec(e);
+    bit same;
+    same = 1;
+    body.delete();
+    for (int k = 0; k < count; k++) begin
+      t0 = longint'(plan.start) + longint'(plan.period) * (first + k);
+      for (int i = 0; i < plan.period; i++) begin
+        e = pair_exec(codes, canny_step(plan, t0 + i), t0 + i, plan.groups);
+        if (k == 0)
+          body.push_back(e);
+        else if (encode_exec(e) != encode_exec(body[i]))
+          same = 0;
       end
     end
+    return same;
   endfunction
 
-  // Places one micro-op of the gradient timeline; fields that A and B need
-  // in the same slot are merged. B's micro-ops leave the window offset to A.
-  function automatic void canny_place(ref exec_t slot[$], input int t, input int ctx,
-                                      input int offset);
-    slot[t].ctx = ctx;
-    slot[t].cv = 1;
-    if (offset >= 0)
-      slot[t].offset = offset;
-  endfunction
-
-  // Pass 2. For pixel j of group g at t = 70g + 7j, A computes the swapped
-  // gradient (t), the gradient (t + 3, sent), the ratio tests (t + 9,
-  // sent) and the sign test (t + 15, sent). B pops the three words eight
-  // cycles after each: the magnitude (t + 11), the code (t + 17) and the
-  // packed byte (t + 23). Every register read falls between the write it
-  // needs, six cycles earlier, and the next write of that register.
-  function automatic void canny_gradient_pass(vpa_program p, int groups);
-    exec_t slot[$];
-    exec_t e;
-    int rows[3];
-    int length;
-    int t;
-    rows = '{1, 2, 0};
-    p.mask(CANNY_TILES_A);
-    canny_words(p, 3, canny_sign());
-    p.mask(8'hFF);
-    p.set_state(STATE_WCNT, 0);
-    canny_prime(p, 0, 1, rows, 1, 0);
-
-    length = CANNY_GROUP * (groups - 1) + CANNY_WRITE_AT + 1;
-    for (int k = 0; k < length; k++) begin
-      e = exec_blank();
-      e.ctx = 3;
-      e.rx_dir = DIR_S;
-      slot.push_back(e);
-    end
-    for (int g = 0; g < groups; g++) begin
-      for (int j = 0; j < 8; j++) begin
-        t = CANNY_GROUP * g + CANNY_PIXEL * j;
-        canny_place(slot, t + CANNY_SWAP_AT, 2, j);
-        slot[t + CANNY_SWAP_AT].wb_en = 1;
-        slot[t + CANNY_SWAP_AT].wb_reg = 1;
-        canny_place(slot, t + CANNY_GRAD_AT, 0, j);
-        slot[t + CANNY_GRAD_AT].wb_en = 1;
-        slot[t + CANNY_GRAD_AT].wb_reg = 0;
-        slot[t + CANNY_GRAD_AT].tx_en = 1;
-        slot[t + CANNY_GRAD_AT].tx_dir = DIR_N;
-        canny_place(slot, t + CANNY_TEST_AT, 1, j);
-        slot[t + CANNY_TEST_AT].tx_en = 1;
-        slot[t + CANNY_TEST_AT].tx_dir = DIR_N;
-        canny_place(slot, t + CANNY_SIGN_AT, 3, j);
-        slot[t + CANNY_SIGN_AT].tx_en = 1;
-        slot[t + CANNY_SIGN_AT].tx_dir = DIR_N;
-        canny_place(slot, t + CANNY_MAG_AT, 2, -1);
-        slot[t + CANNY_MAG_AT].rx_pop = 1;
-        slot[t + CANNY_MAG_AT].rx_dir = DIR_S;
-        slot[t + CANNY_MAG_AT].wb_en = 1;
-        slot[t + CANNY_MAG_AT].wb_reg = 2;
-        canny_place(slot, t + CANNY_CODE_AT, 0, -1);
-        slot[t + CANNY_CODE_AT].rx_pop = 1;
-        slot[t + CANNY_CODE_AT].rx_dir = DIR_S;
-        slot[t + CANNY_CODE_AT].wb_en = 1;
-        slot[t + CANNY_CODE_AT].wb_reg = 0;
-        canny_place(slot, t + CANNY_PACK_AT, 1, -1);
-        slot[t + CANNY_PACK_AT].rx_pop = 1;
-        slot[t + CANNY_PACK_AT].rx_dir = DIR_S;
-        slot[t + CANNY_PACK_AT].pack = 1;
-      end
-
-      // Plane rows i - 2, i - 1 and i, next word; advance after the last
-      // sign test of the group
-      t = CANNY_GROUP * g;
-      for (int k = 0; k < 3; k++) begin
-        e = slot[t + 5 + 7 * (k / 2) + k % 2];
-        e.ls_op = LS_READ;
-        e.lane = k;
-        e.ag = 1;
-        e.row = rows[k];
-        e.word = 3;
-        e.wadd = 1;
-        slot[t + 5 + 7 * (k / 2) + k % 2] = e;
-      end
-      slot[t + 7 * CANNY_PIXEL + CANNY_SIGN_AT].advance = 1;
-      slot[t + 7 * CANNY_PIXEL + CANNY_SIGN_AT].wcnt_inc = 1;
-
-      // Packed word g into B through generator 2; A writes its pack
-      // register to a spare row
-      slot[t + CANNY_WRITE_AT].ls_op = LS_WRITE;
-      slot[t + CANNY_WRITE_AT].ag = 2;
-      slot[t + CANNY_WRITE_AT].wadd = 1;
-    end
-    foreach (slot[k])
-      p.exec(slot[k]);
-
-    // Output row counted last, after the write
-    e = exec_blank();
-    e.ctx = 3;
-    e.row_end = 1;
-    p.exec(e);
-  endfunction
-
-  // Pass 3 in B: suppression of packed rows i - 4 to i - 2, pushed
-  function automatic void canny_suppress_pass(vpa_program p, int groups, int width);
-    exec_t e;
-    int rows[3];
-    rows = '{0, 1, 2};
-    p.mask(CANNY_TILES_B);
-    canny_words(p, 3, canny_final());
-    p.set_state(STATE_WCNT, 0);
-    canny_prime(p, 0, 0, rows, 1, 0);
-    for (int g = 0; g < groups; g++) begin
-      for (int j = 0; j < 8; j++) begin
-        e = exec_blank();
-        e.ctx = 3;
-        e.cv = 1;
-        e.offset = j;
-        e.push = 1;
-        if (g < groups - 1 && j < 3) begin
-          e.ls_op = LS_READ;
-          e.lane = j;
-          e.row = j;
-          e.word = 3;
-          e.wadd = 1;
-        end
-        if (g < groups - 1 && j == 7) begin
-          e.advance = 1;
-          e.wcnt_inc = 1;
-        end
-        if (8 * g + j < width)
-          p.exec(e);
-      end
-    end
-    p.mask(8'hFF);
-  endfunction
-
-  // Rows: five passes 1 and 2 through the inner loop for the first four
-  // packed rows, then one row of all three passes per output row. Later
-  // outer iterations start at the first median word, past the inner LOOP.
-  function automatic void canny_program(vpa_program p, int width, int out_rows);
+  // Outer loop over count iterations; the leading groups that repeat the
+  // first one run in a re-armed inner loop at its explicit start
+  function automatic void pair_rows(vpa_program p, input exec_t body[$], input int count);
     int outer;
     int inner;
-    int start;
-    p.ahead(3);
-    outer = p.loop(out_rows);
-    inner = p.loop(5);
-    start = p.here();
-    p.loop_start(outer, start);
-    canny_median_pass(p, (width + 4 + 7) / 8);
-    canny_gradient_pass(p, (width + 2 + 7) / 8);
-    p.loop_end(inner);
-    canny_suppress_pass(p, (width + 7) / 8, width);
+    int run;
+    bit same;
+    run = 1;
+    for (int g = 1; g < body.size() / 8; g++) begin
+      same = 1;
+      for (int s = 0; s < 8; s++)
+        if (encode_exec(body[8 * g + s]) != encode_exec(body[s]))
+          same = 0;
+      if (!same)
+        break;
+      run++;
+    end
+    outer = p.loop(count);
+    if (run >= 2) begin
+      inner = p.loop(run);
+      p.loop_rearm(inner);
+      p.loop_start(outer, p.here());
+      for (int s = 0; s < 8; s++)
+        p.exec(body[s]);
+      p.loop_end(inner);
+      for (int k = 8 * run; k < body.size(); k++)
+        p.exec(body[k]);
+    end else begin
+      foreach (body[k])
+        p.exec(body[k]);
+    end
     p.loop_end(outer);
-    p.halt();
+  endfunction
+
+  // Runs of equal groups in the head go through plain loops
+  function automatic void pair_head(vpa_program p, input exec_t head[$], input int first);
+    int g;
+    int run;
+    int index;
+    bit same;
+    g = first;
+    while (8 * g < head.size()) begin
+      run = 1;
+      while (8 * (g + run) + 7 < head.size()) begin
+        same = 1;
+        for (int s = 0; s < 8; s++)
+          if (encode_exec(head[8 * (g + run) + s]) != encode_exec(head[8 * g + s]))
+            same = 0;
+        if (!same)
+          break;
+        run++;
+      end
+      if (run > 1 && 8 * g + 7 < head.size()) begin
+        index = p.loop(run);
+        for (int s = 0; s < 8; s++)
+          p.exec(head[8 * g + s]);
+        p.loop_end(index);
+      end else begin
+        run = 1;
+        for (int k = 8 * g; k < 8 * g + 8 && k < head.size(); k++)
+          p.exec(head[k]);
+      end
+      g += run;
+    end
+  endfunction
+
+  // Both programs of the Canny pair. The setup loads contexts, tables and
+  // constants once; the frame program runs one frame of rows rows.
+  function automatic bit canny_pair_programs(int width, int rows, vpa_program setup,
+                                             vpa_program frame);
+    canny_plan_t plan;
+    pair_codes_t codes;
+    exec_t head[$];
+    exec_t prologue[$];
+    exec_t main[$];
+    exec_t e;
+    pair_step_t step;
+    int left_a;
+    int left_b;
+    longint t;
+    bit ok;
+
+    plan = canny_plan(width, rows);
+    codes.a = tables_blank();
+    codes.b = tables_blank();
+    codes.used = 0;
+    canny_tables(plan, codes);
+
+    // Schedule
+    for (t = 0; t < plan.start; t++)
+      head.push_back(pair_exec(codes, canny_step(plan, t), t, plan.groups));
+    ok = pair_body(codes, plan, 0, plan.prologue, prologue);
+    ok &= pair_body(codes, plan, plan.prologue, rows - 6, main);
+
+    // Words still on the links after the last iteration
+    left_a = 0;
+    left_b = 0;
+    for (t = plan.finish - 2 * plan.period; t < plan.finish; t++) begin
+      step = canny_step(plan, t);
+      if (step.a.send1 && t + plan.width >= plan.finish)
+        left_a++;
+      if (step.b.send1 && t + plan.width >= plan.finish)
+        left_b++;
+    end
+
+    // Frame: window fill in direct mode, then the head in table mode; tile
+    // B reads its south link only from T = 8
+    frame.ahead(5);
+    pair_prefill(frame);
+    frame.table_mode(1);
+    frame.nop();
+    for (int k = 0; k < 8 && k < head.size(); k++)
+      frame.exec(head[k]);
+    pair_south_unmask(frame);
+    pair_head(frame, head, 1);
+
+    pair_rows(frame, prologue, plan.prologue);
+    pair_rows(frame, main, rows - 6);
+
+    // Drain, the east words last
+    for (int i = 0; i < 8; i++) begin
+      t = plan.finish + i;
+      step.a = en_blank();
+      step.b = en_blank();
+      step.b.rx_pop0 = 1;
+      step.a.rx_pop0 = (i >= 8 - left_a);
+      step.b.rx_pop1 = (i >= 8 - left_b);
+      step.ctx = step.a.rx_pop0 + 2 * step.b.rx_pop1;
+      e = pair_exec(codes, step, t, plan.groups);
+      e.seq_wait = 0;
+      e.row_end = 0;
+      e.wcnt_inc = 0;
+      frame.exec(e);
+    end
+    frame.table_mode(0);
+    frame.halt();
+
+    // Setup, once the codes are known. The generators start at row 0 and
+    // writing the window register clears the pack counters.
+    setup.mask(8'hFF);
+    setup.table_mode(0);
+    setup.set_window(0);
+    setup.set_state(STATE_WCNT, 0);
+    setup.mask(PAIR_TILES_A);
+    setup.context_load(0, canny_a_context(0));
+    setup.context_load(1, canny_a_context(1));
+    setup.context_load(2, canny_a_context(0));
+    setup.context_load(3, canny_a_context(1));
+    setup.tables_load(codes.a, 8);
+    setup.set_generator(0, 0, plan.groups, plan.raw_rows);
+    setup.mask(PAIR_TILES_B);
+    setup.context_load(0, canny_b_context(0));
+    setup.context_load(1, canny_b_context(0));
+    setup.context_load(2, canny_b_context(1));
+    setup.context_load(3, canny_b_context(1));
+    setup.tables_load(codes.b, 8);
+    setup.set_generator(0, 0, plan.groups, 3);
+    setup.set_generator(1, 3 * plan.groups, plan.groups, 3);
+    setup.setr(CANNY_ONES, 32'h0001_0204);
+    pair_link_masks(setup, 1);
+    setup.nop(8);
+    setup.halt();
+    return ok && frame.fits() && setup.fits() && codes.used <= TABLE_ENTRIES;
   endfunction
 
   // ==========================================================================
@@ -1297,7 +1601,7 @@ package vpa_tb_program;
     p.nop(8);
     e = exec_blank();
     e.cv = 1;
-    e.push = 1;
+    e.res_push = 1;
     e.imm = value;
     p.exec(e);
     p.halt();
@@ -1315,7 +1619,7 @@ package vpa_tb_program;
     p.nop(8);
     e = exec_blank();
     e.cv = 1;
-    e.push = 1;
+    e.res_push = 1;
     p.exec(e);
     p.halt();
   endfunction
@@ -1324,12 +1628,11 @@ package vpa_tb_program;
   function automatic void link_error_program(vpa_program p);
     exec_t e;
     p.mask(8'h01);
-    p.context_load(0, link_context());
+    p.context_load(0, link_context(DIR_E));
     p.nop(8);
     e = exec_blank();
     e.cv = 1;
-    e.rx_pop = 1;
-    e.rx_dir = DIR_E;
+    e.rx_pop0 = 1;
     p.exec(e);
     p.nop(8);
     p.halt();
@@ -1345,10 +1648,22 @@ package vpa_tb_program;
   // Link chains
   // ==========================================================================
 
-  // The source sends the immediates 1 to 8 in turn, one word a cycle, so a
-  // lost or repeated word breaks the pattern. Forwarders pass the LINK
-  // operand on, and the receiver pushes it and then idles for receiver_gap
-  // cycles.
+  // The source sends eight words in turn, each an immediate in both halves,
+  // so a lost or repeated word breaks the pattern. Forwarders pass LINK0 on,
+  // and the receiver pushes its fold and then idles for receiver_gap cycles.
+  // Each tile holds the directions of its own hop in its contexts.
+
+  function automatic int chain_immediate(int k);
+    return (16'h1111 * (k + 1)) ^ ((k % 2 == 1) ? 16'hA5A5 : 16'h5A5A);
+  endfunction
+
+  function automatic context_t chain_source_context(int to);
+    context_t c;
+    c = writeback_config();
+    c.send0_dir = to;
+    c.send1_dir = (to + 4) % 8;
+    return c;
+  endfunction
   function automatic void link_chain_program(vpa_program p, int source, input int hops[$],
                                              input int directions[$], int words,
                                              int receiver_gap);
@@ -1356,18 +1671,17 @@ package vpa_tb_program;
     int from;
 
     // Contexts and source
-    p.context_load(0, link_context());
     p.context_load(1, immediate_context());
-    p.nop(8);
     p.mask(1 << source);
+    p.context_load(1, chain_source_context(directions[0]));
+    p.nop(8);
     p.load(8);
     for (int k = 0; k < 8; k++) begin
       e = exec_blank();
       e.ctx = 1;
       e.cv = 1;
-      e.imm = k + 1;
-      e.tx_en = 1;
-      e.tx_dir = directions[0];
+      e.imm = chain_immediate(k);
+      e.send0 = 1;
       p.exec(e);
     end
 
@@ -1376,16 +1690,16 @@ package vpa_tb_program;
       from = (directions[i] + 4) % 8;
       e = exec_blank();
       e.cv = 1;
-      e.rx_pop = 1;
-      e.rx_dir = from;
+      e.rx_pop0 = 1;
       p.mask(1 << hops[i]);
       if (i < hops.size() - 1) begin
-        e.tx_en = 1;
-        e.tx_dir = directions[i + 1];
+        p.context_load(0, link_context(from, directions[i + 1]));
+        e.send0 = 1;
         p.load(1);
         p.exec(e);
       end else begin
-        e.push = 1;
+        p.context_load(0, fold_context(from));
+        e.res_push = 1;
         p.load(1 + receiver_gap);
         p.exec(e);
 
@@ -1434,14 +1748,33 @@ package vpa_tb_program;
   } datapath_t;
 
   // Contexts 0 and 1 run in the loop buffers too, where a LINK read of an
-  // empty FIFO would wait, so only 2 and 3 may select LINK. Three selects in
-  // four come from the codes that carry data.
+  // empty FIFO would wait, so only 2 and 3 may select LINK0 or LINK1. Three
+  // selects in four come from the codes that carry data.
   function automatic int random_select(bit link_allowed);
     int code;
     do
-      code = $urandom_range(3) == 0 ? $urandom_range(63) : $urandom_range(39);
-    while (code == OP_LINK && !link_allowed);
+      code = $urandom_range(3) == 0 ? $urandom_range(63) : $urandom_range(41);
+    while ((code == OP_LINK0 || code == OP_LINK1) && !link_allowed);
     return code;
+  endfunction
+
+  // Tap pair or window kernel; mode 7 reads LINK0
+  function automatic packed_t random_packed(bit link_allowed);
+    packed_t k;
+    k = packed_blank();
+    if ($urandom_range(2) != 0) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        k.p[lane] = $urandom_range(19);
+        k.q[lane] = $urandom_range(19);
+        k.subtract[lane] = $urandom_range(1);
+      end
+    end else begin
+      k.kernel = $urandom_range(link_allowed ? 7 : 6, 1);
+      k.window = $urandom_range(1);
+      k.shift = $urandom_range(7);
+      k.right = $urandom_range(1);
+    end
+    return k;
   endfunction
 
   function automatic context_t random_context(bit link_allowed);
@@ -1452,44 +1785,62 @@ package vpa_tb_program;
       c.b_sel[k] = random_select(link_allowed);
       c.alu_op[k] = $urandom_range(15);
       c.alu_shift[k] = $urandom_range(7);
-      for (int lane = 0; lane < 2; lane++)
-        set_packed(c, k, lane, $urandom_range(19), $urandom_range(19), $urandom_range(1));
+      c.alu_lanes[k] = $urandom_range(3);
+      c.pk[k] = random_packed(link_allowed);
+      c.byte_a[k] = $urandom_range(7);
+      c.byte_b[k] = $urandom_range(7);
+      c.lane_on[k] = $urandom_range(3) != 0;
+      c.lane_negate[k] = $urandom_range(1);
+      c.lane_shift[k] = $urandom_range(15);
+      c.lane_sat[k] = $urandom_range(3);
     end
-    c.lanes = $urandom_range(3);
-    c.mul_a = random_select(link_allowed);
-    c.mul_b = random_select(link_allowed);
-    c.mul_mode = $urandom_range(3);
+    c.mul_a_sel = random_select(link_allowed);
+    c.mul_b_sel = random_select(link_allowed);
+    c.mul_mode = $urandom_range(1) ? MUL_FOUR : $urandom_range(3);
     c.mul_signed = $urandom_range(1);
-    c.mul_shift = $urandom_range(15);
-    c.sorter = $urandom_range(3);
-    c.post_source = $urandom_range(3);
+    c.mul_a_alu0 = $urandom_range(1);
+    c.mul_b_alu0 = $urandom_range(1);
+    c.sorter = $urandom_range(5);
+    c.post_source = $urandom_range(4);
     c.post_shift = $urandom_range(15);
-    c.post_sat = $urandom_range(3);
-    c.alu2_from_mul = $urandom_range(1);
-    c.alu3_from_sorter = $urandom_range(1);
+    c.post_sat = $urandom_range(4);
+    c.alu3_a_product = $urandom_range(1);
+    case ($urandom_range(2))
+      1: c.alu3_b_product = 1;
+      2: c.alu3_b_sorter = 1;
+      default: ;
+    endcase
+    c.push_source = ($urandom_range(7) == 0) ? $urandom_range(7, 6) : $urandom_range(5);
+    c.wb_source = $urandom_range(7);
     return c;
   endfunction
 
   function automatic bit context_reads(context_t c, int register_index);
-    if (c.a_sel == register_index || c.mul_a == register_index || c.mul_b == register_index)
+    if (c.a_sel == register_index || c.mul_a_sel == register_index
+        || c.mul_b_sel == register_index)
       return 1;
     for (int k = 0; k < 4; k++)
       if (c.b_sel[k] == register_index)
         return 1;
+    if ((c.sorter == SORT_CODED || c.sorter == SORT_LOCAL_MAX) && register_index >= 14)
+      return 1;
     return 0;
   endfunction
 
+  // The line-store fields of these free slots are random, so that their bits
+  // reach every decoder that must ignore them
   function automatic exec_t random_op(int ctx);
     exec_t e;
     e = exec_blank();
     e.ctx = ctx;
     e.cv = 1;
-    e.push = 1;
-    e.offset = $urandom_range(7);
+    e.res_push = 1;
+    e.win_pos = $urandom_range(7);
     e.imm = $urandom_range(16'hFFFF);
-    e.ag = $urandom_range(3);
-    e.row = $urandom_range(7);
-    e.word = $urandom_range(63);
+    e.ls_lane = $urandom_range(7);
+    e.ls_ag = $urandom_range(3);
+    e.ls_row = $urandom_range(7);
+    e.ls_word = $urandom_range(63);
     return e;
   endfunction
 
@@ -1570,33 +1921,35 @@ package vpa_tb_program;
 
   // Lanes 0 to 2 hold stored rows 0 to 2 and lane 3 row 3, lane 4 word 0 of
   // row 1 and zeros (an advance on an empty queue), lane 5 two words written
-  // from the pack register seven cycles after the last byte. Generator 0 is
+  // from pack word 0 seven cycles after the last byte. Generator 0 is
   // written just before the lane 4 read, with its base moved down by four
-  // rows, so that ring row 5 is stored row 1.
-  function automatic void datapath_program(vpa_program p, input datapath_t d, int stride,
-                                           int raw_rows);
+  // rows, so that ring row 5 is stored row 1. The window, the stored words
+  // and the contexts go in one program, the registers and the micro-ops in a
+  // second, so that each fits the store.
+  function automatic void datapath_program(vpa_program p, vpa_program q, input datapath_t d,
+                                           int stride, int raw_rows);
     exec_t e;
     int next;
     p.mask(8'hFF);
     p.context_load(0, immediate_context());
     line_store_setup(p, stride, raw_rows);
     p.set_generator(1, DATAPATH_BASE, 2, 1);
-    p.set_state(5, 8'hFF);
+    p.set_state(STATE_MASK, 8'hFF);
 
-    // Pack register to the line store
+    // Pack words to the line store
     for (int w = 0; w < 2; w++) begin
       for (int k = 0; k < 8; k++) begin
         e = exec_blank();
         e.cv = 1;
-        e.pack = 1;
+        e.pack0 = 1;
         e.imm = d.stored[w][8 * k +: 8];
         p.exec(e);
       end
       p.nop(6);
       e = exec_blank();
-      e.ls_op = LS_WRITE;
-      e.ag = 1;
-      e.word = w;
+      e.ls_op = LS_WRITE0;
+      e.ls_ag = 1;
+      e.ls_word = w;
       p.exec(e);
     end
 
@@ -1604,41 +1957,46 @@ package vpa_tb_program;
     for (int k = 0; k < 11; k++) begin
       e = exec_blank();
       e.ls_op = LS_READ;
-      e.lane = (k < 10) ? k / 2 : 5;
-      e.word = k % 2;
+      e.ls_lane = (k < 10) ? k / 2 : 5;
+      e.ls_word = k % 2;
       e.seq_wait = (k == 0);
       case (k / 2)
         2: begin
-          e.ag = 3;
-          e.row = 2;
+          e.ls_ag = 3;
+          e.ls_row = 2;
         end
         3: begin
-          e.ag = 2;
-          e.row = 3;
+          e.ls_ag = 2;
+          e.ls_row = 3;
         end
         4: begin
-          e.lane = 5;
-          e.ag = 1;
+          e.ls_lane = 5;
+          e.ls_ag = 1;
         end
-        default: e.row = k / 2;
+        default: e.ls_row = k / 2;
       endcase
       if (k == 10) begin
-        e.ag = 0;
-        e.lane = 4;
-        e.row = 5;
-        e.word = 0;
+        e.ls_ag = 0;
+        e.ls_lane = 4;
+        e.ls_row = 5;
+        e.ls_word = 0;
         p.set_generator(0, (256 - 4 * stride) % 256, stride, raw_rows);
       end
       p.exec(e);
     end
     p.nop(2);
     e = exec_blank();
-    e.advance = 2;
+    e.win_adv_a = 2;
+    e.win_adv_b = 2;
     p.exec(e);
 
     // Contexts, registers, then the micro-ops
     for (int c = 0; c < 4; c++)
       p.context_load(c, d.contexts[c]);
+    p.nop(8);
+    p.halt();
+    p = q;
+    p.mask(8'hFF);
     for (int r = 0; r < 16; r++)
       p.setr(r, d.registers[r]);
     p.nop(6);
@@ -1673,7 +2031,7 @@ package vpa_tb_program;
   // every tap code as p and as q. Setting i uses context i mod 4, whose
   // sorter runs the median of window A, the median of window B or the
   // suppression, added in by ALU 3. The third micro-op of a setting uses
-  // post shift i mod 16 and saturation i mod 4.
+  // post shift i mod 16 and saturation i mod 5.
 
   localparam int PACKED_CONFIGS = 19;
 
@@ -1688,7 +2046,7 @@ package vpa_tb_program;
     end
     c.alu_op[3] = ALU_ADD;
     c.alu_shift[3] = 4;
-    c.alu3_from_sorter = 1;
+    c.alu3_b_sorter = 1;
     c.sorter = 1 + (index % 4) % 3;
     for (int n = 0; n < 4; n++)
       for (int lane = 0; lane < 2; lane++)
@@ -1696,7 +2054,7 @@ package vpa_tb_program;
                    (index + n + lane) % 2);
     if (varied_post) begin
       c.post_shift = index % 16;
-      c.post_sat = index % 4;
+      c.post_sat = index % 5;
     end
     return c;
   endfunction
@@ -1718,52 +2076,215 @@ package vpa_tb_program;
     for (int k = 0; k < 12; k++) begin
       e = exec_blank();
       e.ls_op = LS_READ;
-      e.lane = k / 2;
-      e.word = k % 2;
-      e.row = row_of_lane[k / 2];
+      e.ls_lane = k / 2;
+      e.ls_word = k % 2;
+      e.ls_row = row_of_lane[k / 2];
       e.seq_wait = (k == 0);
       p.exec(e);
     end
     p.nop(2);
     e = exec_blank();
-    e.advance = 2;
+    e.win_adv_a = 2;
+    e.win_adv_b = 2;
     p.exec(e);
     for (int lane = 0; lane < 6; lane++) begin
       if (lane == 4)
         continue;
       e = exec_blank();
       e.ls_op = LS_READ;
-      e.lane = lane;
-      e.word = 2;
-      e.row = row_of_lane[lane];
+      e.ls_lane = lane;
+      e.ls_word = 2;
+      e.ls_row = row_of_lane[lane];
       p.exec(e);
     end
     p.nop(2);
     e = exec_blank();
-    e.advance = 1;
+    e.win_adv_a = 1;
+    e.win_adv_b = 1;
     p.exec(e);
   endfunction
 
-  function automatic void packed_program(vpa_program p, int stride, int raw_rows);
+  // Settings first to last; the first program also builds the window
+  function automatic void packed_program(vpa_program p, int stride, int raw_rows, int first,
+                                         int last);
     exec_t e;
     int ctx;
-    sweep_window(p, stride, raw_rows);
-    for (int c = 0; c < 4; c++)
-      p.context_load(c, packed_config(c, 0));
+    if (first == 0) begin
+      sweep_window(p, stride, raw_rows);
+      for (int c = 0; c < 4; c++)
+        p.context_load(c, packed_config(c, 0));
+    end
     p.nop(6);
-    for (int i = 0; i < PACKED_CONFIGS; i++) begin
+    for (int i = first; i <= last; i++) begin
       ctx = i % 4;
-      for (int w = 3; w < 8; w++)
-        if (w != 3 || i >= 4)
-          p.cfg(8 * ctx + w, context_word(packed_config(i, 0), w));
+      for (int w = 4; w < CFG_CONTEXT_WORDS; w++)
+        if ((w != 4 || i >= 4) && (w == 4 || w >= 7))
+          p.context_word_load(ctx, packed_config(i, 0), w);
       for (int sample = 0; sample < 3; sample++) begin
         if (sample == 2)
-          p.cfg(8 * ctx + 3, context_word(packed_config(i, 1), 3));
+          p.context_word_load(ctx, packed_config(i, 1), 4);
         e = exec_blank();
         e.ctx = ctx;
         e.cv = 1;
-        e.push = 1;
-        e.offset = packed_offset(i, sample);
+        e.res_push = 1;
+        e.win_pos = packed_offset(i, sample);
+        p.exec(e);
+      end
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Window kernel sweep
+  // ==========================================================================
+  //
+  // The packed operands of one context are set to window kernels before each
+  // setting, every mode on both windows with shifts both ways. The first
+  // micro-op pushes bits 15:0 of the chain, the second bits 30:15 (post
+  // shift 15, the largest), so that both lanes of every kernel reach a
+  // result. The last
+  // settings run with both windows split, for the window sums of modes 6
+  // and 7. LINK0 is masked and empty, so L is 0.
+
+  localparam int KERNEL_CONFIGS = 18;
+  localparam int KERNEL_SPLIT   = 14;
+
+  function automatic context_t kernel_config(int index, bit high);
+    context_t c;
+    c = packed_config(index, 0);
+    c.sorter = SORT_OFF;
+    c.alu3_b_sorter = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (index < KERNEL_SPLIT)
+        c.pk[n] = window_kernel(1 + (index + 2 * n) % 7, (index / 7 + n) % 2, (index + 3 * n) % 8,
+                                (index + n) % 2);
+      else
+        c.pk[n] = window_kernel(6 + (index + n) % 2, (index + n / 2) % 2, (index + n) % 4,
+                                (index + n / 2) % 2);
+    end
+    if (high)
+      c.post_shift = 15;
+    return c;
+  endfunction
+
+  function automatic int kernel_offset(int index, bit high);
+    return (index + 5 * high) % 8;
+  endfunction
+
+  function automatic void kernel_program(vpa_program p, int stride, int raw_rows);
+    exec_t e;
+    int ctx;
+    sweep_window(p, stride, raw_rows);
+    p.set_state(STATE_MASK, 8'hFF);
+    p.set_window(0);
+    for (int c = 0; c < 4; c++)
+      p.context_load(c, kernel_config(c, 0));
+    p.nop(6);
+    for (int i = 0; i < KERNEL_CONFIGS; i++) begin
+      ctx = i % 4;
+      if (i == KERNEL_SPLIT) begin
+        p.set_window(WINDOW_A_SPLIT | WINDOW_B_SPLIT);
+        p.nop();
+      end
+      for (int w = 7; w < CFG_CONTEXT_WORDS; w++)
+        p.context_word_load(ctx, kernel_config(i, 0), w);
+      for (int high = 0; high < 2; high++) begin
+        p.context_word_load(ctx, kernel_config(i, high), 4);
+        e = exec_blank();
+        e.ctx = ctx;
+        e.cv = 1;
+        e.res_push = 1;
+        e.win_pos = kernel_offset(i, high);
+        p.exec(e);
+      end
+    end
+    p.set_window(0);
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Pack destinations and write-through
+  // ==========================================================================
+  //
+  // Each lane receives one pack word through a write-through, pack word 0
+  // for even lanes and pack word 1 for odd lanes. Two advances then bring
+  // it to prev, and its eight bytes are pushed as taps. Two double advances
+  // on empty queues first leave every lane with an empty queue.
+
+  localparam int LANE_CHECK_RESULTS = 48;
+
+  function automatic int lane_check_immediate(int lane, int k);
+    return (8'h1D * (8 * lane + k) + 8'h35) & 8'hFF;
+  endfunction
+
+  function automatic context_t lane_tap_context(int lane);
+    context_t c;
+    c = context_blank();
+    c.a_sel = (lane < 3) ? OP_W00 + 3 * lane : OP_V00 + 3 * (lane - 3);
+    return c;
+  endfunction
+
+  function automatic void lane_check_program(vpa_program p);
+    context_t c;
+    exec_t e;
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    c.b_sel[0] = OP_IMM;
+    c.alu_op[0] = ALU_ADD;
+    p.mask(8'hFF);
+    p.context_load(0, c);
+    p.context_load(1, lane_tap_context(0));
+    p.set_generator(1, DATAPATH_BASE, 8, 1);
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, 16 * t + 3);
+    end
+    p.mask(8'hFF);
+    for (int k = 0; k < 2; k++) begin
+      e = exec_blank();
+      e.win_adv_a = 2;
+      e.win_adv_b = 2;
+      p.exec(e);
+    end
+    p.nop(6);
+
+    // Pack words, each written through into its lane
+    for (int lane = 0; lane < 6; lane++) begin
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        e.cv = 1;
+        e.pack0 = (lane % 2 == 0);
+        e.pack1 = (lane % 2 == 1);
+        e.imm = lane_check_immediate(lane, k);
+        p.exec(e);
+      end
+      p.nop(6);
+      e = exec_blank();
+      e.ls_op = (lane % 2 == 0) ? LS_WRITE0 : LS_WRITE1;
+      e.ls_lane = lane;
+      e.ls_ag = 1;
+      e.ls_word = lane;
+      p.exec(e);
+    end
+    p.nop();
+    for (int k = 0; k < 2; k++) begin
+      e = exec_blank();
+      e.win_adv_a = 1;
+      e.win_adv_b = 1;
+      p.exec(e);
+    end
+
+    // Bytes 0 to 7 of prev in every lane
+    for (int lane = 0; lane < 6; lane++) begin
+      p.context_word_load(1, lane_tap_context(lane), 0);
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        e.ctx = 1;
+        e.cv = 1;
+        e.res_push = 1;
+        e.win_pos = k;
         p.exec(e);
       end
     end
@@ -1776,18 +2297,18 @@ package vpa_tb_program;
   // ==========================================================================
   //
   // Word 0 of a context is rewritten before each micro-op, so that operand A
-  // and the four operands B of every context take every code from 0 to 39.
+  // and the four operands B of every context take every code from 0 to 41.
   // The chain adds or XORs each operand at its own shift, so that every
   // operand reaches the low half of the result. LINK reads give zero, with
   // LINK_MASK set.
 
-  localparam int SELECT_CODES = 40;
+  localparam int SELECT_CODES = 42;
 
   function automatic context_t select_config(int ctx, int index);
     context_t c;
     c = packed_config(ctx, 0);
     c.sorter = SORT_OFF;
-    c.alu3_from_sorter = 0;
+    c.alu3_b_sorter = 0;
     c.a_sel = index % SELECT_CODES;
     for (int k = 0; k < 4; k++) begin
       c.b_sel[k] = (index + 8 * (k + 1)) % SELECT_CODES;
@@ -1802,23 +2323,23 @@ package vpa_tb_program;
   endfunction
 
   function automatic void select_program(vpa_program p, int first, int stride, int raw_rows,
-                                         input int unsigned registers[16]);
+                                         input int unsigned registers[16], int count = 1);
     exec_t e;
     sweep_window(p, stride, raw_rows);
-    p.set_state(5, 8'hFF);
-    for (int c = first; c < first + 2; c++)
+    p.set_state(STATE_MASK, 8'hFF);
+    for (int c = first; c < first + count; c++)
       p.context_load(c, select_config(c, 0));
     for (int r = 0; r < 16; r++)
       p.setr(r, registers[r]);
     p.nop(6);
-    for (int c = first; c < first + 2; c++)
+    for (int c = first; c < first + count; c++)
       for (int i = 0; i < SELECT_CODES; i++) begin
-        p.cfg(8 * c, context_word(select_config(c, i), 0));
+        p.context_word_load(c, select_config(c, i), 0);
         e = exec_blank();
         e.ctx = c;
         e.cv = 1;
-        e.push = 1;
-        e.offset = i % 8;
+        e.res_push = 1;
+        e.win_pos = i % 8;
         e.imm = select_immediate(c, i);
         p.exec(e);
       end
@@ -1828,7 +2349,7 @@ package vpa_tb_program;
 
   // Word 2 of a context is rewritten before each micro-op, so that the two
   // multiplier operands of every context take every window tap. The 16x16
-  // product of two taps fits the low half, and ALU 2 takes it unshifted.
+  // product of two taps fits the low half, and ALU 3 takes it unshifted.
 
   localparam int MULTIPLIER_TAPS = 18;
 
@@ -1836,12 +2357,12 @@ package vpa_tb_program;
     context_t c;
     c = packed_config(ctx, 0);
     c.sorter = SORT_OFF;
-    c.alu3_from_sorter = 0;
+    c.alu3_b_sorter = 0;
     c.mul_mode = MUL_WIDE;
-    c.mul_a = OP_W00 + index % MULTIPLIER_TAPS;
-    c.mul_b = OP_W00 + (index + MULTIPLIER_TAPS / 2) % MULTIPLIER_TAPS;
-    c.alu2_from_mul = 1;
-    c.alu_shift[2] = 0;
+    c.mul_a_sel = OP_W00 + index % MULTIPLIER_TAPS;
+    c.mul_b_sel = OP_W00 + (index + MULTIPLIER_TAPS / 2) % MULTIPLIER_TAPS;
+    c.alu3_b_product = 1;
+    c.alu_shift[3] = 0;
     return c;
   endfunction
 
@@ -1853,12 +2374,12 @@ package vpa_tb_program;
     p.nop(6);
     for (int c = 0; c < 4; c++)
       for (int i = 0; i < MULTIPLIER_TAPS; i++) begin
-        p.cfg(8 * c + 2, context_word(multiplier_config(c, i), 2));
+        p.context_word_load(c, multiplier_config(c, i), 2);
         e = exec_blank();
         e.ctx = c;
         e.cv = 1;
-        e.push = 1;
-        e.offset = i % 8;
+        e.res_push = 1;
+        e.win_pos = i % 8;
         p.exec(e);
       end
     p.nop(8);
@@ -1884,7 +2405,7 @@ package vpa_tb_program;
     k = index % 4;
     c.a_sel = (k == 0) ? OP_R0 + 1 : OP_R0 + 2;
     c.b_sel[k] = OP_R0 + ((k == 0) ? 2 : 1);
-    c.lanes = (index / 4) % 3;
+    set_lanes(c, (index / 4) % 3);
     c.alu_op[k] = (index < 12) ? ALU_GT : ALU_MAX;
     return c;
   endfunction
@@ -1914,28 +2435,35 @@ package vpa_tb_program;
     p.context_load(2, blank);
     for (int r = 0; r < 16; r++)
       p.setr(r, registers[r]);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 2 * CFG_CONTEXT_WORDS; k++) begin
       e = random_op(2);
-      e.push = 0;
+      e.res_push = 0;
       e.cv = $urandom_range(1);
       p.exec(e);
-      p.cfg(k, context_word((k < 8) ? low : high, k % 8));
+      p.context_word_load(k / CFG_CONTEXT_WORDS, (k < CFG_CONTEXT_WORDS) ? low : high,
+                          k % CFG_CONTEXT_WORDS);
     end
     p.nop(6);
     for (int r = 0; r < 16; r++) begin
       low.a_sel = r;
       high.a_sel = r;
-      p.cfg(0, context_word(low, 0));
-      p.cfg(8, context_word(high, 0));
+      p.context_word_load(0, low, 0);
+      p.context_word_load(1, high, 0);
       e = exec_blank();
       e.cv = 1;
-      e.push = 1;
+      e.res_push = 1;
       p.exec(e);
       e.ctx = 1;
       p.exec(e);
     end
 
-    // Compare check in context 2
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // Compare check in context 2, after the readback program
+  function automatic void compare_program(vpa_program p, input int unsigned registers[16]);
+    exec_t e;
     for (int t = 0; t < 8; t++) begin
       p.mask(1 << t);
       p.setr(1, compare_operand(registers[1], t, 1));
@@ -1944,12 +2472,13 @@ package vpa_tb_program;
     p.mask(8'hFF);
     p.nop(6);
     for (int i = 0; i < COMPARE_CONFIGS; i++) begin
-      p.cfg(16, context_word(compare_config(i), 0));
-      p.cfg(17, context_word(compare_config(i), 1));
+      for (int w = 0; w < 3; w++)
+        if (w < 2 || i % 4 == 0)
+          p.context_word_load(2, compare_config(i), w);
       e = exec_blank();
       e.ctx = 2;
       e.cv = 1;
-      e.push = 1;
+      e.res_push = 1;
       p.exec(e);
     end
     p.nop(8);
@@ -2015,11 +2544,11 @@ package vpa_tb_program;
 
     // Readback, low half then high half
     for (int r = 0; r < 16; r++) begin
-      p.cfg(0, context_word(half_config(r, 0), 0));
-      p.cfg(8, context_word(half_config(r, 1), 0));
+      p.context_word_load(0, half_config(r, 0), 0);
+      p.context_word_load(1, half_config(r, 1), 0);
       e = exec_blank();
       e.cv = 1;
-      e.push = 1;
+      e.res_push = 1;
       p.exec(e);
       e.ctx = 1;
       p.exec(e);
@@ -2033,6 +2562,7 @@ package vpa_tb_program;
   // ==========================================================================
   //
   // Word 1 of contexts 0 and 1 is rewritten before each pair of micro-ops,
+  // and word 2 with the lane mode before every sixteenth pair,
   // so that every ALU meets both shifts of A at every amount in every lane
   // mode (sweep 0), and the B shift with the arithmetic, logic and compare
   // operations (sweep 1). Context 0 takes A from r1 and pushes bits 15:0,
@@ -2048,10 +2578,10 @@ package vpa_tb_program;
     int lanes;
     int amount;
     int variant;
-    lanes = index % 3;
-    amount = (index / 3) % 8;
-    variant = index / 24;
-    c.lanes = lanes;
+    lanes = index / 16;
+    amount = index % 8;
+    variant = (index / 8) % 2;
+    set_lanes(c, lanes);
     for (int k = 0; k < 4; k++) begin
       c.alu_shift[k] = (amount + 3 * k) % 8;
       if (sweep == 0)
@@ -2073,33 +2603,41 @@ package vpa_tb_program;
     return c;
   endfunction
 
+  // Settings first to last; the first program also sets up the contexts
+  // and the registers
   function automatic void sweep_program(vpa_program p, int sweep,
-                                        input int unsigned registers[16]);
+                                        input int unsigned registers[16], int first, int last);
     context_t c;
     context_t shifted;
     exec_t e;
     c = sweep_base(0);
     shifted = sweep_base(1);
     p.mask(8'hFF);
-    p.context_load(0, c);
-    p.context_load(1, shifted);
-    for (int r = 2; r < 6; r++)
-      p.setr(r, registers[r]);
+    if (first == 0) begin
+      p.context_load(0, c);
+      p.context_load(1, shifted);
+      for (int r = 2; r < 6; r++)
+        p.setr(r, registers[r]);
 
-    // Operands A differ from tile to tile
-    for (int t = 0; t < 8; t++) begin
-      p.mask(1 << t);
-      p.setr(1, sweep_operand(registers[1], t));
-      p.setr(6, sweep_operand(registers[6], t));
+      // Operands A differ from tile to tile
+      for (int t = 0; t < 8; t++) begin
+        p.mask(1 << t);
+        p.setr(1, sweep_operand(registers[1], t));
+        p.setr(6, sweep_operand(registers[6], t));
+      end
+      p.mask(8'hFF);
     end
-    p.mask(8'hFF);
     p.nop(6);
-    for (int i = 0; i < SWEEP_CONFIGS; i++) begin
-      p.cfg(1, context_word(sweep_config(c, sweep, i), 1));
-      p.cfg(9, context_word(sweep_config(shifted, sweep, i), 1));
+    for (int i = first; i <= last; i++) begin
+      for (int w = 1; w < 3; w++) begin
+        if (w == 1 || i % 16 == 0 || i == first) begin
+          p.context_word_load(0, sweep_config(c, sweep, i), w);
+          p.context_word_load(1, sweep_config(shifted, sweep, i), w);
+        end
+      end
       e = exec_blank();
       e.cv = 1;
-      e.push = 1;
+      e.res_push = 1;
       p.exec(e);
       e.ctx = 1;
       p.exec(e);
@@ -2145,7 +2683,7 @@ package vpa_tb_program;
     e = exec_blank();
     e.ctx = 1;
     e.cv = 1;
-    e.push = 1;
+    e.res_push = 1;
     p.exec(e);
     p.loop_end(index);
     p.nop(8);
@@ -2158,77 +2696,107 @@ package vpa_tb_program;
   //
   // Every tile sends a burst towards one direction in broadcast mode, then
   // pops the FIFO facing the opposite direction. A word carries the sender
-  // (r1 = tile << 8) and its place in the stream, so each tile sees its
-  // neighbour's words in order, or zeros from a tied-off link, which
-  // LINK_MASK keeps free of errors. A burst of up to ten words fills the
-  // receive FIFO at LINK_DEPTH 2 and the transmit queue behind it. Pops and
-  // sends then alternate, so that words are sent while the queue still holds
-  // older ones, and the rest is drained. A word is popped at least eight
-  // cycles after it was sent, so bursts are six words or more.
+  // (r1, the tile in bits 15:8 and a pattern above) plus its place in the
+  // stream, and is pushed folded, so each tile sees its neighbour's words in
+  // order, or zeros from a tied-off link, which
+  // LINK_MASK keeps free of errors. The longest bursts fill the receive
+  // FIFO at LINK_DEPTH 2 and the transmit path behind it, 8 words on n and s
+  // and 3 on the other directions. Pops and sends then alternate, so that
+  // words are sent while the path still holds older ones, and the rest is
+  // drained. Short bursts space the pairs, so that no word is popped sooner
+  // than eight cycles after it was sent. Directions are context fields, so
+  // words 2, 4 and 5 of both contexts are rewritten for each direction.
 
-  localparam int MESH_ALTERNATE = 6;
+  localparam int MESH_ALTERNATE = 5;
 
-  // r1 (the tile, shifted) plus IMM
-  function automatic context_t mesh_context();
+  // Cycles between the send and the pop of one pair, so that every word is
+  // popped at least eight cycles after it was sent
+  function automatic int mesh_gap(int burst);
+    int period;
+    period = (9 + burst - 1) / burst;
+    return (period > 2) ? period - 2 : 0;
+  endfunction
+
+  // r1 (the tile, shifted) plus IMM, sent on direction and its opposite
+  function automatic context_t mesh_context(int direction = DIR_N);
     context_t c;
     c = context_blank();
     c.a_sel = OP_R0 + 1;
     c.b_sel[0] = OP_IMM;
     c.alu_op[0] = ALU_ADD;
+    c.send0_dir = direction;
+    c.send1_dir = (direction + 4) % 8;
     return c;
   endfunction
 
-  function automatic exec_t mesh_send(int direction, int index);
+  function automatic exec_t mesh_send(int index, int ctx = 1, bit both = 0);
     exec_t e;
     e = exec_blank();
-    e.ctx = 1;
+    e.ctx = ctx;
     e.cv = 1;
     e.imm = index;
-    e.tx_en = 1;
-    e.tx_dir = direction;
+    e.send0 = 1;
+    e.send1 = both;
     return e;
   endfunction
 
-  function automatic exec_t mesh_pop(int direction);
+  function automatic exec_t mesh_pop();
     exec_t e;
     e = exec_blank();
     e.cv = 1;
-    e.rx_pop = 1;
-    e.rx_dir = (direction + 4) % 8;
-    e.push = 1;
+    e.rx_pop0 = 1;
+    e.res_push = 1;
     return e;
+  endfunction
+
+  // Context 0 pops the FIFO facing direction, context 1 sends towards it
+  function automatic void mesh_directions(vpa_program p, int direction);
+    context_t pop;
+    context_t send;
+    pop = fold_context((direction + 4) % 8);
+    send = mesh_context(direction);
+    p.context_word_load(0, pop, 2);
+    for (int w = 4; w < 6; w++)
+      p.context_word_load(1, send, w);
+  endfunction
+
+  // r1 of tile t: the tile in bits 15:8 and a pattern in bits 31:16
+  function automatic int unsigned mesh_register(int t);
+    return (t << 8) | (((8'h35 * t + 8'hA7) & 8'hFF) << 24) | ((((8'h5B * t) ^ 8'h3C) & 8'hFF) << 16);
   endfunction
 
   function automatic void mesh_program(vpa_program p, input int directions[$],
                                        input int bursts[$]);
     p.mask(8'hFF);
-    p.context_load(0, link_context());
+    p.context_load(0, fold_context());
     p.context_load(1, mesh_context());
     for (int t = 0; t < 8; t++) begin
       p.mask(1 << t);
-      p.setr(1, t << 8);
-      p.set_state(5, tied_links(t));
+      p.setr(1, mesh_register(t));
+      p.set_state(STATE_MASK, tied_links(t));
     end
     p.mask(8'hFF);
     p.nop(6);
     foreach (directions[i]) begin
+      mesh_directions(p, directions[i]);
       // The first word of the first direction is popped after exactly eight
       // cycles, the shortest distance for an empty path
       if (i == 0) begin
-        p.exec(mesh_send(directions[i], 0));
+        p.exec(mesh_send(0));
         p.nop(7);
-        p.exec(mesh_pop(directions[i]));
+        p.exec(mesh_pop());
       end
       for (int k = (i == 0); k < bursts[i] + (i == 0); k++)
-        p.exec(mesh_send(directions[i], k));
+        p.exec(mesh_send(k));
       p.nop(8);
       for (int k = 0; k < MESH_ALTERNATE; k++) begin
-        p.exec(mesh_pop(directions[i]));
-        p.exec(mesh_send(directions[i], bursts[i] + (i == 0) + k));
+        p.exec(mesh_pop());
+        p.exec(mesh_send(bursts[i] + (i == 0) + k));
+        p.nop(mesh_gap(bursts[i]));
       end
       p.nop(8);
       for (int k = 0; k < bursts[i]; k++)
-        p.exec(mesh_pop(directions[i]));
+        p.exec(mesh_pop());
     end
     p.nop(8);
     p.halt();
@@ -2266,22 +2834,27 @@ package vpa_tb_program;
   // Loop-buffer entries: eight loaded and run, then three loaded and all
   // eight run again, so a write that strays into another entry shows.
   // A broadcast that reaches tile 0 while the last micro-op of its loop
-  // waits for a link word must be ignored. Last, every tile sends eight
-  // words in each direction from its loop buffer, one word a direction every
-  // eight cycles, to neighbours that pop nothing until WAITLB. Each path
-  // then holds eight words, which must not make a sender wait.
+  // waits for a link word must be ignored. Last, every tile sends from its
+  // loop buffer to neighbours that pop nothing until WAITLB, one word a
+  // direction every eight cycles: eight words on n and s and three on the
+  // other directions, which is what each path holds at LINK_DEPTH 2. No
+  // sender may wait. Context k sends on directions k and k + 4.
 
-  localparam int LOOP_CHECK_RESULTS = 8 + 8 + 2 + 64;
+  localparam int LOOP_CHECK_RESULTS = 8 + 8 + 2 + 2 * 8 + 6 * 3;
+
+  function automatic int loop_check_words(int direction);
+    return (direction % 4 == 0) ? 8 : 3;
+  endfunction
 
   function automatic void loop_check_program(vpa_program p);
     exec_t e;
     p.mask(8'hFF);
-    p.context_load(0, link_context());
-    p.context_load(1, mesh_context());
+    p.context_load(0, fold_context(DIR_E));
+    p.context_load(1, mesh_context(DIR_W));
     for (int t = 0; t < 8; t++) begin
       p.mask(1 << t);
-      p.setr(1, t << 8);
-      p.set_state(5, tied_links(t));
+      p.setr(1, mesh_register(t));
+      p.set_state(STATE_MASK, tied_links(t));
     end
     p.mask(8'hFF);
     p.nop(6);
@@ -2293,7 +2866,7 @@ package vpa_tb_program;
         e = exec_blank();
         e.ctx = 1;
         e.cv = 1;
-        e.push = 1;
+        e.res_push = 1;
         e.imm = 16 * (pass + 1) + k;
         p.exec(e);
       end
@@ -2304,32 +2877,45 @@ package vpa_tb_program;
     // Broadcast while the last loop micro-op waits
     p.mask(8'h01);
     p.load(1);
-    p.exec(mesh_pop(DIR_W));
+    p.exec(mesh_pop());
     p.lbrun(0, 1);
     p.mask(8'hFF);
     e = exec_blank();
     e.ctx = 1;
     e.cv = 1;
-    e.push = 1;
+    e.res_push = 1;
     e.imm = 8'h30;
     p.exec(e);
     p.mask(8'h02);
-    p.exec(mesh_send(DIR_W, 8'h31));
+    p.exec(mesh_send(8'h31));
     p.mask(8'hFF);
     p.waitlb();
     e.imm = 8'h32;
     p.exec(e);
 
-    // Eight words in every direction, then the pops
-    p.load(8);
-    for (int d = 0; d < 8; d++)
-      p.exec(mesh_send(d, 8'h40 + d));
-    p.lbrun(7, 8);
-    p.waitlb();
-    p.nop(2);
-    for (int d = 0; d < 8; d++)
-      for (int k = 0; k < 8; k++)
-        p.exec(mesh_pop(d));
+    // Full paths in every direction, then the pops
+    for (int k = 0; k < 4; k++)
+      p.context_load(k, mesh_context(k));
+    p.nop(6);
+    for (int pass = 0; pass < 2; pass++) begin
+      p.load(8);
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        if (pass == 0 && k == 0)
+          e = mesh_send(8'h40, 0, 1);
+        if (pass == 1 && k < 3)
+          e = mesh_send(8'h41 + k, k + 1, 1);
+        p.exec(e);
+      end
+      p.lbrun(7, (pass == 0) ? 8 : 3);
+      p.waitlb();
+    end
+    p.context_load(0, fold_context());
+    for (int d = 0; d < 8; d++) begin
+      p.context_word_load(0, fold_context((d + 4) % 8), 2);
+      for (int k = 0; k < loop_check_words(d); k++)
+        p.exec(mesh_pop());
+    end
     p.nop(8);
     p.halt();
   endfunction
@@ -2341,12 +2927,12 @@ package vpa_tb_program;
       results.push_back((t << 8) + 16 + k);
     for (int k = 0; k < 8; k++)
       results.push_back((t << 8) + ((k < 3) ? 32 + k : 16 + k));
-    results.push_back((t == 0) ? (1 << 8) + 8'h31 : (t << 8) + 8'h30);
+    results.push_back((t == 0) ? link_fold(mesh_register(1) + 8'h31) : (t << 8) + 8'h30);
     results.push_back((t << 8) + 8'h32);
     for (int d = 0; d < 8; d++) begin
       peer = neighbour_tile(t, (d + 4) % 8);
-      for (int k = 0; k < 8; k++)
-        results.push_back((peer < 0) ? 0 : (peer << 8) + 8'h40 + d);
+      for (int k = 0; k < loop_check_words(d); k++)
+        results.push_back((peer < 0) ? 0 : link_fold(mesh_register(peer) + 8'h40 + d % 4));
     end
   endfunction
 
@@ -2364,7 +2950,7 @@ package vpa_tb_program;
     e = exec_blank();
     e.ctx = 0;
     e.cv = 1;
-    e.push = 1;
+    e.res_push = 1;
     e.imm = marker;
     p.exec(e);
   endfunction
@@ -2443,19 +3029,17 @@ package vpa_tb_program;
   // LINK reads that do not count
   // ==========================================================================
 
-  // The multiplier selects LINK while off, and ALU 2 and 3 have B replaced
-  // by the product and the sorter; none of these reads LINK
+  // The multiplier selects LINK0 and LINK1 while off, and ALU 3 has its B
+  // operand replaced by the sorter; none of these reads a link
   function automatic void link_free_program(vpa_program p, bit reads);
     context_t c;
     exec_t e;
     c = context_blank();
-    c.mul_a = OP_LINK;
-    c.mul_b = OP_LINK;
+    c.mul_a_sel = OP_LINK0;
+    c.mul_b_sel = OP_LINK1;
     c.mul_mode = reads ? MUL_FOUR : MUL_OFF;
-    c.b_sel[2] = OP_LINK;
-    c.alu2_from_mul = 1;
-    c.b_sel[3] = OP_LINK;
-    c.alu3_from_sorter = 1;
+    c.b_sel[3] = OP_LINK0;
+    c.alu3_b_sorter = 1;
     p.mask(8'hFF);
     p.context_load(0, c);
     p.nop(8);

@@ -1,9 +1,9 @@
 // ============================================================================
-// vpa_link_tx.sv  Link transmit queue and register
+// vpa_link_tx.sv  Link transmit register and queue
 // ============================================================================
 
 module vpa_link_tx #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,40 +21,54 @@ module vpa_link_tx #(
   logic        register_free;
   logic        load_from_queue;
   logic        load_from_push;
-  logic        queue_push;
   logic        queue_not_empty;
   logic [31:0] queue_head;
   logic [3:0]  queue_count;
   logic        data_clk;
 
-  // A word refused by tx_stop stays in the register. The queue fills only
-  // while the register is occupied.
-  assign occupancy       = queue_count + {3'd0, tx_valid};
-  assign accept          = push & (occupancy != 4'(DEPTH));
-  assign dropped         = push & !accept;
-  assign register_free   = !tx_valid | !tx_stop;
-  assign load_from_queue = register_free & queue_not_empty;
-  assign load_from_push  = register_free & !queue_not_empty & accept;
-  assign queue_push      = accept & !load_from_push;
+  assign register_free = !tx_valid | !tx_stop;
+  assign occupancy     = queue_count + {3'd0, tx_valid};
+  assign dropped       = push & !accept;
 
   // ---------------------------------------------------------------------------
   // Queue behind the register
   // ---------------------------------------------------------------------------
 
-  vpa_link_fifo #(
-    .DEPTH (DEPTH - 1)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (queue_push),
-    .push_data (push_data),
-    .pop       (load_from_queue),
-    .head      (queue_head),
-    .not_empty (queue_not_empty),
-    .full      (),
-    .count     (queue_count)
-  );
+  if (DEPTH > 1) begin : g_queue
+    logic queue_push;
+
+    // A word refused by tx_stop stays in the register. The queue fills only
+    // while the register is occupied, and a full path refuses a push even
+    // when its register word leaves at the same edge.
+    assign accept          = push & (occupancy != 4'(DEPTH));
+    assign load_from_queue = register_free & queue_not_empty;
+    assign load_from_push  = register_free & !queue_not_empty & accept;
+    assign queue_push      = accept & !load_from_push;
+
+    vpa_link_fifo #(
+      .DEPTH (DEPTH - 1)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (queue_push),
+      .push_data (push_data),
+      .pop       (load_from_queue),
+      .head      (queue_head),
+      .not_empty (queue_not_empty),
+      .full      (),
+      .count     (queue_count)
+    );
+  end else begin : g_register_only
+    // The register alone takes a push whenever its word leaves at the same
+    // edge, so a word every cycle passes while the receiver has room
+    assign accept          = push & register_free;
+    assign load_from_queue = 1'b0;
+    assign load_from_push  = accept;
+    assign queue_not_empty = 1'b0;
+    assign queue_head      = '0;
+    assign queue_count     = '0;
+  end
 
   // ---------------------------------------------------------------------------
   // Transmit register

@@ -168,142 +168,197 @@ module vpa_tile #(
   // Issue
   // ---------------------------------------------------------------------------
 
-  logic [63:0] s1_uop;
-  logic [63:0] pe_uop;
-  logic [11:0] next_access;
-  logic        next_load;
-  logic        s1_exec;
-  logic        s1_state;
-  logic [2:0]  next_win_off;
-  logic        exec_issue;
-  logic        cfg_write;
-  logic        reg_write;
-  logic        state_write;
-  logic        clear_error;
-  logic        link_underrun;
-  logic        reads_link;
-  logic        rx_empty;
-  logic        tx_full_risk;
+  // Enable bits of the micro-op or the enable entry
+  localparam int EN_RX_POP_0 = 0;
+  localparam int EN_RX_POP_1 = 1;
+  localparam int EN_SEND_0   = 2;
+  localparam int EN_SEND_1   = 3;
+
+  logic [63:0]      s1_uop;
+  logic [63:0]      pe_uop;
+  logic [21:0]      s1_slot;
+  logic [6:0]       s1_enable;
+  logic [12:0]      next_access;
+  logic [63:0]      next_uop;
+  logic [6:0]       next_enable;
+  logic             next_load;
+  logic             s1_exec;
+  logic             s1_from_loop;
+  logic             s1_state;
+  logic [3:0]       next_win_pos;
+  logic             exec_issue;
+  logic             cfg_write;
+  logic             reg_write;
+  logic             state_write;
+  logic             clear_error;
+  logic [1:0]       reads_link;
+  logic [1:0]       link_read;
+  logic [1:0][2:0]  link_dir;
+  logic [1:0][31:0] link_head;
+  logic [1:0]       link_empty;
+  logic             link_empty_read;
+  logic [1:0]       link_underrun;
+  logic [1:0]       send_want;
+  logic [1:0][2:0]  send_dir;
+  logic [7:0]       link_pop;
+  logic             tx_full_risk;
+
+  // A pop counts as a read of its link
+  assign link_read       = reads_link | {s1_enable[EN_RX_POP_1], s1_enable[EN_RX_POP_0]};
+  assign link_empty_read = |(link_read & link_empty);
+  assign link_underrun   = {2{exec_issue & !s1_from_loop}} & link_read & link_empty;
+  assign send_want       = {2{s1_exec & s1_uop[57]}} & {s1_enable[EN_SEND_1], s1_enable[EN_SEND_0]};
 
   vpa_tile_issue u_issue (
-    .clk           (clk),
-    .rst_n         (reset_issue_n),
-    .scan_en       (scan_en),
-    .uop_valid     (uop_valid),
-    .uop_data      (uop_data),
-    .uop_load      (uop_load),
-    .uop_addr      (uop_addr),
-    .uop_sel       (uop_sel),
-    .uop_hold      (uop_hold),
-    .reads_link    (reads_link),
-    .rx_empty      (rx_empty),
-    .tx_full_risk  (tx_full_risk),
-    .s1_uop        (s1_uop),
-    .pe_uop        (pe_uop),
-    .next_access   (next_access),
-    .next_load     (next_load),
-    .next_win_off  (next_win_off),
-    .s1_exec       (s1_exec),
-    .s1_state      (s1_state),
-    .exec_issue    (exec_issue),
-    .cfg_write     (cfg_write),
-    .reg_write     (reg_write),
-    .state_write   (state_write),
-    .clear_error   (clear_error),
-    .link_underrun (link_underrun),
-    .sts_busy      (sts_busy)
+    .clk             (clk),
+    .rst_n           (reset_issue_n),
+    .scan_en         (scan_en),
+    .uop_valid       (uop_valid),
+    .uop_data        (uop_data),
+    .uop_load        (uop_load),
+    .uop_addr        (uop_addr),
+    .uop_sel         (uop_sel),
+    .uop_hold        (uop_hold),
+    .link_empty_read (link_empty_read),
+    .tx_full_risk    (tx_full_risk),
+    .s1_uop          (s1_uop),
+    .pe_uop          (pe_uop),
+    .s1_slot         (s1_slot),
+    .s1_enable       (s1_enable),
+    .next_access     (next_access),
+    .next_uop        (next_uop),
+    .next_enable     (next_enable),
+    .next_load       (next_load),
+    .next_win_pos    (next_win_pos),
+    .s1_exec         (s1_exec),
+    .s1_from_loop    (s1_from_loop),
+    .s1_state        (s1_state),
+    .exec_issue      (exec_issue),
+    .cfg_write       (cfg_write),
+    .reg_write       (reg_write),
+    .state_write     (state_write),
+    .clear_error     (clear_error),
+    .sts_busy        (sts_busy)
   );
 
   // ---------------------------------------------------------------------------
   // Line store and windows
   // ---------------------------------------------------------------------------
 
-  logic        post_valid;
-  logic [31:0] post_value;
-  logic        post_res_push;
-  logic        post_tx_en;
-  logic [2:0]  post_tx_dir;
-  logic        post_pack_en;
-  logic        land_valid;
-  logic [2:0]  land_lane;
-  logic [63:0] read_data;
-  logic [71:0] window_a;
-  logic [71:0] window_b;
+  logic             push_valid;
+  logic [15:0]      push_value;
+  logic [1:0][7:0]  send_hot;
+  logic [1:0][31:0] send_value;
+  logic             send_clash;
+  logic [1:0]       pack_shift;
+  logic [1:0]       pack_four_bit;
+  logic [1:0][7:0]  pack_element;
+  logic             land_valid;
+  logic [2:0]       land_lane;
+  logic [63:0]      read_data;
+  logic             through_valid;
+  logic [2:0]       through_lane;
+  logic [63:0]      through_data;
+  logic [5:0]       window_mode;
+  logic [71:0]      window_a;
+  logic [71:0]      window_b;
 
   vpa_tile_line_store u_line_store (
-    .clk          (clk),
-    .rst_n        (reset_line_store_n),
-    .scan_en      (scan_en),
-    .lsw_valid    (lsw_valid),
-    .lsw_addr     (lsw_addr),
-    .lsw_data     (lsw_data),
-    .lsw_last     (lsw_last),
-    .lsw_ready    (lsw_ready),
-    .s1_uop       (s1_uop),
-    .exec_issue   (exec_issue),
-    .state_write  (state_write),
-    .s1_exec      (s1_exec),
-    .s1_state     (s1_state),
-    .next_access  (next_access),
-    .next_load    (next_load),
-    .pack_shift   (post_valid & post_pack_en),
-    .pack_byte    (post_value[7:0]),
-    .land_valid   (land_valid),
-    .land_lane    (land_lane),
-    .read_data    (read_data),
-    .sts_row_done (sts_row_done)
+    .clk           (clk),
+    .rst_n         (reset_line_store_n),
+    .scan_en       (scan_en),
+    .lsw_valid     (lsw_valid),
+    .lsw_addr      (lsw_addr),
+    .lsw_data      (lsw_data),
+    .lsw_last      (lsw_last),
+    .lsw_ready     (lsw_ready),
+    .s1_uop        (s1_uop),
+    .s1_slot       (s1_slot),
+    .exec_issue    (exec_issue),
+    .state_write   (state_write),
+    .s1_exec       (s1_exec),
+    .s1_state      (s1_state),
+    .next_access   (next_access),
+    .next_load     (next_load),
+    .pack_shift    (pack_shift),
+    .pack_four_bit (pack_four_bit),
+    .pack_element  (pack_element),
+    .land_valid    (land_valid),
+    .land_lane     (land_lane),
+    .read_data     (read_data),
+    .through_valid (through_valid),
+    .through_lane  (through_lane),
+    .through_data  (through_data),
+    .sts_row_done  (sts_row_done)
   );
 
   vpa_tile_window u_window (
-    .clk          (clk),
-    .rst_n        (reset_line_store_n),
-    .scan_en      (scan_en),
-    .advance      (s1_exec ? s1_uop[39:38] : 2'd0),
-    .go           (exec_issue),
-    .land_valid   (land_valid),
-    .land_lane    (land_lane),
-    .land_data    (read_data),
-    .next_win_off (next_win_off),
-    .next_load    (next_load),
-    .window_a     (window_a),
-    .window_b     (window_b)
+    .clk           (clk),
+    .rst_n         (reset_line_store_n),
+    .scan_en       (scan_en),
+    .advance_a     (s1_exec ? s1_slot[19:18] : 2'd0),
+    .advance_b     (s1_exec ? s1_slot[21:20] : 2'd0),
+    .go            (exec_issue),
+    .land_valid    (land_valid),
+    .land_lane     (land_lane),
+    .land_data     (read_data),
+    .through_valid (through_valid),
+    .through_lane  (through_lane),
+    .through_data  (through_data),
+    .s1_state      (s1_state),
+    .state_write   (state_write),
+    .state_index   (s1_uop[51:48]),
+    .state_data    (s1_uop[5:0]),
+    .next_win_pos  (next_win_pos),
+    .next_load     (next_load),
+    .window_mode   (window_mode),
+    .window_a      (window_a),
+    .window_b      (window_b)
   );
 
   // ---------------------------------------------------------------------------
   // PE datapath
   // ---------------------------------------------------------------------------
 
-  logic [31:0] link_head;
-
   vpa_tile_pe u_pe (
     .clk           (clk),
     .rst_n         (reset_pe_n),
     .scan_en       (scan_en),
     .cfg_write     (cfg_write),
-    .cfg_index     (pe_uop[52:48]),
+    .cfg_index     (pe_uop[53:48]),
     .cfg_data      (pe_uop[31:0]),
     .reg_write     (reg_write),
     .reg_index     (pe_uop[51:48]),
     .reg_data      (pe_uop[31:0]),
     .issue         (exec_issue),
     .issue_uop     (pe_uop),
+    .issue_enable  (s1_enable),
     .window_a      (window_a),
     .window_b      (window_b),
+    .window_mode   (window_mode),
     .link_head     (link_head),
+    .next_uop      (next_uop),
+    .next_enable   (next_enable),
+    .next_load     (next_load),
+    .link_dir      (link_dir),
     .reads_link    (reads_link),
-    .post_valid    (post_valid),
-    .post_value    (post_value),
-    .post_res_push (post_res_push),
-    .post_tx_en    (post_tx_en),
-    .post_tx_dir   (post_tx_dir),
-    .post_pack_en  (post_pack_en)
+    .send_dir      (send_dir),
+    .link_pop      (link_pop),
+    .push_valid    (push_valid),
+    .push_value    (push_value),
+    .send_hot      (send_hot),
+    .send_value    (send_value),
+    .send_clash    (send_clash),
+    .pack_shift    (pack_shift),
+    .pack_four_bit (pack_four_bit),
+    .pack_element  (pack_element)
   );
 
   // ---------------------------------------------------------------------------
   // Router
   // ---------------------------------------------------------------------------
 
-  logic tx_dropped;
+  logic [7:0] tx_dropped;
 
   vpa_tile_router #(
     .LINK_DEPTH (LINK_DEPTH)
@@ -317,15 +372,16 @@ module vpa_tile #(
     .tx_valid     (tx_valid),
     .tx_data      (tx_data),
     .tx_stop      (tx_stop),
-    .s1_uop       (s1_uop),
-    .exec_issue   (exec_issue),
+    .link_dir     (link_dir),
+    .link_pop     (link_pop),
     .link_head    (link_head),
-    .rx_empty     (rx_empty),
+    .link_empty   (link_empty),
+    .exec_issue   (exec_issue),
+    .send_want    (send_want),
+    .send_dir     (send_dir),
     .tx_full_risk (tx_full_risk),
-    .post_valid   (post_valid),
-    .post_tx_en   (post_tx_en),
-    .post_tx_dir  (post_tx_dir),
-    .post_value   (post_value),
+    .send_hot     (send_hot),
+    .send_value   (send_value),
     .tx_dropped   (tx_dropped)
   );
 
@@ -339,8 +395,8 @@ module vpa_tile #(
     .clk       (clk),
     .rst_n     (reset_router_n),
     .scan_en   (scan_en),
-    .push      (post_valid & post_res_push),
-    .push_data (post_value[15:0]),
+    .push      (push_valid),
+    .push_data (push_value),
     .dropped   (result_dropped),
     .res_valid (res_valid),
     .res_data  (res_data),
@@ -355,8 +411,9 @@ module vpa_tile #(
     .state_index    (s1_uop[51:48]),
     .state_data     (s1_uop[7:0]),
     .link_underrun  (link_underrun),
-    .underrun_dir   (s1_uop[33:31]),
+    .underrun_dir   (link_dir),
     .tx_dropped     (tx_dropped),
+    .send_clash     (send_clash),
     .result_dropped (result_dropped),
     .clear_error    (clear_error),
     .sts_err        (sts_err)

@@ -14,23 +14,26 @@ module vpa_tile_issue (
   input  logic        uop_sel,
   input  logic        uop_hold,
 
-  input  logic        reads_link,
-  input  logic        rx_empty,
+  input  logic        link_empty_read,
   input  logic        tx_full_risk,
 
   output logic [63:0] s1_uop,
   output logic [63:0] pe_uop,
-  output logic [11:0] next_access,
+  output logic [21:0] s1_slot,
+  output logic [6:0]  s1_enable,
+  output logic [12:0] next_access,
+  output logic [63:0] next_uop,
+  output logic [6:0]  next_enable,
   output logic        next_load,
-  output logic [2:0]  next_win_off,
+  output logic [3:0]  next_win_pos,
   output logic        s1_exec,
+  output logic        s1_from_loop,
   output logic        s1_state,
   output logic        exec_issue,
   output logic        cfg_write,
   output logic        reg_write,
   output logic        state_write,
   output logic        clear_error,
-  output logic        link_underrun,
   output logic        sts_busy
 );
 
@@ -82,7 +85,7 @@ module vpa_tile_issue (
   logic [15:0] loop_remaining;
   logic [2:0]  fetch_index;
   logic [63:0] loop_word;
-  logic [7:0][11:0] access_fields;
+  logic [7:0][20:0] access_fields;
 
   vpa_tile_loop_buffer u_loop_buffer (
     .clk         (clk),
@@ -101,20 +104,17 @@ module vpa_tile_issue (
   // ---------------------------------------------------------------------------
 
   logic       s1_valid;
-  logic       s1_from_loop;
   logic [3:0] s1_kind;
-  logic       link_read;
   logic       s1_wait;
   logic       s1_go;
   logic       s1_advance;
 
-  assign s1_kind   = s1_uop[63:60];
-  assign link_read = reads_link | s1_uop[34];
+  assign s1_kind = s1_uop[63:60];
 
   // Only loop-buffer micro-ops wait, because broadcast tiles must stay in
   // lockstep.
   assign s1_wait = s1_valid & s1_from_loop &
-                   (u0_hold | (s1_exec & ((link_read & rx_empty) | (s1_uop[30] & tx_full_risk))));
+                   (u0_hold | (s1_exec & (link_empty_read | tx_full_risk)));
 
   assign s1_go         = s1_valid & !s1_wait;
   assign s1_advance    = !s1_valid | !s1_wait;
@@ -123,7 +123,6 @@ module vpa_tile_issue (
   assign reg_write     = s1_go & (s1_kind == KIND_SETR) & !s1_uop[52];
   assign state_write   = s1_state & !s1_wait;
   assign clear_error   = s1_go & (s1_kind == KIND_CLRERR);
-  assign link_underrun = exec_issue & !s1_from_loop & link_read & rx_empty;
 
   // ---------------------------------------------------------------------------
   // Loop sequencing
@@ -155,20 +154,23 @@ module vpa_tile_issue (
   // The select leaves out the wait, which only decides whether S1 loads
   assign s1_next          = fetch_select ? loop_word : u0_data;
   assign next_load        = s1_load;
-  assign next_win_off     = s1_next[37:35];
+  assign next_uop         = s1_next;
+  assign next_win_pos     = s1_next[35:32];
 
   // ---------------------------------------------------------------------------
   // Access fields of the next loop micro-op
   // ---------------------------------------------------------------------------
 
   // The address precompute cannot wait for the loop-buffer read behind the
-  // fetch index. The fields at both possible next indices are registered
-  // here, and the fetch of this cycle picks one of them in the next.
+  // fetch index. The raw fields at both possible next indices are registered
+  // here, and the fetch of this cycle picks one of them in the next. They
+  // pass the slot tables after that pick, so a table write is seen at once.
   logic [2:0]  fetch_pc_stepped;
-  logic [11:0] access_stepped;
-  logic [11:0] access_kept;
+  logic [20:0] access_stepped;
+  logic [20:0] access_kept;
   logic        fetched;
-  logic [11:0] loop_access;
+  logic [20:0] loop_access;
+  logic [20:0] next_raw;
 
   assign fetch_pc_stepped = pass_end ? 3'd0 : fetch_index + 3'd1;
 
@@ -185,7 +187,58 @@ module vpa_tile_issue (
   end
 
   assign loop_access = loop_start ? access_fields[0] : (fetched ? access_stepped : access_kept);
-  assign next_access = fetch_select ? loop_access : u0_data[51:40];
+  assign next_raw    = fetch_select ? loop_access : u0_data[56:36];
+
+  // ---------------------------------------------------------------------------
+  // Slot tables and table mode
+  // ---------------------------------------------------------------------------
+
+  logic              table_mode;
+  logic [15:0][21:0] line_entries;
+  logic [15:0][6:0]  enable_entries;
+  logic [21:0]       next_slot;
+
+  vpa_tile_slot_table u_slot_table (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .cfg_write      (cfg_write),
+    .cfg_index      (pe_uop[53:48]),
+    .cfg_data       (pe_uop[31:0]),
+    .line_entries   (line_entries),
+    .enable_entries (enable_entries)
+  );
+
+  // Tile state register 7. The micro-op after the SETR still reads in the
+  // old mode, as it does the old entry after a CFG.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_mode <= 1'b0;
+    end else if (state_write & (s1_uop[51:48] == 4'd7)) begin
+      table_mode <= s1_uop[0];
+    end
+  end
+
+  // Entry layout: op 1:0, lane 4:2, generator 6:5, row 9:7, word 15:10,
+  // word count 17:16, advances 19:18 and 21:20
+  always_comb begin
+    if (table_mode) begin
+      next_slot = line_entries[next_raw[20:17]];
+    end else begin
+      next_slot = {next_raw[1:0], next_raw[3:2], 1'b0, next_raw[4], next_raw[10:5],
+                   next_raw[13:11], next_raw[15:14], next_raw[18:16], next_raw[20:19]};
+    end
+  end
+
+  always_comb begin
+    if (table_mode) begin
+      next_enable = enable_entries[s1_next[52:49]];
+    end else begin
+      next_enable = {s1_next[18], s1_next[19], s1_next[25], s1_next[28], s1_next[29], s1_next[30], s1_next[31]};
+    end
+  end
+
+  assign next_access = next_slot[17:5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,9 +276,13 @@ module vpa_tile_issue (
 
   always_ff @(posedge s1_clk) begin
     if (!rst_n) begin
-      s1_uop <= '0;
+      s1_uop    <= '0;
+      s1_slot   <= '0;
+      s1_enable <= '0;
     end else begin
-      s1_uop <= s1_next;
+      s1_uop    <= s1_next;
+      s1_slot   <= next_slot;
+      s1_enable <= next_enable;
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// vpa_tile_line_store.sv  Line-store SRAM, write FIFO and pack register
+// vpa_tile_line_store.sv  Line-store SRAM, write FIFO and pack destinations
 // ============================================================================
 
 module vpa_tile_line_store (
@@ -14,19 +14,24 @@ module vpa_tile_line_store (
   output logic        lsw_ready,
 
   input  logic [63:0] s1_uop,
+  input  logic [21:0] s1_slot,
   input  logic        exec_issue,
   input  logic        state_write,
   input  logic        s1_exec,
   input  logic        s1_state,
-  input  logic [11:0] next_access,
+  input  logic [12:0] next_access,
   input  logic        next_load,
 
-  input  logic        pack_shift,
-  input  logic [7:0]  pack_byte,
+  input  logic [1:0]  pack_shift,
+  input  logic [1:0]  pack_four_bit,
+  input  logic [1:0][7:0] pack_element,
 
   output logic        land_valid,
   output logic [2:0]  land_lane,
   output logic [63:0] read_data,
+  output logic        through_valid,
+  output logic [2:0]  through_lane,
+  output logic [63:0] through_data,
   output logic        sts_row_done
 );
 
@@ -40,13 +45,21 @@ module vpa_tile_line_store (
   logic [63:0] fifo_data;
   logic        fifo_last;
   logic        drain;
-  logic [63:0] pack;
+  logic [1:0][63:0] pack_word;
+  logic [63:0] write_word;
 
-  assign ls_op      = s1_uop[56:55];
+  // ls_op 2 stores pack word 1 and ls_op 3 pack word 0
+  assign ls_op      = s1_slot[1:0];
   assign port_read  = exec_issue & (ls_op == 2'd1);
-  assign port_write = exec_issue & (ls_op == 2'd3);
+  assign port_write = exec_issue & ls_op[1];
   assign port_used  = port_read | port_write;
   assign drain      = fifo_not_empty & !port_used;
+  assign write_word = ls_op[0] ? pack_word[0] : pack_word[1];
+
+  // A pack word write also lands in its lane at the end of this cycle
+  assign through_valid = port_write & !(&s1_slot[4:3]);
+  assign through_lane  = s1_slot[4:2];
+  assign through_data  = write_word;
 
   // ---------------------------------------------------------------------------
   // Tile input register for line-store writes
@@ -120,7 +133,7 @@ module vpa_tile_line_store (
     .enable     (port_used | drain),
     .write      (port_write | drain),
     .address    (port_used ? pe_address : fifo_address),
-    .write_data (port_used ? pack : fifo_data),
+    .write_data (port_used ? write_word : fifo_data),
     .read_data  (read_data)
   );
 
@@ -131,27 +144,31 @@ module vpa_tile_line_store (
       sts_row_done <= 1'b0;
     end else begin
       land_valid   <= port_read;
-      land_lane    <= s1_uop[54:52];
+      land_lane    <= s1_slot[4:2];
       sts_row_done <= drain & fifo_last;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Pack register
+  // Pack destinations
   // ---------------------------------------------------------------------------
 
-  // The pack register has no reset, like the SRAM words it fills
-  logic pack_clk;
+  // Writing the window register clears both element counters
+  logic pack_clear;
 
-  vpa_clock_gate u_pack_gate (
-    .clk       (clk),
-    .enable    (pack_shift),
-    .scan_en   (scan_en),
-    .gated_clk (pack_clk)
-  );
+  assign pack_clear = state_write & (s1_uop[51:48] == 4'd6);
 
-  always_ff @(posedge pack_clk) begin
-    pack <= {pack_byte, pack[63:8]};
+  for (genvar p = 0; p < 2; p++) begin : g_pack
+    vpa_tile_pack u_pack (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .clear    (pack_clear),
+      .shift    (pack_shift[p]),
+      .four_bit (pack_four_bit[p]),
+      .element  (pack_element[p]),
+      .word     (pack_word[p])
+    );
   end
 
 endmodule

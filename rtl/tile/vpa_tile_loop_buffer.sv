@@ -11,7 +11,7 @@ module vpa_tile_loop_buffer (
   input  logic [63:0]      write_data,
   input  logic [2:0]       read_index,
   output logic [63:0]      read_data,
-  output logic [7:0][11:0] access_fields
+  output logic [7:0][20:0] access_fields
 );
 
   logic [7:0][63:0] entries;
@@ -41,7 +41,7 @@ module vpa_tile_loop_buffer (
     end
 
     assign entries[i]       = value;
-    assign access_fields[i] = value[51:40];
+    assign access_fields[i] = value[56:36];
   end
 
   // ---------------------------------------------------------------------------

@@ -1,44 +1,58 @@
 // ============================================================================
-// vpa_tile_multiplier.sv  16x16 or four 8x8 multiplier, two stages
+// vpa_tile_multiplier.sv  16x16 or four 8x8 lane multiplier, S2 to S4
 // ============================================================================
 
 module vpa_tile_multiplier (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        valid_s1,
-  input  logic        valid_s2,
-  input  logic        valid_s3,
-  input  logic [31:0] operand_a,
-  input  logic [31:0] operand_b,
-  input  logic [1:0]  mode,
-  input  logic        lanes_signed,
-  input  logic [3:0]  lane_shift,
-  output logic [31:0] product
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            valid_s2,
+  input  logic            valid_s3,
+  input  logic            valid_s4,
+  input  logic [31:0]     alu_0_result,
+  input  logic [31:0]     operand_a,
+  input  logic [31:0]     operand_b,
+  input  logic [1:0]      mode,
+  input  logic            lanes_signed,
+  input  logic            a_from_alu_0,
+  input  logic            b_from_alu_0,
+  input  logic [3:0][2:0] a_byte,
+  input  logic [3:0][2:0] b_byte,
+  input  logic [3:0]      lane_on,
+  input  logic [3:0]      lane_negate,
+  input  logic [3:0][3:0] lane_shift,
+  input  logic [3:0][1:0] lane_saturate,
+  output logic [31:0]     product
 );
 
   localparam logic [1:0] MODE_WIDE  = 2'd1;
   localparam logic [1:0] MODE_LANES = 2'd2;
 
-  logic        s1_clk;
-  logic        s2_clk;
-  logic        s3_clk;
+  logic s2_clk;
+  logic s3_clk;
+  logic s4_clk;
 
+  logic [31:0]      wide_a;
+  logic [31:0]      wide_b;
   logic [3:0][8:0]  factor_x;
   logic [3:0][8:0]  factor_y;
 
-  logic [3:0][8:0]  factor_x_s2;
-  logic [3:0][8:0]  factor_y_s2;
-  logic [1:0]       mode_s2;
-  logic             signed_s2;
-  logic [3:0]       shift_s2;
+  logic [3:0][8:0]  factor_x_s3;
+  logic [3:0][8:0]  factor_y_s3;
+  logic [1:0]       mode_s3;
+  logic             signed_s3;
+  logic [3:0]       negate_s3;
+  logic [3:0][3:0]  shift_s3;
+  logic [3:0][1:0]  saturate_s3;
 
   logic [3:0][17:0] partial;
 
-  logic [3:0][17:0] partial_s3;
-  logic [1:0]       mode_s3;
-  logic             signed_s3;
-  logic [3:0]       shift_s3;
+  logic [3:0][17:0] partial_s4;
+  logic [1:0]       mode_s4;
+  logic             signed_s4;
+  logic [3:0]       negate_s4;
+  logic [3:0][3:0]  shift_s4;
+  logic [3:0][1:0]  saturate_s4;
 
   logic [3:0][31:0] wide_term;
   logic [31:0]      wide_sum_1;
@@ -52,13 +66,6 @@ module vpa_tile_multiplier (
   // ----------------------------------------------------------------------------
   // Stage clock gates
   // ----------------------------------------------------------------------------
-
-  vpa_clock_gate u_gate_s1 (
-    .clk       (clk),
-    .enable    (valid_s1 || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (s1_clk)
-  );
 
   vpa_clock_gate u_gate_s2 (
     .clk       (clk),
@@ -74,79 +81,108 @@ module vpa_tile_multiplier (
     .gated_clk (s3_clk)
   );
 
+  vpa_clock_gate u_gate_s4 (
+    .clk       (clk),
+    .enable    (valid_s4 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (s4_clk)
+  );
+
   // ----------------------------------------------------------------------------
-  // Factor register (end of S1)
+  // S2 factor selection
   // ----------------------------------------------------------------------------
 
   // Four 9x9 signed multipliers serve both modes. For the 16x16 product they
   // form the byte cross terms, with the low bytes extended as unsigned and the
-  // high bytes as signed. The factors are chosen in S1 so that S2 holds only
-  // the multipliers.
+  // high bytes as signed. A lane that is off gets zero factors, so every later
+  // step gives 0 for it.
+  assign wide_a = a_from_alu_0 ? alu_0_result : operand_a;
+  assign wide_b = b_from_alu_0 ? alu_0_result : operand_b;
+
+  logic [3:0][8:0] lane_x;
+  logic [3:0][8:0] lane_y;
+
+  for (genvar i = 0; i < 4; i++) begin : g_byte
+    logic [7:0] byte_x;
+    logic [7:0] byte_y;
+
+    assign byte_x    = a_byte[i][2] ? operand_a[8*a_byte[i][1:0] +: 8] : alu_0_result[8*a_byte[i][1:0] +: 8];
+    assign byte_y    = b_byte[i][2] ? operand_b[8*b_byte[i][1:0] +: 8] : alu_0_result[8*b_byte[i][1:0] +: 8];
+    assign lane_x[i] = {lanes_signed && byte_x[7], byte_x} & {9{lane_on[i]}};
+    assign lane_y[i] = {lanes_signed && byte_y[7], byte_y} & {9{lane_on[i]}};
+  end
+
   always_comb begin
     if (mode == MODE_WIDE) begin
-      factor_x[0] = {1'b0, operand_a[7:0]};
-      factor_y[0] = {1'b0, operand_b[7:0]};
-      factor_x[1] = {operand_a[15], operand_a[15:8]};
-      factor_y[1] = {operand_b[15], operand_b[15:8]};
-      factor_x[2] = {operand_a[15], operand_a[15:8]};
-      factor_y[2] = {1'b0, operand_b[7:0]};
-      factor_x[3] = {1'b0, operand_a[7:0]};
-      factor_y[3] = {operand_b[15], operand_b[15:8]};
+      factor_x[0] = {1'b0, wide_a[7:0]};
+      factor_y[0] = {1'b0, wide_b[7:0]};
+      factor_x[1] = {wide_a[15], wide_a[15:8]};
+      factor_y[1] = {wide_b[15], wide_b[15:8]};
+      factor_x[2] = {wide_a[15], wide_a[15:8]};
+      factor_y[2] = {1'b0, wide_b[7:0]};
+      factor_x[3] = {1'b0, wide_a[7:0]};
+      factor_y[3] = {wide_b[15], wide_b[15:8]};
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        factor_x[i] = {lanes_signed && operand_a[8*i+7], operand_a[8*i +: 8]};
-        factor_y[i] = {lanes_signed && operand_b[8*i+7], operand_b[8*i +: 8]};
-      end
+      factor_x = lane_x;
+      factor_y = lane_y;
     end
-  end
-
-  always_ff @(posedge s1_clk) begin
-    if (!rst_n) begin
-      factor_x_s2 <= '0;
-      factor_y_s2 <= '0;
-      mode_s2     <= '0;
-      signed_s2   <= 1'b0;
-      shift_s2    <= '0;
-    end else begin
-      factor_x_s2 <= factor_x;
-      factor_y_s2 <= factor_y;
-      mode_s2     <= mode;
-      signed_s2   <= lanes_signed;
-      shift_s2    <= lane_shift;
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // S2 partial products
-  // ----------------------------------------------------------------------------
-
-  for (genvar i = 0; i < 4; i++) begin : g_partial
-    assign partial[i] = 18'(signed'(factor_x_s2[i]) * signed'(factor_y_s2[i]));
   end
 
   always_ff @(posedge s2_clk) begin
     if (!rst_n) begin
-      partial_s3 <= '0;
-      mode_s3    <= '0;
-      signed_s3  <= 1'b0;
-      shift_s3   <= '0;
+      factor_x_s3 <= '0;
+      factor_y_s3 <= '0;
+      mode_s3     <= '0;
+      signed_s3   <= 1'b0;
+      negate_s3   <= '0;
+      shift_s3    <= '0;
+      saturate_s3 <= '0;
     end else begin
-      partial_s3 <= partial;
-      mode_s3    <= mode_s2;
-      signed_s3  <= signed_s2;
-      shift_s3   <= shift_s2;
+      factor_x_s3 <= factor_x;
+      factor_y_s3 <= factor_y;
+      mode_s3     <= mode;
+      signed_s3   <= lanes_signed;
+      negate_s3   <= lane_negate;
+      shift_s3    <= lane_shift;
+      saturate_s3 <= lane_saturate;
     end
   end
 
   // ----------------------------------------------------------------------------
-  // S3 sum and lane saturation
+  // S3 partial products
+  // ----------------------------------------------------------------------------
+
+  for (genvar i = 0; i < 4; i++) begin : g_partial
+    assign partial[i] = 18'(signed'(factor_x_s3[i]) * signed'(factor_y_s3[i]));
+  end
+
+  always_ff @(posedge s3_clk) begin
+    if (!rst_n) begin
+      partial_s4  <= '0;
+      mode_s4     <= '0;
+      signed_s4   <= 1'b0;
+      negate_s4   <= '0;
+      shift_s4    <= '0;
+      saturate_s4 <= '0;
+    end else begin
+      partial_s4  <= partial;
+      mode_s4     <= mode_s3;
+      signed_s4   <= signed_s3;
+      negate_s4   <= negate_s3;
+      shift_s4    <= shift_s3;
+      saturate_s4 <= saturate_s3;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // S4 sum and lane saturation
   // ----------------------------------------------------------------------------
 
   // Cross terms reduce in two carry-save levels ahead of one carry-propagate add
-  assign wide_term[0] = {{14{partial_s3[0][17]}}, partial_s3[0]};
-  assign wide_term[1] = {{6{partial_s3[2][17]}}, partial_s3[2], 8'h00};
-  assign wide_term[2] = {{6{partial_s3[3][17]}}, partial_s3[3], 8'h00};
-  assign wide_term[3] = {partial_s3[1][15:0], 16'h0000};
+  assign wide_term[0] = {{14{partial_s4[0][17]}}, partial_s4[0]};
+  assign wide_term[1] = {{6{partial_s4[2][17]}}, partial_s4[2], 8'h00};
+  assign wide_term[2] = {{6{partial_s4[3][17]}}, partial_s4[3], 8'h00};
+  assign wide_term[3] = {partial_s4[1][15:0], 16'h0000};
 
   assign wide_sum_1   = wide_term[0] ^ wide_term[1] ^ wide_term[2];
   assign wide_carry_1 = ((wide_term[0] & wide_term[1]) | (wide_term[0] & wide_term[2]) | (wide_term[1] & wide_term[2])) << 1;
@@ -156,39 +192,52 @@ module vpa_tile_multiplier (
 
   assign wide_product = wide_sum_2 + wide_carry_2;
 
+  // Lane width: 0 8-bit (signed or unsigned as the lanes), 1 unsigned
+  // 4-bit, 2 signed 4-bit, 3 as 0
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    logic signed [17:0] lane_shifted;
+    logic signed [18:0] shifted;
+    logic signed [18:0] value;
+    logic signed [18:0] high_limit;
+    logic signed [18:0] low_limit;
 
-    assign lane_shifted = signed'(partial_s3[i]) >>> shift_s3;
+    assign shifted = 19'(signed'(partial_s4[i]) >>> shift_s4[i]);
+    assign value   = negate_s4[i] ? -shifted : shifted;
 
     always_comb begin
-      if (signed_s3) begin
-        if (lane_shifted > 18'sd127) begin
-          lane_product[8*i +: 8] = 8'h7F;
-        end else if (lane_shifted < -18'sd128) begin
-          lane_product[8*i +: 8] = 8'h80;
-        end else begin
-          lane_product[8*i +: 8] = lane_shifted[7:0];
+      case (saturate_s4[i])
+        2'd1: begin
+          high_limit = 19'sd15;
+          low_limit  = 19'sd0;
         end
+        2'd2: begin
+          high_limit = 19'sd7;
+          low_limit  = -19'sd8;
+        end
+        default: begin
+          high_limit = signed_s4 ? 19'sd127 : 19'sd255;
+          low_limit  = signed_s4 ? -19'sd128 : 19'sd0;
+        end
+      endcase
+
+      if (value > high_limit) begin
+        lane_product[8*i +: 8] = high_limit[7:0];
+      end else if (value < low_limit) begin
+        lane_product[8*i +: 8] = low_limit[7:0];
       end else begin
-        if (lane_shifted > 18'sd255) begin
-          lane_product[8*i +: 8] = 8'hFF;
-        end else begin
-          lane_product[8*i +: 8] = lane_shifted[7:0];
-        end
+        lane_product[8*i +: 8] = value[7:0];
       end
     end
   end
 
   always_comb begin
-    case (mode_s3)
+    case (mode_s4)
       MODE_WIDE:  product_next = wide_product;
       MODE_LANES: product_next = lane_product;
       default:    product_next = 32'h00000000;
     endcase
   end
 
-  always_ff @(posedge s3_clk) begin
+  always_ff @(posedge s4_clk) begin
     if (!rst_n) begin
       product <= '0;
     end else begin

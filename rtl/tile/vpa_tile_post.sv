@@ -5,13 +5,14 @@
 module vpa_tile_post (
   input  logic [31:0] value,
   input  logic [3:0]  shift,
-  input  logic [1:0]  saturate,
+  input  logic [2:0]  saturate,
   output logic [31:0] result
 );
 
-  localparam logic [1:0] SAT_U8  = 2'd1;
-  localparam logic [1:0] SAT_S8  = 2'd2;
-  localparam logic [1:0] SAT_U16 = 2'd3;
+  localparam logic [2:0] SAT_U8  = 3'd1;
+  localparam logic [2:0] SAT_S8  = 3'd2;
+  localparam logic [2:0] SAT_U16 = 3'd3;
+  localparam logic [2:0] SAT_U4  = 3'd4;
 
   logic [31:0]      shifted;
   logic [4:0]       round_index;
@@ -23,6 +24,7 @@ module vpa_tile_post (
   logic             above_u8;
   logic             above_s8;
   logic             above_u16;
+  logic             above_u4;
   logic             below_s8;
 
   // Adding the last bit shifted out equals adding half before the shift,
@@ -64,6 +66,7 @@ module vpa_tile_post (
   assign above_u8  = !shifted[31] && ((|shifted[31:8]) || carry[8]);
   assign above_s8  = !shifted[31] && ((|shifted[31:7]) || carry[7]);
   assign above_u16 = !shifted[31] && ((|shifted[31:16]) || carry[16]);
+  assign above_u4  = !shifted[31] && ((|shifted[31:4]) || carry[4]);
   assign below_s8  = !((&shifted[31:7]) || ((&shifted[31:8]) && !shifted[7] && carry[7]));
 
   always_comb begin
@@ -91,6 +94,15 @@ module vpa_tile_post (
           result = 32'h00000000;
         end else if (above_u16) begin
           result = 32'h0000FFFF;
+        end else begin
+          result = rounded;
+        end
+      end
+      SAT_U4: begin
+        if (negative) begin
+          result = 32'h00000000;
+        end else if (above_u4) begin
+          result = 32'h0000000F;
         end else begin
           result = rounded;
         end

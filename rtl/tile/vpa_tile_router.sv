@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vpa_tile_router #(
-  parameter int LINK_DEPTH = 4
+  parameter int LINK_DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,337 +16,130 @@ module vpa_tile_router #(
   output logic [7:0][31:0] tx_data,
   input  logic [7:0]       tx_stop,
 
-  input  logic [63:0]      s1_uop,
+  input  logic [1:0][2:0]  link_dir,
+  input  logic [7:0]       link_pop,
   input  logic             exec_issue,
-  output logic [31:0]      link_head,
-  output logic             rx_empty,
+  output logic [1:0][31:0] link_head,
+  output logic [1:0]       link_empty,
+
+  input  logic [1:0]       send_want,
+  input  logic [1:0][2:0]  send_dir,
   output logic             tx_full_risk,
 
-  input  logic             post_valid,
-  input  logic             post_tx_en,
-  input  logic [2:0]       post_tx_dir,
-  input  logic [31:0]      post_value,
-  output logic             tx_dropped
+  input  logic [1:0][7:0]  send_hot,
+  input  logic [1:0][31:0] send_value,
+  output logic [7:0]       tx_dropped
 );
 
-  // Words a transmit path holds, register included. Eight covers the six
-  // micro-ops between issue and post, the word in the register and the
-  // one being issued, so a stream of one word a cycle never waits.
-  localparam int TX_DEPTH  = 8;
+  // Sends issued in the previous six cycles are still in the pipeline
   localparam int TX_FLIGHT = 6;
 
-  logic [2:0]             rx_dir;
-  logic                   rx_pop;
-  logic [2:0]             tx_dir;
-  logic                   tx_en;
-  logic [7:0]             rx_not_empty;
-  logic [7:0][31:0]       rx_head;
-  logic [7:0]             pop;
-  logic [7:0]             push;
-  logic [7:0]             dropped;
-  logic [7:0][3:0]        occupancy;
-
-  assign rx_dir = s1_uop[33:31];
-  assign rx_pop = s1_uop[34];
-  assign tx_en  = s1_uop[30];
-  assign tx_dir = s1_uop[29:27];
+  logic [7:0]       rx_not_empty;
+  logic [7:0][31:0] rx_head;
+  logic [7:0]       pop;
+  logic [7:0]       push;
+  logic [7:0][31:0] push_data;
+  logic [7:0]       dropped;
+  logic [7:0][3:0]  occupancy;
 
   // ---------------------------------------------------------------------------
   // Receive side
   // ---------------------------------------------------------------------------
 
-  assign rx_empty  = !rx_not_empty[rx_dir];
-  assign link_head = rx_not_empty[rx_dir] ? rx_head[rx_dir] : 32'd0;
-
-  always_comb begin
-    pop = '0;
-    pop[rx_dir] = exec_issue & rx_pop;
+  // LINK0 and LINK1 naming one direction read the same head and pop it
+  // once. The pops arrive decoded by direction from a register.
+  for (genvar k = 0; k < 2; k++) begin : g_head
+    assign link_empty[k] = !rx_not_empty[link_dir[k]];
+    assign link_head[k]  = rx_not_empty[link_dir[k]] ? rx_head[link_dir[k]] : 32'd0;
   end
 
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_n (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[0]),
-    .push_data (rx_data[0]),
-    .pop       (pop[0]),
-    .head      (rx_head[0]),
-    .not_empty (rx_not_empty[0]),
-    .full      (rx_stop[0]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_ne (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[1]),
-    .push_data (rx_data[1]),
-    .pop       (pop[1]),
-    .head      (rx_head[1]),
-    .not_empty (rx_not_empty[1]),
-    .full      (rx_stop[1]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_e (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[2]),
-    .push_data (rx_data[2]),
-    .pop       (pop[2]),
-    .head      (rx_head[2]),
-    .not_empty (rx_not_empty[2]),
-    .full      (rx_stop[2]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_se (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[3]),
-    .push_data (rx_data[3]),
-    .pop       (pop[3]),
-    .head      (rx_head[3]),
-    .not_empty (rx_not_empty[3]),
-    .full      (rx_stop[3]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_s (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[4]),
-    .push_data (rx_data[4]),
-    .pop       (pop[4]),
-    .head      (rx_head[4]),
-    .not_empty (rx_not_empty[4]),
-    .full      (rx_stop[4]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_sw (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[5]),
-    .push_data (rx_data[5]),
-    .pop       (pop[5]),
-    .head      (rx_head[5]),
-    .not_empty (rx_not_empty[5]),
-    .full      (rx_stop[5]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_w (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[6]),
-    .push_data (rx_data[6]),
-    .pop       (pop[6]),
-    .head      (rx_head[6]),
-    .not_empty (rx_not_empty[6]),
-    .full      (rx_stop[6]),
-    .count     ()
-  );
-
-  vpa_link_fifo #(
-    .DEPTH (LINK_DEPTH)
-  ) u_rx_nw (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (rx_valid[7]),
-    .push_data (rx_data[7]),
-    .pop       (pop[7]),
-    .head      (rx_head[7]),
-    .not_empty (rx_not_empty[7]),
-    .full      (rx_stop[7]),
-    .count     ()
-  );
+  assign pop = link_pop & {8{exec_issue}};
 
   // ---------------------------------------------------------------------------
   // Transmit side
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    push = '0;
-    push[post_tx_dir] = post_valid & post_tx_en;
+  // Send 1 is already dropped from a direction that send 0 takes
+  for (genvar d = 0; d < 8; d++) begin : g_link
+    // Transmit depth: 6 words on n and s, the register alone elsewhere
+    localparam int TX_DEPTH = ((d == 0) || (d == 4)) ? 6 : 1;
+
+    assign push[d]      = send_hot[0][d] | send_hot[1][d];
+    assign push_data[d] = send_hot[1][d] ? send_value[1] : send_value[0];
+
+    vpa_link_fifo #(
+      .DEPTH (LINK_DEPTH)
+    ) u_rx (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (rx_valid[d]),
+      .push_data (rx_data[d]),
+      .pop       (pop[d]),
+      .head      (rx_head[d]),
+      .not_empty (rx_not_empty[d]),
+      .full      (rx_stop[d]),
+      .count     ()
+    );
+
+    vpa_link_tx #(
+      .DEPTH (TX_DEPTH)
+    ) u_tx (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (push[d]),
+      .push_data (push_data[d]),
+      .dropped   (dropped[d]),
+      .occupancy (occupancy[d]),
+      .tx_valid  (tx_valid[d]),
+      .tx_data   (tx_data[d]),
+      .tx_stop   (tx_stop[d])
+    );
   end
 
-  assign tx_dropped = |dropped;
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_n (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[0]),
-    .push_data (post_value),
-    .dropped   (dropped[0]),
-    .occupancy (occupancy[0]),
-    .tx_valid  (tx_valid[0]),
-    .tx_data   (tx_data[0]),
-    .tx_stop   (tx_stop[0])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_ne (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[1]),
-    .push_data (post_value),
-    .dropped   (dropped[1]),
-    .occupancy (occupancy[1]),
-    .tx_valid  (tx_valid[1]),
-    .tx_data   (tx_data[1]),
-    .tx_stop   (tx_stop[1])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_e (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[2]),
-    .push_data (post_value),
-    .dropped   (dropped[2]),
-    .occupancy (occupancy[2]),
-    .tx_valid  (tx_valid[2]),
-    .tx_data   (tx_data[2]),
-    .tx_stop   (tx_stop[2])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_se (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[3]),
-    .push_data (post_value),
-    .dropped   (dropped[3]),
-    .occupancy (occupancy[3]),
-    .tx_valid  (tx_valid[3]),
-    .tx_data   (tx_data[3]),
-    .tx_stop   (tx_stop[3])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_s (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[4]),
-    .push_data (post_value),
-    .dropped   (dropped[4]),
-    .occupancy (occupancy[4]),
-    .tx_valid  (tx_valid[4]),
-    .tx_data   (tx_data[4]),
-    .tx_stop   (tx_stop[4])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_sw (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[5]),
-    .push_data (post_value),
-    .dropped   (dropped[5]),
-    .occupancy (occupancy[5]),
-    .tx_valid  (tx_valid[5]),
-    .tx_data   (tx_data[5]),
-    .tx_stop   (tx_stop[5])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_w (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[6]),
-    .push_data (post_value),
-    .dropped   (dropped[6]),
-    .occupancy (occupancy[6]),
-    .tx_valid  (tx_valid[6]),
-    .tx_data   (tx_data[6]),
-    .tx_stop   (tx_stop[6])
-  );
-
-  vpa_link_tx #(
-    .DEPTH (TX_DEPTH)
-  ) u_tx_nw (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push[7]),
-    .push_data (post_value),
-    .dropped   (dropped[7]),
-    .occupancy (occupancy[7]),
-    .tx_valid  (tx_valid[7]),
-    .tx_data   (tx_data[7]),
-    .tx_stop   (tx_stop[7])
-  );
+  assign tx_dropped = dropped;
 
   // ---------------------------------------------------------------------------
   // Transmit words in flight
   // ---------------------------------------------------------------------------
 
-  // Stage k holds the micro-op issued k cycles ago. The word of stage 6 is
-  // posted in this cycle and is not yet counted in the occupancy. The
-  // per-direction counts are kept as registers, so that only the final
-  // select by tx_dir lies on the wait path into S1.
-  logic [TX_FLIGHT:1]      flight_valid;
-  logic [TX_FLIGHT:1][2:0] flight_dir;
-  logic [7:0][2:0]         flight_count;
-  logic [7:0]              full_risk;
+  // Row k of the flight register holds the directions sent by the micro-op
+  // issued k cycles ago. The word of row 6 is pushed in this cycle and is not
+  // yet counted in the occupancy. The counts are registers, so that only the
+  // final select by direction lies on the wait path into S1.
+  logic [7:0]                issue_hot;
+  logic [TX_FLIGHT:1][7:0]   flight;
+  logic [7:0][2:0]           flight_count;
+  logic [7:0]                full_risk;
+
+  always_comb begin
+    issue_hot = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (exec_issue & send_want[k]) begin
+        issue_hot[send_dir[k]] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_valid <= '0;
-      flight_dir   <= '0;
+      flight       <= '0;
       flight_count <= '0;
     end else begin
-      flight_valid <= {flight_valid[TX_FLIGHT-1:1], exec_issue & tx_en};
-      flight_dir   <= {flight_dir[TX_FLIGHT-1:1], tx_dir};
+      flight <= {flight[TX_FLIGHT-1:1], issue_hot};
       for (int d = 0; d < 8; d++) begin
-        flight_count[d] <= flight_count[d]
-                           + {2'd0, exec_issue & tx_en & (tx_dir == 3'(d))}
-                           - {2'd0, flight_valid[TX_FLIGHT] & (flight_dir[TX_FLIGHT] == 3'(d))};
+        flight_count[d] <= flight_count[d] + {2'd0, issue_hot[d]} - {2'd0, flight[TX_FLIGHT][d]};
       end
     end
   end
 
   for (genvar d = 0; d < 8; d++) begin : g_risk
+    localparam int TX_DEPTH = ((d == 0) || (d == 4)) ? 6 : 1;
+
     assign full_risk[d] = ({1'b0, flight_count[d]} + occupancy[d]) >= 4'(TX_DEPTH);
   end
 
-  assign tx_full_risk = full_risk[tx_dir];
+  assign tx_full_risk = (send_want[0] & full_risk[send_dir[0]]) | (send_want[1] & full_risk[send_dir[1]]);
 
 endmodule

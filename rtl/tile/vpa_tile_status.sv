@@ -8,9 +8,10 @@ module vpa_tile_status (
   input  logic        state_write,
   input  logic [3:0]  state_index,
   input  logic [7:0]  state_data,
-  input  logic        link_underrun,
-  input  logic [2:0]  underrun_dir,
-  input  logic        tx_dropped,
+  input  logic [1:0]  link_underrun,
+  input  logic [1:0][2:0] underrun_dir,
+  input  logic [7:0]  tx_dropped,
+  input  logic        send_clash,
   input  logic        result_dropped,
   input  logic        clear_error,
   output logic        sts_err
@@ -19,7 +20,9 @@ module vpa_tile_status (
   logic [7:0] link_mask;
   logic       error_event;
 
-  assign error_event = (link_underrun & !link_mask[underrun_dir]) | tx_dropped | result_dropped;
+  assign error_event = (link_underrun[0] & !link_mask[underrun_dir[0]])
+                     | (link_underrun[1] & !link_mask[underrun_dir[1]])
+                     | (|(tx_dropped & ~link_mask)) | send_clash | result_dropped;
 
   // A new error in the cycle of CLRERR is kept
   always_ff @(posedge clk) begin

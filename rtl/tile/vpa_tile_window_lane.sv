@@ -10,6 +10,8 @@ module vpa_tile_window_lane (
   input  logic        go,
   input  logic        land,
   input  logic [63:0] land_data,
+  input  logic        through,
+  input  logic [63:0] through_data,
   output logic [63:0] prev_next,
   output logic [63:0] cur_next
 );
@@ -61,14 +63,18 @@ module vpa_tile_window_lane (
   end
 
   // ---------------------------------------------------------------------------
-  // Queue: advance first, then append the landing word
+  // Queue: advance first, then append the landing words
   // ---------------------------------------------------------------------------
 
-  logic [1:0] popped;
-  logic [1:0] count_after;
-  logic       pointer_after;
-  logic       append;
-  logic       write_slot;
+  // A read landing at the same edge as a write-through was issued one cycle
+  // earlier, so it is appended first
+  logic [1:0]  popped;
+  logic [1:0]  count_after;
+  logic        pointer_after;
+  logic        append;
+  logic        append_second;
+  logic        write_slot;
+  logic [63:0] first_data;
 
   always_comb begin
     popped = 2'd0;
@@ -82,22 +88,29 @@ module vpa_tile_window_lane (
   // A word landing in a full queue is lost
   assign count_after   = queue_count - popped;
   assign pointer_after = read_pointer ^ popped[0];
-  assign append        = land & (count_after != 2'd2);
+  assign append        = (land | through) & (count_after != 2'd2);
+  assign append_second = land & through & (count_after == 2'd0);
   assign write_slot    = pointer_after ^ count_after[0];
+  assign first_data    = land ? land_data : through_data;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic        slot_clk;
+    logic        first_here;
+    logic        slot_enable;
     logic [63:0] value;
+
+    assign first_here  = append & (write_slot == 1'(slot));
+    assign slot_enable = first_here | (append_second & (write_slot != 1'(slot)));
 
     vpa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (append & (write_slot == slot)),
+      .enable    (slot_enable),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      value <= land_data;
+      value <= first_here ? first_data : through_data;
     end
 
     assign queue[slot] = value;
@@ -109,7 +122,7 @@ module vpa_tile_window_lane (
       queue_count  <= '0;
     end else begin
       read_pointer <= pointer_after;
-      queue_count  <= count_after + {1'b0, append};
+      queue_count  <= count_after + {1'b0, append} + {1'b0, append_second};
     end
   end
 

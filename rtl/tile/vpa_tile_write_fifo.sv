@@ -1,5 +1,5 @@
 // ============================================================================
-// vpa_tile_write_fifo.sv  Line-store write FIFO, 16 entries
+// vpa_tile_write_fifo.sv  Line-store write FIFO, 6 entries
 // ============================================================================
 
 module vpa_tile_write_fifo (
@@ -18,19 +18,21 @@ module vpa_tile_write_fifo (
   output logic        ready
 );
 
-  logic [15:0][72:0] entries;
-  logic [3:0]        write_pointer;
-  logic [3:0]        read_pointer;
-  logic [4:0]        count;
-  logic [4:0]        count_next;
-  logic              write;
-  logic              read;
+  localparam int DEPTH = 6;
 
-  // A word arriving at a full FIFO is dropped. lsw_ready leaves eight
-  // entries for the six words in flight, so this does not occur in use.
-  assign write     = push & (count != 5'd16);
+  logic [DEPTH-1:0][72:0] entries;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [2:0]             count;
+  logic [2:0]             count_next;
+  logic                   write;
+  logic                   read;
+
+  // A word arriving at a full FIFO is dropped. lsw_ready is high only while
+  // the FIFO is empty, which leaves room for the six words in flight.
+  assign write     = push & (count != 3'(DEPTH));
   assign read      = pop & not_empty;
-  assign not_empty = (count != 5'd0);
+  assign not_empty = (count != 3'd0);
   assign {head_last, head_address, head_data} = entries[read_pointer];
 
   // ---------------------------------------------------------------------------
@@ -39,12 +41,12 @@ module vpa_tile_write_fifo (
 
   // The entries have no reset. The head is used only while the count is
   // not zero.
-  for (genvar i = 0; i < 16; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_write;
     logic        entry_clk;
     logic [72:0] value;
 
-    assign entry_write = write & (write_pointer == i);
+    assign entry_write = write & (write_pointer == 3'(i));
 
     vpa_clock_gate u_gate (
       .clk       (clk),
@@ -64,7 +66,7 @@ module vpa_tile_write_fifo (
   // Pointers, count and ready
   // ---------------------------------------------------------------------------
 
-  assign count_next = count + {4'd0, write} - {4'd0, read};
+  assign count_next = count + {2'd0, write} - {2'd0, read};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,10 +75,14 @@ module vpa_tile_write_fifo (
       count         <= '0;
       ready         <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, write};
-      read_pointer  <= read_pointer + {3'd0, read};
-      count         <= count_next;
-      ready         <= (count_next <= 5'd8);
+      if (write) begin
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (read) begin
+        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      count <= count_next;
+      ready <= (count_next == 3'd0);
     end
   end
 

@@ -321,8 +321,18 @@ module vpa_array (
   logic [7:0] tile_lsw_ready;
   logic [7:0] tile_row_done;
 
+  logic        issue_valid;
+  logic [63:0] issue_data;
+  logic        issue_load;
+  logic [2:0]  issue_address;
+  logic [7:0]  issue_select;
+  logic        broadcast_valid;
+  logic [63:0] broadcast_data;
+  logic        broadcast_load;
+  logic [7:0]  broadcast_select;
+
   vpa_strip_splitter #(
-    .BUFFER_DEPTH (24)
+    .BUFFER_DEPTH (38)
   ) u_strip_splitter (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -344,6 +354,11 @@ module vpa_array (
     .beat_last          (beat_packed[128]),
     .beat_user          (beat_packed[129]),
     .beat_taken         (beat_taken),
+    .broadcast_valid    (broadcast_valid),
+    .broadcast_data     (broadcast_data),
+    .broadcast_load     (broadcast_load),
+    .broadcast_select   (broadcast_select),
+    .tile_busy          (tile_busy),
     .tile_ready         (tile_lsw_ready),
     .lane_valid         (lane_valid),
     .lane_word          (lane_word),
@@ -366,11 +381,6 @@ module vpa_array (
   logic        hold;
   logic        halt_event;
   logic        ucode_done;
-  logic        issue_valid;
-  logic [63:0] issue_data;
-  logic        issue_load;
-  logic [2:0]  issue_address;
-  logic [7:0]  issue_select;
 
   vpa_sequencer u_sequencer (
     .clk              (clk),
@@ -428,8 +438,12 @@ module vpa_array (
     .issue_data    (issue_data),
     .issue_load    (issue_load),
     .issue_address (issue_address),
-    .issue_select  (issue_select),
-    .lane_valid    (lane_valid),
+    .issue_select     (issue_select),
+    .broadcast_valid  (broadcast_valid),
+    .broadcast_data   (broadcast_data),
+    .broadcast_load   (broadcast_load),
+    .broadcast_select (broadcast_select),
+    .lane_valid       (lane_valid),
     .lane_word     (lane_word),
     .uop_valid     (uop_valid),
     .uop_data      (uop_data),

@@ -14,6 +14,12 @@ module vpa_distribution (
   input  logic [2:0]  issue_address,
   input  logic [7:0]  issue_select,
 
+  // Broadcast register, towards the write lanes
+  output logic        broadcast_valid,
+  output logic [63:0] broadcast_data,
+  output logic        broadcast_load,
+  output logic [7:0]  broadcast_select,
+
   // Write lanes
   input  logic [1:0]  lane_valid,
   input  logic [75:0] lane_word [2],
@@ -30,9 +36,52 @@ module vpa_distribution (
   output logic [7:0]  lsw_last
 );
 
+  // ==========================================================================
+  // Broadcast register
+  // ==========================================================================
+
+  // The micro-op is registered once beside the sequencer, so that the wire
+  // across the array starts at a flop and the tile registers' gates open
+  // from a register. The write lanes pick their free slots from this stage.
+  logic       broadcast_clk;
+  logic [2:0] broadcast_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      broadcast_valid  <= 1'b0;
+      broadcast_select <= '0;
+    end else begin
+      broadcast_valid  <= issue_valid;
+      broadcast_select <= issue_select;
+    end
+  end
+
+  vpa_clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .enable    (issue_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    if (!rst_n) begin
+      broadcast_data    <= '0;
+      broadcast_load    <= 1'b0;
+      broadcast_address <= '0;
+    end else begin
+      broadcast_data    <= issue_data;
+      broadcast_load    <= issue_load;
+      broadcast_address <= issue_address;
+    end
+  end
+
+  // ==========================================================================
+  // Tile registers
+  // ==========================================================================
+
   // One micro-op register beside each tile, so that the broadcast crosses
-  // the array once, between the sequencer and these registers, and every
-  // tile sees the same depth.
+  // the array once, between the broadcast register and these registers, and
+  // every tile sees the same depth.
   for (genvar tile = 0; tile < 8; tile++) begin : g_uop
     logic        uop_clk;
     logic        valid;
@@ -46,15 +95,15 @@ module vpa_distribution (
         valid  <= 1'b0;
         select <= 1'b0;
       end else begin
-        valid  <= issue_valid;
-        select <= issue_select[tile];
+        valid  <= broadcast_valid;
+        select <= broadcast_select[tile];
       end
     end
 
     // Micro-op fields change only with a valid micro-op
     (* keep *) vpa_clock_gate u_uop_gate (
       .clk       (clk),
-      .enable    (issue_valid | !rst_n),
+      .enable    (broadcast_valid | !rst_n),
       .scan_en   (scan_en),
       .gated_clk (uop_clk)
     );
@@ -65,9 +114,9 @@ module vpa_distribution (
         load    <= 1'b0;
         address <= '0;
       end else begin
-        data    <= issue_data;
-        load    <= issue_load;
-        address <= issue_address;
+        data    <= broadcast_data;
+        load    <= broadcast_load;
+        address <= broadcast_address;
       end
     end
 

@@ -57,8 +57,9 @@ module vpa_sequencer (
   localparam logic [3:0] KIND_AHEAD  = 4'hC;
   localparam logic [3:0] KIND_HALT   = 4'hF;
 
-  // Cycles after an LBRUN before sts_busy of its tiles can be trusted
-  localparam logic [3:0] LBRUN_SETTLE = 4'd4;
+  // Cycles after an LBRUN before sts_busy of its tiles can be trusted,
+  // counting the broadcast register
+  localparam logic [3:0] LBRUN_SETTLE = 4'd5;
 
   // ==========================================================================
   // State
@@ -394,7 +395,7 @@ module vpa_sequencer (
       end else if (advance && word_control) begin
         case (word_kind)
           KIND_EXEC: begin
-            if (word[25]) begin
+            if (word[26]) begin
               out_row <= out_row + 13'd1;
             end
           end

@@ -30,6 +30,13 @@ module vpa_strip_splitter #(
   input  logic        beat_user,
   output logic        beat_taken,
 
+  // Micro-op in the broadcast register, for the tiles' free line-store slots
+  input  logic        broadcast_valid,
+  input  logic [63:0] broadcast_data,
+  input  logic        broadcast_load,
+  input  logic [7:0]  broadcast_select,
+  input  logic [7:0]  tile_busy,
+
   // Write lanes, tile-facing side
   input  logic [7:0]  tile_ready,
   output logic [1:0]  lane_valid,
@@ -61,6 +68,19 @@ module vpa_strip_splitter #(
   logic [1:0]  head_valid;
   logic [64:0] head_data [2];
   logic [1:0]  pop;
+  logic [1:0]  staged;
+  logic [1:0]  send;
+
+  // A tile's port is taken by an EXEC that it executes unless the program
+  // marks the EXEC with lsw_slot. Every other kind, a loop-buffer word and
+  // an idle cycle leave it free.
+  logic [7:0] port_free;
+  logic [7:0] slot_open;
+
+  assign port_free = ~({8{broadcast_valid & !broadcast_load & (broadcast_data[63:60] == 4'h1) & !broadcast_data[16]}} & broadcast_select);
+
+  // A tile in loop mode takes words only while its write FIFO is empty
+  assign slot_open = port_free & (tile_ready | ~tile_busy);
 
   // The cycle of START clears the counters, so no beat is taken in it
   assign accepting = running & !frame_start;
@@ -186,8 +206,12 @@ module vpa_strip_splitter #(
       end
     end
 
-    // A word leaves only while its tile has room for everything in flight
-    assign pop[lane] = head_valid[lane] & tile_ready[head_tile];
+    // The staged word goes to its tile together with a micro-op that leaves
+    // the tile's port free, so that the tile writes it when that micro-op is
+    // in S1. The buffer refills the stage in the same cycle.
+    assign send[lane] = staged[lane] & slot_open[lane_word[lane][75:73]];
+    assign pop[lane]  = head_valid[lane] & (!staged[lane] | send[lane]);
+    assign lane_valid[lane] = send[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
@@ -210,12 +234,14 @@ module vpa_strip_splitter #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_valid[lane] <= 1'b0;
-        lane_word[lane]  <= '0;
-      end else begin
-        lane_valid[lane] <= pop[lane];
-        lane_word[lane]  <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
+      if (!rst_n || frame_start) begin
+        staged[lane]    <= 1'b0;
+        lane_word[lane] <= '0;
+      end else if (pop[lane]) begin
+        staged[lane]    <= 1'b1;
+        lane_word[lane] <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
+      end else if (send[lane]) begin
+        staged[lane]    <= 1'b0;
       end
     end
   end

@@ -261,8 +261,8 @@ module vpa_array_smoke_tb;
     program_word[18] = {4'hC, 56'd0, 4'd3};
     program_word[19] = op_loop(8'd22, 16'(ROWS));
     program_word[20] = op_loop(8'd21, 16'(OUT_WIDTH));
-    program_word[21] = (64'h1 << 60) | (64'h1 << 57) | (64'h1 << 24);
-    program_word[22] = (64'h1 << 60) | (64'h1 << 25) | (64'h1 << 17);
+    program_word[21] = (64'h1 << 60) | (64'h1 << 57) | (64'h1 << 25) | (64'h1 << 16);
+    program_word[22] = (64'h1 << 60) | (64'h1 << 26) | (64'h1 << 17) | (64'h1 << 16);
     program_word[23] = {4'hF, 60'd0};
   end
 
@@ -271,10 +271,10 @@ module vpa_array_smoke_tb;
   initial begin
     second_word[0] = op_mask(8'((1 << STRIPS) - 1));
     second_word[1] = {4'hA, 60'd0};
-    second_word[2] = (64'h1 << 60) | (64'h1 << 57) | (64'h1 << 24);
+    second_word[2] = (64'h1 << 60) | (64'h1 << 57) | (64'h1 << 25) | (64'h1 << 16);
     second_word[3] = {4'hC, 56'd0, 4'd3};
     second_word[4] = op_loop(8'(SECOND_PC + 8), 16'(ROWS));
-    second_word[5] = (64'h1 << 60) | (64'h1 << 17);
+    second_word[5] = (64'h1 << 60) | (64'h1 << 17) | (64'h1 << 16);
     second_word[6] = {4'h4, 40'd0, 1'b1, 3'd0, 16'(OUT_WIDTH)};
     second_word[7] = {4'hB, 60'd0};
     second_word[8] = {4'h0, 60'd0};
@@ -284,7 +284,7 @@ module vpa_array_smoke_tb;
   // The third program waits for rows that never come
   initial begin
     third_word[0] = {4'hC, 56'd0, 4'd5};
-    third_word[1] = (64'h1 << 60) | (64'h1 << 17);
+    third_word[1] = (64'h1 << 60) | (64'h1 << 17) | (64'h1 << 16);
     third_word[2] = {4'hF, 60'd0};
   end
 

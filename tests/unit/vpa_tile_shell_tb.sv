@@ -17,13 +17,18 @@ module vpa_tile_shell_tb #(
   localparam logic [63:0] CLRERR = 64'h5 << 60;
   localparam logic [63:0] NOP    = 64'h0;
   localparam logic [63:0] CV     = 64'h1 << 57;
-  localparam logic [63:0] RX_POP = 64'h1 << 34;
-  localparam logic [63:0] TX_EN  = 64'h1 << 30;
-  localparam logic [63:0] WCINC  = 64'h1 << 26;
-  localparam logic [63:0] ROWEND = 64'h1 << 25;
-  localparam logic [63:0] RESPSH = 64'h1 << 24;
-  localparam logic [63:0] PACKEN = 64'h1 << 18;
+  localparam logic [63:0] RX_POP = 64'h1 << 31;
+  localparam logic [63:0] POP1   = 64'h1 << 30;
+  localparam logic [63:0] SEND0  = 64'h1 << 29;
+  localparam logic [63:0] SEND1  = 64'h1 << 28;
+  localparam logic [63:0] WCINC  = 64'h1 << 27;
+  localparam logic [63:0] ROWEND = 64'h1 << 26;
+  localparam logic [63:0] RESPSH = 64'h1 << 25;
+  localparam logic [63:0] PACKEN = 64'h1 << 19;
+  localparam logic [63:0] PACK1  = 64'h1 << 18;
   localparam logic [63:0] LINKRD = 64'h1 << 58;
+  localparam logic [63:0] LINK1  = 64'h2 << 58;
+  localparam logic [63:0] EMPTY  = 64'h3 << 58;
 
   localparam int DIR_N  = 0;
   localparam int DIR_NE = 1;
@@ -34,10 +39,13 @@ module vpa_tile_shell_tb #(
   localparam int DIR_W  = 6;
   localparam int DIR_NW = 7;
 
-  // Context 0 passes IMM to the post stage, context 1 passes LINK
-  localparam int SEL_IMM  = 34;
-  localparam int SEL_LINK = 35;
-  localparam int TAG_BASE = 256;
+  // Context 0 passes IMM to every destination, sending on e (send 0) and n
+  // (send 1). Context 1 passes LINK0 from w, context 2 LINK1 from s and
+  // context 3 LINK0 from n, which B has tied off.
+  localparam int SEL_IMM    = 34;
+  localparam int SEL_LINK   = 35;
+  localparam int SEL_LINK_1 = 41;
+  localparam int TAG_BASE   = 256;
 
   function automatic logic [63:0] field(int low, int width, int value);
     logic [63:0] mask;
@@ -55,7 +63,20 @@ module vpa_tile_shell_tb #(
   endfunction
 
   function automatic logic [63:0] advance_op(int amount, int offset, int tag);
-    return EXEC | field(38, 2, amount) | field(35, 3, offset) | field(0, 16, tag);
+    return EXEC | field(38, 2, amount) | field(36, 2, amount) | field(32, 4, offset) | field(0, 16, tag);
+  endfunction
+
+  function automatic logic [63:0] cfg_op(int index, logic [31:0] value);
+    return CFG | field(48, 6, index) | field(0, 32, int'(value));
+  endfunction
+
+  // Table-mode EXEC: line-store code in bits 56:53, enable code in 52:49
+  function automatic logic [63:0] table_op(int ls_code, int en_code, int tag);
+    return EXEC | field(53, 4, ls_code) | field(49, 4, en_code) | field(0, 16, tag);
+  endfunction
+
+  function automatic logic [31:0] line_entry(int op, int lane, int ag, int row, int word, int wadd, int adv_a, int adv_b);
+    return {10'd0, 2'(adv_b), 2'(adv_a), 2'(wadd), 6'(word), 3'(row), 2'(ag), 3'(lane), 2'(op)};
   endfunction
 
   function automatic logic [63:0] lbrun_op(int last, int count);
@@ -119,14 +140,16 @@ module vpa_tile_shell_tb #(
   logic        a_busy, a_err, a_row_done, b_busy, b_err, b_row_done;
   logic [3:0]  a_scan_out, b_scan_out;
 
-  logic        ab_valid, ab_stop, ba_valid, ba_stop;
-  logic [31:0] ab_data, ba_data;
+  logic        ab_valid, ab_stop, ba_valid, ba_stop, an_valid, an_stop;
+  logic [31:0] ab_data, ba_data, an_data;
 
   logic [7:0]       a_tx_valid;
   logic [7:0][31:0] a_tx_data;
 
   assign a_tx_valid[DIR_E] = ab_valid;
   assign a_tx_data[DIR_E]  = ab_data;
+  assign a_tx_valid[DIR_N] = an_valid;
+  assign a_tx_data[DIR_N]  = an_data;
 
   vpa_tile #(
     .LINK_DEPTH (LINK_DEPTH)
@@ -140,7 +163,7 @@ module vpa_tile_shell_tb #(
     .res_valid (a_res_valid), .res_data (a_res_data), .res_ready (a_res_ready),
     .res_afull (a_res_afull),
     .sts_busy (a_busy), .sts_err (a_err), .sts_row_done (a_row_done),
-    .link_n_tx_valid (a_tx_valid[DIR_N]), .link_n_tx_data (a_tx_data[DIR_N]), .link_n_tx_stop (1'b0),
+    .link_n_tx_valid (an_valid), .link_n_tx_data (an_data), .link_n_tx_stop (an_stop),
     .link_n_rx_valid (1'b0), .link_n_rx_data (32'd0), .link_n_rx_stop (),
     .link_ne_tx_valid (a_tx_valid[DIR_NE]), .link_ne_tx_data (a_tx_data[DIR_NE]), .link_ne_tx_stop (1'b0),
     .link_ne_rx_valid (1'b0), .link_ne_rx_data (32'd0), .link_ne_rx_stop (),
@@ -179,7 +202,7 @@ module vpa_tile_shell_tb #(
     .link_se_tx_valid (), .link_se_tx_data (), .link_se_tx_stop (1'b0),
     .link_se_rx_valid (1'b0), .link_se_rx_data (32'd0), .link_se_rx_stop (),
     .link_s_tx_valid (), .link_s_tx_data (), .link_s_tx_stop (1'b0),
-    .link_s_rx_valid (1'b0), .link_s_rx_data (32'd0), .link_s_rx_stop (),
+    .link_s_rx_valid (an_valid), .link_s_rx_data (an_data), .link_s_rx_stop (an_stop),
     .link_sw_tx_valid (), .link_sw_tx_data (), .link_sw_tx_stop (1'b0),
     .link_sw_rx_valid (1'b0), .link_sw_rx_data (32'd0), .link_sw_rx_stop (),
     .link_w_tx_valid (ba_valid), .link_w_tx_data (ba_data), .link_w_tx_stop (ba_stop),
@@ -264,20 +287,28 @@ module vpa_tile_shell_tb #(
     end
   end
 
-  // Address model of tile A, checked on every read and write of the PE
-  int model_base   [4];
-  int model_stride [4];
-  int model_rows   [4];
-  int model_row    [4];
-  int model_wc     = 0;
-  int model_ws     = 0;
-  int address_checks = 0;
-  int address_errors = 0;
+  // Address model of tile A, checked on every read and write of the PE. In
+  // table mode the access comes from the model's copy of the line-store
+  // table, which the tests never use in the micro-op right after a CFG.
+  int          model_base   [4];
+  int          model_stride [4];
+  int          model_rows   [4];
+  int          model_row    [4];
+  int          model_wc     = 0;
+  int          model_ws     = 0;
+  bit          model_table  = 1'b0;
+  logic [21:0] model_entry  [16];
+  int          address_checks = 0;
+  int          address_errors = 0;
+  int          wrap_checks    = 0;
 
   always @(posedge clk) begin
     logic [63:0] uop;
+    logic [21:0] slot;
     int          ag;
     int          rows;
+    int          row;
+    int          word_sum;
     int          expected;
     uop = u_a.s1_uop;
     if (!rst_n) begin
@@ -287,8 +318,16 @@ module vpa_tile_shell_tb #(
         model_rows[g] = 0;
         model_row[g] = 0;
       end
+      for (int k = 0; k < 16; k++) begin
+        model_entry[k] = '0;
+      end
       model_wc = 0;
       model_ws = 0;
+      model_table = 1'b0;
+    end else if (u_a.cfg_write) begin
+      if (uop[53:48] >= 44 && uop[53:48] < 60) begin
+        model_entry[uop[53:48] - 44] = uop[21:0];
+      end
     end else if (u_a.state_write) begin
       if (uop[51:48] < 4) begin
         model_base[uop[49:48]]   = int'(uop[7:0]);
@@ -298,24 +337,42 @@ module vpa_tile_shell_tb #(
       end else if (uop[51:48] == 4) begin
         model_ws = int'(uop[5:0]);
         model_wc = model_ws;
+      end else if (uop[51:48] == 7) begin
+        model_table = uop[0];
       end
     end else if (u_a.exec_issue) begin
-      if (uop[56:55] == 2'd1 || uop[56:55] == 2'd3) begin
-        ag = int'(uop[51:50]);
+      if (model_table) begin
+        slot = model_entry[uop[56:53]];
+      end else begin
+        slot = {uop[37:36], uop[39:38], 1'b0, uop[40], uop[46:41], uop[49:47], uop[51:50], uop[54:52], uop[56:55]};
+      end
+      if (slot[1:0] != 2'd0) begin
+        ag = int'(slot[6:5]);
         rows = (model_rows[ag] == 0) ? 1 : model_rows[ag];
-        expected = (model_base[ag] + ((model_row[ag] + int'(uop[49:47])) % rows) * model_stride[ag] +
-                    int'(uop[46:41]) + (uop[40] ? model_wc : 0)) % 256;
+        row = int'(slot[9:7]);
+        case (slot[17:16])
+          2'd0: word_sum = int'(slot[15:10]);
+          2'd3: word_sum = int'(slot[15:10]) + model_wc / 2;
+          default: word_sum = int'(slot[15:10]) + model_wc;
+        endcase
+        if (slot[17] && word_sum >= model_stride[ag]) begin
+          word_sum = word_sum - model_stride[ag];
+          row++;
+          wrap_checks++;
+        end
+        expected = (model_base[ag] + ((model_row[ag] + row) % rows) * model_stride[ag] + word_sum) % 256;
         address_checks++;
         if (!u_a.u_line_store.u_sram.enable || (int'(u_a.u_line_store.u_sram.address) != expected)) begin
           address_errors++;
+          $display("address %0d, expected %0d, slot %06h", u_a.u_line_store.u_sram.address, expected, slot);
         end
       end
-      if (uop[25]) begin
+      if (uop[26]) begin
         for (int g = 0; g < 4; g++) begin
           model_row[g] = (model_row[g] + 1 >= model_rows[g]) ? 0 : model_row[g] + 1;
         end
         model_wc = model_ws;
-      end else if (uop[26]) begin
+      end else if (uop[27]) begin
         model_wc = (model_wc + 1) % 64;
       end
     end
@@ -335,6 +392,14 @@ module vpa_tile_shell_tb #(
     held_data     <= ab_data;
     if (rst_n && ab_valid && ab_stop) begin
       refusals++;
+    end
+  end
+
+  int an_stop_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && an_valid && an_stop) begin
+      an_stop_seen++;
     end
   end
 
@@ -364,6 +429,15 @@ module vpa_tile_shell_tb #(
     watched_before     <= watched_data;
   end
 
+  // Last cycle in which either tile ran its loop or held a result
+  int quiet_cycle = 0;
+
+  always @(posedge clk) begin
+    if (a_busy || b_busy || b_res_valid || u_b.u_pe.valid_s2 || u_b.u_pe.valid_s6) begin
+      quiet_cycle <= cycle;
+    end
+  end
+
   // Result occupancy of tile A against res_afull
   int a_held = 0;
   int afull_errors = 0;
@@ -371,7 +445,7 @@ module vpa_tile_shell_tb #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      a_held = a_held + ((u_a.post_valid && u_a.post_res_push && !u_a.result_dropped) ? 1 : 0)
+      a_held = a_held + ((u_a.push_valid && !u_a.result_dropped) ? 1 : 0)
                       - ((a_res_valid && a_res_ready) ? 1 : 0);
     end
     #0.1;
@@ -409,8 +483,16 @@ module vpa_tile_shell_tb #(
     check(!a_res_valid && !a_res_afull && !a_busy && !a_err && !a_row_done, "reset outputs");
     check(a_lsw_ready && !ab_valid && !ab_stop && a_scan_out == 4'd0, "reset link and ready");
 
-    send(2'b11, CFG | field(48, 5, 0) | field(0, 32, SEL_IMM));
-    send(2'b11, CFG | field(48, 5, 8) | field(0, 32, SEL_LINK));
+    send(2'b11, cfg_op(0, SEL_IMM));
+    send(2'b11, cfg_op(4, 32'(DIR_E) << 29));
+    send(2'b11, cfg_op(5, 32'(DIR_N) << 12));
+    send(2'b11, cfg_op(6, 32'h00400000));
+    send(2'b11, cfg_op(11, SEL_LINK));
+    send(2'b11, cfg_op(13, 32'(DIR_W) << 28));
+    send(2'b11, cfg_op(22, SEL_LINK_1));
+    send(2'b11, cfg_op(26, 32'(DIR_S) << 26));
+    send(2'b11, cfg_op(33, SEL_LINK));
+    send(2'b11, cfg_op(35, 32'(DIR_N) << 28));
 
     // ---------------------------------------------------------------------------
     // Line-store writes only in free slots
@@ -422,11 +504,11 @@ module vpa_tile_shell_tb #(
     fork
       begin
         tick(2);
-        for (int k = 0; k < 12; k++) begin
+        for (int k = 0; k < 6; k++) begin
           a_lsw_valid = 1'b1;
           a_lsw_addr  = 8'(k);
           a_lsw_data  = sram_word(k);
-          a_lsw_last  = (k == 11);
+          a_lsw_last  = (k == 5);
           tick();
         end
         a_lsw_valid = 1'b0;
@@ -437,9 +519,9 @@ module vpa_tile_shell_tb #(
         repeat (16) send(2'b01, read_op(7, 0, 0, 32, 0));
       end
     join
-    check(!a_lsw_ready, "lsw_ready low with more than 8 words held");
+    check(!a_lsw_ready, "lsw_ready low with words held");
     check(u_a.u_line_store.u_sram.u_ram.mem[0] == 64'hDEAD, "no drain while port busy");
-    check(int'(u_a.u_line_store.u_write_fifo.count) == 12, "write FIFO holds 12");
+    check(int'(u_a.u_line_store.u_write_fifo.count) == 6, "write FIFO holds 6");
 
     row_done_count = 0;
     for (int k = 0; k < 20; k++) begin
@@ -449,7 +531,7 @@ module vpa_tile_shell_tb #(
     begin
       bit all_written;
       all_written = 1'b1;
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 6; k++) begin
         if (u_a.u_line_store.u_sram.u_ram.mem[k] != sram_word(k)) all_written = 0;
       end
       check(all_written, "all lsw words written in free slots");
@@ -457,20 +539,38 @@ module vpa_tile_shell_tb #(
     check(row_done_count == 1, "one sts_row_done pulse");
     check(a_lsw_ready, "lsw_ready back high");
 
-    // Ready threshold: 9 words drop it, 8 keep it. A word enters the FIFO
+    // lsw_ready is high only while the FIFO is empty. A word enters the FIFO
     // one cycle after the port.
     send(2'b01, read_op(7, 0, 0, 32, 0));
     send(2'b01, read_op(7, 0, 0, 32, 0));
-    for (int k = 0; k < 10; k++) begin
-      a_lsw_valid = (k < 9);
+    for (int k = 0; k < 7; k++) begin
+      a_lsw_valid = (k < 6);
       a_lsw_addr  = 8'(100 + k);
       a_lsw_data  = sram_word(100 + k);
       send(2'b01, read_op(7, 0, 0, 32, 0));
       a_lsw_valid = 1'b0;
-      check(a_lsw_ready == (k < 9), "lsw_ready threshold at 8");
+      check(a_lsw_ready == (k == 0), "lsw_ready only while the FIFO is empty");
       check(int'(u_a.u_line_store.u_write_fifo.count) == k, "lsw word enters the FIFO a cycle later");
     end
     idle(12);
+
+    // In broadcast mode a word sent with a free-slot micro-op is written
+    // while that micro-op is in S1, so the FIFO never holds two
+    begin
+      int most;
+      most = 0;
+      for (int k = 0; k < 24; k++) begin
+        a_lsw_valid = (k % 3 != 2);
+        a_lsw_addr  = 8'(120 + k);
+        a_lsw_data  = sram_word(120 + k);
+        send(2'b01, (k % 3 == 2) ? read_op(7, 0, 0, 32, 0) : (EXEC | (64'h1 << 16)));
+        a_lsw_valid = 1'b0;
+        if (int'(u_a.u_line_store.u_write_fifo.count) > most) most = int'(u_a.u_line_store.u_write_fifo.count);
+      end
+      idle(4);
+      check(most <= 1, "free-slot writes pass the FIFO one at a time");
+      check(u_a.u_line_store.u_sram.u_ram.mem[142] == sram_word(142), "free-slot writes reach the SRAM");
+    end
 
     // ---------------------------------------------------------------------------
     // Address generators against the model
@@ -490,12 +590,40 @@ module vpa_tile_shell_tb #(
                               $urandom_range(0, 63), $urandom_range(0, 1)) |
                       ($urandom_range(0, 3) == 0 ? ROWEND : 64'd0) |
                       ($urandom_range(0, 1) == 0 ? WCINC : 64'd0) |
-                      ($urandom_range(0, 7) == 0 ? field(55, 2, 3) : 64'd0));
+                      ($urandom_range(0, 7) == 0 ? field(55, 2, $urandom_range(2, 3)) : 64'd0));
         end
       end
       idle(4);
       check(address_checks > 300 && address_errors == 0, "address generator arithmetic");
       $display("address checks %0d, errors %0d", address_checks, address_errors);
+    end
+
+    // Table mode: random line-store entries with every word count mode,
+    // the word sum kept below twice the stride
+    begin
+      int checks_before;
+      checks_before = address_checks;
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int g = 0; g < 4; g++) begin
+          send(2'b01, state_op(g, {13'd0, 3'($urandom_range(1, 7)), 8'($urandom_range(40, 60)), 8'($urandom)}));
+        end
+        send(2'b01, state_op(4, $urandom_range(0, 30)));
+        for (int k = 0; k < 16; k++) begin
+          send(2'b01, cfg_op(44 + k, line_entry($urandom_range(1, 3), $urandom_range(6, 7), $urandom_range(0, 3),
+                                                $urandom_range(0, 7), $urandom_range(0, 39), $urandom_range(0, 3), 0, 0)));
+        end
+        send(2'b01, state_op(7, 1));
+        idle(2);
+        for (int k = 0; k < 120; k++) begin
+          send(2'b01, table_op($urandom_range(0, 15), 0, k) |
+                      ($urandom_range(0, 15) == 0 ? ROWEND : 64'd0) |
+                      ($urandom_range(0, 1) == 0 ? WCINC : 64'd0));
+        end
+        send(2'b01, state_op(7, 0));
+        idle(2);
+      end
+      check(address_checks - checks_before > 300 && wrap_checks > 20 && address_errors == 0, "table-mode addresses with wrap");
+      $display("table address checks %0d, wraps %0d, errors %0d", address_checks - checks_before, wrap_checks, address_errors);
     end
 
     // ---------------------------------------------------------------------------
@@ -512,7 +640,7 @@ module vpa_tile_shell_tb #(
     send(2'b01, advance_op(2, 0, 2));
     start_cycle = cycle;
     send(2'b01, read_op(0, 0, 0, 0, 0) | field(0, 16, 10));
-    send(2'b01, read_op(3, 1, 0, 0, 0) | field(38, 2, 1) | field(0, 16, 11));
+    send(2'b01, read_op(3, 1, 0, 0, 0) | field(38, 2, 1) | field(36, 2, 1) | field(0, 16, 11));
     send(2'b01, advance_op(1, 0, 12));
     send(2'b01, advance_op(0, 7, 13));
     send(2'b01, advance_op(1, 0, 14));
@@ -535,9 +663,106 @@ module vpa_tile_shell_tb #(
       send(2'b01, EXEC | CV | PACKEN | field(0, 16, 17 * (k + 1)));
     end
     idle(7);
-    send(2'b01, EXEC | field(55, 2, 3));
+    send(2'b01, EXEC | field(55, 2, 3) | field(52, 3, 7));
     idle(2);
-    check(u_a.u_line_store.u_sram.u_ram.mem[200] == 64'h8877665544332211, "pack register write");
+    check(u_a.u_line_store.u_sram.u_ram.mem[200] == 64'h8877665544332211, "pack word 0 write");
+
+    // Pack 1 takes 4-bit elements. Its word is written with ls_op 2 and
+    // appended to lane 4, where the next advance brings it into cur.
+    send(2'b01, state_op(0, 201 | (1 << 16)));
+    send(2'b01, advance_op(2, 0, 0));
+    idle(2);
+    for (int k = 0; k < 16; k++) begin
+      send(2'b01, EXEC | CV | PACK1 | field(0, 16, k + 16));
+    end
+    idle(7);
+    send(2'b01, EXEC | field(55, 2, 2) | field(52, 3, 4));
+    check(int'(u_a.u_window.g_lane[4].u_lane.queue_count) == 0, "no landing before the write cycle");
+    send(2'b01, EXEC | field(36, 2, 1));
+    idle(2);
+    check(u_a.u_line_store.u_sram.u_ram.mem[201] == 64'hFEDCBA9876543210, "pack word 1 of nibbles");
+    check(u_a.u_window.g_lane[4].u_lane.cur == 64'hFEDCBA9876543210, "write-through reaches the lane before the next advance");
+    check(u_a.u_window.g_lane[1].u_lane.cur != 64'hFEDCBA9876543210, "window A does not advance with window B");
+
+    // Writing the window register restarts both element counters. The
+    // elements of earlier micro-ops must have entered first.
+    send(2'b01, state_op(0, 202 | (1 << 16)));
+    for (int k = 0; k < 3; k++) begin
+      send(2'b01, EXEC | CV | PACKEN | field(0, 16, 8'hE0 + k));
+    end
+    idle(7);
+    send(2'b01, state_op(6, 0));
+    for (int k = 0; k < 8; k++) begin
+      send(2'b01, EXEC | CV | PACKEN | field(0, 16, 8'hA0 + k));
+    end
+    idle(7);
+    send(2'b01, EXEC | field(55, 2, 3) | field(52, 3, 7));
+    idle(2);
+    check(u_a.u_line_store.u_sram.u_ram.mem[202] == 64'hA7A6A5A4A3A2A1A0, "SETR 6 clears the pack element counters");
+
+    // ---------------------------------------------------------------------------
+    // 4-bit windows, a read and a write-through landing at one edge
+    // ---------------------------------------------------------------------------
+
+    begin
+      logic [127:0] lane_words;
+      logic [23:0]  want;
+      send(2'b01, state_op(0, 10 | (1 << 16)));
+      send(2'b01, advance_op(2, 0, 0));
+      send(2'b01, read_op(0, 0, 0, 0, 0));
+      send(2'b01, read_op(0, 0, 0, 1, 0));
+      idle(2);
+      send(2'b01, advance_op(2, 0, 0));
+      send(2'b01, state_op(6, 1));
+      send(2'b01, EXEC | field(32, 4, 5) | field(0, 16, 40));
+      send(2'b01, EXEC | field(32, 4, 15) | field(0, 16, 41));
+      send(2'b01, state_op(6, 32'h10));
+      send(2'b01, EXEC | field(32, 4, 5) | field(0, 16, 42));
+      idle(3);
+      lane_words = {sram_word(11), sram_word(10)};
+      want = {4'h0, lane_words[4*7 +: 4], 4'h0, lane_words[4*6 +: 4], 4'h0, lane_words[4*5 +: 4]};
+      check(tap_a_log[40][23:0] == want, "4-bit taps at position 5");
+      want = {4'h0, lane_words[4*17 +: 4], 4'h0, lane_words[4*16 +: 4], 4'h0, lane_words[4*15 +: 4]};
+      check(tap_a_log[41][23:0] == want, "4-bit taps at position 15 cross into cur");
+      check(tap_a_log[42][23:0] == lane_words[8*5 +: 24], "8-bit taps after the window register write");
+      send(2'b01, state_op(6, 0));
+
+      send(2'b01, advance_op(2, 0, 0));
+      send(2'b01, read_op(2, 0, 0, 0, 0));
+      send(2'b01, EXEC | field(55, 2, 3) | field(52, 3, 2));
+      idle(2);
+      send(2'b01, advance_op(2, 0, 0));
+      idle(3);
+      check(u_a.u_window.g_lane[2].u_lane.prev == sram_word(10) && u_a.u_window.g_lane[2].u_lane.cur == 64'hA7A6A5A4A3A2A1A0,
+            "read word queued ahead of a write-through landing at the same edge");
+    end
+
+    // ---------------------------------------------------------------------------
+    // Enable entries in table mode
+    // ---------------------------------------------------------------------------
+
+    begin
+      int results;
+      send(2'b01, cfg_op(44, 0));
+      send(2'b01, cfg_op(60, 32'h10 << 24));
+      send(2'b01, state_op(7, 1));
+      idle(2);
+      send(2'b01, table_op(0, 3, 500) | CV);
+      send(2'b01, table_op(0, 0, 501) | CV | RESPSH);
+      send(2'b01, table_op(0, 2, 502) | CV | RESPSH);
+      send(2'b01, state_op(7, 0));
+      idle(10);
+      results = 0;
+      a_res_ready = 1'b1;
+      while (a_res_valid) begin
+        @(posedge clk);
+        check(a_res_data == 16'd500, "only the enable entry with res_push pushes");
+        results++;
+        #0.1;
+      end
+      a_res_ready = 1'b0;
+      check(results == 1, "table mode ignores the EXEC's res_push");
+    end
 
     // ---------------------------------------------------------------------------
     // Result FIFO
@@ -664,6 +889,38 @@ module vpa_tile_shell_tb #(
       $display("loop address checks %0d, errors %0d", address_checks - checks_before, address_errors);
     end
 
+    // Loop micro-ops in table mode take their accesses from the line-store
+    // table, with wrap, under random holds
+    begin
+      int checks_before;
+      int wraps_before;
+      checks_before = address_checks;
+      wraps_before  = wrap_checks;
+      send(2'b01, state_op(2, 17 | (40 << 8) | (3 << 16)));
+      send(2'b01, state_op(4, 30));
+      for (int k = 0; k < 8; k++) begin
+        send(2'b01, cfg_op(44 + k, line_entry(1, 7, 2, k % 4, 10 + 3 * k, k % 4, 0, 0)));
+      end
+      send(2'b01, state_op(7, 1));
+      idle(2);
+      for (int k = 0; k < 8; k++) begin
+        load(2'b01, k, table_op(7 - k, 0, k) | ((k % 3 == 0) ? WCINC : 64'd0) | ((k == 7) ? ROWEND : 64'd0));
+      end
+      send(2'b01, lbrun_op(7, 20));
+      while (!a_busy) tick();
+      while (a_busy) begin
+        a_uop_hold = ($urandom_range(0, 3) == 0);
+        tick();
+      end
+      a_uop_hold = 1'b0;
+      send(2'b01, state_op(7, 0));
+      idle(4);
+      check(address_checks - checks_before == 160 && wrap_checks > wraps_before && address_errors == 0,
+            "loop addresses from the line-store table");
+      $display("table loop address checks %0d, wraps %0d, errors %0d", address_checks - checks_before,
+               wrap_checks - wraps_before, address_errors);
+    end
+
     // Window taps of a loop with random holds match the same micro-ops sent
     // in broadcast mode
     begin
@@ -715,13 +972,13 @@ module vpa_tile_shell_tb #(
     end
 
     // ---------------------------------------------------------------------------
-    // Link at full rate between A and B
+    // Loop-mode stream on the n link, 6 words in 8 cycles
     // ---------------------------------------------------------------------------
 
     send(2'b11, CLRERR);
     for (int k = 0; k < 8; k++) begin
-      load(2'b01, k, EXEC | CV | TX_EN | field(27, 3, DIR_E) | field(0, 16, TAG_BASE + k));
-      load(2'b10, k, EXEC | CV | LINKRD | RX_POP | field(31, 3, DIR_W) | RESPSH);
+      load(2'b01, k, EXEC | CV | SEND1 | field(0, 16, TAG_BASE + k));
+      load(2'b10, k, EXEC | CV | LINK1 | POP1 | RESPSH);
     end
     a_stalls = 0;
     b_stalls = 0;
@@ -730,7 +987,7 @@ module vpa_tile_shell_tb #(
     sequence_errors = 0;
     received = 0;
     start_cycle = cycle;
-    while ((a_busy || b_busy || b_res_valid || cycle - start_cycle < 10) && cycle - start_cycle < 5000) begin
+    while ((a_busy || b_busy || b_res_valid || cycle - start_cycle < 10 || cycle - quiet_cycle < 12) && cycle - start_cycle < 5000) begin
       @(posedge clk);
       if (b_res_valid && b_res_ready) begin
         if (b_res_data != 16'(TAG_BASE + received % 8)) sequence_errors++;
@@ -738,11 +995,10 @@ module vpa_tile_shell_tb #(
       end
       #0.1;
     end
-    check(received == 504 && sequence_errors == 0, "full-rate link carries every word once");
-    check(a_stalls == 0, "sender never waits at one word a cycle");
-    check(b_stalls <= 9, "receiver waits only for the first word");
-    check(!a_err && !b_err && hold_violations == 0, "no error at full rate");
-    $display("full rate: received %0d, A stalls %0d, B stalls %0d", received, a_stalls, b_stalls);
+    check(received == 504 && sequence_errors == 0, "n link carries every word once");
+    check(a_stalls >= 160 && a_stalls <= 170, "sender passes 6 words in 8 cycles on n");
+    check(!a_err && !b_err && hold_violations == 0, "no error on the n stream");
+    $display("n stream: received %0d, A stalls %0d, B stalls %0d", received, a_stalls, b_stalls);
 
     // ---------------------------------------------------------------------------
     // Link under random stalls
@@ -750,12 +1006,11 @@ module vpa_tile_shell_tb #(
 
     a_stalls = 0;
     b_stalls = 0;
-    refusals = 0;
     send(2'b11, lbrun_op(7, 375));
     sequence_errors = 0;
     received = 0;
     start_cycle = cycle;
-    while ((a_busy || b_busy || b_res_valid || cycle - start_cycle < 10) && cycle - start_cycle < 40000) begin
+    while ((a_busy || b_busy || b_res_valid || cycle - start_cycle < 10 || cycle - quiet_cycle < 12) && cycle - start_cycle < 40000) begin
       b_res_ready = ($urandom_range(0, 9) < 4);
       a_uop_hold  = ($urandom_range(0, 9) == 0);
       @(posedge clk);
@@ -769,35 +1024,122 @@ module vpa_tile_shell_tb #(
     a_uop_hold = 1'b0;
     b_uop_hold = 1'b0;
     b_res_ready = 1'b0;
-    check(received == 3000 && sequence_errors == 0, "stalled link loses and repeats nothing");
-    check(a_stalls > 0 && refusals > 0, "stalls reached the sender");
-    check(hold_violations == 0, "refused word held on the wire");
+    check(received == 3000 && sequence_errors == 0, "stalled n link loses and repeats nothing");
+    check(a_stalls > 0 && an_stop_seen > 0, "stalls reached the sender");
     check(!a_err && !b_err && hold_issues == 0, "no error under stalls");
-    $display("random stalls: received %0d, refusals %0d, A stalls %0d, B stalls %0d",
-             received, refusals, a_stalls, b_stalls);
+    $display("random stalls: received %0d, n refusals %0d, A stalls %0d, B stalls %0d",
+             received, an_stop_seen, a_stalls, b_stalls);
+
+    // ---------------------------------------------------------------------------
+    // Loop-mode stream on the e link, 1 word in 8 cycles
+    // ---------------------------------------------------------------------------
+
+    for (int k = 0; k < 8; k++) begin
+      load(2'b01, k, EXEC | CV | SEND0 | field(0, 16, TAG_BASE + k));
+      load(2'b10, k, EXEC | CV | LINKRD | RX_POP | RESPSH);
+    end
+    a_stalls = 0;
+    refusals = 0;
+    b_res_ready = 1'b1;
+    send(2'b11, lbrun_op(7, 4));
+    sequence_errors = 0;
+    received = 0;
+    start_cycle = cycle;
+    while ((a_busy || b_busy || b_res_valid || cycle - start_cycle < 10 || cycle - quiet_cycle < 12) && cycle - start_cycle < 5000) begin
+      @(posedge clk);
+      if (b_res_valid && b_res_ready) begin
+        if (b_res_data != 16'(TAG_BASE + received % 8)) sequence_errors++;
+        received++;
+      end
+      #0.1;
+    end
+    b_res_ready = 1'b0;
+    check(received == 32 && sequence_errors == 0, "e link carries every word once");
+    check(a_stalls >= 31 * 7 && a_stalls <= 31 * 7 + 2, "sender passes 1 word in 8 cycles on e");
+    check(!a_err && !b_err && hold_violations == 0, "no error on the e stream");
+    $display("e stream: received %0d, A stalls %0d", received, a_stalls);
 
     // ---------------------------------------------------------------------------
     // Broadcast link errors
     // ---------------------------------------------------------------------------
 
     for (int k = 0; k < 20; k++) begin
-      send(2'b01, EXEC | CV | TX_EN | field(27, 3, DIR_E) | field(0, 16, k));
+      send(2'b01, EXEC | CV | SEND1 | field(0, 16, k));
     end
     idle(10);
     check(a_err && !b_err, "transmit overflow in broadcast mode sets the error flag");
-    check(int'(u_a.u_router.occupancy[DIR_E]) == 8 && ab_stop, "transmit path full, receiver stopped");
-    b_res_ready = 1'b1;
-    for (int k = 0; k < 8 + LINK_DEPTH; k++) begin
-      send(2'b10, EXEC | CV | LINKRD | RX_POP | field(31, 3, DIR_W) | RESPSH);
+    check(int'(u_a.u_router.occupancy[DIR_N]) == 6 && an_stop, "n path full at 6, receiver stopped");
+    b_res_ready = 1'b0;
+    sequence_errors = 0;
+    received = 0;
+    for (int k = 0; k < 6 + LINK_DEPTH; k++) begin
+      send(2'b10, EXEC | CV | LINK1 | POP1 | RESPSH);
     end
     idle(10);
+    b_res_ready = 1'b1;
+    while (b_res_valid) begin
+      @(posedge clk);
+      if (b_res_data != 16'(received)) sequence_errors++;
+      received++;
+      #0.1;
+    end
+    b_res_ready = 1'b0;
     check(!b_err, "reading held words is no error");
-    send(2'b10, EXEC | CV | LINKRD | field(31, 3, DIR_N));
+    check(received == 6 + LINK_DEPTH && sequence_errors == 0, "n path and FIFO keep the first words");
+    send(2'b11, CLRERR);
+
+    // Consecutive words on e pass while the receiver has room, the register
+    // taking a word at the edge its own word leaves
+    for (int k = 0; k < LINK_DEPTH + 1; k++) begin
+      send(2'b01, EXEC | CV | SEND0 | field(0, 16, 50 + k));
+    end
+    idle(10);
+    check(!a_err, "e burst of LINK_DEPTH + 1 words fits");
+    check(ab_valid && ab_stop, "e register holds the last word");
+    send(2'b01, EXEC | CV | SEND0 | field(0, 16, 99));
+    idle(10);
+    check(a_err, "e word refused by a full register sets the error flag");
+    received = 0;
+    sequence_errors = 0;
+    for (int k = 0; k < LINK_DEPTH + 1; k++) begin
+      send(2'b10, EXEC | CV | LINKRD | RX_POP | RESPSH);
+    end
+    idle(10);
+    b_res_ready = 1'b1;
+    while (b_res_valid) begin
+      @(posedge clk);
+      if (b_res_data != 16'(50 + received)) sequence_errors++;
+      received++;
+      #0.1;
+    end
+    b_res_ready = 1'b0;
+    check(received == LINK_DEPTH + 1 && sequence_errors == 0 && !b_err, "e burst received in order");
+    send(2'b11, CLRERR);
+    idle(2);
+
+    // Two sends to one direction lose send 1 and set the flag
+    send(2'b01, cfg_op(5, 32'(DIR_E) << 12));
+    send(2'b01, EXEC | CV | SEND0 | SEND1 | field(0, 16, 7));
+    idle(10);
+    check(a_err, "two sends to one direction set the error flag");
+    send(2'b01, cfg_op(5, 32'(DIR_N) << 12));
+    send(2'b10, EXEC | CV | LINKRD | RX_POP | RESPSH);
+    idle(10);
+    check(b_res_valid && b_res_data == 16'd7 && !b_err, "send 0 keeps its word");
+    b_res_ready = 1'b1;
+    send(2'b10, EXEC | CV | LINKRD);
+    idle(2);
+    check(b_err, "send 1 of the clash was lost");
+    while (b_res_valid) tick();
+    b_res_ready = 1'b0;
+
+    send(2'b11, CLRERR);
+    send(2'b10, EXEC | CV | EMPTY);
     idle(2);
     check(b_err, "empty LINK read in broadcast mode sets the error flag");
     send(2'b11, CLRERR);
     send(2'b10, state_op(5, 1 << DIR_N));
-    send(2'b10, EXEC | CV | LINKRD | field(31, 3, DIR_N));
+    send(2'b10, EXEC | CV | EMPTY);
     idle(2);
     check(!a_err && !b_err, "masked receive link reads without error");
 

@@ -42,6 +42,9 @@ tile-restitch,vpa_tile,global_route,-93.8,-37779.3,5.3,0,,9794.3,67795,a2ddbdd
 tile-restitch,vpa_tile,final,-130.3,-13167.9,-2.8,0,0,9794.3,67795,a2ddbdd
 array-margins,vpa_array,clock_tree,-501.9,-1547701.4,7.6,,,8060.0,57260,57c370f
 array-margins,vpa_array,global_route_probe,,,,2599,,,,57c370f
-tile-link-fences,vpa_tile,global,-130.7,-34688.7,-101.8,,,9018.0,62556,21dd7f6-wip
-tile-link-fences,vpa_tile,clock_tree,-113.3,-26885.9,-5.3,,,9914.0,69268,21dd7f6-wip
-tile-link-fences,vpa_tile,global_route,-136.3,-52042.5,-0.4,0,,9918.0,69322,21dd7f6-wip
+tile-link-fences,vpa_tile,global,-130.7,-34688.7,-101.8,,,9018.0,62556,21dd7f6
+tile-link-fences,vpa_tile,clock_tree,-113.3,-26885.9,-5.3,,,9914.0,69268,21dd7f6
+tile-link-fences,vpa_tile,global_route,-136.3,-52042.5,-0.4,0,,9918.0,69322,21dd7f6
+array-margin-fences,vpa_array,global_probe,,,,23,,,,db1983d
+array-margin-fences,vpa_array,place,-477.4,-1086002.4,-10.2,61,,7459.0,49734,db1983d
+array-margin-fences,vpa_array,clock_tree,-548.4,-1628936.1,3.8,67,,8300.0,57592,db1983d

@@ -19,18 +19,34 @@ section 6.2 (`doc/img/`).
 
 ## Status
 
-Nothing is signed off. The tile's whole `signoff run` reads SIGNOFF OPEN
-on slack alone; the top has no routed database on the current RTL.
+Nothing is signed off. The last hardened tile (run tile-restitch) read
+SIGNOFF OPEN on slack alone, but it is of the first PE: the revised PE
+(commit 0db8a37) has passed the bench and not been hardened. The top has
+no routed database on the current RTL.
 
 The RTL was frozen at commit 7c2d716. It has changed since, each time for
 a reason from a report or a review: registered clock-gate enables and the
 tile's `test_mode` port removed (707271a, from the tile's setup report and
-the top's slew report) and one micro-op register beside each tile
-(57c370f, from the top's congestion). The processing element's revision
-for the pair graphs is specified and reviewed (63ea9b7, 3d47db5), but its
-RTL is not written; the RTL will be declared frozen again once it is.
+the top's slew report), one micro-op register beside each tile
+(57c370f, from the top's congestion), the link inputs selecting last
+(21dd7f6, from the tile's setup report), and the processing element
+revised for the pair graphs with a broadcast register beside the
+sequencer (0db8a37, from the bench goals and the placed top's setup
+report). The RTL is not declared frozen again: the revised tile has not
+been hardened, and the mutant bar and `LINK_DEPTH` recount are open.
 
 Closed:
+
+- The revised PE (specification, sections 2.3 to 2.8) is written, with
+  the assembler in its formats, every earlier program translated, and the
+  Canny and Harris pairs mapped in full (commit 0db8a37). `signoff --only
+  bench` passes at both levels (12 runs); every output pixel of both pairs
+  matches the model at the widest strip at full rate and at W = 10 with
+  input gaps, and the Harris program also at 13 more widths (own runs
+  outside CI).
+- The top's write-lane and micro-op fences sit in the bus margins (commit
+  db1983d, run array-margin-fences): CUGR's wire overflow after the tree
+  fell from 2,599 to 67 on the same netlist and tile views.
 
 - The specification, interface, graph datasheet and review table stand on
   their own. The PE revision for the Canny and Harris pairs at one
@@ -48,10 +64,20 @@ Closed:
   hold is repaired in each mode: the tile's tree stage inserts 64 hold
   buffers where it inserted 9,283. The tile's scan-input hold and
   `scan_out` output misses are gone.
-- The benches: coverage and mutants pass at both levels and run in CI
-  (top 27 of 30, 17 of 20). `make ci` passes (see Building and testing).
+- Coverage passes at both levels and runs in CI with mutants.
 
 Open (listed in `signoff/pending`):
+
+- The pair graphs run at 3.964 (Canny, W = 334) and 3.957 (Harris,
+  W = 366) px/cycle against 4.0. Four pairs at one micro-op a pixel give
+  at most 4.0, and each row costs two boundary-exchange cycles and four
+  results past the frame edge (the Harris program also one loop word a
+  row). The second and third attempts that differ in kind are not made.
+- Mutants at the top: 23 of 30 against 26 on the revised PE (seven
+  survivors listed); the control-logic draw passes.
+- The revised tile is not hardened. Synthesized alone it has 74,233 cells
+  (own ORFS synthesis, within the 78,000 of the size check, above the
+  specification's estimate of 67,500).
 
 - Tile setup in `func` at SS: -64.0 ps from `link_ne_rx_valid` to the
   receive FIFO's full flag and -51.6 ps from `link_w_tx_stop` through the
@@ -76,10 +102,6 @@ Open (listed in `signoff/pending`):
   over the microcode store gives VDD 1.676% at the store and a clock-tree
   sum of VDD 1.179% on the placed top of the new floorplan (own map,
   estimates); signoff has not judged it.
-- The Canny pair runs at 0.24 px/cycle and the Harris multiply node at
-  2.00 px/cycle on the current RTL. The revised PE is expected to give
-  3.964 and 3.967 px/cycle at the widest strips (issue binds, listed
-  misses), once written.
 - Both levels are over their planned sizes: the tile has 60,283 cells
   synthesized and 67,795 routed against a ceiling of 52,000 (the revised
   PE is estimated at about 67,500 synthesized), the top 43,384
@@ -105,11 +127,11 @@ RTL, tile and floorplan.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
-| Canny pair, array | at least 4.0 px/cycle | 0.24 (revised PE, specified: 3.964) | bench +test=canny | e5e5114 |
-| Harris pair, array | at least 4.0 px/cycle | Harris multiply node 2.00 (revised PE, specified: 3.967) | bench +test=workload | e5e5114 |
+| Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 0db8a37 |
+| Harris pair, array | at least 4.0 px/cycle | 3.957 (W = 366, full rate) | bench +test=harris | 0db8a37 |
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | tile-restitch, whole run | a2ddbdd |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff --only mutants | e5e5114 |
-| Tile cells | at most 52,000 (planned 26,000) | 60,283 synthesized, 67,795 routed | tile-restitch | a2ddbdd |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 23 of 30 (control draw passes) | signoff --only bench,coverage,mutants on the revised PE | 0db8a37 |
+| Tile cells | at most 52,000 (planned 26,000) | first PE 60,283 synthesized, 67,795 routed; revised PE 74,233 synthesized (own ORFS synthesis, estimate) | tile-restitch; synthesis of the revised PE | a2ddbdd; 0db8a37 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 43,384 synthesized | array-margins | 57c370f |
 | Tile setup after routing, SS, func | 0 at sign-off | -74.5 ps by the whole run at a scan input (now without a setup check in func), -64.0 ps at link_ne_rx_valid; output -43.6 ps at link_e_tx_data[9] | tile-restitch, whole run | a2ddbdd |
 | Tile hold after routing | 0 at sign-off | +3.4 ps at FF, every mode and corner passes | tile-restitch, whole run | a2ddbdd |
@@ -127,7 +149,7 @@ RTL, tile and floorplan.
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
-| Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 2,599 wire overflow after the tree, not detail-routed | tile-restitch, array-margins | a2ddbdd, 57c370f |
+| Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 67 wire overflow after the tree, not detail-routed | tile-restitch, array-margin-fences | a2ddbdd, db1983d |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8, first PE) | tile-link-depth | bbb62cd |
 
 ## Building and testing

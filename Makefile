@@ -180,8 +180,9 @@ $(ARRAY)/1_synth.v: $(ARRAY)/synth.sum
 	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_array.mk clean_synth
 	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/vpa_array.mk $(ARRAY_ORFS)/1_2_yosys.v
 	@# OpenSTA cannot read a parameter on an instance. The tiles are hardened
-	@# with the RTL default, so the parameter is dropped from their instances.
-	perl -0pe 's/vpa_tile\s*#\(\s*\.LINK_DEPTH\([^)]*\)\s*\)/vpa_tile/g' $(ARRAY_ORFS)/1_2_yosys.v > $@
+	@# with the RTL default, so LINK_DEPTH and the local parameters that
+	@# synthesis writes out are dropped from their instances.
+	perl -0pe 's/vpa_tile\s*#\((\s*\.\w+\([^)]*\),?)+\s*\)/vpa_tile/g' $(ARRAY_ORFS)/1_2_yosys.v > $@
 	cp $(BUILD)/orfs/reports/asap7/vpa_array/base/synth_stat.txt $(ARRAY)/synth_stat.txt
 
 $(ARRAY)/floorplan.sum: $(ARRAY)/1_synth.v $(TILE_VIEWS) FORCE

@@ -129,7 +129,7 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 0db8a37 |
 | Harris pair, array | at least 4.0 px/cycle | 3.957 (W = 366, full rate) | bench +test=harris | 0db8a37 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | tile-restitch, whole run | a2ddbdd |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (revised PE) | make ci, fresh clone | 2518c4f |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 23 of 30 (control draw passes) | signoff --only bench,coverage,mutants on the revised PE | 0db8a37 |
 | Tile cells | at most 52,000 (planned 26,000) | first PE 60,283 synthesized, 67,795 routed; revised PE 74,233 synthesized (own ORFS synthesis, estimate) | tile-restitch; synthesis of the revised PE | a2ddbdd; 0db8a37 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 43,384 synthesized | array-margins | 57c370f |
@@ -167,10 +167,14 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 5a7bd96 `make ci` passed in 22 min 19 s on a fresh clone with an
-empty HOME (9 passed, 0 failed), with no flow run beside it; the commits
-after it change only documents, records, pictures and `signoff/pending`.
-The mutant checks are its longest steps.
+On commit 2518c4f `make ci` ran in 23 min 14 s on a fresh clone with an
+empty HOME: 8 steps passed and `early_array` failed, because synthesis
+now writes the tile's local parameters on its instances. The Makefile's
+filter that drops them was fixed in the next commit, and `make
+early-array` then passed on that clone (SIGNOFF PARTIAL, sdc, constrained
+and exceptions pass); the whole `make ci` was not run again. The mutant
+checks are its longest steps; the top's mutants are open on the pending
+list (23 of 30).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

@@ -22,30 +22,31 @@ set trunk_spacing        110.0
 set tap_buffer           BUFx4_ASAP7_75t_R
 set clock_wire           {-layer M5}
 
-# The top's chains keep their placed order: stitched again by clock
-# arrival, hops between the column and the write-lane fences would cross
-# the array
-set scan_restitch 0
+# The top's chains are stitched again by clock arrival within each tap's
+# tree, so that a chain leaves a tree once. Stitched by place, 4,905 of the
+# tree stage's 8,809 hold buffers fed a scan input; restitched, 322 of
+# 2,370 do (trial on the revised top, placed with early tile views).
+set scan_restitch    1
+set restitch_by_root 1
 
 # Mean register arrival inside the tile from its clk pin, from the tile's
 # clock-tree stage; the routed tile may read about 40 ps lower
 set tile_clock_insertion 249.0
 
 # Each tap group's mean register arrival less the arrival at its last chain
-# buffer, measured after the tree and to be measured again after any change
-# upstream. The fences' taps, one a tile since the fences moved into the
-# margins, carry a first estimate of 70 ps that no tree has measured yet.
+# buffer, measured after the tree on the revised top (placement parasitics,
+# clock wire as M5) and to be measured again after any change upstream
 set tap_tree_insertion {
-  column        255.0
-  array_0_south  70.0
-  array_0_north  70.0
-  array_1_south  70.0
-  array_1_north  70.0
-  array_2_south  70.0
-  array_2_north  70.0
-  array_3_south  70.0
-  array_3_north  70.0
-  ctl_clk       137.0
+  column        222.0
+  array_0_south  92.0
+  array_0_north  90.0
+  array_1_south 127.0
+  array_1_north 126.0
+  array_2_south 127.0
+  array_2_north 127.0
+  array_3_south 127.0
+  array_3_north 127.0
+  ctl_clk        88.0
 }
 set cts_args {
   -sink_clustering_enable

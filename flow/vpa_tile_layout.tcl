@@ -24,7 +24,8 @@ set cts_args {
 
 # Chains are stitched again by clock arrival once the tree is built
 # (flow/tcl/scan_restitch.tcl)
-set scan_restitch 1
+set scan_restitch    1
+set restitch_by_root 0
 
 # Clock wires are estimated as M5, where most of the tree runs
 set clock_wire {-layer M5}

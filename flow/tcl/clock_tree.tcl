@@ -131,6 +131,9 @@ stage_reports cts
 report_clock_skew -setup -corner slow > $report_dir/cts.skew.rpt
 report_clock_skew -hold  -corner fast >> $report_dir/cts.skew.rpt
 report_clock_min_period >> $report_dir/cts.skew.rpt
+if {[info exists clock_trunk_script]} {
+  source $project_root/flow/tcl/tap_insertion.tcl
+}
 
 write_db $build_dir/4_cts.odb
 write_verilog $build_dir/4_cts.v

@@ -9,6 +9,32 @@ source $project_root/flow/tcl/supplies.tcl
 set_thread_count $flow_threads
 
 read_db $build_dir/4_cts.odb
+
+# Buffers that the scan restitch left without a load, removed before the
+# timing graph is built. The tree's dummy loads stay.
+set unloaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [string match clk* [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set loads [llength [$output_net getBTerms]]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr unloaded
+  }
+}
+puts "global_route: $unloaded buffers without a load removed"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -82,6 +82,27 @@ proc serpentine_order {items band_height} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# The net at the root of a leaf's tree: up through the tree builder's
+# buffers and the clock gates to the first net that another cell drives
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [restitch_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+  error "scan_restitch: no tree root above [$net getName]"
+}
+
 # Position of the flop whose clock arrives nearest the mean
 proc nearest_mean {insts mean arrivals} {
   set best 0
@@ -143,23 +164,36 @@ dict for {clock indices} $restitch_chains {
     lappend leaf_items [list [expr {-int(floor($arrival / $arrival_bucket))}] [expr {$x / $count}] [expr {$y / $count}] $leaf]
   }
 
-  # Latest bucket first, then leaves and flops in serpentine order
-  set ordered {}
-  set buckets {}
+  # With restitch_by_root, each tree keeps its flops together, so that a
+  # chain leaves a tree once. Within a tree: latest bucket first, then
+  # leaves and flops in serpentine order.
+  set trees {}
   foreach item $leaf_items {
-    lassign $item bucket x y leaf
-    dict lappend buckets $bucket [list $x $y $leaf]
+    set root all
+    if {$restitch_by_root} {
+      set root [[tree_root [$block findNet [lindex $item 3]]] getName]
+    }
+    dict lappend trees $root $item
   }
-  foreach bucket [lsort -integer [dict keys $buckets]] {
-    foreach leaf [serpentine_order [dict get $buckets $bucket] [expr {20 * $dbu}]] {
-      set places {}
-      foreach inst [dict get $leaves $leaf] {
-        lassign [$inst getLocation] x y
-        lappend places [list $x $y $inst]
+  set ordered {}
+  foreach root [lsort [dict keys $trees]] {
+    set buckets {}
+    foreach item [dict get $trees $root] {
+      lassign $item bucket x y leaf
+      dict lappend buckets $bucket [list $x $y $leaf]
+    }
+    foreach bucket [lsort -integer [dict keys $buckets]] {
+      foreach leaf [serpentine_order [dict get $buckets $bucket] [expr {20 * $dbu}]] {
+        set places {}
+        foreach inst [dict get $leaves $leaf] {
+          lassign [$inst getLocation] x y
+          lappend places [list $x $y $inst]
+        }
+        lappend ordered {*}[serpentine_order $places [expr {round(1.08 * $dbu)}]]
       }
-      lappend ordered {*}[serpentine_order $places [expr {round(1.08 * $dbu)}]]
     }
   }
+  puts "scan_restitch: $clock flops in [dict size $trees] trees"
 
   # The first and last flop of a chain face ports, whose registers must be
   # clocked near the mean of all, so the flop of each run that is nearest
@@ -205,8 +239,11 @@ dict for {clock indices} $restitch_chains {
   }
 }
 
-# Buffers that fed only a scan input are left without a load
-set removed 0
+# Buffers that fed only a scan input are left without a load. They are
+# removed when the global-route stage opens the database, because
+# repair_design stopped with signal 11 (dbNetwork::net) after they were
+# destroyed here, with odb and with delete_instance alike.
+set unloaded 0
 foreach inst $passed_buffers {
   set output_net [[$inst findITerm Y] getNet]
   set loads 0
@@ -216,12 +253,10 @@ foreach inst $passed_buffers {
     }
   }
   if {$loads == 0 && [llength [$output_net getBTerms]] == 0} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    incr removed
+    incr unloaded
   }
 }
-puts "scan_restitch: $removed buffers without a load removed"
+puts "scan_restitch: $unloaded buffers left without a load"
 
 # Hops between leaves, and from a tile's scan output to the top's first
 # flop, can run a long way: buffer them for slew and load

@@ -33,11 +33,11 @@ Function              Graph
 ``harris_frame``      Harris multiply node (section 5)
 ``canny_pair_frame``  Canny pair (section 6)
 ``harris_pair_frame`` Harris pair (section 7)
-``canny_frame``       Canny graph of the first PE, kept for the run that
-                      the first PE's program makes
+``canny_frame``       Canny graph of the first PE, which no run uses now
 ===================== =====================================================
 
-The programs are built by the assembler in tb/vpa_tb_program.sv.
+The programs are built by the assembler in tb/vpa_tb_program.sv, and the
+Harris pair programs in tb/vpa_tb_harris.sv.
 
 2. Single-stage filters
 =======================
@@ -383,12 +383,13 @@ destination does nothing in micro-ops that leave it off in that tile.
 ------------
 
 Each stage handles one column position a cycle, a fixed number of cycles
-after the stage that feeds it. A stage at offset ``O`` handles position ``p`` of
-a row in cycle ``8Gn + p + O`` of row period ``n``, where ``G`` is the
-number of words in a stored strip row (section 8). Every offset is a whole
+after the stage that feeds it. Cycles ``T`` of a frame are counted from the
+first micro-op in which tile A computes a median. A stage at offset ``O``
+handles position ``p`` of row period ``n`` at ``T = 8Gn + p + O``, where
+``G`` is the number of words in a stored strip row (section 8), and
+``c = T mod 8G`` is the cycle of the row period. Every offset is a whole
 number of groups, so the broadcast window offset ``win_pos`` is the
-position modulo 8 in every stage. The stages are listed in the following
-table.
+position modulo 8 in every stage. The stages are listed in the following table.
 
 =========== ====== ======== ======================================================
 Stage       Tile   Offset   Work
@@ -407,13 +408,51 @@ Suppression B      72       suppress on the window of ``P``, push the result
 The offset 8 is the shortest distance at which a micro-op can read the
 word that the other tile's micro-op sends. At that distance a receive FIFO
 holds one word after every edge, so even at ``LINK_DEPTH`` 2 it never stops
-the link. The lag of 32 between a pack stage and the stage that reads its
-plane is the shortest whole number of groups that lets each written word
-land in the newest-row lane before the advance that brings it into the
-window, with the write placed anywhere in its eight-cycle window
-(specification, section 2.6). Tile B pops ``LINK0``
-and tile A sends north in every cycle, including positions that carry no
-value, so the pair link never waits.
+the link. Tile B pops ``LINK0`` and tile A sends north in every cycle,
+including positions that carry no value, so the pair link never waits. The
+lag of 32 between a pack stage and the stage that reads its plane is the
+shortest whole number of groups in which a plane word, written 7 or 8 cycles
+after its last element and read back in the next group (section 6.4), lands
+in its lane before the advance that brings it into the window.
+
+The frame program runs the schedule in the parts listed in the following
+table. A separate setup program, run once before the frame, loads the
+contexts, the slot tables, the generators, ``r13`` and the link masks.
+
+=========== ====================== =============================================
+Part        Cycles                 Content
+=========== ====================== =============================================
+Window fill before ``T = 0``       One group in direct mode that reads words 0
+                                   and 1 of raw rows 0 to 2 into window A and
+                                   advances it by two words. Its first micro-op
+                                   carries ``seq_wait``
+Head        ``T = 0`` to ``s - 1`` Table mode. Tile B's south link is unmasked
+                                   after the first eight micro-ops, and runs of
+                                   equal groups go through plain loops
+Warm-up     ``k + 4`` periods      Row periods from ``T = s`` with every push
+                                   off
+Steady      ``ROWS - 6`` periods   One row period each, from the first push of
+                                   its result row, holding the ``W`` pushes of
+                                   that row
+Drain       8 micro-ops            Tile B pops the last north words, and both
+                                   tiles pop the boundary words sent in the
+                                   last period
+=========== ====================== =============================================
+
+The head ends at ``s = 72 - 8Gk``. ``k`` starts at ``floor(64/8G)`` and is
+made smaller while ``s`` would be at most ``W + (40 mod 8G) - 8G``, so that
+the head holds tile B's first 8 cycles and every east pop whose word would
+have been sent before ``T = 0``. ``k`` is 0 at ``W = 334`` and 4 at
+``W = 10``. The
+warm-up and the steady periods each run as an outer loop whose leading
+equal groups form a re-armed inner loop placed right after the outer LOOP
+word, with the outer loop's explicit start at the inner loop's first body
+word (interface specification, section 8). No row after the first spends a
+cycle on a LOOP word, so a steady row takes exactly ``8G`` cycles. In every
+period ``seq_wait`` is set in slot 6 of the last group, ``row_end`` in its
+slot 7 and ``wcnt_inc`` in slot 7 of each other group, with ``AHEAD`` 5.
+At ``W = 334`` the frame program holds 240 words and the setup program
+140.
 
 6.4 Slots and storage
 ---------------------
@@ -428,30 +467,36 @@ passes the row's end. Its entry adds the word counter with wrap
 (``ls_wadd`` 2), holds ``e mod G`` as its word offset and adds
 ``floor(e/G)`` to its row offset, so one entry serves the access in every
 group. The micro-op in slot ``s`` of every group carries ``ls_code`` ``s``.
-The line-store entries of both tiles are listed in the following table.
+The line-store entries of both tiles are listed in the following table,
+with each row offset as it stands before ``floor(e/G)`` is added. In each
+plane of tile B the third read is of the row that the plane's write fills.
 
 ===== =================================== ===============================================
 Code  Tile A                              Tile B
 ===== =================================== ===============================================
-0     read lane 0, raw row +0, ``e = 2``  read lane 3, ``M`` row +0, ``e = -3``
-1     read lane 1, raw row +1, ``e = 2``  read lane 4, ``M`` row +1, ``e = -3``
-2     read lane 2, raw row +2, ``e = 2``  write pack word 0, through to lane 5,
-                                          ``e = -3``
-3     free                                read lane 0, ``P`` row +0, ``e = -7``
-4     free                                read lane 1, ``P`` row +1, ``e = -7``
-5     free                                write pack word 1, through to lane 2,
-                                          ``e = -7``
-6     free                                free
-7     free, advance window A              free, advance both windows
+0     read lane 0, raw row +0, ``e = 2``  read lane 3, ``M`` row -2, ``e = -3``
+1     read lane 1, raw row +1, ``e = 2``  read lane 4, ``M`` row -1, ``e = -3``
+2     read lane 2, raw row +2, ``e = 2``  read lane 5, ``M`` row 0, ``e = -3``
+3     free                                read lane 0, ``P`` row -4, ``e = -7``
+4     free                                read lane 1, ``P`` row -3, ``e = -7``
+5     free                                read lane 2, ``P`` row -2, ``e = -7``
+6     free                                write pack word 0 (``M``), row 0, ``e = -2``,
+                                          no lane
+7     free, advance window A              write pack word 1 (``P``), row -2,
+                                          ``e = -6``, no lane, advance both windows
 ===== =================================== ===============================================
 
-Word ``k`` of the ``M`` plane is written in slot 2, 11 cycles after the
-micro-op of its last element, and word ``k`` of the ``P`` plane in slot 5,
-14 cycles after its last element. Each write lies inside its word's write
-window, lands before the advance that needs it, and comes late enough that
-no lane queue ever holds more than two words. Tile A has 5 free slots in
-every group for the splitter's writes, which the program marks with
-``lsw_slot``, and tile B receives none.
+Word ``k`` of the ``M`` plane is written in slot 6, 7 cycles after the
+micro-op of its last element, and word ``k`` of the ``P`` plane in slot 7,
+8 cycles after. Either write is issued before the next word of its pack
+destination can complete, so an issue stall between the last element and
+the write (a LOOP, MASK or SETR word, a ``seq_wait`` or the hold) cannot let
+the next word replace the pack word. A write-through at that point would
+reach the lane a group before the window needs the word, so no write names
+a lane. The newest row is read back with the two older rows in the next
+group instead, and tile B's line-store port is busy in every slot. Tile A
+has 5 free slots in every group for the splitter's writes, which the
+program marks with ``lsw_slot``, and tile B receives none.
 
 The enables of both tiles are listed in the following table by the cycle
 ``c`` of the row period, ``8q + s`` for slot ``s`` of group ``q``, taken
@@ -469,31 +514,32 @@ Enable           Tile A                           Tile B
 ``res_push``     never                            the ``W`` cycles from ``c = 72``
 ================ ================================ ==================================
 
-Each distinct pair of enable sets that occurs at the strip's width takes an
-``en_code`` of its own, at most 7 at any width and 6 at ``W = 334``. The
-context index of section 6.2 changes in the cycles in which a tile pops its
-east link. Every e and w link therefore carries exactly 2 words a row, and
-tile A pushes nothing. The prologue and the epilogue leave off the pops and
-destinations of stages that have no data yet or no longer, so that no tile
-reads an empty link.
+The assembler gives each distinct pair of enable sets of the frame program,
+head, warm-up and drain included, an ``en_code`` of its own: 14 at
+``W = 334`` and 13 at ``W = 10``, and at most 16 at every width from 10 to
+334, all of which were assembled. The context index of section 6.2 changes in
+the cycles in which a tile pops its east link. Every e and w link therefore
+carries exactly 2 words a row, and tile A pushes nothing. The head and the
+warm-up leave off every push and every pop whose word has not been sent,
+and the drain only pops, so that no tile reads an empty link.
 
 The planes are kept in rings of rows, each row ``G`` words long, as listed
 in the following table.
 
-====== ============================ ====== =================
-Tile   Ring                         Rows   Words
-====== ============================ ====== =================
-A      raw rows (``RAW_ROWS``)      4      ``4G``
-B      ``M`` plane                  3      ``3G``
-B      ``P`` plane                  3      ``3G``
-====== ============================ ====== =================
+====== ============================ ================== =================
+Tile   Ring                         Rows               Words
+====== ============================ ================== =================
+A      raw rows (``RAW_ROWS``)      ``floor(256/G)``,  6 rows of ``G``
+                                    at most 7          at ``W = 334``
+B      ``M`` plane                  3                  ``3G``
+B      ``P`` plane                  3                  ``3G``
+====== ============================ ================== =================
 
-Three rows suffice for a plane, the two older rows read back and the newest
-written through, because a producer overwrites word ``k`` of the oldest row
-one row period (``8G`` cycles) after its reader last read it. Tile B holds
-``6G`` words, so ``G`` is at most 42 and the stored strip ``W + 2`` at most
-336 pixels. That is 6 bytes a strip pixel in B and 4 in A. ``STRIP_LIMIT``
-is set to 336.
+Three rows suffice for a plane. Word ``k`` of the oldest row is read for the
+last time one group after word ``k`` of the newest row is written, and the
+producer overwrites it ``8G - 8`` cycles later. Tile B holds ``6G`` words,
+so ``G`` is at most 42 and the stored strip ``W + 2`` at most 336 pixels.
+That is 6 bytes a strip pixel in B. ``STRIP_LIMIT`` is set to 336.
 
 6.5 Budget per half
 -------------------
@@ -535,7 +581,7 @@ Pack destinations                2 (``M`` and ``P``)         2
 Result pushes                    1                           1
 Link words w                     2 a row                     1 send
 Link reads                       1 (s), and 2 a row (e)      2
-Line-store slots                 6 of 8                      8
+Line-store slots                 8 of 8                      8
 ================================ =========================== ==============
 
 The sorter binds in both tiles, and in tile B the crossbar's seven operands
@@ -643,74 +689,127 @@ receiving B applies its own post stage to it and packs the same ``R4``.
 7.3 Schedule
 ------------
 
-The stages are listed in the following table, in the form of section 6.3.
+The stages are listed in the following table, in the form of section 6.3,
+with ``P = 8G`` the row period.
 
-============= ====== ======== ======================================================
-Stage         Tile   Offset   Work
-============= ====== ======== ======================================================
-Products      A      0        gradients and products, pack ``Ixx``, send north.
-                              Positions 0 and 1 also send the product west,
-                              positions ``W`` and ``W + 1`` pack the east
-                              neighbour's ``Ixx`` and forward its ``Iyy`` and
-                              ``Ixy`` north
-Sum ``Sxx``   A      40       window sum of the ``Ixx`` plane, into the north word
-``Iyy`` pack  B      8        pack the two nibbles from ``LINK0``
-Response      B      48       form ``R`` on the window of the ``Iyy``/``Ixy``
-                              plane and ``Sxx`` from ``LINK0``, pack ``R4``.
-                              Positions 0 and 1 send ``R`` west, positions ``W``
-                              and ``W + 1`` pack the east neighbour's ``R4``
-Suppression   B      88       local maximum on the window of ``R4``, push
-============= ====== ======== ======================================================
+============= ====== ========== ======================================================
+Stage         Tile   Offset     Work
+============= ====== ========== ======================================================
+Products      A      0          gradients and products, pack ``Ixx``, send north.
+                                Positions 0 and 1 also send the product west,
+                                positions ``W`` and ``W + 1`` pack the east
+                                neighbour's ``Ixx`` and forward its ``Iyy`` and
+                                ``Ixy`` north
+Sum ``Sxx``   A      40         window sum of the ``Ixx`` plane, into the north word
+``Iyy`` pack  B      8          pack the two nibbles from ``LINK0``
+Response      B      48         form ``R`` on the window of the ``Iyy``/``Ixy``
+                                plane and ``Sxx`` from ``LINK0``, pack ``R4``.
+                                Positions 0 and 1 send ``R`` west, positions ``W``
+                                and ``W + 1`` pack the east neighbour's ``R4``
+Suppression   B      ``S``      local maximum on the window of ``R4``, push
+============= ====== ========== ======================================================
 
 A 4-bit plane word holds 16 positions, so its reader needs the whole next
 word before the first of them. The lag of 40 is the shortest that lands
-word ``k`` before that advance, with the word written exactly 7 cycles
-after the micro-op of its last element. Tile B's 8-bit plane gets the same lag of 40, so
-that its response stage meets ``Sxx``, which reaches B 8 cycles after A's
-sum stage. With that lag each word of B's 8-bit plane is written in slot 2,
-11 cycles after the micro-op of its last element, which is late enough that
-no lane queue holds more than two words. ``G`` must be even for the
-Harris pair, so that a row of a 4-bit plane fills whole words.
+``Ixx`` word ``k`` before that advance, with the word written through
+exactly 7 cycles after the micro-op of its last element. Tile B's 8-bit
+plane gets the same lag of 40, so that its response stage meets ``Sxx``,
+which reaches B 8 cycles after A's sum stage. The suppression offset ``S``
+is the first value of at least 104 that is ``P - 8`` modulo ``P`` (360 at
+``W = 366``, 104 at ``W = 10``). From 104 on, the newest ``R4`` row is read
+back from the line store after its write (section 7.4), and at ``P - 8``
+modulo ``P`` a row period that starts at ``c = P - 8`` holds exactly the
+``W`` pushes of one output row. ``G`` must be even for the Harris pair, so
+that a row of a 4-bit plane fills whole words.
+
+The frame program runs the schedule as the Canny program does (section
+6.3), with the differences listed in the following table. The setup
+program loads the link masks, the contexts and the slot tables.
+
+=========== ============================================================
+Part        Content
+=========== ============================================================
+Frame setup Generators, window register, link masks and ``AHEAD`` 3, set
+            in the frame program
+Window fill 8 table-mode micro-ops from ``T = -16``, the first with
+            ``seq_wait``. Tile B's south link is then unmasked
+Warm-up     ``4 + (S + 8)/P`` periods from ``T = -8`` with every push
+            off, 5 at ``W = 366`` and 11 at ``W = 10``
+Steady      ``ROWS - 6`` periods from the first push at ``T = 4P + S``
+Drain       8 micro-ops of pops as in the Canny program, then 8 NOPs
+=========== ============================================================
+
+In every period ``row_end`` is set at ``c = P - 17``, where the raw row
+turns, ``seq_wait`` at ``c = P - 11``, and ``wcnt_inc`` in slot 7 of each
+group that has no ``row_end``. The body of a period repeats in blocks of 16 micro-ops, but its
+longest run of equal blocks does not open it (at ``W = 366`` the run of 18
+blocks starts 58 micro-ops in). The warm-up and the steady periods
+therefore each run as an outer loop with a re-armed inner loop placed right
+after the outer LOOP word. The inner body opens with the micro-ops before
+the run, and the inner loop's explicit start is the run's first block. The
+outer loop's explicit start is the inner loop's first body word, so no row
+after the first spends a cycle on a LOOP word and a steady row takes
+exactly ``P`` cycles (interface specification, section 8). At ``W = 366``
+the frame program holds 238 words and the setup program 140.
 
 7.4 Slots and storage
 ---------------------
 
-The 4-bit planes are read, written and advanced once every two groups, in
-the first group of each pair, which is an even group ``q`` of the row
-period. Both 4-bit windows are read by stages whose offsets, 40 and 88, are
-8 more than a multiple of 16, so the micro-op in cycle ``c`` carries
-``win_pos`` ``(c + 8) mod 16``. The 8-bit windows use its low three bits.
-The 8-bit accesses take their entries as in section 6.4. A 4-bit access of
-a first group ``q`` reaches word ``q/2 + e`` of its plane row of ``G/2``
-words, so its entry adds half the word counter with wrap (``ls_wadd`` 3).
-The line-store entries are listed in the following table.
+The 4-bit planes are read, written and advanced once every two groups. The
+16-cycle pattern of line-store accesses is indexed by ``k = T mod 16``, and
+the micro-op in cycle ``T`` carries ``win_pos`` ``(k + 8) mod 16``, because
+both 4-bit windows are read by stages at offsets that are 8 more than a
+multiple of 16 (40 and ``S``). The 8-bit windows use its low three bits.
+The 8-bit accesses take their entries as in section 6.4. A 4-bit access
+reaches word ``q/2 + e`` of its plane row of ``G/2`` words, so its entry
+adds half the word counter with wrap (``ls_wadd`` 3). The accesses of both
+tiles are listed in the following table by ``k``, with row offsets as in
+section 6.4.
 
-===== ===================== ============================== ====================================
-Code  Used in               Tile A                         Tile B
-===== ===================== ============================== ====================================
-0     slot 0                read lane 0, raw row +0,       read lane 3, ``Iyy``/``Ixy`` row +0,
-                            ``e = 2``                      ``e = -4``
-1     slot 1                read lane 1, raw row +1,       read lane 4, ``Iyy``/``Ixy`` row +1,
-                            ``e = 2``                      ``e = -4``
-2     slot 2                read lane 2, raw row +2,       write pack word 0, through to lane
-                            ``e = 2``                      5, ``e = -3``
-3     slot 3, first group   read lane 3, ``Ixx`` row +0,   read lane 0, ``R4`` row +0,
-                            ``e = -1``                     ``e = -4``
-4     slot 4, first group   read lane 4, ``Ixx`` row +1,   read lane 1, ``R4`` row +1,
-                            ``e = -1``                     ``e = -4``
-5     slots 3 to 6 of a     free                           free
-      second group, slot 5
-      of a first group
-6     slot 6, first group   write pack word 0, through to  write pack word 1, through to lane
-                            lane 5, ``e = -1``             2, ``e = -4``
-7     slot 7, second group  advance window A               advance window B
-8     slot 7, first group   advance both windows           advance both windows
-===== ===================== ============================== ====================================
+============= ============================== ====================================
+``k``         Tile A                         Tile B
+============= ============================== ====================================
+0, 8          read lane 0, raw row +0,       read lane 3, ``Iyy``/``Ixy`` row -2,
+              ``e = 0``                      ``e = -6``
+1, 9          read lane 1, raw row +1,       read lane 4, ``Iyy``/``Ixy`` row -1,
+              ``e = 0``                      ``e = -6``
+2             free                           read lane 5, ``Iyy``/``Ixy`` row 0,
+                                             ``e = -6``
+3             read lane 3, ``Ixx`` row -2,   read lane 0, ``R4`` row -2,
+              ``e = -2``                     ``e = -(S - 8)/16``
+4             read lane 4, ``Ixx`` row -1,   read lane 1, ``R4`` row -1,
+              ``e = -2``                     ``e = -(S - 8)/16``
+5             read lane 2, raw row +2,       read lane 2, ``R4`` row 0,
+              ``e = 0``                      ``e = -(S - 8)/16``
+6             write pack word 0 (``Ixx``),   write pack word 0 (``Iyy``/``Ixy``),
+              row 0, ``e = -2``, through to  row 0, ``e = -4``, no lane
+              lane 5
+7             free, advance both windows     write pack word 1 (``R4``), row 0,
+                                             ``e = -5``, no lane, advance both
+                                             windows
+10            read lane 2, raw row +2,       as ``k = 2``
+              ``e = 0``
+11, 12, 13    free                           free
+14            free                           as ``k = 6``
+15            free, advance window A         free, advance window B
+============= ============================== ====================================
 
-Tile A has 5 free slots in a second group and 2 in a first group, 7 in 16
-cycles, for the splitter's writes, which the program marks with
-``lsw_slot``. The enables of both tiles are listed in the following table,
-in the form of section 6.4.
+Lags are counted from the word counter rather than from the group. The
+counter reaches word ``g + 2`` of the raw stream in group ``g``, because the
+row turns at the end of group ``G - 3``, so the raw reads have lag 0. Each
+``Ixx`` word is written through 7 cycles after its last element. Each
+``Iyy``/``Ixy`` word is written 7 cycles and each ``R4`` word 8 cycles after
+its last element, before the next word of the same destination can
+complete, so that no issue stall can lose a pack word (section 6.4). Tile B
+names no lane in its writes and reads all three rows of both its planes
+back, the newest one at least a group after its write. The assembler gives
+each distinct pair of the two tiles' entries a code of its own, 12 codes in
+all.
+
+Tile A has 7 free slots in every 16 cycles (``k`` = 2, 7, 11 to 15) for the
+splitter's writes, which the program marks with ``lsw_slot``, and tile B
+has 4 (``k`` = 11 to 13 and 15) that no one uses. The enables of both
+tiles are listed in the following table, in the form of section 6.4.
 
 ================ ================================ ==================================
 Enable           Tile A                           Tile B
@@ -721,28 +820,35 @@ Enable           Tile A                           Tile B
 ``send1`` (w)    ``c = 0`` and 1                  ``c = 48`` and 49
 ``pack0``        every cycle                      every cycle
 ``pack1``        never                            every cycle
-``res_push``     never                            the ``W`` cycles from ``c = 88``
+``res_push``     never                            the ``W`` cycles from ``c = S``
 ================ ================================ ==================================
 
-The Harris pair needs at most 8 ``en_code`` values at any width and 6 at
-``W = 366``, and as in the Canny pair every e and w link carries exactly 2
-words a row and tile A pushes nothing.
+Where the east pops at ``c = W`` and ``W + 1`` of the period before
+``T = 0`` fall at ``T = -8`` or later, the window fill sends a west word
+from tile A for each of them, so that every pop finds a word. The Harris
+frame program uses 14 ``en_code`` values at ``W = 366`` and 10 at
+``W = 10``, and at most 15 at every width from 10 to 366, all of which
+were assembled. As in the
+Canny pair every e and w link carries exactly 2 words a row and tile A
+pushes nothing.
 
 The planes are kept as listed in the following table, where a 4-bit row of
 ``8G`` positions takes ``G/2`` words.
 
-====== ============================ ====== =================
-Tile   Ring                         Rows   Words
-====== ============================ ====== =================
-A      raw rows (``RAW_ROWS``)      4      ``4G``
-A      ``Ixx`` plane                3      ``1.5G``
-B      ``Iyy``/``Ixy`` plane        3      ``3G``
-B      ``R4`` plane                 3      ``1.5G``
-====== ============================ ====== =================
+====== ============================ ========================== =================
+Tile   Ring                         Rows                       Words
+====== ============================ ========================== =================
+A      raw rows (``RAW_ROWS``)      ``floor((256 - 1.5G)/G)``, 4 rows of ``G``
+                                    at most 7                  at ``W = 366``
+A      ``Ixx`` plane                3                          ``1.5G``
+B      ``Iyy``/``Ixy`` plane        3                          ``3G``
+B      ``R4`` plane                 3                          ``1.5G``
+====== ============================ ========================== =================
 
-Tile A holds ``5.5G`` words, so ``G`` is at most 46 and the stored strip
-``W + 2`` at most 368 pixels, 5.5 bytes a strip pixel. Tile B holds
-``4.5G`` words, 4.5 bytes a strip pixel. ``STRIP_LIMIT`` is set to 368.
+Tile A holds ``5.5G`` words with 4 raw rows, so ``G`` is at most 46 and the
+stored strip ``W + 2`` at most 368 pixels, 5.5 bytes a strip pixel. Tile B
+holds ``4.5G`` words, 4.5 bytes a strip pixel. ``STRIP_LIMIT`` is set to
+368.
 
 7.5 Budget per half
 -------------------
@@ -791,7 +897,7 @@ Post results                     1                           1
 Result pushes                    1                           1
 Link words w                     2 a row                     1 send
 Link reads                       1 (s), and 2 a row (e)      2
-Line-store slots                 4.5 of 8                    8
+Line-store slots                 6 of 8                      8
 ================================ =========================== ==============
 
 In tile A the multiplier binds, because a second pixel would need three
@@ -860,16 +966,16 @@ kept, since every plane ring is three rows (sections 6.4 and 7.4).
 8.3 Issue cycles and rates
 --------------------------
 
-Every stage handles ``W + 2`` positions a row, one a micro-op, and a row
-takes whole groups of eight cycles. A row therefore takes ``8G`` cycles, with
+Every stage handles ``W + 2`` positions a row, one a micro-op: its own
+``W`` and the two boundary positions, in which it packs the east
+neighbour's values. A row takes whole groups of eight cycles, ``8G`` with
 ``G = ceil((W + 2)/8)`` for Canny and ``G = 2 ceil((W + 2)/16)`` for Harris,
-whose 4-bit rows must fill whole words. The row loop is an inner loop over
-the regular groups, re-armed, with the outer loop's explicit start at its
-first body word (interface specification, section 8), so it spends no cycle
-on LOOP words. The rate over whole rows is ``(4W - 4) / 8G`` output pixels a
-cycle (``pair_expected_rate`` of the model, with blocks of 8 positions for
-Canny and 16 for Harris), and the rate counting every pushed result is
-``4W / 8G``.
+whose 4-bit rows must fill whole words. Neither program spends a cycle on
+LOOP words after the first row (sections 6.3 and 7.3), so a steady row
+takes ``8G`` cycles, ``W + 2`` at the widest strips. The rate over whole
+rows is ``(4W - 4) / 8G`` output pixels a cycle (``pair_expected_rate`` of
+the model for Canny, ``harris_expected_rate`` of the Harris program), and
+the rate counting every pushed result is ``4W / 8G``.
 
 The widest strip is set by the line store (sections 6.4 and 7.4). The
 narrowest is ``W = 10``, from the interface's rule ``W >= 2A + 8`` with
@@ -886,15 +992,104 @@ Harris 366    1,466         46    368          1,460          3.967 (3.978)
 Harris 10     42            2     16           36             2.250 (2.500)
 ====== ====== ============= ===== ============ ============== =====================
 
-Neither graph reaches 4.0 px/cycle at any width. Micro-op issue binds, one
-position a micro-op in every stage, which the sorter fixes in the Canny pair
-(one median in A and one suppression in B a micro-op) and the multiplier in
-the Harris pair (three lanes of four in A, four of four in B). Each row
-loses two issue cycles to the boundary positions, more when ``W + 2`` does
-not fill its last group, and four of its ``4W`` results to the frame's
-edge. The best widths are those that fill the last group, ``W`` of 6 modulo
-8 for Canny and of 14 modulo 16 for Harris. Both figures stand as listed
-misses of the 4.0 goal.
+No geometry reaches 4.0 px/cycle while every stage handles one position a
+micro-op. An output row of ``N`` pixels needs ``N`` positions of the last
+stage, ``N + 2`` of the middle stage and ``N + 4`` of the first, because
+each later 3x3 stage reads one more column on each side. The four pairs
+handle at most four first-stage positions a cycle, so a row takes at least
+``N/4 + 1`` cycles and the rate is at most ``4N / (N + 4)``, below 4.0 for
+every ``N``, however the strips are cut and whatever they exchange. With
+the strips of section 8.1, ``N = 4W - 4`` and the bound is ``(4W - 4)/W``
+(3.988 at ``W = 334``), since each strip handles exactly ``W`` positions of
+every stage. The two boundary positions of each stage bring the row to
+``W + 2`` cycles. Taking them out of the issue stream would therefore lift
+the rate to ``(4W - 4)/W`` at most, and 4.0 needs the first stage to handle
+more than one position in some micro-ops.
+
+Micro-op issue binds. Every packed-operand kernel and the sorter read their
+window at the micro-op's one window position, and each pack destination
+takes one element of at most 8 bits a micro-op, so no stage of either pair
+can take a second position:
+
+- Canny. The sorter makes every median and every suppression, ``2N + 4``
+  sorter operations a row on the eight sorters, so no mapping that keeps
+  both on the sorter reaches 4.0. Both sorters of a pair are busy in every
+  micro-op of a row but the two boundary ones.
+- Harris. The first stage takes three of tile A's four multiplier lanes,
+  and tile A's second window holds the ``Ixx`` plane, so a second position
+  of gradients and products fits neither the multiplier nor the windows.
+  Tile B's response takes all four of its lanes.
+
+Three attempts were made on each graph, as listed in the following table.
+
+======= ====== ======================================= ========================================
+Attempt Graph  Change                                  Result
+======= ====== ======================================= ========================================
+1       Both   Mapping of sections 6 and 7, ``W + 2``  Canny 3.964, Harris 3.957 (369 cycles
+               positions a row                         a row with an inner LOOP word), bench
+                                                       runs +test=canny and +test=harris at
+                                                       commit c0f70b2
+2       Both   Boundary positions out of the issue     Stopped at tile B's two pack
+               stream, a row of ``W`` cycles           destinations (below)
+3       Harris Row loop without a LOOP word a row      3.967 (368 cycles a row), own run
+                                                       so_bench
+3       Canny  ``M`` plane kept in tile A, so that B   Stopped at tile A's line-store port
+               has a pack destination free             and store (below), lane limit
+                                                       measured in own runs
+======= ====== ======================================= ========================================
+
+Attempt 2 takes ``W`` as a multiple of 8, so that a plane row of ``W + 2``
+elements is ``W/8`` words of the stage's own elements and one word holding
+the two boundary values. A row can then run in ``W`` cycles, with its last
+group advancing the windows by two words as the filter's last group does
+(section 2.3). The destination that packs a plane's own elements shifts in
+every one of the ``W`` micro-ops, so each boundary word needs the tile's
+other destination. Tile A of the Harris pair has it free: its pack 1 could
+take both east ``Ixx`` nibbles in one 8-bit shift, because the element
+counter counts nibbles. Tile B of each pair, however, packs two planes
+(``M`` and ``P``, or ``Iyy``/``Ixy`` and ``R4``), each with its own
+destination in every micro-op. It needs ``2W + 4`` element shifts a row
+(``2W + 3`` for Harris, with the two ``R4`` nibbles in one shift) from two
+destinations, so its row takes at least ``W + 2`` cycles. The other paths
+carry no plane element: a ``LINK1`` operand reaches the ALUs and the
+multiplier but neither a packed-operand kernel nor the sorter, which read
+only window lanes, and a write-through appends only a word that a pack
+destination has assembled. The attempt was worked through to tile B's
+enable table, where it stopped. No program was built.
+
+Attempt 3 on the Canny pair keeps ``M`` in tile A, which would pack its own
+medians with pack 0 and the east neighbour's with pack 1, and leaves tile B
+only ``P`` and a free destination for its boundary word. Tile A would hold 4
+raw rows and 3 ``M`` rows, ``7G`` words, so ``W`` would be at most 286 (or
+280 with a row of ``W`` cycles). Its port would carry 3 raw reads, 2 ``M``
+reads and the ``M`` write in every group, 6 of 8 slots, and the two A tiles
+on one write lane would share the 2 free slots of each group for
+``ceil((W + 2)/8)`` words a row each. The lane limit was measured with the
+present Canny program at ``W = 334``, marking fewer slots of tile A for the
+splitter (own runs, not kept in the repository), as listed in the
+following table.
+
+============================ ================= ============================
+Slots a group for the lane   Measured px/cycle Bench
+============================ ================= ============================
+5 (the program)              3.964             pass
+3                            3.964             pass
+2                            3.964             pass
+1                            3.659             fail, splitter behind
+============================ ================= ============================
+
+Two slots a group carry the lane's ``2G`` words a row at ``8G`` cycles a
+row, but with no free slot beyond them, where the specification keeps one
+in eight. At ``W + 2`` cycles a row the store limit would give 3.958 at
+``W = 286``, below attempt 1, and the gain needs a row of ``W`` cycles,
+whose ``W/8`` groups offer ``W/4`` slots for ``W/4 + 2`` words. The attempt
+stopped at tile A's slot table and store, and no program was built.
+
+Attempt 3 on the Harris pair runs each row period as one re-armed inner loop
+whose body opens with the micro-ops before the run of equal blocks (section
+7.3), so the LOOP word that attempt 1 read in every row is gone and a row
+takes ``W + 2`` cycles. The Canny program already ran that way. Both
+figures stand as listed misses of the 4.0 goal.
 
 8.4 Geometry
 ------------
@@ -909,7 +1104,8 @@ Register         Canny                        Harris
 ``APRON``        1                            1
 ``STRIPS``       4                            4
 ``STRIP_LIMIT``  336                          368
-``RAW_LAYOUT``   4 rows, stride ``G``         4 rows, stride ``G``
+``RAW_LAYOUT``   rows of section 6.4, stride  rows of section 7.4, stride
+                 ``G``                        ``G``
 ``OUT_WIDTH``    ``W``                        ``W``
 ``STRIP_TILES``  0x0F                         0x0F
 ``RESULT_TILES`` 0xF0                         0xF0
@@ -926,9 +1122,9 @@ The rates below were measured by the testbench on the revised PE's RTL with
 Verilator at a ``clk`` period of 0.943 ns, over whole output rows in steady
 state, with ``m_axis_tready`` held high. Each figure comes from the run
 named in the first column (``+test=`` of the array bench), as reported by
-``signoff run signoff/vpa_array.toml --only bench``. The pair rates
-count the frame's ``4W - 4`` output pixels of a row, as section 8.3 defines
-them.
+``signoff run signoff/vpa_array.toml --only bench`` on the working tree
+(own run so_bench). The pair rates count the frame's ``4W - 4`` output
+pixels of a row, as section 8.3 defines them.
 
 ============ ================================ ================= ===============
 Run          Geometry                         Measured          Derived
@@ -938,28 +1134,28 @@ filter       median, as above                 8.00 px/cycle     8.00
 workload     8 strips of 64, 30 rows, 16-bit  8.00 px/cycle     8.00
 links        chain 1, 512 words               0.125 words/cycle 0.125
 canny        4 strips of 334, 12 rows, 8-bit  3.964 px/cycle    3.964
-harris       4 strips of 366, 12 rows, 8-bit  3.957 px/cycle    3.967
+harris       4 strips of 366, 12 rows, 8-bit  3.967 px/cycle    3.967
 ============ ================================ ================= ===============
 
-Both pair runs also run a frame at ``W = 10``, with the input gaps and
-result backpressure given below, and check every result there, but measure
-no rate. The Harris
-program spends one cycle a row on an inner LOOP word (369 cycles a row at
-``W = 366``), which is why it measures 3.957 rather than the 3.967 of
-section 8.3. The goal of 4.0 px/cycle is missed by both pair graphs, as
-section 8.3 expects.
+Both pair runs also run a frame at ``W = 10`` and check every result there,
+but measure no rate. The narrow frames run with 40% random input gaps and
+``m_axis_tready`` low in 40% of the cycles, so that the hold stops issue at
+random points. The goal of 4.0 px/cycle is missed by both pair graphs, as
+section 8.3 shows for every geometry at one position a micro-op. The
+attempts on each graph are recorded in the following table.
 
-The Canny program differs from the slot table of section 6.4 in tile B.
-There a pack word is written up to 14 cycles after its last element, so
-that any stall of issue before the write (a LOOP, MASK or SETR word, a
-``seq_wait`` or the hold) lets the next word overwrite the pack word, and
-its write-through lands in the lane with no margin. The program instead
-writes ``M`` in slot 6 and ``P`` in slot 7, 7 and 8 cycles after the last
-element, before the next word can complete, and reads all three rows of
-both planes back in slots 0 to 5, so that no stall can lose a plane word.
-Tile B's line store is then busy in every slot. The narrow Canny and Harris
-frames run with 40% random input gaps and ``m_axis_tready`` low in 40% of
-the cycles, so that the hold stops issue at random points.
+======= ============================== ========================== ==========================
+Attempt Change                         Canny                      Harris
+======= ============================== ========================== ==========================
+1       Mapping of sections 6 and 7    3.964, commit c0f70b2      3.957 with a LOOP word a
+                                                                  row, commit c0f70b2
+2       Boundary positions out of the  Not built, stopped at tile Not built, stopped at
+        issue stream                   B's two pack destinations  tile B's two pack
+                                                                  destinations
+3       Canny ``M`` plane in tile A,   Not built, stopped at tile 3.967, own run so_bench
+        Harris row loop without a      A's line-store port and
+        LOOP word a row                store
+======= ============================== ========================== ==========================
 
 The workload runs the row schedule of section 2.3 without the window B
 reads of section 5.3, because at 8 strips the splitter needs every free slot
@@ -976,65 +1172,82 @@ Some runs also load programs that check the micro-op set against the
 datapath functions of the model (``alu_result``, ``multiplier_result`` and
 ``post_result``, with the median and suppression of the sorter). They run
 in every tile at once, and every result is pushed as a 16-bit value and
-compared. The programs are listed in the following table. They were written for
-the first PE's encoding and keep their purpose on the revised PE, with every
-field moved to its place in the specification, section 2.3, and the product
-entering ALU 3 where it entered ALU 2. On the revised PE the loop checks send
-at most three words a direction on e, w and the diagonals, the most that
-those paths hold at ``LINK_DEPTH`` 2, because their pops come after WAITLB.
+compared. They were written for the first PE's encoding and keep their
+purpose on the revised PE, with every field moved to its place in the
+specification, section 2.3, and the product entering ALU 3 where it entered
+ALU 2. A check that would not fit the microcode store with its window and
+contexts is split into several programs, each loaded and started in turn.
+The programs of each run are listed in the following table.
 
-================= ============ ========================================================
-Program           Run          Content
-================= ============ ========================================================
-datapath          loopbuf      Four random contexts and 88 random EXECs, 66 broadcast
-                               and 22 from the loop buffers in blocks of 8, 5 and 3
-                               loaded entries that rerun entries of earlier loads,
-                               with a load of eight words for no tile before the
-                               second block
-packed operands   loopbuf      19 settings of the packed operands, each in context
-                               ``i mod 4`` with the sorter on, so that each lane takes
-                               every tap code as ``p`` and as ``q``, three EXECs each,
-                               the third at window offset 6 or 7
-operand selects   loopbuf      Word 0 of a context rewritten before each EXEC, so that
-                               operand A and the four operands B of every context take
-                               every code from 0 to 39, in two programs
-multiplier        loopbuf      Word 2 rewritten before each EXEC, so that both
-selects                        multiplier operands of every context take every window
-                               tap, with the 16x16 product entering ALU 2 unshifted
-register readback loopbuf      SETR of all registers, then EXEC and CFG words whose low
-                               bits look like a register write, then each register
-                               pushed as its two halves. Then GT and MAX in each ALU
-                               alone, in each lane mode, on operands that differ by
-                               tile and are equal in tile 0
-ALU sweep         loopbuf      Word 1 rewritten before each pair of EXECs, so that
-                               every ALU shifts A both ways by every amount in every
-                               lane mode, and runs every operation but PASSA and HADD
-                               on a shifted B, with operand A differing by tile
-loop control      axil         One-word bodies, an inner loop run once, two loops
-                               ending on one word, an explicit start and a re-armed
-                               inner loop
-LINK selects      axil         LINK selected by an idle multiplier and by B operands
-                               that word 3 replaces raises no error, and with the
-                               multiplier on it does
-stall probe       backpressure A loop that writes ``r1`` twice, one cycle apart, and
-                               reads it six cycles after the first write, 160 times,
-                               while ``m_axis_tready`` drops for 60 cycles in every 150
-loop checks       links        Eight loop-buffer entries loaded and run, then three
-                               loaded and all eight run again. A broadcast sent while
-                               the last micro-op of tile 0's loop waits for a link word.
-                               Eight words in every direction from the loop buffers,
-                               one a direction every eight cycles, to neighbours that
-                               pop only after WAITLB
-================= ============ ========================================================
+============ ================= ======== ===================================================
+Run          Check             Programs Content
+============ ================= ======== ===================================================
+loopbuf      datapath          2        The window, stored words and four random contexts
+                                        in the first, the registers and 88 random EXECs in
+                                        the second: 66 broadcast and 22 from the loop
+                                        buffers in blocks of 8, 5 and 3 loaded entries
+                                        that rerun entries of earlier loads, with a load
+                                        of eight words for no tile before the second block
+loopbuf      pack destinations 1        Each lane receives one pack word by write-through,
+                                        pack word 0 for even lanes and pack word 1 for odd
+                                        lanes, then two advances bring it into the window
+                                        and its eight bytes are pushed as taps
+loopbuf      packed operands   2        19 settings of the packed operands (10 and 9), each
+                                        in context ``i mod 4`` with the sorter on, so that
+                                        each lane takes every tap code as ``p`` and as
+                                        ``q``, three EXECs each, the third at window
+                                        offset 6 or 7
+loopbuf      window kernels    1        18 settings, every kernel mode on both windows with
+                                        shifts both ways, the last 4 on split windows, both
+                                        lanes of each kernel pushed
+loopbuf      operand selects   4        Word 0 of one context rewritten before each EXEC,
+                                        so that operand A and the four operands B take
+                                        every code from 0 to 41, one context a program
+loopbuf      multiplier        1        Word 2 rewritten before each EXEC, so that both
+             selects                    multiplier operands of every context take every
+                                        window tap, with the 16x16 product entering ALU 3
+                                        unshifted
+loopbuf      register          2        SETR of all registers, then EXEC and CFG words
+             readback                   whose low bits look like a register write, then
+                                        each register pushed as its two halves. The second
+                                        runs GT and MAX in each ALU alone, in each lane
+                                        mode, on operands that differ by tile and are equal
+                                        in tile 0
+loopbuf      write-back        1        Each register set to the inverse of the value that
+                                        an EXEC then writes into it, then pushed as its
+                                        two halves
+loopbuf      ALU sweep         4        Word 1 rewritten before each pair of EXECs, so that
+                                        every ALU shifts A both ways by every amount in
+                                        every lane mode, and runs every operation but
+                                        PASSA and HADD on a shifted B, with operand A
+                                        differing by tile. Two sweeps of 48 settings, each
+                                        in two programs
+axil         loop control      1        One-word bodies, an inner loop run once, two loops
+                                        ending on one word, an explicit start and a
+                                        re-armed inner loop
+axil         LINK selects      2        LINK selected by an idle multiplier and by B
+                                        operands that word 3 replaces raises no error, and
+                                        with the multiplier on it does
+backpressure stall probe       1        A loop that writes ``r1`` twice, one cycle apart,
+                                        and reads it six cycles after the first write, 160
+                                        times, while ``m_axis_tready`` drops for 60 cycles
+                                        in every 150
+links        loop checks       1        Eight loop-buffer entries loaded and run, then
+                                        three loaded and all eight run again. A broadcast
+                                        sent while the last micro-op of tile 0's loop waits
+                                        for a link word. Words from the loop buffers in
+                                        every direction, one a direction every eight
+                                        cycles, to neighbours that pop only after WAITLB
+============ ================= ======== ===================================================
 
 In the loop checks every tile pushes ``(tile << 8)`` plus an immediate, so
 an entry written by a load meant for another entry shows in the second run.
 Tile 0 is in loop mode until its last micro-op has popped the word from
-tile 1, so it must not execute the broadcast that arrives meanwhile. A path
-holds ten words at ``LINK_DEPTH`` 2, so eight words a direction never make
-a sender wait (interface specification, section 7.9). A sender that waited
-would never reach the end of its loop, because the pops come after WAITLB,
-and the run would fail on the missing results.
+tile 1, so it must not execute the broadcast that arrives meanwhile. The
+loop checks send eight words on n and s and three on each other direction,
+which is what each path holds at ``LINK_DEPTH`` 2 (section 4), so no sender
+waits. A sender that waited would never reach the end of its loop, because
+the pops come after WAITLB, and the run would fail on the missing results.
 
 A write-back goes only to a register that none of the next five executed
 micro-ops reads, so each read sees one value however issue stalls. The stall

@@ -345,9 +345,11 @@ package vpa_tb_harris;
   endfunction
 
   // Outer loop over the rows; the longest run of equal 16-micro-op blocks
-  // goes through an inner loop. An inner loop that does not open the body
-  // costs its LOOP word once a row.
-  function automatic int harris_rows(vpa_program p, input exec_t body[$], input int count);
+  // goes through a re-armed inner loop placed right after the outer LOOP
+  // word. Its body opens with the words before the run, and its repeats
+  // start at the run's first word, so that the outer loop can restart at the
+  // inner body's first word and no row after the first reads a LOOP word.
+  function automatic void harris_rows(vpa_program p, input exec_t body[$], input int count);
     int best_start;
     int best_run;
     int run;
@@ -370,24 +372,20 @@ package vpa_tb_harris;
       foreach (body[k])
         p.exec(body[k]);
       p.loop_end(outer);
-      return 0;
+      return;
     end
-    if (best_start == 0) begin
-      inner = p.loop(best_run);
-      p.loop_rearm(inner);
-      p.loop_start(outer, p.here());
-    end else begin
-      for (int k = 0; k < best_start; k++)
-        p.exec(body[k]);
-      inner = p.loop(best_run);
-    end
+    inner = p.loop(best_run);
+    p.loop_rearm(inner);
+    p.loop_start(outer, p.here());
+    for (int k = 0; k < best_start; k++)
+      p.exec(body[k]);
+    p.loop_start(inner, p.here());
     for (int k = 0; k < 16; k++)
       p.exec(body[best_start + k]);
     p.loop_end(inner);
     for (int k = best_start + 16 * best_run; k < body.size(); k++)
       p.exec(body[k]);
     p.loop_end(outer);
-    return (best_start == 0) ? 0 : 1;
   endfunction
 
   function automatic bit harris_body(harris_plan_t plan, ref pair_codes_t codes,
@@ -415,9 +413,9 @@ package vpa_tb_harris;
   // Programs
   // ==========================================================================
 
-  // Fills both programs and returns the loop cycles of a steady row, or -1
-  // when a body does not repeat or a table overflows
-  function automatic int harris_frame_program(harris_plan_t plan, vpa_program setup,
+  // Fills both programs, and returns 0 when a body does not repeat or a
+  // table overflows
+  function automatic bit harris_frame_program(harris_plan_t plan, vpa_program setup,
                                               vpa_program frame);
     pair_codes_t codes;
     int ls_codes[16];
@@ -430,7 +428,6 @@ package vpa_tb_harris;
     longint sent_b[$];
     int left_a;
     int left_b;
-    int extra;
     bit ok;
 
     codes.a = tables_blank();
@@ -483,8 +480,8 @@ package vpa_tb_harris;
     frame.set_state(STATE_MASK, MASK_B);
     frame.mask(8'hFF);
 
-    void'(harris_rows(frame, prologue, plan.prologue));
-    extra = harris_rows(frame, main, plan.rows - 6);
+    harris_rows(frame, prologue, plan.prologue);
+    harris_rows(frame, main, plan.rows - 6);
 
     // Drain: A sends nothing more, B pops the last north words, both pop
     // the boundary words sent in the last iteration
@@ -533,25 +530,14 @@ package vpa_tb_harris;
     setup.halt();
 
     ok &= frame.fits() && setup.fits() && codes.used <= TABLE_ENTRIES;
-    return ok ? extra : -1;
+    return ok;
   endfunction
 
-  // Cycles of a steady row, one more than P when the row loop reads its
-  // inner LOOP word in every row
-  function automatic int harris_row_cycles(int width);
-    vpa_program setup;
-    vpa_program frame;
-    harris_plan_t plan;
-    int extra;
-    setup = new();
-    frame = new();
-    plan = harris_plan(width, 8);
-    extra = harris_frame_program(plan, setup, frame);
-    return plan.period + extra;
-  endfunction
-
+  // A steady row takes exactly P cycles
   function automatic real harris_expected_rate(int width);
-    return real'(4 * width - 4) / real'(harris_row_cycles(width));
+    harris_plan_t plan;
+    plan = harris_plan(width, 8);
+    return real'(4 * width - 4) / real'(plan.period);
   endfunction
 
   // Entry point of the bench: both programs for strips of width W and a
@@ -562,7 +548,7 @@ package vpa_tb_harris;
     if (width < 10 || width > 366 || rows < 7)
       return 0;
     plan = harris_plan(width, rows);
-    return harris_frame_program(plan, setup, frame) >= 0;
+    return harris_frame_program(plan, setup, frame);
   endfunction
 
 endpackage

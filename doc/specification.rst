@@ -550,8 +550,8 @@ micro-op reads its entries, so the micro-op right after a CFG still sees
 the old entry. In the same way the micro-op right after a SETR of tile
 state register 7 still runs in the old mode.
 
-The pair graphs use at most 9 line-store entries and 8 enable entries at any
-strip width (graph datasheet, sections 6.4 and 7.4), because the line-store
+The pair programs use at most 12 line-store entries and 16 enable entries at
+any strip width (graph datasheet, sections 6.4 and 7.4), because the line-store
 pattern repeats every group or every two groups while the enables change at
 a few cycles of a row. One table holding both would need up to 26 entries,
 so the split halves the flops. The enables are kept in a table rather than
@@ -1471,8 +1471,8 @@ Contexts               4 of 11 words                Two behaviours a tile in eac
                                                     give four combinations, one index each
                                                     (graph datasheet, sections 6.2 and 7.2).
                                                     Eleven words hold the fields of section 2.3
-Slot tables            16 line-store entries of     The pair graphs use at most 9 line-store
-                       22 bits, 16 enable entries   and 8 enable entries at any strip width
+Slot tables            16 line-store entries of     The pair programs use at most 12 line-store
+                       22 bits, 16 enable entries   and 16 enable entries at any strip width
                        of 7 bits                    (section 2.8)
 Window lanes           6 lanes of two words and a   A filter's last group reads two words into
                        two-word queue               each lane before its double advance, and the

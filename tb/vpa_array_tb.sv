@@ -218,9 +218,11 @@ module vpa_array_tb;
   int            axil_served;
 
   // A transfer gives up when axil_abort is set, because a control reset
-  // drops its response
+  // drops its response. A transfer asked for on the edge that ended the
+  // previous one drives its request at once, so that program loads take
+  // two ctl_clk cycles a word instead of three.
   task automatic axil_transfer(input axil_request_t request, output logic [31:0] data,
-                               output logic [1:0] resp);
+                               output logic [1:0] resp, input bit back_to_back);
     bit address_done;
     bit data_done;
     int waited;
@@ -229,7 +231,8 @@ module vpa_array_tb;
     waited = 0;
     data = 'x;
     resp = 2'bxx;
-    @(posedge ctl_clk);
+    if (!back_to_back)
+      @(posedge ctl_clk);
     if (request.write) begin
       s_axil_awaddr <= request.address;
       s_axil_awvalid <= 1'b1;
@@ -291,12 +294,15 @@ module vpa_array_tb;
     axil_request_t request;
     logic [31:0] data;
     logic [1:0] resp;
+    realtime last_done;
     axil_issued = 0;
     axil_served = 0;
+    last_done = -1.0;
     forever begin
       wait (axil_queue.size() > 0);
       request = axil_queue.pop_front();
-      axil_transfer(request, data, resp);
+      axil_transfer(request, data, resp, $realtime == last_done);
+      last_done = $realtime;
       axil_served++;
       axil_data_of[axil_served] = data;
       axil_resp_of[axil_served] = resp;
@@ -307,6 +313,8 @@ module vpa_array_tb;
                             output logic [1:0] resp, input logic [3:0] strobe = 4'hF);
     axil_request_t request;
     int ticket;
+    if (!loading && address >= REG_UCODE)
+      forget_microcode();
     request.write = 1;
     request.address = address;
     request.data = data;
@@ -357,16 +365,44 @@ module vpa_array_tb;
                      expected & field));
   endtask
 
+  // Microcode words as last loaded, and the low half that the slave holds.
+  // Any other microcode write or either reset forgets them.
+  logic [63:0] ucode_shadow[256];
+  bit          ucode_known[256];
+  logic [31:0] held_low;
+  bit          held_known;
+  bit          loading;
+
+  function automatic void forget_microcode();
+    foreach (ucode_known[n])
+      ucode_known[n] = 0;
+    held_known = 0;
+  endfunction
+
+  always @(negedge ctl_rst_n or negedge rst_n)
+    held_known = 0;
+
+  // Words that the store already holds are skipped, and so is a low half
+  // that the slave already holds
   task automatic load_program(vpa_program code);
+    int address;
     if (!code.fits())
       fail($sformatf("program of %0d words from %0d does not fit the microcode store",
                      code.words.size(), code.base));
-    // The slave holds the last low half, so a repeated one is not written again
+    loading = 1;
     foreach (code.words[i]) begin
-      if (i == 0 || code.words[i][31:0] != code.words[i - 1][31:0])
-        write_reg(REG_UCODE + 12'(8 * (code.base + i)), code.words[i][31:0]);
-      write_reg(REG_UCODE + 12'(8 * (code.base + i) + 4), code.words[i][63:32]);
+      address = code.base + i;
+      if (ucode_known[address] && ucode_shadow[address] === code.words[i])
+        continue;
+      if (!held_known || held_low !== code.words[i][31:0])
+        write_reg(REG_UCODE + 12'(8 * address), code.words[i][31:0]);
+      write_reg(REG_UCODE + 12'(8 * address + 4), code.words[i][63:32]);
+      ucode_shadow[address] = code.words[i];
+      ucode_known[address] = 1;
+      held_low = code.words[i][31:0];
+      held_known = 1;
     end
+    loading = 0;
   endtask
 
   // ==========================================================================
@@ -612,6 +648,7 @@ module vpa_array_tb;
     int strip_limit;
     int window;
     bit spread;
+    bit odd_rows;
   } geometry_t;
 
   function automatic geometry_t geometry(int kernel, int strips, int width, int rows);
@@ -626,6 +663,7 @@ module vpa_array_tb;
     g.strip_limit = 512;
     g.window = 0;
     g.spread = 0;
+    g.odd_rows = 0;
     g.raw_rows = 256 / ((width + 2 + 7) / 8);
     if (g.raw_rows > 7)
       g.raw_rows = 7;
@@ -703,12 +741,33 @@ module vpa_array_tb;
           expected[s].push_back(result[row * result_width + s * g.width + col]);
   endfunction
 
+  // Filter with one NOP after every row, so that consecutive row ends fall
+  // on alternate clock parities
+  function automatic void odd_row_program(vpa_program p, geometry_t g);
+    int groups;
+    int outer;
+    groups = (g.width + 7) / 8;
+    p.mask(used_tiles(g.strips, g.strip_tiles));
+    p.context_load(0, kernel_context(g.kernel, g.window));
+    line_store_setup(p, stride_of(g), g.raw_rows);
+    filter_prologue(p, g.window);
+    outer = p.loop(g.rows - 2);
+    for (int group = 0; group < groups; group++)
+      for (int slot = 0; slot < 8; slot++)
+        p.exec(filter_slot(0, group, groups, slot, g.width, g.window, g.spread));
+    p.nop();
+    p.loop_end(outer);
+    p.halt();
+  endfunction
+
   // Load, start, stream and check one frame
   task automatic run_filter(geometry_t g, output real rate);
     vpa_program code;
     code = new();
     if (g.kernel == KERNEL_WORKLOAD)
       workload_program(code, g.width, g.rows - 2, stride_of(g), g.raw_rows);
+    else if (g.odd_rows)
+      odd_row_program(code, g);
     else
       filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
                      used_tiles(g.strips, g.strip_tiles), g.window, g.spread);
@@ -752,6 +811,8 @@ module vpa_array_tb;
     check_lockstep(8 * ((g.width + 7) / 8));
     $display("median rate %0.2f px/cycle", rate);
     check_rate(rate, expected_rate(g.strips, g.width, 0));
+
+    test_queues();
   endtask
 
   // The row loop has no overhead, so any stall shows against the schedule
@@ -765,8 +826,14 @@ module vpa_array_tb;
     geometry_t g;
     real rate;
     input_gap_percent = 40;
-    g = geometry(KERNEL_GAUSS, 8, 16, 12);
+
+    // Each generator steps its rows at both clock parities. A row count
+    // is seen only at a row end, so rows of a whole number of groups would
+    // test it at one parity alone.
+    g = geometry(KERNEL_GAUSS, 8, 16, 20);
     g.window = 1;
+    g.spread = 1;
+    g.odd_rows = 1;
     run_filter(g, rate);
 
     // START alone starts the frame, so the first beat needs no tuser
@@ -2376,6 +2443,178 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Window queues and held contexts
+  // ==========================================================================
+
+  localparam int QUEUE_BASE     = 240;
+  localparam int QUEUE_RESULTS  = 2 + 2 * 24;
+  localparam int QUEUE_FACTOR   = 32'h0907_0604;
+  localparam int QUEUE_LANES[2] = '{0, 3};
+
+  function automatic int queue_immediate(int word, int k);
+    return (37 * (8 * word + k) + 11) & 8'hFF;
+  endfunction
+
+  function automatic int unsigned queue_operand(int t);
+    return 32'h0302_0105 + t;
+  endfunction
+
+  // Four-lane products with crossed byte selects, all taken from word 3
+  function automatic context_t queue_multiply_context();
+    context_t c;
+    c = context_blank();
+    c.mul_a_sel = OP_R0 + 2;
+    c.mul_b_sel = OP_R0 + 3;
+    c.mul_mode = MUL_FOUR;
+    for (int lane = 0; lane < 4; lane++)
+      set_mul_lane(c, lane, BYTE_OPERAND + lane, BYTE_OPERAND + 3 - lane, 0);
+    c.post_source = POST_PRODUCT;
+    return c;
+  endfunction
+
+  // Context 1 multiplies before and after a SETR of r14. Then lanes 0 and 3
+  // each take three reads on consecutive cycles and a write-through that
+  // lands with the third read, with two words queued and no advance. Both
+  // late words are lost, so the lane shows the first two words and then
+  // zeros.
+  function automatic void queue_program(vpa_program p);
+    context_t c;
+    exec_t e;
+    c = context_blank();
+    c.a_sel = OP_R0 + 1;
+    c.b_sel[0] = OP_IMM;
+    c.alu_op[0] = ALU_ADD;
+    p.mask(8'hFF);
+    p.context_load(0, c);
+    p.context_load(1, queue_multiply_context());
+    p.context_load(2, lane_tap_context(0));
+    p.set_generator(1, QUEUE_BASE, 8, 1);
+    for (int t = 0; t < 8; t++) begin
+      p.mask(1 << t);
+      p.setr(1, 16 * t + 3);
+      p.setr(2, queue_operand(t));
+    end
+    p.mask(8'hFF);
+    p.setr(3, QUEUE_FACTOR);
+    p.set_window(0);
+    p.nop(6);
+
+    // Context kept across a register write
+    e = exec_blank();
+    e.ctx = 1;
+    e.cv = 1;
+    e.res_push = 1;
+    p.exec(e);
+    p.setr(14, 0);
+    p.nop();
+    p.exec(e);
+
+    // Stored words 0 to 2
+    for (int word = 0; word < 3; word++) begin
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        e.cv = 1;
+        e.pack0 = 1;
+        e.imm = queue_immediate(word, k);
+        p.exec(e);
+      end
+      p.nop(6);
+      e = exec_blank();
+      e.ls_op = LS_WRITE0;
+      e.ls_lane = LANE_NONE;
+      e.ls_ag = 1;
+      e.ls_word = word;
+      p.exec(e);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      if (i > 0)
+        p.context_word_load(2, lane_tap_context(QUEUE_LANES[i]), 0);
+
+      // Empty queues
+      for (int k = 0; k < 2; k++) begin
+        e = exec_blank();
+        e.win_adv_a = 2;
+        e.win_adv_b = 2;
+        p.exec(e);
+      end
+
+      // Pack word for the write-through
+      for (int k = 0; k < 8; k++) begin
+        e = exec_blank();
+        e.cv = 1;
+        e.pack0 = 1;
+        e.imm = queue_immediate(3 + i, k);
+        p.exec(e);
+      end
+      p.nop(6);
+
+      // Three reads, then the write-through
+      for (int word = 0; word < 4; word++) begin
+        e = exec_blank();
+        e.ls_op = (word < 3) ? LS_READ : LS_WRITE0;
+        e.ls_lane = QUEUE_LANES[i];
+        e.ls_ag = 1;
+        e.ls_word = (word < 3) ? word : 4;
+        p.exec(e);
+      end
+      p.nop();
+
+      // Two single advances, then prev after each further advance
+      for (int k = 0; k < 2; k++) begin
+        e = exec_blank();
+        e.win_adv_a = 1;
+        e.win_adv_b = 1;
+        p.exec(e);
+      end
+      for (int word = 0; word < 3; word++) begin
+        for (int k = 0; k < 8; k++) begin
+          e = exec_blank();
+          e.ctx = 2;
+          e.cv = 1;
+          e.res_push = 1;
+          e.win_pos = k;
+          p.exec(e);
+        end
+        e = exec_blank();
+        e.win_adv_a = 1;
+        e.win_adv_b = 1;
+        p.exec(e);
+      end
+    end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  task automatic test_queues();
+    vpa_program code;
+    int unsigned registers[16];
+    window_t w;
+    int product;
+
+    code = new();
+    queue_program(code);
+    load_program(code);
+    foreach (registers[r])
+      registers[r] = 0;
+    foreach (w[lane, column])
+      w[lane][column] = 0;
+    expect_clear(8, QUEUE_RESULTS, 16);
+    for (int t = 0; t < 8; t++) begin
+      registers[2] = queue_operand(t);
+      registers[3] = QUEUE_FACTOR;
+      product = datapath_value(queue_multiply_context(), exec_blank(), registers, w);
+      repeat (2)
+        expected[t].push_back(product);
+      for (int i = 0; i < 2; i++)
+        for (int word = 0; word < 3; word++)
+          for (int k = 0; k < 8; k++)
+            expected[t].push_back((word < 2) ? (16 * t + 3 + queue_immediate(word, k)) & 8'hFF : 0);
+    end
+    run_pushes(QUEUE_RESULTS);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2413,6 +2652,8 @@ module vpa_array_tb;
     frame_loaded = 0;
     monitor_on = 0;
     axil_abort = 0;
+    loading = 0;
+    forget_microcode();
     check_core_ready = 0;
     check_ctl_ready = 0;
     core_edges_after = 0;

@@ -282,6 +282,33 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_y [expr {$core_margin + floor(($core_height - $sram_height) / 0.27) * 0.27}]
 place_macro -macro_name [get_full_name $sram] -location [list $core_margin $sram_y] -orientation MY
 
+# Cells are kept off a strip beside the pin edge and below it, where the
+# store's 139 M4 pins meet the column's logic. The rows are cut there before
+# the taps, which then end them with end caps. A placement blockage would
+# not cut the rows, and global placement counted it in every fence region.
+set sram_box  [[$block findInst [get_full_name $sram]] getBBox]
+set keepout_x [expr {[$sram_box xMax] + round(($macro_halo + $sram_keepout) * $dbu)}]
+set keepout_y [expr {[$sram_box yMin] - round(($macro_halo + $sram_keepout) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $keepout_y || [$box xMin] >= $keepout_x} {
+    continue
+  }
+  set site    [$row getSite]
+  set pitch   [$row getSpacing]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set x_min   [$box xMin]
+  set x_max   [$box xMax]
+  set y       [$box yMin]
+  odb::dbRow_destroy $row
+  set x_start [expr {$x_min + int(ceil(double($keepout_x - $x_min) / $pitch)) * $pitch}]
+  set sites   [expr {($x_max - $x_start) / $pitch}]
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x_start $y $orient HORIZONTAL $sites $pitch
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================

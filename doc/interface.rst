@@ -285,8 +285,9 @@ from the input beat and sends at most one word a cycle to the tile of its
 current strip. To a tile in broadcast mode it sends a word only in the same
 cycle as a micro-op that leaves the tile's line-store port free, which is
 an EXEC with ``lsw_slot`` (bit 16) set or a micro-op of any other kind.
-To a tile whose ``sts_busy`` is high it sends only while that tile's
-``lsw_ready`` is high. The input stream is held while a lane's buffer cannot
+It sends to a tile only if, in the cycle before, that tile's ``sts_busy``
+was low or its ``lsw_ready`` was high, because the top registers both before
+its lanes use them. The input stream is held while a lane's buffer cannot
 take two more words. The splitter takes beats only while ``STATUS.RUN`` is
 1, so a frame sent before START waits for it. Bytes of a word that lie past
 the end of the row carry the unused pixels of the row's last beat, or zero
@@ -361,7 +362,7 @@ is the FIFO depth.
 6.2 Line-store writes
 ---------------------
 
-Words from the top pass the tile input register and enter a 6-entry write
+Words from the top pass the tile input register and enter a 7-entry write
 FIFO in the tile one cycle after the ports. The head of the FIFO is written
 into the line store in a cycle in which the micro-op in ``S1`` leaves the
 port free, which is the case for an EXEC whose line-store operation is 0,
@@ -372,7 +373,8 @@ the tile's line-store entry in table mode (Gondar-VPA specification, section
 0) use the port, so a top word waits in the FIFO through them.
 
 ``lsw_ready`` is registered and is high only while the FIFO is empty after
-the edge. Up to 6 words can be in flight between that register and the
+the edge. The top registers it once more before its write lanes use it,
+and up to 7 words can be in flight between the tile's register and the
 FIFO, so they always fit. In broadcast mode a word sent with a micro-op that
 leaves the port free is written when that micro-op is in ``S1``, two cycles
 after the ports, and the FIFO holds at most that word. A word written with
@@ -388,6 +390,11 @@ registered and high while 16 or more results are held; the top then raises
 of micro-ops already in the pipeline and those issued during the hold's round
 trip. A push to a full FIFO is lost and
 sets the tile's error flag.
+
+The top drives ``res_ready`` from a register. It is high while the
+collector's two-entry input stage for the tile can take a result popped in
+that cycle, whatever ``res_valid`` is, and it stays high while the tile
+delivers one result a cycle and the collector keeps up.
 
 7. Micro-ops
 ============

@@ -80,10 +80,13 @@ Sequencer        256x64 microcode SRAM, program counter, two levels of
 Distribution     Pipeline registers that carry micro-ops and line-store
                  writes to every tile with equal depth, so that broadcast
                  tiles stay in lockstep: a broadcast register beside the
-                 sequencer and one register beside each tile.
-Collector        Takes each tile's results, packs them into 128-bit beats
-                 of one strip tagged by ``tdest``, and drives ``m_axis``
-                 through a registered skid buffer. Raises a registered hold
+                 sequencer and one register beside each tile. The registers
+                 beside a tile take their own copy of the core reset, which
+                 also resets the tile.
+Collector        Takes each tile's results into a two-entry input stage,
+                 packs them into 128-bit beats of one strip tagged by
+                 ``tdest``, and drives ``m_axis`` through a pick register
+                 and a registered skid buffer. Raises a registered hold
                  that stops all issue when any result FIFO nears full.
 Control slave    AXI4-Lite slave and registers on ``ctl_clk``.
 Wrappers         SRAM, clock-gate and reset-synchronizer wrappers, one
@@ -121,7 +124,7 @@ Compare-and-sort Row-sorted 3x3 median, directional suppression, 3x3 local
 Router           Eight transmit paths, 6 words on n and s and 1 on the other
                  six directions, and eight receive FIFOs of ``LINK_DEPTH``
                  x 32 bits
-Line store       256x64 SRAM, a 6-entry write FIFO, six window lanes in two
+Line store       256x64 SRAM, a 7-entry write FIFO, six window lanes in two
                  windows of 8-bit or 4-bit elements, and two pack
                  destinations that write through into window lanes
 Result port      32-entry result FIFO, one result of up to 16 bits a cycle
@@ -1076,13 +1079,69 @@ Link outputs and ``rx_stop``    80%, 754 ps  20%, 189 ps  hop, section 8.2
 arrives, because it pops the head of the result FIFO and so decides the
 next ``res_valid``, ``res_data`` and ``res_afull``. It gets 40% inside the
 tile, and the top's collector must deliver it at the tile pin within 60% of
-the period.
+the period. The collector drives it straight from the ready register of its
+input stage for that tile, so the 60% holds only the register's clock to
+output and the wire from the control column.
 
 The register of ``rst_n`` at the tile pin adds one cycle of reset latency,
 so a tile leaves reset one cycle after the top's registered reset. The
 register of the line-store write inputs adds one cycle of write latency, so
 a word enters the write FIFO one cycle after the ports, and one more word
 can be in flight behind ``lsw_ready`` (section 10.4).
+
+8.4 Paths across the top
+------------------------
+
+The control column and the registers fenced beside each tile are up to
+about 550 um apart, and a repeated wire over that distance takes 350 to
+500 ps. A path may therefore cross between the column and a fence or a tile
+only once in a cycle, and only shallow logic may stand after the crossing.
+Every crossing starts and ends at a register. The crossings are listed in
+the following table.
+
+======================== ============================== ==============================
+Signal                   Launched by                    Captured by
+======================== ============================== ==============================
+Micro-op                 broadcast register, column     micro-op register, fence
+Line-store write word    lane stage, column             write register, fence, which
+                                                        loads whenever a lane stages
+                                                        a word for its tile
+Line-store write valid   lane stage, broadcast          ``lsw_valid`` register, fence
+                         register and tile status
+                         registers, through the lanes'
+                         slot choice
+``rst_n`` of the fence   core reset synchronizer,       reset copy, fence
+                         column
+``rst_n`` of the tile    reset copy, fence              tile pin register
+``lsw_ready``,           tile                           column register of the
+``sts_busy``                                            blocked tiles, and of
+                                                        ``sts_busy``
+``sts_err``,             tile                           column registers
+``sts_row_done``
+``res_valid``,           tile                           collector input stage,
+``res_data``                                            column
+``res_ready``            collector input stage, column  tile, in the same cycle
+                                                        (section 8.3)
+``res_afull``            tile                           collector hold register
+``uop_hold``             collector hold register        tile pin register
+======================== ============================== ==============================
+
+The lanes' slot choice is the only logic ahead of a crossing. The broadcast
+register carries a decoded flag for an EXEC that takes the port, the column
+keeps a registered flag for each tile in loop mode whose write FIFO is not
+empty, and each lane keeps its staged word's tile one-hot, so the choice is
+a few gate levels from registers.
+
+Each register on the column side adds one cycle to its path. The registered
+``lsw_ready`` adds a word in flight to the write FIFO (section 10.4). The
+registered ``sts_row_done`` delays the count of rows written by one cycle,
+which only delays a waiting EXEC, and the writes of a row end well before its
+wait (section 10.3). The collector's input stage delays each result by one
+cycle and, with two entries, still takes one result a cycle. The fence's reset
+copy keeps the column's reset net off the fence's data and clock-gate paths.
+The fence registers therefore leave reset one cycle after the column, on the
+edge on which the tile's pin register of ``rst_n`` rises, and no control
+output depends on them before the first START.
 
 9. Throughput
 =============
@@ -1404,7 +1463,8 @@ Total                                                    12
 
 Twelve of the 16 free entries are used, so 4 remain. Loop-mode issue stops
 one cycle after ``uop_hold`` reaches the tile, which is no later than the
-sequencer stops.
+sequencer stops. The collector's input stage holds at most two results that
+have already left the FIFO, so it does not change this count.
 
 10.3 Write buffers
 ------------------
@@ -1441,11 +1501,15 @@ free slot it takes, one marked with ``lsw_slot`` or of another kind. It
 passes the input register and the write FIFO and is written when that
 micro-op is in S1, so the FIFO never holds more than one word. In loop mode
 the top cannot see the tile's free slots. ``lsw_ready`` is registered and
-high only while the FIFO is empty after the edge, and up to 6 words can be
-in flight between that register and the FIFO, one of them in the tile's
-input register (section 8.3). The FIFO is built with 6 entries. With a 3x3
-loop that frees 5 slots in 8, the tile then takes about 6 words in every 16
-cycles, three times the one word a group that a row needs.
+high only while the FIFO is empty after the edge. The top takes it into a
+second register in the control column before the write lanes use it
+(section 8.4), so the lanes see the FIFO's first word one cycle later than
+the tile's register shows it, and one more word can be sent in that cycle.
+Up to 7 words can then be in flight between the tile's register and the
+FIFO, one of them in the tile's input register (section 8.3). The FIFO is
+built with 7 entries. With a 3x3 loop that frees 5 slots in 8, the tile then
+takes about 6 words in every 16 cycles, three times the one word a group
+that a row needs.
 
 10.5 Stores of the revised tile
 -------------------------------
@@ -1466,7 +1530,7 @@ and diagonals          register                     an e or w link, and the rece
                                                     both. The diagonals carry no pair traffic.
                                                     A loop-mode stream on these directions
                                                     passes 1 word in 8 cycles (section 2.6)
-Write FIFO             6 entries of 73 bits         Section 10.4
+Write FIFO             7 entries of 73 bits         Section 10.4
 Contexts               4 of 11 words                Two behaviours a tile in each pair graph
                                                     give four combinations, one index each
                                                     (graph datasheet, sections 6.2 and 7.2).

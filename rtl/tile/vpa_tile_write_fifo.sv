@@ -1,5 +1,5 @@
 // ============================================================================
-// vpa_tile_write_fifo.sv  Line-store write FIFO, 6 entries
+// vpa_tile_write_fifo.sv  Line-store write FIFO, 7 entries
 // ============================================================================
 
 module vpa_tile_write_fifo (
@@ -18,7 +18,7 @@ module vpa_tile_write_fifo (
   output logic        ready
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   logic [DEPTH-1:0][72:0] entries;
   logic [2:0]             write_pointer;
@@ -29,7 +29,7 @@ module vpa_tile_write_fifo (
   logic                   read;
 
   // A word arriving at a full FIFO is dropped. lsw_ready is high only while
-  // the FIFO is empty, which leaves room for the six words in flight.
+  // the FIFO is empty, which leaves room for the seven words in flight.
   assign write     = push & (count != 3'(DEPTH));
   assign read      = pop & not_empty;
   assign not_empty = (count != 3'd0);

@@ -81,19 +81,6 @@ module vpa_array (
     .rst_out_n (core_ready_control)
   );
 
-  // One reset register per tile. Synthesis would merge the eight equal
-  // flops into one, so each is kept and placed next to its tile.
-  for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        tile_rst_n[tile] <= 1'b0;
-      end else begin
-        tile_rst_n[tile] <= 1'b1;
-      end
-    end
-  end
-
   // ==========================================================================
   // Control domain
   // ==========================================================================
@@ -320,49 +307,48 @@ module vpa_array (
 
   logic [7:0] tile_lsw_ready;
   logic [7:0] tile_row_done;
+  logic [7:0] lsw_blocked;
+  logic [1:0] lane_staged;
+  logic [7:0] row_done_held;
 
   logic        issue_valid;
   logic [63:0] issue_data;
   logic        issue_load;
   logic [2:0]  issue_address;
   logic [7:0]  issue_select;
-  logic        broadcast_valid;
-  logic [63:0] broadcast_data;
-  logic        broadcast_load;
+  logic        broadcast_port_used;
   logic [7:0]  broadcast_select;
 
   vpa_strip_splitter #(
     .BUFFER_DEPTH (38)
   ) u_strip_splitter (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
-    .frame_start        (frame_start),
-    .running            (running),
-    .out_row            (out_row),
-    .frame_beats        (frame_beats),
-    .frame_strips       (frame_strips),
-    .frame_first_end    (frame_first_end),
-    .frame_offset       (frame_offset),
-    .frame_words        (frame_words),
-    .frame_raw_base     (frame_raw_base),
-    .frame_raw_stride   (frame_raw_stride),
-    .frame_raw_rows     (frame_raw_rows),
-    .frame_strip_tile   (frame_strip_tile),
-    .beat_valid         (beat_valid),
-    .beat_data          (beat_packed[127:0]),
-    .beat_last          (beat_packed[128]),
-    .beat_user          (beat_packed[129]),
-    .beat_taken         (beat_taken),
-    .broadcast_valid    (broadcast_valid),
-    .broadcast_data     (broadcast_data),
-    .broadcast_load     (broadcast_load),
-    .broadcast_select   (broadcast_select),
-    .tile_busy          (tile_busy),
-    .tile_ready         (tile_lsw_ready),
-    .lane_valid         (lane_valid),
-    .lane_word          (lane_word),
-    .frame_error        (frame_error)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .frame_start          (frame_start),
+    .running              (running),
+    .out_row              (out_row),
+    .frame_beats          (frame_beats),
+    .frame_strips         (frame_strips),
+    .frame_first_end      (frame_first_end),
+    .frame_offset         (frame_offset),
+    .frame_words          (frame_words),
+    .frame_raw_base       (frame_raw_base),
+    .frame_raw_stride     (frame_raw_stride),
+    .frame_raw_rows       (frame_raw_rows),
+    .frame_strip_tile     (frame_strip_tile),
+    .beat_valid           (beat_valid),
+    .beat_data            (beat_packed[127:0]),
+    .beat_last            (beat_packed[128]),
+    .beat_user            (beat_packed[129]),
+    .beat_taken           (beat_taken),
+    .broadcast_port_used  (broadcast_port_used),
+    .broadcast_select     (broadcast_select),
+    .tile_blocked         (lsw_blocked),
+    .lane_staged          (lane_staged),
+    .lane_valid           (lane_valid),
+    .lane_word            (lane_word),
+    .frame_error          (frame_error)
   );
 
   vpa_row_tracker u_row_tracker (
@@ -370,7 +356,7 @@ module vpa_array (
     .rst_n        (core_rst_n),
     .frame_start  (frame_start),
     .fed_tiles    (frame_fed_tiles),
-    .row_done     (tile_row_done),
+    .row_done     (row_done_held),
     .rows_written (rows_written)
   );
 
@@ -439,10 +425,9 @@ module vpa_array (
     .issue_load    (issue_load),
     .issue_address (issue_address),
     .issue_select     (issue_select),
-    .broadcast_valid  (broadcast_valid),
-    .broadcast_data   (broadcast_data),
-    .broadcast_load   (broadcast_load),
+    .broadcast_port_used (broadcast_port_used),
     .broadcast_select (broadcast_select),
+    .lane_staged      (lane_staged),
     .lane_valid       (lane_valid),
     .lane_word     (lane_word),
     .uop_valid     (uop_valid),
@@ -453,7 +438,8 @@ module vpa_array (
     .lsw_valid     (lsw_valid),
     .lsw_addr      (lsw_addr),
     .lsw_data      (lsw_data),
-    .lsw_last      (lsw_last)
+    .lsw_last      (lsw_last),
+    .tile_rst_n    (tile_rst_n)
   );
 
   // ==========================================================================
@@ -492,14 +478,20 @@ module vpa_array (
 
   assign m_axis_tvalid = result_valid & rst_n;
 
-  // Tile status towards the sequencer and the control registers
+  // Tile status towards the column's logic. Every tile output is taken
+  // into a register here before any logic uses it, so that no path crosses
+  // the array twice in one cycle.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      tile_busy  <= '0;
-      link_error <= 1'b0;
+      tile_busy      <= '0;
+      link_error     <= 1'b0;
+      lsw_blocked    <= '0;
+      row_done_held  <= '0;
     end else begin
-      tile_busy  <= tile_sts_busy;
-      link_error <= |tile_sts_err;
+      tile_busy      <= tile_sts_busy;
+      link_error     <= |tile_sts_err;
+      lsw_blocked    <= tile_sts_busy & ~tile_lsw_ready;
+      row_done_held  <= tile_row_done;
     end
   end
 

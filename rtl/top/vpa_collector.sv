@@ -39,8 +39,10 @@ module vpa_collector (
   logic [2:0]   pointer;
   logic [2:0]   choice;
   logic         chosen;
+  logic         pick_free;
+  logic         pick_valid;
+  logic [132:0] pick_data;
   logic         skid_ready;
-  logic [132:0] skid_in;
   logic [132:0] skid_out;
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_packer
@@ -75,34 +77,47 @@ module vpa_collector (
     end
   end
 
+  // The chosen beat waits in a pick register ahead of the output skid
+  // buffer, so that the round-robin choice and its 133-bit select end at a
+  // register of their own
+  assign pick_free = !pick_valid | skid_ready;
+
   always_comb begin
     beat_taken = '0;
-    if (chosen && skid_ready) begin
+    if (chosen && pick_free) begin
       beat_taken[choice] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-      hold    <= 1'b0;
+      pointer    <= '0;
+      hold       <= 1'b0;
+      pick_valid <= 1'b0;
     end else begin
-      if (chosen && skid_ready) begin
+      if (chosen && pick_free) begin
         pointer <= choice + 3'd1;
+      end
+      if (pick_free) begin
+        pick_valid <= chosen;
       end
       hold <= |(res_afull & frame_result_tiles);
     end
   end
 
-  assign skid_in = {frame_result_strip[3*choice +: 3], beat_first[choice], beat_last[choice], beat_data[choice]};
+  always_ff @(posedge clk) begin
+    if (chosen && pick_free) begin
+      pick_data <= {frame_result_strip[3*choice +: 3], beat_first[choice], beat_last[choice], beat_data[choice]};
+    end
+  end
 
   vpa_skid_buffer #(
     .WIDTH (133)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (chosen),
-    .in_data   (skid_in),
+    .in_valid  (pick_valid),
+    .in_data   (pick_data),
     .in_ready  (skid_ready),
     .out_valid (out_valid),
     .out_data  (skid_out),

@@ -15,12 +15,11 @@ module vpa_distribution (
   input  logic [7:0]  issue_select,
 
   // Broadcast register, towards the write lanes
-  output logic        broadcast_valid,
-  output logic [63:0] broadcast_data,
-  output logic        broadcast_load,
+  output logic        broadcast_port_used,
   output logic [7:0]  broadcast_select,
 
   // Write lanes
+  input  logic [1:0]  lane_staged,
   input  logic [1:0]  lane_valid,
   input  logic [75:0] lane_word [2],
 
@@ -33,7 +32,8 @@ module vpa_distribution (
   output logic [7:0]  lsw_valid,
   output logic [7:0]  lsw_addr [8],
   output logic [63:0] lsw_data [8],
-  output logic [7:0]  lsw_last
+  output logic [7:0]  lsw_last,
+  output logic [7:0]  tile_rst_n
 );
 
   // ==========================================================================
@@ -43,16 +43,24 @@ module vpa_distribution (
   // The micro-op is registered once beside the sequencer, so that the wire
   // across the array starts at a flop and the tile registers' gates open
   // from a register. The write lanes pick their free slots from this stage.
-  logic       broadcast_clk;
-  logic [2:0] broadcast_address;
+  logic        broadcast_clk;
+  logic        broadcast_valid;
+  logic [63:0] broadcast_data;
+  logic        broadcast_load;
+  logic [2:0]  broadcast_address;
 
+  // An EXEC without lsw_slot takes the line-store port of every selected
+  // tile. It is decoded here, before the register, so that the lanes' slot
+  // choice starts from one flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      broadcast_valid  <= 1'b0;
-      broadcast_select <= '0;
+      broadcast_valid     <= 1'b0;
+      broadcast_select    <= '0;
+      broadcast_port_used <= 1'b0;
     end else begin
-      broadcast_valid  <= issue_valid;
-      broadcast_select <= issue_select;
+      broadcast_valid     <= issue_valid;
+      broadcast_select    <= issue_select;
+      broadcast_port_used <= issue_valid & !issue_load & (issue_data[63:60] == 4'h1) & !issue_data[16];
     end
   end
 
@@ -83,6 +91,7 @@ module vpa_distribution (
   // the array once, between the broadcast register and these registers, and
   // every tile sees the same depth.
   for (genvar tile = 0; tile < 8; tile++) begin : g_uop
+    logic        reset_n;
     logic        uop_clk;
     logic        valid;
     logic        select;
@@ -90,8 +99,16 @@ module vpa_distribution (
     logic        load;
     logic [2:0]  address;
 
+    // Each fence takes its own copy of the core reset, which also resets
+    // its tile. The long reset net then ends at this flop and stays off
+    // the fence's data and gate-enable paths, and the fence's registers
+    // leave reset one cycle after the control column.
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      reset_n <= rst_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
         valid  <= 1'b0;
         select <= 1'b0;
       end else begin
@@ -103,13 +120,13 @@ module vpa_distribution (
     // Micro-op fields change only with a valid micro-op
     (* keep *) vpa_clock_gate u_uop_gate (
       .clk       (clk),
-      .enable    (broadcast_valid | !rst_n),
+      .enable    (broadcast_valid | !reset_n),
       .scan_en   (scan_en),
       .gated_clk (uop_clk)
     );
 
     (* keep *) always_ff @(posedge uop_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         data    <= '0;
         load    <= 1'b0;
         address <= '0;
@@ -120,45 +137,53 @@ module vpa_distribution (
       end
     end
 
-    assign uop_valid[tile] = valid;
-    assign uop_sel[tile]   = select;
-    assign uop_data[tile]  = data;
-    assign uop_load[tile]  = load;
-    assign uop_addr[tile]  = address;
+    assign tile_rst_n[tile] = reset_n;
+    assign uop_valid[tile]  = valid;
+    assign uop_sel[tile]    = select;
+    assign uop_data[tile]   = data;
+    assign uop_load[tile]   = load;
+    assign uop_addr[tile]   = address;
   end
 
-  // Each tile takes its word from the lane that serves its strip
+  // Each tile takes its word from the lane that serves its strip. The word
+  // fields load whenever a lane holds a staged word for this tile, sent or
+  // not, so that only lsw_valid waits for the lanes' slot choice after its
+  // crossing. A tile's strips all have one parity, so at most one lane
+  // stages words for it.
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile
-    logic [1:0]  match;
+    logic [1:0]  here;
+    logic [1:0]  staged;
     logic        write_clk;
     logic        last;
     logic [7:0]  address;
     logic [63:0] data;
 
-    assign match[0] = lane_valid[0] & (lane_word[0][75:73] == 3'(tile));
-    assign match[1] = lane_valid[1] & (lane_word[1][75:73] == 3'(tile));
+    assign here[0]   = lane_word[0][75:73] == 3'(tile);
+    assign here[1]   = lane_word[1][75:73] == 3'(tile);
+    assign staged[0] = lane_staged[0] & here[0];
+    assign staged[1] = lane_staged[1] & here[1];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!tile_rst_n[tile]) begin
         lsw_valid[tile] <= 1'b0;
       end else begin
-        lsw_valid[tile] <= |match;
+        lsw_valid[tile] <= (lane_valid[0] & here[0]) | (lane_valid[1] & here[1]);
       end
     end
 
     vpa_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    ((|match) | !rst_n),
+      .enable    ((|staged) | !tile_rst_n[tile]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
 
     always_ff @(posedge write_clk) begin
-      if (!rst_n) begin
+      if (!tile_rst_n[tile]) begin
         last    <= 1'b0;
         address <= '0;
         data    <= '0;
-      end else if (match[0]) begin
+      end else if (staged[0]) begin
         last    <= lane_word[0][72];
         address <= lane_word[0][71:64];
         data    <= lane_word[0][63:0];

@@ -24,6 +24,14 @@ module vpa_result_packer (
   input  logic         beat_taken
 );
 
+  logic         arrive;
+  logic [1:0]   held;
+  logic [1:0]   held_next;
+  logic         head_valid;
+  logic [15:0]  head_data;
+  logic [15:0]  second_data;
+  logic         accept;
+
   logic [127:0] gather;
   logic [127:0] gather_written;
   logic [3:0]   fill;
@@ -41,7 +49,46 @@ module vpa_result_packer (
   logic         gather_clk;
   logic         beat_clk;
 
-  assign take      = res_ready & res_valid;
+  // ==========================================================================
+  // Input stage
+  // ==========================================================================
+
+  // The tile's result crosses the array into a two-entry stage here, so
+  // that the packing logic starts from a register. res_ready is high only
+  // while the stage will have room for a result popped in this cycle,
+  // whatever the packer takes, and two entries keep one result a cycle.
+  assign arrive     = res_valid & res_ready;
+  assign head_valid = held != 2'd0;
+  assign take       = accept & head_valid;
+  assign held_next  = held + 2'(arrive) - 2'(take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held      <= '0;
+      res_ready <= 1'b0;
+    end else begin
+      held      <= held_next;
+      res_ready <= used & (held_next <= 2'd1);
+    end
+  end
+
+  // The entries load the pins whenever the entry is free after this edge,
+  // so the tile's result reaches no select
+  always_ff @(posedge clk) begin
+    if ((held == 2'd0) || ((held == 2'd1) && take)) begin
+      head_data <= res_data;
+    end else if (take) begin
+      head_data <= second_data;
+    end
+    if (((held == 2'd1) && !take) || ((held == 2'd2) && take)) begin
+      second_data <= res_data;
+    end
+  end
+
+  // ==========================================================================
+  // Packing
+  // ==========================================================================
+
   assign last_lane = res_format ? 4'd7 : 4'd15;
   assign row_end   = column == (out_width - 10'd1);
   assign beat_end  = (fill == last_lane) | row_end;
@@ -53,12 +100,12 @@ module vpa_result_packer (
     gather_written = gather;
     for (int lane = 0; lane < 8; lane++) begin
       if (res_format && (fill[2:0] == 3'(lane))) begin
-        gather_written[16*lane +: 16] = res_data;
+        gather_written[16*lane +: 16] = head_data;
       end
     end
     for (int lane = 0; lane < 16; lane++) begin
       if (!res_format && (fill == 4'(lane))) begin
-        gather_written[8*lane +: 8] = res_data[7:0];
+        gather_written[8*lane +: 8] = head_data[7:0];
       end
     end
   end
@@ -89,12 +136,12 @@ module vpa_result_packer (
       column        <= '0;
       first_pending <= 1'b1;
       beat_valid    <= 1'b0;
-      res_ready     <= 1'b0;
+      accept        <= 1'b0;
     end else begin
       fill       <= fill_next;
       column     <= column_next;
       beat_valid <= beat_valid_next;
-      res_ready  <= used & (!completes_next | !beat_valid_next);
+      accept     <= !completes_next | !beat_valid_next;
       if (frame_start) begin
         first_pending <= 1'b1;
       end else if (take && beat_end) begin

@@ -31,14 +31,12 @@ module vpa_strip_splitter #(
   output logic        beat_taken,
 
   // Micro-op in the broadcast register, for the tiles' free line-store slots
-  input  logic        broadcast_valid,
-  input  logic [63:0] broadcast_data,
-  input  logic        broadcast_load,
+  input  logic        broadcast_port_used,
   input  logic [7:0]  broadcast_select,
-  input  logic [7:0]  tile_busy,
 
   // Write lanes, tile-facing side
-  input  logic [7:0]  tile_ready,
+  input  logic [7:0]  tile_blocked,
+  output logic [1:0]  lane_staged,
   output logic [1:0]  lane_valid,
   output logic [75:0] lane_word [2],
   output logic        frame_error
@@ -73,14 +71,11 @@ module vpa_strip_splitter #(
 
   // A tile's port is taken by an EXEC that it executes unless the program
   // marks the EXEC with lsw_slot. Every other kind, a loop-buffer word and
-  // an idle cycle leave it free.
-  logic [7:0] port_free;
+  // an idle cycle leave it free. A tile in loop mode takes words only while
+  // its write FIFO is empty (tile_blocked low).
   logic [7:0] slot_open;
 
-  assign port_free = ~({8{broadcast_valid & !broadcast_load & (broadcast_data[63:60] == 4'h1) & !broadcast_data[16]}} & broadcast_select);
-
-  // A tile in loop mode takes words only while its write FIFO is empty
-  assign slot_open = port_free & (tile_ready | ~tile_busy);
+  assign slot_open = ~({8{broadcast_port_used}} & broadcast_select) & ~tile_blocked;
 
   // The cycle of START clears the counters, so no beat is taken in it
   assign accepting = running & !frame_start;
@@ -150,6 +145,7 @@ module vpa_strip_splitter #(
       .frame_offset       (frame_offset),
       .beat_valid         (lane_go),
       .beat_last          (beat_last),
+      .beat_taken         (beat_taken),
       .beat_index         (beat_index),
       .octet_previous     (octet_previous),
       .octet_low          (beat_data[63:0]),
@@ -208,10 +204,14 @@ module vpa_strip_splitter #(
 
     // The staged word goes to its tile together with a micro-op that leaves
     // the tile's port free, so that the tile writes it when that micro-op is
-    // in S1. The buffer refills the stage in the same cycle.
-    assign send[lane] = staged[lane] & slot_open[lane_word[lane][75:73]];
+    // in S1. The buffer refills the stage in the same cycle. The word's tile
+    // is also kept one-hot, so that the choice is a single AND-OR.
+    logic [7:0] target;
+
+    assign send[lane] = staged[lane] & (|(target & slot_open));
     assign pop[lane]  = head_valid[lane] & (!staged[lane] | send[lane]);
-    assign lane_valid[lane] = send[lane];
+    assign lane_valid[lane]  = send[lane];
+    assign lane_staged[lane] = staged[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
@@ -236,9 +236,11 @@ module vpa_strip_splitter #(
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
         staged[lane]    <= 1'b0;
+        target          <= 8'd1;
         lane_word[lane] <= '0;
       end else if (pop[lane]) begin
         staged[lane]    <= 1'b1;
+        target          <= 8'd1 << head_tile;
         lane_word[lane] <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
       end else if (send[lane]) begin
         staged[lane]    <= 1'b0;

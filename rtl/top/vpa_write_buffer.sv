@@ -67,8 +67,8 @@ module vpa_write_buffer #(
   assign bank_data[0] = write_pointer[0] ? data_second : data_first;
   assign bank_data[1] = write_pointer[0] ? data_first : data_second;
 
-  // One clock gate per entry; the gate is open in reset so that the
-  // synchronous reset reaches the entry
+  // One clock gate per entry. The entries have no reset, which keeps the
+  // core reset net off their gates, and are read only below the count.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic write_first;
     logic write_second;
@@ -80,17 +80,13 @@ module vpa_write_buffer #(
 
     vpa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_first | write_second | !rst_n),
+      .enable    (write_first | write_second),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= bank_data[index % 2];
-      end
+      value <= bank_data[index % 2];
     end
 
     assign entry[index] = value;

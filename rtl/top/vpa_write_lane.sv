@@ -18,6 +18,7 @@ module vpa_write_lane #(
   // Current beat
   input  logic        beat_valid,
   input  logic        beat_last,
+  input  logic        beat_taken,
   input  logic [8:0]  beat_index,
   input  logic [63:0] octet_previous,
   input  logic [63:0] octet_low,
@@ -33,17 +34,15 @@ module vpa_write_lane #(
   output logic        lane_done
 );
 
-  logic [3:0]  strip;
-  logic [10:0] end_octet;
-  logic [2:0]  offset;
-  logic [10:0] next_end_octet;
-  logic [2:0]  next_offset;
-  logic [6:0]  words_left;
-  logic        active;
-  logic        next_active;
+  logic [3:0]         strip;
+  logic signed [11:0] lead;
+  logic [2:0]         offset;
+  logic signed [11:0] next_lead;
+  logic [2:0]         next_offset;
+  logic [6:0]         words_left;
+  logic               active;
+  logic               next_active;
 
-  logic [10:0] octet_limit;
-  logic [10:0] octet_even;
   logic        fits_first;
   logic        fits_second;
   logic        more_words;
@@ -53,14 +52,20 @@ module vpa_write_lane #(
   logic [2:0]  offset_after;
 
   // Octet n holds input columns 8n to 8n+7. Word k of a strip ends in octet
-  // ceil(start/8) + k and is taken in the beat that holds that octet. The
-  // end octet is kept as a count, so no adder sits before the compares.
-  assign octet_limit = {1'b0, beat_index, 1'b1};
-  assign octet_even  = {1'b0, beat_index, 1'b0};
+  // ceil(start/8) + k and is taken in the beat that holds octets 2b and
+  // 2b+1 (beat index b). The lane keeps the lead of the end octet over 2b
+  // rather than the octet itself, and the beat decode of the lead is
+  // registered with it, so that neither beat_index nor a compare stands
+  // before the beat's push and release. The next strip's end octet is kept
+  // the same way.
+  logic       lead_fits_first;
+  logic       lead_fits_second;
+  logic [3:0] lead_place;
+  logic       next_lead_later;
 
   // Words of this strip that the beat completes
-  assign fits_first     = beat_last | (end_octet <= octet_limit);
-  assign fits_second    = beat_last | (end_octet < octet_limit);
+  assign fits_first     = beat_last | lead_fits_first;
+  assign fits_second    = beat_last | lead_fits_second;
   assign more_words     = words_left != 7'd1;
   assign push_first     = beat_valid & buffer_room & active & fits_first;
   assign push_second    = push_first & more_words & fits_second;
@@ -75,7 +80,7 @@ module vpa_write_lane #(
     end else if (!push_first) begin
       lane_done = 1'b0;
     end else if (strip_finished) begin
-      lane_done = !next_active | (!beat_last & (next_end_octet > octet_limit));
+      lane_done = !next_active | (!beat_last & next_lead_later);
     end else begin
       lane_done = !beat_last;
     end
@@ -89,11 +94,11 @@ module vpa_write_lane #(
   logic [3:0] place_first;
   logic [3:0] place_second;
 
-  assign place_first[0]  = end_octet == octet_even;
-  assign place_first[1]  = end_octet == octet_limit;
-  assign place_first[2]  = end_octet == (octet_even + 11'd2);
+  assign place_first[0]  = lead_place[0];
+  assign place_first[1]  = lead_place[1];
+  assign place_first[2]  = lead_place[2];
   assign place_first[3]  = 1'b0;
-  assign place_second[0] = (end_octet + 11'd1) == octet_even;
+  assign place_second[0] = lead_place[3];
   assign place_second[1] = place_first[0];
   assign place_second[2] = place_first[1];
   assign place_second[3] = 1'b0;
@@ -132,37 +137,106 @@ module vpa_write_lane #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip          <= '0;
-      end_octet      <= '0;
-      offset         <= '0;
-      next_end_octet <= '0;
-      next_offset    <= '0;
-      words_left     <= '0;
-      active         <= 1'b0;
-      next_active    <= 1'b0;
+      strip       <= '0;
+      offset      <= '0;
+      next_offset <= '0;
+      words_left  <= '0;
+      active      <= 1'b0;
+      next_active <= 1'b0;
     end else if (restart) begin
-      strip          <= 4'(PARITY);
-      end_octet      <= frame_first_end[PARITY];
-      offset         <= frame_offset[PARITY];
-      next_end_octet <= frame_first_end[PARITY + 2];
-      next_offset    <= frame_offset[PARITY + 2];
-      words_left     <= frame_words;
-      active         <= 4'(PARITY) < frame_strips;
-      next_active    <= 4'(PARITY + 2) < frame_strips;
+      strip       <= 4'(PARITY);
+      offset      <= frame_offset[PARITY];
+      next_offset <= frame_offset[PARITY + 2];
+      words_left  <= frame_words;
+      active      <= 4'(PARITY) < frame_strips;
+      next_active <= 4'(PARITY + 2) < frame_strips;
     end else if (push_first) begin
       if (strip_finished) begin
-        strip          <= strip + 4'd2;
-        end_octet      <= next_end_octet;
-        offset         <= next_offset;
-        next_end_octet <= end_after;
-        next_offset    <= offset_after;
-        words_left     <= frame_words;
-        active         <= next_active;
-        next_active    <= strip_after < frame_strips;
+        strip       <= strip + 4'd2;
+        offset      <= next_offset;
+        next_offset <= offset_after;
+        words_left  <= frame_words;
+        active      <= next_active;
+        next_active <= strip_after < frame_strips;
       end else begin
-        end_octet  <= end_octet + 11'(push_first) + 11'(push_second);
         words_left <= words_left - 7'(push_first) - 7'(push_second);
       end
+    end
+  end
+
+  // End-octet leads after the pushes of this beat
+  logic signed [11:0] lead_pushed;
+  logic signed [11:0] next_lead_pushed;
+  logic signed [11:0] twice_beat;
+
+  assign twice_beat = 12'({beat_index, 1'b0});
+
+  always_comb begin
+    lead_pushed      = lead;
+    next_lead_pushed = next_lead;
+    if (strip_finished) begin
+      lead_pushed      = next_lead;
+      next_lead_pushed = 12'(end_after) - twice_beat;
+    end else if (push_first) begin
+      lead_pushed = lead + 12'(push_first) + 12'(push_second);
+    end
+  end
+
+  // Decode of a lead that a taken beat lowers by step: fits first, fits
+  // second, places 0, 1, 2 and -1, and the next strip's lead above 1
+  function automatic logic [5:0] decode(input logic signed [11:0] value, input logic signed [11:0] step);
+    decode[0] = value <= (12'sd1 + step);
+    decode[1] = value <= step;
+    decode[2] = value == step;
+    decode[3] = value == (12'sd1 + step);
+    decode[4] = value == (12'sd2 + step);
+    decode[5] = value == (-12'sd1 + step);
+  endfunction
+
+  logic [5:0] decode_kept;
+  logic [5:0] decode_taken;
+  logic       later_kept;
+  logic       later_taken;
+
+  assign decode_kept  = decode(lead_pushed, 12'sd0);
+  assign decode_taken = decode(lead_pushed, 12'sd2);
+  assign later_kept   = next_lead_pushed > 12'sd1;
+  assign later_taken  = next_lead_pushed > 12'sd3;
+
+  // A taken beat moves 2b on by two octets. A restart comes with beat 0.
+  logic [5:0] decode_restart;
+
+  assign decode_restart = decode(12'(frame_first_end[PARITY]), 12'sd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead             <= '0;
+      next_lead        <= '0;
+      lead_fits_first  <= 1'b1;
+      lead_fits_second <= 1'b1;
+      lead_place       <= 4'b0001;
+      next_lead_later  <= 1'b0;
+    end else if (restart) begin
+      lead             <= 12'(frame_first_end[PARITY]);
+      next_lead        <= 12'(frame_first_end[PARITY + 2]);
+      lead_fits_first  <= decode_restart[0];
+      lead_fits_second <= decode_restart[1];
+      lead_place       <= decode_restart[5:2];
+      next_lead_later  <= frame_first_end[PARITY + 2] > 11'd1;
+    end else if (beat_taken) begin
+      lead             <= lead_pushed - 12'sd2;
+      next_lead        <= next_lead_pushed - 12'sd2;
+      lead_fits_first  <= decode_taken[0];
+      lead_fits_second <= decode_taken[1];
+      lead_place       <= decode_taken[5:2];
+      next_lead_later  <= later_taken;
+    end else begin
+      lead             <= lead_pushed;
+      next_lead        <= next_lead_pushed;
+      lead_fits_first  <= decode_kept[0];
+      lead_fits_second <= decode_kept[1];
+      lead_place       <= decode_kept[5:2];
+      next_lead_later  <= later_kept;
     end
   end
 

@@ -169,9 +169,22 @@ S5     ``t + 4``    ALU 3, with A from ALU 2 or the product and B from its
                     operand, the product or the sorter
 S6     ``t + 5``    Post stage, register write at the end, each destination's
                     source registered at the end
-S7     ``t + 6``    Result push, link sends into the transmit registers and
-                    pack shifts, at the end
+S7     ``t + 6``    Result push, link sends into the transmit registers,
+                    pack elements cut from their registered sources and pack
+                    shifts, at the end
 ====== ============ =========================================================
+
+A select that depends only on the context or the micro-op is decoded in the
+stage before its use and registered, so that each stage's datapath starts
+from flops. The next micro-op's operand select lines, packed-operand words,
+link directions and wait masks are decoded in the cycle before S1 from its
+context, with the word of a CFG in S1 taken in its place. The multiplier's
+byte selects are decoded in S1, and ALU 3's B source, the post stage's
+input, each destination's source and the register entry written are
+decoded in S5. The post stage's input is chosen in S5 among the values
+already registered there, so that only ALU 3's result is chosen in S6. A
+pack destination registers its whole source at the end of S6 and cuts its
+element out in S7.
 
 The fields of an EXEC micro-op are listed in the following table.
 
@@ -447,6 +460,13 @@ leaving word is counted, rather than subtracted when ``tx_stop`` is low,
 because that would bring an input port into the issue logic in the same
 cycle, and no graph of the graph datasheet streams over a link in loop
 mode.
+
+The wait reads flops and two masks only. Each receive FIFO keeps its
+not-empty flag in a register. The full risk of each direction is formed for
+the next cycle from the words in flight, the sends issued in this cycle and
+``tx_stop`` (selected last), and registered. The directions that the
+micro-op reads or pops and those that it sends to are registered with it as
+one-hot masks in the cycle before S1.
 
 2.7 Latencies and unchanged behaviour
 -------------------------------------

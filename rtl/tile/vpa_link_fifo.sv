@@ -24,10 +24,9 @@ module vpa_link_fifo #(
   logic                   write;
   logic                   read;
 
-  assign write     = push & !full;
-  assign read      = pop & not_empty;
-  assign not_empty = (count != 4'd0);
-  assign head      = entries[read_pointer];
+  assign write = push & !full;
+  assign read  = pop & not_empty;
+  assign head  = entries[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Storage
@@ -63,21 +62,34 @@ module vpa_link_fifo #(
   // Pointers and count
   // ---------------------------------------------------------------------------
 
-  // The next count and full flag are formed for both values of push from
-  // registered state and the pop, and push selects between them last,
-  // because it arrives late from a link pin with hold padding in front.
-  logic [2:0] pointer_step;
-  logic [3:0] count_idle;
-  logic [3:0] count_push;
-  logic       full_idle;
-  logic       full_push;
+  // The next count and flags are formed from registered state for each pair
+  // of push and read, and the two select last, because push arrives late
+  // from a link pin with hold padding in front and the pop of a transmit
+  // queue follows tx_stop. not_empty has a register of its own, because the
+  // loop-mode wait in S1 reads it.
+  logic [2:0]      pointer_step;
+  logic [1:0][3:0] count_idle;
+  logic [1:0][3:0] count_push;
+  logic [1:0]      full_idle;
+  logic [1:0]      full_push;
+  logic [1:0]      not_empty_idle;
+  logic            full_next;
+  logic            not_empty_next;
 
   assign pointer_step = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-  assign count_idle   = count - {3'd0, read};
-  assign count_push   = count + {3'd0, !full} - {3'd0, read};
-  assign full_idle    = (count_idle == 4'(DEPTH));
-  assign full_push    = (count_push == 4'(DEPTH));
-  assign count_next   = push ? count_push : count_idle;
+
+  for (genvar r = 0; r < 2; r++) begin : g_read
+    assign count_idle[r]     = count - 4'(r);
+    assign count_push[r]     = count + {3'd0, !full} - 4'(r);
+    assign full_idle[r]      = (count_idle[r] == 4'(DEPTH));
+    assign full_push[r]      = (count_push[r] == 4'(DEPTH));
+    assign not_empty_idle[r] = (count_idle[r] != 4'd0);
+  end
+
+  // An accepted push always leaves a word
+  assign count_next     = push ? count_push[read] : count_idle[read];
+  assign full_next      = push ? full_push[read] : full_idle[read];
+  assign not_empty_next = (push & !full) | not_empty_idle[read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,6 +97,7 @@ module vpa_link_fifo #(
       read_pointer  <= '0;
       count         <= '0;
       full          <= 1'b0;
+      not_empty     <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= pointer_step;
@@ -92,8 +105,9 @@ module vpa_link_fifo #(
       if (read) begin
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
-      count <= count_next;
-      full  <= push ? full_push : full_idle;
+      count     <= count_next;
+      full      <= full_next;
+      not_empty <= not_empty_next;
     end
   end
 

@@ -11,7 +11,8 @@ module vpa_link_tx #(
   input  logic        push,
   input  logic [31:0] push_data,
   output logic        dropped,
-  output logic [3:0]  occupancy,
+  output logic [3:0]  occupancy_kept,
+  output logic [3:0]  occupancy_left,
   output logic        tx_valid,
   output logic [31:0] tx_data,
   input  logic        tx_stop
@@ -24,6 +25,7 @@ module vpa_link_tx #(
   logic        queue_not_empty;
   logic [31:0] queue_head;
   logic [3:0]  queue_count;
+  logic [3:0]  occupancy;
   logic        data_clk;
 
   assign register_free = !tx_valid | !tx_stop;
@@ -44,6 +46,10 @@ module vpa_link_tx #(
     assign load_from_queue = register_free & queue_not_empty;
     assign load_from_push  = register_free & !queue_not_empty & accept;
     assign queue_push      = accept & !load_from_push;
+
+    // Occupancy after this edge, with tx_stop high and low
+    assign occupancy_kept = occupancy + {3'd0, accept};
+    assign occupancy_left = occupancy + {3'd0, accept} - {3'd0, tx_valid};
 
     vpa_link_fifo #(
       .DEPTH (DEPTH - 1)
@@ -68,6 +74,9 @@ module vpa_link_tx #(
     assign queue_not_empty = 1'b0;
     assign queue_head      = '0;
     assign queue_count     = '0;
+
+    assign occupancy_kept = {3'd0, tx_valid | push};
+    assign occupancy_left = {3'd0, push};
   end
 
   // ---------------------------------------------------------------------------

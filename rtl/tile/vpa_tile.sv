@@ -171,8 +171,6 @@ module vpa_tile #(
   // Enable bits of the micro-op or the enable entry
   localparam int EN_RX_POP_0 = 0;
   localparam int EN_RX_POP_1 = 1;
-  localparam int EN_SEND_0   = 2;
-  localparam int EN_SEND_1   = 3;
 
   logic [63:0]      s1_uop;
   logic [63:0]      pe_uop;
@@ -188,6 +186,7 @@ module vpa_tile #(
   logic [3:0]       next_win_pos;
   logic             exec_issue;
   logic             cfg_write;
+  logic             cfg_in_s1;
   logic             reg_write;
   logic             state_write;
   logic             clear_error;
@@ -196,18 +195,15 @@ module vpa_tile #(
   logic [1:0][2:0]  link_dir;
   logic [1:0][31:0] link_head;
   logic [1:0]       link_empty;
-  logic             link_empty_read;
   logic [1:0]       link_underrun;
-  logic [1:0]       send_want;
-  logic [1:0][2:0]  send_dir;
+  logic [7:0]       read_mask;
+  logic [7:0]       send_mask;
   logic [7:0]       link_pop;
-  logic             tx_full_risk;
+  logic             link_wait;
 
   // A pop counts as a read of its link
-  assign link_read       = reads_link | {s1_enable[EN_RX_POP_1], s1_enable[EN_RX_POP_0]};
-  assign link_empty_read = |(link_read & link_empty);
-  assign link_underrun   = {2{exec_issue & !s1_from_loop}} & link_read & link_empty;
-  assign send_want       = {2{s1_exec & s1_uop[57]}} & {s1_enable[EN_SEND_1], s1_enable[EN_SEND_0]};
+  assign link_read     = reads_link | {s1_enable[EN_RX_POP_1], s1_enable[EN_RX_POP_0]};
+  assign link_underrun = {2{exec_issue & !s1_from_loop}} & link_read & link_empty;
 
   vpa_tile_issue u_issue (
     .clk             (clk),
@@ -219,8 +215,7 @@ module vpa_tile #(
     .uop_addr        (uop_addr),
     .uop_sel         (uop_sel),
     .uop_hold        (uop_hold),
-    .link_empty_read (link_empty_read),
-    .tx_full_risk    (tx_full_risk),
+    .link_wait       (link_wait),
     .s1_uop          (s1_uop),
     .pe_uop          (pe_uop),
     .s1_slot         (s1_slot),
@@ -235,6 +230,7 @@ module vpa_tile #(
     .s1_state        (s1_state),
     .exec_issue      (exec_issue),
     .cfg_write       (cfg_write),
+    .cfg_in_s1       (cfg_in_s1),
     .reg_write       (reg_write),
     .state_write     (state_write),
     .clear_error     (clear_error),
@@ -325,6 +321,7 @@ module vpa_tile #(
     .rst_n         (reset_pe_n),
     .scan_en       (scan_en),
     .cfg_write     (cfg_write),
+    .cfg_in_s1     (cfg_in_s1),
     .cfg_index     (pe_uop[53:48]),
     .cfg_data      (pe_uop[31:0]),
     .reg_write     (reg_write),
@@ -342,7 +339,9 @@ module vpa_tile #(
     .next_load     (next_load),
     .link_dir      (link_dir),
     .reads_link    (reads_link),
-    .send_dir      (send_dir),
+    .send_dir      (),
+    .read_mask     (read_mask),
+    .send_mask     (send_mask),
     .link_pop      (link_pop),
     .push_valid    (push_valid),
     .push_value    (push_value),
@@ -377,9 +376,9 @@ module vpa_tile #(
     .link_head    (link_head),
     .link_empty   (link_empty),
     .exec_issue   (exec_issue),
-    .send_want    (send_want),
-    .send_dir     (send_dir),
-    .tx_full_risk (tx_full_risk),
+    .read_mask    (read_mask),
+    .send_mask    (send_mask),
+    .link_wait    (link_wait),
     .send_hot     (send_hot),
     .send_value   (send_value),
     .tx_dropped   (tx_dropped)

@@ -10,19 +10,16 @@ module vpa_tile_crossbar (
   input  logic [6:0]            one_lane,
   input  logic [1:0][31:0]      link_head,
   input  logic [3:0][31:0]      packed_operands,
-  input  logic [1:0]            context_index,
-  input  logic [3:0][6:0][5:0]  context_select,
+  input  logic [6:0][41:0]      lines,
   output logic [6:0][31:0]      operands
 );
 
-  // Codes 42 to 63 select zero and need no line
+  // Codes 42 to 63 select zero and need no line. The lines arrive one-hot
+  // by code from a register.
   localparam int SOURCES  = 42;
   localparam int CODE_IMM = 34;
 
-  logic [SOURCES-1:0][31:0]       sources;
-  logic [3:0]                     context_hot;
-  logic [3:0][6:0][SOURCES-1:0]   context_lines;
-  logic [6:0][SOURCES-1:0]        lines;
+  logic [SOURCES-1:0][31:0] sources;
 
   // ----------------------------------------------------------------------------
   // Source table by operand code
@@ -47,31 +44,6 @@ module vpa_tile_crossbar (
       assign sources[code] = link_head[1];
     end else begin : g_zero
       assign sources[code] = 32'h00000000;
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Select lines
-  // ----------------------------------------------------------------------------
-
-  // Every context's selects are decoded from its stored words, so that the
-  // context index in S1 drives only a 4:1 choice of ready select lines
-  for (genvar c = 0; c < 4; c++) begin : g_context
-    for (genvar k = 0; k < 7; k++) begin : g_operand
-      for (genvar code = 0; code < SOURCES; code++) begin : g_code
-        assign context_lines[c][k][code] = (context_select[c][k] == 6'(code));
-      end
-    end
-  end
-
-  assign context_hot = 4'b0001 << context_index;
-
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      lines[k] = '0;
-      for (int c = 0; c < 4; c++) begin
-        lines[k] = lines[k] | ({SOURCES{context_hot[c]}} & context_lines[c][k]);
-      end
     end
   end
 

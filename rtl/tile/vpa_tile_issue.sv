@@ -14,8 +14,7 @@ module vpa_tile_issue (
   input  logic        uop_sel,
   input  logic        uop_hold,
 
-  input  logic        link_empty_read,
-  input  logic        tx_full_risk,
+  input  logic        link_wait,
 
   output logic [63:0] s1_uop,
   output logic [63:0] pe_uop,
@@ -31,6 +30,7 @@ module vpa_tile_issue (
   output logic        s1_state,
   output logic        exec_issue,
   output logic        cfg_write,
+  output logic        cfg_in_s1,
   output logic        reg_write,
   output logic        state_write,
   output logic        clear_error,
@@ -84,7 +84,8 @@ module vpa_tile_issue (
   logic [2:0]  loop_last;
   logic [15:0] loop_remaining;
   logic [2:0]  fetch_index;
-  logic [63:0] loop_word;
+  logic [63:0] pc_word;
+  logic [63:0] first_word;
   logic [7:0][20:0] access_fields;
 
   vpa_tile_loop_buffer u_loop_buffer (
@@ -94,8 +95,9 @@ module vpa_tile_issue (
     .write       (u0_valid & u0_sel & u0_load),
     .write_index (u0_addr),
     .write_data  (u0_data),
-    .read_index  (fetch_index),
-    .read_data   (loop_word),
+    .read_index  (fetch_pc),
+    .read_data   (pc_word),
+    .first_data  (first_word),
     .access_fields (access_fields)
   );
 
@@ -112,14 +114,17 @@ module vpa_tile_issue (
   assign s1_kind = s1_uop[63:60];
 
   // Only loop-buffer micro-ops wait, because broadcast tiles must stay in
-  // lockstep.
-  assign s1_wait = s1_valid & s1_from_loop &
-                   (u0_hold | (s1_exec & (link_empty_read | tx_full_risk)));
+  // lockstep. A loop micro-op is always valid, and s1_loop_exec marks a
+  // loop EXEC, so the wait is one AND-OR behind the link flags.
+  logic s1_loop_exec;
+
+  assign s1_wait = (s1_from_loop & u0_hold) | (s1_loop_exec & link_wait);
 
   assign s1_go         = s1_valid & !s1_wait;
   assign s1_advance    = !s1_valid | !s1_wait;
   assign exec_issue    = s1_exec & !s1_wait;
-  assign cfg_write     = s1_go & (s1_kind == KIND_CFG);
+  assign cfg_in_s1     = s1_valid & (s1_kind == KIND_CFG);
+  assign cfg_write     = cfg_in_s1 & !s1_wait;
   assign reg_write     = s1_go & (s1_kind == KIND_SETR) & !s1_uop[52];
   assign state_write   = s1_state & !s1_wait;
   assign clear_error   = s1_go & (s1_kind == KIND_CLRERR);
@@ -140,8 +145,11 @@ module vpa_tile_issue (
   logic        s1_clk;
 
   // LBRUN from the loop buffer itself is ignored. A broadcast micro-op never
-  // waits, so the start does not depend on the wait logic.
-  assign loop_start    = s1_valid & !s1_from_loop & (s1_kind == KIND_LBRUN);
+  // waits, so the start does not depend on the wait logic. s1_lbrun marks a
+  // broadcast LBRUN in S1, decoded as it loads.
+  logic s1_lbrun;
+
+  assign loop_start    = s1_lbrun;
   assign fetch_select  = loop_start | loop_fetching;
   assign fetch         = loop_start | (loop_fetching & s1_advance);
   assign fetch_index   = loop_start ? 3'd0 : fetch_pc;
@@ -151,8 +159,9 @@ module vpa_tile_issue (
 
   assign broadcast_accept = u0_valid & u0_sel & !u0_load & !loop_fetching;
   assign s1_load          = fetch | (s1_advance & broadcast_accept);
-  // The select leaves out the wait, which only decides whether S1 loads
-  assign s1_next          = fetch_select ? loop_word : u0_data;
+  // The select leaves out the wait, which only decides whether S1 loads.
+  // The loop start selects last, between entry 0 and the word at fetch_pc.
+  assign s1_next          = loop_start ? first_word : (loop_fetching ? pc_word : u0_data);
   assign next_load        = s1_load;
   assign next_uop         = s1_next;
   assign next_win_pos     = s1_next[35:32];
@@ -316,11 +325,15 @@ module vpa_tile_issue (
       s1_valid     <= 1'b0;
       s1_from_loop <= 1'b0;
       s1_exec      <= 1'b0;
+      s1_loop_exec <= 1'b0;
+      s1_lbrun     <= 1'b0;
       s1_state     <= 1'b0;
     end else if (s1_advance | fetch) begin
       s1_valid     <= s1_load;
       s1_from_loop <= fetch;
       s1_exec      <= s1_load & (next_kind == KIND_EXEC);
+      s1_loop_exec <= fetch & (next_kind == KIND_EXEC);
+      s1_lbrun     <= s1_load & !fetch & (next_kind == KIND_LBRUN);
       s1_state     <= s1_load & (next_kind == KIND_SETR) & s1_next[52];
     end
   end

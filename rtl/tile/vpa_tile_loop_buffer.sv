@@ -11,6 +11,7 @@ module vpa_tile_loop_buffer (
   input  logic [63:0]      write_data,
   input  logic [2:0]       read_index,
   output logic [63:0]      read_data,
+  output logic [63:0]      first_data,
   output logic [7:0][20:0] access_fields
 );
 
@@ -61,5 +62,9 @@ module vpa_tile_loop_buffer (
   assign entry_read       = entries[read_index];
   assign read_data[63:60] = loaded[read_index] ? entry_read[63:60] : 4'h0;
   assign read_data[59:0]  = entry_read[59:0];
+
+  // Entry 0 for the fetch that starts a loop
+  assign first_data[63:60] = loaded[0] ? entries[0][63:60] : 4'h0;
+  assign first_data[59:0]  = entries[0][59:0];
 
 endmodule

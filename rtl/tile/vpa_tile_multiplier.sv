@@ -14,11 +14,10 @@ module vpa_tile_multiplier (
   input  logic [31:0]     operand_b,
   input  logic [1:0]      mode,
   input  logic            lanes_signed,
-  input  logic            a_from_alu_0,
-  input  logic            b_from_alu_0,
-  input  logic [3:0][2:0] a_byte,
-  input  logic [3:0][2:0] b_byte,
-  input  logic [3:0]      lane_on,
+  input  logic [3:0][7:0] x_select,
+  input  logic [3:0]      x_sign,
+  input  logic [3:0][7:0] y_select,
+  input  logic [3:0]      y_sign,
   input  logic [3:0]      lane_negate,
   input  logic [3:0][3:0] lane_shift,
   input  logic [3:0][1:0] lane_saturate,
@@ -32,8 +31,6 @@ module vpa_tile_multiplier (
   logic s3_clk;
   logic s4_clk;
 
-  logic [31:0]      wide_a;
-  logic [31:0]      wide_b;
   logic [3:0][8:0]  factor_x;
   logic [3:0][8:0]  factor_y;
 
@@ -94,37 +91,28 @@ module vpa_tile_multiplier (
 
   // Four 9x9 signed multipliers serve both modes. For the 16x16 product they
   // form the byte cross terms, with the low bytes extended as unsigned and the
-  // high bytes as signed. A lane that is off gets zero factors, so every later
-  // step gives 0 for it.
-  assign wide_a = a_from_alu_0 ? alu_0_result : operand_a;
-  assign wide_b = b_from_alu_0 ? alu_0_result : operand_b;
+  // high bytes as signed. The selects arrive decoded from S1, one-hot over
+  // ALU 0's bytes (0 to 3) and the operand's bytes (4 to 7), so only an
+  // AND-OR follows ALU 0. A lane that is off selects nothing and gets zero
+  // factors, so every later step gives 0 for it.
+  logic [7:0][7:0] x_bytes;
+  logic [7:0][7:0] y_bytes;
 
-  logic [3:0][8:0] lane_x;
-  logic [3:0][8:0] lane_y;
-
-  for (genvar i = 0; i < 4; i++) begin : g_byte
-    logic [7:0] byte_x;
-    logic [7:0] byte_y;
-
-    assign byte_x    = a_byte[i][2] ? operand_a[8*a_byte[i][1:0] +: 8] : alu_0_result[8*a_byte[i][1:0] +: 8];
-    assign byte_y    = b_byte[i][2] ? operand_b[8*b_byte[i][1:0] +: 8] : alu_0_result[8*b_byte[i][1:0] +: 8];
-    assign lane_x[i] = {lanes_signed && byte_x[7], byte_x} & {9{lane_on[i]}};
-    assign lane_y[i] = {lanes_signed && byte_y[7], byte_y} & {9{lane_on[i]}};
-  end
+  assign x_bytes = {operand_a, alu_0_result};
+  assign y_bytes = {operand_b, alu_0_result};
 
   always_comb begin
-    if (mode == MODE_WIDE) begin
-      factor_x[0] = {1'b0, wide_a[7:0]};
-      factor_y[0] = {1'b0, wide_b[7:0]};
-      factor_x[1] = {wide_a[15], wide_a[15:8]};
-      factor_y[1] = {wide_b[15], wide_b[15:8]};
-      factor_x[2] = {wide_a[15], wide_a[15:8]};
-      factor_y[2] = {1'b0, wide_b[7:0]};
-      factor_x[3] = {1'b0, wide_a[7:0]};
-      factor_y[3] = {wide_b[15], wide_b[15:8]};
-    end else begin
-      factor_x = lane_x;
-      factor_y = lane_y;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] byte_x;
+      logic [7:0] byte_y;
+      byte_x = '0;
+      byte_y = '0;
+      for (int j = 0; j < 8; j++) begin
+        byte_x = byte_x | ({8{x_select[i][j]}} & x_bytes[j]);
+        byte_y = byte_y | ({8{y_select[i][j]}} & y_bytes[j]);
+      end
+      factor_x[i] = {x_sign[i] & byte_x[7], byte_x};
+      factor_y[i] = {y_sign[i] & byte_y[7], byte_y};
     end
   end
 

@@ -7,8 +7,7 @@ module vpa_tile_pack_operands (
   input  logic [71:0]              window_b,
   input  logic [1:0]               split,
   input  logic [7:0]               link_byte,
-  input  logic [1:0]               context_index,
-  input  logic [3:0][3:0][31:0]    pack_config,
+  input  logic [3:0][31:0]         pack_config,
   output logic [3:0][31:0]         packed_operands
 );
 
@@ -16,8 +15,6 @@ module vpa_tile_pack_operands (
   localparam int TAPS = 18;
 
   logic [TAPS-1:0][7:0] taps;
-  logic [3:0]           context_hot;
-  logic [3:0][31:0]     config_now;
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     if (k < 9) begin : g_a
@@ -26,9 +23,6 @@ module vpa_tile_pack_operands (
       assign taps[k] = window_b[8*(k-9) +: 8];
     end
   end
-
-  assign context_hot = 4'b0001 << context_index;
-  assign config_now  = pack_config[context_index];
 
   // ----------------------------------------------------------------------------
   // Window kernels
@@ -59,29 +53,59 @@ module vpa_tile_pack_operands (
       assign high_term[e] = split[w] ? {{4{taps[9*w+e][7]}}, taps[9*w+e][7:4]} : 8'h00;
     end
 
-    assign gx[w] = (element[2] + (element[5] << 1) + element[8]) - (element[0] + (element[3] << 1) + element[6]);
-    assign gy[w] = (element[6] + (element[7] << 1) + element[8]) - (element[0] + (element[1] << 1) + element[2]);
+    // Each result is one sum of the taps, so that none waits for another
+    // adder. The magnitudes take gx or its negation by the sign of gx, and
+    // their sum is twice one of four tap sums chosen by both signs, because
+    // gx + gy = 2 (e5 + e7 + e8 - e0 - e1 - e3) and
+    // gx - gy = 2 (e1 + e2 + e5 - e3 - e6 - e7).
+    logic [11:0] gx_negated;
+    logic [11:0] gy_negated;
+    logic [11:0] half_sum;
+    logic [11:0] half_sum_negated;
+    logic [11:0] half_difference;
+    logic [11:0] half_difference_negated;
 
-    assign gx_magnitude[w]  = gx[w][11] ? -gx[w] : gx[w];
-    assign gy_magnitude[w]  = gy[w][11] ? -gy[w] : gy[w];
-    assign magnitude_sum[w] = gx_magnitude[w] + gy_magnitude[w];
-    assign opposite[w]      = gx[w][11] ^ gy[w][11];
+    assign gx[w]      = (element[2] + (element[5] << 1) + element[8]) - (element[0] + (element[3] << 1) + element[6]);
+    assign gy[w]      = (element[6] + (element[7] << 1) + element[8]) - (element[0] + (element[1] << 1) + element[2]);
+    assign gx_negated = (element[0] + (element[3] << 1) + element[6]) - (element[2] + (element[5] << 1) + element[8]);
+    assign gy_negated = (element[0] + (element[1] << 1) + element[2]) - (element[6] + (element[7] << 1) + element[8]);
+
+    assign half_sum                = (element[5] + element[7] + element[8]) - (element[0] + element[1] + element[3]);
+    assign half_sum_negated        = (element[0] + element[1] + element[3]) - (element[5] + element[7] + element[8]);
+    assign half_difference         = (element[1] + element[2] + element[5]) - (element[3] + element[6] + element[7]);
+    assign half_difference_negated = (element[3] + element[6] + element[7]) - (element[1] + element[2] + element[5]);
+
+    assign gx_magnitude[w] = gx[w][11] ? gx_negated : gx[w];
+    assign gy_magnitude[w] = gy[w][11] ? gy_negated : gy[w];
+    assign opposite[w]     = gx[w][11] ^ gy[w][11];
+
+    always_comb begin
+      case ({gx[w][11], gy[w][11]})
+        2'b00:   magnitude_sum[w] = half_sum << 1;
+        2'b01:   magnitude_sum[w] = half_difference << 1;
+        2'b10:   magnitude_sum[w] = half_difference_negated << 1;
+        default: magnitude_sum[w] = half_sum_negated << 1;
+      endcase
+    end
 
     assign sum_low[w]  = ((low_term[0] + low_term[1]) + (low_term[2] + low_term[3]))
                        + ((low_term[4] + low_term[5]) + (low_term[6] + low_term[7])) + low_term[8];
     assign sum_high[w] = ((high_term[0] + high_term[1]) + (high_term[2] + high_term[3]))
                        + ((high_term[4] + high_term[5]) + (high_term[6] + high_term[7])) + high_term[8];
 
-    assign sum_plus[w]  = {1'b0, sum_low[w]} + {5'h00, link_byte};
-    assign sum_minus[w] = {1'b0, sum_low[w]} - {5'h00, link_byte};
+    // The link byte joins the tap sum rather than following it
+    assign sum_plus[w]  = 13'(low_term[0]) + 13'(low_term[1]) + 13'(low_term[2]) + 13'(low_term[3]) + 13'(low_term[4])
+                        + 13'(low_term[5]) + 13'(low_term[6]) + 13'(low_term[7]) + 13'(low_term[8]) + 13'(link_byte);
+    assign sum_minus[w] = 13'(low_term[0]) + 13'(low_term[1]) + 13'(low_term[2]) + 13'(low_term[3]) + 13'(low_term[4])
+                        + 13'(low_term[5]) + 13'(low_term[6]) + 13'(low_term[7]) + 13'(low_term[8]) - 13'(link_byte);
   end
 
   // ----------------------------------------------------------------------------
   // Packed operands
   // ----------------------------------------------------------------------------
 
-  // Tap selects are decoded per context ahead of the context choice, as in
-  // the crossbar, so that the tap sums start as soon as the taps arrive
+  // The words arrive from a register loaded with S1, already those of the
+  // micro-op's context
   for (genvar n = 0; n < 4; n++) begin : g_pack
     logic [2:0]       kernel;
     logic             window;
@@ -89,8 +113,8 @@ module vpa_tile_pack_operands (
     logic [1:0][15:0] pair_lane;
     logic [1:0][15:0] shifted_lane;
 
-    assign kernel = config_now[n][31:29];
-    assign window = config_now[n][28];
+    assign kernel = pack_config[n][31:29];
+    assign window = pack_config[n][28];
 
     logic [11:0] window_gx;
     logic [11:0] window_gy;
@@ -127,34 +151,19 @@ module vpa_tile_pack_operands (
     end
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-      logic [3:0][TAPS-1:0] context_p_lines;
-      logic [3:0][TAPS-1:0] context_q_lines;
-      logic [TAPS-1:0]      p_lines;
-      logic [TAPS-1:0]      q_lines;
-      logic                 subtract;
-      logic [15:0]          tap_p;
-      logic [15:0]          tap_q;
+      logic [TAPS-1:0] p_lines;
+      logic [TAPS-1:0] q_lines;
+      logic            subtract;
+      logic [15:0]     tap_p;
+      logic [15:0]     tap_q;
+      logic [15:0]     field;
 
-      for (genvar c = 0; c < 4; c++) begin : g_context
-        logic [15:0] field;
+      assign field    = pack_config[n][16*lane +: 16];
+      assign subtract = field[10];
 
-        assign field = pack_config[c][n][16*lane +: 16];
-
-        for (genvar k = 0; k < TAPS; k++) begin : g_code
-          assign context_p_lines[c][k] = (field[4:0] == 5'(k));
-          assign context_q_lines[c][k] = (field[9:5] == 5'(k));
-        end
-      end
-
-      always_comb begin
-        p_lines  = '0;
-        q_lines  = '0;
-        subtract = 1'b0;
-        for (int c = 0; c < 4; c++) begin
-          p_lines  = p_lines | ({TAPS{context_hot[c]}} & context_p_lines[c]);
-          q_lines  = q_lines | ({TAPS{context_hot[c]}} & context_q_lines[c]);
-          subtract = subtract || (context_hot[c] && pack_config[c][n][16*lane+10]);
-        end
+      for (genvar k = 0; k < TAPS; k++) begin : g_code
+        assign p_lines[k] = (field[4:0] == 5'(k));
+        assign q_lines[k] = (field[9:5] == 5'(k));
       end
 
       always_comb begin
@@ -169,8 +178,8 @@ module vpa_tile_pack_operands (
       assign pair_lane[lane] = subtract ? tap_p - tap_q : tap_p + tap_q;
 
       // Kernel lanes shift left or right (arithmetic) by 0 to 7 and wrap
-      assign shifted_lane[lane] = config_now[n][27] ? 16'($signed(kernel_lane[lane]) >>> config_now[n][26:24])
-                                                    : kernel_lane[lane] << config_now[n][26:24];
+      assign shifted_lane[lane] = pack_config[n][27] ? 16'($signed(kernel_lane[lane]) >>> pack_config[n][26:24])
+                                                    : kernel_lane[lane] << pack_config[n][26:24];
     end
 
     assign packed_operands[n] = (kernel == 3'd0) ? {pair_lane[1], pair_lane[0]} : {shifted_lane[1], shifted_lane[0]};

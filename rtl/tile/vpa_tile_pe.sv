@@ -7,6 +7,7 @@ module vpa_tile_pe (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             cfg_write,
+  input  logic             cfg_in_s1,
   input  logic [5:0]       cfg_index,
   input  logic [31:0]      cfg_data,
   input  logic             reg_write,
@@ -25,6 +26,8 @@ module vpa_tile_pe (
   output logic [1:0][2:0]  link_dir,
   output logic [1:0]       reads_link,
   output logic [1:0][2:0]  send_dir,
+  output logic [7:0]       read_mask,
+  output logic [7:0]       send_mask,
   output logic [7:0]       link_pop,
   output logic             push_valid,
   output logic [15:0]      push_value,
@@ -41,6 +44,8 @@ module vpa_tile_pe (
   localparam int         OP_ABS     = 12;
 
   // Enable bits of the micro-op or the enable entry
+  localparam int EN_RX_POP_0 = 0;
+  localparam int EN_RX_POP_1 = 1;
   localparam int EN_SEND_0   = 2;
   localparam int EN_SEND_1   = 3;
   localparam int EN_RES_PUSH = 4;
@@ -63,11 +68,10 @@ module vpa_tile_pe (
     logic            b3_from_sorter;
     logic [1:0]      mul_mode;
     logic            mul_signed;
-    logic            mul_a_from_alu_0;
-    logic            mul_b_from_alu_0;
-    logic [3:0][2:0] mul_a_byte;
-    logic [3:0][2:0] mul_b_byte;
-    logic [3:0]      mul_lane_on;
+    logic [3:0][7:0] mul_x_select;
+    logic [3:0]      mul_x_sign;
+    logic [3:0][7:0] mul_y_select;
+    logic [3:0]      mul_y_sign;
     logic [3:0]      mul_negate;
     logic [3:0][3:0] mul_shift;
     logic [3:0][1:0] mul_saturate;
@@ -90,8 +94,8 @@ module vpa_tile_pe (
   // Context words
   logic [3:0][10:0][31:0] stored_words;
   logic [10:0][31:0]      context_words;
-  logic [3:0][6:0][5:0]   context_select;
-  logic [3:0][3:0][31:0]  context_pack;
+  logic [6:0][41:0]       operand_lines;
+  logic [3:0][31:0]       pack_config;
 
   // Register file and operands
   logic [15:0][31:0] registers;
@@ -154,8 +158,7 @@ module vpa_tile_pe (
   logic [31:0] alu_1_s5;
   logic [31:0] alu_2_s5;
   logic [31:0] operand_b3_s5;
-  logic [31:0] unit_b;
-  logic [31:0] unit_b_shifted;
+  logic [2:0]  b3_source_s5;
   logic [31:0] alu_3_a;
   logic [31:0] alu_3_b;
   logic [31:0] alu_3_result;
@@ -202,20 +205,6 @@ module vpa_tile_pe (
     .context_words  (context_words)
   );
 
-  for (genvar c = 0; c < 4; c++) begin : g_context
-    assign context_select[c][0] = stored_words[c][0][5:0];
-    assign context_select[c][1] = stored_words[c][0][11:6];
-    assign context_select[c][2] = stored_words[c][0][17:12];
-    assign context_select[c][3] = stored_words[c][0][23:18];
-    assign context_select[c][4] = stored_words[c][0][29:24];
-    assign context_select[c][5] = stored_words[c][2][13:8];
-    assign context_select[c][6] = stored_words[c][2][19:14];
-
-    for (genvar n = 0; n < 4; n++) begin : g_pack
-      assign context_pack[c][n] = stored_words[c][7+n];
-    end
-  end
-
   // ----------------------------------------------------------------------------
   // Link controls of the next micro-op
   // ----------------------------------------------------------------------------
@@ -223,7 +212,9 @@ module vpa_tile_pe (
   // The link directions, the link reads and the pop of each receive FIFO are
   // decoded in the cycle before S1 and registered, so that the FIFO pointers
   // and the loop-mode wait see flops only. A CFG in S1 is written at the end
-  // of the cycle, so its word replaces the stored one here.
+  // of the cycle, so its word replaces the stored one here. The replacement
+  // takes cfg_in_s1 rather than cfg_write, which also carries the wait: these
+  // registers load only when S1 does not wait, and then the two agree.
   logic [1:0]        next_context;
   logic [10:0][31:0] next_words;
   logic [1:0]        next_reads;
@@ -233,7 +224,7 @@ module vpa_tile_pe (
   assign next_context = next_uop[59:58];
 
   for (genvar w = 0; w < 11; w++) begin : g_next_word
-    assign next_words[w] = (cfg_write && (cfg_index == 6'(11 * 32'(next_context) + w))) ? cfg_data
+    assign next_words[w] = (cfg_in_s1 && (cfg_index == 6'(11 * 32'(next_context) + w))) ? cfg_data
                                                                                           : stored_words[next_context][w];
   end
 
@@ -268,28 +259,86 @@ module vpa_tile_pe (
                                   || (next_words[9][31:29] == 3'd7) || (next_words[10][31:29] == 3'd7);
   end
 
-  // Pop enables: bit 0 rx_pop0, bit 1 rx_pop1
+  // Pop enables, and the direction masks of the loop-mode wait: the
+  // directions read or popped, and those sent to by an EXEC that sends
+  logic [1:0][2:0] next_send_dir;
+  logic [1:0][7:0] next_read_hot;
+  logic [1:0][7:0] next_send_hot;
+  logic [1:0]      next_sends;
+
   assign next_link_dir[0] = next_words[2][30:28];
   assign next_link_dir[1] = next_words[4][28:26];
-  assign next_pop         = ({8{next_enable[0]}} & (8'b00000001 << next_link_dir[0]))
-                          | ({8{next_enable[1]}} & (8'b00000001 << next_link_dir[1]));
+  assign next_send_dir[0] = next_words[4][31:29];
+  assign next_send_dir[1] = next_words[5][14:12];
+  assign next_sends       = {2{next_uop[57]}} & {next_enable[EN_SEND_1], next_enable[EN_SEND_0]};
+
+  for (genvar k = 0; k < 2; k++) begin : g_next_mask
+    assign next_read_hot[k] = 8'b00000001 << next_link_dir[k];
+    assign next_send_hot[k] = 8'b00000001 << next_send_dir[k];
+  end
+
+  assign next_pop = ({8{next_enable[EN_RX_POP_0]}} & next_read_hot[0])
+                  | ({8{next_enable[EN_RX_POP_1]}} & next_read_hot[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_link  <= '0;
-      link_dir    <= '0;
-      send_dir    <= '0;
-      link_pop    <= '0;
+      reads_link <= '0;
+      link_dir   <= '0;
+      send_dir   <= '0;
+      link_pop   <= '0;
+      read_mask  <= '0;
+      send_mask  <= '0;
     end else if (next_load) begin
-      reads_link  <= next_reads;
-      link_dir    <= next_link_dir;
-      send_dir[0] <= next_words[4][31:29];
-      send_dir[1] <= next_words[5][14:12];
-      link_pop    <= next_pop;
+      reads_link <= next_reads;
+      link_dir   <= next_link_dir;
+      send_dir   <= next_send_dir;
+      link_pop   <= next_pop;
+      read_mask  <= ({8{next_reads[0] | next_enable[EN_RX_POP_0]}} & next_read_hot[0])
+                  | ({8{next_reads[1] | next_enable[EN_RX_POP_1]}} & next_read_hot[1]);
+      send_mask  <= ({8{next_sends[0]}} & next_send_hot[0]) | ({8{next_sends[1]}} & next_send_hot[1]);
     end
   end
 
-  logic        writeback_write;
+  // Operand select lines and packed-operand words of the next micro-op's
+  // context, decoded here and registered with S1, so that the crossbar and
+  // the packed operands start from flops rather than from the context
+  // index. They matter only while an EXEC is in S1, and no CFG can write
+  // its context until it leaves.
+  logic [6:0][5:0]  next_codes;
+  logic [6:0][41:0] next_lines;
+  logic             lines_clk;
+
+  for (genvar k = 0; k < 5; k++) begin : g_next_code
+    assign next_codes[k] = next_words[0][6*k +: 6];
+  end
+
+  assign next_codes[5] = next_words[2][13:8];
+  assign next_codes[6] = next_words[2][19:14];
+
+  for (genvar k = 0; k < 7; k++) begin : g_next_lines
+    for (genvar code = 0; code < 42; code++) begin : g_code
+      assign next_lines[k][code] = (next_codes[k] == 6'(code));
+    end
+  end
+
+  vpa_clock_gate u_lines_gate (
+    .clk       (clk),
+    .enable    (next_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (lines_clk)
+  );
+
+  always_ff @(posedge lines_clk) begin
+    if (!rst_n) begin
+      operand_lines <= '0;
+      pack_config   <= '0;
+    end else begin
+      operand_lines <= next_lines;
+      pack_config   <= next_words[10:7];
+    end
+  end
+
+  logic [15:0] writeback_hot;
   logic [31:0] writeback_data;
 
   vpa_tile_regfile u_regfile (
@@ -299,8 +348,7 @@ module vpa_tile_pe (
     .set_write       (reg_write),
     .set_index       (reg_index),
     .set_data        (reg_data),
-    .writeback_write (writeback_write),
-    .writeback_index (control_s6.wb_reg),
+    .writeback_hot   (writeback_hot),
     .writeback_data  (writeback_data),
     .registers       (registers)
   );
@@ -314,8 +362,7 @@ module vpa_tile_pe (
     .window_b        (window_b),
     .split           ({window_mode[5], window_mode[1]}),
     .link_byte       (link_head[0][7:0]),
-    .context_index   (issue_uop[59:58]),
-    .pack_config     (context_pack),
+    .pack_config     (pack_config),
     .packed_operands (packed_operands)
   );
 
@@ -337,8 +384,7 @@ module vpa_tile_pe (
     .one_lane        (one_lane),
     .link_head       (link_head),
     .packed_operands (packed_operands),
-    .context_index   (issue_uop[59:58]),
-    .context_select  (context_select),
+    .lines           (operand_lines),
     .operands        (operands)
   );
 
@@ -353,8 +399,6 @@ module vpa_tile_pe (
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_mul_lane
-    assign control_s1.mul_a_byte[i]   = context_words[3][3*i +: 3];
-    assign control_s1.mul_b_byte[i]   = context_words[3][12+3*i +: 3];
     assign control_s1.mul_shift[i]    = context_words[4][4*i +: 4];
     assign control_s1.mul_saturate[i] = context_words[5][21+2*i +: 2];
   end
@@ -367,9 +411,28 @@ module vpa_tile_pe (
   assign control_s1.b3_from_sorter   = context_words[1][30] && !context_words[1][29];
   assign control_s1.mul_mode         = context_words[2][21:20];
   assign control_s1.mul_signed       = context_words[2][22];
-  assign control_s1.mul_a_from_alu_0 = context_words[2][23];
-  assign control_s1.mul_b_from_alu_0 = context_words[2][24];
-  assign control_s1.mul_lane_on      = context_words[3][27:24];
+
+  // Multiplier byte selects. The 16x16 product takes the cross terms of the
+  // low and high bytes of its operands; the lanes take their byte fields.
+  localparam logic [3:0] WIDE_X_BYTE = 4'b0110;
+  localparam logic [3:0] WIDE_Y_BYTE = 4'b1010;
+
+  for (genvar i = 0; i < 4; i++) begin : g_mul_select
+    logic       wide;
+    logic       lane_on;
+    logic [2:0] x_byte;
+    logic [2:0] y_byte;
+
+    assign wide    = (context_words[2][21:20] == 2'd1);
+    assign lane_on = context_words[3][24+i];
+    assign x_byte  = wide ? {!context_words[2][23], 1'b0, WIDE_X_BYTE[i]} : context_words[3][3*i +: 3];
+    assign y_byte  = wide ? {!context_words[2][24], 1'b0, WIDE_Y_BYTE[i]} : context_words[3][12+3*i +: 3];
+
+    assign control_s1.mul_x_select[i] = {8{wide || lane_on}} & (8'b00000001 << x_byte);
+    assign control_s1.mul_y_select[i] = {8{wide || lane_on}} & (8'b00000001 << y_byte);
+    assign control_s1.mul_x_sign[i]   = wide ? WIDE_X_BYTE[i] : (lane_on && context_words[2][22]);
+    assign control_s1.mul_y_sign[i]   = wide ? WIDE_Y_BYTE[i] : (lane_on && context_words[2][22]);
+  end
   assign control_s1.mul_negate       = context_words[3][31:28];
   assign control_s1.post_source      = context_words[4][18:16];
   assign control_s1.post_shift       = context_words[4][22:19];
@@ -530,11 +593,10 @@ module vpa_tile_pe (
     .operand_b     (multiplier_b_s2),
     .mode          (control_s2.mul_mode),
     .lanes_signed  (control_s2.mul_signed),
-    .a_from_alu_0  (control_s2.mul_a_from_alu_0),
-    .b_from_alu_0  (control_s2.mul_b_from_alu_0),
-    .a_byte        (control_s2.mul_a_byte),
-    .b_byte        (control_s2.mul_b_byte),
-    .lane_on       (control_s2.mul_lane_on),
+    .x_select      (control_s2.mul_x_select),
+    .x_sign        (control_s2.mul_x_sign),
+    .y_select      (control_s2.mul_y_select),
+    .y_sign        (control_s2.mul_y_sign),
     .lane_negate   (control_s2.mul_negate),
     .lane_shift    (control_s2.mul_shift),
     .lane_saturate (control_s2.mul_saturate),
@@ -636,12 +698,15 @@ module vpa_tile_pe (
       alu_2_s5         <= '0;
       operand_b3_s5    <= '0;
       alu_3_control_s5 <= '0;
+      b3_source_s5     <= '0;
       control_s5       <= '0;
     end else begin
       alu_1_s5         <= alu_1_s4;
       alu_2_s5         <= alu_2_result;
       operand_b3_s5    <= operand_b3_shifted;
       alu_3_control_s5 <= alu_3_control;
+      b3_source_s5     <= {control_s4.b3_from_product, control_s4.b3_from_sorter,
+                           !(control_s4.b3_from_product || control_s4.b3_from_sorter)};
       control_s5       <= control_s4;
     end
   end
@@ -651,18 +716,29 @@ module vpa_tile_pe (
   // ----------------------------------------------------------------------------
 
   // The product and the sorter result arrive at the end of S4, so their
-  // shift for B stays in S5
-  assign unit_b = control_s5.b3_from_product ? product : sorter_result;
+  // shift for B stays in S5. Each is shifted on its own and the source is
+  // chosen by a one-hot from S4 after the shift.
+  logic [31:0] product_shifted;
+  logic [31:0] sorter_shifted;
 
-  vpa_tile_lane_shifter u_shift_unit (
-    .value  (unit_b),
+  vpa_tile_lane_shifter u_shift_product (
+    .value  (product),
     .select (alu_3_control_s5.shift_select),
     .right  (1'b0),
-    .result (unit_b_shifted)
+    .result (product_shifted)
+  );
+
+  vpa_tile_lane_shifter u_shift_sorter (
+    .value  (sorter_result),
+    .select (alu_3_control_s5.shift_select),
+    .right  (1'b0),
+    .result (sorter_shifted)
   );
 
   assign alu_3_a = control_s5.a3_from_product ? product : alu_2_s5;
-  assign alu_3_b = (control_s5.b3_from_product || control_s5.b3_from_sorter) ? unit_b_shifted : operand_b3_s5;
+  assign alu_3_b = ({32{b3_source_s5[2]}} & product_shifted)
+                 | ({32{b3_source_s5[1]}} & sorter_shifted)
+                 | ({32{b3_source_s5[0]}} & operand_b3_s5);
 
   vpa_tile_alu u_alu_3 (
     .operand_a    (alu_3_a),
@@ -674,21 +750,66 @@ module vpa_tile_pe (
     .result       (alu_3_result)
   );
 
+  // ----------------------------------------------------------------------------
+  // S6 sources chosen in S5
+  // ----------------------------------------------------------------------------
+
+  // The post stage's input is chosen here among the values that are already
+  // registered in S5, so that only ALU 3's result is selected in S6. The
+  // destination sources are decoded one-hot for the same reason.
+  // Destination sources: 0 post, 1 ALU 1, 2 ALU 2, 3 ALU 3, 4 product,
+  // 5 sorter, 6 and 7 zero
+  function automatic logic [5:0] source_hot(input logic [2:0] code);
+    return 6'((7'b0000001 << code) & 7'b0111111);
+  endfunction
+
+  logic [31:0]     post_early;
+  logic [31:0]     post_early_s6;
+  logic            post_alu_3_s6;
+  logic [5:0][5:0] source_hot_s6;
+
+  always_comb begin
+    case (control_s5.post_source)
+      3'd0:    post_early = alu_1_s5;
+      3'd1:    post_early = alu_2_s5;
+      3'd3:    post_early = product;
+      3'd4:    post_early = {24'h000000, sorter_result[7:0]};
+      default: post_early = 32'h00000000;
+    endcase
+  end
+
   always_ff @(posedge s5_clk) begin
     if (!rst_n) begin
-      alu_1_s6   <= '0;
-      alu_2_s6   <= '0;
-      alu_3_s6   <= '0;
-      product_s6 <= '0;
-      sorter_s6  <= '0;
-      control_s6 <= '0;
+      alu_1_s6      <= '0;
+      alu_2_s6      <= '0;
+      alu_3_s6      <= '0;
+      product_s6    <= '0;
+      sorter_s6     <= '0;
+      post_early_s6 <= '0;
+      post_alu_3_s6 <= 1'b0;
+      source_hot_s6 <= '0;
+      control_s6    <= '0;
     end else begin
-      alu_1_s6   <= alu_1_s5;
-      alu_2_s6   <= alu_2_s5;
-      alu_3_s6   <= alu_3_result;
-      product_s6 <= product;
-      sorter_s6  <= sorter_result[7:0];
-      control_s6 <= control_s5;
+      alu_1_s6      <= alu_1_s5;
+      alu_2_s6      <= alu_2_s5;
+      alu_3_s6      <= alu_3_result;
+      product_s6    <= product;
+      sorter_s6     <= sorter_result[7:0];
+      post_early_s6 <= post_early;
+      post_alu_3_s6 <= (control_s5.post_source == 3'd2);
+      source_hot_s6 <= {source_hot(control_s5.pack_source[1]), source_hot(control_s5.pack_source[0]),
+                        source_hot(control_s5.send_source[1]), source_hot(control_s5.send_source[0]),
+                        source_hot(control_s5.push_source), source_hot(control_s5.wb_source)};
+      control_s6    <= control_s5;
+    end
+  end
+
+  // Register file entry written at the end of S6, decoded in S5
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_hot <= '0;
+    end else begin
+      writeback_hot <= {16{valid_s5 && control_s5.wb_en}} & (16'h0001 << control_s5.wb_reg);
     end
   end
 
@@ -696,16 +817,7 @@ module vpa_tile_pe (
   // S6 post stage and register write
   // ----------------------------------------------------------------------------
 
-  always_comb begin
-    case (control_s6.post_source)
-      3'd0:    post_input = alu_1_s6;
-      3'd1:    post_input = alu_2_s6;
-      3'd2:    post_input = alu_3_s6;
-      3'd3:    post_input = product_s6;
-      3'd4:    post_input = {24'h000000, sorter_s6};
-      default: post_input = 32'h00000000;
-    endcase
-  end
+  assign post_input = post_early_s6 | ({32{post_alu_3_s6}} & alu_3_s6);
 
   vpa_tile_post u_post (
     .value    (post_input),
@@ -714,72 +826,81 @@ module vpa_tile_pe (
     .result   (post_result)
   );
 
-  // Destination sources: 0 post, 1 ALU 1, 2 ALU 2, 3 ALU 3, 4 product,
-  // 5 sorter, 6 and 7 zero
-  function automatic logic [31:0] source_value(input logic [2:0] code, input logic [31:0] post,
+  // The post result arrives last and enters at the final OR
+  function automatic logic [31:0] source_value(input logic [5:0] hot, input logic [31:0] post,
                                                input logic [31:0] alu_1, input logic [31:0] alu_2,
                                                input logic [31:0] alu_3, input logic [31:0] multiply,
                                                input logic [7:0] sort);
-    case (code)
-      3'd0:    return post;
-      3'd1:    return alu_1;
-      3'd2:    return alu_2;
-      3'd3:    return alu_3;
-      3'd4:    return multiply;
-      3'd5:    return {24'h000000, sort};
-      default: return 32'h00000000;
-    endcase
+    logic [31:0] early;
+    early = ({32{hot[1]}} & alu_1)
+          | ({32{hot[2]}} & alu_2)
+          | ({32{hot[3]}} & alu_3)
+          | ({32{hot[4]}} & multiply)
+          | ({32{hot[5]}} & {24'h000000, sort});
+    return early | ({32{hot[0]}} & post);
   endfunction
 
-  // Field element: 0 and 3 a byte at nibble X, 1 a nibble at X, 2 the
-  // nibbles at X (low) and Y (high)
-  function automatic logic [7:0] field_element(input logic [31:0] value, input logic [7:0] field);
-    logic [35:0] extended;
-    logic [7:0]  at_x;
-    logic [3:0]  at_y;
-    extended = {4'h0, value};
-    at_x     = extended[4*field[2:0] +: 8];
-    at_y     = extended[4*field[5:3] +: 4];
-    case (field[7:6])
-      2'd1:    return {4'h0, at_x[3:0]};
-      2'd2:    return {at_y, at_x[3:0]};
-      default: return at_x;
-    endcase
-  endfunction
-
-  assign writeback_write = valid_s6 && control_s6.wb_en;
-  assign writeback_data  = source_value(control_s6.wb_source, post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
+  assign writeback_data = source_value(source_hot_s6[0], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
 
   // ----------------------------------------------------------------------------
   // Destination registers (end of S6)
   // ----------------------------------------------------------------------------
 
+  // A pack destination's value is registered whole with its field decoded,
+  // and the element is cut out in S7. Field element: 0 and 3 a byte at
+  // nibble X, 1 a nibble at X, 2 the nibbles at X (low) and Y (high).
   logic             clash;
   logic [1:0][7:0]  send_hot_next;
+  logic [1:0][31:0] pack_value;
+  logic [1:0][7:0]  pack_low_hot;
+  logic [1:0][7:0]  pack_high_hot;
+  logic [1:0][7:0]  pack_high_next;
 
   assign clash = control_s6.send[0] && control_s6.send[1] && (control_s6.send_dir[0] == control_s6.send_dir[1]);
 
   assign send_hot_next[0] = {8{valid_s6 && control_s6.send[0]}} & (8'b00000001 << control_s6.send_dir[0]);
   assign send_hot_next[1] = {8{valid_s6 && control_s6.send[1] && !clash}} & (8'b00000001 << control_s6.send_dir[1]);
 
+  for (genvar p = 0; p < 2; p++) begin : g_pack_field
+    always_comb begin
+      case (control_s6.pack_field[p][7:6])
+        2'd1:    pack_high_next[p] = 8'h00;
+        2'd2:    pack_high_next[p] = 8'b00000001 << control_s6.pack_field[p][5:3];
+        default: pack_high_next[p] = 8'(9'b000000010 << control_s6.pack_field[p][2:0]);
+      endcase
+    end
+  end
+
   always_ff @(posedge s6_clk) begin
     if (!rst_n) begin
       push_value    <= '0;
       send_value    <= '0;
       pack_four_bit <= '0;
-      pack_element  <= '0;
+      pack_value    <= '0;
+      pack_low_hot  <= '0;
+      pack_high_hot <= '0;
     end else begin
-      push_value    <= 16'(source_value(control_s6.push_source, post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6));
-      send_value[0] <= source_value(control_s6.send_source[0], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
-      send_value[1] <= source_value(control_s6.send_source[1], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
-      pack_four_bit[0] <= (control_s6.pack_field[0][7:6] == 2'd1);
-      pack_four_bit[1] <= (control_s6.pack_field[1][7:6] == 2'd1);
-      pack_element[0]  <= field_element(source_value(control_s6.pack_source[0], post_result, alu_1_s6, alu_2_s6,
-                                                     alu_3_s6, product_s6, sorter_s6),
-                                        control_s6.pack_field[0]);
-      pack_element[1]  <= field_element(source_value(control_s6.pack_source[1], post_result, alu_1_s6, alu_2_s6,
-                                                     alu_3_s6, product_s6, sorter_s6),
-                                        control_s6.pack_field[1]);
+      push_value    <= 16'(source_value(source_hot_s6[1], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6));
+      send_value[0] <= source_value(source_hot_s6[2], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
+      send_value[1] <= source_value(source_hot_s6[3], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
+      pack_value[0] <= source_value(source_hot_s6[4], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
+      pack_value[1] <= source_value(source_hot_s6[5], post_result, alu_1_s6, alu_2_s6, alu_3_s6, product_s6, sorter_s6);
+      for (int p = 0; p < 2; p++) begin
+        pack_four_bit[p] <= (control_s6.pack_field[p][7:6] == 2'd1);
+        pack_low_hot[p]  <= 8'b00000001 << control_s6.pack_field[p][2:0];
+        pack_high_hot[p] <= pack_high_next[p];
+      end
+    end
+  end
+
+  // S7 pack elements
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pack_element[p] = '0;
+      for (int n = 0; n < 8; n++) begin
+        pack_element[p][3:0] = pack_element[p][3:0] | ({4{pack_low_hot[p][n]}} & pack_value[p][4*n +: 4]);
+        pack_element[p][7:4] = pack_element[p][7:4] | ({4{pack_high_hot[p][n]}} & pack_value[p][4*n +: 4]);
+      end
     end
   end
 

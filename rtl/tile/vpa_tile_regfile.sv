@@ -9,8 +9,7 @@ module vpa_tile_regfile (
   input  logic              set_write,
   input  logic [3:0]        set_index,
   input  logic [31:0]       set_data,
-  input  logic              writeback_write,
-  input  logic [3:0]        writeback_index,
+  input  logic [15:0]       writeback_hot,
   input  logic [31:0]       writeback_data,
   output logic [15:0][31:0] registers
 );
@@ -23,7 +22,7 @@ module vpa_tile_regfile (
     logic [31:0] entry_q;
 
     assign set_hit       = set_write && (set_index == 4'(i));
-    assign writeback_hit = writeback_write && (writeback_index == 4'(i));
+    assign writeback_hit = writeback_hot[i];
     assign entry_enable  = set_hit || writeback_hit || !rst_n;
 
     vpa_clock_gate u_gate (

@@ -96,12 +96,23 @@ module vpa_tile_window (
 
   // Taps are formed from the lanes' next state and the next S1 micro-op's
   // position, so that the PE sees them straight from flops. They load only
-  // with S1. A waiting micro-op changes no lane, so its taps hold.
-  always_ff @(posedge clk) begin
+  // with S1. A waiting micro-op changes no lane, so its taps hold. The load
+  // comes late from the wait in S1 and reaches one clock gate rather than
+  // the enable of every tap flop.
+  logic taps_clk;
+
+  vpa_clock_gate u_taps_gate (
+    .clk       (clk),
+    .enable    (next_load | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     if (!rst_n) begin
       window_a <= '0;
       window_b <= '0;
-    end else if (next_load) begin
+    end else begin
       window_a <= {taps_next[2], taps_next[1], taps_next[0]};
       window_b <= {taps_next[5], taps_next[4], taps_next[3]};
     end

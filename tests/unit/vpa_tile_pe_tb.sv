@@ -90,6 +90,8 @@ module vpa_tile_pe_tb;
   logic [1:0][2:0]  link_dir;
   logic [1:0]       reads_link;
   logic [1:0][2:0]  send_dir;
+  logic [7:0]       read_mask;
+  logic [7:0]       send_mask;
   logic [7:0]       link_pop;
   logic             push_valid;
   logic [15:0]      push_value;
@@ -105,6 +107,7 @@ module vpa_tile_pe_tb;
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cfg_write     (cfg_write),
+    .cfg_in_s1     (cfg_write),
     .cfg_index     (cfg_index),
     .cfg_data      (cfg_data),
     .reg_write     (reg_write),
@@ -123,6 +126,8 @@ module vpa_tile_pe_tb;
     .link_dir      (link_dir),
     .reads_link    (reads_link),
     .send_dir      (send_dir),
+    .read_mask     (read_mask),
+    .send_mask     (send_mask),
     .link_pop      (link_pop),
     .push_valid    (push_valid),
     .push_value    (push_value),
@@ -584,6 +589,14 @@ module vpa_tile_pe_tb;
                          | (issue_enable[1] ? 8'(1 << model_cfg[11*ctx+4][28:26]) : 8'h0))) begin
         failed++;
         $display("FAIL S1 link outputs at %0t: reads %b (expected %b)", $time, reads_link, want_reads);
+      end
+      // Wait masks: directions read or popped, and directions sent to
+      if (read_mask !== (((want_reads[0] || issue_enable[0]) ? 8'(1 << model_cfg[11*ctx+2][30:28]) : 8'h0)
+                       | ((want_reads[1] || issue_enable[1]) ? 8'(1 << model_cfg[11*ctx+4][28:26]) : 8'h0))
+          || send_mask !== (((issue_uop[57] && issue_enable[2]) ? 8'(1 << model_cfg[11*ctx+4][31:29]) : 8'h0)
+                          | ((issue_uop[57] && issue_enable[3]) ? 8'(1 << model_cfg[11*ctx+5][14:12]) : 8'h0))) begin
+        failed++;
+        $display("FAIL S1 wait masks at %0t: read %b send %b", $time, read_mask, send_mask);
       end
       if (issue_uop[57]) begin
         entering = ref_uop(issue_uop, issue_enable, window_a, window_b, window_mode, links);

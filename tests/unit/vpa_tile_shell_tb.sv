@@ -1068,7 +1068,7 @@ module vpa_tile_shell_tb #(
     end
     idle(10);
     check(a_err && !b_err, "transmit overflow in broadcast mode sets the error flag");
-    check(int'(u_a.u_router.occupancy[DIR_N]) == 6 && an_stop, "n path full at 6, receiver stopped");
+    check(int'(u_a.u_router.g_link[DIR_N].u_tx.occupancy) == 6 && an_stop, "n path full at 6, receiver stopped");
     b_res_ready = 1'b0;
     sequence_errors = 0;
     received = 0;

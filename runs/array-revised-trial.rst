@@ -59,7 +59,12 @@ fences, 1 to 3  70         124.7 to 126.3
 ctl_clk         137        87.7
 =============== ========== ==========
 
-The settings now hold the measured values.
+The settings now hold the measured values. A second tree built with them
+(and the keep-out of section 4) read the same tree insertions within
+1.5 ps, 2,012 hold buffers and 60,534 cells. The taps' own arrivals still
+miss their targets, so the groups' mean register arrivals spread from
+671.8 to 726.1 ps against the tiles' expected 639.8 ps: the timed tap
+chains are the next clock item.
 
 4. Routing
 ==========
@@ -72,6 +77,7 @@ Case                                 Overflow
 Placed, no keep-out                  18
 Placed, keep-out beside the store    10
 After the tree, no keep-out          22
+After the tree, keep-out, new taps   10
 ==================================== =========
 
 The bottleneck sits on M4 at the microcode store's south-east corner in
@@ -102,3 +108,20 @@ The first is two die crossings in a cycle: the tile's registered
 runs back out to the fence beside the tile. The reset register in the
 column resets the fences' registers through a 1 ns buffered net. These
 are RTL changes at the top.
+
+The top's RTL was then changed (commit a60b4fb): ``lsw_ready`` and
+``sts_busy`` registered in the column with the tile's write FIFO grown to
+7 entries, a copy of the core reset at each fence, the splitter's
+end-octet decode a cycle early, an input stage and a pick register in
+the collector, and ``sts_row_done`` registered. The same trial placement
+(early views, func at SS, placement parasitics, ideal clocks) then read
+-225.7 ps functional (-263.3 ps on a scan hop), TNS -63.1 ns and 658
+endpoints below -30 ps, against -528.0 ps, -796 ns and 6,365 for the
+code before.
+
+6. Not done
+===========
+
+No global or detailed route of the top was run on this floorplan, and the
+top was not placed with the revised tile's routed views, which this run
+did not have. The microcode store's corner still leaves 10 overflow.

@@ -48,3 +48,12 @@ tile-link-fences,vpa_tile,global_route,-136.3,-52042.5,-0.4,0,,9918.0,69322,21dd
 array-margin-fences,vpa_array,global_probe,,,,23,,,,db1983d
 array-margin-fences,vpa_array,place,-477.4,-1086002.4,-10.2,61,,7459.0,49734,db1983d
 array-margin-fences,vpa_array,clock_tree,-548.4,-1628936.1,3.8,67,,8300.0,57592,db1983d
+tile-revised-pe,vpa_tile,global,-217.9,-302982.3,-97.0,,,10552,79705,c0f70b2
+tile-revised-pe,vpa_tile,place,-109.6,-107965.9,-97.0,,,10575,79887,c0f70b2
+tile-revised-pe,vpa_tile,clock_tree,-150.0,-95265.5,-5.2,,,11346,85571,c0f70b2
+tile-revised-pe,vpa_tile,global_route,-177.2,-137932.6,1.9,0,,11348,85593,c0f70b2
+tile-timing-rtl,vpa_tile,place,-100.1,-39957,,,,,80016,42f51b2
+array-revised-trial,vpa_array,place_probe,,,,18,,8461,55648,c0f70b2
+array-revised-trial,vpa_array,clock_tree,-703.8,-2038359.8,7.6,22,,9672,67102,c0f70b2
+array-revised-trial,vpa_array,clock_tree_restitch,-703.8,-1921208.4,5.0,,,9244,60915,9c86e6c
+array-revised-trial,vpa_array,clock_tree_keepout,-707.6,-2223251.8,5.0,10,,9221,60534,ea26e56

@@ -19,93 +19,66 @@ section 6.2 (`doc/img/`).
 
 ## Status
 
-Nothing is signed off. The last hardened tile (run tile-restitch) read
-SIGNOFF OPEN on slack alone, but it is of the first PE: the revised PE
-(commit 0db8a37) has passed the bench and not been hardened. The top has
-no routed database on the current RTL.
+Nothing is signed off. The figures below name their runs and commits; the
+current RTL is commit 4c0e732, which neither level has been hardened
+from. The revised PE's tile (commit c0f70b2) was built to global route
+(run tile-revised-pe): -177.2 ps at global route in the flow's view, no
+overflow, 85,593 cells. Its detailed route was stopped by the machine's
+OOM killer in its second iteration and started again; no routed revised
+tile, abstract or sign-off run exists yet. The last routed tile (run
+tile-restitch) is of the first PE, and the last routed top (run
+array-route-iter20) of the earlier RTL, tile and floorplan.
 
-The RTL was frozen at commit 7c2d716. It has changed since, each time for
-a reason from a report or a review: registered clock-gate enables and the
-tile's `test_mode` port removed (707271a, from the tile's setup report and
-the top's slew report), one micro-op register beside each tile
-(57c370f, from the top's congestion), the link inputs selecting last
-(21dd7f6, from the tile's setup report), and the processing element
-revised for the pair graphs with a broadcast register beside the
-sequencer (0db8a37, from the bench goals and the placed top's setup
-report). The RTL is not declared frozen again: the revised tile has not
-been hardened, and the mutant bar and `LINK_DEPTH` recount are open.
+The RTL was frozen at commit 7c2d716 and has changed since, each time for
+a reason from a report: registered clock-gate enables (707271a), one
+micro-op register beside each tile (57c370f), link inputs selecting last
+(21dd7f6), the PE revised for the pair graphs (0db8a37), the tile's
+paths restructured from its placement report without a change at its
+ports (42f51b2), and the top's die crossings registered (a60b4fb, with
+the tile's write FIFO at 7 entries). It is not declared frozen again.
 
 Closed:
 
-- The revised PE (specification, sections 2.3 to 2.8) is written, with
-  the assembler in its formats, every earlier program translated, and the
-  Canny and Harris pairs mapped in full (commit 0db8a37). `signoff --only
-  bench` passes at both levels (12 runs); every output pixel of both pairs
-  matches the model at the widest strip at full rate and at W = 10 with
-  input gaps, and the Harris program also at 13 more widths (own runs
-  outside CI).
-- The top's write-lane and micro-op fences sit in the bus margins (commit
-  db1983d, run array-margin-fences): CUGR's wire overflow after the tree
-  fell from 2,599 to 67 on the same netlist and tile views.
-
-- The specification, interface, graph datasheet and review table stand on
-  their own. The PE revision for the Canny and Harris pairs at one
-  micro-op a pixel has a budget table per half-graph, slot tables per
-  write lane, strip limits and the boundary-column exchange, and its
-  review's five faults are fixed in the documents (rows R15 to R19; R10
-  to R14 are in the table too).
-- The tile is rebuilt from synthesis on the RTL of 707271a and the flow
-  of a2ddbdd (run tile-restitch): 67,795 cells routed (74,581 before), routed to no
-  violation, GDS and hand-off views. Its whole `signoff run` (both modes,
-  recorded) passes 26 checks, routing, drc, lvs, ir (VDD 0.49841% against
-  0.5%, estimate), clocks, hold in every mode and corner, and mutants
-  (28 of 30, 20 of 20) among them.
-- The scan chains are stitched again by clock arrival after the tree, and
-  hold is repaired in each mode: the tile's tree stage inserts 64 hold
-  buffers where it inserted 9,283. The tile's scan-input hold and
-  `scan_out` output misses are gone.
-- Coverage passes at both levels and runs in CI with mutants.
+- The revised PE runs both pair graphs bit-exact (specification, sections
+  2.3 to 2.8). `signoff --only bench` passes at both levels on commit
+  4c0e732 (16 of 16 items at the top, 15 of 15 at the tile).
+- Top mutants: the bench now catches 26 of 30 (bar 26) and 19 of 20 in
+  control logic, with new checks of the generator row count at both clock
+  parities, a lane queue's lost appends and a context word's enable
+  (commit 645c3e4); the four survivors are argued to be equivalent.
+- The pair graphs' datasheet follows the programs as they run, with the
+  bound that no strip geometry passes at one position a micro-op
+  (graph datasheet, section 8.3).
+- The top's chains are stitched again within each tap's tree: the tree
+  stage's hold buffers fell from 8,809 to 2,370 on the same placement
+  (run array-revised-trial, commit 9c86e6c). The tap tree insertions are
+  measured by the tree stage and set from it.
 
 Open (listed in `signoff/pending`):
 
-- The pair graphs run at 3.964 (Canny, W = 334) and 3.957 (Harris,
-  W = 366) px/cycle against 4.0. Four pairs at one micro-op a pixel give
-  at most 4.0, and each row costs two boundary-exchange cycles and four
-  results past the frame edge (the Harris program also one loop word a
-  row). The second and third attempts that differ in kind are not made.
-- Mutants at the top: 23 of 30 against 26 on the revised PE (seven
-  survivors listed); the control-logic draw passes.
-- The revised tile is not hardened. Synthesized alone it has 74,233 cells
-  (own ORFS synthesis, within the 78,000 of the size check, above the
-  specification's estimate of 67,500).
-
-- Tile setup in `func` at SS: -64.0 ps from `link_ne_rx_valid` to the
-  receive FIFO's full flag and -51.6 ps from `link_w_tx_stop` through the
-  transmit register's hold select (the link inputs arrive at 60% of the
-  period and carry hold padding for the 50 ps link skew), and link output
-  setup -43.6 ps at `link_e_tx_data[9]` (72 of 294 endpoints). The ECO
-  stage stopped with signal 11 in the global router's callbacks on the
-  routed tile, so it is off (runs/tile-restitch.rst, section 5).
-- The top's floorplan: bus margins of 21.6 um, per-tile micro-op
-  registers and a fenced control column leave CUGR 2,599 wire overflow
-  after the tree (2,812 before); FastRoute with the middle channel held
-  back did not converge (runs/array-margins.rst). No detailed route was
-  run on it. The last routed top (run array-route-iter20, earlier RTL and
-  tile) has 605 violations and fails routing, drc, lvs, ir, slack,
-  clocks and electrical.
-- Clock insertion: 659.0 to 693.8 ps at the tiles' registers and 777.6 ps
-  at a top register on the last routed top, against 595 ps. The split
-  between trunk and tile tree is derived in the specification, section
-  4.3 (270 and 285 ps); the trunk's wide-wire version is measured by
-  probes but not built.
-- Top IR: signoff read VDD 3.80% on the last routed top. The new grid
-  over the microcode store gives VDD 1.676% at the store and a clock-tree
-  sum of VDD 1.179% on the placed top of the new floorplan (own map,
-  estimates); signoff has not judged it.
-- Both levels are over their planned sizes: the tile has 60,283 cells
-  synthesized and 67,795 routed against a ceiling of 52,000 (the revised
-  PE is estimated at about 67,500 synthesized), the top 43,384
-  synthesized against a planned 25,000 (ceiling 50,000).
+- Pair graphs: Canny 3.964 px/cycle (W = 334) and Harris 3.967 (W = 366,
+  3.957 before the row loop lost its LOOP word) against 4.0. Micro-op
+  issue binds; at one position a micro-op a row of N outputs needs N + 4
+  first-stage positions on four pairs, so the rate is at most 4N/(N + 4).
+  Three attempts are recorded in the graph datasheet, section 8.3.
+- Tile timing: the revised tile misses setup by about 177 ps at global
+  route (commit c0f70b2). The restructured RTL (42f51b2) gains 9.5 ps at
+  placement and 68 ns of TNS; the classes left (packed operands into the
+  crossbar, ALU 0 into the multiplier, the product into ALU 3) need the
+  pipeline of specification section 2.3 to change.
+- Top: placed with early tile views, the top missed by 528 ps at two die
+  crossings in a cycle; with the top's RTL change (a60b4fb) the same
+  trial reads -225.7 ps (estimates). CUGR leaves 10 wire overflow at the
+  microcode store's south-east corner after rows were cut beside its pin
+  edge (18 before). No top route has been run on the revised PE.
+- Clock insertion (last routed top 659 to 778 ps against 595), the top's
+  IR, flat timing, port skew and the ECO stage: as on the last routed
+  databases, not worked this pass.
+- `LINK_DEPTH` stays 2 from the first PE's counts (run tile-link-depth);
+  it is not recounted on the revised PE.
+- Both levels are over their planned sizes: the revised tile has 73,944
+  cells synthesized and 85,593 after global route against a ceiling of
+  52,000; the top 49,654 synthesized (commit c0f70b2) against 50,000.
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
@@ -127,8 +100,8 @@ RTL, tile and floorplan.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
-| Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 0db8a37 |
-| Harris pair, array | at least 4.0 px/cycle | 3.957 (W = 366, full rate) | bench +test=harris | 0db8a37 |
+| Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
+| Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (revised PE) | make ci, fresh clone | 2518c4f |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 23 of 30 (control draw passes) | signoff --only bench,coverage,mutants on the revised PE | 0db8a37 |
 | Tile cells | at most 52,000 (planned 26,000) | first PE 60,283 synthesized, 67,795 routed; revised PE 74,233 synthesized (own ORFS synthesis, estimate) | tile-restitch; synthesis of the revised PE | a2ddbdd; 0db8a37 |

@@ -44,7 +44,11 @@ die is 142.56 um square (131.76 um for the first PE), at 54.4%.
 - Detailed routing went from 24,760 violations to 3,798 in its first
   iteration, and the machine's OOM killer stopped it in the second at
   28.3 GB, while other builds and simulations ran beside it. It was
-  started again on the same global route.
+  started again on the same global route and stopped in its first
+  iteration to leave the machine to the integration checks, because the
+  RTL had meanwhile changed (section 3) and the tile must be built again
+  from synthesis. No detailed route, abstract or sign-off run exists for
+  the revised tile.
 
 3. Where the time goes
 ======================

@@ -24,8 +24,9 @@ current RTL is commit 4c0e732, which neither level has been hardened
 from. The revised PE's tile (commit c0f70b2) was built to global route
 (run tile-revised-pe): -177.2 ps at global route in the flow's view, no
 overflow, 85,593 cells. Its detailed route was stopped by the machine's
-OOM killer in its second iteration and started again; no routed revised
-tile, abstract or sign-off run exists yet. The last routed tile (run
+OOM killer in its second iteration (3,798 violations after the first);
+the restart was stopped for the integration checks, since the RTL has
+changed since. No routed revised tile, abstract or sign-off run exists. The last routed tile (run
 tile-restitch) is of the first PE, and the last routed top (run
 array-route-iter20) of the earlier RTL, tile and floorplan.
 
@@ -42,10 +43,10 @@ Closed:
 - The revised PE runs both pair graphs bit-exact (specification, sections
   2.3 to 2.8). `signoff --only bench` passes at both levels on commit
   4c0e732 (16 of 16 items at the top, 15 of 15 at the tile).
-- Top mutants: the bench now catches 26 of 30 (bar 26) and 19 of 20 in
-  control logic, with new checks of the generator row count at both clock
-  parities, a lane queue's lost appends and a context word's enable
-  (commit 645c3e4); the four survivors are argued to be equivalent.
+- Top mutants: the bench caught 26 of 30 (bar 26) and 19 of 20 in
+  control logic on commit 645c3e4, with new checks of the generator row
+  count at both clock parities, a lane queue's lost appends and a context
+  word's enable; its four survivors are argued to be equivalent.
 - The pair graphs' datasheet follows the programs as they run, with the
   bound that no strip geometry passes at one position a micro-op
   (graph datasheet, section 8.3).
@@ -74,6 +75,10 @@ Open (listed in `signoff/pending`):
 - Clock insertion (last routed top 659 to 778 ps against 595), the top's
   IR, flat timing, port skew and the ECO stage: as on the last routed
   databases, not worked this pass.
+- Mutants on commit 4c0e732, whose RTL changes gave new draws: tile 25 of
+  30 and top 25 of 30 against 26 (control draws pass). Survivors in new
+  logic (the next-context CFG bypass, a packed-operand kernel bit) need
+  new checks.
 - `LINK_DEPTH` stays 2 from the first PE's counts (run tile-link-depth);
   it is not recounted on the revised PE.
 - Both levels are over their planned sizes: the revised tile has 73,944
@@ -102,8 +107,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (revised PE) | make ci, fresh clone | 2518c4f |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 23 of 30 (control draw passes) | signoff --only bench,coverage,mutants on the revised PE | 0db8a37 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (26 of 30 on 645c3e4) | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
 | Tile cells | at most 52,000 (planned 26,000) | first PE 60,283 synthesized, 67,795 routed; revised PE 74,233 synthesized (own ORFS synthesis, estimate) | tile-restitch; synthesis of the revised PE | a2ddbdd; 0db8a37 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 43,384 synthesized | array-margins | 57c370f |
 | Tile setup after routing, SS, func | 0 at sign-off | -74.5 ps by the whole run at a scan input (now without a setup check in func), -64.0 ps at link_ne_rx_valid; output -43.6 ps at link_e_tx_data[9] | tile-restitch, whole run | a2ddbdd |

@@ -57,3 +57,6 @@ array-revised-trial,vpa_array,place_probe,,,,18,,8461,55648,c0f70b2
 array-revised-trial,vpa_array,clock_tree,-703.8,-2038359.8,7.6,22,,9672,67102,c0f70b2
 array-revised-trial,vpa_array,clock_tree_restitch,-703.8,-1921208.4,5.0,,,9244,60915,9c86e6c
 array-revised-trial,vpa_array,clock_tree_keepout,-707.6,-2223251.8,5.0,10,,9221,60534,ea26e56
+tile-link-depth-2-revised,vpa_tile,synth,,,,,,10333.2,76203,17476e3
+tile-link-depth-4-revised,vpa_tile,synth,,,,,,10569.7,77872,17476e3
+tile-link-depth-8-revised,vpa_tile,synth,,,,,,11111.3,81607,17476e3

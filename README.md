@@ -79,8 +79,6 @@ Open (listed in `signoff/pending`):
   30 and top 25 of 30 against 26 (control draws pass). Survivors in new
   logic (the next-context CFG bypass, a packed-operand kernel bit) need
   new checks.
-- `LINK_DEPTH` stays 2 from the first PE's counts (run tile-link-depth);
-  it is not recounted on the revised PE.
 - Both levels are over their planned sizes: the revised tile has 73,944
   cells synthesized and 85,593 after global route against a ceiling of
   52,000; the top 49,654 synthesized (commit c0f70b2) against 50,000.
@@ -128,7 +126,7 @@ RTL, tile and floorplan.
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
 | Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 67 wire overflow after the tree, not detail-routed | tile-restitch, array-margin-fences | a2ddbdd, db1983d |
-| LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (64,258 / 65,930 / 69,090 cells at 2 / 4 / 8, first PE) | tile-link-depth | bbb62cd |
+| LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |
 
 ## Building and testing
 

@@ -84,6 +84,27 @@ module vpa_distribution (
   end
 
   // ==========================================================================
+  // Fence resets
+  // ==========================================================================
+
+  // The core reset reaches each fence through a copy for its row, in the
+  // column, and then the fence's own copy, so that no reset hop carries the
+  // column's reset tree as well as a crossing. The fences leave reset two
+  // cycles after the column and the tiles three. Synthesis would merge the
+  // equal flops, so each is kept.
+  logic [1:0] row_reset_n;
+
+  for (genvar row = 0; row < 2; row++) begin : g_row_reset
+    logic reset_n;
+
+    (* keep *) always_ff @(posedge clk) begin
+      reset_n <= rst_n;
+    end
+
+    assign row_reset_n[row] = reset_n;
+  end
+
+  // ==========================================================================
   // Tile registers
   // ==========================================================================
 
@@ -99,12 +120,9 @@ module vpa_distribution (
     logic        load;
     logic [2:0]  address;
 
-    // Each fence takes its own copy of the core reset, which also resets
-    // its tile. The long reset net then ends at this flop and stays off
-    // the fence's data and gate-enable paths, and the fence's registers
-    // leave reset one cycle after the control column.
+    // Fence reset, which also resets the tile
     (* keep *) always_ff @(posedge clk) begin
-      reset_n <= rst_n;
+      reset_n <= row_reset_n[tile / 4];
     end
 
     (* keep *) always_ff @(posedge clk) begin

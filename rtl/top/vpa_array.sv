@@ -286,8 +286,8 @@ module vpa_array (
   logic         frame_error;
   logic [12:0]  out_row;
   logic [12:0]  rows_written;
-  logic [1:0]   lane_valid;
-  logic [75:0]  lane_word [2];
+  logic [7:0]   lane_pending [2];
+  logic [72:0]  lane_word [2];
 
   vpa_skid_buffer #(
     .WIDTH (130)
@@ -306,9 +306,9 @@ module vpa_array (
   assign s_axis_tready = input_ready & rst_n;
 
   logic [7:0] tile_lsw_ready;
+  logic [7:0] tile_sts_busy;
   logic [7:0] tile_row_done;
   logic [7:0] lsw_blocked;
-  logic [1:0] lane_staged;
   logic [7:0] row_done_held;
 
   logic        issue_valid;
@@ -316,8 +316,7 @@ module vpa_array (
   logic        issue_load;
   logic [2:0]  issue_address;
   logic [7:0]  issue_select;
-  logic        broadcast_port_used;
-  logic [7:0]  broadcast_select;
+  logic [7:0]  broadcast_port_taken;
 
   vpa_strip_splitter #(
     .BUFFER_DEPTH (38)
@@ -342,11 +341,9 @@ module vpa_array (
     .beat_last            (beat_packed[128]),
     .beat_user            (beat_packed[129]),
     .beat_taken           (beat_taken),
-    .broadcast_port_used  (broadcast_port_used),
-    .broadcast_select     (broadcast_select),
+    .broadcast_port_taken (broadcast_port_taken),
     .tile_blocked         (lsw_blocked),
-    .lane_staged          (lane_staged),
-    .lane_valid           (lane_valid),
+    .lane_pending         (lane_pending),
     .lane_word            (lane_word),
     .frame_error          (frame_error)
   );
@@ -417,29 +414,29 @@ module vpa_array (
   logic [7:0]  lsw_last;
 
   vpa_distribution u_distribution (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .issue_valid   (issue_valid),
-    .issue_data    (issue_data),
-    .issue_load    (issue_load),
-    .issue_address (issue_address),
-    .issue_select     (issue_select),
-    .broadcast_port_used (broadcast_port_used),
-    .broadcast_select (broadcast_select),
-    .lane_staged      (lane_staged),
-    .lane_valid       (lane_valid),
-    .lane_word     (lane_word),
-    .uop_valid     (uop_valid),
-    .uop_data      (uop_data),
-    .uop_load      (uop_load),
-    .uop_addr      (uop_addr),
-    .uop_sel       (uop_sel),
-    .lsw_valid     (lsw_valid),
-    .lsw_addr      (lsw_addr),
-    .lsw_data      (lsw_data),
-    .lsw_last      (lsw_last),
-    .tile_rst_n    (tile_rst_n)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .issue_valid          (issue_valid),
+    .issue_data           (issue_data),
+    .issue_load           (issue_load),
+    .issue_address        (issue_address),
+    .issue_select         (issue_select),
+    .broadcast_port_taken (broadcast_port_taken),
+    .lane_pending         (lane_pending),
+    .lane_word            (lane_word),
+    .uop_valid            (uop_valid),
+    .uop_data             (uop_data),
+    .uop_load             (uop_load),
+    .uop_addr             (uop_addr),
+    .uop_sel              (uop_sel),
+    .lsw_valid            (lsw_valid),
+    .lsw_addr             (lsw_addr),
+    .lsw_data             (lsw_data),
+    .lsw_last             (lsw_last),
+    .lsw_ready            (tile_lsw_ready),
+    .sts_busy             (tile_sts_busy),
+    .tile_rst_n           (tile_rst_n)
   );
 
   // ==========================================================================
@@ -450,7 +447,6 @@ module vpa_array (
   logic [15:0] tile_res_data [8];
   logic [7:0]  tile_res_ready;
   logic [7:0]  tile_res_afull;
-  logic [7:0]  tile_sts_busy;
   logic [7:0]  tile_sts_err;
   logic        result_valid;
 

@@ -15,13 +15,11 @@ module vpa_distribution (
   input  logic [7:0]  issue_select,
 
   // Broadcast register, towards the write lanes
-  output logic        broadcast_port_used,
-  output logic [7:0]  broadcast_select,
+  output logic [7:0]  broadcast_port_taken,
 
   // Write lanes
-  input  logic [1:0]  lane_staged,
-  input  logic [1:0]  lane_valid,
-  input  logic [75:0] lane_word [2],
+  input  logic [7:0]  lane_pending [2],
+  input  logic [72:0] lane_word [2],
 
   // Tiles
   output logic [7:0]  uop_valid,
@@ -33,6 +31,8 @@ module vpa_distribution (
   output logic [7:0]  lsw_addr [8],
   output logic [63:0] lsw_data [8],
   output logic [7:0]  lsw_last,
+  input  logic [7:0]  lsw_ready,
+  input  logic [7:0]  sts_busy,
   output logic [7:0]  tile_rst_n
 );
 
@@ -45,22 +45,27 @@ module vpa_distribution (
   // from a register. The write lanes pick their free slots from this stage.
   logic        broadcast_clk;
   logic        broadcast_valid;
+  logic [7:0]  broadcast_select;
   logic [63:0] broadcast_data;
   logic        broadcast_load;
   logic [2:0]  broadcast_address;
+  logic        issue_port_used;
 
   // An EXEC without lsw_slot takes the line-store port of every selected
-  // tile. It is decoded here, before the register, so that the lanes' slot
-  // choice starts from one flop.
+  // tile. It is decoded here, before the register, and kept per tile, so
+  // that the lanes' slot choice and each fence's lsw_valid start from a flop
+  // of their own tile.
+  assign issue_port_used = issue_valid & !issue_load & (issue_data[63:60] == 4'h1) & !issue_data[16];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      broadcast_valid     <= 1'b0;
-      broadcast_select    <= '0;
-      broadcast_port_used <= 1'b0;
+      broadcast_valid      <= 1'b0;
+      broadcast_select     <= '0;
+      broadcast_port_taken <= '0;
     end else begin
-      broadcast_valid     <= issue_valid;
-      broadcast_select    <= issue_select;
-      broadcast_port_used <= issue_valid & !issue_load & (issue_data[63:60] == 4'h1) & !issue_data[16];
+      broadcast_valid      <= issue_valid;
+      broadcast_select     <= issue_select;
+      broadcast_port_taken <= {8{issue_port_used}} & issue_select;
     end
   end
 
@@ -163,35 +168,47 @@ module vpa_distribution (
     assign uop_addr[tile]   = address;
   end
 
-  // Each tile takes its word from the lane that serves its strip. The word
-  // fields load whenever a lane holds a staged word for this tile, sent or
-  // not, so that only lsw_valid waits for the lanes' slot choice after its
-  // crossing. A tile's strips all have one parity, so at most one lane
-  // stages words for it.
+  // Each tile takes its word from the lane that serves its strip. A lane
+  // keeps its staged word's tile one-hot in lane_pending, and a tile's
+  // strips all have one parity, so at most one lane holds a word for it.
+  // The word fields load whenever a lane holds one, sent or not.
+  //
+  // lsw_valid repeats the lane's slot choice for this tile alone. The
+  // fence keeps its own copies of the tile's sts_busy and lsw_ready, taken
+  // at the tile's pins on the same edges as the column's blocked flag, so
+  // only registered per-tile flags cross the die on the way to lsw_valid.
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile
-    logic [1:0]  here;
-    logic [1:0]  staged;
+    logic        pending;
+    logic        busy;
+    logic        ready;
     logic        write_clk;
     logic        last;
     logic [7:0]  address;
     logic [63:0] data;
 
-    assign here[0]   = lane_word[0][75:73] == 3'(tile);
-    assign here[1]   = lane_word[1][75:73] == 3'(tile);
-    assign staged[0] = lane_staged[0] & here[0];
-    assign staged[1] = lane_staged[1] & here[1];
+    assign pending = lane_pending[0][tile] | lane_pending[1][tile];
+
+    always_ff @(posedge clk) begin
+      if (!tile_rst_n[tile]) begin
+        busy  <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        busy  <= sts_busy[tile];
+        ready <= lsw_ready[tile];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!tile_rst_n[tile]) begin
         lsw_valid[tile] <= 1'b0;
       end else begin
-        lsw_valid[tile] <= (lane_valid[0] & here[0]) | (lane_valid[1] & here[1]);
+        lsw_valid[tile] <= pending & !broadcast_port_taken[tile] & !(busy & !ready);
       end
     end
 
     vpa_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    ((|staged) | !tile_rst_n[tile]),
+      .enable    (pending | !tile_rst_n[tile]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
@@ -201,7 +218,7 @@ module vpa_distribution (
         last    <= 1'b0;
         address <= '0;
         data    <= '0;
-      end else if (staged[0]) begin
+      end else if (lane_pending[0][tile]) begin
         last    <= lane_word[0][72];
         address <= lane_word[0][71:64];
         data    <= lane_word[0][63:0];

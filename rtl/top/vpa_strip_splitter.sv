@@ -31,14 +31,12 @@ module vpa_strip_splitter #(
   output logic        beat_taken,
 
   // Micro-op in the broadcast register, for the tiles' free line-store slots
-  input  logic        broadcast_port_used,
-  input  logic [7:0]  broadcast_select,
+  input  logic [7:0]  broadcast_port_taken,
 
   // Write lanes, tile-facing side
   input  logic [7:0]  tile_blocked,
-  output logic [1:0]  lane_staged,
-  output logic [1:0]  lane_valid,
-  output logic [75:0] lane_word [2],
+  output logic [7:0]  lane_pending [2],
+  output logic [72:0] lane_word [2],
   output logic        frame_error
 );
 
@@ -75,7 +73,7 @@ module vpa_strip_splitter #(
   // its write FIFO is empty (tile_blocked low).
   logic [7:0] slot_open;
 
-  assign slot_open = ~({8{broadcast_port_used}} & broadcast_select) & ~tile_blocked;
+  assign slot_open = ~broadcast_port_taken & ~tile_blocked;
 
   // The cycle of START clears the counters, so no beat is taken in it
   assign accepting = running & !frame_start;
@@ -205,13 +203,10 @@ module vpa_strip_splitter #(
     // The staged word goes to its tile together with a micro-op that leaves
     // the tile's port free, so that the tile writes it when that micro-op is
     // in S1. The buffer refills the stage in the same cycle. The word's tile
-    // is also kept one-hot, so that the choice is a single AND-OR.
-    logic [7:0] target;
-
-    assign send[lane] = staged[lane] & (|(target & slot_open));
+    // is kept one-hot while it is staged, so that the choice is a single
+    // AND-OR, which each tile's fence repeats for its own bit.
+    assign send[lane] = |(lane_pending[lane] & slot_open);
     assign pop[lane]  = head_valid[lane] & (!staged[lane] | send[lane]);
-    assign lane_valid[lane]  = send[lane];
-    assign lane_staged[lane] = staged[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
@@ -235,15 +230,16 @@ module vpa_strip_splitter #(
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
-        staged[lane]    <= 1'b0;
-        target          <= 8'd1;
-        lane_word[lane] <= '0;
+        staged[lane]       <= 1'b0;
+        lane_pending[lane] <= '0;
+        lane_word[lane]    <= '0;
       end else if (pop[lane]) begin
-        staged[lane]    <= 1'b1;
-        target          <= 8'd1 << head_tile;
-        lane_word[lane] <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
+        staged[lane]       <= 1'b1;
+        lane_pending[lane] <= 8'd1 << head_tile;
+        lane_word[lane]    <= {head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
       end else if (send[lane]) begin
-        staged[lane]    <= 1'b0;
+        staged[lane]       <= 1'b0;
+        lane_pending[lane] <= '0;
       end
     end
   end

@@ -284,7 +284,7 @@ module vpa_array (
   logic         beat_taken;
   logic         frame_start;
   logic         frame_error;
-  logic [12:0]  out_row;
+  logic [12:0]  row_limit;
   logic [12:0]  rows_written;
   logic [7:0]   lane_pending [2];
   logic [72:0]  lane_word [2];
@@ -326,7 +326,7 @@ module vpa_array (
     .scan_en              (scan_en),
     .frame_start          (frame_start),
     .running              (running),
-    .out_row              (out_row),
+    .row_limit            (row_limit),
     .frame_beats          (frame_beats),
     .frame_strips         (frame_strips),
     .frame_first_end      (frame_first_end),
@@ -372,6 +372,7 @@ module vpa_array (
     .start_strobe     (start_strobe),
     .abort_strobe     (abort_strobe),
     .start_pc         (start_pc),
+    .start_raw_rows   (raw_layout[18:16]),
     .thresh0          (thresh0),
     .thresh1          (thresh1),
     .ucode_request    (ucode_request),
@@ -389,7 +390,7 @@ module vpa_array (
     .frame_load       (frame_load),
     .frame_start      (frame_start),
     .halt_event       (halt_event),
-    .out_row          (out_row),
+    .row_limit        (row_limit),
     .issue_valid      (issue_valid),
     .issue_data       (issue_data),
     .issue_load       (issue_load),

@@ -11,6 +11,7 @@ module vpa_sequencer (
   input  logic        start_strobe,
   input  logic        abort_strobe,
   input  logic [7:0]  start_pc,
+  input  logic [2:0]  start_raw_rows,
   input  logic [31:0] thresh0,
   input  logic [31:0] thresh1,
 
@@ -33,7 +34,7 @@ module vpa_sequencer (
   output logic        frame_load,
   output logic        frame_start,
   output logic        halt_event,
-  output logic [12:0] out_row,
+  output logic [12:0] row_limit,
 
   // Micro-op towards the distribution registers
   output logic        issue_valid,
@@ -94,6 +95,7 @@ module vpa_sequencer (
 
   logic [7:0]  tile_mask;
   logic [3:0]  ahead;
+  logic [12:0] out_row;
   logic [3:0]  lbrun_settle;
   logic        lbrun_row_pending;
   logic [1:0]  setr_step;
@@ -364,11 +366,16 @@ module vpa_sequencer (
   // Decode stage actions
   // ==========================================================================
 
+  // row_limit is out_row + RAW_ROWS, kept beside out_row so that the
+  // splitter's row-open compare starts from a register. RAW_ROWS is loaded
+  // from RAW_LAYOUT on START, on the same edge as the core's frame copy.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_mask         <= '1;
       ahead             <= '0;
       out_row           <= '0;
+      row_limit         <= '0;
       lbrun_settle      <= '0;
       lbrun_row_pending <= 1'b0;
       setr_step         <= '0;
@@ -389,6 +396,7 @@ module vpa_sequencer (
         tile_mask         <= '1;
         ahead             <= '0;
         out_row           <= '0;
+        row_limit         <= 13'(start_raw_rows);
         lbrun_settle      <= '0;
         lbrun_row_pending <= 1'b0;
         setr_step         <= 2'd2;
@@ -396,7 +404,8 @@ module vpa_sequencer (
         case (word_kind)
           KIND_EXEC: begin
             if (word[26]) begin
-              out_row <= out_row + 13'd1;
+              out_row   <= out_row + 13'd1;
+              row_limit <= row_limit + 13'd1;
             end
           end
           KIND_LBRUN: begin
@@ -411,6 +420,7 @@ module vpa_sequencer (
           KIND_WAITLB: begin
             if (lbrun_row_pending) begin
               out_row           <= out_row + 13'd1;
+              row_limit         <= row_limit + 13'd1;
               lbrun_row_pending <= 1'b0;
             end
           end

@@ -10,7 +10,7 @@ module vpa_strip_splitter #(
   input  logic        scan_en,
   input  logic        frame_start,
   input  logic        running,
-  input  logic [12:0] out_row,
+  input  logic [12:0] row_limit,
 
   // Frame geometry
   input  logic [8:0]  frame_beats,
@@ -45,7 +45,8 @@ module vpa_strip_splitter #(
   logic [7:0]  row_base;
   logic [8:0]  beat_index;
   logic [63:0] octet_previous;
-  logic [12:0] row_limit;
+  logic        open_first;
+  logic        open_counted;
 
   logic [12:0] current_row;
   logic [2:0]  current_slot;
@@ -83,17 +84,31 @@ module vpa_strip_splitter #(
   assign current_slot = beat_user ? '0 : row_slot;
   assign current_base = beat_user ? frame_raw_base : row_base;
 
-  // A row is written only after the rows it would overwrite have been used
-  assign row_open   = current_row < row_limit;
+  // A row is written only after the rows it would overwrite have been used,
+  // that is while it is below out_row + RAW_ROWS (row_limit) of the cycle
+  // before. The compare is made a cycle ahead for every row the counter can
+  // move to, so that the beat's taken and last flags only pick a registered
+  // result.
+  assign row_open   = beat_user ? open_first : open_counted;
   assign lane_go    = beat_valid & accepting & row_open;
   assign beat_taken = beat_valid & accepting & (&lane_done);
   assign row_closed = beat_taken & beat_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_limit <= '0;
+      open_first   <= 1'b0;
+      open_counted <= 1'b0;
     end else begin
-      row_limit <= out_row + 13'(frame_raw_rows);
+      open_first <= row_limit != 13'd0;
+      if (frame_start) begin
+        open_counted <= row_limit != 13'd0;
+      end else if (row_closed) begin
+        open_counted <= beat_user ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit);
+      end else if (beat_taken) begin
+        open_counted <= beat_user ? (row_limit != 13'd0) : (row_count < row_limit);
+      end else begin
+        open_counted <= row_count < row_limit;
+      end
     end
   end
 

@@ -36,8 +36,10 @@ module vpa_collector (
   logic [7:0]   beat_first;
   logic [7:0]   beat_taken;
 
-  logic [2:0]   pointer;
-  logic [2:0]   choice;
+  logic [7:0]   after_last;
+  logic [7:0]   waiting_after;
+  logic [7:0]   grant;
+  logic [132:0] grant_data;
   logic         chosen;
   logic         pick_free;
   logic         pick_valid;
@@ -65,15 +67,27 @@ module vpa_collector (
     );
   end
 
-  // Round-robin choice starting after the last tile served
+  // Round-robin choice starting after the last tile served. The pointer is
+  // kept decoded, as the mask of the tiles after the last one served, so the
+  // choice is the lowest valid tile in the mask, else the lowest valid tile,
+  // and comes out one-hot. An empty mask acts as pointer 0.
+  function automatic logic [7:0] below_any(input logic [7:0] bits);
+    below_any = '0;
+    for (int tile = 1; tile < 8; tile++) begin
+      below_any[tile] = |(bits & ((8'd1 << tile) - 8'd1));
+    end
+  endfunction
+
+  assign waiting_after = beat_valid & after_last;
+  assign chosen        = |beat_valid;
+  assign grant         = (|waiting_after) ? (waiting_after & ~below_any(waiting_after))
+                                          : (beat_valid & ~below_any(beat_valid));
+
   always_comb begin
-    chosen = 1'b0;
-    choice = pointer;
-    for (int step = 0; step < 8; step++) begin
-      if (!chosen && beat_valid[3'(pointer + 3'(step))]) begin
-        chosen = 1'b1;
-        choice = 3'(pointer + 3'(step));
-      end
+    grant_data = '0;
+    for (int tile = 0; tile < 8; tile++) begin
+      grant_data = grant_data | ({133{grant[tile]}}
+                                 & {frame_result_strip[3*tile +: 3], beat_first[tile], beat_last[tile], beat_data[tile]});
     end
   end
 
@@ -82,21 +96,16 @@ module vpa_collector (
   // register of their own
   assign pick_free = !pick_valid | skid_ready;
 
-  always_comb begin
-    beat_taken = '0;
-    if (chosen && pick_free) begin
-      beat_taken[choice] = 1'b1;
-    end
-  end
+  assign beat_taken = grant & {8{pick_free}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer    <= '0;
+      after_last <= '1;
       hold       <= 1'b0;
       pick_valid <= 1'b0;
     end else begin
       if (chosen && pick_free) begin
-        pointer <= choice + 3'd1;
+        after_last <= below_any(grant);
       end
       if (pick_free) begin
         pick_valid <= chosen;
@@ -107,7 +116,7 @@ module vpa_collector (
 
   always_ff @(posedge clk) begin
     if (chosen && pick_free) begin
-      pick_data <= {frame_result_strip[3*choice +: 3], beat_first[choice], beat_last[choice], beat_data[choice]};
+      pick_data <= grant_data;
     end
   end
 

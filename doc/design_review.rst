@@ -215,7 +215,8 @@ listed in the following table.
      - The top writes a line-store word to a tile running its loop buffer,
        and the tile's port is busy in that cycle.
      - major
-     - A 16-entry write FIFO in each tile, drained in free slots.
+     - A write FIFO in each tile, drained in free slots, with 16 entries in
+       the first PE and 7 in the revised PE (specification, section 10.4).
        ``lsw_ready`` means room for every word that can be in flight.
      - ``+test=loopbuf``. The write FIFO checks of the two-tile test in
        ``make test-link-depth`` (ready threshold, entry a cycle after the
@@ -393,7 +394,7 @@ listed in the following table.
      - major
      - The interface specification, sections 5 and 6.2, now gives 38-word
        lane buffers, top writes only in marked free slots or while
-       ``lsw_ready`` is high, a 6-entry write FIFO with ``lsw_ready`` high
+       ``lsw_ready`` is high, a 7-entry write FIFO with ``lsw_ready`` high
        only while it is empty, and ``ls_op`` 2 as a write of pack word 1.
        Its section 7 names the specification's formats for the revised PE.
      - ``lsw`` port checks written from the revised interface, run on the

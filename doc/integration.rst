@@ -76,8 +76,10 @@ released through a two-stage synchronizer inside the array, so the SoC can
 release them at any time. The top's core logic leaves reset on the second
 ``clk`` edge after ``rst_n`` rises, and the control logic on the second
 ``ctl_clk`` edge after ``ctl_rst_n`` rises. The top registers the core reset
-once more for the tiles, and each tile registers it again at its pin, so the
-tiles leave reset one cycle after the top's registered reset.
+twice more on its way to the tiles, and each tile registers it again at its
+pin, so the tiles enter and leave reset three ``clk`` cycles after the top's
+core logic. No output of the array depends on the tiles before the first
+START, so the delay is not seen at the ports.
 
 At power-on both resets must be held until both clocks run. They can then be
 released in either order. AXI4-Lite accesses are accepted once both domains

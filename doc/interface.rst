@@ -305,9 +305,10 @@ flag).
 Port                  Dir   Width Description
 ===================== ===== ===== ===============================================
 clk                   in    1
-rst_n                 in    1     Synchronous reset, active low, registered by
-                                  the top and once more in the tile, so the
-                                  tile leaves reset one cycle after the top
+rst_n                 in    1     Synchronous reset, active low, registered
+                                  twice by the top and once more in the tile,
+                                  so the tile leaves reset three cycles after
+                                  the top's core logic
 scan_en               in    1
 scan_in               in    4
 scan_out              out   4

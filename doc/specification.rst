@@ -81,8 +81,9 @@ Distribution     Pipeline registers that carry micro-ops and line-store
                  writes to every tile with equal depth, so that broadcast
                  tiles stay in lockstep: a broadcast register beside the
                  sequencer and one register beside each tile. The registers
-                 beside a tile take their own copy of the core reset, which
-                 also resets the tile.
+                 beside a tile take their own copy of the core reset, through
+                 a copy for each row in the column, and that copy also
+                 resets the tile.
 Collector        Takes each tile's results into a two-entry input stage,
                  packs them into 128-bit beats of one strip tagged by
                  ``tdest``, and drives ``m_axis`` through a pick register
@@ -729,9 +730,10 @@ Each clock domain has its own reset, ``rst_n`` for ``clk`` and
 asynchronously, and each is released through ``vpa_reset_sync`` in its own
 domain. Those synchronizers hold the only asynchronous flops of the design.
 Every other flop uses a synchronous reset, because the ASAP7 scan flops
-have no asynchronous reset. The top registers ``rst_n`` once more before
-sending it to the tiles, so that the tiles see a synchronous reset, and
-each tile registers it again at its pin (section 8.3).
+have no asynchronous reset. The top registers the core reset twice more
+before sending it to the tiles, once for each row in the control column and
+once in each tile's fence, so that the tiles see a synchronous reset, and
+each tile registers it again at its pin (sections 8.3 and 8.4).
 
 No port accepts a transfer while the logic behind it is in reset. A
 synchronously reset ``tready`` or ``awready`` would still complete one
@@ -1104,7 +1106,7 @@ input stage for that tile, so the 60% holds only the register's clock to
 output and the wire from the control column.
 
 The register of ``rst_n`` at the tile pin adds one cycle of reset latency,
-so a tile leaves reset one cycle after the top's registered reset. The
+so a tile leaves reset one cycle after its fence's reset copy. The
 register of the line-store write inputs adds one cycle of write latency, so
 a word enters the write FIFO one cycle after the ports, and one more word
 can be in flight behind ``lsw_ready`` (section 10.4).
@@ -1116,26 +1118,26 @@ The control column and the registers fenced beside each tile are up to
 about 550 um apart, and a repeated wire over that distance takes 350 to
 500 ps. A path may therefore cross between the column and a fence or a tile
 only once in a cycle, and only shallow logic may stand after the crossing.
-Every crossing starts and ends at a register. The crossings are listed in
-the following table.
+Every crossing starts and ends at a register, and no logic stands ahead of
+one. The crossings are listed in the following table.
 
 ======================== ============================== ==============================
 Signal                   Launched by                    Captured by
 ======================== ============================== ==============================
 Micro-op                 broadcast register, column     micro-op register, fence
 Line-store write word    lane stage, column             write register, fence, which
-                                                        loads whenever a lane stages
-                                                        a word for its tile
-Line-store write valid   lane stage, broadcast          ``lsw_valid`` register, fence
-                         register and tile status
-                         registers, through the lanes'
-                         slot choice
-``rst_n`` of the fence   core reset synchronizer,       reset copy, fence
-                         column
+                                                        loads whenever a lane holds a
+                                                        word for its tile
+Line-store write valid   the tile's bit of each lane's  ``lsw_valid`` register, fence
+                         ``lane_pending`` and the
+                         tile's port-taken flag of the
+                         broadcast register, column
+``rst_n`` of the fence   reset copy of the row, column  reset copy, fence
 ``rst_n`` of the tile    reset copy, fence              tile pin register
 ``lsw_ready``,           tile                           column register of the
-``sts_busy``                                            blocked tiles, and of
-                                                        ``sts_busy``
+``sts_busy``                                            blocked tiles and of
+                                                        ``sts_busy``, and the
+                                                        fence's own copies
 ``sts_err``,             tile                           column registers
 ``sts_row_done``
 ``res_valid``,           tile                           collector input stage,
@@ -1146,22 +1148,57 @@ Line-store write valid   lane stage, broadcast          ``lsw_valid`` register, 
 ``uop_hold``             collector hold register        tile pin register
 ======================== ============================== ==============================
 
-The lanes' slot choice is the only logic ahead of a crossing. The broadcast
-register carries a decoded flag for an EXEC that takes the port, the column
-keeps a registered flag for each tile in loop mode whose write FIFO is not
-empty, and each lane keeps its staged word's tile one-hot, so the choice is
-a few gate levels from registers.
+The write lanes choose a free slot for their staged words in the column,
+and each fence repeats that choice for its own tile. The broadcast register
+keeps a port-taken flag for each tile, set for an EXEC without ``lsw_slot``
+that selects the tile, and each lane keeps the tile of its staged word
+one-hot in ``lane_pending``. The fence takes copies of its tile's
+``sts_busy`` and ``lsw_ready`` at the tile's pins, on the same edges as the
+column's register of the blocked tiles. ``lsw_valid`` is then the OR of the
+tile's two pending bits, gated by the port-taken flag and by the copies,
+which is two gate levels after the crossing. Both choices are formed from
+registers that take the same values in every cycle in which the fence is
+out of reset, so the fence registers ``lsw_valid`` high exactly when a lane
+sends a word to its tile.
+
+The core reset reaches the fences in two hops. The synchronizer's second
+stage loads one copy for each row, kept in the column and placed at its
+east edge by its loads, and each row copy loads the reset copy of the four
+fences of its row. The synchronizer's own net, which also resets the whole
+column, therefore ends in the column, and the copies' nets carry no other
+load. The copies are listed in the following table with the group that
+each must be placed in.
+
+============================================ ================== ===========================
+Register                                     Group              Loads
+============================================ ================== ===========================
+``u_distribution.g_row_reset[0].reset_n``    ``control_column`` fences of tiles 0 to 3
+``u_distribution.g_row_reset[1].reset_n``    ``control_column`` fences of tiles 4 to 7
+``u_distribution.g_uop[t].reset_n``          ``write_lane_t``   fence ``t`` and tile ``t``
+============================================ ================== ===========================
 
 Each register on the column side adds one cycle to its path. The registered
-``lsw_ready`` adds a word in flight to the write FIFO (section 10.4). The
-registered ``sts_row_done`` delays the count of rows written by one cycle,
-which only delays a waiting EXEC, and the writes of a row end well before its
-wait (section 10.3). The collector's input stage delays each result by one
-cycle and, with two entries, still takes one result a cycle. The fence's reset
-copy keeps the column's reset net off the fence's data and clock-gate paths.
-The fence registers therefore leave reset one cycle after the column, on the
-edge on which the tile's pin register of ``rst_n`` rises, and no control
-output depends on them before the first START.
+``lsw_ready`` adds a word in flight to the write FIFO (section 10.4), and the
+fence's copies use it on the same edge, so they add no word. The registered
+``sts_row_done`` delays the count of rows written by one cycle, which only
+delays a waiting EXEC, and the writes of a row end well before its wait
+(section 10.3). The collector's input stage delays each result by one
+cycle and, with two entries, still takes one result a cycle. The reset
+copies delay both the assertion and the release of the core reset. The
+fence registers enter and leave reset two cycles after the column, and the
+tiles three cycles after it, one cycle more than with a single copy at each
+fence. A tile therefore sees the reset for as many cycles as the column,
+and no control output depends on the fences or the tiles before the first
+START.
+
+Two paths inside the column are registered as well, without a change at
+any port. The splitter tests whether the row of the next beat may be
+written a cycle ahead, against ``row_limit`` (``out_row`` plus
+``RAW_ROWS``), which the sequencer keeps as a register beside ``out_row``,
+so that a beat reaches the lanes through one multiplexer. The collector
+keeps its round-robin pointer decoded, as the mask of the tiles after the
+last one served, so that its choice is one-hot and selects the 133-bit
+beat and the packers' take with AND-OR gates.
 
 9. Throughput
 =============
@@ -1374,8 +1411,12 @@ yet built, so no rate in this section is measured.
 The tile is planned at 26,000 cells, and its sign-off target is 52,000
 cells, twice that, so a synthesized tile above 78,000 cells fails the size
 check. The top's own logic is planned at 25,000 cells (14,000 and about
-11,000 for the two write buffers), with a target of 50,000 cells. The sizes
-built so far are those of the first PE, given in the following table.
+11,000 for the two write buffers), with a target of 50,000 cells, and fails
+the size check above 75,000 cells synthesized. The sizes built so far are
+given in the following table. The tile's are those of the first PE. The
+top's counts of run ``array-top-crossings`` are those of the synthesis
+report, which counts the eight tile instances and the microcode store as 9
+of the cells.
 
 ============================== ============ ==================================
 Item                           Cells        Note
@@ -1391,6 +1432,14 @@ Top's own logic, first         49,487       run ``array-first-placement``
 synthesis
 Top's own logic, placed        43,109       run ``array-placement``, two
                                             24-word write buffers
+Top, synthesis on the revised  49,654       run ``array-revised-trial``,
+PE                                          commit c0f70b2
+Top, synthesis with the die    51,318       run ``array-top-crossings``,
+crossings registered                        commit 17476e3, 10,849 flops,
+                                            109 clock gates, 7,452 um2
+Top, synthesis with per-tile   50,281       run ``array-top-crossings``,
+write flags and reset copies                commit 8a25b3f, 10,876 flops,
+for each row                                109 clock gates, 7,379 um2
 ============================== ============ ==================================
 
 No unit of the revised PE has been synthesized. Its flops are counted from
@@ -1406,7 +1455,7 @@ Unit                                    Flops   Cells
 ======================================= ======= =============
 Link receive FIFOs, ``LINK_DEPTH`` 2    560     2,800
 Transmit paths                          640     2,600
-Write FIFO and input register           519     2,100
+Write FIFO and input register           592     2,300
 Contexts                                1,408   5,200
 Slot tables and table-mode bit          465     1,900
 Register file                           512     2,200
@@ -1424,16 +1473,16 @@ Result FIFO                             532     2,300
 Issue and loop control                  270     1,400
 Address generators and row wrap         110     900
 Status and reset                        56      300
-Total                                   8,758   67,500
+Total                                   8,831   67,700
 ======================================= ======= =============
 
-The tile will land at about 67,500 cells at ``LINK_DEPTH`` 2, about 69,200 at
-4 and 72,300 at 8, above its 52,000-cell target and under the 78,000 cells
+The tile will land at about 67,700 cells at ``LINK_DEPTH`` 2, about 69,400 at
+4 and 72,500 at 8, above its 52,000-cell target and under the 78,000 cells
 of the size check. The slot tables of section 2.8 and the wrap of the
 address generators account for about 2,000 of these cells, of which the
 465 table flops take about 1,500 and the two 16-entry read multiplexers
 most of the rest. The revision removes 1,510 flops of transmit queues and
-734 of write FIFO, about 9,600 cells with their read multiplexers, and
+661 of write FIFO, about 9,300 cells with their read multiplexers, and
 spends about 10,800 cells on the window kernels of the packed operands,
 the 4-bit window taps, the second link operand, the multiplier's byte
 selects and lane controls, the destination selects, the pack destinations
@@ -1449,10 +1498,16 @@ buffers, which grow from 24 to 38 words of 65 bits (section 10.3), from
 3,120 to 4,940 flops. At the 3.5 cells a flop of the planned buffers
 (11,000 cells for 3,120 flops) that adds about 6,400 cells. The top's plan
 becomes about 31,400 cells, and its placed size of 43,109 grows to about
-49,500, just under its 50,000-cell target. Across the
-array the revision still saves flops, because eight tile FIFOs lose 10
-entries of 73 bits each (5,840 flops) while the two write buffers gain 28
-entries of 65 bits (1,820 flops).
+49,500, just under its 50,000-cell target. Synthesized, the top came to
+49,654 cells, and to 51,318 once its die crossings were registered
+(section 8.4). The per-tile write flags, the fences' copies of ``sts_busy``
+and ``lsw_ready``, the reset copies for each row, ``row_limit`` and the
+decoded collector pointer add 27 flops in all, and the one-hot selects they
+allow bring the top back to 50,281 cells, above the 50,000-cell target and
+under the 75,000 of the size check. Across the array the revision still
+saves flops, because eight tile FIFOs lose 9 entries of 73 bits each
+(5,256 flops) while the two write buffers gain 28 entries of 65 bits
+(1,820 flops).
 
 Each step of ``LINK_DEPTH`` adds 8 x 32 = 256 flops, so the depth moves the
 tile by only about 7% over the range 2 to 8. It is set to the value whose tile
@@ -1525,6 +1580,8 @@ high only while the FIFO is empty after the edge. The top takes it into a
 second register in the control column before the write lanes use it
 (section 8.4), so the lanes see the FIFO's first word one cycle later than
 the tile's register shows it, and one more word can be sent in that cycle.
+The fence's copy of ``lsw_ready``, which gates ``lsw_valid``, is taken on
+the same edge as the column's register, so it adds no word.
 Up to 7 words can then be in flight between the tile's register and the
 FIFO, one of them in the tile's input register (section 8.3). The FIFO is
 built with 7 entries. With a 3x3 loop that frees 5 slots in 8, the tile then

@@ -57,3 +57,5 @@ array-revised-trial,vpa_array,place_probe,,,,18,,8461,55648,c0f70b2
 array-revised-trial,vpa_array,clock_tree,-703.8,-2038359.8,7.6,22,,9672,67102,c0f70b2
 array-revised-trial,vpa_array,clock_tree_restitch,-703.8,-1921208.4,5.0,,,9244,60915,9c86e6c
 array-revised-trial,vpa_array,clock_tree_keepout,-707.6,-2223251.8,5.0,10,,9221,60534,ea26e56
+array-top-crossings,vpa_array,synth,,,,,,7452.4,51318,17476e3
+array-top-crossings,vpa_array,synth,,,,,,7379.5,50281,8a25b3f

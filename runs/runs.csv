@@ -60,3 +60,5 @@ array-revised-trial,vpa_array,clock_tree_keepout,-707.6,-2223251.8,5.0,10,,9221,
 tile-link-depth-2-revised,vpa_tile,synth,,,,,,10333.2,76203,17476e3
 tile-link-depth-4-revised,vpa_tile,synth,,,,,,10569.7,77872,17476e3
 tile-link-depth-8-revised,vpa_tile,synth,,,,,,11111.3,81607,17476e3
+array-top-crossings,vpa_array,synth,,,,,,7452.4,51318,17476e3
+array-top-crossings,vpa_array,synth,,,,,,7379.5,50281,8a25b3f

@@ -10,7 +10,7 @@ module vpa_strip_splitter #(
   input  logic        scan_en,
   input  logic        frame_start,
   input  logic        running,
-  input  logic [12:0] out_row,
+  input  logic [12:0] row_limit,
 
   // Frame geometry
   input  logic [8:0]  frame_beats,
@@ -31,14 +31,12 @@ module vpa_strip_splitter #(
   output logic        beat_taken,
 
   // Micro-op in the broadcast register, for the tiles' free line-store slots
-  input  logic        broadcast_port_used,
-  input  logic [7:0]  broadcast_select,
+  input  logic [7:0]  broadcast_port_taken,
 
   // Write lanes, tile-facing side
   input  logic [7:0]  tile_blocked,
-  output logic [1:0]  lane_staged,
-  output logic [1:0]  lane_valid,
-  output logic [75:0] lane_word [2],
+  output logic [7:0]  lane_pending [2],
+  output logic [72:0] lane_word [2],
   output logic        frame_error
 );
 
@@ -47,7 +45,8 @@ module vpa_strip_splitter #(
   logic [7:0]  row_base;
   logic [8:0]  beat_index;
   logic [63:0] octet_previous;
-  logic [12:0] row_limit;
+  logic        open_first;
+  logic        open_counted;
 
   logic [12:0] current_row;
   logic [2:0]  current_slot;
@@ -75,7 +74,7 @@ module vpa_strip_splitter #(
   // its write FIFO is empty (tile_blocked low).
   logic [7:0] slot_open;
 
-  assign slot_open = ~({8{broadcast_port_used}} & broadcast_select) & ~tile_blocked;
+  assign slot_open = ~broadcast_port_taken & ~tile_blocked;
 
   // The cycle of START clears the counters, so no beat is taken in it
   assign accepting = running & !frame_start;
@@ -85,17 +84,31 @@ module vpa_strip_splitter #(
   assign current_slot = beat_user ? '0 : row_slot;
   assign current_base = beat_user ? frame_raw_base : row_base;
 
-  // A row is written only after the rows it would overwrite have been used
-  assign row_open   = current_row < row_limit;
+  // A row is written only after the rows it would overwrite have been used,
+  // that is while it is below out_row + RAW_ROWS (row_limit) of the cycle
+  // before. The compare is made a cycle ahead for every row the counter can
+  // move to, so that the beat's taken and last flags only pick a registered
+  // result.
+  assign row_open   = beat_user ? open_first : open_counted;
   assign lane_go    = beat_valid & accepting & row_open;
   assign beat_taken = beat_valid & accepting & (&lane_done);
   assign row_closed = beat_taken & beat_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_limit <= '0;
+      open_first   <= 1'b0;
+      open_counted <= 1'b0;
     end else begin
-      row_limit <= out_row + 13'(frame_raw_rows);
+      open_first <= row_limit != 13'd0;
+      if (frame_start) begin
+        open_counted <= row_limit != 13'd0;
+      end else if (row_closed) begin
+        open_counted <= beat_user ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit);
+      end else if (beat_taken) begin
+        open_counted <= beat_user ? (row_limit != 13'd0) : (row_count < row_limit);
+      end else begin
+        open_counted <= row_count < row_limit;
+      end
     end
   end
 
@@ -205,13 +218,10 @@ module vpa_strip_splitter #(
     // The staged word goes to its tile together with a micro-op that leaves
     // the tile's port free, so that the tile writes it when that micro-op is
     // in S1. The buffer refills the stage in the same cycle. The word's tile
-    // is also kept one-hot, so that the choice is a single AND-OR.
-    logic [7:0] target;
-
-    assign send[lane] = staged[lane] & (|(target & slot_open));
+    // is kept one-hot while it is staged, so that the choice is a single
+    // AND-OR, which each tile's fence repeats for its own bit.
+    assign send[lane] = |(lane_pending[lane] & slot_open);
     assign pop[lane]  = head_valid[lane] & (!staged[lane] | send[lane]);
-    assign lane_valid[lane]  = send[lane];
-    assign lane_staged[lane] = staged[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
@@ -235,15 +245,16 @@ module vpa_strip_splitter #(
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
-        staged[lane]    <= 1'b0;
-        target          <= 8'd1;
-        lane_word[lane] <= '0;
+        staged[lane]       <= 1'b0;
+        lane_pending[lane] <= '0;
+        lane_word[lane]    <= '0;
       end else if (pop[lane]) begin
-        staged[lane]    <= 1'b1;
-        target          <= 8'd1 << head_tile;
-        lane_word[lane] <= {head_tile, head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
+        staged[lane]       <= 1'b1;
+        lane_pending[lane] <= 8'd1 << head_tile;
+        lane_word[lane]    <= {head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
       end else if (send[lane]) begin
-        staged[lane]    <= 1'b0;
+        staged[lane]       <= 1'b0;
+        lane_pending[lane] <= '0;
       end
     end
   end

@@ -15,18 +15,19 @@ vpa_array,setup_slack_ns,-2.72471
 vpa_array,synth_cells,42402
 vpa_array,timed_endpoints,37218
 vpa_array,wire_length_um,854213
-vpa_tile,bench_canny_px_per_cycle,0.24
+vpa_tile,bench_canny_px_per_cycle,3.964
 vpa_tile,bench_filter_px_per_cycle,8
-vpa_tile,bench_harris_px_per_cycle,2
-vpa_tile,cell_area_um2,9794.35
-vpa_tile,core_area_um2,17360.7
-vpa_tile,die_area_um2,17934.6
-vpa_tile,excepted_endpoints,4
-vpa_tile,exceptions,3
-vpa_tile,hold_slack_ns,0.003424
+vpa_tile,bench_harris_px_per_cycle,3.967
+vpa_tile,bench_workload_px_per_cycle,8
+vpa_tile,cell_area_um2,11641
+vpa_tile,core_area_um2,20323.4
+vpa_tile,die_area_um2,20943.9
+vpa_tile,excepted_endpoints,8
+vpa_tile,exceptions,4
+vpa_tile,hold_slack_ns,-0.002391
 vpa_tile,period_ns,0.943
-vpa_tile,power_mw,20.2159
-vpa_tile,setup_slack_ns,-0.074539
-vpa_tile,synth_cells,60282
-vpa_tile,timed_endpoints,40520
-vpa_tile,wire_length_um,436516
+vpa_tile,power_mw,23.3196
+vpa_tile,setup_slack_ns,-0.168262
+vpa_tile,synth_cells,76202
+vpa_tile,timed_endpoints,41472
+vpa_tile,wire_length_um,553635

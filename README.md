@@ -10,12 +10,12 @@ a half-rate control clock loads microcode and geometry.
 
 ![Routed tile](doc/img/vpa_tile_routed.png)
 
-The picture shows the routed tile (run tile-restitch, commit a2ddbdd;
-drawn by `flow/scripts/layout_picture.py` from its final DEF): the line
-store against the west edge in the lower half and the routing over the
-rows. The route has no violation. The top's last routed layout (run
-array-route-iter20) and its congestion maps are in the specification,
-section 6.2 (`doc/img/`).
+The picture shows the routed revised tile (run tile-revised-route, commit
+17476e3; drawn by `flow/scripts/layout_picture.py` from its final DEF):
+the line store against the west edge in the lower half and the routing
+over the rows. The route has no violation. The top's last routed layout
+(run array-route-iter20, of the earlier RTL and tile) and its congestion
+maps are in the specification, section 6.2 (`doc/img/`).
 
 ## Status
 

@@ -149,11 +149,43 @@ every cycle except at the tiles' reset release, where the tiles' outputs
 take their first value one cycle later (once after power-on in every run,
 and once more after the core reset of ``+test=resets``).
 
-6. Not done
+6. Placement with the routed tile's views
+==========================================
+
+The merged RTL (commit 413956e) was then placed with the revised tile's
+routed views (run tile-revised-route) by ``make array-place`` in a build
+folder of its own, on the committed floorplan and flow. The flow's stage
+line read -571.9 ps and 55,821 cells. Read in func at SS with placement
+parasitics and ideal clocks, it misses by -360.9 ps (TNS -90.2 ns, 773
+endpoints below -30 ps). The classes are given in the following table.
+
+=============================================== ===== =========
+Start to end                                    Ends  Worst ps
+=============================================== ===== =========
+``u_core_reset.stage2`` to column registers      504   -360.9
+A tile's ``scan_out`` to the next ``scan_in``    4     -323.5
+``u_sequencer.running`` to ``u_stream_in``       167   -246.4
+Splitter to splitter                            31    -216.2
+``u_sequencer`` to the splitter                 148   -212.2
+``u_sequencer`` to itself                       18    -178.2
+``u_tile_7`` to the splitter                    1     -165.3
+=============================================== ===== =========
+
+None of the four classes of section 1 is left. The new row-open
+registers (``open_counted``, ``open_first``) fail by up to -106.9 ps
+from the sequencer's ``running`` flag. The reset
+register now fails inside the column: its net runs through 17 buffers,
+most of them wire repeaters, to the collector's packers and the core
+configuration, so these units need registered reset copies of their own,
+as the fences have. The scan hop is timed at the functional period only
+in this view. The sequencer's ``running`` flag gates the input stage's
+130-bit load through eleven levels. These are the next RTL items; none
+was changed in this run. The figures rest on the tile's views and a
+typical-only SRAM view, so they are estimates.
+
+7. Not done
 ===========
 
-No placement, tree or route of the top was run on the new RTL, so the
-four classes were not timed with wires, and the row copies' places were
-not seen. The floorplan script, and with it the fence grouping, was not
-run. Coverage, mutants and gate-level simulation were not run on the new
-RTL, whose changes give a new mutant draw.
+No tree or route of the top was run on the new RTL. Coverage, mutants
+and gate-level simulation were not run on the new RTL, whose changes
+give a new mutant draw.

@@ -65,3 +65,4 @@ array-top-crossings,vpa_array,synth,,,,,,7379.5,50281,8a25b3f
 tile-revised-route,vpa_tile,global_route,-175.3,-173023.0,4.5,0,,11641,86601,17476e3
 tile-revised-route,vpa_tile,final,-175.2,-119354.1,0.8,0,0,11641,86601,17476e3
 tile-revised-route,vpa_tile,signoff,-168.3,-115100,-2.4,,0,11641,86601,17476e3
+array-top-crossings,vpa_array,place,-360.9,-90236.1,,,,8549,55821,413956e

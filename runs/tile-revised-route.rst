@@ -33,8 +33,9 @@ Final (extracted)   -175.2     -119.4     +0.8       86,601
 Global routing ended without overflow. Detailed routing took 1 h 27 min
 at a peak of 27.8 GB and left no violation. Its violations after each
 pass were 24,612, 3,505, 2,519, 36, 6, 4, 3, 3 and 0. The routed tile is
-142.56 um square at 60.7% placed utilization, with 553,635 um of wire
-and 15.7% of the cells in SLVT. The picture in the README is of this
+144.72 um square (142.56 um on commit c0f70b2), at 54.8% utilization at
+the floorplan and 60.7% at the end, with 553,635 um of wire and 15.7% of
+the cells in SLVT. The picture in the README is of this
 database (``flow/scripts/layout_picture.py`` on ``6_final.def``).
 
 2. Sign-off

@@ -107,25 +107,25 @@ RTL, tile and floorplan.
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (26 of 30 on 645c3e4) | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
-| Tile cells | at most 52,000 (planned 26,000) | first PE 60,283 synthesized, 67,795 routed; revised PE 74,233 synthesized (own ORFS synthesis, estimate) | tile-restitch; synthesis of the revised PE | a2ddbdd; 0db8a37 |
-| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 43,384 synthesized | array-margins | 57c370f |
-| Tile setup after routing, SS, func | 0 at sign-off | -74.5 ps by the whole run at a scan input (now without a setup check in func), -64.0 ps at link_ne_rx_valid; output -43.6 ps at link_e_tx_data[9] | tile-restitch, whole run | a2ddbdd |
-| Tile hold after routing | 0 at sign-off | +3.4 ps at FF, every mode and corner passes | tile-restitch, whole run | a2ddbdd |
-| Tile port skew | at most 47.15 ps | 30.3 ps at SS | tile-restitch, whole run | a2ddbdd |
+| Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
+| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 50,281 synthesized, with the tiles and the store as instances | array-top-crossings | 8a25b3f |
+| Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,178 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-revised-route, whole run | 17476e3 |
+| Tile hold after routing | 0 at sign-off | -2.4 ps at FF (link_se_rx_valid, 2 endpoints) | tile-revised-route, whole run | 17476e3 |
+| Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
 | Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func, detoured nets | array-route-iter20, whole run | 2dc0b32 |
 | Top hold after routing, FF | 0 at sign-off | -63.8 ps (write-lane registers to the tiles' lsw_data pins) | array-route-iter20, whole run | 2dc0b32 |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
-| Tile utilization | 54% at floorplan | 54.8% at floorplan, 58.8% routed without the SRAM (60.5% with it) | tile-restitch, layout_figures | a2ddbdd |
-| Top outline | about 2:1, channels at most 12 um | 637.20 x 324.00 um (1.97:1), 10.8 um channels, 21.6 um bus margins | array-margins | 57c370f |
-| SLVT share | at most 35% | tile 15.0% of cells (final database) | layout_figures on tile-restitch | a2ddbdd |
+| Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
+| Top outline | about 2:1, channels at most 12 um | 684.72 x 345.60 um (1.98:1) with the revised tile; 637.20 x 324.00 um, 10.8 um channels, 21.6 um bus margins with the first PE | array-top-crossings, section 6; array-margins | 413956e; 57c370f |
+| SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
-| Static IR, tile | at most 0.5% | VDD 0.49841%, VSS 0.45762% (pass) | tile-restitch, whole run | a2ddbdd |
+| Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-revised-route, whole run | 17476e3 |
 | Static IR, top | at most 1.9% | VDD 3.80%, VSS 2.55% on the old grid; own map on the new grid, placed top: VDD 1.676% at the microcode store | array-route-iter20, whole run; ir_map on array-margins | 2dc0b32, a2ddbdd |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
-| Routing | no overflow, no DRC | tile: no violation after seven detailed iterations; top: CUGR 67 wire overflow after the tree, not detail-routed | tile-restitch, array-margin-fences | a2ddbdd, db1983d |
+| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: not routed on the revised tile | tile-revised-route | 17476e3 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |
 
 ## Building and testing

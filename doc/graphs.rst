@@ -1191,12 +1191,16 @@ loopbuf      datapath          2        The window, stored words and four random
 loopbuf      pack destinations 1        Each lane receives one pack word by write-through,
                                         pack word 0 for even lanes and pack word 1 for odd
                                         lanes, then two advances bring it into the window
-                                        and its eight bytes are pushed as taps
+                                        and its eight bytes are pushed as taps. The three
+                                        words of a destination are packed back to back and
+                                        each is written 11 cycles after its last element
 loopbuf      packed operands   2        19 settings of the packed operands (10 and 9), each
                                         in context ``i mod 4`` with the sorter on, so that
                                         each lane takes every tap code as ``p`` and as
                                         ``q``, three EXECs each, the third at window
-                                        offset 6 or 7
+                                        offset 6 or 7. The CFG directly ahead of the
+                                        first EXEC writes ``PK0`` to ``PK3`` in turn, four
+                                        settings each
 loopbuf      window kernels    1        18 settings, every kernel mode on both windows with
                                         shifts both ways, the last 4 on split windows, both
                                         lanes of each kernel pushed
@@ -1207,6 +1211,9 @@ loopbuf      multiplier        1        Word 2 rewritten before each EXEC, so th
              selects                    multiplier operands of every context take every
                                         window tap, with the 16x16 product entering ALU 3
                                         unshifted
+loopbuf      wide products     1        12 products of registers with negative low halves,
+                                        each pushed as bits 30:15 (post shift 15) and as
+                                        bits 15:0, word 2 rewritten before each EXEC
 loopbuf      register          2        SETR of all registers, then EXEC and CFG words
              readback                   whose low bits look like a register write, then
                                         each register pushed as its two halves. The second
@@ -1238,6 +1245,9 @@ links        loop checks       1        Eight loop-buffer entries loaded and run
                                         for a link word. Words from the loop buffers in
                                         every direction, one a direction every eight
                                         cycles, to neighbours that pop only after WAITLB
+links        late receiver     1        128 words from tile 7 on sw to tile 2, whose loop
+                                        starts 48 cycles after the sender's, so the sender
+                                        waits with a word held in its transmit register
 ============ ================= ======== ===================================================
 
 In the loop checks every tile pushes ``(tile << 8)`` plus an immediate, so

@@ -1738,12 +1738,12 @@ module vpa_array_tb;
   // ==========================================================================
 
   task automatic run_chain(int source, input int hops[$], input int directions[$],
-                           int words, int gap, output real rate);
+                           int words, int gap, output real rate, input int delay = 0);
     vpa_program code;
     geometry_t g;
     logic [31:0] status;
     code = new();
-    link_chain_program(code, source, hops, directions, words, gap);
+    link_chain_program(code, source, hops, directions, words, gap, delay);
     load_program(code);
     g = geometry(KERNEL_GAUSS, 1, 64, 4);
     g.bits = 16;
@@ -1811,6 +1811,9 @@ module vpa_array_tb;
     directions = '{DIR_NW, DIR_SW, DIR_W, DIR_N, DIR_E, DIR_SE, DIR_NE};
     run_chain(3, hops, directions, 512, 1, rate);
     ready_low_percent = 0;
+
+    // One diagonal hop to a receiver that starts late
+    run_chain(7, '{2}, '{DIR_SW}, 128, 0, rate, 48);
 
     run_mesh('{DIR_N, DIR_NE, DIR_E, DIR_SE}, '{8, 2, 3, 3});
     run_mesh('{DIR_S, DIR_SW, DIR_W, DIR_NW}, '{7, 3, 2, 3});
@@ -1925,6 +1928,7 @@ module vpa_array_tb;
     for (int first = 0; first < 4; first++)
       test_selects(first);
     test_multiplier_selects();
+    test_wide_products();
     test_readback();
     test_writeback();
     for (int sweep = 0; sweep < 2; sweep++)
@@ -2352,6 +2356,26 @@ module vpa_array_tb;
     wait_results(20000);
     wait_done(100);
     expect_reg(REG_ERR, 32'h0, 32'h1F);
+  endtask
+
+  // 16x16 products of negative operands, both halves
+  task automatic test_wide_products();
+    vpa_program code;
+    int unsigned registers[16];
+    window_t w;
+    foreach (registers[r])
+      registers[r] = $urandom() | 32'h0000_8001;
+    code = new();
+    wide_program(code, registers);
+    load_program(code);
+    expect_clear(8, 2 * WIDE_PRODUCTS, 16);
+    foreach (w[lane, column])
+      w[lane][column] = 0;
+    for (int t = 0; t < 8; t++)
+      for (int i = 0; i < WIDE_PRODUCTS; i++)
+        for (int ctx = 0; ctx < 2; ctx++)
+          expected[t].push_back(datapath_value(wide_config(i, ctx == 0), exec_blank(), registers, w));
+    run_pushes(2 * WIDE_PRODUCTS);
   endtask
 
   task automatic test_readback();

@@ -1651,7 +1651,10 @@ package vpa_tb_program;
   // The source sends eight words in turn, each an immediate in both halves,
   // so a lost or repeated word breaks the pattern. Forwarders pass LINK0 on,
   // and the receiver pushes its fold and then idles for receiver_gap cycles.
-  // Each tile holds the directions of its own hop in its contexts.
+  // Each tile holds the directions of its own hop in its contexts. With
+  // receiver_delay set, the receiver starts that many cycles after the
+  // others, so the last hop stays stopped with a word held in its transmit
+  // register while its sender waits.
 
   function automatic int chain_immediate(int k);
     return (16'h1111 * (k + 1)) ^ ((k % 2 == 1) ? 16'hA5A5 : 16'h5A5A);
@@ -1666,9 +1669,11 @@ package vpa_tb_program;
   endfunction
   function automatic void link_chain_program(vpa_program p, int source, input int hops[$],
                                              input int directions[$], int words,
-                                             int receiver_gap);
+                                             int receiver_gap, int receiver_delay = 0);
     exec_t e;
     int from;
+    int receiver;
+    int delay;
 
     // Contexts and source
     p.context_load(1, immediate_context());
@@ -1712,12 +1717,25 @@ package vpa_tb_program;
     end
 
     // Receiver first, source last
-    for (int i = hops.size() - 1; i >= 0; i--) begin
+    receiver = hops.size() - 1;
+    for (int i = receiver; i >= 0; i--) begin
+      if (i == receiver && receiver_delay > 0)
+        continue;
       p.mask(1 << hops[i]);
-      p.lbrun((i == hops.size() - 1) ? receiver_gap : 0, words);
+      p.lbrun((i == receiver) ? receiver_gap : 0, words);
     end
     p.mask(1 << source);
     p.lbrun(7, words / 8);
+
+    // Late receiver
+    if (receiver_delay > 0) begin
+      p.mask(8'h00);
+      delay = p.loop(receiver_delay);
+      p.nop();
+      p.loop_end(delay);
+      p.mask(1 << hops[receiver]);
+      p.lbrun(receiver_gap, words);
+    end
     p.mask(8'hFF);
     p.waitlb();
     p.halt();
@@ -2031,7 +2049,10 @@ package vpa_tb_program;
   // every tap code as p and as q. Setting i uses context i mod 4, whose
   // sorter runs the median of window A, the median of window B or the
   // suppression, added in by ALU 3. The third micro-op of a setting uses
-  // post shift i mod 16 and saturation i mod 5.
+  // post shift i mod 16 and saturation i mod 5. The packed word written
+  // last, directly ahead of the first micro-op, moves from PK0 to PK3 every
+  // four settings, so that each word in every context passes the CFG bypass
+  // of the next micro-op's decode.
 
   localparam int PACKED_CONFIGS = 19;
 
@@ -2109,6 +2130,7 @@ package vpa_tb_program;
                                          int last);
     exec_t e;
     int ctx;
+    int final_word;
     if (first == 0) begin
       sweep_window(p, stride, raw_rows);
       for (int c = 0; c < 4; c++)
@@ -2117,9 +2139,11 @@ package vpa_tb_program;
     p.nop(6);
     for (int i = first; i <= last; i++) begin
       ctx = i % 4;
+      final_word = 7 + (i / 4) % 4;
       for (int w = 4; w < CFG_CONTEXT_WORDS; w++)
-        if ((w != 4 || i >= 4) && (w == 4 || w >= 7))
+        if ((w != 4 || i >= 4) && (w == 4 || w >= 7) && w != final_word)
           p.context_word_load(ctx, packed_config(i, 0), w);
+      p.context_word_load(ctx, packed_config(i, 0), final_word);
       for (int sample = 0; sample < 3; sample++) begin
         if (sample == 2)
           p.context_word_load(ctx, packed_config(i, 1), 4);
@@ -2211,9 +2235,13 @@ package vpa_tb_program;
   // Each lane receives one pack word through a write-through, pack word 0
   // for even lanes and pack word 1 for odd lanes. Two advances then bring
   // it to prev, and its eight bytes are pushed as taps. Two double advances
-  // on empty queues first leave every lane with an empty queue.
+  // on empty queues first leave every lane with an empty queue. The three
+  // words of a destination are packed back to back, and each is written 11
+  // cycles after its last element, when four elements of the next word
+  // have already entered.
 
   localparam int LANE_CHECK_RESULTS = 48;
+  localparam int LANE_CHECK_WRITE   = 11;
 
   function automatic int lane_check_immediate(int lane, int k);
     return (8'h1D * (8 * lane + k) + 8'h35) & 8'hFF;
@@ -2229,6 +2257,7 @@ package vpa_tb_program;
   function automatic void lane_check_program(vpa_program p);
     context_t c;
     exec_t e;
+    int written;
     c = context_blank();
     c.a_sel = OP_R0 + 1;
     c.b_sel[0] = OP_IMM;
@@ -2251,23 +2280,24 @@ package vpa_tb_program;
     p.nop(6);
 
     // Pack words, each written through into its lane
-    for (int lane = 0; lane < 6; lane++) begin
-      for (int k = 0; k < 8; k++) begin
+    for (int destination = 0; destination < 2; destination++)
+      for (int n = 0; n < 24 + LANE_CHECK_WRITE; n++) begin
         e = exec_blank();
-        e.cv = 1;
-        e.pack0 = (lane % 2 == 0);
-        e.pack1 = (lane % 2 == 1);
-        e.imm = lane_check_immediate(lane, k);
+        if (n < 24) begin
+          e.cv = 1;
+          e.pack0 = (destination == 0);
+          e.pack1 = (destination == 1);
+          e.imm = lane_check_immediate(2 * (n / 8) + destination, n % 8);
+        end
+        if (n >= 7 + LANE_CHECK_WRITE && (n - 7 - LANE_CHECK_WRITE) % 8 == 0) begin
+          written = 2 * ((n - 7 - LANE_CHECK_WRITE) / 8) + destination;
+          e.ls_op = (destination == 0) ? LS_WRITE0 : LS_WRITE1;
+          e.ls_lane = written;
+          e.ls_ag = 1;
+          e.ls_word = written;
+        end
         p.exec(e);
       end
-      p.nop(6);
-      e = exec_blank();
-      e.ls_op = (lane % 2 == 0) ? LS_WRITE0 : LS_WRITE1;
-      e.ls_lane = lane;
-      e.ls_ag = 1;
-      e.ls_word = lane;
-      p.exec(e);
-    end
     p.nop();
     for (int k = 0; k < 2; k++) begin
       e = exec_blank();
@@ -2380,6 +2410,49 @@ package vpa_tb_program;
         e.cv = 1;
         e.res_push = 1;
         e.win_pos = i % 8;
+        p.exec(e);
+      end
+    p.nop(8);
+    p.halt();
+  endfunction
+
+  // ==========================================================================
+  // Wide products
+  // ==========================================================================
+  //
+  // 16x16 products of registers whose low halves are negative, so that both
+  // byte cross terms are negative and carry into the top bits. Each product
+  // is pushed as bits 30:15 (post shift 15) from context 0 and then as bits
+  // 15:0 from context 1, with word 2 rewritten before each micro-op.
+
+  localparam int WIDE_PRODUCTS = 12;
+
+  function automatic context_t wide_config(int index, bit high);
+    context_t c;
+    c = context_blank();
+    c.mul_mode = MUL_WIDE;
+    c.mul_a_sel = OP_R0 + index % 16;
+    c.mul_b_sel = OP_R0 + (index + 5) % 16;
+    c.post_source = POST_PRODUCT;
+    c.post_shift = high ? 15 : 0;
+    return c;
+  endfunction
+
+  function automatic void wide_program(vpa_program p, input int unsigned registers[16]);
+    exec_t e;
+    p.mask(8'hFF);
+    for (int r = 0; r < 16; r++)
+      p.setr(r, registers[r]);
+    for (int ctx = 0; ctx < 2; ctx++)
+      p.context_load(ctx, wide_config(0, ctx == 0));
+    p.nop(6);
+    for (int i = 0; i < WIDE_PRODUCTS; i++)
+      for (int ctx = 0; ctx < 2; ctx++) begin
+        p.context_word_load(ctx, wide_config(i, ctx == 0), 2);
+        e = exec_blank();
+        e.ctx = ctx;
+        e.cv = 1;
+        e.res_push = 1;
         p.exec(e);
       end
     p.nop(8);

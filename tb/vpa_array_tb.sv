@@ -1924,7 +1924,8 @@ module vpa_array_tb;
     test_datapath(0);
     test_lanes();
     test_packed();
-    test_kernels();
+    test_kernels(0);
+    test_kernels(1);
     for (int first = 0; first < 4; first++)
       test_selects(first);
     test_multiplier_selects();
@@ -2027,8 +2028,21 @@ module vpa_array_tb;
     expect_reg(REG_ERR, 32'h0, 32'h1F);
   endtask
 
+  // Stripes along the anti-diagonal, four columns bright and four dark, so
+  // that the kernels see Sobel sums near their largest of both signs. Row 3
+  // repeats row 0, so that window B (rows 3, 1 and 2) sees them too.
+  function automatic void edge_frame(int width, int rows);
+    random_frame(width, rows);
+    for (int row = 0; row < rows; row++)
+      for (int x = 0; x < width; x++)
+        if ((x - row % 3 + 8) % 8 inside {[1:4]})
+          frame[row * width + x] = 230 + frame[row * width + x] % 26;
+        else
+          frame[row * width + x] = frame[row * width + x] % 21;
+  endfunction
+
   // Every window kernel on both windows, split and whole
-  task automatic test_kernels();
+  task automatic test_kernels(bit edges);
     geometry_t g;
     vpa_program code;
     window_t w;
@@ -2044,7 +2058,10 @@ module vpa_array_tb;
     write_geometry(g, 1);
     results = 2 * KERNEL_CONFIGS;
     write_reg(REG_OUT_WIDTH, results);
-    random_frame(g.strips * g.width + 2, g.rows);
+    if (edges)
+      edge_frame(g.strips * g.width + 2, g.rows);
+    else
+      random_frame(g.strips * g.width + 2, g.rows);
     expect_clear(8, results, 16);
     foreach (registers[r])
       registers[r] = 0;

@@ -1203,7 +1203,9 @@ loopbuf      packed operands   2        19 settings of the packed operands (10 a
                                         settings each
 loopbuf      window kernels    1        18 settings, every kernel mode on both windows with
                                         shifts both ways, the last 4 on split windows, both
-                                        lanes of each kernel pushed
+                                        lanes of each kernel pushed. The program runs on a
+                                        random frame and again on anti-diagonal stripes,
+                                        four columns bright and four dark
 loopbuf      operand selects   4        Word 0 of one context rewritten before each EXEC,
                                         so that operand A and the four operands B take
                                         every code from 0 to 41, one context a program

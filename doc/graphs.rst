@@ -1205,7 +1205,8 @@ loopbuf      window kernels    1        18 settings, every kernel mode on both w
                                         shifts both ways, the last 4 on split windows, both
                                         lanes of each kernel pushed. The program runs on a
                                         random frame and again on anti-diagonal stripes,
-                                        four columns bright and four dark
+                                        four columns bright and four dark, brighter in
+                                        even strips than in odd ones
 loopbuf      operand selects   4        Word 0 of one context rewritten before each EXEC,
                                         so that operand A and the four operands B take
                                         every code from 0 to 41, one context a program

@@ -2029,16 +2029,21 @@ module vpa_array_tb;
   endtask
 
   // Stripes along the anti-diagonal, four columns bright and four dark, so
-  // that the kernels see Sobel sums near their largest of both signs. Row 3
-  // repeats row 0, so that window B (rows 3, 1 and 2) sees them too.
-  function automatic void edge_frame(int width, int rows);
+  // that the kernels see large Sobel sums of both signs. Bright is 230 to
+  // 255 in even strips, where three bright taps pass 512, and 110 to 160
+  // in odd strips, where they stay below it. Row 3 repeats row 0, so that
+  // window B (rows 3, 1 and 2) sees the stripes too.
+  function automatic void edge_frame(int width, int rows, int strip_width);
+    int value;
     random_frame(width, rows);
     for (int row = 0; row < rows; row++)
-      for (int x = 0; x < width; x++)
+      for (int x = 0; x < width; x++) begin
+        value = frame[row * width + x];
         if ((x - row % 3 + 8) % 8 inside {[1:4]})
-          frame[row * width + x] = 230 + frame[row * width + x] % 26;
+          frame[row * width + x] = ((x / strip_width) % 2 == 0) ? 230 + value % 26 : 110 + value % 51;
         else
-          frame[row * width + x] = frame[row * width + x] % 21;
+          frame[row * width + x] = value % 21;
+      end
   endfunction
 
   // Every window kernel on both windows, split and whole
@@ -2059,7 +2064,7 @@ module vpa_array_tb;
     results = 2 * KERNEL_CONFIGS;
     write_reg(REG_OUT_WIDTH, results);
     if (edges)
-      edge_frame(g.strips * g.width + 2, g.rows);
+      edge_frame(g.strips * g.width + 2, g.rows, g.width);
     else
       random_frame(g.strips * g.width + 2, g.rows);
     expect_clear(8, results, 16);

@@ -19,69 +19,80 @@ maps are in the specification, section 6.2 (`doc/img/`).
 
 ## Status
 
-Nothing is signed off. The figures below name their runs and commits; the
-current RTL is commit 4c0e732, which neither level has been hardened
-from. The revised PE's tile (commit c0f70b2) was built to global route
-(run tile-revised-pe): -177.2 ps at global route in the flow's view, no
-overflow, 85,593 cells. Its detailed route was stopped by the machine's
-OOM killer in its second iteration (3,798 violations after the first);
-the restart was stopped for the integration checks, since the RTL has
-changed since. No routed revised tile, abstract or sign-off run exists. The last routed tile (run
-tile-restitch) is of the first PE, and the last routed top (run
-array-route-iter20) of the earlier RTL, tile and floorplan.
+Nothing is signed off. The figures below name their runs and commits.
+The tile RTL is that of commit 4c0e732, and the revised tile was built
+from it to GDS and through a whole sign-off run (run tile-revised-route,
+commit 17476e3): routed with no violation, SIGNOFF OPEN with 23 checks
+passed and slack, electrical and ir open (mutants then also open, since
+closed by new bench checks). The top RTL changed after that (commit
+413956e) and the top was placed on it with the routed tile's views (run
+array-top-crossings, section 6), but it has not been routed on the
+revised tile. The last routed top (run array-route-iter20) is of the
+earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
 micro-op register beside each tile (57c370f), link inputs selecting last
 (21dd7f6), the PE revised for the pair graphs (0db8a37), the tile's
 paths restructured from its placement report without a change at its
-ports (42f51b2), and the top's die crossings registered (a60b4fb, with
-the tile's write FIFO at 7 entries). It is not declared frozen again.
+ports (42f51b2), the top's die crossings registered (a60b4fb, with the
+tile's write FIFO at 7 entries), and their ends moved into the fences
+and rows (413956e). It is not declared frozen again.
 
 Closed:
 
 - The revised PE runs both pair graphs bit-exact (specification, sections
-  2.3 to 2.8). `signoff --only bench` passes at both levels on commit
-  4c0e732 (16 of 16 items at the top, 15 of 15 at the tile).
-- Top mutants: the bench caught 26 of 30 (bar 26) and 19 of 20 in
-  control logic on commit 645c3e4, with new checks of the generator row
-  count at both clock parities, a lane queue's lost appends and a context
-  word's enable; its four survivors are argued to be equivalent.
-- The pair graphs' datasheet follows the programs as they run, with the
-  bound that no strip geometry passes at one position a micro-op
-  (graph datasheet, section 8.3).
-- The top's chains are stitched again within each tap's tree: the tree
-  stage's hold buffers fell from 8,809 to 2,370 on the same placement
-  (run array-revised-trial, commit 9c86e6c). The tap tree insertions are
-  measured by the tree stage and set from it.
+  2.3 to 2.8). `signoff --only bench` passes at both levels (16 of 16
+  items at the top, 15 of 15 at the tile).
+- Mutants at both levels: new bench checks (wide products with negative
+  operands, back-to-back pack words, pack words ahead of the first EXEC,
+  a late link receiver, window kernels on stripe frames) leave the tile
+  with one survivor of 30 (an inverted clock pin at a result-FIFO entry
+  gate) and the top with four, which are argued, not proved, to be
+  equivalent: the transmit count of tile 5's tied-off north link, bit 8
+  of the crossbar's zero-extended code 33, a reset bit of the result
+  strip that START overwrites, and the reset of `land_lane`, which is
+  read only with `land_valid`. Figures are in the table.
+- The revised tile routes clean: nine detailed passes, no violation, in
+  1 h 27 min at a 27.8 GB peak (run tile-revised-route). Its whole run
+  passes routing, drc, lvs, equiv, gatesim, clocks (port skew 34.7 ps)
+  and power.
+- `LINK_DEPTH` recounted on the revised PE: 2 stays, 76,203 cells
+  (run tile-link-depth, section 3).
+- The top's four crossing classes of the last trial (reset copies,
+  lsw_valid, row-open flags, collector pointer) no longer fail at
+  placement with the routed tile's views (estimate).
+- The top's chains are stitched again within each tap's tree (run
+  array-revised-trial, commit 9c86e6c).
 
 Open (listed in `signoff/pending`):
 
-- Pair graphs: Canny 3.964 px/cycle (W = 334) and Harris 3.967 (W = 366,
-  3.957 before the row loop lost its LOOP word) against 4.0. Micro-op
-  issue binds; at one position a micro-op a row of N outputs needs N + 4
-  first-stage positions on four pairs, so the rate is at most 4N/(N + 4).
-  Three attempts are recorded in the graph datasheet, section 8.3.
-- Tile timing: the revised tile misses setup by about 177 ps at global
-  route (commit c0f70b2). The restructured RTL (42f51b2) gains 9.5 ps at
-  placement and 68 ns of TNS; the classes left (packed operands into the
-  crossbar, ALU 0 into the multiplier, the product into ALU 3) need the
-  pipeline of specification section 2.3 to change.
-- Top: placed with early tile views, the top missed by 528 ps at two die
-  crossings in a cycle; with the top's RTL change (a60b4fb) the same
-  trial reads -225.7 ps (estimates). CUGR leaves 10 wire overflow at the
-  microcode store's south-east corner after rows were cut beside its pin
-  edge (18 before). No top route has been run on the revised PE.
-- Clock insertion (last routed top 659 to 778 ps against 595), the top's
-  IR, flat timing, port skew and the ECO stage: as on the last routed
-  databases, not worked this pass.
-- Mutants on commit 4c0e732, whose RTL changes gave new draws: tile 25 of
-  30 and top 25 of 30 against 26 (control draws pass). Survivors in new
-  logic (the next-context CFG bypass, a packed-operand kernel bit) need
-  new checks.
-- Both levels are over their planned sizes: the revised tile has 73,944
-  cells synthesized and 85,593 after global route against a ceiling of
-  52,000; the top 49,654 synthesized (commit c0f70b2) against 50,000.
+- Pair graphs: Canny 3.964 px/cycle (W = 334) and Harris 3.967 (W = 366)
+  against 4.0. Micro-op issue binds; at one position a micro-op a row of
+  N outputs needs N + 4 first-stage positions on four pairs, so the rate
+  is at most 4N/(N + 4). Three attempts are recorded in the graph
+  datasheet, section 8.3.
+- Tile slack: setup -168.3 ps at SS from the window taps into the S2
+  operands and multiplier factors, the classes that need the pipeline of
+  specification section 2.3 to change; output -136.3 ps at
+  `link_e_tx_valid` (a scan flop driving the port net); hold -2.4 ps at
+  two link inputs (run tile-revised-route).
+- Tile electrical (21 pins over the slew limit) and IR (VDD 0.50095%
+  against 0.5% at the line store's SRAM, an estimate). The ECO stage that
+  would repair slew and hold on the routed tile is off: setup repair
+  stops with signal 11, and a slew-and-hold trial's incremental route
+  diverged (run tile-revised-route, section 4).
+- Top: placed on the merged RTL with the routed tile's views, -360.9 ps
+  in func at SS (estimate), led by the core reset inside the column (17
+  repeaters to the collector's packers and the core configuration) and
+  the sequencer's `running` flag into the input stage. No tree, global
+  route or detailed route on the revised tile. Routing, drc, lvs, ir,
+  slack, clocks, electrical and levels stand as on the last routed top.
+- Clock insertion (last routed top 659 to 778 ps against 595), flat
+  timing and the clock-tree IR sum: as on the last routed databases.
+- Both levels are over their planned sizes: the tile has 76,202 cells
+  synthesized (signoff's size check passes) and 86,601 routed, the top
+  50,281 synthesized with the tiles and the store as instances.
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
@@ -105,8 +116,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (26 of 30 on 645c3e4) | signoff --only lock,design,bench,coverage,mutants | 4c0e732 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 50,281 synthesized, with the tiles and the store as instances | array-top-crossings | 8a25b3f |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,178 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-revised-route, whole run | 17476e3 |
@@ -143,16 +154,15 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 12d7810 `make ci` ran in 27 min 14 s on a fresh clone with an
+On commit 72d4d7c `make ci` ran in 26 min 7 s on a fresh clone with an
 empty HOME: 9 steps passed, 0 failed. The mutant checks are its longest
-steps; both levels' mutant counts are open on the pending list (25 of 30
-each on the current draw).
+steps (tile 29 of 30, top 26 of 30 on that commit).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,
 `flat-timing`, `ir-maps`, `check-clock-tree`, `check-scan`, `test-reset`).
-It takes hours and runs outside CI. The tile's whole run took 27 minutes
-at `-j 6` (run tile-restitch), the top's about 50 minutes at `-j 10` (run
+It takes hours and runs outside CI. The tile's whole run took 41 minutes
+at `-j 5` (run tile-revised-route), the top's about 50 minutes at `-j 10` (run
 array-route-iter20). Each own check also has a case that must fail
 (`check-clock-tree-bad`, `check-scan-bad`, `ir-maps-bad`, and the
 `CHECK_CASE` or `--case` files in `tests/cases`). The own IR maps report

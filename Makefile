@@ -97,6 +97,24 @@ $(TILE)/vpa_tile_fast.lib: $(TILE)/abstract.sum
 
 tile-abstract: $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
 
+# Early views from a tile stage before routing, such as another build's
+# 4_cts.odb, with parasitics from placement. The database is copied in first
+# and only the copy is opened. Run the top's stages with make -o on each of
+# the four views, or make rebuilds them from the tile's own routed stages.
+EARLY_TILE_DB ?=
+
+.PHONY: tile-early-abstract
+tile-early-abstract:
+	@test -f "$(EARLY_TILE_DB)" || { echo "tile-early-abstract: EARLY_TILE_DB names no database"; exit 1; }
+	@mkdir -p $(TILE)
+	cp $(EARLY_TILE_DB) $(TILE)/early_$(notdir $(EARLY_TILE_DB))
+	@for corner in slow typical fast; do \
+	  $(TILE_ENV) VIEW_CORNER=$$corner ABSTRACT_DB=early_$(notdir $(EARLY_TILE_DB)) \
+	    $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/7_view_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TILE)/7_view_$$corner.log; exit 1; }; \
+	  echo "tile-early-abstract: $$corner view from $(notdir $(EARLY_TILE_DB))"; \
+	done
+
 .PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds
 tile-cts: $(TILE)/4_cts.odb
 tile-global-route: $(TILE)/5_1_grt.odb

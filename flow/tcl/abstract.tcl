@@ -9,13 +9,28 @@ set view_corners [list $view_corner]
 set read_physical_views 0
 source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
 
-read_db $build_dir/6_final.odb
+# An early view comes from a stage before routing (ABSTRACT_DB, such as
+# 4_cts.odb), with parasitics estimated from placement
+set view_db 6_final.odb
+if {[info exists ::env(ABSTRACT_DB)] && $::env(ABSTRACT_DB) ne ""} {
+  set view_db $::env(ABSTRACT_DB)
+}
+read_db $build_dir/$view_db
 
 set ::sdc_for_view 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef -corner $view_corner $build_dir/6_final.spef
+
+if {$view_db eq "6_final.odb"} {
+  read_spef -corner $view_corner $build_dir/6_final.spef
+} else {
+  source $project_root/flow/${level}_layout.tcl
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock {*}$clock_wire
+  estimate_parasitics -placement
+  puts "abstract: $view_db at $view_corner, parasitics estimated from placement"
+}
 
 write_timing_model -library_name ${design}_$view_corner $build_dir/${design}_$view_corner.lib
 

@@ -132,7 +132,7 @@ $(TILE)/4_cts.odb: $(TILE)/cts.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(TILE)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE)/grt.sum: $(TILE)/4_cts.odb FORCE
-	$(call input_sum,$(TILE)/4_cts.odb $(TILE_LAYOUT_TCL) flow/tcl/global_route.tcl)
+	$(call input_sum,$(TILE)/4_cts.odb $(TILE_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl)
 
 $(TILE)/5_1_grt.odb: $(TILE)/grt.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(TILE)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
@@ -223,6 +223,16 @@ $(ARRAY)/place.sum: $(ARRAY)/3_1_global.odb $(TILE_VIEWS) FORCE
 $(ARRAY)/3_place.odb: $(ARRAY)/place.sum
 	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(ARRAY)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
+# A trial global route of a placed stage, as the global-route stage would
+# run it, for judging floorplan changes (flow/tcl/route_probe.tcl)
+PROBE_DB ?= 3_place.odb
+
+.PHONY: array-route-probe
+array-route-probe:
+	$(ARRAY_ENV) STAGE_DB=$(PROBE_DB) $(OPENROAD_FLOW) flow/tcl/route_probe.tcl > $(ARRAY)/route_probe.log 2>&1 \
+	  || { tail -n 20 $(ARRAY)/route_probe.log; exit 1; }
+	@grep '^route_probe:' $(ARRAY)/route_probe.log
+
 .PHONY: array-cts array-global-route array-route array-eco array-final array-gds
 array-cts: $(ARRAY)/4_cts.odb
 array-global-route: $(ARRAY)/5_1_grt.odb
@@ -240,7 +250,7 @@ $(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ARRAY)/grt.sum: $(ARRAY)/4_cts.odb FORCE
-	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl)
+	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl)
 
 $(ARRAY)/5_1_grt.odb: $(ARRAY)/grt.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(ARRAY)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0

@@ -82,6 +82,15 @@ set allow_congestion      1
 # channel, and CUGR, which ignores such region adjustments, 2,599.
 set use_cugr 1
 
+# No pin access points before global routing. A tile's M4 pins reach 0.192
+# um into its outline, so where a tile edge lies just short of a routing
+# cell's boundary the access points fall in the next cell, which the tile's
+# obstruction blocks, and CUGR counts an overflow for every such pin. With
+# the 144.72 um tile that is the west edge of tiles 0 and 4 (557 overflow at
+# placement, 554 of them wires into a tile). Routed to the pin shapes, the
+# same placement left 5. The detailed router finds its own access points.
+set route_pin_access 0
+
 # No repair on global-route parasitics. On FastRoute's overflowed routes
 # the first pass of electrical repair over 58,176 nets had not ended after
 # 50 minutes, nor hold repair over 640 endpoints after 30; on CUGR's routes

@@ -52,7 +52,9 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pin_access
+if {![info exists route_pin_access] || $route_pin_access} {
+  pin_access
+}
 set route_args [list -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/global_route.congestion.rpt -verbose]
 if {$allow_congestion} {
@@ -61,20 +63,17 @@ if {$allow_congestion} {
 if {$use_cugr} {
   lappend route_args -use_cugr
 }
-global_route {*}$route_args
 
-# Die and macro outlines, for flow/scripts/congestion_picture.py
-proc outline_line {box} {
-  return [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
-}
-set outline_file [open $report_dir/global_route.outlines w]
-puts $outline_file [outline_line [[ord::get_db_block] getDieArea]]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    puts $outline_file [outline_line [$inst getBBox]]
-  }
-}
-close $outline_file
+# CUGR writes no congestion report, so its overflow is read from its own
+# summary, which is kept for the reports below
+utl::teeStringBegin
+global_route {*}$route_args
+set route_log [utl::teeStringEnd]
+
+# Routes and outlines, for flow/scripts/congestion_picture.py
+write_global_route_segments $report_dir/global_route.segments
+source $project_root/flow/tcl/route_outlines.tcl
+write_route_outlines $report_dir/global_route.outlines
 
 # ============================================================================
 # Repair on global-route parasitics
@@ -112,9 +111,14 @@ source $project_root/flow/tcl/stage_reports.tcl
 stage_reports global_route
 
 # Without allow_congestion, global routing stops with an error while any
-# overflow is left. With it, the overflow left is in the congestion report.
+# overflow is left. With it, FastRoute lists what is left in its congestion
+# report and CUGR gives its total wire overflow in the summary.
 set overflow 0
-if {$allow_congestion && [file exists $report_dir/global_route.congestion.rpt]} {
+if {$allow_congestion && $use_cugr} {
+  if {![regexp {Total wire overflow:\s+(\d+)} $route_log -> overflow]} {
+    error "global_route: no total wire overflow in CUGR's summary"
+  }
+} elseif {$allow_congestion && [file exists $report_dir/global_route.congestion.rpt]} {
   set channel [open $report_dir/global_route.congestion.rpt]
   set overflow [regexp -all -line {^violation type} [read $channel]]
   close $channel

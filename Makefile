@@ -244,7 +244,8 @@ array-gds: $(ARRAY)/6_final.gds
 ARRAY_LAYOUT_TCL := flow/vpa_array.tcl flow/vpa_array_layout.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/supplies.tcl $(TILE_VIEWS)
 
 $(ARRAY)/cts.sum: $(ARRAY)/3_place.odb FORCE
-	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl flow/tcl/array_clock_trunk.tcl)
+	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl flow/tcl/array_clock_trunk.tcl \
+	  flow/tcl/tap_insertion.tcl flow/tcl/tap_retime.tcl flow/tcl/timing_classes.tcl)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0

@@ -30,8 +30,9 @@ set scan_restitch    1
 set restitch_by_root 1
 
 # Mean register arrival inside the tile from its clk pin, from the tile's
-# clock-tree stage; the routed tile may read about 40 ps lower
-set tile_clock_insertion 249.0
+# clock-tree stage at SS with placement parasitics; the routed tile may read
+# about 40 ps lower
+set tile_clock_insertion 259.0
 
 # Each tap group's mean register arrival less the arrival at its last chain
 # buffer, measured after the tree on the revised top (placement parasitics,
@@ -48,6 +49,10 @@ set tap_tree_insertion {
   array_3_north 127.0
   ctl_clk        88.0
 }
+# After the tree, each chain is built again until its group's registers
+# arrive within this many ps of the tiles' registers
+set tap_tolerance 10.0
+
 set cts_args {
   -sink_clustering_enable
   -root_buf BUFx16f_ASAP7_75t_SL
@@ -56,6 +61,10 @@ set cts_args {
 
 set setup_margin 0
 set hold_margin  10
+
+# Failing paths by start and end class in func and shift, after the tree
+# (flow/tcl/timing_classes.tcl)
+set timing_class_report 1
 
 # ============================================================================
 # Routing
@@ -86,7 +95,7 @@ set use_cugr 1
 # um into its outline, so where a tile edge lies just short of a routing
 # cell's boundary the access points fall in the next cell, which the tile's
 # obstruction blocks, and CUGR counts an overflow for every such pin. With
-# the 144.72 um tile that is the west edge of tiles 0 and 4 (557 overflow at
+# the 144.72 um tile that is the west edge of tiles 0 and 4 (559 overflow at
 # placement, 554 of them wires into a tile). Routed to the pin shapes, the
 # same placement left 5. The detailed router finds its own access points.
 set route_pin_access 0

@@ -104,6 +104,13 @@ foreach entry $sram_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets
 legalize
+
+# The top's tap chains are timed again on the built tree
+if {[info exists clock_trunk_script]} {
+  source $project_root/flow/tcl/tap_insertion.tcl
+  source $project_root/flow/tcl/tap_retime.tcl
+  legalize
+}
 if {$scan_restitch} {
   source $project_root/flow/tcl/scan_restitch.tcl
 }
@@ -132,7 +139,11 @@ report_clock_skew -setup -corner slow > $report_dir/cts.skew.rpt
 report_clock_skew -hold  -corner fast >> $report_dir/cts.skew.rpt
 report_clock_min_period >> $report_dir/cts.skew.rpt
 if {[info exists clock_trunk_script]} {
-  source $project_root/flow/tcl/tap_insertion.tcl
+  write_tap_report $report_dir/cts.taps.rpt $tap_before
+}
+if {[info exists timing_class_report] && $timing_class_report} {
+  source $project_root/flow/tcl/timing_classes.tcl
+  stage_timing_classes cts -placement
 }
 
 write_db $build_dir/4_cts.odb

@@ -251,7 +251,7 @@ $(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ARRAY)/grt.sum: $(ARRAY)/4_cts.odb FORCE
-	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl)
+	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl flow/tcl/timing_classes.tcl)
 
 $(ARRAY)/5_1_grt.odb: $(ARRAY)/grt.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(ARRAY)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0

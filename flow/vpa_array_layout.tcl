@@ -63,7 +63,7 @@ set setup_margin 0
 set hold_margin  10
 
 # Failing paths by start and end class in func and shift, after the tree
-# (flow/tcl/timing_classes.tcl)
+# and at global route (flow/tcl/timing_classes.tcl)
 set timing_class_report 1
 
 # ============================================================================
@@ -73,8 +73,15 @@ set timing_class_report 1
 # Capacity held back from global routing by layer. With 0.25 on every
 # layer the tile's detailed routing left 24,686 violations after its first
 # pass, most of them end-of-line and shorts on a crowded M2, while M5 and
-# M6 carried a tenth of the wire.
-set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# M6 carried a tenth of the wire. The top took the tile's figures, but CUGR
+# lays no M2 wire here at all, and its last overflow sits at the channel
+# mouths, where the buses turn into the channels beside the tiles' corners
+# on M3 and M4 and there are no cells to protect. There M3 and the upper
+# layers hold back less, and M4, on which every last overflow sat, holds
+# back nothing. Routed after the tree: 6 overflow with the tile's figures,
+# 2 with M3 at 0.30 and M4 to M7 at 0.10, 1 with them at 0.05. The stage
+# itself then left 2 with M6 at 0 and none with these.
+set route_adjustments {M2 0.60 M3 0.30 M4 0.00 M5 0.05 M6 0.05 M7 0.05}
 
 # Extra global-routing passes against overflow. The top goes on with what
 # is left after them, which detailed routing then reports as violations.

@@ -109,6 +109,10 @@ connect_supplies
 estimate_parasitics -global_routing
 source $project_root/flow/tcl/stage_reports.tcl
 stage_reports global_route
+if {[info exists timing_class_report] && $timing_class_report} {
+  source $project_root/flow/tcl/timing_classes.tcl
+  stage_timing_classes global_route -global_routing
+}
 
 # Without allow_congestion, global routing stops with an error while any
 # overflow is left. With it, FastRoute lists what is left in its congestion

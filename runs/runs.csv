@@ -57,3 +57,6 @@ array-revised-trial,vpa_array,place_probe,,,,18,,8461,55648,c0f70b2
 array-revised-trial,vpa_array,clock_tree,-703.8,-2038359.8,7.6,22,,9672,67102,c0f70b2
 array-revised-trial,vpa_array,clock_tree_restitch,-703.8,-1921208.4,5.0,,,9244,60915,9c86e6c
 array-revised-trial,vpa_array,clock_tree_keepout,-707.6,-2223251.8,5.0,10,,9221,60534,ea26e56
+array-early-grt,vpa_array,place,-572.1,-784359.7,-8.0,5,,8607.9,56799,0ad7fcc
+array-early-grt,vpa_array,clock_tree,-674.2,-1465450.1,5.4,,,9323,61736,763aaf7
+array-early-grt,vpa_array,global_route,-747.0,-1382473.9,-18.7,0,,9307.3,61660,a606970

@@ -97,6 +97,24 @@ $(TILE)/vpa_tile_fast.lib: $(TILE)/abstract.sum
 
 tile-abstract: $(TILE)/vpa_tile_slow.lib $(TILE)/vpa_tile_typical.lib $(TILE)/vpa_tile_fast.lib
 
+# Early views from a tile stage before routing, such as another build's
+# 4_cts.odb, with parasitics from placement. The database is copied in first
+# and only the copy is opened. Run the top's stages with make -o on each of
+# the four views, or make rebuilds them from the tile's own routed stages.
+EARLY_TILE_DB ?=
+
+.PHONY: tile-early-abstract
+tile-early-abstract:
+	@test -f "$(EARLY_TILE_DB)" || { echo "tile-early-abstract: EARLY_TILE_DB names no database"; exit 1; }
+	@mkdir -p $(TILE)
+	cp $(EARLY_TILE_DB) $(TILE)/early_$(notdir $(EARLY_TILE_DB))
+	@for corner in slow typical fast; do \
+	  $(TILE_ENV) VIEW_CORNER=$$corner ABSTRACT_DB=early_$(notdir $(EARLY_TILE_DB)) \
+	    $(OPENROAD) flow/tcl/abstract.tcl > $(TILE)/7_view_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TILE)/7_view_$$corner.log; exit 1; }; \
+	  echo "tile-early-abstract: $$corner view from $(notdir $(EARLY_TILE_DB))"; \
+	done
+
 .PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds
 tile-cts: $(TILE)/4_cts.odb
 tile-global-route: $(TILE)/5_1_grt.odb
@@ -114,7 +132,7 @@ $(TILE)/4_cts.odb: $(TILE)/cts.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(TILE)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE)/grt.sum: $(TILE)/4_cts.odb FORCE
-	$(call input_sum,$(TILE)/4_cts.odb $(TILE_LAYOUT_TCL) flow/tcl/global_route.tcl)
+	$(call input_sum,$(TILE)/4_cts.odb $(TILE_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl)
 
 $(TILE)/5_1_grt.odb: $(TILE)/grt.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(TILE)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
@@ -205,6 +223,16 @@ $(ARRAY)/place.sum: $(ARRAY)/3_1_global.odb $(TILE_VIEWS) FORCE
 $(ARRAY)/3_place.odb: $(ARRAY)/place.sum
 	$(ARRAY_ENV) $(OPENROAD) flow/tcl/place_detail.tcl 2>&1 | tee $(ARRAY)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
+# A trial global route of a placed stage, as the global-route stage would
+# run it, for judging floorplan changes (flow/tcl/route_probe.tcl)
+PROBE_DB ?= 3_place.odb
+
+.PHONY: array-route-probe
+array-route-probe:
+	$(ARRAY_ENV) STAGE_DB=$(PROBE_DB) $(OPENROAD_FLOW) flow/tcl/route_probe.tcl > $(ARRAY)/route_probe.log 2>&1 \
+	  || { tail -n 20 $(ARRAY)/route_probe.log; exit 1; }
+	@grep '^route_probe:' $(ARRAY)/route_probe.log
+
 .PHONY: array-cts array-global-route array-route array-eco array-final array-gds
 array-cts: $(ARRAY)/4_cts.odb
 array-global-route: $(ARRAY)/5_1_grt.odb
@@ -216,13 +244,14 @@ array-gds: $(ARRAY)/6_final.gds
 ARRAY_LAYOUT_TCL := flow/vpa_array.tcl flow/vpa_array_layout.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/supplies.tcl $(TILE_VIEWS)
 
 $(ARRAY)/cts.sum: $(ARRAY)/3_place.odb FORCE
-	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl flow/tcl/array_clock_trunk.tcl)
+	$(call input_sum,$(ARRAY)/3_place.odb $(ARRAY_LAYOUT_TCL) flow/tcl/clock_tree.tcl flow/tcl/scan_restitch.tcl flow/tcl/array_clock_trunk.tcl \
+	  flow/tcl/tap_insertion.tcl flow/tcl/tap_retime.tcl flow/tcl/timing_classes.tcl)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/cts.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/clock_tree.tcl 2>&1 | tee $(ARRAY)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ARRAY)/grt.sum: $(ARRAY)/4_cts.odb FORCE
-	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl)
+	$(call input_sum,$(ARRAY)/4_cts.odb $(ARRAY_LAYOUT_TCL) flow/tcl/global_route.tcl flow/tcl/route_outlines.tcl flow/tcl/timing_classes.tcl)
 
 $(ARRAY)/5_1_grt.odb: $(ARRAY)/grt.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/global_route.tcl 2>&1 | tee $(ARRAY)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0

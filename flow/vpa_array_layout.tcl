@@ -30,8 +30,9 @@ set scan_restitch    1
 set restitch_by_root 1
 
 # Mean register arrival inside the tile from its clk pin, from the tile's
-# clock-tree stage; the routed tile may read about 40 ps lower
-set tile_clock_insertion 249.0
+# clock-tree stage at SS with placement parasitics; the routed tile may read
+# about 40 ps lower
+set tile_clock_insertion 259.0
 
 # Each tap group's mean register arrival less the arrival at its last chain
 # buffer, measured after the tree on the revised top (placement parasitics,
@@ -48,6 +49,10 @@ set tap_tree_insertion {
   array_3_north 127.0
   ctl_clk        88.0
 }
+# After the tree, each chain is built again until its group's registers
+# arrive within this many ps of the tiles' registers
+set tap_tolerance 10.0
+
 set cts_args {
   -sink_clustering_enable
   -root_buf BUFx16f_ASAP7_75t_SL
@@ -57,6 +62,10 @@ set cts_args {
 set setup_margin 0
 set hold_margin  10
 
+# Failing paths by start and end class in func and shift, after the tree
+# and at global route (flow/tcl/timing_classes.tcl)
+set timing_class_report 1
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -64,8 +73,15 @@ set hold_margin  10
 # Capacity held back from global routing by layer. With 0.25 on every
 # layer the tile's detailed routing left 24,686 violations after its first
 # pass, most of them end-of-line and shorts on a crowded M2, while M5 and
-# M6 carried a tenth of the wire.
-set route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# M6 carried a tenth of the wire. The top took the tile's figures, but CUGR
+# lays no M2 wire here at all, and its last overflow sits at the channel
+# mouths, where the buses turn into the channels beside the tiles' corners
+# on M3 and M4 and there are no cells to protect. There M3 and the upper
+# layers hold back less, and M4, on which every last overflow sat, holds
+# back nothing. Routed after the tree: 6 overflow with the tile's figures,
+# 2 with M3 at 0.30 and M4 to M7 at 0.10, 1 with them at 0.05. The stage
+# itself then left 2 with M6 at 0 and none with these.
+set route_adjustments {M2 0.60 M3 0.30 M4 0.00 M5 0.05 M6 0.05 M7 0.05}
 
 # Extra global-routing passes against overflow. The top goes on with what
 # is left after them, which detailed routing then reports as violations.
@@ -81,6 +97,15 @@ set allow_congestion      1
 # overflow after 10 passes, most of it over the tiles on both sides of the
 # channel, and CUGR, which ignores such region adjustments, 2,599.
 set use_cugr 1
+
+# No pin access points before global routing. A tile's M4 pins reach 0.192
+# um into its outline, so where a tile edge lies just short of a routing
+# cell's boundary the access points fall in the next cell, which the tile's
+# obstruction blocks, and CUGR counts an overflow for every such pin. With
+# the 144.72 um tile that is the west edge of tiles 0 and 4 (559 overflow at
+# placement, 554 of them wires into a tile). Routed to the pin shapes, the
+# same placement left 5. The detailed router finds its own access points.
+set route_pin_access 0
 
 # No repair on global-route parasitics. On FastRoute's overflowed routes
 # the first pass of electrical repair over 58,176 nets had not ended after

@@ -66,3 +66,6 @@ tile-revised-route,vpa_tile,global_route,-175.3,-173023.0,4.5,0,,11641,86601,174
 tile-revised-route,vpa_tile,final,-175.2,-119354.1,0.8,0,0,11641,86601,17476e3
 tile-revised-route,vpa_tile,signoff,-168.3,-115100,-2.4,,0,11641,86601,17476e3
 array-top-crossings,vpa_array,place,-360.9,-90236.1,,,,8549,55821,413956e
+array-early-grt,vpa_array,place,-572.1,-784359.7,-8.0,5,,8607.9,56799,0ad7fcc
+array-early-grt,vpa_array,clock_tree,-674.2,-1465450.1,5.4,,,9323,61736,763aaf7
+array-early-grt,vpa_array,global_route,-747.0,-1382473.9,-18.7,0,,9307.3,61660,a606970

@@ -65,8 +65,10 @@ if {$sdc_mode eq "func"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
 
   # The same holds for each tile's scan outputs, which feed only the next
-  # tile's scan inputs and the scan input of the top's first chain flop
-  set_false_path -setup -from [get_pins {u_tile_*/scan_out[*]}]
+  # tile's scan inputs and the scan input of the top's first chain flop.
+  # A tile's output pin is no start point in its timing view, so the
+  # exception goes through it.
+  set_false_path -setup -through [get_pins {u_tile_*/scan_out[*]}]
 } elseif {$sdc_mode eq "shift"} {
   # Shift mode: chains shifting, clock gates open, resets straight from the pin
   set_case_analysis 1 [get_ports scan_en]

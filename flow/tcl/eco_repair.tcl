@@ -13,14 +13,15 @@
 set read_physical_views 0
 source $::env(PROJECT_ROOT)/flow/tcl/stage_setup.tcl
 source $project_root/flow/${level}_layout.tcl
+source $project_root/flow/${level}_eco.tcl
 source $project_root/flow/tcl/supplies.tcl
 set_thread_count $flow_threads
 
 read_db $build_dir/5_route.odb
 
-# A level that runs no ECO round (eco_repair 0 in its layout settings)
-# passes the routed database on unchanged
-if {!$eco_repair} {
+# A level that runs neither swaps nor a repair round passes the routed
+# database on unchanged
+if {!$eco_repair && !$eco_vt_swap} {
   puts "eco_repair: off for $level, routed database passed on unchanged"
   write_db $build_dir/5_eco.odb
   exit
@@ -44,6 +45,30 @@ source $project_root/flow/tcl/extract.tcl
 extract_routed $build_dir/5_eco_before.spef
 source $project_root/flow/tcl/stage_reports.tcl
 stage_reports eco_before
+
+# ============================================================================
+# Threshold-voltage swaps
+# ============================================================================
+
+# Slew, then hold, since a faster driver can take hold slack. No wire
+# changes, so the extracted parasitics stay valid for the whole step.
+if {$eco_vt_swap} {
+  source $project_root/flow/tcl/eco_vt_swap.tcl
+  set vt_swaps [dict create]
+  set vt_fixed [vt_clock_cells]
+  read_mode_sdc func
+  vt_swap_slew $report_dir/eco_slew.rpt
+  vt_swap_hold $vt_hold_margin $vt_hold_setup_slack $vt_hold_passes
+  puts "eco_repair: [dict size $vt_swaps] cells swapped, [vt_share]"
+  record_metric eco vt_swaps [dict size $vt_swaps]
+  read_mode_sdc ""
+  stage_reports eco_swapped
+}
+if {!$eco_repair} {
+  puts "eco_repair: no repair round for $level"
+  write_db $build_dir/5_eco.odb
+  exit
+}
 
 # ============================================================================
 # Repair

@@ -1399,8 +1399,10 @@ each row lie beyond the frame. The goals of 4.0 px/cycle for
 ``canny_px_per_cycle`` and ``harris_px_per_cycle`` therefore stand as listed
 misses, and so does 8.0 px/cycle for ``filter_px_per_cycle`` at strip widths
 that are not a multiple of 8 (section 9.3). Run ``canny`` measured 0.24
-px/cycle on the first PE (graph datasheet, section 9). The revised PE is not
-yet built, so no rate in this section is measured.
+px/cycle on the first PE (graph datasheet, section 9). On the revised PE the
+bench measures 3.964 px/cycle for Canny at W = 334 and 3.967 for Harris at
+W = 366, both at full rate (runs ``canny`` and ``harris``, tile RTL of
+commit 4c0e732).
 
 10. Sizes
 =========
@@ -1413,8 +1415,7 @@ cells, twice that, so a synthesized tile above 78,000 cells fails the size
 check. The top's own logic is planned at 25,000 cells (14,000 and about
 11,000 for the two write buffers), with a target of 50,000 cells, and fails
 the size check above 75,000 cells synthesized. The sizes built so far are
-given in the following table. The tile's are those of the first PE. The
-top's counts of run ``array-top-crossings`` are those of the synthesis
+given in the following table. The top's counts of run ``array-top-crossings`` are those of the synthesis
 report, which counts the eight tile instances and the microcode store as 9
 of the cells.
 
@@ -1440,11 +1441,18 @@ crossings registered                        commit 17476e3, 10,849 flops,
 Top, synthesis with per-tile   50,281       run ``array-top-crossings``,
 write flags and reset copies                commit 8a25b3f, 10,876 flops,
 for each row                                109 clock gates, 7,379 um2
+Tile, revised PE, synthesis    76,203       run ``tile-link-depth``, tile
+                                            RTL of commit 4c0e732, at
+                                            ``LINK_DEPTH`` 2 (77,872 at 4,
+                                            81,607 at 8), 10,085 flops
+Tile, revised PE, routed       86,601       run ``tile-revised-route``,
+                                            11,641 um2 of cells, 144.72 um
+                                            die
 ============================== ============ ==================================
 
-No unit of the revised PE has been synthesized. Its flops are counted from
-its structure, and its cells are estimated for each unit as 3.2 cells a
-storage flop, the slope of a FIFO entry in run ``tile-link-depth``, plus a
+The estimate below was made before the revised PE was synthesized. Its
+flops are counted from its structure, and its cells are estimated for each
+unit as 3.2 cells a storage flop, the slope of a FIFO entry in run ``tile-link-depth``, plus a
 count of the unit's logic cells from its structure. The same count made for
 the first PE gives 62,400 cells against its synthesized 64,258, so every
 logic count is scaled by 1.06. The revised tile at ``LINK_DEPTH`` 2 is given
@@ -1476,9 +1484,10 @@ Status and reset                        56      300
 Total                                   8,831   67,700
 ======================================= ======= =============
 
-The tile will land at about 67,700 cells at ``LINK_DEPTH`` 2, about 69,400 at
-4 and 72,500 at 8, above its 52,000-cell target and under the 78,000 cells
-of the size check. The slot tables of section 2.8 and the wrap of the
+The estimate gave about 67,700 cells at ``LINK_DEPTH`` 2, about 69,400 at
+4 and 72,500 at 8. Synthesis gave 76,203, 77,872 and 81,607 (1,254 more
+flops than counted, and about 12% more cells), above the 52,000-cell
+target and, at depth 2, under the 78,000 cells of the size check. The slot tables of section 2.8 and the wrap of the
 address generators account for about 2,000 of these cells, of which the
 465 table flops take about 1,500 and the two 16-entry read multiplexers
 most of the rest. The revision removes 1,510 flops of transmit queues and

@@ -73,6 +73,17 @@ module vpa_array (
     .rst_out_n (control_rst_n)
   );
 
+  // Every unit of the core domain registers the synchronizer's output once
+  // for itself, so that the synchronizer's net carries only these copies and
+  // the fences' row copies. All units leave reset on the same edge, one
+  // cycle after the synchronizer. Synthesis would merge the equal flops, so
+  // each copy is kept.
+  logic status_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    status_rst_n <= core_rst_n;
+  end
+
   // Core reset seen by the control domain; its output falls with rst_n
   vpa_reset_sync u_core_reset_control (
     .clk       (ctl_clk),
@@ -207,7 +218,7 @@ module vpa_array (
 
   vpa_phase u_phase (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (status_rst_n),
     .ctl_clk   (ctl_clk),
     .ctl_rst_n (control_rst_n),
     .ctl_phase (ctl_phase)
@@ -217,7 +228,7 @@ module vpa_array (
     .WIDTH (3)
   ) u_event_hold (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (status_rst_n),
     .event_in  (core_events),
     .event_out (core_events_held)
   );
@@ -479,7 +490,7 @@ module vpa_array (
   // into a register here before any logic uses it, so that no path crosses
   // the array twice in one cycle.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!status_rst_n) begin
       tile_busy      <= '0;
       link_error     <= 1'b0;
       lsw_blocked    <= '0;

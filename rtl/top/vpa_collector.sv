@@ -30,6 +30,13 @@ module vpa_collector (
   input  logic         out_ready
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [7:0]   beat_valid;
   logic [127:0] beat_data [8];
   logic [7:0]   beat_last;
@@ -99,7 +106,7 @@ module vpa_collector (
   assign beat_taken = grant & {8{pick_free}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       after_last <= '1;
       hold       <= 1'b0;
       pick_valid <= 1'b0;

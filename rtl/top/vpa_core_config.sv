@@ -37,6 +37,13 @@ module vpa_core_config (
   output logic [2:0]  frame_offset [8]
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Tile of the n-th set bit of a mask
   function automatic logic [2:0] nth_set_bit(input logic [7:0] mask, input int n);
     int count;
@@ -101,7 +108,7 @@ module vpa_core_config (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int strip = 0; strip < 8; strip++) begin
         frame_first_end[strip] <= '0;
         frame_offset[strip]    <= '0;
@@ -117,7 +124,7 @@ module vpa_core_config (
   // Geometry is taken at START and kept until the next START, so that the
   // results of a finished program still drain with its own geometry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_beats        <= '0;
       frame_strips       <= '0;
       frame_words        <= '0;

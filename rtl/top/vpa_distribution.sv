@@ -57,8 +57,15 @@ module vpa_distribution (
   // of their own tile.
   assign issue_port_used = issue_valid & !issue_load & (issue_data[63:60] == 4'h1) & !issue_data[16];
 
+  // Broadcast register's copy of the core reset
+  logic broadcast_reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    broadcast_reset_n <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!broadcast_reset_n) begin
       broadcast_valid      <= 1'b0;
       broadcast_select     <= '0;
       broadcast_port_taken <= '0;
@@ -71,13 +78,13 @@ module vpa_distribution (
 
   vpa_clock_gate u_broadcast_gate (
     .clk       (clk),
-    .enable    (issue_valid | !rst_n),
+    .enable    (issue_valid | !broadcast_reset_n),
     .scan_en   (scan_en),
     .gated_clk (broadcast_clk)
   );
 
   always_ff @(posedge broadcast_clk) begin
-    if (!rst_n) begin
+    if (!broadcast_reset_n) begin
       broadcast_data    <= '0;
       broadcast_load    <= 1'b0;
       broadcast_address <= '0;

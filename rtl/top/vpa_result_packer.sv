@@ -24,6 +24,13 @@ module vpa_result_packer (
   input  logic         beat_taken
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic         arrive;
   logic [1:0]   held;
   logic [1:0]   held_next;
@@ -63,7 +70,7 @@ module vpa_result_packer (
   assign held_next  = held + 2'(arrive) - 2'(take);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       held      <= '0;
       res_ready <= 1'b0;
     end else begin
@@ -131,7 +138,7 @@ module vpa_result_packer (
   // START only marks the next beat as the first of the strip, so results of
   // an earlier program that are still draining are kept
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill          <= '0;
       column        <= '0;
       first_pending <= 1'b1;
@@ -153,20 +160,20 @@ module vpa_result_packer (
   // Wide registers are clocked only when a result arrives
   vpa_clock_gate u_gather_gate (
     .clk       (clk),
-    .enable    (take | !rst_n),
+    .enable    (take | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (gather_clk)
   );
 
   vpa_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    ((take & beat_end) | !rst_n),
+    .enable    ((take & beat_end) | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge gather_clk) begin
-    if (!rst_n || beat_end) begin
+    if (!reset_n || beat_end) begin
       gather <= '0;
     end else begin
       gather <= gather_written;
@@ -174,7 +181,7 @@ module vpa_result_packer (
   end
 
   always_ff @(posedge beat_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_data  <= '0;
       beat_last  <= 1'b0;
       beat_first <= 1'b0;

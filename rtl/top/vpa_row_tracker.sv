@@ -11,6 +11,13 @@ module vpa_row_tracker (
   output logic [12:0] rows_written
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [12:0] tile_rows [8];
   logic [12:0] level_one [4];
   logic [12:0] level_two [2];
@@ -21,7 +28,7 @@ module vpa_row_tracker (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!reset_n || frame_start) begin
       for (int tile = 0; tile < 8; tile++) begin
         tile_rows[tile] <= '0;
       end
@@ -47,7 +54,7 @@ module vpa_row_tracker (
 
   // The minimum takes two cycles. A late count only delays a waiting EXEC.
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!reset_n || frame_start) begin
       pair_lower[0] <= '0;
       pair_lower[1] <= '0;
       rows_written  <= '0;

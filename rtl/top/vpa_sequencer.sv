@@ -44,6 +44,13 @@ module vpa_sequencer (
   output logic [7:0]  issue_select
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ==========================================================================
   // Kinds
   // ==========================================================================
@@ -129,7 +136,7 @@ module vpa_sequencer (
 
   // Window accesses answer one cycle after the read
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ucode_access_seen <= 1'b0;
       ucode_refuse_seen <= 1'b0;
       ucode_done        <= 1'b0;
@@ -299,7 +306,7 @@ module vpa_sequencer (
   assign halt_now = advance & word_control & (word_kind == KIND_HALT);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       running         <= 1'b0;
       fetch_pc        <= '0;
       read_pc         <= '0;
@@ -371,7 +378,7 @@ module vpa_sequencer (
   // from RAW_LAYOUT on START, on the same edge as the core's frame copy.
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tile_mask         <= '1;
       ahead             <= '0;
       out_row           <= '0;

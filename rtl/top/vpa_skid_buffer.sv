@@ -15,6 +15,13 @@ module vpa_skid_buffer #(
   input  logic             out_ready
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             accept;
@@ -24,7 +31,7 @@ module vpa_skid_buffer #(
   assign main_free = out_ready | !out_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid  <= 1'b0;
       out_data   <= '0;
       skid_valid <= 1'b0;

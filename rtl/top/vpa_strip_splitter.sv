@@ -40,6 +40,13 @@ module vpa_strip_splitter #(
   output logic        frame_error
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [12:0] row_count;
   logic [2:0]  row_slot;
   logic [7:0]  row_base;
@@ -95,7 +102,7 @@ module vpa_strip_splitter #(
   assign row_closed = beat_taken & beat_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       open_first   <= 1'b0;
       open_counted <= 1'b0;
     end else begin
@@ -114,7 +121,7 @@ module vpa_strip_splitter #(
 
   // Row and beat counters
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!reset_n || frame_start) begin
       row_count      <= '0;
       row_slot       <= '0;
       row_base       <= frame_raw_base;
@@ -224,7 +231,7 @@ module vpa_strip_splitter #(
     assign pop[lane]  = head_valid[lane] & (!staged[lane] | send[lane]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || frame_start) begin
+      if (!reset_n || frame_start) begin
         read_strip <= 4'(lane);
         read_word  <= '0;
         read_base  <= frame_raw_base;
@@ -244,7 +251,7 @@ module vpa_strip_splitter #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || frame_start) begin
+      if (!reset_n || frame_start) begin
         staged[lane]       <= 1'b0;
         lane_pending[lane] <= '0;
         lane_word[lane]    <= '0;

@@ -20,6 +20,13 @@ module vpa_write_buffer #(
   output logic             room
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int PW = $clog2(DEPTH);
 
   logic [WIDTH-1:0] entry [DEPTH];
@@ -46,7 +53,7 @@ module vpa_write_buffer #(
   assign head_data  = entry[read_pointer];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!reset_n || flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;

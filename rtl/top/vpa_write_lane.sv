@@ -34,6 +34,13 @@ module vpa_write_lane #(
   output logic        lane_done
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [3:0]         strip;
   logic signed [11:0] lead;
   logic [2:0]         offset;
@@ -136,7 +143,7 @@ module vpa_write_lane #(
   assign offset_after = frame_offset[strip_after[2:0]];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       strip       <= '0;
       offset      <= '0;
       next_offset <= '0;
@@ -209,7 +216,7 @@ module vpa_write_lane #(
   assign decode_restart = decode(12'(frame_first_end[PARITY]), 12'sd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lead             <= '0;
       next_lead        <= '0;
       lead_fits_first  <= 1'b1;

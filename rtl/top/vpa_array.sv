@@ -126,6 +126,7 @@ module vpa_array (
   logic [31:0] thresh1;
 
   logic        running;
+  logic        accepting;
   logic        run_status;
   logic [7:0]  tile_busy;
   logic        link_error;
@@ -305,6 +306,7 @@ module vpa_array (
   ) u_stream_in (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (s_axis_tvalid),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
     .in_ready  (input_ready),
@@ -336,7 +338,7 @@ module vpa_array (
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .frame_start          (frame_start),
-    .running              (running),
+    .accepting            (accepting),
     .row_limit            (row_limit),
     .frame_beats          (frame_beats),
     .frame_strips         (frame_strips),
@@ -398,6 +400,7 @@ module vpa_array (
     .hold             (hold),
     .tile_busy        (tile_busy),
     .running          (running),
+    .accepting        (accepting),
     .frame_load       (frame_load),
     .frame_start      (frame_start),
     .halt_event       (halt_event),

@@ -132,6 +132,7 @@ module vpa_collector (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pick_valid),
     .in_data   (pick_data),
     .in_ready  (skid_ready),

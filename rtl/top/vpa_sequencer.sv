@@ -31,6 +31,7 @@ module vpa_sequencer (
   input  logic [7:0]  tile_busy,
 
   output logic        running,
+  output logic        accepting,
   output logic        frame_load,
   output logic        frame_start,
   output logic        halt_event,
@@ -366,6 +367,17 @@ module vpa_sequencer (
         loop_reload[level] <= seen_reload[level];
         loop_rearm[level]  <= seen_rearm[level];
       end
+    end
+  end
+
+  // The splitter takes beats while running, except in the cycle after START.
+  // Its flag is a register of its own, set as running stays high, so that
+  // the beat's taken flag does not wait for running's fanout.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= running & !(abort_now | halt_now);
     end
   end
 

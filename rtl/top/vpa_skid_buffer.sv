@@ -7,6 +7,7 @@ module vpa_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -26,6 +27,8 @@ module vpa_skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             main_free;
+  logic             main_clk;
+  logic             skid_clk;
 
   assign accept    = in_valid & in_ready;
   assign main_free = out_ready | !out_valid;
@@ -33,27 +36,57 @@ module vpa_skid_buffer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid  <= 1'b0;
-      out_data   <= '0;
       skid_valid <= 1'b0;
-      skid_data  <= '0;
       in_ready   <= 1'b0;
     end else begin
       if (main_free) begin
         if (skid_valid) begin
           out_valid  <= 1'b1;
-          out_data   <= skid_data;
           skid_valid <= 1'b0;
         end else begin
           out_valid <= accept;
-          out_data  <= in_data;
         end
       end else if (accept) begin
         skid_valid <= 1'b1;
-        skid_data  <= in_data;
       end
 
       // Ready for the next cycle whenever the skid register will be empty
       in_ready <= main_free | !(skid_valid | accept);
+    end
+  end
+
+  // The data registers are clocked through gates, so that the late ready
+  // of the stream's sink reaches two enables rather than a select on every
+  // bit. The data inputs depend on registers alone.
+  vpa_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_free | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  vpa_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    ((!main_free & accept) | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (!reset_n) begin
+      out_data <= '0;
+    end else if (skid_valid) begin
+      out_data <= skid_data;
+    end else begin
+      out_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    if (!reset_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= in_data;
     end
   end
 

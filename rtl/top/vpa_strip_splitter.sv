@@ -9,7 +9,7 @@ module vpa_strip_splitter #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        frame_start,
-  input  logic        running,
+  input  logic        accepting,
   input  logic [12:0] row_limit,
 
   // Frame geometry
@@ -58,7 +58,6 @@ module vpa_strip_splitter #(
   logic [12:0] current_row;
   logic [2:0]  current_slot;
   logic [7:0]  current_base;
-  logic        accepting;
   logic        row_open;
   logic        lane_go;
   logic        row_closed;
@@ -83,9 +82,6 @@ module vpa_strip_splitter #(
 
   assign slot_open = ~broadcast_port_taken & ~tile_blocked;
 
-  // The cycle of START clears the counters, so no beat is taken in it
-  assign accepting = running & !frame_start;
-
   // Row position of the beat
   assign current_row  = beat_user ? '0 : row_count;
   assign current_slot = beat_user ? '0 : row_slot;
@@ -95,7 +91,8 @@ module vpa_strip_splitter #(
   // that is while it is below out_row + RAW_ROWS (row_limit) of the cycle
   // before. The compare is made a cycle ahead for every row the counter can
   // move to, so that the beat's taken and last flags only pick a registered
-  // result.
+  // result. accepting is low in the cycle of START, which clears the
+  // counters, so no beat is taken in it.
   assign row_open   = beat_user ? open_first : open_counted;
   assign lane_go    = beat_valid & accepting & row_open;
   assign beat_taken = beat_valid & accepting & (&lane_done);
@@ -122,18 +119,16 @@ module vpa_strip_splitter #(
   // Row and beat counters
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin
-      row_count      <= '0;
-      row_slot       <= '0;
-      row_base       <= frame_raw_base;
-      beat_index     <= '0;
-      octet_previous <= '0;
-      frame_error    <= 1'b0;
+      row_count   <= '0;
+      row_slot    <= '0;
+      row_base    <= frame_raw_base;
+      beat_index  <= '0;
+      frame_error <= 1'b0;
     end else begin
       frame_error <= row_closed & (beat_index != (frame_beats - 9'd1));
       if (row_closed) begin
-        row_count      <= current_row + 13'd1;
-        beat_index     <= '0;
-        octet_previous <= '0;
+        row_count  <= current_row + 13'd1;
+        beat_index <= '0;
         if (current_slot >= (frame_raw_rows - 3'd1)) begin
           row_slot <= '0;
           row_base <= frame_raw_base;
@@ -142,12 +137,31 @@ module vpa_strip_splitter #(
           row_base <= current_base + frame_raw_stride;
         end
       end else if (beat_taken) begin
-        row_count      <= current_row;
-        row_slot       <= current_slot;
-        row_base       <= current_base;
-        beat_index     <= beat_index + 9'd1;
-        octet_previous <= beat_data[127:64];
+        row_count  <= current_row;
+        row_slot   <= current_slot;
+        row_base   <= current_base;
+        beat_index <= beat_index + 9'd1;
       end
+    end
+  end
+
+  // The previous beat's high octet is clocked through a gate, so that the
+  // beat's taken flag reaches one enable rather than 64 selects. A taken
+  // last beat clears it for the next row.
+  logic octet_clk;
+
+  vpa_clock_gate u_octet_gate (
+    .clk       (clk),
+    .enable    (beat_taken | frame_start | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (octet_clk)
+  );
+
+  always_ff @(posedge octet_clk) begin
+    if (!reset_n || frame_start || beat_last) begin
+      octet_previous <= '0;
+    end else begin
+      octet_previous <= beat_data[127:64];
     end
   end
 
@@ -254,16 +268,36 @@ module vpa_strip_splitter #(
       if (!reset_n || frame_start) begin
         staged[lane]       <= 1'b0;
         lane_pending[lane] <= '0;
-        lane_word[lane]    <= '0;
       end else if (pop[lane]) begin
         staged[lane]       <= 1'b1;
         lane_pending[lane] <= 8'd1 << head_tile;
-        lane_word[lane]    <= {head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
       end else if (send[lane]) begin
         staged[lane]       <= 1'b0;
         lane_pending[lane] <= '0;
       end
     end
+
+    // The staged word is clocked through a gate, so that the pop, which
+    // waits for the send decision, reaches one enable rather than 73 selects
+    logic        word_clk;
+    logic [72:0] staged_word;
+
+    vpa_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (pop[lane] | frame_start | !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!reset_n || frame_start) begin
+        staged_word <= '0;
+      end else begin
+        staged_word <= {head_last, 8'(head_base + 8'(read_word)), head_data[lane][63:0]};
+      end
+    end
+
+    assign lane_word[lane] = staged_word;
   end
 
 endmodule

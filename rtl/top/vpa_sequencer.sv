@@ -163,7 +163,6 @@ module vpa_sequencer (
 
   logic [3:0]  word_kind;
   logic        word_control;
-  logic [13:0] row_target;
   logic [12:0] row_needed;
   logic        rows_ready;
   logic        exec_waits;
@@ -172,8 +171,16 @@ module vpa_sequencer (
   assign word_kind    = word[63:60];
   assign word_control = word_valid & !word_is_data;
 
-  assign row_target = 14'(out_row) + 14'(ahead);
-  assign row_needed = (row_target < 14'(frame_rows)) ? row_target[12:0] : frame_rows;
+  // Row that a waiting EXEC needs, out_row + AHEAD up to the frame's rows.
+  // It is kept as a register and updated with out_row and ahead, so that
+  // the stall starts from one compare of two registers.
+  function automatic logic [12:0] needed_row(input logic [12:0] row, input logic [3:0] lead,
+                                             input logic [12:0] limit);
+    logic [13:0] target;
+    target     = 14'(row) + 14'(lead);
+    needed_row = (target < 14'(limit)) ? target[12:0] : limit;
+  endfunction
+
   assign rows_ready = rows_written >= row_needed;
 
   assign exec_waits   = word_control & (word_kind == KIND_EXEC) & word[17] & !rows_ready;
@@ -213,7 +220,9 @@ module vpa_sequencer (
 
   // The end and count compares are made before the LOOP word bypass, so the
   // late microcode output passes only the bypass mux on its way to the loop
-  // decisions.
+  // decisions. A count field of 0 stands for 65,536, whose decrement is the
+  // field's own 16-bit decrement, so the bypass decrements the field without
+  // the zero test.
   always_comb begin
     seen_depth = loop_depth;
     for (int level = 0; level < 2; level++) begin
@@ -237,7 +246,7 @@ module vpa_sequencer (
           seen_rearm[level]  = read_word[33];
           seen_at_end[level] = fetch_pc == read_word[23:16];
           seen_more[level]   = read_word[15:0] != 16'd1;
-          seen_less[level]   = read_count - 17'd1;
+          seen_less[level]   = 17'(16'(read_word[15:0] - 16'd1));
         end
       end
     end
@@ -394,6 +403,7 @@ module vpa_sequencer (
       tile_mask         <= '1;
       ahead             <= '0;
       out_row           <= '0;
+      row_needed        <= '0;
       row_limit         <= '0;
       lbrun_settle      <= '0;
       lbrun_row_pending <= 1'b0;
@@ -415,6 +425,7 @@ module vpa_sequencer (
         tile_mask         <= '1;
         ahead             <= '0;
         out_row           <= '0;
+        row_needed        <= '0;
         row_limit         <= 13'(start_raw_rows);
         lbrun_settle      <= '0;
         lbrun_row_pending <= 1'b0;
@@ -423,8 +434,9 @@ module vpa_sequencer (
         case (word_kind)
           KIND_EXEC: begin
             if (word[26]) begin
-              out_row   <= out_row + 13'd1;
-              row_limit <= row_limit + 13'd1;
+              out_row    <= out_row + 13'd1;
+              row_needed <= needed_row(out_row + 13'd1, ahead, frame_rows);
+              row_limit  <= row_limit + 13'd1;
             end
           end
           KIND_LBRUN: begin
@@ -439,12 +451,14 @@ module vpa_sequencer (
           KIND_WAITLB: begin
             if (lbrun_row_pending) begin
               out_row           <= out_row + 13'd1;
+              row_needed        <= needed_row(out_row + 13'd1, ahead, frame_rows);
               row_limit         <= row_limit + 13'd1;
               lbrun_row_pending <= 1'b0;
             end
           end
           KIND_AHEAD: begin
-            ahead <= word[3:0];
+            ahead      <= word[3:0];
+            row_needed <= needed_row(out_row, word[3:0], frame_rows);
           end
           default: begin
           end

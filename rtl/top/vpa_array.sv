@@ -247,7 +247,7 @@ module vpa_array (
   logic [2:0]  frame_raw_rows;
   logic        frame_res_format;
   logic [12:0] frame_rows;
-  logic [9:0]  frame_out_width;
+  logic [9:0]  frame_last_column;
   logic [23:0] frame_strip_tile;
   logic [7:0]  frame_fed_tiles;
   logic [23:0] frame_result_strip;
@@ -277,7 +277,7 @@ module vpa_array (
     .frame_raw_rows     (frame_raw_rows),
     .frame_res_format   (frame_res_format),
     .frame_rows         (frame_rows),
-    .frame_out_width    (frame_out_width),
+    .frame_last_column  (frame_last_column),
     .frame_strip_tile   (frame_strip_tile),
     .frame_fed_tiles    (frame_fed_tiles),
     .frame_result_strip (frame_result_strip),
@@ -471,7 +471,7 @@ module vpa_array (
     .scan_en            (scan_en),
     .frame_start        (frame_start),
     .frame_res_format   (frame_res_format),
-    .frame_out_width    (frame_out_width),
+    .frame_last_column  (frame_last_column),
     .frame_result_strip (frame_result_strip),
     .frame_result_tiles (frame_result_tiles),
     .res_valid          (tile_res_valid),

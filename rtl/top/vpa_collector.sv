@@ -10,7 +10,7 @@ module vpa_collector (
 
   // Frame geometry
   input  logic         frame_res_format,
-  input  logic [9:0]   frame_out_width,
+  input  logic [9:0]   frame_last_column,
   input  logic [23:0]  frame_result_strip,
   input  logic [7:0]   frame_result_tiles,
 
@@ -62,7 +62,7 @@ module vpa_collector (
       .frame_start (frame_start),
       .used        (frame_result_tiles[tile]),
       .res_format  (frame_res_format),
-      .out_width   (frame_out_width),
+      .last_column (frame_last_column),
       .res_valid   (res_valid[tile]),
       .res_data    (res_data[tile]),
       .res_ready   (res_ready[tile]),

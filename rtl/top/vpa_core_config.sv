@@ -28,7 +28,7 @@ module vpa_core_config (
   output logic [2:0]  frame_raw_rows,
   output logic        frame_res_format,
   output logic [12:0] frame_rows,
-  output logic [9:0]  frame_out_width,
+  output logic [9:0]  frame_last_column,
   output logic [23:0] frame_strip_tile,
   output logic [7:0]  frame_fed_tiles,
   output logic [23:0] frame_result_strip,
@@ -133,7 +133,7 @@ module vpa_core_config (
       frame_raw_rows     <= '0;
       frame_res_format   <= 1'b0;
       frame_rows         <= '0;
-      frame_out_width    <= '0;
+      frame_last_column  <= '1;
       frame_strip_tile   <= '0;
       frame_fed_tiles    <= '0;
       frame_result_strip <= '0;
@@ -147,7 +147,7 @@ module vpa_core_config (
       frame_raw_rows     <= raw_layout[18:16];
       frame_res_format   <= res_format;
       frame_rows         <= rows;
-      frame_out_width    <= out_width;
+      frame_last_column  <= out_width - 10'd1;
       frame_strip_tile   <= strip_tile;
       frame_fed_tiles    <= fed_tiles;
       frame_result_strip <= result_strip;

@@ -9,7 +9,7 @@ module vpa_result_packer (
   input  logic         frame_start,
   input  logic         used,
   input  logic         res_format,
-  input  logic [9:0]   out_width,
+  input  logic [9:0]   last_column,
 
   // Tile result FIFO
   input  logic         res_valid,
@@ -33,7 +33,8 @@ module vpa_result_packer (
 
   logic         arrive;
   logic [1:0]   held;
-  logic [1:0]   held_next;
+  logic [1:0]   held_kept;
+  logic [1:0]   held_added;
   logic         head_valid;
   logic [15:0]  head_data;
   logic [15:0]  second_data;
@@ -67,15 +68,22 @@ module vpa_result_packer (
   assign arrive     = res_valid & res_ready;
   assign head_valid = held != 2'd0;
   assign take       = accept & head_valid;
-  assign held_next  = held + 2'(arrive) - 2'(take);
+
+  // Both counts are formed ahead of the result's arrival, which comes late
+  // from across the array and then only picks one
+  assign held_kept  = held - 2'(take);
+  assign held_added = held + 2'd1 - 2'(take);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held      <= '0;
       res_ready <= 1'b0;
+    end else if (arrive) begin
+      held      <= held_added;
+      res_ready <= used & (held_added <= 2'd1);
     end else begin
-      held      <= held_next;
-      res_ready <= used & (held_next <= 2'd1);
+      held      <= held_kept;
+      res_ready <= used & (held_kept <= 2'd1);
     end
   end
 
@@ -97,7 +105,7 @@ module vpa_result_packer (
   // ==========================================================================
 
   assign last_lane = res_format ? 4'd7 : 4'd15;
-  assign row_end   = column == (out_width - 10'd1);
+  assign row_end   = column == last_column;
   assign beat_end  = (fill == last_lane) | row_end;
 
   // The lane is decoded with constant selects. A variable part-select write
@@ -133,7 +141,7 @@ module vpa_result_packer (
 
   // A result that would complete a beat is only taken when the beat
   // register will be free for it
-  assign completes_next = (fill_next == last_lane) | (column_next == (out_width - 10'd1));
+  assign completes_next = (fill_next == last_lane) | (column_next == last_column);
 
   // START only marks the next beat as the first of the strip, so results of
   // an earlier program that are still draining are kept

@@ -73,13 +73,14 @@ keeps the other 40% for itself.
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk``
 domain. Both are active low and can be asserted asynchronously. Each is
 released through a two-stage synchronizer inside the array, so the SoC can
-release them at any time. The top's core logic leaves reset on the second
+release them at any time. Every unit of the top's core logic registers the
+synchronizer's output once more, so the core logic leaves reset on the third
 ``clk`` edge after ``rst_n`` rises, and the control logic on the second
-``ctl_clk`` edge after ``ctl_rst_n`` rises. The top registers the core reset
-twice more on its way to the tiles, and each tile registers it again at its
-pin, so the tiles enter and leave reset three ``clk`` cycles after the top's
-core logic. No output of the array depends on the tiles before the first
-START, so the delay is not seen at the ports.
+``ctl_clk`` edge after ``ctl_rst_n`` rises. The top registers the
+synchronizer's output twice on its way to the tiles, and each tile registers
+it again at its pin, so the tiles enter and leave reset two ``clk`` cycles
+after the top's core logic. No output of the array depends on the tiles
+before the first START, so the delay is not seen at the ports.
 
 At power-on both resets must be held until both clocks run. They can then be
 released in either order. AXI4-Lite accesses are accepted once both domains

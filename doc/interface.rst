@@ -38,8 +38,10 @@ ctl_rst_n    in        control      Control reset, active low, asserted
 ============ ========= ============ ================================================
 
 Each reset is released through a two-stage synchronizer in its own domain.
-The first ``clk`` edge on which the core logic leaves reset is the second
-``clk`` rising edge after ``rst_n`` rises; the control logic leaves reset on
+The core synchronizer's output rises on the second ``clk`` rising edge after
+``rst_n`` rises, and every core unit registers it once more, so the core
+logic leaves reset on the third ``clk`` rising edge and ``s_axis_tready``
+can first be high in the cycle after it. The control logic leaves reset on
 the second ``ctl_clk`` rising edge after ``ctl_rst_n`` rises.
 
 ``ctl_clk`` and ``clk`` come from one source, so the control-to-core
@@ -308,6 +310,7 @@ clk                   in    1
 rst_n                 in    1     Synchronous reset, active low, registered
                                   twice by the top and once more in the tile,
                                   so the tile leaves reset three cycles after
+                                  the top's reset synchronizer and two after
                                   the top's core logic
 scan_en               in    1
 scan_in               in    4

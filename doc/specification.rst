@@ -68,7 +68,8 @@ The top's units are listed in data-flow order in the following table.
 Unit             Function
 ================ ==========================================================
 Stream input     Registered skid buffer on ``s_axis``. ``tready`` comes
-                 from a register.
+                 from a register, and the two data registers are clocked
+                 through clock gates.
 Strip splitter   Cuts each row into strips with the apron on both sides,
                  realigns pixels to 64-bit line-store words and issues them
                  on two write lanes, one for even and one for odd strips.
@@ -730,10 +731,38 @@ Each clock domain has its own reset, ``rst_n`` for ``clk`` and
 asynchronously, and each is released through ``vpa_reset_sync`` in its own
 domain. Those synchronizers hold the only asynchronous flops of the design.
 Every other flop uses a synchronous reset, because the ASAP7 scan flops
-have no asynchronous reset. The top registers the core reset twice more
-before sending it to the tiles, once for each row in the control column and
-once in each tile's fence, so that the tiles see a synchronous reset, and
-each tile registers it again at its pin (sections 8.3 and 8.4).
+have no asynchronous reset. Every unit of the core domain registers the
+synchronizer's output once for itself, so that the synchronizer's net ends
+at a few flops and each unit's reset tree starts beside its loads. The top
+also registers the core reset twice before sending it to the tiles, once for
+each row in the control column and once in each tile's fence, so that the
+tiles see a synchronous reset, and each tile registers it again at its pin
+(sections 8.3 and 8.4).
+
+The edge on which each copy of the core reset rises is given in the
+following table, counted from the ``clk`` edge on which the synchronizer's
+output rises, the second after ``rst_n`` rises. The copies fall in the same
+order after ``rst_n`` falls, so every part is in reset for as many cycles as
+the synchronizer's output. In the cycles between, a part still takes what
+the parts ahead of it send, so the tiles can take one more micro-op and
+give up one more result, issued after ``rst_n`` fell, before their own
+reset clears them.
+
+======================== ================================================= =====
+Part                     Reset register                                    Edge
+======================== ================================================= =====
+Synchronizer             ``u_core_reset.stage2``                           0
+Core units of the column ``reset_n`` of each unit, ``status_rst_n``        1
+Row copies               ``u_distribution.g_row_reset[r].reset_n``         1
+Fences                   ``u_distribution.g_uop[t].reset_n``               2
+Tiles                    the tile's register at its ``rst_n`` pin          3
+======================== ================================================= =====
+
+The core units leave reset together, so their order among themselves is
+that of a single reset. The fences leave it after the column and the tiles
+after the fences, and no control output depends on the fences or the tiles
+before the first START. ``s_axis_tready`` rises on edge 2, one cycle after
+the input stage's copy.
 
 No port accepts a transfer while the logic behind it is in reset. A
 synchronously reset ``tready`` or ``awready`` would still complete one
@@ -1164,8 +1193,9 @@ sends a word to its tile.
 The core reset reaches the fences in two hops. The synchronizer's second
 stage loads one copy for each row, kept in the column and placed at its
 east edge by its loads, and each row copy loads the reset copy of the four
-fences of its row. The synchronizer's own net, which also resets the whole
-column, therefore ends in the column, and the copies' nets carry no other
+fences of its row. Apart from the row copies, the synchronizer's own net
+loads only the copies of the column's units (section 5), so it ends in the
+column and carries no reset tree, and the row copies' nets carry no other
 load. The copies are listed in the following table with the group that
 each must be placed in.
 
@@ -1175,6 +1205,7 @@ Register                                     Group              Loads
 ``u_distribution.g_row_reset[0].reset_n``    ``control_column`` fences of tiles 0 to 3
 ``u_distribution.g_row_reset[1].reset_n``    ``control_column`` fences of tiles 4 to 7
 ``u_distribution.g_uop[t].reset_n``          ``write_lane_t``   fence ``t`` and tile ``t``
+``reset_n`` of each core unit                ``control_column`` the unit's own registers
 ============================================ ================== ===========================
 
 Each register on the column side adds one cycle to its path. The registered
@@ -1184,21 +1215,42 @@ fence's copies use it on the same edge, so they add no word. The registered
 delays a waiting EXEC, and the writes of a row end well before its wait
 (section 10.3). The collector's input stage delays each result by one
 cycle and, with two entries, still takes one result a cycle. The reset
-copies delay both the assertion and the release of the core reset. The
-fence registers enter and leave reset two cycles after the column, and the
-tiles three cycles after it, one cycle more than with a single copy at each
-fence. A tile therefore sees the reset for as many cycles as the column,
-and no control output depends on the fences or the tiles before the first
-START.
+copies delay both the assertion and the release of the core reset, in the
+order of section 5. A tile therefore sees the reset for as many cycles as
+the column, and no control output depends on the fences or the tiles before
+the first START.
 
-Two paths inside the column are registered as well, without a change at
-any port. The splitter tests whether the row of the next beat may be
-written a cycle ahead, against ``row_limit`` (``out_row`` plus
-``RAW_ROWS``), which the sequencer keeps as a register beside ``out_row``,
-so that a beat reaches the lanes through one multiplexer. The collector
-keeps its round-robin pointer decoded, as the mask of the tiles after the
-last one served, so that its choice is one-hot and selects the 133-bit
-beat and the packers' take with AND-OR gates.
+Paths inside the column are shortened as well, without a change at any
+port. The splitter tests whether the row of the next beat may be written a
+cycle ahead, against ``row_limit`` (``out_row`` plus ``RAW_ROWS``), which the
+sequencer keeps as a register beside ``out_row``, so that a beat reaches the
+lanes through one multiplexer. The collector keeps its round-robin pointer
+decoded, as the mask of the tiles after the last one served, so that its
+choice is one-hot and selects the 133-bit beat and the packers' take with
+AND-OR gates. The other paths are listed in the following table.
+
+=============================== ==================================================
+Path                            Structure
+=============================== ==================================================
+``running`` to the splitter's   The splitter's ``accepting`` is a register of its
+take                            own in the sequencer, set while ``running`` stays
+                                high, so it is low in the cycle after START
+Take to the input stage         Both data registers of each skid buffer are
+                                clocked through a gate, so the sink's ready
+                                reaches two enables instead of 130 selects
+Take to ``octet_previous``,     Clocked through a gate each, with data inputs
+pop to the lane stage's word    that depend on registers alone
+Row wait to the stall           ``row_needed`` (``out_row`` plus ``AHEAD``, at
+                                most ``ROWS``) is a register, updated with
+                                ``out_row`` and ``ahead``
+LOOP word bypass to the loop    The count field's 16-bit decrement, which equals
+count                           the decrement of its 17-bit count, 0 standing for
+                                65,536
+Packer's column to its row end  The core configuration holds the last column
+                                (``OUT_WIDTH`` minus 1) from START on
+``res_valid`` to the packer's   Both counts are formed ahead, and the arrival
+stage count                     picks one
+=============================== ==================================================
 
 9. Throughput
 =============
@@ -1440,6 +1492,9 @@ crossings registered                        commit 17476e3, 10,849 flops,
 Top, synthesis with per-tile   50,281       run ``array-top-crossings``,
 write flags and reset copies                commit 8a25b3f, 10,876 flops,
 for each row                                109 clock gates, 7,379 um2
+Top, synthesis with a reset    48,675       run ``array-top-timing``,
+copy in every unit and gated                commit 9727e91, 10,910 flops,
+wide registers                              116 clock gates, 7,273 um2
 ============================== ============ ==================================
 
 No unit of the revised PE has been synthesized. Its flops are counted from
@@ -1504,7 +1559,10 @@ becomes about 31,400 cells, and its placed size of 43,109 grows to about
 and ``lsw_ready``, the reset copies for each row, ``row_limit`` and the
 decoded collector pointer add 27 flops in all, and the one-hot selects they
 allow bring the top back to 50,281 cells, above the 50,000-cell target and
-under the 75,000 of the size check. Across the array the revision still
+under the 75,000 of the size check. A reset copy in every core unit and
+clock gates on the wide registers behind the splitter's take (section 8.4)
+add 34 flops and 7 clock gates, and the selects they remove bring the top to
+48,675 cells, under the 50,000-cell target. Across the array the revision still
 saves flops, because eight tile FIFOs lose 9 entries of 73 bits each
 (5,256 flops) while the two write buffers gain 28 entries of 65 bits
 (1,820 flops).

@@ -69,3 +69,7 @@ array-top-crossings,vpa_array,place,-360.9,-90236.1,,,,8549,55821,413956e
 array-early-grt,vpa_array,place,-572.1,-784359.7,-8.0,5,,8607.9,56799,0ad7fcc
 array-early-grt,vpa_array,clock_tree,-674.2,-1465450.1,5.4,,,9323,61736,763aaf7
 array-early-grt,vpa_array,global_route,-747.0,-1382473.9,-18.7,0,,9307.3,61660,a606970
+array-top-timing,vpa_array,synth,,,,,,7379.5,50281,92ea513
+array-top-timing,vpa_array,place,-360.9,-89045.2,,,,8549,55821,92ea513
+array-top-timing,vpa_array,synth,,,,,,7273.0,48675,9727e91
+array-top-timing,vpa_array,place,-275.4,-6537.4,,,,8445,54259,9727e91

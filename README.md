@@ -24,10 +24,10 @@ The tile RTL is that of commit 4c0e732, and the revised tile was built
 from it to GDS and through a whole sign-off run (run tile-revised-route,
 commit 17476e3): routed with no violation, SIGNOFF OPEN with 23 checks
 passed and slack, electrical and ir open (mutants then also open, since
-closed by new bench checks). The top RTL changed after that (commit
-413956e) and the top was placed on it with the routed tile's views (run
-array-top-crossings, section 6), but it has not been routed on the
-revised tile. The last routed top (run array-route-iter20) is of the
+closed by new bench checks). The top RTL changed after that (commits
+413956e and 9727e91) and the top was placed on it with the routed tile's
+views (runs array-top-crossings, section 6, and array-top-timing, -275.4 ps
+in func at SS), but it has not been routed on the revised tile. The last routed top (run array-route-iter20) is of the
 earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
@@ -36,8 +36,9 @@ micro-op register beside each tile (57c370f), link inputs selecting last
 (21dd7f6), the PE revised for the pair graphs (0db8a37), the tile's
 paths restructured from its placement report without a change at its
 ports (42f51b2), the top's die crossings registered (a60b4fb, with the
-tile's write FIFO at 7 entries), and their ends moved into the fences
-and rows (413956e). It is not declared frozen again.
+tile's write FIFO at 7 entries), their ends moved into the fences
+and rows (413956e), and a reset copy in every core unit with the wide
+registers behind the splitter's take clocked through gates (9727e91). It is not declared frozen again.
 
 Closed:
 
@@ -119,7 +120,7 @@ RTL, tile and floorplan.
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
-| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 50,281 synthesized, with the tiles and the store as instances | array-top-crossings | 8a25b3f |
+| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,675 synthesized, with the tiles and the store as instances (size check 42,874, buffers and ties aside) | array-top-timing | 9727e91 |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,178 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-revised-route, whole run | 17476e3 |
 | Tile hold after routing | 0 at sign-off | -2.4 ps at FF (link_se_rx_valid, 2 endpoints) | tile-revised-route, whole run | 17476e3 |
 | Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |

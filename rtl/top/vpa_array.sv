@@ -73,6 +73,17 @@ module vpa_array (
     .rst_out_n (control_rst_n)
   );
 
+  // Every unit of the core domain registers the synchronizer's output once
+  // for itself, so that the synchronizer's net carries only these copies and
+  // the fences' row copies. All units leave reset on the same edge, one
+  // cycle after the synchronizer. Synthesis would merge the equal flops, so
+  // each copy is kept.
+  logic status_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    status_rst_n <= core_rst_n;
+  end
+
   // Core reset seen by the control domain; its output falls with rst_n
   vpa_reset_sync u_core_reset_control (
     .clk       (ctl_clk),
@@ -115,6 +126,7 @@ module vpa_array (
   logic [31:0] thresh1;
 
   logic        running;
+  logic        accepting;
   logic        run_status;
   logic [7:0]  tile_busy;
   logic        link_error;
@@ -207,7 +219,7 @@ module vpa_array (
 
   vpa_phase u_phase (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (status_rst_n),
     .ctl_clk   (ctl_clk),
     .ctl_rst_n (control_rst_n),
     .ctl_phase (ctl_phase)
@@ -217,7 +229,7 @@ module vpa_array (
     .WIDTH (3)
   ) u_event_hold (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (status_rst_n),
     .event_in  (core_events),
     .event_out (core_events_held)
   );
@@ -235,7 +247,7 @@ module vpa_array (
   logic [2:0]  frame_raw_rows;
   logic        frame_res_format;
   logic [12:0] frame_rows;
-  logic [9:0]  frame_out_width;
+  logic [9:0]  frame_last_column;
   logic [23:0] frame_strip_tile;
   logic [7:0]  frame_fed_tiles;
   logic [23:0] frame_result_strip;
@@ -265,7 +277,7 @@ module vpa_array (
     .frame_raw_rows     (frame_raw_rows),
     .frame_res_format   (frame_res_format),
     .frame_rows         (frame_rows),
-    .frame_out_width    (frame_out_width),
+    .frame_last_column  (frame_last_column),
     .frame_strip_tile   (frame_strip_tile),
     .frame_fed_tiles    (frame_fed_tiles),
     .frame_result_strip (frame_result_strip),
@@ -294,6 +306,7 @@ module vpa_array (
   ) u_stream_in (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (s_axis_tvalid),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
     .in_ready  (input_ready),
@@ -325,7 +338,7 @@ module vpa_array (
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .frame_start          (frame_start),
-    .running              (running),
+    .accepting            (accepting),
     .row_limit            (row_limit),
     .frame_beats          (frame_beats),
     .frame_strips         (frame_strips),
@@ -387,6 +400,7 @@ module vpa_array (
     .hold             (hold),
     .tile_busy        (tile_busy),
     .running          (running),
+    .accepting        (accepting),
     .frame_load       (frame_load),
     .frame_start      (frame_start),
     .halt_event       (halt_event),
@@ -457,7 +471,7 @@ module vpa_array (
     .scan_en            (scan_en),
     .frame_start        (frame_start),
     .frame_res_format   (frame_res_format),
-    .frame_out_width    (frame_out_width),
+    .frame_last_column  (frame_last_column),
     .frame_result_strip (frame_result_strip),
     .frame_result_tiles (frame_result_tiles),
     .res_valid          (tile_res_valid),
@@ -479,7 +493,7 @@ module vpa_array (
   // into a register here before any logic uses it, so that no path crosses
   // the array twice in one cycle.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!status_rst_n) begin
       tile_busy      <= '0;
       link_error     <= 1'b0;
       lsw_blocked    <= '0;

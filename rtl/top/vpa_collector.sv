@@ -10,7 +10,7 @@ module vpa_collector (
 
   // Frame geometry
   input  logic         frame_res_format,
-  input  logic [9:0]   frame_out_width,
+  input  logic [9:0]   frame_last_column,
   input  logic [23:0]  frame_result_strip,
   input  logic [7:0]   frame_result_tiles,
 
@@ -29,6 +29,13 @@ module vpa_collector (
   output logic [2:0]   out_dest,
   input  logic         out_ready
 );
+
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   logic [7:0]   beat_valid;
   logic [127:0] beat_data [8];
@@ -55,7 +62,7 @@ module vpa_collector (
       .frame_start (frame_start),
       .used        (frame_result_tiles[tile]),
       .res_format  (frame_res_format),
-      .out_width   (frame_out_width),
+      .last_column (frame_last_column),
       .res_valid   (res_valid[tile]),
       .res_data    (res_data[tile]),
       .res_ready   (res_ready[tile]),
@@ -99,7 +106,7 @@ module vpa_collector (
   assign beat_taken = grant & {8{pick_free}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       after_last <= '1;
       hold       <= 1'b0;
       pick_valid <= 1'b0;
@@ -125,6 +132,7 @@ module vpa_collector (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pick_valid),
     .in_data   (pick_data),
     .in_ready  (skid_ready),

@@ -28,7 +28,7 @@ module vpa_core_config (
   output logic [2:0]  frame_raw_rows,
   output logic        frame_res_format,
   output logic [12:0] frame_rows,
-  output logic [9:0]  frame_out_width,
+  output logic [9:0]  frame_last_column,
   output logic [23:0] frame_strip_tile,
   output logic [7:0]  frame_fed_tiles,
   output logic [23:0] frame_result_strip,
@@ -36,6 +36,13 @@ module vpa_core_config (
   output logic [10:0] frame_first_end [8],
   output logic [2:0]  frame_offset [8]
 );
+
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Tile of the n-th set bit of a mask
   function automatic logic [2:0] nth_set_bit(input logic [7:0] mask, input int n);
@@ -101,7 +108,7 @@ module vpa_core_config (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int strip = 0; strip < 8; strip++) begin
         frame_first_end[strip] <= '0;
         frame_offset[strip]    <= '0;
@@ -117,7 +124,7 @@ module vpa_core_config (
   // Geometry is taken at START and kept until the next START, so that the
   // results of a finished program still drain with its own geometry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_beats        <= '0;
       frame_strips       <= '0;
       frame_words        <= '0;
@@ -126,7 +133,7 @@ module vpa_core_config (
       frame_raw_rows     <= '0;
       frame_res_format   <= 1'b0;
       frame_rows         <= '0;
-      frame_out_width    <= '0;
+      frame_last_column  <= '1;
       frame_strip_tile   <= '0;
       frame_fed_tiles    <= '0;
       frame_result_strip <= '0;
@@ -140,7 +147,7 @@ module vpa_core_config (
       frame_raw_rows     <= raw_layout[18:16];
       frame_res_format   <= res_format;
       frame_rows         <= rows;
-      frame_out_width    <= out_width;
+      frame_last_column  <= out_width - 10'd1;
       frame_strip_tile   <= strip_tile;
       frame_fed_tiles    <= fed_tiles;
       frame_result_strip <= result_strip;

@@ -9,7 +9,7 @@ module vpa_result_packer (
   input  logic         frame_start,
   input  logic         used,
   input  logic         res_format,
-  input  logic [9:0]   out_width,
+  input  logic [9:0]   last_column,
 
   // Tile result FIFO
   input  logic         res_valid,
@@ -24,9 +24,17 @@ module vpa_result_packer (
   input  logic         beat_taken
 );
 
+  // Own copy of the core reset
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic         arrive;
   logic [1:0]   held;
-  logic [1:0]   held_next;
+  logic [1:0]   held_kept;
+  logic [1:0]   held_added;
   logic         head_valid;
   logic [15:0]  head_data;
   logic [15:0]  second_data;
@@ -60,15 +68,22 @@ module vpa_result_packer (
   assign arrive     = res_valid & res_ready;
   assign head_valid = held != 2'd0;
   assign take       = accept & head_valid;
-  assign held_next  = held + 2'(arrive) - 2'(take);
+
+  // Both counts are formed ahead of the result's arrival, which comes late
+  // from across the array and then only picks one
+  assign held_kept  = held - 2'(take);
+  assign held_added = held + 2'd1 - 2'(take);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       held      <= '0;
       res_ready <= 1'b0;
+    end else if (arrive) begin
+      held      <= held_added;
+      res_ready <= used & (held_added <= 2'd1);
     end else begin
-      held      <= held_next;
-      res_ready <= used & (held_next <= 2'd1);
+      held      <= held_kept;
+      res_ready <= used & (held_kept <= 2'd1);
     end
   end
 
@@ -90,7 +105,7 @@ module vpa_result_packer (
   // ==========================================================================
 
   assign last_lane = res_format ? 4'd7 : 4'd15;
-  assign row_end   = column == (out_width - 10'd1);
+  assign row_end   = column == last_column;
   assign beat_end  = (fill == last_lane) | row_end;
 
   // The lane is decoded with constant selects. A variable part-select write
@@ -126,12 +141,12 @@ module vpa_result_packer (
 
   // A result that would complete a beat is only taken when the beat
   // register will be free for it
-  assign completes_next = (fill_next == last_lane) | (column_next == (out_width - 10'd1));
+  assign completes_next = (fill_next == last_lane) | (column_next == last_column);
 
   // START only marks the next beat as the first of the strip, so results of
   // an earlier program that are still draining are kept
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill          <= '0;
       column        <= '0;
       first_pending <= 1'b1;
@@ -153,20 +168,20 @@ module vpa_result_packer (
   // Wide registers are clocked only when a result arrives
   vpa_clock_gate u_gather_gate (
     .clk       (clk),
-    .enable    (take | !rst_n),
+    .enable    (take | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (gather_clk)
   );
 
   vpa_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    ((take & beat_end) | !rst_n),
+    .enable    ((take & beat_end) | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge gather_clk) begin
-    if (!rst_n || beat_end) begin
+    if (!reset_n || beat_end) begin
       gather <= '0;
     end else begin
       gather <= gather_written;
@@ -174,7 +189,7 @@ module vpa_result_packer (
   end
 
   always_ff @(posedge beat_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_data  <= '0;
       beat_last  <= 1'b0;
       beat_first <= 1'b0;

@@ -41,8 +41,11 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires
 # ============================================================================
 
-source $project_root/flow/tcl/extract.tcl
-extract_routed $build_dir/5_eco_before.spef
+# Extracted by flow/tcl/eco_extract.tcl in a session of its own, since
+# extraction drops the router's patches from the database
+foreach corner $view_corners {
+  read_spef -corner $corner $build_dir/5_eco_before.spef
+}
 source $project_root/flow/tcl/stage_reports.tcl
 stage_reports eco_before
 

@@ -110,7 +110,9 @@ foreach inst [$block getInsts] {
 # view would time shift paths and scan_out at the functional period.
 read_mode_sdc func
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
+if {$eco_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 read_mode_sdc shift
 unset_case_analysis [get_ports scan_en]

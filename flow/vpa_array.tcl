@@ -38,7 +38,7 @@ set lane_fence_density    0.50
 set lane_fence_min_length 21.6
 
 # Control column: the top's own cells and the microcode store
-set column_utilization 0.45
+set column_utilization 0.40
 set column_min_width   43.2
 set sram_keepout       3.24
 set west_pin_pitch_max 0.576

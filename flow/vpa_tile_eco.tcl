@@ -9,9 +9,10 @@ set vt_hold_margin      5.0
 set vt_hold_setup_slack 10.0
 set vt_hold_passes      4
 
-# One repair round after the swaps, for the slew and hold misses that no
-# swap mends. It overrides the layout settings' eco_repair. Setup repair
-# stays off, since on the routed tile it stopped with signal 11 in the
-# global router's callbacks.
-set eco_repair       1
+# No repair round on the tile yet. Its incremental detailed route needs
+# about 28 GB, as much as the whole route, and was stopped by the kernel
+# beside other jobs (run tile-eco-swap). Setup repair stays off, since on
+# the routed tile it stopped with signal 11 in the global router's
+# callbacks.
+set eco_repair       0
 set eco_repair_setup 0

@@ -73,3 +73,4 @@ array-top-timing,vpa_array,synth,,,,,,7379.5,50281,92ea513
 array-top-timing,vpa_array,place,-360.9,-89045.2,,,,8549,55821,92ea513
 array-top-timing,vpa_array,synth,,,,,,7273.0,48675,9727e91
 array-top-timing,vpa_array,place,-275.4,-6537.4,,,,8445,54259,9727e91
+tile-eco-swap,vpa_tile,signoff,-168.3,-115100,-0.026,,0,11641,86601,ff820b2

@@ -234,6 +234,18 @@ array-route-probe:
 	  || { tail -n 20 $(ARRAY)/route_probe.log; exit 1; }
 	@grep '^route_probe:' $(ARRAY)/route_probe.log
 
+# The clock trunk alone on a placed stage, read at the tiles' clock pins on
+# the wire estimate and after a global route of its nets
+# (flow/tcl/trunk_probe.tcl). The PROBE_ variables that the script names
+# override the layout settings.
+PROBE_LOG ?= trunk_probe.log
+
+.PHONY: array-trunk-probe
+array-trunk-probe:
+	$(ARRAY_ENV) STAGE_DB=$(PROBE_DB) $(OPENROAD) flow/tcl/trunk_probe.tcl > $(ARRAY)/$(PROBE_LOG) 2>&1 \
+	  || { tail -n 20 $(ARRAY)/$(PROBE_LOG); exit 1; }
+	@grep '^trunk_probe:.*tile clock pins\|^trunk_probe:.*every' $(ARRAY)/$(PROBE_LOG)
+
 .PHONY: array-cts array-global-route array-route array-eco array-final array-gds
 array-cts: $(ARRAY)/4_cts.odb
 array-global-route: $(ARRAY)/5_1_grt.odb

@@ -19,6 +19,7 @@ if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
 set clock_trunk_script   $project_root/flow/tcl/array_clock_trunk.tcl
 set trunk_buffer         BUFx12f_ASAP7_75t_SL
 set trunk_spacing        110.0
+set spine_spacing        78.0
 set tap_buffer           BUFx4_ASAP7_75t_R
 set clock_wire           {-layer M5}
 

@@ -2,7 +2,7 @@
 # array_clock_trunk.tcl  Top clock trunk, spine and tap nets
 # ============================================================================
 
-foreach setting {trunk_buffer trunk_spacing tap_buffer tile_clock_insertion tap_tree_insertion cts_args} {
+foreach setting {trunk_buffer trunk_spacing spine_spacing tap_buffer tile_clock_insertion tap_tree_insertion cts_args} {
   if {![info exists $setting]} {
     error "array_clock_trunk: $setting is not set in the layout settings"
   }
@@ -239,16 +239,17 @@ set trunk_end [[[lindex $trunk_insts end] findITerm Y] getNet]
 # Spine and branches
 # ============================================================================
 
-# A binary tree along the spine channel, one buffer every half column pitch:
-# the centre feeds a point between columns 0 and 1 and one between columns 2
-# and 3, each of those feeds its two columns, and each column point feeds a
-# final driver beside each of its two tile pins. Every tile then sees the
-# same stages and wire lengths.
-set half_pitch [expr {$column_pitch / 2}]
+# A binary tree along the spine channel: the centre feeds a point between
+# columns 0 and 1 and one between columns 2 and 3, each of those feeds its
+# two columns, and each column point feeds the drops to its two tile pins.
+# Every tile then sees the same stages and wire lengths. The spine and the
+# drops take one buffer every spine_spacing, and a drop shorter than about
+# half of it runs from its column buffer to the pin unbuffered.
+set spine_count [expr {max(1, round($column_pitch / $spine_spacing))}]
 set spine_insts {}
 foreach side {west east} sign {-1 1} columns {{0 1} {2 3}} {
   set half_x [expr {$centre_x + $sign * $column_pitch}]
-  set half_insts [buffer_chain clk_spine_$side $trunk_buffer [list $centre_x $spine_y $half_x $spine_y] 2 $trunk_end]
+  set half_insts [buffer_chain clk_spine_$side $trunk_buffer [list $centre_x $spine_y $half_x $spine_y] $spine_count $trunk_end]
   lappend spine_insts {*}$half_insts
   set half_net [chain_output $half_insts $trunk_end]
 
@@ -264,23 +265,62 @@ foreach side {west east} sign {-1 1} columns {{0 1} {2 3}} {
       set pin_y [expr {$pin_y / double($dbu)}]
       set drop [expr {abs($pin_y - $spine_y)}]
       set tile_insts [buffer_chain clk_tile_$tile $trunk_buffer [list $branch_x $spine_y $branch_x $pin_y] \
-        [expr {max(1, round($drop / $half_pitch))}] $column_net]
+        [expr {round($drop / $spine_spacing)}] $column_net]
       lappend spine_insts {*}$tile_insts
       $pin connect [chain_output $tile_insts $column_net]
     }
   }
 }
 
-estimate_parasitics -placement
+# ============================================================================
+# Wide wires
+# ============================================================================
+
+# The port net, trunk, spine and tile drivers take the wide rule. The tap
+# chains and the register trees keep the default rule.
+set trunk_nets [list $clk_net]
+foreach inst [concat $trunk_insts $spine_insts] {
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+}
+if {[info exists trunk_ndr] && [llength $trunk_ndr]} {
+  create_ndr -name trunk_wide {*}$trunk_ndr
+  foreach net $trunk_nets {
+    assign_ndr -ndr trunk_wide -net [$net getName]
+  }
+}
+
 set tile_pin_names {}
 dict for {index iterm} $tile_clock_pins {
   lappend tile_pin_names u_tile_$index/clk
 }
-set tile_pin_arrival [mean_arrival $tile_pin_names]
+
+# The placement estimate gives every clock net the same wire, so it cannot
+# see the wide rule. The bare trunk, the only clock net at this point, is
+# read once on the wide wire's own figures, and the difference to the
+# clock wire estimate is taken off every later reading of the tile pins.
+set trunk_wire_gain 0.0
+if {[info exists trunk_ndr] && [llength $trunk_ndr]} {
+  set_wire_rc -clock {*}$trunk_wire
+  estimate_parasitics -placement
+  set wide_arrival [mean_arrival $tile_pin_names]
+  set_wire_rc -clock {*}$clock_wire
+  estimate_parasitics -placement
+  set trunk_wire_gain [expr {[mean_arrival $tile_pin_names] - $wide_arrival}]
+}
+
+estimate_parasitics -placement
+set tile_pin_arrival [expr {[mean_arrival $tile_pin_names] - $trunk_wire_gain}]
 set register_target  [expr {$tile_pin_arrival + $tile_clock_insertion}]
-puts [format "clock trunk: tile clock pins at %.1f ps (%.1f to %.1f), tile registers expected at %.1f ps" \
-  $tile_pin_arrival [tcl::mathfunc::min {*}[lmap name $tile_pin_names {pin_arrival $name}]] \
-  [tcl::mathfunc::max {*}[lmap name $tile_pin_names {pin_arrival $name}]] $register_target]
+puts [format "clock trunk: tile clock pins at %.1f ps (%.1f to %.1f), %.1f ps less on the wide wire, tile registers expected at %.1f ps" \
+  $tile_pin_arrival \
+  [expr {[tcl::mathfunc::min {*}[lmap name $tile_pin_names {pin_arrival $name}]] - $trunk_wire_gain}] \
+  [expr {[tcl::mathfunc::max {*}[lmap name $tile_pin_names {pin_arrival $name}]] - $trunk_wire_gain}] \
+  $trunk_wire_gain $register_target]
+
+# The trunk probe stops here, with the top's registers left off the clock
+if {[info exists trunk_only] && $trunk_only} {
+  return
+}
 
 # ============================================================================
 # Top clk registers

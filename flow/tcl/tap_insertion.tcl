@@ -69,10 +69,11 @@ proc tap_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-# The tiles' registers: the mean arrival at the tiles' clk pins and the
-# tile's own insertion from the layout settings
+# The tiles' registers: the mean arrival at the tiles' clk pins, less what
+# the trunk's wide wire gains over the clock wire estimate, and the tile's
+# own insertion from the layout settings
 proc tap_target {} {
-  global tile_clock_insertion
+  global tile_clock_insertion trunk_wire_gain
   set sum 0.0
   set count 0
   foreach pin [get_pins -quiet u_tile_*/clk] {
@@ -82,7 +83,10 @@ proc tap_target {} {
   if {$count != 8} {
     error "tap_insertion: $count tile clock pins found, expected 8"
   }
-  return [expr {$sum / $count + $tile_clock_insertion}]
+  if {![info exists trunk_wire_gain]} {
+    set trunk_wire_gain 0.0
+  }
+  return [expr {$sum / $count - $trunk_wire_gain + $tile_clock_insertion}]
 }
 
 # Group, registers, mean register arrival and arrival at the tap

@@ -74,3 +74,5 @@ array-top-timing,vpa_array,place,-360.9,-89045.2,,,,8549,55821,92ea513
 array-top-timing,vpa_array,synth,,,,,,7273.0,48675,9727e91
 array-top-timing,vpa_array,place,-275.4,-6537.4,,,,8445,54259,9727e91
 tile-eco-swap,vpa_tile,signoff,-168.3,-115100,-0.026,,0,11641,86601,ff820b2
+array-clock-trunk,vpa_array,cts,-577.8,-1059471.7,8.2,,,9260.3,61096,7357ab4
+array-clock-trunk,vpa_array,global_route,-654.7,-974529.3,2.4,264,,9247,61035,7357ab4

@@ -702,6 +702,10 @@ Trunk, same buffers, estimated as M7        312 ps      trunk probe, run
                                                         array-margins
 Trunk, M7 at twice the width, BUFx12f       288 ps      trunk probe, run
 every 110 um                                            array-margins
+Trunk as built, after global route, on      419 ps      trunk probe, run
+M4 and M5                                               array-clock-trunk
+Trunk on 0.16 um M6 and M7 wires, BUFx12f   257 ps      trunk probe, run
+every 230 um, after global route                        array-clock-trunk
 Tile tree, clock pin to mean register,      249 to      clock-tree stage,
 estimated                                   277 ps      runs tile-clean-route
                                                         and tile-restitch
@@ -717,11 +721,14 @@ The routed tile tree reads about 45 ps above its own estimate.
 
 The split is therefore 270 ps for the trunk to the tiles' clock pins and
 285 ps for the tile tree, routed, which with the 20 ps margin is 575 ps.
-Neither part meets its share yet. The trunk needs wide wires on M6 and M7
-(about 290 ps on the estimate, before routing), and the tile tree must
-lose about 25 ps, which the smaller tile of section 10 and the removal of
-the scan hold buffers (section 11) only partly give. The figures of the
-current build are listed with the design's open items.
+The trunk does not meet its share yet and needs wide wires on M6 and M7.
+On 0.16 um wires (twice the default width is not legal on M6 and M7) it
+reads 257 ps after global route, but that holds every clock net of the top
+on M6 and M7, which raised the top's overflow from 85 to 264, so it is not
+yet in the flow (run array-clock-trunk, section 9). The routed revised
+tile's own tree brings its port registers to 271.1 ps on average at SS
+(run tile-revised-route), within its share. The figures of the current
+build are listed with the design's open items.
 
 5. Resets
 =========

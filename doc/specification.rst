@@ -863,6 +863,15 @@ Die                            637.20 um    1.08 + 45.36 + 10.8 + 568.08 +
 Aspect                         1.97:1
 ============================== ============ ================================
 
+The table is of the first PE's 133.92 um tile. With the revised tile
+(144.72 um) and the top RTL of commit 9727e91 the column is sized at 40%
+instead of 50%, because at 50% and at 45% the global route overflowed in
+the column beside the microcode store's pin edge, where the sequencer and
+the row tracker meet the store's 139 pins (run array-column-route). The
+top cells and the store take 8,158.1 um2, so the column is
+8,158.1 / (0.40 x 343.44) = 59.4 um, rounded up to 60.48 um, and the die
+is 695.52 x 345.60 um (2.01:1).
+
 The first routed top (run array-route-iter20) had 10.8 um channels all
 round the grid and the micro-op broadcast from one register in the column.
 Its global route overflowed at the ends of the vertical channels west of

@@ -20,15 +20,16 @@ maps are in the specification, section 6.2 (`doc/img/`).
 ## Status
 
 Nothing is signed off. The figures below name their runs and commits.
-The tile RTL is that of commit 4c0e732, and the revised tile was built
-from it to GDS and through a whole sign-off run (run tile-revised-route,
-commit 17476e3): routed with no violation, SIGNOFF OPEN with 23 checks
-passed and slack, electrical and ir open (mutants then also open, since
-closed by new bench checks). The top RTL changed after that (commits
-413956e and 9727e91) and the top was placed on it with the routed tile's
-views (runs array-top-crossings, section 6, and array-top-timing, -275.4 ps
-in func at SS), but it has not been routed on the revised tile. The last routed top (run array-route-iter20) is of the
-earlier RTL, tile and floorplan.
+The tile RTL is that of commit 4c0e732. The revised tile was built from it
+to GDS (run tile-revised-route, commit 17476e3) and then through the ECO
+stage's flavor swaps and a whole sign-off run (run tile-eco-swap, commit
+ff820b2): SIGNOFF OPEN with 25 checks passed and slack, electrical and ir
+open. The top RTL changed after that (commits 413956e and 9727e91). The
+top was placed, clock-tree built and globally routed on it with the routed
+tile's views and a wider control column (commit 073cc3d, 1 wire overflow)
+and detailed routing was started on it; its outcome is in section
+"Top route" below. The last fully routed and signed top (run
+array-route-iter20) is of the earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -38,7 +39,8 @@ paths restructured from its placement report without a change at its
 ports (42f51b2), the top's die crossings registered (a60b4fb, with the
 tile's write FIFO at 7 entries), their ends moved into the fences
 and rows (413956e), and a reset copy in every core unit with the wide
-registers behind the splitter's take clocked through gates (9727e91). It is not declared frozen again.
+registers behind the splitter's take clocked through gates (9727e91). It
+is not declared frozen again.
 
 Closed:
 
@@ -65,6 +67,15 @@ Closed:
   placement with the routed tile's views (estimate).
 - The top's chains are stitched again within each tap's tree (run
   array-revised-trial, commit 9c86e6c).
+- The top's reset, running-flag, splitter and sequencer classes no longer
+  fail at placement: a core reset copy in every unit and the input stage
+  off the running flag took the placed top from -360.9 to -275.4 ps and
+  its TNS from -89.0 to -6.5 ns (run array-top-timing, estimates).
+- The ECO stage keeps the detailed router's patches (it extracts in a
+  session of its own; extraction had dropped them, which made the earlier
+  incremental route diverge) and swaps flavors on the routed tile: slew
+  pins 21 to 1, hold -2.4 to -0.026 ps, every other check of the whole
+  run passing as before (run tile-eco-swap).
 
 Open (listed in `signoff/pending`):
 
@@ -75,25 +86,30 @@ Open (listed in `signoff/pending`):
   datasheet, section 8.3.
 - Tile slack: setup -168.3 ps at SS from the window taps into the S2
   operands and multiplier factors, the classes that need the pipeline of
-  specification section 2.3 to change; output -136.3 ps at
-  `link_e_tx_valid` (a scan flop driving the port net); hold -2.4 ps at
-  two link inputs (run tile-revised-route).
-- Tile electrical (21 pins over the slew limit) and IR (VDD 0.50095%
-  against 0.5% at the line store's SRAM, an estimate). The ECO stage that
-  would repair slew and hold on the routed tile is off: setup repair
-  stops with signal 11, and a slew-and-hold trial's incremental route
-  diverged (run tile-revised-route, section 4).
-- Top: placed on the merged RTL with the routed tile's views, -360.9 ps
-  in func at SS (estimate), led by the core reset inside the column (17
-  repeaters to the collector's packers and the core configuration) and
-  the sequencer's `running` flag into the input stage. No tree, global
-  route or detailed route on the revised tile. Routing, drc, lvs, ir,
-  slack, clocks, electrical and levels stand as on the last routed top.
-- Clock insertion (last routed top 659 to 778 ps against 595), flat
-  timing and the clock-tree IR sum: as on the last routed databases.
-- Both levels are over their planned sizes: the tile has 76,202 cells
+  specification section 2.3 to change (their cells are already SLVT);
+  output -136.3 ps at `link_e_tx_valid` (a scan flop driving the port
+  net); hold -0.026 ps at one link input (run tile-eco-swap).
+- Tile electrical: one pin over the slew limit (0.3248 ns against 0.32 ns,
+  a 59 um scan hop), down from 21 by the ECO stage's flavor swaps. The
+  repair round that would buffer it needs about 28 GB in its incremental
+  detailed route and is off (run tile-eco-swap, section 5).
+- Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
+  the grid over the SRAM must change, which means routing the tile again.
+- Top timing at global route on the merged RTL (run array-column-route,
+  estimates): func setup -434.5 ps from the tiles' `res_data` into the
+  collector's packers (41 endpoints), every other class above -103 ps,
+  hold -2.0 ps. A second round of top RTL changes was written but fails
+  the bench in its synthesized form, so it is not merged.
+- Clock insertion: on the current flow the tiles' clock pins are reached
+  at about 400 ps and the tap groups retimed to about 660 ps, against
+  595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
+  global route (run array-clock-trunk), but it holds every clock net on
+  M6 and M7 and raised the overflow from 85 to 264, so it is not in the
+  flow. Flat timing and the clock-tree IR sum stand as on the last routed
+  databases.
+- Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
-  50,281 synthesized with the tiles and the store as instances.
+  48,675 synthesized with the tiles and the store as instances.
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run

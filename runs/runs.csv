@@ -76,3 +76,6 @@ array-top-timing,vpa_array,place,-275.4,-6537.4,,,,8445,54259,9727e91
 tile-eco-swap,vpa_tile,signoff,-168.3,-115100,-0.026,,0,11641,86601,ff820b2
 array-clock-trunk,vpa_array,cts,-577.8,-1059471.7,8.2,,,9260.3,61096,7357ab4
 array-clock-trunk,vpa_array,global_route,-654.7,-974529.3,2.4,264,,9247,61035,7357ab4
+array-column-route,vpa_array,place,-602.1,-420376.8,-7.1,1,,8438,54230,073cc3d
+array-column-route,vpa_array,clock_tree,-708.9,-1367105.3,4.5,,,9273,60496,073cc3d
+array-column-route,vpa_array,global_route,-809.1,-1268760.7,-2.0,1,,9260,60436,073cc3d

@@ -880,7 +880,10 @@ channel and those of the bottom row up from the middle channel, at the
 tiles' corners that the diagonal links cross
 (``doc/img/vpa_array_congestion_old.png``, drawn by
 ``flow/scripts/congestion_picture.py`` from the global router's report).
-That layout is shown in ``doc/img/vpa_array_routed.png``.
+``doc/img/vpa_array_routed.png`` shows the top routed on the revised tile
+with the column at 40% (run array-column-route, drawn by
+``flow/scripts/layout_picture.py`` from its final DEF), where the power
+straps over the tiles, the column on the west and the margins dominate.
 
 The margins alone do not remove the overflow. On the floorplan of the
 table, CUGR leaves 2,599 wire overflow after 10 passes (2,812 on the first

@@ -96,3 +96,8 @@ paths at the functional period and is not the sign-off view.
 Detailed routing was started with the 1 overflow left, since three
 reserve settings left the same single unit at the store's pin edge and a
 column change would have cost another placement and tree.
+The detailed router took 1 h 13 min at eight threads, with a 35.6 GB
+peak, and left no violation after its sixth pass. The violations after
+each pass were 16,618, 2,611, 1,612, 271, 79 and 0. The final stage and
+the stream followed (``make array-gds``, with ``make -o`` on the routed
+database, the tile's views and the tile's GDS of run tile-eco-swap).

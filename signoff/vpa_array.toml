@@ -51,6 +51,12 @@ scheme = "other"
 from   = ["ctl_rst_n"]
 reason = "the raw ctl_rst_n also gates the AXI4-Lite accept enable, so that no transfer is taken once it falls; every register it reaches is held in reset by the synchronized copy until two ctl_clk edges after it rises"
 
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_in"]
+reason = "scan_in reaches only scan inputs, here a tile's scan_in pins, which capture it only while scan_en is 1; in func scan_en is held at 0, so the port carries nothing, and in shift it is timed against the shift clock"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -27,9 +27,9 @@ ff820b2): SIGNOFF OPEN with 25 checks passed and slack, electrical and ir
 open. The top RTL changed after that (commits 413956e and 9727e91). The
 top was placed, clock-tree built and globally routed on it with the routed
 tile's views and a wider control column (commit 073cc3d, 1 wire overflow)
-and detailed routing was started on it; its outcome is in section
-"Top route" below. The last fully routed and signed top (run
-array-route-iter20) is of the earlier RTL, tile and floorplan.
+and routed with no violation (run array-column-route, commit 073cc3d). Its
+whole sign-off run is given under Open below. The earlier routed top
+(run array-route-iter20) is of the earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -47,15 +47,14 @@ Closed:
 - The revised PE runs both pair graphs bit-exact (specification, sections
   2.3 to 2.8). `signoff --only bench` passes at both levels (16 of 16
   items at the top, 15 of 15 at the tile).
-- Mutants at both levels: new bench checks (wide products with negative
-  operands, back-to-back pack words, pack words ahead of the first EXEC,
-  a late link receiver, window kernels on stripe frames) leave the tile
-  with one survivor of 30 (an inverted clock pin at a result-FIFO entry
-  gate) and the top with four, which are argued, not proved, to be
-  equivalent: the transmit count of tile 5's tied-off north link, bit 8
-  of the crossbar's zero-extended code 33, a reset bit of the result
-  strip that START overwrites, and the reset of `land_lane`, which is
-  read only with `land_valid`. Figures are in the table.
+- Mutants at both levels (make ci on commit c14958a): the tile has one
+  survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
+  the top three: the transmit count of tile 5's tied-off north link, bit 8
+  of the crossbar's zero-extended code 33, and the reset of `land_lane`,
+  which is read only with `land_valid`. These were argued, not proved, to
+  be equivalent on the earlier draw; the three control survivors of this
+  draw (link FIFO flags in tiles 0, 1 and 5) were not
+  argued. Figures are in the table.
 - The revised tile routes clean: nine detailed passes, no violation, in
   1 h 27 min at a 27.8 GB peak (run tile-revised-route). Its whole run
   passes routing, drc, lvs, equiv, gatesim, clocks (port skew 34.7 ps)
@@ -67,6 +66,10 @@ Closed:
   placement with the routed tile's views (estimate).
 - The top's chains are stitched again within each tap's tree (run
   array-revised-trial, commit 9c86e6c).
+- The top routes on the revised tile with no violation: the control column
+  at 40% utilization (60.48 um, die 695.52 x 345.60 um) left 1 wire
+  overflow at global route, and detailed routing went 16,618, 2,611, 1,612,
+  271, 79, 0 in 1 h 13 min at a 35.6 GB peak (run array-column-route).
 - The top's reset, running-flag, splitter and sequencer classes no longer
   fail at placement: a core reset copy in every unit and the input stage
   off the running flag took the placed top from -360.9 to -275.4 ps and
@@ -95,11 +98,14 @@ Open (listed in `signoff/pending`):
   detailed route and is off (run tile-eco-swap, section 5).
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
-- Top timing at global route on the merged RTL (run array-column-route,
-  estimates): func setup -434.5 ps from the tiles' `res_data` into the
-  collector's packers (41 endpoints), every other class above -103 ps,
-  hold -2.0 ps. A second round of top RTL changes was written but fails
-  the bench in its synthesized form, so it is not merged.
+- Top slack on the routed top (run array-column-route, whole run,
+  estimates): setup -413.4 ps at SS from the tiles' `res_data` into the
+  collector's packers (156 endpoints), hold -89.6 ps at FF from the
+  distribution's `lsw_valid` registers into the tiles (603 endpoints);
+  electrical 387 pins over the slew limit. No repair runs on the top's
+  routed parasitics yet (its ECO round is off). A second round of top RTL
+  changes was written but fails the bench in its synthesized form, so it
+  is not merged.
 - Clock insertion: on the current flow the tiles' clock pins are reached
   at about 400 ps and the tap groups retimed to about 660 ps, against
   595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
@@ -133,27 +139,28 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 72d4d7c |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | c14958a |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | c14958a |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,675 synthesized, with the tiles and the store as instances (size check 42,874, buffers and ties aside) | array-top-timing | 9727e91 |
-| Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,178 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-revised-route, whole run | 17476e3 |
-| Tile hold after routing | 0 at sign-off | -2.4 ps at FF (link_se_rx_valid, 2 endpoints) | tile-revised-route, whole run | 17476e3 |
+| Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
+| Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-eco-swap, whole run | ff820b2 |
+| Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-eco-swap, whole run | ff820b2 |
 | Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
-| Top WNS after routing, SS | 0 at sign-off | -2,724.7 ps in func, detoured nets | array-route-iter20, whole run | 2dc0b32 |
-| Top hold after routing, FF | 0 at sign-off | -63.8 ps (write-lane registers to the tiles' lsw_data pins) | array-route-iter20, whole run | 2dc0b32 |
+| Top WNS after routing, SS | 0 at sign-off | -413.4 ps in func, tiles' res_data into the packers (156 endpoints) | array-column-route, whole run | 073cc3d |
+| Top hold after routing, FF | 0 at sign-off | -89.6 ps (lsw_valid registers into the tiles, 603 endpoints) | array-column-route, whole run | 073cc3d |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
-| Top outline | about 2:1, channels at most 12 um | 684.72 x 345.60 um (1.98:1) with the revised tile; 637.20 x 324.00 um, 10.8 um channels, 21.6 um bus margins with the first PE | array-top-crossings, section 6; array-margins | 413956e; 57c370f |
+| Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-column-route | 073cc3d |
 | SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
-| Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-revised-route, whole run | 17476e3 |
+| Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
 | Static IR, top | at most 1.9% | VDD 3.80%, VSS 2.55% on the old grid; own map on the new grid, placed top: VDD 1.676% at the microcode store | array-route-iter20, whole run; ir_map on array-margins | 2dc0b32, a2ddbdd |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
-| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: not routed on the revised tile | tile-revised-route | 17476e3 |
+| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 1 global-route overflow, no violation after six detailed passes | tile-revised-route; array-column-route | 17476e3; 073cc3d |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |
 
 ## Building and testing
@@ -171,9 +178,9 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 72d4d7c `make ci` ran in 26 min 7 s on a fresh clone with an
+On commit c14958a `make ci` ran in 24 min 21 s on a fresh clone with an
 empty HOME: 9 steps passed, 0 failed. The mutant checks are its longest
-steps (tile 29 of 30, top 26 of 30 on that commit).
+steps (tile 29 of 30, top 27 of 30 on that commit).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,
@@ -188,8 +195,8 @@ judge the clock-tree sum of both levels.
 
 Flow targets by level, each stage redone when its inputs' content changes:
 `tile-synth`, `tile-floorplan`, `tile-global`, `tile-place`, `tile-cts`,
-`tile-global-route`, `tile-route`, `tile-eco` (the ECO repair stage, off
-at the tile too: it passes the routed database on), `tile-final`, `tile-gds`,
+`tile-global-route`, `tile-route`, `tile-eco` (the ECO stage: flavor swaps
+for slew and hold on the routed parasitics, its repair round off), `tile-final`, `tile-gds`,
 `tile-abstract` (LEF and Liberty at each corner, each in a session of its
 own), and `array-synth` to `array-gds` likewise, with `array-eco` (the
 ECO repair stage, off at the top: it passes the routed database on) between

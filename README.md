@@ -28,7 +28,11 @@ open. The top RTL changed after that (commits 413956e and 9727e91). The
 top was placed, clock-tree built and globally routed on it with the routed
 tile's views and a wider control column (commit 073cc3d, 1 wire overflow)
 and routed with no violation (run array-column-route, commit 073cc3d). Its
-whole sign-off run is given under Open below. The earlier routed top
+whole sign-off run had passed routing, lvs, equiv, gatesim, bench,
+coverage, design, crossings (with the scan_in entry) and the other checks
+it reached at landing, with slack, electrical and ir open (ir stopped on
+power sources of an earlier grid, since regenerated); drc, clocks, power
+and mutants had not been reached. The earlier routed top
 (run array-route-iter20) is of the earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for

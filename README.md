@@ -28,11 +28,11 @@ open. The top RTL changed after that (commits 413956e and 9727e91). The
 top was placed, clock-tree built and globally routed on it with the routed
 tile's views and a wider control column (commit 073cc3d, 1 wire overflow)
 and routed with no violation (run array-column-route, commit 073cc3d). Its
-whole sign-off run had passed routing, lvs, equiv, gatesim, bench,
-coverage, design, crossings (with the scan_in entry) and the other checks
-it reached at landing, with slack, electrical and ir open (ir stopped on
-power sources of an earlier grid, since regenerated); drc, clocks, power
-and mutants had not been reached. The earlier routed top
+whole sign-off run passes routing, drc, lvs, ir (VDD 1.36% against 1.9%,
+on power sources regenerated for the current grid in a run of its own),
+power, equiv, gatesim, bench, coverage, mutants and crossings (with the
+scan_in entry), and is open on slack, electrical, clocks (port skew 57.3
+ps against 47.15 ps) and levels. The earlier routed top
 (run array-route-iter20) is of the earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
@@ -160,7 +160,7 @@ RTL, tile and floorplan.
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
-| Static IR, top | at most 1.9% | VDD 3.80%, VSS 2.55% on the old grid; own map on the new grid, placed top: VDD 1.676% at the microcode store | array-route-iter20, whole run; ir_map on array-margins | 2dc0b32, a2ddbdd |
+| Static IR, top | at most 1.9% | 1.36% (8.6 mV) on the routed top, 441 source points a rail | array-column-route, --only ir | 1aa2ec9 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |

@@ -113,6 +113,13 @@ repair_design
 if {$eco_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes 20
 }
+
+# Hold repair may use the delay cells where the level names them. The
+# level's list bars them with the small xp cells, and a buffer chain then
+# takes several cells for each one.
+if {[info exists eco_hold_cells]} {
+  unset_dont_use [get_lib_cells $eco_hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 read_mode_sdc shift
 unset_case_analysis [get_ports scan_en]
@@ -150,6 +157,29 @@ dict for {name items} $pins_after {
   }
   incr dirty
 }
+
+# Nets of cells whose pins the incremental detailed route found without an
+# access point (DRT-1231) in an earlier round, though the repair did not
+# touch them
+if {[info exists eco_reroute_insts]} {
+  foreach name $eco_reroute_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_repair: no cell $name to route again"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dirty
+      }
+    }
+  }
+}
 puts "eco_repair: $dirty nets to route again, [llength $locked] cells held"
 # FastRoute's incremental route starts from the guides in the database and
 # by default spends 50 passes on the overflow it finds, which on the top's
@@ -158,24 +188,9 @@ puts "eco_repair: $dirty nets to route again, [llength $locked] cells held"
 global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
   -allow_congestion -congestion_report_file $report_dir/eco.congestion.rpt
 
-set route_args [list \
-  -output_drc $report_dir/eco_route.drc.rpt \
-  -droute_end_iter $droute_end_iter \
-  -or_seed 42 \
-  -verbose 1]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco_repair: nets left unrouted"
-}
-
-# ============================================================================
-# Fill, as in the detailed-route stage
-# ============================================================================
-
-source $project_root/flow/tcl/fill_rows.tcl
-fill_rows
-check_placement -verbose
-connect_supplies
-
+# The repaired, legalized database, from which a stopped route can start
+# (flow/tcl/eco_route.tcl alone)
 record_metric eco nets_rerouted $dirty
-write_db $build_dir/5_eco.odb
+write_db $build_dir/5_eco_placed.odb
+set eco_in_repair 1
+source $project_root/flow/tcl/eco_route.tcl

@@ -80,3 +80,5 @@ array-column-route,vpa_array,place,-602.1,-420376.8,-7.1,1,,8438,54230,073cc3d
 array-column-route,vpa_array,clock_tree,-708.9,-1367105.3,4.5,,,9273,60496,073cc3d
 array-column-route,vpa_array,global_route,-809.1,-1268760.7,-2.0,1,,9260,60436,073cc3d
 array-column-route,vpa_array,final,-735.1,-932831.8,-89.6,1,0,9260,60436,073cc3d
+array-top-eco,vpa_array,eco_repair,-306.9,-4667.0,-8.5,,,,,1dce32a-wip
+array-top-eco,vpa_array,eco_route,,,,,935,,,1dce32a-wip

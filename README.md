@@ -32,7 +32,9 @@ whole sign-off run passes routing, drc, lvs, ir (VDD 1.36% against 1.9%,
 on power sources regenerated for the current grid in a run of its own),
 power, equiv, gatesim, bench, coverage, mutants and crossings (with the
 scan_in entry), and is open on slack, electrical, clocks (port skew 57.3
-ps against 47.15 ps) and levels. The earlier routed top
+ps against 47.15 ps) and levels. A repair round on that routed top (run
+array-top-eco) did not finish its incremental route and is not in the
+flow. The earlier routed top
 (run array-route-iter20) is of the earlier RTL, tile and floorplan.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
@@ -106,17 +108,35 @@ Open (listed in `signoff/pending`):
   estimates): setup -413.4 ps at SS from the tiles' `res_data` into the
   collector's packers (156 endpoints), hold -89.6 ps at FF from the
   distribution's `lsw_valid` registers into the tiles (603 endpoints);
-  electrical 387 pins over the slew limit. No repair runs on the top's
-  routed parasitics yet (its ECO round is off). A second round of top RTL
-  changes was written but fails the bench in its synthesized form, so it
-  is not merged.
+  electrical 387 pins over the slew limit. A repair round on the routed
+  parasitics (run array-top-eco, estimates) mended every slew net, took
+  hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
+  -306.9 ps in the flow's view, but its incremental detailed route stopped
+  twice in its third pass (DRT-1231 at two untouched write-lane flops,
+  935 violations left), so the round is off and the routed top is
+  unchanged. The result nets' repeaters sit in the gaps between the tiles
+  and their routes detour round the tiles; moving them into the margins
+  failed to legalize (same record, section 5). A second round of top RTL
+  changes is not merged, since the top was not placed and routed on it.
 - Clock insertion: on the current flow the tiles' clock pins are reached
   at about 400 ps and the tap groups retimed to about 660 ps, against
   595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
   global route (run array-clock-trunk), but it holds every clock net on
   M6 and M7 and raised the overflow from 85 to 264, so it is not in the
-  flow. Flat timing and the clock-tree IR sum stand as on the last routed
-  databases.
+  flow. Flat on the routed top of run array-column-route with the tile of
+  run tile-eco-swap, the tiles' registers arrive at 644.9 to 764.6 ps and
+  ctl_clk's at up to 656.7 ps (`check-clock-tree`); skews pass. Flat
+  timing and the clock-tree IR sum stand as on run array-route-iter20.
+- The bench drives the `s_axis_*` inputs with nonblocking assignments in
+  a task called from an initial block, which Verilator turns into blocking
+  ones (INITIALDLY). The input stage's registers on a gated clock then
+  race the bench's next beat: a flattened Yosys reading of the top fails
+  9 of 12 bench runs for the committed RTL as well (filter, strip 0 row 0
+  column 0, 130 against 125), while the reading with the hierarchy kept
+  passes. The bench should drive its inputs away from the clock edge; not
+  yet changed. The second round of top RTL changes passes 12 of 12 in the
+  reading with the hierarchy kept, so its earlier failure came from this
+  race, not from the RTL.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,675 synthesized with the tiles and the store as instances.
@@ -157,8 +177,8 @@ RTL, tile and floorplan.
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
 | Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-column-route | 073cc3d |
 | SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
-| Clock insertion from the clk port | at most 595 ps | tiles' registers 659.0 to 693.8 ps, latest top register 777.6 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
-| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 34.8 ps, at most 34.4 ps (flat, final) | clock_tree_check on array-route-iter20 | 2dc0b32 |
+| Clock insertion from the clk port | at most 595 ps | tiles' registers 644.9 to 764.6 ps, latest top register 707.2 ps, ctl_clk 656.7 ps (flat, routed) | clock_tree_check on array-column-route and tile-eco-swap | 073cc3d, ff820b2 |
+| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 38.1 ps, at most 32.3 ps (flat, routed) | clock_tree_check on array-column-route and tile-eco-swap | 073cc3d, ff820b2 |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
 | Static IR, top | at most 1.9% | 1.36% (8.6 mV) on the routed top, 441 source points a rail | array-column-route, --only ir | 1aa2ec9 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |

@@ -112,21 +112,29 @@ distribution flop:
 
 Both flops are write-lane registers in the fences, where the hold
 buffers went. Their nets are listed in ``eco_reroute_insts``. A third
-route from the saved database, with the second flop's nets routed again
-as well, was started but had not ended at the close of this run, so the
-round stays off at the top (``eco_repair 0``, and no swaps), and the
+route started from the saved database after a one-off script had
+destroyed the second flop's wires (five nets). It passed the earlier stops and ended
+with no violation in five passes (1 h 04 min, 31.5 GB peak), but the
+stage then stopped on its own check (``eco_route: nets left unrouted``):
+the five nets had lost their wires after the global route, so they had
+no guides and the detailed router left them out. In the stage itself the
+listed cells' wires are destroyed ahead of the incremental global route,
+which gives them guides; that order was not run to its end. The round
+therefore stays off at the top (``eco_repair 0``, and no swaps), and the
 routed top and its sign-off figures are still those of run
 array-column-route.
 
 The following table gives the route's violations after each pass.
 
-========================= =========== =========== ===========
-Pass                      Round 1     Round 2     Resumed
-========================= =========== =========== ===========
-1                         7,948       killed      7,953
-2                         938                     935
-3                         DRT-1231                DRT-1231
-========================= =========== =========== ===========
+========================= =========== =========== =========== ===========
+Pass                      Round 1     Round 2     Resumed     Third
+========================= =========== =========== =========== ===========
+1                         7,948       killed      7,953       7,955
+2                         938                     935         936
+3                         DRT-1231                DRT-1231    880
+4                                                             16
+5                                                             0
+========================= =========== =========== =========== ===========
 
 
 5. Trial not taken: repeaters into the margins

@@ -82,3 +82,4 @@ array-column-route,vpa_array,global_route,-809.1,-1268760.7,-2.0,1,,9260,60436,0
 array-column-route,vpa_array,final,-735.1,-932831.8,-89.6,1,0,9260,60436,073cc3d
 array-top-eco,vpa_array,eco_repair,-306.9,-4667.0,-8.5,,,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route,,,,,935,,,1dce32a-wip
+array-top-eco,vpa_array,eco_route_third,,,,,0,,,d226fb9-wip

@@ -112,8 +112,10 @@ Open (listed in `signoff/pending`):
   parasitics (run array-top-eco, estimates) mended every slew net, took
   hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
   -306.9 ps in the flow's view, but its incremental detailed route stopped
-  twice in its third pass (DRT-1231 at two untouched write-lane flops,
-  935 violations left), so the round is off and the routed top is
+  twice in its third pass (DRT-1231 at two untouched write-lane flops).
+  A third route from the saved repaired database reached no violation in
+  five passes but left out the five nets whose wires were destroyed
+  without new guides, so the round is off and the routed top is
   unchanged. The result nets' repeaters sit in the gaps between the tiles
   and their routes detour round the tiles; moving them into the margins
   failed to legalize (same record, section 5). A second round of top RTL

@@ -684,6 +684,12 @@ stop), and the padding costs a buffer chain on each of them. At 50 ps the
 padding is at most 58 ps. At the full 100 ps it would be 108 ps on every
 input, which at SS takes a large part of the 377 ps pin-to-FIFO budget.
 
+The tile's constraints carry the skew as a minimum input delay of -50 ps on
+every link input (``link_<d>_rx_valid``, ``link_<d>_rx_data`` and
+``link_<d>_tx_stop``) and of -100 ps, the skew across the array, on
+``scan_in``, whose chain may arrive from any tile. The tile's sign-off
+configuration accepts no smaller magnitude.
+
 4.3 Insertion budget
 --------------------
 

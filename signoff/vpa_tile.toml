@@ -31,18 +31,37 @@ reason = "scan flops are swapped in and stitched by the flow after floorplan"
 # Port budgets
 # ============================================================================
 
-# Links: transmit register to pin 20%, pin to receive FIFO 40%; a neighbour
-# may be clocked 50 ps early, which the minimum input delay carries
+# Links: transmit register to pin 20%, pin to receive FIFO 40%. A linked
+# neighbour may be clocked 50 ps early, so the minimum input delay must be
+# at most -50 ps: -5.3% of the 943 ps period, -0.5% of the 10 ns shift clock.
 [[timing.port]]
 name       = "link_*_rx_valid"
+modes      = ["func"]
+input_pct  = [-5.3, 60.0]
+
+[[timing.port]]
+name       = "link_*_rx_data*"
+modes      = ["func"]
+input_pct  = [-5.3, 60.0]
+
+[[timing.port]]
+name       = "link_*_tx_stop"
+modes      = ["func"]
+input_pct  = [-5.3, 60.0]
+
+[[timing.port]]
+name       = "link_*_rx_valid"
+modes      = ["shift"]
 input_pct  = [-0.5, 60.0]
 
 [[timing.port]]
 name       = "link_*_rx_data*"
+modes      = ["shift"]
 input_pct  = [-0.5, 60.0]
 
 [[timing.port]]
 name       = "link_*_tx_stop"
+modes      = ["shift"]
 input_pct  = [-0.5, 60.0]
 
 [[timing.port]]
@@ -83,9 +102,16 @@ output_pct = [0.0, 75.0]
 name       = "rst_n"
 input_pct  = [0.0, 75.0]
 
-# Test
+# Test. A chain may arrive from a tile clocked 100 ps early, so scan_in's
+# minimum input delay must be at most -100 ps: -10.6% in func, -1.0% in shift.
 [[timing.port]]
 name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [-10.6, 60.0]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
 input_pct  = [-1.0, 60.0]
 
 [[timing.port]]

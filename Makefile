@@ -120,8 +120,8 @@ tile-cts: $(TILE)/4_cts.odb
 tile-global-route: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_route.odb
 tile-eco: $(TILE)/5_eco.odb
-tile-final: $(TILE)/6_final.odb
-tile-gds: $(TILE)/6_final.gds
+tile-final: $(TILE)/6_final.odb $(TILE)/6_final_func.sdc $(TILE)/6_final_shift.sdc
+tile-gds: $(TILE)/6_final.gds $(TILE)/6_final_func.sdc $(TILE)/6_final_shift.sdc
 
 TILE_LAYOUT_TCL := flow/vpa_tile.tcl flow/vpa_tile_layout.tcl constraints/vpa_tile.sdc $(COMMON_TCL) flow/tcl/supplies.tcl
 
@@ -159,6 +159,13 @@ $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def flow/scripts/stream_gds.sh
 	flow/scripts/stream_gds.sh $(TILE) vpa_tile > $(TILE)/6_gds.log 2>&1 || { tail -n 20 $(TILE)/6_gds.log; exit 1; }
+
+# Hand-off constraints, one file a sign-off mode
+$(TILE)/6_final_func.sdc $(TILE)/6_final_shift.sdc &: $(TILE)/6_final.odb flow/tcl/hand_off_sdc.tcl constraints/vpa_tile.sdc
+	@for mode in func shift; do \
+	  $(TILE_ENV) HAND_OFF_MODE=$$mode $(OPENROAD) flow/tcl/hand_off_sdc.tcl > $(TILE)/6_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(TILE)/6_sdc_$$mode.log; exit 1; }; \
+	done
 
 # Cell counts at other link FIFO depths. The RTL default decides; these
 # runs only inform that choice.
@@ -251,8 +258,8 @@ array-cts: $(ARRAY)/4_cts.odb
 array-global-route: $(ARRAY)/5_1_grt.odb
 array-route: $(ARRAY)/5_route.odb
 array-eco: $(ARRAY)/5_eco.odb
-array-final: $(ARRAY)/6_final.odb
-array-gds: $(ARRAY)/6_final.gds
+array-final: $(ARRAY)/6_final.odb $(ARRAY)/6_final_func.sdc $(ARRAY)/6_final_shift.sdc
+array-gds: $(ARRAY)/6_final.gds $(ARRAY)/6_final_func.sdc $(ARRAY)/6_final_shift.sdc
 
 ARRAY_LAYOUT_TCL := flow/vpa_array.tcl flow/vpa_array_layout.tcl constraints/vpa_array.sdc $(COMMON_TCL) flow/tcl/supplies.tcl $(TILE_VIEWS)
 
@@ -293,6 +300,12 @@ $(ARRAY)/6_final.odb $(ARRAY)/6_final.def $(ARRAY)/6_final.v $(ARRAY)/6_final.sp
 $(ARRAY)/6_final.gds: $(ARRAY)/6_final.def $(TILE)/6_final.gds flow/scripts/stream_gds.sh
 	flow/scripts/stream_gds.sh $(ARRAY) vpa_array $(TILE)/6_final.gds -- $(TILE)/vpa_tile.lef > $(ARRAY)/6_gds.log 2>&1 \
 	  || { tail -n 20 $(ARRAY)/6_gds.log; exit 1; }
+
+$(ARRAY)/6_final_func.sdc $(ARRAY)/6_final_shift.sdc &: $(ARRAY)/6_final.odb flow/tcl/hand_off_sdc.tcl constraints/vpa_array.sdc
+	@for mode in func shift; do \
+	  $(ARRAY_ENV) HAND_OFF_MODE=$$mode $(OPENROAD) flow/tcl/hand_off_sdc.tcl > $(ARRAY)/6_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(ARRAY)/6_sdc_$$mode.log; exit 1; }; \
+	done
 
 # ============================================================================
 # Checks

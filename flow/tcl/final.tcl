@@ -36,7 +36,6 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog $build_dir/6_final.v -remove_cells $physical_only
-write_sdc     $build_dir/6_final.sdc
 
 # ============================================================================
 # Extraction

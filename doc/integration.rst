@@ -124,7 +124,8 @@ LEF         Abstracts of the array and of the tile
 Liberty     Timing models of the array and of the tile
 Netlist     Gate-level netlists of the top and of the tile
 SPEF        Parasitics of the top and of the tile
-SDC         Constraints of both modes (``func`` and ``shift``)
+SDC         Constraints of each mode, ``6_final_func.sdc`` and
+            ``6_final_shift.sdc`` at each level
 IR map      Static IR drop of each level at virus load
 =========== ======================================================
 

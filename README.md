@@ -228,7 +228,9 @@ own), and `array-synth` to `array-gds` likewise, with `array-eco` (the
 ECO repair stage, off at the top: it passes the routed database on) between
 `array-route` and `array-final`. The tile's hand-off files
 are `vpa_tile.lef`, `vpa_tile_{slow,typical,fast}.lib`, `6_final.v`,
-`6_final.spef`, `6_final.sdc` and `6_final.gds` in `build/flow/vpa_tile`.
+`6_final.spef`, `6_final_func.sdc`, `6_final_shift.sdc` (one SDC a sign-off
+mode) and `6_final.gds` in `build/flow/vpa_tile`; the top's are the same files
+in `build/flow/vpa_array`.
 
 ## Tools
 

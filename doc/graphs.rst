@@ -20,8 +20,8 @@ because their strips exchange boundary columns (section 8).
 
 A 3x3 window is written ``w[r][c]`` with ``r`` and ``c`` from 0 to 2,
 ``w[1][1]`` being the centre. A window holds elements of 8 bits or of 4
-bits, as set for each window in the tile's window register (specification,
-section 2.3). A stored plane value never exceeds 8 bits.
+bits, as set for each window in the tile's window register (interface
+specification, section 7.3). A stored plane value never exceeds 8 bits.
 
 The bit-exact reference is the package ``vpa_model`` (model/vpa_model.sv).
 Its frame functions are listed in the following table.
@@ -172,10 +172,10 @@ or repeated word breaks the pattern. Each forwarder loops over one micro-op
 that pops the receive FIFO facing the previous tile and sends the word on.
 Directions are context fields, so each forwarder holds one context for its
 own pair of directions. The receiver pops, pushes the word as a 16-bit
-result and may idle for further loop entries. Gap entries use a context
-that selects no ``LINK`` operand, because the tile treats any EXEC whose
-context selects one as a read. The chains used are listed in the following
-table.
+result and may idle for further loop entries. Gap entries use a context in
+which no used operand selects a link, because an EXEC counts as a read when
+one does, whatever its ``cv`` (interface specification, section 7.4). The
+chains used are listed in the following table.
 
 ===== ================================================ ======================================
 Chain Path (direction of each hop)                     Receiver
@@ -188,12 +188,12 @@ Chain Path (direction of each hop)                     Receiver
 Together the chains use every transmit and every receive direction. A loop
 micro-op that sends waits while its direction holds as many words as its
 transmit depth, counting the words still in the pipeline and a word that
-leaves the transmit register at the end of the cycle (specification,
-section 2.6). A stream therefore sustains 6 words in 8 cycles on n and s
-and 1 word in 8 cycles on the other six directions, and a chain runs at the
-rate of its slowest hop. With a receiver that takes a word every cycle,
-the measured rate of either chain must be at least 0.12 words a cycle. No
-word may be lost or repeated.
+leaves the transmit register at the end of the cycle (interface
+specification, section 7.9). A stream therefore sustains 6 words in 8 cycles
+on n and s and 1 word in 8 cycles on the other six directions, and a chain
+runs at the rate of its slowest hop. With a receiver that takes a word every
+cycle, the measured rate of either chain must be at least 0.12 words a
+cycle. No word may be lost or repeated.
 
 The link run then sends bursts between all neighbours in broadcast mode.
 For one direction at a time, every tile sends a burst towards that
@@ -217,7 +217,7 @@ At ``LINK_DEPTH`` 2 a path holds the two words of the receive FIFO and its
 transmit depth, 8 words on n and s and 3 on the other directions, so the
 longest bursts fill both. The first word of each program is popped exactly
 eight cycles after it is sent, the shortest distance for an empty path
-(specification, section 2.3).
+(interface specification, section 7.8).
 
 5. Harris multiply node (power workload)
 ========================================
@@ -330,13 +330,13 @@ clamp, since ``a + b`` is at most 2,040. Both choices let one micro-op form
 Tile ``t`` of the south row (tile A) and tile ``t + 4`` above it (tile B)
 form a pair. ``STRIP_TILES`` is 0x0F and ``RESULT_TILES`` 0xF0. Both tiles
 run the same broadcast micro-ops in table mode, each with its own contexts
-and slot tables, loaded under MASK before the frame (specification, section
-2.8). Tile A forms the median of its raw window and sends it north in every
-cycle. Tile B stores the median plane ``M``, forms ``P`` from the window of
-``M``, stores the ``P`` plane and suppresses on the window of ``P``. Tile A
-keeps no plane of its own, because its line store must leave three free
-slots in eight for the write lane that it shares with another A tile
-(section 6.4).
+and slot tables, loaded under MASK before the frame (interface
+specification, section 7.12). Tile A forms the median of its raw window and
+sends it north in every cycle. Tile B stores the median plane ``M``, forms
+``P`` from the window of ``M``, stores the ``P`` plane and suppresses on the
+window of ``P``. Tile A keeps no plane of its own, because its line store
+must leave three free slots in eight for the write lane that it shares with
+another A tile (section 6.4).
 
 Each tile has two behaviours: one for its own columns and one for the
 micro-ops that pack a neighbour's boundary value (section 8). A micro-op's
@@ -1170,14 +1170,14 @@ are never stored.
 
 Some runs also load programs that check the micro-op set against the
 datapath functions of the model (``alu_result``, ``multiplier_result`` and
-``post_result``, with the median and suppression of the sorter). They run
-in every tile at once, and every result is pushed as a 16-bit value and
+``post_result``, with the median and suppression of the sorter). They run in
+every tile at once, and every result is pushed as a 16-bit value and
 compared. They were written for the first PE's encoding and keep their
 purpose on the revised PE, with every field moved to its place in the
-specification, section 2.3, and the product entering ALU 3 where it entered
-ALU 2. A check that would not fit the microcode store with its window and
-contexts is split into several programs, each loaded and started in turn.
-The programs of each run are listed in the following table.
+interface specification, section 7, and the product entering ALU 3 where it
+entered ALU 2. A check that would not fit the microcode store with its
+window and contexts is split into several programs, each loaded and started
+in turn. The programs of each run are listed in the following table.
 
 ============ ================= ======== ===================================================
 Run          Check             Programs Content

@@ -332,7 +332,7 @@ res_data              out   16    Result FIFO head
 res_ready             in    1     Pop the head when ``res_valid`` is high
 res_afull             out   1     Result FIFO holds 16 or more results
 sts_busy              out   1     Loop buffer running
-sts_err               out   1     Held high while a link error flag is set
+sts_err               out   1     The tile's link error flag (section 7.9)
 sts_row_done          out   1     One-cycle pulse when a word with ``lsw_last``
                                   is written into the line store
 link_<d>_tx_valid     out   1     d in n, ne, e, se, s, sw, w, nw
@@ -372,9 +372,9 @@ into the line store in a cycle in which the micro-op in ``S1`` leaves the
 port free, which is the case for an EXEC whose line-store operation is 0,
 any kind but EXEC, a loop micro-op waiting in ``S1``, or no micro-op. The
 line-store operation is ``ls_op`` of the EXEC in direct mode and ``ls_op`` of
-the tile's line-store entry in table mode (Gondar-VPA specification, section
-2.8). Operations 1, 2 and 3 (read, write of pack word 1, write of pack word
-0) use the port, so a top word waits in the FIFO through them.
+the tile's line-store entry in table mode (section 7.12). Operations 1, 2
+and 3 (read, write of pack word 1, write of pack word 0) use the port, so a
+top word waits in the FIFO through them.
 
 ``lsw_ready`` is registered and is high only while the FIFO is empty after
 the edge. The top registers it once more before its write lanes use it,
@@ -387,13 +387,13 @@ after the ports, and the FIFO holds at most that word. A word written with
 6.3 Results
 -----------
 
-A micro-op with ``res_push`` places its post-stage result into a 32-entry
+A micro-op with ``res_push`` places a result (section 7.11) into a 32-entry
 result FIFO, whose count includes its two output registers. ``res_afull`` is
 registered and high while 16 or more results are held; the top then raises
 ``uop_hold`` and stops the sequencer. The 16 free entries cover the results
 of micro-ops already in the pipeline and those issued during the hold's round
-trip. A push to a full FIFO is lost and
-sets the tile's error flag.
+trip. A push to a full FIFO is lost and sets the tile's link error flag
+(section 7.9).
 
 The top drives ``res_ready`` from a register. It is high while the
 collector's two-entry input stage for the tile can take a result popped in
@@ -405,10 +405,7 @@ delivers one result a cycle and the collector keeps up.
 
 A micro-op is 64 bits. Its kind is in bits 63:60. The tile executes one
 micro-op a cycle, either from the distribution (broadcast mode) or from its
-loop buffer (loop mode). Sections 7.1 and 7.4 to 7.10 give the formats of
-the first PE. For the revised PE they are replaced by the Gondar-VPA
-specification, sections 2.3 to 2.8, where ``ls_op`` 2 writes pack word 1 and
-bit 16 of an EXEC is ``lsw_slot``.
+loop buffer (loop mode). The kinds are listed in the following table.
 
 ========= ===== ==============================================================
 Kind      Code  Action in the tile
@@ -416,15 +413,23 @@ Kind      Code  Action in the tile
 NOP       0x0   Nothing; the line-store port is free
 EXEC      0x1   Execute (section 7.1)
 CFG       0x2   Write configuration word ``cfg_index`` (bits 53:48) with
-                bits 31:0
-SETR      0x3   Write register ``r[bits 51:48]`` with bits 31:0
+                bits 31:0 (sections 7.6 and 7.12)
+SETR      0x3   Write register ``r[bits 51:48]`` with bits 31:0, or with
+                bit 52 set tile state register ``bits 51:48`` (section 7.7)
 LBRUN     0x4   Run loop-buffer entries 0 to ``bits 18:16`` (last entry), for
                 ``bits 15:0`` iterations (0 means 65,536); bit 19 set makes
                 the WAITLB that follows count an output row (section 8)
-CLRERR    0x5   Clear the tile's error flags
+CLRERR    0x5   Clear the tile's link error flag (section 7.9). An error
+                raised at the edge of a CLRERR leaves the flag set
 (other)   6-F   Treated as NOP by the tile; 0x8 to 0xF are sequencer
                 controls (section 8)
 ========= ===== ==============================================================
+
+A SETR of a register writes it at the end of its S1 cycle, so the next
+micro-op reads the new value. When a SETR and a write-back (section 7.8)
+write the same register in one cycle, the write-back wins. A CFG also writes
+at the end of its S1 cycle, and a context word it writes acts from the next
+micro-op.
 
 A broadcast micro-op acts only in tiles whose ``uop_sel`` is high. A tile in
 loop mode ignores broadcast micro-ops, except that the top never sends a
@@ -441,78 +446,123 @@ cycle ``p + 3`` and falls in the cycle after the last loop micro-op leaves
 7.1 EXEC fields
 ---------------
 
+An EXEC selects a context, which holds every operand select, operation, unit
+mode, link direction and destination source (section 7.6). The micro-op
+holds what changes from cycle to cycle. Its fields are listed in the
+following table.
+
 ========= ============ ===============================================================
 Bits      Field        Meaning
 ========= ============ ===============================================================
 63:60     kind         0x1
-59:58     ctx          Context (configuration words ``8 x ctx`` to ``8 x ctx + 7``)
-57        cv           Compute valid: the context runs and its results are written
-56:55     ls_op        0 free slot, 1 read into window lane, 2 reserved (free),
-                       3 write the pack register
-54:52     ls_lane      Window lane 0 to 5 (lanes 0 to 2 form window A, 3 to 5
-                       window B)
+59:58     ctx          Context 0 to 3
+57        cv           Compute valid: the context's units and destinations act
+56:55     ls_op        0 free slot, 1 read into lane ``ls_lane``, 2 write pack word 1,
+                       3 write pack word 0
+54:52     ls_lane      Window lane 0 to 5, 6 and 7 naming no lane
 51:50     ls_ag        Address generator 0 to 3
 49:47     ls_row       Row offset added to the generator's current row
 46:41     ls_word      Word offset
 40        ls_wadd      Add the word counter to the word offset
-39:38     win_adv      Window advance after this cycle: 0 none, 1 one word,
-                       2 two words (both windows)
-37:35     win_off      Window column offset 0 to 7
-34        rx_pop       Pop the receive FIFO ``rx_dir`` after reading it
-33:31     rx_dir       Receive FIFO read by the ``LINK`` operand
-30        tx_en        Send the post-stage result on link ``tx_dir``
-29:27     tx_dir
-26        wcnt_inc     Word counter plus one after this cycle
-25        row_end      Every generator's current row plus one (modulo its row
-                       count) and word counter back to ``WCNT_START``
-24        res_push     Push the post-stage result into the result FIFO
-23        wb_en        Write the post-stage result into ``r[wb_reg]``
-22:19     wb_reg
-18        pack_en      Shift the post-stage result's low byte into the pack
-                       register (it enters at bits 63:56; after eight shifts
-                       the first byte is in bits 7:0)
+39:38     win_adv_a    Advance of window A after this cycle: 0 none, 1 one word,
+                       2 two words (3 acts as 2)
+37:36     win_adv_b    Advance of window B
+35:32     win_pos      Element position 0 to 15 (8-bit windows use bits 34:32)
+31        rx_pop0      Pop the receive FIFO of ``LINK0`` after reading it
+30        rx_pop1      Pop the receive FIFO of ``LINK1`` after reading it
+29        send0        Send 0 acts
+28        send1        Send 1 acts
+27        wcnt_inc     Word counter plus one after this cycle
+26        row_end      Every generator's current row plus one (modulo its row
+                       count) and word counter back to ``WCNT_START``, after
+                       this cycle
+25        res_push     Result push acts
+24        wb_en        Register write acts
+23:20     wb_reg       Register written
+19        pack0        Pack destination 0 shifts in one element
+18        pack1        Pack destination 1 shifts in one element
 17        seq_wait     Sequencer only: wait for a row before issuing
-16        seq_spare    Reserved, 0
-15:0      imm          Immediate, sign-extended to 32 bits (operand ``IMM``)
+16        lsw_slot     Top write slot: a write lane may send a word with this
+                       micro-op (section 5). The tile ignores it
+15:0      imm          Immediate (operand ``IMM``, section 7.4)
 ========= ============ ===============================================================
 
-Direction codes are 0 n, 1 ne, 2 e, 3 se, 4 s, 5 sw, 6 w, 7 nw.
+The line-store access, the window advances, the word counter, ``row_end``
+and a link pop act whatever ``cv`` is.
+
+In table mode (section 7.12) bits 56:53 hold ``ls_code`` and bits 52:49
+``en_code``, and the fields that the slot tables replace (bits 48:36, 31:28,
+25 and 19:18) are ignored. A program sets ``lsw_slot`` only in micro-ops
+that leave the line-store port free in every tile fed by the splitter,
+because the top cannot see the tiles' slot tables.
 
 7.2 Line-store addressing
 -------------------------
 
 Each address generator ``g`` has a base ``B``, a stride ``S`` (words a row)
-and a row count ``N`` (1 to 7), set by configuration words, and a current row
-``c`` (0 to ``N - 1``), cleared by reset and by a write of its configuration
-word. The word counter ``wc`` starts at ``WCNT_START``. The address of an
-access is
+and a row count ``N`` (1 to 7), set by tile state register ``g``, and a
+current row ``c`` (0 to ``N - 1``), cleared by reset and by a write of that
+register. A row count of 0 acts as 1. The word counter ``wc`` has 6 bits and
+wraps at 64. It starts at ``WCNT_START``, and an EXEC with both ``wcnt_inc``
+and ``row_end`` returns it to ``WCNT_START``. The address of an access is
 
-``B + ((c + ls_row) mod N) x S + ls_word + (ls_wadd ? wc : 0)``
+``B + ((c + ls_row) mod N) x S + u``
 
-taken modulo 256. A row count of 0 acts as 1. A read issued by the micro-op
-in issue stage ``S1`` at cycle ``t`` lands in its window lane at the end of cycle ``t + 1``, so the
-micro-op issued at ``t + 2`` is the first to see it.
+taken modulo 256, where ``u`` is ``ls_word`` plus the count that ``ls_wadd``
+names. An EXEC adds ``wc`` when its ``ls_wadd`` is 1. A line-store entry
+(section 7.12) can also add ``wc`` with wrap, or half of ``wc`` (rounded
+down) with wrap. With wrap, an access whose ``u`` is ``S`` or more goes to
+word ``u - S`` of the next row, as if ``ls_row`` were one larger. ``u`` must
+then stay below ``2S``.
 
 7.3 Windows
 -----------
 
-Each window lane holds two 64-bit words, ``prev`` (columns 0 to 7) and
-``cur`` (columns 8 to 15), and a two-word queue. A read appends its word to
-the lane's queue. An advance of one word sets ``prev <= cur`` and ``cur`` to
-the queue head, and pops it; an advance of two words does that twice. When
-an advance and a landing read meet at one edge, the advance acts first. An
-advance on an empty queue fills ``cur`` with zeros. A read that lands in a
-full queue is lost. Advances act on all six lanes at the end of the cycle in
-which the micro-op is in ``S1``. A ``win_adv`` of 3 acts as 2.
+Each window lane holds two 64-bit words, ``prev`` and ``cur``, and a
+two-word queue. Lanes 0 to 2 form window A and lanes 3 to 5 window B. A read
+appends its word to the queue of lane ``ls_lane``. A write of a pack word
+appends it in the same way when ``ls_lane`` is 0 to 5 (write-through). When
+a read and a write-through word land in one lane at one edge, the read's
+word is queued first. A word that lands in a full queue is lost. The landing
+times are given in section 7.8.
 
-Window A's tap ``w[r][c]`` (``r``, ``c`` from 0 to 2) is pixel
-``win_off + c`` of lane ``r``; window B's tap ``v[r][c]`` is pixel
-``win_off + c`` of lane ``3 + r``. Taps are unsigned 8-bit values.
+An advance of one word sets ``prev <= cur`` and ``cur`` to the queue head,
+and pops it. An advance of two words does that twice. An advance on an empty
+queue fills ``cur`` with zeros. ``win_adv_a`` acts on lanes 0 to 2 and
+``win_adv_b`` on lanes 3 to 5, at the end of the micro-op's ``S1`` cycle.
+When an advance and a landing word meet at one edge, the advance acts first.
+
+Each window holds 8-bit or 4-bit elements, as set in the window register.
+In an 8-bit window, window A's tap ``w[r][c]`` (``r``, ``c`` from 0 to 2) is
+byte ``(win_pos mod 8) + c`` of the 16 bytes ``{cur, prev}`` of lane ``r``,
+byte 0 being bits 7:0 of ``prev``. In a 4-bit window it is nibble
+``win_pos + c`` of the 32 nibbles, nibble 0 being bits 3:0 of ``prev``.
+Window B's tap ``v[r][c]`` is taken in the same way from lane ``3 + r``. A
+tap is its element zero-extended to 8 bits, as the sorter and the packed
+operands also see it.
+
+The window register is tile state register 6 (section 7.7). Its fields are
+listed in the following table. A SETR of it also clears the element
+counters of both pack destinations at the end of its ``S1`` cycle, so an
+element of an earlier micro-op that is still in the pipeline enters after
+the clear.
+
+====== ==========================================================================
+Bits   Field
+====== ==========================================================================
+0      Window A holds 4-bit elements (else 8-bit)
+1      Window A split: an 8-bit element's low nibble unsigned and high nibble
+       signed, for the window sums of packed-operand modes 6 and 7
+4      Window B holds 4-bit elements
+5      Window B split
+====== ==========================================================================
 
 7.4 Operands
 ------------
 
-The operand crossbar selects each operand with a 6-bit code.
+The operand crossbar selects each of seven operands (``a_sel``, ``b_sel[0]``
+to ``b_sel[3]``, ``mul_a_sel`` and ``mul_b_sel``) with a 6-bit code. The
+codes are listed in the following table.
 
 ========= ================================================================
 Code      Operand (32 bits)
@@ -521,102 +571,227 @@ Code      Operand (32 bits)
 16-24     Window A taps ``w00, w01, w02, w10, w11, w12, w20, w21, w22``
 25-33     Window B taps ``v00`` to ``v22`` in the same order
 34        ``IMM``
-35        ``LINK``: head of receive FIFO ``rx_dir`` (0 when empty)
+35        ``LINK0`` (section 7.9)
 36-39     Packed operands ``PK0`` to ``PK3`` (section 7.5)
 40        Zero
-41-63     Zero
+41        ``LINK1``
+42-63     Zero
 ========= ================================================================
 
-Register reads see writes made by micro-ops issued at least 6 cycles
-earlier. ``r14`` and ``r15`` are loaded from ``THRESH0`` and ``THRESH1`` at
+A tap is zero-extended to 32 bits. ``IMM`` is sign-extended to 32 bits for
+an ALU in one-lane mode and for the multiplier, and zero-extended from 16
+bits otherwise. The lane mode is that of the ALU that takes the operand,
+ALU 0 for ``a_sel`` and ``b_sel[0]`` and ALU ``k`` for ``b_sel[k]``.
+``r14`` and ``r15`` are loaded from ``THRESH0`` and ``THRESH1`` at
 START.
 
-A micro-op reads ``LINK`` when its context selects code 35 for ``a_sel`` or
-any ``b_sel``, or for ``mul_a_sel`` or ``mul_b_sel`` with the multiplier on
-(mode 1 or 2). A ``b_sel[2]`` or ``b_sel[3]`` replaced through word 3 does
-not count. The ALU op and ``cv`` do not matter.
+A micro-op reads ``LINK0`` when a used operand selects code 35, and
+``LINK1`` when a used operand selects code 41. A packed operand in mode 7
+reads ``LINK0`` whether or not it is selected. A pop counts as a read, and
+neither ``cv`` nor the ALU operations matter. The used operands are the
+following:
+
+- ``a_sel`` and ``b_sel[0]`` to ``b_sel[2]``
+- ``b_sel[3]``, unless ALU 3's B comes from the product or the sorter
+- ``mul_a_sel`` and ``mul_b_sel`` in multiplier mode 1, unless taken from
+  ALU 0
+- ``mul_a_sel`` and ``mul_b_sel`` in multiplier mode 2, when an enabled lane
+  selects a byte of it
 
 7.5 Packed operands
 -------------------
 
-Each context defines four packed operands. ``PKn`` has two 16-bit lanes;
-each lane is ``tap_p + tap_q`` or ``tap_p - tap_q`` as signed 16 bits, with
-taps coded 0 to 8 for window A, 9 to 17 for window B, and 18 for zero.
+Each context defines four packed operands, ``PK0`` to ``PK3``, of two 16-bit
+lanes each, low lane in bits 15:0. A packed operand word with bits 31:29
+zero is a pair of tap lanes, low lane in bits 10:0 and high lane in bits
+26:16. Each lane is ``tap p + tap q``, or ``tap p - tap q`` when its bit 10
+is set, with ``p`` in its bits 4:0 and ``q`` in its bits 9:5. Taps are coded
+0 to 8 for window A, 9 to 17 for window B (in the order of section 7.4) and
+18 to 31 for zero.
+
+Any other value of bits 31:29 is a mode that names a window kernel of the
+window given by bit 28 (0 A, 1 B), shifted in each lane by the amount in
+bits 26:24, left when bit 27 is 0 and right (arithmetic) when it is 1. The
+modes are listed in the following table. Here ``gx = (w02 + 2 w12 + w22) -
+(w00 + 2 w10 + w20)`` and ``gy = (w20 + 2 w21 + w22) - (w00 + 2 w01 +
+w02)`` are taken on the window's whole taps, ``d`` is 1 when ``gx`` and
+``gy`` have opposite signs (zero counting as positive), ``Slo`` is the sum
+of the nine taps (of their low nibbles in a split window), ``Shi`` the sum
+of the nine signed high nibbles in a split window (else 0), and ``L`` is
+bits 7:0 of ``LINK0``.
+
+====== =============================== ==========================================
+Mode   Low lane, high lane             Use
+====== =============================== ==========================================
+1      ``gx``, ``gy``                  Harris gradients
+2      ``|gx|``, ``|gy|``              Canny sector test
+3      ``|gy|``, ``|gx|``              Canny sector test
+4      ``|gx| + |gy|``, 0              Canny magnitude
+5      ``d``, 0                        Canny diagonal
+6      ``Slo``, ``Shi``                Harris window sums
+7      ``Slo + L``, ``Slo - L``        Harris ``T`` and ``D``
+====== =============================== ==========================================
+
+Lanes are 16-bit two's complement and wrap.
 
 7.6 Context configuration
 -------------------------
 
-There are four contexts of eight 32-bit words, configuration indices 0 to
-31 (context ``k`` at ``8k`` to ``8k + 7``).
+There are four contexts of eleven 32-bit words, context ``k`` at
+configuration indices ``11k`` to ``11k + 10``. Their fields are listed in
+the following table, and bits not listed are ignored. A source code (3 bits)
+names 0 the post result, 1 ALU 1, 2 ALU 2, 3 ALU 3, 4 the product and 5 the
+sorter result, and 6 and 7 give zero. A direction is coded 0 n, 1 ne, 2 e,
+3 se, 4 s, 5 sw, 6 w, 7 nw.
 
-====== ========== ====================================================================
+====== ========== ======================================================================
 Word   Bits       Field
-====== ========== ====================================================================
-0      5:0        ``a_sel``: operand A of ALU 0
-0      11:6       ``b_sel[0]``: operand B of ALU 0
-0      17:12      ``b_sel[1]``
-0      23:18      ``b_sel[2]``
-0      29:24      ``b_sel[3]``
-1      6:0        ALU 0: op (bits 3:0), shift (bits 6:4)
-1      13:7       ALU 1
-1      20:14      ALU 2
-1      27:21      ALU 3
-1      29:28      Lane mode: 0 one 32-bit lane, 1 two 16-bit lanes, 2 four 8-bit
-                  lanes (3 acts as 0)
-2      5:0        ``mul_a_sel``
-2      11:6       ``mul_b_sel``
-2      13:12      Multiplier mode: 0 off, 1 16x16 signed (32-bit product), 2 four
-                  8x8 lanes (3 acts as 0)
-2      14         Lanes signed (mode 2)
-2      18:15      Lane product shift right (mode 2), then saturate to 8 bits
-                  (signed or unsigned as bit 14)
-2      20:19      Sorter mode: 0 off, 1 median of window A, 2 median of window B,
-                  3 non-maximum suppression of window A
-3      1:0        Post source: 0 ALU 3, 1 multiplier, 2 sorter, 3 ALU 1
-3      5:2        Post shift right, arithmetic, rounding half up
-3      7:6        Post saturate: 0 none, 1 unsigned 8-bit, 2 signed 8-bit, 3
-                  unsigned 16-bit
-3      8          ALU 2 B from the multiplier product (replaces ``b_sel[2]``)
-3      9          ALU 3 B from the sorter result (replaces ``b_sel[3]``)
-4-7               PK0 to PK3 (section 7.5), one word each: low lane in bits
-                  15:0, high lane in bits 31:16, each lane as tap p (bits 4:0),
-                  tap q (bits 9:5), subtract (bit 10)
-====== ========== ====================================================================
+====== ========== ======================================================================
+0      29:0       ``a_sel``, ``b_sel[0]`` to ``b_sel[3]``, 6 bits each from bit 0
+1      27:0       ALU 0 to ALU 3, 7 bits each from bit 0: op (bits 3:0), shift (6:4)
+1      28, 29, 30 ALU 3 A from the product, ALU 3 B from the product, ALU 3 B from
+                  the sorter (bit 29 wins over bit 30)
+2      7:0        Lane mode of ALU 0 to ALU 3, 2 bits each: 0 one 32-bit lane, 1 two
+                  16-bit lanes, 2 four 8-bit lanes (3 acts as 0)
+2      13:8       ``mul_a_sel``
+2      19:14      ``mul_b_sel``
+2      21:20      Multiplier mode: 0 off, 1 16x16 signed, 2 four lanes (3 acts as 0)
+2      22         Lanes signed (mode 2)
+2      23, 24     16x16 operand A, operand B from ALU 0 instead of the crossbar
+2      27:25      Sorter mode (section 7.10)
+2      30:28      ``LINK0`` direction
+3      11:0       Operand A byte select of lanes 0 to 3, 3 bits each: 0 to 3 a byte
+                  of ALU 0's result, 4 to 7 byte 0 to 3 of the ``mul_a_sel`` operand
+3      23:12      Operand B byte selects, 4 to 7 naming the ``mul_b_sel`` operand
+3      27:24      Lane enables
+3      31:28      Lane negations
+4      15:0       Lane shift right of lanes 0 to 3, 4 bits each
+4      18:16      Post source: 0 ALU 1, 1 ALU 2, 2 ALU 3, 3 product, 4 sorter
+4      22:19      Post shift right, arithmetic, rounding half up
+4      25:23      Post saturation: 0 none, 1 unsigned 8-bit, 2 signed 8-bit,
+                  3 unsigned 16-bit, 4 unsigned 4-bit (5 to 7 act as 0)
+4      28:26      ``LINK1`` direction
+4      31:29      Send 0 direction
+5      2:0        Result push source
+5      5:3        Register write source
+5      8:6        Send 0 source
+5      11:9       Send 1 source
+5      14:12      Send 1 direction
+5      17:15      Pack 0 source
+5      20:18      Pack 1 source
+5      28:21      Lane saturation of lanes 0 to 3, 2 bits each: 0 8-bit, 1 unsigned
+                  4-bit, 2 signed 4-bit (3 acts as 0)
+6      7:0        Pack 0 field: nibble offset X (2:0), nibble offset Y (5:3), element
+                  (7:6): 0 an 8-bit field at X, 1 a 4-bit field at X, 2 two 4-bit
+                  fields, X in the low and Y in the high nibble (3 acts as 0)
+6      23:16      Pack 1 field, as pack 0
+7-10              ``PK0`` to ``PK3`` (section 7.5)
+====== ========== ======================================================================
+
+Post sources 5 to 7 give 0, and so does a sorter or multiplier that is off.
 
 7.7 Tile state registers
 ------------------------
 
-A SETR micro-op with bit 52 set writes a tile state register selected by
-bits 51:48 instead of the register file.
+A SETR micro-op with bit 52 set writes the tile state register selected by
+bits 51:48 instead of the register file. The registers are listed in the
+following table. Every one resets to 0.
 
 ====== ==================================================================
 Index  Register
 ====== ==================================================================
-0-3    Address generator 0 to 3: base (7:0), stride (15:8), rows (18:16);
-       the current row returns to 0
-4      ``WCNT_START`` (5:0); the word counter is set to it
-5      ``LINK_MASK`` (7:0, reset 0). While bit ``d`` is set, an empty read
-       of receive link ``d`` sets no error flag
+0-3    Address generator 0 to 3: base (7:0), stride (15:8), rows (18:16).
+       The current row returns to 0
+4      ``WCNT_START`` (5:0). The word counter is set to it
+5      ``LINK_MASK`` (7:0). While bit ``d`` is set, an empty read of
+       receive FIFO ``d`` and a word refused by transmit path ``d`` do
+       not set the link error flag
+6      Window register (section 7.3)
+7      Table mode (bit 0, section 7.12)
+8-15   Not used
 ====== ==================================================================
+
+A SETR of an address generator, of ``WCNT_START``, of ``LINK_MASK`` or of
+the window register acts from the next micro-op. The micro-op right after a
+SETR of register 7 still runs in the old mode.
 
 7.8 Pipeline
 ------------
 
-An EXEC micro-op in issue stage ``S1`` reads its operands, issues its
-line-store access and pops its receive FIFO. ALU ``k`` works in stage
-``S2 + k``; the multiplier in ``S2`` and ``S3``; the sorter in ``S2`` to
-``S4``. The post stage ``S6`` shifts and saturates and writes the register
-file at the end of ``S6``. The result push, the link send and the pack
-shift act one cycle later. A line-store write issued 7 or more cycles after
-a micro-op with ``pack_en`` writes that micro-op's byte, and a word it sends
-can be read by the neighbour's micro-op issued 8 or more cycles after it,
-when no older word waits for that link. A micro-op's actions all refer to its own operands; there is
-no interlock between micro-ops except the link waits below. When a SETR and
-an ``S6`` write-back write the same register in one cycle, the write-back
-wins.
+An EXEC in ``S1`` in cycle ``t`` reads its operands and taps, issues its
+line-store access and pops its receive FIFOs. ALU ``k`` works in stage
+``S2 + k``, the multiplier in ``S2`` to ``S4`` and the sorter in ``S1`` to
+``S4``. The post stage works in ``S6``, and every destination takes its
+source at the end of ``S6``. The latency of each path is listed in the
+following table.
 
-ALU operations (bits 3:0 of each ALU's field), applied in each lane; ``B'``
-is ``B << shift``:
+=================================== ===========================================
+Path                                Latency
+=================================== ===========================================
+ALU 0 result to the multiplier      same micro-op
+Product and sorter result to ALU 3  same micro-op
+Register write                      end of ``t + 5``, read by micro-ops issued
+                                    at ``t + 6`` or later
+Line-store read                     lands in its lane at the end of ``t + 1``
+Pack word write-through             lands in its lane at the end of ``t``
+Pack element                        in the assembly register at the end of
+                                    ``t + 6``, its word writable from ``t + 7``
+Link send                           in the neighbour's FIFO at the end of
+                                    ``t + 7``, read by its micro-ops issued at
+                                    ``t + 8`` or later, when no older word
+                                    waits for that link
+Result push                         in the result FIFO at the end of ``t + 6``
+=================================== ===========================================
+
+A micro-op's actions all refer to its own operands. There is no interlock
+between micro-ops except the link waits of section 7.9.
+
+7.9 Links
+---------
+
+The link operands and transmit paths are listed in the following table.
+
+=================== ===========================================================
+Item                Rule
+=================== ===========================================================
+``LINK0``           Head of the receive FIFO of the context's ``LINK0``
+                    direction (0 when empty), read in ``S1``, popped by
+                    ``rx_pop0``
+``LINK1``           As ``LINK0``, with its own direction and ``rx_pop1``.
+                    When ``rx_pop0`` and ``rx_pop1`` name one direction, one
+                    word is popped
+Transmit depth      6 words on n and s, 1 word (the transmit register) on e, w
+                    and the diagonals. Only the 1-word transmit register takes
+                    a word at the edge at which its word leaves. A full 6-word
+                    path refuses it
+Loop-mode wait      A loop micro-op that reads an empty FIFO waits in ``S1``
+                    until a word arrives. A loop micro-op that sends to
+                    direction ``d`` waits in ``S1`` while the words held for
+                    ``d`` and the sends to ``d`` issued in the previous 6
+                    cycles reach the depth of ``d``. The words held are
+                    counted at the start of the cycle, including a word that
+                    leaves at its end. Later stages go on
+Broadcast mode      Nothing waits, so that all tiles stay in lockstep. An empty
+                    read returns 0 and a word refused by a full transmit path
+                    is lost, each setting the link error flag unless
+                    ``LINK_MASK`` covers the direction
+=================== ===========================================================
+
+Two sends to one direction in one micro-op lose send 1's word and set the
+link error flag in either mode.
+
+A tile cannot see that a receive link is tied off. A program that reads a
+link in broadcast mode therefore writes ``LINK_MASK`` (section 7.7) in the
+edge tiles, selected with MASK, with a bit set for each tied-off direction.
+
+7.10 ALU, multiplier, sorter and post stage
+-------------------------------------------
+
+ALU 0 takes A from ``a_sel``, ALU ``k`` (1 to 3) takes A from ALU ``k - 1``,
+and ALU ``k`` takes B from ``b_sel[k]``. ALU 3 can instead take A from the
+product and B from the product or the sorter result (context word 1). The
+operations (bits 3:0 of each ALU's field) are listed in the following table,
+where ``B'`` is ``B`` shifted left by the ALU's shift.
 
 ==== ========= ========================================
 Op   Name      Result
@@ -636,59 +811,146 @@ Op   Name      Result
 12   ABS       absolute value of A
 13   GT        1 if A > B' (signed) else 0
 14   PASSB     B'
-15   HADD      sum of A's lanes (signed) + B', as one 32-bit lane
+15   HADD      sum of A's lanes (signed) + B', as one 32-bit value
 ==== ========= ========================================
 
-7.9 Link waits
---------------
+Lanes are two's complement and wrap, and the shifts and every operation but
+HADD act in each lane. ``ABSDIFF`` takes the difference before it wraps, so
+that 100 and -100 in 8-bit lanes give 200 (0xC8). For HADD in two or four
+lanes, B is shifted in each lane and the sum is one 32-bit value.
 
-In loop mode a micro-op that reads ``LINK`` from an empty FIFO waits in
-``S1`` until a word arrives, and a micro-op with ``tx_en`` waits in ``S1``
-while its transmit queue could overflow. Later stages go on. In broadcast
-mode nothing waits, so that all tiles stay in lockstep: an empty read returns
-0 and a word refused by a full transmit queue is lost; each sets the tile's
-link error flag. A micro-op with ``rx_pop`` counts as a ``LINK`` read.
+The multiplier takes its factors in ``S2`` and delivers the product at the
+end of ``S4``. Its modes are listed in the following table.
 
-Each transmit direction holds 8 words, the transmit register included. A
-micro-op with ``tx_en`` waits while the words held for its direction and the
-``tx_en`` micro-ops to that direction issued in the previous 6 cycles number
-8 or more, so that a stream of one word a cycle never waits.
+====== ========================================================================
+Mode   Product
+====== ========================================================================
+0      Off
+1      Signed product of the low 16 bits of each operand, 32 bits. Each operand
+       is the crossbar operand or ALU 0's result (context word 2, bits 23, 24)
+2      Four lanes, lane ``i`` in bits ``8i+7:8i``. Lane ``i`` multiplies the
+       bytes named by its two byte selects, signed or unsigned (bit 22), shifts
+       the 16-bit product right (arithmetic) by its lane shift, negates it when
+       its negation is set and saturates it to its lane width: 8 bits (signed
+       or unsigned as bit 22), unsigned 4 bits (0 to 15) or signed 4 bits (-8
+       to 7). An unsigned lane product is shifted as a non-negative 16-bit
+       number. A 4-bit result is extended to the byte (zero or sign). A lane
+       that is off gives 0
+====== ========================================================================
 
-A tile cannot see that a receive link is tied off. A program that reads
-``LINK`` in broadcast mode therefore writes ``LINK_MASK`` (section 7.7) in the
-edge tiles, selected with MASK, with a bit set for each tied-off direction.
+The sorter takes its window in ``S1`` and delivers an 8-bit result at the
+end of ``S4``. Its modes are listed in the following table. Taps are compared
+unsigned. The double threshold gives a kept value 255 at or above bits 7:0
+of ``r15`` (``THRESH1``), 128 at or above bits 7:0 of ``r14``
+(``THRESH0``), else 0, and a suppressed centre 0. The thresholds are read in
+``S1``.
 
-7.10 Lanes, multiplier and sorter
----------------------------------
+====== ========================================================================
+Mode   Result
+====== ========================================================================
+0      Off
+1      Median of the nine taps of window A
+2      Median of the nine taps of window B
+3      Suppression of window A. Each tap holds a 6-bit magnitude (bits 7:2)
+       and a direction (bits 1:0). The centre's direction names the
+       neighbours: 0 ``w10`` and ``w12``, 1 ``w02`` and ``w20``, 2 ``w01``
+       and ``w21``, 3 ``w00`` and ``w22``. The result is the centre's
+       magnitude (0 to 63) when it is greater than the first neighbour's
+       magnitude and not less than the second's, else 0
+4      Suppression of window A on a 5-bit magnitude (bits 7:3) and three flags
+       ``h`` (bit 2), ``v`` (bit 1) and ``d`` (bit 0), then the double
+       threshold of the magnitude. The centre is kept when its magnitude is
+       greater than the first neighbour's and not less than the second's:
+       ``w10`` and ``w12`` when ``h`` is set, else ``w01`` and ``w21`` when
+       ``v`` is set, else ``w02`` and ``w20`` when ``d`` is set, else
+       ``w00`` and ``w22``
+5      Local maximum of window A: the centre is kept when no tap is greater,
+       then the double threshold of the centre
+6-7    As 0
+====== ========================================================================
 
-Lanes are two's-complement and wrap. In two- and four-lane modes a window
-tap or ``IMM`` operand is zero-extended (``IMM`` from its 16 bits), so in
-two-lane mode it sits in the low lane with the high lane zero; the shift and
-the operation act in each lane. ``ABSDIFF`` takes the difference before it
-wraps, so that 100 and -100 in 8-bit lanes give 200 (0xC8). ``HADD`` and
-``GT`` produce one 32-bit value and a per-lane flag respectively.
+The post stage takes its source, shifts it right with rounding
+(``(x + 2^(s-1)) >> s``, arithmetic, for a shift ``s`` above 0, without
+overflow) and saturates it. A signed 8-bit result is sign-extended to 32
+bits.
 
-The multiplier takes ``mul_a_sel`` and ``mul_b_sel`` in ``S1``. In mode 1 it
-multiplies the signed low 16 bits of each operand into a 32-bit product. In
-mode 2 it multiplies byte ``i`` of A by byte ``i`` of B (signed or unsigned),
-shifts each 16-bit product right (arithmetic, truncating) and saturates it to
-8 bits, giving four bytes. The product is ready for ALU 2 of the same
-micro-op and for the post stage.
+7.11 Destinations
+-----------------
 
-The sorter takes the window in ``S1``. In median mode it sorts each row of
-three taps, then takes the median of the column minimum of the row maxima,
-the median of the row medians and the column maximum of the row minima (the
-reference paper's optimized median filter, Fig. 7). In suppression mode
-each tap of window A holds a 6-bit magnitude in bits 7:2 and a direction in
-bits 1:0 (0 compares ``w10`` and ``w12``, 1 compares ``w02`` and ``w20``, 2
-compares ``w01`` and ``w21``, 3 compares ``w00`` and ``w22``). The result is
-the centre's magnitude (0 to 63) when it is greater than the first
-neighbour's magnitude and not less than the second's, else 0. The result
-is ready for ALU 3 of the same micro-op and for the post stage.
+The destinations are listed in the following table. Each takes the source
+named in its context field.
 
-The post stage takes the selected value, shifts it right with rounding
-(``(x + 2^(s-1)) >> s`` for a shift ``s`` above 0, without overflow) and
-saturates it. A signed 8-bit result is sign-extended to 32 bits.
+================ ============ ========================================== ===============
+Destination      Enable       Value                                      Acts
+================ ============ ========================================== ===============
+Register write   ``wb_en``    32 bits of its source into ``wb_reg``      end of ``S6``
+Result push      ``res_push`` Low 16 bits of its source                  end of ``S7``
+Send 0, send 1   ``send0``,   32 bits of its source on its direction     end of ``S7``
+                 ``send1``
+Pack 0, pack 1   ``pack0``,   One element from its field of its source   end of ``S7``
+                 ``pack1``
+================ ============ ========================================== ===============
+
+Each pack destination has a 64-bit assembly register, an element counter
+and a pack word register. An element enters at the top of the assembly
+register (bits 63:56 for 8-bit, 63:60 for 4-bit elements) and the register
+shifts right, so after a word of elements the first is at bit 0. The counter
+counts nibbles, so a word is complete after 16 nibbles whatever mix of
+element sizes filled it. At the edge at which the counter completes a word,
+the word is copied into the pack word register and the counter restarts. A
+write with ``ls_op`` 3 (pack 0) or 2 (pack 1) stores the pack word. Issued 7
+to 14 cycles after the micro-op of a word's last element (7 to 22 for 4-bit
+elements), it stores that word.
+
+7.12 Slot tables
+----------------
+
+Each tile holds two slot tables, a line-store table and an enable table,
+written by CFG. Tile state register 7 selects table mode with its bit 0.
+In direct mode the tile takes every field from the EXEC. In table mode it
+takes its line-store access and both window advances from entry ``ls_code``
+of its line-store table, and its link pops and destination enables, except
+``wb_en``, from entry ``en_code`` of its enable table. Micro-ops from the
+loop buffer index the tables in the same way. The tables are listed in the
+following table.
+
+=========== ======= ====== ================= =====================================
+Table       Entries Bits   CFG indices       Fields of an entry
+=========== ======= ====== ================= =====================================
+Line-store  16      22     44 to 59, one     ``ls_op``, ``ls_lane``, ``ls_ag``,
+                           entry a word      ``ls_row``, ``ls_word``, ``ls_wadd``,
+                                             ``win_adv_a``, ``win_adv_b``
+Enable      16      7      60 to 63, four    ``rx_pop0``, ``rx_pop1``, ``send0``,
+                           entries a word    ``send1``, ``res_push``, ``pack0``,
+                                             ``pack1``
+=========== ======= ====== ================= =====================================
+
+The layout of a line-store entry is given in the following table. Each
+field acts as the EXEC field of the same name, except ``ls_wadd``.
+
+====== ============= =============================================================
+Bits   Field         Meaning
+====== ============= =============================================================
+1:0    ``ls_op``     0 free slot, 1 read, 2 write pack word 1, 3 write pack word 0
+4:2    ``ls_lane``   Window lane 0 to 5, 6 and 7 naming no lane
+6:5    ``ls_ag``     Address generator 0 to 3
+9:7    ``ls_row``    Row offset
+15:10  ``ls_word``   Word offset
+17:16  ``ls_wadd``   0 no count, 1 the word counter added, 2 the word counter added
+                     with wrap, 3 half the word counter (rounded down) added with
+                     wrap (section 7.2)
+19:18  ``win_adv_a`` Advance of window A
+21:20  ``win_adv_b`` Advance of window B
+31:22  reserved      0
+====== ============= =============================================================
+
+Enable entry ``k`` is byte ``k mod 4`` of CFG word ``60 + k/4`` (rounded
+down). Its bits 0 to 6 are ``rx_pop0``, ``rx_pop1``, ``send0``, ``send1``,
+``res_push``, ``pack0`` and ``pack1``, and bit 7 is reserved.
+
+A CFG writes a table entry at the end of its ``S1`` cycle, in which the next
+micro-op reads its entries, so the micro-op right after a CFG still sees the
+old entry.
 
 8. Sequencer
 ============

@@ -150,12 +150,9 @@ write, result push, two link sends, two pack destinations) takes its own
 source. The two tiles of a pair receive the same broadcast micro-op but need
 different line-store accesses, advances, pops and enables in the same cycle,
 so in table mode each tile takes these from its own slot tables, indexed by
-two codes of the micro-op (section 2.8). The tables of this section replace
-the micro-op and context formats of the Gondar-VPA interface specification,
-sections 7.1 and 7.4 to 7.10, for the revised PE. Kinds, CFG, SETR, LBRUN,
-the loop buffer, the address generators and the result port are unchanged,
-except that the CFG index field takes bits 53:48, SETR gains tile state
-register 7 and an address can wrap at its row (section 2.8).
+two codes of the micro-op (section 2.8). The micro-op and context formats
+and the rules by which the PE acts on them are given in the Gondar-VPA
+interface specification, section 7.
 
 The pipeline is listed in the following table. A micro-op is in ``S1`` in
 cycle ``t``, two cycles after it is presented on the ``uop`` ports.
@@ -191,270 +188,46 @@ already registered there, so that only ALU 3's result is chosen in S6. A
 pack destination registers its whole source at the end of S6 and cuts its
 element out in S7.
 
-The fields of an EXEC micro-op are listed in the following table.
-
-========= ============ ===============================================================
-Bits      Field        Meaning
-========= ============ ===============================================================
-63:60     kind         0x1
-59:58     ctx          Context 0 to 3
-57        cv           Compute valid: the context runs and its results are written
-56:55     ls_op        0 free slot, 1 read into lane ``ls_lane``, 2 write pack word 1,
-                       3 write pack word 0. A write also appends the word to lane
-                       ``ls_lane`` when it is 0 to 5 (write-through)
-54:52     ls_lane      Window lane 0 to 5 (lanes 0 to 2 form window A, 3 to 5
-                       window B), 6 and 7 naming no lane
-51:50     ls_ag        Address generator 0 to 3
-49:47     ls_row       Row offset added to the generator's current row
-46:41     ls_word      Word offset
-40        ls_wadd      Add the word counter to the word offset
-39:38     win_adv_a    Advance of window A after this cycle: 0 none, 1 one word,
-                       2 two words (3 acts as 2)
-37:36     win_adv_b    Advance of window B
-35:32     win_pos      Element position 0 to 15 (8-bit windows use bits 34:32)
-31        rx_pop0      Pop the receive FIFO of ``LINK0`` after reading it
-30        rx_pop1      Pop the receive FIFO of ``LINK1``
-29        send0        Send 0 acts
-28        send1        Send 1 acts
-27        wcnt_inc     Word counter plus one after this cycle
-26        row_end      Every generator's current row plus one and word counter
-                       back to ``WCNT_START``
-25        res_push     Result push acts
-24        wb_en        Register write acts
-23:20     wb_reg       Register written
-19        pack0        Pack destination 0 shifts in one element
-18        pack1        Pack destination 1 shifts in one element
-17        seq_wait     Sequencer only: wait for a row before issuing
-16        lsw_slot     Top write slot: a write lane may send a word with this
-                       micro-op. The tile ignores it
-15:0      imm          Immediate, sign-extended to 32 bits in a one-lane ALU and
-                       zero-extended from 16 bits otherwise
-========= ============ ===============================================================
-
-In table mode (section 2.8) bits 56:53 hold ``ls_code`` and bits 52:49
-``en_code``, and the fields that the slot tables replace (bits 48:36, 31:28,
-25 and 19:18) are ignored. A program sets ``lsw_slot`` only in micro-ops
-that leave the line-store port free in every tile fed by the splitter,
-because the top cannot see the tiles' slot tables.
-
-There are four contexts of eleven 32-bit words, context ``k`` at
-configuration indices ``11k`` to ``11k + 10``. Their fields are listed in the
-following table. A source code (3 bits) names 0 the post result, 1 ALU 1,
-2 ALU 2, 3 ALU 3, 4 the product and 5 the sorter result, and 6 and 7 give
-zero. A direction is coded 0 n, 1 ne, 2 e, 3 se, 4 s, 5 sw, 6 w, 7 nw.
-
-====== ========== ======================================================================
-Word   Bits       Field
-====== ========== ======================================================================
-0      29:0       ``a_sel``, ``b_sel[0]`` to ``b_sel[3]``, 6 bits each from bit 0
-1      27:0       ALU 0 to ALU 3, 7 bits each from bit 0: op (bits 3:0), shift (6:4)
-1      28, 29, 30 ALU 3 A from the product, ALU 3 B from the product, ALU 3 B from
-                  the sorter
-2      7:0        Lane mode of ALU 0 to ALU 3, 2 bits each: 0 one 32-bit lane, 1 two
-                  16-bit lanes, 2 four 8-bit lanes (3 acts as 0)
-2      13:8       ``mul_a_sel``
-2      19:14      ``mul_b_sel``
-2      21:20      Multiplier mode: 0 off, 1 16x16 signed, 2 four lanes (3 acts as 0)
-2      22         Lanes signed (mode 2)
-2      23, 24     16x16 operand A, operand B from ALU 0 instead of the crossbar
-2      27:25      Sorter mode (section 2.5)
-2      30:28      ``LINK0`` direction
-3      11:0       Operand A byte select of lanes 0 to 3, 3 bits each: 0 to 3 a byte
-                  of ALU 0's result, 4 to 7 a byte of the ``mul_a_sel`` operand
-3      23:12      Operand B byte selects, 4 to 7 naming the ``mul_b_sel`` operand
-3      27:24      Lane enables (a lane that is off gives 0)
-3      31:28      Lane negations
-4      15:0       Lane shift right of lanes 0 to 3, 4 bits each
-4      18:16      Post source: 0 ALU 1, 1 ALU 2, 2 ALU 3, 3 product, 4 sorter
-4      22:19      Post shift right, arithmetic, rounding half up
-4      25:23      Post saturation: 0 none, 1 unsigned 8-bit, 2 signed 8-bit,
-                  3 unsigned 16-bit, 4 unsigned 4-bit
-4      28:26      ``LINK1`` direction
-4      31:29      Send 0 direction
-5      2:0        Result push source
-5      5:3        Register write source
-5      8:6        Send 0 source
-5      11:9       Send 1 source
-5      14:12      Send 1 direction, which must differ from send 0's
-5      17:15      Pack 0 source
-5      20:18      Pack 1 source
-5      28:21      Lane saturation of lanes 0 to 3, 2 bits each: 0 8-bit, 1 unsigned
-                  4-bit, 2 signed 4-bit (3 acts as 0)
-6      7:0        Pack 0 field: nibble offset X (2:0), nibble offset Y (5:3), element
-                  (7:6): 0 an 8-bit field at X, 1 a 4-bit field at X, 2 two 4-bit
-                  fields, X in the low and Y in the high nibble (3 acts as 0)
-6      23:16      Pack 1 field, as pack 0
-7-10              ``PK0`` to ``PK3`` (section 2.4)
-====== ========== ======================================================================
-
 2.4 Operands
 ------------
 
-The crossbar codes are those of the first PE, with one added: 0 to 15
-``r0`` to ``r15``, 16 to 24 window A taps, 25 to 33 window B taps, 34
-``IMM``, 35 ``LINK0``, 36 to 39 ``PK0`` to ``PK3``, 40 zero, 41 ``LINK1``,
-42 to 63 zero. A tap is its window element zero-extended. A tap or ``IMM``
-operand is extended by the lane mode of the ALU that takes it, and the
-multiplier's operands by the one-lane rule.
-
-Each window is set by the window register, tile state register 6 (written
-by SETR with bit 52), whose fields are listed in the following table.
-Writing it also clears the element counters of both pack destinations, at
-the end of the SETR's S1 cycle, so an element of an earlier micro-op that
-is still in the pipeline enters after the clear.
-
-====== ==========================================================================
-Bits   Field
-====== ==========================================================================
-0      Window A holds 4-bit elements (else 8-bit)
-1      Window A split: an 8-bit element's low nibble unsigned and high nibble
-       signed, for the window sums of modes 6 and 7
-4      Window B holds 4-bit elements
-5      Window B split
-====== ==========================================================================
-
-In an 8-bit window, tap ``(r, c)`` is byte ``(win_pos mod 8) + c`` of the
-lane's 16 bytes ``{cur, prev}``, as in the first PE. In a 4-bit window it is
-nibble ``win_pos + c`` of its 32 nibbles, nibble 0 being bits 3:0 of
-``prev``. The sorter and the tap codes see elements zero-extended to 8
-bits.
-
-A packed operand word with bits 31:29 zero is a pair of tap lanes, encoded
-as in the first PE (low lane in bits 10:0, high lane in bits 26:16, each tap
-``p`` ± tap ``q``). Any other value of bits 31:29 names a window kernel of
-the window given by bit 28 (0 A, 1 B), shifted in each 16-bit lane by the
-amount in bits 26:24, left when bit 27 is 0 and right (arithmetic) when it
-is 1. The kernels are listed in the following table, where ``gx`` and
-``gy`` are the Sobel pair of the window's elements (whole and unsigned),
-``d`` is 1 when ``gx`` and ``gy`` have opposite signs (zero counting as
-positive), ``Slo`` is the sum of the nine elements (of their low nibbles in
-a split window), ``Shi`` the sum of the nine signed high nibbles in a split
-window (else 0), and ``L`` is bits 7:0 of ``LINK0``.
-
-====== =============================== ==========================================
-Mode   Low lane, high lane             Use
-====== =============================== ==========================================
-1      ``gx``, ``gy``                  Harris gradients
-2      ``|gx|``, ``|gy|``              Canny sector test
-3      ``|gy|``, ``|gx|``              Canny sector test
-4      ``|gx| + |gy|``, 0              Canny magnitude
-5      ``d``, 0                        Canny diagonal
-6      ``Slo``, ``Shi``                Harris window sums
-7      ``Slo + L``, ``Slo - L``        Harris ``T`` and ``D``
-====== =============================== ==========================================
-
-Lanes are 16-bit two's complement and wrap. A packed operand in mode 7
-counts as a read of ``LINK0``.
+The crossbar selects its seven operands by an AND-OR from one-hot lines, one
+for each code from 0 to 41, registered with S1. The packed operands are
+formed in S1 from the registered window taps. Each kernel value is one sum
+of the taps, so that none waits for another adder, and ``|gx| + |gy|`` is
+twice one of four tap sums chosen by the signs of ``gx`` and ``gy``. The
+taps are formed in the cycle before S1 from the lanes' next words and the
+next micro-op's position, so that S1 reads them from flops. The operand
+codes, the windows and the kernels are given in the Gondar-VPA interface
+specification, sections 7.3 to 7.5.
 
 2.5 Multiplier, sorter and post stage
 -------------------------------------
 
-The multiplier takes its factors at the end of S2 and delivers its product
-at the end of S4, to ALU 3 of the same micro-op and to the destinations. Its
-modes are listed in the following table.
+The multiplier is built from four 9x9 signed multipliers that serve both
+modes. For the 16x16 product they form the byte cross terms, the low bytes
+extended as unsigned and the high bytes as signed, and S4 sums them in two
+carry-save levels and one adder. In four-lane mode each takes the two bytes
+named by its lane's selects, and a lane that is off selects no byte. With
+the byte selects 4 to 7 in order, one shift in every lane, no negation and
+8-bit saturation, mode 2 is the first PE's four-lane mode.
 
-====== ========================================================================
-Mode   Product
-====== ========================================================================
-1      Signed product of the low 16 bits of each operand, 32 bits. Each operand
-       is the crossbar operand or ALU 0's result (context word 2, bits 23, 24)
-2      Four lanes. Lane ``i`` multiplies the bytes named by its two byte
-       selects, signed or unsigned (bit 22), shifts the 16-bit product right
-       (arithmetic) by its lane shift, negates it when its negation is set and
-       saturates it to its lane width: 8 bits (signed or unsigned as bit 22),
-       unsigned 4 bits (0 to 15) or signed 4 bits (-8 to 7). A 4-bit result is
-       extended to the byte (zero or sign). A lane that is off gives 0
-====== ========================================================================
-
-With the byte selects 4 to 7 in order, one shift in every lane, no
-negation and 8-bit saturation, mode 2 is the first PE's four-lane mode.
-
-The sorter takes its window in S1 and delivers its result at the end of S4.
-Its modes are listed in the following table. The double threshold gives a
-kept value 255 at or above bits 7:0 of ``r15`` (``THRESH1``), 128 at or above
-bits 7:0 of ``r14`` (``THRESH0``), else 0, and a suppressed centre 0.
-
-====== ========================================================================
-Mode   Result
-====== ========================================================================
-0      Off
-1      Median of window A (the reference paper's optimized median filter)
-2      Median of window B
-3      Suppression of window A on a 6-bit magnitude (bits 7:2) and 2-bit
-       direction (bits 1:0), as in the first PE
-4      Suppression of window A on a 5-bit magnitude (bits 7:3) and three flags
-       ``h`` (bit 2), ``v`` (bit 1) and ``d`` (bit 0), then the double
-       threshold. The centre is kept when its magnitude is greater than the
-       first neighbour's and not less than the second's: ``w10`` and ``w12``
-       when ``h`` is set, else ``w01`` and ``w21`` when ``v`` is set, else
-       ``w02`` and ``w20`` when ``d`` is set, else ``w00`` and ``w22``
-5      Local maximum of window A: the centre is kept when no tap is greater,
-       then the double threshold
-====== ========================================================================
-
-The post stage shifts its source right with rounding and saturates it, as
-in the first PE, with unsigned 4-bit saturation added.
+The sorter sorts each row of three taps in S2. In S3 it takes the column
+maximum of the row minima, the median of the row medians and the column
+minimum of the row maxima, and in S4 their median (the reference paper's
+optimized median filter, Fig. 7). The suppression and local-maximum modes
+are decided in S2 and carried to S4. The post stage adds the last bit
+shifted out to the shifted value, which equals adding half before the shift,
+so that only an incrementer follows the shifter. The modes of all three are
+given in the Gondar-VPA interface specification, section 7.10.
 
 2.6 Destinations, windows and links
 -----------------------------------
 
-The destinations are listed in the following table. Each takes the source
-named in its context field, registered at the end of S6.
-
-================ ============ ========================================== ===============
-Destination      Enable       Value                                      Acts
-================ ============ ========================================== ===============
-Register write   ``wb_en``    32 bits of its source into ``wb_reg``      end of S6
-Result push      ``res_push`` Low 16 bits of its source                  end of S7
-Send 0, send 1   ``send0``,   32 bits of its source on its direction     end of S7
-                 ``send1``
-Pack 0, pack 1   ``pack0``,   One element from its field of its source   end of S7
-                 ``pack1``
-================ ============ ========================================== ===============
-
-In table mode the enables of every destination except the register write
-come from the tile's enable entry, as do the link pops (section 2.8).
-
-Each pack destination has a 64-bit assembly register, an element counter
-and a pack word register. An element enters at the top of the assembly
-register (bits 63:56 for 8-bit, 63:60 for 4-bit elements) and the register
-shifts right, so after a word of elements (8 or 16) the first is at bit 0.
-At the edge at which the counter completes a word, the word is copied into
-the pack word register and the counter restarts. A write with ``ls_op`` 3
-(pack 0) or 2 (pack 1) stores the pack word. Issued 7 to 14 cycles after
-the micro-op of a word's last element (7 to 22 for 4-bit elements), it
-stores that word. The write-through word lands in its lane at the end of the
-write's cycle, where a read lands one cycle later. When an advance and a
-landing word meet at one edge, the advance acts first. A plane row must fill
-whole words, so every stage packs an element in each position of its row.
-
-The link operands and transmit paths are listed in the following table.
-
-=================== ===========================================================
-Item                Rule
-=================== ===========================================================
-``LINK0``           Head of the receive FIFO of the context's ``LINK0``
-                    direction (0 when empty), read in S1, popped by ``rx_pop0``
-``LINK1``           As ``LINK0``, with its own direction and ``rx_pop1``
-Reads               A micro-op reads ``LINK0`` when a used operand selects code
-                    35 or a packed operand is in mode 7, and ``LINK1`` when a
-                    used operand selects code 41. A pop counts as a read
-Transmit depth      6 words on n and s, 1 word (the transmit register) on e, w
-                    and the diagonals. The transmit register alone takes a
-                    word at the edge at which its own word leaves, so two
-                    words sent in consecutive cycles pass while the receiver
-                    has room
-Loop-mode wait      A loop micro-op that sends to direction ``d`` waits in S1
-                    while the words held for ``d`` and the sends to ``d``
-                    issued in the previous 6 cycles reach the depth of ``d``.
-                    The words held are counted at the start of the cycle,
-                    including a word that leaves at its end. An empty read
-                    waits as before
-Broadcast mode      Nothing waits. An empty read returns 0 and a word refused by
-                    a full transmit path is lost, each setting the link error
-                    flag unless ``LINK_MASK`` covers the direction. Two sends
-                    to one direction lose send 1's word and set the flag
-=================== ===========================================================
+A plane row must fill whole words, so every stage packs an element in each
+position of its row. The rules of the destinations, windows and links are
+given in the Gondar-VPA interface specification, sections 7.3, 7.9 and
+7.11.
 
 A word issued in cycle ``t`` enters the transmit register at the end of
 ``t + 6`` and leaves at the end of ``t + 7`` at the earliest, and it counts
@@ -473,28 +246,8 @@ the next cycle from the words in flight, the sends issued in this cycle and
 micro-op reads or pops and those that it sends to are registered with it as
 one-hot masks in the cycle before S1.
 
-2.7 Latencies and unchanged behaviour
--------------------------------------
-
-The latency of each path is listed in the following table, for a micro-op in
-S1 in cycle ``t``.
-
-=================================== ===========================================
-Path                                Latency
-=================================== ===========================================
-ALU 0 result to the multiplier      same micro-op (S2 to S3)
-Product and sorter result to ALU 3  same micro-op (S4 to S5)
-Register write                      end of ``t + 5``, read by micro-ops issued
-                                    at ``t + 6`` or later
-Line-store read                     lands in its lane at the end of ``t + 1``
-Pack word write-through             lands in its lane at the end of ``t``
-Pack element                        in the assembly register at the end of
-                                    ``t + 6``, its word writable from ``t + 7``
-Link send                           in the neighbour's FIFO at the end of
-                                    ``t + 7``, read by its micro-ops issued at
-                                    ``t + 8`` or later
-Result push                         in the result FIFO at the end of ``t + 6``
-=================================== ===========================================
+2.7 Forwarding and the filter programs
+--------------------------------------
 
 The only forwarding is inside a micro-op: ALU 0 to the multiplier, and the
 product and the sorter result to ALU 3. No value passes from one micro-op to
@@ -510,70 +263,23 @@ stage and the same line-store, window and loop fields as in the first PE.
 They run in direct mode and set ``lsw_slot`` in every free slot. Their
 contexts translate field by field, so their results are bit-identical and a
 3x3 filter still runs at 8.0 px/cycle (graph datasheet, section 2). The
-first PE's four-lane multiply is mode 2 with the settings above, and its
-product now reaches ALU 3 instead of ALU 2.
+first PE's four-lane multiply is mode 2 with the settings of section 2.5,
+and its product now reaches ALU 3 instead of ALU 2.
 
 2.8 Slot tables
 ---------------
 
-Each tile holds two slot tables, a line-store table and an enable table,
-written by CFG like the contexts. Tile state register 7, written by SETR
-with bit 52, selects table mode with its bit 0 and resets to 0 (direct
-mode). In direct mode the tile takes every field from the EXEC. In table
-mode it takes its line-store access and both window advances from entry
-``ls_code`` of its line-store table, and its link pops and destination
-enables from entry ``en_code`` of its enable table. The entries are read in
-the cycle before S1, from the micro-op chosen for S1, and travel with it, so
-table mode adds no logic to the line-store address path in S1. Micro-ops
-from the loop buffer index the tables in the same way. The sizes of the
-tables are listed in the following table.
+Each tile holds a line-store table and an enable table of 16 entries each,
+written by CFG like the contexts, and tile state register 7 selects table
+mode. The entries are read in the cycle before S1, from the micro-op chosen
+for S1, and travel with it, so table mode adds no logic to the line-store
+address path in S1. The formats are given in the Gondar-VPA interface
+specification, section 7.12.
 
-=========== ======= ====== ================= =====================================
-Table       Entries Bits   CFG indices       Fields of an entry
-=========== ======= ====== ================= =====================================
-Line-store  16      22     44 to 59, one     ``ls_op``, ``ls_lane``, ``ls_ag``,
-                           entry a word      ``ls_row``, ``ls_word``, ``ls_wadd``,
-                                             ``win_adv_a``, ``win_adv_b``
-Enable      16      7      60 to 63, four    ``rx_pop0``, ``rx_pop1``, ``send0``,
-                           entries a word    ``send1``, ``res_push``, ``pack0``,
-                                             ``pack1``
-=========== ======= ====== ================= =====================================
-
-The layout of a line-store entry is given in the following table. Each
-field acts as the EXEC field of the same name, except ``ls_wadd``.
-
-====== ============= =============================================================
-Bits   Field         Meaning
-====== ============= =============================================================
-1:0    ``ls_op``     0 free slot, 1 read, 2 write pack word 1, 3 write pack word 0
-4:2    ``ls_lane``   Window lane 0 to 5, 6 and 7 naming no lane
-6:5    ``ls_ag``     Address generator 0 to 3
-9:7    ``ls_row``    Row offset
-15:10  ``ls_word``   Word offset
-17:16  ``ls_wadd``   0 no count, 1 the word counter added, 2 the word counter added
-                     with wrap, 3 half the word counter (rounded down) added with
-                     wrap
-19:18  ``win_adv_a`` Advance of window A
-21:20  ``win_adv_b`` Advance of window B
-31:22  reserved      0
-====== ============= =============================================================
-
-Enable entry ``k`` is byte ``k mod 4`` of CFG word ``60 + k/4`` (rounded
-down). Its bits 0 to 6 are ``rx_pop0``, ``rx_pop1``, ``send0``, ``send1``,
-``res_push``, ``pack0`` and ``pack1``, and bit 7 is reserved.
-
-With wrap, the sum ``u`` of ``ls_word`` and the count is compared with the
-stride ``S`` of the generator. When ``u`` is ``S`` or more, the access goes
-to word ``u - S`` of the next row, as if ``ls_row`` were one larger. The sum
-must stay below ``2S``. A plane is then one continuous stream of words, and
-one entry serves an access in every group of a row, the row turn included.
-Half the word counter serves the 4-bit planes, whose rows hold one word for
+A word count with wrap makes a plane one continuous stream of words, so one
+entry serves an access in every group of a row, the row turn included. Half
+the word counter serves the 4-bit planes, whose rows hold one word for
 every two groups.
-
-A CFG writes a table entry at the end of its S1 cycle, in which the next
-micro-op reads its entries, so the micro-op right after a CFG still sees
-the old entry. In the same way the micro-op right after a SETR of tile
-state register 7 still runs in the old mode.
 
 The pair programs use at most 12 line-store entries and 16 enable entries at
 any strip width (graph datasheet, sections 6.4 and 7.4), because the line-store
@@ -1697,7 +1403,8 @@ Write FIFO             7 entries of 73 bits         Section 10.4
 Contexts               4 of 11 words                Two behaviours a tile in each pair graph
                                                     give four combinations, one index each
                                                     (graph datasheet, sections 6.2 and 7.2).
-                                                    Eleven words hold the fields of section 2.3
+                                                    Eleven words hold the fields of the
+                                                    interface specification, section 7.6
 Slot tables            16 line-store entries of     The pair programs use at most 12 line-store
                        22 bits, 16 enable entries   and 16 enable entries at any strip width
                        of 7 bits                    (section 2.8)

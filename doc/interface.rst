@@ -43,6 +43,8 @@ The core synchronizer's output rises on the second ``clk`` rising edge after
 logic leaves reset on the third ``clk`` rising edge and ``s_axis_tready``
 can first be high in the cycle after it. The control logic leaves reset on
 the second ``ctl_clk`` rising edge after ``ctl_rst_n`` rises.
+After ``ctl_rst_n`` rises, the AXI4-Lite readies are first high in the cycle
+after the third ``ctl_clk`` rising edge (after the first in test mode).
 
 ``ctl_clk`` and ``clk`` come from one source, so the control-to-core
 crossing is synchronous. The core logic forms ``ctl_phase``, high in every
@@ -62,8 +64,8 @@ Reset asserted  Core domain (``clk``)                            Control domain 
 ``rst_n``       Sequencer, splitter, collector, tiles and all    Registers keep their values. ``STATUS.RUN``
                 stream state cleared; ``s_axis_tready`` and      reads 0. No new transfer is accepted. A
                 ``m_axis_tvalid`` low from the assertion on      microcode window access accepted before the
-                (combinational gating)                           assertion completes with ``SLVERR``, sets
-                                                                 ``ERR.CORE_RESET`` and has no effect
+                (combinational gating); microcode contents are   assertion completes with ``SLVERR``, sets
+                kept                                             ``ERR.CORE_RESET`` and has no effect
 ``ctl_rst_n``   A running program continues to its end; no new   All registers return to their reset values;
                 start is seen; microcode contents are kept       ``s_axil_awready``, ``wready`` and ``arready``
                                                                  low from the assertion on; an outstanding
@@ -207,6 +209,7 @@ registers. No chain mixes clocks. In functional mode ``scan_en`` and
 ===============
 
 Registers are on ``ctl_clk``. Fields not listed read 0 and ignore writes.
+Every register not marked otherwise resets to 0.
 
 ============ ============== ====== =================================================
 Offset       Name           Access Description
@@ -220,8 +223,8 @@ Offset       Name           Access Description
 0x008        ERR            W1C    bit 0 GEOM (geometry beyond limits at START),
                                    bit 1 UCODE_BUSY (microcode write while RUN),
                                    bit 2 FRAME (row length mismatch),
-                                   bit 3 LINK (a tile read an empty link or dropped
-                                   a word in broadcast mode), bit 4 CORE_RESET
+                                   bit 3 LINK (a tile's link error flag is set,
+                                   section 7.9), bit 4 CORE_RESET
                                    (microcode access while the core was in reset)
 0x00C        IRQ_STATUS     W1C    bit 0 DONE, bit 1 ERROR (any ERR bit set)
 0x010        IRQ_ENABLE     RW     Same bits as IRQ_STATUS
@@ -248,7 +251,9 @@ Offset       Name           Access Description
 0x400-0xBFC  UCODE          RW     Microcode store, 256 words of 64 bits; word
                                    ``n`` bits 31:0 at 0x400+8n and bits 63:32 at
                                    0x404+8n. A write of the high half writes the
-                                   whole word (the low half is held)
+                                   whole word. One register holds the last low
+                                   half written, for the next high-half write to
+                                   any word
 ============ ============== ====== =================================================
 
 A write to UCODE while ``STATUS.RUN`` is 1 is not performed, returns
@@ -264,6 +269,13 @@ most 512, ``STRIPS`` from 1 to 8, ``STRIPS x W + 2A`` equal to
 also be at least ``2A + 8``, because strips of one parity share a write lane
 (section 5). A failing check sets ``ERR.GEOM`` and the program does not
 start.
+A START refused by the geometry check leaves ``STATUS.DONE`` as it was.
+
+``ERR.LINK`` is set again while any tile's link error flag is set, and a
+program clears the flags with CLRERR. The result hold and ``res_ready``
+(section 6.3) cover only the first ``STRIPS`` tiles of ``RESULT_TILES``.
+Results pushed in any other tile are never taken, and once its FIFO is full
+each push is lost and sets ``ERR.LINK``.
 
 5. Strip splitting
 ==================
@@ -389,16 +401,18 @@ after the ports, and the FIFO holds at most that word. A word written with
 
 A micro-op with ``res_push`` places a result (section 7.11) into a 32-entry
 result FIFO, whose count includes its two output registers. ``res_afull`` is
-registered and high while 16 or more results are held; the top then raises
-``uop_hold`` and stops the sequencer. The 16 free entries cover the results
-of micro-ops already in the pipeline and those issued during the hold's round
-trip. A push to a full FIFO is lost and sets the tile's link error flag
-(section 7.9).
+registered and high while 16 or more results are held. For a tile that forms
+a strip (section 4) the top then raises ``uop_hold`` and stops the sequencer.
+The 16 free entries cover the results of micro-ops already in the pipeline
+and those issued during the hold's round trip. A push to a full FIFO is lost
+and sets the tile's link error flag (section 7.9). Full is counted at the
+start of the cycle, so a push to a full FIFO is lost even when the head is
+popped at the same edge.
 
-The top drives ``res_ready`` from a register. It is high while the
-collector's two-entry input stage for the tile can take a result popped in
-that cycle, whatever ``res_valid`` is, and it stays high while the tile
-delivers one result a cycle and the collector keeps up.
+The top drives ``res_ready`` from a register. For a tile that forms a strip
+it is high while the collector's two-entry input stage for the tile can take
+a result popped in that cycle, whatever ``res_valid`` is, and it stays high
+while the tile delivers one result a cycle and the collector keeps up.
 
 7. Micro-ops
 ============

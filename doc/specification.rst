@@ -323,8 +323,10 @@ values of every later stage over the ``e`` and ``w`` links (graph datasheet,
 section 8).
 
 Results are pushed into the tile's result FIFO and collected into beats of
-one strip. When a FIFO holds 16 or more results, the collector raises the
-hold, which stops the sequencer and every loop buffer until the FIFOs drain.
+one strip. When the FIFO of a tile that forms a strip holds 16 or more
+results, the collector raises the hold, which stops the sequencer and every
+loop buffer until the FIFOs drain. The hold and the collection leave out
+every other tile (Gondar-VPA interface specification, section 4).
 
 4. Clocks
 =========

@@ -57,6 +57,7 @@ module vpa_array (
   logic       core_rst_n;
   logic       control_rst_n;
   logic       core_ready_control;
+  logic       core_ready_sampled;
   logic [7:0] tile_rst_n;
 
   vpa_reset_sync u_core_reset (
@@ -91,6 +92,14 @@ module vpa_array (
     .test_mode (test_mode),
     .rst_out_n (core_ready_control)
   );
+
+  // The AXI4-Lite readies and the microcode window follow this copy, so
+  // that a core reset stops the slave on a ctl_clk edge instead of in the
+  // middle of a cycle, where a host could see a ready that the slave did not
+  // act on. It has no asynchronous clear for the same reason.
+  always_ff @(posedge ctl_clk) begin
+    core_ready_sampled <= core_ready_control;
+  end
 
   // ==========================================================================
   // Control domain
@@ -138,7 +147,7 @@ module vpa_array (
   vpa_control_slave u_control_slave (
     .clk                (ctl_clk),
     .rst_n              (control_rst_n),
-    .accept_enable      (ctl_rst_n & core_ready_control),
+    .accept_enable      (ctl_rst_n & core_ready_sampled),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
@@ -169,7 +178,7 @@ module vpa_array (
   vpa_control_regs u_control_regs (
     .clk                (ctl_clk),
     .rst_n              (control_rst_n),
-    .core_ready         (core_ready_control),
+    .core_ready         (core_ready_sampled),
     .request_valid      (request_valid),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -388,6 +397,7 @@ module vpa_array (
     .start_raw_rows   (raw_layout[18:16]),
     .thresh0          (thresh0),
     .thresh1          (thresh1),
+    .ucode_ready      (core_ready_sampled),
     .ucode_request    (ucode_request),
     .ucode_write      (ucode_write),
     .ucode_address    (ucode_address),

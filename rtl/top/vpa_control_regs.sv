@@ -92,6 +92,7 @@ module vpa_control_regs (
   logic        done_status;
   logic [31:0] ucode_low_held;
   logic        ucode_pending;
+  logic        ucode_written;
   logic        geometry_ok;
 
   // ==========================================================================
@@ -140,7 +141,9 @@ module vpa_control_regs (
   logic       ucode_needs_core;
   logic       ucode_start;
   logic       ucode_finish;
+  logic       ucode_cut;
   logic       ucode_lost;
+  logic       ucode_kept;
   logic       register_write;
   logic [4:0] error_set;
   logic       known_register;
@@ -154,7 +157,14 @@ module vpa_control_regs (
                             & (!request_write | request_address[2]);
   assign ucode_start      = ucode_needs_core & !ucode_pending;
   assign ucode_finish     = ucode_pending & ucode_done;
-  assign ucode_lost       = ucode_pending & !ucode_done & !core_ready;
+
+  // The core performs a window access only while core_ready is high in the
+  // cycle of its request, the same copy that ends the wait for an answer
+  // here. A write that went ahead is answered OKAY even if a core reset
+  // then drops its done event; any other access cut by the reset is lost.
+  assign ucode_cut  = ucode_pending & !ucode_done & !core_ready;
+  assign ucode_lost = ucode_cut & !ucode_written;
+  assign ucode_kept = ucode_cut & ucode_written;
 
   assign register_write = request_valid & request_write & !in_ucode & !strobe_bad;
 
@@ -204,6 +214,8 @@ module vpa_control_regs (
         end else if (ucode_lost) begin
           request_done     = 1'b1;
           request_response = RESP_SLVERR;
+        end else if (ucode_kept) begin
+          request_done = 1'b1;
         end
       end else if (!known_register || in_ucode) begin
         request_done     = 1'b1;
@@ -275,6 +287,7 @@ module vpa_control_regs (
       abort_strobe     <= 1'b0;
       ucode_request    <= 1'b0;
       ucode_pending    <= 1'b0;
+      ucode_written    <= 1'b0;
       ucode_write      <= 1'b0;
       ucode_address    <= '0;
       ucode_write_data <= '0;
@@ -290,8 +303,14 @@ module vpa_control_regs (
         ucode_write      <= request_write;
         ucode_address    <= {!request_address[10], request_address[9:3]};
         ucode_write_data <= {request_write_data, ucode_low_held};
-      end else if (ucode_finish || ucode_lost) begin
+      end else if (ucode_finish || ucode_cut) begin
         ucode_pending <= 1'b0;
+      end
+
+      if (ucode_start) begin
+        ucode_written <= 1'b0;
+      end else if (ucode_request) begin
+        ucode_written <= ucode_write & core_ready;
       end
 
       if (request_valid && request_write && in_ucode && !request_address[2] && !strobe_bad && !core_running) begin

@@ -16,6 +16,7 @@ module vpa_sequencer (
   input  logic [31:0] thresh1,
 
   // Microcode window
+  input  logic        ucode_ready,
   input  logic        ucode_request,
   input  logic        ucode_write,
   input  logic [7:0]  ucode_address,
@@ -112,9 +113,13 @@ module vpa_sequencer (
 
   assign start_now    = start_strobe & ctl_phase & !running;
   assign abort_now    = abort_strobe & ctl_phase & running;
-  assign ucode_access = ucode_request & ctl_phase & !running;
   assign ucode_refuse = ucode_request & ctl_phase & running;
   assign frame_load   = start_now;
+
+  // A window access goes ahead only on the control side's registered copy
+  // of the core reset, which also decides its response there, so a core
+  // reset either stops the access before the store or lets it finish
+  assign ucode_access = ucode_request & ctl_phase & !running & ucode_ready;
 
   // ==========================================================================
   // Microcode store

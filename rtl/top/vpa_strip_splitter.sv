@@ -51,6 +51,7 @@ module vpa_strip_splitter #(
   logic [2:0]  row_slot;
   logic [7:0]  row_base;
   logic [8:0]  beat_index;
+  logic        row_started;
   logic [63:0] octet_previous;
   logic        open_first;
   logic        open_counted;
@@ -61,6 +62,11 @@ module vpa_strip_splitter #(
   logic        row_open;
   logic        lane_go;
   logic        row_closed;
+  logic        frame_first;
+  logic        row_cut;
+  logic        cut_done;
+  logic        row_end;
+  logic        row_restart;
 
   logic [1:0]  push_first;
   logic [1:0]  push_second;
@@ -82,10 +88,17 @@ module vpa_strip_splitter #(
 
   assign slot_open = ~broadcast_port_taken & ~tile_blocked;
 
+  // A beat with tuser starts a new frame even in mid-row. The row it cuts
+  // short is first closed as at an early tlast, its missing words padded,
+  // without taking the beat, which then starts row 0 at beat 0.
+  assign frame_first = beat_user & !row_started;
+  assign row_cut     = beat_user & row_started;
+  assign row_end     = beat_last | row_cut;
+
   // Row position of the beat
-  assign current_row  = beat_user ? '0 : row_count;
-  assign current_slot = beat_user ? '0 : row_slot;
-  assign current_base = beat_user ? frame_raw_base : row_base;
+  assign current_row  = frame_first ? '0 : row_count;
+  assign current_slot = frame_first ? '0 : row_slot;
+  assign current_base = frame_first ? frame_raw_base : row_base;
 
   // A row is written only after the rows it would overwrite have been used,
   // that is while it is below out_row + RAW_ROWS (row_limit) of the cycle
@@ -93,10 +106,12 @@ module vpa_strip_splitter #(
   // move to, so that the beat's taken and last flags only pick a registered
   // result. accepting is low in the cycle of START, which clears the
   // counters, so no beat is taken in it.
-  assign row_open   = beat_user ? open_first : open_counted;
-  assign lane_go    = beat_valid & accepting & row_open;
-  assign beat_taken = beat_valid & accepting & (&lane_done);
-  assign row_closed = beat_taken & beat_last;
+  assign row_open    = frame_first ? open_first : open_counted;
+  assign lane_go     = beat_valid & accepting & row_open;
+  assign beat_taken  = beat_valid & accepting & (&lane_done) & !row_cut;
+  assign row_closed  = beat_taken & beat_last;
+  assign cut_done    = beat_valid & accepting & (&lane_done) & row_cut;
+  assign row_restart = row_closed | cut_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -107,28 +122,37 @@ module vpa_strip_splitter #(
       if (frame_start) begin
         open_counted <= row_limit != 13'd0;
       end else if (row_closed) begin
-        open_counted <= beat_user ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit);
+        open_counted <= frame_first ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit);
       end else if (beat_taken) begin
-        open_counted <= beat_user ? (row_limit != 13'd0) : (row_count < row_limit);
+        open_counted <= frame_first ? (row_limit != 13'd0) : (row_count < row_limit);
       end else begin
         open_counted <= row_count < row_limit;
       end
     end
   end
 
-  // Row and beat counters
+  // Row and beat counters. A row cut short by tuser is a row of the wrong
+  // length.
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin
       row_count   <= '0;
       row_slot    <= '0;
       row_base    <= frame_raw_base;
       beat_index  <= '0;
+      row_started <= 1'b0;
       frame_error <= 1'b0;
     end else begin
-      frame_error <= row_closed & (beat_index != (frame_beats - 9'd1));
-      if (row_closed) begin
-        row_count  <= current_row + 13'd1;
-        beat_index <= '0;
+      frame_error <= (row_closed & (beat_index != (frame_beats - 9'd1))) | cut_done;
+      if (cut_done) begin
+        row_count   <= '0;
+        row_slot    <= '0;
+        row_base    <= frame_raw_base;
+        beat_index  <= '0;
+        row_started <= 1'b0;
+      end else if (row_closed) begin
+        row_count   <= current_row + 13'd1;
+        beat_index  <= '0;
+        row_started <= 1'b0;
         if (current_slot >= (frame_raw_rows - 3'd1)) begin
           row_slot <= '0;
           row_base <= frame_raw_base;
@@ -137,28 +161,29 @@ module vpa_strip_splitter #(
           row_base <= current_base + frame_raw_stride;
         end
       end else if (beat_taken) begin
-        row_count  <= current_row;
-        row_slot   <= current_slot;
-        row_base   <= current_base;
-        beat_index <= beat_index + 9'd1;
+        row_count   <= current_row;
+        row_slot    <= current_slot;
+        row_base    <= current_base;
+        beat_index  <= beat_index + 9'd1;
+        row_started <= 1'b1;
       end
     end
   end
 
   // The previous beat's high octet is clocked through a gate, so that the
   // beat's taken flag reaches one enable rather than 64 selects. A taken
-  // last beat clears it for the next row.
+  // last beat or a cut row clears it for the next row.
   logic octet_clk;
 
   vpa_clock_gate u_octet_gate (
     .clk       (clk),
-    .enable    (beat_taken | frame_start | !reset_n),
+    .enable    (beat_taken | cut_done | frame_start | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (octet_clk)
   );
 
   always_ff @(posedge octet_clk) begin
-    if (!reset_n || frame_start || beat_last) begin
+    if (!reset_n || frame_start || row_end) begin
       octet_previous <= '0;
     end else begin
       octet_previous <= beat_data[127:64];
@@ -172,13 +197,13 @@ module vpa_strip_splitter #(
     ) u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
-      .restart            (frame_start | row_closed),
+      .restart            (frame_start | row_restart),
       .frame_strips       (frame_strips),
       .frame_words        (frame_words),
       .frame_first_end    (frame_first_end),
       .frame_offset       (frame_offset),
       .beat_valid         (lane_go),
-      .beat_last          (beat_last),
+      .beat_last          (row_end),
       .beat_taken         (beat_taken),
       .beat_index         (beat_index),
       .octet_previous     (octet_previous),

@@ -58,6 +58,7 @@ module vpa_array (
   logic       control_rst_n;
   logic       core_ready_control;
   logic       core_ready_sampled;
+  logic       run_rst_n;
   logic [7:0] tile_rst_n;
 
   vpa_reset_sync u_core_reset (
@@ -74,11 +75,11 @@ module vpa_array (
     .rst_out_n (control_rst_n)
   );
 
-  // Every unit of the core domain registers the synchronizer's output once
-  // for itself, so that the synchronizer's net carries only these copies and
-  // the fences' row copies. All units leave reset on the same edge, one
-  // cycle after the synchronizer. Synthesis would merge the equal flops, so
-  // each copy is kept.
+  // Every unit of the core domain registers the core reset once for itself,
+  // so that the synchronizer's net carries only these copies, the fences'
+  // row copies and the gate that adds the ABORT clear (run_rst_n). All units
+  // leave reset on the same edge, one cycle after the synchronizer.
+  // Synthesis would merge the equal flops, so each copy is kept.
   logic status_rst_n;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -100,6 +101,37 @@ module vpa_array (
   always_ff @(posedge ctl_clk) begin
     core_ready_sampled <= core_ready_control;
   end
+
+  // ==========================================================================
+  // ABORT clear
+  // ==========================================================================
+
+  // ABORT returns the run state to its state after rst_n through the reset
+  // copies of the units and tiles that hold it, which then see a reset of
+  // CLEAR_CYCLES cycles. The sequencer's microcode window, the phase and
+  // event registers and the control domain keep running. The clear starts
+  // from a clk register, so it is timed as an ordinary path.
+  localparam int CLEAR_CYCLES = 4;
+
+  logic       abort_now;
+  logic       run_clear;
+  logic [1:0] clear_left;
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      clear_left <= '0;
+      run_clear  <= 1'b0;
+    end else begin
+      if (abort_now) begin
+        clear_left <= 2'(CLEAR_CYCLES - 1);
+      end else if (clear_left != 2'd0) begin
+        clear_left <= clear_left - 2'd1;
+      end
+      run_clear <= abort_now | (clear_left != 2'd0);
+    end
+  end
+
+  assign run_rst_n = core_rst_n & !run_clear;
 
   // ==========================================================================
   // Control domain
@@ -266,7 +298,7 @@ module vpa_array (
 
   vpa_core_config u_core_config (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (run_rst_n),
     .load               (frame_load),
     .row_width          (row_width),
     .strip_width        (strip_width),
@@ -309,20 +341,41 @@ module vpa_array (
   logic [12:0]  rows_written;
   logic [7:0]   lane_pending [2];
   logic [72:0]  lane_word [2];
+  logic         stream_valid;
+  logic         input_discard;
+  logic         beat_dropped;
 
+  // ABORT flushes the beats already taken. From then on the input stage
+  // takes and drops the rest of the aborted frame, up to a beat with tuser,
+  // which it keeps as the next frame's first. The drop is made behind the
+  // skid buffer, so that it starts from registers.
   vpa_skid_buffer #(
     .WIDTH (130)
   ) u_stream_in (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .flush     (abort_now),
     .in_valid  (s_axis_tvalid),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
     .in_ready  (input_ready),
-    .out_valid (beat_valid),
+    .out_valid (stream_valid),
     .out_data  (beat_packed),
-    .out_ready (beat_taken)
+    .out_ready (beat_taken | beat_dropped)
   );
+
+  assign beat_dropped = stream_valid & input_discard & !beat_packed[129];
+  assign beat_valid   = stream_valid & !(input_discard & !beat_packed[129]);
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      input_discard <= 1'b0;
+    end else if (abort_now) begin
+      input_discard <= 1'b1;
+    end else if (stream_valid && beat_packed[129]) begin
+      input_discard <= 1'b0;
+    end
+  end
 
   // Nothing is accepted from the moment rst_n falls
   assign s_axis_tready = input_ready & rst_n;
@@ -344,7 +397,7 @@ module vpa_array (
     .BUFFER_DEPTH (38)
   ) u_strip_splitter (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (run_rst_n),
     .scan_en              (scan_en),
     .frame_start          (frame_start),
     .accepting            (accepting),
@@ -372,7 +425,7 @@ module vpa_array (
 
   vpa_row_tracker u_row_tracker (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (run_rst_n),
     .frame_start  (frame_start),
     .fed_tiles    (frame_fed_tiles),
     .row_done     (row_done_held),
@@ -410,6 +463,7 @@ module vpa_array (
     .hold             (hold),
     .tile_busy        (tile_busy),
     .running          (running),
+    .abort_now        (abort_now),
     .accepting        (accepting),
     .frame_load       (frame_load),
     .frame_start      (frame_start),
@@ -440,7 +494,7 @@ module vpa_array (
 
   vpa_distribution u_distribution (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (run_rst_n),
     .scan_en              (scan_en),
     .issue_valid          (issue_valid),
     .issue_data           (issue_data),
@@ -477,7 +531,9 @@ module vpa_array (
 
   vpa_collector u_collector (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (run_rst_n),
+    .offer_rst_n        (core_rst_n),
+    .flush              (abort_now | run_clear),
     .scan_en            (scan_en),
     .frame_start        (frame_start),
     .frame_res_format   (frame_res_format),

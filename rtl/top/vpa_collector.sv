@@ -5,6 +5,8 @@
 module vpa_collector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         offer_rst_n,
+  input  logic         flush,
   input  logic         scan_en,
   input  logic         frame_start,
 
@@ -127,12 +129,16 @@ module vpa_collector (
     end
   end
 
+  // rst_n clears everything but a beat already offered on the output, which
+  // only offer_rst_n clears. A flush drops the beat held behind it.
   vpa_skid_buffer #(
-    .WIDTH (133)
+    .WIDTH        (133),
+    .KEEP_OFFERED (1'b1)
   ) u_output (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (offer_rst_n),
     .scan_en   (scan_en),
+    .flush     (flush),
     .in_valid  (pick_valid),
     .in_data   (pick_data),
     .in_ready  (skid_ready),

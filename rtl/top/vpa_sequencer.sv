@@ -32,6 +32,7 @@ module vpa_sequencer (
   input  logic [7:0]  tile_busy,
 
   output logic        running,
+  output logic        abort_now,
   output logic        accepting,
   output logic        frame_load,
   output logic        frame_start,
@@ -76,7 +77,6 @@ module vpa_sequencer (
   // ==========================================================================
 
   logic        start_now;
-  logic        abort_now;
   logic        ucode_access;
   logic        ucode_refuse;
   logic        stall;
@@ -111,8 +111,9 @@ module vpa_sequencer (
   logic        ucode_access_seen;
   logic        ucode_refuse_seen;
 
-  assign start_now    = start_strobe & ctl_phase & !running;
-  assign abort_now    = abort_strobe & ctl_phase & running;
+  // ABORT acts also while idle and wins over a START in the same write
+  assign abort_now    = abort_strobe & ctl_phase;
+  assign start_now    = start_strobe & ctl_phase & !running & !abort_now;
   assign ucode_refuse = ucode_request & ctl_phase & running;
   assign frame_load   = start_now;
 
@@ -410,6 +411,12 @@ module vpa_sequencer (
       out_row           <= '0;
       row_needed        <= '0;
       row_limit         <= '0;
+      lbrun_settle      <= '0;
+      lbrun_row_pending <= 1'b0;
+      setr_step         <= '0;
+      frame_start       <= 1'b0;
+      halt_event        <= 1'b0;
+    end else if (abort_now) begin
       lbrun_settle      <= '0;
       lbrun_row_pending <= 1'b0;
       setr_step         <= '0;

@@ -3,11 +3,13 @@
 // ============================================================================
 
 module vpa_skid_buffer #(
-  parameter int WIDTH = 128
+  parameter int WIDTH        = 128,
+  parameter bit KEEP_OFFERED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             flush,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -27,17 +29,30 @@ module vpa_skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             main_free;
+  logic             main_load;
+  logic             flush_taken;
   logic             main_clk;
   logic             skid_clk;
 
   assign accept    = in_valid & in_ready;
   assign main_free = out_ready | !out_valid;
 
+  // A flush drops the held beats. With KEEP_OFFERED a beat already offered
+  // at the output stays until it is taken, because a stream master may not
+  // withdraw it, and beats taken during the flush are dropped. Without it
+  // the beat taken in the flush cycle is kept as the only one.
+  assign flush_taken = flush & !KEEP_OFFERED;
+  assign main_load   = main_free | flush_taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       in_ready   <= 1'b0;
+    end else if (flush) begin
+      out_valid  <= KEEP_OFFERED ? (out_valid & !out_ready) : accept;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b1;
     end else begin
       if (main_free) begin
         if (skid_valid) begin
@@ -60,7 +75,7 @@ module vpa_skid_buffer #(
   // bit. The data inputs depend on registers alone.
   vpa_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (main_free | !reset_n),
+    .enable    (main_load | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (main_clk)
   );
@@ -75,7 +90,7 @@ module vpa_skid_buffer #(
   always_ff @(posedge main_clk) begin
     if (!reset_n) begin
       out_data <= '0;
-    end else if (skid_valid) begin
+    end else if (skid_valid && !flush_taken) begin
       out_data <= skid_data;
     end else begin
       out_data <= in_data;

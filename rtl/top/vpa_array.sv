@@ -439,6 +439,8 @@ module vpa_array (
   logic        hold;
   logic        halt_event;
   logic        ucode_done;
+  logic        start_pending;
+  logic        array_drained;
 
   vpa_sequencer u_sequencer (
     .clk              (clk),
@@ -462,7 +464,9 @@ module vpa_array (
     .frame_rows       (frame_rows),
     .hold             (hold),
     .tile_busy        (tile_busy),
+    .array_drained    (array_drained),
     .running          (running),
+    .start_pending    (start_pending),
     .abort_now        (abort_now),
     .accepting        (accepting),
     .frame_load       (frame_load),
@@ -479,8 +483,9 @@ module vpa_array (
   assign core_events = {ucode_done, frame_error, halt_event};
 
   // RUN stays high until the held HALT event has reached the control
-  // domain, so that STATUS never shows RUN and DONE both low after a HALT
-  assign run_status = running | halt_event | core_events_held[0];
+  // domain, so that STATUS never shows RUN and DONE both low after a HALT.
+  // It is also high while a START waits for the previous run's results.
+  assign run_status = running | start_pending | halt_event | core_events_held[0];
 
   logic [7:0]  uop_valid;
   logic [63:0] uop_data [8];
@@ -528,6 +533,7 @@ module vpa_array (
   logic [7:0]  tile_res_afull;
   logic [7:0]  tile_sts_err;
   logic        result_valid;
+  logic        collector_idle;
 
   vpa_collector u_collector (
     .clk                (clk),
@@ -550,7 +556,8 @@ module vpa_array (
     .out_last           (m_axis_tlast),
     .out_user           (m_axis_tuser),
     .out_dest           (m_axis_tdest),
-    .out_ready          (m_axis_tready)
+    .out_ready          (m_axis_tready),
+    .idle               (collector_idle)
   );
 
   assign m_axis_tvalid = result_valid & rst_n;
@@ -569,6 +576,38 @@ module vpa_array (
       link_error     <= |tile_sts_err;
       lsw_blocked    <= tile_sts_busy & ~tile_lsw_ready;
       row_done_held  <= tile_row_done;
+    end
+  end
+
+  // ==========================================================================
+  // Drain of the previous run
+  // ==========================================================================
+
+  // A START waits until every result of the previous run has left on
+  // m_axis. A micro-op issued in cycle c shows its last result at a tile's
+  // res_valid in c + 11, and one issued from a loop buffer six cycles after
+  // its tile's busy flag here falls, so the array waits DRAIN_CYCLES after
+  // the last issue, busy result tile or clear before it trusts the
+  // registered res_valid. Tiles outside the previous run's result set are
+  // never drained, so they are left out.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+
+  logic [3:0] drain_left;
+  logic       results_held;
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      drain_left    <= '0;
+      results_held  <= 1'b0;
+      array_drained <= 1'b1;
+    end else begin
+      results_held <= |(tile_res_valid & frame_result_tiles);
+      if (issue_valid || abort_now || run_clear || ((tile_busy & frame_result_tiles) != 8'd0)) begin
+        drain_left <= DRAIN_CYCLES;
+      end else if (drain_left != 4'd0) begin
+        drain_left <= drain_left - 4'd1;
+      end
+      array_drained <= (drain_left == 4'd0) & !results_held & collector_idle;
     end
   end
 

@@ -29,7 +29,8 @@ module vpa_collector (
   output logic         out_last,
   output logic         out_user,
   output logic [2:0]   out_dest,
-  input  logic         out_ready
+  input  logic         out_ready,
+  output logic         idle
 );
 
   // Own copy of the core reset
@@ -44,6 +45,7 @@ module vpa_collector (
   logic [7:0]   beat_last;
   logic [7:0]   beat_first;
   logic [7:0]   beat_taken;
+  logic [7:0]   packer_empty;
 
   logic [7:0]   after_last;
   logic [7:0]   waiting_after;
@@ -72,7 +74,8 @@ module vpa_collector (
       .beat_data   (beat_data[tile]),
       .beat_last   (beat_last[tile]),
       .beat_first  (beat_first[tile]),
-      .beat_taken  (beat_taken[tile])
+      .beat_taken  (beat_taken[tile]),
+      .empty       (packer_empty[tile])
     );
   end
 
@@ -151,5 +154,9 @@ module vpa_collector (
   assign out_user = skid_out[129];
   assign out_last = skid_out[128];
   assign out_data = skid_out[127:0];
+
+  // No result held anywhere on the way out. A beat held behind the output
+  // register is only there while an offered one waits.
+  assign idle = (&packer_empty) & !pick_valid & !out_valid;
 
 endmodule

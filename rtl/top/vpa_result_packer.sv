@@ -21,7 +21,8 @@ module vpa_result_packer (
   output logic [127:0] beat_data,
   output logic         beat_last,
   output logic         beat_first,
-  input  logic         beat_taken
+  input  logic         beat_taken,
+  output logic         empty
 );
 
   // Own copy of the core reset
@@ -73,6 +74,10 @@ module vpa_result_packer (
   // from across the array and then only picks one
   assign held_kept  = held - 2'(take);
   assign held_added = held + 2'd1 - 2'(take);
+
+  // No result in the input stage and no completed beat. A partial beat in
+  // the gather register does not count, because no result may follow it.
+  assign empty = (held == 2'd0) & !beat_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -143,8 +148,9 @@ module vpa_result_packer (
   // register will be free for it
   assign completes_next = (fill_next == last_lane) | (column_next == last_column);
 
-  // START only marks the next beat as the first of the strip, so results of
-  // an earlier program that are still draining are kept
+  // A run begins only once the results of the one before have left, so
+  // START finds the packer empty. It drops a partial row that no result will
+  // complete and marks the next beat as the first of the strip.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill          <= '0;
@@ -153,8 +159,13 @@ module vpa_result_packer (
       beat_valid    <= 1'b0;
       accept        <= 1'b0;
     end else begin
-      fill       <= fill_next;
-      column     <= column_next;
+      if (frame_start) begin
+        fill   <= '0;
+        column <= '0;
+      end else begin
+        fill   <= fill_next;
+        column <= column_next;
+      end
       beat_valid <= beat_valid_next;
       accept     <= !completes_next | !beat_valid_next;
       if (frame_start) begin
@@ -168,7 +179,7 @@ module vpa_result_packer (
   // Wide registers are clocked only when a result arrives
   vpa_clock_gate u_gather_gate (
     .clk       (clk),
-    .enable    (take | !reset_n),
+    .enable    (take | frame_start | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (gather_clk)
   );
@@ -181,7 +192,7 @@ module vpa_result_packer (
   );
 
   always_ff @(posedge gather_clk) begin
-    if (!reset_n || beat_end) begin
+    if (!reset_n || frame_start || beat_end) begin
       gather <= '0;
     end else begin
       gather <= gather_written;

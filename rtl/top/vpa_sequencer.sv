@@ -30,8 +30,10 @@ module vpa_sequencer (
   input  logic [12:0] frame_rows,
   input  logic        hold,
   input  logic [7:0]  tile_busy,
+  input  logic        array_drained,
 
   output logic        running,
+  output logic        start_pending,
   output logic        abort_now,
   output logic        accepting,
   output logic        frame_load,
@@ -76,6 +78,7 @@ module vpa_sequencer (
   // State
   // ==========================================================================
 
+  logic        start_request;
   logic        start_now;
   logic        ucode_access;
   logic        ucode_refuse;
@@ -111,16 +114,27 @@ module vpa_sequencer (
   logic        ucode_access_seen;
   logic        ucode_refuse_seen;
 
-  // ABORT acts also while idle and wins over a START in the same write
-  assign abort_now    = abort_strobe & ctl_phase;
-  assign start_now    = start_strobe & ctl_phase & !running & !abort_now;
-  assign ucode_refuse = ucode_request & ctl_phase & running;
-  assign frame_load   = start_now;
+  // START is taken at once and the run begins once the results of the one
+  // before have left the array. ABORT acts also while idle, cancels a START
+  // that waits, and wins over a START in the same write.
+  assign abort_now     = abort_strobe & ctl_phase;
+  assign start_request = start_strobe & ctl_phase & !running & !abort_now;
+  assign start_now     = (start_request | start_pending) & array_drained & !abort_now;
+  assign frame_load    = start_now;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || abort_now || start_now) begin
+      start_pending <= 1'b0;
+    end else if (start_request) begin
+      start_pending <= 1'b1;
+    end
+  end
 
   // A window access goes ahead only on the control side's registered copy
   // of the core reset, which also decides its response there, so a core
   // reset either stops the access before the store or lets it finish
   assign ucode_access = ucode_request & ctl_phase & !running & ucode_ready;
+  assign ucode_refuse = ucode_request & ctl_phase & running;
 
   // ==========================================================================
   // Microcode store

@@ -57,6 +57,8 @@ module vpa_array (
   logic       core_rst_n;
   logic       control_rst_n;
   logic       core_ready_control;
+  logic       core_ready_sampled;
+  logic       run_rst_n;
   logic [7:0] tile_rst_n;
 
   vpa_reset_sync u_core_reset (
@@ -73,11 +75,11 @@ module vpa_array (
     .rst_out_n (control_rst_n)
   );
 
-  // Every unit of the core domain registers the synchronizer's output once
-  // for itself, so that the synchronizer's net carries only these copies and
-  // the fences' row copies. All units leave reset on the same edge, one
-  // cycle after the synchronizer. Synthesis would merge the equal flops, so
-  // each copy is kept.
+  // Every unit of the core domain registers the core reset once for itself,
+  // so that the synchronizer's net carries only these copies, the fences'
+  // row copies and the gate that adds the ABORT clear (run_rst_n). All units
+  // leave reset on the same edge, one cycle after the synchronizer.
+  // Synthesis would merge the equal flops, so each copy is kept.
   logic status_rst_n;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -91,6 +93,45 @@ module vpa_array (
     .test_mode (test_mode),
     .rst_out_n (core_ready_control)
   );
+
+  // The AXI4-Lite readies and the microcode window follow this copy, so
+  // that a core reset stops the slave on a ctl_clk edge instead of in the
+  // middle of a cycle, where a host could see a ready that the slave did not
+  // act on. It has no asynchronous clear for the same reason.
+  always_ff @(posedge ctl_clk) begin
+    core_ready_sampled <= core_ready_control;
+  end
+
+  // ==========================================================================
+  // ABORT clear
+  // ==========================================================================
+
+  // ABORT returns the run state to its state after rst_n through the reset
+  // copies of the units and tiles that hold it, which then see a reset of
+  // CLEAR_CYCLES cycles. The sequencer's microcode window, the phase and
+  // event registers and the control domain keep running. The clear starts
+  // from a clk register, so it is timed as an ordinary path.
+  localparam int CLEAR_CYCLES = 4;
+
+  logic       abort_now;
+  logic       run_clear;
+  logic [1:0] clear_left;
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      clear_left <= '0;
+      run_clear  <= 1'b0;
+    end else begin
+      if (abort_now) begin
+        clear_left <= 2'(CLEAR_CYCLES - 1);
+      end else if (clear_left != 2'd0) begin
+        clear_left <= clear_left - 2'd1;
+      end
+      run_clear <= abort_now | (clear_left != 2'd0);
+    end
+  end
+
+  assign run_rst_n = core_rst_n & !run_clear;
 
   // ==========================================================================
   // Control domain
@@ -138,7 +179,7 @@ module vpa_array (
   vpa_control_slave u_control_slave (
     .clk                (ctl_clk),
     .rst_n              (control_rst_n),
-    .accept_enable      (ctl_rst_n & core_ready_control),
+    .accept_enable      (ctl_rst_n & core_ready_sampled),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
@@ -169,7 +210,7 @@ module vpa_array (
   vpa_control_regs u_control_regs (
     .clk                (ctl_clk),
     .rst_n              (control_rst_n),
-    .core_ready         (core_ready_control),
+    .core_ready         (core_ready_sampled),
     .request_valid      (request_valid),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -257,7 +298,7 @@ module vpa_array (
 
   vpa_core_config u_core_config (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (run_rst_n),
     .load               (frame_load),
     .row_width          (row_width),
     .strip_width        (strip_width),
@@ -300,20 +341,41 @@ module vpa_array (
   logic [12:0]  rows_written;
   logic [7:0]   lane_pending [2];
   logic [72:0]  lane_word [2];
+  logic         stream_valid;
+  logic         input_discard;
+  logic         beat_dropped;
 
+  // ABORT flushes the beats already taken. From then on the input stage
+  // takes and drops the rest of the aborted frame, up to a beat with tuser,
+  // which it keeps as the next frame's first. The drop is made behind the
+  // skid buffer, so that it starts from registers.
   vpa_skid_buffer #(
     .WIDTH (130)
   ) u_stream_in (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
+    .flush     (abort_now),
     .in_valid  (s_axis_tvalid),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
     .in_ready  (input_ready),
-    .out_valid (beat_valid),
+    .out_valid (stream_valid),
     .out_data  (beat_packed),
-    .out_ready (beat_taken)
+    .out_ready (beat_taken | beat_dropped)
   );
+
+  assign beat_dropped = stream_valid & input_discard & !beat_packed[129];
+  assign beat_valid   = stream_valid & !(input_discard & !beat_packed[129]);
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      input_discard <= 1'b0;
+    end else if (abort_now) begin
+      input_discard <= 1'b1;
+    end else if (stream_valid && beat_packed[129]) begin
+      input_discard <= 1'b0;
+    end
+  end
 
   // Nothing is accepted from the moment rst_n falls
   assign s_axis_tready = input_ready & rst_n;
@@ -335,7 +397,7 @@ module vpa_array (
     .BUFFER_DEPTH (38)
   ) u_strip_splitter (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (run_rst_n),
     .scan_en              (scan_en),
     .frame_start          (frame_start),
     .accepting            (accepting),
@@ -363,7 +425,7 @@ module vpa_array (
 
   vpa_row_tracker u_row_tracker (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (run_rst_n),
     .frame_start  (frame_start),
     .fed_tiles    (frame_fed_tiles),
     .row_done     (row_done_held),
@@ -377,6 +439,8 @@ module vpa_array (
   logic        hold;
   logic        halt_event;
   logic        ucode_done;
+  logic        start_pending;
+  logic        array_drained;
 
   vpa_sequencer u_sequencer (
     .clk              (clk),
@@ -388,6 +452,7 @@ module vpa_array (
     .start_raw_rows   (raw_layout[18:16]),
     .thresh0          (thresh0),
     .thresh1          (thresh1),
+    .ucode_ready      (core_ready_sampled),
     .ucode_request    (ucode_request),
     .ucode_write      (ucode_write),
     .ucode_address    (ucode_address),
@@ -399,7 +464,10 @@ module vpa_array (
     .frame_rows       (frame_rows),
     .hold             (hold),
     .tile_busy        (tile_busy),
+    .array_drained    (array_drained),
     .running          (running),
+    .start_pending    (start_pending),
+    .abort_now        (abort_now),
     .accepting        (accepting),
     .frame_load       (frame_load),
     .frame_start      (frame_start),
@@ -415,8 +483,9 @@ module vpa_array (
   assign core_events = {ucode_done, frame_error, halt_event};
 
   // RUN stays high until the held HALT event has reached the control
-  // domain, so that STATUS never shows RUN and DONE both low after a HALT
-  assign run_status = running | halt_event | core_events_held[0];
+  // domain, so that STATUS never shows RUN and DONE both low after a HALT.
+  // It is also high while a START waits for the previous run's results.
+  assign run_status = running | start_pending | halt_event | core_events_held[0];
 
   logic [7:0]  uop_valid;
   logic [63:0] uop_data [8];
@@ -430,7 +499,7 @@ module vpa_array (
 
   vpa_distribution u_distribution (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (run_rst_n),
     .scan_en              (scan_en),
     .issue_valid          (issue_valid),
     .issue_data           (issue_data),
@@ -464,10 +533,13 @@ module vpa_array (
   logic [7:0]  tile_res_afull;
   logic [7:0]  tile_sts_err;
   logic        result_valid;
+  logic        collector_idle;
 
   vpa_collector u_collector (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (run_rst_n),
+    .offer_rst_n        (core_rst_n),
+    .flush              (abort_now | run_clear),
     .scan_en            (scan_en),
     .frame_start        (frame_start),
     .frame_res_format   (frame_res_format),
@@ -484,7 +556,8 @@ module vpa_array (
     .out_last           (m_axis_tlast),
     .out_user           (m_axis_tuser),
     .out_dest           (m_axis_tdest),
-    .out_ready          (m_axis_tready)
+    .out_ready          (m_axis_tready),
+    .idle               (collector_idle)
   );
 
   assign m_axis_tvalid = result_valid & rst_n;
@@ -503,6 +576,38 @@ module vpa_array (
       link_error     <= |tile_sts_err;
       lsw_blocked    <= tile_sts_busy & ~tile_lsw_ready;
       row_done_held  <= tile_row_done;
+    end
+  end
+
+  // ==========================================================================
+  // Drain of the previous run
+  // ==========================================================================
+
+  // A START waits until every result of the previous run has left on
+  // m_axis. A micro-op issued in cycle c shows its last result at a tile's
+  // res_valid in c + 11, and one issued from a loop buffer six cycles after
+  // its tile's busy flag here falls, so the array waits DRAIN_CYCLES after
+  // the last issue, busy result tile or clear before it trusts the
+  // registered res_valid. Tiles outside the previous run's result set are
+  // never drained, so they are left out.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+
+  logic [3:0] drain_left;
+  logic       results_held;
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      drain_left    <= '0;
+      results_held  <= 1'b0;
+      array_drained <= 1'b1;
+    end else begin
+      results_held <= |(tile_res_valid & frame_result_tiles);
+      if (issue_valid || abort_now || run_clear || ((tile_busy & frame_result_tiles) != 8'd0)) begin
+        drain_left <= DRAIN_CYCLES;
+      end else if (drain_left != 4'd0) begin
+        drain_left <= drain_left - 4'd1;
+      end
+      array_drained <= (drain_left == 4'd0) & !results_held & collector_idle;
     end
   end
 

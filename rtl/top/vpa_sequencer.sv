@@ -16,6 +16,7 @@ module vpa_sequencer (
   input  logic [31:0] thresh1,
 
   // Microcode window
+  input  logic        ucode_ready,
   input  logic        ucode_request,
   input  logic        ucode_write,
   input  logic [7:0]  ucode_address,
@@ -29,8 +30,11 @@ module vpa_sequencer (
   input  logic [12:0] frame_rows,
   input  logic        hold,
   input  logic [7:0]  tile_busy,
+  input  logic        array_drained,
 
   output logic        running,
+  output logic        start_pending,
+  output logic        abort_now,
   output logic        accepting,
   output logic        frame_load,
   output logic        frame_start,
@@ -74,8 +78,8 @@ module vpa_sequencer (
   // State
   // ==========================================================================
 
+  logic        start_request;
   logic        start_now;
-  logic        abort_now;
   logic        ucode_access;
   logic        ucode_refuse;
   logic        stall;
@@ -110,11 +114,27 @@ module vpa_sequencer (
   logic        ucode_access_seen;
   logic        ucode_refuse_seen;
 
-  assign start_now    = start_strobe & ctl_phase & !running;
-  assign abort_now    = abort_strobe & ctl_phase & running;
-  assign ucode_access = ucode_request & ctl_phase & !running;
+  // START is taken at once and the run begins once the results of the one
+  // before have left the array. ABORT acts also while idle, cancels a START
+  // that waits, and wins over a START in the same write.
+  assign abort_now     = abort_strobe & ctl_phase;
+  assign start_request = start_strobe & ctl_phase & !running & !abort_now;
+  assign start_now     = (start_request | start_pending) & array_drained & !abort_now;
+  assign frame_load    = start_now;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || abort_now || start_now) begin
+      start_pending <= 1'b0;
+    end else if (start_request) begin
+      start_pending <= 1'b1;
+    end
+  end
+
+  // A window access goes ahead only on the control side's registered copy
+  // of the core reset, which also decides its response there, so a core
+  // reset either stops the access before the store or lets it finish
+  assign ucode_access = ucode_request & ctl_phase & !running & ucode_ready;
   assign ucode_refuse = ucode_request & ctl_phase & running;
-  assign frame_load   = start_now;
 
   // ==========================================================================
   // Microcode store
@@ -405,6 +425,12 @@ module vpa_sequencer (
       out_row           <= '0;
       row_needed        <= '0;
       row_limit         <= '0;
+      lbrun_settle      <= '0;
+      lbrun_row_pending <= 1'b0;
+      setr_step         <= '0;
+      frame_start       <= 1'b0;
+      halt_event        <= 1'b0;
+    end else if (abort_now) begin
       lbrun_settle      <= '0;
       lbrun_row_pending <= 1'b0;
       setr_step         <= '0;

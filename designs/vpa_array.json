@@ -96,7 +96,13 @@
    "+test=loopbuf",
    "+test=workload",
    "+test=canny",
-   "+test=harris"
+   "+test=harris",
+   "+test=abort",
+   "+test=abort_links",
+   "+test=abort_input",
+   "+test=restart",
+   "+test=ucode_reset",
+   "+test=late_host"
   ]
  },
  "spec": "doc/specification.rst",

@@ -500,15 +500,20 @@ module vpa_array_tb;
   int     tail_threshold;
   bit     frame_loaded;
 
+  // The sink of the run-state checks drives tready itself (sink_manual)
+  bit     sink_manual;
+
   always @(posedge clk) begin
-    if (cycle < ready_low_until)
-      m_axis_tready <= 1'b0;
-    else if (tail_hold && frame_loaded && results_left() <= tail_threshold)
-      m_axis_tready <= 1'b0;
-    else if (ready_low_percent > 0)
-      m_axis_tready <= ($urandom_range(99) >= ready_low_percent);
-    else
-      m_axis_tready <= 1'b1;
+    if (!sink_manual) begin
+      if (cycle < ready_low_until)
+        m_axis_tready <= 1'b0;
+      else if (tail_hold && frame_loaded && results_left() <= tail_threshold)
+        m_axis_tready <= 1'b0;
+      else if (ready_low_percent > 0)
+        m_axis_tready <= ($urandom_range(99) >= ready_low_percent);
+      else
+        m_axis_tready <= 1'b1;
+    end
   end
 
   function automatic void expect_clear(int strips, int width, int bits);
@@ -2661,6 +2666,1226 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Run state: host, source, sink and cases
+  // ==========================================================================
+
+  // Every input of these checks changes away from the edge that samples it:
+  // the control host 100 ps after a ctl_clk edge, the pixel source and the
+  // result sink at the falling clk edge. An input changed on the edge itself
+  // races the gated input registers in Verilator.
+
+  string  case_name;
+  int     case_faults;
+  int     case_run0;
+  int     cases_run;
+  int     cases_failed;
+
+  function automatic void case_fail(string message);
+    errors++;
+    case_faults++;
+    if (case_faults <= 4)
+      $display("BENCH FAIL %s: cycle %0d: %s: %s", test_name, cycle, case_name, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Control host
+  // --------------------------------------------------------------------------
+
+  // The host samples the slave host_lag before each ctl_clk edge and acts on
+  // what it saw at that edge, as a host behind host_lag of wire and logic
+  real         host_lag;
+  logic        seen_awready;
+  logic        seen_wready;
+  logic        seen_arready;
+  logic        seen_bvalid;
+  logic [1:0]  seen_bresp;
+  logic        seen_rvalid;
+  logic [1:0]  seen_rresp;
+  logic [31:0] seen_rdata;
+  bit          host_answered;
+  longint      host_accept_cycle;
+  longint      start_cycle;
+  int          host_address_seen;
+  int          host_data_seen;
+  int          host_read_seen;
+
+  // Handshakes as the slave took them
+  int          slave_address_taken;
+  int          slave_data_taken;
+  int          slave_read_taken;
+
+  always @(posedge ctl_clk) begin
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+      slave_address_taken++;
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
+      slave_data_taken++;
+    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1)
+      slave_read_taken++;
+  end
+
+  task automatic host_align();
+    @(posedge ctl_clk);
+    #0.1;
+  endtask
+
+  task automatic host_step();
+    #(2.0 * period_ns - 0.1 - host_lag);
+    seen_awready = s_axil_awready;
+    seen_wready = s_axil_wready;
+    seen_arready = s_axil_arready;
+    seen_bvalid = s_axil_bvalid;
+    seen_bresp = s_axil_bresp;
+    seen_rvalid = s_axil_rvalid;
+    seen_rresp = s_axil_rresp;
+    seen_rdata = s_axil_rdata;
+    @(posedge ctl_clk);
+    #0.1;
+  endtask
+
+  // With aligned set the caller is 100 ps past a ctl_clk edge already
+  task automatic host_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [1:0] resp, output logic [31:0] read_data,
+                             input bit aligned = 0);
+    bit address_done;
+    bit data_done;
+    int waited;
+    string kind;
+    kind = write ? "write" : "read";
+    host_answered = 0;
+    resp = RESP_DECERR;
+    read_data = '0;
+    if (!aligned)
+      host_align();
+    if (write) begin
+      s_axil_awaddr = address;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = address;
+      s_axil_arvalid = 1'b1;
+    end
+
+    // Request
+    address_done = 0;
+    data_done = !write;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      host_step();
+      if (seen_bvalid === 1'b1 || seen_rvalid === 1'b1)
+        case_fail($sformatf("response to 0x%03h before the host saw it accepted", address));
+      if (write) begin
+        if (!address_done && seen_awready === 1'b1) begin
+          address_done = 1;
+          s_axil_awvalid = 1'b0;
+          host_address_seen++;
+        end
+        if (!data_done && seen_wready === 1'b1) begin
+          data_done = 1;
+          s_axil_wvalid = 1'b0;
+          host_data_seen++;
+        end
+      end else if (seen_arready === 1'b1) begin
+        address_done = 1;
+        s_axil_arvalid = 1'b0;
+        host_read_seen++;
+      end
+      waited++;
+      if (waited > 400) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        case_fail($sformatf("access to 0x%03h not accepted in 400 ctl_clk cycles", address));
+        return;
+      end
+    end
+    host_accept_cycle = cycle;
+
+    // Response
+    waited = 0;
+    while (1) begin
+      host_step();
+      if (write && seen_bvalid === 1'b1) begin
+        resp = seen_bresp;
+        host_answered = 1;
+        break;
+      end
+      if (!write && seen_rvalid === 1'b1) begin
+        resp = seen_rresp;
+        read_data = seen_rdata;
+        host_answered = 1;
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        case_fail($sformatf("%s of 0x%03h seen accepted at cycle %0d, no response in %0d cycles",
+                            kind, address, host_accept_cycle,
+                            cycle - host_accept_cycle));
+        return;
+      end
+    end
+  endtask
+
+  task automatic host_write(input logic [11:0] address, input logic [31:0] data,
+                            input bit aligned = 0);
+    logic [1:0] resp;
+    logic [31:0] unused;
+    host_access(1, address, data, resp, unused, aligned);
+    if (host_answered && resp !== RESP_OKAY)
+      case_fail($sformatf("write of 0x%08h to 0x%03h: response %b", data, address, resp));
+  endtask
+
+  task automatic host_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    host_access(0, address, 0, resp, data);
+    if (host_answered && resp !== RESP_OKAY)
+      case_fail($sformatf("read of 0x%03h: response %b", address, resp));
+  endtask
+
+  task automatic host_start();
+    host_write(REG_CTRL, 32'h1);
+    start_cycle = host_accept_cycle;
+  endtask
+
+  task automatic host_clear_errors();
+    host_write(REG_ERR, 32'h1F);
+    host_write(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  // Returns 100 ps past the ctl_clk edge from which a request is accepted
+  // at cycle target or just after
+  task automatic host_wait_cycle(longint target);
+    do
+      host_align();
+    while (cycle + 2 < target);
+  endtask
+
+  task automatic host_wait_done(int polls);
+    logic [31:0] status;
+    int count;
+    count = 0;
+    do begin
+      host_read(REG_STATUS, status);
+      count++;
+    end while (!(status[0] === 1'b0 && status[1] === 1'b1) && count < polls);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1)
+      case_fail($sformatf("program did not finish: STATUS 0x%08h", status));
+  endtask
+
+  task automatic host_expect_errors(logic [4:0] flags_due, string when);
+    logic [31:0] flags;
+    host_read(REG_ERR, flags);
+    if (flags[4:0] !== flags_due)
+      case_fail($sformatf("ERR 0x%02h %s, expected 0x%02h", flags[4:0], when, flags_due));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pixel source
+  // --------------------------------------------------------------------------
+
+  plane_t source_image;
+  int     source_width;
+  int     source_first;
+  int     source_count;
+  bit     source_user;
+  bit     source_busy;
+  bit     source_stop;
+  int     source_sent;
+
+  function automatic void make_image(output plane_t image, input int width, input int rows);
+    image = new[width * rows];
+    foreach (image[i])
+      image[i] = $urandom_range(255);
+  endfunction
+
+  function automatic logic [127:0] frame_beat(const ref plane_t image, input int width,
+                                              input int row, input int beat);
+    logic [127:0] data;
+    data = '0;
+    for (int lane = 0; lane < 16; lane++)
+      if (16 * beat + lane < width)
+        data[8 * lane +: 8] = 8'(image[row * width + 16 * beat + lane]);
+    return data;
+  endfunction
+
+  // Beats source_first on of the frame's beat sequence, tuser on beat 0 if
+  // source_user is set. Each beat is offered at a falling edge and held
+  // until the array takes it.
+  task automatic source_run();
+    int beats;
+    int row;
+    int beat;
+    beats = (source_width + 15) / 16;
+    @(negedge clk);
+    for (int k = source_first; k < source_first + source_count && !source_stop; k++) begin
+      row = k / beats;
+      beat = k % beats;
+      s_axis_tdata = frame_beat(source_image, source_width, row, beat);
+      s_axis_tlast = (beat == beats - 1);
+      s_axis_tuser = source_user && k == 0;
+      s_axis_tvalid = 1'b1;
+      while (s_axis_tready !== 1'b1 && !source_stop)
+        @(negedge clk);
+      if (source_stop)
+        break;
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      source_sent++;
+    end
+    s_axis_tvalid = 1'b0;
+    source_busy = 0;
+  endtask
+
+  task automatic source_wait(longint limit);
+    longint start;
+    start = cycle;
+    while (source_busy && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic source_abandon();
+    if (source_busy) begin
+      source_stop = 1;
+      wait (source_busy == 0);
+      source_stop = 0;
+    end
+  endtask
+
+  task automatic source_start(const ref plane_t image, input int width, input int first,
+                              input int count, input bit user);
+    source_wait(2000);
+    if (source_busy) begin
+      case_fail($sformatf("s_axis: %0d earlier beats still not taken", source_first + source_count
+                          - source_sent));
+      source_abandon();
+    end
+    source_image = image;
+    source_width = width;
+    source_first = first;
+    source_count = count;
+    source_user = user;
+    source_sent = source_first;
+    source_busy = 1;
+    fork
+      source_run();
+    join_none
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Result sink
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [127:0] data;
+    logic [127:0] care;
+    bit           last;
+    bit           user;
+    int           bits;
+    int           count;
+    int           run;
+    int           row;
+    int           beat;
+  } beat_t;
+
+  // Cycles after the ABORT response in which beats of the aborted run may
+  // still leave. Later only the beat offered at that point may leave.
+  localparam int ABORT_SETTLE = 16;
+
+  bit           sink_check;
+  bit           sink_ready;
+  int           sink_every;
+  int           sink_switch_at;
+  bit           sink_switch_ready;
+  int           sink_switch_every;
+  beat_t        beats_due[8][$];
+  int           due_results[8][$];
+  int           beats_taken;
+  int           run_index;
+  int           run_results[1024];
+  int           run_wrong[1024];
+  int           run_misframed[1024];
+  longint       last_offer_cycle;
+  int           aborted_run;
+  longint       abort_cycle;
+  bit           settle_marked;
+  bit           held_allowed;
+  bit           offer_waiting;
+  logic [132:0] offer_payload;
+
+  // tready high one cycle in sink_every, or always with sink_every 0
+  always @(negedge clk) begin
+    if (sink_manual)
+      m_axis_tready <= sink_ready && (sink_every == 0 || cycle % sink_every == 0);
+  end
+
+  function automatic int beats_left();
+    int left;
+    left = 0;
+    for (int s = 0; s < 8; s++)
+      left += beats_due[s].size();
+    return left;
+  endfunction
+
+  // Beats due for the next run, from due_results by strip. Beats still due
+  // from an aborted run are dropped.
+  function automatic void queue_run(int strips, int width, int bits);
+    beat_t b;
+    int lanes;
+    int count;
+    int value;
+    int rows;
+    run_index++;
+    run_results[run_index] = 0;
+    run_wrong[run_index] = 0;
+    run_misframed[run_index] = 0;
+    for (int s = 0; s < 8; s++)
+      while (beats_due[s].size() > 0 && beats_due[s][0].run == aborted_run)
+        void'(beats_due[s].pop_front());
+    aborted_run = -1;
+    lanes = 128 / bits;
+    for (int s = 0; s < strips; s++) begin
+      rows = due_results[s].size() / width;
+      for (int row = 0; row < rows; row++)
+        for (int first = 0; first < width; first += lanes) begin
+          b.data = '0;
+          b.care = '1;
+          count = (width - first < lanes) ? width - first : lanes;
+          for (int lane = 0; lane < count; lane++) begin
+            value = due_results[s][row * width + first + lane];
+            if (bits == 8) begin
+              b.data[8 * lane +: 8] = 8'(value);
+              if (value < 0)
+                b.care[8 * lane +: 8] = '0;
+            end else begin
+              b.data[16 * lane +: 16] = 16'(value);
+              if (value < 0)
+                b.care[16 * lane +: 16] = '0;
+            end
+            if (value >= 0)
+              run_results[run_index]++;
+          end
+          b.last = (first + lanes >= width);
+          b.user = (row == 0 && first == 0);
+          b.bits = bits;
+          b.count = count;
+          b.run = run_index;
+          b.row = row;
+          b.beat = first / lanes;
+          beats_due[s].push_back(b);
+        end
+      due_results[s].delete();
+    end
+  endfunction
+
+  function automatic void take_beat();
+    beat_t b;
+    int dest;
+    int lanes;
+    int wrong;
+    int filled;
+    int value;
+    int due;
+    bit judged;
+    string first_wrong;
+    dest = int'(m_axis_tdest);
+    beats_taken++;
+    if (beats_due[dest].size() == 0) begin
+      case_fail($sformatf("strip %0d: beat with no result due (tuser %b, tlast %b)", dest,
+                          m_axis_tuser, m_axis_tlast));
+      return;
+    end
+    b = beats_due[dest].pop_front();
+    if (settle_marked && b.run == aborted_run) begin
+      if (held_allowed)
+        held_allowed = 0;
+      else
+        case_fail($sformatf("strip %0d: beat of the aborted run left %0d cycles after ABORT", dest,
+                            cycle - abort_cycle));
+    end
+
+    // Results
+    lanes = 128 / b.bits;
+    wrong = 0;
+    filled = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (b.bits == 8) begin
+        value = int'(m_axis_tdata[8 * lane +: 8]);
+        due = int'(b.data[8 * lane +: 8]);
+        judged = b.care[8 * lane];
+      end else begin
+        value = int'(m_axis_tdata[16 * lane +: 16]);
+        due = int'(b.data[16 * lane +: 16]);
+        judged = b.care[16 * lane];
+      end
+      if (lane >= b.count && value != 0) begin
+        filled++;
+      end else if (judged && value != due) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("lane %0d: %0d, expected %0d", lane, value, due);
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      run_wrong[b.run] += wrong;
+      case_fail($sformatf("run %0d strip %0d row %0d beat %0d: %0d of %0d results wrong (%s)",
+                          b.run - case_run0 + 1, dest, b.row, b.beat, wrong, b.count, first_wrong));
+    end
+
+    // Framing
+    if (filled > 0 || m_axis_tlast !== b.last || m_axis_tuser !== b.user)
+      run_misframed[b.run]++;
+    if (filled > 0)
+      case_fail($sformatf("run %0d strip %0d row %0d beat %0d: %0d unused lanes not zero",
+                          b.run - case_run0 + 1, dest, b.row, b.beat, filled));
+    if (m_axis_tlast !== b.last || m_axis_tuser !== b.user) begin
+      case_fail($sformatf("run %0d strip %0d row %0d beat %0d: tlast %b tuser %b, expected %b %b",
+                          b.run - case_run0 + 1, dest, b.row, b.beat, m_axis_tlast, m_axis_tuser,
+                          b.last, b.user));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [132:0] payload;
+    if (sink_check) begin
+      // AXI4-Stream: an offered beat stays offered and unchanged until taken
+      payload = {m_axis_tdest, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      if (offer_waiting && (m_axis_tvalid !== 1'b1 || payload !== offer_payload))
+        case_fail("m_axis: an offered beat was withdrawn or changed before it was taken");
+      offer_waiting = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
+      offer_payload = payload;
+      if (m_axis_tvalid === 1'b1)
+        last_offer_cycle = cycle;
+
+      if (aborted_run >= 0 && !settle_marked && cycle >= abort_cycle + ABORT_SETTLE) begin
+        settle_marked = 1;
+        held_allowed = (m_axis_tvalid === 1'b1);
+      end
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        take_beat();
+        if (beats_taken == sink_switch_at) begin
+          sink_ready = sink_switch_ready;
+          sink_every = sink_switch_every;
+        end
+      end
+    end
+  end
+
+  task automatic sink_drain(longint limit);
+    longint start;
+    beat_t b;
+    int strip;
+    start = cycle;
+    while (beats_left() > 0 && cycle - start < limit)
+      @(posedge clk);
+    if (beats_left() > 0) begin
+      strip = 0;
+      while (beats_due[strip].size() == 0)
+        strip++;
+      b = beats_due[strip][0];
+      case_fail($sformatf("%0d result beats never left, first run %0d strip %0d row %0d beat %0d",
+                          beats_left(), b.run - case_run0 + 1, strip, b.row, b.beat));
+      for (int s = 0; s < 8; s++)
+        beats_due[s].delete();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_faults = 0;
+    case_run0 = run_index + 1;
+  endfunction
+
+  function automatic void case_end();
+    cases_run++;
+    if (case_faults > 0) begin
+      cases_failed++;
+      for (int run = case_run0; run <= run_index; run++)
+        if (run_wrong[run] > 0 || run_misframed[run] > 0)
+          $display("%s: %s: run %0d: %0d of %0d results wrong, %0d beats misframed", test_name,
+                   case_name, run - case_run0 + 1, run_wrong[run], run_results[run],
+                   run_misframed[run]);
+      $display("%s: %s: FAILED (%0d faults)", test_name, case_name, case_faults);
+    end
+  endfunction
+
+  function automatic void cases_summary();
+    $display("%s: %0d cases, %0d failed", test_name, cases_run, cases_failed);
+  endfunction
+
+  // Core reset alone, which keeps registers and microcode
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8)
+      @(posedge ctl_clk);
+  endtask
+
+  // Every stream case starts from a core reset, so that a failing case
+  // leaves nothing to the next
+  task automatic stream_case_begin(string name);
+    source_abandon();
+    sink_check = 0;
+    sink_manual = 1;
+    sink_ready = 1;
+    sink_every = 0;
+    sink_switch_at = -1;
+    for (int s = 0; s < 8; s++)
+      beats_due[s].delete();
+    aborted_run = -1;
+    settle_marked = 0;
+    held_allowed = 0;
+    offer_waiting = 0;
+    beats_taken = 0;
+    host_lag = 0.05;
+    core_reset_pulse();
+    case_begin(name);
+    last_offer_cycle = cycle;
+    sink_check = 1;
+  endtask
+
+  function automatic void due_filter(geometry_t g, const ref plane_t image);
+    plane_t result;
+    int width;
+    width = g.strips * g.width + 2;
+    filter_frame(g.kernel, image, width, g.rows, result);
+    for (int s = 0; s < g.strips; s++)
+      for (int row = 0; row < g.rows - 2; row++)
+        for (int col = 0; col < g.width; col++)
+          due_results[s].push_back(result[row * (width - 2) + s * g.width + col]);
+    queue_run(g.strips, g.width, g.bits);
+  endfunction
+
+  // Columns of the last strip beyond the frame are not judged
+  function automatic void due_pair(const ref plane_t image, input int width, input int rows,
+                                   input int low, input int high);
+    plane_t result;
+    int result_width;
+    canny_pair_frame(image, 4 * width + 2, rows, low, high, result);
+    result_width = 4 * width - 4;
+    for (int s = 0; s < 4; s++)
+      for (int row = 0; row < rows - 6; row++)
+        for (int col = 0; col < width; col++)
+          due_results[s].push_back((s * width + col < result_width)
+                                   ? result[row * result_width + s * width + col] : -1);
+    queue_run(4, width, 8);
+  endfunction
+
+  task automatic abort_write(bit aligned);
+    host_write(REG_CTRL, 32'h2, aligned);
+    abort_cycle = cycle;
+    aborted_run = run_index;
+    settle_marked = 0;
+    $display("%s: %s: ABORT %0d cycles after START, %0d result beats out", test_name, case_name,
+             host_accept_cycle - start_cycle, beats_taken);
+  endtask
+
+  // The host's wait after ABORT, with every beat of the aborted frame that
+  // the source still offers taken by the array meanwhile
+  task automatic abort_settle();
+    logic [31:0] status;
+    int count;
+    if (!sink_ready) begin
+      wait_cycles(40);
+      sink_ready = 1;
+    end
+    count = 0;
+    do begin
+      host_read(REG_STATUS, status);
+      count++;
+    end while (!(status[0] === 1'b0 && status[15:8] === 8'h00) && count < 200);
+    if (status[0] !== 1'b0 || status[15:8] !== 8'h00)
+      case_fail($sformatf("STATUS 0x%08h after ABORT", status));
+    source_wait(300);
+    if (source_busy)
+      case_fail($sformatf("s_axis: %0d beats of the aborted frame not taken %0d cycles after ABORT",
+                          source_first + source_count - source_sent, cycle - abort_cycle));
+    while (cycle - last_offer_cycle < 200)
+      @(posedge clk);
+    host_expect_errors(0, "after ABORT");
+    host_clear_errors();
+  endtask
+
+  task automatic run_finish(longint limit, logic [4:0] flags_due);
+    sink_drain(limit);
+    source_wait(limit);
+    if (source_busy)
+      case_fail($sformatf("s_axis: %0d beats not taken",
+                          source_first + source_count - source_sent));
+    host_wait_done(400);
+    host_expect_errors(flags_due, "after the run");
+  endtask
+
+  // ==========================================================================
+  // Run: ABORT in the collector and the window lanes
+  // ==========================================================================
+
+  // ABORT after_cycles after START, or once after_beats result beats have
+  // left. With hold set tready falls after that beat, so that the next one
+  // is held on m_axis across ABORT.
+  task automatic abort_filter_case(string what, geometry_t g, int after_cycles, int after_beats,
+                                   bit hold);
+    vpa_program code;
+    plane_t image;
+    int width;
+    int beats;
+    longint start;
+    string held;
+    held = hold ? ", next beat held" : "";
+    if (after_beats > 0)
+      stream_case_begin($sformatf("%s, ABORT after %0d result beats%s", what, after_beats, held));
+    else
+      stream_case_begin($sformatf("%s, ABORT %0d cycles after START", what, after_cycles));
+    width = g.strips * g.width + 2;
+    beats = (width + 15) / 16;
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+
+    // Aborted run, its frame queued at START
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    if (hold) begin
+      sink_switch_at = after_beats;
+      sink_switch_ready = 0;
+      sink_switch_every = 0;
+    end
+    source_start(image, width, 0, g.rows * beats, 1);
+    host_start();
+    if (after_beats > 0) begin
+      start = cycle;
+      while (beats_taken < after_beats && cycle - start < 5000)
+        @(posedge clk);
+      abort_write(0);
+    end else begin
+      host_wait_cycle(start_cycle + after_cycles);
+      abort_write(1);
+    end
+    abort_settle();
+
+    // Next run
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    host_start();
+    source_start(image, width, 0, g.rows * beats, 1);
+    run_finish(5000, 0);
+    case_end();
+  endtask
+
+  task automatic test_abort();
+    geometry_t g;
+    int after[$];
+
+    // Collector: Sobel magnitude, 16-bit, three beats a row
+    g = geometry(KERNEL_SOBEL, 1, 24, 8);
+    g.bits = 16;
+    after = '{1, 3, 5, 7, 8, 13};
+    foreach (after[i])
+      abort_filter_case("collector", g, 0, after[i], 0);
+    abort_filter_case("collector", g, 0, 6, 1);
+    abort_filter_case("collector", g, 0, 7, 1);
+
+    // Window lanes: 3x3 Gaussian, three strips of 11
+    g = geometry(KERNEL_GAUSS, 3, 11, 5);
+    after = '{4, 8, 12, 16, 24, 36, 48, 60};
+    foreach (after[i])
+      abort_filter_case("window lanes", g, after[i], 0, 0);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: ABORT in the links
+  // ==========================================================================
+
+  task automatic pair_setup(vpa_program setup);
+    load_program(setup);
+    host_clear_errors();
+    host_start();
+    host_wait_done(400);
+  endtask
+
+  // Canny pair: setup, frame with ABORT, then setup and a new frame, as the
+  // tiles' contexts and tables are lost with ABORT
+  task automatic abort_pair_case(int width, int after_cycles);
+    vpa_program setup;
+    vpa_program code;
+    pair_layout_t layout;
+    geometry_t g;
+    plane_t image;
+    int rows;
+    int beats;
+    int low;
+    int high;
+    stream_case_begin($sformatf("links, Canny pair W %0d, ABORT %0d cycles after START", width,
+                                after_cycles));
+    rows = 9;
+    beats = (4 * width + 2 + 15) / 16;
+    setup = new();
+    code = new();
+    layout = canny_layout(width);
+    if (!canny_pair_programs(width, rows, setup, code))
+      case_fail($sformatf("pair program for W = %0d is not consistent", width));
+    low = $urandom_range(3, 1);
+    high = $urandom_range(8, low + 1);
+    g = geometry(KERNEL_GAUSS, 4, width, rows);
+    g.strip_tiles = PAIR_TILES_A;
+    g.result_tiles = PAIR_TILES_B;
+    g.strip_limit = layout.strip_limit;
+    g.raw_rows = layout.raw_rows;
+    write_geometry(g, 1);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'(layout.raw_rows), 8'(layout.stride), 8'h0});
+    write_reg(REG_THRESH0, low);
+    write_reg(REG_THRESH1, high);
+
+    // Aborted frame
+    pair_setup(setup);
+    load_program(code);
+    make_image(image, 4 * width + 2, rows);
+    due_pair(image, width, rows, low, high);
+    host_start();
+    source_start(image, 4 * width + 2, 0, rows * beats, 1);
+    host_wait_cycle(start_cycle + after_cycles);
+    abort_write(1);
+    abort_settle();
+
+    // Setup again and a new frame
+    pair_setup(setup);
+    load_program(code);
+    make_image(image, 4 * width + 2, rows);
+    due_pair(image, width, rows, low, high);
+    host_start();
+    source_start(image, 4 * width + 2, 0, rows * beats, 1);
+    run_finish(longint'(8 * (width + 24)) * rows * 4 + 20000, 0);
+    case_end();
+  endtask
+
+  task automatic test_abort_links();
+    abort_pair_case(10, 60);
+    abort_pair_case(10, 100);
+    abort_pair_case(23, 80);
+    abort_pair_case(39, 60);
+    abort_pair_case(39, 100);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: ABORT in the input stage, and tuser within a row
+  // ==========================================================================
+
+  localparam int TAIL_STOPS = 0;
+  localparam int TAIL_REST  = 1;
+  localparam int TAIL_NEXT  = 2;
+
+  // Rows 0 and 1 and part_beats beats of row 2 under a program that never
+  // ends a row, with RAW_ROWS 2, so that row 2 waits in the input stage.
+  // After ABORT the source stops, sends the rest of the frame, or sends the
+  // rest and the next frame before START.
+  task automatic abort_input_case(int part_beats, int tail);
+    vpa_program code;
+    geometry_t g;
+    plane_t image;
+    int width;
+    int beats;
+    string how;
+    case (tail)
+      TAIL_STOPS: how = "source stops";
+      TAIL_REST:  how = "source sends the rest of the frame";
+      default:    how = "source sends the rest and the next frame before START";
+    endcase
+    stream_case_begin($sformatf("input stage, %0d beats of row 2 waiting, %s", part_beats, how));
+    g = geometry(KERNEL_GAUSS, 1, 40, 8);
+    g.raw_rows = 2;
+    width = 42;
+    beats = 3;
+    code = new();
+    read_loop_program(code, stride_of(g), g.raw_rows, 60000);
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+
+    // Aborted run, which pushes no result
+    make_image(image, width, g.rows);
+    queue_run(1, g.width, 8);
+    host_start();
+    source_start(image, width, 0, 2 * beats + part_beats, 1);
+    source_wait(400);
+    if (source_busy)
+      $display("%s: %s: %0d of %0d beats taken before ABORT", test_name, case_name, source_sent,
+               2 * beats + part_beats);
+    wait_cycles(20);
+    abort_write(0);
+    if (tail != TAIL_STOPS)
+      source_start(image, width, 2 * beats + part_beats, (g.rows - 2) * beats - part_beats, 0);
+    abort_settle();
+
+    // Gaussian with RAW_ROWS 7 on a new frame
+    g.raw_rows = 7;
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'(g.raw_rows), 8'(stride_of(g)), 8'h0});
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    if (tail == TAIL_NEXT) begin
+      source_start(image, width, 0, g.rows * beats, 1);
+      wait_cycles(40);
+      host_start();
+    end else begin
+      host_start();
+      source_start(image, width, 0, g.rows * beats, 1);
+    end
+    run_finish(5000, 0);
+    case_end();
+  endtask
+
+  // cut_beats beats of a frame, then a whole frame whose tuser beat ends the
+  // first one in row 0
+  task automatic tuser_cut_case(int cut_beats, bit cut_user);
+    vpa_program code;
+    geometry_t g;
+    plane_t cut;
+    plane_t image;
+    int width;
+    stream_case_begin($sformatf("input stage, tuser after %0d beats of row 0, first tuser %0d",
+                                cut_beats, cut_user));
+    g = geometry(KERNEL_GAUSS, 1, 40, 8);
+    width = 42;
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    make_image(cut, width, g.rows);
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    host_start();
+    source_start(cut, width, 0, cut_beats, cut_user);
+    source_start(image, width, 0, g.rows * 3, 1);
+    run_finish(5000, 5'(1 << ERR_FRAME));
+    case_end();
+  endtask
+
+  task automatic test_abort_input();
+    abort_input_case(2, TAIL_STOPS);
+    abort_input_case(1, TAIL_STOPS);
+    abort_input_case(2, TAIL_REST);
+    abort_input_case(1, TAIL_NEXT);
+    tuser_cut_case(1, 1);
+    tuser_cut_case(2, 1);
+    tuser_cut_case(2, 0);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: START with results of the previous run held
+  // ==========================================================================
+
+  // Gaussian, two strips of 39: tready high one cycle in 40 from the last
+  // output row until DONE, then low; START of the next frame at once and
+  // tready back ready_delay cycles later
+  task automatic restart_held_case(int ready_delay);
+    vpa_program code;
+    geometry_t g;
+    plane_t image;
+    logic [31:0] status;
+    stream_case_begin($sformatf("last row held, same program, tready back %0d cycles after START",
+                                ready_delay));
+    g = geometry(KERNEL_GAUSS, 2, 39, 6);
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    make_image(image, 80, g.rows);
+    due_filter(g, image);
+    sink_switch_at = 2 * 3 * 3;
+    sink_switch_ready = 1;
+    sink_switch_every = 40;
+    host_start();
+    source_start(image, 80, 0, g.rows * 5, 1);
+    host_wait_done(2000);
+    sink_ready = 0;
+    sink_every = 0;
+    $display("%s: %s: %0d result beats of the first frame out at DONE", test_name, case_name,
+             beats_taken);
+
+    make_image(image, 80, g.rows);
+    due_filter(g, image);
+    host_start();
+    host_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      case_fail($sformatf("STATUS 0x%08h after START with results held", status));
+    source_start(image, 80, 0, g.rows * 5, 1);
+    while (cycle < start_cycle + ready_delay)
+      @(posedge clk);
+    sink_ready = 1;
+    run_finish(5000, 0);
+    case_end();
+  endtask
+
+  // Sobel magnitude, 16-bit, one strip of 16, none of it out at HALT; then
+  // the Gaussian on eight strips of 35, loaded and started at once
+  task automatic restart_format_case(int ready_delay);
+    vpa_program code;
+    geometry_t g;
+    plane_t image;
+    stream_case_begin($sformatf("%s, tready back %0d cycles after START",
+                                "whole frame held, new program and geometry", ready_delay));
+    g = geometry(KERNEL_SOBEL, 1, 16, 6);
+    g.bits = 16;
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    sink_ready = 0;
+    make_image(image, 18, g.rows);
+    due_filter(g, image);
+    host_start();
+    source_start(image, 18, 0, g.rows * 2, 1);
+    host_wait_done(2000);
+    $display("%s: %s: %0d result beats of the first frame out at DONE", test_name, case_name,
+             beats_taken);
+
+    g = geometry(KERNEL_GAUSS, 8, 35, 6);
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    make_image(image, 282, g.rows);
+    due_filter(g, image);
+    host_start();
+    source_start(image, 282, 0, g.rows * 18, 1);
+    while (cycle < start_cycle + ready_delay)
+      @(posedge clk);
+    sink_ready = 1;
+    run_finish(5000, 0);
+    case_end();
+  endtask
+
+  task automatic test_restart();
+    int delays[$];
+    delays = '{20, 80, 150, 220};
+    foreach (delays[i])
+      restart_held_case(delays[i]);
+    delays = '{20, 120, 220};
+    foreach (delays[i])
+      restart_format_case(delays[i]);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: microcode access cut by the core reset
+  // ==========================================================================
+
+  localparam int CUT_WORD = 37;
+
+  localparam int CUT_HIGH_WRITE = 0;
+  localparam int CUT_LOW_WRITE  = 1;
+  localparam int CUT_LOW_READ   = 2;
+  localparam int CUT_HIGH_READ  = 3;
+
+  // Word CUT_WORD holds 0x1111111122222222. rst_n alone falls
+  // cycles_after clk cycles and phase ns after the access's accepting edge.
+  task automatic ucode_cut_case(int kind, int cycles_after, real phase, int low_cycles);
+    logic [11:0] low_address;
+    logic [11:0] high_address;
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] flags;
+    logic [31:0] data_due;
+    logic [63:0] word_due;
+    string what;
+    string answer;
+    low_address = REG_UCODE + 12'(8 * CUT_WORD);
+    high_address = low_address + 12'h4;
+    case (kind)
+      CUT_HIGH_WRITE: what = "high-half write";
+      CUT_LOW_WRITE:  what = "low-half write";
+      CUT_LOW_READ:   what = "low-half read";
+      default:        what = "high-half read";
+    endcase
+    case_begin($sformatf("%s, rst_n falls %0d cycles %0.2f ns after the accepting edge, low %0d",
+                         what, cycles_after, phase, low_cycles));
+    host_lag = 0.05;
+    host_write(low_address, 32'h2222_2222);
+    host_write(high_address, 32'h1111_1111);
+    host_clear_errors();
+
+    // The slave is idle, so the access is accepted on the first edge
+    host_align();
+    fork
+      case (kind)
+        CUT_HIGH_WRITE: host_access(1, high_address, 32'h3333_3333, resp, data, 1);
+        CUT_LOW_WRITE:  host_access(1, low_address, 32'h4444_4444, resp, data, 1);
+        CUT_LOW_READ:   host_access(0, low_address, 0, resp, data, 1);
+        default:        host_access(0, high_address, 0, resp, data, 1);
+      endcase
+      begin
+        #(2.0 * period_ns - 0.1 + real'(cycles_after) * period_ns + phase);
+        rst_n = 1'b0;
+        #(real'(low_cycles) * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (8)
+      @(posedge ctl_clk);
+
+    if (!host_answered)
+      answer = "no response";
+    else if (resp === RESP_OKAY)
+      answer = "OKAY";
+    else if (resp === RESP_SLVERR)
+      answer = "SLVERR";
+    else
+      answer = $sformatf("response %b", resp);
+    if (!host_answered || (resp !== RESP_OKAY && resp !== RESP_SLVERR))
+      case_fail(answer);
+    host_read(REG_ERR, flags);
+    if (flags[ERR_CORE_RESET] !== (resp === RESP_SLVERR))
+      case_fail($sformatf("ERR.CORE_RESET %b after %s", flags[ERR_CORE_RESET], answer));
+
+    // A high-half write after the reset shows the held low half
+    if (kind == CUT_LOW_WRITE)
+      host_write(high_address, 32'h5555_5555);
+    host_read(low_address, low);
+    host_read(high_address, high);
+    case (kind)
+      CUT_HIGH_WRITE: word_due = (resp === RESP_OKAY) ? 64'h3333_3333_2222_2222
+                                                      : 64'h1111_1111_2222_2222;
+      CUT_LOW_WRITE:  word_due = (resp === RESP_OKAY) ? 64'h5555_5555_4444_4444
+                                                      : 64'h5555_5555_2222_2222;
+      default:        word_due = 64'h1111_1111_2222_2222;
+    endcase
+    if ({high, low} !== word_due)
+      case_fail($sformatf("word reads 0x%08h_%08h after %s, expected 0x%08h_%08h", high, low,
+                          answer, word_due[63:32], word_due[31:0]));
+    if (kind == CUT_LOW_READ || kind == CUT_HIGH_READ) begin
+      if (resp !== RESP_OKAY)
+        data_due = 32'h0;
+      else
+        data_due = (kind == CUT_LOW_READ) ? 32'h2222_2222 : 32'h1111_1111;
+      if (data !== data_due)
+        case_fail($sformatf("read returned 0x%08h with %s, expected 0x%08h", data, answer,
+                            data_due));
+    end
+    host_clear_errors();
+    case_end();
+  endtask
+
+  task automatic test_ucode_reset();
+    int index;
+    forget_microcode();
+    index = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      ucode_cut_case(kind, 0, -0.2, 6 + index++ % 6);
+      for (int after = 0; after < 5; after++) begin
+        ucode_cut_case(kind, after, 0.05, 6 + index++ % 6);
+        ucode_cut_case(kind, after, 0.5, 6 + index++ % 6);
+      end
+    end
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: AXI4-Lite host that samples the readies late
+  // ==========================================================================
+
+  // rst_n alone falls before_edge ns before the edge at which the idle slave
+  // would take the request, while the host samples lag ns before each edge
+  task automatic late_host_case(bit write, real lag, real before_edge);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [31:0] value;
+    int          address_seen;
+    int          data_seen;
+    int          read_seen;
+    int          address_taken;
+    int          data_taken;
+    int          read_taken;
+    string       what;
+    what = write ? "write of THRESH0" : "read of STATUS";
+    case_begin($sformatf("%s, host samples %0.2f ns and rst_n falls %0.2f ns before the edge",
+                         what, lag, before_edge));
+    value = $urandom();
+    host_lag = lag;
+    address_seen = host_address_seen;
+    data_seen = host_data_seen;
+    read_seen = host_read_seen;
+    address_taken = slave_address_taken;
+    data_taken = slave_data_taken;
+    read_taken = slave_read_taken;
+    host_align();
+    fork
+      host_access(write, write ? REG_THRESH0 : REG_STATUS, value, resp, data, 1);
+      begin
+        #(2.0 * period_ns - 0.1 - before_edge);
+        rst_n = 1'b0;
+        #(8.0 * period_ns + 0.37);
+        rst_n = 1'b1;
+      end
+    join
+
+    // No second response
+    for (int k = 0; k < 8; k++) begin
+      host_step();
+      if (seen_bvalid === 1'b1 || seen_rvalid === 1'b1)
+        case_fail("response with no request outstanding");
+    end
+    host_lag = 0.05;
+
+    address_seen = host_address_seen - address_seen;
+    data_seen = host_data_seen - data_seen;
+    read_seen = host_read_seen - read_seen;
+    address_taken = slave_address_taken - address_taken;
+    data_taken = slave_data_taken - data_taken;
+    read_taken = slave_read_taken - read_taken;
+    if (address_seen != address_taken || data_seen != data_taken || read_seen != read_taken)
+      case_fail($sformatf("host saw %0d AW, %0d W and %0d AR handshakes, slave took %0d, %0d, %0d",
+                          address_seen, data_seen, read_seen, address_taken, data_taken,
+                          read_taken));
+    if (host_answered && resp !== RESP_OKAY)
+      case_fail($sformatf("response %b", resp));
+    if (host_answered && write && resp === RESP_OKAY) begin
+      host_read(REG_THRESH0, data);
+      if (data !== value)
+        case_fail($sformatf("THRESH0 reads 0x%08h after an OKAY write of 0x%08h", data, value));
+    end
+    case_end();
+  endtask
+
+  task automatic test_late_host();
+    real lags[$];
+    real befores[$];
+    lags = '{0.2, 0.6, 0.74};
+    befores = '{0.1, 0.3, 0.5, 0.7, 1.0, 1.5};
+    foreach (lags[i])
+      foreach (befores[j]) begin
+        late_host_case(0, lags[i], befores[j]);
+        late_host_case(1, lags[i], befores[j]);
+      end
+    cases_summary();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2702,6 +3927,15 @@ module vpa_array_tb;
     forget_microcode();
     check_core_ready = 0;
     check_ctl_ready = 0;
+    sink_manual = 0;
+    sink_check = 0;
+    source_busy = 0;
+    source_stop = 0;
+    host_lag = 0.05;
+    run_index = 0;
+    aborted_run = -1;
+    cases_run = 0;
+    cases_failed = 0;
     core_edges_after = 0;
     ctl_edges_after = 0;
     expect_clear(0, 1, 8);
@@ -2824,9 +4058,58 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "abort") begin
+      test_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "abort_links") begin
+      test_abort_links();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "abort_input") begin
+      test_abort_input();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "restart") begin
+      test_restart();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ucode_reset") begin
+      test_ucode_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "late_host") begin
+      test_late_host();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
-      "loopbuf", "workload", "canny", "harris": ;
+      "loopbuf", "workload", "canny", "harris", "abort", "abort_links", "abort_input", "restart",
+      "ucode_reset", "late_host": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();

@@ -1594,6 +1594,23 @@ package vpa_tb_program;
     p.halt();
   endfunction
 
+  // A line-store read into lane 0 in every cycle and no row end, so that
+  // out_row stays 0 and the splitter's words find no free slot
+  function automatic void read_loop_program(vpa_program p, int stride, int raw_rows,
+                                            int iterations);
+    exec_t e;
+    int index;
+    p.mask(8'hFF);
+    line_store_setup(p, stride, raw_rows);
+    e = exec_blank();
+    e.ls_op = LS_READ;
+    e.ls_lane = 0;
+    index = p.loop(iterations);
+    p.exec(e);
+    p.loop_end(index);
+    p.halt();
+  endfunction
+
   // Every tile pushes one result holding the immediate value
   function automatic void single_result_program(vpa_program p, int value);
     exec_t e;

@@ -85,24 +85,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=filter",
-   "+test=narrow",
-   "+test=axil",
-   "+test=backpressure",
-   "+test=resets",
+   "+test=filter +then=abort",
+   "+test=narrow +then=abort_input",
+   "+test=axil +then=late_host",
+   "+test=backpressure +then=restart",
+   "+test=resets +then=ucode_reset",
    "+test=phase",
    "+test=geometry",
-   "+test=links",
+   "+test=links +then=abort_links",
    "+test=loopbuf",
    "+test=workload",
    "+test=canny",
-   "+test=harris",
-   "+test=abort",
-   "+test=abort_links",
-   "+test=abort_input",
-   "+test=restart",
-   "+test=ucode_reset",
-   "+test=late_host"
+   "+test=harris"
   ]
  },
  "spec": "doc/specification.rst",

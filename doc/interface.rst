@@ -62,24 +62,33 @@ The following table gives the effect of each reset alone.
 Reset asserted  Core domain (``clk``)                            Control domain (``ctl_clk``)
 =============== ================================================ ==============================================
 ``rst_n``       Sequencer, splitter, collector, tiles and all    Registers keep their values. ``STATUS.RUN``
-                stream state cleared; ``s_axis_tready`` and      reads 0. No new transfer is accepted. A
-                ``m_axis_tvalid`` low from the assertion on      microcode window access accepted before the
-                (combinational gating); microcode contents are   assertion completes with ``SLVERR``, sets
-                kept                                             ``ERR.CORE_RESET`` and has no effect
+                stream state cleared; ``s_axis_tready`` and      reads 0. No new transfer is accepted from the
+                ``m_axis_tvalid`` low from the assertion on      first ``ctl_clk`` rising edge after the
+                (combinational gating); microcode contents are   assertion. A microcode window access in
+                kept                                             progress either completes with ``OKAY`` and
+                                                                 takes effect, or completes with ``SLVERR``,
+                                                                 sets ``ERR.CORE_RESET`` and has no effect
 ``ctl_rst_n``   A running program continues to its end; no new   All registers return to their reset values;
                 start is seen; microcode contents are kept       ``s_axil_awready``, ``wready`` and ``arready``
                                                                  low from the assertion on; an outstanding
                                                                  response is dropped
 =============== ================================================ ==============================================
 
-No port accepts a transfer while the logic behind it is in reset. The
-handshake outputs ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``
-and ``s_axil_arready`` are gated by the asynchronously asserted reset of
-every domain behind the port. For AXI4-Lite that is ``ctl_rst_n`` and a copy
-of ``rst_n`` synchronized into the ``ctl_clk`` domain, so that a core reset
-alone never leaves the AXI4-Lite master with a half-accepted transfer: the
-slave stops accepting on the first ``ctl_clk`` edge after the synchronized
-copy is low, and every accepted write or read gets its response.
+A microcode access takes effect if the core was out of reset at the
+``ctl_clk`` edge that passed it to the core, the edge after the access was
+accepted. A high-half write that took effect is answered ``OKAY`` even if
+``rst_n`` falls before its answer. A read cut by ``rst_n`` is answered
+``SLVERR`` with data 0.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is gated directly by ``rst_n``, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` by ``ctl_rst_n``. A core reset
+reaches the AXI4-Lite readies through a copy of ``rst_n`` that is
+synchronized into the ``ctl_clk`` domain and registered once more on
+``ctl_clk``, so they fall on the first ``ctl_clk`` rising edge after
+``rst_n`` falls and never within a cycle. A master that samples them late
+therefore sees the value that the slave acts on, and every accepted write
+or read gets its response.
 
 2.2 Outputs after reset
 -----------------------
@@ -125,9 +134,11 @@ s_axis_tuser        1     First beat of a frame
 =================== ===== ==========================================
 
 ``s_axis_tready`` comes from a register (gated only by reset). A beat with
-``tuser`` high starts a new frame; the row counter returns to 0. A row whose
-``tlast`` does not fall on beat ``ceil(ROW_WIDTH/16)`` sets ``ERR.FRAME``;
-the row is then closed at ``tlast``.
+``tuser`` high starts a new frame, also in the middle of a row, and is taken
+as beat 0 of row 0. A row whose ``tlast`` does not fall on beat
+``ceil(ROW_WIDTH/16)`` sets ``ERR.FRAME`` and is closed at ``tlast``. A row
+that a ``tuser`` beat cuts short sets ``ERR.FRAME`` and is closed before that
+beat, with its missing words written as padding.
 
 3.2 Result output (``m_axis``, ``clk``)
 ---------------------------------------
@@ -216,8 +227,10 @@ Offset       Name           Access Description
 ============ ============== ====== =================================================
 0x000        CTRL           RW     bit 0 START (write 1 starts the program at
                                    ``START_PC``; reads 0), bit 1 ABORT (write 1
-                                   stops the sequencer at once; reads 0)
-0x004        STATUS         RO     bit 0 RUN (sequencer running), bit 1 DONE (a
+                                   stops the program and clears the core's run
+                                   state; reads 0)
+0x004        STATUS         RO     bit 0 RUN (from an accepted START until HALT
+                                   or ABORT), bit 1 DONE (a
                                    program reached HALT since the last START),
                                    bits 15:8 tiles whose loop buffer is running
 0x008        ERR            W1C    bit 0 GEOM (geometry beyond limits at START),
@@ -258,9 +271,40 @@ Offset       Name           Access Description
 
 A write to UCODE while ``STATUS.RUN`` is 1 is not performed, returns
 ``SLVERR`` and sets ``ERR.UCODE_BUSY``. A read of UCODE while running returns
-``SLVERR`` and data 0. A write to a geometry register while running takes
-effect at the next START, and results that leave after HALT keep the
-geometry of their own START. START while running is ignored.
+``SLVERR`` and data 0. START while running is ignored.
+
+START is accepted when the geometry check below passes, and ``STATUS.RUN``
+reads 1 and ``STATUS.DONE`` 0 from then on. The run begins once every result
+of the previous run has left on ``m_axis``, including a beat that waits for
+``m_axis_tready``. The geometry, ``START_PC`` and the thresholds are copied
+into the core at that point. Until then the splitter takes no beat of the
+new frame, and the previous run's results leave with their own format,
+``OUT_WIDTH``, strip map and row framing and without ``tuser``. With
+``m_axis_tready`` high the wait is the drain of the pipeline, at least 17
+``clk`` cycles after the last micro-op. A write to a geometry, ``START_PC``
+or threshold register takes effect when the next run begins, so the
+registers of a frame must be written before its START. A write made between
+START and the begin of its run goes into that run without the geometry
+check.
+
+ABORT stops the sequencer at once and returns the core domain to its state
+after ``rst_n`` alone. The control registers, the microcode store and a
+microcode access in progress are kept, and ABORT sets no ``ERR`` bit, does
+not set ``DONE`` and does not affect the control port. It clears the input
+stage, the splitter with its write lanes and buffers, the row count, the
+collector and every tile, and cancels a START that waits for the previous
+run. A tile is reset as by ``rst_n``, which clears its window queues, pack
+counters, link FIFOs, transmit registers, loop buffer, the micro-ops in its
+pipeline, its result FIFO and the state that programs set, so a setup
+program must run again. Results of the aborted run that are still in the
+array are dropped, except a beat already offered on ``m_axis``, which stays
+offered unchanged until it is taken. From ABORT on, the input stage takes
+every beat offered on ``s_axis`` and drops it, up to the first beat with
+``tuser`` high. That beat is kept as the first beat of the next frame and
+waits for START. The clear ends eight ``clk`` cycles after ABORT reaches the
+core, and a START written meanwhile waits for it. ``STATUS.RUN`` and
+``STATUS[15:8]`` read 0 once the clear is over. ABORT while idle clears the
+same state. A write of 1 to both START and ABORT acts as ABORT alone.
 
 At START the geometry is checked: ``W + 2A`` at most ``STRIP_LIMIT`` and at
 most 512, ``STRIPS`` from 1 to 8, ``STRIPS x W + 2A`` equal to

@@ -486,12 +486,23 @@ before the first START. ``s_axis_tready`` rises on edge 2, one cycle after
 the input stage's copy.
 
 No port accepts a transfer while the logic behind it is in reset. A
-synchronously reset ``tready`` or ``awready`` would still complete one
-transfer after the reset's assertion, so every handshake output is gated
-directly by the asynchronously asserted reset of each domain behind its
-port. The AXI4-Lite handshakes are gated by ``ctl_rst_n`` and by a
-``ctl_clk``-synchronized copy of ``rst_n``, so that a core reset alone never
-leaves the AXI4-Lite master with an accepted access and no response.
+synchronously reset ready would still complete one transfer after the
+reset's assertion, so ``s_axis_tready`` is gated directly by ``rst_n`` and
+the AXI4-Lite readies by ``ctl_rst_n``, each asserted asynchronously. The
+core reset reaches the AXI4-Lite readies through a ``ctl_clk``-synchronized
+copy of ``rst_n`` that is registered once more on ``ctl_clk`` without an
+asynchronous clear (``core_ready_sampled``). The readies therefore fall on a
+``ctl_clk`` edge, a master that samples them late sees them as the slave
+does, and a core reset alone never leaves the master with an accepted access
+and no response. The same copy decides whether a microcode access in
+progress takes effect.
+
+ABORT reaches the core units' reset copies through a clear of four cycles
+from a ``clk`` register, combined with the synchronizer's output into
+``run_rst_n``, and the parts enter and leave the clear in the order of the
+table above. The sequencer's microcode path, the phase and event registers,
+the status registers and the control domain are left out of it, and the
+result output keeps a beat already offered on ``m_axis``.
 
 Either reset can be asserted alone. What it clears, and what it does to the
 other domain, is given in the Gondar-VPA interface specification, section

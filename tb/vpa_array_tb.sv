@@ -3889,7 +3889,9 @@ module vpa_array_tb;
   // Main
   // ==========================================================================
 
-  bit setup_done;
+  bit    setup_done;
+  bit    first_done;
+  string then_name;
 
   initial begin
     int seed;
@@ -3898,6 +3900,9 @@ module vpa_array_tb;
     test_name = "none";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    then_name = "";
+    first_done = 0;
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
@@ -3948,6 +3953,20 @@ module vpa_array_tb;
     setup_done = 1;
   end
 
+  // A second test named by +then runs in the same run once the first is done,
+  // which keeps the bench within its run count
+  task automatic finish_or_continue();
+    if (then_name == "") begin
+      finish_run();
+    end else begin
+      wait_cycles(50);
+      if (results_left() != 0)
+        fail($sformatf("%0d results never arrived", results_left()));
+      monitor_on = 0;
+      first_done = 1;
+    end
+  endtask
+
   task automatic finish_run();
     wait_cycles(50);
     if (results_left() != 0)
@@ -3964,7 +3983,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "filter") begin
       test_filter();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -3972,7 +3991,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "narrow") begin
       test_narrow();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -3980,7 +3999,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "axil") begin
       test_axil();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -3988,7 +4007,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "backpressure") begin
       test_backpressure();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -3996,7 +4015,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "resets") begin
       test_resets();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4004,7 +4023,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "phase") begin
       test_phase();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4012,7 +4031,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "geometry") begin
       test_geometry();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4020,7 +4039,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "links") begin
       test_links();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4028,7 +4047,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "loopbuf") begin
       test_loopbuf();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4036,7 +4055,7 @@ module vpa_array_tb;
     wait (setup_done);
     if (test_name == "workload") begin
       test_workload();
-      finish_run();
+      finish_or_continue();
     end
   end
 
@@ -4058,7 +4077,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "abort") begin
+    if (test_name == "abort" || then_name == "abort") begin
+      if (then_name == "abort")
+        wait (first_done);
       test_abort();
       finish_run();
     end
@@ -4066,7 +4087,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "abort_links") begin
+    if (test_name == "abort_links" || then_name == "abort_links") begin
+      if (then_name == "abort_links")
+        wait (first_done);
       test_abort_links();
       finish_run();
     end
@@ -4074,7 +4097,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "abort_input") begin
+    if (test_name == "abort_input" || then_name == "abort_input") begin
+      if (then_name == "abort_input")
+        wait (first_done);
       test_abort_input();
       finish_run();
     end
@@ -4082,7 +4107,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "restart") begin
+    if (test_name == "restart" || then_name == "restart") begin
+      if (then_name == "restart")
+        wait (first_done);
       test_restart();
       finish_run();
     end
@@ -4090,7 +4117,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "ucode_reset") begin
+    if (test_name == "ucode_reset" || then_name == "ucode_reset") begin
+      if (then_name == "ucode_reset")
+        wait (first_done);
       test_ucode_reset();
       finish_run();
     end
@@ -4098,7 +4127,9 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "late_host") begin
+    if (test_name == "late_host" || then_name == "late_host") begin
+      if (then_name == "late_host")
+        wait (first_done);
       test_late_host();
       finish_run();
     end
@@ -4112,6 +4143,13 @@ module vpa_array_tb;
       "ucode_reset", "late_host": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+    case (then_name)
+      "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host": ;
+      default: begin
+        fail($sformatf("unknown test '%s' after the first", then_name));
         finish_run();
       end
     endcase

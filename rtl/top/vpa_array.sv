@@ -588,9 +588,9 @@ module vpa_array (
   // res_valid in c + 11, and one issued from a loop buffer six cycles after
   // its tile's busy flag here falls, so the array waits DRAIN_CYCLES after
   // the last issue, busy result tile or clear before it trusts the
-  // registered res_valid. Tiles outside the previous run's result set are
-  // never drained, so they are left out.
-  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+  // registered res_valid, with four cycles of margin. Tiles outside the
+  // previous run's result set are never drained, so they are left out.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
   logic [3:0] drain_left;
   logic       results_held;

@@ -37,6 +37,20 @@ array-top-eco) did not finish its incremental route and is not in the
 flow. The earlier routed top
 (run array-route-iter20) is of the earlier RTL, tile and floorplan.
 
+The top RTL changed again for the run-state repairs (commits 184c05a,
+06dc6df, 3bf2d7f, 6776b79 and 5488811): ABORT clears the core's run state
+as a core reset does, a START waits until the previous run's results have
+left, a tuser beat restarts the framing also in mid-row, and a core reset
+reaches the AXI4-Lite readies and the microcode window only on a
+`ctl_clk` edge. The tile RTL did not change. The top has not been
+synthesized for layout, placed or routed on this RTL, so every top layout
+and timing figure below is of the RTL before it (commit 073cc3d), and the
+top's sign-off must be run again on a new layout. The final stage now
+writes one hand-off SDC a mode. No final stage has run since; the SDC
+script was run once on the rebuilt tile's clock-tree database in place of
+a final one, and wrote `scan_en` at 0, the two scan false paths and 943 ps
+in func, and `scan_en` at 1 and 10 ns with no false path in shift.
+
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
 micro-op register beside each tile (57c370f), link inputs selecting last
@@ -45,14 +59,32 @@ paths restructured from its placement report without a change at its
 ports (42f51b2), the top's die crossings registered (a60b4fb, with the
 tile's write FIFO at 7 entries), their ends moved into the fences
 and rows (413956e), and a reset copy in every core unit with the wide
-registers behind the splitter's take clocked through gates (9727e91). It
-is not declared frozen again.
+registers behind the splitter's take clocked through gates (9727e91),
+and the run-state repairs above. It is not declared frozen again.
 
 Closed:
 
-- The revised PE runs both pair graphs bit-exact (specification, sections
-  2.3 to 2.8). `signoff --only bench` passes at both levels (16 of 16
-  items at the top, 15 of 15 at the tile).
+- The revised PE runs both pair graphs bit-exact (its formats and rules
+  are in the interface specification, section 7). `signoff --only bench`
+  passes at both levels (16 of 16 items at the top, 15 of 15 at the tile).
+- Run state (interface specification, sections 2.1, 3.1 and 4): ABORT at
+  any point of a filter, window-lane, link-pair or input-stage run leaves
+  the next frame bit-exact with its own framing; a START with the
+  previous run's results held on `m_axis` leaves those results whole; a
+  microcode access cut by `rst_n` answers SLVERR without effect or OKAY
+  with effect; a host that samples the AXI4-Lite readies up to 740 ps
+  late sees every handshake answered. Six bench tests, each run after an
+  older item in the same run (`+then`, since the bench has at most twelve
+  runs); each failed on the RTL before the repairs and passes after them
+  (`signoff --only bench`, commit 5488811).
+- The tile's hold bars on the link inputs and `scan_in` are at the
+  specification's skews (50 ps and 100 ps, specification section 4.2):
+  -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
+  shift clock. The SDC's -50 ps and -100 ps pass signoff's sdc check in
+  both modes (early run on the tile's global placement, commit 406c39b).
+  The SDC did not change, so the routed tile's hold figures of run
+  tile-eco-swap were timed with these delays; the routed tile was not
+  timed again on this commit (see below).
 - Mutants at both levels (make ci on commit c14958a): the tile has one
   survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
   the top three: the transmit count of tile 5's tied-off north link, bit 8
@@ -139,6 +171,25 @@ Open (listed in `signoff/pending`):
   yet changed. The second round of top RTL changes passes 12 of 12 in the
   reading with the hierarchy kept, so its earlier failure came from this
   race, not from the RTL.
+- Run-state repairs, not yet laid out: the top's layout, timing, gatesim,
+  equiv and crossings on the new RTL are not run. Weaknesses known from
+  reading and simulation: a geometry, `START_PC` or threshold write made
+  between START and the begin of its run goes into that run without the
+  geometry check; `core_ready_sampled` is a single `ctl_clk` flop after
+  the synchronizer's asynchronously falling output (one `ctl_clk` cycle
+  to resolve, crossing entry in the sign-off configuration); the drain
+  wait holds four cycles over the measured 11-cycle result latency; a row
+  cut short by a tuser beat is counted by the row tracker, so a program
+  with the smallest read-ahead could read one row early in that frame.
+- Interface section 2 says that `s_axis_tready` can first be high in the
+  cycle after the third `clk` edge after `rst_n` rises; a simulation of
+  the RTL before the run-state repairs had it one edge later, because the
+  input skid buffer registers the reset once more. Not yet corrected.
+- The tile was rebuilt on this commit's flow to its clock tree with the
+  same figures as run tile-revised-route (-136.3 ps, 86,519 cells); its
+  detailed route was killed by the kernel at 27.5 GB beside a CI run, so
+  the hand-off SDC of each mode and the tile's routed timing with the new
+  port bars were not produced.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,675 synthesized with the tiles and the store as instances.

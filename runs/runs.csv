@@ -83,3 +83,4 @@ array-column-route,vpa_array,final,-735.1,-932831.8,-89.6,1,0,9260,60436,073cc3d
 array-top-eco,vpa_array,eco_repair,-306.9,-4667.0,-8.5,,,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route,,,,,935,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route_third,,,,,0,,,d226fb9-wip
+tile-rebuild,vpa_tile,cts,-136.3,-102471.8,0.8,,,11634.7,86519,3bc313c

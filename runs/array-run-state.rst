@@ -1,0 +1,72 @@
+.. ==========================================================================
+.. array-run-state.rst : ABORT, START and core-reset repairs at the bench
+.. ==========================================================================
+
+=====================================================
+ABORT, START and core-reset repairs at the bench
+=====================================================
+
+1. Cause
+========
+
+ABORT cleared only the sequencer, so the input stage, the splitter's
+framing, the tiles' window queues, link FIFOs, transmit paths and result
+FIFOs and the collector's packers carried the aborted run into the next
+frame. A START taken while the previous run's results waited on
+``m_axis`` gave those results the new run's format, row width, strip map
+and first-beat mark. A microcode write cut by ``rst_n`` answered SLVERR
+although the store had taken the word, and the AXI4-Lite readies fell
+within a ``ctl_clk`` cycle when ``rst_n`` fell, so a host sampling them
+late could see a handshake that the slave never took.
+
+2. Changes
+==========
+
+- ABORT drives a four-cycle clear from a ``clk`` register into every core
+  unit's reset copy and the tiles' reset copies (``run_rst_n``); the
+  input skid buffer is flushed and beats are dropped up to the next tuser
+  beat; a beat already offered on ``m_axis`` is kept (commit 3bf2d7f).
+- A tuser beat restarts the splitter's framing also in mid-row, closing
+  the cut row with padding and ERR.FRAME (commit 06dc6df).
+- START is accepted at once but the run begins only after the previous
+  results have left: no issue or busy result tile for 15 cycles, no
+  registered ``res_valid`` among the result tiles, the collector empty
+  (commits 6776b79, 5488811).
+- ``core_ready_sampled``, a ``ctl_clk`` register after the control-side
+  core-reset synchronizer, gates the readies and decides the microcode
+  response (commit 184c05a).
+- The tile RTL did not change.
+
+3. Runs
+=======
+
+The six bench tests were run as items of their own on the RTL before the
+repairs (``signoff --only bench``, commit f96145c on 3bc313c's RTL) and
+failed as follows.
+
+=============== ============================ =========================================
+Test            Cases failed                 First failing line (shortened)
+=============== ============================ =========================================
+abort           14 of 16                     row 0 beat 0: tlast 1 tuser 1, expected 0 1
+abort_links     5 of 5                       143 of 264 results wrong (W 23)
+abort_input     7 of 7                       39 of 240 wrong from row 0, ERR 0x04
+restart         5 of 7                       run 2 strip 1 row 0 beat 0: tuser 0, expected 1
+ucode_reset     7 of 44                      word 0x33333333_22222222 after SLVERR
+late_host       16 of 36                     read seen accepted, no response in 402 cycles
+=============== ============================ =========================================
+
+On the repaired RTL (commit 5488811), with each test run after an older
+item in the same run, ``signoff --only lock,design,bench`` passes 16 of 16
+bench items; the runs took 106 s in all against the tool's 40 s note.
+
+The tile was rebuilt from synthesis on this machine with the committed
+flow. Every stage to the clock tree gave the figures of run
+tile-revised-route (clock tree -136.3 ps, TNS -102.5 ns, hold +0.8 ps,
+86,519 cells). Its detailed route was killed by the kernel at 27.5 GB
+in the second pass, beside a CI run.
+
+4. Not run
+==========
+
+The top was not synthesized for layout, placed or routed on the repaired
+RTL, and gatesim, equiv, crossings, timing and power were not run on it.

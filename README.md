@@ -85,7 +85,8 @@ Closed:
   The SDC did not change, so the routed tile's hold figures of run
   tile-eco-swap were timed with these delays; the routed tile was not
   timed again on this commit (see below).
-- Mutants at both levels (make ci on commit c14958a): the tile has one
+- Mutants at both levels (make ci on commit 5488811, the same survivors
+  as on commit c14958a): the tile has one
   survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
   the top three: the transmit count of tile 5's tied-off north link, bit 8
   of the crossbar's zero-extended code 33, and the reset of `land_lane`,
@@ -216,8 +217,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | c14958a |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | c14958a |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,675 synthesized, with the tiles and the store as instances (size check 42,874, buffers and ties aside) | array-top-timing | 9727e91 |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
@@ -255,9 +256,13 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit c14958a `make ci` ran in 24 min 21 s on a fresh clone with an
-empty HOME: 9 steps passed, 0 failed. The mutant checks are its longest
-steps (tile 29 of 30, top 27 of 30 on that commit).
+On commit 5488811 `make ci` ran in 58 min 59 s on a fresh clone with an
+empty HOME, beside a detailed route of the tile for part of the time: 9
+steps passed, 0 failed (24 min 21 s on commit c14958a, alone). The
+sources' sign-off runs are its longest steps (top 50 min, tile 40 min):
+the six run-state tests took the bench's runs from 59 s to about 110 s in
+all, and the mutant and coverage checks repeat them (tile 29 of 30, top
+27 of 30 mutants caught on that commit).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

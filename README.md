@@ -193,7 +193,8 @@ Open (listed in `signoff/pending`):
   port bars were not produced.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
-  48,675 synthesized with the tiles and the store as instances.
+  48,923 synthesized with the tiles and the store as instances (commit
+  5488811).
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
@@ -220,7 +221,7 @@ RTL, tile and floorplan.
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
-| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,675 synthesized, with the tiles and the store as instances (size check 42,874, buffers and ties aside) | array-top-timing | 9727e91 |
+| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,923 synthesized, with the tiles and the store as instances (size check passes) | signoff --only size on make array-synth | 5488811 |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
 | Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-eco-swap, whole run | ff820b2 |
 | Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-eco-swap, whole run | ff820b2 |

@@ -62,8 +62,27 @@ bench items; the runs took 106 s in all against the tool's 40 s note.
 The tile was rebuilt from synthesis on this machine with the committed
 flow. Every stage to the clock tree gave the figures of run
 tile-revised-route (clock tree -136.3 ps, TNS -102.5 ns, hold +0.8 ps,
-86,519 cells). Its detailed route was killed by the kernel at 27.5 GB
-in the second pass, beside a CI run.
+86,519 cells). Its first detailed route was killed by the kernel at
+27.5 GB in the second pass, beside a CI run. Run alone, it went 24,612,
+3,505, 2,519, 36, 6, 4, 3, 3 and 0 violations, and the ECO stage
+swapped 14 cells (final WNS -175.2 ps in the flow's view, 86,601 cells),
+all as in runs tile-revised-route and tile-eco-swap. The final stage
+wrote ``6_final_func.sdc`` (``scan_en`` at 0, two scan false paths,
+943 ps) and ``6_final_shift.sdc`` (``scan_en`` at 1, 10 ns). With the
+tile's port bars at the specification's skews, ``signoff run
+signoff/vpa_tile.toml --only timing`` read:
+
+=============================== ====================================
+Item                            Figure
+=============================== ====================================
+setup, func, SS                 -168.3 ps (2,179 of 20,438 endpoints)
+output setup, func, SS          -136.3 ps at ``link_e_tx_valid``
+hold, FF, both modes            -0.026 ps at ``link_se_rx_valid``
+slew, SS, both modes            1 pin, 0.3248 ns
+sdc (port bars), clocks, others  pass (20 of 20 sdc items)
+=============================== ====================================
+
+These equal the figures of run tile-eco-swap and are pending rows.
 
 4. Not run
 ==========

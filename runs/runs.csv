@@ -84,3 +84,4 @@ array-top-eco,vpa_array,eco_repair,-306.9,-4667.0,-8.5,,,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route,,,,,935,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route_third,,,,,0,,,d226fb9-wip
 tile-rebuild,vpa_tile,cts,-136.3,-102471.8,0.8,,,11634.7,86519,3bc313c
+tile-rebuild,vpa_tile,final,-175.2,-119358.6,2.5,0,0,11641,86601,7d63b33

@@ -46,10 +46,10 @@ reaches the AXI4-Lite readies and the microcode window only on a
 synthesized for layout, placed or routed on this RTL, so every top layout
 and timing figure below is of the RTL before it (commit 073cc3d), and the
 top's sign-off must be run again on a new layout. The final stage now
-writes one hand-off SDC a mode. No final stage has run since; the SDC
-script was run once on the rebuilt tile's clock-tree database in place of
-a final one, and wrote `scan_en` at 0, the two scan false paths and 943 ps
-in func, and `scan_en` at 1 and 10 ns with no false path in shift.
+writes one hand-off SDC a mode. On the rebuilt tile (run tile-rebuild)
+it wrote `scan_en` at 0, the two scan false paths and 943 ps in func, and
+`scan_en` at 1 and 10 ns with no false path in shift. No final stage of
+the top has run since.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -82,9 +82,14 @@ Closed:
   -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
   shift clock. The SDC's -50 ps and -100 ps pass signoff's sdc check in
   both modes (early run on the tile's global placement, commit 406c39b).
-  The SDC did not change, so the routed tile's hold figures of run
-  tile-eco-swap were timed with these delays; the routed tile was not
-  timed again on this commit (see below).
+  The tile was rebuilt to GDS on this flow (run tile-rebuild, commit
+  3bc313c's RTL and flow with this pass's final stage) with every stage
+  figure of runs tile-revised-route and tile-eco-swap, and
+  `signoff --only timing` on it with the new bars reads the same slack,
+  hold and slew figures as run tile-eco-swap (setup -168.3 ps, output
+  -136.3 ps, hold -0.026 ps at link_se_rx_valid, 1 slew pin), all
+  pending rows, and passes sdc, clocks, corners, parasitics, constrained
+  and exceptions.
 - Mutants at both levels (make ci on commit 5488811, the same survivors
   as on commit c14958a): the tile has one
   survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
@@ -186,11 +191,10 @@ Open (listed in `signoff/pending`):
   cycle after the third `clk` edge after `rst_n` rises; a simulation of
   the RTL before the run-state repairs had it one edge later, because the
   input skid buffer registers the reset once more. Not yet corrected.
-- The tile was rebuilt on this commit's flow to its clock tree with the
-  same figures as run tile-revised-route (-136.3 ps, 86,519 cells); its
-  detailed route was killed by the kernel at 27.5 GB beside a CI run, so
-  the hand-off SDC of each mode and the tile's routed timing with the new
-  port bars were not produced.
+- The tile's whole sign-off run was not repeated on the rebuilt tile
+  (only `--only timing`), so its rows in `runs/signoff.csv` stay those of
+  run tile-eco-swap. A first detailed route of the rebuild was killed by
+  the kernel at 27.5 GB beside a CI run and was run again alone.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,923 synthesized with the tiles and the store as instances (commit

@@ -84,6 +84,15 @@ sdc (port bars), clocks, others  pass (20 of 20 sdc items)
 
 These equal the figures of run tile-eco-swap and are pending rows.
 
+The tile's whole sign-off run followed on the same build (``signoff run
+signoff/vpa_tile.toml -j 5 --record``, commit fb3d872, 1 h 54 min beside
+the top's placement and clock tree, 9.4 GB peak): SIGNOFF OPEN with 24
+checks passed and ir, slack and electrical open, each with the figures of
+run tile-eco-swap (ir VDD 0.50095% at the line store's SRAM, an estimate).
+The sdc check passes 20 of 20 items with the restored port bars, and the
+record in ``runs/signoff.csv`` is of this run (hold -0.026 ps in place of
+run tile-eco-swap's -2.4 ps record, written before its swaps).
+
 4. Not run
 ==========
 

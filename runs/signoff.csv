@@ -24,9 +24,9 @@ vpa_tile,core_area_um2,20323.4
 vpa_tile,die_area_um2,20943.9
 vpa_tile,excepted_endpoints,8
 vpa_tile,exceptions,4
-vpa_tile,hold_slack_ns,-0.002391
+vpa_tile,hold_slack_ns,-2.6e-05
 vpa_tile,period_ns,0.943
-vpa_tile,power_mw,23.3196
+vpa_tile,power_mw,23.32
 vpa_tile,setup_slack_ns,-0.168262
 vpa_tile,synth_cells,76202
 vpa_tile,timed_endpoints,41472

@@ -91,7 +91,8 @@ checks passed and ir, slack and electrical open, each with the figures of
 run tile-eco-swap (ir VDD 0.50095% at the line store's SRAM, an estimate).
 The sdc check passes 20 of 20 items with the restored port bars, and the
 record in ``runs/signoff.csv`` is of this run (hold -0.026 ps in place of
-run tile-eco-swap's -2.4 ps record, written before its swaps).
+the -2.4 ps recorded by run tile-revised-route; run tile-eco-swap's whole
+run was not recorded).
 
 4. Not run
 ==========

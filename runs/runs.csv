@@ -85,3 +85,7 @@ array-top-eco,vpa_array,eco_route,,,,,935,,,1dce32a-wip
 array-top-eco,vpa_array,eco_route_third,,,,,0,,,d226fb9-wip
 tile-rebuild,vpa_tile,cts,-136.3,-102471.8,0.8,,,11634.7,86519,3bc313c
 tile-rebuild,vpa_tile,final,-175.2,-119358.6,2.5,0,0,11641,86601,7d63b33
+array-run-state,vpa_array,place,-603.9,-458322.9,-1.2,,,8427,54408,fb3d872
+array-run-state,vpa_array,clock_tree,-636.3,-1058867.6,6.1,,,9214,60283,fb3d872
+array-run-state,vpa_array,global_route,-616.2,-1450081.5,-7.0,4,,9201,60223,fb3d872
+array-run-state,vpa_array,final,-576.0,-1117425.8,-69.4,4,0,9201,60223,fb3d872

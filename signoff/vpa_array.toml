@@ -38,13 +38,7 @@ lib  = { slow = "build/flow/vpa_tile/vpa_tile_slow.lib", fast = "build/flow/vpa_
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_control.stage1", "u_core_reset_control.stage2"]
-reason = "rst_n is asserted asynchronously and released through two-stage synchronizers, u_core_reset on clk and u_core_reset_control on ctl_clk; the control domain uses the latter only through core_ready_sampled, so the assertion reaches the AXI4-Lite readies and the microcode window on a ctl_clk edge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_core_reset_control.stage2"]
-to     = ["core_ready_sampled"]
-reason = "core_ready_sampled registers the synchronizer's output on ctl_clk without an asynchronous clear, so that the AXI4-Lite readies and the microcode window follow the core reset only on ctl_clk edges; the output falls as soon as rst_n does, so this register may take either level on that edge, which moves the end of accepting by one ctl_clk cycle and leaves a ctl_clk cycle less the path to the ready ports to resolve; the release reaches it only through both synchronizer stages"
+reason = "rst_n is asserted asynchronously and released through two-stage synchronizers, u_core_reset on clk and u_core_reset_control on ctl_clk; the control domain uses the latter only through core_ready_sampled, a ctl_clk register without asynchronous clear, so the assertion reaches the AXI4-Lite readies and the microcode window on a ctl_clk edge; as the synchronizer's output falls with rst_n, that register may take either level on the edge after, which moves the end of accepting by one ctl_clk cycle and leaves a ctl_clk cycle less the path to the ready ports to resolve"
 
 [[crossing]]
 scheme = "reset"

@@ -94,8 +94,65 @@ record in ``runs/signoff.csv`` is of this run (hold -0.026 ps in place of
 the -2.4 ps recorded by run tile-revised-route; run tile-eco-swap's whole
 run was not recorded).
 
-4. Not run
-==========
+4. The top laid out on the repaired RTL
+=======================================
 
-The top was not synthesized for layout, placed or routed on the repaired
-RTL, and gatesim, equiv, crossings, timing and power were not run on it.
+The top was run from synthesis to GDS on the repaired RTL with the
+committed flow (``make array-gds`` at commit fb3d872, the flow's fixed
+thread counts: 4 to placement, 12 from the tree stage), on the views of
+the rebuilt tile written from its final database one corner a session.
+The ECO stage is off at the top and passed the routed database on. Stage
+figures are the flow's own lines (slow corner for setup, fast for hold,
+every endpoint in one view with ``scan_en`` free), so they are estimates:
+
+============== ========== ============= ========== ======== =========
+Stage          WNS (ps)   TNS (ns)      hold (ps)  cells    overflow
+============== ========== ============= ========== ======== =========
+placement      -603.9     -458.3        -1.2       54,408
+clock tree     -636.3     -1,058.9      +6.1       60,283
+global route   -616.2     -1,450.1      -7.0       60,223   4
+final          -576.0     -1,117.4      -69.4      60,223
+============== ========== ============= ========== ======== =========
+
+Run array-column-route, on the RTL before the repairs, read -708.9 ps
+after its tree and 1 wire overflow at global route. Detailed routing
+started with the 4 overflows, as that run did with its one, and went
+14,671, 2,130, 1,401, 315, 136, 64, 9, 1, 1 and 0 violations in 1 h 53
+min at 12 threads (33.3 GB peak; the stage took 2 h with pin access and
+fill). The floorplan took 16 minutes, placement 40, the tree stage 59,
+global route 15, and the ECO stage's pass-through, the final stage,
+stream and the two hand-off SDCs 16. The final stage wrote ``6_final_func.sdc`` (943 ps and
+1,886 ps, ``scan_en`` and ``test_mode`` at 0, the scan false paths) and
+``6_final_shift.sdc`` (10 ns on both clocks, ``scan_en`` and
+``test_mode`` at 1). The routed picture in the specification, section
+6.2, is of this run (``flow/scripts/layout_picture.py`` on
+``6_final.def`` at 1,200 pixels, with ``HIDE_LAYERS=M8,M9,V8``).
+
+Crossings: the entry written for ``core_ready_sampled`` (scheme other,
+from ``u_core_reset_control.stage2``) matched no crossing in the whole
+run's first attempt, since that register and the synchronizer share
+``ctl_clk``; its reason moved into the ``rst_n`` reset entry, and
+``signoff run signoff/vpa_array.toml --only crossings`` then passed 6 of
+6 (commit cbb2999). That first whole run was killed by the kernel after
+eight minutes (12.4 GB, beside a CI run and the flat timing) and was
+started again.
+
+Own checks on the two final databases (flat through both netlists with
+each copy's SPEF):
+
+=============================== =========================================
+Check                           Figure
+=============================== =========================================
+check-clock-tree, insertion     tiles' registers 645.9 to 756.4 ps (means
+                                691.7 to 720.7 ps), top 539.8 to 711.0
+                                ps, ctl_clk 617.8 to 626.9 ps, against
+                                595 ps: fail
+check-clock-tree, skew          28.9 ps across tiles (100 ps), at most
+                                25.0 ps between linked tiles (50 ps): pass
+flat-timing, slow, func         setup -270.4 ps (collector packers from
+                                the tiles' res_data); all 32 links and
+                                their stop paths pass (worst +172.5 ps)
+flat-timing, fast, func         hold -65.8 ps (write-lane data into tile
+                                1's line store); links pass
+=============================== =========================================
+

@@ -21,35 +21,33 @@ maps are in the specification, section 6.2 (`doc/img/`).
 
 Nothing is signed off. The figures below name their runs and commits.
 The tile RTL is that of commit 4c0e732. The revised tile was built from it
-to GDS (run tile-revised-route, commit 17476e3) and then through the ECO
-stage's flavor swaps and a whole sign-off run (run tile-eco-swap, commit
-ff820b2): SIGNOFF OPEN with 25 checks passed and slack, electrical and ir
-open. The top RTL changed after that (commits 413956e and 9727e91). The
-top was placed, clock-tree built and globally routed on it with the routed
-tile's views and a wider control column (commit 073cc3d, 1 wire overflow)
-and routed with no violation (run array-column-route, commit 073cc3d). Its
-whole sign-off run passes routing, drc, lvs, ir (VDD 1.36% against 1.9%,
-on power sources regenerated for the current grid in a run of its own),
-power, equiv, gatesim, bench, coverage, mutants and crossings (with the
-scan_in entry), and is open on slack, electrical, clocks (port skew 57.3
-ps against 47.15 ps) and levels. A repair round on that routed top (run
-array-top-eco) did not finish its incremental route and is not in the
-flow. The earlier routed top
-(run array-route-iter20) is of the earlier RTL, tile and floorplan.
+to GDS (run tile-revised-route, commit 17476e3) and through the ECO
+stage's flavor swaps (run tile-eco-swap, commit ff820b2). The top RTL
+changed after that (commits 413956e and 9727e91), and the top routed
+with no violation on it (run array-column-route, commit 073cc3d), whose
+whole sign-off run was open on slack, electrical, clocks and levels; a
+repair round on that routed top (run array-top-eco) did not finish its
+incremental route and is not in the flow. Those top figures are of the
+RTL before the run-state repairs below.
 
 The top RTL changed again for the run-state repairs (commits 184c05a,
 06dc6df, 3bf2d7f, 6776b79 and 5488811): ABORT clears the core's run state
 as a core reset does, a START waits until the previous run's results have
 left, a tuser beat restarts the framing also in mid-row, and a core reset
 reaches the AXI4-Lite readies and the microcode window only on a
-`ctl_clk` edge. The tile RTL did not change. The top has not been
-synthesized for layout, placed or routed on this RTL, so every top layout
-and timing figure below is of the RTL before it (commit 073cc3d), and the
-top's sign-off must be run again on a new layout. The final stage now
-writes one hand-off SDC a mode. On the rebuilt tile (run tile-rebuild)
-it wrote `scan_en` at 0, the two scan false paths and 943 ps in func, and
-`scan_en` at 1 and 10 ns with no false path in shift. No final stage of
-the top has run since.
+`ctl_clk` edge. The tile RTL did not change. The tile was rebuilt to GDS
+on this flow (run tile-rebuild) and its whole sign-off run repeated on
+it (commit fb3d872): SIGNOFF OPEN with 24 checks passed and ir, slack and
+electrical open with the figures of run tile-eco-swap. The top was laid
+out again on the repaired RTL with that tile's views (run
+array-run-state, commit fb3d872): 4 wire overflow at global route,
+detailed routing from 14,671 to 0 violations in ten passes, final
+-576.0 ps in the flow's view. The final stage writes one hand-off SDC a
+mode at each level (`6_final_func.sdc`, `6_final_shift.sdc`), read in a
+session of its own. The top's whole sign-off run on run array-run-state
+had not ended when this text was committed; until it does, the top's
+sign-off rows in `signoff/pending` and in the table below are those of
+run array-column-route, on the RTL before the repairs.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -76,7 +74,8 @@ Closed:
   late sees every handshake answered. Six bench tests, each run after an
   older item in the same run (`+then`, since the bench has at most twelve
   runs); each failed on the RTL before the repairs and passes after them
-  (`signoff --only bench`, commit 5488811).
+  (`signoff --only bench`, commit 5488811). The top was laid out on this
+  RTL (run array-run-state).
 - The tile's hold bars on the link inputs and `scan_in` are at the
   specification's skews (50 ps and 100 ps, specification section 4.2):
   -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
@@ -85,11 +84,11 @@ Closed:
   The tile was rebuilt to GDS on this flow (run tile-rebuild, commit
   3bc313c's RTL and flow with this pass's final stage) with every stage
   figure of runs tile-revised-route and tile-eco-swap, and
-  `signoff --only timing` on it with the new bars reads the same slack,
-  hold and slew figures as run tile-eco-swap (setup -168.3 ps, output
-  -136.3 ps, hold -0.026 ps at link_se_rx_valid, 1 slew pin), all
-  pending rows, and passes sdc, clocks, corners, parasitics, constrained
-  and exceptions.
+  the whole sign-off run on it (commit fb3d872) passes sdc (20 of 20),
+  clocks, corners, parasitics, constrained, exceptions and the other
+  checks, 24 in all, with the slack, slew and IR figures of run
+  tile-eco-swap (setup -168.3 ps, output -136.3 ps, hold -0.026 ps at
+  link_se_rx_valid, 1 slew pin, VDD 0.50095%), all pending rows.
 - Mutants at both levels (make ci on commit 5488811, the same survivors
   as on commit c14958a): the tile has one
   survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
@@ -110,10 +109,12 @@ Closed:
   placement with the routed tile's views (estimate).
 - The top's chains are stitched again within each tap's tree (run
   array-revised-trial, commit 9c86e6c).
-- The top routes on the revised tile with no violation: the control column
-  at 40% utilization (60.48 um, die 695.52 x 345.60 um) left 1 wire
-  overflow at global route, and detailed routing went 16,618, 2,611, 1,612,
-  271, 79, 0 in 1 h 13 min at a 35.6 GB peak (run array-column-route).
+- The top routes on the revised tile with no violation, on the RTL before
+  the run-state repairs (run array-column-route: 1 wire overflow at global
+  route, 16,618 to 0 in six passes) and on the repaired RTL (run
+  array-run-state: 4 wire overflow at global route, 14,671 to 0 in ten
+  passes, 1 h 53 min at 12 threads, 33.3 GB peak), with the control
+  column at 40% utilization (60.48 um, die 695.52 x 345.60 um).
 - The top's reset, running-flag, splitter and sequencer classes no longer
   fail at placement: a core reset copy in every unit and the input stage
   off the running flag took the placed top from -360.9 to -275.4 ps and
@@ -163,10 +164,16 @@ Open (listed in `signoff/pending`):
   595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
   global route (run array-clock-trunk), but it holds every clock net on
   M6 and M7 and raised the overflow from 85 to 264, so it is not in the
-  flow. Flat on the routed top of run array-column-route with the tile of
-  run tile-eco-swap, the tiles' registers arrive at 644.9 to 764.6 ps and
-  ctl_clk's at up to 656.7 ps (`check-clock-tree`); skews pass. Flat
-  timing and the clock-tree IR sum stand as on run array-route-iter20.
+  flow. Flat on the routed top of run array-run-state with the tile of
+  run tile-rebuild, the tiles' registers arrive at 645.9 to 756.4 ps, the
+  top's at up to 711.0 ps and ctl_clk's at up to 626.9 ps
+  (`check-clock-tree`); skews pass (28.9 ps across tiles, at most 25.0 ps
+  between linked tiles). Flat timing on the same pair: setup -270.4 ps at
+  SS in func (the collector's packers from the tiles' `res_data`), hold
+  -65.8 ps at FF in func (write-lane data into the tiles' line stores);
+  all 32 links and their stop paths pass. The shift-mode flat runs and the clock-tree IR sum were stopped to
+  give the top's whole sign-off run the memory; the IR sum stands as on
+  run array-route-iter20.
 - The bench drives the `s_axis_*` inputs with nonblocking assignments in
   a task called from an initial block, which Verilator turns into blocking
   ones (INITIALDLY). The input stage's registers on a gated clock then
@@ -177,8 +184,7 @@ Open (listed in `signoff/pending`):
   yet changed. The second round of top RTL changes passes 12 of 12 in the
   reading with the hierarchy kept, so its earlier failure came from this
   race, not from the RTL.
-- Run-state repairs, not yet laid out: the top's layout, timing, gatesim,
-  equiv and crossings on the new RTL are not run. Weaknesses known from
+- Run-state repairs: weaknesses known from
   reading and simulation: a geometry, `START_PC` or threshold write made
   between START and the begin of its run goes into that run without the
   geometry check; `core_ready_sampled` is a single `ctl_clk` flop after
@@ -191,10 +197,6 @@ Open (listed in `signoff/pending`):
   cycle after the third `clk` edge after `rst_n` rises; a simulation of
   the RTL before the run-state repairs had it one edge later, because the
   input skid buffer registers the reset once more. Not yet corrected.
-- The tile's whole sign-off run was not repeated on the rebuilt tile
-  (only `--only timing`), so its rows in `runs/signoff.csv` stay those of
-  run tile-eco-swap. A first detailed route of the rebuild was killed by
-  the kernel at 27.5 GB beside a CI run and was run again alone.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,923 synthesized with the tiles and the store as instances (commit
@@ -234,16 +236,16 @@ RTL, tile and floorplan.
 | Top hold after routing, FF | 0 at sign-off | -89.6 ps (lsw_valid registers into the tiles, 603 endpoints) | array-column-route, whole run | 073cc3d |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
-| Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-column-route | 073cc3d |
+| Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-run-state | fb3d872 |
 | SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
-| Clock insertion from the clk port | at most 595 ps | tiles' registers 644.9 to 764.6 ps, latest top register 707.2 ps, ctl_clk 656.7 ps (flat, routed) | clock_tree_check on array-column-route and tile-eco-swap | 073cc3d, ff820b2 |
-| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 38.1 ps, at most 32.3 ps (flat, routed) | clock_tree_check on array-column-route and tile-eco-swap | 073cc3d, ff820b2 |
+| Clock insertion from the clk port | at most 595 ps | tiles' registers 645.9 to 756.4 ps, latest top register 711.0 ps, ctl_clk 626.9 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
+| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 28.9 ps, at most 25.0 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
 | Static IR, top | at most 1.9% | 1.36% (8.6 mV) on the routed top, 441 source points a rail | array-column-route, --only ir | 1aa2ec9 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
-| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 1 global-route overflow, no violation after six detailed passes | tile-revised-route; array-column-route | 17476e3; 073cc3d |
+| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 4 global-route overflows, no violation after ten detailed passes | tile-rebuild (as tile-revised-route); array-run-state | fb3d872 |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |
 
 ## Building and testing
@@ -261,19 +263,21 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 5488811 `make ci` ran in 58 min 59 s on a fresh clone with an
-empty HOME, beside a detailed route of the tile for part of the time: 9
-steps passed, 0 failed (24 min 21 s on commit c14958a, alone). The
-sources' sign-off runs are its longest steps (top 50 min, tile 40 min):
-the six run-state tests took the bench's runs from 59 s to about 110 s in
-all, and the mutant and coverage checks repeat them (tile 29 of 30, top
-27 of 30 mutants caught on that commit).
+On commit 7266827 `make ci` ran in 50 min 46 s on a fresh clone with an
+empty HOME, beside the top's final stage and sign-off for part of the
+time: 9 steps passed, 0 failed (24 min 21 s on commit c14958a, alone,
+before the run-state tests). The sources' sign-off runs are its longest
+steps (top 43 min, tile 32 min): the six run-state tests took the
+bench's runs from 59 s to 83 s at the top and 60 s at the tile, against
+signoff's 40 s note, and the mutant and coverage checks repeat them
+(tile 29 of 30, top 27 of 30 mutants caught, the same survivors as on
+commit 5488811).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,
 `flat-timing`, `ir-maps`, `check-clock-tree`, `check-scan`, `test-reset`).
 It takes hours and runs outside CI. The tile's whole run took 41 minutes
-at `-j 5` (run tile-revised-route), the top's about 50 minutes at `-j 10` (run
+at `-j 5` alone (run tile-revised-route) and 1 h 54 min beside the top's placement (run tile-rebuild), the top's about 50 minutes at `-j 10` (run
 array-route-iter20). Each own check also has a case that must fail
 (`check-clock-tree-bad`, `check-scan-bad`, `ir-maps-bad`, and the
 `CHECK_CASE` or `--case` files in `tests/cases`). The own IR maps report

@@ -44,10 +44,13 @@ array-run-state, commit fb3d872): 4 wire overflow at global route,
 detailed routing from 14,671 to 0 violations in ten passes, final
 -576.0 ps in the flow's view. The final stage writes one hand-off SDC a
 mode at each level (`6_final_func.sdc`, `6_final_shift.sdc`), read in a
-session of its own. The top's whole sign-off run on run array-run-state
-had not ended when this text was committed; until it does, the top's
-sign-off rows in `signoff/pending` and in the table below are those of
-run array-column-route, on the RTL before the repairs.
+session of its own. Two whole sign-off runs of the top on run
+array-run-state were killed by the kernel for memory (beside a CI run and
+the own checks) after their timing and electrical checks had ended; those
+figures are in `signoff/pending` and below. A third run, alone, had not
+ended when this text was committed, so the top's other sign-off rows
+(clocks, levels) and `runs/signoff.csv` are still those of run
+array-column-route, on the RTL before the repairs.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -143,19 +146,22 @@ Open (listed in `signoff/pending`):
   detailed route and is off (run tile-eco-swap, section 5).
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
-- Top slack on the routed top (run array-column-route, whole run,
-  estimates): setup -413.4 ps at SS from the tiles' `res_data` into the
-  collector's packers (156 endpoints), hold -89.6 ps at FF from the
-  distribution's `lsw_valid` registers into the tiles (603 endpoints);
-  electrical 387 pins over the slew limit. A repair round on the routed
-  parasitics (run array-top-eco, estimates) mended every slew net, took
+- Top slack on the routed top of the repaired RTL (run array-run-state,
+  sign-off timing, estimates): setup -267.4 ps at SS from the tiles'
+  `res_data` into the collector's packers (178 endpoints; -131.2 ps at
+  TT, -55.1 ps at FF), hold -69.4 ps at FF from the distribution's
+  write-lane data registers into the tiles' `lsw_data` pins (535
+  endpoints); electrical 410 pins over the slew limit at SS (worst
+  `scan_out[3]` 1.044 ns). On the RTL before the repairs (run
+  array-column-route) these read -413.4 ps, -89.6 ps and 387 pins.
+  A repair round on the routed
+  parasitics (run array-top-eco, estimates, earlier RTL) mended every slew net, took
   hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
   -306.9 ps in the flow's view, but its incremental detailed route stopped
   twice in its third pass (DRT-1231 at two untouched write-lane flops).
   A third route from the saved repaired database reached no violation in
   five passes but left out the five nets whose wires were destroyed
-  without new guides, so the round is off and the routed top is
-  unchanged. The result nets' repeaters sit in the gaps between the tiles
+  without new guides, so the round is off. The result nets' repeaters sit in the gaps between the tiles
   and their routes detour round the tiles; moving them into the margins
   failed to legalize (same record, section 5). A second round of top RTL
   changes is not merged, since the top was not placed and routed on it.
@@ -232,8 +238,8 @@ RTL, tile and floorplan.
 | Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-eco-swap, whole run | ff820b2 |
 | Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-eco-swap, whole run | ff820b2 |
 | Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
-| Top WNS after routing, SS | 0 at sign-off | -413.4 ps in func, tiles' res_data into the packers (156 endpoints) | array-column-route, whole run | 073cc3d |
-| Top hold after routing, FF | 0 at sign-off | -89.6 ps (lsw_valid registers into the tiles, 603 endpoints) | array-column-route, whole run | 073cc3d |
+| Top WNS after routing, SS | 0 at sign-off | -267.4 ps in func, tiles' res_data into the packers (178 endpoints) | array-run-state, signoff timing | fb3d872 |
+| Top hold after routing, FF | 0 at sign-off | -69.4 ps (write-lane data registers into the tiles' lsw_data, 535 endpoints) | array-run-state, signoff timing | fb3d872 |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
 | Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-run-state | fb3d872 |

@@ -161,7 +161,12 @@ Open (listed in `signoff/pending`):
   twice in its third pass (DRT-1231 at two untouched write-lane flops).
   A third route from the saved repaired database reached no violation in
   five passes but left out the five nets whose wires were destroyed
-  without new guides, so the round is off. The result nets' repeaters sit in the gaps between the tiles
+  without new guides, so the round is off. Its settings in
+  `flow/vpa_array_eco.tcl` (`eco_repair`, `eco_hold_cells`,
+  `eco_reroute_insts`) stay in the tree, off, as run on the layout of
+  commit 073cc3d (flow of commit 0ba3b06); the flops named in
+  `eco_reroute_insts` are that layout's, and the round was not run on
+  the layout of run array-run-state. The result nets' repeaters sit in the gaps between the tiles
   and their routes detour round the tiles; moving them into the margins
   failed to legalize (same record, section 5). A second round of top RTL
   changes is not merged, since the top was not placed and routed on it.

@@ -44,13 +44,18 @@ array-run-state, commit fb3d872): 4 wire overflow at global route,
 detailed routing from 14,671 to 0 violations in ten passes, final
 -576.0 ps in the flow's view. The final stage writes one hand-off SDC a
 mode at each level (`6_final_func.sdc`, `6_final_shift.sdc`), read in a
-session of its own. Two whole sign-off runs of the top on run
-array-run-state were killed by the kernel for memory (beside a CI run and
-the own checks) after their timing and electrical checks had ended; those
-figures are in `signoff/pending` and below. A third run, alone, had not
-ended when this text was committed, so the top's other sign-off rows
-(clocks, levels) and `runs/signoff.csv` are still those of run
-array-column-route, on the RTL before the repairs.
+session of its own. The top's whole sign-off run on run array-run-state
+(`signoff run signoff/vpa_array.toml -j 6 --record`, the third attempt:
+two earlier ones were killed by the kernel for memory beside a CI run and
+the own checks) passes lock, size, placement, structure, design, equiv,
+crossings, grid, parasitics, corners, bench (16 of 16), lvs, coverage,
+exceptions, constrained, sdc, power, macros, ir and routing; slack,
+electrical and clocks are open on their pending rows; gatesim fails 9 of
+12 bench runs on the synthesized netlist (all 12 pass on the routed one),
+the bench's input race listed below, now a pending row. Its drc,
+mutants, rtl, levels, goals and record checks had not ended when this
+text was committed, so `runs/signoff.csv` keeps run array-column-route's
+top rows until that run writes its record.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -185,6 +190,12 @@ Open (listed in `signoff/pending`):
   all 32 links and their stop paths pass. The shift-mode flat runs and the clock-tree IR sum were stopped to
   give the top's whole sign-off run the memory; the IR sum stands as on
   run array-route-iter20.
+- Top gatesim (run array-run-state, whole run): 9 of 12 bench runs fail on
+  the synthesized netlist (filter: strip 0 row 0 column 0, 130 against
+  125), all 12 pass on the routed netlist. This is the bench's input race
+  of the next item: the signature is that of the flattened reading of
+  the RTL before the repairs. Listed in `signoff/pending`; the bench is not
+  yet changed, so the top's gatesim check fails.
 - The bench drives the `s_axis_*` inputs with nonblocking assignments in
   a task called from an initial block, which Verilator turns into blocking
   ones (INITIALDLY). The input stage's registers on a gated clock then

@@ -151,8 +151,48 @@ check-clock-tree, skew          28.9 ps across tiles (100 ps), at most
                                 25.0 ps between linked tiles (50 ps): pass
 flat-timing, slow, func         setup -270.4 ps (collector packers from
                                 the tiles' res_data); all 32 links and
-                                their stop paths pass (worst +172.5 ps)
+                                their stop paths pass (worst +172.5 ps at SS)
 flat-timing, fast, func         hold -65.8 ps (write-lane data into tile
-                                1's line store); links pass
+                                1's line store); links pass (worst +83.4
+                                ps)
+check-scan, tile                4 chains, 10,085 of 10,085 flops shifted
 =============================== =========================================
+
+The shift-mode flat runs, the IR maps with the clock-tree sum, the top's
+scan shift and the layout figures were stopped to give the top's whole
+sign-off run the memory, and did not run on this pair.
+
+The top's whole sign-off run (``signoff run signoff/vpa_array.toml -j 6
+--record`` at commit 1642340, alone after two attempts killed by the
+kernel for memory at 12.4 and 12.8 GB in signoff's own process, beside a
+CI run, the flat timing and the IR activity build, then beside the scan
+check) read, by the time this record was written:
+
+=============== ========================================================
+Check           Result
+=============== ========================================================
+passed          lock, size, placement, structure, design, equiv,
+                crossings (6 of 6), grid, parasitics, corners, bench (16
+                of 16), lvs, coverage, exceptions, constrained, sdc (21
+                of 21), power, macros, ir (VDD worst 5.43 mV, 0.86% in
+                the analysis log), routing
+slack           open: setup -267.4 ps at SS (178 of 24,295 endpoints),
+                -131.2 ps at TT, -55.1 ps at FF, the tiles' res_data into
+                the collector's packers; hold -69.4 ps at FF in both modes
+                (535 endpoints, write-lane data into lsw_data)
+electrical      open: 410 slew pins at SS, 104 at TT, 100 at FF (worst
+                scan_out[3] 1.044 ns)
+clocks          open: port skew 57.7 ps at SS (3 of 399 port registers,
+                skid_valid); the clock slew item passes
+gatesim         fail: 9 of 12 bench runs on the synthesized netlist
+                (filter: strip 0 row 0 column 0, 130 against 125); 12 of
+                12 on the routed netlist
+=============== ========================================================
+
+The gatesim signature equals that of the flattened reading of the RTL
+before the repairs (run array-top-eco, section 3): the bench drives
+``s_axis_*`` with nonblocking assignments from a task in an initial
+block, which Verilator makes blocking, and the input stage's registers on
+a gated clock race the next beat in a netlist without a clock tree. The
+bench was not changed in this pass; the miss is a pending row.
 

@@ -40,8 +40,9 @@ ctl_rst_n    in        control      Control reset, active low, asserted
 Each reset is released through a two-stage synchronizer in its own domain.
 The core synchronizer's output rises on the second ``clk`` rising edge after
 ``rst_n`` rises, and every core unit registers it once more, so the core
-logic leaves reset on the third ``clk`` rising edge and ``s_axis_tready``
-can first be high in the cycle after it. The control logic leaves reset on
+logic leaves reset on the third ``clk`` rising edge. ``s_axis_tready``, whose
+register takes the reset once more, is first high in the cycle after the
+fourth ``clk`` rising edge. The control logic leaves reset on
 the second ``ctl_clk`` rising edge after ``ctl_rst_n`` rises.
 After ``ctl_rst_n`` rises, the AXI4-Lite readies are first high in the cycle
 after the third ``ctl_clk`` rising edge (after the first in test mode).

@@ -215,10 +215,6 @@ Open (listed in `signoff/pending`):
   wait holds four cycles over the measured 11-cycle result latency; a row
   cut short by a tuser beat is counted by the row tracker, so a program
   with the smallest read-ahead could read one row early in that frame.
-- Interface section 2 says that `s_axis_tready` can first be high in the
-  cycle after the third `clk` edge after `rst_n` rises; a simulation of
-  the RTL before the run-state repairs had it one edge later, because the
-  input skid buffer registers the reset once more. Not yet corrected.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,923 synthesized with the tiles and the store as instances (commit

@@ -277,8 +277,9 @@ A write to UCODE while ``STATUS.RUN`` is 1 is not performed, returns
 START is accepted when the geometry check below passes, and ``STATUS.RUN``
 reads 1 and ``STATUS.DONE`` 0 from then on. The run begins once every result
 of the previous run has left on ``m_axis``, including a beat that waits for
-``m_axis_tready``. The geometry, ``START_PC`` and the thresholds are copied
-into the core at that point. Until then the splitter takes no beat of the
+``m_axis_tready``, and no tile runs its loop buffer or holds a result. The
+geometry, ``START_PC`` and the thresholds are copied into the core at that
+point. Until then the splitter takes no beat of the
 new frame, and the previous run's results leave with their own format,
 ``OUT_WIDTH``, strip map and row framing and without ``tuser``. With
 ``m_axis_tready`` high the wait is the drain of the pipeline, at least 17
@@ -320,7 +321,8 @@ A START refused by the geometry check leaves ``STATUS.DONE`` as it was.
 program clears the flags with CLRERR. The result hold and ``res_ready``
 (section 6.3) cover only the first ``STRIPS`` tiles of ``RESULT_TILES``.
 Results pushed in any other tile are never taken, and once its FIFO is full
-each push is lost and sets ``ERR.LINK``.
+each push is lost and sets ``ERR.LINK``. They are dropped while a START
+waits for the previous run, so they never leave on ``m_axis``.
 
 5. Strip splitting
 ==================
@@ -1050,8 +1052,11 @@ end word has no effect while the inner loop is not armed.
 
 The sequencer counts output rows (``out_row``): one for each issued EXEC with
 ``row_end``, and one for each completed WAITLB that follows an LBRUN with
-bit 19 set. The splitter counts rows written (``rows_written``, the least
-count of ``sts_row_done`` pulses over the fed tiles since START). A word with
+bit 19 set. The splitter counts rows written (``rows_written``) as the
+least count of ``sts_row_done`` pulses over the fed tiles for rows of the
+current frame. The count starts at START and again at every beat with
+``tuser`` high, which leaves out the rows before that beat, the row it cuts
+short included. A word with
 ``seq_wait`` set is issued only when ``rows_written`` is at least
 ``min(ROWS, out_row + AHEAD)``. The splitter writes input row ``y`` only when
 ``y < out_row + RAW_ROWS``, so that no stored row is overwritten while a tile

@@ -337,6 +337,8 @@ module vpa_array (
   logic         beat_taken;
   logic         frame_start;
   logic         frame_error;
+  logic         frame_restart;
+  logic [12:0]  restart_rows;
   logic [12:0]  row_limit;
   logic [12:0]  rows_written;
   logic [7:0]   lane_pending [2];
@@ -420,13 +422,17 @@ module vpa_array (
     .tile_blocked         (lsw_blocked),
     .lane_pending         (lane_pending),
     .lane_word            (lane_word),
-    .frame_error          (frame_error)
+    .frame_error          (frame_error),
+    .frame_restart        (frame_restart),
+    .restart_rows         (restart_rows)
   );
 
   vpa_row_tracker u_row_tracker (
     .clk          (clk),
     .rst_n        (run_rst_n),
     .frame_start  (frame_start),
+    .restart      (frame_restart),
+    .restart_rows (restart_rows),
     .fed_tiles    (frame_fed_tiles),
     .row_done     (row_done_held),
     .rows_written (rows_written)
@@ -542,6 +548,7 @@ module vpa_array (
     .flush              (abort_now | run_clear),
     .scan_en            (scan_en),
     .frame_start        (frame_start),
+    .discard            (start_pending),
     .frame_res_format   (frame_res_format),
     .frame_last_column  (frame_last_column),
     .frame_result_strip (frame_result_strip),
@@ -588,8 +595,9 @@ module vpa_array (
   // res_valid in c + 11, and one issued from a loop buffer six cycles after
   // its tile's busy flag here falls, so the array waits DRAIN_CYCLES after
   // the last issue, busy result tile or clear before it trusts the
-  // registered res_valid, with four cycles of margin. Tiles outside the
-  // previous run's result set are never drained, so they are left out.
+  // registered res_valid, with four cycles of margin. Results of tiles
+  // outside the previous run's result strips are dropped meanwhile, so
+  // that no tile holds a result when the run begins.
   localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
   logic [3:0] drain_left;
@@ -601,8 +609,8 @@ module vpa_array (
       results_held  <= 1'b0;
       array_drained <= 1'b1;
     end else begin
-      results_held <= |(tile_res_valid & frame_result_tiles);
-      if (issue_valid || abort_now || run_clear || ((tile_busy & frame_result_tiles) != 8'd0)) begin
+      results_held <= |tile_res_valid;
+      if (issue_valid || abort_now || run_clear || (tile_busy != 8'd0)) begin
         drain_left <= DRAIN_CYCLES;
       end else if (drain_left != 4'd0) begin
         drain_left <= drain_left - 4'd1;

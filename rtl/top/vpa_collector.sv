@@ -9,6 +9,7 @@ module vpa_collector (
   input  logic         flush,
   input  logic         scan_en,
   input  logic         frame_start,
+  input  logic         discard,
 
   // Frame geometry
   input  logic         frame_res_format,
@@ -65,6 +66,7 @@ module vpa_collector (
       .scan_en     (scan_en),
       .frame_start (frame_start),
       .used        (frame_result_tiles[tile]),
+      .discard     (discard),
       .res_format  (frame_res_format),
       .last_column (frame_last_column),
       .res_valid   (res_valid[tile]),

@@ -8,6 +8,7 @@ module vpa_result_packer (
   input  logic         scan_en,
   input  logic         frame_start,
   input  logic         used,
+  input  logic         discard,
   input  logic         res_format,
   input  logic [9:0]   last_column,
 
@@ -66,7 +67,9 @@ module vpa_result_packer (
   // that the packing logic starts from a register. res_ready is high only
   // while the stage will have room for a result popped in this cycle,
   // whatever the packer takes, and two entries keep one result a cycle.
-  assign arrive     = res_valid & res_ready;
+  // A tile outside the result strips is popped while discard is high, and
+  // its results are dropped.
+  assign arrive     = res_valid & res_ready & used;
   assign head_valid = held != 2'd0;
   assign take       = accept & head_valid;
 
@@ -85,10 +88,10 @@ module vpa_result_packer (
       res_ready <= 1'b0;
     end else if (arrive) begin
       held      <= held_added;
-      res_ready <= used & (held_added <= 2'd1);
+      res_ready <= used ? (held_added <= 2'd1) : discard;
     end else begin
       held      <= held_kept;
-      res_ready <= used & (held_kept <= 2'd1);
+      res_ready <= used ? (held_kept <= 2'd1) : discard;
     end
   end
 

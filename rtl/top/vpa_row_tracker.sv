@@ -6,6 +6,8 @@ module vpa_row_tracker (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_start,
+  input  logic        restart,
+  input  logic [12:0] restart_rows,
   input  logic [7:0]  fed_tiles,
   input  logic [7:0]  row_done,
   output logic [12:0] rows_written
@@ -18,7 +20,8 @@ module vpa_row_tracker (
     reset_n <= rst_n;
   end
 
-  logic [12:0] tile_rows [8];
+  logic [13:0] tile_rows [8];
+  logic [12:0] tile_count [8];
   logic [12:0] level_one [4];
   logic [12:0] level_two [2];
   logic [12:0] pair_lower [2];
@@ -27,6 +30,9 @@ module vpa_row_tracker (
     lower = (left < right) ? left : right;
   endfunction
 
+  // A tuser beat starts the count of its frame. The rows of the frame
+  // before it are taken off each count, also where their sts_row_done
+  // pulses are still on the way, so a count may run below zero for a while.
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin
       for (int tile = 0; tile < 8; tile++) begin
@@ -34,18 +40,19 @@ module vpa_row_tracker (
       end
     end else begin
       for (int tile = 0; tile < 8; tile++) begin
-        if (row_done[tile]) begin
-          tile_rows[tile] <= tile_rows[tile] + 13'd1;
-        end
+        tile_rows[tile] <= tile_rows[tile] + 14'(row_done[tile])
+                           - (restart ? {1'b0, restart_rows} : 14'd0);
       end
     end
   end
 
-  // Tiles that are not fed count as full
+  // Tiles that are not fed count as full, and a count below zero as none
   always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      tile_count[tile] = !fed_tiles[tile] ? '1 : (tile_rows[tile][13] ? '0 : tile_rows[tile][12:0]);
+    end
     for (int pair = 0; pair < 4; pair++) begin
-      level_one[pair] = lower(fed_tiles[2*pair]     ? tile_rows[2*pair]     : '1,
-                              fed_tiles[2*pair + 1] ? tile_rows[2*pair + 1] : '1);
+      level_one[pair] = lower(tile_count[2*pair], tile_count[2*pair + 1]);
     end
     for (int pair = 0; pair < 2; pair++) begin
       level_two[pair] = lower(level_one[2*pair], level_one[2*pair + 1]);

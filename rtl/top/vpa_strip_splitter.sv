@@ -37,7 +37,11 @@ module vpa_strip_splitter #(
   input  logic [7:0]  tile_blocked,
   output logic [7:0]  lane_pending [2],
   output logic [72:0] lane_word [2],
-  output logic        frame_error
+  output logic        frame_error,
+
+  // Rows of the old frame when a tuser beat starts a new one
+  output logic        frame_restart,
+  output logic [12:0] restart_rows
 );
 
   // Own copy of the core reset
@@ -128,6 +132,19 @@ module vpa_strip_splitter #(
       end else begin
         open_counted <= row_count < row_limit;
       end
+    end
+  end
+
+  // A tuser beat ends the frame before it. Every row closed since START or
+  // the last tuser beat, the cut row too, is one that the row tracker must
+  // not count for the new frame.
+  always_ff @(posedge clk) begin
+    if (!reset_n || frame_start) begin
+      frame_restart <= 1'b0;
+      restart_rows  <= '0;
+    end else begin
+      frame_restart <= cut_done | (beat_taken & frame_first);
+      restart_rows  <= cut_done ? 13'(row_count + 13'd1) : row_count;
     end
   end
 

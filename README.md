@@ -212,9 +212,7 @@ Open (listed in `signoff/pending`):
   geometry check; `core_ready_sampled` is a single `ctl_clk` flop after
   the synchronizer's asynchronously falling output (one `ctl_clk` cycle
   to resolve, crossing entry in the sign-off configuration); the drain
-  wait holds four cycles over the measured 11-cycle result latency; a row
-  cut short by a tuser beat is counted by the row tracker, so a program
-  with the smallest read-ahead could read one row early in that frame.
+  wait holds four cycles over the measured 11-cycle result latency.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   48,923 synthesized with the tiles and the store as instances (commit

@@ -184,6 +184,14 @@ module vpa_array_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Every input changes away from the edge that samples it: AXI4-Lite
+  // requests 100 ps after a ctl_clk edge, s_axis, m_axis_tready and the
+  // resets at a falling clk edge or at a chosen phase. Verilator runs a
+  // nonblocking assignment in an initial block as a blocking one, so an
+  // input changed on the edge itself races the registers behind the clock
+  // gates of a netlist. Outputs are sampled at the rising edge, except
+  // s_axis_tready, a register, at the falling edge before it.
+
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
@@ -191,15 +199,20 @@ module vpa_array_tb;
   bit axil_abort;
 
   task automatic axil_idle();
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
-    s_axil_awaddr <= '0;
-    s_axil_wdata <= '0;
-    s_axil_wstrb <= '0;
-    s_axil_araddr <= '0;
-    s_axil_bready <= 1'b1;
-    s_axil_rready <= 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_araddr = '0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+  endtask
+
+  // 100 ps past a ctl_clk edge
+  task automatic axil_drive_point();
+    #0.1;
   endtask
 
   // One process drives the port and serves requests in order, so that the
@@ -225,6 +238,8 @@ module vpa_array_tb;
                                output logic [1:0] resp, input bit back_to_back);
     bit address_done;
     bit data_done;
+    bit address_taken;
+    bit data_taken;
     int waited;
     address_done = !request.write;
     data_done = 0;
@@ -233,37 +248,41 @@ module vpa_array_tb;
     resp = 2'bxx;
     if (!back_to_back)
       @(posedge ctl_clk);
+    axil_drive_point();
     if (request.write) begin
-      s_axil_awaddr <= request.address;
-      s_axil_awvalid <= 1'b1;
-      s_axil_wdata <= request.data;
-      s_axil_wstrb <= request.strobe;
-      s_axil_wvalid <= 1'b1;
+      s_axil_awaddr = request.address;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = request.data;
+      s_axil_wstrb = request.strobe;
+      s_axil_wvalid = 1'b1;
     end else begin
-      s_axil_araddr <= request.address;
-      s_axil_arvalid <= 1'b1;
+      s_axil_araddr = request.address;
+      s_axil_arvalid = 1'b1;
     end
     while (!(address_done && data_done)) begin
       @(posedge ctl_clk);
+      address_taken = request.write ? s_axil_awready === 1'b1 : s_axil_arready === 1'b1;
+      data_taken = request.write ? s_axil_wready === 1'b1 : s_axil_arready === 1'b1;
+      waited++;
+      axil_drive_point();
       if (request.write) begin
-        if (!address_done && s_axil_awready === 1'b1) begin
+        if (!address_done && address_taken) begin
           address_done = 1;
-          s_axil_awvalid <= 1'b0;
+          s_axil_awvalid = 1'b0;
         end
-        if (!data_done && s_axil_wready === 1'b1) begin
+        if (!data_done && data_taken) begin
           data_done = 1;
-          s_axil_wvalid <= 1'b0;
+          s_axil_wvalid = 1'b0;
         end
-      end else if (s_axil_arready === 1'b1) begin
+      end else if (address_taken) begin
         address_done = 1;
         data_done = 1;
-        s_axil_arvalid <= 1'b0;
+        s_axil_arvalid = 1'b0;
       end
-      waited++;
       if (axil_abort || waited > 4000) begin
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
-        s_axil_arvalid <= 1'b0;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
         if (!axil_abort)
           fail($sformatf("access to 0x%03h not accepted", request.address));
         return;
@@ -424,19 +443,22 @@ module vpa_array_tb;
       frame[i] = $urandom_range(255);
   endfunction
 
+  // Offered at a falling edge, taken at the next rising edge if tready is high
   task automatic send_beat(logic [127:0] data, bit last, bit user);
+    if (clk !== 1'b0)
+      @(negedge clk);
     while (input_gap_percent > 0 && $urandom_range(99) < input_gap_percent) begin
-      s_axis_tvalid <= 1'b0;
-      @(posedge clk);
+      s_axis_tvalid = 1'b0;
+      @(negedge clk);
     end
-    s_axis_tdata <= data;
-    s_axis_tlast <= last;
-    s_axis_tuser <= user;
-    s_axis_tvalid <= 1'b1;
-    do
-      @(posedge clk);
-    while (s_axis_tready !== 1'b1);
-    s_axis_tvalid <= 1'b0;
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tuser = user;
+    s_axis_tvalid = 1'b1;
+    while (s_axis_tready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
   endtask
 
   task automatic send_frame();
@@ -502,18 +524,25 @@ module vpa_array_tb;
 
   // The sink of the run-state checks drives tready itself (sink_manual)
   bit     sink_manual;
+  logic   ready_next;
 
+  // Chosen at the rising edge, driven at the falling edge
   always @(posedge clk) begin
     if (!sink_manual) begin
       if (cycle < ready_low_until)
-        m_axis_tready <= 1'b0;
+        ready_next <= 1'b0;
       else if (tail_hold && frame_loaded && results_left() <= tail_threshold)
-        m_axis_tready <= 1'b0;
+        ready_next <= 1'b0;
       else if (ready_low_percent > 0)
-        m_axis_tready <= ($urandom_range(99) >= ready_low_percent);
+        ready_next <= ($urandom_range(99) >= ready_low_percent);
       else
-        m_axis_tready <= 1'b1;
+        ready_next <= 1'b1;
     end
+  end
+
+  always @(negedge clk) begin
+    if (!sink_manual)
+      m_axis_tready <= ready_next;
   end
 
   function automatic void expect_clear(int strips, int width, int bits);
@@ -1181,17 +1210,21 @@ module vpa_array_tb;
 
     // Write and read together
     @(posedge ctl_clk);
-    s_axil_awaddr <= REG_OUT_WIDTH;
-    s_axil_wdata <= 32'h123;
-    s_axil_wstrb <= 4'hF;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_araddr <= REG_OUT_WIDTH;
-    s_axil_arvalid <= 1'b1;
+    axil_drive_point();
+    s_axil_awaddr = REG_OUT_WIDTH;
+    s_axil_wdata = 32'h123;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_OUT_WIDTH;
+    s_axil_arvalid = 1'b1;
     begin
       bit write_done;
       bit read_done;
       bit response_done;
+      bit address_taken;
+      bit data_taken;
+      bit read_taken;
       int guard;
       write_done = 0;
       read_done = 0;
@@ -1200,12 +1233,9 @@ module vpa_array_tb;
       while (!(read_done && response_done) && guard < 200) begin
         guard++;
         @(posedge ctl_clk);
-        if (s_axil_awready === 1'b1)
-          s_axil_awvalid <= 1'b0;
-        if (s_axil_wready === 1'b1)
-          s_axil_wvalid <= 1'b0;
-        if (s_axil_arready === 1'b1)
-          s_axil_arvalid <= 1'b0;
+        address_taken = (s_axil_awready === 1'b1);
+        data_taken = (s_axil_wready === 1'b1);
+        read_taken = (s_axil_arready === 1'b1);
         if (s_axil_bvalid === 1'b1) begin
           response_done = 1;
           if (s_axil_bresp !== RESP_OKAY)
@@ -1216,6 +1246,13 @@ module vpa_array_tb;
           if (s_axil_rdata !== 32'h123)
             fail($sformatf("same-cycle read returned 0x%08h, expected the new value 0x123", s_axil_rdata));
         end
+        axil_drive_point();
+        if (address_taken)
+          s_axil_awvalid = 1'b0;
+        if (data_taken)
+          s_axil_wvalid = 1'b0;
+        if (read_taken)
+          s_axil_arvalid = 1'b0;
       end
       if (!(read_done && response_done))
         fail("same-cycle write and read did not both complete");
@@ -1514,11 +1551,11 @@ module vpa_array_tb;
           end
         join
         axil_idle();
-        s_axil_awvalid <= 1'b1;
-        s_axil_wvalid <= 1'b1;
-        s_axil_awaddr <= REG_THRESH0;
-        s_axil_wdata <= 32'h77;
-        s_axil_wstrb <= 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_awaddr = REG_THRESH0;
+        s_axil_wdata = 32'h77;
+        s_axil_wstrb = 4'hF;
         wait_cycles(40);
         random_phase();
         ctl_rst_n = 1'b1;
@@ -1529,19 +1566,24 @@ module vpa_array_tb;
           int guard;
           bit address_done;
           bit data_done;
+          bit address_taken;
+          bit data_taken;
           address_done = 0;
           data_done = 0;
           guard = 0;
           while (!(address_done && data_done) && guard < 20) begin
             guard++;
             @(posedge ctl_clk);
-            if (s_axil_awready === 1'b1) begin
+            address_taken = (s_axil_awready === 1'b1);
+            data_taken = (s_axil_wready === 1'b1);
+            axil_drive_point();
+            if (address_taken) begin
               address_done = 1;
-              s_axil_awvalid <= 1'b0;
+              s_axil_awvalid = 1'b0;
             end
-            if (s_axil_wready === 1'b1) begin
+            if (data_taken) begin
               data_done = 1;
-              s_axil_wvalid <= 1'b0;
+              s_axil_wvalid = 1'b0;
             end
           end
           if (!(address_done && data_done))
@@ -2668,11 +2710,6 @@ module vpa_array_tb;
   // ==========================================================================
   // Run state: host, source, sink and cases
   // ==========================================================================
-
-  // Every input of these checks changes away from the edge that samples it:
-  // the control host 100 ps after a ctl_clk edge, the pixel source and the
-  // result sink at the falling clk edge. An input changed on the edge itself
-  // races the gated input registers in Verilator.
 
   string  case_name;
   int     case_faults;
@@ -3917,6 +3954,7 @@ module vpa_array_tb;
     s_axis_tlast = 1'b0;
     s_axis_tuser = 1'b0;
     m_axis_tready = 1'b1;
+    ready_next = 1'b1;
     ready_low_until = 0;
     ready_low_percent = 0;
     ready_hold_cycles = 0;
@@ -3946,6 +3984,7 @@ module vpa_array_tb;
     expect_clear(0, 1, 8);
     axil_idle();
     repeat (8) @(posedge ctl_clk);
+    @(negedge clk);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     repeat (4) @(posedge ctl_clk);

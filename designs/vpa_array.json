@@ -90,7 +90,7 @@
    "+test=axil +then=late_host",
    "+test=backpressure +then=restart",
    "+test=resets +then=ucode_reset",
-   "+test=phase",
+   "+test=phase +then=stale_results",
    "+test=geometry",
    "+test=links +then=abort_links",
    "+test=loopbuf",

@@ -3923,6 +3923,83 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Run: results pushed in tiles outside the strips
+  // ==========================================================================
+
+  localparam int STALE_FIRST  = 16'h110;
+  localparam int STALE_SECOND = 16'h220;
+
+  // One 8-pixel strip a tile, one row, four 16-bit results a strip row, no
+  // frame, as every tile pushes its results without reading the line store
+  task automatic push_geometry(int strips, int result_tiles);
+    geometry_t g;
+    g = geometry(KERNEL_GAUSS, strips, 8, 1);
+    g.bits = 16;
+    g.strip_limit = 8;
+    g.result_tiles = result_tiles;
+    write_geometry(g, 0);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'd1, 8'd1, 8'h0});
+    write_reg(REG_OUT_WIDTH, 4);
+  endtask
+
+  function automatic void due_pushes(int strips, int first);
+    for (int s = 0; s < strips; s++)
+      for (int k = 0; k < 4; k++)
+        due_results[s].push_back(first + k);
+    queue_run(strips, 4, 16);
+  endfunction
+
+  // Run 1 takes strip 0 from tile 0 and leaves the four results of every
+  // other tile, or with overflow_tile set also 36 more in that tile, whose
+  // FIFO then loses pushes. Run 2 makes strips of those tiles and must show
+  // its own results alone.
+  task automatic stale_case(int overflow_tile, int strips, int result_tiles);
+    vpa_program code;
+    logic [4:0] flags;
+    if (overflow_tile >= 0)
+      stream_case_begin($sformatf("40 pushes in tile %0d, then %0d strips from tiles 0x%02h",
+                                  overflow_tile, strips, result_tiles));
+    else
+      stream_case_begin($sformatf("4 pushes in tiles 1 to 7, then %0d strips from tiles 0x%02h",
+                                  strips, result_tiles));
+    flags = (overflow_tile >= 0) ? 5'(1 << ERR_LINK) : 5'h0;
+
+    // Run 1
+    code = new();
+    push_four_program(code, STALE_FIRST, overflow_tile);
+    load_program(code);
+    push_geometry(1, 8'hFF);
+    host_clear_errors();
+    due_pushes(1, STALE_FIRST);
+    host_start();
+    run_finish(2000, flags);
+
+    // Run 2, which clears the link flags. Until its CLRERR acts, the flag
+    // left by run 1 sets ERR.LINK again after the clear before START.
+    code = new();
+    push_four_program(code, STALE_SECOND, -1, overflow_tile >= 0);
+    load_program(code);
+    push_geometry(strips, result_tiles);
+    host_clear_errors();
+    due_pushes(strips, STALE_SECOND);
+    host_start();
+    run_finish(2000, flags);
+    if (overflow_tile >= 0) begin
+      host_clear_errors();
+      host_expect_errors(0, "after run 2 and a clear");
+    end
+    wait_cycles(200);
+    case_end();
+  endtask
+
+  task automatic test_stale_results();
+    stale_case(-1, 8, 8'hFF);
+    stale_case(7, 8, 8'hFF);
+    stale_case(-1, 4, 8'hAA);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4176,17 +4253,28 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "stale_results" || then_name == "stale_results") begin
+      if (then_name == "stale_results")
+        wait (first_done);
+      test_stale_results();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
       "loopbuf", "workload", "canny", "harris", "abort", "abort_links", "abort_input", "restart",
-      "ucode_reset", "late_host": ;
+      "ucode_reset", "late_host", "stale_results": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
       end
     endcase
     case (then_name)
-      "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host": ;
+      "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host",
+      "stale_results": ;
       default: begin
         fail($sformatf("unknown test '%s' after the first", then_name));
         finish_run();

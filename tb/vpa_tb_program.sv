@@ -1624,6 +1624,34 @@ package vpa_tb_program;
     p.halt();
   endfunction
 
+  // Every tile pushes first to first + 3. A tile named by overflow_tile then
+  // pushes 36 more, which overflows its result FIFO if nothing takes them.
+  // With clear set the link error flags are cleared first.
+  function automatic void push_four_program(vpa_program p, int first, int overflow_tile = -1,
+                                            bit clear = 0);
+    exec_t e;
+    int index;
+    p.context_load(0, immediate_context());
+    if (clear)
+      p.clrerr();
+    p.mask(8'hFF);
+    e = exec_blank();
+    e.cv = 1;
+    e.res_push = 1;
+    for (int k = 0; k < 4; k++) begin
+      e.imm = first + k;
+      p.exec(e);
+    end
+    if (overflow_tile >= 0) begin
+      p.mask(1 << overflow_tile);
+      e.imm = first + 4;
+      index = p.loop(36);
+      p.exec(e);
+      p.loop_end(index);
+    end
+    p.halt();
+  endfunction
+
   // Every tile pushes r14 + r15, which START loads from the thresholds
   function automatic void threshold_sum_program(vpa_program p);
     context_t c;

@@ -91,7 +91,7 @@
    "+test=backpressure +then=restart",
    "+test=resets +then=ucode_reset",
    "+test=phase +then=stale_results",
-   "+test=geometry",
+   "+test=geometry +then=cut_rows",
    "+test=links +then=abort_links",
    "+test=loopbuf",
    "+test=workload",

@@ -2921,14 +2921,18 @@ module vpa_array_tb;
   // Pixel source
   // --------------------------------------------------------------------------
 
-  plane_t source_image;
-  int     source_width;
-  int     source_first;
-  int     source_count;
-  bit     source_user;
-  bit     source_busy;
-  bit     source_stop;
-  int     source_sent;
+  typedef struct {
+    logic [127:0] data;
+    bit           last;
+    bit           user;
+  } pixel_beat_t;
+
+  pixel_beat_t source_beats[$];
+  int          source_first;
+  int          source_count;
+  bit          source_busy;
+  bit          source_stop;
+  int          source_sent;
 
   function automatic void make_image(output plane_t image, input int width, input int rows);
     image = new[width * rows];
@@ -2946,21 +2950,29 @@ module vpa_array_tb;
     return data;
   endfunction
 
-  // Beats source_first on of the frame's beat sequence, tuser on beat 0 if
-  // source_user is set. Each beat is offered at a falling edge and held
-  // until the array takes it.
+  // Beats first to first + count - 1 of the frame's beat sequence, tuser on
+  // beat 0 if user is set
+  function automatic void add_beats(ref pixel_beat_t beats[$], const ref plane_t image,
+                                    input int width, input int first, input int count,
+                                    input bit user);
+    pixel_beat_t b;
+    int row_beats;
+    row_beats = (width + 15) / 16;
+    for (int k = first; k < first + count; k++) begin
+      b.data = frame_beat(image, width, k / row_beats, k % row_beats);
+      b.last = (k % row_beats == row_beats - 1);
+      b.user = user && k == 0;
+      beats.push_back(b);
+    end
+  endfunction
+
+  // Each beat is offered at a falling edge and held until the array takes it
   task automatic source_run();
-    int beats;
-    int row;
-    int beat;
-    beats = (source_width + 15) / 16;
     @(negedge clk);
-    for (int k = source_first; k < source_first + source_count && !source_stop; k++) begin
-      row = k / beats;
-      beat = k % beats;
-      s_axis_tdata = frame_beat(source_image, source_width, row, beat);
-      s_axis_tlast = (beat == beats - 1);
-      s_axis_tuser = source_user && k == 0;
+    while (source_beats.size() > 0 && !source_stop) begin
+      s_axis_tdata = source_beats[0].data;
+      s_axis_tlast = source_beats[0].last;
+      s_axis_tuser = source_beats[0].user;
       s_axis_tvalid = 1'b1;
       while (s_axis_tready !== 1'b1 && !source_stop)
         @(negedge clk);
@@ -2968,8 +2980,10 @@ module vpa_array_tb;
         break;
       @(negedge clk);
       s_axis_tvalid = 1'b0;
+      void'(source_beats.pop_front());
       source_sent++;
     end
+    source_beats.delete();
     s_axis_tvalid = 1'b0;
     source_busy = 0;
   endtask
@@ -2989,24 +3003,29 @@ module vpa_array_tb;
     end
   endtask
 
-  task automatic source_start(const ref plane_t image, input int width, input int first,
-                              input int count, input bit user);
+  // Beats numbered from first in the messages
+  task automatic source_start_beats(input pixel_beat_t beats[$], input int first = 0);
     source_wait(2000);
     if (source_busy) begin
       case_fail($sformatf("s_axis: %0d earlier beats still not taken", source_first + source_count
                           - source_sent));
       source_abandon();
     end
-    source_image = image;
-    source_width = width;
+    source_beats = beats;
     source_first = first;
-    source_count = count;
-    source_user = user;
+    source_count = beats.size();
     source_sent = source_first;
     source_busy = 1;
     fork
       source_run();
     join_none
+  endtask
+
+  task automatic source_start(const ref plane_t image, input int width, input int first,
+                              input int count, input bit user);
+    pixel_beat_t beats[$];
+    add_beats(beats, image, width, first, count, user);
+    source_start_beats(beats, first);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3032,6 +3051,7 @@ module vpa_array_tb;
   bit           sink_check;
   bit           sink_ready;
   int           sink_every;
+  int           sink_percent;
   int           sink_switch_at;
   bit           sink_switch_ready;
   int           sink_switch_every;
@@ -3050,10 +3070,12 @@ module vpa_array_tb;
   bit           offer_waiting;
   logic [132:0] offer_payload;
 
-  // tready high one cycle in sink_every, or always with sink_every 0
+  // tready high one cycle in sink_every, or always with sink_every 0, and
+  // then in sink_percent of the cycles at random
   always @(negedge clk) begin
     if (sink_manual)
-      m_axis_tready <= sink_ready && (sink_every == 0 || cycle % sink_every == 0);
+      m_axis_tready <= sink_ready && (sink_every == 0 || cycle % sink_every == 0)
+                       && (sink_percent >= 100 || $urandom_range(99) < sink_percent);
   end
 
   function automatic int beats_left();
@@ -3274,6 +3296,7 @@ module vpa_array_tb;
     sink_manual = 1;
     sink_ready = 1;
     sink_every = 0;
+    sink_percent = 100;
     sink_switch_at = -1;
     for (int s = 0; s < 8; s++)
       beats_due[s].delete();
@@ -4000,6 +4023,63 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Run: a row cut short by tuser ahead of START
+  // ==========================================================================
+
+  // Part of row 0 of one frame, tuser on its first beat and no tlast, then a
+  // whole frame, both queued before START. tready is high in 70% of cycles.
+  task automatic cut_rows_case(geometry_t g, int cut_beats);
+    vpa_program code;
+    plane_t cut;
+    plane_t image;
+    pixel_beat_t beats[$];
+    int width;
+    int row_beats;
+    width = g.strips * g.width + 2;
+    row_beats = (width + 15) / 16;
+    stream_case_begin($sformatf("Gaussian, %0d strips of %0d, %0d rows, %0d of %0d beats cut",
+                                g.strips, g.width, g.rows, cut_beats, row_beats));
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    sink_percent = 70;
+    make_image(cut, width, 1);
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    add_beats(beats, cut, width, 0, cut_beats, 1);
+    add_beats(beats, image, width, 0, g.rows * row_beats, 1);
+    source_start_beats(beats);
+    wait_cycles(40);
+    host_start();
+    run_finish(10000, 5'(1 << ERR_FRAME));
+    case_end();
+  endtask
+
+  // Even cases take 7 or 8 strips of 23 or 24 and 8 or 9 rows. There the
+  // even write lane needs 16 words a row and finds 12 free slots, so the
+  // splitter falls behind the program and a row wait that opens one row
+  // early lets the last group read a row not yet written. Odd cases take any
+  // geometry of the range.
+  task automatic test_cut_rows();
+    geometry_t g;
+    int row_beats;
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0)
+        g = geometry(KERNEL_GAUSS, $urandom_range(8, 7), $urandom_range(24, 23),
+                     $urandom_range(9, 8));
+      else
+        g = geometry(KERNEL_GAUSS, $urandom_range(8, 4), $urandom_range(49, 20),
+                     $urandom_range(9, 6));
+      row_beats = (g.strips * g.width + 2 + 15) / 16;
+      cut_rows_case(g, $urandom_range(row_beats - 1, 1));
+    end
+    cases_summary();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4049,6 +4129,7 @@ module vpa_array_tb;
     check_ctl_ready = 0;
     sink_manual = 0;
     sink_check = 0;
+    sink_percent = 100;
     source_busy = 0;
     source_stop = 0;
     host_lag = 0.05;
@@ -4263,10 +4344,20 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "cut_rows" || then_name == "cut_rows") begin
+      if (then_name == "cut_rows")
+        wait (first_done);
+      test_cut_rows();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
       "loopbuf", "workload", "canny", "harris", "abort", "abort_links", "abort_input", "restart",
-      "ucode_reset", "late_host", "stale_results": ;
+      "ucode_reset", "late_host", "stale_results", "cut_rows": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -4274,7 +4365,7 @@ module vpa_array_tb;
     endcase
     case (then_name)
       "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host",
-      "stale_results": ;
+      "stale_results", "cut_rows": ;
       default: begin
         fail($sformatf("unknown test '%s' after the first", then_name));
         finish_run();

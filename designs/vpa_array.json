@@ -90,8 +90,8 @@
    "+test=axil +then=late_host",
    "+test=backpressure +then=restart",
    "+test=resets +then=ucode_reset",
-   "+test=phase",
-   "+test=geometry",
+   "+test=phase +then=stale_results",
+   "+test=geometry +then=cut_rows",
    "+test=links +then=abort_links",
    "+test=loopbuf",
    "+test=workload",

@@ -184,6 +184,14 @@ module vpa_array_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Every input changes away from the edge that samples it: AXI4-Lite
+  // requests 100 ps after a ctl_clk edge, s_axis, m_axis_tready and the
+  // resets at a falling clk edge or at a chosen phase. Verilator runs a
+  // nonblocking assignment in an initial block as a blocking one, so an
+  // input changed on the edge itself races the registers behind the clock
+  // gates of a netlist. Outputs are sampled at the rising edge, except
+  // s_axis_tready, a register, at the falling edge before it.
+
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
@@ -191,15 +199,20 @@ module vpa_array_tb;
   bit axil_abort;
 
   task automatic axil_idle();
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
-    s_axil_awaddr <= '0;
-    s_axil_wdata <= '0;
-    s_axil_wstrb <= '0;
-    s_axil_araddr <= '0;
-    s_axil_bready <= 1'b1;
-    s_axil_rready <= 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_araddr = '0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+  endtask
+
+  // 100 ps past a ctl_clk edge
+  task automatic axil_drive_point();
+    #0.1;
   endtask
 
   // One process drives the port and serves requests in order, so that the
@@ -225,6 +238,8 @@ module vpa_array_tb;
                                output logic [1:0] resp, input bit back_to_back);
     bit address_done;
     bit data_done;
+    bit address_taken;
+    bit data_taken;
     int waited;
     address_done = !request.write;
     data_done = 0;
@@ -233,37 +248,41 @@ module vpa_array_tb;
     resp = 2'bxx;
     if (!back_to_back)
       @(posedge ctl_clk);
+    axil_drive_point();
     if (request.write) begin
-      s_axil_awaddr <= request.address;
-      s_axil_awvalid <= 1'b1;
-      s_axil_wdata <= request.data;
-      s_axil_wstrb <= request.strobe;
-      s_axil_wvalid <= 1'b1;
+      s_axil_awaddr = request.address;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = request.data;
+      s_axil_wstrb = request.strobe;
+      s_axil_wvalid = 1'b1;
     end else begin
-      s_axil_araddr <= request.address;
-      s_axil_arvalid <= 1'b1;
+      s_axil_araddr = request.address;
+      s_axil_arvalid = 1'b1;
     end
     while (!(address_done && data_done)) begin
       @(posedge ctl_clk);
+      address_taken = request.write ? s_axil_awready === 1'b1 : s_axil_arready === 1'b1;
+      data_taken = request.write ? s_axil_wready === 1'b1 : s_axil_arready === 1'b1;
+      waited++;
+      axil_drive_point();
       if (request.write) begin
-        if (!address_done && s_axil_awready === 1'b1) begin
+        if (!address_done && address_taken) begin
           address_done = 1;
-          s_axil_awvalid <= 1'b0;
+          s_axil_awvalid = 1'b0;
         end
-        if (!data_done && s_axil_wready === 1'b1) begin
+        if (!data_done && data_taken) begin
           data_done = 1;
-          s_axil_wvalid <= 1'b0;
+          s_axil_wvalid = 1'b0;
         end
-      end else if (s_axil_arready === 1'b1) begin
+      end else if (address_taken) begin
         address_done = 1;
         data_done = 1;
-        s_axil_arvalid <= 1'b0;
+        s_axil_arvalid = 1'b0;
       end
-      waited++;
       if (axil_abort || waited > 4000) begin
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
-        s_axil_arvalid <= 1'b0;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
         if (!axil_abort)
           fail($sformatf("access to 0x%03h not accepted", request.address));
         return;
@@ -424,19 +443,22 @@ module vpa_array_tb;
       frame[i] = $urandom_range(255);
   endfunction
 
+  // Offered at a falling edge, taken at the next rising edge if tready is high
   task automatic send_beat(logic [127:0] data, bit last, bit user);
+    if (clk !== 1'b0)
+      @(negedge clk);
     while (input_gap_percent > 0 && $urandom_range(99) < input_gap_percent) begin
-      s_axis_tvalid <= 1'b0;
-      @(posedge clk);
+      s_axis_tvalid = 1'b0;
+      @(negedge clk);
     end
-    s_axis_tdata <= data;
-    s_axis_tlast <= last;
-    s_axis_tuser <= user;
-    s_axis_tvalid <= 1'b1;
-    do
-      @(posedge clk);
-    while (s_axis_tready !== 1'b1);
-    s_axis_tvalid <= 1'b0;
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tuser = user;
+    s_axis_tvalid = 1'b1;
+    while (s_axis_tready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
   endtask
 
   task automatic send_frame();
@@ -502,18 +524,25 @@ module vpa_array_tb;
 
   // The sink of the run-state checks drives tready itself (sink_manual)
   bit     sink_manual;
+  logic   ready_next;
 
+  // Chosen at the rising edge, driven at the falling edge
   always @(posedge clk) begin
     if (!sink_manual) begin
       if (cycle < ready_low_until)
-        m_axis_tready <= 1'b0;
+        ready_next <= 1'b0;
       else if (tail_hold && frame_loaded && results_left() <= tail_threshold)
-        m_axis_tready <= 1'b0;
+        ready_next <= 1'b0;
       else if (ready_low_percent > 0)
-        m_axis_tready <= ($urandom_range(99) >= ready_low_percent);
+        ready_next <= ($urandom_range(99) >= ready_low_percent);
       else
-        m_axis_tready <= 1'b1;
+        ready_next <= 1'b1;
     end
+  end
+
+  always @(negedge clk) begin
+    if (!sink_manual)
+      m_axis_tready <= ready_next;
   end
 
   function automatic void expect_clear(int strips, int width, int bits);
@@ -1181,17 +1210,21 @@ module vpa_array_tb;
 
     // Write and read together
     @(posedge ctl_clk);
-    s_axil_awaddr <= REG_OUT_WIDTH;
-    s_axil_wdata <= 32'h123;
-    s_axil_wstrb <= 4'hF;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_araddr <= REG_OUT_WIDTH;
-    s_axil_arvalid <= 1'b1;
+    axil_drive_point();
+    s_axil_awaddr = REG_OUT_WIDTH;
+    s_axil_wdata = 32'h123;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_OUT_WIDTH;
+    s_axil_arvalid = 1'b1;
     begin
       bit write_done;
       bit read_done;
       bit response_done;
+      bit address_taken;
+      bit data_taken;
+      bit read_taken;
       int guard;
       write_done = 0;
       read_done = 0;
@@ -1200,12 +1233,9 @@ module vpa_array_tb;
       while (!(read_done && response_done) && guard < 200) begin
         guard++;
         @(posedge ctl_clk);
-        if (s_axil_awready === 1'b1)
-          s_axil_awvalid <= 1'b0;
-        if (s_axil_wready === 1'b1)
-          s_axil_wvalid <= 1'b0;
-        if (s_axil_arready === 1'b1)
-          s_axil_arvalid <= 1'b0;
+        address_taken = (s_axil_awready === 1'b1);
+        data_taken = (s_axil_wready === 1'b1);
+        read_taken = (s_axil_arready === 1'b1);
         if (s_axil_bvalid === 1'b1) begin
           response_done = 1;
           if (s_axil_bresp !== RESP_OKAY)
@@ -1216,6 +1246,13 @@ module vpa_array_tb;
           if (s_axil_rdata !== 32'h123)
             fail($sformatf("same-cycle read returned 0x%08h, expected the new value 0x123", s_axil_rdata));
         end
+        axil_drive_point();
+        if (address_taken)
+          s_axil_awvalid = 1'b0;
+        if (data_taken)
+          s_axil_wvalid = 1'b0;
+        if (read_taken)
+          s_axil_arvalid = 1'b0;
       end
       if (!(read_done && response_done))
         fail("same-cycle write and read did not both complete");
@@ -1514,11 +1551,11 @@ module vpa_array_tb;
           end
         join
         axil_idle();
-        s_axil_awvalid <= 1'b1;
-        s_axil_wvalid <= 1'b1;
-        s_axil_awaddr <= REG_THRESH0;
-        s_axil_wdata <= 32'h77;
-        s_axil_wstrb <= 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_awaddr = REG_THRESH0;
+        s_axil_wdata = 32'h77;
+        s_axil_wstrb = 4'hF;
         wait_cycles(40);
         random_phase();
         ctl_rst_n = 1'b1;
@@ -1529,19 +1566,24 @@ module vpa_array_tb;
           int guard;
           bit address_done;
           bit data_done;
+          bit address_taken;
+          bit data_taken;
           address_done = 0;
           data_done = 0;
           guard = 0;
           while (!(address_done && data_done) && guard < 20) begin
             guard++;
             @(posedge ctl_clk);
-            if (s_axil_awready === 1'b1) begin
+            address_taken = (s_axil_awready === 1'b1);
+            data_taken = (s_axil_wready === 1'b1);
+            axil_drive_point();
+            if (address_taken) begin
               address_done = 1;
-              s_axil_awvalid <= 1'b0;
+              s_axil_awvalid = 1'b0;
             end
-            if (s_axil_wready === 1'b1) begin
+            if (data_taken) begin
               data_done = 1;
-              s_axil_wvalid <= 1'b0;
+              s_axil_wvalid = 1'b0;
             end
           end
           if (!(address_done && data_done))
@@ -2669,11 +2711,6 @@ module vpa_array_tb;
   // Run state: host, source, sink and cases
   // ==========================================================================
 
-  // Every input of these checks changes away from the edge that samples it:
-  // the control host 100 ps after a ctl_clk edge, the pixel source and the
-  // result sink at the falling clk edge. An input changed on the edge itself
-  // races the gated input registers in Verilator.
-
   string  case_name;
   int     case_faults;
   int     case_run0;
@@ -2884,14 +2921,18 @@ module vpa_array_tb;
   // Pixel source
   // --------------------------------------------------------------------------
 
-  plane_t source_image;
-  int     source_width;
-  int     source_first;
-  int     source_count;
-  bit     source_user;
-  bit     source_busy;
-  bit     source_stop;
-  int     source_sent;
+  typedef struct {
+    logic [127:0] data;
+    bit           last;
+    bit           user;
+  } pixel_beat_t;
+
+  pixel_beat_t source_beats[$];
+  int          source_first;
+  int          source_count;
+  bit          source_busy;
+  bit          source_stop;
+  int          source_sent;
 
   function automatic void make_image(output plane_t image, input int width, input int rows);
     image = new[width * rows];
@@ -2909,21 +2950,29 @@ module vpa_array_tb;
     return data;
   endfunction
 
-  // Beats source_first on of the frame's beat sequence, tuser on beat 0 if
-  // source_user is set. Each beat is offered at a falling edge and held
-  // until the array takes it.
+  // Beats first to first + count - 1 of the frame's beat sequence, tuser on
+  // beat 0 if user is set
+  function automatic void add_beats(ref pixel_beat_t beats[$], const ref plane_t image,
+                                    input int width, input int first, input int count,
+                                    input bit user);
+    pixel_beat_t b;
+    int row_beats;
+    row_beats = (width + 15) / 16;
+    for (int k = first; k < first + count; k++) begin
+      b.data = frame_beat(image, width, k / row_beats, k % row_beats);
+      b.last = (k % row_beats == row_beats - 1);
+      b.user = user && k == 0;
+      beats.push_back(b);
+    end
+  endfunction
+
+  // Each beat is offered at a falling edge and held until the array takes it
   task automatic source_run();
-    int beats;
-    int row;
-    int beat;
-    beats = (source_width + 15) / 16;
     @(negedge clk);
-    for (int k = source_first; k < source_first + source_count && !source_stop; k++) begin
-      row = k / beats;
-      beat = k % beats;
-      s_axis_tdata = frame_beat(source_image, source_width, row, beat);
-      s_axis_tlast = (beat == beats - 1);
-      s_axis_tuser = source_user && k == 0;
+    while (source_beats.size() > 0 && !source_stop) begin
+      s_axis_tdata = source_beats[0].data;
+      s_axis_tlast = source_beats[0].last;
+      s_axis_tuser = source_beats[0].user;
       s_axis_tvalid = 1'b1;
       while (s_axis_tready !== 1'b1 && !source_stop)
         @(negedge clk);
@@ -2931,8 +2980,10 @@ module vpa_array_tb;
         break;
       @(negedge clk);
       s_axis_tvalid = 1'b0;
+      void'(source_beats.pop_front());
       source_sent++;
     end
+    source_beats.delete();
     s_axis_tvalid = 1'b0;
     source_busy = 0;
   endtask
@@ -2952,24 +3003,29 @@ module vpa_array_tb;
     end
   endtask
 
-  task automatic source_start(const ref plane_t image, input int width, input int first,
-                              input int count, input bit user);
+  // Beats numbered from first in the messages
+  task automatic source_start_beats(input pixel_beat_t beats[$], input int first = 0);
     source_wait(2000);
     if (source_busy) begin
       case_fail($sformatf("s_axis: %0d earlier beats still not taken", source_first + source_count
                           - source_sent));
       source_abandon();
     end
-    source_image = image;
-    source_width = width;
+    source_beats = beats;
     source_first = first;
-    source_count = count;
-    source_user = user;
+    source_count = beats.size();
     source_sent = source_first;
     source_busy = 1;
     fork
       source_run();
     join_none
+  endtask
+
+  task automatic source_start(const ref plane_t image, input int width, input int first,
+                              input int count, input bit user);
+    pixel_beat_t beats[$];
+    add_beats(beats, image, width, first, count, user);
+    source_start_beats(beats, first);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2995,6 +3051,7 @@ module vpa_array_tb;
   bit           sink_check;
   bit           sink_ready;
   int           sink_every;
+  int           sink_percent;
   int           sink_switch_at;
   bit           sink_switch_ready;
   int           sink_switch_every;
@@ -3013,10 +3070,12 @@ module vpa_array_tb;
   bit           offer_waiting;
   logic [132:0] offer_payload;
 
-  // tready high one cycle in sink_every, or always with sink_every 0
+  // tready high one cycle in sink_every, or always with sink_every 0, and
+  // then in sink_percent of the cycles at random
   always @(negedge clk) begin
     if (sink_manual)
-      m_axis_tready <= sink_ready && (sink_every == 0 || cycle % sink_every == 0);
+      m_axis_tready <= sink_ready && (sink_every == 0 || cycle % sink_every == 0)
+                       && (sink_percent >= 100 || $urandom_range(99) < sink_percent);
   end
 
   function automatic int beats_left();
@@ -3237,6 +3296,7 @@ module vpa_array_tb;
     sink_manual = 1;
     sink_ready = 1;
     sink_every = 0;
+    sink_percent = 100;
     sink_switch_at = -1;
     for (int s = 0; s < 8; s++)
       beats_due[s].delete();
@@ -3886,6 +3946,140 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Run: results pushed in tiles outside the strips
+  // ==========================================================================
+
+  localparam int STALE_FIRST  = 16'h110;
+  localparam int STALE_SECOND = 16'h220;
+
+  // One 8-pixel strip a tile, one row, four 16-bit results a strip row, no
+  // frame, as every tile pushes its results without reading the line store
+  task automatic push_geometry(int strips, int result_tiles);
+    geometry_t g;
+    g = geometry(KERNEL_GAUSS, strips, 8, 1);
+    g.bits = 16;
+    g.strip_limit = 8;
+    g.result_tiles = result_tiles;
+    write_geometry(g, 0);
+    write_reg(REG_RAW_LAYOUT, {13'h0, 3'd1, 8'd1, 8'h0});
+    write_reg(REG_OUT_WIDTH, 4);
+  endtask
+
+  function automatic void due_pushes(int strips, int first);
+    for (int s = 0; s < strips; s++)
+      for (int k = 0; k < 4; k++)
+        due_results[s].push_back(first + k);
+    queue_run(strips, 4, 16);
+  endfunction
+
+  // Run 1 takes strip 0 from tile 0 and leaves the four results of every
+  // other tile, or with overflow_tile set also 36 more in that tile, whose
+  // FIFO then loses pushes. Run 2 makes strips of those tiles and must show
+  // its own results alone.
+  task automatic stale_case(int overflow_tile, int strips, int result_tiles);
+    vpa_program code;
+    logic [4:0] flags;
+    if (overflow_tile >= 0)
+      stream_case_begin($sformatf("40 pushes in tile %0d, then %0d strips from tiles 0x%02h",
+                                  overflow_tile, strips, result_tiles));
+    else
+      stream_case_begin($sformatf("4 pushes in tiles 1 to 7, then %0d strips from tiles 0x%02h",
+                                  strips, result_tiles));
+    flags = (overflow_tile >= 0) ? 5'(1 << ERR_LINK) : 5'h0;
+
+    // Run 1
+    code = new();
+    push_four_program(code, STALE_FIRST, overflow_tile);
+    load_program(code);
+    push_geometry(1, 8'hFF);
+    host_clear_errors();
+    due_pushes(1, STALE_FIRST);
+    host_start();
+    run_finish(2000, flags);
+
+    // Run 2, which clears the link flags. Until its CLRERR acts, the flag
+    // left by run 1 sets ERR.LINK again after the clear before START.
+    code = new();
+    push_four_program(code, STALE_SECOND, -1, overflow_tile >= 0);
+    load_program(code);
+    push_geometry(strips, result_tiles);
+    host_clear_errors();
+    due_pushes(strips, STALE_SECOND);
+    host_start();
+    run_finish(2000, flags);
+    if (overflow_tile >= 0) begin
+      host_clear_errors();
+      host_expect_errors(0, "after run 2 and a clear");
+    end
+    wait_cycles(200);
+    case_end();
+  endtask
+
+  task automatic test_stale_results();
+    stale_case(-1, 8, 8'hFF);
+    stale_case(7, 8, 8'hFF);
+    stale_case(-1, 4, 8'hAA);
+    cases_summary();
+  endtask
+
+  // ==========================================================================
+  // Run: a row cut short by tuser ahead of START
+  // ==========================================================================
+
+  // Part of row 0 of one frame, tuser on its first beat and no tlast, then a
+  // whole frame, both queued before START. tready is high in 70% of cycles.
+  task automatic cut_rows_case(geometry_t g, int cut_beats);
+    vpa_program code;
+    plane_t cut;
+    plane_t image;
+    pixel_beat_t beats[$];
+    int width;
+    int row_beats;
+    width = g.strips * g.width + 2;
+    row_beats = (width + 15) / 16;
+    stream_case_begin($sformatf("Gaussian, %0d strips of %0d, %0d rows, %0d of %0d beats cut",
+                                g.strips, g.width, g.rows, cut_beats, row_beats));
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    sink_percent = 70;
+    make_image(cut, width, 1);
+    make_image(image, width, g.rows);
+    due_filter(g, image);
+    add_beats(beats, cut, width, 0, cut_beats, 1);
+    add_beats(beats, image, width, 0, g.rows * row_beats, 1);
+    source_start_beats(beats);
+    wait_cycles(40);
+    host_start();
+    run_finish(10000, 5'(1 << ERR_FRAME));
+    case_end();
+  endtask
+
+  // Even cases take 7 or 8 strips of 23 or 24 and 8 or 9 rows. There the
+  // even write lane needs 16 words a row and finds 12 free slots, so the
+  // splitter falls behind the program and a row wait that opens one row
+  // early lets the last group read a row not yet written. Odd cases take any
+  // geometry of the range.
+  task automatic test_cut_rows();
+    geometry_t g;
+    int row_beats;
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0)
+        g = geometry(KERNEL_GAUSS, $urandom_range(8, 7), $urandom_range(24, 23),
+                     $urandom_range(9, 8));
+      else
+        g = geometry(KERNEL_GAUSS, $urandom_range(8, 4), $urandom_range(49, 20),
+                     $urandom_range(9, 6));
+      row_beats = (g.strips * g.width + 2 + 15) / 16;
+      cut_rows_case(g, $urandom_range(row_beats - 1, 1));
+    end
+    cases_summary();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3917,6 +4111,7 @@ module vpa_array_tb;
     s_axis_tlast = 1'b0;
     s_axis_tuser = 1'b0;
     m_axis_tready = 1'b1;
+    ready_next = 1'b1;
     ready_low_until = 0;
     ready_low_percent = 0;
     ready_hold_cycles = 0;
@@ -3934,6 +4129,7 @@ module vpa_array_tb;
     check_ctl_ready = 0;
     sink_manual = 0;
     sink_check = 0;
+    sink_percent = 100;
     source_busy = 0;
     source_stop = 0;
     host_lag = 0.05;
@@ -3946,6 +4142,7 @@ module vpa_array_tb;
     expect_clear(0, 1, 8);
     axil_idle();
     repeat (8) @(posedge ctl_clk);
+    @(negedge clk);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     repeat (4) @(posedge ctl_clk);
@@ -4137,17 +4334,38 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "stale_results" || then_name == "stale_results") begin
+      if (then_name == "stale_results")
+        wait (first_done);
+      test_stale_results();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "cut_rows" || then_name == "cut_rows") begin
+      if (then_name == "cut_rows")
+        wait (first_done);
+      test_cut_rows();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
       "loopbuf", "workload", "canny", "harris", "abort", "abort_links", "abort_input", "restart",
-      "ucode_reset", "late_host": ;
+      "ucode_reset", "late_host", "stale_results", "cut_rows": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
       end
     endcase
     case (then_name)
-      "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host": ;
+      "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host",
+      "stale_results", "cut_rows": ;
       default: begin
         fail($sformatf("unknown test '%s' after the first", then_name));
         finish_run();

@@ -606,7 +606,7 @@ tiles' corners that the diagonal links cross
 (``doc/img/vpa_array_congestion_old.png``, drawn by
 ``flow/scripts/congestion_picture.py`` from the global router's report).
 ``doc/img/vpa_array_routed.png`` shows the top routed on the revised tile
-with the column at 40% (run array-run-state, drawn by
+with the column at 40% (run array-stale-results, drawn by
 ``flow/scripts/layout_picture.py`` from its final DEF with M8, M9 and V8
 hidden): the control column on the west, the routing in the margins and
 channels, and the M7 straps over the tiles, which are drawn as their

@@ -89,3 +89,7 @@ array-run-state,vpa_array,place,-603.9,-458322.9,-1.2,,,8427,54408,fb3d872
 array-run-state,vpa_array,clock_tree,-636.3,-1058867.6,6.1,,,9214,60283,fb3d872
 array-run-state,vpa_array,global_route,-616.2,-1450081.5,-7.0,4,,9201,60223,fb3d872
 array-run-state,vpa_array,final,-576.0,-1117425.8,-69.4,4,0,9201,60223,fb3d872
+array-stale-results,vpa_array,place,-618.4,-709795.6,-7.3,,,8572,55464,95695ea
+array-stale-results,vpa_array,clock_tree,-714.1,-1423953.2,2.5,,,9338,60924,95695ea
+array-stale-results,vpa_array,global_route,-666.7,-1077364.5,-23.9,2,,9325,60865,95695ea
+array-stale-results,vpa_array,final,-626.2,-813232.9,-71.6,2,0,9325,60865,95695ea

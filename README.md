@@ -31,31 +31,37 @@ incremental route and is not in the flow. Those top figures are of the
 RTL before the run-state repairs below.
 
 The top RTL changed again for the run-state repairs (commits 184c05a,
-06dc6df, 3bf2d7f, 6776b79 and 5488811): ABORT clears the core's run state
-as a core reset does, a START waits until the previous run's results have
-left, a tuser beat restarts the framing also in mid-row, and a core reset
+06dc6df, 3bf2d7f, 6776b79 and 5488811) and for results and rows across
+runs (commit 95695ea): ABORT clears the core's run state as a core reset
+does, a START waits until the previous run's results have left and drops
+the results of tiles outside the result strips, a tuser beat restarts the
+framing and the count of rows written also in mid-row, and a core reset
 reaches the AXI4-Lite readies and the microcode window only on a
 `ctl_clk` edge. The tile RTL did not change. The tile was rebuilt to GDS
 on this flow (run tile-rebuild) and its whole sign-off run repeated on
 it (commit fb3d872): SIGNOFF OPEN with 24 checks passed and ir, slack and
-electrical open with the figures of run tile-eco-swap. The top was laid
-out again on the repaired RTL with that tile's views (run
-array-run-state, commit fb3d872): 4 wire overflow at global route,
-detailed routing from 14,671 to 0 violations in ten passes, final
--576.0 ps in the flow's view. The final stage writes one hand-off SDC a
-mode at each level (`6_final_func.sdc`, `6_final_shift.sdc`), read in a
-session of its own. The top's whole sign-off run on run array-run-state
-(`signoff run signoff/vpa_array.toml -j 6 --record`, the third attempt:
-two earlier ones were killed by the kernel for memory beside a CI run and
-the own checks) passes lock, size, placement, structure, design, equiv,
-crossings, grid, parasitics, corners, bench (16 of 16), lvs, coverage,
-exceptions, constrained, sdc, power, macros, ir and routing; slack,
-electrical and clocks are open on their pending rows; gatesim fails 9 of
-12 bench runs on the synthesized netlist (all 12 pass on the routed one),
-the bench's input race listed below, now a pending row. Its drc,
-mutants, rtl, levels, goals and record checks had not ended when this
-text was committed, so `runs/signoff.csv` keeps run array-column-route's
-top rows until that run writes its record.
+electrical open with the figures of run tile-eco-swap. The final stage
+writes one hand-off SDC a mode at each level (`6_final_func.sdc`,
+`6_final_shift.sdc`), read in a session of its own.
+
+The top was laid out on the RTL of commit 95695ea with that tile's views
+(run array-stale-results): 2 wire overflow at global route, detailed
+routing from 13,731 to 0 violations in five passes, final -626.2 ps in
+the flow's view. On it `signoff run signoff/vpa_array.toml --only
+gatesim,timing` (commit ab6ff43) passes gatesim (all twelve bench runs on
+the synthesized and the routed netlist, from three random starts and all
+ones), sdc (21 of 21), constrained, exceptions, parasitics and corners;
+slack, electrical and clocks are open on their pending rows (figures
+below). The whole sign-off run has not been made on this layout. The
+whole run on the
+layout before (run array-run-state, commit fb3d872, RTL before commit
+95695ea) passed lock, size, placement, structure, design, equiv,
+crossings, grid, parasitics, corners, bench, lvs, coverage, exceptions,
+constrained, sdc, power, macros, ir and routing, with slack, electrical
+and clocks open and gatesim failing on the bench's input race, since
+mended; its drc, mutants, rtl, levels, goals and record checks had not
+ended when it was stopped, so `runs/signoff.csv` keeps run
+array-column-route's top rows.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -66,7 +72,7 @@ ports (42f51b2), the top's die crossings registered (a60b4fb, with the
 tile's write FIFO at 7 entries), their ends moved into the fences
 and rows (413956e), and a reset copy in every core unit with the wide
 registers behind the splitter's take clocked through gates (9727e91),
-and the run-state repairs above. It is not declared frozen again.
+and the repairs above. It is not declared frozen again.
 
 Closed:
 
@@ -84,6 +90,24 @@ Closed:
   runs); each failed on the RTL before the repairs and passes after them
   (`signoff --only bench`, commit 5488811). The top was laid out on this
   RTL (run array-run-state).
+- Results and rows across runs (interface specification, sections 4 and
+  8): results pushed in a tile outside the result strips are dropped
+  while a START waits for the previous run, so they never leave on
+  `m_axis`, and a tuser beat restarts the count of rows written, the row
+  it cuts short included (commit 95695ea). Two bench items,
+  `stale_results` and `cut_rows`, fail on the RTL before (3 of 3 and 2 of
+  4 cases, seeds 1 to 16) and pass after it; `signoff --only
+  lock,design,bench` passes 16 of 16 items (commit ab6ff43). Record in
+  `runs/array-stale-results.rst`.
+- The bench drives every input away from the clock edge that samples it
+  (commit fae24ba). Before, it changed `s_axis_*`, the AXI4-Lite requests
+  and `m_axis_tready` at the rising edge from tasks in initial blocks,
+  which Verilator makes blocking, and 9 of 12 gatesim runs failed on the
+  top's synthesized netlist (filter: strip 0 row 0 column 0, 130 against
+  125). On that netlist (run array-run-state) the four failing runs tried
+  pass with the new bench, and all 12 runs pass from all four starts. On
+  the top of run array-stale-results, signoff's gatesim passes on both
+  netlists, and its pending row is removed.
 - The tile's hold bars on the link inputs and `scan_in` are at the
   specification's skews (50 ps and 100 ps, specification section 4.2):
   -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
@@ -121,8 +145,10 @@ Closed:
   the run-state repairs (run array-column-route: 1 wire overflow at global
   route, 16,618 to 0 in six passes) and on the repaired RTL (run
   array-run-state: 4 wire overflow at global route, 14,671 to 0 in ten
-  passes, 1 h 53 min at 12 threads, 33.3 GB peak), with the control
-  column at 40% utilization (60.48 um, die 695.52 x 345.60 um).
+  passes, 1 h 53 min at 12 threads, 33.3 GB peak) and on the RTL of
+  commit 95695ea (run array-stale-results: 2 wire overflow, 13,731 to 0
+  in five passes, 1 h 47 min, 32.2 GB peak), with the control column at
+  40% utilization (60.48 um, die 695.52 x 345.60 um).
 - The top's reset, running-flag, splitter and sequencer classes no longer
   fail at placement: a core reset copy in every unit and the input stage
   off the running flag took the placed top from -360.9 to -275.4 ps and
@@ -151,16 +177,20 @@ Open (listed in `signoff/pending`):
   detailed route and is off (run tile-eco-swap, section 5).
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
-- Top slack on the routed top of the repaired RTL (run array-run-state,
-  sign-off timing, estimates): setup -267.4 ps at SS from the tiles'
-  `res_data` into the collector's packers (178 endpoints; -131.2 ps at
-  TT, -55.1 ps at FF), hold -69.4 ps at FF from the distribution's
-  write-lane data registers into the tiles' `lsw_data` pins (535
-  endpoints); electrical 410 pins over the slew limit at SS (worst
-  `scan_out[3]` 1.044 ns). On the RTL before the repairs (run
-  array-column-route) these read -413.4 ps, -89.6 ps and 387 pins.
-  A repair round on the routed
-  parasitics (run array-top-eco, estimates, earlier RTL) mended every slew net, took
+- Top slack on the routed top of the RTL of commit 95695ea (run
+  array-stale-results, sign-off timing, estimates): setup -375.9 ps at
+  SS from the tiles' `res_data` into the collector's packers (141
+  endpoints; -220.4 ps at TT, -132.2 ps at FF), hold -71.6 ps at FF from
+  the distribution's micro-op and write-lane registers into the tiles'
+  `uop_*` and `lsw_*` pins (554 endpoints); electrical 400 pins over the
+  slew limit at SS (worst `scan_out[3]` 0.954 ns); clock slew 60.3 ps at
+  TT against 60 ps at two clock pins of a write-lane register, while the
+  port skew now passes. On the layout before (run array-run-state) these
+  read -267.4 ps, -69.4 ps, 410 pins and a port skew of 57.7 ps. The
+  RTL between `res_data` and the packer's head register did not change,
+  so the difference in setup comes from placement and routing. A repair
+  round on the routed parasitics (run array-top-eco, estimates, earlier
+  RTL) mended every slew net, took
   hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
   -306.9 ps in the flow's view, but its incremental detailed route stopped
   twice in its third pass (DRT-1231 at two untouched write-lane flops).
@@ -171,7 +201,7 @@ Open (listed in `signoff/pending`):
   `eco_reroute_insts`) stay in the tree, off, as run on the layout of
   commit 073cc3d (flow of commit 0ba3b06); the flops named in
   `eco_reroute_insts` are that layout's, and the round was not run on
-  the layout of run array-run-state. The result nets' repeaters sit in the gaps between the tiles
+  the later layouts. The result nets' repeaters sit in the gaps between the tiles
   and their routes detour round the tiles; moving them into the margins
   failed to legalize (same record, section 5). A second round of top RTL
   changes is not merged, since the top was not placed and routed on it.
@@ -190,22 +220,6 @@ Open (listed in `signoff/pending`):
   all 32 links and their stop paths pass. The shift-mode flat runs and the clock-tree IR sum were stopped to
   give the top's whole sign-off run the memory; the IR sum stands as on
   run array-route-iter20.
-- Top gatesim (run array-run-state, whole run): 9 of 12 bench runs fail on
-  the synthesized netlist (filter: strip 0 row 0 column 0, 130 against
-  125), all 12 pass on the routed netlist. This is the bench's input race
-  of the next item: the signature is that of the flattened reading of
-  the RTL before the repairs. Listed in `signoff/pending`; the bench is not
-  yet changed, so the top's gatesim check fails.
-- The bench drives the `s_axis_*` inputs with nonblocking assignments in
-  a task called from an initial block, which Verilator turns into blocking
-  ones (INITIALDLY). The input stage's registers on a gated clock then
-  race the bench's next beat: a flattened Yosys reading of the top fails
-  9 of 12 bench runs for the committed RTL as well (filter, strip 0 row 0
-  column 0, 130 against 125), while the reading with the hierarchy kept
-  passes. The bench should drive its inputs away from the clock edge; not
-  yet changed. The second round of top RTL changes passes 12 of 12 in the
-  reading with the hierarchy kept, so its earlier failure came from this
-  race, not from the RTL.
 - Run-state repairs: weaknesses known from
   reading and simulation: a geometry, `START_PC` or threshold write made
   between START and the begin of its run goes into that run without the
@@ -215,8 +229,8 @@ Open (listed in `signoff/pending`):
   wait holds four cycles over the measured 11-cycle result latency.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
-  48,923 synthesized with the tiles and the store as instances (commit
-  5488811).
+  49,963 synthesized with the tiles and the store as instances (run
+  array-stale-results, commit 95695ea).
 
 The own IR maps at the virus load are hand-off pictures, not the
 per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
@@ -243,16 +257,16 @@ RTL, tile and floorplan.
 | Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
 | Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
-| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 48,923 synthesized, with the tiles and the store as instances (size check passes) | signoff --only size on make array-synth | 5488811 |
+| Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 49,963 synthesized, with the tiles and the store as instances (flow's synthesis report; the size check passed at 48,923 on commit 5488811) | array-stale-results, synthesis | 95695ea |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
 | Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-eco-swap, whole run | ff820b2 |
 | Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-eco-swap, whole run | ff820b2 |
 | Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
-| Top WNS after routing, SS | 0 at sign-off | -267.4 ps in func, tiles' res_data into the packers (178 endpoints) | array-run-state, signoff timing | fb3d872 |
-| Top hold after routing, FF | 0 at sign-off | -69.4 ps (write-lane data registers into the tiles' lsw_data, 535 endpoints) | array-run-state, signoff timing | fb3d872 |
+| Top WNS after routing, SS | 0 at sign-off | -375.9 ps in func, tiles' res_data into the packers (141 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
+| Top hold after routing, FF | 0 at sign-off | -71.6 ps (micro-op and write-lane registers into the tiles' uop and lsw pins, 554 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
 | Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
-| Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-run-state | fb3d872 |
+| Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-stale-results | 95695ea |
 | SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 645.9 to 756.4 ps, latest top register 711.0 ps, ctl_clk 626.9 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 28.9 ps, at most 25.0 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
@@ -261,7 +275,7 @@ RTL, tile and floorplan.
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
-| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 4 global-route overflows, no violation after ten detailed passes | tile-rebuild (as tile-revised-route); array-run-state | fb3d872 |
+| Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 2 global-route overflows, no violation after five detailed passes | tile-rebuild (as tile-revised-route); array-stale-results | fb3d872; 95695ea |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |
 
 ## Building and testing

@@ -121,8 +121,8 @@ Closed:
   checks, 24 in all, with the slack, slew and IR figures of run
   tile-eco-swap (setup -168.3 ps, output -136.3 ps, hold -0.026 ps at
   link_se_rx_valid, 1 slew pin, VDD 0.50095%), all pending rows.
-- Mutants at both levels (make ci on commit 5488811, the same survivors
-  as on commit c14958a): the tile has one
+- Mutants at both levels (make ci on commit ab6ff43, the same survivors
+  as on commits 5488811 and c14958a): the tile has one
   survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
   the top three: the transmit count of tile 5's tied-off north link, bit 8
   of the crossbar's zero-extended code 33, and the reset of `land_lane`,
@@ -254,8 +254,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | 5488811 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | ab6ff43 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | ab6ff43 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 49,963 synthesized, with the tiles and the store as instances (flow's synthesis report; the size check passed at 48,923 on commit 5488811) | array-stale-results, synthesis | 95695ea |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
@@ -293,15 +293,14 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 7266827 `make ci` ran in 50 min 46 s on a fresh clone with an
-empty HOME, beside the top's final stage and sign-off for part of the
-time: 9 steps passed, 0 failed (24 min 21 s on commit c14958a, alone,
-before the run-state tests). The sources' sign-off runs are its longest
-steps (top 43 min, tile 32 min): the six run-state tests took the
-bench's runs from 59 s to 83 s at the top and 60 s at the tile, against
-signoff's 40 s note, and the mutant and coverage checks repeat them
-(tile 29 of 30, top 27 of 30 mutants caught, the same survivors as on
-commit 5488811).
+On commit ab6ff43 `make ci` ran in 47 min 48 s on a fresh clone with an
+empty HOME, beside the top's sign-off timing run and the flat timing for
+part of the time: 9 steps passed, 0 failed (24 min 21 s on commit
+c14958a, alone, before the run-state tests). The sources' sign-off runs
+are its longest steps (top 41 min, tile 30 min): the bench's runs take
+87 s at the top and 63 s at the tile, against signoff's 40 s note, and
+the mutant and coverage checks repeat them (tile 29 of 30, top 27 of 30
+mutants caught, the same survivors as on commit 5488811).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
 at each level and the own checks (`own-checks`: `layout-figures`,

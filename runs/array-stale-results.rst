@@ -154,3 +154,32 @@ head register did not change (a wire and the register's load select), so
 the difference lies in placement and routing of the result nets. The
 whole sign-off run was not made on this layout in this pass, so
 ``runs/signoff.csv`` is not renewed.
+
+6. Own checks
+=============
+
+Flat through both final netlists with each copy's SPEF (the tile of run
+tile-rebuild), with ``flow/checks/flat_timing.tcl`` and
+``flow/checks/clock_tree_check.tcl`` run by hand with the Makefile's
+settings:
+
+=============================== =========================================
+Check                           Figure
+=============================== =========================================
+flat-timing, slow, func         setup -378.9 ps (the packers from the
+                                tiles' ``res_data``); all 32 links and
+                                their stop paths pass (worst +172.0 ps)
+flat-timing, fast, func         hold -62.8 ps (the micro-op select into
+                                tile 1's issue stage, write-lane data into
+                                tile 5's line store); links pass (worst
+                                +86.5 ps)
+check-clock-tree, insertion     tiles' registers 637.6 to 754.2 ps (means
+                                683.5 to 718.5 ps), top 560.2 to 711.2
+                                ps, ctl_clk 633.4 to 641.9 ps, against
+                                595 ps: fail
+check-clock-tree, skew          35.1 ps across tiles (100 ps), at most
+                                23.7 ps between linked tiles (50 ps): pass
+=============================== =========================================
+
+The shift-mode flat runs, the IR maps with the clock-tree sum, the top's
+scan shift and the layout figures were not run on this pair.

@@ -210,16 +210,17 @@ Open (listed in `signoff/pending`):
   595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
   global route (run array-clock-trunk), but it holds every clock net on
   M6 and M7 and raised the overflow from 85 to 264, so it is not in the
-  flow. Flat on the routed top of run array-run-state with the tile of
-  run tile-rebuild, the tiles' registers arrive at 645.9 to 756.4 ps, the
-  top's at up to 711.0 ps and ctl_clk's at up to 626.9 ps
-  (`check-clock-tree`); skews pass (28.9 ps across tiles, at most 25.0 ps
-  between linked tiles). Flat timing on the same pair: setup -270.4 ps at
-  SS in func (the collector's packers from the tiles' `res_data`), hold
-  -65.8 ps at FF in func (write-lane data into the tiles' line stores);
-  all 32 links and their stop paths pass. The shift-mode flat runs and the clock-tree IR sum were stopped to
-  give the top's whole sign-off run the memory; the IR sum stands as on
-  run array-route-iter20.
+  flow. Flat on the routed top of run array-stale-results with the tile
+  of run tile-rebuild, the tiles' registers arrive at 637.6 to 754.2 ps,
+  the top's at up to 711.2 ps and ctl_clk's at up to 641.9 ps
+  (`check-clock-tree`); skews pass (35.1 ps across tiles, at most 23.7 ps
+  between linked tiles). Flat timing on the pair of run
+  array-stale-results: setup -378.9 ps at SS in func (the collector's
+  packers from the tiles' `res_data`), hold -62.8 ps at FF in func (the
+  micro-op select and write-lane data into the tiles' registers); all 32
+  links and their stop paths pass (worst +86.5 ps at FF). The shift-mode
+  flat runs and the clock-tree IR sum were not run on this pair; the IR
+  sum stands as on run array-route-iter20.
 - Run-state repairs: weaknesses known from
   reading and simulation: a geometry, `START_PC` or threshold write made
   between START and the begin of its run goes into that run without the
@@ -264,12 +265,12 @@ RTL, tile and floorplan.
 | Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
 | Top WNS after routing, SS | 0 at sign-off | -375.9 ps in func, tiles' res_data into the packers (141 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
 | Top hold after routing, FF | 0 at sign-off | -71.6 ps (micro-op and write-lane registers into the tiles' uop and lsw pins, 554 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
-| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +91.4 ps, every link passes | flat_timing on array-route-iter20 and tile-clean-route | 2dc0b32 |
+| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +86.5 ps at FF in func, every link passes (shift not run on this pair) | flat_timing on array-stale-results and tile-rebuild | 95695ea |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
 | Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-stale-results | 95695ea |
 | SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
-| Clock insertion from the clk port | at most 595 ps | tiles' registers 645.9 to 756.4 ps, latest top register 711.0 ps, ctl_clk 626.9 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
-| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 28.9 ps, at most 25.0 ps (flat, routed) | clock_tree_check on array-run-state and tile-rebuild | fb3d872 |
+| Clock insertion from the clk port | at most 595 ps | tiles' registers 637.6 to 754.2 ps, latest top register 711.2 ps, ctl_clk 641.9 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
+| Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 35.1 ps, at most 23.7 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
 | Static IR, top | at most 1.9% | 1.36% (8.6 mV) on the routed top, 441 source points a rail | array-column-route, --only ir | 1aa2ec9 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |

@@ -183,3 +183,12 @@ check-clock-tree, skew          35.1 ps across tiles (100 ps), at most
 
 The shift-mode flat runs, the IR maps with the clock-tree sum, the top's
 scan shift and the layout figures were not run on this pair.
+
+A second run, ``signoff run signoff/vpa_array.toml -j 4 --only
+lock,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs``
+(commit b6fa1f2, 35 min beside CI and the own checks), passed lock, size,
+structure, placement, equiv (6 of 6, compared with ``scan_en`` and
+``test_mode`` at 0), crossings (6 of 6), grid, macros, lvs, power,
+routing and ir; antenna has no rules in the kit. Static IR read VDD
+0.57% (3.60 mV) and VSS 1.16% (7.33 mV) against 1.9%, at 23.62 mW.
+drc, rtl and the record were not run on this layout.

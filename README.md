@@ -52,8 +52,13 @@ gatesim,timing` (commit ab6ff43) passes gatesim (all twelve bench runs on
 the synthesized and the routed netlist, from three random starts and all
 ones), sdc (21 of 21), constrained, exceptions, parasitics and corners;
 slack, electrical and clocks are open on their pending rows (figures
-below). The whole sign-off run has not been made on this layout. The
-whole run on the
+below). A second run, `--only
+lock,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs`
+(commit b6fa1f2), passes all twelve that apply (antenna has no rules in
+the kit), with static IR at VDD 0.57% and VSS 1.16% against 1.9%. drc,
+design, bench, coverage, mutants, rtl and the record were not run on this
+layout (design, bench, coverage and mutants ran in CI on its sources),
+and the whole sign-off run has not been made on it. The whole run on the
 layout before (run array-run-state, commit fb3d872, RTL before commit
 95695ea) passed lock, size, placement, structure, design, equiv,
 crossings, grid, parasitics, corners, bench, lvs, coverage, exceptions,
@@ -272,7 +277,7 @@ RTL, tile and floorplan.
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 637.6 to 754.2 ps, latest top register 711.2 ps, ctl_clk 641.9 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 35.1 ps, at most 23.7 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
-| Static IR, top | at most 1.9% | 1.36% (8.6 mV) on the routed top, 441 source points a rail | array-column-route, --only ir | 1aa2ec9 |
+| Static IR, top | at most 1.9% | VSS 1.16% (7.33 mV), VDD 0.57% (3.60 mV) on the routed top, 441 source points a rail | array-stale-results, signoff --only ir and others | b6fa1f2 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
 | Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |

@@ -14,8 +14,8 @@ The picture shows the routed revised tile (run tile-revised-route, commit
 17476e3; drawn by `flow/scripts/layout_picture.py` from its final DEF):
 the line store against the west edge in the lower half and the routing
 over the rows. The route has no violation. The top's last routed layout
-(run array-route-iter20, of the earlier RTL and tile) and its congestion
-maps are in the specification, section 6.2 (`doc/img/`).
+(run array-stale-results) and the congestion maps of earlier floorplans
+are in the specification, section 6.2 (`doc/img/`).
 
 ## Status
 
@@ -94,7 +94,8 @@ Closed:
   older item in the same run (`+then`, since the bench has at most twelve
   runs); each failed on the RTL before the repairs and passes after them
   (`signoff --only bench`, commit 5488811). The top was laid out on this
-  RTL (run array-run-state).
+  RTL (run array-run-state) and again with the repairs below (run
+  array-stale-results).
 - Results and rows across runs (interface specification, sections 4 and
   8): results pushed in a tile outside the result strips are dropped
   while a START waits for the previous run, so they never leave on

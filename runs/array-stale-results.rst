@@ -192,3 +192,10 @@ structure, placement, equiv (6 of 6, compared with ``scan_en`` and
 routing and ir; antenna has no rules in the kit. Static IR read VDD
 0.57% (3.60 mV) and VSS 1.16% (7.33 mV) against 1.9%, at 23.62 mW.
 drc, rtl and the record were not run on this layout.
+
+The tile's layout did not change. With the new bench, ``signoff run
+signoff/vpa_tile.toml -j 3 --only gatesim`` (commit bd2e309, 43 min)
+passed 24 of 24 items on its synthesized and routed netlists, and its
+bench, coverage and mutants passed in CI (commit ab6ff43). The tile's
+whole run was not repeated, so ``runs/signoff.csv`` keeps run
+tile-rebuild's rows.

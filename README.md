@@ -40,7 +40,10 @@ reaches the AXI4-Lite readies and the microcode window only on a
 `ctl_clk` edge. The tile RTL did not change. The tile was rebuilt to GDS
 on this flow (run tile-rebuild) and its whole sign-off run repeated on
 it (commit fb3d872): SIGNOFF OPEN with 24 checks passed and ir, slack and
-electrical open with the figures of run tile-eco-swap. The final stage
+electrical open with the figures of run tile-eco-swap. With the bench of
+commit ab6ff43 the tile's gatesim passes 24 of 24 items (`signoff run
+signoff/vpa_tile.toml --only gatesim`, commit bd2e309), and its bench,
+coverage and mutants pass in CI; its whole run was not repeated. The final stage
 writes one hand-off SDC a mode at each level (`6_final_func.sdc`,
 `6_final_shift.sdc`), read in a session of its own.
 

@@ -152,8 +152,8 @@ Against run array-run-state the setup miss grew from -267.4 to -375.9
 ps on the same class of paths. The RTL between ``res_data`` and the
 head register did not change (a wire and the register's load select), so
 the difference lies in placement and routing of the result nets. The
-whole sign-off run was not made on this layout in this pass, so
-``runs/signoff.csv`` is not renewed.
+whole sign-off run was not made on this layout in that pass; section 7
+gives it.
 
 6. Own checks
 =============
@@ -182,7 +182,8 @@ check-clock-tree, skew          35.1 ps across tiles (100 ps), at most
 =============================== =========================================
 
 The shift-mode flat runs, the IR maps with the clock-tree sum, the top's
-scan shift and the layout figures were not run on this pair.
+scan shift and the layout figures were not run on this pair in that
+pass; section 7 gives those run since.
 
 A second run, ``signoff run signoff/vpa_array.toml -j 4 --only
 lock,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs``
@@ -197,5 +198,128 @@ The tile's layout did not change. With the new bench, ``signoff run
 signoff/vpa_tile.toml -j 3 --only gatesim`` (commit bd2e309, 43 min)
 passed 24 of 24 items on its synthesized and routed netlists, and its
 bench, coverage and mutants passed in CI (commit ab6ff43). The tile's
-whole run was not repeated, so ``runs/signoff.csv`` keeps run
-tile-rebuild's rows.
+whole run was repeated afterwards (section 7).
+
+7. Whole sign-off runs at both levels
+=====================================
+
+Both whole runs were made on commit 0114cc5 side by side, with
+``--record``: the top at ``-j 6`` (2 h 41 min, drc on 490 of 2,450
+windows taking most of it) and the tile at ``-j 3`` (2 h 27 min). Two
+earlier tile attempts beside the top were stopped by the kernel for
+memory (its activity build at the peak, about 47 GB in all) and were not
+used.
+
+=========== ==================================================================
+Level       Verdict and checks
+=========== ==================================================================
+vpa_array   SIGNOFF OPEN; 24 passed (lock, size, placement, structure,
+            crossings 6 of 6, design, grid, equiv, power, parasitics,
+            corners, lvs, bench 16 of 16, exceptions, constrained, sdc 21
+            of 21, macros, ir, coverage, gatesim 24 of 24, routing, rtl,
+            mutants 27 of 30 and 17 of 20, drc); open on pending rows:
+            slack (-375.9 ps SS setup, -71.6 ps FF hold), clocks (60.294
+            ps clock slew at TT, 2 pins; port skew 37.7 ps passes),
+            electrical (400 slew pins at SS), goals (Canny and Harris
+            rates), levels (below)
+vpa_tile    SIGNOFF OPEN; 24 passed (gatesim 24 of 24, bench 15 of 15,
+            mutants 29 of 30 and 19 of 20, drc, lvs, equiv, sdc 20 of 20,
+            clocks with port skew 34.7 ps, and the rest); open on pending
+            rows: ir (VDD 0.50095%), slack (setup -168.3 ps, output -136.3
+            ps, hold -0.026 ps), electrical (1 slew pin)
+=========== ==================================================================
+
+The top's levels check ran while the tile's run had emptied the tile's
+report, and read that no tile run had judged its GDS. After the tile's
+run, ``signoff run signoff/vpa_array.toml --only levels`` read the tile's
+report as OPEN; levels stays open on its pending row. Both runs wrote
+their figures to ``runs/signoff.csv``.
+
+Own checks on this pair, the Makefile's commands run by hand after the
+sign-off runs (``flat-timing`` shift runs, ``check-scan``, ``ir-maps``,
+``layout-figures``):
+
+=============================== =========================================
+Check                           Figure
+=============================== =========================================
+flat-timing, slow, shift        setup +4,993.1 ps; all 32 links pass
+                                (worst +215.5 ps)
+flat-timing, fast, shift        hold -62.8 ps, the same paths as in func;
+                                all 32 links pass (worst +86.5 ps)
+check-scan, top                 5 chains (4 through all eight tiles, 1 on
+                                ``ctl_clk``), 91,622 of 91,622 scan flops
+                                traced and shifted
+check-scan, tile                4 chains, 10,085 of 10,085 scan flops
+ir-maps, tile                   own map at 45.84 mW (1.0 times the virus
+                                load): VDD 1.956%, VSS 2.079% at a small
+                                group of cells in the lower right corner
+                                (not analysed; signoff's ir reads
+                                0.50095% at 23.3 mW)
+ir-maps, top                    own map at 215.9 mW: VDD 0.905% at a
+                                packer's clock buffer, VSS 1.302% at the
+                                microcode store
+layout-figures                  tile: 86,601 cells, 59.3% without the
+                                SRAM, SLVT 15.7%; top: 60,865 cells,
+                                13.3% of the core without the macros,
+                                SLVT 12.1% (limit 35%): pass
+ir-maps, clock-tree sum         VDD 1.096%, VSS 1.234% against 2.0%, 0 of
+                                15,859 cells over: pass (drop and bounce
+                                together 2.227% at most, at a tile's
+                                multiplier clock gate)
+=============================== =========================================
+
+8. Estimates against extraction
+===============================
+
+The flow's view of this top read setup and hold nearly met on placement
+estimates, and sign-off read -375.9 ps and -71.6 ps. To find where the
+two part, ``flow/scripts/estimate_vs_spef.tcl`` timed the final database
+in func at one corner, once on placement estimates (the platform's layer
+figures, clock wires as M5, as the flow's stages use them) and once on
+``6_final.spef`` (run by hand on the build of commit 0114cc5, about 4
+min a run):
+
+=========================== ================== ==================
+Figure                      Placement estimate Extracted (SPEF)
+=========================== ================== ==================
+WNS setup, SS               +0.9 ps            -375.9 ps
+WNS hold, FF                -2.4 ps            -71.6 ps
+TNS hold, FF                -0.09 ns           -13.87 ns
+tiles' clk pins, SS         403.0 to 403.4 ps  421.5 to 456.5 ps
+tiles' clk pins, FF         298.4 to 298.8 ps  325.6 to 353.0 ps
+=========================== ================== ==================
+
+Hold. On the worst path (``u_distribution.g_uop[1].select`` to
+``u_tile_1/uop_sel``, FF) the launching register's clock arrives at
+305.8 ps extracted against 324.3 ps estimated, and tile 1's clk pin at
+349.6 ps against 298.8 ps: the skew moved by 69 ps, which is the whole
+miss. The difference lies in the trunk: its last three 110 um segments take
+51.7 to 60.6 ps extracted against 40.4 to 42.5 ps estimated (the
+spine, column and tile drivers 2 to 4 ps more each). The extracted net
+``clk_trunk_2_out`` is one 2,080 ohm resistor (115 um of M4, 18 ohm/um,
+close to the estimate's layer figure) with most of its 21.2 fF at the far
+node, 8.4 fF of it coupling to ``clk_spine_west_2_out``, which runs back
+along the same row; the estimate spreads the same capacitance along the
+wire. The west tiles (0, 1, 4, 5), fed by that spine, arrive latest.
+The register taps, built of short BUFx4 chains, come out slightly
+faster than estimated. The trunk script balances the taps to the tiles
+on the estimate, so every distribution register launches 50 to 70 ps
+early against the tiles at FF after routing.
+
+Setup. On the worst path (``u_tile_7/res_data[7]`` to the packer's head
+register, SS) tile 7's clock arrives 18.5 ps later, and the three long
+nets of the result bus, each 150 um between repeater pairs, carry 45.6
+to 56.7 fF extracted against 29.9 to 30.3 fF estimated (dense buses with
+coupling on both sides) and take 208.4, 247.5 and 262.6 ps against
+111.9 to 114.3 ps. The repeaters stand at the spacing that
+``repair_design`` chooses by default for BUFx16f; the result bus crosses
+470 um from tile 7 to the collector.
+
+Candidates for the next run, not run: balance the register taps to the
+tiles on an estimate of the trunk that matches extraction (the trunk
+script already has a separate trunk wire figure for the wide rule), or
+build the trunk in shorter segments; and limit the wire between
+repeaters on the top's long nets (``repair_design -max_wire_length``),
+so that each segment's delay, which grows with the square of its length,
+shrinks. Neither was put into the flow in this pass, since neither was
+run.

@@ -38,38 +38,34 @@ the results of tiles outside the result strips, a tuser beat restarts the
 framing and the count of rows written also in mid-row, and a core reset
 reaches the AXI4-Lite readies and the microcode window only on a
 `ctl_clk` edge. The tile RTL did not change. The tile was rebuilt to GDS
-on this flow (run tile-rebuild) and its whole sign-off run repeated on
-it (commit fb3d872): SIGNOFF OPEN with 24 checks passed and ir, slack and
-electrical open with the figures of run tile-eco-swap. With the bench of
-commit ab6ff43 the tile's gatesim passes 24 of 24 items (`signoff run
-signoff/vpa_tile.toml --only gatesim`, commit bd2e309), and its bench,
-coverage and mutants pass in CI; its whole run was not repeated. The final stage
-writes one hand-off SDC a mode at each level (`6_final_func.sdc`,
+on this flow (run tile-rebuild). Its whole sign-off run with the bench of
+commit ab6ff43 (`signoff run signoff/vpa_tile.toml -j 3 --record`, commit
+0114cc5, 2 h 27 min beside the top's run) reads SIGNOFF OPEN: 24 checks
+pass (gatesim 24 of 24, bench 15 of 15, mutants 29 of 30, drc, lvs,
+equiv, sdc 20 of 20, clocks with port skew 34.7 ps and the rest); ir,
+slack and electrical are open on their pending rows with the figures of
+run tile-eco-swap. `runs/signoff.csv` holds this run's tile rows. The
+final stage writes one hand-off SDC a mode at each level (`6_final_func.sdc`,
 `6_final_shift.sdc`), read in a session of its own.
 
 The top was laid out on the RTL of commit 95695ea with that tile's views
 (run array-stale-results): 2 wire overflow at global route, detailed
 routing from 13,731 to 0 violations in five passes, final -626.2 ps in
-the flow's view. On it `signoff run signoff/vpa_array.toml --only
-gatesim,timing` (commit ab6ff43) passes gatesim (all twelve bench runs on
-the synthesized and the routed netlist, from three random starts and all
-ones), sdc (21 of 21), constrained, exceptions, parasitics and corners;
-slack, electrical and clocks are open on their pending rows (figures
-below). A second run, `--only
-lock,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs`
-(commit b6fa1f2), passes all twelve that apply (antenna has no rules in
-the kit), with static IR at VDD 0.57% and VSS 1.16% against 1.9%. drc,
-design, bench, coverage, mutants, rtl and the record were not run on this
-layout (design, bench, coverage and mutants ran in CI on its sources),
-and the whole sign-off run has not been made on it. The whole run on the
-layout before (run array-run-state, commit fb3d872, RTL before commit
-95695ea) passed lock, size, placement, structure, design, equiv,
-crossings, grid, parasitics, corners, bench, lvs, coverage, exceptions,
-constrained, sdc, power, macros, ir and routing, with slack, electrical
-and clocks open and gatesim failing on the bench's input race, since
-mended; its drc, mutants, rtl, levels, goals and record checks had not
-ended when it was stopped, so `runs/signoff.csv` keeps run
-array-column-route's top rows.
+the flow's view. Its whole sign-off run (`signoff run
+signoff/vpa_array.toml -j 6 --record`, commit 0114cc5, 2 h 41 min) reads
+SIGNOFF OPEN: 24 checks pass (lock, size, placement, structure,
+crossings, design, grid, equiv, power, parasitics, corners, lvs, bench
+16 of 16, exceptions, constrained, sdc 21 of 21, macros, ir, coverage,
+gatesim 24 of 24, routing, rtl, mutants 27 of 30, drc on 490 of the
+die's 2,450 windows); slack, clocks, electrical and goals are open on
+their pending rows (figures below). Its levels check ran while the
+tile's run was rewriting the tile's report and read that no tile run had
+judged the GDS; after the tile's run, `signoff run signoff/vpa_array.toml
+--only levels` reads the tile's report as OPEN, so levels stays open on
+its pending row. `runs/signoff.csv` holds this run's top rows. Timed on
+placement estimates, the same database reads setup +0.9 ps and hold
+-2.4 ps; the extracted trunk and result nets account for the misses
+(record `runs/array-stale-results.rst`, section 8).
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
 a reason from a report: registered clock-gate enables (707271a), one
@@ -106,7 +102,9 @@ Closed:
   it cuts short included (commit 95695ea). Two bench items,
   `stale_results` and `cut_rows`, fail on the RTL before (3 of 3 and 2 of
   4 cases, seeds 1 to 16) and pass after it; `signoff --only
-  lock,design,bench` passes 16 of 16 items (commit ab6ff43). Record in
+  lock,design,bench` passes 16 of 16 items (commit ab6ff43). The top laid
+  out on this RTL (run array-stale-results) passes bench 16 of 16 and
+  gatesim 24 of 24 in its whole sign-off run (commit 0114cc5). Record in
   `runs/array-stale-results.rst`.
 - The bench drives every input away from the clock edge that samples it
   (commit fae24ba). Before, it changed `s_axis_*`, the AXI4-Lite requests
@@ -139,6 +137,12 @@ Closed:
   be equivalent on the earlier draw; the three control survivors of this
   draw (link FIFO flags in tiles 0, 1 and 5) were not
   argued. Figures are in the table.
+- Clock-tree IR on the routed pair (tile of run tile-rebuild, top of run
+  array-stale-results; the commands of `make ir-maps`, by hand at commit
+  0114cc5, own sum
+  of both levels at every clock-tree cell, 1.0 times the virus load):
+  VDD 1.096% and VSS 1.234% against 2.0% (2.5% at 1.25 times), 0 of
+  15,859 cells over. Estimate; the row that listed it as open is removed.
 - The revised tile routes clean: nine detailed passes, no violation, in
   1 h 27 min at a 27.8 GB peak (run tile-revised-route). Its whole run
   passes routing, drc, lvs, equiv, gatesim, clocks (port skew 34.7 ps)
@@ -187,8 +191,8 @@ Open (listed in `signoff/pending`):
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
 - Top slack on the routed top of the RTL of commit 95695ea (run
-  array-stale-results, sign-off timing, estimates): setup -375.9 ps at
-  SS from the tiles' `res_data` into the collector's packers (141
+  array-stale-results, whole sign-off run at commit 0114cc5, estimates):
+  setup -375.9 ps at SS from the tiles' `res_data` into the collector's packers (141
   endpoints; -220.4 ps at TT, -132.2 ps at FF), hold -71.6 ps at FF from
   the distribution's micro-op and write-lane registers into the tiles'
   `uop_*` and `lsw_*` pins (554 endpoints); electrical 400 pins over the
@@ -197,7 +201,15 @@ Open (listed in `signoff/pending`):
   port skew now passes. On the layout before (run array-run-state) these
   read -267.4 ps, -69.4 ps, 410 pins and a port skew of 57.7 ps. The
   RTL between `res_data` and the packer's head register did not change,
-  so the difference in setup comes from placement and routing. A repair
+  so the difference in setup comes from placement and routing. Timed on
+  the flow's placement estimates, the same database reads setup +0.9 ps
+  and hold -2.4 ps: extracted, the last three 110 um trunk segments are
+  11 to 18 ps slower each than estimated, so the tiles' clk pins arrive
+  27 to 54 ps later at FF while the register taps, balanced to them on the estimate, do
+  not (hold), and the result bus's 150 um segments between repeaters
+  carry 1.5 to 1.9 times the estimated capacitance and take twice the
+  estimated delay (setup); record `runs/array-stale-results.rst`,
+  section 8, which names the candidate changes for the next run. A repair
   round on the routed parasitics (run array-top-eco, estimates, earlier
   RTL) mended every slew net, took
   hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
@@ -227,9 +239,9 @@ Open (listed in `signoff/pending`):
   array-stale-results: setup -378.9 ps at SS in func (the collector's
   packers from the tiles' `res_data`), hold -62.8 ps at FF in func (the
   micro-op select and write-lane data into the tiles' registers); all 32
-  links and their stop paths pass (worst +86.5 ps at FF). The shift-mode
-  flat runs and the clock-tree IR sum were not run on this pair; the IR
-  sum stands as on run array-route-iter20.
+  links and their stop paths pass (worst +86.5 ps at FF). In shift mode
+  setup passes at SS (+4,993.1 ps), hold reads the same -62.8 ps at FF,
+  and every link passes.
 - Run-state repairs: weaknesses known from
   reading and simulation: a geometry, `START_PC` or threshold write made
   between START and the begin of its run goes into that run without the
@@ -242,13 +254,19 @@ Open (listed in `signoff/pending`):
   49,963 synthesized with the tiles and the store as instances (run
   array-stale-results, commit 95695ea).
 
-The own IR maps at the virus load are hand-off pictures, not the
-per-level verdict: the routed tile (`doc/img/vpa_tile_ir.png`, run
-tile-restitch, commit a2ddbdd; 33.6 mW from switching propagated by STA,
-at 1.0 times the virus load) reads VDD 0.709% at the line store and VSS
-0.788%, where signoff's ir, on the gate-level simulation's 20.2 mW, reads
-0.49841%; the top's map (`doc/img/vpa_array_ir.png`) is of run
-array-route-iter20 on the old grid. All are estimates.
+The own IR maps at the virus load (the commands of `make ir-maps`, run by
+hand at commit
+0114cc5 on the tile of run tile-rebuild and the top of run
+array-stale-results) are hand-off pictures, not the per-level verdict.
+The tile's map (`doc/img/vpa_tile_ir.png`; 45.84 mW from the workload's
+register toggles propagated by STA, at 1.0 times the virus load) reads
+VDD 1.956% and VSS 2.079%, at a small group of cells in the tile's lower
+right corner, where signoff's ir, on the gate-level simulation's 23.3 mW,
+reads 0.50095% at the line store's SRAM; the map of the earlier tile of
+run tile-restitch read 0.709%. Why that corner draws so much in the map
+was not analysed. The top's map (`doc/img/vpa_array_ir.png`; 215.9 mW
+with the tiles at their sign-off power) reads VDD 0.905% at a packer's
+clock buffer and VSS 1.302% at the microcode store. All are estimates.
 
 ## Targets and results
 
@@ -264,26 +282,27 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | ab6ff43 |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | make ci (signoff --only lock,design,bench,coverage,mutants) | ab6ff43 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (same survivor) | tile-rebuild, whole run; make ci | 0114cc5; ab6ff43 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (same survivors) | array-stale-results, whole run; make ci | 0114cc5; ab6ff43 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 49,963 synthesized, with the tiles and the store as instances (flow's synthesis report; the size check passed at 48,923 on commit 5488811) | array-stale-results, synthesis | 95695ea |
-| Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-eco-swap, whole run | ff820b2 |
-| Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-eco-swap, whole run | ff820b2 |
-| Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-eco-swap, whole run | ff820b2 |
-| Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-revised-route, whole run | 17476e3 |
-| Top WNS after routing, SS | 0 at sign-off | -375.9 ps in func, tiles' res_data into the packers (141 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
-| Top hold after routing, FF | 0 at sign-off | -71.6 ps (micro-op and write-lane registers into the tiles' uop and lsw pins, 554 endpoints) | array-stale-results, signoff --only gatesim,timing | ab6ff43 |
-| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +86.5 ps at FF in func, every link passes (shift not run on this pair) | flat_timing on array-stale-results and tile-rebuild | 95695ea |
+| Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-rebuild, whole run | 0114cc5 |
+| Tile hold after routing | 0 at sign-off | -0.026 ps at FF (link_se_rx_valid, 1 endpoint) | tile-rebuild, whole run | 0114cc5 |
+| Tile slew | at most 0.32 ns | 1 pin at 0.3248 ns (21 before the ECO stage's swaps) | tile-rebuild, whole run | 0114cc5 |
+| Tile port skew | at most 47.15 ps | 34.7 ps at SS (pass) | tile-rebuild, whole run | 0114cc5 |
+| Top WNS after routing, SS | 0 at sign-off | -375.9 ps in func, tiles' res_data into the packers (141 endpoints); +0.9 ps on placement estimates of the same database | array-stale-results, whole run; estimate_vs_spef | 0114cc5 |
+| Top hold after routing, FF | 0 at sign-off | -71.6 ps (micro-op and write-lane registers into the tiles' uop and lsw pins, 554 endpoints); -2.4 ps on placement estimates | array-stale-results, whole run; estimate_vs_spef | 0114cc5 |
+| Top port skew | at most 47.15 ps (clk), 94.3 ps (ctl_clk) | 37.7 ps and 2.8 ps at SS (pass) | array-stale-results, whole run | 0114cc5 |
+| Flat links, all 32 with stop | positive at SS and FF, both modes | worst +86.5 ps at FF in func and in shift, every link passes | flat_timing on array-stale-results and tile-rebuild | 95695ea |
 | Tile utilization | 54% at floorplan | 54.8% at floorplan (die 144.72 um square), 60.7% placed at the end (flow metric) | tile-revised-route | 17476e3 |
 | Top outline | about 2:1, channels at most 12 um | 695.52 x 345.60 um (2.01:1), 10.8 um channels, 21.6 um bus margins, column 60.48 um | array-stale-results | 95695ea |
-| SLVT share | at most 35% | tile 15.7% of cells (final database, flow metric) | tile-revised-route | 17476e3 |
+| SLVT share | at most 35% | tile 15.7%, top 12.1% of cells (final databases, `layout_figures.tcl`) | tile-rebuild; array-stale-results | 0114cc5 |
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 637.6 to 754.2 ps, latest top register 711.2 ps, ctl_clk 641.9 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 35.1 ps, at most 23.7 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
-| Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-eco-swap, whole run | ff820b2 |
-| Static IR, top | at most 1.9% | VSS 1.16% (7.33 mV), VDD 0.57% (3.60 mV) on the routed top, 441 source points a rail | array-stale-results, signoff --only ir and others | b6fa1f2 |
-| IR at clock-tree cells, both levels | at most 2.0% | VDD 1.179%, VSS 0.608% on the new grid, placed top (own sum); 3.937% and 2.218% on the last routed top | ir_map on array-margins; array-route-iter20 | a2ddbdd, 2dc0b32 |
-| Scan chains | four per tile, through the tiles at the top | tile: 4 chains, 9,837 of 9,837 flops traced and shifted in the final netlist (chains restitched by clock arrival) | scan_shift on tile-restitch | a2ddbdd |
+| Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-rebuild, whole run | 0114cc5 |
+| Static IR, top | at most 1.9% | VSS 1.16% (7.33 mV), VDD 0.57% (3.60 mV) on the routed top, 441 source points a rail | array-stale-results, whole run | 0114cc5 |
+| IR at clock-tree cells, both levels | at most 2.0% | VDD 1.096%, VSS 1.234% on the routed pair (own sum, 0 of 15,859 cells over; drop and bounce together 2.227% at most) | ir_map on array-stale-results and tile-rebuild | 0114cc5 |
+| Scan chains | four per tile, through the tiles at the top | top: 4 chains through all eight tiles and 1 on ctl_clk, 91,622 of 91,622 scan flops traced and shifted in the final netlists; tile: 4 chains, 10,085 of 10,085 | scan_shift on array-stale-results and tile-rebuild | 95695ea (tile fb3d872) |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
 | Routing | no overflow, no DRC | tile: no violation after nine detailed passes; top: 2 global-route overflows, no violation after five detailed passes | tile-rebuild (as tile-revised-route); array-stale-results | fb3d872; 95695ea |
 | LINK_DEPTH | 2 to 8, nearest 26,000 cells | 2 (76,203 / 77,872 / 81,607 cells at 2 / 4 / 8, revised PE) | tile-link-depth, section 3 | 17476e3 |

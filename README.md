@@ -322,11 +322,11 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit ab6ff43 `make ci` ran in 47 min 48 s on a fresh clone with an
-empty HOME, beside the top's sign-off timing run and the flat timing for
-part of the time: 9 steps passed, 0 failed (24 min 21 s on commit
-c14958a, alone, before the run-state tests). The sources' sign-off runs
-are its longest steps (top 41 min, tile 30 min): the bench's runs take
+On commit fd7826b `make ci` ran in 48 min 44 s on a fresh clone with an
+empty HOME, alone: 9 steps passed, 0 failed (47 min 48 s on commit
+ab6ff43, the last commit that changed RTL or bench; 24 min 21 s on commit
+c14958a, before the run-state tests). The sources' sign-off runs are its
+longest steps (top 42 min, tile 31 min): the bench's runs take
 87 s at the top and 63 s at the tile, against signoff's 40 s note, and
 the mutant and coverage checks repeat them (tile 29 of 30, top 27 of 30
 mutants caught, the same survivors as on commit 5488811).

@@ -404,6 +404,7 @@ module vpa_array (
     .frame_start          (frame_start),
     .accepting            (accepting),
     .row_limit            (row_limit),
+    .frame_rows           (frame_rows),
     .frame_beats          (frame_beats),
     .frame_strips         (frame_strips),
     .frame_first_end      (frame_first_end),

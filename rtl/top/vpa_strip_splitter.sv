@@ -11,6 +11,7 @@ module vpa_strip_splitter #(
   input  logic        frame_start,
   input  logic        accepting,
   input  logic [12:0] row_limit,
+  input  logic [12:0] frame_rows,
 
   // Frame geometry
   input  logic [8:0]  frame_beats,
@@ -106,10 +107,12 @@ module vpa_strip_splitter #(
 
   // A row is written only after the rows it would overwrite have been used,
   // that is while it is below out_row + RAW_ROWS (row_limit) of the cycle
-  // before. The compare is made a cycle ahead for every row the counter can
-  // move to, so that the beat's taken and last flags only pick a registered
-  // result. accepting is low in the cycle of START, which clears the
-  // counters, so no beat is taken in it.
+  // before. A run takes the frame's ROWS rows and no beat after them, so
+  // that the next frame, tuser beat included, waits for its own START. Both
+  // compares are made a cycle ahead for every row the counter can move to,
+  // so that the beat's taken and last flags only pick a registered result.
+  // accepting is low in the cycle of START, which clears the counters, so
+  // no beat is taken in it.
   assign row_open    = frame_first ? open_first : open_counted;
   assign lane_go     = beat_valid & accepting & row_open;
   assign beat_taken  = beat_valid & accepting & (&lane_done) & !row_cut;
@@ -117,20 +120,45 @@ module vpa_strip_splitter #(
   assign cut_done    = beat_valid & accepting & (&lane_done) & row_cut;
   assign row_restart = row_closed | cut_done;
 
+  // Rows of the frame left to take once the counter has moved: rows_left
+  // with the count as it is, rows_left_next with one more row closed and
+  // rows_left_any with the count back at 0
+  logic rows_left;
+  logic rows_left_next;
+  logic rows_left_any;
+  logic rows_left_after;
+
+  assign rows_left       = row_count < frame_rows;
+  assign rows_left_next  = 13'(row_count + 13'd1) < frame_rows;
+  assign rows_left_any   = frame_rows != 13'd0;
+
+  always_comb begin
+    if (frame_start || cut_done) begin
+      rows_left_after = rows_left_any;
+    end else if (row_closed) begin
+      rows_left_after = frame_first ? (frame_rows > 13'd1) : rows_left_next;
+    end else if (beat_taken && frame_first) begin
+      rows_left_after = rows_left_any;
+    end else begin
+      rows_left_after = rows_left;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       open_first   <= 1'b0;
       open_counted <= 1'b0;
     end else begin
-      open_first <= row_limit != 13'd0;
+      open_first <= (row_limit != 13'd0) & rows_left_after;
       if (frame_start) begin
-        open_counted <= row_limit != 13'd0;
+        open_counted <= (row_limit != 13'd0) & rows_left_after;
       end else if (row_closed) begin
-        open_counted <= frame_first ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit);
+        open_counted <= (frame_first ? (row_limit > 13'd1) : (13'(row_count + 13'd1) < row_limit))
+                        & rows_left_after;
       end else if (beat_taken) begin
-        open_counted <= frame_first ? (row_limit != 13'd0) : (row_count < row_limit);
+        open_counted <= (frame_first ? (row_limit != 13'd0) : (row_count < row_limit)) & rows_left_after;
       end else begin
-        open_counted <= row_count < row_limit;
+        open_counted <= (row_count < row_limit) & rows_left_after;
       end
     end
   end

@@ -94,7 +94,7 @@
    "+test=geometry +then=cut_rows",
    "+test=links +then=abort_links",
    "+test=loopbuf",
-   "+test=workload",
+   "+test=workload +then=frame_queue",
    "+test=canny",
    "+test=harris"
   ]

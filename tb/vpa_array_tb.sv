@@ -4080,6 +4080,70 @@ module vpa_array_tb;
   endtask
 
   // ==========================================================================
+  // Run: two frames queued before START
+  // ==========================================================================
+
+  // Both frames are offered back to back before START. Run 1 must take the
+  // first frame alone, and the skid buffer may hold two beats of the second
+  // across DONE. Run 2 takes the second frame whole.
+  task automatic frame_queue_case(geometry_t g);
+    vpa_program code;
+    plane_t first;
+    plane_t second;
+    pixel_beat_t beats[$];
+    int width;
+    int row_beats;
+    int early;
+    string kind;
+    width = g.strips * g.width + 2;
+    row_beats = (width + 15) / 16;
+    kind = (g.kernel == KERNEL_MEDIAN) ? "median" : "Gaussian";
+    stream_case_begin($sformatf("%s, %0d strips of %0d, %0d rows, two frames queued", kind,
+                                g.strips, g.width, g.rows));
+    code = new();
+    filter_program(code, g.kernel, g.width, g.rows - 2, stride_of(g), g.raw_rows,
+                   used_tiles(g.strips, g.strip_tiles));
+    load_program(code);
+    write_geometry(g, 1);
+    host_clear_errors();
+    make_image(first, width, g.rows);
+    make_image(second, width, g.rows);
+    add_beats(beats, first, width, 0, g.rows * row_beats, 1);
+    add_beats(beats, second, width, 0, g.rows * row_beats, 1);
+    source_start_beats(beats);
+    wait_cycles(40);
+
+    // Run 1
+    due_filter(g, first);
+    host_start();
+    sink_drain(5000);
+    host_wait_done(400);
+    host_expect_errors(0, "after run 1");
+    early = source_sent - g.rows * row_beats;
+    $display("%s: %s: %0d of %0d beats of frame 2 taken before its START", test_name, case_name,
+             early, g.rows * row_beats);
+    if (early > 2)
+      case_fail($sformatf("s_axis: %0d beats of frame 2 taken before its START", early));
+
+    // Run 2
+    due_filter(g, second);
+    host_start();
+    run_finish(5000, 0);
+    case_end();
+  endtask
+
+  task automatic test_frame_queue();
+    geometry_t g;
+    frame_queue_case(geometry(KERNEL_GAUSS, 1, 16, 6));
+    for (int i = 0; i < 4; i++) begin
+      g = geometry($urandom_range(KERNEL_MEDIAN, KERNEL_GAUSS), $urandom_range(8, 1),
+                   $urandom_range(39, 10), $urandom_range(10, 5));
+      frame_queue_case(g);
+    end
+    cases_summary();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4354,10 +4418,20 @@ module vpa_array_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "frame_queue" || then_name == "frame_queue") begin
+      if (then_name == "frame_queue")
+        wait (first_done);
+      test_frame_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     case (test_name)
       "filter", "narrow", "axil", "backpressure", "resets", "phase", "geometry", "links",
       "loopbuf", "workload", "canny", "harris", "abort", "abort_links", "abort_input", "restart",
-      "ucode_reset", "late_host", "stale_results", "cut_rows": ;
+      "ucode_reset", "late_host", "stale_results", "cut_rows", "frame_queue": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -4365,7 +4439,7 @@ module vpa_array_tb;
     endcase
     case (then_name)
       "", "abort", "abort_links", "abort_input", "restart", "ucode_reset", "late_host",
-      "stale_results", "cut_rows": ;
+      "stale_results", "cut_rows", "frame_queue": ;
       default: begin
         fail($sformatf("unknown test '%s' after the first", then_name));
         finish_run();

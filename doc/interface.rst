@@ -350,7 +350,8 @@ It sends to a tile only if, in the cycle before, that tile's ``sts_busy``
 was low or its ``lsw_ready`` was high, because the top registers both before
 its lanes use them. The input stream is held while a lane's buffer cannot
 take two more words. The splitter takes beats only while ``STATUS.RUN`` is
-1, so a frame sent before START waits for it. Bytes of a word that lie past
+1 and until the frame's ``ROWS`` rows are taken, so a frame sent before its
+START waits for it, also while the run before it ends. Bytes of a word that lie past
 the end of the row carry the unused pixels of the row's last beat, or zero
 beyond that beat.
 

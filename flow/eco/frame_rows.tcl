@@ -137,6 +137,11 @@ foreach inst $patch_insts {
   puts "frame_rows: [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
+# New cells reach the rails only through the global connections. Without
+# them the router takes each cell's rail for a foreign shape on the
+# followpins (184 M1 and 478 M2 spacing violations that no pass removed).
+connect_supplies
+
 # ============================================================================
 # Routing
 # ============================================================================

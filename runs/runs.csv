@@ -93,3 +93,4 @@ array-stale-results,vpa_array,place,-618.4,-709795.6,-7.3,,,8572,55464,95695ea
 array-stale-results,vpa_array,clock_tree,-714.1,-1423953.2,2.5,,,9338,60924,95695ea
 array-stale-results,vpa_array,global_route,-666.7,-1077364.5,-23.9,2,,9325,60865,95695ea
 array-stale-results,vpa_array,final,-626.2,-813232.9,-71.6,2,0,9325,60865,95695ea
+array-frame-rows,vpa_array,final,-626.3,-813414.7,-71.5,,0,9328,60891,bc8218d

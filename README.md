@@ -13,164 +13,138 @@ a half-rate control clock loads microcode and geometry.
 The picture shows the routed revised tile (run tile-revised-route, commit
 17476e3; drawn by `flow/scripts/layout_picture.py` from its final DEF):
 the line store against the west edge in the lower half and the routing
-over the rows. The route has no violation. The top's last routed layout
-(run array-stale-results) and the congestion maps of earlier floorplans
+over the rows. The route has no violation. The top's routed layout of
+run array-stale-results, on which the ECO of run array-frame-rows adds
+26 cells, and the congestion maps of earlier floorplans
 are in the specification, section 6.2 (`doc/img/`).
 
 ## Status
 
 Nothing is signed off. The figures below name their runs and commits.
-The tile RTL is that of commit 4c0e732. The revised tile was built from it
-to GDS (run tile-revised-route, commit 17476e3) and through the ECO
-stage's flavor swaps (run tile-eco-swap, commit ff820b2). The top RTL
-changed after that (commits 413956e and 9727e91), and the top routed
-with no violation on it (run array-column-route, commit 073cc3d), whose
-whole sign-off run was open on slack, electrical, clocks and levels; a
-repair round on that routed top (run array-top-eco) did not finish its
-incremental route and is not in the flow. Those top figures are of the
-RTL before the run-state repairs below.
 
-The top RTL changed again for the run-state repairs (commits 184c05a,
-06dc6df, 3bf2d7f, 6776b79 and 5488811) and for results and rows across
-runs (commit 95695ea): ABORT clears the core's run state as a core reset
-does, a START waits until the previous run's results have left and drops
-the results of tiles outside the result strips, a tuser beat restarts the
-framing and the count of rows written also in mid-row, and a core reset
-reaches the AXI4-Lite readies and the microcode window only on a
-`ctl_clk` edge. The tile RTL did not change. The tile was rebuilt to GDS
-on this flow (run tile-rebuild). Its whole sign-off run with the bench of
-commit ab6ff43 (`signoff run signoff/vpa_tile.toml -j 3 --record`, commit
-0114cc5, 2 h 27 min beside the top's run) reads SIGNOFF OPEN: 24 checks
-pass (gatesim 24 of 24, bench 15 of 15, mutants 29 of 30, drc, lvs,
-equiv, sdc 20 of 20, clocks with port skew 34.7 ps and the rest); ir,
-slack and electrical are open on their pending rows with the figures of
-run tile-eco-swap. `runs/signoff.csv` holds this run's tile rows. The
-final stage writes one hand-off SDC a mode at each level (`6_final_func.sdc`,
-`6_final_shift.sdc`), read in a session of its own.
+The tile RTL is that of commit 4c0e732. The tile is built on this flow
+to GDS through the ECO stage's flavor swaps (run tile-rebuild, commit
+fb3d872). Its whole sign-off run (`signoff run signoff/vpa_tile.toml
+-j 3 --record`, commit 0114cc5, 2 h 27 min) reads SIGNOFF OPEN: 24
+checks pass (gatesim 24 of 24, bench 15 of 15, mutants 29 of 30,
+drc, lvs, equiv, sdc 20 of 20, clocks with port skew 34.7 ps and the
+rest); ir, slack and electrical are open on their pending rows.
+`runs/signoff.csv` holds this run's tile rows. The tile did not change
+since; two whole runs of it at commit 95fd8b6 were stopped by the
+kernel for memory beside the top's router (routing and power checks) and
+were not used.
 
-The top was laid out on the RTL of commit 95695ea with that tile's views
-(run array-stale-results): 2 wire overflow at global route, detailed
-routing from 13,731 to 0 violations in five passes, final -626.2 ps in
-the flow's view. Its whole sign-off run (`signoff run
-signoff/vpa_array.toml -j 6 --record`, commit 0114cc5, 2 h 41 min) reads
-SIGNOFF OPEN: 24 checks pass (lock, size, placement, structure,
-crossings, design, grid, equiv, power, parasitics, corners, lvs, bench
-16 of 16, exceptions, constrained, sdc 21 of 21, macros, ir, coverage,
-gatesim 24 of 24, routing, rtl, mutants 27 of 30, drc on 490 of the
-die's 2,450 windows); slack, clocks, electrical and goals are open on
-their pending rows (figures below). Its levels check ran while the
-tile's run was rewriting the tile's report and read that no tile run had
-judged the GDS; after the tile's run, `signoff run signoff/vpa_array.toml
---only levels` reads the tile's report as OPEN, so levels stays open on
-its pending row. `runs/signoff.csv` holds this run's top rows. Timed on
-placement estimates, the same database reads setup +0.9 ps and hold
--2.4 ps; the extracted trunk and result nets account for the misses
-(record `runs/array-stale-results.rst`, section 8).
+The top RTL is that of commit f11b8d4. Its layout is run
+array-frame-rows: the routed top of run array-stale-results (`make
+array-gds` on the RTL of commit 95695ea, whose RTL and flow equal commit
+c54494c's, with the tile's views) with a logic ECO of 26 cells in front
+of the splitter's two row-open flags, placed and routed by
+`flow/eco/frame_rows.sh` (hand-run at commit bc8218d, outside the build
+and CI; record `runs/array-frame-rows.rst`). Its detailed route went from
+97 markers to none in two passes, and the flow's final view reads -626.3
+ps and hold -71.5 ps (-626.2 and -71.6 before the ECO). On it,
+`signoff run signoff/vpa_array.toml --only rtl,equiv` passes both
+(commit bc8218d; they fail on the layout before the ECO, as they must),
+and `--only gatesim` passes 24 of 24 items, the bench's frame_queue run on
+both netlists included (on the layout before the ECO that run fails on
+the final netlist).`--only lvs` passes 7 of 7 items.
+The top's last whole sign-off run (`signoff run signoff/vpa_array.toml
+-j 6 --record`, commit 0114cc5, 2 h 41 min) was made on the layout
+before the ECO and reads SIGNOFF OPEN: 24 checks pass (lock, size,
+placement, structure, crossings, design, grid, equiv, power, parasitics,
+corners, lvs, bench 16 of 16, exceptions, constrained, sdc 21 of 21,
+macros, ir, coverage, gatesim 24 of 24, routing, rtl, mutants 27 of 30,
+drc on 490 of the die's 2,450 windows); slack, clocks, electrical,
+levels and goals are open on their pending rows (figures below).
+`runs/signoff.csv` holds that run's top rows. The whole run on the
+patched layout was not made. Timed on placement estimates, the routed
+top of run array-stale-results reads setup +0.9 ps and hold -2.4 ps;
+the extracted trunk and result nets account for the misses (record
+`runs/array-stale-results.rst`, section 8).
+
+The final stage writes one hand-off SDC a mode at each level
+(`6_final_func.sdc`, `6_final_shift.sdc`), each read in a session of its
+own.
 
 The RTL was frozen at commit 7c2d716 and has changed since, each time for
-a reason from a report: registered clock-gate enables (707271a), one
-micro-op register beside each tile (57c370f), link inputs selecting last
-(21dd7f6), the PE revised for the pair graphs (0db8a37), the tile's
-paths restructured from its placement report without a change at its
-ports (42f51b2), the top's die crossings registered (a60b4fb, with the
-tile's write FIFO at 7 entries), their ends moved into the fences
-and rows (413956e), and a reset copy in every core unit with the wide
-registers behind the splitter's take clocked through gates (9727e91),
-and the repairs above. It is not declared frozen again.
+a reason from a report or a bench test: registered clock-gate enables
+(707271a), one micro-op register beside each tile (57c370f), link inputs
+selecting last (21dd7f6), the PE revised for the pair graphs (0db8a37),
+the tile's paths restructured from its placement report without a change
+at its ports (42f51b2), the top's die crossings registered (a60b4fb) and
+their ends moved into the fences and rows (413956e), a reset copy in
+every core unit with the wide registers behind the splitter's take
+clocked through gates (9727e91), and the run-state and framing rules
+below (184c05a, 06dc6df, 3bf2d7f, 6776b79, 5488811, 95695ea, f11b8d4).
+It is not declared frozen again.
 
 Closed:
 
 - The revised PE runs both pair graphs bit-exact (its formats and rules
   are in the interface specification, section 7). `signoff --only bench`
-  passes at both levels (16 of 16 items at the top, 15 of 15 at the tile).
-- Run state (interface specification, sections 2.1, 3.1 and 4): ABORT at
-  any point of a filter, window-lane, link-pair or input-stage run leaves
-  the next frame bit-exact with its own framing; a START with the
+  passes at both levels (16 of 16 items at the top, 15 of 15 at the
+  tile).
+- Run state (interface specification, sections 2.1, 3.1, 4 and 5): ABORT
+  at any point of a filter, window-lane, link-pair or input-stage run
+  leaves the next frame bit-exact with its own framing; a START with the
   previous run's results held on `m_axis` leaves those results whole; a
   microcode access cut by `rst_n` answers SLVERR without effect or OKAY
   with effect; a host that samples the AXI4-Lite readies up to 740 ps
-  late sees every handshake answered. Six bench tests, each run after an
-  older item in the same run (`+then`, since the bench has at most twelve
-  runs); each failed on the RTL before the repairs and passes after them
-  (`signoff --only bench`, commit 5488811). The top was laid out on this
-  RTL (run array-run-state) and again with the repairs below (run
-  array-stale-results).
-- Results and rows across runs (interface specification, sections 4 and
-  8): results pushed in a tile outside the result strips are dropped
-  while a START waits for the previous run, so they never leave on
-  `m_axis`, and a tuser beat restarts the count of rows written, the row
-  it cuts short included (commit 95695ea). Two bench items,
-  `stale_results` and `cut_rows`, fail on the RTL before (3 of 3 and 2 of
-  4 cases, seeds 1 to 16) and pass after it; `signoff --only
-  lock,design,bench` passes 16 of 16 items (commit ab6ff43). The top laid
-  out on this RTL (run array-stale-results) passes bench 16 of 16 and
-  gatesim 24 of 24 in its whole sign-off run (commit 0114cc5). Record in
-  `runs/array-stale-results.rst`.
-- The bench drives every input away from the clock edge that samples it
-  (commit fae24ba). Before, it changed `s_axis_*`, the AXI4-Lite requests
-  and `m_axis_tready` at the rising edge from tasks in initial blocks,
-  which Verilator makes blocking, and 9 of 12 gatesim runs failed on the
-  top's synthesized netlist (filter: strip 0 row 0 column 0, 130 against
-  125). On that netlist (run array-run-state) the four failing runs tried
-  pass with the new bench, and all 12 runs pass from all four starts. On
-  the top of run array-stale-results, signoff's gatesim passes on both
-  netlists, and its pending row is removed.
+  late sees every handshake answered; results pushed in a tile outside
+  the result strips never leave on `m_axis`; a tuser beat restarts the
+  count of rows written, the row it cuts short included; a run takes no
+  beat after its frame's `ROWS` rows, so a frame sent before its START
+  waits for it also while the run before it ends. Bench tests `abort`,
+  `abort_links`, `abort_input`, `restart`, `ucode_reset`, `late_host`,
+  `stale_results`, `cut_rows` and `frame_queue`, each chained after an
+  older test in the same run (`+then`, since the bench has at most
+  twelve runs). On the current RTL, `signoff --only
+  lock,design,bench,coverage` passes (bench 16 of 16 items, commit
+  eea06f1). The layout of run array-stale-results holds every rule but
+  the last, which the ECO of run array-frame-rows adds.
+- The bench drives every input away from the clock edge that samples it,
+  so the gate-level runs see no race between the bench and the gated
+  input registers.
 - The tile's hold bars on the link inputs and `scan_in` are at the
   specification's skews (50 ps and 100 ps, specification section 4.2):
   -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
-  shift clock. The SDC's -50 ps and -100 ps pass signoff's sdc check in
-  both modes (early run on the tile's global placement, commit 406c39b).
-  The tile was rebuilt to GDS on this flow (run tile-rebuild, commit
-  3bc313c's RTL and flow with this pass's final stage) with every stage
-  figure of runs tile-revised-route and tile-eco-swap, and
-  the whole sign-off run on it (commit fb3d872) passes sdc (20 of 20),
-  clocks, corners, parasitics, constrained, exceptions and the other
-  checks, 24 in all, with the slack, slew and IR figures of run
-  tile-eco-swap (setup -168.3 ps, output -136.3 ps, hold -0.026 ps at
-  link_se_rx_valid, 1 slew pin, VDD 0.50095%), all pending rows.
-- Mutants at both levels (make ci on commit ab6ff43, the same survivors
-  as on commits 5488811 and c14958a): the tile has one
-  survivor of 30 (an inverted clock pin at a result-FIFO entry gate) and
-  the top three: the transmit count of tile 5's tied-off north link, bit 8
-  of the crossbar's zero-extended code 33, and the reset of `land_lane`,
-  which is read only with `land_valid`. These were argued, not proved, to
-  be equivalent on the earlier draw; the three control survivors of this
-  draw (link FIFO flags in tiles 0, 1 and 5) were not
-  argued. Figures are in the table.
+  shift clock. The tile's whole run passes sdc (20 of 20), clocks,
+  corners, parasitics, constrained and exceptions.
+- Mutants at both levels (whole runs at commit 0114cc5, before the
+  frame_queue test; the top's mutants were not run again on the current
+  RTL and bench in this pass, since the run was stopped for memory):
+  the tile has one survivor of 30 (an inverted clock pin at a
+  result-FIFO entry gate) and the top three: the transmit count of tile
+  5's tied-off north link, bit 8 of the crossbar's zero-extended code 33,
+  and the reset of `land_lane`, which is read only with `land_valid`.
+  These were argued, not proved, to be equivalent on an earlier draw;
+  the three control survivors of this draw (link FIFO flags in tiles 0,
+  1 and 5) were not argued. Figures are in the table.
 - Clock-tree IR on the routed pair (tile of run tile-rebuild, top of run
   array-stale-results; the commands of `make ir-maps`, by hand at commit
-  0114cc5, own sum
-  of both levels at every clock-tree cell, 1.0 times the virus load):
-  VDD 1.096% and VSS 1.234% against 2.0% (2.5% at 1.25 times), 0 of
-  15,859 cells over. Estimate; the row that listed it as open is removed.
-- The revised tile routes clean: nine detailed passes, no violation, in
-  1 h 27 min at a 27.8 GB peak (run tile-revised-route). Its whole run
-  passes routing, drc, lvs, equiv, gatesim, clocks (port skew 34.7 ps)
-  and power.
+  0114cc5, own sum of both levels at every clock-tree cell, 1.0 times
+  the virus load): VDD 1.096% and VSS 1.234% against 2.0% (2.5% at 1.25
+  times), 0 of 15,859 cells over. Estimate.
+- The tile routes clean: nine detailed passes, no violation, in 1 h 27
+  min at a 27.8 GB peak (run tile-revised-route); its whole run passes
+  routing, drc, lvs, equiv, gatesim, clocks (port skew 34.7 ps) and
+  power.
 - `LINK_DEPTH` recounted on the revised PE: 2 stays, 76,203 cells
   (run tile-link-depth, section 3).
-- The top's four crossing classes of the last trial (reset copies,
-  lsw_valid, row-open flags, collector pointer) no longer fail at
-  placement with the routed tile's views (estimate).
 - The top's chains are stitched again within each tap's tree (run
   array-revised-trial, commit 9c86e6c).
-- The top routes on the revised tile with no violation, on the RTL before
-  the run-state repairs (run array-column-route: 1 wire overflow at global
-  route, 16,618 to 0 in six passes) and on the repaired RTL (run
-  array-run-state: 4 wire overflow at global route, 14,671 to 0 in ten
-  passes, 1 h 53 min at 12 threads, 33.3 GB peak) and on the RTL of
-  commit 95695ea (run array-stale-results: 2 wire overflow, 13,731 to 0
-  in five passes, 1 h 47 min, 32.2 GB peak), with the control column at
-  40% utilization (60.48 um, die 695.52 x 345.60 um).
+- The top routes with no violation (run array-stale-results: 2 wire
+  overflow at global route, 13,731 to 0 in five detailed passes, 1 h 47
+  min at 12 threads, 32.2 GB peak), with the control column at 40%
+  utilization (60.48 um, die 695.52 x 345.60 um).
 - The top's reset, running-flag, splitter and sequencer classes no longer
   fail at placement: a core reset copy in every unit and the input stage
   off the running flag took the placed top from -360.9 to -275.4 ps and
   its TNS from -89.0 to -6.5 ns (run array-top-timing, estimates).
 - The ECO stage keeps the detailed router's patches (it extracts in a
-  session of its own; extraction had dropped them, which made the earlier
-  incremental route diverge) and swaps flavors on the routed tile: slew
-  pins 21 to 1, hold -2.4 to -0.026 ps, every other check of the whole
-  run passing as before (run tile-eco-swap).
+  session of its own) and swaps flavors on the routed tile: slew pins 21
+  to 1, hold -2.4 to -0.026 ps, every other check of the whole run
+  passing as before (run tile-eco-swap).
 
 Open (listed in `signoff/pending`):
 
@@ -183,90 +157,93 @@ Open (listed in `signoff/pending`):
   operands and multiplier factors, the classes that need the pipeline of
   specification section 2.3 to change (their cells are already SLVT);
   output -136.3 ps at `link_e_tx_valid` (a scan flop driving the port
-  net); hold -0.026 ps at one link input (run tile-eco-swap).
+  net); hold -0.026 ps at one link input (run tile-rebuild).
 - Tile electrical: one pin over the slew limit (0.3248 ns against 0.32 ns,
-  a 59 um scan hop), down from 21 by the ECO stage's flavor swaps. The
-  repair round that would buffer it needs about 28 GB in its incremental
-  detailed route and is off (run tile-eco-swap, section 5).
+  a 59 um scan hop). The repair round that would buffer it needs about 28
+  GB in its incremental detailed route and is off (run tile-eco-swap,
+  section 5).
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
-- Top slack on the routed top of the RTL of commit 95695ea (run
-  array-stale-results, whole sign-off run at commit 0114cc5, estimates):
-  setup -375.9 ps at SS from the tiles' `res_data` into the collector's packers (141
-  endpoints; -220.4 ps at TT, -132.2 ps at FF), hold -71.6 ps at FF from
-  the distribution's micro-op and write-lane registers into the tiles'
+- Sign-off of the patched top (run array-frame-rows): only the checks
+  named in Status were run on it; its whole run, the own checks (flat
+  timing, clock tree, scan, IR maps) and the tile's whole run again are
+  open. The figures below are of the layout before the ECO, which
+  differs from it in 26 cells and 54 nets. On the patched top the two
+  row-open flags miss setup at SS (-60.7 ps at `open_first`, -42.0 ps at
+  `open_counted`; own STA of the extracted database at the slow corner,
+  estimates), because the patch's compare follows the row counter's D
+  (141 ps of slack before the ECO) rather than its Q. The top's worst
+  setup path is elsewhere (-375.9 ps), but two endpoints are added to
+  the failing set. A patch that compares from the counter's register,
+  as the RTL does, is the next step.
+- Top slack on the routed top of run array-stale-results (whole sign-off
+  run at commit 0114cc5, estimates): setup -375.9 ps at SS from the
+  tiles' `res_data` into the collector's packers (141 endpoints; -220.4
+  ps at TT, -132.2 ps at FF), hold -71.6 ps at FF from the
+  distribution's micro-op and write-lane registers into the tiles'
   `uop_*` and `lsw_*` pins (554 endpoints); electrical 400 pins over the
-  slew limit at SS (worst `scan_out[3]` 0.954 ns); clock slew 60.3 ps at
-  TT against 60 ps at two clock pins of a write-lane register, while the
-  port skew now passes. On the layout before (run array-run-state) these
-  read -267.4 ps, -69.4 ps, 410 pins and a port skew of 57.7 ps. The
-  RTL between `res_data` and the packer's head register did not change,
-  so the difference in setup comes from placement and routing. Timed on
-  the flow's placement estimates, the same database reads setup +0.9 ps
-  and hold -2.4 ps: extracted, the last three 110 um trunk segments are
-  11 to 18 ps slower each than estimated, so the tiles' clk pins arrive
-  27 to 54 ps later at FF while the register taps, balanced to them on the estimate, do
-  not (hold), and the result bus's 150 um segments between repeaters
-  carry 1.5 to 1.9 times the estimated capacitance and take twice the
-  estimated delay (setup); record `runs/array-stale-results.rst`,
-  section 8, which names the candidate changes for the next run. A repair
-  round on the routed parasitics (run array-top-eco, estimates, earlier
-  RTL) mended every slew net, took
-  hold from -82.4 to -8.5 ps with 1,066 buffers and setup from -380.9 to
-  -306.9 ps in the flow's view, but its incremental detailed route stopped
-  twice in its third pass (DRT-1231 at two untouched write-lane flops).
-  A third route from the saved repaired database reached no violation in
-  five passes but left out the five nets whose wires were destroyed
-  without new guides, so the round is off. Its settings in
-  `flow/vpa_array_eco.tcl` (`eco_repair`, `eco_hold_cells`,
-  `eco_reroute_insts`) stay in the tree, off, as run on the layout of
-  commit 073cc3d (flow of commit 0ba3b06); the flops named in
-  `eco_reroute_insts` are that layout's, and the round was not run on
-  the later layouts. The result nets' repeaters sit in the gaps between the tiles
-  and their routes detour round the tiles; moving them into the margins
-  failed to legalize (same record, section 5). A second round of top RTL
-  changes is not merged, since the top was not placed and routed on it.
-- Clock insertion: on the current flow the tiles' clock pins are reached
-  at about 400 ps and the tap groups retimed to about 660 ps, against
-  595 ps. A trunk on 0.16 um M6 and M7 wires reaches them at 257 ps after
-  global route (run array-clock-trunk), but it holds every clock net on
-  M6 and M7 and raised the overflow from 85 to 264, so it is not in the
-  flow. Flat on the routed top of run array-stale-results with the tile
-  of run tile-rebuild, the tiles' registers arrive at 637.6 to 754.2 ps,
-  the top's at up to 711.2 ps and ctl_clk's at up to 641.9 ps
-  (`check-clock-tree`); skews pass (35.1 ps across tiles, at most 23.7 ps
-  between linked tiles). Flat timing on the pair of run
-  array-stale-results: setup -378.9 ps at SS in func (the collector's
-  packers from the tiles' `res_data`), hold -62.8 ps at FF in func (the
-  micro-op select and write-lane data into the tiles' registers); all 32
-  links and their stop paths pass (worst +86.5 ps at FF). In shift mode
-  setup passes at SS (+4,993.1 ps), hold reads the same -62.8 ps at FF,
-  and every link passes.
-- Run-state repairs: weaknesses known from
-  reading and simulation: a geometry, `START_PC` or threshold write made
-  between START and the begin of its run goes into that run without the
-  geometry check; `core_ready_sampled` is a single `ctl_clk` flop after
-  the synchronizer's asynchronously falling output (one `ctl_clk` cycle
-  to resolve, crossing entry in the sign-off configuration); the drain
-  wait holds four cycles over the measured 11-cycle result latency.
+  slew limit at SS (worst `scan_out[3]` 0.954 ns); clock slew 60.3 ps
+  at TT against 60 ps at two clock pins of a write-lane register; port
+  skew 37.7 ps passes. Timed on the flow's placement estimates, the
+  routed top reads setup +0.9 ps and hold -2.4 ps: extracted, the last
+  three 110 um trunk segments are 11 to 18 ps slower each than
+  estimated, so the tiles' clk pins arrive 27 to 54 ps later at FF while
+  the register taps, balanced to them on the estimate, do not (hold),
+  and the result bus's 150 um segments between repeaters carry 1.5 to
+  1.9 times the estimated capacitance and take twice the estimated
+  delay (setup); record `runs/array-stale-results.rst`, section 8, which
+  names the candidate changes for the next run.
+- No repair on the routed parasitics is in the top's flow. A repair
+  round on an earlier routed top (run array-top-eco) mended every slew
+  net, took hold from -82.4 to -8.5 ps with 1,066 buffers and setup from
+  -380.9 to -306.9 ps in the flow's view, but its incremental detailed
+  route stopped twice at DRT-1231 on untouched write-lane flops, so the
+  round is off. Its settings in `flow/vpa_array_eco.tcl` (`eco_repair`,
+  `eco_hold_cells`, `eco_reroute_insts`) stay in the tree, off, as run on
+  the layout of commit 073cc3d (flow of commit 0ba3b06). The result
+  nets' repeaters sit in the gaps between the tiles and their routes
+  detour round the tiles; moving them into the margins failed to
+  legalize (same record, section 5).
+- Clock insertion: the tiles' clock pins are reached at about 400 ps and
+  the tap groups retimed to about 660 ps, against 595 ps. A trunk on
+  0.16 um M6 and M7 wires reaches them at 257 ps after global route (run
+  array-clock-trunk), but it holds every clock net on M6 and M7 and
+  raised the overflow from 85 to 264, so it is not in the flow. Flat
+  on the routed top of run array-stale-results with the tile of run
+  tile-rebuild, the tiles' registers arrive at 637.6 to 754.2 ps, the
+  top's at up to 711.2 ps and ctl_clk's at up to 641.9 ps
+  (`check-clock-tree`); skews pass (35.1 ps across tiles, at most 23.7
+  ps between linked tiles).
+- Flat timing on the pair of run array-stale-results: setup -378.9 ps
+  at SS in func (the collector's packers from the tiles' `res_data`),
+  hold -62.8 ps at FF in func (the micro-op select and write-lane data
+  into the tiles' registers); all 32 links and their stop paths pass
+  (worst +86.5 ps at FF). In shift mode setup passes at SS (+4,993.1
+  ps), hold reads the same -62.8 ps at FF, and every link passes.
+- Run state, weaknesses known from reading and simulation: a geometry,
+  `START_PC` or threshold write made between START and the begin of its
+  run goes into that run without the geometry check;
+  `core_ready_sampled` is a single `ctl_clk` flop after the
+  synchronizer's asynchronously falling output (one `ctl_clk` cycle to
+  resolve, crossing entry in the sign-off configuration); the drain wait
+  holds four cycles over the measured 11-cycle result latency.
 - Both levels are over their planned sizes: the tile has 76,203 cells
   synthesized (signoff's size check passes) and 86,601 routed, the top
   49,963 synthesized with the tiles and the store as instances (run
   array-stale-results, commit 95695ea).
 
 The own IR maps at the virus load (the commands of `make ir-maps`, run by
-hand at commit
-0114cc5 on the tile of run tile-rebuild and the top of run
+hand at commit 0114cc5 on the tile of run tile-rebuild and the top of run
 array-stale-results) are hand-off pictures, not the per-level verdict.
 The tile's map (`doc/img/vpa_tile_ir.png`; 45.84 mW from the workload's
 register toggles propagated by STA, at 1.0 times the virus load) reads
 VDD 1.956% and VSS 2.079%, at a small group of cells in the tile's lower
 right corner, where signoff's ir, on the gate-level simulation's 23.3 mW,
-reads 0.50095% at the line store's SRAM; the map of the earlier tile of
-run tile-restitch read 0.709%. Why that corner draws so much in the map
-was not analysed. The top's map (`doc/img/vpa_array_ir.png`; 215.9 mW
-with the tiles at their sign-off power) reads VDD 0.905% at a packer's
-clock buffer and VSS 1.302% at the microcode store. All are estimates.
+reads 0.50095% at the line store's SRAM. Why that corner draws so much
+in the map was not analysed. The top's map (`doc/img/vpa_array_ir.png`;
+215.9 mW with the tiles at their sign-off power) reads VDD 0.905% at a
+packer's clock buffer and VSS 1.302% at the microcode store. All are
+estimates.
 
 ## Targets and results
 
@@ -354,6 +331,16 @@ are `vpa_tile.lef`, `vpa_tile_{slow,typical,fast}.lib`, `6_final.v`,
 `6_final.spef`, `6_final_func.sdc`, `6_final_shift.sdc` (one SDC a sign-off
 mode) and `6_final.gds` in `build/flow/vpa_tile`; the top's are the same files
 in `build/flow/vpa_array`.
+
+The top's current layout adds a logic ECO to that flow's routed top
+(run array-frame-rows):
+`flow/eco/frame_rows.sh SOURCE_BUILD TARGET_BUILD` maps
+`flow/eco/frame_rows_patch.sv` onto cells, adds them to the routed
+database of `SOURCE_BUILD` (`make array-gds` at commit c54494c), routes
+the changed nets and runs the final stage, stream and hand-off SDCs into
+`TARGET_BUILD`, which must hold the current RTL's `1_synth.v` (`make
+array-synth`). It runs by hand, outside the build and CI. `make
+array-gds` on the current RTL lays the top out anew instead.
 
 ## Tools
 

@@ -145,7 +145,7 @@ $(TILE)/5_route.odb: $(TILE)/route.sum
 
 # One round of repair on the routed parasitics, routed again incrementally
 $(TILE)/eco.sum: $(TILE)/5_route.odb FORCE
-	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/vpa_tile_eco.tcl flow/tcl/eco_extract.tcl flow/tcl/eco_repair.tcl flow/tcl/eco_route.tcl flow/tcl/eco_vt_swap.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
+	$(call input_sum,$(TILE)/5_route.odb $(TILE_LAYOUT_TCL) flow/vpa_tile_eco.tcl flow/tcl/eco_extract.tcl flow/tcl/eco_repair.tcl flow/tcl/eco_markers.tcl flow/tcl/eco_route.tcl flow/tcl/eco_vt_swap.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
 
 $(TILE)/5_eco.odb: $(TILE)/eco.sum
 	$(TILE_ENV) $(OPENROAD_FLOW) flow/tcl/eco_extract.tcl 2>&1 | tee $(TILE)/5_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
@@ -284,7 +284,7 @@ $(ARRAY)/5_route.odb: $(ARRAY)/route.sum
 
 # One round of repair on the routed parasitics, routed again incrementally
 $(ARRAY)/eco.sum: $(ARRAY)/5_route.odb FORCE
-	$(call input_sum,$(ARRAY)/5_route.odb $(ARRAY_LAYOUT_TCL) flow/vpa_array_eco.tcl flow/tcl/eco_extract.tcl flow/tcl/eco_repair.tcl flow/tcl/eco_route.tcl flow/tcl/eco_vt_swap.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
+	$(call input_sum,$(ARRAY)/5_route.odb $(ARRAY_LAYOUT_TCL) flow/vpa_array_eco.tcl flow/tcl/eco_extract.tcl flow/tcl/eco_repair.tcl flow/tcl/eco_markers.tcl flow/tcl/eco_route.tcl flow/tcl/eco_vt_swap.tcl flow/tcl/fill_rows.tcl flow/tcl/extract.tcl)
 
 $(ARRAY)/5_eco.odb: $(ARRAY)/eco.sum
 	$(ARRAY_ENV) $(OPENROAD_FLOW) flow/tcl/eco_extract.tcl 2>&1 | tee $(ARRAY)/5_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
@@ -368,7 +368,11 @@ signoff: signoff-tile signoff-array own-checks
 signoff-tile: tile-gds tile-abstract
 	signoff run signoff/vpa_tile.toml -j 8 2>&1 | tee $(BUILD)/signoff_vpa_tile.log; test $${PIPESTATUS[0]} -eq 0
 
+# The top counts each tile with its whole run's power, and its levels
+# check reads that run's verdict, from the tile's report: the top's run is
+# not started without it (flow/scripts/whole_run_verdict.sh)
 signoff-array: array-gds
+	flow/scripts/whole_run_verdict.sh $(PROJECT_ROOT)/build/signoff/vpa_tile/report.json
 	signoff run signoff/vpa_array.toml -j 8 2>&1 | tee $(BUILD)/signoff_vpa_array.log; test $${PIPESTATUS[0]} -eq 0
 
 own-checks: layout-figures flat-timing ir-maps check-clock-tree check-scan test-reset

@@ -31,3 +31,9 @@ set eco_reroute_insts {
   {u_distribution.g_uop\[2\].data\[42\]$_SDFF_PN0_}
   {u_distribution.g_tile\[6\].data\[24\]$_SDFF_PN0_}
 }
+
+# Rounds of rip-up and route of the nets at the markers that the detailed
+# route leaves after its last pass (flow/tcl/eco_markers.tcl), such as a
+# top wire against a tile's obstruction beside its pins. Each round is a
+# detailed route over the whole top, at about 30 GB.
+set eco_marker_rounds 2

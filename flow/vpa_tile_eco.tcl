@@ -16,3 +16,8 @@ set vt_hold_passes      4
 # callbacks.
 set eco_repair       0
 set eco_repair_setup 0
+
+# Rounds of rip-up and route of the nets at the markers that the detailed
+# route left (flow/tcl/eco_markers.tcl); the tile's route has ended
+# without a marker, so the step leaves it unchanged
+set eco_marker_rounds 2

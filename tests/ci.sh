@@ -37,6 +37,7 @@ array_source_steps() {
   step signoff_sources_array signoff run signoff/vpa_array.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_array
   step unit_benches          make test-units
   step reset_four_state      make test-reset
+  step flow_scripts          make test-flow-scripts
   step early_array           make early-array
 }
 
@@ -61,4 +62,4 @@ for result in build/ci/*.result; do
 done
 
 echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

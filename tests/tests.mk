@@ -7,7 +7,7 @@ VERILATOR  := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial u
 TILE_SIM   := rtl/common/vpa_clock_gate.sv rtl/common/vpa_sram_256x64.sv $(sort $(wildcard rtl/tile/*.sv)) \
               tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
 
-.PHONY: ci test-link-depth test-units test-reset early-tile early-array
+.PHONY: ci test-link-depth test-units test-reset test-flow-scripts early-tile early-array
 
 ci:
 	tests/ci.sh
@@ -39,6 +39,16 @@ test-units:
 test-reset:
 	tests/reset/run.sh
 	tests/reset/run.sh --case tests/cases/reset_skip_control.args
+
+# The ECO stage's reading of the router's marker report
+# (flow/tcl/eco_markers.tcl) and the guard before the top's whole run
+# (flow/scripts/whole_run_verdict.sh), each also on a case it must refuse
+test-flow-scripts:
+	tclsh tests/markers/run.tcl tests/cases/route_markers_four.rpt 4 "2 Short M6, 1 Short M5, 1 Metal Spacing M4"
+	tclsh tests/markers/run.tcl tests/cases/route_markers_none.rpt 0 ""
+	tclsh tests/markers/run.tcl tests/cases/route_markers_unread.rpt unread
+	flow/scripts/whole_run_verdict.sh tests/cases/tile_report_open.json
+	! flow/scripts/whole_run_verdict.sh tests/cases/tile_report_partial.json
 
 # Constraints and taps before routing, on what CI builds
 early-tile:

@@ -19,10 +19,18 @@ set_thread_count $flow_threads
 
 read_db $build_dir/5_route.odb
 
+# Markers that the detailed route could not clear are routed again first
+# (flow/tcl/eco_markers.tcl); where it left none the database is not
+# changed. The parasitics that eco_extract.tcl wrote are those of the route
+# before this step, and stand for the few nets it routes again.
+source $project_root/flow/tcl/fill_rows.tcl
+source $project_root/flow/tcl/eco_markers.tcl
+clear_route_markers $report_dir/detail_route.drc.rpt $eco_marker_rounds $report_dir/eco_markers
+
 # A level that runs neither swaps nor a repair round passes the routed
-# database on unchanged
+# database on, with only the markers' nets routed again
 if {!$eco_repair && !$eco_vt_swap} {
-  puts "eco_repair: off for $level, routed database passed on unchanged"
+  puts "eco_repair: off for $level, routed database passed on"
   write_db $build_dir/5_eco.odb
   exit
 }

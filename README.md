@@ -34,33 +34,37 @@ since; two whole runs of it at commit 95fd8b6 were stopped by the
 kernel for memory beside the top's router (routing and power checks) and
 were not used.
 
-The top RTL is that of commit f11b8d4. Its layout is run
-array-frame-rows: the routed top of run array-stale-results (`make
-array-gds` on the RTL of commit 95695ea, whose RTL and flow equal commit
-c54494c's, with the tile's views) with a logic ECO of 26 cells in front
-of the splitter's two row-open flags, placed and routed by
-`flow/eco/frame_rows.sh` (hand-run at commit bc8218d, outside the build
-and CI; record `runs/array-frame-rows.rst`). Its detailed route went from
-97 markers to none in two passes, and the flow's final view reads -626.3
-ps and hold -71.5 ps (-626.2 and -71.6 before the ECO). On it,
-`signoff run signoff/vpa_array.toml --only rtl,equiv` passes both
-(commit bc8218d; they fail on the layout before the ECO, as they must),
-and `--only gatesim` passes 24 of 24 items, the bench's frame_queue run on
-both netlists included (on the layout before the ECO that run fails on
-the final netlist).`--only lvs` passes 7 of 7 items.
-The top's last whole sign-off run (`signoff run signoff/vpa_array.toml
--j 6 --record`, commit 0114cc5, 2 h 41 min) was made on the layout
-before the ECO and reads SIGNOFF OPEN: 24 checks pass (lock, size,
-placement, structure, crossings, design, grid, equiv, power, parasitics,
-corners, lvs, bench 16 of 16, exceptions, constrained, sdc 21 of 21,
-macros, ir, coverage, gatesim 24 of 24, routing, rtl, mutants 27 of 30,
-drc on 490 of the die's 2,450 windows); slack, clocks, electrical,
-levels and goals are open on their pending rows (figures below).
-`runs/signoff.csv` holds that run's top rows. The whole run on the
-patched layout was not made. Timed on placement estimates, the routed
-top of run array-stale-results reads setup +0.9 ps and hold -2.4 ps;
-the extracted trunk and result nets account for the misses (record
-`runs/array-stale-results.rst`, section 8).
+The top RTL is that of commit f11b8d4. `make array-gds` lays it out
+from synthesis on the tile's views; the ECO stage then routes again the
+nets at any markers that the detailed route left (commit 1fbf2b5). No
+layout of this RTL by the committed flow is recorded here: its route,
+the ECO stage's step on it and every sign-off check on it have not been
+run. The top figures below are of two earlier layouts, which a build of
+this commit does not make:
+
+- run array-stale-results: `make array-gds` on the RTL of commit
+  95695ea (RTL and flow equal to commit c54494c's), the tile's views of
+  run tile-rebuild. Its last whole sign-off run (`signoff run
+  signoff/vpa_array.toml -j 6 --record`, commit 0114cc5, 2 h 41 min)
+  reads SIGNOFF OPEN: 24 checks pass (lock, size, placement, structure,
+  crossings, design, grid, equiv, power, parasitics, corners, lvs, bench
+  16 of 16, exceptions, constrained, sdc 21 of 21, macros, ir, coverage,
+  gatesim 24 of 24, routing, rtl, mutants 27 of 30, drc on 490 of the
+  die's 2,450 windows); slack, clocks, electrical, levels and goals are
+  open on their pending rows. That run had no tile report beside it, so
+  its power, 23.62 mW, leaves out the eight tiles. `runs/signoff.csv`
+  holds its top rows; the record check is open on them (pending row
+  `vpa_array:record`). Timed on placement estimates, this routed top
+  reads setup +0.9 ps and hold -2.4 ps; the extracted trunk and result
+  nets account for the misses (record `runs/array-stale-results.rst`,
+  section 8).
+- run array-frame-rows: that routed top with a logic ECO of 26 cells in
+  front of the splitter's two row-open flags, placed and routed by
+  `flow/eco/frame_rows.sh` (by hand at commit bc8218d, outside the build
+  and CI; record `runs/array-frame-rows.rst`), so that it holds the RTL
+  of commit f11b8d4. On it `signoff run signoff/vpa_array.toml --only
+  rtl,equiv` passes both, `--only gatesim` 24 of 24 items and `--only
+  lvs` 7 of 7 items (commit bc8218d); its whole run was not made.
 
 The final stage writes one hand-off SDC a mode at each level
 (`6_final_func.sdc`, `6_final_shift.sdc`), each read in a session of its
@@ -133,10 +137,11 @@ Closed:
   (run tile-link-depth, section 3).
 - The top's chains are stitched again within each tap's tree (run
   array-revised-trial, commit 9c86e6c).
-- The top routes with no violation (run array-stale-results: 2 wire
-  overflow at global route, 13,731 to 0 in five detailed passes, 1 h 47
-  min at 12 threads, 32.2 GB peak), with the control column at 40%
-  utilization (60.48 um, die 695.52 x 345.60 um).
+- The floorplan routes: the top of run array-stale-results (RTL of
+  commit 95695ea) had 2 wire overflows at global route and went 13,731
+  to 0 markers in five detailed passes (1 h 47 min at 12 threads, 32.2
+  GB peak), with the control column at 40% utilization (60.48 um, die
+  695.52 x 345.60 um). The route of the current RTL is open (below).
 - The top's reset, running-flag, splitter and sequencer classes no longer
   fail at placement: a core reset copy in every unit and the input stage
   off the running flag took the placed top from -360.9 to -275.4 ps and
@@ -164,18 +169,24 @@ Open (listed in `signoff/pending`):
   section 5).
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
-- Sign-off of the patched top (run array-frame-rows): only the checks
-  named in Status were run on it; its whole run, the own checks (flat
-  timing, clock tree, scan, IR maps) and the tile's whole run again are
-  open. The figures below are of the layout before the ECO, which
-  differs from it in 26 cells and 54 nets. On the patched top the two
-  row-open flags miss setup at SS (-60.7 ps at `open_first`, -42.0 ps at
+- The top as the committed flow builds it (current RTL, `make
+  array-gds`): not laid out or signed off here. Its route can end with
+  markers that the detailed route did not clear; the ECO stage's step
+  that routes their nets again (`flow/tcl/eco_markers.tcl`) was tried
+  only on the flow's gcd example (9 markers to none in one round), not
+  on the top or the tile, so whether it clears a top wire against a
+  tile's obstruction is not known. Its record row (`vpa_array:record`)
+  stays open until a whole run of that layout with `--record`, after the
+  tile's whole run, renews `runs/signoff.csv`; its lvs and routing are
+  not known. The tile's whole run has to be made again first, since the
+  top's power and levels checks read its report.
+- The patched top of run array-frame-rows (not what the flow builds):
+  only the checks named in Status were run on it. Its two row-open
+  flags miss setup at SS (-60.7 ps at `open_first`, -42.0 ps at
   `open_counted`; own STA of the extracted database at the slow corner,
   estimates), because the patch's compare follows the row counter's D
-  (141 ps of slack before the ECO) rather than its Q. The top's worst
-  setup path is elsewhere (-375.9 ps), but two endpoints are added to
-  the failing set. A patch that compares from the counter's register,
-  as the RTL does, is the next step.
+  (141 ps of slack before the ECO) rather than its Q; the top's worst
+  setup path is elsewhere (-375.9 ps).
 - Top slack on the routed top of run array-stale-results (whole sign-off
   run at commit 0114cc5, estimates): setup -375.9 ps at SS from the
   tiles' `res_data` into the collector's packers (141 endpoints; -220.4
@@ -292,6 +303,9 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 - `make test-link-depth`, the link test between two tiles at `LINK_DEPTH` 2 and 8,
 - `make test-units` and `make test-reset` (the four-state reset simulation
   in Icarus and its case that must fail),
+- `make test-flow-scripts`, the ECO stage's reading of the router's marker
+  report and the guard before the top's whole run, each on a case it must
+  refuse,
 - `make ci-flow`, the tile from synthesis through global placement, failing on
   an unconstrained endpoint, an unmatched constraint, an illegal macro or an
   unconnected supply,
@@ -300,7 +314,8 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 - `signoff run --early` at both levels.
 
 On commit fd7826b `make ci` ran in 48 min 44 s on a fresh clone with an
-empty HOME, alone: 9 steps passed, 0 failed (47 min 48 s on commit
+empty HOME, alone: 9 steps passed, 0 failed (10 steps since
+`test-flow-scripts` was added) (47 min 48 s on commit
 ab6ff43, the last commit that changed RTL or bench; 24 min 21 s on commit
 c14958a, before the run-state tests). The sources' sign-off runs are its
 longest steps (top 42 min, tile 31 min): the bench's runs take
@@ -309,7 +324,9 @@ the mutant and coverage checks repeat them (tile 29 of 30, top 27 of 30
 mutants caught, the same survivors as on commit 5488811).
 
 `make -k signoff` rebuilds both levels to GDS and runs the whole `signoff`
-at each level and the own checks (`own-checks`: `layout-figures`,
+at each level, the tile's first (`signoff-array` does not start without
+the tile's whole-run report, whose power and verdict the top reads), and
+the own checks (`own-checks`: `layout-figures`,
 `flat-timing`, `ir-maps`, `check-clock-tree`, `check-scan`, `test-reset`).
 It takes hours and runs outside CI. The tile's whole run took 41 minutes
 at `-j 5` alone (run tile-revised-route) and 1 h 54 min beside the top's placement (run tile-rebuild), the top's about 50 minutes at `-j 10` (run
@@ -321,26 +338,28 @@ judge the clock-tree sum of both levels.
 
 Flow targets by level, each stage redone when its inputs' content changes:
 `tile-synth`, `tile-floorplan`, `tile-global`, `tile-place`, `tile-cts`,
-`tile-global-route`, `tile-route`, `tile-eco` (the ECO stage: flavor swaps
-for slew and hold on the routed parasitics, its repair round off), `tile-final`, `tile-gds`,
+`tile-global-route`, `tile-route`, `tile-eco` (the ECO stage: the nets at
+any markers that the detailed route left are routed again, then flavor
+swaps for slew and hold on the routed parasitics, its repair round off),
+`tile-final`, `tile-gds`,
 `tile-abstract` (LEF and Liberty at each corner, each in a session of its
 own), and `array-synth` to `array-gds` likewise, with `array-eco` (the
-ECO repair stage, off at the top: it passes the routed database on) between
+ECO stage: the nets at any markers are routed again; swaps and repair are
+off at the top) between
 `array-route` and `array-final`. The tile's hand-off files
 are `vpa_tile.lef`, `vpa_tile_{slow,typical,fast}.lib`, `6_final.v`,
 `6_final.spef`, `6_final_func.sdc`, `6_final_shift.sdc` (one SDC a sign-off
 mode) and `6_final.gds` in `build/flow/vpa_tile`; the top's are the same files
 in `build/flow/vpa_array`.
 
-The top's current layout adds a logic ECO to that flow's routed top
-(run array-frame-rows):
-`flow/eco/frame_rows.sh SOURCE_BUILD TARGET_BUILD` maps
-`flow/eco/frame_rows_patch.sv` onto cells, adds them to the routed
-database of `SOURCE_BUILD` (`make array-gds` at commit c54494c), routes
-the changed nets and runs the final stage, stream and hand-off SDCs into
-`TARGET_BUILD`, which must hold the current RTL's `1_synth.v` (`make
-array-synth`). It runs by hand, outside the build and CI. `make
-array-gds` on the current RTL lays the top out anew instead.
+Run array-frame-rows added the frame-row limit to the routed top of
+commit c54494c by a logic ECO: `flow/eco/frame_rows.sh SOURCE_BUILD
+TARGET_BUILD` maps `flow/eco/frame_rows_patch.sv` onto cells, adds them
+to the routed database of `SOURCE_BUILD`, routes the changed nets and
+runs the final stage, stream and hand-off SDCs into `TARGET_BUILD`, which
+must hold the current RTL's `1_synth.v` (`make array-synth`). It runs by
+hand, outside the build and CI. `make array-gds` on the current RTL lays
+the top out anew and needs no such ECO.
 
 ## Tools
 

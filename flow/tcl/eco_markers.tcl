@@ -67,11 +67,10 @@ proc macro_pin_nets {inst box reach} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    foreach pin_box [$iterm getGeometries] {
-      if {[$pin_box xMax] >= $x0 && [$pin_box xMin] <= $x1 && [$pin_box yMax] >= $y0 && [$pin_box yMin] <= $y1} {
-        lappend nets $net
-        break
-      }
+    # The box round all of the pin's shapes
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMax] >= $x0 && [$pin_box xMin] <= $x1 && [$pin_box yMax] >= $y0 && [$pin_box yMin] <= $y1} {
+      lappend nets $net
     }
   }
   return $nets

@@ -114,9 +114,9 @@ Closed:
   -5.3% and -10.6% of the period in func, -0.5% and -1.0% of the 10 ns
   shift clock. The tile's whole run passes sdc (20 of 20), clocks,
   corners, parasitics, constrained and exceptions.
-- Mutants at both levels (whole runs at commit 0114cc5, before the
-  frame_queue test; the top's mutants were not run again on the current
-  RTL and bench in this pass, since the run was stopped for memory):
+- Mutants at both levels (whole runs at commit 0114cc5, and `make ci`
+  at commit 63c19ee on the current RTL and bench, with the same
+  survivors):
   the tile has one survivor of 30 (an inverted clock pin at a
   result-FIFO entry gate) and the top three: the transmit count of tile
   5's tied-off north link, bit 8 of the crossbar's zero-extended code 33,
@@ -173,9 +173,12 @@ Open (listed in `signoff/pending`):
   array-gds`): not laid out or signed off here. Its route can end with
   markers that the detailed route did not clear; the ECO stage's step
   that routes their nets again (`flow/tcl/eco_markers.tcl`) was tried
-  only on the flow's gcd example (9 markers to none in one round), not
-  on the top or the tile, so whether it clears a top wire against a
-  tile's obstruction is not known. Its record row (`vpa_array:record`)
+  only on the flow's gcd example (9 markers to none in one round), and
+  its choice of the nets beside a macro's obstruction marker on the
+  tile's placed database (the four read-data nets within 1 um of the
+  line-store SRAM's `rd_out[0]`); it was not run on a routed top or
+  tile, so whether it clears a top wire against a tile's obstruction is
+  not known. Its record row (`vpa_array:record`)
   stays open until a whole run of that layout with `--record`, after the
   tile's whole run, renews `runs/signoff.csv`; its lvs and routing are
   not known. The tile's whole run has to be made again first, since the
@@ -270,8 +273,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (same survivor) | tile-rebuild, whole run; make ci | 0114cc5; ab6ff43 |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (same survivors) | array-stale-results, whole run; make ci | 0114cc5; ab6ff43 |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (same survivor) | tile-rebuild, whole run; make ci | 0114cc5; 63c19ee |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (same survivors) | array-stale-results, whole run; make ci | 0114cc5; 63c19ee |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 49,963 synthesized, with the tiles and the store as instances (flow's synthesis report; the size check passed at 48,923 on commit 5488811) | array-stale-results, synthesis | 95695ea |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-rebuild, whole run | 0114cc5 |
@@ -313,9 +316,9 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit fd7826b `make ci` ran in 48 min 44 s on a fresh clone with an
-empty HOME, alone: 9 steps passed, 0 failed (10 steps since
-`test-flow-scripts` was added) (47 min 48 s on commit
+On commit 63c19ee `make ci` ran in 47 min 56 s on a fresh clone with an
+empty HOME, alone: 10 steps passed, 0 failed (48 min 44 s and 9 steps on
+commit fd7826b, before `test-flow-scripts`; 47 min 48 s on commit
 ab6ff43, the last commit that changed RTL or bench; 24 min 21 s on commit
 c14958a, before the run-state tests). The sources' sign-off runs are its
 longest steps (top 42 min, tile 31 min): the bench's runs take

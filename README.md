@@ -46,13 +46,17 @@ this commit does not make:
   95695ea (RTL and flow equal to commit c54494c's), the tile's views of
   run tile-rebuild. Its last whole sign-off run (`signoff run
   signoff/vpa_array.toml -j 6 --record`, commit 0114cc5, 2 h 41 min)
-  reads SIGNOFF OPEN: 24 checks pass (lock, size, placement, structure,
-  crossings, design, grid, equiv, power, parasitics, corners, lvs, bench
-  16 of 16, exceptions, constrained, sdc 21 of 21, macros, ir, coverage,
-  gatesim 24 of 24, routing, rtl, mutants 27 of 30, drc on 490 of the
-  die's 2,450 windows); slack, clocks, electrical, levels and goals are
-  open on their pending rows. That run had no tile report beside it, so
-  its power, 23.62 mW, leaves out the eight tiles. `runs/signoff.csv`
+  reads SIGNOFF OPEN: slack, clocks, electrical, levels and goals are
+  open on their pending rows, and 24 checks read pass. That run had no
+  tile report beside it, so its power (23.62 mW) leaves out the eight
+  tiles, and its ir, power and levels verdicts are of that power and say
+  nothing of the top with its tiles: the top's static IR with the tiles
+  drawing through its grid is not known from signoff. The checks that
+  do not read the tiles' report passed: lock, size, placement,
+  structure, crossings, design, grid, equiv, parasitics, corners, lvs,
+  bench 16 of 16, exceptions, constrained, sdc 21 of 21, macros,
+  coverage, gatesim 24 of 24, routing, rtl, mutants 27 of 30, drc on 490
+  of the die's 2,450 windows. `runs/signoff.csv`
   holds its top rows; the record check is open on them (pending row
   `vpa_array:record`). Timed on placement estimates, this routed top
   reads setup +0.9 ps and hold -2.4 ps; the extracted trunk and result
@@ -291,7 +295,7 @@ RTL, tile and floorplan.
 | Clock insertion from the clk port | at most 595 ps | tiles' registers 637.6 to 754.2 ps, latest top register 711.2 ps, ctl_clk 641.9 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Skew across tiles, between linked tiles | at most 100 ps, 50 ps | 35.1 ps, at most 23.7 ps (flat, routed) | clock_tree_check on array-stale-results and tile-rebuild | 95695ea |
 | Static IR, tile | at most 0.5% | VDD 0.50095% at the line store's SRAM (miss, listed) | tile-rebuild, whole run | 0114cc5 |
-| Static IR, top | at most 1.9% | VSS 1.16% (7.33 mV), VDD 0.57% (3.60 mV) on the routed top, 441 source points a rail | array-stale-results, whole run | 0114cc5 |
+| Static IR, top | at most 1.9% | not known from signoff with the tiles' power (the whole run read VSS 1.16% and VDD 0.57% at 23.62 mW, which leaves out the eight tiles); own map with the tiles at their sign-off power (215.9 mW, 1.0 times the virus load, not a verdict): VSS 1.302%, VDD 0.905% | array-stale-results, whole run; ir_map on array-stale-results and tile-rebuild | 0114cc5 |
 | IR at clock-tree cells, both levels | at most 2.0% | VDD 1.096%, VSS 1.234% on the routed pair (own sum, 0 of 15,859 cells over; drop and bounce together 2.227% at most) | ir_map on array-stale-results and tile-rebuild | 0114cc5 |
 | Scan chains | four per tile, through the tiles at the top | top: 4 chains through all eight tiles and 1 on ctl_clk, 91,622 of 91,622 scan flops traced and shifted in the final netlists; tile: 4 chains, 10,085 of 10,085 | scan_shift on array-stale-results and tile-rebuild | 95695ea (tile fb3d872) |
 | Control outputs after reset (four-state) | none unknown | none unknown | test-reset | 707271a |
@@ -361,7 +365,8 @@ TARGET_BUILD` maps `flow/eco/frame_rows_patch.sv` onto cells, adds them
 to the routed database of `SOURCE_BUILD`, routes the changed nets and
 runs the final stage, stream and hand-off SDCs into `TARGET_BUILD`, which
 must hold the current RTL's `1_synth.v` (`make array-synth`). It runs by
-hand, outside the build and CI. `make array-gds` on the current RTL lays
+hand, outside the build and CI; it was run at commit bc8218d and not
+since. `make array-gds` on the current RTL lays
 the top out anew and needs no such ECO.
 
 ## Tools

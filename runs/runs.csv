@@ -94,3 +94,8 @@ array-stale-results,vpa_array,clock_tree,-714.1,-1423953.2,2.5,,,9338,60924,9569
 array-stale-results,vpa_array,global_route,-666.7,-1077364.5,-23.9,2,,9325,60865,95695ea
 array-stale-results,vpa_array,final,-626.2,-813232.9,-71.6,2,0,9325,60865,95695ea
 array-frame-rows,vpa_array,final,-626.3,-813414.7,-71.5,,0,9328,60891,bc8218d
+tile-clean-build,vpa_tile,final,-175.2,-119358.6,2.5,0,0,11641,86601,7263f0d
+array-clean-build,vpa_array,synth,,,,,,7416.2,50058,a413c93
+array-clean-build,vpa_array,place,-602.8,-898329.5,-7.9,,,8563,55528,a413c93
+array-clean-build,vpa_array,clock_tree,-668.1,-1720824.1,6.7,,,9400,62034,a413c93
+array-clean-build,vpa_array,global_route,-681.8,-1892687.8,-17.8,3,,9388,61974,a413c93

@@ -30,15 +30,26 @@ checks pass (gatesim 24 of 24, bench 15 of 15, mutants 29 of 30,
 drc, lvs, equiv, sdc 20 of 20, clocks with port skew 34.7 ps and the
 rest); ir, slack and electrical are open on their pending rows.
 `runs/signoff.csv` holds this run's tile rows. The tile did not change
-since; two whole runs of it at commit 95fd8b6 were stopped by the
-kernel for memory beside the top's router (routing and power checks) and
-were not used.
+since. Built from an empty build folder (run tile-clean-build, commit
+7263f0d), the flow makes the same tile: nine detailed passes to no
+violation, no marker for the ECO stage, and run tile-rebuild's final
+figures to the last digit. Its whole run (`-j 4 --record`, commit
+a413c93, 1 h 42 min beside the top's clock tree) reads the same SIGNOFF
+OPEN, 24 passed, with the same figures; the record step changed no value
+in `runs/signoff.csv`. That report is the one the top's whole run
+reads.
 
 The top RTL is that of commit f11b8d4. `make array-gds` lays it out
 from synthesis on the tile's views; the ECO stage then routes again the
-nets at any markers that the detailed route left (commit 1fbf2b5). No
-layout of this RTL by the committed flow is recorded here: its route,
-the ECO stage's step on it and every sign-off check on it have not been
+nets at any markers that the detailed route left (commit 1fbf2b5). Run
+array-clean-build lays this RTL out with the committed flow on the
+tile of run tile-clean-build through global route only (commit a413c93;
+3 wire overflows, WNS -681.8 ps and hold -17.8 ps in the flow's view);
+OpenROAD's `pin_access`, run by hand on that global-route database,
+found an access point at every pin; the macros' 3,031 are all in the
+pin's own layer, none by a via, so each tile pin is left along its edge
+layer before any via up. Its detailed route, the ECO stage's
+step on it, the final stage and every sign-off check on it have not been
 run. The top figures below are of two earlier layouts, which a build of
 this commit does not make:
 
@@ -174,7 +185,8 @@ Open (listed in `signoff/pending`):
 - Tile IR: VDD 0.50095% against 0.5% at the line store's SRAM (estimate);
   the grid over the SRAM must change, which means routing the tile again.
 - The top as the committed flow builds it (current RTL, `make
-  array-gds`): not laid out or signed off here. Its route can end with
+  array-gds`): laid out through global route only (run
+  array-clean-build), not routed or signed off here. Its route can end with
   markers that the detailed route did not clear; the ECO stage's step
   that routes their nets again (`flow/tcl/eco_markers.tcl`) was tried
   only on the flow's gcd example (9 markers to none in one round), and
@@ -185,8 +197,9 @@ Open (listed in `signoff/pending`):
   not known. Its record row (`vpa_array:record`)
   stays open until a whole run of that layout with `--record`, after the
   tile's whole run, renews `runs/signoff.csv`; its lvs and routing are
-  not known. The tile's whole run has to be made again first, since the
-  top's power and levels checks read its report.
+  not known. The tile's whole run, whose report the top's power and
+  levels checks read, was made on the tile that a build makes (run
+  tile-clean-build).
 - The patched top of run array-frame-rows (not what the flow builds):
   only the checks named in Status were run on it. Its two row-open
   flags miss setup at SS (-60.7 ps at `open_first`, -42.0 ps at

@@ -99,3 +99,5 @@ array-clean-build,vpa_array,synth,,,,,,7416.2,50058,a413c93
 array-clean-build,vpa_array,place,-602.8,-898329.5,-7.9,,,8563,55528,a413c93
 array-clean-build,vpa_array,clock_tree,-668.1,-1720824.1,6.7,,,9400,62034,a413c93
 array-clean-build,vpa_array,global_route,-681.8,-1892687.8,-17.8,3,,9388,61974,a413c93
+tile-new-host,vpa_tile,cts,-136.3,-102471.8,0.8,,,11634.7,86519,4141e32
+tile-new-host,vpa_tile,final,-175.2,-119358.6,2.5,0,0,11641,86601,4141e32

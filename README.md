@@ -30,14 +30,17 @@ checks pass (gatesim 24 of 24, bench 15 of 15, mutants 29 of 30,
 drc, lvs, equiv, sdc 20 of 20, clocks with port skew 34.7 ps and the
 rest); ir, slack and electrical are open on their pending rows.
 `runs/signoff.csv` holds this run's tile rows. The tile did not change
-since. Built from an empty build folder (run tile-clean-build, commit
-7263f0d), the flow makes the same tile: nine detailed passes to no
-violation, no marker for the ECO stage, and run tile-rebuild's final
-figures to the last digit. Its whole run (`-j 4 --record`, commit
+since. Built from an empty build folder, twice (run tile-clean-build,
+commit 7263f0d; run tile-new-host, commit 4141e32, on another machine
+of the same kind), the flow makes the same tile: nine detailed passes to
+no violation with the same count at each pass, no marker for the ECO
+stage, and run tile-rebuild's final figures to the last digit. The
+whole run on the tile of run tile-clean-build (`-j 4 --record`, commit
 a413c93, 1 h 42 min beside the top's clock tree) reads the same SIGNOFF
 OPEN, 24 passed, with the same figures; the record step changed no value
-in `runs/signoff.csv`. That report is the one the top's whole run
-reads.
+in `runs/signoff.csv`. The top's whole run reads that run's report, which
+lives in the build folder: a new build folder needs the tile's whole run
+again before the top's.
 
 The top RTL is that of commit f11b8d4. `make array-gds` lays it out
 from synthesis on the tile's views; the ECO stage then routes again the
@@ -50,8 +53,10 @@ found an access point at every pin; the macros' 3,031 are all in the
 pin's own layer, none by a via, so each tile pin is left along its edge
 layer before any via up. Its detailed route, the ECO stage's
 step on it, the final stage and every sign-off check on it have not been
-run. The top figures below are of two earlier layouts, which a build of
-this commit does not make:
+run. Its global-route database went with its build folder; the top's
+layout was started again on the tile of run tile-new-host, and no stage
+of it is recorded here. The top figures below are of two earlier
+layouts, which a build of this commit does not make:
 
 - run array-stale-results: `make array-gds` on the RTL of commit
   95695ea (RTL and flow equal to commit c54494c's), the tile's views of
@@ -130,7 +135,7 @@ Closed:
   shift clock. The tile's whole run passes sdc (20 of 20), clocks,
   corners, parasitics, constrained and exceptions.
 - Mutants at both levels (whole runs at commit 0114cc5, and `make ci`
-  at commit 63c19ee on the current RTL and bench, with the same
+  at commit 4141e32 on the current RTL and bench, with the same
   survivors):
   the tile has one survivor of 30 (an inverted clock pin at a
   result-FIFO entry gate) and the top three: the transmit count of tile
@@ -290,8 +295,8 @@ RTL, tile and floorplan.
 | 3x3 filter, array | at least 8.0 px/cycle | 8.00 | bench +test=filter | e5e5114 |
 | Canny pair, array | at least 4.0 px/cycle | 3.964 (W = 334, full rate) | bench +test=canny | 4c0e732 |
 | Harris pair, array | at least 4.0 px/cycle | 3.967 (W = 366, full rate) | bench +test=harris | 4c0e732 |
-| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (same survivor) | tile-rebuild, whole run; make ci | 0114cc5; 63c19ee |
-| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (same survivors) | array-stale-results, whole run; make ci | 0114cc5; 63c19ee |
+| Mutants caught, tile | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (same survivor) | tile-rebuild, whole run; make ci | 0114cc5; 4141e32 |
+| Mutants caught, top | at least 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (same survivors) | array-stale-results, whole run; make ci | 0114cc5; 4141e32 |
 | Tile cells | at most 52,000 (planned 26,000) | revised PE 76,202 synthesized (size check passes), 86,601 routed | tile-revised-route, whole run | 17476e3 |
 | Top cells (own) | at most 75,000 synthesized (1.5 x 50,000) | 49,963 synthesized, with the tiles and the store as instances (flow's synthesis report; the size check passed at 48,923 on commit 5488811) | array-stale-results, synthesis | 95695ea |
 | Tile setup after routing, SS, func | 0 at sign-off | -168.3 ps, window taps to the S2 operands (2,179 of 20,438 endpoints); output -136.3 ps at link_e_tx_valid | tile-rebuild, whole run | 0114cc5 |
@@ -333,8 +338,9 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan targets, and proof that the check fails on a bad input),
 - `signoff run --early` at both levels.
 
-On commit 63c19ee `make ci` ran in 47 min 56 s on a fresh clone with an
-empty HOME, alone: 10 steps passed, 0 failed (48 min 44 s and 9 steps on
+On commit 4141e32 `make ci` ran in 52 min 43 s on a fresh clone with an
+empty HOME, beside the tile's synthesis, placement and clock tree: 10
+steps passed, 0 failed (47 min 56 s alone on commit 63c19ee; 48 min 44 s and 9 steps on
 commit fd7826b, before `test-flow-scripts`; 47 min 48 s on commit
 ab6ff43, the last commit that changed RTL or bench; 24 min 21 s on commit
 c14958a, before the run-state tests). The sources' sign-off runs are its
